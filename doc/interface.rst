@@ -1,0 +1,304 @@
+Katun-SCH interface specification
+=================================
+
+This is what the chip does at its pins and in its registers, in enough detail
+to verify it from outside. The units and the slot timing behind it are in the
+design plan (doc/plan.rst). ``C`` is the number of traffic classes (the
+parameter ``NCLASS``, 8 as built).
+
+Pins
+----
+
+=================== ===== ====== ========== =========================================================
+pin                 side  dir    clock      function
+=================== ===== ====== ========== =========================================================
+``clk``             west  in                core clock, 137.5 MHz
+``req_clk``         west  in                request bus clock, 100 MHz
+``req_data[11:0]``  west  in     req_clk    request message
+``req_valid``       west  in     req_clk    ``req_data`` holds a request
+``req_mark``        west  in     req_clk    slot mark
+``pa_clk``          north in                peer A forwarded clock, 68.75 MHz
+``pa_data[5:0]``    north in     pa_clk     peer A frame beats; scan in during test mode
+``pa_frame``        north in     pa_clk     first beat of a peer A frame
+``spi_sck``         north in                SPI clock, up to 20 MHz
+``spi_csn``         north in     spi_sck    SPI select, low active; high resets the SPI shifter
+``spi_mosi``        north in     spi_sck    SPI data in
+``spi_miso``        north out    spi_sck    SPI data out
+``rst_n``           north in     async      chip reset, low active
+``alarm``           north out    async      high while any alarm bit is set
+``pb_clk``          south in                peer B forwarded clock
+``pb_data[5:0]``    south in     pb_clk     peer B frame beats
+``pb_frame``        south in     pb_clk     first beat of a peer B frame
+``gnt_clk``         south out               grant bus forwarded clock, ``clk``/2
+``gnt_data[5:0]``   south out    gnt_clk    own schedule beats to both peers; scan out in test mode
+``gnt_frame``       south out    gnt_clk    first beat of a grant frame
+``cfg_clk``         east  out               configuration bus forwarded clock, ``clk``/2
+``cfg_data[5:0]``   east  out    cfg_clk    voted schedule beats to the crossbar slices
+``cfg_frame``       east  out    cfg_clk    first beat of a configuration frame
+``test_mode``       east  in     static     test mode: every clock from ``clk``, resets follow ``rst_n``
+``scan_en``         east  in     static     scan shift enable (test mode only)
+=================== ===== ====== ========== =========================================================
+
+Both forwarded buses are source-synchronous. Data and frame change after the
+rising edge of their clock, and the receiver captures them on the next rising
+edge. The three copies of a card connect the grant bus of each chip to one peer
+input of each of the other two. Which peer input a chip drives is fixed by the
+card wiring and does not matter to the chip.
+
+Request bus
+-----------
+
+A request is taken on a rising edge of ``req_clk`` with ``req_valid`` high.
+
+=============== ======= ===================================================
+bits            field   meaning
+=============== ======= ===================================================
+``[11:8]``      input   input port 0 to 15
+``[7:4]``       output  output port 0 to 15
+``[3:1]``       class   traffic class, 0 lowest; below ``C``
+``[0]``         parity  even parity: the XOR of all 12 bits is 0
+=============== ======= ===================================================
+
+A request with bad parity, or with a class of ``C`` or above, is dropped and
+counted (registers ``PARITY_ERRORS`` and ``CLASS_ERRORS``). Every other
+request adds one cell to queue (input, output, class).
+
+A slot mark is taken on a rising edge of ``req_clk`` with ``req_mark`` high. It
+closes the current slot: every request taken before it belongs to the slot it
+closes. A request taken in the same cycle as the mark also belongs to the slot
+that mark closes.
+
+Marks must be at least 23 request cycles apart. A mark that comes 22 or fewer
+request cycles after the previous mark is an overrun: it is counted
+(``OVERRUNS``), sets the overrun alarm and starts no slot. Its requests simply
+belong to the next slot. The first mark after a reset of the request receiver
+is never an overrun. At full rate marks come 23 or 24 request cycles apart, 11
+marks every 256 request cycles, and a slot carries up to 16 requests.
+
+Slots and schedules
+-------------------
+
+Each legal mark starts one slot. For slot n the chip computes the local
+schedule from the counts that hold once every request of slot n has been
+added, every decrement of slot n-1's local schedule has been applied, and
+every update of the vote of slot n-2 and earlier has been applied. The
+matching rules are those of the design plan: the highest nonempty class of each
+pair, strict priority between classes, round-robin within a class from the
+output's grant pointer and then from the input's accept pointer, four
+iterations, and pointers moved only by first-iteration accepts. Pointers used
+in slot n include every move of slot n-2's vote and none of slot n-1's. After
+reset every pointer is 0 and every count is 0.
+
+A copy decrements the count of each match of its local schedule once the
+schedule is made.
+
+Frames
+------
+
+Both buses carry 15-beat frames of 6 bits. A frame carries a 90-bit word W,
+beat k carrying ``W[6k+5:6k]``, beat 0 first. The frame pin is high on beat 0
+only. Between frames data and frame pins are low.
+
+=============== ========= ============================================================
+bits of W       field     meaning
+=============== ========= ============================================================
+``[5j+3:5j]``   input     input connected to output j (0 when idle)
+``[5j+4]``      valid     output j is connected
+``[80]``        flag 0    grant bus: ready (zero fill done); configuration bus: counting
+                          has started
+``[81]``        flag 1    grant bus: counting has started; configuration bus: no valid
+                          peer at this vote (own schedule driven)
+``[89:82]``     CRC-8     over ``W[81:0]``
+=============== ========= ============================================================
+
+The CRC uses the polynomial x^8 + x^2 + x + 1 with an initial value of 0. The
+bits enter in the order ``W[0]``, ``W[1]``, ..., ``W[81]``; for each bit b the
+register c becomes ``{c[6:0], 0}`` XOR (``0x07`` if ``c[7]`` XOR b). The final
+register is ``W[89:82]``. Example: a word with only ``W[0]`` set gives CRC
+``0x07`` before the remaining 81 zero bits are shifted in.
+
+The grant frame of a slot carries the local schedule. Its first beat leaves on
+the first rising edge of ``gnt_clk`` after the schedule is made, 15 or 16 core
+cycles after the mark's pop. The configuration frame of a slot carries the
+voted schedule. Its first beat leaves on the first rising edge of ``cfg_clk``
+after the vote. Both buses send exactly one frame for each legal slot once the
+copy has finished its zero fill, and none before. Frames of consecutive slots
+may follow back to back.
+
+Vote
+----
+
+The vote of a slot is taken 53 core cycles after the pop of its mark. A peer
+frame takes part in the vote if it completed its handoff into ``clk`` in the
+12 cycles before the vote, and its CRC was good. The own vector always takes
+part. The voting rules, the effective entry and the repair are those of the
+design plan. Per output, a mismatch is counted when the voted entry differs
+from the own entry, and a no-majority event when there is no majority. A vote
+with no valid peer sets the no-peer alarm and is sent with flag 1 set.
+
+The latency from the request clock edge that takes a mark to the first beat of
+that slot's configuration frame at the pins is at most 64 core cycles (60 by the
+plan's table).
+
+Start-up
+--------
+
+After a reset or a soft reset of the scheduler core, the counter banks write
+all 256 words (256 cycles) and then set the ready flag. Slots run, and frames
+are sent, only after the zero fill. The first slot k whose vote finds the own
+frame and every valid peer frame ready fixes the start. Requests taken after
+mark k+2 (the second legal mark after mark k) are counted; requests before are
+dropped and counted in ``DROPPED``. A copy that rejoins a running card, whose
+peers' frames show counting has started, treats those frames as ready.
+
+Registers
+---------
+
+The SPI slave holds 16-bit registers at 7-bit addresses. Unlisted addresses
+read 0 and ignore writes.
+
+======== ================ ====== ========= ===============================================================
+address  name             access reset     fields
+======== ================ ====== ========= ===============================================================
+0x00     ``ID``           r      0x4B53
+0x01     ``CONFIG``       r      C         [3:0] number of classes
+0x02     ``CTRL``         rw     0x0010    [0] scheduler core soft reset, [1] request receiver soft reset,
+                                           [2] peer A receiver soft reset, [3] peer B receiver soft reset,
+                                           [4] scrubber enable
+0x03     ``STATUS``       r                [0] zero fill done, [1] counting started, [2] peer A valid at the
+                                           last vote, [3] peer B valid at the last vote, [4] BIST busy,
+                                           [5] BIST done, [6] BIST failed, [7] alarm pin
+0x04     ``ALARM``        r/w1c  0         [0] overrun mark, [1] no valid peer, [2] ECC double error,
+                                           [3] BIST failure
+0x05     ``BIST``         rw     0         write [0] = 1: start (only while ``CTRL[0]`` is 1); read [15:8]
+                                           failing banks
+0x06     ``INJECT``       rw     0         [0] flip one data bit, [1] flip two data bits, [6:4] bank; applies
+                                           to that bank's next written word, then clears
+0x07     ``QADDR``        rw     0         [10:8] bank, [7:0] local address {input bit 0, output, class}
+0x08     ``QDATA_LO``     rw     0         count [15:0]
+0x09     ``QDATA_HI``     rw     0         count [24:16] in [8:0]
+0x0A     ``QCMD``         rw     0         write 1: read the queue at ``QADDR`` into ``QDATA``; write 2: write
+                                           ``QDATA`` into it; read [0]: busy
+0x10     ``PARITY_ERRORS``   r/wc            requests dropped for parity
+0x11     ``CLASS_ERRORS``    r/wc            requests dropped for class range
+0x12     ``OVERRUNS``        r/wc            overrun marks
+0x13     ``DROPPED``         r/wc            requests dropped before counting started
+0x14     ``SATURATED``       r/wc            requests dropped at the maximum count
+0x15     ``MISMATCHES``      r/wc            outputs where the voted entry differed from the own
+0x16     ``NO_MAJORITY``     r/wc            outputs with no majority
+0x17     ``PEER_A_CRC``      r/wc            peer A frames with a bad CRC
+0x18     ``PEER_B_CRC``      r/wc            peer B frames with a bad CRC
+0x19     ``PEER_A_MISSING``  r/wc            votes without a valid peer A frame
+0x1A     ``PEER_B_MISSING``  r/wc            votes without a valid peer B frame
+0x1B     ``ECC_SINGLE``      r/wc            corrected single errors
+0x1C     ``ECC_DOUBLE``      r/wc            double errors (that count was lost and set to 0)
+0x1D     ``SLOTS``           r/wc            votes taken
+0x1E     ``REPAIRS``         r/wc            outputs repaired
+======== ================ ====== ========= ===============================================================
+
+Counters are 16 bits, stop at 0xFFFF, and clear on any write. ``alarm`` is the
+OR of the ``ALARM`` bits. A set alarm bit stays until it is written with 1.
+
+SPI transfers
+~~~~~~~~~~~~~
+
+A transfer is 32 ``spi_sck`` cycles with ``spi_csn`` low, most significant bit
+first. The slave samples ``spi_mosi`` on the rising edge of ``spi_sck`` and
+changes ``spi_miso`` just after the rising edge, so the master samples each
+``spi_miso`` bit on the next rising edge.
+
+=========== ============================================================
+bits        meaning
+=========== ============================================================
+31          1 write, 0 read
+30:24       address
+23:16       turnaround, ignored
+15:0        write data on ``spi_mosi``; read data on ``spi_miso``
+=========== ============================================================
+
+The first read data bit (bit 15) is sampled by the master on the rising edge
+after the one that samples bit 16. A write takes effect when bit 0 has been
+sampled; a transfer that ends early does nothing. ``spi_miso`` is low outside
+the data bits. ``spi_csn`` must be high for at least 2 ``spi_sck`` periods
+between transfers, and a transfer must not start within 8 ``clk`` cycles of
+the previous write's last bit.
+
+Resets
+------
+
+``rst_n`` resets every domain. It asserts asynchronously and releases through a
+two-flop synchronizer in each clock domain, so each domain leaves reset within
+three of its own clock edges after ``rst_n`` rises. The soft resets are bits of
+``CTRL``; each holds its domain in reset for as long as the bit is 1.
+
+================================ ======================================= ===================================================
+reset                            what it resets                          what the rest of the chip sees
+================================ ======================================= ===================================================
+``rst_n``                        everything                              all registers take their reset values
+``CTRL[1]`` request receiver     request capture, FIFO (both sides), and  the bus is ignored; the copy leaves the card's
+                                 the scheduler core as for ``CTRL[0]``    schedule and rejoins through start-up
+``CTRL[0]`` scheduler core       slot sequencer, banks (then zero fill),  no grant or configuration frames until the zero fill
+                                 matcher, voter, both transmitters        ends; popped requests are dropped and counted
+``CTRL[2]``, ``CTRL[3]`` peer    that receiver's capture and handoff     no frame from that peer takes part in a vote
+                                 register
+``spi_csn`` high                 the SPI shift register and bit counter  a transfer in progress is abandoned
+================================ ======================================= ===================================================
+
+No port accepts a transfer while the logic behind it is in reset. The request
+receiver drops what arrives while it is in reset; while the scheduler core is
+in reset or in its zero fill, the FIFO is still emptied and its requests are
+dropped and counted. A peer receiver in reset takes no frame. Frames arriving
+in the first cycle after a reset ends are taken if they begin after it ends.
+
+A soft reset of the request receiver also resets the scheduler core. Without
+that, a copy whose receiver was held for some slots would keep counts its
+peers had already served, request for them in every slot and keep losing its
+vote with no way to shed the excess.
+
+Minimum lengths: ``rst_n`` must be low for at least 100 ns, which covers two
+edges of every clock in ``func``. A soft reset bit must stay set for at least
+8 ``clk`` cycles and 4 edges of the reset domain's clock, which any following
+SPI transfer (1.6 us at 20 MHz) guarantees. ``spi_csn`` high for 2 ``spi_sck``
+periods resets the shifter.
+
+Where requests meet
+-------------------
+
+=========================================================== =========================================================
+case                                                        outcome
+=========================================================== =========================================================
+two requests for one queue in consecutive request cycles    both are counted; the bank pipeline forwards the first
+                                                            result to the second
+an increment and a decrement of one queue in flight         both are applied; the result is their sum, whatever the
+together                                                    order in the pipeline
+a repair and a request on one address                       both are applied; the order is free and the result is
+                                                            the same, except that a repair decrement that would go
+                                                            below zero is dropped at the moment it is applied
+scrub against traffic                                       the scrubber reads only in idle cycles and never changes
+                                                            a count; a word it rewrites carries the latest count
+SPI read of a counter being updated                         the read returns the value before the update of the same
+                                                            cycle
+SPI write (clear) of a counter in the cycle of an event     the counter is cleared and the event counted, reading 1
+SPI read or write of a queue (``QCMD``) during traffic      one bank operation, applied atomically between others;
+                                                            a write replaces the count, increments of the same
+                                                            cycle are applied after it
+BIST started while traffic runs                             ignored unless ``CTRL[0]`` holds the core in reset;
+                                                            BIST overwrites the SRAMs, so the core must zero fill
+                                                            after it
+a mark and a request in the same request cycle              the request belongs to the slot that the mark closes
+a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
+=========================================================== =========================================================
+
+Errors and tests
+----------------
+
+A single-bit error in a counter word is corrected when the word is read, the
+corrected word is written back and ``ECC_SINGLE`` counts it. A double error
+takes the count as 0, writes back a clean zero word, counts in ``ECC_DOUBLE``
+and sets the ECC alarm. The scrubber reads one address in each idle cycle and
+rewrites it, so an error in an idle queue is found within about 256 idle
+cycles. ``INJECT`` lets software plant such errors for a test.
+
+BIST runs a March C- test over all eight SRAMs through their functional ports
+(about 2,600 cycles), sets ``STATUS[5]`` and, on a failure, ``STATUS[6]``, the
+BIST alarm and the failing banks in ``BIST[15:8]``.

@@ -1,0 +1,495 @@
+Katun-SCH design plan
+=====================
+
+Katun-SCH is the crossbar scheduler of a bit-sliced router fabric card. Three
+copies sit on each card and see the same request stream. Each copy computes a
+16x16 schedule for every slot of 32 core cycles, sends it to the other two over
+the grant bus, takes the per-output majority of the three, and drives that onto
+the configuration bus to the crossbar slices. A copy that loses the vote repairs
+its counts and pointers from the voted schedule, so the three copies stay in
+lockstep. The chip is built in IHP SG13G2 with eight two-port SRAMs and one
+hardened partition, the matcher, inside an 80-pad ring. The core clock is
+137.5 MHz (7.2727 ns) at the slow corner (1.08 V, 125 C).
+
+This document is the specification of the chip. What is seen at the pins and in
+the registers is given in the interface specification (doc/interface.rst); this
+document covers the units, the slot timing, the floorplan, the clocks and the
+power grid, and derives the main sizes and margins.
+
+Normal operation
+----------------
+
+Line cards send requests on the request bus. A request names an input, an
+output and a traffic class, and means one more cell waits in that queue. Each
+request increments the queue's count in a counter bank. Every 32 core cycles
+on average the aggregator closes a slot with a slot mark. At the mark the
+matcher takes a snapshot of the nonempty classes of all 256 input-output pairs
+and runs four request-grant-accept iterations on it. The result, the local
+schedule, names for each output the input it connects, if any. The copy
+decrements the matched queues at once (speculatively), sends the local schedule
+to its two peers, votes per output among the three schedules, and drives the
+voted schedule to the crossbar slices.
+
+An example at full rate: input 3 has five class-2 cells for output 7 and one
+class-6 cell for output 7. The snapshot shows class 6 for pair (3, 7), so input
+3 requests output 7 at class 6. If output 7 sees no higher class, it grants
+input 3, and if input 3 accepts, the schedule carries (3 -> 7). The class-6
+count of (3, 7) goes to zero, so its status bit clears and the next snapshot
+shows class 2 for the pair.
+
+Matching
+~~~~~~~~
+
+Input i requests output j with the highest nonempty class of (i, j), taken from
+the snapshot. Output j grants the highest requested class, and within that
+class the first requesting input at or after its grant pointer for that class.
+Input i accepts the highest granted class, and within it the first granting
+output at or after its accept pointer for that class. Later iterations see
+only unmatched inputs and outputs. A match made in the first iteration is
+marked, because only first-iteration accepts move pointers: after a
+first-iteration accept of (i, j, c), output j's class-c grant pointer moves to
+i+1 and input i's class-c accept pointer to j+1 (both modulo 16). There are
+16 x C grant and 16 x C accept pointers of 4 bits, where C is the number of
+classes.
+
+Pointers are never moved speculatively. They move at the vote, from the voted
+schedule, as given under repair below.
+
+Counts and status
+~~~~~~~~~~~~~~~~~
+
+A count is a 25-bit signed number. A queue holds up to 2^24-1 cells, and a
+request that would pass that is dropped and counted as saturated. The status
+bit of a queue means that its count is above zero. A count goes below zero
+only between the two halves of a repair, so that an undo always cancels the
+decrement it undoes.
+
+Vote and repair
+~~~~~~~~~~~~~~~
+
+The grant vector carries, for each output, a valid bit and a 4-bit input
+number. For each output the voter compares the own entry (always valid) with
+the two peer entries that are valid for this slot:
+
+* Three valid vectors: the output takes any value held by two. If all three
+  differ, the output is idle and a no-majority event is counted.
+* Two valid vectors: the output takes their common value. If they differ, the
+  output is idle and a no-majority event is counted.
+* Only the own vector: the chip drives its own schedule and raises the alarm.
+
+The entry that the copy's own state follows, the effective entry, is the
+common peer entry when both peer vectors are valid and agree with each other,
+and the own entry otherwise. A copy therefore undoes a local match only when
+both peers agree against it. With one valid peer that differs, the output is
+idle for that slot and the copy keeps its local decrement, so the three
+configuration buses can differ for one slot, which the no-majority counter
+records.
+
+For each output where the effective entry equals the own entry, the copy
+changes no count, and moves the pointers of that match if it was a
+first-iteration accept. Where they differ:
+
+* The copy undoes its local decrement (one increment of the own pair and
+  class).
+* It applies the effective decrement. Its class is the class of the copy's own
+  decrement on that pair that still waits for its vote, if there is one, and
+  otherwise the highest class of the pair whose status bit is set. In the
+  second case the decrement is dropped if it would take the count below zero.
+  A waiting decrement whose class a repair used is marked. At its own vote it
+  is undone and the voted decrement is applied to the highest class then above
+  zero, even where the entries agree.
+* It moves the pointers as for a first-iteration accept of the effective match,
+  since the vector does not say which iteration made it.
+
+A copy that lost therefore rejoins at that output's next first-iteration
+accept, and a copy that missed a request is short on that queue, not over, and
+catches up as the queue drains. Copies that agree with the vote change nothing
+at the vote, so they stay in lockstep.
+
+Everything that slot n's vote changes, counts and pointers alike, takes effect
+at a point fixed in the request stream: after slot n+1's fourth iteration has
+finished (or at the vote, if that is later), and before slot n+2's snapshot,
+whose drain waits for them. Every copy therefore sees the updates first in
+slot n+2, whatever the spacing of the marks. Applying them at the vote would
+not be enough, because with marks 33 request cycles apart one copy can receive
+the vote just before an iteration of slot n+1 and another just after it.
+
+Start-up
+~~~~~~~~
+
+After reset, and after a soft reset of the scheduler core, the counter banks
+write zero words to all 256 addresses. Requests that arrive until counting
+starts are dropped and counted. After its zero fill a copy sends frames with
+its ready flag set. The first slot k whose vote sees every valid frame ready
+fixes the start, and the copy counts the requests that follow mark k+2 in the
+request stream. Copies that see the same frames pick the same k. A copy that
+joins a running card starts from zero counts, so it is short and catches up as
+the queues drain.
+
+Units
+-----
+
+========================= ================= ======= ==============================================
+unit                      module            level   job
+========================= ================= ======= ==============================================
+pad ring                  ``katun_chip``    chip    pad cells, supply pads, the core instance
+core                      ``katun_core``    chip    instances, request routing, test muxes
+request receiver          ``req_rx``        chip    capture at ``req_clk``, checks, mark spacing,
+                                                    32-entry asynchronous FIFO into ``clk``
+slot sequencer            ``slot_ctrl``     chip    the fixed offsets of one slot, start-up
+counter bank (x8)         ``cnt_bank``      chip    SRAM wrapper, RMW pipeline with forwarding,
+                                                    SEC-DED, scrubber, zero fill, status updates
+matcher                   ``katun_match``   match   status matrix, class snapshot, 16 grant and
+                                                    16 accept arbiters, pointers, pointer repair
+exchange transmitter      ``xchg_tx``       chip    15-beat frames on the grant bus
+peer receiver (x2)        ``xchg_rx``       chip    capture at ``pa_clk`` or ``pb_clk``, CRC
+                                                    check, handoff into ``clk``
+voter                     ``voter``         chip    per-output majority, waiting decrements,
+                                                    repair operations, pointer moves
+configuration transmitter ``cfg_tx``        chip    15-beat frames on the configuration bus
+SPI slave and registers   ``spi_regs``      chip    SPI shift logic at ``spi_sck``, registers and
+                                                    counters at ``clk``, alarm
+memory BIST               ``mbist``         chip    march test of all eight SRAMs
+clocks and resets         ``clk_rst``       chip    test clock muxes, reset synchronizers,
+                                                    forwarded-clock dividers
+========================= ================= ======= ==============================================
+
+Clock gates, clock muxes, synchronizers and the SRAM stand behind the wrappers
+``clk_gate`` (``sg13g2_slgcp_1``), ``clk_mux``, ``sync_2ff`` and
+``sram_2p_256x32`` (``RM_IHPSG13_2P_256x32_c2_bm_bist``).
+
+The number of classes is the parameter ``NCLASS`` of ``katun_core``,
+``katun_match`` and ``cnt_bank`` (planned 8, accepted 4 to 8).
+
+Unit interfaces
+~~~~~~~~~~~~~~~
+
+All units except the receivers and the SPI shift logic run on ``clk``. All
+signals are active high unless named ``_n``. Vectors indexed by output j pack
+entry j at bits ``[W*j+W-1 : W*j]``.
+
+Matcher (``katun_match``). All inputs are registered on the partition side,
+and all outputs come from registers.
+
+================== === ====== ======================================================
+port               dir width  meaning
+================== === ====== ======================================================
+``clk``            in  1      core clock
+``rst_n``          in  1      core reset, asynchronous assertion, released on ``clk``
+``test_mode``      in  1      clock gates open, static in ``func``
+``scan_en``        in  1      scan shift enable
+``scan_in``        in  6      scan chain inputs
+``scan_out``       out 6      scan chain outputs (tied low in RTL, stitched later)
+``st_valid``       in  8      bank b presents a status update
+``st_addr``        in  8x8    bank b: {input bit 0, output[3:0], class[2:0]}
+``st_set``         in  8      bank b: new status bit (count above zero)
+``loc_start``      in  1      pulse: take the snapshot and run four iterations
+``loc_done``       out 1      pulse: the local schedule below is new
+``loc_valid``      out 16     output j is matched
+``loc_input``      out 16x4   input matched to output j
+``loc_class``      out 16x3   class of that match
+``loc_first``      out 16     that match was a first-iteration accept
+``vote_query``     in  1      pulse: find repair classes for ``vote_query_input``
+``vote_query_input`` in 16x4  input for each output
+``vote_class_valid`` out 16   pair (input, j) has a status bit set
+``vote_class``     out 16x3   highest class with its status bit set
+``vote_move_valid`` in 1      pulse: apply the pointer moves below
+``vote_move``      in  16     move output j's pointers
+``vote_move_input`` in 16x4   input of that move
+``vote_move_class`` in 16x3   class of that move
+================== === ====== ======================================================
+
+A status update presented on ``st_`` in cycle t is seen by a snapshot whose
+``loc_start`` is presented in cycle t or later, because the snapshot loads from
+the next state of the status matrix. ``loc_done`` follows ``loc_start`` after a
+fixed 10 cycles (input register, snapshot, four iterations of two cycles, the
+last of which loads the output registers). ``vote_class`` is valid two cycles
+after ``vote_query`` and reflects the status matrix at the query. Pointer moves
+presented in cycle t are used by any ``loc_start`` presented in cycle t+1 or
+later. The voter presents moves only between iterations. Each bank presents at
+most one status update a cycle, and the matrix rows of bank b are written only
+from bank b.
+
+Counter bank (``cnt_bank``, parameter ``BANK``). Bank b holds inputs 2b and
+2b+1; the local address is {input bit 0, output[3:0], class[2:0]}.
+
+================== === ====== ======================================================
+port               dir width  meaning
+================== === ====== ======================================================
+``clk``, ``rst_n`` in  1      core clock and core reset
+``scrub_en``       in  1      scrubber enabled (register bit)
+``inc_valid``      in  1      a counted request for this bank, always accepted
+``inc_addr``       in  8      its local address
+``op_valid``       in  1      a bank operation, into a queue of 8
+``op_addr``        in  8      its local address
+``op_kind``        in  3      0 decrement, 1 increment (undo), 2 decrement unless it
+                              would go below zero, 3 read, 4 write ``op_data``
+``op_data``        in  25     count for a write
+``op_full``        out 1      the queue holds 8 operations
+``rd_valid``       out 1      pulse: ``rd_data`` holds the count of a read operation
+``rd_data``        out 25     that count
+``st_valid``       out 1      status update, registered
+``st_addr``        out 8      its address
+``st_set``         out 1      new status bit
+``idle``           out 1      no operation queued or in flight, no update pending
+``ready``          out 1      zero fill finished
+``inject``         in  2      bit 0: flip one data bit, bit 1: flip two, at the next write
+``ecc_single``     out 1      pulse: a single error was corrected
+``ecc_double``     out 1      pulse: a double error was found (count taken as 0)
+``sat``            out 1      pulse: an increment was dropped at the maximum count
+``bist_sel``       in  1      the SRAM is driven by the BIST
+``bist_wen``       in  1      BIST write on port A
+``bist_waddr``     in  8      BIST write address
+``bist_wdata``     in  32     BIST write data
+``bist_ren``       in  1      BIST read on port B
+``bist_raddr``     in  8      BIST read address
+``bist_rdata``     out 32     registered read data (one cycle after the read)
+================== === ====== ======================================================
+
+Increments have priority over queued operations, so a request is never held.
+An operation taken in cycle a presents its status update in cycle a+4 at the
+latest. ``idle`` is high in a cycle in which no operation is queued or in
+flight other than one whose status update is presented in that same cycle, so
+a ``loc_start`` in a cycle where every bank is idle sees every count. Every update of a count sends a status update, and so
+does every scrub of an address in use.
+
+Other units are internal to the chip level and are fixed by their RTL.
+
+Slot timing
+-----------
+
+Every copy synchronizes the same mark, so the three copies start each slot
+within a cycle of each other, and everything after the mark runs at fixed
+cycle offsets from its pop (cycle P). The table counts core cycles from the
+request clock edge that captures the mark at our pins to the first beat of
+that slot's voted configuration at the configuration pins, each step at its
+worst phase. The limit is 64.
+
+============================================================= ====== =======
+step                                                          cycles done by
+============================================================= ====== =======
+mark written into the FIFO, Gray pointer through two
+synchronizer flops, pop registered (P)                         4      4
+bank pipelines drain, class snapshot loaded                   5      9
+four request-grant-accept iterations, two cycles each         8      17
+local schedule registered, first beat on the next CLK/2 edge  2      19
+14 more beats of 6 bits (80-bit vector, 2 flags, CRC-8)       28     47
+last beat captured at the receiver one forwarded period
+later, with pad and board                                     3      50
+handoff from the peer clock into ``clk``                      4      54
+peer closed the slot a cycle later, divider on the other
+phase                                                         2      56
+vote, registered (P+53)                                       1      57
+first configuration beat on the next CLK/2 edge               2      59
+clock insertion, clock-to-output and the 8 pF pad             1      60
+============================================================= ====== =======
+
+That leaves 4 cycles, so no step may grow. A third cycle per iteration would
+take all of them. The vote is taken at P+53. A peer frame counts only if its
+handoff into ``clk`` completed in cycles P+41 to P+52, a window of 12 cycles,
+so a late frame is dropped and can never be taken for the next slot.
+
+Slot marks come from a 100 MHz bus, so consecutive marks are 23 or 24 request
+cycles apart (31.6 or 33.0 core cycles), 32 on average at full rate. A legal
+mark pops at least 30 core cycles after the previous one, and a frame occupies
+its bus for 30 core cycles with the frame pin marking its first beat, so
+back-to-back frames need no idle beat. The request receiver counts request
+cycles between marks and tags a mark that comes fewer than 23 cycles after the
+previous one as an overrun, in the FIFO entry itself, so all three copies agree
+on it.
+
+Per bank and per slot the RMW pipeline absorbs up to 16 increments (every
+request of a slot can name the same two inputs), 2 speculative decrements and 4
+repair operations, 22 of the 30 or more cycles of a slot. The FIFO stops popping
+from the mark until the snapshot is loaded (5 cycles, about 4 request cycles),
+so 32 entries leave room for a whole slot of requests behind the stop.
+
+Clocks, resets and test
+-----------------------
+
+======================= ============================ ============================ =========================================
+clock                   source                       period                       what it clocks
+======================= ============================ ============================ =========================================
+``clk``                 pad ``clk``, west            7.2727 ns (func), 50 ns      everything not listed below, the 16 SRAM
+                                                     (shift)                      clock pins, the matcher
+``req_clk``             pad ``req_clk``, west        10 ns                        request capture, FIFO write side
+``pa_clk``, ``pb_clk``  pads, north and south        14.5454 ns                   peer capture, handoff write side
+``spi_sck``             pad, north                   50 ns                        SPI shift register
+``gnt_clk``,            generated, ``clk``/2 at      14.5454 ns                   the data and frame registers of that bus
+``cfg_clk``             those output ports
+======================= ============================ ============================ =========================================
+
+``req_clk``, ``pa_clk``, ``pb_clk`` and ``spi_sck`` are asynchronous to
+``clk``. Source-synchronous inputs are captured by flops beside their pads on
+short local trees, so that the 0.8 ns and 1.0 ns minimum input delays cover
+hold. Each transmit bus has a divider on ``clk`` whose output, after the test
+clock mux and a buffer, clocks that bus's data and frame registers and drives
+its clock pad. The port is therefore timed on the divided clock, with a full
+14.5 ns from a rising edge to the receiver's next rising edge. The transmit
+units take their words from ``clk`` registers, which is a synchronous handoff
+from a clock to its own divided clock. A half-period scheme cannot meet the
+7.3 ns configuration output delay.
+
+``rst_n`` asserts asynchronously and releases through a two-flop synchronizer
+in each domain. The resets of each domain, their reach and their minimum
+lengths are given in the interface specification. In test mode every domain
+clock, the two divided clocks included, is muxed to ``clk``, and the
+synchronized resets follow ``rst_n``.
+
+The modes are ``func`` and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
+``clk`` at 20 MHz). There are six scan chains, scan in on ``pa_data[5:0]`` and
+scan out on ``gnt_data[5:0]``, each passing through the matcher, which declares
+its scan ports in RTL. No chain ends on a synchronizer's first stage. All flops
+are positive-edge, so no lock-up latch is needed. Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``test_mode``, on register groups
+with one enable, such as the snapshot, the pointers and each bank's status
+rows.
+
+Levels
+------
+
+=========== ================ ============= ==================
+level       module           signoff name  instance
+=========== ================ ============= ==================
+top         ``katun_chip``   ``chip``
+partition   ``katun_match``  ``match``     ``u_core/u_match``
+=========== ================ ============= ==================
+
+The matcher is hardened because it is the congestion point. It holds the
+status matrix (16 x 16 x C bits), the class snapshot (256 x 4 bits), the
+pointers (2 x 16 x C x 4 bits) and the 32 arbiters, and talks to the rest only
+through the registered ports above. At 8 classes that is 2048 + 1024 + 1024 =
+4096 flops.
+
+Floorplan
+---------
+
+Pad ring
+~~~~~~~~
+
+Each side holds 20 pads of 80 um. A corner cell is 180 um, and the bond pads
+and the seal ring need 70 um each beyond it, so a side needs 20 x 80 + 2 x 320 =
+2240 um before the I/O fillers that separate supply pads. The pads sit on the
+sides as below (the order runs west to east on the north and south sides and
+south to north on the east and west sides).
+
+======= ============================================================= ======== =======
+side    signal pads                                                   supply   total
+======= ============================================================= ======== =======
+west    ``req_data[11:0]``, ``req_valid``, ``req_mark``, ``req_clk``,  2 + 2    20
+        ``clk``
+north   ``pa_data[5:0]``, ``pa_frame``, ``pa_clk``, ``spi_sck``,       4 + 2    20
+        ``spi_csn``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``alarm``
+south   ``pb_data[5:0]``, ``pb_frame``, ``pb_clk``, ``gnt_data[5:0]``, 2 + 2    20
+        ``gnt_frame``, ``gnt_clk``
+east    ``cfg_data[5:0]``, ``cfg_frame``, ``cfg_clk``, ``test_mode``,  4 + 6    20
+        ``scan_en``
+======= ============================================================= ======== =======
+
+The supply column gives core pads plus I/O pads: 12 core (VDD and VSS) and 12
+I/O (IOVDD and IOVSS) in all, with core and I/O pairs on every side.
+
+Core and die
+~~~~~~~~~~~~
+
+The die size follows from two bounds. The pad ring needs at least 2240 um on
+every side, plus the I/O fillers between supply pads. Utilization needs a core
+of (cells of both levels + SRAMs) / 0.52. Our estimate of the cells at
+synthesis was 0.60 to 0.70 mm2 over both levels plus 0.77 mm2 of SRAM
+(8 x 702.83 x 136.97 um), so 52% needs a core of 2.7 to 2.9 mm2. The height is
+then set by the pad ring and the width by utilization, for a core of about
+1.80 x 1.62 mm and a die of about 2.46 x 2.28 mm (aspect 1.08). The measured
+figures are in the runs table, and the floorplan generator derives the die
+from the synthesized cell area at each run.
+
+Macros
+~~~~~~
+
+::
+
+                  north pads
+     +--------------------------------------------------+-------+
+     | SRAM0          SRAM1        pins down (R0)       | keep- |
+     |   channel: banks 0 to 3                          |  out  |
+     | SRAM2          SRAM3        pins up (MX)         +-------+
+     |                                                          |
+     | req_rx,  |                                 | xchg_rx,    |
+     | clock    |        katun_match              | voter,      |  east
+     | root,    |        about 1.15 x 0.72 mm     | cfg_tx,     |  pads
+     | mbist    |                                 | spi_regs    |
+     |                                                          |
+     | SRAM6          SRAM7        pins down (R0)               |
+     |   channel: banks 4 to 7                        xchg_tx   |
+     | SRAM4          SRAM5        pins up (MX)                 |
+     +----------------------------------------------------------+
+                  south pads
+
+The SRAMs form two groups, north and south. In each group an outer strip of
+two SRAMs against the core edge faces an inner strip of two across a bank
+channel of about 120 um. All four macros' pins open into the channel, where the
+four banks' capture flops, ECC and RMW logic sit. A strip is 2 x 702.83 um plus
+a 40 um gap, 1.45 mm, so the north group and the 300 um keep-out need a core at
+least 1.75 mm wide. Banks reach the matcher through the channel ends, over
+status and operation buses of about 40 wires a bank.
+
+The 300 um square at the north-east core corner has no rows and a routing
+blockage on Metal1 to Metal5. North pad signals reach the core through the gap
+between the north group and the keep-out.
+
+The matcher sits in the center band between the groups. It is sized from its
+own cell area at synthesis at no more than 52%, because it is the congestion
+point. Its pins face the banks (status and operation buses on the north and
+south edges) and the voter (schedule and vote buses on the east edge). The
+request receiver and the clock root sit west of it beside the request and
+``clk`` pads, and the exchange, voter and configuration transmitter sit east of
+it toward the east and south-east pads.
+
+Power
+-----
+
+A core ring on TopMetal1 and TopMetal2 is fed by the core supply pads. A
+TopMetal1 (vertical) and TopMetal2 (horizontal) mesh covers the core, with
+Metal1 rails on the rows. Metal5 straps over each SRAM join its Metal4 ``VDD!``,
+``VDDARRAY!`` and ``VSS!`` pins to the mesh. The matcher brings its supplies up
+on TopMetal1 and the top's TopMetal2 straps join them. Where a TopMetal2 line
+is wider than 5 um and runs beside another for over 50 um, they stand 5 um
+apart (the kit's TM2.bR).
+
+The 3% static drop is shared as 2% at the top (pads to the matcher's pins and
+the top's cells) and 1% inside the matcher, at the full-load workload. At
+1.08 V that is 21.6 mV at the top and 10.8 mV in the matcher.
+
+Clock tree
+----------
+
+One tree from the west ``clk`` pad serves the top's flops, the 16 SRAM clock
+pins, the matcher's clock pin and the two forwarded-clock dividers on the south
+and east edges. A trunk runs east along the center band with branches into
+each bank channel, the matcher pin and the east logic. The matcher's own tree
+is about 1 ns, so its pin is tapped that much earlier than the top's flops.
+SRAM clock pins are aimed about 0.3 ns ahead of the flops around them, which
+helps the 5.4 ns read path and the SRAM input hold (0.4 ns at the fast corner,
+up to 1.0 ns at the slow), within the 0.6 ns skew limit.
+
+The insertion budget is 0.3 ns in the pad, 2.0 ns in the top's tree and 1.0 ns
+inside the matcher, 3.3 ns against the limit of 3.5 ns. IHP's fanout limit of 8
+holds on clock nets too, so a leaf buffer drives at most 8 sinks. Hold buffers
+must stay under 8% of standard-cell area, and the SRAM inputs will take most of
+them.
+
+Size
+----
+
+================================ ============================
+part                             estimate
+================================ ============================
+``katun_match``                  18,000 to 20,000 cells
+top, without the matcher         13,500 to 16,000 cells
+total                            about 32,000 to 36,000 cells
+================================ ============================
+
+The sizing parameter is the number of traffic classes. It sets the status
+matrix (16 x 16 x C bits), the pointers (2 x 16 x C) and the SRAM words in use
+(32 C of 256). It is set at the first synthesis to come nearest 32,000 cells in
+total, buffers and ties aside. The counts at each value tried are in the runs
+table.
