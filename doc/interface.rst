@@ -118,17 +118,16 @@ register is ``W[89:82]``. Example: a word with only ``W[0]`` set gives CRC
 ``0x07`` before the remaining 81 zero bits are shifted in.
 
 The grant frame of a slot carries the local schedule. Its first beat leaves on
-the first rising edge of ``gnt_clk`` after the schedule is made, 15 or 16 core
-cycles after the mark's pop. The configuration frame of a slot carries the
-voted schedule. Its first beat leaves on the first rising edge of ``cfg_clk``
-after the vote. Both buses send exactly one frame for each legal slot once the
+a rising edge of ``gnt_clk`` 16 or 17 core cycles after the mark's pop. The
+configuration frame of a slot carries the voted schedule. Its first beat leaves
+on a rising edge of ``cfg_clk`` 3 or 4 core cycles after the vote. Both buses send exactly one frame for each legal slot once the
 copy has finished its zero fill, and none before. Frames of consecutive slots
 may follow back to back.
 
 Vote
 ----
 
-The vote of a slot is taken 53 core cycles after the pop of its mark. A peer
+The vote of a slot is taken 54 core cycles after the pop of its mark. A peer
 frame takes part in the vote if it completed its handoff into ``clk`` in the
 12 cycles before the vote, and its CRC was good. The own vector always takes
 part. The voting rules, the effective entry and the repair are those of the
@@ -137,8 +136,8 @@ from the own entry, and a no-majority event when there is no majority. A vote
 with no valid peer sets the no-peer alarm and is sent with flag 1 set.
 
 The latency from the request clock edge that takes a mark to the first beat of
-that slot's configuration frame at the pins is at most 64 core cycles (60 by the
-plan's table).
+that slot's configuration frame at the pins is at most 64 core cycles (63 at
+worst phases by the plan's table).
 
 Start-up
 --------

@@ -268,26 +268,29 @@ worst phase. The limit is 64.
 ============================================================= ====== =======
 step                                                          cycles done by
 ============================================================= ====== =======
-mark written into the FIFO, Gray pointer through two
-synchronizer flops, pop registered (P)                         4      4
-bank pipelines drain, class snapshot loaded                   5      9
-four request-grant-accept iterations, two cycles each         8      17
-local schedule registered, first beat on the next CLK/2 edge  2      19
-14 more beats of 6 bits (80-bit vector, 2 flags, CRC-8)       28     47
+mark captured, FIFO write pointer through two synchronizer
+flops and one more stage, pop registered (P)                  4      4
+bank pipelines drain (``loc_start`` at P+4), class snapshot   2      6
+four request-grant-accept iterations, two cycles each,
+local schedule registered at P+14                             8      14
+handoff to the grant bus clock, first beat at P+16 or P+17    3      21
+14 more beats of 6 bits (80-bit vector, 2 flags, CRC-8)       28     49
 last beat captured at the receiver one forwarded period
-later, with pad and board                                     3      50
-handoff from the peer clock into ``clk``                      4      54
-peer closed the slot a cycle later, divider on the other
-phase                                                         2      56
-vote, registered (P+53)                                       1      57
-first configuration beat on the next CLK/2 edge               2      59
-clock insertion, clock-to-output and the 8 pF pad             1      60
+later, with pad and board                                     3      52
+handoff from the peer clock into ``clk``                      4      56
+peer closed the slot a cycle later                            1      57
+vote, registered (P+54)                                       1      58
+configuration word loaded, first beat at P+57 or P+58         4      62
+clock insertion, clock-to-output and the 8 pF pad             1      63
 ============================================================= ====== =======
 
-That leaves 4 cycles, so no step may grow. A third cycle per iteration would
-take all of them. The vote is taken at P+53. A peer frame counts only if its
-handoff into ``clk`` completed in cycles P+41 to P+52, a window of 12 cycles,
-so a late frame is dropped and can never be taken for the next slot.
+That leaves one cycle, so no step may grow. A third cycle per iteration, or a
+second cycle in the handoff to either forwarded clock, would break the limit.
+The handoff to a divided clock costs a cycle at one divider phase, because a
+word is handed over only on a ``clk`` edge at which the divided clock does not
+rise. The vote is taken at P+54. A peer frame counts only if its handoff into
+``clk`` completed in cycles P+42 to P+53, a window of 12 cycles, so a late
+frame is dropped and can never be taken for the next slot.
 
 Slot marks come from a 100 MHz bus, so consecutive marks are 23 or 24 request
 cycles apart (31.6 or 33.0 core cycles), 32 on average at full rate. A legal

@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it:
+ordinary operation, limits, errors and mode changes, and the budgets. Each
+finding below was shown with its failing case, and the plan was changed as
+stated. The test or run column names where the finding is covered; the card
+test is the three-copy test in tests/card, and its checks carry the finding's
+number.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - A peer that closes the slot a cycle late and has its divider on the
+       other phase finishes its frame at cycle 57, after a vote at 56. Both
+       peers are dropped and each chip drives its own schedule in ordinary
+       traffic.
+     - serious
+     - Latency table restated at worst phases with the peer's divider phase
+       in it. A peer frame counts only inside a fixed 12-cycle window before
+       the vote at P+53, so a late frame is never taken for the next slot.
+     - card test R1: phases swept, both peers valid at every vote, alarm
+       low, counters at zero
+   * - R2
+     - Copy C matched (0,0) in slot n and (1,0) in slot n+1. At vote n the
+       voted (1,0) decrement stopped at zero, and at vote n+1 the undo of
+       (1,0) brought it to 1. C then lost output 0 in every later slot.
+     - serious
+     - Counts are signed and a status bit means a count above zero, so an
+       undo cancels its decrement exactly. A voted decrement is dropped only
+       if it would go below zero with no own decrement on that pair waiting
+       for its vote.
+     - card test R2: wrong grant forced at slot n, one class and several,
+       counts equal after vote n+1
+   * - R3
+     - Taking every voted match as a first-iteration accept moved output 1's
+       pointer to 3 in the copy that lost, while the winners kept 0, so the
+       loser lost again later.
+     - serious
+     - Pointers never move speculatively. Every copy moves them from the
+       vote, with its own first-iteration flag where it agrees and the
+       first-iteration rule where it lost.
+     - card test R2/R3: pointers compared after repair, slots to agreement
+       reported and bounded
+   * - R4
+     - Under uniform load every pointer moves every slot, and a repair at the
+       vote overwrote the next slot's speculative move, so a copy that lost
+       stayed one slot behind for good.
+     - serious
+     - As R3, and vote updates take effect at a fixed point of the request
+       stream, after the next slot's iterations and before the snapshot after
+       that.
+     - card test R4: one pointer flop flipped at full rate, mismatches stop
+       within a few slots
+   * - R5
+     - A flipped status flop over a zero count made a decrement and its undo
+       fail to cancel when counts stopped at zero, leaving a permanent extra
+       count.
+     - serious
+     - Covered by the signed counts of R2.
+     - card test R5: status flop forced over an empty queue, drained, counts
+       equal
+   * - R6
+     - A bad CRC on one of six links split the views: B saw only A and B,
+       which differed, drove the output idle and undid a correct match, and
+       kept an extra count.
+     - serious
+     - A copy undoes a local match only when both peer vectors are valid and
+       agree against it. With one valid peer that differs the output is idle
+       and the local decrement stays. The split is counted as no majority.
+     - card test R6: one copy out of step and one CRC error, counts equal,
+       split recorded
+   * - R7
+     - Reset released to the three copies up to 2 cycles apart in mid-traffic
+       let one copy count a request that the others dropped.
+     - serious
+     - Start-up tied to the request stream: after its zero fill a copy sends
+       frames with a ready flag, the first slot k whose vote sees every valid
+       frame ready fixes the start, and counting begins after mark k+2.
+     - card test R7: release skewed by 0, 1 and 2 cycles over a slot, counts
+       equal, counters still
+   * - R8
+     - With the overrun rule applied after synchronization, marks 22 request
+       cycles apart measured 29 core cycles in one copy and 30 in the others,
+       so only one copy skipped the slot.
+     - serious
+     - The request receiver counts request cycles between marks and tags an
+       overrun in the FIFO entry, so every copy acts on the same tag.
+     - card test R8: spacings of 21 to 24 request cycles with phases swept
+   * - R9
+     - A 2.16 mm side leaves 1520 um between corners, room for 19 pads, and
+       the west and east sides have 20 each.
+     - serious
+     - Every side at least 2240 um plus supply-pad fillers. The pad ring sets
+       the height and utilization the width.
+     - chip floorplan run with all 20 pads named on every side, and the
+       pin-side check of the floorplan script in CI
+   * - R10
+     - A matcher footprint of 1.0 x 0.65 mm starts at 55 to 65%, because its
+       4,096 scan flops alone take 0.26 mm2.
+     - serious
+     - The matcher is sized from its own synthesized cell area at no more
+       than 52%, in a center band that the taller die allows.
+     - matcher synthesis at 8 classes, floorplan and placement, with
+       utilization recorded in runs/
+   * - R11
+     - With transmit data on ``clk``, a launch at the falling CLK/2 edge meets
+       the next rising ``cfg_clk`` 7.27 ns later, so 7.3 ns of output delay
+       fails before any path delay.
+     - serious
+     - The data and frame registers of each transmit bus are clocked by the
+       divided clock that drives its clock pad, so the port is timed over a
+       full 14.5 ns.
+     - timing of ``cfg_data`` and ``gnt_data`` in ``func`` at the slow corner,
+       with the report lines showing the 14.5 ns relationship
+   * - R12
+     - The latency table stopped at the launching edge and took the best
+       synchronizer phase, so the worst case was about 62 cycles, not 59.
+     - minor
+     - Table restated at worst phases with the pad path. The margin is 4
+       cycles and no step may grow.
+     - latency figure of the workload run and of the card test with phases
+       swept

@@ -1,0 +1,7 @@
+// Chip-wide sizing
+package katun_pkg;
+
+  // Traffic classes, planned 8, accepted 4 to 8
+  localparam int NCLASS = 8;
+
+endpackage
