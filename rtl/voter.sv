@@ -1,0 +1,525 @@
+// Per-output vote of the own grant vector against the two peer vectors, and the
+// repair that keeps this copy's counts and pointers on the voted schedule.
+// Local schedules wait in a two-entry buffer from loc_done until their vote has
+// been released. The vote registers the configuration word at once, queries the
+// matcher for repair classes, and once the next slot's schedule is in, hands
+// the undo and decrement operations to the banks and the pointer moves to the
+// matcher.
+module voter (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Local schedule
+  input  logic        loc_done,
+  input  logic [15:0] loc_valid,
+  input  logic [63:0] loc_input,
+  input  logic [47:0] loc_class,
+  input  logic [15:0] loc_first,
+
+  // Slot sequencer
+  input  logic        vote,
+  input  logic        counting,
+  output logic        all_ready,
+  output logic        busy,
+
+  // Peer receivers
+  input  logic        pa_done,
+  input  logic        pa_ok,
+  input  logic [81:0] pa_word,
+  input  logic        pb_done,
+  input  logic        pb_ok,
+  input  logic [81:0] pb_word,
+
+  // Matcher repair
+  output logic        vote_query,
+  output logic [63:0] vote_query_input,
+  input  logic [15:0] vote_class_valid,
+  input  logic [47:0] vote_class,
+  output logic        vote_move_valid,
+  output logic [15:0] vote_move,
+  output logic [63:0] vote_move_input,
+  output logic [47:0] vote_move_class,
+
+  // Bank operations
+  output logic [7:0]  op_valid,
+  output logic [63:0] op_addr,
+  output logic [23:0] op_kind,
+  input  logic [7:0]  op_full,
+
+  // Configuration transmitter
+  output logic        cfg_load,
+  output logic [81:0] cfg_word,
+
+  // Status and events
+  output logic        peer_a_valid,
+  output logic        peer_b_valid,
+  output logic [4:0]  ev_mismatch,
+  output logic [4:0]  ev_no_majority,
+  output logic [4:0]  ev_repairs,
+  output logic        ev_no_peer,
+  output logic        ev_peer_a_missing,
+  output logic        ev_peer_b_missing,
+  output logic        ev_slots
+);
+
+  // Schedule buffer
+
+  logic [1:0][15:0] entry_valid;
+  logic [1:0][63:0] entry_input;
+  logic [1:0][47:0] entry_class;
+  logic [1:0][15:0] entry_first;
+  logic             write_ptr;
+  logic             vote_ptr;
+  logic [1:0]       unvoted;
+  logic [63:0]      loc_input_masked;
+  logic             has_own;
+  logic             take_entry;
+
+  // Idle outputs are stored with input 0, as they are compared in the vote.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      loc_input_masked[4*j +: 4] = loc_valid[j] ? loc_input[4*j +: 4] : 4'd0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_input <= '0;
+      entry_class <= '0;
+      entry_first <= '0;
+      write_ptr <= 1'b0;
+    end else if (loc_done) begin
+      entry_valid[write_ptr] <= loc_valid;
+      entry_input[write_ptr] <= loc_input_masked;
+      entry_class[write_ptr] <= loc_class;
+      entry_first[write_ptr] <= loc_first;
+      write_ptr <= !write_ptr;
+    end
+  end
+
+  assign has_own = unvoted != 2'd0;
+  assign take_entry = vote && has_own;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote_ptr <= 1'b0;
+      unvoted <= 2'd0;
+    end else begin
+      if (take_entry) begin
+        vote_ptr <= !vote_ptr;
+      end
+      if (loc_done && !take_entry) begin
+        unvoted <= unvoted + 2'd1;
+      end else if (!loc_done && take_entry) begin
+        unvoted <= unvoted - 2'd1;
+      end
+    end
+  end
+
+  // Peer windows
+
+  // A good frame counts at a vote 1 to 12 cycles after its done. A bad frame
+  // closes the window, since the receiver now holds the bad word.
+  logic [3:0] pa_window;
+  logic [3:0] pb_window;
+  logic       pa_live;
+  logic       pb_live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pa_window <= 4'd0;
+      pb_window <= 4'd0;
+    end else begin
+      if (pa_done) begin
+        pa_window <= pa_ok ? 4'd12 : 4'd0;
+      end else if (pa_window != 4'd0) begin
+        pa_window <= pa_window - 4'd1;
+      end
+      if (pb_done) begin
+        pb_window <= pb_ok ? 4'd12 : 4'd0;
+      end else if (pb_window != 4'd0) begin
+        pb_window <= pb_window - 4'd1;
+      end
+    end
+  end
+
+  assign pa_live = pa_window != 4'd0;
+  assign pb_live = pb_window != 4'd0;
+
+  // Vote
+
+  logic [15:0]      queued_valid;
+  logic [63:0]      queued_input;
+  logic [47:0]      queued_class;
+  logic [15:0][4:0] own_key;
+  logic [15:0][4:0] pa_key;
+  logic [15:0][4:0] pb_key;
+  logic [15:0][4:0] voted_key;
+  logic [15:0][4:0] effective_key;
+  logic [15:0]      effective_valid_now;
+  logic [63:0]      effective_input_now;
+  logic [15:0]      mismatch;
+  logic [15:0]      no_majority;
+  logic [15:0]      differ_now;
+  logic             ready_now;
+
+  // The oldest schedule not yet voted. At a release it is the next slot's.
+  assign queued_valid = entry_valid[vote_ptr];
+  assign queued_input = entry_input[vote_ptr];
+  assign queued_class = entry_class[vote_ptr];
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic pa_pb;
+      logic own_pa;
+      logic own_pb;
+
+      own_key[j] = {queued_valid[j] && has_own, has_own ? queued_input[4*j +: 4] : 4'd0};
+      pa_key[j] = {pa_word[5*j+4], pa_word[5*j+4] ? pa_word[5*j +: 4] : 4'd0};
+      pb_key[j] = {pb_word[5*j+4], pb_word[5*j+4] ? pb_word[5*j +: 4] : 4'd0};
+      pa_pb = pa_key[j] == pb_key[j];
+      own_pa = own_key[j] == pa_key[j];
+      own_pb = own_key[j] == pb_key[j];
+
+      if (pa_live && pb_live) begin
+        voted_key[j] = pa_pb ? pa_key[j] : ((own_pa || own_pb) ? own_key[j] : 5'd0);
+        no_majority[j] = !pa_pb && !own_pa && !own_pb;
+      end else if (pa_live) begin
+        voted_key[j] = own_pa ? own_key[j] : 5'd0;
+        no_majority[j] = !own_pa;
+      end else if (pb_live) begin
+        voted_key[j] = own_pb ? own_key[j] : 5'd0;
+        no_majority[j] = !own_pb;
+      end else begin
+        voted_key[j] = own_key[j];
+        no_majority[j] = 1'b0;
+      end
+
+      // Only two agreeing peers move the copy off its own entry.
+      effective_key[j] = (pa_live && pb_live && pa_pb) ? pa_key[j] : own_key[j];
+      mismatch[j] = voted_key[j] != own_key[j];
+      differ_now[j] = effective_key[j] != own_key[j];
+    end
+  end
+
+  for (genvar j = 0; j < 16; j++) begin : g_effective
+    assign effective_valid_now[j] = effective_key[j][4];
+    assign effective_input_now[4*j +: 4] = effective_key[j][3:0];
+  end
+
+  assign ready_now = (!pa_live || pa_word[80] || pa_word[81]) && (!pb_live || pb_word[80] || pb_word[81]);
+
+  // Vote result
+
+  logic [15:0] effective_valid;
+  logic [63:0] effective_input;
+  logic [15:0] differ;
+  logic [79:0] voted_vector;
+  logic [15:0] mismatch_seen;
+  logic [15:0] no_majority_seen;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      voted_vector[5*j +: 5] = voted_key[j];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_word <= '0;
+      peer_a_valid <= 1'b0;
+      peer_b_valid <= 1'b0;
+      effective_valid <= '0;
+      effective_input <= '0;
+      differ <= '0;
+    end else if (vote) begin
+      cfg_word <= {!pa_live && !pb_live, counting, voted_vector};
+      peer_a_valid <= pa_live;
+      peer_b_valid <= pb_live;
+      effective_valid <= effective_valid_now;
+      effective_input <= effective_input_now;
+      differ <= differ_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_load <= 1'b0;
+      all_ready <= 1'b0;
+      mismatch_seen <= '0;
+      no_majority_seen <= '0;
+    end else begin
+      cfg_load <= vote;
+      all_ready <= vote && ready_now;
+      mismatch_seen <= vote ? mismatch : 16'd0;
+      no_majority_seen <= vote ? no_majority : 16'd0;
+    end
+  end
+
+  // Events
+
+  // Every event is counted one cycle after cfg_load, from the vote registers.
+  logic [4:0] mismatch_count;
+  logic [4:0] no_majority_count;
+  logic [4:0] repair_count;
+
+  voter_popcount u_mismatch_count (
+    .bits  (mismatch_seen),
+    .count (mismatch_count)
+  );
+
+  voter_popcount u_no_majority_count (
+    .bits  (no_majority_seen),
+    .count (no_majority_count)
+  );
+
+  voter_popcount u_repair_count (
+    .bits  (differ),
+    .count (repair_count)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_slots <= 1'b0;
+      ev_no_peer <= 1'b0;
+      ev_peer_a_missing <= 1'b0;
+      ev_peer_b_missing <= 1'b0;
+      ev_mismatch <= 5'd0;
+      ev_no_majority <= 5'd0;
+      ev_repairs <= 5'd0;
+    end else begin
+      ev_slots <= cfg_load;
+      ev_no_peer <= cfg_load && cfg_word[81];
+      ev_peer_a_missing <= cfg_load && !peer_a_valid;
+      ev_peer_b_missing <= cfg_load && !peer_b_valid;
+      ev_mismatch <= mismatch_count;
+      ev_no_majority <= no_majority_count;
+      ev_repairs <= cfg_load ? repair_count : 5'd0;
+    end
+  end
+
+  // Release and class query
+
+  // The query goes out right after the vote when the next slot's schedule is
+  // already buffered, and otherwise right after that schedule's loc_done.
+  logic next_present;
+  logic await_next;
+  logic query_fire;
+  logic query_wait;
+  logic release_now;
+
+  assign next_present = unvoted == 2'd2 || loc_done;
+  assign query_fire = (take_entry && next_present) || (await_next && loc_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      await_next <= 1'b0;
+      vote_query <= 1'b0;
+      query_wait <= 1'b0;
+      release_now <= 1'b0;
+    end else begin
+      if (vote) begin
+        await_next <= take_entry && !next_present;
+      end else if (loc_done) begin
+        await_next <= 1'b0;
+      end
+      vote_query <= query_fire;
+      query_wait <= vote_query;
+      release_now <= query_wait;
+    end
+  end
+
+  assign vote_query_input = effective_input;
+
+  // Repair operations
+
+  // The voted entry sits at !vote_ptr and the next slot's at vote_ptr.
+  logic [15:0] held_valid;
+  logic [47:0] held_class;
+  logic [15:0] held_first;
+  logic [15:0] mark;
+  logic [15:0] repair;
+  logic [15:0] waiting_hit;
+  logic [15:0] floor_hit;
+  logic [15:0] undo_now;
+  logic [15:0] decrement_now;
+  logic [15:0] move_now;
+  logic [47:0] move_class_now;
+  logic [15:0] decrement_floor;
+  logic [47:0] move_class;
+  logic [63:0] move_input;
+  logic        held_entry;
+
+  assign held_valid = entry_valid[!vote_ptr];
+  assign held_class = entry_class[!vote_ptr];
+  assign held_first = entry_first[!vote_ptr];
+
+  // A mark from the previous release names an own decrement that a repair
+  // has already used, so that entry is redone even where the entries agree.
+  assign repair = differ | mark;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      logic [2:0] class_pick;
+      logic       redo;
+      logic [2:0] redo_class;
+
+      // A marked entry that the vote confirms is undone first, so its own
+      // class is above zero again when the floor decrement lands. The query
+      // ran before that undo, so the highest class is taken over both.
+      redo = mark[j] && !differ[j];
+      redo_class = vote_class_valid[j] && vote_class[3*j +: 3] > held_class[3*j +: 3] ? vote_class[3*j +: 3] : held_class[3*j +: 3];
+
+      waiting_hit[j] = differ[j] && effective_valid[j] && queued_valid[j] && queued_input[4*j +: 4] == effective_input[4*j +: 4];
+      floor_hit[j] = repair[j] && effective_valid[j] && !waiting_hit[j] && (vote_class_valid[j] || redo);
+      undo_now[j] = repair[j] && held_valid[j];
+      decrement_now[j] = waiting_hit[j] || floor_hit[j];
+      class_pick = waiting_hit[j] ? queued_class[3*j +: 3] : redo ? redo_class : vote_class[3*j +: 3];
+      move_now[j] = repair[j] ? decrement_now[j] : held_valid[j] && held_first[j];
+      move_class_now[3*j +: 3] = repair[j] ? class_pick : held_class[3*j +: 3];
+    end
+  end
+
+  // The next vote can come while these operations still drain under op_full,
+  // so the release keeps its own copy of the inputs and of the entry to undo.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark <= '0;
+      decrement_floor <= '0;
+      move_class <= '0;
+      move_input <= '0;
+      held_entry <= 1'b0;
+      vote_move <= '0;
+      vote_move_valid <= 1'b0;
+    end else begin
+      if (release_now) begin
+        mark <= waiting_hit;
+        decrement_floor <= floor_hit;
+        move_class <= move_class_now;
+        move_input <= effective_input;
+        held_entry <= !vote_ptr;
+        vote_move <= move_now;
+      end
+      vote_move_valid <= release_now;
+    end
+  end
+
+  assign vote_move_input = move_input;
+  assign vote_move_class = move_class;
+
+  // Operation phases
+
+  // Local decrements go first, then undos, then voted decrements, so that an
+  // undo always reaches its bank before a floor decrement of the same pair.
+  // The phase is chosen from the masks before this cycle's takes, to keep the
+  // bank ports out of its path, so a phase ends with one idle cycle.
+  logic [15:0] local_pending;
+  logic [15:0] undo_pending;
+  logic [15:0] decrement_pending;
+  logic [15:0] local_next;
+  logic [15:0] undo_next;
+  logic [15:0] decrement_next;
+  logic [15:0] local_held;
+  logic [15:0] undo_held;
+  logic        phase_local;
+  logic        phase_undo;
+  logic        phase_decrement;
+  logic [15:0] taken;
+  logic [7:0][15:0] bank_taken;
+  logic        local_entry;
+  logic        undo_entry;
+  logic        use_local;
+  logic        use_undo;
+  logic [1:0]  source_from;
+  logic [63:0] source_input;
+  logic [47:0] source_class;
+  logic [15:0] source_pending;
+  logic [15:0] source_floor;
+
+  always_comb begin
+    taken = '0;
+    for (int b = 0; b < 8; b++) begin
+      taken = taken | bank_taken[b];
+    end
+  end
+
+  assign local_held = loc_done ? loc_valid : local_pending;
+  assign undo_held = release_now ? undo_now : undo_pending;
+  assign local_next = loc_done ? loc_valid : local_pending & ~(phase_local ? taken : 16'd0);
+  assign undo_next = release_now ? undo_now : undo_pending & ~(phase_undo ? taken : 16'd0);
+  assign decrement_next = release_now ? decrement_now : decrement_pending & ~(phase_decrement ? taken : 16'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_pending <= '0;
+      undo_pending <= '0;
+      decrement_pending <= '0;
+      phase_local <= 1'b0;
+      phase_undo <= 1'b0;
+      phase_decrement <= 1'b0;
+    end else begin
+      local_pending <= local_next;
+      undo_pending <= undo_next;
+      decrement_pending <= decrement_next;
+      phase_local <= use_local;
+      phase_undo <= use_undo;
+      phase_decrement <= !use_local && !use_undo;
+    end
+  end
+
+  // The source of each phase is selected one-hot from registers.
+  assign local_entry = loc_done ? write_ptr : !write_ptr;
+  assign undo_entry = release_now ? !vote_ptr : held_entry;
+  assign use_local = |local_held;
+  assign use_undo = !use_local && |undo_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_from <= 2'd0;
+    end else begin
+      source_from[0] <= (use_local && !local_entry) || (use_undo && !undo_entry);
+      source_from[1] <= (use_local && local_entry) || (use_undo && undo_entry);
+    end
+  end
+
+  assign source_input = ({64{source_from[0]}} & entry_input[0]) | ({64{source_from[1]}} & entry_input[1]) | ({64{phase_decrement}} & move_input);
+  assign source_class = ({48{source_from[0]}} & entry_class[0]) | ({48{source_from[1]}} & entry_class[1]) | ({48{phase_decrement}} & move_class);
+
+  assign source_floor = phase_decrement ? decrement_floor : 16'd0;
+
+  always_comb begin
+    source_pending = '0;
+    if (phase_local) begin
+      source_pending = local_pending;
+    end
+    if (phase_undo) begin
+      source_pending = undo_pending;
+    end
+    if (phase_decrement) begin
+      source_pending = decrement_pending;
+    end
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_port
+    voter_op_port #(
+      .BANK (3'(b))
+    ) u_port (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .pending    (source_pending),
+      .pair_input (source_input),
+      .pair_class (source_class),
+      .floor      (source_floor),
+      .undo       (phase_undo),
+      .op_full    (op_full[b]),
+      .taken      (bank_taken[b]),
+      .op_valid   (op_valid[b]),
+      .op_addr    (op_addr[8*b +: 8]),
+      .op_kind    (op_kind[3*b +: 3])
+    );
+  end
+
+  assign busy = |local_pending || |undo_pending || |decrement_pending || |op_valid || vote_move_valid || vote_query || query_wait || release_now;
+
+endmodule

@@ -1,0 +1,990 @@
+// Unit testbench of the voter, checked against a reference of the vote and repair rules
+`timescale 1ns / 1ps
+
+module voter_tb;
+
+  localparam real CLK_PERIOD = 7.2727;
+  localparam int MAX_SLOTS = 64;
+  localparam int WATCHDOG_CYCLES = 100000;
+  localparam int NONE = -1;
+
+  // Clock, reset and cycle count
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+  int   passed = 0;
+  int   failed = 0;
+
+  always #(CLK_PERIOD / 2.0) clk = !clk;
+
+  // Ports
+
+  logic        loc_done = 1'b0;
+  logic [15:0] loc_valid = '0;
+  logic [63:0] loc_input = '0;
+  logic [47:0] loc_class = '0;
+  logic [15:0] loc_first = '0;
+  logic        vote = 1'b0;
+  logic        counting = 1'b0;
+  logic        pa_done = 1'b0;
+  logic        pa_ok = 1'b0;
+  logic [81:0] pa_word = '0;
+  logic        pb_done = 1'b0;
+  logic        pb_ok = 1'b0;
+  logic [81:0] pb_word = '0;
+  logic [15:0] vote_class_valid = '0;
+  logic [47:0] vote_class = '0;
+  logic [7:0]  op_full = '0;
+  wire         all_ready;
+  wire         busy;
+  wire         vote_query;
+  wire  [63:0] vote_query_input;
+  wire         vote_move_valid;
+  wire  [15:0] vote_move;
+  wire  [63:0] vote_move_input;
+  wire  [47:0] vote_move_class;
+  wire  [7:0]  op_valid;
+  wire  [63:0] op_addr;
+  wire  [23:0] op_kind;
+  wire         cfg_load;
+  wire  [81:0] cfg_word;
+  wire         peer_a_valid;
+  wire         peer_b_valid;
+  wire  [4:0]  ev_mismatch;
+  wire  [4:0]  ev_no_majority;
+  wire  [4:0]  ev_repairs;
+  wire         ev_no_peer;
+  wire         ev_peer_a_missing;
+  wire         ev_peer_b_missing;
+  wire         ev_slots;
+
+  voter dut (.*);
+
+  // Checks
+
+  string test_name = "";
+
+  function automatic void check(bit ok, string what);
+    if (ok) begin
+      passed++;
+    end else begin
+      failed++;
+      if (failed <= 40) begin
+        $display("FAIL %s, cycle %0d: %s", test_name, cycle, what);
+      end
+    end
+  endfunction
+
+  task automatic goto(int n);
+    while (cycle < n) begin
+      @(posedge clk);
+      #1;
+    end
+  endtask
+
+  // Slot descriptions
+
+  // A peer frame is placed by the number of cycles from its done to the vote,
+  // and NONE leaves it out.
+  int          slot_start[MAX_SLOTS];
+  bit          slot_votes[MAX_SLOTS];
+  int          slot_loc_at[MAX_SLOTS];
+  bit          slot_counting[MAX_SLOTS];
+  bit   [15:0] own_valid[MAX_SLOTS];
+  bit   [3:0]  own_input[MAX_SLOTS][16];
+  bit   [2:0]  own_class[MAX_SLOTS][16];
+  bit   [15:0] own_first[MAX_SLOTS];
+  int          pa_offset[MAX_SLOTS];
+  int          pb_offset[MAX_SLOTS];
+  bit          pa_good[MAX_SLOTS];
+  bit          pb_good[MAX_SLOTS];
+  bit   [81:0] pa_frame[MAX_SLOTS];
+  bit   [81:0] pb_frame[MAX_SLOTS];
+
+  // Bench-side status of the matcher: highest class with its bit set
+  bit   [7:0]  status_table[16][16];
+  bit          backpressure = 1'b0;
+  int          full_percent = 50;
+  int          stall_from = NONE;
+  int          stall_until = NONE;
+
+  function automatic bit [81:0] own_word(int k, bit [1:0] flags);
+    bit [81:0] word;
+    word = '0;
+    for (int j = 0; j < 16; j++) begin
+      if (own_valid[k][j]) begin
+        word[5*j +: 5] = {1'b1, own_input[k][j]};
+      end
+    end
+    word[81:80] = flags;
+    return word;
+  endfunction
+
+  function automatic void random_schedule(int k, int percent);
+    int order[16];
+    for (int i = 0; i < 16; i++) begin
+      order[i] = i;
+    end
+    for (int i = 15; i > 0; i--) begin
+      int pick;
+      int swap;
+      pick = $urandom_range(i, 0);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    own_valid[k] = '0;
+    own_first[k] = '0;
+    for (int j = 0; j < 16; j++) begin
+      own_valid[k][j] = $urandom_range(99, 0) < percent;
+      own_input[k][j] = 4'(order[j]);
+      own_class[k][j] = 3'($urandom_range(7, 0));
+      own_first[k][j] = $urandom_range(1, 0) == 1;
+    end
+  endfunction
+
+  // Change the entry of output j to another value
+  function automatic bit [81:0] alter(bit [81:0] word, int j);
+    bit [4:0] entry;
+    bit [4:0] changed;
+    entry = word[5*j +: 5];
+    changed = entry;
+    while (changed == entry) begin
+      changed = 5'($urandom_range(31, 0));
+      if (!changed[4]) begin
+        changed = 5'd0;
+      end
+    end
+    word[5*j +: 5] = changed;
+    return word;
+  endfunction
+
+  function automatic int highest_class(int i, int j);
+    for (int c = 7; c >= 0; c--) begin
+      if (status_table[i][j][c]) begin
+        return c;
+      end
+    end
+    return NONE;
+  endfunction
+
+  // Reference model
+
+  int          exp_ops[3][8][256];
+  int          obs_ops[3][8][256];
+  bit          loc_seen[MAX_SLOTS];
+  bit          vote_seen[MAX_SLOTS];
+  bit          released[MAX_SLOTS];
+  int          loc_cycle[MAX_SLOTS];
+  int          vote_cycle[MAX_SLOTS];
+  bit   [15:0] mark[MAX_SLOTS];
+  bit   [15:0] eff_valid[MAX_SLOTS];
+  bit   [3:0]  eff_input[MAX_SLOTS][16];
+  bit   [15:0] differ[MAX_SLOTS];
+  int          pa_last = NONE;
+  int          pb_last = NONE;
+  bit          pa_last_ok = 1'b0;
+  bit          pb_last_ok = 1'b0;
+  bit   [81:0] pa_last_word = '0;
+  bit   [81:0] pb_last_word = '0;
+  bit          hold_active = 1'b0;
+  int          hold_from = 0;
+  int          floor_ops = 0;
+  int          waiting_ops = 0;
+  int          undo_ops = 0;
+  int          marked_agree = 0;
+  int          expected_total = 0;
+  int          draining_votes = 0;
+  int          observed_total = 0;
+
+  typedef struct {
+    int        due;
+    bit [81:0] word;
+    bit        ready;
+    bit        a_valid;
+    bit        b_valid;
+  } cfg_expect_t;
+
+  typedef struct {
+    int       due;
+    bit [4:0] mismatch;
+    bit [4:0] no_majority;
+    bit [4:0] repairs;
+    bit       no_peer;
+    bit       a_missing;
+    bit       b_missing;
+  } event_expect_t;
+
+  typedef struct {
+    int         earliest;
+    int         latest;
+    bit [15:0]  mask;
+    bit [63:0]  inputs;
+    bit [47:0]  classes;
+  } move_expect_t;
+
+  cfg_expect_t   cfg_queue[$];
+  event_expect_t event_queue[$];
+  move_expect_t  move_queue[$];
+
+  function automatic bit [4:0] own_key(int k, int j);
+    return own_valid[k][j] ? {1'b1, own_input[k][j]} : 5'd0;
+  endfunction
+
+  function automatic bit [4:0] peer_key(bit [81:0] word, int j);
+    return word[5*j+4] ? word[5*j +: 5] : 5'd0;
+  endfunction
+
+  function automatic void add_op(int kind, bit [3:0] input_port, int j, bit [2:0] class_number);
+    exp_ops[kind][input_port[3:1]][{input_port[0], 4'(j), class_number}]++;
+    expected_total++;
+  endfunction
+
+  function automatic void ref_release(int k, int release_cycle);
+    move_expect_t move;
+    move.earliest = release_cycle + 1;
+    move.latest = release_cycle + 10;
+    move.mask = '0;
+    move.inputs = '0;
+    move.classes = '0;
+    mark[k+1] = '0;
+    for (int j = 0; j < 16; j++) begin
+      bit repair;
+      bit [4:0] own;
+      own = own_key(k, j);
+      repair = differ[k][j] || mark[k][j];
+      if (!repair) begin
+        if (own_valid[k][j] && own_first[k][j]) begin
+          move.mask[j] = 1'b1;
+          move.inputs[4*j +: 4] = own_input[k][j];
+          move.classes[3*j +: 3] = own_class[k][j];
+        end
+      end else begin
+        if (mark[k][j] && !differ[k][j]) begin
+          marked_agree++;
+        end
+        if (own_valid[k][j]) begin
+          add_op(1, own_input[k][j], j, own_class[k][j]);
+          undo_ops++;
+        end
+        if (eff_valid[k][j]) begin
+          if (differ[k][j] && own_valid[k+1][j] && own_input[k+1][j] == eff_input[k][j]) begin
+            add_op(0, eff_input[k][j], j, own_class[k+1][j]);
+            mark[k+1][j] = 1'b1;
+            move.mask[j] = 1'b1;
+            move.inputs[4*j +: 4] = eff_input[k][j];
+            move.classes[3*j +: 3] = own_class[k+1][j];
+            waiting_ops++;
+          end else if (highest_class(eff_input[k][j], j) != NONE) begin
+            add_op(2, eff_input[k][j], j, 3'(highest_class(eff_input[k][j], j)));
+            move.mask[j] = 1'b1;
+            move.inputs[4*j +: 4] = eff_input[k][j];
+            move.classes[3*j +: 3] = 3'(highest_class(eff_input[k][j], j));
+            floor_ops++;
+          end
+        end
+      end
+    end
+    move_queue.push_back(move);
+    released[k] = 1'b1;
+  endfunction
+
+  function automatic void ref_loc_done(int k, int sample);
+    loc_seen[k] = 1'b1;
+    loc_cycle[k] = sample;
+    for (int j = 0; j < 16; j++) begin
+      if (own_valid[k][j]) begin
+        add_op(0, own_input[k][j], j, own_class[k][j]);
+      end
+    end
+    hold_active = 1'b0;
+    if (k > 0 && vote_seen[k-1] && !released[k-1]) begin
+      ref_release(k - 1, sample);
+    end
+  endfunction
+
+  function automatic void ref_vote(int k, int sample);
+    bit a_live;
+    bit b_live;
+    bit [79:0] voted;
+    int mismatches;
+    int no_majority;
+    int repairs;
+    cfg_expect_t cfg;
+    event_expect_t events;
+
+    a_live = pa_last != NONE && pa_last_ok && sample - pa_last >= 1 && sample - pa_last <= 12;
+    b_live = pb_last != NONE && pb_last_ok && sample - pb_last >= 1 && sample - pb_last <= 12;
+    mismatches = 0;
+    no_majority = 0;
+    repairs = 0;
+    for (int j = 0; j < 16; j++) begin
+      bit [4:0] own;
+      bit [4:0] a;
+      bit [4:0] b;
+      bit [4:0] result;
+      bit [4:0] effective;
+      own = own_key(k, j);
+      a = peer_key(pa_last_word, j);
+      b = peer_key(pb_last_word, j);
+      result = own;
+      if (a_live && b_live) begin
+        if (a == b) begin
+          result = a;
+        end else if (own == a || own == b) begin
+          result = own;
+        end else begin
+          result = 5'd0;
+          no_majority++;
+        end
+      end else if (a_live || b_live) begin
+        if (own != (a_live ? a : b)) begin
+          result = 5'd0;
+          no_majority++;
+        end
+      end
+      effective = (a_live && b_live && a == b) ? a : own;
+      voted[5*j +: 5] = result;
+      mismatches += int'(result != own);
+      repairs += int'(effective != own);
+      eff_valid[k][j] = effective[4];
+      eff_input[k][j] = effective[3:0];
+      differ[k][j] = effective != own;
+    end
+
+    cfg.due = sample + 1;
+    cfg.word = {!a_live && !b_live, slot_counting[k], voted};
+    cfg.ready = (!a_live || pa_last_word[80] || pa_last_word[81]) && (!b_live || pb_last_word[80] || pb_last_word[81]);
+    cfg.a_valid = a_live;
+    cfg.b_valid = b_live;
+    cfg_queue.push_back(cfg);
+
+    events.due = sample + 2;
+    events.mismatch = 5'(mismatches);
+    events.no_majority = 5'(no_majority);
+    events.repairs = 5'(repairs);
+    events.no_peer = !a_live && !b_live;
+    events.a_missing = !a_live;
+    events.b_missing = !b_live;
+    event_queue.push_back(events);
+
+    check(loc_seen[k], "bench setup: loc_done after its own vote");
+    vote_seen[k] = 1'b1;
+    vote_cycle[k] = sample;
+    if (observed_total < expected_total) begin
+      draining_votes++;
+    end
+    if (loc_seen[k+1]) begin
+      ref_release(k, sample > loc_cycle[k+1] ? sample : loc_cycle[k+1]);
+    end else begin
+      hold_active = 1'b1;
+      hold_from = sample + 1;
+    end
+  endfunction
+
+  // Matcher stand-in, bank model and monitors
+
+  int          query_answer_at = NONE;
+  bit   [63:0] query_inputs = '0;
+  bit          prev_valid[8];
+  bit          prev_full[8];
+  bit   [7:0]  prev_addr[8];
+  bit   [2:0]  prev_kind[8];
+  int          queries = 0;
+  int          delayed_starts = 0;
+
+  bit trace = 1'b0;
+  initial trace = $test$plusargs("trace");
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    if (trace && rst_n) begin
+      $display("%0d %s: loc_done %b vote %b busy %b query %b move %b op_valid %b op_full %b", cycle, test_name, loc_done, vote, busy, vote_query, vote_move_valid, op_valid, op_full);
+    end
+
+    // The answer is on vote_class two cycles after the query, junk otherwise.
+    if (cycle == query_answer_at) begin
+      for (int j = 0; j < 16; j++) begin
+        int c;
+        c = highest_class(query_inputs[4*j +: 4], j);
+        vote_class_valid[j] <= c != NONE;
+        vote_class[3*j +: 3] <= c == NONE ? 3'($urandom_range(7, 0)) : 3'(c);
+      end
+    end else begin
+      vote_class_valid <= 16'($urandom);
+      vote_class <= {16'($urandom), 32'($urandom)};
+    end
+    if (rst_n && vote_query) begin
+      query_answer_at = cycle + 1;
+      query_inputs = vote_query_input;
+      queries++;
+    end
+
+    // Nothing is handed over while a vote waits for its release. Operations
+    // of the previous release may still drain under backpressure.
+    if (rst_n && hold_active && cycle >= hold_from) begin
+      check(observed_total <= expected_total, "bank operation before the release");
+      check(!vote_move_valid || move_queue.size() != 0, "pointer move before the release");
+      check(!busy || observed_total != expected_total, "busy while waiting for the release");
+    end
+
+    // Bank queues
+    if (rst_n) begin
+      for (int b = 0; b < 8; b++) begin
+        bit [7:0] addr;
+        bit [2:0] kind;
+        addr = op_addr[8*b +: 8];
+        kind = op_kind[3*b +: 3];
+        if (prev_valid[b] && prev_full[b]) begin
+          check(op_valid[b] && addr == prev_addr[b] && kind == prev_kind[b], $sformatf("bank %0d dropped or changed an operation held by op_full", b));
+        end
+        if (op_valid[b]) begin
+          check(kind <= 3'd2, $sformatf("bank %0d operation kind %0d", b, kind));
+        end
+        if (op_valid[b] && !op_full[b] && kind <= 3'd2) begin
+          obs_ops[kind][b][addr]++;
+          observed_total++;
+        end
+        prev_valid[b] = op_valid[b];
+        prev_full[b] = op_full[b];
+        prev_addr[b] = addr;
+        prev_kind[b] = kind;
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      op_full[b] <= (backpressure && $urandom_range(99, 0) < full_percent) || (cycle >= stall_from && cycle < stall_until);
+    end
+
+    // Configuration word
+    if (rst_n && cfg_load) begin
+      if (cfg_queue.size() == 0) begin
+        check(1'b0, "cfg_load without a vote");
+      end else begin
+        cfg_expect_t cfg;
+        cfg = cfg_queue.pop_front();
+        check(cycle == cfg.due, $sformatf("cfg_load in cycle %0d, expected %0d", cycle, cfg.due));
+        check(cfg_word == cfg.word, $sformatf("cfg_word %h, expected %h", cfg_word, cfg.word));
+        check(all_ready == cfg.ready, "all_ready");
+        check(peer_a_valid == cfg.a_valid && peer_b_valid == cfg.b_valid, "peer valid status");
+      end
+    end else if (rst_n) begin
+      check(!all_ready, "all_ready without cfg_load");
+    end
+
+    // Event counts
+    if (rst_n) begin
+      event_expect_t events;
+      events = '{due: 0, mismatch: 0, no_majority: 0, repairs: 0, no_peer: 0, a_missing: 0, b_missing: 0};
+      if (event_queue.size() > 0 && event_queue[0].due == cycle) begin
+        events = event_queue.pop_front();
+      end
+      check(ev_slots == (events.due != 0), "ev_slots");
+      check(ev_mismatch == events.mismatch, $sformatf("ev_mismatch %0d, expected %0d", ev_mismatch, events.mismatch));
+      check(ev_no_majority == events.no_majority, $sformatf("ev_no_majority %0d, expected %0d", ev_no_majority, events.no_majority));
+      check(ev_repairs == events.repairs, $sformatf("ev_repairs %0d, expected %0d", ev_repairs, events.repairs));
+      check(ev_no_peer == events.no_peer, "ev_no_peer");
+      check(ev_peer_a_missing == events.a_missing && ev_peer_b_missing == events.b_missing, "ev_peer_x_missing");
+    end
+
+    // Pointer moves
+    if (rst_n && vote_move_valid) begin
+      if (move_queue.size() == 0) begin
+        check(1'b0, "pointer move without a release");
+      end else begin
+        move_expect_t move;
+        move = move_queue.pop_front();
+        check(cycle >= move.earliest && cycle <= move.latest, $sformatf("pointer moves in cycle %0d, expected %0d to %0d", cycle, move.earliest, move.latest));
+        check(vote_move == move.mask, $sformatf("vote_move %h, expected %h", vote_move, move.mask));
+        for (int j = 0; j < 16; j++) begin
+          if (move.mask[j]) begin
+            check(vote_move_input[4*j +: 4] == move.inputs[4*j +: 4] && vote_move_class[3*j +: 3] == move.classes[3*j +: 3], $sformatf("move of output %0d", j));
+          end
+        end
+      end
+    end
+  end
+
+  // Slot driver
+
+  // One process drives every slot, cycle by cycle. loc_start is modelled at
+  // start + 4 or once busy is low, loc_done follows it by 10 cycles, and the
+  // vote comes at start + 54. Each pulse is driven in the cycle before the
+  // edge that samples it.
+  task automatic drive_slots(int count, int stop_at);
+    int  loc_at[MAX_SLOTS];
+    bit  finished;
+
+    for (int k = 0; k <= count; k++) begin
+      loc_at[k] = slot_loc_at[k];
+    end
+    finished = 1'b0;
+    while (stop_at == NONE ? !finished : cycle < stop_at) begin
+      int next;
+      next = cycle + 1;
+      loc_done = 1'b0;
+      vote = 1'b0;
+      counting = 1'b0;
+      pa_done = 1'b0;
+      pa_ok = 1'b0;
+      pb_done = 1'b0;
+      pb_ok = 1'b0;
+      loc_valid = 16'($urandom);
+      loc_input = {32'($urandom), 32'($urandom)};
+      loc_class = {16'($urandom), 32'($urandom)};
+      loc_first = 16'($urandom);
+      finished = 1'b1;
+
+      for (int k = 0; k <= count; k++) begin
+        int vote_at;
+        vote_at = slot_start[k] + 54;
+
+        if (loc_at[k] == NONE && cycle >= slot_start[k] + 3 && (k == 0 || loc_at[k-1] != NONE)) begin
+          if (!busy) begin
+            loc_at[k] = next + 10;
+          end else if (cycle == slot_start[k] + 3) begin
+            delayed_starts++;
+          end
+        end
+        if (loc_at[k] == next) begin
+          loc_done = 1'b1;
+          loc_valid = own_valid[k];
+          loc_first = own_first[k];
+          for (int j = 0; j < 16; j++) begin
+            loc_input[4*j +: 4] = own_valid[k][j] ? own_input[k][j] : 4'($urandom);
+            loc_class[3*j +: 3] = own_class[k][j];
+          end
+          ref_loc_done(k, next);
+        end
+
+        if (slot_votes[k]) begin
+          if (pa_offset[k] != NONE && vote_at - pa_offset[k] == next) begin
+            pa_done = 1'b1;
+            pa_ok = pa_good[k];
+            pa_word = pa_frame[k];
+            pa_last = next;
+            pa_last_ok = pa_good[k];
+            pa_last_word = pa_frame[k];
+          end
+          if (pb_offset[k] != NONE && vote_at - pb_offset[k] == next) begin
+            pb_done = 1'b1;
+            pb_ok = pb_good[k];
+            pb_word = pb_frame[k];
+            pb_last = next;
+            pb_last_ok = pb_good[k];
+            pb_last_word = pb_frame[k];
+          end
+          if (vote_at == next) begin
+            vote = 1'b1;
+            counting = slot_counting[k];
+            ref_vote(k, next);
+          end
+        end
+
+        if (loc_at[k] == NONE || loc_at[k] >= next || (slot_votes[k] && vote_at >= next)) begin
+          finished = 1'b0;
+        end
+      end
+      goto(next);
+    end
+  endtask
+
+  // Test sequencing
+
+  task automatic reset_all();
+    rst_n = 1'b0;
+    backpressure = 1'b0;
+    stall_from = NONE;
+    stall_until = NONE;
+    hold_active = 1'b0;
+    pa_last = NONE;
+    pb_last = NONE;
+    pa_last_ok = 1'b0;
+    pb_last_ok = 1'b0;
+    pa_word = '0;
+    pb_word = '0;
+    cfg_queue.delete();
+    event_queue.delete();
+    move_queue.delete();
+    query_answer_at = NONE;
+    for (int k = 0; k < MAX_SLOTS; k++) begin
+      loc_seen[k] = 1'b0;
+      vote_seen[k] = 1'b0;
+      released[k] = 1'b0;
+      mark[k] = '0;
+      slot_votes[k] = 1'b1;
+      slot_loc_at[k] = NONE;
+      slot_counting[k] = 1'b0;
+      pa_offset[k] = NONE;
+      pb_offset[k] = NONE;
+      pa_good[k] = 1'b1;
+      pb_good[k] = 1'b1;
+      own_valid[k] = '0;
+    end
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int a = 0; a < 256; a++) begin
+          exp_ops[kind][b][a] = 0;
+          obs_ops[kind][b][a] = 0;
+        end
+      end
+    end
+    expected_total = 0;
+    observed_total = 0;
+    for (int b = 0; b < 8; b++) begin
+      prev_valid[b] = 1'b0;
+      prev_full[b] = 1'b0;
+    end
+    goto(cycle + 3);
+    rst_n = 1'b1;
+  endtask
+
+  // Slots 0 to count - 1 vote. One more slot follows to release the last vote.
+  task automatic run_slots(int count, int spacing);
+    int base;
+    base = cycle + 2;
+    for (int k = 0; k <= count; k++) begin
+      slot_start[k] = base + k * spacing;
+    end
+    slot_votes[count] = 1'b0;
+    run_slots_placed(count);
+  endtask
+
+  task automatic run_slots_placed(int count);
+    drive_slots(count, NONE);
+    goto(cycle + 40);
+    finish_test();
+  endtask
+
+  task automatic finish_test();
+    int differences;
+    differences = 0;
+    check(!busy, "busy at the end of the test");
+    check(move_queue.size() == 0, $sformatf("%0d releases without pointer moves", move_queue.size()));
+    check(cfg_queue.size() == 0, "vote without cfg_load");
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int b = 0; b < 8; b++) begin
+        for (int a = 0; a < 256; a++) begin
+          if (exp_ops[kind][b][a] != obs_ops[kind][b][a]) begin
+            differences++;
+            if (differences <= 6) begin
+              $display("  bank %0d address %02h kind %0d: %0d operations, expected %0d", b, a, kind, obs_ops[kind][b][a], exp_ops[kind][b][a]);
+            end
+          end
+        end
+      end
+    end
+    check(differences == 0, $sformatf("bank operations differ at %0d addresses", differences));
+  endtask
+
+  // Own vector with the marked outputs changed
+  function automatic bit [81:0] peer_from(int k, bit [15:0] changed, bit [1:0] flags);
+    bit [81:0] word;
+    word = own_word(k, flags);
+    for (int j = 0; j < 16; j++) begin
+      if (changed[j]) begin
+        word = alter(word, j);
+      end
+    end
+    return word;
+  endfunction
+
+  function automatic void fill_status(int percent);
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int c = 0; c < 8; c++) begin
+          status_table[i][j][c] = $urandom_range(99, 0) < percent;
+        end
+      end
+    end
+  endfunction
+
+  function automatic void both_peers(int k, bit [15:0] a_changed, bit [15:0] b_changed);
+    pa_offset[k] = $urandom_range(12, 1);
+    pb_offset[k] = $urandom_range(12, 1);
+    pa_frame[k] = peer_from(k, a_changed, 2'b01);
+    pb_frame[k] = peer_from(k, b_changed, 2'b01);
+  endfunction
+
+  // Both peers carry the same changes, so they outvote the own entry there.
+  function automatic void agreeing_peers(int k, bit [15:0] changed);
+    both_peers(k, changed, 16'h0000);
+    pb_frame[k] = pa_frame[k];
+  endfunction
+
+  task automatic start_test(string name);
+    test_name = name;
+    undo_ops = 0;
+    floor_ops = 0;
+    waiting_ops = 0;
+    marked_agree = 0;
+    draining_votes = 0;
+    reset_all();
+  endtask
+
+  initial begin
+    int start_cycle;
+
+    // Agreement
+    start_test("agreement");
+    fill_status(40);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      both_peers(k, 16'h0000, 16'h0000);
+      slot_counting[k] = k[0];
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(undo_ops == 0 && floor_ops == 0 && delayed_starts == 0, "agreement repaired or held loc_start");
+
+    // One peer wrong
+    start_test("one peer wrong");
+    fill_status(40);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      both_peers(k, 16'h0000, 16'h0421 << k);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(undo_ops == 0 && floor_ops == 0, "one wrong peer caused a repair");
+
+    // Own entry outvoted
+    start_test("own wrong");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      agreeing_peers(k, 16'h8181 >> k);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(undo_ops > 0 && floor_ops > 0, "own-wrong case not exercised");
+
+    // Split views
+    // One valid peer that differs gives an idle output, and the own decrement
+    // stays.
+    start_test("split views");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      both_peers(k, 16'h00f0, 16'h00f0);
+      if (k[0]) begin
+        pb_offset[k] = NONE;
+      end else begin
+        pa_offset[k] = NONE;
+      end
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(undo_ops == 0 && floor_ops == 0, "split view caused a repair");
+
+    // No valid peer
+    start_test("no peers");
+    fill_status(50);
+    for (int k = 0; k < 3; k++) begin
+      random_schedule(k, 80);
+      slot_counting[k] = 1'b1;
+    end
+    random_schedule(3, 80);
+    run_slots(3, 32);
+
+    // No majority
+    start_test("no majority");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      both_peers(k, 16'h0f0f, 16'h0f0f);
+      for (int j = 0; j < 16; j++) begin
+        if (j[0] == 1'b0 && j < 8) begin
+          while (peer_key(pb_frame[k], j) == peer_key(pa_frame[k], j)) begin
+            pb_frame[k] = alter(pb_frame[k], j);
+          end
+        end
+      end
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+
+    // Vote window edges
+    // A done 12 cycles before the vote counts. One 13 cycles before, or in the
+    // vote cycle itself, does not.
+    start_test("vote window");
+    fill_status(50);
+    for (int k = 0; k < 6; k++) begin
+      random_schedule(k, 80);
+      both_peers(k, 16'h0101 << k, 16'h0101 << k);
+    end
+    pa_offset[0] = 12;
+    pb_offset[0] = 13;
+    pa_offset[1] = 13;
+    pb_offset[1] = 1;
+    pa_offset[2] = 0;
+    pb_offset[2] = 12;
+    pa_offset[3] = 1;
+    pb_offset[3] = 12;
+    pa_offset[4] = 12;
+    pb_offset[4] = 0;
+    pa_good[5] = 1'b0;
+    random_schedule(6, 80);
+    run_slots(6, 32);
+
+    // Waiting decrement and its mark
+    // Slot 0 loses output 5 to input 9, which slot 1 matched at class 3. The
+    // repair takes class 3 and marks it, so vote 1 undoes that decrement and
+    // applies a floor decrement at class 6, the highest with its status set.
+    start_test("waiting decrement");
+    fill_status(0);
+    status_table[9][5] = 8'b0100_0100;
+    status_table[2][5] = 8'b0000_0010;
+    for (int k = 0; k < 3; k++) begin
+      random_schedule(k, 0);
+    end
+    own_valid[0][5] = 1'b1;
+    own_input[0][5] = 4'd2;
+    own_class[0][5] = 3'd1;
+    own_first[0][5] = 1'b1;
+    own_valid[1][5] = 1'b1;
+    own_input[1][5] = 4'd9;
+    own_class[1][5] = 3'd3;
+    own_first[1][5] = 1'b0;
+    both_peers(0, 16'h0000, 16'h0000);
+    pa_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    both_peers(1, 16'h0000, 16'h0000);
+    both_peers(2, 16'h0000, 16'h0000);
+    run_slots(2, 32);
+    check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "waiting-decrement case not exercised");
+    check(obs_ops[0][4][{1'b1, 4'd5, 3'd3}] == 2 && obs_ops[1][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd6}] == 1, "waiting-decrement classes");
+
+    // Release at the next loc_done
+    start_test("release after vote");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      agreeing_peers(k, 16'h1248 << k);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 45);
+    check(undo_ops > 0, "late release not exercised");
+
+    // Release in the vote cycle
+    // The loc_done of slot n+1 comes in the cycle of vote n.
+    start_test("release with vote");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      agreeing_peers(k, 16'h3003 << k);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 40);
+    check(undo_ops > 0, "same-cycle release not exercised");
+
+    // Random backpressure
+    start_test("backpressure");
+    fill_status(50);
+    for (int k = 0; k < 5; k++) begin
+      random_schedule(k, 100);
+      agreeing_peers(k, 16'hffff);
+    end
+    random_schedule(5, 100);
+    backpressure = 1'b1;
+    full_percent = 60;
+    run_slots(5, 40);
+    check(undo_ops > 0 && floor_ops > 0, "backpressure case not exercised");
+
+    // Vote while draining
+    // Every bank stays full from the release of vote 1 until after vote 2, so
+    // vote 2 arrives while the repair of vote 1 is still queued.
+    start_test("vote while draining");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 100);
+      agreeing_peers(k, 16'h5a5a);
+    end
+    random_schedule(4, 100);
+    stall_from = cycle + 2 + 40 + 54;
+    stall_until = stall_from + 45;
+    run_slots(4, 40);
+    check(undo_ops > 0 && draining_votes > 0, "vote during a drain not exercised");
+
+    // Random traffic
+    for (int round = 0; round < 6; round++) begin
+      int base;
+      start_test($sformatf("random %0d", round));
+      fill_status($urandom_range(60, 10));
+      backpressure = round >= 3;
+      full_percent = 20;
+      base = cycle + 2;
+      for (int k = 0; k < 24; k++) begin
+        random_schedule(k, $urandom_range(100, 30));
+        slot_start[k] = base;
+        base += $urandom_range(45, 31);
+        slot_counting[k] = $urandom_range(1, 0) == 1;
+        both_peers(k, $urandom_range(3, 0) == 0 ? 16'($urandom) & 16'($urandom) : 16'h0, $urandom_range(3, 0) == 0 ? 16'($urandom) & 16'($urandom) : 16'h0);
+        if ($urandom_range(7, 0) == 0) begin
+          pb_frame[k] = pa_frame[k];
+        end
+        if ($urandom_range(9, 0) == 0) begin
+          pa_offset[k] = $urandom_range(1, 0) == 1 ? NONE : 13;
+        end
+        if ($urandom_range(9, 0) == 0) begin
+          pb_good[k] = 1'b0;
+        end
+        pa_frame[k][81:80] = 2'($urandom);
+        pb_frame[k][81:80] = 2'($urandom);
+      end
+      random_schedule(24, 80);
+      slot_start[24] = base;
+      slot_votes[24] = 1'b0;
+      run_slots_placed(24);
+    end
+
+    // Reset in mid-traffic
+    // The reset comes during a repair, and the next loc_done in the first cycle
+    // after it.
+    start_test("reset mid-traffic");
+    fill_status(50);
+    for (int k = 0; k < 2; k++) begin
+      random_schedule(k, 100);
+      agreeing_peers(k, 16'hffff);
+    end
+    slot_votes[1] = 1'b0;
+    start_cycle = cycle + 2;
+    slot_start[0] = start_cycle;
+    slot_start[1] = start_cycle + 32;
+    drive_slots(1, start_cycle + 54 + 5);
+    loc_done = 1'b0;
+    vote = 1'b0;
+    pa_done = 1'b0;
+    pb_done = 1'b0;
+    check(busy && op_valid != 8'd0, "no repair running when the reset comes");
+    rst_n = 1'b0;
+    goto(cycle + 1);
+    check(op_valid == 8'd0 && !busy && !vote_move_valid && !vote_query && !cfg_load && !ev_slots, "outputs idle in reset");
+    start_test("after reset");
+    fill_status(50);
+    for (int k = 0; k < 3; k++) begin
+      random_schedule(k, 100);
+      both_peers(k, 16'h00ff, 16'h00ff);
+    end
+    slot_start[0] = cycle - 15;
+    slot_loc_at[0] = cycle + 1;
+    slot_start[1] = cycle + 17;
+    slot_start[2] = cycle + 49;
+    slot_votes[2] = 1'b0;
+    run_slots_placed(2);
+
+    $display("voter_tb: %0d passed, %0d failed", passed, failed);
+    $display("voter_tb: %0d class queries, %0d loc_start held by busy", queries, delayed_starts);
+    if (failed != 0) begin
+      $fatal(1, "voter_tb failed");
+    end
+    $finish;
+  end
+
+  initial begin
+    goto(WATCHDOG_CYCLES);
+    $display("voter_tb: watchdog after %0d cycles, %0d passed, %0d failed", WATCHDOG_CYCLES, passed, failed + 1);
+    $fatal(1, "voter_tb watchdog");
+  end
+
+endmodule
