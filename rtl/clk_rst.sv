@@ -1,0 +1,191 @@
+// Test clock muxes, forwarded-clock dividers and the reset synchronizers of
+// every domain. In test mode every clock is taken from clk and every reset
+// from the rst_n pin, so scan controls both. Soft resets assert
+// asynchronously through the synchronizer reset and release on the domain's
+// own clock.
+module clk_rst (
+  input  logic clk,
+  input  logic req_clk_pad,
+  input  logic pa_clk_pad,
+  input  logic pb_clk_pad,
+  input  logic spi_sck_pad,
+  input  logic rst_n_pad,
+  input  logic test_mode,
+  input  logic soft_core,
+  input  logic soft_req,
+  input  logic soft_pa,
+  input  logic soft_pb,
+  output logic req_clk,
+  output logic pa_clk,
+  output logic pb_clk,
+  output logic spi_sck,
+  output logic gnt_clk,
+  output logic cfg_clk,
+  output logic chip_rst_n,
+  output logic core_rst_n,
+  output logic req_rst_n,
+  output logic req_rd_rst_n,
+  output logic pa_rst_n,
+  output logic pa_rd_rst_n,
+  output logic pb_rst_n,
+  output logic pb_rd_rst_n
+);
+
+  // Receive and SPI clocks
+  clk_mux u_req_mux (
+    .clk0(req_clk_pad),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(req_clk)
+  );
+
+  clk_mux u_pa_mux (
+    .clk0(pa_clk_pad),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(pa_clk)
+  );
+
+  clk_mux u_pb_mux (
+    .clk0(pb_clk_pad),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(pb_clk)
+  );
+
+  clk_mux u_sck_mux (
+    .clk0(spi_sck_pad),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(spi_sck)
+  );
+
+  // Grant bus clock, clk/2
+  logic gnt_div;
+  logic gnt_div_n;
+  logic gnt_mux_out;
+
+  sg13g2_dfrbp_1 u_gnt_div (
+    .CLK(clk),
+    .D(gnt_div_n),
+    .RESET_B(chip_rst_n),
+    .Q(gnt_div),
+    .Q_N(gnt_div_n)
+  );
+
+  clk_mux u_gnt_mux (
+    .clk0(gnt_div),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(gnt_mux_out)
+  );
+
+  sg13g2_buf_8 u_gnt_buf (
+    .A(gnt_mux_out),
+    .X(gnt_clk)
+  );
+
+  // Configuration bus clock, clk/2
+  logic cfg_div;
+  logic cfg_div_n;
+  logic cfg_mux_out;
+
+  sg13g2_dfrbp_1 u_cfg_div (
+    .CLK(clk),
+    .D(cfg_div_n),
+    .RESET_B(chip_rst_n),
+    .Q(cfg_div),
+    .Q_N(cfg_div_n)
+  );
+
+  clk_mux u_cfg_mux (
+    .clk0(cfg_div),
+    .clk1(clk),
+    .sel(test_mode),
+    .clk_out(cfg_mux_out)
+  );
+
+  sg13g2_buf_8 u_cfg_buf (
+    .A(cfg_mux_out),
+    .X(cfg_clk)
+  );
+
+  // Reset sources
+  // Soft bits come from scan flops, so they are masked in test mode to keep
+  // every synchronizer reset under the control of the rst_n pin.
+  logic core_arst_n;
+  logic req_arst_n;
+  logic pa_arst_n;
+  logic pb_arst_n;
+
+  assign core_arst_n = rst_n_pad & (test_mode | ~(soft_core | soft_req));
+  assign req_arst_n = rst_n_pad & (test_mode | ~soft_req);
+  assign pa_arst_n = rst_n_pad & (test_mode | ~soft_pa);
+  assign pb_arst_n = rst_n_pad & (test_mode | ~soft_pb);
+
+  // Synchronizers
+  reset_sync u_chip_rst (
+    .clk(clk),
+    .arst_n(rst_n_pad),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(chip_rst_n)
+  );
+
+  reset_sync u_core_rst (
+    .clk(clk),
+    .arst_n(core_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(core_rst_n)
+  );
+
+  reset_sync u_req_rst (
+    .clk(req_clk),
+    .arst_n(req_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(req_rst_n)
+  );
+
+  reset_sync u_req_rd_rst (
+    .clk(clk),
+    .arst_n(req_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(req_rd_rst_n)
+  );
+
+  reset_sync u_pa_rst (
+    .clk(pa_clk),
+    .arst_n(pa_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(pa_rst_n)
+  );
+
+  reset_sync u_pa_rd_rst (
+    .clk(clk),
+    .arst_n(pa_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(pa_rd_rst_n)
+  );
+
+  reset_sync u_pb_rst (
+    .clk(pb_clk),
+    .arst_n(pb_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(pb_rst_n)
+  );
+
+  reset_sync u_pb_rd_rst (
+    .clk(clk),
+    .arst_n(pb_arst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n_pad),
+    .rst_n(pb_rd_rst_n)
+  );
+
+endmodule

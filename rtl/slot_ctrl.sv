@@ -1,0 +1,163 @@
+// Each legal mark popped while every bank is ready starts a slot. Pops stop
+// at the mark, loc_start follows at pop+4 or later once the banks are idle and
+// the voter has handed over its operations, and the vote comes at exactly
+// pop+54. Counted requests go to their bank's increment port, and counting
+// starts after the second slot mark that follows the first all-ready vote.
+module slot_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        rd_rst_n,
+  input  logic        rx_valid,
+  input  logic        rx_request,
+  input  logic [3:0]  rx_input,
+  input  logic [3:0]  rx_output,
+  input  logic [2:0]  rx_class,
+  input  logic        rx_parity_error,
+  input  logic        rx_class_error,
+  input  logic        rx_mark,
+  input  logic        rx_overrun,
+  output logic        rx_hold,
+  input  logic [7:0]  bank_ready,
+  input  logic [7:0]  bank_idle,
+  output logic [7:0]  inc_valid,
+  output logic [63:0] inc_addr,
+  input  logic        voter_busy,
+  input  logic        all_ready,
+  output logic        loc_start,
+  output logic        vote,
+  output logic        running,
+  output logic        counting,
+  output logic        ev_parity,
+  output logic        ev_class,
+  output logic        ev_dropped,
+  output logic        ev_overrun
+);
+
+  localparam logic [5:0] VOTE_DELAY = 6'd54;
+
+  // Entry decode
+  logic good_request;
+  logic legal_mark;
+  logic timer_free;
+  logic slot_mark;
+  logic lost_mark;
+  logic [1:0] timer_active;
+
+  assign good_request = rx_valid & rx_request & ~rx_parity_error & ~rx_class_error;
+  assign legal_mark = rx_valid & rx_mark & ~rx_overrun;
+  assign timer_free = ~(&timer_active);
+  assign slot_mark = legal_mark & running & timer_free;
+
+  // A third slot in flight has no vote timer, so its mark is treated as an
+  // overrun. Legal mark spacing keeps at most two slots in flight.
+  assign lost_mark = legal_mark & running & ~timer_free;
+
+  // Snapshot start
+  logic       hold;
+  logic [1:0] settle;
+
+  assign loc_start = hold & (settle == 2'd0) & (&bank_idle) & ~voter_busy;
+  assign rx_hold = hold | slot_mark;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      hold <= 1'b0;
+      settle <= '0;
+    end else begin
+      running <= &bank_ready;
+      if (slot_mark) begin
+        hold <= 1'b1;
+        settle <= 2'd3;
+      end else begin
+        if (loc_start) begin
+          hold <= 1'b0;
+        end
+        if (settle != 2'd0) begin
+          settle <= settle - 2'd1;
+        end
+      end
+    end
+  end
+
+  // Vote timers, two slots in flight
+  logic [5:0] timer [2];
+  logic [1:0] timer_load;
+  logic [1:0] timer_expire;
+
+  assign timer_load[0] = slot_mark & ~timer_active[0];
+  assign timer_load[1] = slot_mark & timer_active[0];
+
+  for (genvar t = 0; t < 2; t++) begin : g_timer
+    assign timer_expire[t] = timer_active[t] & (timer[t] == 6'd1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        timer_active[t] <= 1'b0;
+        timer[t] <= '0;
+      end else if (timer_load[t]) begin
+        timer_active[t] <= 1'b1;
+        timer[t] <= VOTE_DELAY - 6'd1;
+      end else if (timer_active[t]) begin
+        timer_active[t] <= ~timer_expire[t];
+        timer[t] <= timer[t] - 6'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vote <= 1'b0;
+    end else begin
+      vote <= |timer_expire;
+    end
+  end
+
+  // Start-up
+  // Slots still in flight at the first all-ready vote came after the voted
+  // one, so they count toward the two marks to wait for.
+  logic       fixed;
+  logic [1:0] marks_to_go;
+  logic [1:0] later_slots;
+
+  assign later_slots = 2'(timer_active[0]) + 2'(timer_active[1]) + 2'(slot_mark);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fixed <= 1'b0;
+      marks_to_go <= '0;
+      counting <= 1'b0;
+    end else if (!fixed) begin
+      if (all_ready) begin
+        fixed <= 1'b1;
+        marks_to_go <= (later_slots >= 2'd2) ? 2'd0 : 2'd2 - later_slots;
+        counting <= later_slots >= 2'd2;
+      end
+    end else if (!counting && slot_mark) begin
+      marks_to_go <= marks_to_go - 2'd1;
+      counting <= marks_to_go == 2'd1;
+    end
+  end
+
+  // Increments
+  for (genvar b = 0; b < 8; b++) begin : g_inc
+    assign inc_valid[b] = good_request & counting & (rx_input[3:1] == 3'(b));
+    assign inc_addr[8*b+7:8*b] = {rx_input[0], rx_output, rx_class};
+  end
+
+  // Events, counted even while the core is in reset
+  always_ff @(posedge clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      ev_parity <= 1'b0;
+      ev_class <= 1'b0;
+      ev_dropped <= 1'b0;
+      ev_overrun <= 1'b0;
+    end else begin
+      ev_parity <= rx_valid & rx_request & rx_parity_error;
+      ev_class <= rx_valid & rx_request & ~rx_parity_error & rx_class_error;
+      ev_dropped <= good_request & ~counting;
+      ev_overrun <= (rx_valid & rx_mark & rx_overrun) | lost_mark;
+    end
+  end
+
+endmodule
