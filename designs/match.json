@@ -1,0 +1,90 @@
+{
+  "top": "katun_match",
+  "files": [
+    "rtl/katun_match.sv",
+    "rtl/match_arbiter.sv",
+    "rtl/match_pointers.sv",
+    "rtl/match_snapshot.sv",
+    "rtl/match_status.sv",
+    "rtl/clk_gate.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "katun_tb",
+    "files": [
+      "rtl/cfg_tx.sv",
+      "rtl/clk_mux.sv",
+      "rtl/clk_rst.sv",
+      "rtl/cnt_bank.sv",
+      "rtl/crc8.sv",
+      "rtl/frame_tx.sv",
+      "rtl/katun_chip.sv",
+      "rtl/katun_core.sv",
+      "rtl/mbist.sv",
+      "rtl/req_rx.sv",
+      "rtl/reset_sync.sv",
+      "rtl/secded_dec.sv",
+      "rtl/secded_enc.sv",
+      "rtl/slot_ctrl.sv",
+      "rtl/spi_regs.sv",
+      "rtl/spi_shift.sv",
+      "rtl/sram_2p_256x32.sv",
+      "rtl/sync_2ff.sv",
+      "rtl/voter.sv",
+      "rtl/voter_op_port.sv",
+      "rtl/voter_popcount.sv",
+      "rtl/xchg_rx.sv",
+      "rtl/xchg_tx.sv",
+      "tb/katun_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_core.u_match",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_pin",
+      "+test=reset_soft",
+      "+test=reset_peer",
+      "+test=reset_sweep",
+      "+test=peers",
+      "+test=overrun",
+      "+test=startup",
+      "+test=ecc_queue",
+      "+test=bist",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/katun.py",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/match/config.mk",
+    "sdc": [
+      "sdc/match_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,297 @@
+"""One Katun-SCH copy at slot level: counts, pointers, matching, vote and repair."""
+
+NPORT = 16
+NCLASS = 8
+ITERATIONS = 4
+COUNT_MAX = (1 << 24) - 1
+COUNTER_MAX = 0xFFFF
+
+COUNTER_NAMES = (
+    "PARITY_ERRORS", "CLASS_ERRORS", "OVERRUNS", "DROPPED", "SATURATED",
+    "MISMATCHES", "NO_MAJORITY", "PEER_A_CRC", "PEER_B_CRC",
+    "PEER_A_MISSING", "PEER_B_MISSING", "ECC_SINGLE", "ECC_DOUBLE",
+    "SLOTS", "REPAIRS",
+)
+
+ALARM_OVERRUN = 1
+ALARM_NO_PEER = 2
+ALARM_ECC = 4
+ALARM_BIST = 8
+
+
+class Ambiguous(Exception):
+    """The expected result depends on timing that the specification leaves open."""
+
+    def __init__(self, message, positions=()):
+        super().__init__(message)
+        self.positions = list(positions)
+
+
+class Match:
+    def __init__(self, source, cls, first):
+        self.input = source
+        self.cls = cls
+        self.first = first
+        self.marked = False
+
+    def __repr__(self):
+        return f"Match({self.input}, c{self.cls}, first={self.first}, marked={self.marked})"
+
+
+def entries_of(schedule):
+    return [None if m is None else m.input for m in schedule]
+
+
+def parity_good(data):
+    return bin(data & 0xFFF).count("1") % 2 == 0
+
+
+def request_word(source, output, cls):
+    value = (source << 8) | (output << 4) | (cls << 1)
+    if bin(value).count("1") % 2:
+        value |= 1
+    return value
+
+
+class Counter:
+    """A saturating 16-bit counter known as a range where timing is open."""
+
+    def __init__(self):
+        self.low = 0
+        self.high = 0
+
+    def add(self, amount=1, maybe=0):
+        self.low = min(COUNTER_MAX, self.low + amount)
+        self.high = min(COUNTER_MAX, self.high + amount + maybe)
+
+    def clear(self):
+        self.low = 0
+        self.high = 0
+
+    def exact(self):
+        return self.low == self.high
+
+
+class Copy:
+    def __init__(self, name, nclass=NCLASS):
+        self.name = name
+        self.nclass = nclass
+        self.counters = {key: Counter() for key in COUNTER_NAMES}
+        self.alarm = 0
+        self.alarm_open = 0
+        self.core_reset()
+
+    # state
+
+    def core_reset(self):
+        self.count = [[[0] * self.nclass for _ in range(NPORT)] for _ in range(NPORT)]
+        self.grant_ptr = [[0] * self.nclass for _ in range(NPORT)]
+        self.accept_ptr = [[0] * self.nclass for _ in range(NPORT)]
+        self.waiting = None
+        self.pending = None
+        self.started = False
+        self.start_slot = None
+        self.counting = False
+        self.forced = {}
+
+    def registers_reset(self):
+        for counter in self.counters.values():
+            counter.clear()
+        self.alarm = 0
+        self.alarm_open = 0
+
+    def bump(self, name, amount=1, maybe=0):
+        self.counters[name].add(amount, maybe)
+
+    def highest(self, source, output):
+        for cls in range(self.nclass - 1, -1, -1):
+            if self.count[source][output][cls] > 0:
+                return cls
+        return None
+
+    def pair_classes(self):
+        return [[self.highest(i, j) for j in range(NPORT)] for i in range(NPORT)]
+
+    # requests
+
+    def add_request(self, source, output, cls):
+        if self.count[source][output][cls] >= COUNT_MAX:
+            self.bump("SATURATED")
+            return False
+        self.count[source][output][cls] += 1
+        return True
+
+    # matching
+
+    def match(self):
+        snapshot = self.pair_classes()
+        free_inputs = set(range(NPORT))
+        free_outputs = set(range(NPORT))
+        schedule = [None] * NPORT
+        for iteration in range(ITERATIONS):
+            grants = {}
+            for j in sorted(free_outputs):
+                requests = [(i, snapshot[i][j]) for i in free_inputs if snapshot[i][j] is not None]
+                if not requests:
+                    continue
+                top = max(cls for _, cls in requests)
+                pointer = self.grant_ptr[j][top]
+                candidates = [i for i, cls in requests if cls == top]
+                chosen = min(candidates, key=lambda i: (i - pointer) % NPORT)
+                grants.setdefault(chosen, []).append((j, top))
+            for i, offers in grants.items():
+                top = max(cls for _, cls in offers)
+                pointer = self.accept_ptr[i][top]
+                candidates = [j for j, cls in offers if cls == top]
+                chosen = min(candidates, key=lambda j: (j - pointer) % NPORT)
+                schedule[chosen] = Match(i, top, iteration == 0)
+                free_inputs.discard(i)
+                free_outputs.discard(chosen)
+        return schedule
+
+    def force(self, schedule, forced):
+        """Replace entries of a local schedule, as a fault in this copy would."""
+        for output, source in forced.items():
+            if callable(source):
+                source = source(self, schedule, output)
+            if source is None:
+                schedule[output] = None
+                continue
+            cls = self.highest(source, output)
+            if cls is None:
+                raise ValueError(f"{self.name}: forced pair ({source}, {output}) is empty")
+            schedule[output] = Match(source, cls, False)
+        return schedule
+
+    def run_slot(self, forced=None, early=()):
+        """Snapshot, iterations and speculative decrements, then the previous slot's vote.
+
+        The vote is held until this point, after the next slot's iterations, which is
+        where every copy applies it whatever the spacing of the marks.
+        """
+        schedule = self.match()
+        if forced:
+            schedule = self.force(schedule, forced)
+        for output, entry in enumerate(schedule):
+            if entry is not None:
+                self.count[entry.input][output][entry.cls] -= 1
+        if self.pending is not None:
+            self.apply_vote(self.pending, schedule, early)
+            self.pending = None
+        self.waiting = schedule
+        return schedule
+
+    # vote
+
+    def vote(self, peer_a, peer_b):
+        """Vote on the waiting schedule. Peers are entry lists, or None when not valid."""
+        own = entries_of(self.waiting)
+        voted = []
+        effective = []
+        mismatches = 0
+        no_majority = 0
+        for j in range(NPORT):
+            mine = own[j]
+            if peer_a is not None and peer_b is not None:
+                a, b = peer_a[j], peer_b[j]
+                if a == b:
+                    result = a
+                elif mine == a or mine == b:
+                    result = mine
+                else:
+                    result = None
+                    no_majority += 1
+                chosen = a if a == b else mine
+            elif peer_a is not None or peer_b is not None:
+                other = peer_a[j] if peer_a is not None else peer_b[j]
+                if other == mine:
+                    result = mine
+                else:
+                    result = None
+                    no_majority += 1
+                chosen = mine
+            else:
+                result = mine
+                chosen = mine
+            if result != mine:
+                mismatches += 1
+            voted.append(result)
+            effective.append(chosen)
+        return {
+            "own": self.waiting,
+            "voted": voted,
+            "effective": effective,
+            "mismatches": mismatches,
+            "no_majority": no_majority,
+            "no_peer": peer_a is None and peer_b is None,
+        }
+
+    def move_pointers(self, source, output, cls, moved):
+        key = (source, cls)
+        if key in moved and moved[key] != output:
+            raise Ambiguous(f"{self.name}: two pointer moves of input {source} class {cls}")
+        moved[key] = output
+        self.grant_ptr[output][cls] = (source + 1) % NPORT
+        self.accept_ptr[source][cls] = (output + 1) % NPORT
+
+    def status_class(self, source, output, early):
+        cls = self.highest(source, output)
+        floor = -1 if cls is None else cls
+        late = [request[3] for request in early
+                if request[0] == source and request[1] == output and request[2] > floor]
+        if late:
+            raise Ambiguous(f"{self.name}: repair class of ({source}, {output}) "
+                            f"depends on a request of the next slot", late)
+        return cls
+
+    def apply_vote(self, result, waiting_now, early=()):
+        """Counts and pointers from a vote, with the next slot's matches waiting."""
+        moved = {}
+        repairs = 0
+        for j in range(NPORT):
+            own = result["own"][j]
+            chosen = result["effective"][j]
+            mine = None if own is None else own.input
+            if own is not None and own.marked and chosen == mine:
+                self.count[own.input][j][own.cls] += 1
+                cls = self.status_class(chosen, j, early)
+                if cls is not None:
+                    self.count[chosen][j][cls] -= 1
+                if own.first:
+                    self.move_pointers(mine, j, own.cls, moved)
+                continue
+            if chosen == mine:
+                if own is not None and own.first:
+                    self.move_pointers(mine, j, own.cls, moved)
+                continue
+            repairs += 1
+            if own is not None:
+                self.count[own.input][j][own.cls] += 1
+            if chosen is None:
+                continue
+            later = waiting_now[j] if waiting_now is not None else None
+            if later is not None and later.input == chosen:
+                cls = later.cls
+                later.marked = True
+                self.count[chosen][j][cls] -= 1
+            else:
+                cls = self.status_class(chosen, j, early)
+                if cls is None:
+                    continue
+                self.count[chosen][j][cls] -= 1
+            self.move_pointers(chosen, j, cls, moved)
+        self.bump("REPAIRS", repairs)
+        return repairs
+
+    def settled(self):
+        """True when the held vote changes no count, so a quiet read is exact."""
+        if self.pending is None:
+            return True
+        for j in range(NPORT):
+            own = self.pending["own"][j]
+            mine = None if own is None else own.input
+            if own is not None and own.marked:
+                return False
+            if self.pending["effective"][j] != mine:
+                return False
+        return True

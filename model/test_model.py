@@ -1,0 +1,228 @@
+"""Unit tests of the reference model from the specification's examples."""
+
+import pytest
+
+from model import frames
+from model.card import (
+    CLK_NS, Card, Scenario, capture_ns, copy_timing, handoff_done, in_window, latency_cycles,
+)
+from model.katun import Copy, Match, request_word
+
+
+def empty_copy():
+    return Copy("test")
+
+
+# frames
+
+def test_crc_example_after_first_bit():
+    # Only W[0] set gives 0x07 once bit 0 is in, then 81 zero bits follow
+    register = 0x07
+    for _ in range(81):
+        feedback = (register >> 7) & 1
+        register = (register << 1) & 0xFF
+        if feedback:
+            register ^= 0x07
+    assert frames.crc8(1) == register
+
+
+def test_crc_of_zero_word_is_zero():
+    assert frames.crc8(0) == 0
+
+
+def test_crc_catches_every_single_bit_error():
+    body = frames.body([3, None, 7] + [None] * 13, 1, 0)
+    good = frames.crc8(body)
+    for bit in range(82):
+        assert frames.crc8(body ^ (1 << bit)) != good
+
+
+def test_beats_carry_six_bits_each_beat_zero_first():
+    entries = [None] * 16
+    entries[0] = 5
+    entries[1] = 9
+    word = frames.word(entries, 1, 1)
+    beats = frames.beats(word)
+    assert len(beats) == 15
+    assert beats[0] == (0x15 | (0x19 << 5)) & 0x3F
+    assert frames.from_beats(beats) == word
+    assert frames.crc_good(word)
+    assert frames.unpack_vector(word) == entries
+
+
+# matching
+
+def test_plan_example_class_six_first_then_class_two():
+    copy = empty_copy()
+    copy.count[3][7][2] = 5
+    copy.count[3][7][6] = 1
+    schedule = copy.run_slot()
+    assert schedule[7].input == 3 and schedule[7].cls == 6
+    assert copy.count[3][7][6] == 0
+    assert copy.pair_classes()[3][7] == 2
+
+
+def test_output_grants_the_highest_requested_class():
+    copy = empty_copy()
+    copy.count[1][4][1] = 1
+    copy.count[9][4][5] = 1
+    schedule = copy.match()
+    assert schedule[4].input == 9 and schedule[4].cls == 5
+
+
+def test_grant_round_robin_from_the_pointer():
+    copy = empty_copy()
+    for source in (2, 6, 9):
+        copy.count[source][0][3] = 1
+    copy.grant_ptr[0][3] = 5
+    assert copy.match()[0].input == 6
+    copy.grant_ptr[0][3] = 10
+    assert copy.match()[0].input == 2
+
+
+def test_accept_round_robin_from_the_pointer():
+    copy = empty_copy()
+    for output in (1, 8, 12):
+        copy.count[4][output][0] = 1
+    copy.accept_ptr[4][0] = 9
+    schedule = copy.match()
+    assert schedule[12] is not None and schedule[12].input == 4 and schedule[12].first
+    assert schedule[1] is None or schedule[1].input != 4
+
+
+def test_later_iterations_fill_unmatched_pairs_and_are_not_first():
+    copy = empty_copy()
+    # outputs 0 and 1 both grant input 0 first, so output 1 matches input 1 later
+    copy.count[0][0][0] = 1
+    copy.count[0][1][0] = 1
+    copy.count[1][1][0] = 1
+    schedule = copy.match()
+    assert schedule[0].input == 0 and schedule[0].first
+    assert schedule[1].input == 1 and not schedule[1].first
+
+
+# vote and repair
+
+def vote_of(copy, peer_a, peer_b):
+    copy.pending = copy.vote(peer_a, peer_b)
+    return copy.pending
+
+
+def test_vote_rules():
+    copy = empty_copy()
+    copy.waiting = [Match(1, 0, True)] + [None] * 15
+    other = [2] + [None] * 15
+    third = [3] + [None] * 15
+    assert vote_of(copy, other, other)["voted"][0] == 2
+    result = vote_of(copy, other, third)
+    assert result["voted"][0] is None and result["no_majority"] == 1
+    assert result["effective"][0] == 1
+    result = vote_of(copy, other, None)
+    assert result["voted"][0] is None and result["no_majority"] == 1
+    result = vote_of(copy, None, None)
+    assert result["voted"][0] == 1 and result["no_peer"]
+    result = vote_of(copy, [1] + [None] * 15, None)
+    assert result["voted"][0] == 1 and result["mismatches"] == 0
+
+
+def test_agreeing_first_iteration_accept_moves_pointers_at_the_fixed_point():
+    copy = empty_copy()
+    copy.count[5][9][2] = 3
+    schedule = copy.run_slot()
+    assert schedule[9].first
+    vote_of(copy, frames.unpack_vector(frames.pack_vector([m and m.input for m in schedule])),
+            [m and m.input for m in schedule])
+    assert copy.grant_ptr[9][2] == 0
+    copy.run_slot()
+    assert copy.grant_ptr[9][2] == 6
+    assert copy.accept_ptr[5][2] == 10
+
+
+def test_repair_undoes_the_own_match_and_drops_a_decrement_below_zero():
+    copy = empty_copy()
+    copy.count[2][0][1] = 1
+    schedule = copy.run_slot()
+    assert schedule[0].input == 2
+    peers = [7] + [None] * 15
+    vote_of(copy, peers, peers)
+    copy.run_slot()
+    assert copy.count[2][0][1] == 1
+    assert copy.count[7][0] == [0] * 8
+    assert copy.counters["REPAIRS"].low == 1
+
+
+def test_lost_copy_rejoins_with_equal_counts():
+    # One class on two pairs: the copy matches (0, 0) while the card matches (1, 0),
+    # so the copy loses, then takes the card's pair as its waiting decrement
+    copy = empty_copy()
+    card_view = empty_copy()
+    for state in (copy, card_view):
+        state.count[0][0][0] = 1
+        state.count[1][0][0] = 1
+    card_view.grant_ptr[0][0] = 1
+    marked = False
+    for _ in range(4):
+        own = copy.run_slot()
+        card = card_view.run_slot()
+        marked = marked or any(entry is not None and entry.marked for entry in own)
+        majority = [entry and entry.input for entry in card]
+        vote_of(copy, majority, majority)
+        vote_of(card_view, majority, majority)
+    copy.run_slot()
+    card_view.run_slot()
+    assert marked
+    assert copy.count == card_view.count
+
+
+# card
+
+def slot_of_requests(scenario, requests, spacing=23):
+    for k in range(spacing):
+        data = requests[k] if k < len(requests) else None
+        scenario.cycle(1 if data is not None else 0, data or 0, 1 if k == spacing - 1 else 0)
+
+
+def test_overrun_at_22_legal_at_23_and_start_after_mark_k_plus_2():
+    scenario = Scenario("unit")
+    scenario.idle_until(2600.0)
+    for _ in range(3):
+        slot_of_requests(scenario, [request_word(1, 2, 3)])
+    slot_of_requests(scenario, [request_word(1, 2, 3)], spacing=22)
+    slot_of_requests(scenario, [request_word(1, 2, 3)], spacing=23)
+    card = Card(scenario).run()
+    legal = [mark["legal"] for mark in card.marks]
+    assert legal == [True, True, True, False, True]
+    assert card.dut.counters["OVERRUNS"].low == 1
+    assert card.dut.counters["DROPPED"].low == 3
+    assert card.dut.start_slot == 0
+
+
+def test_peer_frames_land_in_the_vote_window_at_every_phase():
+    worst = 0.0
+    for mark_ns in [capture_ns(k) + 0.37 * k for k in range(8)]:
+        for own_phase in (0.0, CLK_NS / 3):
+            for own_divider in (0, 1):
+                own = copy_timing(mark_ns, own_phase, own_divider)
+                worst = max(worst, latency_cycles(mark_ns, own))
+                for peer_phase in (0.0, CLK_NS / 2, CLK_NS - 0.1):
+                    for late_edges in (2, 3):
+                        for peer_divider in (0, 1):
+                            peer = copy_timing(mark_ns, peer_phase, peer_divider, late_edges)
+                            assert in_window(own, handoff_done(peer, own))
+    assert worst <= 64
+
+
+def test_a_late_frame_misses_the_window():
+    own = copy_timing(capture_ns(0), 0.0, 0)
+    peer = copy_timing(capture_ns(0), 0.0, 0)
+    peer["gnt_start"] += 10 * CLK_NS
+    assert not in_window(own, handoff_done(peer, own))
+
+
+@pytest.mark.parametrize("value", [0, 1, (1 << 24) - 1])
+def test_saturation_drops_at_the_maximum(value):
+    copy = empty_copy()
+    copy.count[0][0][0] = value
+    taken = copy.add_request(0, 0, 0)
+    assert taken == (value < (1 << 24) - 1)
+    assert copy.counters["SATURATED"].low == (0 if taken else 1)

@@ -1,0 +1,610 @@
+// Chip testbench: plays a generated scenario and checks both buses and the registers
+`timescale 1ns / 1ps
+
+module katun_tb;
+
+  localparam int MAX_REQ = 262144;
+  localparam int MAX_MARK = 4096;
+  localparam int MAX_OP = 2048;
+  localparam int MAX_ERRORS = 10;
+
+  localparam real REQ_NS = 10.0;
+  localparam real REQ_PHASE_NS = 3.0;
+  localparam real PA_NS = 14.5483;
+  localparam real PA_PHASE_NS = 2.1;
+  localparam real PB_NS = 14.5432;
+  localparam real PB_PHASE_NS = 9.3;
+  localparam real SCK_NS = 50.0;
+
+  localparam int OP_WRITE = 1;
+  localparam int OP_READ = 2;
+  localparam int OP_RESET = 3;
+  localparam int OP_ABORT = 4;
+  localparam int OP_ALARM = 5;
+  localparam int OP_WATCH = 6;
+  localparam int OP_END = 7;
+
+  localparam int PEER_NONE = 0;
+  localparam int PEER_OK = 1;
+  localparam int PEER_LATE = 2;
+  localparam int PEER_BAD_CRC = 3;
+
+  // Pins
+  logic       clk = 1'b0;
+  logic       req_clk = 1'b0;
+  logic [11:0] req_data = '0;
+  logic       req_valid = 1'b0;
+  logic       req_mark = 1'b0;
+  logic       pa_clk = 1'b0;
+  logic [5:0] pa_data = '0;
+  logic       pa_frame = 1'b0;
+  logic       pb_clk = 1'b0;
+  logic [5:0] pb_data = '0;
+  logic       pb_frame = 1'b0;
+  logic       spi_sck = 1'b0;
+  logic       spi_csn = 1'b1;
+  logic       spi_mosi = 1'b0;
+  wire        spi_miso;
+  logic       rst_n = 1'b0;
+  wire        alarm;
+  wire        gnt_clk;
+  wire  [5:0] gnt_data;
+  wire        gnt_frame;
+  wire        cfg_clk;
+  wire  [5:0] cfg_data;
+  wire        cfg_frame;
+  logic       test_mode = 1'b0;
+  logic       scan_en = 1'b0;
+
+  katun_chip dut (
+    .clk(clk),
+    .req_clk(req_clk),
+    .req_data(req_data),
+    .req_valid(req_valid),
+    .req_mark(req_mark),
+    .pa_clk(pa_clk),
+    .pa_data(pa_data),
+    .pa_frame(pa_frame),
+    .spi_sck(spi_sck),
+    .spi_csn(spi_csn),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .rst_n(rst_n),
+    .alarm(alarm),
+    .pb_clk(pb_clk),
+    .pb_data(pb_data),
+    .pb_frame(pb_frame),
+    .gnt_clk(gnt_clk),
+    .gnt_data(gnt_data),
+    .gnt_frame(gnt_frame),
+    .cfg_clk(cfg_clk),
+    .cfg_data(cfg_data),
+    .cfg_frame(cfg_frame),
+    .test_mode(test_mode),
+    .scan_en(scan_en)
+  );
+
+  // Scenario tables
+  logic [15:0]  req_mem  [0:MAX_REQ-1];
+  logic [383:0] slot_mem [0:MAX_MARK-1];
+  logic [127:0] ctrl_mem [0:MAX_OP-1];
+
+  string test_name;
+  real   period_ns;
+  int    errors = 0;
+  int    mark_count = 0;
+  bit    stream_done = 1'b0;
+  bit    watch_alarm = 1'b0;
+  bit    verbose = 1'b0;
+
+  real   mark_time [0:MAX_MARK-1];
+  bit    mark_seen [0:MAX_MARK-1];
+  bit    trig_set [0:MAX_MARK-1];
+  real   trig_time [0:MAX_MARK-1];
+  bit    gnt_seen [0:MAX_MARK-1];
+  bit    cfg_seen [0:MAX_MARK-1];
+
+  int    cfg_checked = 0;
+  real   cfg_first_time = 0.0;
+  real   cfg_last_time = 0.0;
+  real   latency_max = 0.0;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("BENCH ERROR at %0.3f ns: %s", $realtime, message);
+    if (errors >= MAX_ERRORS) begin
+      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [7:0] crc8(input logic [81:0] body);
+    logic [7:0] crc;
+    logic       feedback;
+    crc = 8'h00;
+    for (int k = 0; k < 82; k++) begin
+      feedback = crc[7] ^ body[k];
+      crc = {crc[6:0], 1'b0};
+      if (feedback) crc = crc ^ 8'h07;
+    end
+    return crc;
+  endfunction
+
+  // Slot table fields
+  function automatic logic [81:0] gnt_word(input int m);
+    return slot_mem[m][81:0];
+  endfunction
+
+  function automatic logic [1:0] gnt_mask(input int m);
+    return slot_mem[m][83:82];
+  endfunction
+
+  function automatic logic [1:0] gnt_mode(input int m);
+    return slot_mem[m][85:84];
+  endfunction
+
+  function automatic bit mark_legal(input int m);
+    return slot_mem[m][95];
+  endfunction
+
+  function automatic logic [81:0] cfg_word(input int m);
+    return slot_mem[m][177:96];
+  endfunction
+
+  function automatic logic [1:0] cfg_mask(input int m);
+    return slot_mem[m][179:178];
+  endfunction
+
+  function automatic logic [1:0] cfg_mode(input int m);
+    return slot_mem[m][181:180];
+  endfunction
+
+  function automatic logic [81:0] peer_word(input int m, input bit peer_b);
+    return peer_b ? slot_mem[m][369:288] : slot_mem[m][273:192];
+  endfunction
+
+  function automatic int peer_action(input int m, input bit peer_b);
+    return peer_b ? int'(slot_mem[m][373:372]) : int'(slot_mem[m][277:276]);
+  endfunction
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.2727;
+    #(period_ns / 4.0);
+    forever begin
+      clk = 1'b1;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+      #(period_ns / 2.0);
+    end
+  end
+
+  initial begin
+    #(REQ_PHASE_NS);
+    forever begin
+      req_clk = 1'b1;
+      #(REQ_NS / 2.0);
+      req_clk = 1'b0;
+      #(REQ_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #(PA_PHASE_NS);
+    forever begin
+      pa_clk = 1'b1;
+      #(PA_NS / 2.0);
+      pa_clk = 1'b0;
+      #(PA_NS / 2.0);
+    end
+  end
+
+  initial begin
+    #(PB_PHASE_NS);
+    forever begin
+      pb_clk = 1'b1;
+      #(PB_NS / 2.0);
+      pb_clk = 1'b0;
+      #(PB_NS / 2.0);
+    end
+  end
+
+  function automatic real cycles(input real count);
+    return count * period_ns;
+  endfunction
+
+  // Load the scenario
+  initial begin
+    string folder;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("vectors=%s", folder)) folder = "tb/vectors";
+    verbose = $test$plusargs("verbose");
+    for (int k = 0; k < MAX_MARK; k++) begin
+      mark_seen[k] = 1'b0;
+      trig_set[k] = 1'b0;
+      gnt_seen[k] = 1'b0;
+      cfg_seen[k] = 1'b0;
+      mark_time[k] = 0.0;
+      trig_time[k] = 0.0;
+    end
+    $readmemh({folder, "/", test_name, ".req"}, req_mem);
+    $readmemh({folder, "/", test_name, ".slot"}, slot_mem);
+    $readmemh({folder, "/", test_name, ".ctrl"}, ctrl_mem);
+    #1;
+    $display("BENCH test %s, clk period %0.4f ns", test_name, period_ns);
+  end
+
+  // Watchdog
+  initial begin
+    #5ms;
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+  // Request bus, driven 0.8 to 4.5 ns after each req_clk edge
+  task automatic slot_deadlines(input int m);
+    #(cycles(70.0));
+    if (gnt_mode(m) == 2'd1 && !gnt_seen[m])
+      fail($sformatf("mark %0d: no grant frame", m));
+    #(cycles(36.0));
+    if (cfg_mode(m) == 2'd1 && !cfg_seen[m])
+      fail($sformatf("mark %0d: no configuration frame", m));
+  endtask
+
+  task automatic peer_fallback(input int m);
+    #(cycles(24.0));
+    if (!trig_set[m]) begin
+      trig_time[m] = $realtime;
+      trig_set[m] = 1'b1;
+    end
+  endtask
+
+  initial begin : request_player
+    int   index;
+    real  edge_time;
+    logic [15:0] entry;
+    index = 0;
+    #1;
+    forever begin
+      @(posedge req_clk);
+      edge_time = $realtime;
+      #($urandom_range(4500, 800) / 1000.0);
+      entry = req_mem[index];
+      if (entry[15]) begin
+        req_valid = 1'b0;
+        req_mark = 1'b0;
+        req_data = '0;
+        stream_done = 1'b1;
+        break;
+      end
+      req_data = entry[11:0];
+      req_valid = entry[12];
+      req_mark = entry[13];
+      if (entry[13]) begin
+        automatic int m = mark_count;
+        mark_time[m] = edge_time + REQ_NS;
+        mark_seen[m] = 1'b1;
+        if (verbose) $display("BENCH %0.3f ns: mark %0d taken", edge_time + REQ_NS, m);
+        mark_count++;
+        fork
+          begin
+            #(REQ_NS);
+            fork
+              slot_deadlines(m);
+              peer_fallback(m);
+            join
+          end
+        join_none
+      end
+      index++;
+    end
+  end
+
+  // Frame association: the legal mark taken between lo and hi core cycles before a launch
+  function automatic int slot_of(input real launch, input real lo, input real hi);
+    for (int m = mark_count - 1; m >= 0; m--) begin
+      if (mark_seen[m] && mark_legal(m)) begin
+        if (launch - mark_time[m] >= cycles(lo) && launch - mark_time[m] <= cycles(hi))
+          return m;
+        if (launch - mark_time[m] > cycles(hi)) return -1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Grant bus receiver
+  logic [89:0] gnt_shift;
+  int          gnt_beat = 0;
+  real         gnt_launch;
+  int          gnt_slot = -1;
+
+  task automatic gnt_done();
+    logic [81:0] expected;
+    logic [81:0] mask;
+    if (gnt_slot < 0) begin
+      fail("grant frame that belongs to no slot");
+      return;
+    end
+    if (gnt_seen[gnt_slot]) fail($sformatf("mark %0d: second grant frame", gnt_slot));
+    gnt_seen[gnt_slot] = 1'b1;
+    if (gnt_mode(gnt_slot) == 2'd0) begin
+      fail($sformatf("mark %0d: grant frame where none is expected", gnt_slot));
+      return;
+    end
+    if (gnt_mode(gnt_slot) != 2'd1) return;
+    if (gnt_shift[89:82] != crc8(gnt_shift[81:0]))
+      fail($sformatf("mark %0d: grant frame CRC %02h, expected %02h", gnt_slot,
+                     gnt_shift[89:82], crc8(gnt_shift[81:0])));
+    expected = gnt_word(gnt_slot);
+    mask = {gnt_mask(gnt_slot), {80{1'b1}}};
+    if (((gnt_shift[81:0] ^ expected) & mask) != '0)
+      fail($sformatf("mark %0d: grant frame %021h, expected %021h (mask %021h)", gnt_slot,
+                     gnt_shift[81:0], expected, mask));
+  endtask
+
+  always @(posedge gnt_clk) begin
+    real edge_time;
+    edge_time = $realtime;
+    #0.05;
+    if (gnt_frame) begin
+      if (gnt_beat != 0 && gnt_slot >= 0 && gnt_mode(gnt_slot) == 2'd1)
+        fail($sformatf("mark %0d: grant frame pin high at beat %0d", gnt_slot, gnt_beat));
+      gnt_beat = 0;
+      gnt_launch = edge_time;
+      gnt_slot = slot_of(edge_time, 12.0, 28.0);
+      if (verbose) $display("BENCH %0.3f ns: grant frame of mark %0d", edge_time, gnt_slot);
+      if (gnt_slot >= 0 && !trig_set[gnt_slot]) begin
+        trig_time[gnt_slot] = edge_time;
+        trig_set[gnt_slot] = 1'b1;
+      end
+    end
+    if (gnt_frame || gnt_beat != 0) begin
+      gnt_shift[gnt_beat*6 +: 6] = gnt_data;
+      gnt_beat++;
+      if (gnt_beat == 15) begin
+        gnt_beat = 0;
+        gnt_done();
+      end
+    end else if (gnt_data != '0 && rst_n) begin
+      fail($sformatf("grant data %02h between frames", gnt_data));
+    end
+  end
+
+  // Configuration bus receiver
+  logic [89:0] cfg_shift;
+  int          cfg_beat = 0;
+  real         cfg_launch;
+  int          cfg_slot = -1;
+
+  task automatic cfg_done();
+    logic [81:0] expected;
+    logic [81:0] mask;
+    real         latency;
+    if (cfg_slot < 0) begin
+      fail("configuration frame that belongs to no slot");
+      return;
+    end
+    if (cfg_seen[cfg_slot]) fail($sformatf("mark %0d: second configuration frame", cfg_slot));
+    cfg_seen[cfg_slot] = 1'b1;
+    if (cfg_mode(cfg_slot) == 2'd0) begin
+      fail($sformatf("mark %0d: configuration frame where none is expected", cfg_slot));
+      return;
+    end
+    if (cfg_mode(cfg_slot) != 2'd1) return;
+    if (cfg_shift[89:82] != crc8(cfg_shift[81:0]))
+      fail($sformatf("mark %0d: configuration frame CRC %02h, expected %02h", cfg_slot,
+                     cfg_shift[89:82], crc8(cfg_shift[81:0])));
+    expected = cfg_word(cfg_slot);
+    mask = {cfg_mask(cfg_slot), {80{1'b1}}};
+    if (((cfg_shift[81:0] ^ expected) & mask) != '0)
+      fail($sformatf("mark %0d: configuration frame %021h, expected %021h (mask %021h)",
+                     cfg_slot, cfg_shift[81:0], expected, mask));
+    latency = (cfg_launch - mark_time[cfg_slot]) / period_ns;
+    if (latency > latency_max) latency_max = latency;
+    if (latency > 64.0)
+      fail($sformatf("mark %0d: latency %0.2f cycles", cfg_slot, latency));
+    if (cfg_checked == 0) cfg_first_time = cfg_launch;
+    cfg_last_time = cfg_launch;
+    cfg_checked++;
+  endtask
+
+  always @(posedge cfg_clk) begin
+    real edge_time;
+    edge_time = $realtime;
+    #0.05;
+    if (cfg_frame) begin
+      if (cfg_beat != 0 && cfg_slot >= 0 && cfg_mode(cfg_slot) == 2'd1)
+        fail($sformatf("mark %0d: configuration frame pin high at beat %0d", cfg_slot, cfg_beat));
+      cfg_beat = 0;
+      cfg_launch = edge_time;
+      cfg_slot = slot_of(edge_time, 50.0, 66.0);
+      if (verbose) $display("BENCH %0.3f ns: configuration frame of mark %0d", edge_time, cfg_slot);
+    end
+    if (cfg_frame || cfg_beat != 0) begin
+      cfg_shift[cfg_beat*6 +: 6] = cfg_data;
+      cfg_beat++;
+      if (cfg_beat == 15) begin
+        cfg_beat = 0;
+        cfg_done();
+      end
+    end else if (cfg_data != '0 && rst_n) begin
+      fail($sformatf("configuration data %02h between frames", cfg_data));
+    end
+  end
+
+  always @(negedge rst_n) begin
+    gnt_beat = 0;
+    cfg_beat = 0;
+  end
+
+  // Peers: each frame leaves on the first edge of the peer clock after the chip's own grant frame
+  int          pa_next = 0;
+  int          pa_beat = 0;
+  logic [89:0] pa_word;
+  int          pb_next = 0;
+  int          pb_beat = 0;
+  logic [89:0] pb_word;
+
+  task automatic peer_edge(input bit peer_b, input real edge_time, inout int next, inout int beat,
+                           inout logic [89:0] word, output logic [5:0] data, output logic frame);
+    int action;
+    data = '0;
+    frame = 1'b0;
+    if (beat != 0) begin
+      data = word[beat*6 +: 6];
+      beat = (beat == 14) ? 0 : beat + 1;
+      return;
+    end
+    while (next < mark_count && trig_set[next] && trig_time[next] <= edge_time) begin
+      action = peer_action(next, peer_b);
+      if (action == PEER_NONE || !mark_legal(next)) begin
+        next++;
+        continue;
+      end
+      if (action == PEER_LATE && edge_time < trig_time[next] + cycles(10.0)) return;
+      if (action != PEER_LATE && edge_time - trig_time[next] > cycles(2.0))
+        fail($sformatf("mark %0d: peer %s frame could not leave on time", next,
+                       peer_b ? "B" : "A"));
+      word[81:0] = peer_word(next, peer_b);
+      word[89:82] = crc8(word[81:0]);
+      if (action == PEER_BAD_CRC) word[82] = ~word[82];
+      data = word[5:0];
+      frame = 1'b1;
+      beat = 1;
+      next++;
+      return;
+    end
+  endtask
+
+  always @(posedge pa_clk) begin
+    real edge_time;
+    logic [5:0] data;
+    logic frame;
+    edge_time = $realtime;
+    #0.1;
+    peer_edge(1'b0, edge_time, pa_next, pa_beat, pa_word, data, frame);
+    #($urandom_range(5800, 1000) / 1000.0 - 0.1);
+    pa_data = data;
+    pa_frame = frame;
+  end
+
+  always @(posedge pb_clk) begin
+    real edge_time;
+    logic [5:0] data;
+    logic frame;
+    edge_time = $realtime;
+    #0.1;
+    peer_edge(1'b1, edge_time, pb_next, pb_beat, pb_word, data, frame);
+    #($urandom_range(5800, 1000) / 1000.0 - 0.1);
+    pb_data = data;
+    pb_frame = frame;
+  end
+
+  // SPI master, mode 0, with two clocks of spi_csn high before each transfer
+  task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read);
+    read = '0;
+    for (int p = 0; p < 2; p++) begin
+      spi_sck = 1'b0;
+      #(SCK_NS / 2.0);
+      spi_sck = 1'b1;
+      #(SCK_NS / 2.0);
+    end
+    spi_sck = 1'b0;
+    spi_csn = 1'b0;
+    for (int k = 0; k < bits; k++) begin
+      #5.0;
+      spi_mosi = command[31-k];
+      #(SCK_NS / 2.0 - 5.0);
+      spi_sck = 1'b1;
+      #(SCK_NS / 2.0);
+      spi_sck = 1'b0;
+      if (k < 15 && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high before the data bits (bit %0d)", 31 - k));
+      if (k >= 15 && k <= 30) read[30-k] = spi_miso;
+    end
+    #(SCK_NS / 2.0);
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
+  // Control operations in time order
+  initial begin : control
+    logic [127:0] op;
+    real          start;
+    int           kind;
+    logic [6:0]   address;
+    logic [15:0]  data;
+    logic [15:0]  low;
+    logic [15:0]  high;
+    logic [15:0]  mask;
+    logic [15:0]  aux;
+    logic [15:0]  value;
+    #0.5;
+    for (int k = 0; k < MAX_OP; k++) begin
+      op = ctrl_mem[k];
+      start = real'(op[31:0]) / 1000.0;
+      kind = int'(op[39:32]);
+      address = op[46:40];
+      data = op[63:48];
+      low = op[79:64];
+      high = op[95:80];
+      mask = op[111:96];
+      aux = op[127:112];
+      if ($realtime < start) #(start - $realtime);
+      else if ($realtime > start + 1.0 && kind != OP_END)
+        fail($sformatf("operation %0d started %0.1f ns late", k, $realtime - start));
+      case (kind)
+        OP_WRITE: spi_transfer({1'b1, address, 8'h00, data}, 32, value);
+        OP_READ: begin
+          spi_transfer({1'b0, address, 8'h00, 16'h0000}, 32, value);
+          if (verbose) $display("BENCH %0.3f ns: register %02h reads %04h", $realtime, address, value);
+          if ((value & mask) < low || (value & mask) > high)
+            fail($sformatf("register %02h reads %04h (mask %04h), expected %04h to %04h",
+                           address, value, mask, low, high));
+        end
+        OP_ABORT: spi_transfer({1'b1, address, 8'h00, data}, int'(aux), value);
+        OP_RESET: begin
+          rst_n = 1'b0;
+          fork
+            begin
+              #(real'(aux));
+              rst_n = 1'b1;
+            end
+          join_none
+        end
+        OP_ALARM: begin
+          if (alarm !== low[0])
+            fail($sformatf("alarm pin %b, expected %b", alarm, low[0]));
+        end
+        OP_WATCH: begin
+          watch_alarm = data[0];
+          if (watch_alarm && alarm !== 1'b0) fail("alarm pin high");
+        end
+        OP_END: begin
+          wait (stream_done);
+          #(cycles(100.0));
+          if (test_name == "workload") begin
+            $display("FIGURE slot_cycles %0.1f",
+                     (cfg_last_time - cfg_first_time) / period_ns / real'(cfg_checked - 1));
+            $display("FIGURE latency_cycles %0d", int'($ceil(latency_max)));
+          end
+          $display("BENCH %s: %0d marks, %0d configuration frames checked, latency %0.2f cycles",
+                   test_name, mark_count, cfg_checked, latency_max);
+          if (errors == 0) $display("BENCH PASS");
+          else $display("BENCH FAIL: %0d errors", errors);
+          $finish;
+        end
+        default: begin
+          fail($sformatf("operation %0d has kind %0d", k, kind));
+          $finish;
+        end
+      endcase
+    end
+  end
+
+  always @(alarm) begin
+    if (verbose) $display("BENCH %0.3f ns: alarm %b", $realtime, alarm);
+    if (watch_alarm && alarm) fail("alarm pin high");
+  end
+
+endmodule
