@@ -86,8 +86,8 @@ configuration buses can differ for one slot, which the no-majority counter
 records.
 
 For each output where the effective entry equals the own entry, the copy
-changes no count, and moves the pointers of that match if it was a
-first-iteration accept. Where they differ:
+changes no count (apart from a marked decrement, below), and moves its own
+pointers at its own class if that match was a first-iteration accept. Where they differ:
 
 * The copy undoes its local decrement (one increment of the own pair and
   class).
@@ -95,9 +95,11 @@ first-iteration accept. Where they differ:
   decrement on that pair that still waits for its vote, if there is one, and
   otherwise the highest class of the pair whose status bit is set. In the
   second case the decrement is dropped if it would take the count below zero.
-  A waiting decrement whose class a repair used is marked. At its own vote it
-  is undone and the voted decrement is applied to the highest class then above
-  zero, even where the entries agree.
+  A waiting decrement whose class a repair used is marked. It is undone after
+  its own slot's fourth iteration, and at its own vote the voted decrement is
+  applied to the highest class above zero after that undo, even where the
+  entries agree. A count of 0 and one of -1 look alike before the undo, so the
+  class is read only once the undo has reached the status matrix.
 * It moves the pointers as for a first-iteration accept of the effective match,
   since the vector does not say which iteration made it.
 

@@ -151,7 +151,6 @@ module voter (
 
   logic [15:0]      queued_valid;
   logic [63:0]      queued_input;
-  logic [47:0]      queued_class;
   logic [15:0][4:0] own_key;
   logic [15:0][4:0] pa_key;
   logic [15:0][4:0] pb_key;
@@ -164,10 +163,9 @@ module voter (
   logic [15:0]      differ_now;
   logic             ready_now;
 
-  // The oldest schedule not yet voted. At a release it is the next slot's.
+  // The oldest schedule not yet voted
   assign queued_valid = entry_valid[vote_ptr];
   assign queued_input = entry_input[vote_ptr];
-  assign queued_class = entry_class[vote_ptr];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
@@ -303,20 +301,34 @@ module voter (
 
   // The query goes out right after the vote when the next slot's schedule is
   // already buffered, and otherwise right after that schedule's loc_done.
-  logic next_present;
-  logic await_next;
-  logic query_fire;
-  logic query_wait;
-  logic release_now;
+  logic        next_present;
+  logic        await_next;
+  logic        query_fire;
+  logic        query_due;
+  logic        query_start;
+  logic        query_clear;
+  logic        query_wait;
+  logic        release_start;
+  logic        release_now;
+  logic [15:0] mark;
+  logic        ops_settled;
 
   assign next_present = unvoted == 2'd2 || loc_done;
   assign query_fire = (take_entry && next_present) || (await_next && loc_done);
+  assign query_start = query_fire || query_due;
+
+  // A marked entry that the vote confirms is decremented at the highest class
+  // above zero after its undo, so while marks are set the query waits until
+  // the undos and the local decrements have reached the status matrix.
+  assign query_clear = mark == 16'd0 || ops_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       await_next <= 1'b0;
       vote_query <= 1'b0;
+      query_due <= 1'b0;
       query_wait <= 1'b0;
+      release_start <= 1'b0;
       release_now <= 1'b0;
     end else begin
       if (vote) begin
@@ -324,21 +336,28 @@ module voter (
       end else if (loc_done) begin
         await_next <= 1'b0;
       end
-      vote_query <= query_fire;
+      vote_query <= query_start && query_clear;
+      query_due <= query_start && !query_clear;
       query_wait <= vote_query;
+      release_start <= query_fire;
       release_now <= query_wait;
     end
   end
 
-  assign vote_query_input = effective_input;
-
   // Repair operations
 
-  // The voted entry sits at !vote_ptr and the next slot's at vote_ptr.
+  // A marked release can wait for its query past the next vote, so it keeps
+  // its own copy of the vote and of the entry pointer from its start. The
+  // voted entry sits at held_entry and the next slot's at !held_entry.
+  logic        held_entry;
   logic [15:0] held_valid;
   logic [47:0] held_class;
   logic [15:0] held_first;
-  logic [15:0] mark;
+  logic [15:0] next_valid;
+  logic [63:0] next_input;
+  logic [47:0] next_class;
+  logic [15:0] release_differ;
+  logic [15:0] release_valid;
   logic [15:0] repair;
   logic [15:0] waiting_hit;
   logic [15:0] floor_hit;
@@ -347,58 +366,76 @@ module voter (
   logic [15:0] move_now;
   logic [47:0] move_class_now;
   logic [15:0] decrement_floor;
+  logic [47:0] decrement_class_now;
+  logic [47:0] decrement_class;
   logic [47:0] move_class;
   logic [63:0] move_input;
-  logic        held_entry;
+  logic        mark_entry;
 
-  assign held_valid = entry_valid[!vote_ptr];
-  assign held_class = entry_class[!vote_ptr];
-  assign held_first = entry_first[!vote_ptr];
-
-  // A mark from the previous release names an own decrement that a repair
-  // has already used, so that entry is redone even where the entries agree.
-  assign repair = differ | mark;
-
-  always_comb begin
-    for (int j = 0; j < 16; j++) begin
-      logic [2:0] class_pick;
-      logic       redo;
-      logic [2:0] redo_class;
-
-      // A marked entry that the vote confirms is undone first, so its own
-      // class is above zero again when the floor decrement lands. The query
-      // ran before that undo, so the highest class is taken over both.
-      redo = mark[j] && !differ[j];
-      redo_class = vote_class_valid[j] && vote_class[3*j +: 3] > held_class[3*j +: 3] ? vote_class[3*j +: 3] : held_class[3*j +: 3];
-
-      waiting_hit[j] = differ[j] && effective_valid[j] && queued_valid[j] && queued_input[4*j +: 4] == effective_input[4*j +: 4];
-      floor_hit[j] = repair[j] && effective_valid[j] && !waiting_hit[j] && (vote_class_valid[j] || redo);
-      undo_now[j] = repair[j] && held_valid[j];
-      decrement_now[j] = waiting_hit[j] || floor_hit[j];
-      class_pick = waiting_hit[j] ? queued_class[3*j +: 3] : redo ? redo_class : vote_class[3*j +: 3];
-      move_now[j] = repair[j] ? decrement_now[j] : held_valid[j] && held_first[j];
-      move_class_now[3*j +: 3] = repair[j] ? class_pick : held_class[3*j +: 3];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_differ <= '0;
+      release_valid <= '0;
+      move_input <= '0;
+    end else if (release_start) begin
+      release_differ <= differ;
+      release_valid <= effective_valid;
+      move_input <= effective_input;
     end
   end
 
-  // The next vote can come while these operations still drain under op_full,
-  // so the release keeps its own copy of the inputs and of the entry to undo.
+  // An undelayed query goes out in the cycle that loads the copy.
+  assign vote_query_input = release_start ? effective_input : move_input;
+
+  assign held_valid = entry_valid[held_entry];
+  assign held_class = entry_class[held_entry];
+  assign held_first = entry_first[held_entry];
+  assign next_valid = entry_valid[!held_entry];
+  assign next_input = entry_input[!held_entry];
+  assign next_class = entry_class[!held_entry];
+
+  // Undos need no class, so they leave at the start of the release.
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      undo_now[j] = differ[j] && entry_valid[!vote_ptr][j] && !mark[j];
+    end
+  end
+
+  // A mark from the previous release names an own decrement that a repair
+  // has already used. That entry was undone at the next loc_done, and it takes
+  // a floor decrement even where the entries agree.
+  assign repair = release_differ | mark;
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      waiting_hit[j] = release_differ[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
+      floor_hit[j] = repair[j] && release_valid[j] && !waiting_hit[j] && vote_class_valid[j];
+      decrement_now[j] = waiting_hit[j] || floor_hit[j];
+      decrement_class_now[3*j +: 3] = waiting_hit[j] ? next_class[3*j +: 3] : vote_class[3*j +: 3];
+
+      // A confirmed entry moves its own pointers, marked or not
+      move_now[j] = release_differ[j] ? decrement_now[j] : held_valid[j] && held_first[j];
+      move_class_now[3*j +: 3] = release_differ[j] ? decrement_class_now[3*j +: 3] : held_class[3*j +: 3];
+    end
+  end
+
+  // The next vote can come while these operations still drain under op_full.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark <= '0;
+      mark_entry <= 1'b0;
       decrement_floor <= '0;
+      decrement_class <= '0;
       move_class <= '0;
-      move_input <= '0;
-      held_entry <= 1'b0;
       vote_move <= '0;
       vote_move_valid <= 1'b0;
     end else begin
       if (release_now) begin
         mark <= waiting_hit;
+        mark_entry <= !held_entry;
         decrement_floor <= floor_hit;
+        decrement_class <= decrement_class_now;
         move_class <= move_class_now;
-        move_input <= effective_input;
-        held_entry <= !vote_ptr;
         vote_move <= move_now;
       end
       vote_move_valid <= release_now;
@@ -414,6 +451,9 @@ module voter (
   // undo always reaches its bank before a floor decrement of the same pair.
   // The phase is chosen from the masks before this cycle's takes, to keep the
   // bank ports out of its path, so a phase ends with one idle cycle.
+  // Marked entries are undone early, behind the local decrements of the
+  // loc_done that follows their marking. The snapshot of that slot is already
+  // taken, and nothing reads the counts before the class query.
   logic [15:0] local_pending;
   logic [15:0] undo_pending;
   logic [15:0] decrement_pending;
@@ -422,6 +462,10 @@ module voter (
   logic [15:0] decrement_next;
   logic [15:0] local_held;
   logic [15:0] undo_held;
+  logic        early_undo;
+  logic [15:0] undo_load;
+  logic [15:0] early_taken;
+  logic [2:0]  settle_count;
   logic        phase_local;
   logic        phase_undo;
   logic        phase_decrement;
@@ -444,10 +488,12 @@ module voter (
     end
   end
 
+  assign early_undo = loc_done && mark != 16'd0;
   assign local_held = loc_done ? loc_valid : local_pending;
-  assign undo_held = release_now ? undo_now : undo_pending;
+  assign undo_load = (early_undo ? mark : 16'd0) | (release_start ? undo_now : 16'd0);
+  assign undo_held = undo_pending | undo_load;
   assign local_next = loc_done ? loc_valid : local_pending & ~(phase_local ? taken : 16'd0);
-  assign undo_next = release_now ? undo_now : undo_pending & ~(phase_undo ? taken : 16'd0);
+  assign undo_next = (undo_pending & ~(phase_undo ? taken : 16'd0)) | undo_load;
   assign decrement_next = release_now ? decrement_now : decrement_pending & ~(phase_decrement ? taken : 16'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -470,9 +516,17 @@ module voter (
 
   // The source of each phase is selected one-hot from registers.
   assign local_entry = loc_done ? write_ptr : !write_ptr;
-  assign undo_entry = release_now ? !vote_ptr : held_entry;
+  assign undo_entry = early_undo ? mark_entry : release_start ? !vote_ptr : held_entry;
   assign use_local = |local_held;
   assign use_undo = !use_local && |undo_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_entry <= 1'b0;
+    end else if (early_undo || release_start) begin
+      held_entry <= undo_entry;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -484,7 +538,7 @@ module voter (
   end
 
   assign source_input = ({64{source_from[0]}} & entry_input[0]) | ({64{source_from[1]}} & entry_input[1]) | ({64{phase_decrement}} & move_input);
-  assign source_class = ({48{source_from[0]}} & entry_class[0]) | ({48{source_from[1]}} & entry_class[1]) | ({48{phase_decrement}} & move_class);
+  assign source_class = ({48{source_from[0]}} & entry_class[0]) | ({48{source_from[1]}} & entry_class[1]) | ({48{phase_decrement}} & decrement_class);
 
   assign source_floor = phase_decrement ? decrement_floor : 16'd0;
 
@@ -520,6 +574,27 @@ module voter (
     );
   end
 
-  assign busy = |local_pending || |undo_pending || |decrement_pending || |op_valid || vote_move_valid || vote_query || query_wait || release_now;
+  // Settling of the local and early undo operations
+
+  // An operation taken in cycle t is pushed in t+1 and shows in the status
+  // matrix to a query presented in t+6 or later. Every such take, and every
+  // cycle an operation waits under op_full, restarts the count.
+  assign early_taken = phase_local ? taken : phase_undo ? taken & mark : 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_count <= 3'd0;
+    end else if (early_taken != 16'd0 || (op_valid & op_full) != 8'd0) begin
+      settle_count <= 3'd4;
+    end else if (settle_count != 3'd0) begin
+      settle_count <= settle_count - 3'd1;
+    end
+  end
+
+  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
+
+  // A loc_done holds off the next loc_start for a cycle, so a release that
+  // starts with it is covered by busy before any later schedule can arrive.
+  assign busy = loc_done || query_due || |local_pending || |undo_pending || |decrement_pending || |op_valid || vote_move_valid || vote_query || query_wait || release_now;
 
 endmodule

@@ -169,6 +169,49 @@ module voter_tb;
     return NONE;
   endfunction
 
+  // Counts for the directed repair cases
+  // With tracking on, every operation that a bank takes changes the bank-side
+  // count, and its status bit follows six cycles later, when a query can
+  // first see it. The reference keeps its own counts in operation order.
+  bit          track = 1'b0;
+  int          bank_count[16][16][8];
+  int          ref_count[16][16][8];
+
+  typedef struct {
+    int due;
+    int i;
+    int j;
+    int c;
+    bit set;
+  } status_update_t;
+
+  status_update_t status_updates[$];
+
+  function automatic int apply_kind(int count, int kind);
+    if (kind == 0 || (kind == 2 && count > 0)) begin
+      return count - 1;
+    end
+    return kind == 1 ? count + 1 : count;
+  endfunction
+
+  function automatic void set_count(int i, int j, int c, int value);
+    bank_count[i][j][c] = value;
+    ref_count[i][j][c] = value;
+    status_table[i][j][c] = value > 0;
+  endfunction
+
+  function automatic int ref_highest(int i, int j);
+    if (!track) begin
+      return highest_class(i, j);
+    end
+    for (int c = 7; c >= 0; c--) begin
+      if (ref_count[i][j][c] > 0) begin
+        return c;
+      end
+    end
+    return NONE;
+  endfunction
+
   // Reference model
 
   int          exp_ops[3][8][256];
@@ -239,12 +282,13 @@ module voter_tb;
   function automatic void add_op(int kind, bit [3:0] input_port, int j, bit [2:0] class_number);
     exp_ops[kind][input_port[3:1]][{input_port[0], 4'(j), class_number}]++;
     expected_total++;
+    ref_count[input_port][j][class_number] = apply_kind(ref_count[input_port][j][class_number], kind);
   endfunction
 
   function automatic void ref_release(int k, int release_cycle);
     move_expect_t move;
     move.earliest = release_cycle + 1;
-    move.latest = release_cycle + 10;
+    move.latest = release_cycle + (mark[k] != '0 ? 60 : 10);
     move.mask = '0;
     move.inputs = '0;
     move.classes = '0;
@@ -254,17 +298,20 @@ module voter_tb;
       bit [4:0] own;
       own = own_key(k, j);
       repair = differ[k][j] || mark[k][j];
-      if (!repair) begin
-        if (own_valid[k][j] && own_first[k][j]) begin
-          move.mask[j] = 1'b1;
-          move.inputs[4*j +: 4] = own_input[k][j];
-          move.classes[3*j +: 3] = own_class[k][j];
-        end
-      end else begin
+
+      // A confirmed entry moves its own pointers, marked or not
+      if (!differ[k][j] && own_valid[k][j] && own_first[k][j]) begin
+        move.mask[j] = 1'b1;
+        move.inputs[4*j +: 4] = own_input[k][j];
+        move.classes[3*j +: 3] = own_class[k][j];
+      end
+      if (repair) begin
         if (mark[k][j] && !differ[k][j]) begin
           marked_agree++;
         end
-        if (own_valid[k][j]) begin
+
+        // A marked entry was undone at the loc_done after its marking
+        if (own_valid[k][j] && !mark[k][j]) begin
           add_op(1, own_input[k][j], j, own_class[k][j]);
           undo_ops++;
         end
@@ -276,11 +323,15 @@ module voter_tb;
             move.inputs[4*j +: 4] = eff_input[k][j];
             move.classes[3*j +: 3] = own_class[k+1][j];
             waiting_ops++;
-          end else if (highest_class(eff_input[k][j], j) != NONE) begin
-            add_op(2, eff_input[k][j], j, 3'(highest_class(eff_input[k][j], j)));
-            move.mask[j] = 1'b1;
-            move.inputs[4*j +: 4] = eff_input[k][j];
-            move.classes[3*j +: 3] = 3'(highest_class(eff_input[k][j], j));
+          end else if (ref_highest(eff_input[k][j], j) != NONE) begin
+            int floor_class;
+            floor_class = ref_highest(eff_input[k][j], j);
+            add_op(2, eff_input[k][j], j, 3'(floor_class));
+            if (differ[k][j]) begin
+              move.mask[j] = 1'b1;
+              move.inputs[4*j +: 4] = eff_input[k][j];
+              move.classes[3*j +: 3] = 3'(floor_class);
+            end
             floor_ops++;
           end
         end
@@ -296,6 +347,14 @@ module voter_tb;
     for (int j = 0; j < 16; j++) begin
       if (own_valid[k][j]) begin
         add_op(0, own_input[k][j], j, own_class[k][j]);
+      end
+    end
+    if (k > 0) begin
+      for (int j = 0; j < 16; j++) begin
+        if (mark[k-1][j] && own_valid[k-1][j]) begin
+          add_op(1, own_input[k-1][j], j, own_class[k-1][j]);
+          undo_ops++;
+        end
       end
     end
     hold_active = 1'b0;
@@ -399,6 +458,11 @@ module voter_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
+    while (status_updates.size() > 0 && status_updates[0].due <= cycle) begin
+      status_update_t update;
+      update = status_updates.pop_front();
+      status_table[update.i][update.j][update.c] = update.set;
+    end
     if (trace && rst_n) begin
       $display("%0d %s: loc_done %b vote %b busy %b query %b move %b op_valid %b op_full %b", cycle, test_name, loc_done, vote, busy, vote_query, vote_move_valid, op_valid, op_full);
     end
@@ -445,6 +509,16 @@ module voter_tb;
         if (op_valid[b] && !op_full[b] && kind <= 3'd2) begin
           obs_ops[kind][b][addr]++;
           observed_total++;
+          if (track) begin
+            status_update_t update;
+            update.due = cycle + 6;
+            update.i = {b[2:0], addr[7]};
+            update.j = addr[6:3];
+            update.c = addr[2:0];
+            bank_count[update.i][update.j][update.c] = apply_kind(bank_count[update.i][update.j][update.c], kind);
+            update.set = bank_count[update.i][update.j][update.c] > 0;
+            status_updates.push_back(update);
+          end
         end
         prev_valid[b] = op_valid[b];
         prev_full[b] = op_full[b];
@@ -509,8 +583,9 @@ module voter_tb;
 
   // One process drives every slot, cycle by cycle. loc_start is modelled at
   // start + 4 or once busy is low, loc_done follows it by 10 cycles, and the
-  // vote comes at start + 54. Each pulse is driven in the cycle before the
-  // edge that samples it.
+  // vote comes at start + 54. busy includes loc_done, so no loc_start comes in
+  // the cycle of a loc_done. Each pulse is driven in the cycle before the edge
+  // that samples it.
   task automatic drive_slots(int count, int stop_at);
     int  loc_at[MAX_SLOTS];
     bit  finished;
@@ -540,7 +615,7 @@ module voter_tb;
         vote_at = slot_start[k] + 54;
 
         if (loc_at[k] == NONE && cycle >= slot_start[k] + 3 && (k == 0 || loc_at[k-1] != NONE)) begin
-          if (!busy) begin
+          if (!busy && !loc_done) begin
             loc_at[k] = next + 10;
           end else if (cycle == slot_start[k] + 3) begin
             delayed_starts++;
@@ -606,6 +681,16 @@ module voter_tb;
     cfg_queue.delete();
     event_queue.delete();
     move_queue.delete();
+    status_updates.delete();
+    track = 1'b0;
+    for (int i = 0; i < 16; i++) begin
+      for (int j = 0; j < 16; j++) begin
+        for (int c = 0; c < 8; c++) begin
+          bank_count[i][j][c] = 0;
+          ref_count[i][j][c] = 0;
+        end
+      end
+    end
     query_answer_at = NONE;
     for (int k = 0; k < MAX_SLOTS; k++) begin
       loc_seen[k] = 1'b0;
@@ -711,6 +796,37 @@ module voter_tb;
     both_peers(k, changed, 16'h0000);
     pb_frame[k] = pa_frame[k];
   endfunction
+
+  // Slot 0 loses output 5 to input 9, slot 1 matches (9, 5) at class 3 and
+  // vote 1 confirms it, with counts tracked from class3_cells at class 3 and
+  // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
+  // of the previous vote, so the undo is taken only just before the query.
+  task automatic marked_case(int class3_cells, bit first);
+    start_test($sformatf("marked entry, %0d class-3 cells", class3_cells));
+    fill_status(0);
+    track = 1'b1;
+    set_count(2, 5, 1, 1);
+    set_count(9, 5, 3, class3_cells);
+    set_count(9, 5, 1, 1);
+    for (int k = 0; k < 3; k++) begin
+      random_schedule(k, 0);
+    end
+    own_valid[0][5] = 1'b1;
+    own_input[0][5] = 4'd2;
+    own_class[0][5] = 3'd1;
+    own_first[0][5] = 1'b1;
+    own_valid[1][5] = 1'b1;
+    own_input[1][5] = 4'd9;
+    own_class[1][5] = 3'd3;
+    own_first[1][5] = first;
+    both_peers(0, 16'h0000, 16'h0000);
+    pa_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    both_peers(1, 16'h0000, 16'h0000);
+    both_peers(2, 16'h0000, 16'h0000);
+    run_slots(2, 40);
+    check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked case not exercised");
+  endtask
 
   task automatic start_test(string name);
     test_name = name;
@@ -831,6 +947,7 @@ module voter_tb;
     // Slot 0 loses output 5 to input 9, which slot 1 matched at class 3. The
     // repair takes class 3 and marks it, so vote 1 undoes that decrement and
     // applies a floor decrement at class 6, the highest with its status set.
+    // That match was no first-iteration accept, so it moves no pointer.
     start_test("waiting decrement");
     fill_status(0);
     status_table[9][5] = 8'b0100_0100;
@@ -854,6 +971,20 @@ module voter_tb;
     run_slots(2, 32);
     check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "waiting-decrement case not exercised");
     check(obs_ops[0][4][{1'b1, 4'd5, 3'd3}] == 2 && obs_ops[1][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd6}] == 1, "waiting-decrement classes");
+
+    // Marked entry taken below zero
+    // As above, with one class-3 and one class-1 cell of (9, 5). The local
+    // and the waiting decrement take class 3 to -1, and its undo only brings
+    // it back to 0, so the floor decrement goes to class 1. The pointers move
+    // at the own class 3, because the match was a first-iteration accept.
+    marked_case(1, 1'b1);
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 0, "floor decrement of a marked entry below zero");
+
+    // Marked entry taken to zero
+    // With two class-3 cells the undo brings class 3 back to 1, so the floor
+    // decrement stays at class 3, which the query sees only after the undo.
+    marked_case(2, 1'b0);
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry at zero");
 
     // Release at the next loc_done
     start_test("release after vote");
