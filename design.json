@@ -1,6 +1,7 @@
 {
   "top": "katun_chip",
   "files": [
+    "rtl/katun_pkg.sv",
     "rtl/cfg_tx.sv",
     "rtl/clk_gate.sv",
     "rtl/clk_mux.sv",
@@ -11,8 +12,9 @@
     "rtl/katun_chip.sv",
     "rtl/katun_core.sv",
     "rtl/katun_match.sv",
-    "rtl/match_arbiter.sv",
+    "rtl/match_class_select.sv",
     "rtl/match_pointers.sv",
+    "rtl/match_round_robin.sv",
     "rtl/match_snapshot.sv",
     "rtl/match_status.sv",
     "rtl/mbist.sv",

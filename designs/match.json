@@ -1,9 +1,11 @@
 {
   "top": "katun_match",
   "files": [
+    "rtl/katun_pkg.sv",
     "rtl/katun_match.sv",
-    "rtl/match_arbiter.sv",
+    "rtl/match_class_select.sv",
     "rtl/match_pointers.sv",
+    "rtl/match_round_robin.sv",
     "rtl/match_snapshot.sv",
     "rtl/match_status.sv",
     "rtl/clk_gate.sv"

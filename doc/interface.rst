@@ -288,6 +288,69 @@ a mark and a request in the same request cycle              the request belongs 
 a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
 =========================================================== =========================================================
 
+Further rules
+-------------
+
+These settle cases that the sections above leave open.
+
+Request receiver
+
+* Mark spacing is counted from the previous mark of any kind, so an overrun
+  mark restarts the count.
+* A request with both bad parity and a bad class counts as a parity error
+  only. ``DROPPED`` counts only good requests.
+* The FIFO holds 32 entries. An entry that arrives when all 32 are full is
+  lost and not counted; this cannot happen at legal rates.
+* A legal mark that pops while two slots still wait for their votes counts as
+  an overrun and starts no slot; this too cannot happen at legal rates.
+
+Vote
+
+* A peer frame with a bad CRC also closes that peer's window, because a frame
+  occupies the bus for 30 cycles and only one can complete in a window.
+* Idle entries are compared and sent with input 0.
+* With no valid peer the vote counts as all ready, so a copy alone on the card
+  starts counting by itself.
+* If a repair finds neither a waiting decrement nor a class with its status
+  bit set, that output gets no decrement and no pointer move.
+* ``REPAIRS`` counts the outputs where the effective entry differed from the
+  own entry.
+* Two pointer moves of one vote that name the same input and class (possible
+  only when split views make two effective entries name one input) are
+  applied for the lower-numbered output.
+
+Counter banks
+
+* A double error takes the count as 0 and then applies the operation, so an
+  increment leaves a count of 1.
+* A decrement never takes a count below -2^24, and an undo never above
+  2^24-1; such an operation is dropped.
+* Software queue writes (``QCMD`` = 2) reach a bank one at a time, since each
+  takes a whole SPI transfer.
+
+SPI and registers
+
+* Every transfer returns the addressed register on ``spi_miso``, so a write
+  returns the old value. Clock edges after the 32nd are ignored.
+* ``QCMD`` decodes bits [1:0] only (1 read, 2 write). A command is ignored
+  while ``QCMD`` is busy or while ``CTRL[0]`` or ``CTRL[1]`` is set, and either
+  of those bits also ends a busy command, since a core in reset never answers.
+  ``QADDR`` and ``QDATA`` ignore writes while busy.
+* When an armed injection is used, ``INJECT[1:0]`` clears and the bank field
+  stays. A write to ``INJECT`` in the same cycle wins.
+* An alarm event in the same cycle as a write of 1 to its bit keeps the bit
+  set.
+
+Transmitters and receivers
+
+* A frame pin high during a frame restarts reception and the partial frame is
+  lost, also when it comes on the last beat.
+* A bus that goes idle in the middle of a frame completes it with a bad CRC.
+* A soft reset of the scheduler core in the middle of a frame cuts the frame
+  short, so each peer counts one CRC error.
+* The dividers of the forwarded clocks are reset only by ``rst_n``, so the
+  forwarded clocks keep running through soft resets.
+
 Errors and tests
 ----------------
 

@@ -30,12 +30,12 @@ decrements the matched queues at once (speculatively), sends the local schedule
 to its two peers, votes per output among the three schedules, and drives the
 voted schedule to the crossbar slices.
 
-An example at full rate: input 3 has five class-2 cells for output 7 and one
-class-6 cell for output 7. The snapshot shows class 6 for pair (3, 7), so input
-3 requests output 7 at class 6. If output 7 sees no higher class, it grants
-input 3, and if input 3 accepts, the schedule carries (3 -> 7). The class-6
+An example at full rate: input 3 has five class-1 cells for output 7 and one
+class-3 cell for output 7. The snapshot shows class 3 for pair (3, 7), so input
+3 requests output 7 at class 3. If output 7 sees no higher class, it grants
+input 3, and if input 3 accepts, the schedule carries (3 -> 7). The class-3
 count of (3, 7) goes to zero, so its status bit clears and the next snapshot
-shows class 2 for the pair.
+shows class 1 for the pair.
 
 Matching
 ~~~~~~~~

@@ -4,7 +4,7 @@
 // fifth, so one operation can start every cycle. Results that an operation's read
 // missed are forwarded to it, and cycles with nothing to do scrub one word each.
 module cnt_bank #(
-  parameter int NCLASS = 8
+  parameter int NCLASS = katun_pkg::NCLASS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -2,6 +2,6 @@
 package katun_pkg;
 
   // Traffic classes, planned 8, accepted 4 to 8
-  localparam int NCLASS = 8;
+  localparam int NCLASS = 4;
 
 endpackage

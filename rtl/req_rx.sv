@@ -5,7 +5,7 @@
 // third flop before it reads the entry. That keeps the mark-to-pop latency
 // within four clk cycles at worst phase.
 module req_rx #(
-  parameter int NCLASS = 8
+  parameter int NCLASS = katun_pkg::NCLASS
 ) (
   input  logic        req_clk,
   input  logic        req_rst_n,

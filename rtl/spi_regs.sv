@@ -4,7 +4,7 @@
 // and data are copied into clk registers on its edge and acted on a cycle
 // later. A read loads the holding register that spi_shift sends out.
 module spi_regs #(
-  parameter int NCLASS = 8
+  parameter int NCLASS = katun_pkg::NCLASS
 ) (
   input  logic        spi_sck,
   input  logic        spi_csn,

@@ -4,7 +4,7 @@
 BANK_BUILD ?= build/unit/bank
 BANK_SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-BANK_RTL := rtl/cnt_bank.sv rtl/sram_2p_256x32.sv rtl/secded_enc.sv rtl/secded_dec.sv
+BANK_RTL := rtl/katun_pkg.sv rtl/cnt_bank.sv rtl/sram_2p_256x32.sv rtl/secded_enc.sv rtl/secded_dec.sv
 BANK_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL
 
 .PHONY: unit-bank unit-bank-cnt unit-bank-cnt5 unit-bank-mbist

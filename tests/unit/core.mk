@@ -3,7 +3,7 @@
 
 CORE_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 CORE_BUILD ?= build/unit/core
-CORE_RTL ?= $(sort $(wildcard rtl/*.sv))
+CORE_RTL ?= rtl/katun_pkg.sv $(filter-out rtl/katun_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CORE_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 CORE_SOURCES := \

@@ -6,7 +6,7 @@ LINK_SEEDS ?= 1 2 3 4
 LINK_VERILATOR_FLAGS := --binary --timing -j 2 -Wno-fatal --x-assign unique --x-initial unique
 
 LINK_FRAME_SOURCES := tests/unit/link_tb.sv rtl/xchg_tx.sv rtl/frame_tx.sv rtl/crc8.sv rtl/xchg_rx.sv rtl/sync_2ff.sv
-LINK_SPI_SOURCES := tests/unit/spi_tb.sv rtl/spi_regs.sv rtl/spi_shift.sv rtl/sync_2ff.sv
+LINK_SPI_SOURCES := rtl/katun_pkg.sv tests/unit/spi_tb.sv rtl/spi_regs.sv rtl/spi_shift.sv rtl/sync_2ff.sv
 
 .PHONY: unit-link unit-link-frames unit-link-spi
 

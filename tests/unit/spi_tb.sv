@@ -243,7 +243,7 @@ module spi_tb;
 
   task automatic check_reset_values(string what);
     expect_reg(ID, 16'h4B53, what);
-    expect_reg(CONFIG, 16'd8, what);
+    expect_reg(CONFIG, 16'(katun_pkg::NCLASS), what);
     expect_reg(CTRL, 16'h0010, what);
     expect_reg(ALARM, 16'h0000, what);
     expect_reg(BIST, 16'h0000, what);
@@ -353,7 +353,7 @@ module spi_tb;
       write_reg(CONFIG, value);
       write_reg(STATUS, value);
       expect_reg(ID, 16'h4B53, "ID after a write");
-      expect_reg(CONFIG, 16'd8, "CONFIG after a write");
+      expect_reg(CONFIG, 16'(katun_pkg::NCLASS), "CONFIG after a write");
     end
     write_reg(CTRL, 16'h0010);
     write_reg(QADDR, 16'h0000);
