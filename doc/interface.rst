@@ -4,7 +4,7 @@ Katun-SCH interface specification
 This is what the chip does at its pins and in its registers, in enough detail
 to verify it from outside. The units and the slot timing behind it are in the
 design plan (doc/plan.rst). ``C`` is the number of traffic classes (the
-parameter ``NCLASS``, 8 as built).
+parameter ``NCLASS``, 4 as built).
 
 Pins
 ----
@@ -316,8 +316,10 @@ Vote
 * ``REPAIRS`` counts the outputs where the effective entry differed from the
   own entry.
 * Two pointer moves of one vote that name the same input and class (possible
-  only when split views make two effective entries name one input) are
-  applied for the lower-numbered output.
+  only when split views make two effective entries name one input) both move
+  their outputs' grant pointers, and the accept pointer takes the move of the
+  lower-numbered output.
+* ``MISMATCHES``, ``NO_MAJORITY`` and ``REPAIRS`` count at the vote itself.
 
 Counter banks
 

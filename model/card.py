@@ -408,6 +408,7 @@ class Card:
         bump_range("SLOTS", [1])
         bump_range("MISMATCHES", [result["mismatches"] for result, _, _ in cases])
         bump_range("NO_MAJORITY", [result["no_majority"] for result, _, _ in cases])
+        bump_range("REPAIRS", [result["repairs"] for result, _, _ in cases])
         bump_range("PEER_A_MISSING", [0 if a else 1 for _, a, _ in cases])
         bump_range("PEER_B_MISSING", [0 if b else 1 for _, _, b in cases])
         for name in self.peers:
@@ -497,8 +498,9 @@ class Card:
         position = index + 1
         while position < len(stim) and capture_ns(position) <= query:
             valid, data, mark = stim[position]
-            if valid and parity_good(data):
-                found.append(((data >> 8) & 0xF, (data >> 4) & 0xF, (data >> 1) & 0x7, position))
+            cls = (data >> 1) & 0x7
+            if valid and parity_good(data) and cls < self.nclass:
+                found.append(((data >> 8) & 0xF, (data >> 4) & 0xF, cls, position))
             if mark:
                 break
             position += 1

@@ -1,7 +1,7 @@
 """One Katun-SCH copy at slot level: counts, pointers, matching, vote and repair."""
 
 NPORT = 16
-NCLASS = 8
+NCLASS = 4
 ITERATIONS = 4
 COUNT_MAX = (1 << 24) - 1
 COUNTER_MAX = 0xFFFF
@@ -223,15 +223,16 @@ class Copy:
             "effective": effective,
             "mismatches": mismatches,
             "no_majority": no_majority,
+            "repairs": sum(1 for j in range(NPORT) if effective[j] != own[j]),
             "no_peer": peer_a is None and peer_b is None,
         }
 
     def move_pointers(self, source, output, cls, moved):
-        key = (source, cls)
-        if key in moved and moved[key] != output:
-            raise Ambiguous(f"{self.name}: two pointer moves of input {source} class {cls}")
-        moved[key] = output
+        """Outputs come in ascending order, so the lowest output keeps a shared accept pointer."""
         self.grant_ptr[output][cls] = (source + 1) % NPORT
+        if (source, cls) in moved:
+            return
+        moved.add((source, cls))
         self.accept_ptr[source][cls] = (output + 1) % NPORT
 
     def status_class(self, source, output, early):
@@ -246,8 +247,7 @@ class Copy:
 
     def apply_vote(self, result, waiting_now, early=()):
         """Counts and pointers from a vote, with the next slot's matches waiting."""
-        moved = {}
-        repairs = 0
+        moved = set()
         for j in range(NPORT):
             own = result["own"][j]
             chosen = result["effective"][j]
@@ -264,7 +264,6 @@ class Copy:
                 if own is not None and own.first:
                     self.move_pointers(mine, j, own.cls, moved)
                 continue
-            repairs += 1
             if own is not None:
                 self.count[own.input][j][own.cls] += 1
             if chosen is None:
@@ -280,8 +279,6 @@ class Copy:
                     continue
                 self.count[chosen][j][cls] -= 1
             self.move_pointers(chosen, j, cls, moved)
-        self.bump("REPAIRS", repairs)
-        return repairs
 
     def settled(self):
         """True when the held vote changes no count, so a quiet read is exact."""

@@ -1,16 +1,38 @@
 """Unit tests of the reference model from the specification's examples."""
 
+import re
+from pathlib import Path
+
 import pytest
 
 from model import frames
 from model.card import (
     CLK_NS, Card, Scenario, capture_ns, copy_timing, handoff_done, in_window, latency_cycles,
 )
-from model.katun import Copy, Match, request_word
+from model.katun import NCLASS, Copy, Match, request_word
+
+
+RTL_PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "katun_pkg.sv"
 
 
 def empty_copy():
     return Copy("test")
+
+
+def package_classes(text):
+    found = re.findall(r"localparam\s+int\s+NCLASS\s*=\s*(\d+)\s*;", text)
+    assert len(found) == 1, "NCLASS must be set once in the RTL package"
+    return int(found[0])
+
+
+# sizing
+
+def test_class_count_matches_the_rtl_package():
+    assert package_classes(RTL_PACKAGE.read_text()) == NCLASS
+
+
+def test_class_count_is_in_the_accepted_range():
+    assert 4 <= NCLASS <= 8
 
 
 # frames
@@ -52,22 +74,22 @@ def test_beats_carry_six_bits_each_beat_zero_first():
 
 # matching
 
-def test_plan_example_class_six_first_then_class_two():
+def test_plan_example_class_three_first_then_class_one():
     copy = empty_copy()
-    copy.count[3][7][2] = 5
-    copy.count[3][7][6] = 1
+    copy.count[3][7][1] = 5
+    copy.count[3][7][3] = 1
     schedule = copy.run_slot()
-    assert schedule[7].input == 3 and schedule[7].cls == 6
-    assert copy.count[3][7][6] == 0
-    assert copy.pair_classes()[3][7] == 2
+    assert schedule[7].input == 3 and schedule[7].cls == 3
+    assert copy.count[3][7][3] == 0
+    assert copy.pair_classes()[3][7] == 1
 
 
 def test_output_grants_the_highest_requested_class():
     copy = empty_copy()
     copy.count[1][4][1] = 1
-    copy.count[9][4][5] = 1
+    copy.count[9][4][3] = 1
     schedule = copy.match()
-    assert schedule[4].input == 9 and schedule[4].cls == 5
+    assert schedule[4].input == 9 and schedule[4].cls == 3
 
 
 def test_grant_round_robin_from_the_pointer():
@@ -138,17 +160,25 @@ def test_agreeing_first_iteration_accept_moves_pointers_at_the_fixed_point():
     assert copy.accept_ptr[5][2] == 10
 
 
+def test_two_moves_of_one_input_and_class_keep_the_lower_output_accept_pointer():
+    copy = empty_copy()
+    moved = set()
+    copy.move_pointers(6, 4, 2, moved)
+    copy.move_pointers(6, 11, 2, moved)
+    assert copy.accept_ptr[6][2] == 5
+    assert copy.grant_ptr[4][2] == 7 and copy.grant_ptr[11][2] == 7
+
+
 def test_repair_undoes_the_own_match_and_drops_a_decrement_below_zero():
     copy = empty_copy()
     copy.count[2][0][1] = 1
     schedule = copy.run_slot()
     assert schedule[0].input == 2
     peers = [7] + [None] * 15
-    vote_of(copy, peers, peers)
+    assert vote_of(copy, peers, peers)["repairs"] == 1
     copy.run_slot()
     assert copy.count[2][0][1] == 1
-    assert copy.count[7][0] == [0] * 8
-    assert copy.counters["REPAIRS"].low == 1
+    assert copy.count[7][0] == [0] * NCLASS
 
 
 def test_lost_copy_rejoins_with_equal_counts():
@@ -195,6 +225,18 @@ def test_overrun_at_22_legal_at_23_and_start_after_mark_k_plus_2():
     assert card.dut.counters["OVERRUNS"].low == 1
     assert card.dut.counters["DROPPED"].low == 3
     assert card.dut.start_slot == 0
+
+
+def test_class_range_errors_are_dropped_and_parity_checked_first():
+    scenario = Scenario("unit")
+    scenario.idle_until(2600.0)
+    requests = [request_word(1, 2, NCLASS), request_word(1, 2, 7), request_word(1, 2, 7) ^ 1,
+                request_word(1, 2, NCLASS - 1)]
+    slot_of_requests(scenario, requests)
+    card = Card(scenario).run()
+    assert card.dut.counters["CLASS_ERRORS"].low == 2
+    assert card.dut.counters["PARITY_ERRORS"].low == 1
+    assert card.dut.counters["DROPPED"].low == 1
 
 
 def test_peer_frames_land_in_the_vote_window_at_every_phase():

@@ -564,10 +564,13 @@ module katun_tb;
         end
         OP_ABORT: spi_transfer({1'b1, address, 8'h00, data}, int'(aux), value);
         OP_RESET: begin
+          automatic real length = real'(aux);
           rst_n = 1'b0;
+          // The loop loads the next operation before the fork runs, so the
+          // pulse length is taken here.
           fork
             begin
-              #(real'(aux));
+              #(length);
               rst_n = 1'b1;
             end
           join_none

@@ -1,0 +1,2 @@
+# Supply pins of the cells that this step added
+global_connect

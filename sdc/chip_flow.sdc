@@ -1,0 +1,19 @@
+# Chip, for the implementation flow
+
+source sdc/chip_func_clocks.sdc
+
+# Mission clocks, so that the tree is built for them
+set_case_analysis 0 [get_ports test_mode]
+source sdc/chip_func_muxes.sdc
+
+source sdc/chip_margins.sdc
+source sdc/chip_func_ports.sdc
+source sdc/chip_crossings.sdc
+
+# The scan enable stays free, so that placement and repair see the shift
+# paths at the functional period. Sign-off holds it by case analysis.
+set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports scan_en]
+# It is static in mission mode and moves at the tester's pace in test, so its
+# tree to every flop is bounded at two cycles instead of one.
+set_max_delay 14.0 -from [get_ports scan_en]

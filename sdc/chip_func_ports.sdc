@@ -1,0 +1,52 @@
+# Functional port budgets, against the mean clock at the port registers
+
+source /opt/signoff/sdc.tcl
+
+# Request bus, from the aggregator across the backplane
+set request [at_mean_arrival req_clk]
+set_input_delay {*}$request -max 4.5 [get_ports {req_data* req_valid req_mark}]
+set_input_delay {*}$request -min 0.8 [get_ports {req_data* req_valid req_mark}]
+
+# Peer buses, from the other two copies on the card
+set peer_a [at_mean_arrival pa_clk]
+set_input_delay {*}$peer_a -max 5.8 [get_ports {pa_data* pa_frame}]
+set_input_delay {*}$peer_a -min 1.0 [get_ports {pa_data* pa_frame}]
+set peer_b [at_mean_arrival pb_clk]
+set_input_delay {*}$peer_b -max 5.8 [get_ports {pb_data* pb_frame}]
+set_input_delay {*}$peer_b -min 1.0 [get_ports {pb_data* pb_frame}]
+
+# Forwarded outputs count from their own clock pin. The clock pins themselves
+# carry their generated clocks and are marked against the divided clock only
+# so that no output is left without a delay.
+set_output_delay -clock gnt_div 0.0 [get_ports gnt_clk]
+set_output_delay -clock cfg_div 0.0 [get_ports cfg_clk]
+set_output_delay -clock gnt_clk -max 5.8 [get_ports {gnt_data* gnt_frame}]
+# The peers take these pins with a minimum input delay of 1.0 ns, and the
+# board may skew clock against data by 0.2 ns, so data holds 1.2 ns past the
+# gnt_clk edge at our pins.
+set_output_delay -clock gnt_clk -min -1.2 [get_ports {gnt_data* gnt_frame}]
+set_output_delay -clock cfg_clk -max 7.3 [get_ports {cfg_data* cfg_frame}]
+set_output_delay -clock cfg_clk -min 0.0 [get_ports {cfg_data* cfg_frame}]
+
+# SPI, 40% of the SCK period on each side
+set spi [at_mean_arrival spi_sck]
+set_input_delay {*}$spi -max 20.0 [get_ports {spi_csn spi_mosi}]
+set_input_delay {*}$spi -min 0.0 [get_ports {spi_csn spi_mosi}]
+set_output_delay {*}$spi -max 20.0 [get_ports spi_miso]
+set_output_delay {*}$spi -min 0.0 [get_ports spi_miso]
+
+# Reset pin, timed from clk
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+# The reset pin asserts at any time and is released through a synchronizer in
+# each domain, so only its wire to the synchronizers is bounded.
+set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous assertion, so hold does not apply
+set_false_path -hold -from [get_ports rst_n]
+
+# Alarm pin, timed to clk
+set_output_delay -clock clk 0.0 [get_ports alarm]
+# The alarm pin is a level that software and the board read at leisure, so
+# only its wire from the alarm register is bounded.
+set_max_delay 7.0 -ignore_clock_latency -to [get_ports alarm]
+# A level read at leisure, so hold does not apply
+set_false_path -hold -to [get_ports alarm]

@@ -1,0 +1,29 @@
+# Chip, scan shift at 20 MHz on clk
+
+create_clock -name clk -period 50.0 [get_ports clk]
+
+# Shift: every domain clock is muxed to clk
+set_case_analysis 1 [get_ports test_mode]
+# Shift: every flop on its scan input
+set_case_analysis 1 [get_ports scan_en]
+
+# The forwarded clock pins carry clk itself in test mode
+create_generated_clock -name gnt_clk -source [get_ports clk] -divide_by 1 [get_ports gnt_clk]
+create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 1 [get_ports cfg_clk]
+
+source sdc/chip_margins.sdc
+
+# Tester timing at 40% of the shift period. Scan enters on pa_data and leaves
+# on gnt_data, and the receive clock pins are plain inputs here.
+source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival clk]
+set tester_inputs [get_ports {req_* pa_* pb_* spi_csn spi_mosi spi_sck rst_n}]
+set tester_outputs [get_ports {gnt_data* gnt_frame cfg_data* cfg_frame spi_miso alarm}]
+set_input_delay {*}$tester -max 20.0 $tester_inputs
+set_input_delay {*}$tester -min 1.0 $tester_inputs
+set_output_delay {*}$tester -max 20.0 $tester_outputs
+set_output_delay {*}$tester -min 0.0 $tester_outputs
+
+# The clock pins carry their generated clocks, and are marked against clk only
+# so that no output is left without a delay.
+set_output_delay -clock clk 0.0 [get_ports {gnt_clk cfg_clk}]
