@@ -43,7 +43,7 @@ model-test:
 ci-unit: unit-bank unit-link unit-voter unit-match
 
 ci-bench:
-	signoff run signoff/chip.toml --only lock,design,bench -j 4 --out build/signoff/ci-chip-bench
+	signoff run signoff/chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-chip-bench
 	signoff run signoff/match.toml --only lock,design -j 4 --out build/signoff/ci-match-design
 
 ci-card: card-short
@@ -55,7 +55,7 @@ ci-early:
 	signoff run signoff/chip.toml --early $(CHIP_RESULTS)/1_2_yosys.v -j 4 --out build/signoff/ci-chip-early
 
 ci-floorplan:
-	KATUN_LEVELS=match $(MAKE) --no-print-directory check-floorplan
+	$(MAKE) --no-print-directory check-floorplan
 
 clean:
 	rm -rf build/*

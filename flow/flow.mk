@@ -13,7 +13,7 @@ PYTHON ?= python3
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: match-synth match-floorplan match-place match-abstract
-.PHONY: chip-synth chip-floorplan chip-place ci-match-gpl check-floorplan
+.PHONY: chip-synth chip-floorplan chip-place ci-match-gpl ci-chip-synth check-floorplan
 
 # Matcher partition
 match-synth:
@@ -54,3 +54,7 @@ ci-match-gpl: match-synth
 
 check-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py
+
+# CI: the chip synthesized with the matcher a black box, for its early check
+ci-chip-synth:
+	$(CHIP_ORFS) synth

@@ -16,4 +16,5 @@ set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports scan_en]
 # It is static in mission mode and moves at the tester's pace in test, so its
 # tree to every flop is bounded at two cycles instead of one.
+# The chip testbench asserts that the pins stay static in mission mode.
 set_max_delay 14.0 -from [get_ports scan_en]

@@ -10,4 +10,5 @@ set_input_delay {*}$outside -max 0.0 [get_ports {test_mode scan_en}]
 set_input_delay {*}$outside -min 0.1 [get_ports {test_mode scan_en}]
 # They are static in mission mode and move at the tester's pace in test, so
 # their trees to every flop and clock gate are bounded at two cycles.
+# The chip testbench asserts that the pins stay static in mission mode.
 set_max_delay 14.0 -from [get_ports {test_mode scan_en}]

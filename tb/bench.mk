@@ -15,7 +15,7 @@ bench-build: $(BENCH_BUILD)/obj/Vkatun_tb
 
 $(BENCH_BUILD)/obj/Vkatun_tb: $(BENCH_SOURCES)
 	mkdir -p $(BENCH_BUILD)
-	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --top-module katun_tb \
+	verilator --binary --timing -j 2 --output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1 -Wno-fatal -Wno-lint -Wno-style --top-module katun_tb \
 	  -Mdir $(BENCH_BUILD)/obj $(BENCH_SOURCES) > $(BENCH_BUILD)/build.log 2>&1 \
 	  || { tail -40 $(BENCH_BUILD)/build.log; exit 1; }
 

@@ -56,6 +56,12 @@ module katun_tb;
   logic       test_mode = 1'b0;
   logic       scan_en = 1'b0;
 
+  // The flow bounds the scan enable and test mode trees at two cycles, which
+  // holds only while these pins stay static in mission mode.
+  always @(test_mode or scan_en) begin
+    if ($time > 0) $error("test_mode or scan_en moved in mission mode");
+  end
+
   katun_chip dut (
     .clk(clk),
     .req_clk(req_clk),

@@ -22,7 +22,7 @@ CARD_SOURCES := \
 	$(CARD_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 
 # The kit SRAM model needs FUNCTIONAL to leave out its timing checks.
-CARD_VERILATOR_FLAGS := --binary --timing -j 4 --top-module card_tb \
+CARD_VERILATOR_FLAGS := --binary --timing -j 4 --output-split-cfuncs 1000 --top-module card_tb \
 	-DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD \
 	--x-assign unique --x-initial unique -MAKEFLAGS OPT_FAST=-O1
 
