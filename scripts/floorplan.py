@@ -167,13 +167,17 @@ proc port_names {pattern} {
 lassign [ord::get_die_area] die_x0 die_y0 die_x1 die_y1
 set middle [expr {($die_x0 + $die_x1) / 2}]
 
+# The halves stop 10 um short of the middle, so that no pin straddles it
+set west_end [expr {$middle - 10}]
+set east_start [expr {$middle + 10}]
+
 # Banks 0 and 2 sit west in the north channel, 1 and 3 east
-set_io_pin_constraint -region "top:$die_x0-$middle" -pin_names [concat [bank_pins 0] [bank_pins 2]]
-set_io_pin_constraint -region "top:$middle-$die_x1" -pin_names [concat [bank_pins 1] [bank_pins 3]]
+set_io_pin_constraint -region "top:$die_x0-$west_end" -pin_names [concat [bank_pins 0] [bank_pins 2]]
+set_io_pin_constraint -region "top:$east_start-$die_x1" -pin_names [concat [bank_pins 1] [bank_pins 3]]
 
 # Banks 4 and 6 sit west in the south channel, 5 and 7 east
-set_io_pin_constraint -region "bottom:$die_x0-$middle" -pin_names [concat [bank_pins 4] [bank_pins 6]]
-set_io_pin_constraint -region "bottom:$middle-$die_x1" -pin_names [concat [bank_pins 5] [bank_pins 7]]
+set_io_pin_constraint -region "bottom:$die_x0-$west_end" -pin_names [concat [bank_pins 4] [bank_pins 6]]
+set_io_pin_constraint -region "bottom:$east_start-$die_x1" -pin_names [concat [bank_pins 5] [bank_pins 7]]
 
 # Schedule and vote buses face the voter
 set_io_pin_constraint -region "right:*" -pin_names [port_names {loc_* vote_*}]
