@@ -128,3 +128,88 @@ number.
        cycles and no step may grow.
      - latency figure of the workload run and of the card test with phases
        swept
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found five more cases.
+Each has its directed test, assertion or timing check below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The grant pins were constrained to change 0 to 8.7 ns after
+       ``gnt_clk``, while a peer needs 1.0 ns of hold at its pins. One divider
+       buffer drives both the clock pad and the data registers, so at the fast
+       corner data trails the clock by little more than one flop delay, and a
+       receiver whose clock path is longer than its data path captures the next
+       beat.
+     - serious
+     - ``gnt_data`` and ``gnt_frame`` hold 1.2 ns past ``gnt_clk`` at the pins
+       (the peers' 1.0 ns plus 0.2 ns of board skew), set as the minimum output
+       delay, so hold repair adds data delay where the fast corner needs it.
+     - fast-corner hold of the grant pins in the first routed timing run (not
+       run yet: no clock tree has been built)
+   * - S2
+     - With marks 33 request cycles apart, the vote of slot n lands in slot
+       n+1's iterations, one cycle apart in two copies. Applying pointer moves
+       at the vote let healthy copies match with different pointers.
+     - serious
+     - All updates of a vote are released after the next slot's fourth
+       iteration, or at the vote if that is later, and before the snapshot
+       after that.
+     - voter unit bench (release before and after the next ``loc_done``);
+       card test R1 and R2/R3 with every mark spacing at 33 request cycles
+   * - S3
+     - A copy whose request receiver was held in soft reset for some slots
+       kept counts its peers had served, requested for them every slot and
+       kept losing the vote.
+     - serious
+     - A soft reset of the request receiver also resets the scheduler core,
+       so the copy rejoins through start-up with zero counts.
+     - bench run reset_soft (``CTRL[1]`` in mid-traffic, zero fill, rejoin)
+   * - S4
+     - With one copy out of service, the two live copies that disagree both
+       keep their decrements and drive the output idle, so both drain queues
+       without sending cells.
+     - serious
+     - Not built yet. The rule is in the plan: after 4 votes without the
+       third copy, both adopt one whole vector where they differ, that of the
+       copy that has counted for longer, else the numerically lower one.
+     - planned: card test with one copy held in reset and a forced
+       disagreement
+   * - S5
+     - A repair that charged its voted decrement to the class of a waiting
+       decrement could leave one copy a cell over in another class for good.
+     - serious
+     - A waiting decrement used by a repair is marked, undone after its slot's
+       iterations, and at its own vote the decrement goes to the highest class
+       above zero after the undo.
+     - voter unit bench (three directed cases on marked entries); bench runs
+       reset_pin and peers; card test R3 with several classes
+
+Weaknesses found since
+----------------------
+
+These are open and listed here until a test or a fix covers them.
+
+* The voter reads a marked entry's repair class a fixed number of cycles after
+  its undo was handed to the bank. A bank gives requests priority over queued
+  operations, so a burst of requests to that bank could delay the undo past
+  the read. No test reaches it; the fix is to wait for the bank's ``idle``.
+* The card test's R4 fails at seed 4: after a flipped grant pointer the
+  victim copy took 31 slots to agree again (bound 16) and held more cells
+  than its peers after the drain. Not diagnosed.
+* After a double fault (both peers forced against a copy in one slot) the
+  model's three copies stay in different states. The plan's claim that a
+  losing copy always rejoins does not cover two faults at once.
+* A copy that lost a vote keeps pointers that differ from the majority's
+  until that output and class have a first-iteration accept, so there is no
+  fixed bound on the slots to agreement.

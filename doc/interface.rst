@@ -120,9 +120,9 @@ register is ``W[89:82]``. Example: a word with only ``W[0]`` set gives CRC
 The grant frame of a slot carries the local schedule. Its first beat leaves on
 a rising edge of ``gnt_clk`` 16 or 17 core cycles after the mark's pop. The
 configuration frame of a slot carries the voted schedule. Its first beat leaves
-on a rising edge of ``cfg_clk`` 3 or 4 core cycles after the vote. Both buses send exactly one frame for each legal slot once the
-copy has finished its zero fill, and none before. Frames of consecutive slots
-may follow back to back.
+on a rising edge of ``cfg_clk`` 3 or 4 core cycles after the vote. Both buses
+send exactly one frame for each legal slot once the copy has finished its zero
+fill, and none before. Frames of consecutive slots may follow back to back.
 
 Vote
 ----
@@ -156,44 +156,47 @@ Registers
 The SPI slave holds 16-bit registers at 7-bit addresses. Unlisted addresses
 read 0 and ignore writes.
 
-======== ================ ====== ========= ===============================================================
-address  name             access reset     fields
-======== ================ ====== ========= ===============================================================
-0x00     ``ID``           r      0x4B53
-0x01     ``CONFIG``       r      C         [3:0] number of classes
-0x02     ``CTRL``         rw     0x0010    [0] scheduler core soft reset, [1] request receiver soft reset,
-                                           [2] peer A receiver soft reset, [3] peer B receiver soft reset,
-                                           [4] scrubber enable
-0x03     ``STATUS``       r                [0] zero fill done, [1] counting started, [2] peer A valid at the
-                                           last vote, [3] peer B valid at the last vote, [4] BIST busy,
-                                           [5] BIST done, [6] BIST failed, [7] alarm pin
-0x04     ``ALARM``        r/w1c  0         [0] overrun mark, [1] no valid peer, [2] ECC double error,
-                                           [3] BIST failure
-0x05     ``BIST``         rw     0         write [0] = 1: start (only while ``CTRL[0]`` is 1); read [15:8]
-                                           failing banks
-0x06     ``INJECT``       rw     0         [0] flip one data bit, [1] flip two data bits, [6:4] bank; applies
-                                           to that bank's next written word, then clears
-0x07     ``QADDR``        rw     0         [10:8] bank, [7:0] local address {input bit 0, output, class}
-0x08     ``QDATA_LO``     rw     0         count [15:0]
-0x09     ``QDATA_HI``     rw     0         count [24:16] in [8:0]
-0x0A     ``QCMD``         rw     0         write 1: read the queue at ``QADDR`` into ``QDATA``; write 2: write
-                                           ``QDATA`` into it; read [0]: busy
-0x10     ``PARITY_ERRORS``   r/wc            requests dropped for parity
-0x11     ``CLASS_ERRORS``    r/wc            requests dropped for class range
-0x12     ``OVERRUNS``        r/wc            overrun marks
-0x13     ``DROPPED``         r/wc            requests dropped before counting started
-0x14     ``SATURATED``       r/wc            requests dropped at the maximum count
-0x15     ``MISMATCHES``      r/wc            outputs where the voted entry differed from the own
-0x16     ``NO_MAJORITY``     r/wc            outputs with no majority
-0x17     ``PEER_A_CRC``      r/wc            peer A frames with a bad CRC
-0x18     ``PEER_B_CRC``      r/wc            peer B frames with a bad CRC
-0x19     ``PEER_A_MISSING``  r/wc            votes without a valid peer A frame
-0x1A     ``PEER_B_MISSING``  r/wc            votes without a valid peer B frame
-0x1B     ``ECC_SINGLE``      r/wc            corrected single errors
-0x1C     ``ECC_DOUBLE``      r/wc            double errors (that count was lost and set to 0)
-0x1D     ``SLOTS``           r/wc            votes taken
-0x1E     ``REPAIRS``         r/wc            outputs repaired
-======== ================ ====== ========= ===============================================================
+======== ==================== ====== ======= ========================================================
+address  name                 access reset   fields
+======== ==================== ====== ======= ========================================================
+0x00     ``ID``               r      0x4B53
+0x01     ``CONFIG``           r      C       [3:0] number of classes
+0x02     ``CTRL``             rw     0x0010  [0] scheduler core soft reset, [1] request receiver soft
+                                             reset, [2] peer A receiver soft reset, [3] peer B
+                                             receiver soft reset, [4] scrubber enable
+0x03     ``STATUS``           r              [0] zero fill done, [1] counting started, [2] peer A
+                                             valid at the last vote, [3] peer B valid at the last
+                                             vote, [4] BIST busy, [5] BIST done, [6] BIST failed, [7]
+                                             alarm pin
+0x04     ``ALARM``            r/w1c  0       [0] overrun mark, [1] no valid peer, [2] ECC double
+                                             error, [3] BIST failure
+0x05     ``BIST``             rw     0       write [0] = 1: start (only while ``CTRL[0]`` is 1); read
+                                             [15:8] failing banks
+0x06     ``INJECT``           rw     0       [0] flip one data bit, [1] flip two data bits, [6:4]
+                                             bank; applies to that bank's next written word, then
+                                             clears
+0x07     ``QADDR``            rw     0       [10:8] bank, [7:0] local address {input bit 0, output,
+                                             class}
+0x08     ``QDATA_LO``         rw     0       count [15:0]
+0x09     ``QDATA_HI``         rw     0       count [24:16] in [8:0]
+0x0A     ``QCMD``             rw     0       write 1: read the queue at ``QADDR`` into ``QDATA``;
+                                             write 2: write ``QDATA`` into it; read [0]: busy
+0x10     ``PARITY_ERRORS``    r/wc   0       requests dropped for parity
+0x11     ``CLASS_ERRORS``     r/wc   0       requests dropped for class range
+0x12     ``OVERRUNS``         r/wc   0       overrun marks
+0x13     ``DROPPED``          r/wc   0       requests dropped before counting started
+0x14     ``SATURATED``        r/wc   0       requests dropped at the maximum count
+0x15     ``MISMATCHES``       r/wc   0       outputs where the voted entry differed from the own
+0x16     ``NO_MAJORITY``      r/wc   0       outputs with no majority
+0x17     ``PEER_A_CRC``       r/wc   0       peer A frames with a bad CRC
+0x18     ``PEER_B_CRC``       r/wc   0       peer B frames with a bad CRC
+0x19     ``PEER_A_MISSING``   r/wc   0       votes without a valid peer A frame
+0x1A     ``PEER_B_MISSING``   r/wc   0       votes without a valid peer B frame
+0x1B     ``ECC_SINGLE``       r/wc   0       corrected single errors
+0x1C     ``ECC_DOUBLE``       r/wc   0       double errors (that count was lost and set to 0)
+0x1D     ``SLOTS``            r/wc   0       votes taken
+0x1E     ``REPAIRS``          r/wc   0       outputs repaired
+======== ==================== ====== ======= ========================================================
 
 Counters are 16 bits, stop at 0xFFFF, and clear on any write. ``alarm`` is the
 OR of the ``ALARM`` bits. A set alarm bit stays until it is written with 1.
@@ -220,7 +223,8 @@ after the one that samples bit 16. A write takes effect when bit 0 has been
 sampled; a transfer that ends early does nothing. ``spi_miso`` is low outside
 the data bits. ``spi_csn`` must be high for at least 2 ``spi_sck`` periods
 between transfers, and a transfer must not start within 8 ``clk`` cycles of
-the previous write's last bit.
+the previous write's last bit. The first transfer after ``rst_n`` rises must
+not start within 4 ``clk`` cycles of it.
 
 Resets
 ------
@@ -258,7 +262,9 @@ Minimum lengths: ``rst_n`` must be low for at least 100 ns, which covers two
 edges of every clock in ``func``. A soft reset bit must stay set for at least
 8 ``clk`` cycles and 4 edges of the reset domain's clock, which any following
 SPI transfer (1.6 us at 20 MHz) guarantees. ``spi_csn`` high for 2 ``spi_sck``
-periods resets the shifter.
+periods resets the shifter. The SPI shifter is the one domain without a
+synchronizer of its own: ``spi_sck`` runs only during transfers, so the
+shifter takes ``rst_n`` as released on ``clk``, and ``spi_csn`` directly.
 
 Where requests meet
 -------------------

@@ -108,6 +108,18 @@ accept, and a copy that missed a request is short on that queue, not over, and
 catches up as the queue drains. Copies that agree with the vote change nothing
 at the vote, so they stay in lockstep.
 
+Two live copies. When one copy has been out of service for several slots, the
+two that remain cannot outvote each other, and by the rules above each keeps
+its own decrement while the output stays idle, so a disagreement drains both
+copies' queues without sending cells. The rule for this case is that once a
+peer's frames have been missing for 4 consecutive votes, the two remaining
+copies adopt one whole vector wherever they differ: that of the copy that has
+counted for longer (flag 1 of the grant frame, then the longer count of slots
+since start-up), else the numerically lower of the two 80-bit vectors, which
+both copies see alike. Counts and pointers are repaired to it as for an
+effective entry. This rule is not built yet; the RTL
+keeps its own entry in that case.
+
 Everything that slot n's vote changes, counts and pointers alike, takes effect
 at a point fixed in the request stream: after slot n+1's fourth iteration has
 finished (or at the vote, if that is later), and before slot n+2's snapshot,
@@ -173,33 +185,33 @@ entry j at bits ``[W*j+W-1 : W*j]``.
 Matcher (``katun_match``). All inputs are registered on the partition side,
 and all outputs come from registers.
 
-================== === ====== ======================================================
-port               dir width  meaning
-================== === ====== ======================================================
-``clk``            in  1      core clock
-``rst_n``          in  1      core reset, asynchronous assertion, released on ``clk``
-``test_mode``      in  1      clock gates open, static in ``func``
-``scan_en``        in  1      scan shift enable
-``scan_in``        in  6      scan chain inputs
-``scan_out``       out 6      scan chain outputs (tied low in RTL, stitched later)
-``st_valid``       in  8      bank b presents a status update
-``st_addr``        in  8x8    bank b: {input bit 0, output[3:0], class[2:0]}
-``st_set``         in  8      bank b: new status bit (count above zero)
-``loc_start``      in  1      pulse: take the snapshot and run four iterations
-``loc_done``       out 1      pulse: the local schedule below is new
-``loc_valid``      out 16     output j is matched
-``loc_input``      out 16x4   input matched to output j
-``loc_class``      out 16x3   class of that match
-``loc_first``      out 16     that match was a first-iteration accept
-``vote_query``     in  1      pulse: find repair classes for ``vote_query_input``
-``vote_query_input`` in 16x4  input for each output
-``vote_class_valid`` out 16   pair (input, j) has a status bit set
-``vote_class``     out 16x3   highest class with its status bit set
-``vote_move_valid`` in 1      pulse: apply the pointer moves below
-``vote_move``      in  16     move output j's pointers
-``vote_move_input`` in 16x4   input of that move
-``vote_move_class`` in 16x3   class of that move
-================== === ====== ======================================================
+==================== === ===== ====================================================
+port                 dir width meaning
+==================== === ===== ====================================================
+``clk``              in  1     core clock
+``rst_n``            in  1     core reset, asynchronous assertion, released on ``clk``
+``test_mode``        in  1     clock gates open, static in ``func``
+``scan_en``          in  1     scan shift enable
+``scan_in``          in  6     scan chain inputs
+``scan_out``         out 6     scan chain outputs (tied low in RTL, stitched later)
+``st_valid``         in  8     bank b presents a status update
+``st_addr``          in  8x8   bank b: {input bit 0, output[3:0], class[2:0]}
+``st_set``           in  8     bank b: new status bit (count above zero)
+``loc_start``        in  1     pulse: take the snapshot and run four iterations
+``loc_done``         out 1     pulse: the local schedule below is new
+``loc_valid``        out 16    output j is matched
+``loc_input``        out 16x4  input matched to output j
+``loc_class``        out 16x3  class of that match
+``loc_first``        out 16    that match was a first-iteration accept
+``vote_query``       in  1     pulse: find repair classes for ``vote_query_input``
+``vote_query_input`` in  16x4  input for each output
+``vote_class_valid`` out 16    pair (input, j) has a status bit set
+``vote_class``       out 16x3  highest class with its status bit set
+``vote_move_valid``  in  1     pulse: apply the pointer moves below
+``vote_move``        in  16    move output j's pointers
+``vote_move_input``  in  16x4  input of that move
+``vote_move_class``  in  16x3  class of that move
+==================== === ===== ====================================================
 
 A status update presented on ``st_`` in cycle t is seen by a snapshot whose
 ``loc_start`` is presented in cycle t or later, because the snapshot loads from
@@ -385,8 +397,8 @@ west    ``req_data[11:0]``, ``req_valid``, ``req_mark``, ``req_clk``,  2 + 2    
         ``clk``
 north   ``pa_data[5:0]``, ``pa_frame``, ``pa_clk``, ``spi_sck``,       4 + 2    20
         ``spi_csn``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``alarm``
-south   ``pb_data[5:0]``, ``pb_frame``, ``pb_clk``, ``gnt_data[5:0]``, 2 + 2    20
-        ``gnt_frame``, ``gnt_clk``
+south   ``pb_data[5:0]``, ``pb_frame``, ``pb_clk``,                    2 + 2    20
+        ``gnt_data[5:0]``, ``gnt_frame``, ``gnt_clk``
 east    ``cfg_data[5:0]``, ``cfg_frame``, ``cfg_clk``, ``test_mode``,  4 + 6    20
         ``scan_en``
 ======= ============================================================= ======== =======

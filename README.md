@@ -16,11 +16,41 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 ## Targets and results
 
-RESULTS_TABLE
+| target (specification) | limit | measured | run, commit |
+|---|---|---|---|
+| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, 3ec5dc8 |
+| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, K1, 3ec5dc8 |
+| core clock 137.5 MHz, slow corner, placed (5% OCV, uncertainty, scan flops) | WNS no worse than -0.36 ns | matcher +0.09 ns, chip +0.30 ns | M7, C5, 03a8873 |
+| setup and hold in every mode and corner, extracted | no negative slack | not run (no clock tree or routing yet) | |
+| clock insertion / skew | 3.5 ns / 0.6 ns | not run | |
+| hold buffers | under 8% of cell area | not run | |
+| static IR drop | 3% (2% top, 1% matcher) | not run | |
+| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.164, 51.9% of both levels and SRAMs | C5, 03a8873 |
+| north-east keep-out, 300 um | no cells, no signal wires | no cells (placed); wires not yet routed | C5 |
+| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C5 |
+| size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
+| sign-off (`signoff run`, every level and mode) | SIGNOFF PASS | not run whole; bench passes, mutants 19 of 30 (bar 26) | B1, U1 |
 
 ## Status
 
-STATUS_TEXT
+Both levels are synthesized at 4 traffic classes, floorplanned and placed
+with positive setup slack at the slow corner. The RTL passes the sign-off
+bench (all eleven runs) and the card test of three copies. The design is not
+signed off: no clock tree, routing, GDS or whole `signoff run` exists yet, and
+the open items stand in signoff/pending and doc/design_review.rst.
+
+Open:
+- Mutants: 19 of 30 caught over all modules (bar 26); the control draw passes.
+- Size: the design is about 1.85 times the planned 32,000 cells even at the
+  smallest accepted class count (runs/sizing.rst).
+- Scan chains are swapped to scan flops but not stitched.
+- Clock tree, routing, GDS, seal ring and fill, hand-off views, IR drop and the
+  project's own sign-off scripts (flat timing, insertion and skew, hold-buffer
+  area, TopMetal2 spacing, current density, four-state simulation) are not
+  built yet.
+- The two-live-copies rule of the design review (S4) is not built.
+- Weaknesses listed in doc/design_review.rst, among them the card test's R4
+  failure at one seed and the rejoin bound at 33-cycle marks.
 
 ## Tools
 
