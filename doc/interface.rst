@@ -340,7 +340,9 @@ SPI and registers
 
 * Every transfer returns the addressed register on ``spi_miso``, so a write
   returns the old value. Clock edges after the 32nd are ignored.
-* ``QCMD`` decodes bits [1:0] only (1 read, 2 write). A command is ignored
+* ``QCMD`` decodes bits [1:0] only (1 read, 2 write); 0 and 3 start nothing.
+  A read loads both halves of ``QDATA``, over any value software wrote there.
+  A command is ignored
   while ``QCMD`` is busy or while ``CTRL[0]`` or ``CTRL[1]`` is set, and either
   of those bits also ends a busy command, since a core in reset never answers.
   ``QADDR`` and ``QDATA`` ignore writes while busy.

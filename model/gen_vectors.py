@@ -412,6 +412,14 @@ def reset_sweep(b):
     b.reset_pin(effect + 800.0, 100.0)
     b.read_value(CTRL, 0x0010, at=effect + 900.0)
     b.traffic(12)
+    drain(b, 30)
+
+    # peer B receiver released in steps of two cycles over a whole slot, so that
+    # one release meets the handoff of a frame into clk
+    for step in range(16):
+        b.quiet_marks(2)
+        b.soft_reset(PEER_B, set_at=b.now + step * cycles(2))
+        b.quiet_until(b.spi_free + 600.0)
     drain(b)
     for name in ("MISMATCHES", "NO_MAJORITY", "DROPPED", "SLOTS", "PEER_A_MISSING"):
         b.counter(name)
@@ -561,6 +569,47 @@ def ecc_queue(b):
     b.clear_alarm(0x4)
     b.queue_write(5, 9, 3, 0)
 
+    # single error in every bank, read back corrected
+    for bank in range(8):
+        source, output, cls = 2 * bank + (bank & 1), (5 * bank + 2) % NPORT, bank % NCLASS
+        b.write(INJECT, 0x01 | (bank << 4))
+        b.queue_write(source, output, cls, 1 + bank)
+        b.model_call(b.spi_free + 3 * SPI_OP_NS, lambda card: card.dut.bump("ECC_SINGLE"))
+        b.queue_read(source, output, cls)
+        b.read_value(INJECT, bank << 4, 0x0073)
+    b.counter("ECC_SINGLE")
+
+    # double error in two more banks
+    for bank, source, output, cls in ((0, 1, 14, 2), (6, 12, 3, 0)):
+        b.write(INJECT, 0x02 | (bank << 4))
+        b.queue_write(source, output, cls, 0x2A)
+        read_at = b.spi_free
+        b.queue_read(source, output, cls)
+        b.scenario.event(read_at, "qwrite", copies=("dut",), source=source, output=output,
+                         cls=cls, value=0)
+        b.model_call(read_at + 2 * SPI_OP_NS, lambda card: card.dut.bump("ECC_DOUBLE"))
+        b.model_call(read_at + 2 * SPI_OP_NS,
+                     lambda card: setattr(card.dut, "alarm", card.dut.alarm | 4))
+        b.counter("ECC_DOUBLE")
+        b.alarm_pin()
+        b.clear_alarm(0x4)
+        b.queue_write(source, output, cls, 0)
+
+    # a queue read must replace a stale QDATA and leave the queue as it was
+    b.queue_write(10, 6, 2, 0x1_2345)
+    b.write(QDATA_LO, 0xBEEF)
+    b.write(QDATA_HI, 0x00C3)
+    b.queue_read(10, 6, 2)
+    b.queue_read(10, 6, 2)
+
+    # QCMD with low bits 0 or 3 starts nothing
+    for command in (0x0, 0x3, 0x4, 0x7):
+        b.write(QCMD, command)
+        b.read_value(QCMD, 0, 0x1)
+    b.write(QADDR, 0x0512)
+    b.read_value(QADDR, 0x0512, 0x07FF)
+    b.queue_write(10, 6, 2, 0)
+
     # scrubber finds an error in an idle bank
     b.write(CTRL, SCRUB)
     b.write(INJECT, 0x01 | (2 << 4))
@@ -568,6 +617,20 @@ def ecc_queue(b):
     b.scenario.idle_until(b.spi_free + 3000.0)
     b.model_call(b.now, lambda card: card.dut.bump("ECC_SINGLE"))
     b.counter("ECC_SINGLE")
+
+    # inputs 2 (class 1) and 9 (class 0) backlogged on outputs of their own, so
+    # that their accept pointers step through even and odd values
+    own = {2: (1, (3, 4, 9, 10, 15)), 9: (0, (8, 13, 14))}
+    others = (0, 1, 2, 5, 6, 7, 11, 12)
+    sources = [source for source in range(NPORT) if source not in own]
+    for _ in range(16):
+        requests = []
+        for source, (cls, outputs) in own.items():
+            requests += [request_word(source, b.rng.choice(outputs), cls) for _ in range(3)]
+        requests += [request_word(b.rng.choice(sources), b.rng.choice(others),
+                                  b.rng.randrange(NCLASS)) for _ in range(8)]
+        b.rng.shuffle(requests)
+        b.slot(requests=requests)
     b.traffic(12)
     drain(b)
     all_counters(b)

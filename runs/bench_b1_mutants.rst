@@ -27,3 +27,18 @@ registers that are written before they are read, and two are SEC-DED syndrome
 compares that the bench's single injected bit (data bit 0) never reaches. The
 next bench change is a single-error injection in every bank with the corrected
 count read back, at several bit positions.
+
+U2 repeats the mutant run after bench additions to ecc_queue (a single-bit
+injection in every bank with the corrected count read back, double errors in
+two banks, a queue read over a stale ``QDATA``, ``QCMD`` values that start
+nothing, two backlogged inputs whose accept pointers decide first-iteration
+accepts) and to reset_sweep (a peer B soft reset released at 16 points of a
+slot)::
+
+    all:      22 of 30 caught (73%, bar 85%), 2 proved equivalent
+    control:  19 of 20 caught
+
+Eight survivors remain over all modules: five lost resets of registers written
+before they are read, a syndrome compare for a data bit that the ``INJECT``
+register cannot flip, a status-row enable of the matcher, and the test-mode
+bypass of one reset synchronizer. They stay listed in signoff/pending.

@@ -29,7 +29,7 @@ review and the test that covers each finding are in doc/design_review.rst.
 | north-east keep-out, 300 um | no cells, no signal wires | no cells (placed); wires not yet routed | C5 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C5 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
-| sign-off (`signoff run`, every level and mode) | SIGNOFF PASS | not run whole; bench passes, mutants 19 of 30 (bar 26) | B1, U1 |
+| sign-off (`signoff run`, every level and mode) | SIGNOFF PASS | not run whole; bench passes, mutants 22 of 30 (bar 26) | B1, U2 |
 
 ## Status
 
@@ -40,7 +40,7 @@ signed off: no clock tree, routing, GDS or whole `signoff run` exists yet, and
 the open items stand in signoff/pending and doc/design_review.rst.
 
 Open:
-- Mutants: 19 of 30 caught over all modules (bar 26); the control draw passes.
+- Mutants: 22 of 30 caught over all modules (bar 26); the control draw passes.
 - Size: the design is about 1.85 times the planned 32,000 cells even at the
   smallest accepted class count (runs/sizing.rst).
 - Scan chains are swapped to scan flops but not stitched.
