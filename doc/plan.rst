@@ -415,9 +415,11 @@ of (cells of both levels + SRAMs) / 0.52. Our estimate of the cells at
 synthesis was 0.60 to 0.70 mm2 over both levels plus 0.77 mm2 of SRAM
 (8 x 702.83 x 136.97 um), so 52% needs a core of 2.7 to 2.9 mm2. The height is
 then set by the pad ring and the width by utilization, for a core of about
-1.80 x 1.62 mm and a die of about 2.46 x 2.28 mm (aspect 1.08). The measured
-figures are in the runs table, and the floorplan generator derives the die
-from the synthesized cell area at each run.
+1.80 x 1.62 mm and a die of about 2.46 x 2.28 mm (aspect 1.08). The floorplan
+generator derives the die from the synthesized cell area at each run. With the
+cells as built (run C5: 1.00 mm2 of cells of both levels with scan flops, plus
+0.77 mm2 of SRAM) utilization sets both sides: the core is 2.06 x 1.67 mm and
+the die 2.761 x 2.371 mm (aspect 1.164), so the pad ring has room to spare.
 
 Macros
 ~~~~~~
@@ -455,7 +457,9 @@ between the north group and the keep-out.
 
 The matcher sits in the center band between the groups. It is sized from its
 own cell area at synthesis at no more than 52%, because it is the congestion
-point. Its pins face the banks (status and operation buses on the north and
+point. At 4 classes that gives a core of 1129.92 x 706.86 um at 51.5% (run
+M7), half a point under the target to leave room for the tie cells that the
+floorplan splits out. Its pins face the banks (status and operation buses on the north and
 south edges) and the voter (schedule and vote buses on the east edge). The
 request receiver and the clock root sit west of it beside the request and
 ``clk`` pads, and the exchange, voter and configuration transmitter sit east of
@@ -497,13 +501,17 @@ them.
 Size
 ----
 
-================================ ============================
-part                             estimate
-================================ ============================
-``katun_match``                  18,000 to 20,000 cells
-top, without the matcher         13,500 to 16,000 cells
-total                            about 32,000 to 36,000 cells
-================================ ============================
+=============================== ======================== ==========================
+part                            estimate                 at the first synthesis
+=============================== ======================== ==========================
+``katun_match``, 8 classes      18,000 to 20,000 cells   44,104 cells
+``katun_match``, 4 classes                               27,480 cells
+top, without the matcher        13,500 to 16,000 cells   31,867 cells
+total, as built (4 classes)     about 32,000 to 36,000   59,347 cells
+=============================== ======================== ==========================
+
+The measured counts are logic cells without buffers and ties, from the
+sizing runs (runs/sizing.rst) and runs M7 and C5.
 
 The sizing parameter is the number of traffic classes. It sets the status
 matrix (16 x 16 x C bits), the pointers (2 x 16 x C) and the SRAM words in use
