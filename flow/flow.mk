@@ -55,6 +55,7 @@ ci-match-gpl: match-synth
 check-floorplan:
 	openroad -python -no_splash -exit scripts/check_floorplan.py
 
-# CI: the chip synthesized with the matcher a black box, for its early check
+# CI: the chip netlist with the matcher a black box, for its early check. The
+# netlist alone is made, since the database after it wants the matcher's LEF.
 ci-chip-synth:
-	$(CHIP_ORFS) synth
+	$(CHIP_ORFS) $(CHIP_RESULTS)/1_2_yosys.v

@@ -18,8 +18,8 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 | target (specification) | limit | measured | run, commit |
 |---|---|---|---|
-| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, 3ec5dc8 |
-| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, K1, 3ec5dc8 |
+| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, 7e31592 |
+| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, 7e31592; K1, 501ad54 |
 | core clock 137.5 MHz, slow corner, placed (5% OCV, uncertainty, scan flops) | WNS no worse than -0.36 ns | matcher +0.09 ns, chip +0.30 ns | M7, C5, 03a8873 |
 | setup and hold in every mode and corner, extracted | no negative slack | not run (no clock tree or routing yet) | |
 | clock insertion / skew | 3.5 ns / 0.6 ns | not run | |
@@ -29,7 +29,7 @@ review and the test that covers each finding are in doc/design_review.rst.
 | north-east keep-out, 300 um | no cells, no signal wires | no cells (placed); wires not yet routed | C5 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C5 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
-| sign-off (`signoff run`, every level and mode) | SIGNOFF PASS | not run whole; bench passes, mutants 22 of 30 (bar 26) | B1, U2 |
+| sign-off (`signoff run`, every level and mode) | SIGNOFF PASS | not run whole; bench passes, mutants 22 of 30 (bar 26) | B1, U2, 7e31592 |
 
 ## Status
 
