@@ -213,3 +213,5 @@ These are open and listed here until a test or a fix covers them.
 * A copy that lost a vote keeps pointers that differ from the majority's
   until that output and class have a first-iteration accept, so there is no
   fixed bound on the slots to agreement.
+* The matcher at 4 classes does not global-route at a placement density of
+  0.70: run M8 left 3,260 overflows, Metal3 at 90% of its tracks.
