@@ -16,24 +16,34 @@ include tests/unit/link.mk
 include tests/unit/voter.mk
 include tb/bench.mk
 include tests/card/card.mk
+include tests/xprop/xprop.mk
+include scripts/figures.mk
+include tests/scan/scan.mk
 include flow/flow.mk
+include scripts/physical.mk
+include scripts/timing.mk
 
 # Continuous integration: every step runs, then the tally decides
-CI_STEPS := ci-model ci-unit ci-bench ci-card ci-flow ci-early ci-floorplan
+CI_STEPS := ci-model ci-unit ci-bench ci-card ci-xprop ci-flow ci-scan ci-early ci-floorplan
 
-ci:
-	@mkdir -p build/ci; passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+# Every step runs with its log in a folder, then the tally decides
+define run_steps
+	@mkdir -p $(2); passed=0; failed=0; \
+	for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step > $(2)/$$step.log 2>&1; then \
 	    passed=$$((passed + 1)); result=PASS; \
 	  else \
-	    failed=$$((failed + 1)); result=FAIL; tail -30 build/ci/$$step.log; \
+	    failed=$$((failed + 1)); result=FAIL; tail -30 $(2)/$$step.log; \
 	  fi; \
 	  echo "$$result $$step ($$(( $$(date +%s) - start )) s)"; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+endef
+
+ci:
+	$(call run_steps,$(CI_STEPS),build/ci)
 
 ci-model: model-test bench-vectors-check
 
@@ -46,7 +56,9 @@ ci-bench:
 	signoff run signoff/chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-chip-bench
 	signoff run signoff/match.toml --only lock,design -j 4 --out build/signoff/ci-match-design
 
-ci-card: card-short
+ci-card: figures figures-bad
+
+ci-xprop: xprop
 
 ci-flow: ci-match-gpl ci-chip-synth
 
@@ -56,6 +68,41 @@ ci-early:
 
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan
+
+# The matcher's chains as stitched at global placement, then the broken copies
+ci-scan: ci-match-gpl
+	$(MAKE) --no-print-directory scan-match scan-broken SCAN_MATCH_ODB=$(MATCH_RESULTS)/3_3_place_gp.odb
+
+# Sign-off: both levels from a clean checkout to GDS, the sign-off command on
+# each, then the project's own checks. Every step runs, then the tally decides.
+SIGNOFF_STEPS := signoff-match signoff-chip scan-final timing-flat timing-clock timing-hold timing-slew \
+  timing-cases physical-checks physical-selftest xprop figures
+
+.PHONY: signoff signoff-build signoff-match signoff-chip scan-final handoff
+
+signoff: signoff-build
+	$(call run_steps,$(SIGNOFF_STEPS),build/checks)
+
+signoff-build: match-abstract chip-final chip-finish handoff
+
+signoff-match:
+	signoff run signoff/match.toml -j 8
+
+signoff-chip:
+	signoff run signoff/chip.toml -j 8
+
+scan-final:
+	$(MAKE) --no-print-directory scan-chip SCAN_BUILD=build/scan-final \
+	  SCAN_MATCH_ODB=$(MATCH_RESULTS)/6_final.odb SCAN_CHIP_ODB=$(CHIP_RESULTS)/6_final.odb
+
+# Views for chip integration, the package and the board
+HANDOFF = build/handoff
+handoff:
+	mkdir -p $(HANDOFF)/match $(HANDOFF)/chip
+	cp $(MATCH_RESULTS)/6_final.gds $(MATCH_RESULTS)/katun_match.lef $(MATCH_RESULTS)/katun_match_*.lib \
+	  $(MATCH_RESULTS)/6_final.v $(MATCH_RESULTS)/6_final.spef sdc/match_*.sdc $(HANDOFF)/match/
+	cp $(CHIP_FINISHED_GDS) $(CHIP_RESULTS)/6_final.v $(CHIP_RESULTS)/6_final.spef sdc/chip_*.sdc \
+	  doc/pad_list.rst doc/pad_list.csv $(HANDOFF)/chip/
 
 clean:
 	rm -rf build/*

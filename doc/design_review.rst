@@ -213,5 +213,17 @@ These are open and listed here until a test or a fix covers them.
 * A copy that lost a vote keeps pointers that differ from the majority's
   until that output and class have a first-iteration accept, so there is no
   fixed bound on the slots to agreement.
-* The matcher at 4 classes does not global-route at a placement density of
-  0.70: run M8 left 3,260 overflows, Metal3 at 90% of its tracks.
+* The matcher at 4 classes did not global-route at 51.5% and a placement
+  density of 0.70 (run M8, 3,260 overflows). At 40% and 0.55 it routes
+  cleanly (run M9), but the flow's estimates read its long nets about 0.9 ns
+  faster than sign-off's extraction at maximum RC, and a timing ECO on the
+  routed block is needed to close setup (runs M10 and M11).
+* In shift mode the scan chains change clock domain at six places at the chip
+  (req_clk, pa_clk, pb_clk, spi_sck and the divided clocks, all on ``clk`` in
+  test mode, through their own test muxes). The flow times the chip with
+  ``test_mode`` at 0, so hold at those six hops and at each chain's entry into
+  the matcher is only timed at sign-off.
+* In shift mode ``spi_csn`` must be held low: it resets the SPI shifter
+  asynchronously even in test mode, and the chains through those flops do not
+  shift while it is high. The scan flush drives it low; the test program must
+  too.

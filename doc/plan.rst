@@ -434,7 +434,7 @@ Macros
      |                                                          |
      | req_rx,  |                                 | xchg_rx,    |
      | clock    |        katun_match              | voter,      |  east
-     | root,    |        about 1.15 x 0.72 mm     | cfg_tx,     |  pads
+     | root,    |        1.29 x 0.82 mm           | cfg_tx,     |  pads
      | mbist    |                                 | spi_regs    |
      |                                                          |
      | SRAM6          SRAM7        pins down (R0)               |
@@ -446,24 +446,33 @@ Macros
 The SRAMs form two groups, north and south. In each group an outer strip of
 two SRAMs against the core edge faces an inner strip of two across a bank
 channel of about 120 um. All four macros' pins open into the channel, where the
-four banks' capture flops, ECC and RMW logic sit. A strip is 2 x 702.83 um plus
-a 40 um gap, 1.45 mm, so the north group and the 300 um keep-out need a core at
-least 1.75 mm wide. Banks reach the matcher through the channel ends, over
-status and operation buses of about 40 wires a bank.
+four banks' capture flops, ECC and RMW logic sit. The SRAMs block Metal1 to
+Metal4, so the channel can only be left at its ends or between the two SRAMs of
+a strip. The strips therefore start 40 um in from the core's west edge and
+leave 120 um between their two SRAMs, and the channel opens at the west end, in
+the middle and at the east end. With the strips flush against the west edge
+and 40 um between the SRAMs, about 470 nets left each channel through its east
+end alone, and global routing of the chip overflowed at 20,000 places, most of
+them at the channels' mouths and over the inner strips (probe C6 in the runs
+table). A strip is then 2 x 702.83 um plus 120 um, 1.53 mm, so the north group
+and the 300 um keep-out need a core at least 1.95 mm wide, which the core from
+utilization just meets.
 
 The 300 um square at the north-east core corner has no rows and a routing
 blockage on Metal1 to Metal5. North pad signals reach the core through the gap
 between the north group and the keep-out.
 
-The matcher sits in the center band between the groups. It is sized from its
-own cell area at synthesis at no more than 52%, because it is the congestion
-point. At 4 classes that gives a core of 1129.92 x 706.86 um at 51.5% (run
-M7), half a point under the target to leave room for the tie cells that the
-floorplan splits out. Its pins face the banks (status and operation buses on the north and
-south edges) and the voter (schedule and vote buses on the east edge). The
-request receiver and the clock root sit west of it beside the request and
-``clk`` pads, and the exchange, voter and configuration transmitter sit east of
-it toward the east and south-east pads.
+The matcher sits in the center band between the groups, 40% of the band's
+free width from its west end, because the voter, exchange and configuration
+logic east of it meet its 404 east pins and need the wider side. The matcher is
+sized from its own cell area at synthesis, at no more than 52%, because it is
+the congestion point. At 51.5% (run M8) its global route overflowed at 3,260
+places, with the cells beside its pin edges packed to 90 to 105% of the rows.
+At 40% and a placement density of 0.55 (run M9) it routed without overflow and
+without a detailed-routing violation, in a core of 1277.28 x 805.14 um. Its pins
+face the banks (status buses on the north and south edges) and the voter
+(schedule and vote buses on the east edge). The request receiver and the clock
+root sit west of it beside the request and ``clk`` pads.
 
 Power
 -----
@@ -485,12 +494,27 @@ Clock tree
 
 One tree from the west ``clk`` pad serves the top's flops, the 16 SRAM clock
 pins, the matcher's clock pin and the two forwarded-clock dividers on the south
-and east edges. A trunk runs east along the center band with branches into
-each bank channel, the matcher pin and the east logic. The matcher's own tree
-is about 1 ns, so its pin is tapped that much earlier than the top's flops.
-SRAM clock pins are aimed about 0.3 ns ahead of the flops around them, which
-helps the 5.4 ns read path and the SRAM input hold (0.4 ns at the fast corner,
-up to 1.0 ns at the slow), within the 0.6 ns skew limit.
+and east edges. The tree builder works with leaves of at most 8 sinks and a
+buffer every 200 um on the trunk. The matcher's own tree takes about 2 ns at
+the slow corner (run M9), twice the 1 ns first planned, because IHP's fanout
+limit of 8 and the clock gates give it six to seven levels. Its clock pin is
+therefore not a leaf of the top's tree. Two buffers of its own, one beside the
+``clk`` pad and one beside the pin, take it straight from the pad, so that the
+matcher's flops arrive with the top's (flow/chip/clock_taps.tcl). SRAM clock
+pins sit on the tree builder's macro branch, which reaches them ahead of the
+flops around them. That helps the 5.4 ns read path and the SRAM input hold
+(0.4 ns at the fast corner, up to 1.0 ns at the slow), within the 0.6 ns skew
+limit.
+
+Hold is repaired in a session that loads the fast corner alone. With both
+corners in one session, the divided clocks get the slow corner's latency up to
+their dividers at the fast corner too, and the chip then showed 693 false hold
+misses down to -6.7 ns (probe C6). In that session the late data delays are
+derated by 2.2, the ratio of the slow corner's cell delays to the fast's, so
+that hold buffers keep off paths that are tight at the slow corner. The
+resizer leaves the nets into output pads alone, so delay cells go in ahead of
+the grant and configuration pads by script until each pin has its hold margin
+(flow/chip/hold_fast.tcl).
 
 The insertion budget is 0.3 ns in the pad, 2.0 ns in the top's tree and 1.0 ns
 inside the matcher, 3.3 ns against the limit of 3.5 ns. IHP's fanout limit of 8

@@ -1,6 +1,7 @@
 # Physical flow of the matcher partition and the chip
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=4
+FLOW_THREADS ?= 8
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
 
 MATCH_ORFS = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/match/config.mk WORK_HOME=build/orfs/match
 MATCH_RESULTS = build/orfs/match/results/ihp-sg13g2/match/base
@@ -12,8 +13,8 @@ PYTHON ?= python3
 
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: match-synth match-floorplan match-place match-abstract
-.PHONY: chip-synth chip-floorplan chip-place ci-match-gpl ci-chip-synth check-floorplan
+.PHONY: match-synth match-floorplan match-place match-abstract match-final match-eco
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-final ci-match-gpl ci-chip-synth check-floorplan
 
 # Matcher partition
 match-synth:
@@ -26,8 +27,24 @@ match-floorplan: match-synth
 match-place: match-floorplan
 	$(MATCH_ORFS) place
 
+match-final: match-place
+	$(MATCH_ORFS) finish
+
+# Timing ECO on the routed matcher, against sign-off's own extraction of it,
+# then the final report and GDS again. The ECO is idempotent, so a second run
+# finds nothing left to repair.
+MATCH_ECO_SIGNOFF = build/signoff/match-eco
+match-eco: match-final
+	signoff run signoff/match.toml --only parasitics -j $(FLOW_THREADS) --out $(MATCH_ECO_SIGNOFF)
+	RESULTS_DIR=$(MATCH_RESULTS) REPORTS_DIR=build/orfs/match/reports/ihp-sg13g2/match/base \
+	  KATUN_SDC=sdc/match_flow.sdc ECO_SPEF_SLOW=$(MATCH_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  ECO_SPEF_FAST=$(MATCH_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/match/eco_timing.tcl \
+	  2>&1 | tee build/orfs/match/logs/ihp-sg13g2/match/base/6_eco.log; exit $${PIPESTATUS[0]}
+	$(MATCH_ORFS) do-6_report do-gds
+
 # One corner per session, or every view gets the slow clock-to-output
-match-abstract: match-place
+match-abstract: match-eco
 	for corner in slow fast typ; do \
 	  $(MATCH_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
@@ -44,6 +61,15 @@ chip-floorplan: chip-synth
 
 chip-place: chip-floorplan
 	$(CHIP_ORFS) place
+
+chip-cts: chip-place
+	$(CHIP_ORFS) cts
+	RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) KATUN_SDC=sdc/chip_flow.sdc HOLD_SLACK_MARGIN=0.05 \
+	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_fast.tcl \
+	  2>&1 | tee build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_fast.log; exit $${PIPESTATUS[0]}
+
+chip-final: chip-cts
+	$(CHIP_ORFS) finish
 
 # CI: the matcher through global placement, then the flow gate on it
 ci-match-gpl: match-synth

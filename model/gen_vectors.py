@@ -65,10 +65,11 @@ class Builder:
         self.spi_free = start + SPI_OP_NS
         return start
 
-    def write(self, address, data, at=None):
+    def write(self, address, data, at=None, clocks=32):
         """SPI write; returns the window in which it takes effect."""
         start = self.spi_slot(at)
-        self.op(start, OP_WRITE, address, data)
+        self.op(start, OP_WRITE, address, data, aux=0 if clocks == 32 else clocks)
+        self.spi_free = start + SPI_GAP_NS + clocks * SCK_NS + SCK_NS / 2
         effect = start + SPI_LAST_BIT_NS
         return effect, effect + SPI_SYNC_NS
 
@@ -689,6 +690,11 @@ def registers(b):
         b.read_value(address, value, mask)
     b.write(ID, 0x1234)
     b.read_value(ID, 0x4B53)
+
+    # clock edges after the 32nd change nothing
+    b.write(QDATA_LO, 0x5A3C, clocks=36)
+    b.read_value(QDATA_LO, 0x5A3C)
+    b.write(QDATA_LO, 0x0000)
     b.write(CONFIG, 0x0003)
     b.read_value(CONFIG, NCLASS)
 

@@ -8,7 +8,7 @@ from pathlib import Path
 import odb
 
 UTILIZATION = 0.52
-MATCH_MIN_UTILIZATION = 0.45
+MATCH_MIN_UTILIZATION = 0.38
 KEEPOUT = 300.0
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
@@ -206,7 +206,7 @@ def check_chains(level, block, scan):
         last = None
         while net is not None:
             loads = chain_loads(net)
-            if any(it.getInst().getMaster().getName() == "katun_match" for it in loads):
+            if any(it.getInst().getMaster().getName() == "katun_match" and it.getMTerm().getName().startswith("scan_in") for it in loads):
                 break
             if any(bterm.getName().startswith("scan_out") for bterm in net.getBTerms()):
                 break

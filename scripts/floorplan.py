@@ -16,12 +16,23 @@ ROW_HEIGHT = 3.78
 # Sized half a point under the 52% target, for the tie cells that the
 # floorplan splits out per load and that synthesis counts once.
 UTILIZATION = 0.515
+# The matcher is the congestion point. At 51.5% its global route overflowed at
+# 3,260 places, with the edges packed to 90-105% by the pins' pull.
+MATCH_UTILIZATION = 0.40
 
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SRAM_WIDTH = 702.83
 SRAM_HEIGHT = 136.97
 SRAM_GAP = 40.0
 BANK_CHANNEL = 120.0
+# The two SRAMs of a strip stand apart, and the strips clear the core's west
+# edge, so that each bank channel opens at both ends and in the middle. With
+# the east end alone, global routing overflowed at the channels' mouths.
+STRIP_GAP = 120.0
+WEST_OPENING = 40.0
+# The matcher sits west of the band's center, since the voter and exchange
+# logic east of it meet the matcher's 404 east pins.
+MATCH_WEST_SHARE = 0.4
 KEEPOUT = 300.0
 
 # Matcher outline, wide and flat like the band between the SRAM groups
@@ -124,7 +135,7 @@ def area_lines(die, core):
 
 
 def match_outline(area):
-    core_area = area / UTILIZATION
+    core_area = area / MATCH_UTILIZATION
     height = snap_up(math.sqrt(core_area / MATCH_ASPECT), ROW_HEIGHT)
     width = snap_up(core_area / height, SITE_WIDTH)
     return width, height
@@ -232,7 +243,7 @@ def chip_floorplan(args, areas):
     # Core bounds: the pad ring, the north group beside the keep-out, the two
     # SRAM groups around the matcher, and utilization.
     group_height = 2 * SRAM_HEIGHT + BANK_CHANNEL
-    core_width = max(ring_side - 2 * DIE_TO_CORE, 2 * SRAM_WIDTH + SRAM_GAP + 2 * SRAM_GAP + KEEPOUT)
+    core_width = max(ring_side - 2 * DIE_TO_CORE, WEST_OPENING + 2 * SRAM_WIDTH + STRIP_GAP + 2 * SRAM_GAP + KEEPOUT)
     core_height = max(ring_side - 2 * DIE_TO_CORE, 2 * group_height + match_height + 4 * SRAM_GAP)
     needed = (top_area + match_area + sram_area) / UTILIZATION
     if core_width * core_height < needed:
@@ -296,8 +307,8 @@ def chip_floorplan(args, areas):
     # North group: outer strip against the core edge with its pins down into
     # the channel, inner strip mirrored with its pins up. South group mirrored.
     x0, y0, x1, y1 = core
-    west = x0
-    east = snap_up(x0 + SRAM_WIDTH + SRAM_GAP, SITE_WIDTH)
+    west = snap_up(x0 + WEST_OPENING, SITE_WIDTH)
+    east = snap_up(west + SRAM_WIDTH + STRIP_GAP, SITE_WIDTH)
     north_outer = y0 + snap_down(y1 - SRAM_HEIGHT - y0, ROW_HEIGHT)
     north_inner = y0 + snap_down(north_outer - BANK_CHANNEL - SRAM_HEIGHT - y0, ROW_HEIGHT)
     south_outer = y0
@@ -314,7 +325,7 @@ def chip_floorplan(args, areas):
     ]
     band_bottom = south_inner + SRAM_HEIGHT
     band_top = north_inner
-    match_x = snap_down((x0 + x1 - match_width) / 2, SITE_WIDTH)
+    match_x = snap_down(x0 + MATCH_WEST_SHARE * (x1 - x0 - match_width), SITE_WIDTH)
     match_y = y0 + snap_down((band_bottom + band_top - match_height) / 2 - y0, ROW_HEIGHT)
     keepout = (x1 - KEEPOUT, y1 - KEEPOUT, x1, y1)
 

@@ -18,3 +18,15 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports scan_en]
 # tree to every flop is bounded at two cycles instead of one.
 # The chip testbench asserts that the pins stay static in mission mode.
 set_max_delay 14.0 -from [get_ports scan_en]
+
+# Scan paths from one domain into another exist only in shift, where every
+# domain runs on clk and sign-off's shift mode times them. Here they would be
+# timed between unrelated mission clocks, so they are cut.
+set mission_clocks {clk req_clk pa_clk pb_clk spi_sck gnt_div cfg_div}
+foreach launch $mission_clocks {
+  foreach capture $mission_clocks {
+    if {$launch ne $capture} {
+      set_false_path -from [get_clocks $launch] -to [get_clocks $capture] -through [get_pins -hierarchical */SCD]
+    }
+  }
+}

@@ -5,7 +5,7 @@ patience = 4
 [files]
 synth = "build/orfs/chip/results/ihp-sg13g2/chip/base/1_2_yosys.v"
 odb = "build/orfs/chip/results/ihp-sg13g2/chip/base/6_final.odb"
-gds = "build/orfs/chip/results/ihp-sg13g2/chip/base/6_final.gds"
+gds = "build/finish/katun_chip.gds"
 
 [[mode]]
 name = "func"

@@ -519,13 +519,13 @@ module katun_tb;
     spi_csn = 1'b0;
     for (int k = 0; k < bits; k++) begin
       #5.0;
-      spi_mosi = command[31-k];
+      spi_mosi = (k < 32) ? command[31-k] : 1'b0;
       #(SCK_NS / 2.0 - 5.0);
       spi_sck = 1'b1;
       #(SCK_NS / 2.0);
       spi_sck = 1'b0;
-      if (k < 15 && spi_miso !== 1'b0)
-        fail($sformatf("spi_miso high before the data bits (bit %0d)", 31 - k));
+      if ((k < 15 || k > 30) && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high outside the data bits (clock %0d)", k + 1));
       if (k >= 15 && k <= 30) read[30-k] = spi_miso;
     end
     #(SCK_NS / 2.0);
@@ -560,7 +560,7 @@ module katun_tb;
       else if ($realtime > start + 1.0 && kind != OP_END)
         fail($sformatf("operation %0d started %0.1f ns late", k, $realtime - start));
       case (kind)
-        OP_WRITE: spi_transfer({1'b1, address, 8'h00, data}, 32, value);
+        OP_WRITE: spi_transfer({1'b1, address, 8'h00, data}, (aux > 32) ? int'(aux) : 32, value);
         OP_READ: begin
           spi_transfer({1'b0, address, 8'h00, 16'h0000}, 32, value);
           if (verbose) $display("BENCH %0.3f ns: register %02h reads %04h", $realtime, address, value);

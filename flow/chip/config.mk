@@ -21,7 +21,7 @@ KATUN_FLOORPLAN = build/flow/chip
 # Macros in every corner. Synthesis can start before the matcher's views
 # exist, but the floorplan needs its LEF.
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(MATCH_RESULTS)/katun_match.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds $(MATCH_RESULTS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(wildcard $(MATCH_RESULTS)/katun_match_slow.lib)
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(wildcard $(MATCH_RESULTS)/katun_match_fast.lib)
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(wildcard $(MATCH_RESULTS)/katun_match_typ.lib)
@@ -54,19 +54,30 @@ export PDN_TCL = flow/chip/pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/common/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
+export HOLD_SLACK_MARGIN = 0.05
+# Hold is repaired at the fast corner alone, by flow/chip/hold_fast.tcl after
+# the tree, and the repair at global route is left out for the same reason.
+export KATUN_HOLD_SESSION = 1
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/supplies.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+# Global routing levels off at about 4,500 overflows over the north inner SRAM
+# strip after 10 passes, so it stops at 12 and detailed routing takes over.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -verbose
+export GENERATE_ARTIFACTS_ON_FAILURE = 1
+
+# Fill without decap cells, which break M1.b when placed after routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

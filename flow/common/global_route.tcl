@@ -2,7 +2,16 @@
 
 # Metal2 carries most cell pin access and Metal3 the rest, so the router is
 # given less of them than placement planned with. This halves detailed routing.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+# The chip keeps more of both, since its channels between the SRAM strips and
+# the band around the matcher carry the top's traffic.
+if {[[ord::get_db_block] getName] eq "katun_chip"} {
+  set_global_routing_layer_adjustment Metal2 0.5
+  set_global_routing_layer_adjustment Metal3 0.4
+} else {
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+}
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+
+source flow/common/boundary_antennas.tcl

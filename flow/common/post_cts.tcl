@@ -2,11 +2,22 @@
 
 source flow/common/rebuffer_chains.tcl
 
+if {[[ord::get_db_block] getName] eq "katun_chip"} {
+  source flow/chip/clock_taps.tcl
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(KATUN_SDC)
 estimate_parasitics -placement
 
-repair_timing_helper
+# At the chip, both corners in one session give the divided clocks the slow
+# latency up to their dividers at the fast corner too, so hold there is
+# repaired in a fast-corner session of its own (flow/chip/hold_fast.tcl).
+if {[info exists ::env(KATUN_HOLD_SESSION)]} {
+  repair_timing_helper -setup
+} else {
+  repair_timing_helper
+}
 
 # Buffer chains out, then sizing alone on what they held up
 remove_rebuffer_chains

@@ -29,11 +29,11 @@ export PDN_TCL = flow/match/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(KATUN_FLOORPLAN)/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal2
-# Denser than the stock setting: the accept cycle crosses the whole block,
-# and at 0.70 global routing of the placed block overflowed on one tile.
-export PLACE_DENSITY = 0.70
+# Placement spreads to the core's 40% utilization, which leaves the pin edges
+# routable; at 0.70 they packed to 90-105% and global routing overflowed.
+export PLACE_DENSITY = 0.55
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/common/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 
@@ -50,5 +50,8 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/supplies.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
-# Abstract for the chip, from the placed block until it is routed
-export ABSTRACT_SOURCE ?= 3_place
+# Views for the chip, from the routed block
+export ABSTRACT_SOURCE ?= 6_final
+
+# Fill without decap cells, which break M1.b when placed after routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

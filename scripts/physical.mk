@@ -1,0 +1,114 @@
+# Physical checks of our own, chip finishing and the pad list
+
+MATCH_RESULTS ?= build/orfs/match/results/ihp-sg13g2/match/base
+CHIP_RESULTS ?= build/orfs/chip/results/ihp-sg13g2/chip/base
+CHECKS ?= build/checks
+FINISH ?= build/finish
+
+# Python with the klayout module, and the one inside openroad for odb
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+ODB_PYTHON ?= openroad -python -no_splash -exit
+
+# Inputs, each replaceable on the command line
+CHIP_START_ODB ?= $(CHIP_RESULTS)/2_floorplan.odb
+MATCH_START_ODB ?= $(MATCH_RESULTS)/2_floorplan.odb
+CHIP_PLACED_ODB ?= $(CHIP_RESULTS)/3_place.odb
+CHIP_ODB ?= $(CHIP_RESULTS)/6_final.odb
+CHIP_GDS ?= $(CHIP_RESULTS)/6_final.gds
+CHIP_FINISHED_GDS ?= $(FINISH)/katun_chip.gds
+CHIP_FLOORPLAN_MK ?= build/flow/chip/floorplan.mk
+CHIP_FUNC_SDC ?= sdc/chip_func.sdc
+TECH_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+CHIP_IR_DIR ?= build/signoff/chip/ir
+MATCH_IR_DIR ?= build/signoff/match/ir
+MATCH_ODB ?= $(MATCH_RESULTS)/6_final.odb
+PAD_LIST ?= doc/pad_list
+CHIP_TOP ?= katun_chip
+
+# A check on a bad input must fail, and say why in the words given
+expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: FAIL, the check passed a bad input"; exit 1; fi; \
+  cat $(2); grep -q "$(3)" $(2)
+
+# Die and core as the floorplan generator gave them to the flow
+CHIP_CORE_AREA = $(shell sed -n 's/^export CORE_AREA = //p' $(CHIP_FLOORPLAN_MK))
+CHIP_DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_FLOORPLAN_MK))
+
+.PHONY: physical-checks physical-selftest check-outline check-outline-placed check-keepout-gds
+.PHONY: check-tm2 check-current-density chip-finish pad-list
+.PHONY: selftest-outline selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
+
+physical-checks: check-outline check-keepout-gds check-tm2 check-current-density
+
+physical-selftest: selftest-outline selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
+
+# Utilization, aspect ratio and the keep-out on the routed chip
+check-outline:
+	$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) --match-start $(MATCH_START_ODB) \
+	  --chip $(CHIP_ODB)
+
+# The same before routing, with the keep-out's wires left out
+check-outline-placed:
+	$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) --match-start $(MATCH_START_ODB) \
+	  --chip $(CHIP_PLACED_ODB) --placed
+
+# Keep-out on the finished GDS, fill aside
+check-keepout-gds:
+	$(KLAYOUT_PYTHON) scripts/check_keepout_gds.py $(CHIP_FINISHED_GDS) --core "$(CHIP_CORE_AREA)"
+
+check-tm2:
+	@mkdir -p $(CHECKS)
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(CHIP_FINISHED_GDS) --report $(CHECKS)/tm2_spacing.lyrdb
+
+# Currents from signoff's ir check of each level, on the database that it read
+check-current-density:
+	$(ODB_PYTHON) scripts/check_current_density.py --odb $(CHIP_ODB) --lef $(TECH_LEF) $(CHIP_IR_DIR)/*.current.csv
+	$(ODB_PYTHON) scripts/check_current_density.py --odb $(MATCH_ODB) --lef $(TECH_LEF) $(MATCH_IR_DIR)/*.current.csv
+
+# Seal ring and fill, the GDS that is handed off
+chip-finish:
+	$(KLAYOUT_PYTHON) scripts/chip_finish.py $(CHIP_GDS) --out $(CHIP_FINISHED_GDS) \
+	  --die "$(CHIP_DIE_SIZE)" --core "$(CHIP_CORE_AREA)" --work $(FINISH)
+
+# Pad list for the package and board teams, committed in doc/
+pad-list:
+	$(ODB_PYTHON) scripts/pad_list.py --odb $(CHIP_PLACED_ODB) --sdc $(CHIP_FUNC_SDC) \
+	  --rst $(PAD_LIST).rst --csv $(PAD_LIST).csv
+
+# Bad inputs, made here from the real ones or by tests/cases/gds_cases.py
+selftest-outline:
+	@mkdir -p $(CHECKS)/selftest
+	$(ODB_PYTHON) tests/cases/keepout_intrusion.py $(CHIP_PLACED_ODB) --out $(CHECKS)/selftest/keepout_intrusion.odb
+	$(call expect_fail,$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) \
+	  --match-start $(MATCH_START_ODB) --chip $(CHECKS)/selftest/keepout_intrusion.odb --placed, \
+	  $(CHECKS)/selftest/outline.log,MISS 1 instances in the keep-out)
+
+selftest-keepout-gds selftest-tm2: $(CHECKS)/selftest/keepout_wire.gds
+
+$(CHECKS)/selftest/keepout_wire.gds: tests/cases/gds_cases.py $(CHIP_FLOORPLAN_MK)
+	$(KLAYOUT_PYTHON) tests/cases/gds_cases.py --out $(CHECKS)/selftest --core "$(CHIP_CORE_AREA)"
+
+selftest-keepout-gds:
+	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/check_keepout_gds.py $(CHECKS)/selftest/keepout_wire.gds \
+	  --core "$(CHIP_CORE_AREA)",$(CHECKS)/selftest/keepout_gds.log,1 on Metal2)
+
+selftest-tm2:
+	$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(CHECKS)/selftest/tm2_clean.gds
+	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/check_tm2_spacing.py $(CHECKS)/selftest/tm2_broken.gds, \
+	  $(CHECKS)/selftest/tm2.log,FAIL 2 places under 5 um)
+
+# The chip's real currents times 1000 must break the limits
+selftest-current-density:
+	@mkdir -p $(CHECKS)/selftest/ir
+	for file in $(CHIP_IR_DIR)/*.current.csv; do \
+	  awk -F, 'BEGIN { OFS = "," } NR > 1 { $$7 = $$7 * 1000 } { print }' $$file > $(CHECKS)/selftest/ir/$$(basename $$file); \
+	done
+	$(call expect_fail,$(ODB_PYTHON) scripts/check_current_density.py --odb $(CHIP_ODB) --lef $(TECH_LEF) \
+	  $(CHECKS)/selftest/ir/*.current.csv,$(CHECKS)/selftest/current_density.log,over the limit: Metal1)
+
+# The functional SDC without its port budgets must leave pads without timing
+selftest-pad-list:
+	@mkdir -p $(CHECKS)/selftest
+	sed '/chip_func_ports.sdc/d' $(CHIP_FUNC_SDC) > $(CHECKS)/selftest/chip_func_no_ports.sdc
+	$(call expect_fail,$(ODB_PYTHON) scripts/pad_list.py --odb $(CHIP_PLACED_ODB) \
+	  --sdc $(CHECKS)/selftest/chip_func_no_ports.sdc --rst $(CHECKS)/selftest/pad_list.rst \
+	  --csv $(CHECKS)/selftest/pad_list.csv,$(CHECKS)/selftest/pad_list.log,input req_mark has no input delay budget)

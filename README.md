@@ -57,7 +57,26 @@ Open:
 The project needs these installed tools: the sign-off command `signoff` (the
 project's sign-off; its configurations are in signoff/), OpenROAD-flow-scripts
 with OpenROAD and Yosys (`$FLOW_HOME`), the IHP SG13G2 kit with its SRAM and
-I/O libraries (`$PDK_ROOT`), Verilator, KLayout and Python 3 with pytest.
+I/O libraries (`$PDK_ROOT`), Verilator, Icarus Verilog, KLayout with its
+Python module (`$PYTHON_EXE`) and Python 3 with pytest.
+
+`signoff` judges each level. The project's own checks cover what it does not
+measure, each with a case that it must fail on:
+
+| check | make target | seen to fail on |
+|---|---|---|
+| scan flush through all six chains, matcher and chip netlists | `scan-match`, `scan-chip`, `scan-final` | `scan-broken`: a chain with a skipped flop, a flop held out of shift |
+| four-state reset simulation in Icarus, no output pin unknown | `xprop` | `xprop-bad`: a copy of the SPI registers with one reset removed |
+| latency and throughput from the bench's FIGURE lines, and the card test | `figures` | `figures-bad`: six bad logs in tests/cases/figures |
+| flat timing of the chip with the matcher's netlist and parasitics, every mode and corner | `timing-flat` | `timing-cases`: a small design with failing paths and a missing SPEF |
+| clock insertion (3.5 ns) and skew (0.6 ns) over both levels | `timing-clock` | `timing-cases` |
+| hold buffers under 8% of cell area | `timing-hold` | `timing-cases` |
+| clock-path slew, where an SDC sets `set_max_transition -clock_path` | `timing-slew` | `timing-cases`; no SDC sets the limit, so it reports N/A |
+| starting utilization, aspect ratio, keep-out on the database | `check-outline` | `selftest-outline`: a cell and a wire moved into the keep-out |
+| keep-out on the GDS | `check-keepout-gds` | `selftest-keepout-gds` |
+| TopMetal2 spacing (TM2.bR) | `check-tm2` | `selftest-tm2`: generated GDS with two close wide lines |
+| DC current density from the IR run's current files | `check-current-density` | `selftest-current-density`: the currents times 1000 |
+| floorplan, pin sides, macro orientation, chains, layers (CI) | `check-floorplan` | its cases in scripts/check_floorplan.py |
 
 ## Test command
 
@@ -65,9 +84,16 @@ I/O libraries (`$PDK_ROOT`), Verilator, KLayout and Python 3 with pytest.
 
 `.ci/run` installs the packages it needs and calls this command. It runs the
 model tests, the vector check, the unit benches, the sign-off bench
-(`signoff run --only lock,design,bench`), the card test in its short form, the
-matcher flow through global placement with its gate, `signoff run --early` on
-both levels and the floorplan check.
+(`signoff run --only lock,design,bench,mutants`), the figures check with the
+short card test, the four-state simulation, the matcher flow through global
+placement with its gate, the scan flush of the matcher's placed chains and of
+the broken copies, `signoff run --early` on both levels and the floorplan
+check.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS (matcher,
+its timing ECO and views, the chip, seal ring and fill, the hand-off views in
+build/handoff), then runs `signoff run` on each level and every check in the
+table above, and prints a tally. It takes several hours on 8 threads.
 
 ## Layout of the repository
 
@@ -76,10 +102,10 @@ both levels and the floorplan check.
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | sign-off testbench and its generated vectors |
 | model/ | Python reference model of one copy and of a card |
-| tests/ | unit benches, the card test, kit-cell models for own simulations |
+| tests/ | unit benches, the card test, scan flush, four-state simulation, bad inputs of the own checks (tests/cases), kit-cell models |
 | sdc/ | constraints by level, mode, clock and interface |
 | flow/ | OpenROAD-flow-scripts configurations and Tcl hooks |
-| scripts/ | floorplan generator, flow gate, floorplan check |
+| scripts/ | floorplan generator, flow gate, own sign-off checks, chip finishing, pad list |
 | signoff/ | sign-off configurations, locked limits, open items |
 | runs/ | run table and records |
 | doc/ | specification and design review |
