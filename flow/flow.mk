@@ -31,17 +31,21 @@ match-final: match-place
 	$(MATCH_ORFS) finish
 
 # Timing ECO on the routed matcher, against sign-off's own extraction of it,
-# then the final report and GDS again. The ECO is idempotent, so a second run
-# finds nothing left to repair.
+# in two rounds, each followed by the final report. The second round starts
+# from the first one's extraction, since rerouted nets move the figures again.
 MATCH_ECO_SIGNOFF = build/signoff/match-eco
+MATCH_ECO_ROUNDS = 1 2
 match-eco: match-final
-	signoff run signoff/match.toml --only parasitics -j $(FLOW_THREADS) --out $(MATCH_ECO_SIGNOFF)
-	RESULTS_DIR=$(MATCH_RESULTS) REPORTS_DIR=build/orfs/match/reports/ihp-sg13g2/match/base \
-	  KATUN_SDC=sdc/match_flow.sdc ECO_SPEF_SLOW=$(MATCH_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  ECO_SPEF_FAST=$(MATCH_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/match/eco_timing.tcl \
-	  2>&1 | tee build/orfs/match/logs/ihp-sg13g2/match/base/6_eco.log; exit $${PIPESTATUS[0]}
-	$(MATCH_ORFS) do-6_report do-gds
+	for round in $(MATCH_ECO_ROUNDS); do \
+	  signoff run signoff/match.toml --only parasitics -j $(FLOW_THREADS) --out $(MATCH_ECO_SIGNOFF) || exit 1; \
+	  RESULTS_DIR=$(MATCH_RESULTS) REPORTS_DIR=build/orfs/match/reports/ihp-sg13g2/match/base \
+	    KATUN_SDC=sdc/match_flow.sdc ECO_SPEF_SLOW=$(MATCH_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    ECO_SPEF_FAST=$(MATCH_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/match/eco_timing.tcl \
+	    > build/orfs/match/logs/ihp-sg13g2/match/base/6_eco_$$round.log 2>&1 || exit 1; \
+	  $(MATCH_ORFS) do-6_report || exit 1; \
+	done
+	$(MATCH_ORFS) do-gds
 
 # One corner per session, or every view gets the slow clock-to-output
 match-abstract: match-eco

@@ -7,6 +7,15 @@
 if {[[ord::get_db_block] getName] eq "katun_chip"} {
   set_global_routing_layer_adjustment Metal2 0.5
   set_global_routing_layer_adjustment Metal3 0.4
+
+  # The router gives up one clock net's double spacing at a time and starts
+  # its passes again each time, which took the chip through nine rounds and
+  # half an hour. Every net takes the default rule before the first pass.
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
 } else {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5

@@ -1,12 +1,12 @@
-Matcher M9 and M10: routed, and a timing ECO
+Matcher M9 to M12: routed, and the timing ECO
 =============================================
 
 M9 is the matcher taken from synthesis to GDS with the committed flow: 4
 classes, scan chains stitched after global placement, the clock tree, global
 and detailed routing on Metal2 to Metal5, antenna diodes at the block's inputs,
-fill and the final report (``make match-final``, 8 threads, 45 min). M10 is
-the timing ECO on M9's routed database (``flow/match/eco_timing.tcl``), made
-after the first whole sign-off run of M9.
+fill and the final report (``make match-final``, 8 threads, 45 min). M10 to
+M12 are timing ECOs on the routed database (``flow/match/eco_timing.tcl``,
+``make match-eco``), made after the first whole sign-off run of M9.
 
 Congestion
 ----------
@@ -52,16 +52,31 @@ driving 16 loads against the limit of 8, and the 12 scan ports joined straight
 to flops without a buffer.
 
 The ECO reads sign-off's SPEF for the slow and fast corners, adds a buffer at
-each scan port, splits each clock buffer over the limit, and runs the resizer's
-design repair and setup repair against the extracted parasitics. Buffer
+each scan port and splits each clock buffer over the fanout limit. Buffer
 insertion by the setup repair stopped on a net whose pins share one routing
 cell (RSZ-0074), and with no global routes in the session the router's
-callbacks crashed on the first change. The script therefore routes every net
-globally first and lets the setup repair size cells and swap pins only. In the
-session it took setup from -0.926 ns to +0.063 ns (234 cells resized, 89 pin
-swaps), and design repair inserted 11 buffers for the capacitance and fanout
-limits. 621 nets were rerouted. Detailed routing ended with 0 violations, and
-one antenna round cleared the one net it found.
+callbacks crashed on the first change, so the script routes every net
+globally first.
 
-Not checked here: the figures of the sign-off run on M10 are in the runs table
-and the closing section of the README.
+M10 also ran the resizer's design repair for the capacitance and fanout
+limits. In the session setup went from -0.926 ns to +0.063 ns, but sign-off
+then read -0.921 ns and a new recovery miss of -0.868 ns on ``rst_n``: the
+design repair had put ``buf_1`` cells on long nets (``fanout16415`` into
+425 fF with a 2.7 ns slew), which its estimates had taken for short. M10 was
+dropped. From then on drivers over their capacitance limit are sized up one
+step instead, and the setup repair only sizes cells and swaps pins.
+
+========= ======================== ====================== ======================
+run       in the ECO session       sign-off, setup slow   nets rerouted
+========= ======================== ====================== ======================
+M9        (no ECO)                 -0.926 ns, 292 ends    n/a
+M10       -0.926 to +0.063 ns      -0.921 ns, 245 ends    621
+M11       -0.926 to +0.063 ns      -0.376 ns, 82 ends     587
+M12       -0.38 to +0.040 ns       see the runs table     111
+========= ======================== ====================== ======================
+
+M11 started from M9 with M9's extraction. M12 started from M11 with M11's
+extraction. Each round closes about 60% of what the last extraction showed,
+because the rerouted nets come out longer than the session estimated, so the
+flow's ``match-eco`` runs two rounds. Detailed routing ended each round with 0
+violations, and the antenna check with none.
