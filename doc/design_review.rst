@@ -227,3 +227,13 @@ These are open and listed here until a test or a fix covers them.
   asynchronously even in test mode, and the chains through those flops do not
   shift while it is high. The scan flush drives it low; the test program must
   too.
+* The gate-level bench of the matcher fails from one of its random starts
+  (the second): configuration data between frames 118 to 176 ns after the
+  start, then a grant frame and a configuration frame that belong to no slot
+  (run M12, both the synthesized and the final netlist). The other starts
+  pass. Not diagnosed.
+* The chip's global route levels off at about 4,000 overflows, most of them
+  over the north inner SRAM strip, with the channels opened at both ends and
+  in the middle (run C7). Partial placement blockages over the channels made
+  it worse (C8).
+

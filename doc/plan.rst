@@ -357,7 +357,13 @@ The modes are ``func`` and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
 ``clk`` at 20 MHz). There are six scan chains, scan in on ``pa_data[5:0]`` and
 scan out on ``gnt_data[5:0]``, each passing through the matcher, which declares
 its scan ports in RTL. No chain ends on a synchronizer's first stage. All flops
-are positive-edge, so no lock-up latch is needed. Clock gates are
+are positive-edge, so no lock-up latch is needed. The flow stitches the chains
+by location after global placement (flow/common/scan_stitch.tcl). Each chain
+holds 936 or 937 of the top's flops, from the ``pa_data`` pad to the matcher's
+``scan_in``, then 523 or 524 of the matcher's flops to its ``scan_out`` and the
+``gnt_data`` pad, 1,460 flops in all. The top's flops of one clock domain stay
+together, so a chain changes domain at six places over the six chains, and
+each synchronizer's first stage stands directly ahead of its second stage. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``test_mode``, on register groups
 with one enable, such as the snapshot, the pointers and each bank's status
 rows.
@@ -516,11 +522,15 @@ resizer leaves the nets into output pads alone, so delay cells go in ahead of
 the grant and configuration pads by script until each pin has its hold margin
 (flow/chip/hold_fast.tcl).
 
-The insertion budget is 0.3 ns in the pad, 2.0 ns in the top's tree and 1.0 ns
-inside the matcher, 3.3 ns against the limit of 3.5 ns. IHP's fanout limit of 8
-holds on clock nets too, so a leaf buffer drives at most 8 sinks. Hold buffers
-must stay under 8% of standard-cell area, and the SRAM inputs will take most of
-them.
+The insertion budget was first 0.3 ns in the pad, 2.0 ns in the top's tree
+and 1.0 ns inside the matcher, 3.3 ns against the limit of 3.5 ns. With the
+matcher's tree at about 2 ns it now reads 0.3 ns in the pad, up to 1.1 ns
+from the pad to the matcher's pin through its own two buffers and 2.0 ns
+inside the matcher, 3.4 ns, and the top's flops and SRAM pins must arrive
+within the 0.6 ns skew limit of that. It has not been measured on a routed
+chip yet. IHP's fanout limit of 8 holds on clock nets too, so a leaf buffer
+drives at most 8 sinks. Hold buffers must stay under 8% of standard-cell area,
+and the SRAM inputs and the divided clocks' flops take most of them.
 
 Size
 ----

@@ -1,9 +1,9 @@
-Chip C6 to C8: the tree, hold and the bank channels
+Chip C6 to C9: the tree, hold and the bank channels
 ===================================================
 
 C6 was a probe of the chip with the 40% matcher placed but not routed (its
-views written from placement). C7 and C8 are runs of the committed chip flow
-with the routed matcher M9 as a macro.
+views written from placement). C7 to C9 are runs of the chip flow with the
+routed matcher as a macro (M9's views for C7 and C8, M12's for C9).
 
 Hold at the fast corner
 -----------------------
@@ -73,3 +73,21 @@ C6          east end only       not counted          ~20,000 overflows
 C7          west, middle, east  4,382 / 5,516        ~4,500, stopped
 C8          west, middle, east  2,092 / 3,088 (GPL)  see the runs table
 =========== =================== ==================== ====================
+
+C9 is C7's floorplan placed and built again with M12's views, the tree, hold
+at the fast corner (702 endpoints down to -1.36 ns, 1,307 hold buffers and 47
+delay cells ahead of the output pads, worst hold then +0.05 ns), and global
+routing capped at 12 passes. Two more traps met on the way:
+
+* The router gives up one clock net's double spacing at a time and restarts
+  its passes each time. An earlier attempt went through nine such rounds in
+  half an hour. All nets now take the default rule before the first pass.
+* A global route left with overflow has no routes for the detailed router,
+  and the stage's later incremental routes stop on the overflow, so every
+  ``global_route`` call of the chip's stage allows congestion.
+
+Global routing of C9 ended with 3,969 overflows (Metal2 1,176, Metal3 1,020,
+Metal4 1,193, Metal5 580), and antenna repair added 158 diodes. The detailed
+route of C9 was still running when this record was written; no routed chip,
+chip GDS or chip sign-off run exists yet.
+

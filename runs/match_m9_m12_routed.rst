@@ -72,11 +72,23 @@ run       in the ECO session       sign-off, setup slow   nets rerouted
 M9        (no ECO)                 -0.926 ns, 292 ends    n/a
 M10       -0.926 to +0.063 ns      -0.921 ns, 245 ends    621
 M11       -0.926 to +0.063 ns      -0.376 ns, 82 ends     587
-M12       -0.38 to +0.040 ns       see the runs table     111
+M12       -0.38 to +0.040 ns       -0.259 ns, 52 ends     111
 ========= ======================== ====================== ======================
 
 M11 started from M9 with M9's extraction. M12 started from M11 with M11's
-extraction. Each round closes about 60% of what the last extraction showed,
-because the rerouted nets come out longer than the session estimated, so the
-flow's ``match-eco`` runs two rounds. Detailed routing ended each round with 0
-violations, and the antenna check with none.
+extraction. The first round closed 59% of what the extraction showed and the
+second 31%, because the rerouted nets come out longer than the session
+estimated. The flow's ``match-eco`` runs these two rounds. Detailed routing
+ended each round with 0 violations, and the antenna check with none.
+
+M12 went through a whole ``signoff run signoff/match.toml --record``: 24
+checks passed (among them bench, coverage, mutants, equiv, rtl, crossings,
+routing, antenna, grid, ir, power, drc and lvs), and three failed:
+
+* slack: setup -0.259 ns at the slow corner, 52 of 6,296 endpoints;
+* electrical: ``place14608/X``, a ``buf_16``, drives 300.9 fF against 300 fF;
+* gatesim: from the second random start, configuration data between frames
+  118 to 176 ns after the start, at both netlists. Not diagnosed.
+
+The scan flush of M12's netlist passed on all six chains, once the tracer
+looked through the port buffers that the ECO added.

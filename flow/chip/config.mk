@@ -76,8 +76,8 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Global routing levels off at about 4,500 overflows over the north inner SRAM
 # strip after 10 passes, so it stops at 12 and detailed routing takes over.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -verbose
-export GENERATE_ARTIFACTS_ON_FAILURE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+
 
 # Fill without decap cells, which break M1.b when placed after routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

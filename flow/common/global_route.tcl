@@ -16,6 +16,16 @@ if {[[ord::get_db_block] getName] eq "katun_chip"} {
       $net setNonDefaultRule NULL
     }
   }
+
+  # The overflow that is left over the north inner SRAM strip goes to the
+  # detailed router. The stage's later incremental routes would stop on it,
+  # so every global_route call of the stage allows congestion.
+  if {[info commands ::katun_global_route] eq ""} {
+    rename ::global_route ::katun_global_route
+    proc ::global_route {args} {
+      uplevel 1 [list ::katun_global_route {*}$args -allow_congestion]
+    }
+  }
 } else {
   set_global_routing_layer_adjustment Metal2 0.65
   set_global_routing_layer_adjustment Metal3 0.5

@@ -130,8 +130,26 @@ class Netlist:
             net = self.pin_net(shifts[0], "Q")
 
 
+def upstream(netlist, net):
+    """A net and the nets that reach it through buffers and delay cells."""
+    nets = {net}
+    grown = True
+    while grown:
+        grown = False
+        for inst, (cell, _) in netlist.instances.items():
+            if PASS_THROUGH.match(cell) and netlist.pin_net(inst, "X") in nets:
+                source = netlist.pin_net(inst, "A")
+                if source not in nets:
+                    nets.add(source)
+                    grown = True
+    return nets
+
+
 def match_chains(netlist):
-    ends = {netlist.find(f"scan_out[{k}]"): k for k in range(CHAINS)}
+    ends = {}
+    for k in range(CHAINS):
+        for net in upstream(netlist, netlist.find(f"scan_out[{k}]")):
+            ends[net] = k
     lengths = []
     for k in range(CHAINS):
         def is_end(net, loads, k=k):

@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Placed chip](runs/layout_chip_placed.png)
+![Chip](runs/layout_chip_placed.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -16,41 +16,59 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 ## Targets and results
 
-| target (specification) | limit | measured | run, commit |
+Sign-off figures are `signoff run`'s, at the slow corner with its extraction
+at maximum RC for setup and the fast corner at minimum RC for hold.
+
+| target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, 7e31592 |
-| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, 7e31592; K1, 501ad54 |
-| core clock 137.5 MHz, slow corner, placed (5% OCV, uncertainty, scan flops) | WNS no worse than -0.36 ns | matcher +0.09 ns, chip +0.30 ns | M7, C5, 03a8873 |
-| setup and hold in every mode and corner, extracted | no negative slack | not run (no clock tree or routing yet) | |
-| clock insertion / skew | 3.5 ns / 0.6 ns | not run | |
-| hold buffers | under 8% of cell area | not run | |
-| static IR drop | 3% (2% top, 1% matcher) | not run | |
-| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.164, 51.9% of both levels and SRAMs | C5, 03a8873 |
-| north-east keep-out, 300 um | no cells, no signal wires | no cells (placed); wires not yet routed | C5 |
-| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C5 |
+| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, F1 |
+| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, K1, F1 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup -0.259 ns at the slow corner (52 endpoints); hold +0.058 ns | M12 |
+| core clock 137.5 MHz, chip, routed | no negative slack | not measured: the chip's detailed route had not ended | C9 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | not measured on the chip; a leaf of the matcher's own tree is 2.07 ns from its clk port at the slow corner | M9 |
+| hold buffers | under 8% of cell area | not measured on a routed chip; C9 added 1,307 hold buffers and 47 pad delay cells before routing | C9 |
+| static IR drop | 2% top, 1% matcher | matcher within 1% (`ir` passes); chip not measured | M12 |
+| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.071, 51.5% of both levels and SRAMs; die 2646 x 2470 um, core 1945.92 x 1769.04 um | C9 |
+| matcher outline | at most 52% | 40.0%, core 1277.28 x 805.14 um, die 1292.64 x 820.26 um | M9 |
+| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (placed); wires not measured | C9 |
+| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C9 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
-| sign-off (`signoff run`, every level and mode) | SIGNOFF PASS | not run whole; bench passes, mutants 22 of 30 (bar 26) | B1, U2, 7e31592 |
+| coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
+| mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U2, M12 |
+| sign-off, matcher (`signoff run signoff/match.toml`, whole) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical and gatesim fail, all in signoff/pending | M12 |
+| sign-off, chip (`signoff run signoff/chip.toml`) | SIGNOFF PASS | not run: no routed chip yet | C9 |
 
 ## Status
 
-Both levels are synthesized at 4 traffic classes, floorplanned and placed
-with positive setup slack at the slow corner. The RTL passes the sign-off
-bench (all eleven runs) and the card test of three copies. The design is not
-signed off: no clock tree, routing, GDS or whole `signoff run` exists yet, and
-the open items stand in signoff/pending and doc/design_review.rst.
+RTL freeze: the RTL of commit 76f4d1a, unchanged since, is frozen. A change
+to rtl/ now needs a reason from a report, a review or a failing test, named in
+its commit. The full pass at both levels made no RTL change necessary.
+
+The matcher is routed, has been through two timing ECO rounds and a whole
+`signoff run`, and misses setup by 0.259 ns, one capacitance limit and the
+gate-level bench from one random start. The chip is placed with its clock
+tree and hold repair, but its global route ends with 3,969 overflows over the
+north inner SRAM strip, and its detailed route had not ended, so no chip GDS,
+seal ring and fill, flat timing or chip sign-off run exists yet. The design
+is not signed off. Every miss stands in signoff/pending with its figure and run.
 
 Open:
-- Mutants: 22 of 30 caught over all modules (bar 26); the control draw passes.
+- Matcher setup, -0.259 ns over 52 endpoints of the accept cycle (M12). The
+  flow's estimates read its long nets about 0.9 ns faster than sign-off's
+  extraction, and each ECO round closes part of the gap.
+- Gate-level bench from the second random start: configuration data between
+  frames 118 to 176 ns after start, at both netlists of the matcher (M12). Not
+  diagnosed.
+- Chip: routing (3,969 global-route overflows, C9), then its GDS, seal ring
+  and fill, hand-off views and pad list from the final layout, the whole
+  `signoff run signoff/chip.toml`, and the own checks that read the routed
+  chip (flat timing, insertion and skew, hold-buffer area, keep-out wires,
+  TopMetal2 spacing, current density, chip scan flush).
+- Mutants: 22 of 30 caught over all modules at the chip (bar 26).
 - Size: the design is about 1.85 times the planned 32,000 cells even at the
   smallest accepted class count (runs/sizing.rst).
-- Scan chains are swapped to scan flops but not stitched.
-- Clock tree, routing, GDS, seal ring and fill, hand-off views, IR drop and the
-  project's own sign-off scripts (flat timing, insertion and skew, hold-buffer
-  area, TopMetal2 spacing, current density, four-state simulation) are not
-  built yet.
 - The two-live-copies rule of the design review (S4) is not built.
-- Weaknesses listed in doc/design_review.rst, among them the card test's R4
-  failure at one seed and the rejoin bound at 33-cycle marks.
+- Weaknesses listed in doc/design_review.rst.
 
 ## Tools
 
