@@ -37,6 +37,9 @@ M10   4       match   ECO, dropped   -0.921    -99.0     n/a      n/a        0  
 M11   4       match   ECO round 1    -0.376    -13.56    n/a      n/a        0     82 endpoints miss            match_m9_m12_routed.rst
 M12   4       match   ECO round 2    -0.259    -4.61     +0.058   n/a        0     whole run: FAIL, 24 pass     match_m9_m12_routed.rst
 C9    4       chip    detail route   n/a       n/a       n/a      GR 3969    n/a   C7 resumed, 12 passes        chip_c6_c8_routing.rst
+T1    4       cases   own checks     n/a       n/a       n/a      n/a        n/a   timing checks fail on cases  (this table)
+S1    4       chip    scan flush     n/a       n/a       n/a      n/a        n/a   6 chains of 1459 to 1461     (this table)
+T2    4       chip    own checks     n/a       n/a       n/a      n/a        n/a   outline 51.9%, cases fail    (this table)
 C6    4       chip    global route   n/a       n/a       -6.71    GR ~20000  n/r   probe, placed matcher views  chip_c6_c8_routing.rst
 C7    4       chip    global route   -0.08     -17.1     +0.05    GR ~4500   n/r   after tree and hold, est.    chip_c6_c8_routing.rst
 C8    4       chip    global route   n/a       n/a       n/a      GR ~15000  n/r   channel blockages, dropped   chip_c6_c8_routing.rst
@@ -63,3 +66,26 @@ failed; its figures are in signoff.csv::
 
     setup_slack_ns=-0.25885 hold_slack_ns=0.05793 power_mw=22.707
     cell_area_um2=5.4329e+05 wire_length_um=2.8537e+06
+
+T1 ran ``make timing-cases`` at commit 654ad38: on the small case in
+tests/cases/timing each timing check failed as it must (flat timing setup
+-6.714 ns and hold -2.739 ns, insertion and skew 7.048 ns, hold buffers 13.14%
+of cell area, clock-path slew 0.168 ns over a 5 ps limit, and flat timing with
+a SPEF missing refused to judge). The scan flush's broken copies, the
+four-state test's broken copy and the figures check's bad logs fail in every
+CI run (``ci-scan``, ``ci-xprop``, ``ci-card``).
+
+T2 ran the physical checks' bad inputs at commit 654ad38, on C9's placed chip
+and on generated GDS: the outline check found the cell and the wire moved into
+the keep-out, the GDS keep-out check the Metal2 shape, and the TopMetal2 check
+both close pairs of wide lines (its clean case passed). The current-density
+case needs the IR run's files of a routed chip and was not run. On C9's placed
+chip itself, ``make check-outline-placed`` passed: starting utilization 51.9%
+of both levels' cells and the SRAMs, aspect 1.071, no instance in the
+keep-out (wires not checked before routing).
+
+S1 flushed the six chains of C9's placed chip netlist with M12's routed
+matcher netlist inside it (``make scan-chip``, Verilator): 1,460, 1,460,
+1,459, 1,461, 1,460 and 1,460 flops, 257 to 259 bits checked a chain, none
+wrong. M12's matcher netlist alone passed too (``make scan-match``).
+

@@ -28,9 +28,10 @@ at maximum RC for setup and the fast corner at minimum RC for hold.
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | not measured on the chip; a leaf of the matcher's own tree is 2.07 ns from its clk port at the slow corner | M9 |
 | hold buffers | under 8% of cell area | not measured on a routed chip; C9 added 1,307 hold buffers and 47 pad delay cells before routing | C9 |
 | static IR drop | 2% top, 1% matcher | matcher within 1% (`ir` passes); chip not measured | M12 |
-| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.071, 51.5% of both levels and SRAMs; die 2646 x 2470 um, core 1945.92 x 1769.04 um | C9 |
+| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.071, 51.9% of both levels' cells and the SRAMs (`check-outline-placed`); die 2646 x 2470 um, core 1945.92 x 1769.04 um | C9, T2 |
 | matcher outline | at most 52% | 40.0%, core 1277.28 x 805.14 um, die 1292.64 x 820.26 um | M9 |
-| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (placed); wires not measured | C9 |
+| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (placed, `check-outline-placed`); wires not measured | C9, T2 |
+| scan | six chains, pa_data to gnt_data through the matcher | 1,459 to 1,461 flops a chain, flush passes on the placed chip with the routed matcher | S1, M12 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C9 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
@@ -64,6 +65,8 @@ Open:
   `signoff run signoff/chip.toml`, and the own checks that read the routed
   chip (flat timing, insertion and skew, hold-buffer area, keep-out wires,
   TopMetal2 spacing, current density, chip scan flush).
+- `make signoff` and `make handoff` have not been run end to end; the chip's
+  seal ring and fill (scripts/chip_finish.py) ran on a small test design only.
 - Mutants: 22 of 30 caught over all modules at the chip (bar 26).
 - Size: the design is about 1.85 times the planned 32,000 cells even at the
   smallest accepted class count (runs/sizing.rst).
