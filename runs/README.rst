@@ -36,7 +36,7 @@ M9    4       match   routed         -0.926    -89.5     +0.050   GR 0       0  
 M10   4       match   ECO, dropped   -0.921    -99.0     n/a      n/a        0     recovery -0.868 (buf_1)      match_m9_m12_routed.rst
 M11   4       match   ECO round 1    -0.376    -13.56    n/a      n/a        0     82 endpoints miss            match_m9_m12_routed.rst
 M12   4       match   ECO round 2    -0.259    -4.61     +0.058   n/a        0     whole run: FAIL, 24 pass     match_m9_m12_routed.rst
-C9    4       chip    detail route   n/a       n/a       n/a      GR 3969    n/a   C7 resumed, 12 passes        chip_c6_c8_routing.rst
+C9    4       chip    global route   n/a       n/a       +0.05    GR 3969    n/r   rebuilt with M12 views       chip_c6_c8_routing.rst
 T1    4       cases   own checks     n/a       n/a       n/a      n/a        n/a   timing checks fail on cases  (this table)
 S1    4       chip    scan flush     n/a       n/a       n/a      n/a        n/a   6 chains of 1459 to 1461     (this table)
 T2    4       chip    own checks     n/a       n/a       n/a      n/a        n/a   outline 51.9%, cases fail    (this table)

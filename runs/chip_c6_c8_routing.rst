@@ -87,7 +87,8 @@ routing capped at 12 passes. Two more traps met on the way:
   ``global_route`` call of the chip's stage allows congestion.
 
 Global routing of C9 ended with 3,969 overflows (Metal2 1,176, Metal3 1,020,
-Metal4 1,193, Metal5 580), and antenna repair added 158 diodes. The detailed
-route of C9 was still running when this record was written; no routed chip,
-chip GDS or chip sign-off run exists yet.
+Metal4 1,193, Metal5 580). The stage's antenna repair added 158 diodes in
+its first round and was still in its later rounds, over the congested routes,
+40 minutes on; detailed routing had not started. No routed chip, chip GDS or
+chip sign-off run exists yet.
 

@@ -24,7 +24,7 @@ at maximum RC for setup and the fast corner at minimum RC for hold.
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, F1 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, K1, F1 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup -0.259 ns at the slow corner (52 endpoints); hold +0.058 ns | M12 |
-| core clock 137.5 MHz, chip, routed | no negative slack | not measured: the chip's detailed route had not ended | C9 |
+| core clock 137.5 MHz, chip, routed | no negative slack | not measured: the chip is not routed yet | C9 |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | not measured on the chip; a leaf of the matcher's own tree is 2.07 ns from its clk port at the slow corner | M9 |
 | hold buffers | under 8% of cell area | not measured on a routed chip; C9 added 1,307 hold buffers and 47 pad delay cells before routing | C9 |
 | static IR drop | 2% top, 1% matcher | matcher within 1% (`ir` passes); chip not measured | M12 |
@@ -49,7 +49,8 @@ The matcher is routed, has been through two timing ECO rounds and a whole
 `signoff run`, and misses setup by 0.259 ns, one capacitance limit and the
 gate-level bench from one random start. The chip is placed with its clock
 tree and hold repair, but its global route ends with 3,969 overflows over the
-north inner SRAM strip, and its detailed route had not ended, so no chip GDS,
+north inner SRAM strip, and the stage's antenna repair was still running at
+this stop, before detailed routing, so no chip GDS,
 seal ring and fill, flat timing or chip sign-off run exists yet. The design
 is not signed off. Every miss stands in signoff/pending with its figure and run.
 
