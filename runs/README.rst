@@ -49,7 +49,7 @@ GP is the global placer's final overflow (its stopping target is 0.10 to
 0.20); GR is global routing (without a clock tree up to M8). From M9 on, WNS,
 TNS and hold of routed runs are sign-off's (``signoff run``, its extraction at
 maximum RC for setup, minimum RC for hold), and DRC is the router's count;
-C7's figures are the flow's estimates after the tree and hold repair. n/a
+C7's and C9's figures are the flow's estimates after the tree and hold repair. n/a
 means the run did not measure it, n/r that the run did not reach routing, so
 no DRC count exists yet. E1 ran ``signoff run --early`` on M7's global
 placement and on C5's synthesized netlist: lock, sdc, constrained and
