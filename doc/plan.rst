@@ -455,14 +455,25 @@ channel of about 120 um. All four macros' pins open into the channel, where the
 four banks' capture flops, ECC and RMW logic sit. The SRAMs block Metal1 to
 Metal4, so the channel can only be left at its ends or between the two SRAMs of
 a strip. The strips therefore start 40 um in from the core's west edge and
-leave 120 um between their two SRAMs, and the channel opens at the west end, in
+leave 80 um between their two SRAMs, and the channel opens at the west end, in
 the middle and at the east end. With the strips flush against the west edge
 and 40 um between the SRAMs, about 470 nets left each channel through its east
 end alone, and global routing of the chip overflowed at 20,000 places, most of
 them at the channels' mouths and over the inner strips (probe C6 in the runs
-table). A strip is then 2 x 702.83 um plus 120 um, 1.53 mm, so the north group
-and the 300 um keep-out need a core at least 1.95 mm wide, which the core from
-utilization just meets.
+table). Wider openings alone did not help (3,775 to 6,042 overflows, probes
+C10A to C10C): the congestion sat in the band between the matcher and the north
+inner strip, where the placer puts many of the banks' address and enable
+drivers, whose nets then cross the band to the inner strip's ends. That band
+is 120 um high (60 um of SRAM gap on each side of the matcher's share), not
+80 (2,687 overflows at the old layer adjustments, C10D), and the router keeps
+less of Metal2 and Metal3 in reserve: 0.25 and 0.15 in place of 0.5 and 0.4,
+since global routing uses about 20% of the core's capacity. On C10D's placed
+chip that left 10 overflows, and on C10A's 798 at 0.3 and 0.2. A strip is then 2 x 702.83 um plus 80 um, 1.49 mm, so
+the north group, its 60 um clearance and the 300 um keep-out need a core
+1.89 mm wide. The taller band makes the core 1885.92 x 1848.42 um for a die of
+2586 x 2549 um (aspect 1.015) and a starting utilization of 51.2% of both
+levels' cells and the SRAMs (check-outline-placed on C11), 0.8 points under
+the 52% of the specification's outline and within the check's 1 point.
 
 The 300 um square at the north-east core corner has no rows and a routing
 blockage on Metal1 to Metal5. North pad signals reach the core through the gap

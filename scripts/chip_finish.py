@@ -95,6 +95,9 @@ def front_end_fill(source, target, core):
     before = top.child_instances()
     top.fill_region(free, tile.cell_index(), footprint, None)
     tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
+    if tiles == 0:
+        # An unplaced tile cell would stand as a second top cell
+        layout.delete_cell(tile.cell_index())
 
     # Metal fill stays out of the keep-out too
     for layer in METAL_NOFILL:
@@ -166,9 +169,11 @@ def main():
     work.mkdir(parents=True, exist_ok=True)
     scripts = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2" / "libs.tech" / "klayout" / "tech" / "scripts"
 
-    # Seal ring, its outer boundary on the die edge
+    # Seal ring, its outer boundary on the die edge. The kit's script hands
+    # its width to the seal ring cell's w, which that cell draws along Y, and
+    # its height to l, drawn along X: so the die's height goes in as width.
     sealed = work / "1_sealed.gds"
-    seconds = klayout(["-r", str(scripts / "sealring.py"), "-rd", f"width={die[0]}", "-rd", f"height={die[1]}",
+    seconds = klayout(["-r", str(scripts / "sealring.py"), "-rd", f"width={die[1]}", "-rd", f"height={die[0]}",
                        "-rd", f"input={source}", "-rd", f"output={sealed}"], work / "1_sealed.log")
     print(f"chip_finish: seal ring added in {seconds:.0f} s")
 

@@ -23,12 +23,16 @@ MATCH_UTILIZATION = 0.40
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SRAM_WIDTH = 702.83
 SRAM_HEIGHT = 136.97
-SRAM_GAP = 40.0
+# Band between each SRAM group and the matcher, 2 x SRAM_GAP high, and the
+# north group's clearance of the keep-out. At 80 um the north band overflowed
+# in global routing: the banks' address and enable drivers that the placer put
+# there cross it to the inner strip's ends.
+SRAM_GAP = 60.0
 BANK_CHANNEL = 120.0
 # The two SRAMs of a strip stand apart, and the strips clear the core's west
 # edge, so that each bank channel opens at both ends and in the middle. With
 # the east end alone, global routing overflowed at the channels' mouths.
-STRIP_GAP = 120.0
+STRIP_GAP = 80.0
 WEST_OPENING = 40.0
 # The matcher sits west of the band's center, since the voter and exchange
 # logic east of it meet the matcher's 404 east pins.
@@ -243,7 +247,8 @@ def chip_floorplan(args, areas):
     # Core bounds: the pad ring, the north group beside the keep-out, the two
     # SRAM groups around the matcher, and utilization.
     group_height = 2 * SRAM_HEIGHT + BANK_CHANNEL
-    core_width = max(ring_side - 2 * DIE_TO_CORE, WEST_OPENING + 2 * SRAM_WIDTH + STRIP_GAP + 2 * SRAM_GAP + KEEPOUT)
+    # The north group ends one SRAM gap short of the keep-out
+    core_width = max(ring_side - 2 * DIE_TO_CORE, WEST_OPENING + 2 * SRAM_WIDTH + STRIP_GAP + SRAM_GAP + KEEPOUT)
     core_height = max(ring_side - 2 * DIE_TO_CORE, 2 * group_height + match_height + 4 * SRAM_GAP)
     needed = (top_area + match_area + sram_area) / UTILIZATION
     if core_width * core_height < needed:
@@ -401,13 +406,22 @@ def lef_size(path, macro):
 
 
 def main():
+    global WEST_OPENING, STRIP_GAP, MATCH_WEST_SHARE, SRAM_GAP
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("level", choices=["match", "chip"])
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--match-netlist")
     parser.add_argument("--match-lef")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--west-opening", type=float, help=f"chip: SRAM strips' clearance of the core's west edge (default {WEST_OPENING:g} um)")
+    parser.add_argument("--strip-gap", type=float, help=f"chip: gap between the two SRAMs of a strip (default {STRIP_GAP:g} um)")
+    parser.add_argument("--sram-gap", type=float, help=f"chip: gap between the matcher and each SRAM group, half of it (default {SRAM_GAP:g} um)")
+    parser.add_argument("--match-west-share", type=float, help=f"chip: share of the band's free width west of the matcher (default {MATCH_WEST_SHARE:g})")
     args = parser.parse_args()
+    WEST_OPENING = args.west_opening if args.west_opening is not None else WEST_OPENING
+    STRIP_GAP = args.strip_gap if args.strip_gap is not None else STRIP_GAP
+    SRAM_GAP = args.sram_gap if args.sram_gap is not None else SRAM_GAP
+    MATCH_WEST_SHARE = args.match_west_share if args.match_west_share is not None else MATCH_WEST_SHARE
     areas = liberty_areas(STDCELL_LIB)
     if args.level == "match":
         match_floorplan(args, areas)

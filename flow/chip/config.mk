@@ -74,9 +74,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/common/supplies.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Global routing levels off at about 4,500 overflows over the north inner SRAM
-# strip after 10 passes, so it stops at 12 and detailed routing takes over.
+# Global routing stops after 12 passes and leaves what overflow remains to
+# detailed routing. Each antenna repair pass reroutes incrementally; on an
+# overflowing route five passes took over 40 minutes, so two are allowed here
+# and detailed routing repairs the rest.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
 
 
 # Fill without decap cells, which break M1.b when placed after routing

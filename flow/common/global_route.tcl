@@ -2,11 +2,13 @@
 
 # Metal2 carries most cell pin access and Metal3 the rest, so the router is
 # given less of them than placement planned with. This halves detailed routing.
-# The chip keeps more of both, since its channels between the SRAM strips and
-# the band around the matcher carry the top's traffic.
+# The chip keeps more of both, since its bank channels and the bands around
+# the matcher carry the top's traffic in a core that is about 20% used. On the
+# same placed chip, Metal2/Metal3 at 0.5/0.4 left 3,638 overflows, 0.3/0.2 left
+# 798 and 0.25/0.15 on the floorplan with 120 um bands left 10.
 if {[[ord::get_db_block] getName] eq "katun_chip"} {
-  set_global_routing_layer_adjustment Metal2 0.5
-  set_global_routing_layer_adjustment Metal3 0.4
+  set_global_routing_layer_adjustment Metal2 0.25
+  set_global_routing_layer_adjustment Metal3 0.15
 
   # The router gives up one clock net's double spacing at a time and starts
   # its passes again each time, which took the chip through nine rounds and
@@ -17,9 +19,9 @@ if {[[ord::get_db_block] getName] eq "katun_chip"} {
     }
   }
 
-  # The overflow that is left over the north inner SRAM strip goes to the
-  # detailed router. The stage's later incremental routes would stop on it,
-  # so every global_route call of the stage allows congestion.
+  # Any overflow that is left goes to the detailed router. The stage's later
+  # incremental routes would stop on it, so every global_route call of the
+  # stage allows congestion.
   if {[info commands ::katun_global_route] eq ""} {
     rename ::global_route ::katun_global_route
     proc ::global_route {args} {
