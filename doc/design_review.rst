@@ -231,9 +231,23 @@ These are open and listed here until a test or a fix covers them.
   (the second): configuration data between frames 118 to 176 ns after the
   start, then a grant frame and a configuration frame that belong to no slot
   (run M12, both the synthesized and the final netlist). The other starts
-  pass. Not diagnosed.
-* The chip's global route levels off at about 4,000 overflows, most of them
+  pass. Diagnosed on a traced rerun of that start (synthesized netlist,
+  test ``startup``, run G1): the configuration transmitter's reset net starts
+  low at time 0, so the simulator never sees it fall, and the transmitter's
+  flops on the divided configuration clock, which does not run during reset,
+  keep their random start values through reset (``cfg_frame`` high and
+  ``cfg_data`` 1a from time 0 while ``rst_n`` is low). At the divided clock's
+  first edge, 118.17 ns, they shift out the random shift register as data
+  between frames. In the silicon the reset is a level and clears them. The
+  grant frame without a slot at 321.8 ns likely has the same cause in the
+  grant transmitter (not traced). The likely change is to let both
+  dividers run during reset, so that those flops see clock edges while their
+  reset is low; it changes the top's RTL, so it waits for the next rebuild of
+  the chip and is not made in this pass.
+* The chip's global route levelled off at about 4,000 overflows, most of them
   over the north inner SRAM strip, with the channels opened at both ends and
   in the middle (run C7). Partial placement blockages over the channels made
-  it worse (C8).
+  it worse (C8). Bands of 120 um beside the matcher and less Metal2/Metal3
+  reserve took it to 11 (C11); the placer still puts many of the banks' SRAM
+  address and enable drivers in the north band rather than in the channel.
 

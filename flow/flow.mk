@@ -68,9 +68,17 @@ chip-place: chip-floorplan
 
 chip-cts: chip-place
 	$(CHIP_ORFS) cts
+	$(MAKE) --no-print-directory $(CHIP_RESULTS)/4_2_hold_fast.done
+
+# Hold repair at the fast corner alone, on the tree's database. It edits
+# 4_cts.odb in place, so it starts again from the tree's own copy each time,
+# and runs only when the tree or the script has changed.
+$(CHIP_RESULTS)/4_2_hold_fast.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_fast.tcl
+	cp $(CHIP_RESULTS)/4_1_cts.odb $(CHIP_RESULTS)/4_cts.odb
 	RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) KATUN_SDC=sdc/chip_flow.sdc HOLD_SLACK_MARGIN=0.05 \
 	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_fast.tcl \
 	  2>&1 | tee build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_fast.log; exit $${PIPESTATUS[0]}
+	touch $@
 
 chip-final: chip-cts
 	$(CHIP_ORFS) finish

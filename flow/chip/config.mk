@@ -75,11 +75,11 @@ export POST_GLOBAL_ROUTE_TCL = flow/common/supplies.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Global routing stops after 12 passes and leaves what overflow remains to
-# detailed routing. Each antenna repair pass reroutes incrementally; on an
-# overflowing route five passes took over 40 minutes, so two are allowed here
-# and detailed routing repairs the rest.
+# detailed routing. The antenna repair at global route reroutes incrementally
+# without allowing congestion: with 11 overflows left it stopped on GRT-0232
+# after 15 minutes (C11), so antennas are repaired after detailed routing only.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 2
+export SKIP_ANTENNA_REPAIR = 1
 
 
 # Fill without decap cells, which break M1.b when placed after routing
