@@ -1,4 +1,4 @@
-"""Chip outline, starting utilization and the north-east keep-out, run by openroad -python."""
+"""Chip outline, starting utilization, the north-east keep-out and the signal layers, run by openroad -python."""
 
 import argparse
 import sys
@@ -144,6 +144,35 @@ def wire_shapes(wire):
                 yield box.getTechLayer().getName(), box
 
 
+def check_signal_layers(block):
+    """Signal and clock wires stay on Metal1 to Metal5; the ports' pins on the bond pads are not wires."""
+    above = []
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND"):
+            continue
+        layers = set()
+        wire = net.getWire()
+        if wire is not None:
+            for layer, box in wire_shapes(wire):
+                layers.add(layer)
+                if box.isVia():
+                    via = box.getTechVia() or box.getVia()
+                    layers.add(via.getTopLayer().getName())
+        for swire in net.getSWires():
+            for sbox in swire.getWires():
+                if sbox.isVia():
+                    via = sbox.getTechVia() or sbox.getBlockVia()
+                    layers.update({via.getBottomLayer().getName(), via.getTopLayer().getName()})
+                else:
+                    layers.add(sbox.getTechLayer().getName())
+        outside = sorted(layers - SIGNAL_LAYERS)
+        if outside:
+            above.append(f"{net.getName()} on {', '.join(outside)}")
+    if above:
+        misses.append(f"{len(above)} signal nets wired outside Metal1 to Metal5, for example {above[0]}")
+    return f"signal wires: {len(above)} nets outside Metal1 to Metal5"
+
+
 def check_keepout(block, placed):
     dbu = block.getDefUnits()
     core = block.getCoreArea()
@@ -197,6 +226,7 @@ def main():
     _, block = load(args.chip)
     figures.append(check_outline(block))
     figures.append(check_keepout(block, args.placed))
+    figures.append(check_signal_layers(block))
 
     for text in misses:
         print(f"check_outline: MISS {text}")

@@ -35,13 +35,13 @@ CHIP_DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_FLOORPLAN_M
 
 .PHONY: physical-checks physical-selftest check-outline check-outline-placed check-keepout-gds
 .PHONY: check-tm2 check-current-density chip-finish pad-list
-.PHONY: selftest-outline selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
+.PHONY: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
 
 physical-checks: check-outline check-keepout-gds check-tm2 check-current-density
 
-physical-selftest: selftest-outline selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
+physical-selftest: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
 
-# Utilization, aspect ratio and the keep-out on the routed chip
+# Utilization, aspect ratio, the keep-out and the signal layers on the routed chip
 check-outline:
 	$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) --match-start $(MATCH_START_ODB) \
 	  --chip $(CHIP_ODB)
@@ -81,6 +81,14 @@ selftest-outline:
 	$(call expect_fail,$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) \
 	  --match-start $(MATCH_START_ODB) --chip $(CHECKS)/selftest/keepout_intrusion.odb --placed, \
 	  $(CHECKS)/selftest/outline.log,MISS 1 instances in the keep-out)
+
+# A signal wire on TopMetal1 must fail the signal layers
+selftest-signal-layers:
+	@mkdir -p $(CHECKS)/selftest
+	$(ODB_PYTHON) tests/cases/signal_above_metal5.py $(CHIP_PLACED_ODB) --out $(CHECKS)/selftest/signal_above_metal5.odb
+	$(call expect_fail,$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) \
+	  --match-start $(MATCH_START_ODB) --chip $(CHECKS)/selftest/signal_above_metal5.odb --placed, \
+	  $(CHECKS)/selftest/signal_layers.log,signal nets wired outside Metal1 to Metal5)
 
 selftest-keepout-gds selftest-tm2: $(CHECKS)/selftest/keepout_wire.gds
 

@@ -12,6 +12,7 @@ source sdc/chip_crossings.sdc
 
 # The scan enable stays free, so that placement and repair see the shift
 # paths at the functional period. Sign-off holds it by case analysis.
+source /opt/signoff/sdc.tcl
 set_input_delay {*}[at_mean_arrival clk] -max 0.0 [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk] -min 0.1 [get_ports scan_en]
 # It is static in mission mode and moves at the tester's pace in test, so its

@@ -11,3 +11,4 @@ set_case_analysis 0 [get_ports scan_en]
 source sdc/chip_margins.sdc
 source sdc/chip_func_ports.sdc
 source sdc/chip_crossings.sdc
+source sdc/chip_scan_cuts.sdc

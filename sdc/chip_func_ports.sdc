@@ -1,19 +1,18 @@
-# Functional port budgets, against the mean clock at the port registers
+# Functional port budgets, against each clock's edge at its pin
 
-source /opt/signoff/sdc.tcl
+# The specification gives every budget at the pads: a source-synchronous bus
+# against its clock pin, SPI against spi_sck's pin. The clock's way through
+# its pad and tree to the capture flops is then timed, not assumed.
 
 # Request bus, from the aggregator across the backplane
-set request [at_mean_arrival req_clk]
-set_input_delay {*}$request -max 4.5 [get_ports {req_data* req_valid req_mark}]
-set_input_delay {*}$request -min 0.8 [get_ports {req_data* req_valid req_mark}]
+set_input_delay -clock req_clk -max 4.5 [get_ports {req_data* req_valid req_mark}]
+set_input_delay -clock req_clk -min 0.8 [get_ports {req_data* req_valid req_mark}]
 
 # Peer buses, from the other two copies on the card
-set peer_a [at_mean_arrival pa_clk]
-set_input_delay {*}$peer_a -max 5.8 [get_ports {pa_data* pa_frame}]
-set_input_delay {*}$peer_a -min 1.0 [get_ports {pa_data* pa_frame}]
-set peer_b [at_mean_arrival pb_clk]
-set_input_delay {*}$peer_b -max 5.8 [get_ports {pb_data* pb_frame}]
-set_input_delay {*}$peer_b -min 1.0 [get_ports {pb_data* pb_frame}]
+set_input_delay -clock pa_clk -max 5.8 [get_ports {pa_data* pa_frame}]
+set_input_delay -clock pa_clk -min 1.0 [get_ports {pa_data* pa_frame}]
+set_input_delay -clock pb_clk -max 5.8 [get_ports {pb_data* pb_frame}]
+set_input_delay -clock pb_clk -min 1.0 [get_ports {pb_data* pb_frame}]
 
 # Forwarded outputs count from their own clock pin. The clock pins themselves
 # carry their generated clocks and are marked against the divided clock only
@@ -29,11 +28,10 @@ set_output_delay -clock cfg_clk -max 7.3 [get_ports {cfg_data* cfg_frame}]
 set_output_delay -clock cfg_clk -min 0.0 [get_ports {cfg_data* cfg_frame}]
 
 # SPI, 40% of the SCK period on each side
-set spi [at_mean_arrival spi_sck]
-set_input_delay {*}$spi -max 20.0 [get_ports {spi_csn spi_mosi}]
-set_input_delay {*}$spi -min 0.0 [get_ports {spi_csn spi_mosi}]
-set_output_delay {*}$spi -max 20.0 [get_ports spi_miso]
-set_output_delay {*}$spi -min 0.0 [get_ports spi_miso]
+set_input_delay -clock spi_sck -max 20.0 [get_ports {spi_csn spi_mosi}]
+set_input_delay -clock spi_sck -min 0.0 [get_ports {spi_csn spi_mosi}]
+set_output_delay -clock spi_sck -max 20.0 [get_ports spi_miso]
+set_output_delay -clock spi_sck -min 0.0 [get_ports spi_miso]
 
 # Reset pin, timed from clk
 set_input_delay -clock clk 0.0 [get_ports rst_n]

@@ -65,9 +65,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 # Hold is repaired at the fast corner alone, by flow/chip/hold_fast.tcl after
-# the tree, and the repair at global route is left out for the same reason.
+# the tree. The repair at global route fixes design rules and setup only
+# (flow/common/global_route.tcl): without it the routed chip of C11 missed
+# setup by 8 ns at the slow corner and the slew and capacitance limits at 581
+# and 150 pins, since the placement estimates do not see the detours of nets
+# around the SRAM strips.
 export KATUN_HOLD_SESSION = 1
-export SKIP_INCREMENTAL_REPAIR = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl

@@ -19,6 +19,23 @@ if {[[ord::get_db_block] getName] eq "katun_chip"} {
     }
   }
 
+  # Hold stays with the fast-corner session after the tree (hold_fast.tcl),
+  # since both corners in one session give the divided clocks the wrong
+  # latency. The repair at global route fixes design rules and setup only.
+  if {[info exists ::env(KATUN_HOLD_SESSION)] && [info commands ::katun_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::katun_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+      if {[lsearch -exact $args -hold] < 0 && [lsearch -exact $args -setup] < 0} {
+        lappend args -setup
+      }
+      uplevel 1 [list ::katun_repair_timing_helper {*}$args]
+    }
+  }
+
+  # Repair at global route takes long on the chip's thousands of failing
+  # endpoints: it works on the worst 10% of them.
+  set ::env(TNS_END_PERCENT) 10
+
   # Any overflow that is left goes to the detailed router. The stage's later
   # incremental routes would stop on it, so every global_route call of the
   # stage allows congestion.
