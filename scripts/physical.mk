@@ -77,7 +77,7 @@ pad-list:
 # Bad inputs, made here from the real ones or by tests/cases/gds_cases.py
 selftest-outline:
 	@mkdir -p $(CHECKS)/selftest
-	$(ODB_PYTHON) tests/cases/keepout_intrusion.py $(CHIP_PLACED_ODB) --out $(CHECKS)/selftest/keepout_intrusion.odb
+	$(ODB_PYTHON) tests/cases/chip_db_cases.py keepout $(CHIP_PLACED_ODB) --out $(CHECKS)/selftest/keepout_intrusion.odb
 	$(call expect_fail,$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) \
 	  --match-start $(MATCH_START_ODB) --chip $(CHECKS)/selftest/keepout_intrusion.odb --placed, \
 	  $(CHECKS)/selftest/outline.log,MISS 1 instances in the keep-out)
@@ -85,7 +85,7 @@ selftest-outline:
 # A signal wire on TopMetal1 must fail the signal layers
 selftest-signal-layers:
 	@mkdir -p $(CHECKS)/selftest
-	$(ODB_PYTHON) tests/cases/signal_above_metal5.py $(CHIP_PLACED_ODB) --out $(CHECKS)/selftest/signal_above_metal5.odb
+	$(ODB_PYTHON) tests/cases/chip_db_cases.py signal_layer $(CHIP_PLACED_ODB) --out $(CHECKS)/selftest/signal_above_metal5.odb
 	$(call expect_fail,$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) \
 	  --match-start $(MATCH_START_ODB) --chip $(CHECKS)/selftest/signal_above_metal5.odb --placed, \
 	  $(CHECKS)/selftest/signal_layers.log,signal nets wired outside Metal1 to Metal5)
