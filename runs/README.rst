@@ -43,13 +43,24 @@ T2    4       chip    own checks     n/a       n/a       n/a      n/a        n/a
 C6    4       chip    global route   n/a       n/a       -6.71    GR ~20000  n/r   probe, placed matcher views  chip_c6_c8_routing.rst
 C7    4       chip    global route   -0.08     -17.1     +0.05    GR ~4500   n/r   after tree and hold, est.    chip_c6_c8_routing.rst
 C8    4       chip    global route   n/a       n/a       n/a      GR ~15000  n/r   channel blockages, dropped   chip_c6_c8_routing.rst
+C10A  4       chip    global route   n/a       n/a       +0.05    GR 3775    n/r   west opening 120, gap 80     chip_c10_c11_routing.rst
+C10B  4       chip    global route   n/a       n/a       +0.05    GR 6042    n/r   as A, matcher share 0.55     chip_c10_c11_routing.rst
+C10C  4       chip    global route   n/a       n/a       +0.05    GR 4739    n/r   opening 80, gap 120, 0.5     chip_c10_c11_routing.rst
+C10D  4       chip    global route   n/a       n/a       +0.05    GR 2687    n/r   bands 120 um, 51.2% start    chip_c10_c11_routing.rst
+C10E  4       chip    global route   n/a       n/a       n/a      GR 3748    n/r   bands 100 um                 chip_c10_c11_routing.rst
+C11   4       chip    routed, whole  -8.250    -1704     -3.305   GR 11      0     die 2586 x 2549, 51.2%       chip_c10_c11_routing.rst
+S2    4       chip    scan flush     n/a       n/a       n/a      n/a        n/a   6 chains of 1459 to 1461     chip_c10_c11_routing.rst
+T3    4       chip    flat timing    -8.208    n/a       -1.851   n/a        n/a   shift hold -1.851 ns (slow)  chip_c10_c11_routing.rst
+P1    4       chip    own checks     n/a       n/a       n/a      n/a        n/a   outline, keep-out, TM2 pass  chip_c10_c11_routing.rst
+G1    4       match   gatesim trace  n/a       n/a       n/a      n/a        n/a   random start traced          chip_c10_c11_routing.rst
+C12   4       chip    global route   -0.780    -22.9     n/a      GR 11      n/r   repair at global route, est. chip_c10_c11_routing.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
 0.20); GR is global routing (without a clock tree up to M8). From M9 on, WNS,
 TNS and hold of routed runs are sign-off's (``signoff run``, its extraction at
 maximum RC for setup, minimum RC for hold), and DRC is the router's count;
-C7's and C9's figures are the flow's estimates after the tree and hold repair. n/a
+C7's and C9's figures are the flow's estimates after the tree and hold repair, C10's hold and C12's setup the flow's estimates at global route; C11's are sign-off's (its hold figure is a scan path between unrelated clocks in mission mode, which the constraints now bound; T3 gives the functional figures). n/a
 means the run did not measure it, n/r that the run did not reach routing, so
 no DRC count exists yet. E1 ran ``signoff run --early`` on M7's global
 placement and on C5's synthesized netlist: lock, sdc, constrained and
@@ -58,7 +69,8 @@ exceptions pass on both levels.
 The sizing of the class count is in sizing.rst. The pictures are generated
 by scripts/layout_picture.py: layout_chip_placed.png from run C7's placed DEF
 (the matcher's outline is left blank, since its LEF did not load with the
-DEF), layout_match_routed.png from run M12's final DEF (cells and fill).
+DEF), layout_match_routed.png from run M12's final DEF (cells and fill),
+layout_chip_routed.png from run C11's final DEF with the matcher's LEF.
 
 M12's whole ``signoff run signoff/match.toml --record`` (2,633 s of it DRC)
 ended SIGNOFF FAIL with 24 checks passed and gatesim, slack and electrical

@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_placed.png)
+![Chip](runs/layout_chip_routed.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -24,15 +24,15 @@ at maximum RC for setup and the fast corner at minimum RC for hold.
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, F1 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, K1, F1 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup -0.259 ns at the slow corner (52 endpoints); hold +0.058 ns | M12 |
-| core clock 137.5 MHz, chip, routed | no negative slack | not measured: the chip is not routed yet | C9 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | not measured on the chip; a leaf of the matcher's own tree is 2.07 ns from its clk port at the slow corner | M9 |
-| hold buffers | under 8% of cell area | not measured on a routed chip; C9 added 1,307 hold buffers and 47 pad delay cells before routing | C9 |
-| static IR drop | 2% top, 1% matcher | matcher within 1% (`ir` passes); chip not measured | M12 |
-| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.071, 51.9% of both levels' cells and the SRAMs (`check-outline-placed`); die 2646 x 2470 um, core 1945.92 x 1769.04 um | C9, T2 |
+| core clock 137.5 MHz, chip, routed | no negative slack | setup -8.208 ns over 4,233 endpoints at the slow corner, hold -0.394 ns (func, fast) and -1.851 ns (shift, slow), flat with the matcher's netlist (`timing-flat`); sign-off's own figures in signoff/pending | C11, T3 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | clk 4.233 ns / 2.295 ns at the slow corner, divided clocks up to 6.02 ns (`timing-clock`) | C11 |
+| hold buffers | under 8% of cell area | 1.42%: 1,110 hold buffers of both levels (`timing-hold`) | C11 |
+| static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level) | M12, C11 |
+| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.015, 51.2% of both levels' cells and the SRAMs (`check-outline`); die 2586 x 2549 um, core 1885.92 x 1848.42 um | C11 |
 | matcher outline | at most 52% | 40.0%, core 1277.28 x 805.14 um, die 1292.64 x 820.26 um | M9 |
-| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (placed, `check-outline-placed`); wires not measured | C9, T2 |
-| scan | six chains, pa_data to gnt_data through the matcher | 1,459 to 1,461 flops a chain, flush passes on the placed chip with the routed matcher | S1, M12 |
-| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C9 |
+| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells, none of 41,693 routed signal nets (`check-outline`) | C11 |
+| scan | six chains, pa_data to gnt_data through the matcher | 1,459 to 1,461 flops a chain, flush passes on the routed chip with the routed matcher | S2 |
+| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C11 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U2, M12 |
@@ -47,27 +47,51 @@ its commit. The full pass at both levels made no RTL change necessary.
 
 The matcher is routed, has been through two timing ECO rounds and a whole
 `signoff run`, and misses setup by 0.259 ns, one capacitance limit and the
-gate-level bench from one random start. The chip is placed with its clock
-tree and hold repair, but its global route ends with 3,969 overflows over the
-north inner SRAM strip, and the stage's antenna repair was still running at
-this stop, before detailed routing, so no chip GDS,
-seal ring and fill, flat timing or chip sign-off run exists yet. The design
-is not signed off. Every miss stands in signoff/pending with its figure and run.
+gate-level bench from one random start (M12). The chip is routed, streamed
+with the matcher's and the SRAMs' GDS, sealed and filled (C11), and has been
+through a whole `signoff run signoff/chip.toml` in both modes at all three
+corners; it is far from closed. The design is not signed off. Every miss of
+that run stands in signoff/pending with its figure and cause.
 
-Open:
-- Matcher setup, -0.259 ns over 52 endpoints of the accept cycle (M12). The
-  flow's estimates read its long nets about 0.9 ns faster than sign-off's
+Open, chip (C11 unless named):
+- Setup: -8.208 ns over 4,233 endpoints at the slow corner in flat timing.
+  The flow repaired the design on placement's estimates and left the repair
+  at global route out, and many bank nets detour round the SRAM strips, since
+  the placer puts the banks' address and enable drivers in the band beside
+  the matcher. Slew and capacitance limits fail at 581 and 150 pins, the core
+  reset's tree misses recovery by 2.329 ns. The flow repairs at global route
+  again (C12: -0.780 ns on the global route's estimates, after 96 of 960
+  failing endpoints; its detailed route had not ended at this stop).
+- Clock tree: clk insertion 4.233 ns and skew 2.295 ns at the slow corner,
+  divided clocks at up to 6.02 ns; 78 clock nets span over 500 um, with leaf
+  buffers in the north band and their sinks across the matcher; 14 clock pins
+  over the 150 ps slew limit at the typical corner.
+- Hold: -0.470 ns in shift on the banks' scan links (fast), and the port
+  budgets' hold once they count from the pins (the request capture flops,
+  -0.350 ns at the slow corner, flat).
+- Gate-level bench: the final netlist fails from every random start (mark 0's
+  grant frame), the synthesized one from the second; not diagnosed. equiv
+  proves the registers equal, with the matcher's scan inputs the one
+  difference.
+- Sign-off's routing check counts the port pins on the bond pads (TopMetal2)
+  as signal nets above Metal5; a tool row in signoff/pending, with the
+  outline check's signal-layer part standing in (no signal wire outside
+  Metal1 to Metal5).
+- Constraints and configuration changed after C11 and not yet through a whole
+  run: port budgets from the pins, scan paths bounded in mission mode,
+  [[crossing]] entries, the matcher's scan inputs under [[inserted]].
+
+Open, matcher (M12):
+- Setup, -0.259 ns over 52 endpoints of the accept cycle. The flow's
+  estimates read its long nets about 0.9 ns faster than sign-off's
   extraction, and each ECO round closes part of the gap.
-- Gate-level bench from the second random start: configuration data between
-  frames 118 to 176 ns after start, at both netlists of the matcher (M12). Not
-  diagnosed.
-- Chip: routing (3,969 global-route overflows, C9), then its GDS, seal ring
-  and fill, hand-off views and pad list from the final layout, the whole
-  `signoff run signoff/chip.toml`, and the own checks that read the routed
-  chip (flat timing, insertion and skew, hold-buffer area, keep-out wires,
-  TopMetal2 spacing, current density, chip scan flush).
-- `make signoff` and `make handoff` have not been run end to end; the chip's
-  seal ring and fill (scripts/chip_finish.py) ran on a small test design only.
+- One 300.9 fF pin against 300 fF.
+- Gate-level bench from the second random start: traced to the configuration
+  transmitter's flops on the divided clock, which keep their random start
+  values through reset in simulation (doc/design_review.rst, run G1).
+
+Open, both:
+- `make signoff` and `make handoff` have not been run end to end.
 - Mutants: 22 of 30 caught over all modules at the chip (bar 26).
 - Size: the design is about 1.85 times the planned 32,000 cells even at the
   smallest accepted class count (runs/sizing.rst).
@@ -94,11 +118,17 @@ measure, each with a case that it must fail on:
 | clock insertion (3.5 ns) and skew (0.6 ns) over both levels | `timing-clock` | `timing-cases` |
 | hold buffers under 8% of cell area | `timing-hold` | `timing-cases` |
 | clock-path slew, where an SDC sets `set_max_transition -clock_path` | `timing-slew` | `timing-cases`; no SDC sets the limit, so it reports N/A |
-| starting utilization, aspect ratio, keep-out on the database | `check-outline` | `selftest-outline`: a cell and a wire moved into the keep-out |
+| starting utilization, aspect ratio, keep-out, signal wires on Metal1 to Metal5 only, on the database | `check-outline` | `selftest-outline`: a cell and a wire moved into the keep-out; `selftest-signal-layers`: a TopMetal1 segment |
 | keep-out on the GDS | `check-keepout-gds` | `selftest-keepout-gds` |
 | TopMetal2 spacing (TM2.bR) | `check-tm2` | `selftest-tm2`: generated GDS with two close wide lines |
 | DC current density from the IR run's current files | `check-current-density` | `selftest-current-density`: the currents times 1000 |
 | floorplan, pin sides, macro orientation, chains, layers (CI) | `check-floorplan` | its cases in scripts/check_floorplan.py |
+
+One sign-off item stands open as a tool row (reason starting 'tool:' in
+signoff/pending): the chip's `routing:top_layer` counts the signal ports,
+whose pins the pad ring places on the bond pads' TopMetal2, as nets above
+Metal5. The signal-layer part of `check-outline` stands in for it: no signal
+or clock net of the routed chip has a wire or via outside Metal1 to Metal5.
 
 ## Test command
 
