@@ -125,7 +125,14 @@ gatesim (synthesized netlist from the second random start, final netlist from
 all three), clocks (14 pins over 150 ps at the typical corner), sdc (port
 budgets moved by the insertion), equiv and rtl (the matcher's scan inputs),
 routing (the ports on the bond pads counted above Metal5: a tool row), and
-mutants (open, 22 of 30).
+mutants (open, 22 of 30), drc (8,141 s; density rules only: global Activ,
+GatPoly and Metal2 density, and the 800 um windows' Metal1 to Metal5
+coverage over the matcher and beside it; no spacing, width or enclosure
+rule) and levels (the matcher's own run says FAIL). Verdict: SIGNOFF FAIL, 18
+checks passed. The figures went to signoff.csv: setup_slack_ns -8.250,
+hold_slack_ns -3.305, power_mw 199.2, cell_area_um2 730,347, wire_length_um
+3.53e6, 35,117 timed endpoints. runs/chip_c11_signoff.txt holds the verdict
+lines and the drc items.
 
 The traced gate-level run G1 rebuilt sign-off's own gatesim model of the
 matcher level (its build.log.cmd with --trace and

@@ -2,10 +2,16 @@ include = "signoff/chip.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's results and the finished GDS; a trial build elsewhere is judged
+# with -D results=... -D finished=...
+[vars]
+results = "build/orfs/chip/results/ihp-sg13g2/chip/base"
+finished = "build/finish"
+
 [files]
-synth = "build/orfs/chip/results/ihp-sg13g2/chip/base/1_2_yosys.v"
-odb = "build/orfs/chip/results/ihp-sg13g2/chip/base/6_final.odb"
-gds = "build/finish/katun_chip.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$finished/katun_chip.gds"
 
 [[mode]]
 name = "func"
@@ -74,5 +80,55 @@ reason = "8 pF board loads of the specification, beyond the output pads' Liberty
 
 [[inserted]]
 hold = { scan_en = 0 }
-reason = "scan flops are swapped in after synthesis and stitched by the flow"
+ports = ["u_core.u_match/scan_in*"]
+reason = "scan flops are swapped in after synthesis and stitched by the flow; the stitch rewires the matcher's scan inputs, which the RTL ties low"
 stage = "layout"
+
+# Clock-domain crossings of the mission mode, as the design plan's clock
+# section gives them: two-flop synchronizers on every pointer and flag, data
+# held stable behind them, and a synchronizer on each domain's reset.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_req_rx.read_bin[5]", "u_core.u_req_rx.read_gray", "u_core.u_req_rx.write_bin[5]", "u_core.u_req_rx.write_gray", "u_core.u_spi_regs.read_ack", "u_core.u_spi_regs.u_shift.read_toggle", "u_core.u_spi_regs.u_shift.write_toggle", "u_core.u_xchg_rx_a.hold_toggle", "u_core.u_xchg_rx_b.hold_toggle"]
+reason = "request FIFO's Gray pointers (the top bit is shared with the binary count); SPI read and write toggles and their acknowledge; the peer receivers' handoff toggles"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_spi_regs.ctrl"]
+reason = "the reset pin and the soft-reset bits of CTRL reach each domain only through its reset synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_xchg_rx_a.hold_word", "u_core.u_xchg_rx_a.hold_crc", "u_core.u_xchg_rx_a.hold_valid", "u_core.u_xchg_rx_b.hold_word", "u_core.u_xchg_rx_b.hold_crc", "u_core.u_xchg_rx_b.hold_valid"]
+reason = "a peer receiver's handoff register, loaded on its receive clock and stable until its toggle has passed the synchronizer into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_req_rx.memory"]
+reason = "request FIFO entries, read in clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.u_shift.write_data", "u_core.u_spi_regs.u_shift.address"]
+reason = "SPI address and write data, held in the spi_sck domain until the write toggle has passed the synchronizer into clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.read_hold"]
+reason = "register read data, loaded in clk together with its acknowledge; the shifter takes it only once the acknowledge has passed the synchronizer into spi_sck"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clk_rst.u_chip_rst.u_sync.q"]
+reason = "the chip reset, synchronized to clk, resets the SPI shifter asynchronously; spi_sck is idle while the chip leaves reset, and spi_csn resets the shifter before each command"
+
+[[crossing]]
+scheme = "static"
+from = ["u_core.u_match.loc_class", "u_core.u_match.vote_class"]
+reason = "the matcher's class bits above the four built classes are tied low"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.u_shift.shift[13]", "u_core.u_xchg_rx_b.running_crc[2]"]
+to = ["u_core.u_match.scan_in"]
+reason = "scan chain links into the matcher, used only in shift mode, where every domain runs on clk"

@@ -37,7 +37,8 @@ at maximum RC for setup and the fast corner at minimum RC for hold.
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U2, M12 |
 | sign-off, matcher (`signoff run signoff/match.toml`, whole) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical and gatesim fail, all in signoff/pending | M12 |
-| sign-off, chip (`signoff run signoff/chip.toml`) | SIGNOFF PASS | not run: no routed chip yet | C9 |
+| sign-off, chip (`signoff run signoff/chip.toml`, whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (LVS among them); drc fails on density rules only, and gatesim, equiv, rtl, crossings, routing, slack, clocks, electrical, sdc and levels fail, mutants open; all in signoff/pending | C11 |
+| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C11 |
 
 ## Status
 
@@ -50,7 +51,8 @@ The matcher is routed, has been through two timing ECO rounds and a whole
 gate-level bench from one random start (M12). The chip is routed, streamed
 with the matcher's and the SRAMs' GDS, sealed and filled (C11), and has been
 through a whole `signoff run signoff/chip.toml` in both modes at all three
-corners; it is far from closed. The design is not signed off. Every miss of
+corners (SIGNOFF FAIL, 18 checks pass, LVS among them; runs/chip_c11_signoff.txt);
+it is far from closed. The design is not signed off. Every miss of
 that run stands in signoff/pending with its figure and cause.
 
 Open, chip (C11 unless named):
@@ -69,6 +71,9 @@ Open, chip (C11 unless named):
 - Hold: -0.470 ns in shift on the banks' scan links (fast), and the port
   budgets' hold once they count from the pins (the request capture flops,
   -0.350 ns at the slow corner, flat).
+- DRC: only density rules fail (global Activ, GatPoly and Metal2, and the
+  800 um windows of Metal1 to Metal5 over the matcher, which has no metal
+  fill); no spacing, width or enclosure rule fails.
 - Gate-level bench: the final netlist fails from every random start (mark 0's
   grant frame), the synthesized one from the second; not diagnosed. equiv
   proves the registers equal, with the matcher's scan inputs the one
