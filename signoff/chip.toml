@@ -80,8 +80,7 @@ reason = "8 pF board loads of the specification, beyond the output pads' Liberty
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["u_core.u_match/scan_in*"]
-reason = "scan flops are swapped in after synthesis and stitched by the flow; the stitch rewires the matcher's scan inputs, which the RTL ties low"
+reason = "scan flops are swapped in after synthesis and stitched by the flow"
 stage = "layout"
 
 # Clock-domain crossings of the mission mode, as the design plan's clock
