@@ -49,6 +49,7 @@ C10C  4       chip    global route   n/a       n/a       +0.05    GR 4739    n/r
 C10D  4       chip    global route   n/a       n/a       +0.05    GR 2687    n/r   bands 120 um, 51.2% start    chip_c10_c11_routing.rst
 C10E  4       chip    global route   n/a       n/a       n/a      GR 3748    n/r   bands 100 um                 chip_c10_c11_routing.rst
 C11   4       chip    routed, whole  -8.250    -1704     -3.305   GR 11      0     die 2586 x 2549, 51.2%       chip_c10_c11_routing.rst
+C11b  4       chip    C11, new SDC   -8.209    -1674     -1.845   n/a        n/a   crossings, sdc pass          chip_c10_c11_routing.rst
 S2    4       chip    scan flush     n/a       n/a       n/a      n/a        n/a   6 chains of 1459 to 1461     chip_c10_c11_routing.rst
 T3    4       chip    flat timing    -8.208    n/a       -1.851   n/a        n/a   shift hold -1.851 ns (slow)  chip_c10_c11_routing.rst
 P1    4       chip    own checks     n/a       n/a       n/a      n/a        n/a   outline, keep-out, TM2 pass  chip_c10_c11_routing.rst

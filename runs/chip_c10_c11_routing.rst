@@ -140,6 +140,19 @@ tests/cases/gatesim/dump.sv bound into the bench) and ran test startup from
 the second random start: the error repeats at 118.220 ns, and the waveform
 shows the cause given in doc/design_review.rst.
 
+C11b judged C11's layout again (``signoff run signoff/chip.toml --only
+crossings,sdc,constrained,exceptions,slack,equiv``) with the constraints of
+commit f8adc97 (port budgets from the pins, scan paths of mission mode
+bounded at 20 ns without hold) and the configuration's new [[crossing]]
+entries. crossings, sdc, constrained and exceptions pass, and their pending
+rows were removed. Setup on functional paths: -8.209 ns at the slow corner
+over 1,096 endpoints (TNS -1,674 ns), worst from u_slot_ctrl's ev_parity into
+the SPI counters; hold -0.350 ns (func, slow) at the request capture flops,
+-0.394 ns (func, fast) in bank 7, -1.845 ns (shift, slow) from pb_data[0] to
+its capture flop, and removal -0.820 ns (shift, slow) from rst_n. equiv
+refused the matcher's scan_in pins under [[inserted]] ports, which take only
+the top's ports; that entry was taken out again.
+
 C12: repair at global route
 ---------------------------
 
