@@ -68,9 +68,10 @@ Open, chip (C11 unless named):
   divided clocks at up to 6.02 ns; 78 clock nets span over 500 um, with leaf
   buffers in the north band and their sinks across the matcher; 14 clock pins
   over the 150 ps slew limit at the typical corner.
-- Hold: -0.470 ns in shift on the banks' scan links (fast), and the port
-  budgets' hold once they count from the pins (the request capture flops,
-  -0.350 ns at the slow corner, flat).
+- Hold: -0.470 ns in shift on the banks' scan links (fast, C11), and with
+  the budgets counted from the pins (C11b): -0.350 ns at the request capture
+  flops (func, slow), -1.845 ns from the pb_data pins to their capture flops
+  and removal -0.820 ns from rst_n (shift, slow).
 - DRC: only density rules fail (global Activ, GatPoly and Metal2, and the
   800 um windows of Metal1 to Metal5 over the matcher, which has no metal
   fill); no spacing, width or enclosure rule fails.
@@ -82,9 +83,10 @@ Open, chip (C11 unless named):
   as signal nets above Metal5; a tool row in signoff/pending, with the
   outline check's signal-layer part standing in (no signal wire outside
   Metal1 to Metal5).
-- Constraints and configuration changed after C11 and not yet through a whole
-  run: port budgets from the pins, scan paths bounded in mission mode,
-  [[crossing]] entries, the matcher's scan inputs under [[inserted]].
+- Constraints and configuration changed after C11 (port budgets from the
+  pins, scan paths bounded in mission mode, [[crossing]] entries) have been
+  through crossings, sdc, constrained, exceptions and slack on C11's layout
+  (C11b: the first four pass), not through a whole run.
 
 Open, matcher (M12):
 - Setup, -0.259 ns over 52 endpoints of the accept cycle. The flow's
