@@ -184,3 +184,11 @@ max = 32.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 64
+
+# Outline at the specification's 52% starting utilization. The cells of both
+# levels and the SRAMs at RTL freeze take 51.2% of a 1885.92 x 1848.42 um core
+# (about 1.785 mm2); at 52% that is a core of 3.43 mm2 and, with the 350 um of
+# pad ring, seal ring and core ring on each side, a die of 6.52 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 6520000
