@@ -435,53 +435,76 @@ Macros
                   north pads
      +--------------------------------------------------+-------+
      | SRAM0          SRAM1        pins down (R0)       | keep- |
-     |   channel: banks 0 to 3                          |  out  |
-     | SRAM2          SRAM3        pins up (MX)         +-------+
-     |                                                          |
-     | req_rx,  |                                 | xchg_rx,    |
-     | clock    |        katun_match              | voter,      |  east
-     | root,    |        1.29 x 0.82 mm           | cfg_tx,     |  pads
-     | mbist    |                                 | spi_regs    |
-     |                                                          |
-     | SRAM6          SRAM7        pins down (R0)               |
-     |   channel: banks 4 to 7                        xchg_tx   |
+     |   channel: banks 0 and 1                         |  out  |
+     | SRAM2          SRAM3        pins down (R0)       +-------+
+     |   band: banks 2 and 3                                    |
+     | req_rx, |                                 | voter,         |
+     | clock   |        katun_match              | xchg_rx,       |  east
+     | root,   |        1.33 x 0.79 mm           | xchg_tx,       |  pads
+     | mbist   |                                 | cfg_tx         |
+     |   band: banks 6 and 7                                    |
+     | SRAM6          SRAM7        pins up (MX)                 |
+     |   channel: banks 4 and 5                                 |
      | SRAM4          SRAM5        pins up (MX)                 |
      +----------------------------------------------------------+
                   south pads
 
-The SRAMs form two groups, north and south. In each group an outer strip of
-two SRAMs against the core edge faces an inner strip of two across a bank
-channel of about 120 um. All four macros' pins open into the channel, where the
-four banks' capture flops, ECC and RMW logic sit. The SRAMs block Metal1 to
-Metal4, so the channel can only be left at its ends or between the two SRAMs of
-a strip. The strips therefore start 40 um in from the core's west edge and
-leave 80 um between their two SRAMs, and the channel opens at the west end, in
-the middle and at the east end. With the strips flush against the west edge
-and 40 um between the SRAMs, about 470 nets left each channel through its east
-end alone, and global routing of the chip overflowed at 20,000 places, most of
-them at the channels' mouths and over the inner strips (probe C6 in the runs
-table). Wider openings alone did not help (3,775 to 6,042 overflows, probes
-C10A to C10C): the congestion sat in the band between the matcher and the north
-inner strip, where the placer puts many of the banks' address and enable
-drivers, whose nets then cross the band to the inner strip's ends. That band
-is 120 um high (60 um of SRAM gap on each side of the matcher's share), not
-80 (2,687 overflows at the old layer adjustments, C10D), and the router keeps
-less of Metal2 and Metal3 in reserve: 0.25 and 0.15 in place of 0.5 and 0.4,
-since global routing uses about 20% of the core's capacity. On C10D's placed
-chip that left 10 overflows, and on C10A's 798 at 0.3 and 0.2. A strip is then 2 x 702.83 um plus 80 um, 1.49 mm, so
-the north group, its 60 um clearance and the 300 um keep-out need a core
-1.89 mm wide. The taller band makes the core 1885.92 x 1848.42 um for a die of
-2586 x 2549 um (aspect 1.015) and a starting utilization of 51.2% of both
-levels' cells and the SRAMs (check-outline-placed on C11), 0.8 points under
-the 52% of the specification's outline and within the check's 1 point.
+The SRAMs form two groups, north and south, each of an outer strip of two
+SRAMs against the core edge and an inner strip of two beside the matcher. An
+SRAM has all its pins on one long edge and blocks Metal1 to Metal4, so a bank's
+logic must sit in front of that edge: a net that starts behind the strip has
+to go round it. Every SRAM faces away from the core edge. The outer strip's
+pins open into the bank channel of 120 um between the strips, where banks 0
+and 1 (4 and 5 in the south) have their capture flops, ECC and read-modify-write
+logic. The inner strip's pins open into the band of 120 um between the strip
+and the matcher, where banks 2 and 3 (6 and 7) sit next to the matcher's status
+pins for them.
+
+In runs up to C11 the inner strips faced the channel too, so four banks shared
+it. The placer then put many of the inner banks' address and enable drivers
+in the band, next to the core logic they also serve, and their nets went round
+the inner strip's ends to reach its pins. Those nets carried the worst setup
+paths of C11 (-8.2 ns at sign-off) and most of its 581 slew and 150
+capacitance misses. Two banks do not fit in one channel half anyway: a bank's
+logic is about 40,000 um2, and half a channel is about 94,000 um2.
+
+Each bank's logic is kept in front of its SRAM by a placement region, and the
+voter, both peer receivers and both transmitters by one east of the matcher,
+where its schedule and vote pins are (flow/chip/regions.tcl). Members are found
+from the hierarchy: the registers by their RTL names, then every gate whose
+whole fanout, or failing that whose whole fanin, lies in one region. With the
+flat netlist that places about 2,300 cells in each bank region (40 to 45% of
+its rows) and 10,600 in the east region (55%) (run C13). The regions steer
+global placement only and are removed after it. The legalizer keeps every
+cell that is not in a group out of every region, so later clock and repair
+buffers would otherwise be pushed away from the logic they serve.
+
+The strips start 40 um in from the core's west edge and leave 80 um between
+their two SRAMs, so each channel opens at the west end, in the middle and at
+the east end. With the strips flush against the west edge and 40 um between
+the SRAMs, about 470 nets left each channel through its east end alone, and
+global routing of the chip overflowed at 20,000 places (probe C6). The bands
+are 120 um high rather than 60, and the router keeps less of Metal2 and Metal3
+in reserve (0.25 and 0.15 in place of 0.5 and 0.4), which took C11's global
+route from 3,969 overflows to 11 (runs C9 to C11).
+
+A strip is 2 x 702.83 um plus 80 um, 1.49 mm, so the north group, its 60 um
+clearance and the 300 um keep-out need a core 1.89 mm wide. The height is the
+two groups, the two bands and the matcher. The matcher is flatter than before
+(aspect 1.73, 0.79 mm high with its margins), so that the die meets the
+outline goal of 6.52 mm2, the specification's 52% of the cells of both levels
+and the SRAMs at RTL freeze.
 
 The 300 um square at the north-east core corner has no rows and a routing
-blockage on Metal1 to Metal5. North pad signals reach the core through the gap
+blockage on Metal1 to Metal5. It has no placement blockage, since global
+placement counts one against the area of every region (GPL-0301 on run C13),
+and without rows no cell can be legalized there. North pad signals reach the core through the gap
 between the north group and the keep-out.
 
-The matcher sits in the center band between the groups, 40% of the band's
+The matcher sits in the center band between the groups, 30% of the band's
 free width from its west end, because the voter, exchange and configuration
-logic east of it meet its 404 east pins and need the wider side. The matcher is
+logic east of it meet its 404 east pins and need the wider side (about
+190,000 um2 of cells, against 70,000 um2 west of it). The matcher is
 sized from its own cell area at synthesis, at no more than 52%, because it is
 the congestion point. At 51.5% (run M8) its global route overflowed at 3,260
 places, with the cells beside its pin edges packed to 90 to 105% of the rows.

@@ -13,7 +13,7 @@ KEEPOUT = 300.0
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = {"match": {"Metal1", "TopMetal1"}, "chip": {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}}
-SRAM_ORIENT = {0: "R0", 1: "R0", 2: "MX", 3: "MX", 4: "MX", 5: "MX", 6: "R0", 7: "R0"}
+SRAM_ORIENT = {0: "R0", 1: "R0", 2: "R0", 3: "R0", 4: "MX", 5: "MX", 6: "MX", 7: "MX"}
 PAD_SIDES = {
     "west": r"req_.*|clk",
     "north": r"pa_.*|spi_.*|rst_n|alarm",

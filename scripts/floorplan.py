@@ -36,7 +36,7 @@ STRIP_GAP = 80.0
 WEST_OPENING = 40.0
 # The matcher sits west of the band's center, since the voter and exchange
 # logic east of it meet the matcher's 404 east pins.
-MATCH_WEST_SHARE = 0.4
+MATCH_WEST_SHARE = 0.3
 KEEPOUT = 300.0
 
 # Matcher outline, wide and flat like the band between the SRAM groups
@@ -310,7 +310,8 @@ def chip_floorplan(args, areas):
     write(out / "pads.tcl", "\n".join(lines))
 
     # North group: outer strip against the core edge with its pins down into
-    # the channel, inner strip mirrored with its pins up. South group mirrored.
+    # the channel, inner strip with its pins down into the band beside the
+    # matcher. South group mirrored.
     x0, y0, x1, y1 = core
     west = snap_up(x0 + WEST_OPENING, SITE_WIDTH)
     east = snap_up(west + SRAM_WIDTH + STRIP_GAP, SITE_WIDTH)
@@ -321,12 +322,12 @@ def chip_floorplan(args, areas):
     placements = [
         (0, west, north_outer, "R0"),
         (1, east, north_outer, "R0"),
-        (2, west, north_inner, "MX"),
-        (3, east, north_inner, "MX"),
+        (2, west, north_inner, "R0"),
+        (3, east, north_inner, "R0"),
         (4, west, south_outer, "MX"),
         (5, east, south_outer, "MX"),
-        (6, west, south_inner, "R0"),
-        (7, east, south_inner, "R0"),
+        (6, west, south_inner, "MX"),
+        (7, east, south_inner, "MX"),
     ]
     band_bottom = south_inner + SRAM_HEIGHT
     band_top = north_inner
@@ -371,10 +372,9 @@ def chip_floorplan(args, areas):
         "    [expr {round($keep_x0 * $dbu)}] [expr {round($keep_y0 * $dbu)}] \\",
         "    [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}]",
         "}",
-        "odb::dbBlockage_create $block [expr {round($keep_x0 * $dbu)}] [expr {round($keep_y0 * $dbu)}] \\",
-        "  [expr {round($keep_x1 * $dbu)}] [expr {round($keep_y1 * $dbu)}]",
         "",
-        "# Rows that reach into the keep-out end at its west edge",
+        "# Rows that reach into the keep-out end at its west edge. No placement",
+        "# blockage: global placement counts one against every region's area.",
         "foreach row [$block getRows] {",
         "  set box [$row getBBox]",
         "  if {[$box yMax] <= round($keep_y0 * $dbu) || [$box xMax] <= round($keep_x0 * $dbu)} continue",
