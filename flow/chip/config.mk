@@ -47,6 +47,7 @@ export FASTROUTE_TCL = flow/common/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(KATUN_FLOORPLAN)/macros.tcl
+export POST_MACRO_PLACE_TCL = flow/chip/regions.tcl
 export TAPCELL_TCL = flow/chip/tapcell.tcl
 export PDN_TCL = flow/chip/pdn.tcl
 
@@ -54,7 +55,7 @@ export PDN_TCL = flow/chip/pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
-export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = flow/chip/post_global_place.tcl
 export POST_RESIZE_TCL = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 
@@ -64,8 +65,8 @@ export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-# Hold is repaired at the fast corner alone, by flow/chip/hold_fast.tcl after
-# the tree. The repair at global route fixes design rules and setup only
+# Hold is repaired after the tree by flow/chip/hold_repair.tcl, in a session
+# for each mode at the slow and the fast corner. The repair at global route fixes design rules and setup only
 # (flow/common/global_route.tcl): without it the routed chip of C11 missed
 # setup by 8 ns at the slow corner and the slew and capacitance limits at 581
 # and 150 pins, since the placement estimates do not see the detours of nets
@@ -74,7 +75,7 @@ export KATUN_HOLD_SESSION = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = flow/common/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/chip/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Global routing stops after 12 passes and leaves what overflow remains to

@@ -2,6 +2,11 @@
 
 source flow/common/rebuffer_chains.tcl
 
+# The chip's reset nets get their own trees ahead of the repair
+if {[[ord::get_db_block] getName] eq "katun_chip"} {
+  source flow/chip/reset_tree.tcl
+}
+
 # The platform holds sizing to cells of one footprint, which leaves out most
 # drive strengths, so this repair runs without that limit. It stops after 600
 # moves, since the paths left then are long in the RTL and the repair after

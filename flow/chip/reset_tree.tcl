@@ -1,0 +1,134 @@
+# Reset distribution as a placed buffer tree
+
+# Placement buffering leaves each large reset net as a tree of small buffers
+# that follows no plan, and the core reset missed recovery by 2.3 ns on it
+# (run C11). Every reset net that reaches more than 64 flops is rebuilt here:
+# its loads are split by location into clusters of at most eight (the
+# Liberty's fanout limit), each cluster gets a buffer at its center, and the
+# buffers are clustered again until one buffer beside the driver is left.
+# The tree is marked dont_touch, since the setup repair otherwise strings
+# small rebuffers into it (three of them added 2.6 ns on run C13).
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Loads of a net, looking through the buffers that placement put on it
+proc reset_loads {net buffers_name} {
+  upvar 1 $buffers_name buffers
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} {
+      lappend buffers $inst
+      set out [[$inst findITerm X] getNet]
+      if {$out ne "NULL"} {
+        lappend loads {*}[reset_loads $out buffers]
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+# Clusters of at most eight by halving along the longer side
+proc reset_clusters {items} {
+  if {[llength $items] <= 8} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [reset_clusters [lrange $sorted 0 [expr {$half - 1}]]] \
+    [reset_clusters [lrange $sorted $half end]]]
+}
+
+proc reset_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Reset nets: driven by a gate other than a buffer, reaching over 64 reset
+# pins. They are found first, since the rebuild destroys nets.
+set roots {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  if {[regexp {^sg13g2_buf_\d+$} [[[$driver getInst] getMaster] getName]]} continue
+  set buffers {}
+  set reset_pins 0
+  foreach iterm [reset_loads $net buffers] {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr reset_pins
+    }
+  }
+  if {$reset_pins > 64} {
+    lappend roots [$net getName]
+  }
+}
+
+set rebuilt 0
+foreach name $roots {
+  set net [$block findNet $name]
+  set buffers {}
+  set loads [reset_loads $net buffers]
+  set reset_pins 0
+  foreach iterm $loads {
+    if {[[$iterm getMTerm] getName] eq "RESET_B"} {
+      incr reset_pins
+    }
+  }
+  if {$reset_pins <= 64} continue
+
+  # Old buffers out, every load straight on the driver's net for now
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach buffer $buffers {
+    set out [[$buffer findITerm X] getNet]
+    odb::dbInst_destroy $buffer
+    if {$out ne "NULL" && $out ne $net} {
+      odb::dbNet_destroy $out
+    }
+  }
+
+  # Levels of buffers, leaves first
+  set items [lmap iterm $loads {reset_center $iterm}]
+  set level 0
+  while {[llength $items] > 1 || $level == 0} {
+    set master [[ord::get_db] findMaster [expr {$level == 0 ? "sg13g2_buf_4" : ($level == 1 ? "sg13g2_buf_8" : "sg13g2_buf_16")}]]
+    set next {}
+    set index 0
+    foreach cluster [reset_clusters $items] {
+      set x [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $cluster {lindex $item 1}]]] / [llength $cluster])}]
+      set y [expr {round([tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap item $cluster {lindex $item 2}]]] / [llength $cluster])}]
+      set buffer [odb::dbInst_create $block $master "reset_${rebuilt}_${level}_$index"]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block "reset_net_${rebuilt}_${level}_$index"]
+      $buffer setDoNotTouch 1
+      $leaf_net setDoNotTouch 1
+      [$buffer findITerm X] connect $leaf_net
+      foreach item $cluster {
+        [lindex $item 0] connect $leaf_net
+      }
+      lappend next [list [$buffer findITerm A] $x $y]
+      incr index
+    }
+    set items $next
+    incr level
+  }
+  [lindex $items 0 0] connect $net
+  puts "Reset net $name: $reset_pins reset pins of [llength $loads] loads, [llength $buffers] buffers replaced by a tree of $level levels"
+  incr rebuilt
+}
+if {$rebuilt == 0} {
+  error "reset_tree.tcl: no reset net over 64 reset pins"
+}
+global_connect
