@@ -68,16 +68,22 @@ chip-place: chip-floorplan
 
 chip-cts: chip-place
 	$(CHIP_ORFS) cts
-	$(MAKE) --no-print-directory $(CHIP_RESULTS)/4_2_hold_fast.done
+	$(MAKE) --no-print-directory $(CHIP_RESULTS)/4_2_hold.done
 
-# Hold repair at the fast corner alone, on the tree's database. It edits
+# Hold repair on the tree's database, one session for each mode and corner:
+# mission mode on the flow's constraints, shift on sign-off's own. It edits
 # 4_cts.odb in place, so it starts again from the tree's own copy each time,
-# and runs only when the tree or the script has changed.
-$(CHIP_RESULTS)/4_2_hold_fast.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_fast.tcl
+# and runs only when the tree, the script or the constraints have changed.
+CHIP_HOLD_SESSIONS = func:slow shift:slow func:fast shift:fast
+$(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair.tcl $(wildcard sdc/chip_*.sdc)
 	cp $(CHIP_RESULTS)/4_1_cts.odb $(CHIP_RESULTS)/4_cts.odb
-	RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) KATUN_SDC=sdc/chip_flow.sdc HOLD_SLACK_MARGIN=0.05 \
-	  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_fast.tcl \
-	  2>&1 | tee build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_fast.log; exit $${PIPESTATUS[0]}
+	for session in $(CHIP_HOLD_SESSIONS); do \
+	  mode=$${session%%:*}; corner=$${session##*:}; \
+	  sdc=sdc/chip_flow.sdc; [ $$mode = shift ] && sdc=sdc/chip_shift.sdc; \
+	  RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) KATUN_SDC=$$sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	    HOLD_SLACK_MARGIN=0.05 openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_repair.tcl \
+	    > build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done
 	touch $@
 
 chip-final: chip-cts

@@ -23,6 +23,11 @@ set_input_delay -clock clk -min 1.0 $tester_inputs
 set_output_delay -clock clk -max 20.0 $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
 
+# The tester holds every other input at one level through the shift: the
+# request, peer B and SPI pins, pa_frame, the receive clock pins and rst_n. Nothing is launched from them, so
+# they are cut (the scan flush asserts that they stay still).
+set_false_path -from [get_ports {req_* pb_* pa_frame pa_clk spi_csn spi_mosi spi_sck rst_n}]
+
 # The clock pins carry their generated clocks, and are marked against clk only
 # so that no output is left without a delay.
 set_output_delay -clock clk 0.0 [get_ports {gnt_clk cfg_clk}]

@@ -1,10 +1,21 @@
-# Hold repair at the fast corner alone, between the clock tree and routing
+# Hold repair in one mode at one corner, between the clock tree and routing.
+# Each mode and corner gets a session of its own, because with several
+# corners loaded the divided clocks take the slow corner's latency up to their
+# dividers at the fast one too.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-read_liberty $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-read_liberty $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib
-read_liberty $::env(MATCH_RESULTS)/katun_match_fast.lib
+set corner $::env(HOLD_CORNER)
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+if {$corner eq "fast"} {
+  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  read_liberty $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+  read_liberty ${sram_lib}_fast_1p32V_m55C.lib
+} else {
+  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+  read_liberty ${sram_lib}_slow_1p08V_125C.lib
+}
+read_liberty $::env(MATCH_RESULTS)/katun_match_$corner.lib
 
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
@@ -13,21 +24,27 @@ source $platform/setRC.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 estimate_parasitics -placement
 
-# Late data delays stand in for the slow corner, so that hold buffers keep off
-# paths that are tight there. The slow corner's cells are about 2.2 times as
-# slow as the fast corner's.
-set_timing_derate -late -data -cell_delay 2.2
-set_timing_derate -late -data -net_delay 2.2
+# At the fast corner, late data delays stand in for the slow corner, so that
+# hold buffers keep off paths that are tight there. The slow corner's cells
+# are about 2.2 times as slow as the fast corner's.
+if {$corner eq "fast"} {
+  set_timing_derate -late -data -cell_delay 2.2
+  set_timing_derate -late -data -net_delay 2.2
+}
 
 report_tns -min
 report_worst_slack -min
 set margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -hold -hold_margin $margin -repair_tns 100 -verbose
 
-# Forwarded-bus outputs. The resizer leaves the net into an output pad alone,
+# Forwarded-bus outputs in mission mode. The resizer leaves the net into an output pad alone,
 # so delay cells go in ahead of each pad until hold at the pin has its margin.
 set added 0
-foreach port [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] {
+set pad_ports {}
+if {$::env(HOLD_MODE) eq "func"} {
+  set pad_ports [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}]
+}
+foreach port $pad_ports {
   set name [get_full_name $port]
   set pad [get_cells "u_pad_[regsub -all {[\[\]]} [string map {[ _} $name] {}]"]
   for {set round 0} {$round < 8} {incr round} {
@@ -38,7 +55,7 @@ foreach port [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] {
     set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
     insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $load]] \
       -load_pins $load -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-      -buffer_name "hold_pad_$added" -net_name "hold_pad_net_$added"
+      -buffer_name "hold_pad_${corner}_$added" -net_name "hold_pad_net_${corner}_$added"
     incr added
     estimate_parasitics -placement
   }

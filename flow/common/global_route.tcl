@@ -19,9 +19,10 @@ if {[[ord::get_db_block] getName] eq "katun_chip"} {
     }
   }
 
-  # Hold stays with the fast-corner session after the tree (hold_fast.tcl),
-  # since both corners in one session give the divided clocks the wrong
-  # latency. The repair at global route fixes design rules and setup only.
+  # Hold stays with the sessions of one mode and corner after the tree
+  # (hold_repair.tcl), since both corners in one session give the divided
+  # clocks the wrong latency. The repair at global route fixes design rules
+  # and setup only.
   if {[info exists ::env(KATUN_HOLD_SESSION)] && [info commands ::katun_repair_timing_helper] eq ""} {
     rename ::repair_timing_helper ::katun_repair_timing_helper
     proc ::repair_timing_helper {args} {

@@ -11,8 +11,8 @@ read_sdc $::env(KATUN_SDC)
 estimate_parasitics -placement
 
 # At the chip, both corners in one session give the divided clocks the slow
-# latency up to their dividers at the fast corner too, so hold there is
-# repaired in a fast-corner session of its own (flow/chip/hold_fast.tcl).
+# latency up to their dividers at the fast corner too, so hold is repaired
+# in sessions of one mode and corner each (flow/chip/hold_repair.tcl).
 if {[info exists ::env(KATUN_HOLD_SESSION)]} {
   repair_timing_helper -setup
 } else {
