@@ -22,6 +22,7 @@ include tests/scan/scan.mk
 include flow/flow.mk
 include scripts/physical.mk
 include scripts/timing.mk
+include scripts/handoff.mk
 
 # Continuous integration: every step runs, then the tally decides
 CI_STEPS := ci-model ci-unit ci-bench ci-card ci-xprop ci-flow ci-scan ci-early ci-floorplan
@@ -75,15 +76,15 @@ ci-scan: ci-match-gpl
 
 # Sign-off: both levels from a clean checkout to GDS, the sign-off command on
 # each, then the project's own checks. Every step runs, then the tally decides.
-SIGNOFF_STEPS := signoff-match signoff-chip scan-final timing-flat timing-clock timing-hold timing-slew \
-  timing-cases physical-checks physical-selftest xprop figures
+SIGNOFF_STEPS := signoff-match signoff-chip handoff scan-final timing-flat timing-clock timing-hold timing-slew \
+  timing-cases physical-checks physical-selftest handoff-selftest xprop figures
 
-.PHONY: signoff signoff-build signoff-match signoff-chip scan-final handoff
+.PHONY: signoff signoff-build signoff-match signoff-chip scan-final
 
 signoff: signoff-build
 	$(call run_steps,$(SIGNOFF_STEPS),build/checks)
 
-signoff-build: match-abstract chip-final chip-finish handoff
+signoff-build: match-abstract chip-final chip-finish
 
 signoff-match:
 	signoff run signoff/match.toml -j 8
@@ -94,15 +95,6 @@ signoff-chip:
 scan-final:
 	$(MAKE) --no-print-directory scan-chip SCAN_BUILD=build/scan-final \
 	  SCAN_MATCH_ODB=$(MATCH_RESULTS)/6_final.odb SCAN_CHIP_ODB=$(CHIP_RESULTS)/6_final.odb
-
-# Views for chip integration, the package and the board
-HANDOFF = build/handoff
-handoff:
-	mkdir -p $(HANDOFF)/match $(HANDOFF)/chip
-	cp $(MATCH_RESULTS)/6_final.gds $(MATCH_RESULTS)/katun_match.lef $(MATCH_RESULTS)/katun_match_*.lib \
-	  $(MATCH_RESULTS)/6_final.v $(MATCH_RESULTS)/6_final.spef sdc/match_*.sdc $(HANDOFF)/match/
-	cp $(CHIP_FINISHED_GDS) $(CHIP_RESULTS)/6_final.v $(CHIP_RESULTS)/6_final.spef sdc/chip_*.sdc \
-	  doc/pad_list.rst doc/pad_list.csv $(HANDOFF)/chip/
 
 clean:
 	rm -rf build/*

@@ -1,10 +1,11 @@
-"""Pad list with board timing, from the chip database and the functional SDC, run by openroad -python."""
+"""Pad list with board timing, from the chip database, the functional SDC and the timer's figures, run by openroad -python."""
 
 import argparse
 import csv
 import fnmatch
 import subprocess
 import sys
+import textwrap
 from pathlib import Path
 
 import odb
@@ -158,12 +159,62 @@ def port_timing(records, port, direction):
     return timing
 
 
+def read_timing(entries):
+    """Clock periods, slack at each pin and the forwarded clocks' edges, by corner role."""
+    corners = {}
+    for entry in entries:
+        role, _, path = entry.partition("=")
+        if not Path(path).is_file():
+            fail(f"no pad timing at {path}")
+        rows = [line.rstrip("\n").split("\t") for line in open(path)]
+        if ["complete", "1"] not in rows:
+            fail(f"the timing session behind {path} did not finish")
+        found = {"name": "", "periods": {}, "slack": {}, "forwarded": {}}
+        for row in rows:
+            if row[0] == "corner":
+                found["name"] = row[1]
+            elif row[0] == "clock":
+                found["periods"][row[1]] = float(row[2])
+            elif row[0] == "port":
+                setup, hold = (float(value) if value else None for value in row[4:6])
+                found["slack"][(row[1], row[3])] = (setup, hold)
+            elif row[0] == "forwarded":
+                found["forwarded"][row[1]] = [float(value) for value in row[2:6]]
+        corners[role] = found
+    return corners
+
+
+def windows(pad, corners, misses):
+    """Setup and hold at our pins for an input, clock-to-output for an output, and the margins, at each corner."""
+    clock = pad.get("clock")
+    figures = {}
+    for role, corner in corners.items():
+        setup, hold = corner["slack"].get((pad["net"], clock), (None, None))
+        if setup is None or hold is None:
+            misses.append(f"{pad['net']} has no setup and hold timed against {clock} at the {role} corner")
+            continue
+        period = corner["periods"][clock]
+        if pad["direction"] == "in":
+            figures[f"setup_{role}"] = period - float(pad["input_max"]) - setup
+            figures[f"hold_{role}"] = float(pad["input_min"]) - hold
+        else:
+            figures[f"tco_max_{role}"] = period - float(pad["output_max"]) - setup
+            figures[f"tco_min_{role}"] = hold - float(pad["output_min"] or 0)
+        figures[f"setup_margin_{role}"] = setup
+        figures[f"hold_margin_{role}"] = hold
+    return figures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--rst", required=True)
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--timing", nargs="*", default=[], help="ROLE=TSV from scripts/pad_timing.tcl, slow and fast")
+    parser.add_argument("--run", help="the run that made the database and the timing")
+    parser.add_argument("--link", nargs="*", default=["gnt_clk:pa_clk", "gnt_clk:pb_clk"],
+                        help="SENDER:RECEIVER clocks of the links between copies on the card")
     args = parser.parse_args()
 
     if not Path(args.odb).is_file():
@@ -176,6 +227,9 @@ def main():
     records = read_sdc(args.sdc)
     if not records:
         fail(f"nothing read from {args.sdc}")
+    corners = read_timing(args.timing)
+    if corners and not args.run:
+        fail("the timing needs the name of its run (--run)")
 
     # Bond pads by the pad that they sit on
     bonds = {}
@@ -202,16 +256,18 @@ def main():
         port = None
         if pad_pin is not None and pad_pin.getNet() is not None:
             port = next(iter(pad_pin.getNet().getBTerms()), None)
+        supplies = {term.getMTerm().getName().lower(): term.getNet().getName() for term in inst.getITerms()
+                    if term.getNet() is not None and term.getMTerm().getSigType() in ("POWER", "GROUND")}
         if master.getType() == "PAD_POWER":
-            supply = next(term.getNet().getName() for term in inst.getITerms()
-                          if term.getNet() is not None and term.getMTerm().getSigType() in ("POWER", "GROUND")
-                          and master.getName().lower().endswith(term.getMTerm().getName().lower()))
+            supply = next(net for pin, net in supplies.items() if master.getName().lower().endswith(pin))
             net, direction = supply, "ground" if "ss" in supply.lower() else "power"
+            ring = "I/O" if supply.lower().startswith("io") else "core"
         elif port is None:
             misses.append(f"pad {inst.getName()} reaches no port")
             continue
         else:
             net, direction = port.getName(), DIRECTION.get(master.getType(), master.getType())
+            ring = f"{supplies.get('iovdd', '?')}/{supplies.get('iovss', '?')}"
         bond = bonds.get(inst.getName())
         if bond is None:
             misses.append(f"pad {inst.getName()} has no bond pad")
@@ -223,6 +279,7 @@ def main():
             "net": net,
             "direction": direction,
             "cell": master.getName(),
+            "supply": ring,
             "bond_x": (bond.xMin() + bond.xMax()) / 2 / dbu,
             "bond_y": (bond.yMin() + bond.yMax()) / 2 / dbu,
         })
@@ -256,69 +313,246 @@ def main():
             misses.append(f"input {pad['net']} has no input delay budget")
         if pad["direction"] == "out" and not (timing["output_max"] and timing["load_pf"]):
             misses.append(f"output {pad['net']} has no output delay budget or load")
+        if corners and timing["clock"]:
+            pad.update(windows(pad, corners, misses))
+    forwarded = [pad["net"] for pad in signals if pad["note"].startswith("forwarded")]
+    for role, corner in corners.items():
+        for clock in forwarded:
+            if clock not in corner["forwarded"]:
+                misses.append(f"forwarded clock {clock} has no edges at the {role} corner")
 
     for text in misses:
         print(f"pad_list: MISS {text}")
     if misses:
         fail(f"{len(misses)} misses in {len(rows)} pads")
 
-    fields = ["ring", "side", "order", "pad", "net", "direction", "cell", "bond_x", "bond_y", "clock",
+    fields = ["ring", "side", "order", "pad", "net", "direction", "cell", "supply", "bond_x", "bond_y", "clock",
               "input_min", "input_max", "output_min", "output_max", "load_pf", "note"]
+    for role in corners:
+        fields += [f"{name}_{role}" for name in ("setup", "hold", "tco_min", "tco_max", "setup_margin", "hold_margin")]
     with open(args.csv, "w", newline="") as stream:
-        stream.write(f"# Generated by scripts/pad_list.py (make pad-list) from the chip database and {Path(args.sdc).as_posix()}\n")
+        stream.write(f"# Generated by scripts/pad_list.py from {source_words(args, corners)}\n")
         writer = csv.DictWriter(stream, fieldnames=fields, extrasaction="ignore")
         writer.writeheader()
         for pad in sorted(rows, key=lambda pad: pad["ring"]):
-            writer.writerow(pad | {"bond_x": f"{pad['bond_x']:.1f}", "bond_y": f"{pad['bond_y']:.1f}"})
-    write_rst(args, rows, die.dx() / dbu, die.dy() / dbu)
-    print(f"pad_list: PASS {len(rows)} pads ({len(signals)} signal), every signal pad with its budget,"
+            values = {key: (f"{value:.3f}" if isinstance(value, float) else value) for key, value in pad.items()}
+            writer.writerow(values | {"bond_x": f"{pad['bond_x']:.1f}", "bond_y": f"{pad['bond_y']:.1f}"})
+    write_rst(args, rows, corners, die.dx() / dbu, die.dy() / dbu)
+    timed = f", timing of {args.run} at {', '.join(corner['name'] for corner in corners.values())}" if corners else ""
+    print(f"pad_list: PASS {len(rows)} pads ({len(signals)} signal), every signal pad with its budget{timed},"
           f" wrote {args.rst} and {args.csv}")
 
 
-def write_rst(args, rows, width, height):
-    header = ["ring", "side", "pad", "net", "dir", "cell", "bond pad x, y (um)", "clock",
-              "in min/max (ns)", "out min/max (ns)", "load (pF)", "note"]
-    table = []
-    for pad in sorted(rows, key=lambda pad: pad["ring"]):
-        inputs = f"{pad.get('input_min', '')} / {pad.get('input_max', '')}" if pad.get("input_max") else ""
-        outputs = f"{pad.get('output_min', '')} / {pad.get('output_max', '')}" if pad.get("output_max") else ""
-        table.append([
-            str(pad["ring"]), f"{pad['side']} {pad['order']}", pad["pad"], f"``{pad['net']}``", pad["direction"],
-            pad["cell"], f"{pad['bond_x']:.1f}, {pad['bond_y']:.1f}", pad.get("clock", ""), inputs, outputs,
-            pad.get("load_pf", ""), pad.get("note", ""),
-        ])
-    widths = [max(len(row[k]) for row in table + [header]) for k in range(len(header))]
-    rule = " ".join("=" * w for w in widths)
+def source_words(args, corners):
+    words = f"the chip database and {Path(args.sdc).as_posix()}"
+    if corners:
+        words = f"{args.run}, its final chip database, {Path(args.sdc).as_posix()} and sign-off's extraction"
+    return words
+
+
+def paragraph(text):
+    return textwrap.wrap(text, 92) + [""]
+
+
+def heading(text, underline):
+    return [text, underline * len(text), ""]
+
+
+def table(header, body):
+    """An RST simple table."""
+    widths = [max(len(row[k]) for row in body + [header]) for k in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
 
     def line(cells):
-        return " ".join(cell.ljust(w) for cell, w in zip(cells, widths)).rstrip()
+        return " ".join(cell.ljust(width) for cell, width in zip(cells, widths)).rstrip()
 
-    sdc = Path(args.sdc).as_posix()
-    text = [
-        "Katun-SCH pad list",
-        "==================",
-        "",
-        f".. Generated by scripts/pad_list.py (make pad-list) from the chip database and {sdc}.",
-        "",
-        f"The die is {width:.1f} x {height:.1f} um with the origin at its south-west corner. Every signal",
-        "pad is an sg13g2 I/O cell on the IOVDD and IOVSS ring, and its bond pad (70 x 70 um) sits",
-        "outboard of it. The ring number counts counter-clockwise from the north end of the west side,",
-        "as QFN pins are usually numbered, and the side number counts south to north on the west and",
-        "east sides and west to east on the north and south sides.",
-        "",
-        "Input budgets are the external delay from the named clock's rising edge at our pins, so",
-        "the board must hold data stable outside the window from the minimum to the maximum. Output",
-        "budgets are the receiver's setup (maximum) and hold (minus the minimum) at our pins against",
-        "the named clock, and every output drives the load given. ``pa_data`` takes scan in and",
-        "``gnt_data`` gives scan out while ``test_mode`` is high.",
-        "",
-        rule,
-        line(header),
-        rule,
-    ]
-    text += [line(row) for row in table]
-    text += [rule, ""]
+    return [rule, line(header), rule] + [line(row) for row in body] + [rule, ""]
+
+
+def figure(value):
+    return "" if value is None else f"{value:.2f}"
+
+
+def write_rst(args, rows, corners, width, height):
+    signals = [pad for pad in rows if pad["direction"] not in ("power", "ground")]
+    pad_rows = []
+    for pad in sorted(rows, key=lambda pad: pad["ring"]):
+        budget = ""
+        if pad.get("input_max"):
+            budget = f"in {pad['input_min']} / {pad['input_max']}"
+        elif pad.get("output_max"):
+            budget = f"out {pad.get('output_min') or '0'} / {pad['output_max']}"
+        pad_rows.append([
+            str(pad["ring"]), f"{pad['side']} {pad['order']}", pad["pad"], f"``{pad['net']}``", pad["direction"],
+            pad["cell"], pad["supply"], f"{pad['bond_x']:.1f}, {pad['bond_y']:.1f}", pad.get("clock", ""), budget,
+            pad.get("load_pf", ""), pad.get("note", ""),
+        ])
+
+    text = heading("Katun-SCH pad list", "=")
+    text += [f".. Generated by scripts/pad_list.py (make handoff-pad-list) from {source_words(args, corners)}.", ""]
+    text += paragraph(
+        f"The die is {width:.1f} x {height:.1f} um with the origin at its south-west corner. It holds {len(rows)} pads,"
+        f" {len(signals)} for signals and {len(rows) - len(signals)} for supplies, and every bond pad (70 x 70 um) sits"
+        " outboard of its pad cell. The ring number counts counter-clockwise from the north end of the west side,"
+        " as QFN pins are usually numbered, and the side number counts south to north on the west and east sides"
+        " and west to east on the north and south sides.")
+    text += paragraph(
+        "Every pad cell sits on both supply rings of the pad ring, the core ring (VDD, VSS) and the I/O ring"
+        " (IOVDD, IOVSS). The supply column names the ring that a supply pad feeds, and for a signal pad the I/O"
+        " supply at which its pin switches.")
+    text += paragraph(
+        "A budget is the SDC's external delay in ns against the named clock's rising edge at our pins. For an"
+        " input it gives the earliest and latest time after that edge at which the board changes the data. For"
+        " an output it gives the receiver's hold (minimum) and setup (maximum) as output delays.")
+    text += heading("Pads", "-")
+    text += table(["ring", "side", "pad", "net", "dir", "cell", "supply", "bond pad x, y (um)", "clock",
+                   "budget (ns)", "load (pF)", "note"], pad_rows)
+    if corners:
+        text += board_timing(args, rows, corners)
+    text += test_mode()
     Path(args.rst).write_text("\n".join(text))
+
+
+def board_timing(args, rows, corners):
+    roles = list(corners)
+    names = " and ".join(f"the {role} corner ({corners[role]['name']})" for role in roles)
+    text = heading("Board timing", "-")
+    text += paragraph(
+        f"The figures below come from {args.run}. The final chip netlist with sign-off's extraction is timed at"
+        f" {names} with {Path(args.sdc).as_posix()}, its 5% derates and its clock uncertainty (0.22 ns for setup,"
+        " 0.05 ns for hold). The timer gives each pin's worst setup and hold slack against the clock of its"
+        " budget, and we turn them into windows at our pins.")
+    text += paragraph(
+        "For an input, setup is how long before the capturing clock edge at the clock pin the data must be"
+        " stable (the period less the maximum budget and the setup slack), and hold is how long after that edge"
+        " it must stay (the minimum budget less the hold slack). For an output, the clock-to-output time runs"
+        " from the clock edge at the clock pin to the data pin at the load given. Its maximum is the period less"
+        " the maximum budget and the setup slack, and its minimum is the hold slack less the minimum budget. The"
+        " uncertainty is inside these figures, so they are a little wider than the silicon's. A negative margin"
+        " is a miss.")
+
+    text += heading("Inputs", "~")
+    header = ["pin", "clock", "budget (ns)"]
+    header += [f"setup {role}" for role in roles] + [f"hold {role}" for role in roles]
+    header += [f"margin {role}" for role in roles]
+    body = []
+    for pad in sorted(rows, key=lambda pad: pad["ring"]):
+        if pad["direction"] != "in" or not pad.get("clock") or f"setup_{roles[0]}" not in pad:
+            continue
+        row = [f"``{pad['net']}``", pad["clock"], f"{pad['input_min']} / {pad['input_max']}"]
+        row += [figure(pad.get(f"setup_{role}")) for role in roles] + [figure(pad.get(f"hold_{role}")) for role in roles]
+        row += [f"{figure(pad.get(f'setup_margin_{role}'))} / {figure(pad.get(f'hold_margin_{role}'))}" for role in roles]
+        body.append(row)
+    text += table(header, body)
+    text += paragraph(
+        "Setup and hold are in ns before and after the capturing edge at the clock pin, and each margin gives the"
+        " setup slack and then the hold slack.")
+
+    text += heading("Outputs", "~")
+    header = ["pin", "clock", "budget (ns)", "load (pF)"]
+    header += [f"clock to output {role}" for role in roles] + [f"margin {role}" for role in roles]
+    body = []
+    for pad in sorted(rows, key=lambda pad: pad["ring"]):
+        if pad["direction"] != "out" or not pad.get("clock") or f"tco_max_{roles[0]}" not in pad:
+            continue
+        row = [f"``{pad['net']}``", pad["clock"], f"{pad.get('output_min') or '0'} / {pad['output_max']}", pad["load_pf"]]
+        row += [f"{figure(pad.get(f'tco_min_{role}'))} to {figure(pad.get(f'tco_max_{role}'))}" for role in roles]
+        row += [f"{figure(pad.get(f'setup_margin_{role}'))} / {figure(pad.get(f'hold_margin_{role}'))}" for role in roles]
+        body.append(row)
+    text += table(header, body)
+
+    text += heading("Forwarded clocks", "~")
+    text += paragraph(
+        "Each transmit bus carries its own clock, ``clk``/2 from a divider inside the chip. The rise is the delay"
+        " from the rising edge at the ``clk`` pin to the rising edge at the clock pin, and the duty cycle is the"
+        " high time over the period. The skew is the clock-to-output range of the bus's data and frame pins"
+        " against its clock pin, which is what the receiver sees before the board adds its own.")
+    header = ["clock pin", "period (ns)"] + [f"rise {role}" for role in roles] + [f"duty {role}" for role in roles]
+    header += [f"skew {role}" for role in roles]
+    body = []
+    for pad in sorted(rows, key=lambda pad: pad["ring"]):
+        if not pad.get("note", "").startswith("forwarded"):
+            continue
+        clock = pad["net"]
+        period = corners[roles[0]]["periods"][clock]
+        row = [f"``{clock}``", f"{period:.4f}"]
+        row += [figure(corners[role]["forwarded"][clock][0]) for role in roles]
+        for role in roles:
+            rise_late, _, fall_late, _ = corners[role]["forwarded"][clock]
+            row.append(f"{100 * (fall_late - rise_late) / period:.1f}%")
+        for role in roles:
+            bus = [pad for pad in rows if pad.get("clock") == clock and f"tco_max_{role}" in pad]
+            low = min(pad[f"tco_min_{role}"] for pad in bus)
+            high = max(pad[f"tco_max_{role}"] for pad in bus)
+            row.append(f"{low:.2f} to {high:.2f}")
+        body.append(row)
+    text += table(header, body)
+
+    text += heading("Links on the card", "~")
+    body = []
+    skews = set()
+    beyond = []
+    for link in args.link:
+        sender, receiver = link.split(":")
+        sent = [pad for pad in rows if pad.get("clock") == sender and pad["direction"] == "out"]
+        taken = [pad for pad in rows if pad.get("clock") == receiver and pad["direction"] == "in"]
+        # The board's clock-to-data skew is what the two budgets leave between them
+        skew = -float(sent[0]["output_min"]) - float(taken[0]["input_min"])
+        skews.add(round(skew, 3))
+        for role in roles:
+            period = corners[role]["periods"][receiver]
+            latest = max(pad[f"tco_max_{role}"] for pad in sent) + skew
+            earliest = min(pad[f"tco_min_{role}"] for pad in sent) - skew
+            setup = max(pad[f"setup_{role}"] for pad in taken)
+            hold = max(pad[f"hold_{role}"] for pad in taken)
+            budget = float(taken[0]["input_max"])
+            if latest > budget and not beyond:
+                beyond = paragraph(
+                    f"Note that at the {role} corner the data window of ``{sender}`` ends at {latest:.2f} ns, later"
+                    f" than the {budget:g} ns maximum input delay that the peer pins are timed for. The link closes"
+                    " on the receiving pins' own setup window, as the margins show, and not on the two budgets of"
+                    " the specification.")
+            body.append([f"``{sender}`` to ``{receiver}``", role, f"{earliest:.2f} to {latest:.2f}",
+                         f"{setup:.2f} / {hold:.2f}", f"{period - latest - setup:.2f} / {earliest - hold:.2f}"])
+    skew_words = " and ".join(f"{value:g} ns" for value in sorted(skews))
+    text += paragraph(
+        "Each grant bus drives one peer input of each of the two other copies. The grant pins' hold budget and the"
+        f" peer pins' minimum input delay leave the board a clock-to-data skew of {skew_words}, and with that skew"
+        " we put one copy's clock-to-output window against another's input window, both copies at the same"
+        " corner. The data window is the time after the clock edge at the receiving pins in which the data"
+        " changes, and the margins are setup and hold.")
+    text += table(["link", "corner", "data window (ns)", "receiver needs (ns)", "margin (ns)"], body)
+    text += beyond
+
+    text += heading("Board rules", "~")
+    text += paragraph(
+        "On every forwarded bus (request, peer A, peer B, grant and configuration) the clock trace and the data"
+        " and frame traces of one bus are matched, so that clock and data arrive at the receiving pins within"
+        f" {skew_words} of each other. The aggregator and the backplane must change the request bus's data within"
+        " its budget after ``req_clk`` at our pins, and the configuration bus's receivers must need no more than"
+        " its budget. Every output is timed at its load, and a heavier load slows the output pads and moves the"
+        " clock-to-output figures above.")
+    return text
+
+
+def test_mode():
+    text = heading("Test mode", "-")
+    text += paragraph(
+        "With ``test_mode`` high every clock of the chip comes from ``clk``, and with ``scan_en`` high as well the"
+        " six scan chains shift, at up to 20 MHz. These pins then change role:")
+    text += table(["pin", "in test mode"], [
+        ["``pa_data[5:0]``", "scan in, one chain each"],
+        ["``gnt_data[5:0]``", "scan out, one chain each"],
+        ["``gnt_clk``, ``cfg_clk``", "``clk`` itself, not ``clk``/2"],
+        ["``req_clk``, ``pa_clk``, ``pb_clk``, ``spi_sck``", "plain inputs, held low by the tester"],
+        ["``spi_csn``", "held low, since high resets the SPI shifter's flops on a chain"],
+        ["``rst_n``", "resets every domain directly, without the synchronizers"],
+        ["``test_mode``, ``scan_en``", "high from the tester, tied low on the card"],
+    ])
+    text += paragraph(
+        "In shift the tester's budgets are 40% of the shift period against the ``clk`` pin (sdc/chip_shift.sdc),"
+        " and the scan procedure is in the integration notes.")
+    return text
 
 
 if __name__ == "__main__":
