@@ -39,11 +39,13 @@ PAD_LIST_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
 handoff: handoff-views
 	$(MAKE) --no-print-directory handoff-check
 
-# Each level's timer libraries at one corner; the chip's take the matcher's view
+# Timer libraries of each level at one corner, the matcher's view among the chip's
 handoff_libs_match = $(TIMING_LIBS_$(1))
 handoff_libs_chip = $(TIMING_LIBS_$(1)) $(HANDOFF_MATCH)/katun_match_$(1).lib
 
-# One mode's SDC written out in one piece, on the slow corner's layout
+# One mode's SDC written out in one piece, on the slow corner's layout. The
+# matcher's budgets then count from the register nearest the mean clock
+# arrival at the slow corner, where sign-off picks one at each corner.
 handoff_sdc = HANDOFF_LIBS="$(call handoff_libs_$(1),slow_1p08V_125C)" HANDOFF_NETLIST=$(HANDOFF)/$(1)/katun_$(1).v \
   HANDOFF_TOP=katun_$(1) HANDOFF_SPEF=$(HANDOFF)/$(1)/katun_$(1)_slow_1p08V_125C.spef HANDOFF_SDC=sdc/$(1)_$(2).sdc \
   HANDOFF_SDC_OUT=$(HANDOFF)/$(1)/katun_$(1)_$(2).sdc \
