@@ -69,10 +69,9 @@ chip-finish:
 	$(KLAYOUT_PYTHON) scripts/chip_finish.py $(CHIP_GDS) --out $(CHIP_FINISHED_GDS) \
 	  --die "$(CHIP_DIE_SIZE)" --core "$(CHIP_CORE_AREA)" --work $(FINISH)
 
-# Pad list for the package and board teams, committed in doc/
-pad-list:
-	$(ODB_PYTHON) scripts/pad_list.py --odb $(CHIP_PLACED_ODB) --sdc $(CHIP_FUNC_SDC) \
-	  --rst $(PAD_LIST).rst --csv $(PAD_LIST).csv
+# Pad list for the package and board teams, committed in doc/, with the
+# pin timing of the last hand-off build
+pad-list: handoff-pad-list
 
 # Bad inputs, made here from the real ones or by tests/cases/gds_cases.py
 selftest-outline:
