@@ -93,7 +93,7 @@ signoff-chip:
 	signoff run signoff/chip.toml -j 8
 
 scan-final:
-	$(MAKE) --no-print-directory scan-chip SCAN_BUILD=build/scan-final \
+	$(MAKE) --no-print-directory scan-chip scan-held SCAN_BUILD=build/scan-final \
 	  SCAN_MATCH_ODB=$(MATCH_RESULTS)/6_final.odb SCAN_CHIP_ODB=$(CHIP_RESULTS)/6_final.odb
 
 clean:

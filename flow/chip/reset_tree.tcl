@@ -99,6 +99,7 @@ foreach name $roots {
   }
 
   # Levels of buffers, leaves first
+  set tree_objects {}
   set items [lmap iterm $loads {reset_center $iterm}]
   set level 0
   while {[llength $items] > 1 || $level == 0} {
@@ -112,8 +113,7 @@ foreach name $roots {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set leaf_net [odb::dbNet_create $block "reset_net_${rebuilt}_${level}_$index"]
-      $buffer setDoNotTouch 1
-      $leaf_net setDoNotTouch 1
+      lappend tree_objects $buffer $leaf_net
       [$buffer findITerm X] connect $leaf_net
       foreach item $cluster {
         [lindex $item 0] connect $leaf_net
@@ -125,6 +125,9 @@ foreach name $roots {
     incr level
   }
   [lindex $items 0 0] connect $net
+  foreach object $tree_objects {
+    $object setDoNotTouch 1
+  }
   puts "Reset net $name: $reset_pins reset pins of [llength $loads] loads, [llength $buffers] buffers replaced by a tree of $level levels"
   incr rebuilt
 }

@@ -21,7 +21,7 @@ SCAN_CELLS := $(SCAN_BUILD)/cells.v
 SCAN_VERILATOR = verilator --binary --timing -j 2 --output-split-cfuncs 1000 -MAKEFLAGS OPT_FAST=-O1 \
 	-DFUNCTIONAL -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-ASSIGNIN
 
-.PHONY: scan-match scan-chip scan-broken
+.PHONY: scan-match scan-chip scan-broken scan-held
 
 # Standard cells from the Liberty functions. The clock gate has none there, so
 # it comes from the project's models, with the pads and the few cells that the
@@ -76,3 +76,10 @@ scan-broken: $(SCAN_CELLS) $(SCAN_MATCH_NETLIST)
 	  grep -h -e "FAIL" -e "wrong," $(SCAN_BUILD)/broken/$$fault.log | grep -v " 0 wrong" | head -3; \
 	done; \
 	echo "scan-broken: both faults failed as they must"
+
+# The chip flush must stop when the tester moves a pin that shift holds still
+scan-held: scan-chip
+	$(SCAN_BUILD)/chip/obj/Vscan_chip_tb +move_held > $(SCAN_BUILD)/chip/held.log 2>&1 || true
+	grep -q "^SCAN FAIL: a held pin changed" $(SCAN_BUILD)/chip/held.log || \
+	  { echo "scan-held: a moved pin went unnoticed"; exit 1; }
+	echo "scan-held: the moved pin failed the flush as it must"

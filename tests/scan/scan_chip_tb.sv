@@ -20,6 +20,15 @@ module scan_chip_tb;
     {spi_sck, spi_csn, spi_mosi, pb_clk, pb_data, pb_frame} = '0;
   end
 
+  // A tester that moves a held pin, for the check's own bad case
+  initial begin
+    if ($test$plusargs("move_held")) begin
+      wait (rst_n);
+      repeat (10) @(negedge clk);
+      pb_data[0] = 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
     if (rst_n && !$stable(held)) begin
       $display("SCAN FAIL: a held pin changed during shift");
