@@ -2,7 +2,8 @@
 // every domain. In test mode every clock is taken from clk and every reset
 // from the rst_n pin, so scan controls both. Soft resets assert
 // asynchronously through the synchronizer reset and release on the domain's
-// own clock.
+// own clock, and the transmitters leave reset after the first divided-clock
+// edge.
 module clk_rst (
   input  logic clk,
   input  logic req_clk_pad,
@@ -28,7 +29,9 @@ module clk_rst (
   output logic pa_rst_n,
   output logic pa_rd_rst_n,
   output logic pb_rst_n,
-  output logic pb_rd_rst_n
+  output logic pb_rd_rst_n,
+  output logic gnt_rst_n,
+  output logic cfg_rst_n
 );
 
   // Receive and SPI clocks
@@ -187,5 +190,27 @@ module clk_rst (
     .test_rst_n(rst_n_pad),
     .rst_n(pb_rd_rst_n)
   );
+
+  // Transmitter resets
+  // The bus-side flops get no clock while rst_n holds a divider, so we hold
+  // their reset until the divided clock has risen once and release it on a
+  // clk edge where that clock falls. Simulation can then clear them at that
+  // edge even when the reset was low from time 0, and the release always has
+  // a full clk cycle before the next rising edge.
+  logic gnt_hold_n;
+  logic cfg_hold_n;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      gnt_hold_n <= 1'b0;
+      cfg_hold_n <= 1'b0;
+    end else begin
+      gnt_hold_n <= gnt_hold_n | gnt_div;
+      cfg_hold_n <= cfg_hold_n | cfg_div;
+    end
+  end
+
+  assign gnt_rst_n = test_mode ? rst_n_pad : gnt_hold_n;
+  assign cfg_rst_n = test_mode ? rst_n_pad : cfg_hold_n;
 
 endmodule

@@ -46,6 +46,8 @@ module katun_core #(
   logic pa_rd_rst_n;
   logic pb_rst_n;
   logic pb_rd_rst_n;
+  logic gnt_rst_n;
+  logic cfg_rst_n;
   logic soft_core;
   logic soft_req;
   logic soft_pa;
@@ -76,7 +78,9 @@ module katun_core #(
     .pa_rst_n(pa_rst_n),
     .pa_rd_rst_n(pa_rd_rst_n),
     .pb_rst_n(pb_rst_n),
-    .pb_rd_rst_n(pb_rd_rst_n)
+    .pb_rd_rst_n(pb_rd_rst_n),
+    .gnt_rst_n(gnt_rst_n),
+    .cfg_rst_n(cfg_rst_n)
   );
 
   // Request receiver
@@ -383,7 +387,7 @@ module katun_core #(
 
   xchg_tx u_xchg_tx (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(gnt_rst_n),
     .tx_clk(gnt_clk),
     .load(loc_done),
     .word(grant_word),
@@ -491,7 +495,7 @@ module katun_core #(
   // Configuration transmitter
   cfg_tx u_cfg_tx (
     .clk(clk),
-    .rst_n(core_rst_n),
+    .rst_n(cfg_rst_n),
     .tx_clk(cfg_clk),
     .load(cfg_load),
     .word(cfg_word),

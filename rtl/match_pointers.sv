@@ -108,9 +108,10 @@ module match_pointers #(
     end
   end
 
+  // Open in reset, as the status rows' gates are
   clk_gate u_gate (
     .clk(clk),
-    .en(move_valid || |pending),
+    .en(move_valid || |pending || !rst_n),
     .test_en(test_mode),
     .gclk(pointer_clk)
   );

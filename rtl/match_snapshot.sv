@@ -30,9 +30,10 @@ module match_snapshot #(
     end
   end
 
+  // Open in reset, as the status rows' gates are
   clk_gate u_gate (
     .clk(clk),
-    .en(load),
+    .en(load || !rst_n),
     .test_en(test_mode),
     .gclk(snapshot_clk)
   );

@@ -16,9 +16,11 @@ module match_status #(
     logic [1:0][15:0][NCLASS-1:0]  rows;
     logic [1:0][15:0][NCLASS-1:0]  rows_next;
 
+    // Open while in reset, so that the rows see clock edges then. A reset that
+    // is already low when simulation starts otherwise never clears them.
     clk_gate u_gate (
       .clk(clk),
-      .en(update_valid[b]),
+      .en(update_valid[b] || !rst_n),
       .test_en(test_mode),
       .gclk(bank_clk)
     );
