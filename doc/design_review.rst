@@ -227,23 +227,28 @@ These are open and listed here until a test or a fix covers them.
   asynchronously even in test mode, and the chains through those flops do not
   shift while it is high. The scan flush drives it low; the test program must
   too.
-* The gate-level bench of the matcher fails from one of its random starts
-  (the second): configuration data between frames 118 to 176 ns after the
-  start, then a grant frame and a configuration frame that belong to no slot
-  (run M12, both the synthesized and the final netlist). The other starts
-  pass. Diagnosed on a traced rerun of that start (synthesized netlist,
-  test ``startup``, run G1): the configuration transmitter's reset net starts
-  low at time 0, so the simulator never sees it fall, and the transmitter's
-  flops on the divided configuration clock, which does not run during reset,
-  keep their random start values through reset (``cfg_frame`` high and
-  ``cfg_data`` 1a from time 0 while ``rst_n`` is low). At the divided clock's
-  first edge, 118.17 ns, they shift out the random shift register as data
-  between frames. In the silicon the reset is a level and clears them. The
-  grant frame without a slot at 321.8 ns likely has the same cause in the
-  grant transmitter (not traced). The likely change is to let both
-  dividers run during reset, so that those flops see clock edges while their
-  reset is low; it changes the top's RTL, so it waits for the next rebuild of
-  the chip and is not made in this pass.
+* The gate-level bench failed from random starts at both levels (runs C11
+  and M12). In each case a flop with an asynchronous reset sat on a clock
+  that does not run in reset, and the reset net was low from time 0, so the
+  simulator never saw a reset edge and the flop kept its random start. In
+  the chip's netlist (traced in run G2) these were the matcher's status rows
+  behind a closed clock gate: from the second start bank 4's rows stayed
+  set, the zero fill does not touch them, and mark 0's grant frame granted
+  from them. In the matcher's run (G1) they were the configuration
+  transmitter's flops on its stopped divided clock. The matcher now holds
+  its clock gates open in reset, and each transmitter has a reset of its own
+  that is released after the first divided-clock edge (commit ed204b8).
+  The gate-level bench passes on both levels' new synthesized netlists from
+  every start (run G3). The final netlists wait for the next routed build,
+  and the matcher's M12 layout predates the change.
+* The SPI shifter has the same exposure in a simulation of the top's RTL
+  from a random start. ``spi_sck`` does not run in reset and ``spi_csn`` is
+  high from time 0, so its count, shift register and acknowledge
+  synchronizer see no reset edge unless the chip reset falls after the
+  start, and the first transfer can then begin from a random count. No run
+  has shown it (the matcher's 44 runs of G3 pass). In a simulation of the
+  chip's netlist the flop models take a reset that is low at power-on, and
+  in silicon the reset is a level.
 * The chip's global route levelled off at about 4,000 overflows, most of them
   over the north inner SRAM strip, with the channels opened at both ends and
   in the middle (run C7). Partial placement blockages over the channels made

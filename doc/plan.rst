@@ -353,6 +353,14 @@ lengths are given in the interface specification. In test mode every domain
 clock, the two divided clocks included, is muxed to ``clk``, and the
 synchronized resets follow ``rst_n``.
 
+The divided clocks stop while ``rst_n`` holds their dividers, so each
+transmitter has a reset of its own. It asserts with the scheduler core's
+reset and is released on the first ``clk`` edge after the core's release at
+which the divided clock falls, once that clock has risen. The bus-side flops
+thus see one clock edge in reset, and the release has a full ``clk`` cycle
+ahead of the next rising edge. The divider phase and the frame timing are
+those of the slot timing above.
+
 The modes are ``func`` and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
 ``clk`` at 20 MHz). There are six scan chains, scan in on ``pa_data[5:0]`` and
 scan out on ``gnt_data[5:0]``, each passing through the matcher, which declares
@@ -366,7 +374,10 @@ together, so a chain changes domain at six places over the six chains, and
 each synchronizer's first stage stands directly ahead of its second stage. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``test_mode``, on register groups
 with one enable, such as the snapshot, the pointers and each bank's status
-rows.
+rows. These gates are held open while the matcher's reset is asserted, so
+that the gated flops are clocked in reset like every other flop. In
+simulation a reset that is low from time 0 has no edge, and a flop behind a
+closed gate would keep its random start (run G2).
 
 Levels
 ------

@@ -42,9 +42,11 @@ at maximum RC for setup and the fast corner at minimum RC for hold.
 
 ## Status
 
-RTL freeze: the RTL of commit 76f4d1a, unchanged since, is frozen. A change
-to rtl/ now needs a reason from a report, a review or a failing test, named in
-its commit. The full pass at both levels made no RTL change necessary.
+RTL freeze: the RTL of commit 76f4d1a is frozen. A change to rtl/ now needs a
+reason from a report, a review or a failing test, named in its commit. The
+one change since is commit ed204b8, for the gate-level bench misses (run G2):
+the matcher's clock gates open in reset and the transmitters' own reset. The
+layouts of M12 and C11 predate it.
 
 The matcher is routed, has been through two timing ECO rounds and a whole
 `signoff run`, and misses setup by 0.259 ns, one capacitance limit and the
@@ -75,10 +77,11 @@ Open, chip (C11 unless named):
 - DRC: only density rules fail (global Activ, GatPoly and Metal2, and the
   800 um windows of Metal1 to Metal5 over the matcher, which has no metal
   fill); no spacing, width or enclosure rule fails.
-- Gate-level bench: the final netlist fails from every random start (mark 0's
-  grant frame), the synthesized one from the second; not diagnosed. equiv
-  proves the registers equal, with the matcher's scan inputs the one
-  difference.
+- Gate-level bench: the final netlist failed from every random start (mark
+  0's grant frame), the synthesized one from the second. The matcher's
+  status rows kept their random start behind a closed clock gate (run G2);
+  after the RTL change the new synthesized netlist passes from every start
+  (G3), and the final one waits for the next routed build.
 - Sign-off's routing check counts the port pins on the bond pads (TopMetal2)
   as signal nets above Metal5; a tool row in signoff/pending, with the
   outline check's signal-layer part standing in (no signal wire outside
@@ -93,9 +96,10 @@ Open, matcher (M12):
   estimates read its long nets about 0.9 ns faster than sign-off's
   extraction, and each ECO round closes part of the gap.
 - One 300.9 fF pin against 300 fF.
-- Gate-level bench from the second random start: traced to the configuration
-  transmitter's flops on the divided clock, which keep their random start
-  values through reset in simulation (doc/design_review.rst, run G1).
+- Gate-level bench from the second random start: the configuration
+  transmitter's flops on the divided clock kept their random start through
+  reset (run G1). After the RTL change the new synthesized netlist passes
+  from every start (G3); the final one needs the matcher routed again.
 
 Open, both:
 - `make signoff` and `make handoff` have not been run end to end.
