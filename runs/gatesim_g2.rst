@@ -119,7 +119,9 @@ chip top cells, synthesized    41,028             41,011
 
 The RTL bench (18 of 18, ``bench_slot_cycles=32``,
 ``bench_latency_cycles=62``), the unit benches, ``xprop``, ``card-short``
-(159 of 159, latency 61.6) and ``figures`` pass on the new RTL.
+(159 of 159, latency 61.6) and ``figures`` pass on the new RTL. The mutant
+draw (``--only mutants``) gives U2's result again, 22 of 30 over all modules
+and 19 of 20 in control logic, with the same survivors.
 
 Open
 ----
