@@ -352,18 +352,21 @@ class Card:
         dut_seen = status == "run" or (status == "killed" and gnt_sent)
         dut_maybe = status == "killed" and not gnt_sent
         dut_frame = slot.get("local")
+        dut_flag = 1 if self.dut.counting else 0
         for name, copy in self.peers.items():
             other = "B" if name == "A" else "A"
+            flags = (frames_sent[name][2], dut_flag, frames_sent[other][2])
             options = []
             seen_cases = [True, False] if dut_maybe else [dut_seen]
             for seen in seen_cases:
                 view_dut = dut_frame if seen else None
-                options.append((copy.vote(view_dut, frames_sent[other][0]), seen))
+                for link in sorted(copy.links):
+                    options.append((copy.vote(view_dut, frames_sent[other][0], flags, link), seen))
             first = options[0][0]
             for result, _ in options[1:]:
                 if result["effective"] != first["effective"]:
                     raise Ambiguous(f"slot {slot_index}: peer {name} depends on a cut frame")
-            copy.pending = first
+            copy.take_vote([result for result, _ in options])
             if name not in self.start_mark and not copy.started:
                 readies = [bool(frames_sent[name][1])]
                 if dut_seen:
@@ -381,11 +384,13 @@ class Card:
             valid, action = self.peer_valid(slot_index, name, time)
             validity[name] = valid
         cases = []
+        flags = (dut_flag, frames_sent["A"][2], frames_sent["B"][2])
         for a in ([True, False] if validity["A"] is None else [validity["A"]]):
             for b in ([True, False] if validity["B"] is None else [validity["B"]]):
                 view_a = frames_sent["A"][0] if a else None
                 view_b = frames_sent["B"][0] if b else None
-                cases.append((self.dut.vote(view_a, view_b), a, b))
+                for link in sorted(self.dut.links):
+                    cases.append((self.dut.vote(view_a, view_b, flags, link), a, b))
         first = cases[0][0]
         for result, _, _ in cases[1:]:
             if result["effective"] != first["effective"] and voted is True:
@@ -393,13 +398,18 @@ class Card:
         slot["voted_cases"] = [result["voted"] for result, _, _ in cases]
         slot["no_peer_cases"] = [result["no_peer"] for result, _, _ in cases]
         slot["voted"] = first["voted"]
-        slot["cfg_checked"] = status == "run" and cfg_sent and len(cases) == 1
+        validity_known = validity["A"] is not None and validity["B"] is not None
+        one_vector = len({tuple(voted_case) for voted_case in slot["voted_cases"]}) == 1
+        slot["cfg_checked"] = status == "run" and cfg_sent and validity_known and one_vector
 
         if voted is False:
             return
         maybe = 1 if voted is None else 0
         sure = 1 - maybe
-        self.dut.pending = first if voted else None
+        if voted:
+            self.dut.take_vote([result for result, _, _ in cases])
+        else:
+            self.dut.pending = None
 
         def bump_range(name, values):
             low, high = min(values), max(values)

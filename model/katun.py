@@ -1,5 +1,7 @@
 """One Katun-SCH copy at slot level: counts, pointers, matching, vote and repair."""
 
+from model import frames
+
 NPORT = 16
 NCLASS = 4
 ITERATIONS = 4
@@ -17,6 +19,12 @@ ALARM_OVERRUN = 1
 ALARM_NO_PEER = 2
 ALARM_ECC = 4
 ALARM_BIST = 8
+
+# Two live copies: votes that a peer must miss first, and the link state after
+# a reset (votes without peer A, without peer B, rank against A, against B).
+# A rank is 1 where this copy has counted for longer, -1 where the peer has.
+ABSENT_LIMIT = 4
+LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT, 0, 0)
 
 
 class Ambiguous(Exception):
@@ -40,6 +48,17 @@ class Match:
 
 def entries_of(schedule):
     return [None if m is None else m.input for m in schedule]
+
+
+def ranked(rank, own_flag, peer_flag):
+    """Rank against a peer after a vote that saw both grant frames' counting flags."""
+    if own_flag and not peer_flag:
+        return 1
+    if peer_flag and not own_flag:
+        return -1
+    if not own_flag:
+        return 0
+    return rank
 
 
 def parity_good(data):
@@ -93,6 +112,7 @@ class Copy:
         self.start_slot = None
         self.counting = False
         self.forced = {}
+        self.links = {LINK_START}
 
     def registers_reset(self):
         for counter in self.counters.values():
@@ -183,9 +203,34 @@ class Copy:
 
     # vote
 
-    def vote(self, peer_a, peer_b):
-        """Vote on the waiting schedule. Peers are entry lists, or None when not valid."""
+    def link(self):
+        if len(self.links) != 1:
+            raise Ambiguous(f"{self.name}: the two-copy state depends on a peer at its reset")
+        return next(iter(self.links))
+
+    def vote(self, peer_a, peer_b, flags=(0, 0, 0), link=None):
+        """Vote on the waiting schedule. Peers are entry lists, or None when not valid.
+
+        flags are the counting flags of the own, peer A and peer B grant frames.
+        The result carries the link state after the vote; take_vote keeps it.
+        """
         own = entries_of(self.waiting)
+        absent_a, absent_b, rank_a, rank_b = self.link() if link is None else link
+        own_flag, flag_a, flag_b = flags
+        if peer_a is not None:
+            rank_a = ranked(rank_a, own_flag, flag_a)
+        if peer_b is not None:
+            rank_b = ranked(rank_b, own_flag, flag_b)
+
+        # two live copies, the third missing at this vote and the four before
+        partner = None
+        if peer_a is not None and peer_b is None and absent_b >= ABSENT_LIMIT:
+            partner, rank = peer_a, rank_a
+        elif peer_b is not None and peer_a is None and absent_a >= ABSENT_LIMIT:
+            partner, rank = peer_b, rank_b
+        adopt = partner is not None and (
+            rank < 0 or (rank == 0 and frames.pack_vector(partner) < frames.pack_vector(own)))
+
         voted = []
         effective = []
         mismatches = 0
@@ -207,9 +252,14 @@ class Copy:
                 if other == mine:
                     result = mine
                 else:
-                    result = None
                     no_majority += 1
-                chosen = mine
+                    if adopt:
+                        result = other
+                    elif partner is not None:
+                        result = mine
+                    else:
+                        result = None
+                chosen = other if adopt else mine
             else:
                 result = mine
                 chosen = mine
@@ -217,6 +267,8 @@ class Copy:
                 mismatches += 1
             voted.append(result)
             effective.append(chosen)
+        absent_a = 0 if peer_a is not None else min(ABSENT_LIMIT, absent_a + 1)
+        absent_b = 0 if peer_b is not None else min(ABSENT_LIMIT, absent_b + 1)
         return {
             "own": self.waiting,
             "voted": voted,
@@ -225,7 +277,15 @@ class Copy:
             "no_majority": no_majority,
             "repairs": sum(1 for j in range(NPORT) if effective[j] != own[j]),
             "no_peer": peer_a is None and peer_b is None,
+            "two_copy": partner is not None,
+            "adopted": adopt,
+            "link": (absent_a, absent_b, rank_a, rank_b),
         }
+
+    def take_vote(self, results):
+        """Hold a vote for its repair; results are its possible outcomes, alike in effect."""
+        self.pending = results[0]
+        self.links = {result["link"] for result in results}
 
     def move_pointers(self, source, output, cls, moved):
         """Outputs come in ascending order, so the lowest output keeps a shared accept pointer."""

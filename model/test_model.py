@@ -9,7 +9,7 @@ from model import frames
 from model.card import (
     CLK_NS, Card, Scenario, capture_ns, copy_timing, handoff_done, in_window, latency_cycles,
 )
-from model.katun import NCLASS, Copy, Match, request_word
+from model.katun import ABSENT_LIMIT, NCLASS, NPORT, Copy, Match, entries_of, request_word
 
 
 RTL_PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "katun_pkg.sv"
@@ -125,8 +125,8 @@ def test_later_iterations_fill_unmatched_pairs_and_are_not_first():
 
 # vote and repair
 
-def vote_of(copy, peer_a, peer_b):
-    copy.pending = copy.vote(peer_a, peer_b)
+def vote_of(copy, peer_a, peer_b, flags=(0, 0, 0)):
+    copy.take_vote([copy.vote(peer_a, peer_b, flags)])
     return copy.pending
 
 
@@ -202,6 +202,116 @@ def test_lost_copy_rejoins_with_equal_counts():
     card_view.run_slot()
     assert marked
     assert copy.count == card_view.count
+
+
+# two live copies
+
+def idle_vector():
+    return [None] * NPORT
+
+
+def test_two_live_copies_idle_for_four_votes_then_adopt_the_lower_vector():
+    copy = empty_copy()
+    copy.waiting = [Match(6, 0, True)] + [None] * 15
+    partner = [3] + [None] * 15
+    assert not vote_of(copy, partner, partner)["two_copy"]
+    for _ in range(ABSENT_LIMIT):
+        result = vote_of(copy, partner, None)
+        assert not result["two_copy"]
+        assert result["voted"][0] is None and result["effective"][0] == 6
+    result = vote_of(copy, partner, None)
+    assert result["two_copy"] and result["adopted"]
+    assert result["voted"][0] == 3 and result["effective"][0] == 3
+    assert result["no_majority"] == 1 and result["mismatches"] == 1 and result["repairs"] == 1
+
+
+def test_the_lower_vector_is_kept_by_its_own_copy():
+    copy = empty_copy()
+    copy.waiting = [Match(3, 0, True)] + [None] * 15
+    result = vote_of(copy, None, [6] + [None] * 15)
+    assert result["two_copy"] and not result["adopted"]
+    assert result["voted"][0] == 3 and result["effective"][0] == 3
+    assert result["mismatches"] == 0 and result["repairs"] == 0 and result["no_majority"] == 1
+
+
+def test_an_idle_entry_is_lower_than_a_connection():
+    copy = empty_copy()
+    copy.waiting = [Match(0, 0, True)] + [None] * 15
+    result = vote_of(copy, idle_vector(), None)
+    assert result["adopted"] and result["voted"][0] is None
+
+
+def test_the_copy_that_counted_longer_wins_over_a_lower_vector():
+    copy = empty_copy()
+    copy.waiting = [Match(9, 0, True)] + [None] * 15
+    lower = [2] + [None] * 15
+    # this copy counting, the peer not yet: this copy ranks first from now on
+    result = vote_of(copy, lower, None, flags=(1, 0, 0))
+    assert not result["adopted"] and result["voted"][0] == 9
+    result = vote_of(copy, lower, None, flags=(1, 1, 0))
+    assert not result["adopted"] and result["voted"][0] == 9
+    # seen the other way round, the peer ranks first
+    copy = empty_copy()
+    copy.waiting = [Match(2, 0, True)] + [None] * 15
+    result = vote_of(copy, [9] + [None] * 15, None, flags=(0, 1, 0))
+    assert result["adopted"] and result["voted"][0] == 9
+    result = vote_of(copy, [9] + [None] * 15, None, flags=(1, 1, 0))
+    assert result["adopted"]
+    # neither counting clears the rank
+    result = vote_of(copy, [9] + [None] * 15, None, flags=(0, 0, 0))
+    assert not result["adopted"]
+
+
+def run_two_copies(first, second, slots, flags, forced=None, requests=None):
+    """Two copies with the third missing; returns the cells configured per pair."""
+    configured = [[0] * NPORT for _ in range(NPORT)]
+    for slot in range(slots):
+        for source, output, cls in (requests or {}).get(slot, ()):
+            for copy in (first, second):
+                if flags(copy, slot):
+                    copy.add_request(source, output, cls)
+        local_first = first.run_slot((forced or {}).get(slot))
+        local_second = second.run_slot()
+        first_flag, second_flag = flags(first, slot), flags(second, slot)
+        result_first = vote_of(first, entries_of(local_second), None, (first_flag, second_flag, 0))
+        result_second = vote_of(second, None, entries_of(local_first), (second_flag, 0, first_flag))
+        assert result_first["voted"] == result_second["voted"]
+        assert result_first["effective"] == result_second["effective"]
+        for output, source in enumerate(result_first["voted"]):
+            if source is not None:
+                configured[source][output] += 1
+    first.run_slot()
+    second.run_slot()
+    return configured
+
+
+def test_two_copies_that_disagree_both_configure_every_cell():
+    first = empty_copy()
+    second = empty_copy()
+    for copy in (first, second):
+        copy.count[2][7][1] = 3
+        copy.count[5][7][1] = 3
+    configured = run_two_copies(first, second, 10, lambda copy, slot: 1, forced={1: {7: 5}})
+    assert configured[2][7] == 3 and configured[5][7] == 3
+    assert first.count == second.count
+    assert all(value == 0 for row in first.count for pair in row for value in pair)
+
+
+def test_a_copy_that_rejoins_follows_the_copy_that_counted_longer():
+    # The rejoining copy starts with zero counts and counts from slot 2 on. Its
+    # idle vector is the lower one, so without the rank the card would stall.
+    senior = empty_copy()
+    junior = empty_copy()
+    senior.count[4][1][0] = 2
+    senior.count[8][3][2] = 1
+    requests = {1: [(4, 1, 0)], 3: [(8, 3, 2), (10, 3, 1)], 4: [(4, 1, 0)]}
+
+    def counting(copy, slot):
+        return 1 if copy is senior or slot >= 2 else 0
+
+    configured = run_two_copies(senior, junior, 12, counting, requests=requests)
+    assert configured[4][1] == 4 and configured[8][3] == 2 and configured[10][3] == 1
+    assert senior.count == junior.count
 
 
 # card
