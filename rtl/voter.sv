@@ -4,7 +4,8 @@
 // been released. The vote registers the configuration word at once, queries the
 // matcher for repair classes, and once the next slot's schedule is in, hands
 // the undo and decrement operations to the banks and the pointer moves to the
-// matcher.
+// matcher. With one peer gone for four votes, the two live copies settle every
+// difference on one whole vector, chosen by counting rank and then by value.
 module voter (
   input  logic        clk,
   input  logic        rst_n,
@@ -68,6 +69,7 @@ module voter (
   logic [1:0][63:0] entry_input;
   logic [1:0][47:0] entry_class;
   logic [1:0][15:0] entry_first;
+  logic [1:0]       entry_counting;
   logic             write_ptr;
   logic             vote_ptr;
   logic [1:0]       unvoted;
@@ -88,12 +90,14 @@ module voter (
       entry_input <= '0;
       entry_class <= '0;
       entry_first <= '0;
+      entry_counting <= '0;
       write_ptr <= 1'b0;
     end else if (loc_done) begin
       entry_valid[write_ptr] <= loc_valid;
       entry_input[write_ptr] <= loc_input_masked;
       entry_class[write_ptr] <= loc_class;
       entry_first[write_ptr] <= loc_first;
+      entry_counting[write_ptr] <= counting;
       write_ptr <= !write_ptr;
     end
   end
@@ -147,6 +151,86 @@ module voter (
   assign pa_live = pa_window != 4'd0;
   assign pb_live = pb_window != 4'd0;
 
+  // Two live copies
+
+  // A peer counts as gone once it has missed four votes in a row, and after a
+  // reset both peers start out gone. The rank against a peer is set from the
+  // counting flags of the two grant frames of one slot, which both copies see
+  // alike: bit 1 means the peer has counted for longer, bit 0 this copy. The
+  // comparison of the vectors is registered, since a peer word arrives at
+  // least one cycle before the vote that takes it and the own entry settles
+  // at loc_done.
+  logic [2:0]  pa_absent;
+  logic [2:0]  pb_absent;
+  logic [1:0]  pa_rank;
+  logic [1:0]  pb_rank;
+  logic [1:0]  pa_rank_now;
+  logic [1:0]  pb_rank_now;
+  logic        pa_lower;
+  logic        pb_lower;
+  logic        own_counting;
+  logic        pair_a;
+  logic        pair_b;
+  logic        adopt_a;
+  logic        adopt_b;
+  logic [79:0] own_vector;
+  logic [79:0] pa_vector;
+  logic [79:0] pb_vector;
+
+  assign own_counting = has_own && entry_counting[vote_ptr];
+
+  always_comb begin
+    pa_rank_now = pa_rank;
+    if (own_counting != pa_word[81]) begin
+      pa_rank_now = {pa_word[81], own_counting};
+    end else if (!own_counting) begin
+      pa_rank_now = 2'b00;
+    end
+    pb_rank_now = pb_rank;
+    if (own_counting != pb_word[81]) begin
+      pb_rank_now = {pb_word[81], own_counting};
+    end else if (!own_counting) begin
+      pb_rank_now = 2'b00;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pa_absent <= 3'd4;
+      pb_absent <= 3'd4;
+      pa_rank <= 2'b00;
+      pb_rank <= 2'b00;
+    end else if (vote) begin
+      if (pa_live) begin
+        pa_absent <= 3'd0;
+        pa_rank <= pa_rank_now;
+      end else if (pa_absent != 3'd4) begin
+        pa_absent <= pa_absent + 3'd1;
+      end
+      if (pb_live) begin
+        pb_absent <= 3'd0;
+        pb_rank <= pb_rank_now;
+      end else if (pb_absent != 3'd4) begin
+        pb_absent <= pb_absent + 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pa_lower <= 1'b0;
+      pb_lower <= 1'b0;
+    end else begin
+      pa_lower <= pa_vector < own_vector;
+      pb_lower <= pb_vector < own_vector;
+    end
+  end
+
+  assign pair_a = pa_live && !pb_live && pb_absent == 3'd4;
+  assign pair_b = pb_live && !pa_live && pa_absent == 3'd4;
+  assign adopt_a = pair_a && (pa_rank_now[1] || (!pa_rank_now[0] && pa_lower));
+  assign adopt_b = pair_b && (pb_rank_now[1] || (!pb_rank_now[0] && pb_lower));
+
   // Vote
 
   logic [15:0]      queued_valid;
@@ -167,6 +251,12 @@ module voter (
   assign queued_valid = entry_valid[vote_ptr];
   assign queued_input = entry_input[vote_ptr];
 
+  for (genvar j = 0; j < 16; j++) begin : g_vector
+    assign own_vector[5*j +: 5] = own_key[j];
+    assign pa_vector[5*j +: 5] = pa_key[j];
+    assign pb_vector[5*j +: 5] = pb_key[j];
+  end
+
   always_comb begin
     for (int j = 0; j < 16; j++) begin
       logic pa_pb;
@@ -184,18 +274,27 @@ module voter (
         voted_key[j] = pa_pb ? pa_key[j] : ((own_pa || own_pb) ? own_key[j] : 5'd0);
         no_majority[j] = !pa_pb && !own_pa && !own_pb;
       end else if (pa_live) begin
-        voted_key[j] = own_pa ? own_key[j] : 5'd0;
+        voted_key[j] = adopt_a ? pa_key[j] : ((own_pa || pair_a) ? own_key[j] : 5'd0);
         no_majority[j] = !own_pa;
       end else if (pb_live) begin
-        voted_key[j] = own_pb ? own_key[j] : 5'd0;
+        voted_key[j] = adopt_b ? pb_key[j] : ((own_pb || pair_b) ? own_key[j] : 5'd0);
         no_majority[j] = !own_pb;
       end else begin
         voted_key[j] = own_key[j];
         no_majority[j] = 1'b0;
       end
 
-      // Only two agreeing peers move the copy off its own entry.
-      effective_key[j] = (pa_live && pb_live && pa_pb) ? pa_key[j] : own_key[j];
+      // Only two agreeing peers, or the partner's vector adopted, move the
+      // copy off its own entry.
+      if (pa_live && pb_live && pa_pb) begin
+        effective_key[j] = pa_key[j];
+      end else if (adopt_a) begin
+        effective_key[j] = pa_key[j];
+      end else if (adopt_b) begin
+        effective_key[j] = pb_key[j];
+      end else begin
+        effective_key[j] = own_key[j];
+      end
       mismatch[j] = voted_key[j] != own_key[j];
       differ_now[j] = effective_key[j] != own_key[j];
     end

@@ -91,6 +91,7 @@ module voter_tb;
   bit          slot_votes[MAX_SLOTS];
   int          slot_loc_at[MAX_SLOTS];
   bit          slot_counting[MAX_SLOTS];
+  bit          loc_counting[MAX_SLOTS];
   bit   [15:0] own_valid[MAX_SLOTS];
   bit   [3:0]  own_input[MAX_SLOTS][16];
   bit   [2:0]  own_class[MAX_SLOTS][16];
@@ -241,6 +242,17 @@ module voter_tb;
   int          draining_votes = 0;
   int          observed_total = 0;
 
+  // Two live copies: votes without each peer, rank against it (bit 1 the peer
+  // counted for longer, bit 0 this copy), and the counting flag of each own
+  // schedule as the voter took it at loc_done
+  int          absent_a = 4;
+  int          absent_b = 4;
+  bit   [1:0]  rank_a = 2'b00;
+  bit   [1:0]  rank_b = 2'b00;
+  bit          own_flag[MAX_SLOTS];
+  int          pair_votes = 0;
+  int          adopt_votes = 0;
+
   typedef struct {
     int        due;
     bit [81:0] word;
@@ -277,6 +289,29 @@ module voter_tb;
 
   function automatic bit [4:0] peer_key(bit [81:0] word, int j);
     return word[5*j+4] ? word[5*j +: 5] : 5'd0;
+  endfunction
+
+  function automatic bit [79:0] own_vector(int k);
+    bit [79:0] vector;
+    for (int j = 0; j < 16; j++) begin
+      vector[5*j +: 5] = own_key(k, j);
+    end
+    return vector;
+  endfunction
+
+  function automatic bit [79:0] peer_vector(bit [81:0] word);
+    bit [79:0] vector;
+    for (int j = 0; j < 16; j++) begin
+      vector[5*j +: 5] = peer_key(word, j);
+    end
+    return vector;
+  endfunction
+
+  function automatic bit [1:0] next_rank(bit [1:0] rank, bit own, bit peer);
+    if (own != peer) begin
+      return {peer, own};
+    end
+    return own ? rank : 2'b00;
   endfunction
 
   function automatic void add_op(int kind, bit [3:0] input_port, int j, bit [2:0] class_number);
@@ -366,6 +401,12 @@ module voter_tb;
   function automatic void ref_vote(int k, int sample);
     bit a_live;
     bit b_live;
+    bit [1:0] rank_a_now;
+    bit [1:0] rank_b_now;
+    bit pair_a;
+    bit pair_b;
+    bit adopt_a;
+    bit adopt_b;
     bit [79:0] voted;
     int mismatches;
     int no_majority;
@@ -375,6 +416,14 @@ module voter_tb;
 
     a_live = pa_last != NONE && pa_last_ok && sample - pa_last >= 1 && sample - pa_last <= 12;
     b_live = pb_last != NONE && pb_last_ok && sample - pb_last >= 1 && sample - pb_last <= 12;
+    rank_a_now = next_rank(rank_a, own_flag[k], pa_last_word[81]);
+    rank_b_now = next_rank(rank_b, own_flag[k], pb_last_word[81]);
+    pair_a = a_live && !b_live && absent_b >= 4;
+    pair_b = b_live && !a_live && absent_a >= 4;
+    adopt_a = pair_a && (rank_a_now[1] || (!rank_a_now[0] && peer_vector(pa_last_word) < own_vector(k)));
+    adopt_b = pair_b && (rank_b_now[1] || (!rank_b_now[0] && peer_vector(pb_last_word) < own_vector(k)));
+    pair_votes += int'(pair_a || pair_b);
+    adopt_votes += int'(adopt_a || adopt_b);
     mismatches = 0;
     no_majority = 0;
     repairs = 0;
@@ -399,11 +448,23 @@ module voter_tb;
         end
       end else if (a_live || b_live) begin
         if (own != (a_live ? a : b)) begin
-          result = 5'd0;
           no_majority++;
+          if (adopt_a || adopt_b) begin
+            result = a_live ? a : b;
+          end else if (!pair_a && !pair_b) begin
+            result = 5'd0;
+          end
         end
       end
-      effective = (a_live && b_live && a == b) ? a : own;
+      if (a_live && b_live && a == b) begin
+        effective = a;
+      end else if (adopt_a) begin
+        effective = a;
+      end else if (adopt_b) begin
+        effective = b;
+      end else begin
+        effective = own;
+      end
       voted[5*j +: 5] = result;
       mismatches += int'(result != own);
       repairs += int'(effective != own);
@@ -418,6 +479,19 @@ module voter_tb;
     cfg.a_valid = a_live;
     cfg.b_valid = b_live;
     cfg_queue.push_back(cfg);
+
+    if (a_live) begin
+      absent_a = 0;
+      rank_a = rank_a_now;
+    end else if (absent_a < 4) begin
+      absent_a++;
+    end
+    if (b_live) begin
+      absent_b = 0;
+      rank_b = rank_b_now;
+    end else if (absent_b < 4) begin
+      absent_b++;
+    end
 
     events.due = sample + 2;
     events.mismatch = 5'(mismatches);
@@ -588,11 +662,13 @@ module voter_tb;
   // that samples it.
   task automatic drive_slots(int count, int stop_at);
     int  loc_at[MAX_SLOTS];
+    int  loc_slot;
     bit  finished;
 
     for (int k = 0; k <= count; k++) begin
       loc_at[k] = slot_loc_at[k];
     end
+    loc_slot = NONE;
     finished = 1'b0;
     while (stop_at == NONE ? !finished : cycle < stop_at) begin
       int next;
@@ -608,6 +684,7 @@ module voter_tb;
       loc_input = {32'($urandom), 32'($urandom)};
       loc_class = {16'($urandom), 32'($urandom)};
       loc_first = 16'($urandom);
+      loc_slot = NONE;
       finished = 1'b1;
 
       for (int k = 0; k <= count; k++) begin
@@ -623,6 +700,7 @@ module voter_tb;
         end
         if (loc_at[k] == next) begin
           loc_done = 1'b1;
+          loc_slot = k;
           loc_valid = own_valid[k];
           loc_first = own_first[k];
           for (int j = 0; j < 16; j++) begin
@@ -660,6 +738,15 @@ module voter_tb;
           finished = 1'b0;
         end
       end
+
+      // The voter takes the own counting flag at loc_done. A vote in the same
+      // cycle drives its own value, and the reference keeps what was driven.
+      if (loc_slot != NONE) begin
+        if (!vote) begin
+          counting = loc_counting[loc_slot];
+        end
+        own_flag[loc_slot] = counting;
+      end
       goto(next);
     end
   endtask
@@ -683,6 +770,10 @@ module voter_tb;
     move_queue.delete();
     status_updates.delete();
     track = 1'b0;
+    absent_a = 4;
+    absent_b = 4;
+    rank_a = 2'b00;
+    rank_b = 2'b00;
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++) begin
         for (int c = 0; c < 8; c++) begin
@@ -700,6 +791,8 @@ module voter_tb;
       slot_votes[k] = 1'b1;
       slot_loc_at[k] = NONE;
       slot_counting[k] = 1'b0;
+      loc_counting[k] = 1'b0;
+      own_flag[k] = 1'b0;
       pa_offset[k] = NONE;
       pb_offset[k] = NONE;
       pa_good[k] = 1'b1;
@@ -797,6 +890,17 @@ module voter_tb;
     pb_frame[k] = pa_frame[k];
   endfunction
 
+  // Peer A alone, with peer B gone. Output 15 decides which vector is lower,
+  // because an idle entry is lower than any connection: where a_lower is set
+  // the own entry is a connection and A's is idle, otherwise the reverse.
+  function automatic void partner_only(int k, bit a_lower, bit [15:0] changed, bit [1:0] flags);
+    own_valid[k][15] = a_lower;
+    pa_offset[k] = $urandom_range(12, 1);
+    pb_offset[k] = NONE;
+    pa_frame[k] = peer_from(k, changed & 16'h7fff, flags);
+    pa_frame[k][5*15 +: 5] = a_lower ? 5'd0 : {1'b1, own_input[k][15]};
+  endfunction
+
   // Slot 0 loses output 5 to input 9, slot 1 matches (9, 5) at class 3 and
   // vote 1 confirms it, with counts tracked from class3_cells at class 3 and
   // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
@@ -835,6 +939,8 @@ module voter_tb;
     waiting_ops = 0;
     marked_agree = 0;
     draining_votes = 0;
+    pair_votes = 0;
+    adopt_votes = 0;
     reset_all();
   endtask
 
@@ -919,6 +1025,63 @@ module voter_tb;
     end
     random_schedule(4, 80);
     run_slots(4, 32);
+
+    // Two live copies, lower vector
+    // Peer B has been gone since the reset. The vector of peer A is the lower
+    // one at votes 0 and 2, and both copies take it there. At votes 1 and 3 the
+    // own vector is lower and stays, so the output is not idle.
+    start_test("two copies, lower vector");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      partner_only(k, !k[0], 16'h0211 << k, 2'b01);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(pair_votes == 4 && adopt_votes == 2 && undo_ops > 0, "two-copy votes not exercised");
+
+    // Two live copies after four votes
+    // Both peers agree at vote 0. Peer B is missing from vote 1 on, so votes 1
+    // to 4 leave differing outputs idle and keep the own entries, and votes 5
+    // and 6 take the lower vector of peer A.
+    start_test("two copies after four votes");
+    fill_status(50);
+    for (int k = 0; k < 7; k++) begin
+      random_schedule(k, 80);
+      partner_only(k, 1'b1, 16'h0404, 2'b01);
+    end
+    both_peers(0, 16'h0000, 16'h0000);
+    random_schedule(7, 80);
+    run_slots(7, 32);
+    check(pair_votes == 2 && adopt_votes == 2, "fifth vote without peer B not exercised");
+
+    // Two live copies, own copy counted longer
+    // The own schedule of slot 0 was made while counting and peer A's was not,
+    // so the own vector wins every vote after it, although A's is lower.
+    start_test("two copies, own counted longer");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      loc_counting[k] = 1'b1;
+      partner_only(k, 1'b1, 16'h0120, k == 0 ? 2'b01 : 2'b11);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(pair_votes == 4 && adopt_votes == 0 && undo_ops == 0, "rank of the own copy not exercised");
+
+    // Two live copies, peer counted longer
+    // Peer A counts from the start and this copy from slot 2, so A's vector
+    // wins every vote, although the own vector is lower.
+    start_test("two copies, peer counted longer");
+    fill_status(50);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 80);
+      loc_counting[k] = k >= 2;
+      partner_only(k, 1'b0, 16'h1002, 2'b11);
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(pair_votes == 4 && adopt_votes == 4 && undo_ops > 0, "rank of the peer not exercised");
 
     // Vote window edges
     // A done 12 cycles before the vote counts. One 13 cycles before, or in the
@@ -1050,6 +1213,7 @@ module voter_tb;
         slot_start[k] = base;
         base += $urandom_range(45, 31);
         slot_counting[k] = $urandom_range(1, 0) == 1;
+        loc_counting[k] = $urandom_range(1, 0) == 1;
         both_peers(k, $urandom_range(3, 0) == 0 ? 16'($urandom) & 16'($urandom) : 16'h0, $urandom_range(3, 0) == 0 ? 16'($urandom) & 16'($urandom) : 16'h0);
         if ($urandom_range(7, 0) == 0) begin
           pb_frame[k] = pa_frame[k];
@@ -1062,6 +1226,9 @@ module voter_tb;
         end
         pa_frame[k][81:80] = 2'($urandom);
         pb_frame[k][81:80] = 2'($urandom);
+        if (round[0] && k >= 6 && k < 16) begin
+          pb_offset[k] = NONE;
+        end
       end
       random_schedule(24, 80);
       slot_start[24] = base;
