@@ -1236,6 +1236,8 @@ module card_tb;
     expect_queues_zero(name, pool);
   endtask
 
+  `include "card_s4.svh"
+
   // sequence
   function automatic void random_phases(ref longint phase [COPIES], ref longint release_delay [COPIES]);
     for (int k = 0; k < COPIES; k++) begin
@@ -1252,7 +1254,7 @@ module card_tb;
     longint phase [COPIES];
     longint release_delay [COPIES];
 
-    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8";
+    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,s4";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("spacing=%d", fixed_spacing)) fixed_spacing = 0;
     long_form = $test$plusargs("long");
@@ -1304,6 +1306,15 @@ module card_tb;
         random_phases(phase, release_delay);
         run_r8(n, phase, release_delay);
       end
+    end
+
+    if (has_test(tests, "s4")) begin
+      phase = '{0, 3000, 5500};
+      release_delay = '{0, 0, 0};
+      run_s4_tie("S4.1", 1'b1, phase, release_delay);
+      run_s4_tie("S4.2", 1'b0, phase, release_delay);
+      release_delay = '{0, CLK_PERIOD, 2 * CLK_PERIOD};
+      run_s4_rejoin("S4.3", phase, release_delay);
     end
 
     finish_run();
