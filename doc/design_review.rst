@@ -180,11 +180,12 @@ Each has its directed test, assertion or timing check below.
        keep their decrements and drive the output idle, so both drain queues
        without sending cells.
      - serious
-     - Not built yet. The rule is in the plan: after 4 votes without the
-       third copy, both adopt one whole vector where they differ, that of the
-       copy that has counted for longer, else the numerically lower one.
-     - planned: card test with one copy held in reset and a forced
-       disagreement
+     - Built. Once a peer has missed 4 votes in a row, the two live copies
+       adopt one whole vector where they differ: that of the copy ranked first
+       by the counting flags of the two grant frames of a slot, else the
+       numerically lower one. The frame is unchanged.
+     - voter unit bench (lower vector, fifth vote, own and peer ranked
+       first); card test S4.1 to S4.3 (run K4); model tests
    * - S5
      - A repair that charged its voted decrement to the class of a waiting
        decrement could leave one copy a cell over in another class for good.
@@ -199,6 +200,21 @@ Weaknesses found since
 ----------------------
 
 These are open and listed here until a test or a fix covers them.
+
+* The two-copy rule assumes that both live copies see the same frames. If the
+  third copy's frames reach one live copy and not the other, one votes among
+  three and the other by the two-copy rule, and for a slot they can take
+  different entries. A CRC error on the one slot whose two grant frames first
+  differ in the counting flag leaves the rank set in one copy and clear in the
+  other. Neither case is tested.
+* Copies released from reset one cycle apart can start counting one slot
+  apart. In the card test (phases 0 and 3000 ps, releases 0 and one ``clk``
+  period apart, copy 2 in reset) copy 0 sent its first grant frame one slot
+  before copy 1, voted alone, fixed its start one slot earlier and showed
+  counting started one slot earlier. The requests of that slot are then
+  counted by copy 0 only. The two-copy rule ranks copy 0 first in that case,
+  which is right, but the start-up rule of finding R7 does not give one start
+  slot there. Not diagnosed further.
 
 * The voter reads a marked entry's repair class a fixed number of cycles after
   its undo was handed to the bank. A bank gives requests priority over queued

@@ -135,6 +135,15 @@ design plan. Per output, a mismatch is counted when the voted entry differs
 from the own entry, and a no-majority event when there is no majority. A vote
 with no valid peer sets the no-peer alarm and is sent with flag 1 set.
 
+The two-copy rule of the design plan is in force at a vote that takes the
+frame of one peer alone, when the other peer's frame was also missing at the
+4 votes before it. Every output where the own entry and that peer's entry
+differ is then configured from the adopted vector, where it would otherwise be
+idle, and counts as a no-majority event on both copies. The copy whose vector
+lost also counts a mismatch and a repair at that output. The rule raises no
+alarm of its own. The missing peer shows in ``PEER_A_MISSING`` or
+``PEER_B_MISSING`` and in ``STATUS``.
+
 The latency from the request clock edge that takes a mark to the first beat of
 that slot's configuration frame at the pins is at most 64 core cycles (63 at
 worst phases by the plan's table).
@@ -292,6 +301,11 @@ BIST started while traffic runs                             ignored unless ``CTR
                                                             after it
 a mark and a request in the same request cycle              the request belongs to the slot that the mark closes
 a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
+two live copies that differ at one output, rule in force    both configure the entry of the adopted vector, and the
+                                                            copy that lost repairs to it
+a copy that rejoins a card of two copies                    both follow the copy that kept running, which ranks
+                                                            first, and the rejoining copy catches up as the queues
+                                                            drain
 =========================================================== =========================================================
 
 Further rules
@@ -326,6 +340,14 @@ Vote
   their outputs' grant pointers, and the accept pointer takes the move of the
   lower-numbered output.
 * ``MISMATCHES``, ``NO_MAJORITY`` and ``REPAIRS`` count at the vote itself.
+* After a reset of the scheduler core both peers count as missing for 4
+  votes, so the two-copy rule is in force from the first vote that takes the
+  frame of one peer alone.
+* The rank against a peer is updated only at votes that take that peer's
+  frame, from flag 1 of the own grant frame of the voted slot and of the
+  peer's. A missing frame or one with a bad CRC leaves the rank as it was.
+* Vectors are compared as ``W[79:0]``, unsigned. A copy that sent an idle
+  entry with an input other than 0 would still be compared with input 0.
 
 Counter banks
 

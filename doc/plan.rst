@@ -74,16 +74,18 @@ the two peer entries that are valid for this slot:
 * Three valid vectors: the output takes any value held by two. If all three
   differ, the output is idle and a no-majority event is counted.
 * Two valid vectors: the output takes their common value. If they differ, the
-  output is idle and a no-majority event is counted.
+  output is idle and a no-majority event is counted, unless the two-copy rule
+  below applies.
 * Only the own vector: the chip drives its own schedule and raises the alarm.
 
 The entry that the copy's own state follows, the effective entry, is the
 common peer entry when both peer vectors are valid and agree with each other,
-and the own entry otherwise. A copy therefore undoes a local match only when
-both peers agree against it. With one valid peer that differs, the output is
-idle for that slot and the copy keeps its local decrement, so the three
-configuration buses can differ for one slot, which the no-majority counter
-records.
+the partner's entry where the two-copy rule adopts the partner's vector, and
+the own entry otherwise. A copy therefore undoes a local match only when both
+peers agree against it, or when it loses under the two-copy rule. With one
+valid peer that differs and the rule not in force, the output is idle for that
+slot and the copy keeps its local decrement, so the three configuration buses
+can differ for one slot, which the no-majority counter records.
 
 For each output where the effective entry equals the own entry, the copy
 changes no count (apart from a marked decrement, below), and moves its own
@@ -108,18 +110,6 @@ accept, and a copy that missed a request is short on that queue, not over, and
 catches up as the queue drains. Copies that agree with the vote change nothing
 at the vote, so they stay in lockstep.
 
-Two live copies. When one copy has been out of service for several slots, the
-two that remain cannot outvote each other, and by the rules above each keeps
-its own decrement while the output stays idle, so a disagreement drains both
-copies' queues without sending cells. The rule for this case is that once a
-peer's frames have been missing for 4 consecutive votes, the two remaining
-copies adopt one whole vector wherever they differ: that of the copy that has
-counted for longer (flag 1 of the grant frame, then the longer count of slots
-since start-up), else the numerically lower of the two 80-bit vectors, which
-both copies see alike. Counts and pointers are repaired to it as for an
-effective entry. This rule is not built yet; the RTL
-keeps its own entry in that case.
-
 Everything that slot n's vote changes, counts and pointers alike, takes effect
 at a point fixed in the request stream: after slot n+1's fourth iteration has
 finished (or at the vote, if that is later), and before slot n+2's snapshot,
@@ -127,6 +117,54 @@ whose drain waits for them. Every copy therefore sees the updates first in
 slot n+2, whatever the spacing of the marks. Applying them at the vote would
 not be enough, because with marks 33 request cycles apart one copy can receive
 the vote just before an iteration of slot n+1 and another just after it.
+
+Two live copies
+~~~~~~~~~~~~~~~
+
+With one copy out of service, the two that remain cannot outvote each other.
+Under the rules above each would keep its own decrement where they differ while
+the output stays idle, so a disagreement would drain both copies' queues
+without sending cells. Once a peer has missed 4 votes in a row, the two live
+copies therefore settle every difference on one whole vector. The rule is in
+force at a vote where the frame of one peer (the partner) is valid and the
+other peer's frame was missing at this vote and at the 4 votes before it. The
+copies adopt the vector of the copy that has counted for longer, and where
+neither has, the numerically lower of the two 80-bit vectors (``W[79:0]`` read
+as an unsigned number, idle entries as 0). Both copies hold the same two
+vectors, so they choose alike. At every output where the two differ, the
+voted entry and the effective entry are those of the adopted vector, and the
+copy whose vector lost repairs its counts and pointers as for any effective
+entry. Both copies count a no-majority event at each such output, and the
+copy that lost counts the mismatch and the repair.
+
+The frames carry no count of slots, and the 90-bit frame has no spare bit. We
+rank the copies from flag 1 of the grant frame (counting has started), which
+both copies see in the two grant frames of every slot. Each copy keeps a rank
+against each peer and updates it at every vote in which that peer's frame
+takes part. If exactly one of the two frames of the slot shows counting
+started, that copy ranks first from then on. If neither does, the rank is
+cleared, and if both do, it is kept. A copy that rejoins a running card sends
+at least two frames without the flag before it counts (slots k and k+1 of its
+start-up), so both copies rank the one that kept running first. Copies that
+started counting in the same slot have no rank, and the lower vector decides.
+This costs a rank of 2 bits and a count of missed votes of 3 bits per peer in
+the voter, and the frame, its CRC and the slot timing stay as they were. A
+counter of slots since start-up would need a field in the frame, which has no
+room for it.
+
+After a reset of the scheduler core both peers count as missing for 4 votes
+and the rank is clear. A copy that rejoins a card of two then applies the rule
+from its first vote, as its partner already does.
+
+An example: copies 0 and 1 started counting in the same slot, and copy 2 is
+held in reset. In slot n both connect output 5, copy 0 to input 9 and copy 1
+to input 2, and the vectors agree elsewhere. Copy 1's entry (valid, input 2)
+is the lower one, so both configure input 2 on output 5. Copy 0 undoes its
+decrement of (9, 5), decrements (2, 5) and moves its pointers as for a
+first-iteration accept of (2, 5), while copy 1 changes nothing. Both count one
+no-majority event, and copy 0 counts one mismatch and one repair. Had copy 1
+rejoined the card after copy 0, copy 0 would rank first and both would
+configure input 9.
 
 Start-up
 ~~~~~~~~

@@ -102,7 +102,6 @@ Open, both:
 - Mutants: 22 of 30 caught over all modules at the chip (bar 26).
 - Size: the design is about 1.85 times the planned 32,000 cells even at the
   smallest accepted class count (runs/sizing.rst).
-- The two-live-copies rule of the design review (S4) is not built.
 - Weaknesses listed in doc/design_review.rst.
 
 ## Tools
