@@ -156,18 +156,19 @@ module voter (
   // A peer counts as gone once it has missed four votes in a row, and after a
   // reset both peers start out gone. The rank against a peer is set from the
   // counting flags of the two grant frames of one slot, which both copies see
-  // alike: bit 1 means the peer has counted for longer, bit 0 this copy. The
-  // comparison of the vectors is registered, since a peer word arrives at
-  // least one cycle before the vote that takes it and the own entry settles
-  // at loc_done.
+  // alike: bit 1 means the peer has counted for longer, bit 0 this copy. Only
+  // the peer with the latest good frame can be the partner, so one comparison
+  // serves both. It is registered, since a peer word arrives at least one
+  // cycle before the vote that takes it and the own entry settles at loc_done.
   logic [2:0]  pa_absent;
   logic [2:0]  pb_absent;
   logic [1:0]  pa_rank;
   logic [1:0]  pb_rank;
   logic [1:0]  pa_rank_now;
   logic [1:0]  pb_rank_now;
-  logic        pa_lower;
-  logic        pb_lower;
+  logic        partner_b;
+  logic        partner_b_next;
+  logic        partner_lower;
   logic        own_counting;
   logic        pair_a;
   logic        pair_b;
@@ -176,6 +177,7 @@ module voter (
   logic [79:0] own_vector;
   logic [79:0] pa_vector;
   logic [79:0] pb_vector;
+  logic [79:0] partner_vector;
 
   assign own_counting = has_own && entry_counting[vote_ptr];
 
@@ -216,20 +218,23 @@ module voter (
     end
   end
 
+  assign partner_b_next = (pa_done && pa_ok) ? 1'b0 : ((pb_done && pb_ok) ? 1'b1 : partner_b);
+  assign partner_vector = partner_b_next ? pb_vector : pa_vector;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pa_lower <= 1'b0;
-      pb_lower <= 1'b0;
+      partner_b <= 1'b0;
+      partner_lower <= 1'b0;
     end else begin
-      pa_lower <= pa_vector < own_vector;
-      pb_lower <= pb_vector < own_vector;
+      partner_b <= partner_b_next;
+      partner_lower <= partner_vector < own_vector;
     end
   end
 
   assign pair_a = pa_live && !pb_live && pb_absent == 3'd4;
   assign pair_b = pb_live && !pa_live && pa_absent == 3'd4;
-  assign adopt_a = pair_a && (pa_rank_now[1] || (!pa_rank_now[0] && pa_lower));
-  assign adopt_b = pair_b && (pb_rank_now[1] || (!pb_rank_now[0] && pb_lower));
+  assign adopt_a = pair_a && (pa_rank_now[1] || (!pa_rank_now[0] && partner_lower));
+  assign adopt_b = pair_b && (pb_rank_now[1] || (!pb_rank_now[0] && partner_lower));
 
   // Vote
 
@@ -262,6 +267,9 @@ module voter (
       logic pa_pb;
       logic own_pa;
       logic own_pb;
+      logic own_idle;
+      logic take_pa;
+      logic take_pb;
 
       own_key[j] = {queued_valid[j] && has_own, has_own ? queued_input[4*j +: 4] : 4'd0};
       pa_key[j] = {pa_word[5*j+4], pa_word[5*j+4] ? pa_word[5*j +: 4] : 4'd0};
@@ -270,33 +278,33 @@ module voter (
       own_pa = own_key[j] == pa_key[j];
       own_pb = own_key[j] == pb_key[j];
 
+      // Mismatch and difference come from the three compares above, not
+      // from compares of the selected keys, to keep the cones small.
+      own_idle = !own_key[j][4];
       if (pa_live && pb_live) begin
         voted_key[j] = pa_pb ? pa_key[j] : ((own_pa || own_pb) ? own_key[j] : 5'd0);
+        mismatch[j] = pa_pb ? !own_pa : (!own_pa && !own_pb && !own_idle);
         no_majority[j] = !pa_pb && !own_pa && !own_pb;
       end else if (pa_live) begin
         voted_key[j] = adopt_a ? pa_key[j] : ((own_pa || pair_a) ? own_key[j] : 5'd0);
+        mismatch[j] = adopt_a ? !own_pa : (!own_pa && !pair_a && !own_idle);
         no_majority[j] = !own_pa;
       end else if (pb_live) begin
         voted_key[j] = adopt_b ? pb_key[j] : ((own_pb || pair_b) ? own_key[j] : 5'd0);
+        mismatch[j] = adopt_b ? !own_pb : (!own_pb && !pair_b && !own_idle);
         no_majority[j] = !own_pb;
       end else begin
         voted_key[j] = own_key[j];
+        mismatch[j] = 1'b0;
         no_majority[j] = 1'b0;
       end
 
       // Only two agreeing peers, or the partner's vector adopted, move the
       // copy off its own entry.
-      if (pa_live && pb_live && pa_pb) begin
-        effective_key[j] = pa_key[j];
-      end else if (adopt_a) begin
-        effective_key[j] = pa_key[j];
-      end else if (adopt_b) begin
-        effective_key[j] = pb_key[j];
-      end else begin
-        effective_key[j] = own_key[j];
-      end
-      mismatch[j] = voted_key[j] != own_key[j];
-      differ_now[j] = effective_key[j] != own_key[j];
+      take_pa = (pa_live && pb_live && pa_pb) || adopt_a;
+      take_pb = adopt_b;
+      effective_key[j] = take_pa ? pa_key[j] : (take_pb ? pb_key[j] : own_key[j]);
+      differ_now[j] = (take_pa && !own_pa) || (take_pb && !own_pb);
     end
   end
 

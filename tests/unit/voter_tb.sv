@@ -983,10 +983,13 @@ module voter_tb;
 
     // Split views
     // One valid peer that differs gives an idle output, and the own decrement
-    // stays.
+    // stays. Both peers take part in vote 0, since after a reset both count as
+    // gone and the two-copy rule would apply.
     start_test("split views");
     fill_status(50);
-    for (int k = 0; k < 4; k++) begin
+    random_schedule(0, 80);
+    both_peers(0, 16'h0000, 16'h0000);
+    for (int k = 1; k < 5; k++) begin
       random_schedule(k, 80);
       both_peers(k, 16'h00f0, 16'h00f0);
       if (k[0]) begin
@@ -995,8 +998,8 @@ module voter_tb;
         pa_offset[k] = NONE;
       end
     end
-    random_schedule(4, 80);
-    run_slots(4, 32);
+    random_schedule(5, 80);
+    run_slots(5, 32);
     check(undo_ops == 0 && floor_ops == 0, "split view caused a repair");
 
     // No valid peer
