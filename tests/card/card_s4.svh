@@ -9,6 +9,8 @@
   localparam int SWAP_LOW = 2;
   localparam int SWAP_HIGH = 9;
 
+  longint live_released = 0;
+
   task automatic live_start(string name, longint phase [COPIES], longint release_delay [COPIES],
                             output bit ok);
     pending.delete();
@@ -29,6 +31,7 @@
         rst_n[1] = 1'b1;
       end
     join
+    live_released = $time;
 
     ok = 0;
     for (int slot = 0; slot < 40 && !ok; slot++) begin
@@ -120,12 +123,14 @@
     return differences;
   endfunction
 
-  // start of the first grant frame of copy k that shows counting started
+  // Start of the first good grant frame of copy k after the release that shows
+  // counting started. A frame cut by the reset completes in the monitor with
+  // a bad CRC and its old start time, so it is skipped.
   function automatic longint counting_since(int k);
     for (int index = 0; index < frame_total(1'b0, k); index++) begin
       frame_t f;
       f = frame_at(1'b0, k, index);
-      if (f.word[81]) return f.start;
+      if (f.crc_ok && f.start > live_released && f.word[81]) return f.start;
     end
     return -1;
   endfunction
