@@ -208,13 +208,13 @@ These are open and listed here until a test or a fix covers them.
   differ in the counting flag leaves the rank set in one copy and clear in the
   other. Neither case is tested.
 * Copies released from reset one cycle apart can start counting one slot
-  apart. In the card test (phases 0 and 3000 ps, releases 0 and one ``clk``
-  period apart, copy 2 in reset) copy 0 sent its first grant frame one slot
-  before copy 1, voted alone, fixed its start one slot earlier and showed
-  counting started one slot earlier. The requests of that slot are then
-  counted by copy 0 only. The two-copy rule ranks copy 0 first in that case,
-  which is right, but the start-up rule of finding R7 does not give one start
-  slot there. Not diagnosed further.
+  apart. In a draft of the card test's S4.1 (phases 0 and 3000 ps, releases
+  0 and one ``clk`` period apart, copy 2 in reset, record of run K4) copy 0
+  sent its first grant frame one slot before copy 1, voted alone, fixed its
+  start one slot earlier and showed counting started one slot earlier. The
+  requests of that slot are then counted by copy 0 only. The two-copy rule
+  ranks copy 0 first in that case, which is right, but the start-up rule of
+  finding R7 does not give one start slot there. Not diagnosed further.
 
 * The voter reads a marked entry's repair class a fixed number of cycles after
   its undo was handed to the bank. A bank gives requests priority over queued
