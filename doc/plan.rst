@@ -147,10 +147,11 @@ cleared, and if both do, it is kept. A copy that rejoins a running card sends
 at least two frames without the flag before it counts (slots k and k+1 of its
 start-up), so both copies rank the one that kept running first. Copies that
 started counting in the same slot have no rank, and the lower vector decides.
-This costs a rank of 2 bits and a count of missed votes of 3 bits per peer in
-the voter, and the frame, its CRC and the slot timing stay as they were. A
-counter of slots since start-up would need a field in the frame, which has no
-room for it.
+The voter needs a rank of 2 bits and a count of missed votes of 3 bits for
+each peer, the counting flag with each buffered schedule and one registered
+comparison of the vectors. The frame, its CRC and the slot timing stay as they
+were. A count of slots since start-up would need a field in the frame, which
+has no room for it.
 
 After a reset of the scheduler core both peers count as missing for 4 votes
 and the rank is clear. A copy that rejoins a card of two then applies the rule
