@@ -85,8 +85,9 @@ if {$level ni {katun_match katun_chip}} {
   error "scan_stitch: no chain plan for the top $level"
 }
 
-# Chain ends: the ports at the matcher, the pa_data pads and the matcher's
-# scan inputs at the chip
+# Chain ends: the ports at the matcher. At the chip the pa_data pads drive the
+# matcher's scan inputs as in the RTL, and the top's flops follow the matcher's
+# scan outputs up to the gnt_data test muxes.
 set match_inst NULL
 if {$level eq "katun_chip"} {
   foreach inst [$block getInsts] {
@@ -118,23 +119,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     set start_xy [scan_center [[lindex [$in_port getBPins] 0] getBBox]]
     set end_xy [scan_center [[lindex [$out_port getBPins] 0] getBBox]]
-    set chain_end($chain) $out_port
+    set chain_end($chain) [list $out_port]
   } else {
-    set match_pin [$match_inst findITerm "scan_in\[$chain\]"]
+    set match_pin [$match_inst findITerm "scan_out\[$chain\]"]
     if {$match_pin eq "NULL"} {
-      error "scan_stitch: katun_match has no pin scan_in\[$chain\]"
+      error "scan_stitch: katun_match has no pin scan_out\[$chain\]"
     }
     set start_net [$match_pin getNet]
     if {$start_net eq "NULL"} {
-      error "scan_stitch: scan_in\[$chain\] of the matcher is not connected"
+      error "scan_stitch: scan_out\[$chain\] of the matcher is not connected"
     }
-    set driver [$start_net getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "scan_stitch: nothing drives [$start_net getName]"
+    set ends {}
+    foreach iterm [$start_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend ends $iterm
+      }
     }
-    set start_xy [scan_center [$driver getBBox]]
-    set end_xy [scan_center [$match_pin getBBox]]
-    set chain_end($chain) $match_pin
+    if {[llength $ends] == 0 || [llength [$start_net getBTerms]] > 0} {
+      error "scan_stitch: [$start_net getName] has [llength $ends] loads and [llength [$start_net getBTerms]] ports"
+    }
+    set start_xy [scan_center [$match_pin getBBox]]
+    set end_xy [scan_center [[lindex $ends 0] getBBox]]
+    set chain_end($chain) $ends
   }
   set chain_start($chain) $start_net
   set start_x($chain) [lindex $start_xy 0]
@@ -287,15 +293,17 @@ for {set rank 0} {$rank < $chains} {incr rank} {
     set previous $domain
   }
 
-  set end $chain_end($chain)
-  set old [$end getNet]
-  if {$old ne "NULL"} {
-    $end disconnect
-    if {$level eq "katun_match"} {
-      lappend old_nets [$old getName]
+  foreach end $chain_end($chain) {
+    set old [$end getNet]
+    if {$old ne "NULL"} {
+      $end disconnect
+      if {$level eq "katun_match"} {
+        lappend old_nets [$old getName]
+      }
     }
+    $end connect $net
   }
-  $end connect $net
+  set last($chain) [lindex $path end]
   set length($chain) [llength $path]
   incr stitched [llength $path]
 }
@@ -338,7 +346,21 @@ foreach inst $flops {
   }
 }
 for {set chain 0} {$chain < $chains} {incr chain} {
+  if {[info exists follower($last($chain))]} {
+    error "scan_stitch: chain $chain ends on the first synchronizer stage [$last($chain) getName]"
+  }
   puts "Scan chain $chain: $length($chain) flops from [$chain_start($chain) getName]"
+}
+
+# The matcher's scan inputs stay on the pads' nets, which no scan flop drives
+if {$level eq "katun_chip"} {
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set net [[$match_inst findITerm "scan_in\[$chain\]"] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || [string match sg13g2_sdf* [[[$driver getInst] getMaster] getName]]} {
+      error "scan_stitch: scan_in\[$chain\] of the matcher is not on its pad's net"
+    }
+  }
 }
 puts "Scan flops stitched: $stitched on $chains chains, [llength $domains] clock domains,\
   $crossings domain changes, [array size follower] synchronizers kept in order, $removed cells removed"

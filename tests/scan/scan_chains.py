@@ -96,6 +96,11 @@ class Netlist:
         return f"\\{name} "
 
     def pin_net(self, inst, pin):
+        bit = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+        if bit and bit.group(1) in self.instances[inst][1]:
+            nets = self.instances[inst][1][bit.group(1)]
+            index = len(nets) - 1 - int(bit.group(2))
+            return self.find(nets[index]) if 0 <= index < len(nets) else None
         nets = self.instances[inst][1].get(pin)
         return self.find(nets[0]) if nets else None
 
@@ -167,16 +172,31 @@ def chip_chains(netlist):
     matcher = matchers[0]
     lengths = []
     for k in range(CHAINS):
-        pad = f"u_pad_pa_data_{k}"
-        if pad not in netlist.instances:
-            raise ValueError(f"no pad {pad}")
+        for pad in (f"u_pad_pa_data_{k}", f"u_pad_gnt_data_{k}"):
+            if pad not in netlist.instances:
+                raise ValueError(f"no pad {pad}")
 
+        # The pad drives the matcher's scan input directly, as in the RTL
+        into = [pin for inst, pin in netlist.chain_loads(netlist.pin_net(f"u_pad_pa_data_{k}", "p2c"))
+                if inst == matcher]
+        if into != [f"scan_in[{k}]"]:
+            raise ValueError(f"pad pa_data[{k}] reaches the matcher at {into}")
+
+        # The top's flops follow the matcher, up to the test mux of the gnt_data pad
         def is_end(net, loads, k=k):
-            into = [pin for inst, pin in loads if inst == matcher and pin.startswith("scan_in")]
-            if into and into != [f"scan_in[{k}]"]:
-                raise ValueError(f"chain {k} enters the matcher at {into}")
-            return bool(into)
-        lengths.append(len(netlist.trace(netlist.pin_net(pad, "p2c"), is_end)))
+            if any(pin == "SCD" for _, pin in loads):
+                return False
+            pads = set()
+            for inst, pin in loads:
+                cell, pins = netlist.instances[inst]
+                for output in ("X", "Y"):
+                    if output in pins:
+                        pads.update(load for load, _ in netlist.chain_loads(netlist.pin_net(inst, output))
+                                    if load.startswith("u_pad_gnt_data_"))
+            if pads != {f"u_pad_gnt_data_{k}"}:
+                raise ValueError(f"chain {k} ends on {sorted(pads) or 'no gnt_data pad'}")
+            return True
+        lengths.append(len(netlist.trace(netlist.pin_net(matcher, f"scan_out[{k}]"), is_end)))
     return lengths
 
 
@@ -189,7 +209,11 @@ def counted(netlist, lengths):
 
 def add_fault(netlist, kind, out):
     """A copy of the netlist with one chain broken in the middle of chain 0."""
-    start = "scan_in[0]" if netlist.top == "katun_match" else netlist.pin_net("u_pad_pa_data_0", "p2c")
+    if netlist.top == "katun_match":
+        start = "scan_in[0]"
+    else:
+        matcher = next(name for name, (cell, _) in netlist.instances.items() if cell == "katun_match")
+        start = netlist.pin_net(matcher, "scan_out[0]")
     path = netlist.trace(start, lambda net, loads: not any(pin == "SCD" for _, pin in loads))
     victim = path[len(path) // 2]
     first, last = netlist.spans[victim]
