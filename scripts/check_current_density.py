@@ -8,6 +8,7 @@ two layers is a via array, and a row on one layer a piece of a strap or rail.
 
 import argparse
 import csv
+import math
 import re
 import sys
 from collections import defaultdict
@@ -16,6 +17,7 @@ from pathlib import Path
 import odb
 
 BUCKET_UM = 20.0
+SLANT_STEP_UM = 0.5
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location", "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 
 
@@ -74,13 +76,19 @@ class Grid:
         self.net = net.getName()
         self.wires = defaultdict(list)
         self.vias = defaultdict(list)
-        self.cells = defaultdict(list)
+        self.pins = defaultdict(list)
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if inst.getMaster().getType().startswith("CORE"):
-                box = inst.getBBox()
-                for key in buckets((box.xMin(), box.yMin(), box.xMax(), box.yMax()), self.size):
-                    self.cells[key].append(inst)
+            if not inst.getMaster().getType().startswith("CORE"):
+                continue
+            transform = inst.getTransform()
+            for mpin in iterm.getMTerm().getMPins():
+                for geometry in mpin.getGeometry():
+                    if geometry.getTechLayer() is None:
+                        continue
+                    rect = placed_box(transform, geometry)
+                    for key in buckets(rect, self.size):
+                        self.pins[(geometry.getTechLayer().getName(),) + key].append(rect)
         for swire in net.getSWires():
             for box in swire.getWires():
                 if box.isVia():
@@ -92,10 +100,10 @@ class Grid:
             for bpin in bterm.getBPins():
                 for box in bpin.getBoxes():
                     self.add_wire(box.getTechLayer().getName(), (box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        # Supply pins of macros and pads carry grid current too
+        # Supply pins of macros, pad cells, pad fillers and bond pads carry grid current too
         for iterm in net.getITerms():
             inst = iterm.getInst()
-            if not inst.getMaster().isBlock() and not inst.getMaster().isPad():
+            if inst.getMaster().getType().startswith("CORE"):
                 continue
             transform = inst.getTransform()
             for mpin in iterm.getMTerm().getMPins():
@@ -125,15 +133,60 @@ class Grid:
                 self.vias[(cut,) + key].append((rect, count))
 
     def width(self, layer, start, end):
-        """Narrowest rectangle on the layer that holds the whole piece, across its direction."""
-        key = (layer, int(start[0] // self.size), int(start[1] // self.size))
-        across = 0 if start[0] == end[0] else 1
-        widths = [
-            (box[2] - box[0]) if across == 0 else (box[3] - box[1])
-            for box in self.wires.get(key, [])
-            if all(box[0] <= p[0] <= box[2] and box[1] <= p[1] <= box[3] for p in (start, end))
-        ]
-        return min(widths) / self.dbu if widths else None
+        """Width across the piece of the rectangles that cover it, the narrowest place along it.
+
+        A piece can run from one rectangle into the next, as from one pad cell's
+        supply rail into its neighbour's, so the rectangles are joined along it.
+        """
+        along = 0 if start[1] == end[1] else 1
+        across = 1 - along
+        low = min(start[along], end[along])
+        high = max(start[along], end[along])
+        line = start[across]
+        boxes = set()
+        first = [int(low // self.size), int(line // self.size)]
+        last = [int(high // self.size), int(line // self.size)]
+        for step in range(first[0], last[0] + 1):
+            key = (layer, step, first[1]) if along == 0 else (layer, first[1], step)
+            for box in self.wires.get(key, []):
+                if box[across] <= line <= box[across + 2] and box[along] <= high and low <= box[along + 2]:
+                    boxes.add(box)
+        if not boxes:
+            return None
+        if low == high:
+            widths = [box[across + 2] - box[across] for box in boxes if box[along] <= low <= box[along + 2]]
+            return min(widths) / self.dbu if widths else None
+        marks = sorted({low, high} | {box[along] for box in boxes if low < box[along] < high}
+                       | {box[along + 2] for box in boxes if low < box[along + 2] < high})
+        narrowest = None
+        for left, right in zip(marks, marks[1:]):
+            middle = (left + right) / 2
+            widths = [box[across + 2] - box[across] for box in boxes if box[along] <= middle <= box[along + 2]]
+            if not widths:
+                return None
+            narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+        return narrowest / self.dbu
+
+    def slanted_width(self, layer, start, end):
+        """Width of a slanted piece across its main direction, the narrowest place along it.
+
+        Every point of the piece, in steps of SLANT_STEP_UM, must lie in a rectangle of the net.
+        """
+        across = 0 if abs(end[1] - start[1]) >= abs(end[0] - start[0]) else 1
+        steps = max(1, math.ceil(math.dist(start, end) / (SLANT_STEP_UM * self.dbu)))
+        narrowest = None
+        for step in range(steps + 1):
+            point = tuple(start[axis] + (end[axis] - start[axis]) * step / steps for axis in (0, 1))
+            key = (layer, int(point[0] // self.size), int(point[1] // self.size))
+            widths = [
+                box[across + 2] - box[across]
+                for box in self.wires.get(key, [])
+                if box[0] <= point[0] <= box[2] and box[1] <= point[1] <= box[3]
+            ]
+            if not widths:
+                return None
+            narrowest = max(widths) if narrowest is None else min(narrowest, max(widths))
+        return narrowest / self.dbu
 
     def cuts(self, cut, start, end):
         """Cuts of the via array under the two nodes, which the solver may put a little apart."""
@@ -148,25 +201,21 @@ class Grid:
             )
         return min(count for _, count in counts) if counts else None
 
-    def in_cell_pin(self, layer, start, end):
-        """Both nodes lie in one row cell's supply pin."""
-        key = (int(start[0] // self.size), int(start[1] // self.size))
-        for inst in self.cells.get(key, []):
-            box = inst.getBBox()
-            if not all(box.xMin() <= p[0] <= box.xMax() and box.yMin() <= p[1] <= box.yMax() for p in (start, end)):
-                continue
-            transform = inst.getTransform()
-            for iterm in inst.getITerms():
-                if iterm.getNet() is None or iterm.getNet().getName() != self.net:
-                    continue
-                for mpin in iterm.getMTerm().getMPins():
-                    for geometry in mpin.getGeometry():
-                        if geometry.getTechLayer() is None or geometry.getTechLayer().getName() != layer:
-                            continue
-                        rect = placed_box(transform, geometry)
-                        if all(rect[0] <= p[0] <= rect[2] and rect[1] <= p[1] <= rect[3] for p in (start, end)):
-                            return True
-        return False
+    def on_pin_or_wire(self, layer, point):
+        """The node lies in a row cell's supply pin or on a wire of the net."""
+        key = (layer, int(point[0] // self.size), int(point[1] // self.size))
+        return any(
+            rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
+            for rect in self.pins.get(key, []) + self.wires.get(key, [])
+        )
+
+    def in_cell_pins(self, layer, start, end):
+        """One node lies in a row cell's supply pin, and the other in a pin or on a wire."""
+        def in_pin(point):
+            key = (layer, int(point[0] // self.size), int(point[1] // self.size))
+            return any(rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3] for rect in self.pins.get(key, []))
+
+        return any(in_pin(point) for point in (start, end)) and all(self.on_pin_or_wire(layer, point) for point in (start, end))
 
 
 def cut_between(tech, lower, upper):
@@ -181,7 +230,7 @@ def cut_between(tech, lower, upper):
     return above.getName() if above is not None and above.getUpperLayer() == top else None
 
 
-def check_net(block, tech, path, limits, worst, unmatched, pins):
+def check_net(block, tech, path, limits, worst, unmatched, misses, pins):
     net_name = path.name[: -len(".current.csv")]
     net = block.findNet(net_name)
     if net is None:
@@ -202,13 +251,20 @@ def check_net(block, tech, path, limits, worst, unmatched, pins):
             milliamps = abs(float(row[6])) * 1e3
             if layer0 == layer1:
                 layer = layer0
-                width = grid.width(layer, start, end)
-                # The solver joins each cell's own supply pin to the rail, slanted or along the pin
-                if width is None and (start[0] != end[0] and start[1] != end[1] or grid.in_cell_pin(layer, start, end)):
+                slanted = start[0] != end[0] and start[1] != end[1]
+                width = None if slanted else grid.width(layer, start, end)
+                # The solver joins the cells' own supply pins to each other and to the rail,
+                # slanted or along the pins. Each node must still lie in a pin or on a wire.
+                if (slanted or width is None) and grid.in_cell_pins(layer, start, end):
                     pins[net_name] += 1
                     continue
+                # Inside wide shapes, such as the ring's corners, the solver's mesh runs slanted too
+                if slanted:
+                    width = grid.slanted_width(layer, start, end)
                 if width is None:
                     unmatched[(net_name, layer)] += 1
+                    if (net_name, layer) not in misses:
+                        misses[(net_name, layer)] = f"({row[1]}, {row[2]}) to ({row[4]}, {row[5]})"
                     continue
                 allowed = limits.get(layer, 0) * width
                 where = f"{width:g} um wide"
@@ -217,6 +273,8 @@ def check_net(block, tech, path, limits, worst, unmatched, pins):
                 count = grid.cuts(layer, start, end) if layer else None
                 if count is None:
                     unmatched[(net_name, layer or f"{layer0}-{layer1}")] += 1
+                    if (net_name, layer or f"{layer0}-{layer1}") not in misses:
+                        misses[(net_name, layer or f"{layer0}-{layer1}")] = f"({row[1]}, {row[2]}) to ({row[4]}, {row[5]})"
                     continue
                 allowed = limits.get(layer, 0) * count
                 where = f"{count} cuts"
@@ -247,13 +305,14 @@ def main():
 
     worst = {}
     unmatched = defaultdict(int)
+    misses = {}
     pins = defaultdict(int)
     rows = 0
     for name in args.currents:
         path = Path(name)
         if not path.is_file() or not path.name.endswith(".current.csv"):
             fail(f"no current file at {name}")
-        rows += check_net(block, tech, path, limits, worst, unmatched, pins)
+        rows += check_net(block, tech, path, limits, worst, unmatched, misses, pins)
 
     over = []
     for layer in sorted(worst, key=lambda name: tech.findLayer(name).getNumber()):
@@ -266,7 +325,8 @@ def main():
         if ratio > 1:
             over.append(f"{layer} at {100 * ratio:.0f}%")
     for (net, layer), count in sorted(unmatched.items()):
-        print(f"check_current_density: MISS {count} resistors of {net} on {layer} match no wire or via in the database")
+        print(f"check_current_density: MISS {count} resistors of {net} on {layer} match no wire or via in the database,"
+              f" first {misses[(net, layer)]}")
 
     for net, count in sorted(pins.items()):
         print(f"check_current_density: note: {count} pieces of {net} inside cell supply pins are left to the cell library")

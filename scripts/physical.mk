@@ -36,10 +36,12 @@ CHIP_DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_FLOORPLAN_M
 .PHONY: physical-checks physical-selftest check-outline check-outline-placed check-keepout-gds
 .PHONY: check-tm2 check-current-density chip-finish pad-list
 .PHONY: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
+.PHONY: selftest-current-unmatched
 
 physical-checks: check-outline check-keepout-gds check-tm2 check-current-density
 
-physical-selftest: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
+physical-selftest: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density \
+  selftest-current-unmatched selftest-pad-list
 
 # Utilization, aspect ratio, the keep-out and the signal layers on the routed chip
 check-outline:
@@ -112,6 +114,16 @@ selftest-current-density:
 	done
 	$(call expect_fail,$(ODB_PYTHON) scripts/check_current_density.py --odb $(CHIP_ODB) --lef $(TECH_LEF) \
 	  $(CHECKS)/selftest/ir/*.current.csv,$(CHECKS)/selftest/current_density.log,over the limit: Metal1)
+
+# One supply piece moved off the grid must stay unmatched
+selftest-current-unmatched:
+	@mkdir -p $(CHECKS)/selftest/ir_moved
+	for file in $(CHIP_IR_DIR)/*.current.csv; do \
+	  awk -F, 'BEGIN { OFS = "," } NR == 2 { $$2 = $$2 + 5000; $$5 = $$5 + 5000 } { print }' $$file \
+	    > $(CHECKS)/selftest/ir_moved/$$(basename $$file); \
+	done
+	$(call expect_fail,$(ODB_PYTHON) scripts/check_current_density.py --odb $(CHIP_ODB) --lef $(TECH_LEF) \
+	  $(CHECKS)/selftest/ir_moved/*.current.csv,$(CHECKS)/selftest/current_unmatched.log,match no wire or via)
 
 # The functional SDC without its port budgets must leave pads without timing
 selftest-pad-list:
