@@ -533,6 +533,12 @@ def ecc_queue(b):
     b.traffic(10)
     drain(b, 14)
 
+    # scrubber off: every input queues for output 0 at class 0 and for output 15
+    # at class 3, so that each bank's rows are matched while the bank is idle
+    b.slot(requests=[request_word(source, 0, 0) for source in range(NPORT)], spacing=24)
+    b.slot(requests=[request_word(source, 15, 3) for source in range(NPORT)], spacing=24)
+    drain(b, 20)
+
     # the plan's example: five class-1 cells and one class-3 cell from input 3 to output 7
     requests = [request_word(3, 7, 1)] * 5 + [request_word(3, 7, 3)]
     b.slot(requests=requests, spacing=24)
