@@ -102,10 +102,19 @@ class Builder:
         start = self.now if at is None else at
         self.op(start, OP_WATCH, data=int(enable))
 
-    def reset_pin(self, at, length=100.0):
-        """rst_n low for length ns from at; every domain and every register."""
+    def reset_pin(self, at, length=100.0, issue=None):
+        """rst_n low for length ns from at; every domain and every register.
+
+        With issue, the bench takes the operation then and waits until at, so
+        that the pulse can fall during the SPI transfer that follows.
+        """
         release = at + length
-        self.op(at, OP_RESET, aux=int(round(length)))
+        if issue is None:
+            self.op(at, OP_RESET, aux=int(round(length)))
+        else:
+            delay_ps = int(round((at - issue) * 1000))
+            self.op(issue, OP_RESET, low=delay_ps & 0xFFFF, high=delay_ps >> 16,
+                    aux=int(round(length)))
         core = Window(at, at, release, release + cycles(3))
         edges = [capture_ns(k) for k in range(int(release // REQ_NS) - 2, int(release // REQ_NS) + 6)
                  if capture_ns(k) > release]
@@ -237,6 +246,20 @@ class Builder:
         for _ in range(slots):
             self.slot(0)
 
+    def last_mark_ns(self):
+        return capture_ns(len(self.scenario.stim) - 1)
+
+    def mark_after(self, time_ns, count=16):
+        """Slots of count requests until one closes at or after time_ns; returns its mark."""
+        while True:
+            self.slot(count)
+            if self.last_mark_ns() >= time_ns:
+                return self.last_mark_ns()
+
+    def first_read(self, release, address, value):
+        """A read whose spi_csn falls 4 clk cycles after rst_n rises, the earliest allowed."""
+        self.read_value(address, value, at=release + cycles(4) - SPI_GAP_NS)
+
     def quiet_until(self, time_ns):
         while self.now < time_ns:
             self.slot(0)
@@ -334,6 +357,45 @@ def reset_pin(b):
     b.read_value(INJECT, 0x0000)
     b.read_value(QADDR, 0x0000)
     b.traffic(24)
+
+    # every port driven while rst_n is held for 4 us: bad, good and misclassed
+    # requests, marks 7 request cycles apart, peer frames and two SPI writes.
+    # None of it is taken, and the first mark after the release is no overrun.
+    b.traffic_until(b.spi_free)
+    at = b.now + 3.1
+    release = b.reset_pin(at, 4000.0)
+    b.write(CTRL, SCRUB | CORE | PEER_A, at=at + 200.0)
+    b.write(QADDR, 0x07FF)
+    junk = [request_word(5, 6, 1) ^ 1, request_word(9, 2, NCLASS), request_word(1, 14, 0)]
+    length = int((release - REQ_NS - b.now) // REQ_NS)
+    last = length - 2
+    marks = {position for k in range(1, length // 30) for position in
+             (last - 30 * k, last - 30 * k + 7) if position >= 23}
+    marks.add(last)
+    for step in range(length):
+        b.scenario.cycle(1, junk[step % len(junk)], 1 if step in marks else 0)
+    for _ in range(6):
+        b.scenario.cycle(1, junk[0], 0)
+    b.scenario.idle(8)
+    b.scenario.cycle(0, 0, 1)
+    b.first_read(release, CTRL, 0x0010)
+    b.read_value(QADDR, 0x0000)
+    b.read_value(ALARM, 0x0000)
+    b.read(COUNTERS["PARITY_ERRORS"])
+    b.read(COUNTERS["OVERRUNS"])
+    b.traffic(20)
+
+    # rst_n falling in each clk cycle after the last bit of a QADDR write, so
+    # during its handoff into clk; the register reads 0 after every one
+    for step in range(8):
+        b.traffic(1)
+        start = max(b.now, b.spi_free)
+        b.write(QADDR, 0x0100 | step, at=start)
+        release = b.reset_pin(start + SPI_LAST_BIT_NS + cycles(step) + 0.5, 100.0,
+                              issue=start - 0.5)
+        b.first_read(release, QADDR, 0x0000)
+        b.traffic(4)
+    b.traffic(16)
     drain(b, 40)
     all_counters(b)
     b.read(STATUS)
@@ -349,6 +411,39 @@ def reset_soft(b):
     b.traffic(30)
     b.soft_reset(RECEIVER, set_at=b.now + 12.0)
     b.traffic(30)
+
+    # request receiver reset falling in each clk cycle of a mark's way through
+    # the FIFO. A mark in the last request cycles of the reset is dropped, and
+    # the first mark after it, about 14 request cycles later, is no overrun.
+    for step in range(8):
+        mark = b.mark_after(b.spi_free + SPI_LAST_BIT_NS + 100.0)
+        off_lo, off_hi = b.soft_reset(RECEIVER, set_at=mark - SPI_LAST_BIT_NS + cycles(step - 2))
+        b.scenario.idle_until(off_lo - 4 * REQ_NS)
+        b.scenario.cycle(0, 0, 1)
+        b.scenario.idle_until(off_hi + 4 * REQ_NS + 1.0)
+        b.scenario.cycle(1, request_word(4, 4, 0) ^ 1, 1)
+        b.read(COUNTERS["OVERRUNS"])
+        b.read(COUNTERS["PARITY_ERRORS"])
+    b.read(ALARM)
+    b.traffic(8)
+
+    # scheduler core reset falling in each clk cycle around the first beat of a
+    # grant frame, so during the handoff from clk to the grant bus clock
+    for step in range(8):
+        mark = b.mark_after(b.spi_free + SPI_LAST_BIT_NS + 100.0)
+        b.soft_reset(CORE, set_at=mark - SPI_LAST_BIT_NS + cycles(15 + step))
+    b.traffic(8)
+
+    # a queue read issued in the zero fill after a core reset is answered once
+    # the fill is done, with the zero count, over a stale QDATA
+    b.write(QDATA_LO, 0xBEEF, at=b.now)
+    b.write(QDATA_HI, 0x00A5)
+    b.soft_reset(CORE)
+    b.write(QCMD, 1)
+    b.read_value(QCMD, 0, 0x1)
+    b.read_value(QDATA_LO, 0)
+    b.read_value(QDATA_HI, 0)
+    b.traffic(24)
     drain(b)
     all_counters(b)
     b.read(STATUS)
@@ -371,6 +466,18 @@ def reset_peer(b):
     b.abort(ID, 0, 20)
     b.read_value(ID, 0x4B53)
     b.traffic(16)
+
+    # each peer receiver alone with the reset falling in each clk cycle across
+    # the handoff of a peer frame into clk
+    for bits in (PEER_A, PEER_B):
+        peer_handoff_sweep(b, bits)
+
+    # transfers abandoned by spi_csn after 1 to 30 clocks change nothing, and a
+    # read after the minimum gap works
+    for bits in (1, 8, 16, 24, 30):
+        b.abort(QADDR, 0x07FF, bits)
+        b.read_value(QADDR, 0x0000, 0x07FF)
+    b.traffic(8)
     drain(b, 6)
     b.alarm_pin()
     b.read(ALARM)
@@ -378,6 +485,28 @@ def reset_peer(b):
     b.read(ALARM)
     b.alarm_pin()
     all_counters(b)
+    b.finish()
+
+
+def peer_handoff_sweep(b, bits):
+    for step in range(14):
+        mark = b.mark_after(b.spi_free + SPI_LAST_BIT_NS + 100.0)
+        b.soft_reset(bits, set_at=mark - SPI_LAST_BIT_NS + cycles(42 + step))
+    b.traffic(4)
+    b.read(STATUS)
+
+
+def reset_peers(b):
+    """Both peer receivers reset together across a frame's handoff; open on the RTL."""
+    b.power_up()
+    b.start_traffic()
+    b.traffic(8)
+    peer_handoff_sweep(b, PEER_A | PEER_B)
+    b.traffic(8)
+    drain(b, 6)
+    for name in ("MISMATCHES", "NO_MAJORITY", "REPAIRS", "SLOTS", "PEER_A_MISSING",
+                 "PEER_B_MISSING"):
+        b.counter(name)
     b.finish()
 
 
@@ -393,6 +522,15 @@ def reset_sweep(b):
         b.reset_pin(at, 100.0)
         b.read_value(ID, 0x4B53, at=at + 100.0)
         b.traffic(10)
+    drain(b, 30)
+
+    # rst_n at its minimum length falling in each clk cycle of a mark's way
+    # through the request FIFO, then the earliest transfer
+    for step in range(8):
+        b.traffic(3)
+        release = b.reset_pin(b.last_mark_ns() + cycles(step) + 0.4, 100.0)
+        b.first_read(release, ID, 0x4B53)
+        b.traffic(8)
     drain(b, 30)
 
     # peer A receiver released at steps across a frame
@@ -761,6 +899,7 @@ SCENARIOS = {
     "ecc_queue": (ecc_queue, 8),
     "bist": (bist, 9),
     "registers": (registers, 10),
+    "reset_peers": (reset_peers, 12),
 }
 
 

@@ -4,12 +4,14 @@ BENCH_BUILD ?= build/bench
 BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_sweep peers overrun startup \
                ecc_queue bist registers
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+# Runs that fail on the current RTL; each is a listed miss until the RTL is fixed
+BENCH_OPEN := reset_peers
 BENCH_SOURCES := tb/katun_tb.sv $(sort $(wildcard rtl/*.sv)) tests/models/kit_cells.sv \
                  $(BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                  $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_PERIOD := 7.2727
 
-.PHONY: bench bench-build bench-vectors bench-vectors-check bench-model
+.PHONY: bench bench-open bench-build bench-vectors bench-vectors-check bench-model
 
 bench-build: $(BENCH_BUILD)/obj/Vkatun_tb
 
@@ -30,6 +32,9 @@ bench: bench-build
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
+
+bench-open:
+	$(MAKE) --no-print-directory bench BENCH_TESTS="$(BENCH_OPEN)"
 
 bench-vectors:
 	$(PYTHON) -m model.gen_vectors --out tb/vectors

@@ -468,7 +468,9 @@ module katun_tb;
         continue;
       end
       if (action == PEER_LATE && edge_time < trig_time[next] + cycles(10.0)) return;
-      if (action != PEER_LATE && edge_time - trig_time[next] > cycles(2.0))
+      // A frame that follows the previous one back to back can leave up to
+      // one peer clock period after its trigger.
+      if (action != PEER_LATE && edge_time - trig_time[next] > (peer_b ? PB_NS : PA_NS) + 0.1)
         fail($sformatf("mark %0d: peer %s frame could not leave on time", next,
                        peer_b ? "B" : "A"));
       word[81:0] = peer_word(next, peer_b);
@@ -571,11 +573,17 @@ module katun_tb;
         OP_ABORT: spi_transfer({1'b1, address, 8'h00, data}, int'(aux), value);
         OP_RESET: begin
           automatic real length = real'(aux);
-          rst_n = 1'b0;
+          automatic real delay = real'({high, low}) / 1000.0;
           // The loop loads the next operation before the fork runs, so the
-          // pulse length is taken here.
+          // pulse length is taken here. A delayed pulse lets rst_n fall in
+          // the middle of the SPI transfer that follows.
+          if (delay == 0.0) rst_n = 1'b0;
           fork
             begin
+              if (delay > 0.0) begin
+                #(delay);
+                rst_n = 1'b0;
+              end
               #(length);
               rst_n = 1'b1;
             end
