@@ -87,7 +87,8 @@
       "+test=startup",
       "+test=ecc_queue",
       "+test=bist",
-      "+test=registers"
+      "+test=registers",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

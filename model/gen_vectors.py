@@ -256,9 +256,14 @@ class Builder:
             if self.last_mark_ns() >= time_ns:
                 return self.last_mark_ns()
 
-    def first_read(self, release, address, value):
-        """A read whose spi_csn falls 4 clk cycles after rst_n rises, the earliest allowed."""
-        self.read_value(address, value, at=release + cycles(4) - SPI_GAP_NS)
+    def first_read(self, release, address, value, test_mode=False):
+        """A read whose spi_csn falls 4 clk cycles after rst_n rises, the earliest allowed.
+
+        In test mode the bench holds spi_csn high for two or three clk cycles
+        before the transfer, in place of two spi_sck periods.
+        """
+        lead = cycles(2) if test_mode else SPI_GAP_NS
+        self.read_value(address, value, at=release + cycles(4) - lead)
 
     def quiet_until(self, time_ns):
         while self.now < time_ns:
@@ -887,6 +892,37 @@ def registers(b):
     b.finish()
 
 
+def test_mode(b):
+    """test_mode held high from the start, scan_en low: every domain on clk, resets from rst_n alone."""
+    b.power_up()
+    b.first_read(100.0, ID, 0x4B53, test_mode=True)
+    b.read_value(CTRL, 0x0010)
+    b.read_value(CONFIG, NCLASS)
+    b.read_value(STATUS, 0x0001, 0x0001, at=100.0 + cycles(FILL[1] + 10))
+
+    # soft resets reach no domain: the banks stay filled and the alarm low
+    b.write(CTRL, SCRUB | CORE | RECEIVER | PEER_A | PEER_B)
+    b.read_value(STATUS, 0x0001, 0x0011)
+    b.read_value(CTRL, 0x001F)
+    b.write(CTRL, SCRUB)
+    b.alarm_pin()
+
+    # queue access through a bank on clk
+    b.queue_write(6, 9, 2, 0x1_2345)
+    b.queue_read(6, 9, 2)
+    b.write(QADDR, 0x0321)
+
+    # rst_n clears every register and, after the zero fill, every count
+    release = b.reset_pin(b.spi_free + 50.0, 100.0)
+    b.first_read(release, CTRL, 0x0010, test_mode=True)
+    b.read_value(QADDR, 0x0000)
+    b.read_value(STATUS, 0x0001, 0x0001, at=release + cycles(FILL[1] + 10))
+    b.queue_read(6, 9, 2)
+    b.read_value(ALARM, 0x0000)
+    b.scenario.idle_until(b.spi_free)
+    b.finish(tail=500.0)
+
+
 SCENARIOS = {
     "workload": (workload, 1),
     "reset_pin": (reset_pin, 2),
@@ -899,6 +935,7 @@ SCENARIOS = {
     "ecc_queue": (ecc_queue, 8),
     "bist": (bist, 9),
     "registers": (registers, 10),
+    "test_mode": (test_mode, 13),
     "reset_peers": (reset_peers, 12),
 }
 

@@ -223,6 +223,7 @@ module katun_tb;
   initial begin
     string folder;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = (test_name == "test_mode");
     if (!$value$plusargs("vectors=%s", folder)) folder = "tb/vectors";
     verbose = $test$plusargs("verbose");
     for (int k = 0; k < MAX_MARK; k++) begin
@@ -371,7 +372,7 @@ module katun_tb;
         gnt_beat = 0;
         gnt_done();
       end
-    end else if (gnt_data != '0 && rst_n) begin
+    end else if (gnt_data != '0 && rst_n && !test_mode) begin
       fail($sformatf("grant data %02h between frames", gnt_data));
     end
   end
@@ -508,8 +509,33 @@ module katun_tb;
     pb_frame = frame;
   end
 
+  // In test mode the shifter runs on clk, so the master drives spi_mosi and
+  // samples spi_miso around clk edges.
+  task automatic spi_transfer_test(input logic [31:0] command, input int bits,
+                                   output logic [15:0] read);
+    read = '0;
+    @(negedge clk);
+    spi_csn = 1'b1;
+    repeat (2) @(negedge clk);
+    spi_csn = 1'b0;
+    for (int k = 0; k < bits; k++) begin
+      spi_mosi = (k < 32) ? command[31-k] : 1'b0;
+      @(posedge clk);
+      @(negedge clk);
+      if ((k < 15 || k > 30) && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high outside the data bits (clock %0d)", k + 1));
+      if (k >= 15 && k <= 30) read[30-k] = spi_miso;
+    end
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
   // SPI master, mode 0, with two clocks of spi_csn high before each transfer
   task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read);
+    if (test_mode) begin
+      spi_transfer_test(command, bits, read);
+      return;
+    end
     read = '0;
     for (int p = 0; p < 2; p++) begin
       spi_sck = 1'b0;
