@@ -251,3 +251,29 @@ These are open and listed here until a test or a fix covers them.
   reserve took it to 11 (C11); the placer still puts many of the banks' SRAM
   address and enable drivers in the north band rather than in the channel.
 
+* A soft reset of both peer receivers that falls between the handoff of their
+  frames into ``clk`` and the vote makes the copy vote on the receivers'
+  reset words. The voter's peer windows are on the core reset, so both peers
+  still count as valid, and their cleared words agree on an all-idle vector.
+  The copy then undoes every local match and sends an all-idle configuration
+  frame with flag 1 clear, where the specification allows only the frames as
+  handed over or no peer frame at all (bench run ``reset_peers``, run U3).
+  With one peer reset in that window its cleared word only splits the vote.
+  The run is kept out of the sign-off bench and runs with ``make bench-open``
+  until the RTL is changed.
+* From a random start state the RTL fails every bench run at two of three
+  seeds (Verilator's ``+verilator+rand+reset+2``, seeds 1 and 2; seed 3 and
+  the all-ones start pass): grant data between frames from 118 ns, a grant
+  frame of no slot, then random bits in mark 0's grant frame at 3,172 ns. The
+  transmitter's flops on the divided grant clock keep their start values
+  through reset, as in run G1, so the chip's gate-level miss of the same
+  frame most likely has this cause too.
+* ``INJECT`` flips data bit 0, or bits 0 and 1, and no other route writes a
+  bank word with an error, so the correction of the other 24 count bits and
+  of the check bits cannot be tested from the pins. A syndrome-compare mutant
+  of count bit 11 survives for that reason (run U3).
+* The test-mode branch of the peer receivers' ``clk``-side reset (and the
+  lost resets of registers that are reloaded within a cycle of any reset)
+  cannot be told apart at the pins of the RTL. Only a scan test on the
+  netlist would show the first, and the others change no output while every
+  clock runs through its reset, as the minimum lengths require.

@@ -783,6 +783,19 @@ def ecc_queue(b):
         b.slot(requests=requests)
     b.traffic(12)
     drain(b)
+
+    # scrubber stopped at eight consecutive addresses after a zero fill, with a
+    # class-2 cell waiting in every pair while it stands still
+    for step in range(8):
+        off_lo, _ = b.soft_reset(CORE, set_at=b.now)
+        b.write(CTRL, 0x0000, at=off_lo + cycles(FILL[1] + 8 + step) - SPI_LAST_BIT_NS)
+        b.quiet_until(b.spi_free)
+        requests = [request_word(i, j, 2) for i in range(NPORT) for j in range(NPORT)]
+        b.rng.shuffle(requests)
+        for k in range(16):
+            b.slot(requests=requests[16 * k:16 * k + 16])
+        drain(b, 20)
+        b.write(CTRL, SCRUB, at=b.now)
     all_counters(b)
     b.finish()
 

@@ -328,6 +328,7 @@ module katun_tb;
   task automatic gnt_done();
     logic [81:0] expected;
     logic [81:0] mask;
+    real         offset;
     if (gnt_slot < 0) begin
       fail("grant frame that belongs to no slot");
       return;
@@ -339,6 +340,13 @@ module katun_tb;
       return;
     end
     if (gnt_mode(gnt_slot) != 2'd1) return;
+
+    // The pop comes 3 to 4 cycles after the mark is taken (two synchronizer
+    // flops, one more stage, the registered pop), the first beat 16 or 17
+    // cycles after the pop.
+    offset = (gnt_launch - mark_time[gnt_slot]) / period_ns;
+    if (offset < 18.9 || offset > 21.1)
+      fail($sformatf("mark %0d: grant frame %0.2f cycles after the mark", gnt_slot, offset));
     if (gnt_shift[89:82] != crc8(gnt_shift[81:0]))
       fail($sformatf("mark %0d: grant frame CRC %02h, expected %02h", gnt_slot,
                      gnt_shift[89:82], crc8(gnt_shift[81:0])));
@@ -406,9 +414,10 @@ module katun_tb;
     if (((cfg_shift[81:0] ^ expected) & mask) != '0)
       fail($sformatf("mark %0d: configuration frame %021h, expected %021h (mask %021h)",
                      cfg_slot, cfg_shift[81:0], expected, mask));
+    // The vote comes at pop + 54 and the first beat 3 or 4 cycles later
     latency = (cfg_launch - mark_time[cfg_slot]) / period_ns;
     if (latency > latency_max) latency_max = latency;
-    if (latency > 64.0)
+    if (latency > 64.0 || latency < 59.9 || latency > 62.1)
       fail($sformatf("mark %0d: latency %0.2f cycles", cfg_slot, latency));
     if (cfg_checked == 0) cfg_first_time = cfg_launch;
     cfg_last_time = cfg_launch;
