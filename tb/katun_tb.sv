@@ -223,6 +223,7 @@ module katun_tb;
   initial begin
     string folder;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = (test_name == "test_mode");
     if (!$value$plusargs("vectors=%s", folder)) folder = "tb/vectors";
     verbose = $test$plusargs("verbose");
     for (int k = 0; k < MAX_MARK; k++) begin
@@ -327,6 +328,7 @@ module katun_tb;
   task automatic gnt_done();
     logic [81:0] expected;
     logic [81:0] mask;
+    real         offset;
     if (gnt_slot < 0) begin
       fail("grant frame that belongs to no slot");
       return;
@@ -338,6 +340,13 @@ module katun_tb;
       return;
     end
     if (gnt_mode(gnt_slot) != 2'd1) return;
+
+    // The pop comes 3 to 4 cycles after the mark is taken (two synchronizer
+    // flops, one more stage, the registered pop), the first beat 16 or 17
+    // cycles after the pop.
+    offset = (gnt_launch - mark_time[gnt_slot]) / period_ns;
+    if (offset < 18.9 || offset > 21.1)
+      fail($sformatf("mark %0d: grant frame %0.2f cycles after the mark", gnt_slot, offset));
     if (gnt_shift[89:82] != crc8(gnt_shift[81:0]))
       fail($sformatf("mark %0d: grant frame CRC %02h, expected %02h", gnt_slot,
                      gnt_shift[89:82], crc8(gnt_shift[81:0])));
@@ -371,7 +380,7 @@ module katun_tb;
         gnt_beat = 0;
         gnt_done();
       end
-    end else if (gnt_data != '0 && rst_n) begin
+    end else if (gnt_data != '0 && rst_n && !test_mode) begin
       fail($sformatf("grant data %02h between frames", gnt_data));
     end
   end
@@ -405,9 +414,10 @@ module katun_tb;
     if (((cfg_shift[81:0] ^ expected) & mask) != '0)
       fail($sformatf("mark %0d: configuration frame %021h, expected %021h (mask %021h)",
                      cfg_slot, cfg_shift[81:0], expected, mask));
+    // The vote comes at pop + 54 and the first beat 3 or 4 cycles later
     latency = (cfg_launch - mark_time[cfg_slot]) / period_ns;
     if (latency > latency_max) latency_max = latency;
-    if (latency > 64.0)
+    if (latency > 64.0 || latency < 59.9 || latency > 62.1)
       fail($sformatf("mark %0d: latency %0.2f cycles", cfg_slot, latency));
     if (cfg_checked == 0) cfg_first_time = cfg_launch;
     cfg_last_time = cfg_launch;
@@ -468,7 +478,9 @@ module katun_tb;
         continue;
       end
       if (action == PEER_LATE && edge_time < trig_time[next] + cycles(10.0)) return;
-      if (action != PEER_LATE && edge_time - trig_time[next] > cycles(2.0))
+      // A frame that follows the previous one back to back can leave up to
+      // one peer clock period after its trigger.
+      if (action != PEER_LATE && edge_time - trig_time[next] > (peer_b ? PB_NS : PA_NS) + 0.1)
         fail($sformatf("mark %0d: peer %s frame could not leave on time", next,
                        peer_b ? "B" : "A"));
       word[81:0] = peer_word(next, peer_b);
@@ -506,8 +518,33 @@ module katun_tb;
     pb_frame = frame;
   end
 
+  // In test mode the shifter runs on clk, so the master drives spi_mosi and
+  // samples spi_miso around clk edges.
+  task automatic spi_transfer_test(input logic [31:0] command, input int bits,
+                                   output logic [15:0] read);
+    read = '0;
+    @(negedge clk);
+    spi_csn = 1'b1;
+    repeat (2) @(negedge clk);
+    spi_csn = 1'b0;
+    for (int k = 0; k < bits; k++) begin
+      spi_mosi = (k < 32) ? command[31-k] : 1'b0;
+      @(posedge clk);
+      @(negedge clk);
+      if ((k < 15 || k > 30) && spi_miso !== 1'b0)
+        fail($sformatf("spi_miso high outside the data bits (clock %0d)", k + 1));
+      if (k >= 15 && k <= 30) read[30-k] = spi_miso;
+    end
+    spi_csn = 1'b1;
+    spi_mosi = 1'b0;
+  endtask
+
   // SPI master, mode 0, with two clocks of spi_csn high before each transfer
   task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read);
+    if (test_mode) begin
+      spi_transfer_test(command, bits, read);
+      return;
+    end
     read = '0;
     for (int p = 0; p < 2; p++) begin
       spi_sck = 1'b0;
@@ -571,11 +608,17 @@ module katun_tb;
         OP_ABORT: spi_transfer({1'b1, address, 8'h00, data}, int'(aux), value);
         OP_RESET: begin
           automatic real length = real'(aux);
-          rst_n = 1'b0;
+          automatic real delay = real'({high, low}) / 1000.0;
           // The loop loads the next operation before the fork runs, so the
-          // pulse length is taken here.
+          // pulse length is taken here. A delayed pulse lets rst_n fall in
+          // the middle of the SPI transfer that follows.
+          if (delay == 0.0) rst_n = 1'b0;
           fork
             begin
+              if (delay > 0.0) begin
+                #(delay);
+                rst_n = 1'b0;
+              end
               #(length);
               rst_n = 1'b1;
             end
