@@ -39,8 +39,10 @@ WEST_OPENING = 40.0
 MATCH_WEST_SHARE = 0.4
 KEEPOUT = 300.0
 
-# Matcher outline, wide and flat like the band between the SRAM groups
-MATCH_ASPECT = 1.6
+# Matcher outline, wide and flat like the band between the SRAM groups. At
+# 1.73 the core is 771 um high (805 at 1.6), which lowers the chip's band and
+# so its die.
+MATCH_ASPECT = 1.73
 MATCH_MARGIN_X = 16 * SITE_WIDTH
 MATCH_MARGIN_Y = 2 * ROW_HEIGHT
 
