@@ -33,6 +33,7 @@ match-final: match-place
 # Timing ECO on the routed matcher, against sign-off's own extraction of it,
 # in two rounds, each followed by the final report. The second round starts
 # from the first one's extraction, since rerouted nets move the figures again.
+# The GDS then gets its metal fill, which the chip reads with it.
 MATCH_ECO_SIGNOFF = build/signoff/match-eco
 MATCH_ECO_ROUNDS = 1 2
 match-eco: match-final
@@ -46,6 +47,8 @@ match-eco: match-final
 	  $(MATCH_ORFS) do-6_report || exit 1; \
 	done
 	$(MATCH_ORFS) do-gds
+	$(KLAYOUT_PYTHON) scripts/metal_fill.py $(MATCH_RESULTS)/6_final.gds --out $(MATCH_RESULTS)/6_final_filled.gds
+	mv $(MATCH_RESULTS)/6_final_filled.gds $(MATCH_RESULTS)/6_final.gds
 
 # One corner per session, or every view gets the slow clock-to-output
 match-abstract: match-eco

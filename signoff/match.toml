@@ -6,6 +6,10 @@ synth = "build/orfs/match/results/ihp-sg13g2/match/base/1_2_yosys.v"
 odb = "build/orfs/match/results/ihp-sg13g2/match/base/6_final.odb"
 gds = "build/orfs/match/results/ihp-sg13g2/match/base/6_final.gds"
 
+# The GDS carries its own metal fill, so the density rules hold at this level
+[decks]
+density = true
+
 # The I/O library serves the pads of the chip's testbench, which exercises
 # the matcher where it stands
 [[corner]]

@@ -4,6 +4,8 @@ source flow/common/rebuffer_chains.tcl
 
 if {[[ord::get_db_block] getName] eq "katun_chip"} {
   source flow/chip/clock_taps.tcl
+} else {
+  source flow/match/clock_fanout.tcl
 }
 
 set ::clock_tree_built 1

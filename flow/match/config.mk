@@ -38,9 +38,13 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 
-# Clock tree
+# Clock tree. With 300 um between trunk buffers in place of 100, the tree
+# has one buffer every second or third branch level instead of one or two on
+# each, and the latest flop came 0.4 ns earlier on the placed M13. Branch
+# points without a buffer can leave one over the fanout limit, which
+# flow/match/clock_fanout.tcl splits after the tree.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
@@ -54,5 +58,6 @@ export MAX_ROUTING_LAYER = Metal5
 # Views for the chip, from the routed block
 export ABSTRACT_SOURCE ?= 6_final
 
-# Fill without decap cells, which break M1.b when placed after routing
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# Fill without decap cells, which break M1.b when placed after routing. The
+# wider fill cells carry more Activ and GatPoly fill, for the density rules.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
