@@ -12,7 +12,7 @@ PIN = 2
 FILLER = 22
 NO_FILL = 23
 
-# Fill takes the free space of each layer, cut into tiles by a grid of gaps.
+# Fill takes the free space of each layer, cut into tiles where it is larger.
 # The kit's rules for Metal1 to Metal5 fill are 0.42 um to metal and to other
 # fill, 1 um least width and 5 um widest; for TopMetal1 fill they are 3 um,
 # 5 um and 10 um. Tiles of 4 um on a 5 um pitch keep the lower metals under
@@ -38,16 +38,33 @@ def layer_region(layout, top, layer, datatypes):
     return region
 
 
-def tile_gaps(bounds, tile, pitch, dbu):
-    """The grid of gaps between tiles, as long strips over the bounds."""
+def gap_lines(bounds, tile, pitch, dbu, across):
+    """Gaps between tiles: vertical strips if across is x, else horizontal ones."""
     gap = round((pitch - tile) / dbu)
     step = round(pitch / dbu)
-    gaps = db.Region()
-    for x in range(bounds.left + step - gap, bounds.right, step):
-        gaps.insert(db.Box(x, bounds.bottom, x + gap, bounds.top))
-    for y in range(bounds.bottom + step - gap, bounds.top, step):
-        gaps.insert(db.Box(bounds.left, y, bounds.right, y + gap))
-    return gaps
+    lines = db.Region()
+    if across == "x":
+        for x in range(bounds.left + step - gap, bounds.right, step):
+            lines.insert(db.Box(x, bounds.bottom, x + gap, bounds.top))
+    else:
+        for y in range(bounds.bottom + step - gap, bounds.top, step):
+            lines.insert(db.Box(bounds.left, y, bounds.right, y + gap))
+    return lines
+
+
+def tiles(free, bounds, tile, least, pitch, dbu):
+    """Free space in pieces no wider or taller than a tile. Only the pieces
+    that are too wide are cut across x, and then only those too tall across
+    y, so narrow strips between wires keep their full length up to a tile."""
+    limit = round(tile / dbu)
+    free = opened(free, least, dbu)
+    wide = free.with_bbox_width(limit + 1, None, False)
+    pieces = free - wide
+    pieces += opened(wide - gap_lines(bounds, tile, pitch, dbu, "x"), least, dbu)
+    tall = pieces.with_bbox_height(limit + 1, None, False)
+    pieces -= tall
+    pieces += opened(tall - gap_lines(bounds, tile, pitch, dbu, "y"), least, dbu)
+    return pieces
 
 
 def opened(region, width, dbu):
@@ -73,10 +90,19 @@ def main():
 
     for name, layer, keep_out, least, tile, pitch in LAYERS:
         metal = layer_region(layout, top, layer, (DRAWN, PIN, FILLER, NO_FILL))
-        free = opened(inner - metal.sized(round(keep_out / dbu)), least, dbu)
-        tiles = opened(free - tile_gaps(inner.bbox(), tile, pitch, dbu), least, dbu)
-        top.shapes(layout.layer(layer, FILLER)).insert(tiles)
-        density = (metal.area() + tiles.area()) / die.area()
+        fill = tiles(inner - metal.sized(round(keep_out / dbu)), inner.bbox(), tile, least, pitch, dbu)
+
+        # Opening can leave two pieces closer than the rule where it cut a
+        # narrow neck, so every piece in a marker of the rules goes
+        markers = fill.space_check(round(keep_out / dbu)).polygons()
+        markers += fill.width_check(round(least / dbu)).polygons()
+        markers += metal.separation_check(fill, round(keep_out / dbu)).polygons()
+        dropped = fill.interacting(markers)
+        fill -= dropped
+        print(f"{name}: {dropped.count()} pieces dropped at rule markers")
+
+        top.shapes(layout.layer(layer, FILLER)).insert(fill)
+        density = (metal.area() + fill.area()) / die.area()
         print(f"{name}: {100 * metal.area() / die.area():.1f}% drawn, {100 * density:.1f}% filled "
               f"({time.time() - start:.0f} s)")
 
