@@ -118,6 +118,36 @@ proc repair_around {command} {
   error "[lindex $command 0] stopped on 20 nets"
 }
 
+# The largest buffer over its capacitance limit shares its loads with a copy
+# on the same input, placed among the half of the loads that it takes over
+proc split_buffer {block inst} {
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $x $y $iterm]
+    }
+  }
+  set loads [lrange [lsort -integer -index 0 $loads] [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_copy"]
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm X] connect $copy_net
+  set x_sum 0
+  set y_sum 0
+  foreach load $loads {
+    lassign $load x y iterm
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $copy setLocation [expr {$x_sum / [llength $loads]}] [expr {$y_sum / [llength $loads]}]
+  $copy setPlacementStatus PLACED
+  puts "Split [$inst getName]: [llength $loads] loads to a copy"
+}
+
 # Drivers over their capacitance limit go up one size. The resizer's design
 # repair would buffer them instead, and its buffers on long nets read far
 # faster on estimates than once extracted.
@@ -131,9 +161,12 @@ foreach line [split $violators \n] {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_)([0-9]+)$} $master -> family drive]} continue
   set stronger [[ord::get_db] findMaster "$family[expr {$drive * 2}]"]
-  if {$stronger eq "NULL"} continue
-  $inst swapMaster $stronger
-  puts "Upsized $inst_name to [$stronger getName]"
+  if {$stronger ne "NULL"} {
+    $inst swapMaster $stronger
+    puts "Upsized $inst_name to [$stronger getName]"
+  } elseif {$family eq "sg13g2_buf_"} {
+    split_buffer $block $inst
+  }
 }
 repair_around {repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose}
 repair_around {repair_timing -hold -hold_margin 0.03 -verbose}
