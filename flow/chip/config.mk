@@ -58,7 +58,10 @@ export POST_GLOBAL_PLACE_TCL = flow/common/scan_stitch.tcl
 export POST_RESIZE_TCL = flow/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 
-# Clock tree
+# Clock tree: own trunk and taps (flow/chip/clock_tree.tcl), then leaf
+# trees from the taps, then tap delays (flow/chip/clock_balance.tcl, from
+# POST_CTS_TCL)
+export PRE_CTS_TCL = flow/chip/clock_tree.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1

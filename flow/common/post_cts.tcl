@@ -2,13 +2,13 @@
 
 source flow/common/rebuffer_chains.tcl
 
-if {[[ord::get_db_block] getName] eq "katun_chip"} {
-  source flow/chip/clock_taps.tcl
-}
-
 set ::clock_tree_built 1
 read_sdc $::env(KATUN_SDC)
 estimate_parasitics -placement
+
+if {[[ord::get_db_block] getName] eq "katun_chip"} {
+  source flow/chip/clock_balance.tcl
+}
 
 # At the chip, both corners in one session give the divided clocks the slow
 # latency up to their dividers at the fast corner too, so hold there is
