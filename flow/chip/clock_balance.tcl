@@ -64,8 +64,12 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Clock tree insertion of a hard block, from its slow timing view
+# Clock tree insertion of a hard block, from its slow timing view, unless
+# the flow gives the figure that flat timing reads for it
 proc block_insertion {master} {
+  if {[info exists ::env(KATUN_MATCH_INSERTION_NS)] && $master eq "katun_match"} {
+    return $::env(KATUN_MATCH_INSERTION_NS)
+  }
   foreach file $::env(SLOW_LIB_FILES) {
     set handle [open $file]
     set text [read $handle]

@@ -334,7 +334,7 @@ global_connect
 # Leaf trees only. Without -clk_nets the tree builder would buffer the trunk
 # again. cts.tcl reads CTS_ARGS after this hook, so the list goes there, with
 # the cluster size and buffer distance repeated as flags.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join [lsort -unique $clock_nets] " "]]
 puts "Clock trunk: [llength $nodes] buffers and [llength $express] to the dividers, [dict size $regions] taps, trees on [llength [lsort -unique $clock_nets]] nets"

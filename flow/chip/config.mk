@@ -62,6 +62,10 @@ export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 # trees from the taps, then tap delays (flow/chip/clock_balance.tcl, from
 # POST_CTS_TCL)
 export PRE_CTS_TCL = flow/chip/clock_tree.tcl
+# The matcher's timing view gives 1.80 ns from its clock pin to its latest
+# register at the slow corner, and flat timing with its routed netlist reads
+# 2.29 ns (run T4). The taps are balanced on the flat figure.
+export KATUN_MATCH_INSERTION_NS = 2.29
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
