@@ -509,39 +509,144 @@ the top's cells) and 1% inside the matcher, at the full-load workload. At
 Clock tree
 ----------
 
-One tree from the west ``clk`` pad serves the top's flops, the 16 SRAM clock
-pins, the matcher's clock pin and the two forwarded-clock dividers on the south
-and east edges. The tree builder works with leaves of at most 8 sinks and a
-buffer every 200 um on the trunk. The matcher's own tree takes about 2 ns at
-the slow corner (run M9), twice the 1 ns first planned, because IHP's fanout
-limit of 8 and the clock gates give it six to seven levels. Its clock pin is
-therefore not a leaf of the top's tree. Two buffers of its own, one beside the
-``clk`` pad and one beside the pin, take it straight from the pad, so that the
-matcher's flops arrive with the top's (flow/chip/clock_taps.tcl). SRAM clock
-pins sit on the tree builder's macro branch, which reaches them ahead of the
-flops around them. That helps the 5.4 ns read path and the SRAM input hold
-(0.4 ns at the fast corner, up to 1.0 ns at the slow), within the 0.6 ns skew
-limit.
+The ``clk`` pad sits at the north end of the west side, and the sinks it
+serves lie all round the matcher: eight banks in the two channels, the
+request and clock logic in the west band, the spare logic in the north and
+south bands, the voter and the receivers east of the matcher, and the two
+transmitters by the south and east pads. A single tree built by the tree
+builder over the whole core ran leaf nets across the matcher and missed both
+limits (run C11). We therefore build the tree in two levels. A trunk of
+``sg13g2_buf_16`` is placed by script round the matcher, each region gets a
+tap on it, and the tree builder then grows one leaf tree from each tap. The
+script is flow/chip/clock_tree.tcl (the flow's ``PRE_CTS_TCL``) and finds
+every object by query, so it follows the floorplan as it changes.
+
+Trunk
+~~~~~
+
+The trunk starts with a root buffer beside the pad. From there it runs to
+the west end of the north band, along that band to the east logic and down
+the east logic to the height of the matcher's middle. A second branch leaves
+the north band's west end, runs down the west band and along the south band
+to the east logic. The bands are found from the matcher's outline and the
+nearest SRAM edges above and below it. A trunk buffer is placed at least
+every 400 um, so a trunk stage is a buffer and at most 400 um of wire, about
+0.2 ns at the slow corner. The whole trunk has 16 buffers, and the farthest
+tap (bank 7, in the south channel) is about 3.0 mm of wire from the root.
+
+Regions and taps
+~~~~~~~~~~~~~~~~
+
+Every sink of the ``clk`` pad's net belongs to exactly one region:
+
+=================== ====================================================== ==========
+region              sinks                                                  T5 sinks
+=================== ====================================================== ==========
+``bank0`` to        the bank's flops (by hierarchy) and both clock pins of  349 to 352
+``bank7``           its SRAM
+``west``            other flops west of the matcher                        45
+``north``           other flops in the north band, such as ``spi_regs``     350
+``south``           other flops in the south band                          98
+``east``            other flops east of the matcher (voter, receivers)     1,118
+``gnt_div``,        the divider register and the test clock mux of that    2 each
+``cfg_div``         transmitter
+``req_mux``, ...    the test clock mux of each receive clock               1 each
+``match``           the matcher's clock pin                                1
+=================== ====================================================== ==========
+
+A region's tap buffer stands at the centre of its sinks, moved out of any
+macro or blockage. It is fed from the trunk buffer that is nearest the root
+in wire length among those within 400 um of the tap, so no spur is longer
+than a trunk stage. The tree builder is given only the tap nets and the nets
+behind the clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8
+sinks, because IHP's fanout limit of 8 holds on clock nets too. No leaf net
+therefore crosses the matcher. Within a bank the tree builder hangs the SRAM
+pins on a short tree of their own beside the register tree.
+
+Balance
+~~~~~~~
+
+After the leaf trees are built, flow/chip/clock_balance.tcl (sourced from
+the post-tree hook) times every branch below each tap at the slow corner and
+brings it to the latest branch with delay cells (``sg13g2_dlygate4sd1_1`` to
+``sd3_1`` and ``sg13g2_buf_2``) placed ahead of it. The latest branch before
+any padding sets the target. For example in T5 the west region arrived at
+1.6 ns against a target of 3.44 ns (both counted from the board's driver),
+and took three of the 60 delay cells. Every branch ends within 0.1 ns of the
+target.
+
+The matcher's tap
+~~~~~~~~~~~~~~~~~
+
+The matcher's clock pin has its own tap near its pin at the north-west
+corner of the matcher, fed from the trunk's second buffer. It must arrive
+early by the matcher's own insertion, so that the matcher's registers fall
+with the top's. The balance script counts the matcher as its pin's arrival
+plus that insertion. The matcher's timing view gives 1.80 ns at the slow
+corner, but flat timing with its routed netlist reads 2.29 ns (run T4), so
+the flow sets the flat figure (``KATUN_MATCH_INSERTION_NS`` in the chip's
+configuration). This figure must be measured again whenever the matcher's
+tree changes. With it the matcher sets the target in T5, since its pin
+cannot be reached earlier than 0.85 ns after the pad.
+
+Dividers
+~~~~~~~~
+
+The register of each forwarded-clock divider and its test clock mux are
+moved beside the transmitter's registers, at the centre of the divided
+clock's sinks. Their tap is fed by an express line of eight buffers from the
+root with no other load, through the shorter band. The divided clock leaves
+the divider's register, passes the mux and a ``sg13g2_buf_16``, and then a
+leaf tree of its own. The divider's other load (the next flop of its scan
+chain) is moved behind a small buffer, because that long net made the
+register's output edge slow (0.86 ns of slew in T4's first trial). The
+divided clocks' registers then arrive at 3.26 to 3.32 ns at the slow
+corner. Note that the two divider registers are themselves ``clk`` sinks,
+1.4 ns ahead of the rest, so they count in the ``clk`` skew (below).
+
+Receive clocks
+~~~~~~~~~~~~~~
+
+``req_clk``, ``pa_clk``, ``pb_clk`` and ``spi_sck`` get their own trees from
+their test clock muxes. Each mux's ``clk`` input has a tap of its own, which
+the balance script times as in test mode (the ``clk`` arrival at the mux plus
+the receive tree), so that in shift the capture flops arrive with the rest.
+In T5 they end 0.06 ns early to 0.11 ns late (``pb_mux``, the farthest).
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+The insertion budget at the slow corner, from run T5, is 0.14 ns in the pad,
+0.14 ns in the root buffer, about 1.5 ns from the root to the farthest tap
+and about 1.4 ns in that tap and its leaf tree. The matcher's pin is reached at 0.85 ns and its own tree adds up
+to 2.29 ns. Figures are from ``make timing-clock`` (flat, with the matcher's
+routed netlist and sign-off's extraction of it) on the chip placed in run C11
+with its tree from placement estimates, so they are estimates until the chip
+is routed with this tree. The limits are 3.5 ns and 0.6 ns at every corner.
+
+=========================================== ======= ======= =======
+figure (ns), run T5                         slow    typical fast
+=========================================== ======= ======= =======
+``clk`` insertion, latest sink              3.184   2.259   1.715
+``clk`` skew without the divider registers  0.546   0.532   0.501
+``clk`` skew with the divider registers     1.433   1.009   0.756
+``gnt_div`` registers, latest               3.316   2.282   1.683
+``cfg_div`` registers, latest               3.255   2.240   1.653
+divided clocks' own skew, worst             0.053   0.054   0.052
+=========================================== ======= ======= =======
+
+Hold buffers must stay under 8% of standard-cell area, and the SRAM inputs
+and the divided clocks' flops take most of them.
 
 Hold is repaired in a session that loads the fast corner alone. With both
-corners in one session, the divided clocks get the slow corner's latency up to
-their dividers at the fast corner too, and the chip then showed 693 false hold
-misses down to -6.7 ns (probe C6). In that session the late data delays are
-derated by 2.2, the ratio of the slow corner's cell delays to the fast's, so
-that hold buffers keep off paths that are tight at the slow corner. The
+corners in one session, the divided clocks get the slow corner's latency up
+to their dividers at the fast corner too, and the chip then showed 693 false
+hold misses down to -6.7 ns (probe C6). In that session the late data delays
+are derated by 2.2, the ratio of the slow corner's cell delays to the fast's,
+so that hold buffers keep off paths that are tight at the slow corner. The
 resizer leaves the nets into output pads alone, so delay cells go in ahead of
 the grant and configuration pads by script until each pin has its hold margin
 (flow/chip/hold_fast.tcl).
-
-The insertion budget was first 0.3 ns in the pad, 2.0 ns in the top's tree
-and 1.0 ns inside the matcher, 3.3 ns against the limit of 3.5 ns. With the
-matcher's tree at about 2 ns it now reads 0.3 ns in the pad, up to 1.1 ns
-from the pad to the matcher's pin through its own two buffers and 2.0 ns
-inside the matcher, 3.4 ns, and the top's flops and SRAM pins must arrive
-within the 0.6 ns skew limit of that. It has not been measured on a routed
-chip yet. IHP's fanout limit of 8 holds on clock nets too, so a leaf buffer
-drives at most 8 sinks. Hold buffers must stay under 8% of standard-cell area,
-and the SRAM inputs and the divided clocks' flops take most of them.
 
 Size
 ----
