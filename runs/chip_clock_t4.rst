@@ -82,8 +82,8 @@ The two earliest ``clk`` sinks are the divider registers themselves (1.751
 and 1.766 ns), which are early by design. Without them the ``clk`` sinks
 span 2.638 to 3.184 ns at the slow corner. At the fast corner the padded
 regions come out later against the matcher than at the slow one (skew 0.382
-ns in T4, 0.501 in T5), since the long trunk wires and the delay cells scale less between corners
-than the matcher's buffers do.
+ns in T4, 0.501 in T5), since the long trunk wires and the delay cells scale
+less between corners than the matcher's buffers do.
 
 Results
 -------

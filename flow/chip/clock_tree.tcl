@@ -83,7 +83,6 @@ set root [$pad_pin getNet]
 
 # Floorplan: the matcher is the macro on the root net that belongs to no
 # bank, the bands lie between it and the SRAM groups
-set blocks {}
 foreach iterm [$root getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock] && ![regexp {g_bank\W+\d+\W} [$inst getName]]} {
@@ -217,9 +216,8 @@ foreach iterm [$root getITerms] {
 }
 
 # Trunk: a root buffer beside the pad, to the west end of the north band,
-# along that band and down the east logic to the matcher's middle, and down
-# the west band and along the south band. Each buffer keeps the wire length from the
-# root, by which taps choose their feed.
+# along that band and down the east logic to the matcher's middle, and from
+# the north band's west end down the west band and along the south band
 lassign [center [$pad_pin getBBox]] pad_x pad_y
 set nodes [list [clock_buffer $block $trunk_master clk_trunk_root [expr {[$core xMin] + 10 * $dbu}] $pad_y $root]]
 lassign [lindex $nodes 0] -> root_x root_y root_net
@@ -230,15 +228,13 @@ set south_mouth [trunk_leg $block $trunk_master clk_trunk_spine $west_x $north_y
 set south_band [trunk_leg $block $trunk_master clk_trunk_south $west_x $south_y $east_x $south_y [lindex $south_mouth end 3] $max_segment]
 lappend nodes {*}$north_mouth {*}$north_band {*}$east_band {*}$south_mouth {*}$south_band
 
-# Express line to the dividers, through the shorter band with no other
-# load on it. The divided clocks come a register and a mux later than clk,
-# and their registers must still meet the insertion limit.
+# Express line to the dividers, through the shorter band and down the east
+# logic, with no other load on it. The divided clocks come a register and a
+# mux later than clk, and their registers must still meet the insertion limit.
 set express {}
 if {[llength $divider_points]} {
-  set divider_x 0
   set divider_y 0
   foreach point $divider_points {
-    set divider_x [expr {$divider_x + [lindex $point 0] / [llength $divider_points]}]
     set divider_y [expr {$divider_y + [lindex $point 1] / [llength $divider_points]}]
   }
   set band_y $north_y
@@ -255,6 +251,7 @@ if {[llength $divider_points]} {
   }
 }
 
+# Wire length from the root to each trunk buffer
 set reach [dict create]
 foreach node [concat $nodes $express] {
   lassign $node name x y net
@@ -274,8 +271,9 @@ foreach node [concat $nodes $express] {
 
 # Taps: one buffer a region at its sinks' centre, or beside the pin for the
 # matcher. It is fed from the trunk buffer with the shortest wire from the
-# root among those within one segment of it, or else from the nearest.
-set fanout [expr {$::env(CTS_CLUSTER_SIZE)}]
+# root among those within one segment of it, or else from the nearest, and
+# no trunk buffer drives more than IHP's fanout limit of 8.
+set fanout 8
 dict for {region iterms} $regions {
   set xs {}
   set ys {}
