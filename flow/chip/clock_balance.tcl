@@ -1,7 +1,6 @@
 # Tap delays: every region's latest sink brought to the latest region's
 
 set block [ord::get_db_block]
-set dbu [$block getDefUnits]
 set_propagated_clock [all_clocks]
 
 # Latest arrival of the rising edge at a clock pin, over the loaded corners.
