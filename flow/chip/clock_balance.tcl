@@ -247,5 +247,27 @@ foreach branch [branches $block] {
 }
 puts "Clock balance: $added delay cells"
 
+# Tree buffers and delay cells below a fenced tap join its fence, since the
+# tree builder leaves them in no group
+proc join_group {net group} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT" || ![repeater [$iterm getInst]]} continue
+    if {[[$iterm getInst] getGroup] eq "NULL"} {
+      $group addInst [$iterm getInst]
+    }
+    if {[output_net [$iterm getInst]] ne "NULL"} {
+      join_group [output_net [$iterm getInst]] $group
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![regexp {^clk_tap_\w+_net$} [$net getName]]} continue
+  set group [[[$net getFirstOutput] getInst] getGroup]
+  if {$group ne "NULL"} {
+    join_group $net $group
+    puts "Tree below [[[$net getFirstOutput] getInst] getName] kept in [$group getName]"
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement

@@ -311,6 +311,20 @@ dict for {region iterms} $regions {
   dict incr loads [lindex $best 0]
   set tap [clock_buffer $block $trunk_master clk_tap_$region $x $y [lindex $best 3]]
   set tap_net [lindex $tap 3]
+
+  # A region whose registers are fenced keeps its tap inside the fence, or
+  # the legalizer would move it out
+  set groups [dict create]
+  foreach iterm $iterms {
+    set group [[$iterm getInst] getGroup]
+    if {$group ne "NULL"} {
+      dict incr groups [$group getName]
+    }
+  }
+  if {[dict size $groups]} {
+    set group [lindex [lsort -stride 2 -index 1 -integer -decreasing $groups] 0]
+    [$block findGroup $group] addInst [$block findInst clk_tap_$region]
+  }
   foreach iterm $iterms {
     $iterm disconnect
     $iterm connect $tap_net
