@@ -559,9 +559,12 @@ macro or blockage. It is fed from the trunk buffer that is nearest the root
 in wire length among those within 400 um of the tap, so no spur is longer
 than a trunk stage. The tree builder is given only the tap nets and the nets
 behind the clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8
-sinks, because IHP's fanout limit of 8 holds on clock nets too. No leaf net
-therefore crosses the matcher. Within a bank the tree builder hangs the SRAM
-pins on a short tree of their own beside the register tree.
+sinks, because IHP's fanout limit of 8 holds on clock nets too. A leaf net
+therefore crosses the matcher only where one region's flops were placed on
+two sides of it (one net of bank 3 in T5). Within a bank the tree builder
+hangs the SRAM pins on a short tree of their own beside the register tree.
+Where a region's registers are fenced into a group, its tap, tree buffers
+and delay cells join that group, so that the legalizer keeps them inside.
 
 Balance
 ~~~~~~~
@@ -571,15 +574,16 @@ the post-tree hook) times every branch below each tap at the slow corner and
 brings it to the latest branch with delay cells (``sg13g2_dlygate4sd1_1`` to
 ``sd3_1`` and ``sg13g2_buf_2``) placed ahead of it. The latest branch before
 any padding sets the target. For example in T5 the west region arrived at
-1.6 ns against a target of 3.44 ns (both counted from the board's driver),
-and took three of the 60 delay cells. Every branch ends within 0.1 ns of the
-target.
+1.62 ns against a target of 3.44 ns (both counted from the board's driver)
+and ended at 3.36 ns. Every branch ends within 0.1 ns of the target, with 60
+delay cells in all.
 
 The matcher's tap
 ~~~~~~~~~~~~~~~~~
 
-The matcher's clock pin has its own tap near its pin at the north-west
-corner of the matcher, fed from the trunk's second buffer. It must arrive
+The matcher's clock pin has its own tap beside the pin, at the north-west
+corner of the matcher, fed from the trunk buffer at the north band's west
+end. It must arrive
 early by the matcher's own insertion, so that the matcher's registers fall
 with the top's. The balance script counts the matcher as its pin's arrival
 plus that insertion. The matcher's timing view gives 1.80 ns at the slow
