@@ -105,10 +105,14 @@ clock nets over 500 um               78           78           n/a          23
 leaf nets across the matcher         n/a          10           n/a          1
 register clock pins over 150 ps,     14           16           n/a          0
 typical
+hold buffers, fast-corner session    683 + 48     n/a          n/a          316 + 49
 =================================== ============ ============ ============ ============
 
 C11 routed is C11's own ``timing-clock`` and sign-off figures on the routed
-chip. C11 tree and T4/T5 are at the tree step with placement estimates. The
+chip, with the hold repair of its tree step. The hold row counts the
+buffers of flow/chip/hold_fast.tcl and the delay cells ahead of the output
+pads; on T5's tree it started from -1.36 ns (TNS -21.3 ns, C11: -216.5 ns)
+and ended at +0.05 ns on placement estimates. C11 tree and T4/T5 are at the tree step with placement estimates. The
 net and slew counts come from an OpenSTA session on each tree database with
 the typical libraries (``build/clock_nets.tcl``, not part of the flow).
 
@@ -128,4 +132,8 @@ Open
   register tree is levelled only by the balance script.
 * ``KATUN_MATCH_INSERTION_NS`` is a measured figure and must follow the
   matcher's tree. The matcher's timing view understates it by 0.49 ns.
-* Hold repair, routing and sign-off were not run on this tree.
+* Routing and sign-off were not run on this tree.
+* The fences of the next floorplan were tried only on a copy of C11's placed
+  chip with bank 0's registers fenced into the west half of the north
+  channel: the tap, its tree buffers and delay cells joined the fence's
+  group, and all 484 members ended inside it.
