@@ -2,15 +2,17 @@
 
 source flow/common/rebuffer_chains.tcl
 
-if {[[ord::get_db_block] getName] eq "katun_chip"} {
-  source flow/chip/clock_taps.tcl
-} else {
+if {[[ord::get_db_block] getName] ne "katun_chip"} {
   source flow/match/clock_fanout.tcl
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(KATUN_SDC)
 estimate_parasitics -placement
+
+if {[[ord::get_db_block] getName] eq "katun_chip"} {
+  source flow/chip/clock_balance.tcl
+}
 
 # At the chip, both corners in one session give the divided clocks the slow
 # latency up to their dividers at the fast corner too, so hold is repaired
