@@ -715,15 +715,21 @@ divided clocks' own skew, worst             0.053   0.054   0.052
 Hold buffers must stay under 8% of standard-cell area, and the SRAM inputs
 and the divided clocks' flops take most of them.
 
-Hold is repaired in a session that loads the fast corner alone. With both
-corners in one session, the divided clocks get the slow corner's latency up
-to their dividers at the fast corner too, and the chip then showed 693 false
-hold misses down to -6.7 ns (probe C6). In that session the late data delays
-are derated by 2.2, the ratio of the slow corner's cell delays to the fast's,
-so that hold buffers keep off paths that are tight at the slow corner. The
-resizer leaves the nets into output pads alone, so delay cells go in ahead of
-the grant and configuration pads by script until each pin has its hold margin
-(flow/chip/hold_fast.tcl).
+Hold is repaired after the tree in four sessions, mission mode and shift
+each at the slow and at the fast corner, every session with one corner loaded
+(flow/chip/hold_repair.tcl). With both corners in one session, the divided
+clocks get the slow corner's latency up to their dividers at the fast corner
+too, and the chip then showed 693 false hold misses down to -6.7 ns (probe
+C6). The slow corner needs its own session because the divided clocks' trees
+make hold fail there as well (-0.350 ns at the request capture flops on C11,
+-1.78 ns before repair on run C13 with the stock tree). In the fast sessions
+the late data delays are derated by 2.2, the ratio of the slow corner's cell
+delays to the fast's, so that hold buffers keep off paths that are tight at
+the slow corner. The shift sessions read the sign-off constraints of shift
+mode, in which the scan-in pins keep the tester's 1 ns and every other input
+is held still. The resizer leaves the nets into output pads alone, so delay
+cells go in ahead of the grant and configuration pads by script until each
+pin has its hold margin.
 
 Size
 ----
