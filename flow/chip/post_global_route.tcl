@@ -2,13 +2,13 @@
 
 # The reset tree is free again, so that antenna repair can put diodes on it
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match reset_* [$inst getName]] && [$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-  }
-}
-foreach net [[ord::get_db_block] getNets] {
-  if {[string match reset_net_* [$net getName]] && [$net isDoNotTouch]} {
-    $net setDoNotTouch 0
+  if {![string match reset_* [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
   }
 }
 

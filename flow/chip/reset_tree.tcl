@@ -124,7 +124,13 @@ foreach name $roots {
     set items $next
     incr level
   }
+  # The last buffer goes beside the driver, so that the long wire to the
+  # tree's middle has a strong driver
+  set top [[lindex $items 0 0] getInst]
+  set driver_inst [[$net getFirstOutput] getInst]
+  $top setLocation {*}[$driver_inst getLocation]
   [lindex $items 0 0] connect $net
+  lappend tree_objects $net
   foreach object $tree_objects {
     $object setDoNotTouch 1
   }
