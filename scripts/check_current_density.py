@@ -249,6 +249,7 @@ def check_net(block, tech, path, limits, worst, unmatched, misses, pins):
             start = (round(float(row[1]) * dbu), round(float(row[2]) * dbu))
             end = (round(float(row[4]) * dbu), round(float(row[5]) * dbu))
             milliamps = abs(float(row[6])) * 1e3
+            piece = f"({row[1]}, {row[2]}) to ({row[4]}, {row[5]})"
             if layer0 == layer1:
                 layer = layer0
                 slanted = start[0] != end[0] and start[1] != end[1]
@@ -263,8 +264,7 @@ def check_net(block, tech, path, limits, worst, unmatched, misses, pins):
                     width = grid.slanted_width(layer, start, end)
                 if width is None:
                     unmatched[(net_name, layer)] += 1
-                    if (net_name, layer) not in misses:
-                        misses[(net_name, layer)] = f"({row[1]}, {row[2]}) to ({row[4]}, {row[5]})"
+                    misses.setdefault((net_name, layer), piece)
                     continue
                 allowed = limits.get(layer, 0) * width
                 where = f"{width:g} um wide"
@@ -273,8 +273,7 @@ def check_net(block, tech, path, limits, worst, unmatched, misses, pins):
                 count = grid.cuts(layer, start, end) if layer else None
                 if count is None:
                     unmatched[(net_name, layer or f"{layer0}-{layer1}")] += 1
-                    if (net_name, layer or f"{layer0}-{layer1}") not in misses:
-                        misses[(net_name, layer or f"{layer0}-{layer1}")] = f"({row[1]}, {row[2]}) to ({row[4]}, {row[5]})"
+                    misses.setdefault((net_name, layer or f"{layer0}-{layer1}"), piece)
                     continue
                 allowed = limits.get(layer, 0) * count
                 where = f"{count} cuts"

@@ -15,19 +15,40 @@ KEEPOUT_UM = 300.0
 EDGESEAL = (39, 0)
 ACTIV_FILL = (1, 22)
 GATPOLY_FILL = (5, 22)
-METAL_NOFILL = [(8, 23), (10, 23), (30, 23), (50, 23), (67, 23)]
+TRANS = (26, 0)
+NO_METAL_FILL = (160, 0)
 SEAL_FRONT_END = [(1, 0), (5, 0), (6, 0), (14, 0)]
 SEAL_LAYERS = [(1, 0), (8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (134, 0)]
 
-# Front-end fill tile, 6.0 x 8.4 um: a 4.4 um Activ square and a GatPoly bar
-# above it, 1.1 um apart (AFil.c, GFil.d) and 1.6 um from the next tile. That
-# is 38% Activ and 16% GatPoly, over the global minimums of 35% and 15%.
-TILE = (6.0, 8.4)
-ACTIV_BOX = (0.8, 0.55, 5.2, 4.95)
-GATPOLY_BOX = (0.8, 6.05, 5.2, 7.85)
+# Metal1 to Metal5 by GDS layer: drawn and pin shapes, fill, nofill and slits
+METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+DRAWN, PIN, FILL, NOFILL, SLIT = 0, 2, 22, 23, 24
+
+# The matcher brings its own fill, so the top fills nothing over it
+MATCH_CELL = "katun_match"
+MATCH_MARGIN = 1.0
+
+# Front-end fill tiles: a GatPoly square over an Activ square, 0.18 um inside
+# it (GFil.j), and 0.8 um between GatPoly squares (GFil.c). The large tile is
+# 64% Activ and 74% GatPoly. The small one fills what the large one leaves.
+FRONT_END_TILES = [
+    {"pitch": 5.8, "gatpoly": (0.4, 0.4, 5.4, 5.4), "activ": (0.58, 0.58, 5.22, 5.22)},
+    {"pitch": 2.6, "gatpoly": (0.4, 0.4, 2.2, 2.2), "activ": (0.58, 0.58, 2.02, 2.02)},
+]
 # Distance kept from every cell outline, more than the NWell and PWell block
 # margins of the fill rules (AFil.d, AFil.i, GFil.e)
 CELL_MARGIN = 1.5
+
+# Metal fill squares, 0.42 um from other metal (MFil.c) and at least that far
+# from each other (MFil.b), 1.0 um from TRANS (MFil.d). The large square covers
+# 69% of its pitch. On C11 that keeps every 800 um window under 69%, below the
+# 75% maximum, and each layer's global density under 55%.
+METAL_TILES = [
+    {"pitch": 4.2, "square": (0.35, 0.35, 3.85, 3.85)},
+    {"pitch": 1.5, "square": (0.21, 0.21, 1.29, 1.29)},
+]
+METAL_SPACE = 0.42
+TRANS_SPACE = 1.0
 
 # The floorplan keeps the bond pads 70 um from the die edge for the seal ring
 SEAL_DEPTH_UM = 70.0
@@ -57,23 +78,54 @@ def top_of(layout, path):
     return tops[0]
 
 
-def front_end_fill(source, target, core):
-    """Activ and GatPoly tiles wherever no cell is, inside the seal ring and out of the keep-out."""
-    layout = kdb.Layout()
-    layout.read(str(source))
-    top = top_of(layout, source)
+def place_tiles(top, free, tiles, name, shapes):
+    """Fill cells in the free region, large tiles first, then the small ones in what is left."""
+    layout = top.layout()
     dbu = layout.dbu
+    count = 0
+    for number, tile in enumerate(tiles):
+        cell = layout.create_cell(f"{name}_{number}")
+        for layer, key in shapes:
+            cell.shapes(layout.layer(*layer)).insert(kdb.DBox(*tile[key]))
+        footprint = kdb.DBox(0, 0, tile["pitch"], tile["pitch"]).to_itype(dbu)
+        left = kdb.Region()
+        unfilled = kdb.Region()
+        top.fill_region(free, cell.cell_index(), footprint, None, left, kdb.Vector(), unfilled)
+        placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
+        if placed == 0:
+            # An unplaced tile cell would stand as a second top cell
+            layout.delete_cell(cell.cell_index())
+        count += placed
+        free = left + unfilled
+    return count
 
+
+def matcher_area(layout, top):
+    """The matcher's outline with a margin, or nothing if the chip has no matcher."""
+    area = kdb.Region()
+    for instance in top.each_inst():
+        if instance.cell.name == MATCH_CELL:
+            area.insert(instance.bbox())
+    return area.sized(round(MATCH_MARGIN / layout.dbu))
+
+
+def front_end_fill(layout, top, keepout):
+    """Activ and GatPoly tiles wherever no cell is, inside the seal ring and out of the keep-out."""
+    dbu = layout.dbu
     seal = kdb.Region(top.begin_shapes_rec(layout.layer(*EDGESEAL)))
     inside = seal.holes()
     if inside.is_empty():
-        fail(f"no seal ring in {source}")
+        fail("no seal ring")
 
     # Cell outlines stand in for their Activ, poly and wells, which saves
-    # flattening every cell. The seal ring's own cell is the exception.
+    # flattening every cell. The seal ring's own cell is the exception, and
+    # the power grid's via cells hold no front-end layer.
     blocked = kdb.Region()
     for instance in top.each_inst():
-        if not instance.cell.name.startswith("sealring"):
+        name = instance.cell.name
+        if name.startswith("VIA_") or name.startswith("katun_fill"):
+            continue
+        if not name.startswith("sealring"):
             blocked.insert(instance.bbox())
             continue
         # The seal ring's corners reach inside its boundary's hole
@@ -84,28 +136,63 @@ def front_end_fill(source, target, core):
     blocked.merge()
     blocked.size(round(CELL_MARGIN / dbu))
 
+    free = inside - blocked - keepout
+    tiles = place_tiles(top, free, FRONT_END_TILES, "katun_fill_frontend",
+                        [(ACTIV_FILL, "activ"), (GATPOLY_FILL, "gatpoly")])
+    print(f"chip_finish: {tiles} front-end fill tiles in {free.area() * dbu * dbu / 1e6:.3f} mm2 of free area")
+
+
+def metal_fill(layout, top, keepout):
+    """Metal1 to Metal5 squares wherever the rules allow, apart from the matcher and the keep-out."""
+    dbu = layout.dbu
+    inside = kdb.Region(top.begin_shapes_rec(layout.layer(*EDGESEAL))).holes()
+    excluded = keepout + matcher_area(layout, top)
+    for number, kind in [(NO_METAL_FILL, "none"), (TRANS, "trans")]:
+        index = layout.find_layer(*number)
+        if index is not None:
+            shapes = kdb.Region(top.begin_shapes_rec(index))
+            excluded += shapes.sized(round(TRANS_SPACE / dbu)) if kind == "trans" else shapes
+
+    for name, gds in METALS.items():
+        start = time.time()
+        metal = kdb.Region()
+        for datatype in (DRAWN, PIN, FILL, SLIT):
+            index = layout.find_layer(gds, datatype)
+            if index is None:
+                continue
+            # The matcher's own shapes lie under its exclusion, so they are not read
+            shapes = top.begin_shapes_rec(index)
+            shapes.unselect_cells(MATCH_CELL)
+            metal.insert(shapes)
+        metal.merge()
+        nofill = kdb.Region()
+        index = layout.find_layer(gds, NOFILL)
+        if index is not None:
+            nofill.insert(top.begin_shapes_rec(index))
+        free = inside - metal.sized(round(METAL_SPACE / dbu)) - nofill - excluded
+        squares = place_tiles(top, free, METAL_TILES, f"katun_fill_{name.lower()}", [((gds, FILL), "square")])
+        print(f"chip_finish: {squares} {name} fill squares in {free.area() * dbu * dbu / 1e6:.3f} mm2"
+              f" ({time.time() - start:.0f} s)")
+
+
+def fill(source, target, core):
+    layout = kdb.Layout()
+    layout.read(str(source))
+    top = top_of(layout, source)
+    dbu = layout.dbu
+    inside = kdb.Region(top.begin_shapes_rec(layout.layer(*EDGESEAL))).holes()
     x1, y1 = core[2], core[3]
     keepout = kdb.Region(kdb.DBox(x1 - KEEPOUT_UM, y1 - KEEPOUT_UM, x1, y1).to_itype(dbu)) & inside
-    free = inside - blocked - keepout
 
-    tile = layout.create_cell("katun_fill_frontend")
-    tile.shapes(layout.layer(*ACTIV_FILL)).insert(kdb.DBox(*ACTIV_BOX))
-    tile.shapes(layout.layer(*GATPOLY_FILL)).insert(kdb.DBox(*GATPOLY_BOX))
-    footprint = kdb.DBox(0, 0, *TILE).to_itype(dbu)
-    before = top.child_instances()
-    top.fill_region(free, tile.cell_index(), footprint, None)
-    tiles = sum(instance.size() for instance in top.each_inst() if instance.cell_index == tile.cell_index())
-    if tiles == 0:
-        # An unplaced tile cell would stand as a second top cell
-        layout.delete_cell(tile.cell_index())
+    start = time.time()
+    front_end_fill(layout, top, keepout)
+    print(f"chip_finish: front-end fill in {time.time() - start:.0f} s")
+    metal_fill(layout, top, keepout)
 
-    # Metal fill stays out of the keep-out too
-    for layer in METAL_NOFILL:
-        top.shapes(layout.layer(*layer)).insert(keepout)
-
+    # The kit's TopMetal fill stays out of the keep-out too
+    for gds in [*METALS.values(), 126, 134]:
+        top.shapes(layout.layer(gds, NOFILL)).insert(keepout)
     layout.write(str(target))
-    print(f"chip_finish: {tiles} front-end fill tiles in {free.area() * dbu * dbu / 1e6:.3f} mm2 of free area"
-          f" ({top.child_instances() - before} arrays)")
 
 
 def check_seal(path, die):
@@ -177,18 +264,17 @@ def main():
                        "-rd", f"input={source}", "-rd", f"output={sealed}"], work / "1_sealed.log")
     print(f"chip_finish: seal ring added in {seconds:.0f} s")
 
-    # The kit's Activ and poly fill takes hours at this size, so we tile those
-    # two ourselves and leave the metals to the kit.
-    start = time.time()
-    front = work / "2_front_end.gds"
-    front_end_fill(sealed, front, core)
-    print(f"chip_finish: front-end fill in {time.time() - start:.0f} s")
+    # The kit's Activ and poly fill takes hours at this size, and its metal
+    # fill reaches into the matcher, so we fill those layers ourselves and
+    # leave TopMetal1 and TopMetal2 to the kit.
+    filled = work / "2_filled.gds"
+    fill(sealed, filled, core)
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
-    seconds = klayout(["-r", str(scripts / "filler.py"), "-rd", f"output_file={out}", "-rd", "no_activ", str(front)],
-                      work / "3_metal_fill.log")
-    print(f"chip_finish: metal fill in {seconds:.0f} s")
+    seconds = klayout(["-r", str(scripts / "filler.py"), "-rd", f"output_file={out}", "-rd", "no_activ",
+                       "-rd", "no_metal", str(filled)], work / "3_top_metal_fill.log")
+    print(f"chip_finish: TopMetal fill in {seconds:.0f} s")
 
     print(f"chip_finish: PASS {check_seal(out, die)}, wrote {out}")
 

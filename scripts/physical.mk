@@ -24,6 +24,7 @@ MATCH_IR_DIR ?= build/signoff/match/ir
 MATCH_ODB ?= $(MATCH_RESULTS)/6_final.odb
 PAD_LIST ?= doc/pad_list
 CHIP_TOP ?= katun_chip
+DENSITY_THREADS ?= 3
 
 # A check on a bad input must fail, and say why in the words given
 expect_fail = if $(1) > $(2) 2>&1; then cat $(2); echo "selftest: FAIL, the check passed a bad input"; exit 1; fi; \
@@ -36,12 +37,12 @@ CHIP_DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_FLOORPLAN_M
 .PHONY: physical-checks physical-selftest check-outline check-outline-placed check-keepout-gds
 .PHONY: check-tm2 check-current-density chip-finish pad-list
 .PHONY: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
-.PHONY: selftest-current-unmatched
+.PHONY: check-density selftest-current-unmatched selftest-density
 
-physical-checks: check-outline check-keepout-gds check-tm2 check-current-density
+physical-checks: check-outline check-keepout-gds check-tm2 check-current-density check-density
 
 physical-selftest: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density \
-  selftest-current-unmatched selftest-pad-list
+  selftest-current-unmatched selftest-density selftest-pad-list
 
 # Utilization, aspect ratio, the keep-out and the signal layers on the routed chip
 check-outline:
@@ -65,6 +66,10 @@ check-tm2:
 check-current-density:
 	$(ODB_PYTHON) scripts/check_current_density.py --odb $(CHIP_ODB) --lef $(TECH_LEF) $(CHIP_IR_DIR)/*.current.csv
 	$(ODB_PYTHON) scripts/check_current_density.py --odb $(MATCH_ODB) --lef $(TECH_LEF) $(MATCH_IR_DIR)/*.current.csv
+
+# The kit's density rules alone on the finished GDS
+check-density:
+	$(KLAYOUT_PYTHON) scripts/check_density.py $(CHIP_FINISHED_GDS) --work $(CHECKS)/density --threads $(DENSITY_THREADS)
 
 # Seal ring and fill, the GDS that is handed off
 chip-finish:
@@ -124,6 +129,12 @@ selftest-current-unmatched:
 	done
 	$(call expect_fail,$(ODB_PYTHON) scripts/check_current_density.py --odb $(CHIP_ODB) --lef $(TECH_LEF) \
 	  $(CHECKS)/selftest/ir_moved/*.current.csv,$(CHECKS)/selftest/current_unmatched.log,match no wire or via)
+
+# The sealed GDS before any fill must break the global density minimums
+selftest-density:
+	@mkdir -p $(CHECKS)/selftest
+	$(call expect_fail,$(KLAYOUT_PYTHON) scripts/check_density.py $(FINISH)/1_sealed.gds --work $(CHECKS)/selftest/density \
+	  --threads $(DENSITY_THREADS),$(CHECKS)/selftest/density.log,GFil.g: 1)
 
 # The functional SDC without its port budgets must leave pads without timing
 selftest-pad-list:
