@@ -79,8 +79,8 @@ name = ["u_pad_gnt_clk/pad", "u_pad_gnt_frame/pad", "u_pad_gnt_data_*/pad", "u_p
 reason = "8 pF board loads of the specification, beyond the output pads' Liberty limits and within their tables"
 
 [[inserted]]
-hold = { scan_en = 0 }
-reason = "scan flops are swapped in after synthesis and stitched by the flow"
+hold = { scan_en = 0, test_mode = 0 }
+reason = "scan flops are swapped in after synthesis and stitched by the flow; each chain runs from its pad through the matcher, and the top's flops follow the matcher's scan_out to the gnt_data test muxes, so in test mode those pins show the top's last flop"
 stage = "layout"
 
 # Clock-domain crossings of the mission mode, as the design plan's clock
@@ -128,6 +128,6 @@ reason = "the matcher's class bits above the four built classes are tied low"
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_spi_regs.u_shift.shift[13]", "u_core.u_xchg_rx_b.running_crc[2]"]
+from = ["pa_data"]
 to = ["u_core.u_match.scan_in"]
-reason = "scan chain links into the matcher, used only in shift mode, where every domain runs on clk"
+reason = "the matcher's scan inputs on the peer A data pads, used only in shift mode, where every domain runs on clk"
