@@ -237,8 +237,11 @@ These are open and listed here until a test or a fix covers them.
 * In shift mode the scan chains change clock domain at six places at the chip
   (req_clk, pa_clk, pb_clk, spi_sck and the divided clocks, all on ``clk`` in
   test mode, through their own test muxes). The flow times the chip with
-  ``test_mode`` at 0, so hold at those six hops and at each chain's entry into
-  the matcher is only timed at sign-off.
+  ``test_mode`` at 0. The hold sessions after the tree now also repair shift
+  mode on sign-off's constraints (flow/chip/hold_repair.tcl), so those six
+  hops, each scan-in pad into the matcher and the matcher's ``scan_out`` into
+  the top's flops are repaired there; a routed chip has not been timed with
+  them yet.
 * In shift mode ``spi_csn`` must be held low: it resets the SPI shifter
   asynchronously even in test mode, and the chains through those flops do not
   shift while it is high. The scan flush drives it low; the test program must

@@ -406,9 +406,10 @@ scan out on ``gnt_data[5:0]``, each passing through the matcher, which declares
 its scan ports in RTL. No chain ends on a synchronizer's first stage. All flops
 are positive-edge, so no lock-up latch is needed. The flow stitches the chains
 by location after global placement (flow/common/scan_stitch.tcl). Each chain
-holds 936 or 937 of the top's flops, from the ``pa_data`` pad to the matcher's
-``scan_in``, then 523 or 524 of the matcher's flops to its ``scan_out`` and the
-``gnt_data`` pad, 1,460 flops in all. The top's flops of one clock domain stay
+starts at the matcher: the ``pa_data`` pad drives the matcher's ``scan_in``
+directly, as the RTL connects it, then 523 or 524 of the matcher's flops lead
+to its ``scan_out``, and 936 or 937 of the top's flops follow it to the
+``gnt_data`` test mux, 1,460 flops in all (run S3). The top's flops of one clock domain stay
 together, so a chain changes domain at six places over the six chains, and
 each synchronizer's first stage stands directly ahead of its second stage. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``test_mode``, on register groups
