@@ -196,6 +196,91 @@ Each has its directed test, assertion or timing check below.
      - voter unit bench (three directed cases on marked entries); bench runs
        reset_pin and peers; card test R3 with several classes
 
+Review of the repair-rule change
+--------------------------------
+
+The change for card test R4 (a chained mark passes on to the next slot's
+entry for the same pair, and a lost output moves its pointers only where the
+copy's own entry was a first-iteration accept or its own first iteration gave
+the voted input to another lost output) and its one-slot rejoin bound were
+reviewed against the specification alone. The chained mark held in about
+8,000 random trials with the class read timed as specified. The findings
+below are open: none is fixed yet, and the tests named are still to be
+written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - RR1
+     - Two classes on inputs and outputs 0 to 2, one cell each in (0,0,1),
+       (0,2,0), (1,2,0), (2,0,0) and (2,2,0), traffic that re-requests what
+       the majority serves. The majority matches output 2 in the second
+       iteration every slot. A flipped bit of the copy's class-0 grant
+       pointer at output 2 makes it grant input 2 in the first iteration and
+       lose output 2. At the vote its own entry was a first-iteration accept,
+       so it moves the pointers for the voted (1,2), which the majority never
+       moves, and it loses output 2 every second slot for good.
+     - serious
+     - No local rule recovers the majority's pointer, since the vector
+       carries no flags or classes. Either a realignment that every copy
+       applies at one point of the request stream, or the specification
+       states that the divergence can be permanent and that a soft reset of
+       the core is the recovery.
+     - card test: pointer flip under steady traffic, agreement within a
+       bound (fails today)
+   * - RR2
+     - Queues of 3 to 5 cells, one output upset at slot n, the majority's
+       (6,12) a class-2 first-iteration match. A class-3 request for (6,12)
+       arrives in slot n+1 and the copy serves it at class 3, so vote n
+       takes that waiting decrement and moves the class-3 pointers. Slots
+       n+2 and n+3 then differ at three outputs (the bound broke in 195 of
+       300 such cases).
+     - serious
+     - Keep slot n's class snapshot until vote n and take the repair class
+       from it, or add "no higher-class request for a voted pair before its
+       vote" to the bound's conditions.
+     - card test R2 with a higher-class arrival in slot n+1
+   * - RR3
+     - The specification's own rejoin example with output 0 upset to input 9
+       instead of 6: the second pointer clause fires for output 1 and moves
+       the pointers the example calls wrong. 17 of 600 double upsets broke
+       the bound.
+     - serious
+     - Parity on each entry's held input and first-iteration flag, leaving
+       a bad entry out of the second clause, or a bound stated for an upset
+       of one output only.
+     - the example with input 9, as a card case
+   * - RR4
+     - Pair (b,j) with two class-c cells and a marked undo for it handed to
+       the bank at loc_done, behind slot n+1's decrements, while 16 requests
+       of slot n+2 for the bank's two inputs arrive back to back. The undo
+       lands after the vote's class query, which sees the class empty and
+       drops the voted decrement. The copy keeps one cell for good (4 to 5%
+       of single-upset trials in the model with the read before the undo).
+     - serious
+     - Issue the class query only after every bank with a marked undo has
+       presented that undo's status update, and specify what the query sees
+       of an update in its own cycle. Two fixed waits tried on the change
+       broke the bench (runs K5, K6) and were taken out.
+     - voter and bank unit test of the burst at both mark spacings, card
+       test with two-cell queues and the burst
+   * - RR5
+     - The text says a mark is undone after its own slot's fourth iteration
+       (the RTL does it at the next loc_done), reads as a double undo for a
+       marked entry whose vote then differs, says no pointer moves when no
+       class is found (the model and RTL move them for a marked entry whose
+       vote agrees), and counts four repair operations per bank where marks
+       add up to eight.
+     - minor
+     - Restate each rule once as built.
+     - model tests
+
 Weaknesses found since
 ----------------------
 
