@@ -55,13 +55,27 @@ T3    4       chip    flat timing    -8.208    n/a       -1.851   n/a        n/a
 P1    4       chip    own checks     n/a       n/a       n/a      n/a        n/a   outline, keep-out, TM2 pass  chip_c10_c11_routing.rst
 G1    4       match   gatesim trace  n/a       n/a       n/a      n/a        n/a   random start traced          chip_c10_c11_routing.rst
 C12   4       chip    global route   -0.780    -22.9     n/a      GR 11      n/r   repair at global route, est. chip_c10_c11_routing.rst
+G2    4       both    gatesim trace  n/a       n/a       n/a      n/a        n/a   old netlists, new RTL 44/44  gatesim_g2.rst
+G3    4       both    gatesim synth  n/a       n/a       n/a      n/a        n/a   new synth netlists pass      gatesim_g2.rst
+K4    4       card    RTL, 2 live    n/a       n/a       n/a      n/a        n/a   187 of 187, s4 28 of 28      card_s4.rst
+B3    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   18 of 18 items               card_s4.rst
+B5    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items, 12 runs      bench_u3_mutants.rst
+U3    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   22 of 30, 19 of 20 caught    bench_u3_mutants.rst
+H1    4       chip    hand-off       n/a       n/a       -0.35    n/a        n/a   views read back, pad timing  (this table)
+T4    4       chip    clock tree     n/a       n/a       n/a      n/a        n/r   clk 3.411 ns, skew 1.659     chip_clock_t4.rst
+T5    4       chip    clock tree     +0.021    n/a       +0.05    n/a        n/r   clk 3.184, skew 0.546 no div chip_clock_t4.rst
+S3    4       chip    scan, placed   n/a       n/a       n/a      n/a        n/a   6 x 1460, pads to matcher    chip_p2_fill_scan.rst
+P2    4       chip    finish, fill   n/a       n/a       n/a      n/a        14    global densities pass        chip_p2_fill_scan.rst
+D1    4       chip    current dens.  n/a       n/a       n/a      n/a        n/a   774,933 matched, 43.6%       chip_p2_fill_scan.rst
+C13   4       chip    global route   -2.124    -353.8    +0.05    GR 1532    n/r   regions, east in band, est.  chip_c13_regions.rst
+C13b  4       chip    global route   -0.839    -14.9     +0.05    GR 0       n/r   east column, own trunk, est. chip_c13_regions.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
 0.20); GR is global routing (without a clock tree up to M8). From M9 on, WNS,
 TNS and hold of routed runs are sign-off's (``signoff run``, its extraction at
 maximum RC for setup, minimum RC for hold), and DRC is the router's count;
-C7's and C9's figures are the flow's estimates after the tree and hold repair, C10's hold and C12's setup the flow's estimates at global route; C11's are sign-off's (its hold figure is a scan path between unrelated clocks in mission mode, which the constraints now bound; T3 gives the functional figures). n/a
+C7's and C9's figures are the flow's estimates after the tree and hold repair, C10's hold and C12's setup the flow's estimates at global route; C11's are sign-off's (its hold figure is a scan path between unrelated clocks in mission mode, which the constraints now bound; T3 gives the functional figures). C13's and C13b's are the flow's estimates after the repair at global route, T4's and T5's the tree step's on C11's placed chip; H1's hold figure is the pin timing of the pad list on C11 (request pins, slow corner); P2's DRC count is the kit's density rules alone. n/a
 means the run did not measure it, n/r that the run did not reach routing, so
 no DRC count exists yet. E1 ran ``signoff run --early`` on M7's global
 placement and on C5's synthesized netlist: lock, sdc, constrained and

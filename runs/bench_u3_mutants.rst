@@ -1,7 +1,7 @@
-Bench B3 and mutants U3
+Bench B5 and mutants U3
 =======================
 
-B3 is ``signoff run signoff/chip.toml --only lock,design,bench -j 4 --out
+B5 is ``signoff run signoff/chip.toml --only lock,design,bench -j 4 --out
 build/signoff/bench`` after the bench changes below::
 
     PASS  design       14 of 14 items passed, 2 s
