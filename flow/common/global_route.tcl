@@ -37,6 +37,11 @@ if {[[ord::get_db_block] getName] eq "katun_chip"} {
   # endpoints: it works on the worst 10% of them.
   set ::env(TNS_END_PERCENT) 10
 
+  # The platform holds sizing to cells of one footprint, which leaves out
+  # most drive strengths; C13b's repair here upsized 265 cells within that
+  # limit and stopped at -0.839 ns.
+  set ::env(MATCH_CELL_FOOTPRINT) 0
+
   # Any overflow that is left goes to the detailed router. The stage's later
   # incremental routes would stop on it, so every global_route call of the
   # stage allows congestion.

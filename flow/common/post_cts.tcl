@@ -12,6 +12,9 @@ estimate_parasitics -placement
 
 if {[[ord::get_db_block] getName] eq "katun_chip"} {
   source flow/chip/clock_balance.tcl
+
+  # Sizing across footprints, as in the repair after placement
+  set ::env(MATCH_CELL_FOOTPRINT) 0
 }
 
 # At the chip, both corners in one session give the divided clocks the slow
