@@ -66,10 +66,8 @@ chip-synth: match-abstract
 chip-floorplan: chip-synth
 	$(CHIP_ORFS) floorplan
 
-# Timing-driven global placement can stop inside the resizer on the regions
-# (RSZ-2008, run C13b); the plain placer then takes over.
 chip-place: chip-floorplan
-	$(CHIP_ORFS) place || $(CHIP_ORFS) place GPL_TIMING_DRIVEN=0
+	$(CHIP_ORFS) place
 
 chip-cts: chip-place
 	$(CHIP_ORFS) cts

@@ -13,9 +13,10 @@ STDCELL_LIB = PLATFORM / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-# Sized half a point under the 52% target, for the tie cells that the
-# floorplan splits out per load and that synthesis counts once.
-UTILIZATION = 0.515
+# The specification's 52%, with a small margin that keeps the die within the
+# outline goal of 6.52 mm2 as the cell area grows. At 51.5% the cells of
+# C14's netlist widened the core to 1908.96 um and the die to 6.56 mm2.
+UTILIZATION = 0.523
 # The matcher is the congestion point. At 51.5% its global route overflowed at
 # 3,260 places, with the edges packed to 90-105% by the pins' pull.
 MATCH_UTILIZATION = 0.40

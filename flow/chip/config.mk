@@ -54,6 +54,11 @@ export PDN_TCL = flow/chip/pdn.tcl
 # Placement
 export DONT_BUFFER_PORTS = 1
 export PLACE_DENSITY = 0.60
+# Plain global placement: on the regions, the timing-driven mode stopped
+# inside the resizer (RSZ-2008, run C13b) or, on C14's netlist, kept 5,129
+# buffers at 64% overflow and then needed 14,000 more. The repairs after
+# placement, after the tree and at global route do the timing work.
+export GPL_TIMING_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 export POST_GLOBAL_PLACE_TCL = flow/chip/post_global_place.tcl
 export POST_RESIZE_TCL = flow/common/place_repair.tcl
