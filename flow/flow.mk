@@ -89,6 +89,19 @@ $(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair
 	done
 	touch $@
 
+# Timing ECO on the routed chip against sign-off's extraction, one corner a
+# session (flow/chip/eco.tcl). Run E2 on C11 reached a clean detailed route;
+# its antenna round stopped on DRT-0352, so the stage is not yet part of
+# signoff-build.
+CHIP_ECO_SPEF ?= build/signoff/chip/parasitics/slow_1p08V_125C.spef
+chip-eco:
+	for step in slow fast; do \
+	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=build/orfs/chip/reports/ihp-sg13g2/chip/base MATCH_RESULTS=$(MATCH_RESULTS) \
+	    KATUN_SDC=sdc/chip_flow.sdc ECO_STEP=$$step ECO_SPEF=$(CHIP_ECO_SPEF) \
+	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
+	    > build/orfs/chip/logs/ihp-sg13g2/chip/base/6_eco_$$step.log 2>&1 || exit 1; \
+	done
+
 chip-final: chip-cts
 	$(CHIP_ORFS) finish
 
