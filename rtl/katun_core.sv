@@ -475,6 +475,7 @@ module katun_core #(
     .op_addr(voter_op_addr),
     .op_kind(voter_op_kind),
     .op_full(op_full),
+    .bank_idle(bank_idle),
     .cfg_load(cfg_load),
     .cfg_word(cfg_word),
     .peer_a_valid(peer_a_valid),
