@@ -36,7 +36,7 @@ module voter_tb;
   logic [15:0] vote_class_valid = '0;
   logic [47:0] vote_class = '0;
   logic [7:0]  op_full = '0;
-  logic [7:0]  bank_idle;
+  logic [7:0]  queue_idle;
   wire         all_ready;
   wire         busy;
   wire         vote_query;
@@ -189,12 +189,12 @@ module voter_tb;
   status_update_t status_updates[$];
 
   // A bank takes requests ahead of its queued operations, so bank_delay holds
-  // every status update back by that many more cycles, with the bank not idle.
+  // every status update back by that many more cycles, with the queue busy.
   int          bank_delay = 0;
   int          bank_pending[8];
 
   for (genvar b = 0; b < 8; b++) begin : g_idle
-    assign bank_idle[b] = !op_valid[b] && bank_pending[b] == 0;
+    assign queue_idle[b] = !op_valid[b] && bank_pending[b] == 0;
   end
 
   function automatic int apply_kind(int count, int kind);
@@ -1005,7 +1005,7 @@ module voter_tb;
 
     // Marked entry behind requests
     // As above, with every status update three cycles late. The query must
-    // wait for the banks' idle to see the undo.
+    // wait for the banks' queues to see the undo.
     marked_case(2, 1'b0, 3);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry behind requests");
 
