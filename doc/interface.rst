@@ -139,6 +139,63 @@ The latency from the request clock edge that takes a mark to the first beat of
 that slot's configuration frame at the pins is at most 64 core cycles (63 at
 worst phases by the plan's table).
 
+Rejoin
+~~~~~~
+
+A copy that loses a vote agrees with the majority again within a number of
+slots that the repair rules of the design plan bound. We count the slots in
+which its grant frame differs from the majority's, for a copy whose local
+schedule is wrong in one slot n (an upset of the matcher's output registers,
+for example) while its counts, pointers and first-iteration flags are right.
+
+1. Slot n differs, because of the fault.
+2. Slot n+1 uses the pointers of vote n-1 and earlier, which are the same in
+   every copy. Its snapshot holds the copy's own decrements of slot n, since
+   vote n is applied only after slot n+1's fourth iteration. They differ from
+   the majority's by one cell on each pair of a differing output. Where every
+   such pair keeps its status bit, slot n+1's schedule is the majority's.
+3. Vote n undoes the copy's wrong decrements and applies the voted ones, so
+   every count is the majority's again before slot n+2's snapshot. The pointer
+   moves are the majority's too, because the copy's own first-iteration flag
+   at an output it lost is the majority's.
+4. From slot n+2 on the copy's state is the majority's.
+
+The bound is therefore one slot: the copy's grant frame differs in slot n
+alone. The card test's R2 and R3 hold the copy to it.
+
+An example at 4 classes: in slot n the majority matches input 4 to output 0 at
+class 1 in the first iteration, and input 9 to output 1 at class 1 in the
+third. An upset in the copy's output registers changes the input of output 0
+to 6 and that of output 1 to 13, while its first-iteration flags still read 1
+for output 0 and 0 for output 1. Both peers name 4 and 9, so vote n undoes
+(6, 0) and (13, 1), decrements (4, 0) and (9, 1), and moves the class-1 grant
+pointer of output 0 to 5 and the class-1 accept pointer of input 4 to 1, as the
+majority's first-iteration accept did. The pointers of output 1 and input 9
+stay where the majority's stay. With several cells in each of these queues no
+status bit changes, slot n+1 agrees, and only slot n differs. Had the copy
+moved the pointers of output 1 as well, that grant pointer would read 10
+against the majority's unmoved one, and the copy would lose again in slot n+2
+or later, whenever that pointer decides a grant.
+
+The bound holds under these conditions:
+
+* A pair of a differing output that holds a single cell (or that the copy's
+  wrong decrement takes from 1 to 0) changes its status bit in slot n+1, so
+  slot n+1 can differ as well. The copy is then one slot behind on that queue:
+  it serves the cell a slot late, and its first iteration can give an input to
+  that queue's output where the majority's gave it elsewhere. The repair rules
+  cover this case for the counts, and for the pointers where the vote replaces
+  that first-iteration accept. Every slot whose difference changes a status
+  bit adds one slot, and traffic that keeps an output's queues at one cell
+  each can repeat it, so with short queues there is no fixed bound. The
+  configuration bus carries the majority throughout.
+* A fault in the pointers or the snapshot (card test R4 and R5) can change the
+  copy's first iteration, so its flags no longer follow the majority's. A
+  pointer that differs is made equal at the next first-iteration accept of its
+  output (or input) and class, which these rules do not bound in slots.
+* With one peer frame missing or bad, the copy keeps its own entry and does not
+  rejoin through that vote.
+
 Start-up
 --------
 

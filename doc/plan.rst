@@ -98,15 +98,35 @@ pointers at its own class if that match was a first-iteration accept. Where they
   A waiting decrement whose class a repair used is marked. It is undone after
   its own slot's fourth iteration, and at its own vote the voted decrement is
   applied to the highest class above zero after that undo, even where the
-  entries agree. A count of 0 and one of -1 look alike before the undo, so the
-  class is read only once the undo has reached the status matrix.
-* It moves the pointers as for a first-iteration accept of the effective match,
-  since the vector does not say which iteration made it.
+  entries agree. If the next slot's own schedule names the same pair again,
+  that waiting decrement is used and marked instead, because it has already
+  taken the cell from the status bits (a copy one slot behind on a queue of
+  one cell does this). A count of 0 and one of -1 look alike before the undo,
+  so the class is read only once the undo has reached the status matrix.
+  Requests go ahead of queued operations in a bank, so the voter waits until
+  every bank's operation queue is empty and its last operation has updated the
+  status matrix (``queue_idle``), not for a fixed number of cycles.
+* It moves the pointers as for a first-iteration accept of the effective match
+  if its own entry for that output was a first-iteration accept, or if its own
+  first iteration gave the effective input to another output that this vote
+  also replaces. It leaves them otherwise. The vector does not say which
+  iteration made the majority's match, but the first iteration depends only
+  on the snapshot and the pointers. A copy whose counts and pointers were
+  right made the same first-iteration accepts as the majority, so its own flag
+  tells whether the majority's match at that output was one. A replaced
+  first-iteration accept shows that the copy's first iteration went wrong for
+  that input, which was then free for the majority's first iteration.
 
-A copy that lost therefore rejoins at that output's next first-iteration
-accept, and a copy that missed a request is short on that queue, not over, and
-catches up as the queue drains. Copies that agree with the vote change nothing
-at the vote, so they stay in lockstep.
+A copy that lost a vote through a wrong schedule therefore holds the
+majority's counts and pointers once that vote is applied, and agrees again
+from the next slot where its queues are not down to one cell (the interface
+specification derives the bound under Rejoin). A copy whose pointers or
+snapshot were upset can make other first-iteration accepts than the majority,
+and a pointer that differs is made equal again at the next first-iteration
+accept of its output (or input) and class. A copy that missed a request is
+short on that queue, not over, and catches up as the queue drains. Copies
+that agree with the vote change nothing at the vote, so they stay in
+lockstep.
 
 Two live copies. When one copy has been out of service for several slots, the
 two that remain cannot outvote each other, and by the rules above each keeps
@@ -246,6 +266,7 @@ port               dir width  meaning
 ``st_addr``        out 8      its address
 ``st_set``         out 1      new status bit
 ``idle``           out 1      no operation queued or in flight, no update pending
+``queue_idle``     out 1      as ``idle``, but for queued operations only
 ``ready``          out 1      zero fill finished
 ``inject``         in  2      bit 0: flip one data bit, bit 1: flip two, at the next write
 ``ecc_single``     out 1      pulse: a single error was corrected

@@ -88,6 +88,7 @@ class Copy:
         self.grant_ptr = [[0] * self.nclass for _ in range(NPORT)]
         self.accept_ptr = [[0] * self.nclass for _ in range(NPORT)]
         self.waiting = None
+        self.waiting_first = None
         self.pending = None
         self.started = False
         self.start_slot = None
@@ -150,7 +151,11 @@ class Copy:
         return schedule
 
     def force(self, schedule, forced):
-        """Replace entries of a local schedule, as a fault in this copy would."""
+        """Replace entries of a local schedule, as an upset of the matcher's output registers would.
+
+        The first-iteration flags are registers of their own and keep their values.
+        """
+        firsts = [entry is not None and entry.first for entry in schedule]
         for output, source in forced.items():
             if callable(source):
                 source = source(self, schedule, output)
@@ -160,7 +165,7 @@ class Copy:
             cls = self.highest(source, output)
             if cls is None:
                 raise ValueError(f"{self.name}: forced pair ({source}, {output}) is empty")
-            schedule[output] = Match(source, cls, False)
+            schedule[output] = Match(source, cls, firsts[output])
         return schedule
 
     def run_slot(self, forced=None, early=()):
@@ -170,6 +175,7 @@ class Copy:
         where every copy applies it whatever the spacing of the marks.
         """
         schedule = self.match()
+        firsts = [entry is not None and entry.first for entry in schedule]
         if forced:
             schedule = self.force(schedule, forced)
         for output, entry in enumerate(schedule):
@@ -179,6 +185,7 @@ class Copy:
             self.apply_vote(self.pending, schedule, early)
             self.pending = None
         self.waiting = schedule
+        self.waiting_first = firsts
         return schedule
 
     # vote
@@ -219,6 +226,7 @@ class Copy:
             effective.append(chosen)
         return {
             "own": self.waiting,
+            "first": self.waiting_first,
             "voted": voted,
             "effective": effective,
             "mismatches": mismatches,
@@ -248,15 +256,25 @@ class Copy:
     def apply_vote(self, result, waiting_now, early=()):
         """Counts and pointers from a vote, with the next slot's matches waiting."""
         moved = set()
+        taken = {own.input for own, first, chosen in zip(result["own"], result["first"], result["effective"])
+                 if own is not None and first and chosen != own.input}
         for j in range(NPORT):
             own = result["own"][j]
             chosen = result["effective"][j]
             mine = None if own is None else own.input
+            later = waiting_now[j] if waiting_now is not None else None
             if own is not None and own.marked and chosen == mine:
                 self.count[own.input][j][own.cls] += 1
-                cls = self.status_class(chosen, j, early)
-                if cls is not None:
-                    self.count[chosen][j][cls] -= 1
+
+                # The next slot's own decrement of the same pair would hide this
+                # one's class from the status bits, so it is used and marked.
+                if later is not None and later.input == chosen:
+                    later.marked = True
+                    self.count[chosen][j][later.cls] -= 1
+                else:
+                    cls = self.status_class(chosen, j, early)
+                    if cls is not None:
+                        self.count[chosen][j][cls] -= 1
                 if own.first:
                     self.move_pointers(mine, j, own.cls, moved)
                 continue
@@ -268,7 +286,6 @@ class Copy:
                 self.count[own.input][j][own.cls] += 1
             if chosen is None:
                 continue
-            later = waiting_now[j] if waiting_now is not None else None
             if later is not None and later.input == chosen:
                 cls = later.cls
                 later.marked = True
@@ -278,7 +295,14 @@ class Copy:
                 if cls is None:
                     continue
                 self.count[chosen][j][cls] -= 1
-            self.move_pointers(chosen, j, cls, moved)
+
+            # The first iteration of a copy whose counts and pointers were right
+            # accepts what the majority's did, so the own flag tells whether the
+            # voted match was a first-iteration accept. An input that the copy's
+            # first iteration gave to another output, which the vote replaced,
+            # was free in the majority's first iteration.
+            if result["first"][j] or chosen in taken:
+                self.move_pointers(chosen, j, cls, moved)
 
     def settled(self):
         """True when the held vote changes no count, so a quiet read is exact."""

@@ -204,6 +204,105 @@ def test_lost_copy_rejoins_with_equal_counts():
     assert copy.count == card_view.count
 
 
+
+def test_lost_entry_moves_pointers_where_the_own_entry_was_first():
+    # Output 0 loses a first-iteration match and output 1 a third-iteration one
+    copy = empty_copy()
+    copy.count[4][0][1] = 5
+    copy.count[9][1][1] = 5
+    copy.waiting = [Match(2, 1, True), Match(3, 1, False)] + [None] * 14
+    copy.waiting_first = [True, False] + [False] * 14
+    majority = [4, 9] + [None] * 14
+    vote_of(copy, majority, majority)
+    copy.run_slot()
+    assert copy.grant_ptr[0][1] == 5 and copy.accept_ptr[4][1] == 1
+    assert copy.grant_ptr[1][1] == 0 and copy.accept_ptr[9][1] == 0
+
+
+def test_lost_entry_moves_pointers_where_its_input_went_to_a_lost_first_accept():
+    # A copy one slot behind gave input 7 to output 1 in its first iteration,
+    # while the majority matched 7 to output 10 there and 8 to output 1
+    copy = empty_copy()
+    copy.count[8][1][3] = 5
+    copy.count[7][10][1] = 5
+    copy.waiting = [None, Match(7, 3, True)] + [None] * 8 + [Match(3, 1, False)] + [None] * 5
+    copy.waiting_first = [False, True] + [False] * 8 + [False] * 6
+    majority = [None, 8] + [None] * 8 + [7] + [None] * 5
+    vote_of(copy, majority, majority)
+    copy.run_slot()
+    assert copy.grant_ptr[1][3] == 9 and copy.accept_ptr[8][3] == 2
+    assert copy.grant_ptr[10][1] == 8 and copy.accept_ptr[7][1] == 11
+
+
+def card_of_three():
+    copies = [Copy(name) for name in ("copy 0", "victim", "copy 2")]
+    for copy in copies:
+        for source in range(16):
+            for output in range(16):
+                copy.count[source][output][(source + output) % NCLASS] = 6
+    return copies
+
+
+def test_copy_with_one_wrong_schedule_agrees_again_from_the_next_slot():
+    # Deep queues, so that the wrong slot changes no status bit of the next one.
+    # Slot 3 of the victim names other inputs at a first-iteration output and a
+    # later-iteration one, with the flags kept.
+    copies = card_of_three()
+    differing = []
+    for slot in range(10):
+        schedules = []
+        for index, copy in enumerate(copies):
+            forced = None
+            if index == 1 and slot == 3:
+                probe = Copy("probe")
+                probe.count = [[row[:] for row in plane] for plane in copy.count]
+                probe.grant_ptr = [row[:] for row in copy.grant_ptr]
+                probe.accept_ptr = [row[:] for row in copy.accept_ptr]
+                real = probe.match()
+                later = next(j for j, m in enumerate(real) if m is not None and not m.first)
+                first = next(j for j, m in enumerate(real) if m is not None and m.first)
+                others = [m.input for j, m in enumerate(real) if m is not None and j not in (later, first)]
+                forced = {later: others[0], first: others[1]}
+            schedules.append(copy.run_slot(forced))
+        entries = [[m and m.input for m in schedule] for schedule in schedules]
+        if entries[1] != entries[0]:
+            differing.append(slot)
+        assert entries[0] == entries[2]
+        for index, copy in enumerate(copies):
+            others = [entries[k] for k in range(3) if k != index]
+            copy.pending = copy.vote(others[0], others[1])
+    assert differing == [3]
+    assert copies[1].grant_ptr == copies[0].grant_ptr
+    assert copies[1].accept_ptr == copies[0].accept_ptr
+    assert copies[1].count == copies[0].count
+
+
+
+def test_marked_entry_passes_its_mark_to_the_next_slot_on_the_same_pair():
+    # The victim serves (15, 7) in slot 0 where the card serves (14, 7) at class
+    # 1. A class-0 cell of (14, 7) arrives for slot 1, and the victim, one slot
+    # behind, matches (14, 7) again in slot 2. Vote 1 must take its class from
+    # that waiting decrement, since slot 2 has already taken the status bit.
+    copies = [Copy(name) for name in ("copy 0", "victim", "copy 2")]
+    for copy in copies:
+        copy.count[14][7][1] = 1
+        copy.count[15][7][0] = 5
+    for slot in range(6):
+        if slot == 1:
+            for copy in copies:
+                copy.add_request(14, 7, 0)
+        entries = []
+        for index, copy in enumerate(copies):
+            forced = {7: 15} if index == 1 and slot == 0 else None
+            entries.append([m and m.input for m in copy.run_slot(forced)])
+        if slot == 2:
+            assert entries[1][7] == 14 and entries[0][7] == 15
+        for index, copy in enumerate(copies):
+            others = [entries[k] for k in range(3) if k != index]
+            copy.pending = copy.vote(others[0], others[1])
+    assert copies[1].count == copies[0].count
+
+
 # card
 
 def slot_of_requests(scenario, requests, spacing=23):

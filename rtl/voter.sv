@@ -354,6 +354,8 @@ module voter (
   logic [15:0] held_valid;
   logic [47:0] held_class;
   logic [15:0] held_first;
+  logic [63:0] held_input;
+  logic [15:0] input_taken;
   logic [15:0] next_valid;
   logic [63:0] next_input;
   logic [47:0] next_class;
@@ -391,6 +393,7 @@ module voter (
   assign held_valid = entry_valid[held_entry];
   assign held_class = entry_class[held_entry];
   assign held_first = entry_first[held_entry];
+  assign held_input = entry_input[held_entry];
   assign next_valid = entry_valid[!held_entry];
   assign next_input = entry_input[!held_entry];
   assign next_class = entry_class[!held_entry];
@@ -404,18 +407,40 @@ module voter (
 
   // A mark from the previous release names an own decrement that a repair
   // has already used. That entry was undone at the next loc_done, and it takes
-  // a floor decrement even where the entries agree.
+  // a floor decrement even where the entries agree. Where the next slot names
+  // the same pair again, its decrement has already taken that class from the
+  // status bits, so the marked entry takes the waiting decrement and passes
+  // the mark on instead.
   assign repair = release_differ | mark;
+
+  // Voted inputs that the own first iteration gave to another replaced output
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      input_taken[j] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        if (k != j && release_differ[k] && held_valid[k] && held_first[k]
+            && held_input[4*k +: 4] == move_input[4*j +: 4]) begin
+          input_taken[j] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      waiting_hit[j] = release_differ[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
+      waiting_hit[j] = repair[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
       floor_hit[j] = repair[j] && release_valid[j] && !waiting_hit[j] && vote_class_valid[j];
       decrement_now[j] = waiting_hit[j] || floor_hit[j];
       decrement_class_now[3*j +: 3] = waiting_hit[j] ? next_class[3*j +: 3] : vote_class[3*j +: 3];
 
-      // A confirmed entry moves its own pointers, marked or not
-      move_now[j] = release_differ[j] ? decrement_now[j] : held_valid[j] && held_first[j];
+      // A confirmed entry moves its own pointers, marked or not. A replaced
+      // entry moves them to the voted match where the own entry was a
+      // first-iteration accept, because a copy with the right counts and
+      // pointers makes the majority's first-iteration accepts, or where the
+      // voted input went to another replaced output in the own first
+      // iteration, since it was then free in the majority's.
+      move_now[j] = release_differ[j] ? decrement_now[j] && (held_first[j] || input_taken[j])
+                                      : held_valid[j] && held_first[j];
       move_class_now[3*j +: 3] = release_differ[j] ? decrement_class_now[3*j +: 3] : held_class[3*j +: 3];
     end
   end

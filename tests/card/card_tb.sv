@@ -7,7 +7,10 @@ module card_tb;
   // Copy 1 takes every fault injection, so copies 0 and 2 stay the majority.
   localparam int VICTIM = 1;
   localparam longint MATCH_WINDOW = 6 * CLK_PERIOD;
-  localparam int AGREE_BOUND = 4;
+  // A wrong schedule in one slot differs in that slot alone while the queues it
+  // touches hold two cells or more. The repair rules put no bound in slots on
+  // a flipped pointer, so R4 has a looser bound of its own.
+  localparam int AGREE_BOUND = 1;
   localparam int POINTER_BOUND = 16;
   localparam real LATENCY_LIMIT = 64.0;
 
@@ -910,18 +913,24 @@ module card_tb;
     if (!ok) return;
     from = $time;
 
-    // eight inputs on four outputs, deep enough to outlast the reads below
+    // Eight inputs on four outputs, deep enough to outlast the reads below.
+    // Each output has one class and every queue gets a request each round, so
+    // no queue of a forced output is down to one cell at the fault, which the
+    // rejoin bound of one slot needs.
     for (int n = 0; n < 8; n++) begin
       request_t r;
       r.input_port = 4'(2 * n + (n % 2));
       r.output_port = 4'(3 * (n % 4) + 1);
-      r.class_id = 3'($urandom_range(0, classes - 1));
+      r.class_id = 3'((n % 4) % classes);
       pool.push_back(r);
       r.output_port = 4'(3 * ((n + 1) % 4) + 1);
-      r.class_id = 3'($urandom_range(0, classes - 1));
+      r.class_id = 3'(((n + 1) % 4) % classes);
       pool.push_back(r);
     end
-    push_pool(16 * 8, pool);
+    for (int round = 0; round < 8; round++) begin
+      pool.shuffle();
+      foreach (pool[q]) pending.push_back(pool[q]);
+    end
     while (pending.size() >= 16) @(mark_event);
     wait_marks(1);
 

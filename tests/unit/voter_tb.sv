@@ -295,6 +295,15 @@ module voter_tb;
     ref_count[input_port][j][class_number] = apply_kind(ref_count[input_port][j][class_number], kind);
   endfunction
 
+  function automatic bit taken_elsewhere(int k, int j);
+    for (int m = 0; m < 16; m++) begin
+      if (m != j && differ[k][m] && own_valid[k][m] && own_first[k][m] && own_input[k][m] == eff_input[k][j]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void ref_release(int k, int release_cycle);
     move_expect_t move;
     move.earliest = release_cycle + 1;
@@ -326,18 +335,24 @@ module voter_tb;
           undo_ops++;
         end
         if (eff_valid[k][j]) begin
-          if (differ[k][j] && own_valid[k+1][j] && own_input[k+1][j] == eff_input[k][j]) begin
+          if (own_valid[k+1][j] && own_input[k+1][j] == eff_input[k][j]) begin
             add_op(0, eff_input[k][j], j, own_class[k+1][j]);
             mark[k+1][j] = 1'b1;
-            move.mask[j] = 1'b1;
-            move.inputs[4*j +: 4] = eff_input[k][j];
-            move.classes[3*j +: 3] = own_class[k+1][j];
+            if (differ[k][j] && (own_first[k][j] || taken_elsewhere(k, j))) begin
+              move.mask[j] = 1'b1;
+              move.inputs[4*j +: 4] = eff_input[k][j];
+              move.classes[3*j +: 3] = own_class[k+1][j];
+            end
             waiting_ops++;
           end else if (ref_highest(eff_input[k][j], j) != NONE) begin
             int floor_class;
             floor_class = ref_highest(eff_input[k][j], j);
             add_op(2, eff_input[k][j], j, 3'(floor_class));
-            if (differ[k][j]) begin
+
+            // A replaced entry moves the pointers where it was a first-iteration
+            // accept, or where the voted input went to another replaced output
+            // in the own first iteration
+            if (differ[k][j] && (own_first[k][j] || taken_elsewhere(k, j))) begin
               move.mask[j] = 1'b1;
               move.inputs[4*j +: 4] = eff_input[k][j];
               move.classes[3*j +: 3] = 3'(floor_class);
@@ -988,6 +1003,38 @@ module voter_tb;
     run_slots(2, 32);
     check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "waiting-decrement case not exercised");
     check(obs_ops[0][4][{1'b1, 4'd5, 3'd3}] == 2 && obs_ops[1][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd6}] == 1, "waiting-decrement classes");
+
+    // Marked entry followed by the same pair
+    // As above, but slot 2 matches (9, 5) again at class 2 and vote 2 names
+    // output 5 idle. Vote 1 must take class 2 from slot 2's decrement and mark
+    // it, since that decrement has already changed the status bits.
+    start_test("marked entry, same pair next");
+    fill_status(0);
+    status_table[9][5] = 8'b0100_0100;
+    status_table[2][5] = 8'b0000_0010;
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 0);
+    end
+    own_valid[0][5] = 1'b1;
+    own_input[0][5] = 4'd2;
+    own_class[0][5] = 3'd1;
+    own_first[0][5] = 1'b1;
+    for (int k = 1; k < 3; k++) begin
+      own_valid[k][5] = 1'b1;
+      own_input[k][5] = 4'd9;
+      own_class[k][5] = 3'(4 - k);
+      own_first[k][5] = 1'b0;
+    end
+    both_peers(0, 16'h0000, 16'h0000);
+    pa_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    both_peers(1, 16'h0000, 16'h0000);
+    both_peers(2, 16'h0000, 16'h0000);
+    pa_frame[2][5*5 +: 5] = 5'd0;
+    pb_frame[2][5*5 +: 5] = 5'd0;
+    run_slots(3, 32);
+    check(waiting_ops == 2 && floor_ops == 0, "chained mark not exercised");
+    check(obs_ops[0][4][{1'b1, 4'd5, 3'd2}] == 2 && obs_ops[1][4][{1'b1, 4'd5, 3'd2}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd6}] == 0, "chained mark classes");
 
     // Marked entry taken below zero
     // As above, with one class-3 and one class-1 cell of (9, 5). The local
