@@ -46,6 +46,7 @@ module voter (
   output logic [63:0] op_addr,
   output logic [23:0] op_kind,
   input  logic [7:0]  op_full,
+  input  logic [7:0]  queue_idle,
 
   // Configuration transmitter
   output logic        cfg_load,
@@ -460,6 +461,8 @@ module voter (
   logic [15:0] held_valid;
   logic [47:0] held_class;
   logic [15:0] held_first;
+  logic [63:0] held_input;
+  logic [15:0] input_taken;
   logic [15:0] next_valid;
   logic [63:0] next_input;
   logic [47:0] next_class;
@@ -497,6 +500,7 @@ module voter (
   assign held_valid = entry_valid[held_entry];
   assign held_class = entry_class[held_entry];
   assign held_first = entry_first[held_entry];
+  assign held_input = entry_input[held_entry];
   assign next_valid = entry_valid[!held_entry];
   assign next_input = entry_input[!held_entry];
   assign next_class = entry_class[!held_entry];
@@ -510,18 +514,40 @@ module voter (
 
   // A mark from the previous release names an own decrement that a repair
   // has already used. That entry was undone at the next loc_done, and it takes
-  // a floor decrement even where the entries agree.
+  // a floor decrement even where the entries agree. Where the next slot names
+  // the same pair again, its decrement has already taken that class from the
+  // status bits, so the marked entry takes the waiting decrement and passes
+  // the mark on instead.
   assign repair = release_differ | mark;
+
+  // Voted inputs that the own first iteration gave to another replaced output
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      input_taken[j] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        if (k != j && release_differ[k] && held_valid[k] && held_first[k]
+            && held_input[4*k +: 4] == move_input[4*j +: 4]) begin
+          input_taken[j] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      waiting_hit[j] = release_differ[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
+      waiting_hit[j] = repair[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
       floor_hit[j] = repair[j] && release_valid[j] && !waiting_hit[j] && vote_class_valid[j];
       decrement_now[j] = waiting_hit[j] || floor_hit[j];
       decrement_class_now[3*j +: 3] = waiting_hit[j] ? next_class[3*j +: 3] : vote_class[3*j +: 3];
 
-      // A confirmed entry moves its own pointers, marked or not
-      move_now[j] = release_differ[j] ? decrement_now[j] : held_valid[j] && held_first[j];
+      // A confirmed entry moves its own pointers, marked or not. A replaced
+      // entry moves them to the voted match where the own entry was a
+      // first-iteration accept, because a copy with the right counts and
+      // pointers makes the majority's first-iteration accepts, or where the
+      // voted input went to another replaced output in the own first
+      // iteration, since it was then free in the majority's.
+      move_now[j] = release_differ[j] ? decrement_now[j] && (held_first[j] || input_taken[j])
+                                      : held_valid[j] && held_first[j];
       move_class_now[3*j +: 3] = release_differ[j] ? decrement_class_now[3*j +: 3] : held_class[3*j +: 3];
     end
   end
@@ -685,7 +711,11 @@ module voter (
 
   // An operation taken in cycle t is pushed in t+1 and shows in the status
   // matrix to a query presented in t+6 or later. Every such take, and every
-  // cycle an operation waits under op_full, restarts the count.
+  // cycle an operation waits under op_full, restarts the count. A bank takes
+  // requests ahead of its queued operations, so a burst of requests can hold
+  // an undo back past that count, and the query also waits until every bank
+  // has no queued operation left. Waiting for the banks' idle instead would
+  // wait for the requests too and delay the next loc_start.
   assign early_taken = phase_local ? taken : phase_undo ? taken & mark : 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -698,7 +728,8 @@ module voter (
     end
   end
 
-  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
+  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0
+                     && &queue_idle;
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.

@@ -36,6 +36,7 @@ module voter_tb;
   logic [15:0] vote_class_valid = '0;
   logic [47:0] vote_class = '0;
   logic [7:0]  op_full = '0;
+  logic [7:0]  queue_idle;
   wire         all_ready;
   wire         busy;
   wire         vote_query;
@@ -188,6 +189,15 @@ module voter_tb;
 
   status_update_t status_updates[$];
 
+  // A bank takes requests ahead of its queued operations, so bank_delay holds
+  // every status update back by that many more cycles, with the queue busy.
+  int          bank_delay = 0;
+  int          bank_pending[8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_idle
+    assign queue_idle[b] = !op_valid[b] && bank_pending[b] == 0;
+  end
+
   function automatic int apply_kind(int count, int kind);
     if (kind == 0 || (kind == 2 && count > 0)) begin
       return count - 1;
@@ -320,6 +330,15 @@ module voter_tb;
     ref_count[input_port][j][class_number] = apply_kind(ref_count[input_port][j][class_number], kind);
   endfunction
 
+  function automatic bit taken_elsewhere(int k, int j);
+    for (int m = 0; m < 16; m++) begin
+      if (m != j && differ[k][m] && own_valid[k][m] && own_first[k][m] && own_input[k][m] == eff_input[k][j]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic void ref_release(int k, int release_cycle);
     move_expect_t move;
     move.earliest = release_cycle + 1;
@@ -351,18 +370,24 @@ module voter_tb;
           undo_ops++;
         end
         if (eff_valid[k][j]) begin
-          if (differ[k][j] && own_valid[k+1][j] && own_input[k+1][j] == eff_input[k][j]) begin
+          if (own_valid[k+1][j] && own_input[k+1][j] == eff_input[k][j]) begin
             add_op(0, eff_input[k][j], j, own_class[k+1][j]);
             mark[k+1][j] = 1'b1;
-            move.mask[j] = 1'b1;
-            move.inputs[4*j +: 4] = eff_input[k][j];
-            move.classes[3*j +: 3] = own_class[k+1][j];
+            if (differ[k][j] && (own_first[k][j] || taken_elsewhere(k, j))) begin
+              move.mask[j] = 1'b1;
+              move.inputs[4*j +: 4] = eff_input[k][j];
+              move.classes[3*j +: 3] = own_class[k+1][j];
+            end
             waiting_ops++;
           end else if (ref_highest(eff_input[k][j], j) != NONE) begin
             int floor_class;
             floor_class = ref_highest(eff_input[k][j], j);
             add_op(2, eff_input[k][j], j, 3'(floor_class));
-            if (differ[k][j]) begin
+
+            // A replaced entry moves the pointers where it was a first-iteration
+            // accept, or where the voted input went to another replaced output
+            // in the own first iteration
+            if (differ[k][j] && (own_first[k][j] || taken_elsewhere(k, j))) begin
               move.mask[j] = 1'b1;
               move.inputs[4*j +: 4] = eff_input[k][j];
               move.classes[3*j +: 3] = 3'(floor_class);
@@ -536,6 +561,7 @@ module voter_tb;
       status_update_t update;
       update = status_updates.pop_front();
       status_table[update.i][update.j][update.c] = update.set;
+      bank_pending[update.i / 2]--;
     end
     if (trace && rst_n) begin
       $display("%0d %s: loc_done %b vote %b busy %b query %b move %b op_valid %b op_full %b", cycle, test_name, loc_done, vote, busy, vote_query, vote_move_valid, op_valid, op_full);
@@ -585,13 +611,14 @@ module voter_tb;
           observed_total++;
           if (track) begin
             status_update_t update;
-            update.due = cycle + 6;
+            update.due = cycle + 6 + bank_delay;
             update.i = {b[2:0], addr[7]};
             update.j = addr[6:3];
             update.c = addr[2:0];
             bank_count[update.i][update.j][update.c] = apply_kind(bank_count[update.i][update.j][update.c], kind);
             update.set = bank_count[update.i][update.j][update.c] > 0;
             status_updates.push_back(update);
+            bank_pending[b]++;
           end
         end
         prev_valid[b] = op_valid[b];
@@ -769,6 +796,10 @@ module voter_tb;
     event_queue.delete();
     move_queue.delete();
     status_updates.delete();
+    bank_delay = 0;
+    for (int b = 0; b < 8; b++) begin
+      bank_pending[b] = 0;
+    end
     track = 1'b0;
     absent_a = 4;
     absent_b = 4;
@@ -905,10 +936,11 @@ module voter_tb;
   // vote 1 confirms it, with counts tracked from class3_cells at class 3 and
   // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
   // of the previous vote, so the undo is taken only just before the query.
-  task automatic marked_case(int class3_cells, bit first);
-    start_test($sformatf("marked entry, %0d class-3 cells", class3_cells));
+  task automatic marked_case(int class3_cells, bit first, int delay);
+    start_test($sformatf("marked entry, %0d class-3 cells, updates %0d cycles late", class3_cells, delay));
     fill_status(0);
     track = 1'b1;
+    bank_delay = delay;
     set_count(2, 5, 1, 1);
     set_count(9, 5, 3, class3_cells);
     set_count(9, 5, 1, 1);
@@ -1138,19 +1170,57 @@ module voter_tb;
     check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "waiting-decrement case not exercised");
     check(obs_ops[0][4][{1'b1, 4'd5, 3'd3}] == 2 && obs_ops[1][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd6}] == 1, "waiting-decrement classes");
 
+    // Marked entry followed by the same pair
+    // As above, but slot 2 matches (9, 5) again at class 2 and vote 2 names
+    // output 5 idle. Vote 1 must take class 2 from slot 2's decrement and mark
+    // it, since that decrement has already changed the status bits.
+    start_test("marked entry, same pair next");
+    fill_status(0);
+    status_table[9][5] = 8'b0100_0100;
+    status_table[2][5] = 8'b0000_0010;
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 0);
+    end
+    own_valid[0][5] = 1'b1;
+    own_input[0][5] = 4'd2;
+    own_class[0][5] = 3'd1;
+    own_first[0][5] = 1'b1;
+    for (int k = 1; k < 3; k++) begin
+      own_valid[k][5] = 1'b1;
+      own_input[k][5] = 4'd9;
+      own_class[k][5] = 3'(4 - k);
+      own_first[k][5] = 1'b0;
+    end
+    both_peers(0, 16'h0000, 16'h0000);
+    pa_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    both_peers(1, 16'h0000, 16'h0000);
+    both_peers(2, 16'h0000, 16'h0000);
+    pa_frame[2][5*5 +: 5] = 5'd0;
+    pb_frame[2][5*5 +: 5] = 5'd0;
+    run_slots(3, 32);
+    check(waiting_ops == 2 && floor_ops == 0, "chained mark not exercised");
+    check(obs_ops[0][4][{1'b1, 4'd5, 3'd2}] == 2 && obs_ops[1][4][{1'b1, 4'd5, 3'd2}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd6}] == 0, "chained mark classes");
+
     // Marked entry taken below zero
     // As above, with one class-3 and one class-1 cell of (9, 5). The local
     // and the waiting decrement take class 3 to -1, and its undo only brings
     // it back to 0, so the floor decrement goes to class 1. The pointers move
     // at the own class 3, because the match was a first-iteration accept.
-    marked_case(1, 1'b1);
+    marked_case(1, 1'b1, 0);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 0, "floor decrement of a marked entry below zero");
 
     // Marked entry taken to zero
     // With two class-3 cells the undo brings class 3 back to 1, so the floor
     // decrement stays at class 3, which the query sees only after the undo.
-    marked_case(2, 1'b0);
+    marked_case(2, 1'b0, 0);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry at zero");
+
+    // Marked entry behind requests
+    // As above, with every status update three cycles late. The query must
+    // wait for the banks' queues to see the undo.
+    marked_case(2, 1'b0, 3);
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry behind requests");
 
     // Release at the next loc_done
     start_test("release after vote");
