@@ -329,12 +329,13 @@ class Card:
             if copy.counting is False and self.start_mark.get(name) == slot_index:
                 copy.counting = True
 
-        # frames as sent
+        # frames as sent, flag 0 the ready flag before counting and the gone flag after
         frames_sent = {}
         for name in self.peers:
-            ready = self.scenario.ready.get((slot_index, name), 1)
-            counting = 1 if self.peers[name].counting else 0
-            frames_sent[name] = (entries_of(schedules[name]), ready, counting)
+            peer = self.peers[name]
+            flag0 = next(iter(peer.gone_flags())) if peer.counting else self.scenario.ready.get((slot_index, name), 1)
+            counting = 1 if peer.counting else 0
+            frames_sent[name] = (entries_of(schedules[name]), flag0, counting)
         slot["peer_words"] = {name: frames.body(*frames_sent[name]) for name in self.peers}
         slot["peer_actions"] = {}
         for name in self.peers:
@@ -352,16 +353,18 @@ class Card:
         dut_seen = status == "run" or (status == "killed" and gnt_sent)
         dut_maybe = status == "killed" and not gnt_sent
         dut_frame = slot.get("local")
-        dut_flag = 1 if self.dut.counting else 0
+        dut_gone = self.dut.gone_flags()
+        slot["gone"] = next(iter(dut_gone)) if len(dut_gone) == 1 else None
         for name, copy in self.peers.items():
             other = "B" if name == "A" else "A"
-            flags = (frames_sent[name][2], dut_flag, frames_sent[other][2])
             options = []
             seen_cases = [True, False] if dut_maybe else [dut_seen]
             for seen in seen_cases:
                 view_dut = dut_frame if seen else None
-                for link in sorted(copy.links):
-                    options.append((copy.vote(view_dut, frames_sent[other][0], flags, link), seen))
+                for dut_flag in sorted(dut_gone):
+                    flags = (frames_sent[name][1], dut_flag, frames_sent[other][1])
+                    for link in sorted(copy.links):
+                        options.append((copy.vote(view_dut, frames_sent[other][0], flags, link), seen))
             first = options[0][0]
             for result, _ in options[1:]:
                 if result["effective"] != first["effective"]:
@@ -384,13 +387,14 @@ class Card:
             valid, action = self.peer_valid(slot_index, name, time)
             validity[name] = valid
         cases = []
-        flags = (dut_flag, frames_sent["A"][2], frames_sent["B"][2])
         for a in ([True, False] if validity["A"] is None else [validity["A"]]):
             for b in ([True, False] if validity["B"] is None else [validity["B"]]):
                 view_a = frames_sent["A"][0] if a else None
                 view_b = frames_sent["B"][0] if b else None
-                for link in sorted(self.dut.links):
-                    cases.append((self.dut.vote(view_a, view_b, flags, link), a, b))
+                for dut_flag in sorted(dut_gone):
+                    flags = (dut_flag, frames_sent["A"][1], frames_sent["B"][1])
+                    for link in sorted(self.dut.links):
+                        cases.append((self.dut.vote(view_a, view_b, flags, link), a, b))
         first = cases[0][0]
         for result, _, _ in cases[1:]:
             if result["effective"] != first["effective"] and voted is True:
@@ -525,7 +529,7 @@ class Card:
                 starts[slot["epoch"]] = index
         for index, slot in enumerate(self.slots):
             start = starts.get(slot["epoch"])
-            slot["gnt_flags"] = self.gnt_flags(index, start)
+            slot["gnt_flags"] = self.gnt_flags(index, start, slot)
             slot["cfg_flags"] = self.cfg_flags(index, start, slot)
 
     def spacing(self, first, second):
@@ -533,14 +537,16 @@ class Card:
             return None
         return self.slots[second]["mark"]["index"] - self.slots[first]["mark"]["index"]
 
-    def gnt_flags(self, index, start):
-        """(value, mask) of the grant frame flags: ready and counting started."""
+    def gnt_flags(self, index, start, slot):
+        """(value, mask) of the grant frame flags: ready or a peer gone, and counting started."""
         if start is None or index <= start:
             return 0b01, 0b11
         if index == start + 1:
             gap = self.spacing(start, index)
-            return (0b01, 0b11) if gap is not None and gap <= 25 else (0b01, 0b01)
-        return 0b11, 0b11
+            return (0b01, 0b11) if gap is not None and gap <= 25 else (0b01, 0b00)
+        if slot.get("gone") is None:
+            return 0b10, 0b10
+        return 0b10 | slot["gone"], 0b11
 
     def cfg_flags(self, index, start, slot):
         """(value, mask) of the configuration frame flags: counting, no peer."""

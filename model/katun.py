@@ -20,11 +20,10 @@ ALARM_NO_PEER = 2
 ALARM_ECC = 4
 ALARM_BIST = 8
 
-# Two live copies: votes that a peer must miss first, and the link state after
-# a reset (votes without peer A, without peer B, rank against A, against B).
-# A rank is 1 where this copy has counted for longer, -1 where the peer has.
+# Two live copies: votes that a peer must miss first, and the votes missed by
+# peer A and peer B after a reset of the scheduler core
 ABSENT_LIMIT = 4
-LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT, 0, 0)
+LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT)
 
 
 class Ambiguous(Exception):
@@ -50,15 +49,20 @@ def entries_of(schedule):
     return [None if m is None else m.input for m in schedule]
 
 
-def ranked(rank, own_flag, peer_flag):
-    """Rank against a peer after a vote that saw both grant frames' counting flags."""
-    if own_flag and not peer_flag:
-        return 1
-    if peer_flag and not own_flag:
-        return -1
-    if not own_flag:
-        return 0
-    return rank
+def peer_gone(link):
+    """A peer's frame was missing at the last ABSENT_LIMIT votes."""
+    return max(link) >= ABSENT_LIMIT
+
+
+def connected(entries):
+    return sum(1 for entry in entries if entry is not None)
+
+
+def preferred(partner, own):
+    """The two-copy rule takes the vector with more connections, then the lower one."""
+    if connected(partner) != connected(own):
+        return connected(partner) > connected(own)
+    return frames.pack_vector(partner) < frames.pack_vector(own)
 
 
 def parity_good(data):
@@ -114,6 +118,7 @@ class Copy:
         self.counting = False
         self.forced = {}
         self.links = {LINK_START}
+        self.links_before = {LINK_START}
 
     def registers_reset(self):
         for counter in self.counters.values():
@@ -215,28 +220,33 @@ class Copy:
             raise Ambiguous(f"{self.name}: the two-copy state depends on a peer at its reset")
         return next(iter(self.links))
 
+    def gone_flags(self):
+        """Possible values of flag 0 in this copy's next grant frame.
+
+        Before counting it is the ready flag. Once counting, it tells whether a
+        peer was missing at the vote two slots back and the votes before it.
+        """
+        if not self.counting:
+            return {1}
+        return {int(peer_gone(link)) for link in self.links_before}
+
     def vote(self, peer_a, peer_b, flags=(0, 0, 0), link=None):
         """Vote on the waiting schedule. Peers are entry lists, or None when not valid.
 
-        flags are the counting flags of the own, peer A and peer B grant frames.
+        flags are flag 0 of the own, peer A and peer B grant frames of the slot.
         The result carries the link state after the vote; take_vote keeps it.
         """
         own = entries_of(self.waiting)
-        absent_a, absent_b, rank_a, rank_b = self.link() if link is None else link
+        absent_a, absent_b = self.link() if link is None else link
         own_flag, flag_a, flag_b = flags
-        if peer_a is not None:
-            rank_a = ranked(rank_a, own_flag, flag_a)
-        if peer_b is not None:
-            rank_b = ranked(rank_b, own_flag, flag_b)
 
-        # two live copies, the third missing at this vote and the four before
+        # two live copies: the third missing now, and both frames report a gone peer
         partner = None
-        if peer_a is not None and peer_b is None and absent_b >= ABSENT_LIMIT:
-            partner, rank = peer_a, rank_a
-        elif peer_b is not None and peer_a is None and absent_a >= ABSENT_LIMIT:
-            partner, rank = peer_b, rank_b
-        adopt = partner is not None and (
-            rank < 0 or (rank == 0 and frames.pack_vector(partner) < frames.pack_vector(own)))
+        if own_flag and peer_a is not None and peer_b is None and flag_a:
+            partner = peer_a
+        elif own_flag and peer_b is not None and peer_a is None and flag_b:
+            partner = peer_b
+        adopt = partner is not None and preferred(partner, own)
 
         voted = []
         effective = []
@@ -287,12 +297,13 @@ class Copy:
             "no_peer": peer_a is None and peer_b is None,
             "two_copy": partner is not None,
             "adopted": adopt,
-            "link": (absent_a, absent_b, rank_a, rank_b),
+            "link": (absent_a, absent_b),
         }
 
     def take_vote(self, results):
         """Hold a vote for its repair; results are its possible outcomes, alike in effect."""
         self.pending = results[0]
+        self.links_before = self.links
         self.links = {result["link"] for result in results}
 
     def move_pointers(self, source, output, cls, moved):

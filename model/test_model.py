@@ -210,108 +210,170 @@ def idle_vector():
     return [None] * NPORT
 
 
-def test_two_live_copies_idle_for_four_votes_then_adopt_the_lower_vector():
-    copy = empty_copy()
-    copy.waiting = [Match(6, 0, True)] + [None] * 15
+def test_the_rule_needs_a_gone_peer_in_both_frames():
     partner = [3] + [None] * 15
-    assert not vote_of(copy, partner, partner)["two_copy"]
-    for _ in range(ABSENT_LIMIT):
-        result = vote_of(copy, partner, None)
-        assert not result["two_copy"]
-        assert result["voted"][0] is None and result["effective"][0] == 6
-    result = vote_of(copy, partner, None)
-    assert result["two_copy"] and result["adopted"]
-    assert result["voted"][0] == 3 and result["effective"][0] == 3
-    assert result["no_majority"] == 1 and result["mismatches"] == 1 and result["repairs"] == 1
+    for flags, in_force in (((0, 0, 0), False), ((1, 0, 0), False), ((0, 1, 0), False), ((1, 1, 0), True)):
+        copy = empty_copy()
+        copy.waiting = [Match(6, 0, True)] + [None] * 15
+        result = vote_of(copy, partner, None, flags)
+        assert result["two_copy"] == in_force
+        if in_force:
+            assert result["adopted"] and result["voted"][0] == 3 and result["effective"][0] == 3
+            assert result["no_majority"] == 1 and result["mismatches"] == 1 and result["repairs"] == 1
+        else:
+            assert result["voted"][0] is None and result["effective"][0] == 6
 
 
 def test_the_lower_vector_is_kept_by_its_own_copy():
     copy = empty_copy()
     copy.waiting = [Match(3, 0, True)] + [None] * 15
-    result = vote_of(copy, None, [6] + [None] * 15)
+    result = vote_of(copy, None, [6] + [None] * 15, (1, 0, 1))
     assert result["two_copy"] and not result["adopted"]
     assert result["voted"][0] == 3 and result["effective"][0] == 3
     assert result["mismatches"] == 0 and result["repairs"] == 0 and result["no_majority"] == 1
 
 
-def test_an_idle_entry_is_lower_than_a_connection():
+def test_more_connections_win_over_a_lower_vector():
     copy = empty_copy()
     copy.waiting = [Match(0, 0, True)] + [None] * 15
-    result = vote_of(copy, idle_vector(), None)
-    assert result["adopted"] and result["voted"][0] is None
+    result = vote_of(copy, idle_vector(), None, (1, 1, 0))
+    assert not result["adopted"] and result["voted"][0] == 0
+    copy.waiting = [None, Match(9, 1, True)] + [None] * 14
+    result = vote_of(copy, [2, 4] + [None] * 14, None, (1, 1, 0))
+    assert result["adopted"] and result["voted"][:2] == [2, 4]
 
 
-def test_the_copy_that_counted_longer_wins_over_a_lower_vector():
+def test_the_gone_flag_follows_the_vote_two_slots_back():
     copy = empty_copy()
-    copy.waiting = [Match(9, 0, True)] + [None] * 15
-    lower = [2] + [None] * 15
-    # this copy counting, the peer not yet: this copy ranks first from now on
-    result = vote_of(copy, lower, None, flags=(1, 0, 0))
-    assert not result["adopted"] and result["voted"][0] == 9
-    result = vote_of(copy, lower, None, flags=(1, 1, 0))
-    assert not result["adopted"] and result["voted"][0] == 9
-    # seen the other way round, the peer ranks first
+    copy.counting = True
+    partner = idle_vector()
+    copy.waiting = idle_vector()
+    assert copy.gone_flags() == {1}
+    flags = []
+    for votes in range(7):
+        copy.waiting = idle_vector()
+        vote_of(copy, partner, partner if votes < 2 else None)
+        flags.append(copy.gone_flags())
+    # the frame after vote v carries the state after vote v - 1
+    assert flags == [{1}, {0}, {0}, {0}, {0}, {0}, {1}]
+
+
+def running_copy():
+    """A copy that has voted with both peers for a while."""
     copy = empty_copy()
-    copy.waiting = [Match(2, 0, True)] + [None] * 15
-    result = vote_of(copy, [9] + [None] * 15, None, flags=(0, 1, 0))
-    assert result["adopted"] and result["voted"][0] == 9
-    result = vote_of(copy, [9] + [None] * 15, None, flags=(1, 1, 0))
-    assert result["adopted"]
-    # neither counting clears the rank
-    result = vote_of(copy, [9] + [None] * 15, None, flags=(0, 0, 0))
-    assert not result["adopted"]
+    copy.links = copy.links_before = {(0, 0)}
+    return copy
 
 
-def run_two_copies(first, second, slots, flags, forced=None, requests=None):
-    """Two copies with the third missing; returns the cells configured per pair."""
-    configured = [[0] * NPORT for _ in range(NPORT)]
+def gone_copy():
+    """A copy of a card whose third copy has been out of service for a while."""
+    copy = empty_copy()
+    copy.links = copy.links_before = {(0, ABSENT_LIMIT)}
+    return copy
+
+
+def run_card(copies, slots, seen=None, requests=None, forced=None, counting=None):
+    """Copies of a card, None where a copy is out of service; returns the votes per slot and copy.
+
+    seen(receiver, sender, slot) tells whether a frame arrives, and counting(index, slot)
+    whether a copy counts the requests of a slot.
+    """
+    history = []
     for slot in range(slots):
-        for source, output, cls in (requests or {}).get(slot, ()):
-            for copy in (first, second):
-                if flags(copy, slot):
-                    copy.add_request(source, output, cls)
-        local_first = first.run_slot((forced or {}).get(slot))
-        local_second = second.run_slot()
-        first_flag, second_flag = flags(first, slot), flags(second, slot)
-        result_first = vote_of(first, entries_of(local_second), None, (first_flag, second_flag, 0))
-        result_second = vote_of(second, None, entries_of(local_first), (second_flag, 0, first_flag))
-        assert result_first["voted"] == result_second["voted"]
-        assert result_first["effective"] == result_second["effective"]
-        for output, source in enumerate(result_first["voted"]):
+        live = [index for index, copy in enumerate(copies) if copy is not None]
+        for index in live:
+            if counting is None or counting(index, slot):
+                copies[index].counting = True
+                for source, output, cls in (requests or {}).get(slot, ()):
+                    copies[index].add_request(source, output, cls)
+        local = {index: entries_of(copies[index].run_slot((forced or {}).get((slot, index)))) for index in live}
+        flag = {index: next(iter(copies[index].gone_flags())) for index in live}
+        voted = {}
+        for index in live:
+            views = []
+            flags = [flag[index]]
+            for other in (k for k in range(3) if k != index):
+                arrives = other in local and (seen is None or seen(index, other, slot))
+                views.append(local[other] if arrives else None)
+                flags.append(flag[other] if arrives else 0)
+            voted[index] = vote_of(copies[index], views[0], views[1], tuple(flags))
+        history.append(voted)
+    for index in range(3):
+        if copies[index] is not None:
+            copies[index].run_slot()
+    return history
+
+
+def configured_cells(history, index):
+    cells = [[0] * NPORT for _ in range(NPORT)]
+    for voted in history:
+        for output, source in enumerate(voted[index]["voted"]):
             if source is not None:
-                configured[source][output] += 1
-    first.run_slot()
-    second.run_slot()
-    return configured
+                cells[source][output] += 1
+    return cells
 
 
 def test_two_copies_that_disagree_both_configure_every_cell():
-    first = empty_copy()
-    second = empty_copy()
-    for copy in (first, second):
+    copies = [gone_copy(), gone_copy(), None]
+    for copy in copies[:2]:
         copy.count[2][7][1] = 3
         copy.count[5][7][1] = 3
-    configured = run_two_copies(first, second, 10, lambda copy, slot: 1, forced={1: {7: 5}})
-    assert configured[2][7] == 3 and configured[5][7] == 3
-    assert first.count == second.count
-    assert all(value == 0 for row in first.count for pair in row for value in pair)
+    history = run_card(copies, 10, forced={(1, 0): {7: 5}})
+    assert all(voted[0]["voted"] == voted[1]["voted"] for voted in history)
+    cells = configured_cells(history, 0)
+    assert cells[2][7] == 3 and cells[5][7] == 3
+    assert copies[0].count == copies[1].count
+    assert all(value == 0 for row in copies[0].count for pair in row for value in pair)
 
 
-def test_a_copy_that_rejoins_follows_the_copy_that_counted_longer():
-    # The rejoining copy starts with zero counts and counts from slot 2 on. Its
-    # idle vector is the lower one, so without the rank the card would stall.
-    senior = empty_copy()
-    junior = empty_copy()
-    senior.count[4][1][0] = 2
-    senior.count[8][3][2] = 1
+def test_a_copy_that_misses_one_peer_keeps_to_the_majority():
+    # Copy 1 never receives copy 2, while copies 0 and 2 receive everything.
+    # Copy 0 holds three class-3 cells of (2, 5) that the others lack, so its
+    # vector is the lower one at output 5 and it loses every vote there.
+    copies = [running_copy(), running_copy(), running_copy()]
+    for copy in copies:
+        copy.count[7][5][0] = 3
+    copies[0].count[2][5][3] = 3
+    history = run_card(copies, 12, seen=lambda receiver, sender, slot: (receiver, sender) != (1, 2))
+    # copy 1 leaves output 5 idle where copy 0 differs, and keeps its own entry
+    for voted in history:
+        assert not voted[1]["two_copy"]
+        assert voted[1]["effective"] == voted[2]["voted"]
+        assert all(mine in (theirs, None) for mine, theirs in zip(voted[1]["voted"], voted[2]["voted"]))
+    assert configured_cells(history, 2)[7][5] == 3
+    assert copies[1].count == copies[2].count
+    assert copies[0].count[7][5] == copies[2].count[7][5]
+
+
+@pytest.mark.parametrize("lost", [(), (2, 3)])
+def test_a_copy_that_rejoins_follows_the_copy_with_the_backlog(lost):
+    # Copy 1 restarts with zero counts and counts from slot 2 on, so its
+    # vectors connect fewer outputs. Copy 0 can lose copy 1's first frames.
+    copies = [gone_copy(), empty_copy(), None]
+    copies[0].count[4][1][0] = 2
+    copies[0].count[8][3][2] = 1
     requests = {1: [(4, 1, 0)], 3: [(8, 3, 2), (10, 3, 1)], 4: [(4, 1, 0)]}
+    history = run_card(copies, 12, requests=requests,
+                       seen=lambda receiver, sender, slot: not (receiver == 0 and slot in lost),
+                       counting=lambda index, slot: index == 0 or slot >= 2)
+    agreed = [voted for slot, voted in enumerate(history) if slot not in lost]
+    assert all(voted[0]["voted"] == voted[1]["voted"] for voted in agreed)
+    cells = configured_cells(history, 0)
+    assert cells[4][1] == 4 and cells[8][3] == 2 and cells[10][3] == 1
+    assert copies[0].count == copies[1].count
 
-    def counting(copy, slot):
-        return 1 if copy is senior or slot >= 2 else 0
 
-    configured = run_two_copies(senior, junior, 12, counting, requests=requests)
-    assert configured[4][1] == 4 and configured[8][3] == 2 and configured[10][3] == 1
-    assert senior.count == junior.count
+def test_a_third_copy_that_rejoins_during_a_difference_idles_that_output():
+    # Copies 0 and 1 differ at output 5 in the first slot that copy 2, just
+    # restarted, votes in. Three different entries leave the output idle, and
+    # copies 0 and 1 keep their decrements (a listed weakness).
+    copies = [gone_copy(), gone_copy(), empty_copy()]
+    for copy in copies[:2]:
+        copy.count[2][5][1] = 2
+        copy.count[9][5][1] = 2
+    history = run_card(copies, 1, forced={(0, 1): {5: 9}}, counting=lambda index, slot: index < 2)
+    assert all(history[0][index]["voted"][5] is None for index in range(3))
+    assert history[0][0]["effective"][5] == 2 and history[0][1]["effective"][5] == 9
 
 
 def test_lost_entry_moves_pointers_where_the_own_entry_was_first():

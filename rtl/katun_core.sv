@@ -363,12 +363,14 @@ module katun_core #(
 
   // Grant word
   // The flags are taken with the schedule at loc_done and held with it,
-  // because the transmitter reads the word until the next load.
+  // because the transmitter reads the word until the next load. Flag 0 is the
+  // ready flag until counting starts, and the voter's gone flag after.
   logic [81:0] grant_word;
   logic [1:0]  grant_flags;
   logic [1:0]  grant_flags_held;
+  logic        gone_flag;
 
-  assign grant_flags = loc_done ? {counting, running} : grant_flags_held;
+  assign grant_flags = loc_done ? {counting, counting ? gone_flag : running} : grant_flags_held;
 
   for (genvar j = 0; j < 16; j++) begin : g_grant
     assign grant_word[5*j+4:5*j] = loc_valid[j] ? {1'b1, loc_input[4*j+3:4*j]} : 5'd0;
@@ -463,6 +465,9 @@ module katun_core #(
     .counting(counting),
     .all_ready(all_ready),
     .busy(voter_busy),
+    .gone_flag(gone_flag),
+    .pa_rst_n(pa_rd_rst_n),
+    .pb_rst_n(pb_rd_rst_n),
     .pa_done(pa_done),
     .pa_ok(pa_ok),
     .pa_word(pa_word),

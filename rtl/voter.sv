@@ -4,8 +4,8 @@
 // been released. The vote registers the configuration word at once, queries the
 // matcher for repair classes, and once the next slot's schedule is in, hands
 // the undo and decrement operations to the banks and the pointer moves to the
-// matcher. With one peer gone for four votes, the two live copies settle every
-// difference on one whole vector, chosen by counting rank and then by value.
+// matcher. With the third copy gone, the two live copies settle every
+// difference on one whole vector, the one with more connections, then the lower.
 module voter (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +23,12 @@ module voter (
   output logic        all_ready,
   output logic        busy,
 
+  // Grant frame flag 0 once counting
+  output logic        gone_flag,
+
   // Peer receivers
+  input  logic        pa_rst_n,
+  input  logic        pb_rst_n,
   input  logic        pa_done,
   input  logic        pa_ok,
   input  logic [81:0] pa_word,
@@ -70,7 +75,7 @@ module voter (
   logic [1:0][63:0] entry_input;
   logic [1:0][47:0] entry_class;
   logic [1:0][15:0] entry_first;
-  logic [1:0]       entry_counting;
+  logic [1:0]       entry_gone;
   logic             write_ptr;
   logic             vote_ptr;
   logic [1:0]       unvoted;
@@ -91,14 +96,14 @@ module voter (
       entry_input <= '0;
       entry_class <= '0;
       entry_first <= '0;
-      entry_counting <= '0;
+      entry_gone <= '0;
       write_ptr <= 1'b0;
     end else if (loc_done) begin
       entry_valid[write_ptr] <= loc_valid;
       entry_input[write_ptr] <= loc_input_masked;
       entry_class[write_ptr] <= loc_class;
       entry_first[write_ptr] <= loc_first;
-      entry_counting[write_ptr] <= counting;
+      entry_gone[write_ptr] <= !counting || gone_flag;
       write_ptr <= !write_ptr;
     end
   end
@@ -125,27 +130,33 @@ module voter (
   // Peer windows
 
   // A good frame counts at a vote 1 to 12 cycles after its done. A bad frame
-  // closes the window, since the receiver now holds the bad word.
+  // closes the window, since the receiver now holds the bad word. Each window
+  // is reset with its receiver's handoff register, so that a peer reset
+  // between a handoff and the vote never leaves the cleared word open for the
+  // vote. The core reset needs no share, since no vote comes within the zero
+  // fill.
   logic [3:0] pa_window;
   logic [3:0] pb_window;
   logic       pa_live;
   logic       pb_live;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pa_rst_n) begin
+    if (!pa_rst_n) begin
       pa_window <= 4'd0;
+    end else if (pa_done) begin
+      pa_window <= pa_ok ? 4'd12 : 4'd0;
+    end else if (pa_window != 4'd0) begin
+      pa_window <= pa_window - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pb_rst_n) begin
+    if (!pb_rst_n) begin
       pb_window <= 4'd0;
-    end else begin
-      if (pa_done) begin
-        pa_window <= pa_ok ? 4'd12 : 4'd0;
-      end else if (pa_window != 4'd0) begin
-        pa_window <= pa_window - 4'd1;
-      end
-      if (pb_done) begin
-        pb_window <= pb_ok ? 4'd12 : 4'd0;
-      end else if (pb_window != 4'd0) begin
-        pb_window <= pb_window - 4'd1;
-      end
+    end else if (pb_done) begin
+      pb_window <= pb_ok ? 4'd12 : 4'd0;
+    end else if (pb_window != 4'd0) begin
+      pb_window <= pb_window - 4'd1;
     end
   end
 
@@ -154,23 +165,19 @@ module voter (
 
   // Two live copies
 
-  // A peer counts as gone once it has missed four votes in a row, and after a
-  // reset both peers start out gone. The rank against a peer is set from the
-  // counting flags of the two grant frames of one slot, which both copies see
-  // alike: bit 1 means the peer has counted for longer, bit 0 this copy. Only
-  // the peer with the latest good frame can be the partner, so one comparison
-  // serves both. It is registered, since a peer word arrives at least one
-  // cycle before the vote that takes it and the own entry settles at loc_done.
+  // A peer is gone once it has missed four votes in a row, and after a reset
+  // both peers start out gone. The grant frame of slot n reports a gone peer
+  // as of vote n-2 whatever the mark spacing, so where vote n-1 has already
+  // come at loc_done the value from before it is sent. The rule is in force
+  // only where the own frame and the partner's both report a gone peer, so
+  // both copies decide it from the same two flags.
   logic [2:0]  pa_absent;
   logic [2:0]  pb_absent;
-  logic [1:0]  pa_rank;
-  logic [1:0]  pb_rank;
-  logic [1:0]  pa_rank_now;
-  logic [1:0]  pb_rank_now;
-  logic        partner_b;
-  logic        partner_b_next;
-  logic        partner_lower;
-  logic        own_counting;
+  logic        gone_now;
+  logic        gone_before;
+  logic        own_gone;
+  logic        pa_preferred;
+  logic        pb_preferred;
   logic        pair_a;
   logic        pair_b;
   logic        adopt_a;
@@ -178,64 +185,77 @@ module voter (
   logic [79:0] own_vector;
   logic [79:0] pa_vector;
   logic [79:0] pb_vector;
-  logic [79:0] partner_vector;
+  logic [15:0] own_valid;
+  logic [15:0] pa_valid;
+  logic [15:0] pb_valid;
+  logic [4:0]  own_connected;
+  logic [4:0]  pa_connected;
+  logic [4:0]  pb_connected;
 
-  assign own_counting = has_own && entry_counting[vote_ptr];
-
-  always_comb begin
-    pa_rank_now = pa_rank;
-    if (own_counting != pa_word[81]) begin
-      pa_rank_now = {pa_word[81], own_counting};
-    end else if (!own_counting) begin
-      pa_rank_now = 2'b00;
-    end
-    pb_rank_now = pb_rank;
-    if (own_counting != pb_word[81]) begin
-      pb_rank_now = {pb_word[81], own_counting};
-    end else if (!own_counting) begin
-      pb_rank_now = 2'b00;
-    end
-  end
+  assign gone_now = pa_absent == 3'd4 || pb_absent == 3'd4;
+  assign gone_flag = unvoted != 2'd0 ? gone_now : gone_before;
+  assign own_gone = has_own && entry_gone[vote_ptr];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pa_absent <= 3'd4;
       pb_absent <= 3'd4;
-      pa_rank <= 2'b00;
-      pb_rank <= 2'b00;
+      gone_before <= 1'b1;
     end else if (vote) begin
+      gone_before <= gone_now;
       if (pa_live) begin
         pa_absent <= 3'd0;
-        pa_rank <= pa_rank_now;
       end else if (pa_absent != 3'd4) begin
         pa_absent <= pa_absent + 3'd1;
       end
       if (pb_live) begin
         pb_absent <= 3'd0;
-        pb_rank <= pb_rank_now;
       end else if (pb_absent != 3'd4) begin
         pb_absent <= pb_absent + 3'd1;
       end
     end
   end
 
-  assign partner_b_next = (pa_done && pa_ok) ? 1'b0 : ((pb_done && pb_ok) ? 1'b1 : partner_b);
-  assign partner_vector = partner_b_next ? pb_vector : pa_vector;
+  // Preferred vector
+
+  // Both comparisons are registered. A peer word changes only with its done,
+  // at least one cycle before a vote that takes it, and the own entry
+  // settles at loc_done.
+  for (genvar j = 0; j < 16; j++) begin : g_connected
+    assign own_valid[j] = own_vector[5*j+4];
+    assign pa_valid[j] = pa_vector[5*j+4];
+    assign pb_valid[j] = pb_vector[5*j+4];
+  end
+
+  voter_popcount u_own_connected (
+    .bits  (own_valid),
+    .count (own_connected)
+  );
+
+  voter_popcount u_pa_connected (
+    .bits  (pa_valid),
+    .count (pa_connected)
+  );
+
+  voter_popcount u_pb_connected (
+    .bits  (pb_valid),
+    .count (pb_connected)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partner_b <= 1'b0;
-      partner_lower <= 1'b0;
+      pa_preferred <= 1'b0;
+      pb_preferred <= 1'b0;
     end else begin
-      partner_b <= partner_b_next;
-      partner_lower <= partner_vector < own_vector;
+      pa_preferred <= pa_connected > own_connected || (pa_connected == own_connected && pa_vector < own_vector);
+      pb_preferred <= pb_connected > own_connected || (pb_connected == own_connected && pb_vector < own_vector);
     end
   end
 
-  assign pair_a = pa_live && !pb_live && pb_absent == 3'd4;
-  assign pair_b = pb_live && !pa_live && pa_absent == 3'd4;
-  assign adopt_a = pair_a && (pa_rank_now[1] || (!pa_rank_now[0] && partner_lower));
-  assign adopt_b = pair_b && (pb_rank_now[1] || (!pb_rank_now[0] && partner_lower));
+  assign pair_a = pa_live && !pb_live && own_gone && pa_word[80];
+  assign pair_b = pb_live && !pa_live && own_gone && pb_word[80];
+  assign adopt_a = pair_a && pa_preferred;
+  assign adopt_b = pair_b && pb_preferred;
 
   // Vote
 

@@ -33,12 +33,15 @@ module voter_tb;
   logic        pb_done = 1'b0;
   logic        pb_ok = 1'b0;
   logic [81:0] pb_word = '0;
+  logic        pa_rst_n = 1'b1;
+  logic        pb_rst_n = 1'b1;
   logic [15:0] vote_class_valid = '0;
   logic [47:0] vote_class = '0;
   logic [7:0]  op_full = '0;
   logic [7:0]  queue_idle;
   wire         all_ready;
   wire         busy;
+  wire         gone_flag;
   wire         vote_query;
   wire  [63:0] vote_query_input;
   wire         vote_move_valid;
@@ -103,6 +106,8 @@ module voter_tb;
   bit          pb_good[MAX_SLOTS];
   bit   [81:0] pa_frame[MAX_SLOTS];
   bit   [81:0] pb_frame[MAX_SLOTS];
+  int          pa_reset_offset[MAX_SLOTS];
+  int          pb_reset_offset[MAX_SLOTS];
 
   // Bench-side status of the matcher: highest class with its bit set
   bit   [7:0]  status_table[16][16];
@@ -252,13 +257,11 @@ module voter_tb;
   int          draining_votes = 0;
   int          observed_total = 0;
 
-  // Two live copies: votes without each peer, rank against it (bit 1 the peer
-  // counted for longer, bit 0 this copy), and the counting flag of each own
-  // schedule as the voter took it at loc_done
+  // Two live copies: votes without each peer, whether a peer was gone after
+  // each vote, and flag 0 of each own grant frame as the voter took it
   int          absent_a = 4;
   int          absent_b = 4;
-  bit   [1:0]  rank_a = 2'b00;
-  bit   [1:0]  rank_b = 2'b00;
+  bit          gone_after[MAX_SLOTS];
   bit          own_flag[MAX_SLOTS];
   int          pair_votes = 0;
   int          adopt_votes = 0;
@@ -317,11 +320,26 @@ module voter_tb;
     return vector;
   endfunction
 
-  function automatic bit [1:0] next_rank(bit [1:0] rank, bit own, bit peer);
-    if (own != peer) begin
-      return {peer, own};
+  function automatic int connections(bit [79:0] vector);
+    int total;
+    total = 0;
+    for (int j = 0; j < 16; j++) begin
+      total += int'(vector[5*j+4]);
     end
-    return own ? rank : 2'b00;
+    return total;
+  endfunction
+
+  // The rule takes the vector with more connections, then the lower one.
+  function automatic bit preferred(bit [79:0] peer, bit [79:0] own);
+    if (connections(peer) != connections(own)) begin
+      return connections(peer) > connections(own);
+    end
+    return peer < own;
+  endfunction
+
+  // Flag 0 of the grant frame of slot k reports a gone peer as of vote k-2.
+  function automatic bit expected_gone(int k);
+    return k < 2 ? 1'b1 : gone_after[k-2];
   endfunction
 
   function automatic void add_op(int kind, bit [3:0] input_port, int j, bit [2:0] class_number);
@@ -426,8 +444,6 @@ module voter_tb;
   function automatic void ref_vote(int k, int sample);
     bit a_live;
     bit b_live;
-    bit [1:0] rank_a_now;
-    bit [1:0] rank_b_now;
     bit pair_a;
     bit pair_b;
     bit adopt_a;
@@ -441,12 +457,10 @@ module voter_tb;
 
     a_live = pa_last != NONE && pa_last_ok && sample - pa_last >= 1 && sample - pa_last <= 12;
     b_live = pb_last != NONE && pb_last_ok && sample - pb_last >= 1 && sample - pb_last <= 12;
-    rank_a_now = next_rank(rank_a, own_flag[k], pa_last_word[81]);
-    rank_b_now = next_rank(rank_b, own_flag[k], pb_last_word[81]);
-    pair_a = a_live && !b_live && absent_b >= 4;
-    pair_b = b_live && !a_live && absent_a >= 4;
-    adopt_a = pair_a && (rank_a_now[1] || (!rank_a_now[0] && peer_vector(pa_last_word) < own_vector(k)));
-    adopt_b = pair_b && (rank_b_now[1] || (!rank_b_now[0] && peer_vector(pb_last_word) < own_vector(k)));
+    pair_a = a_live && !b_live && own_flag[k] && pa_last_word[80];
+    pair_b = b_live && !a_live && own_flag[k] && pb_last_word[80];
+    adopt_a = pair_a && preferred(peer_vector(pa_last_word), own_vector(k));
+    adopt_b = pair_b && preferred(peer_vector(pb_last_word), own_vector(k));
     pair_votes += int'(pair_a || pair_b);
     adopt_votes += int'(adopt_a || adopt_b);
     mismatches = 0;
@@ -507,16 +521,15 @@ module voter_tb;
 
     if (a_live) begin
       absent_a = 0;
-      rank_a = rank_a_now;
     end else if (absent_a < 4) begin
       absent_a++;
     end
     if (b_live) begin
       absent_b = 0;
-      rank_b = rank_b_now;
     end else if (absent_b < 4) begin
       absent_b++;
     end
+    gone_after[k] = absent_a == 4 || absent_b == 4;
 
     events.due = sample + 2;
     events.mismatch = 5'(mismatches);
@@ -700,6 +713,8 @@ module voter_tb;
     while (stop_at == NONE ? !finished : cycle < stop_at) begin
       int next;
       next = cycle + 1;
+      pa_rst_n = 1'b1;
+      pb_rst_n = 1'b1;
       loc_done = 1'b0;
       vote = 1'b0;
       counting = 1'b0;
@@ -737,7 +752,18 @@ module voter_tb;
           ref_loc_done(k, next);
         end
 
+        // A peer reset clears the receiver's word and closes its window at once.
         if (slot_votes[k]) begin
+          if (pa_reset_offset[k] != NONE && vote_at - pa_reset_offset[k] <= next && vote_at - pa_reset_offset[k] + 2 > next) begin
+            pa_rst_n = 1'b0;
+            pa_word = '0;
+            pa_last = NONE;
+          end
+          if (pb_reset_offset[k] != NONE && vote_at - pb_reset_offset[k] <= next && vote_at - pb_reset_offset[k] + 2 > next) begin
+            pb_rst_n = 1'b0;
+            pb_word = '0;
+            pb_last = NONE;
+          end
           if (pa_offset[k] != NONE && vote_at - pa_offset[k] == next) begin
             pa_done = 1'b1;
             pa_ok = pa_good[k];
@@ -772,7 +798,8 @@ module voter_tb;
         if (!vote) begin
           counting = loc_counting[loc_slot];
         end
-        own_flag[loc_slot] = counting;
+        check(gone_flag == expected_gone(loc_slot), $sformatf("gone flag %0d at loc_done of slot %0d", gone_flag, loc_slot));
+        own_flag[loc_slot] = !counting || expected_gone(loc_slot);
       end
       goto(next);
     end
@@ -782,6 +809,8 @@ module voter_tb;
 
   task automatic reset_all();
     rst_n = 1'b0;
+    pa_rst_n = 1'b0;
+    pb_rst_n = 1'b0;
     backpressure = 1'b0;
     stall_from = NONE;
     stall_until = NONE;
@@ -803,8 +832,6 @@ module voter_tb;
     track = 1'b0;
     absent_a = 4;
     absent_b = 4;
-    rank_a = 2'b00;
-    rank_b = 2'b00;
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++) begin
         for (int c = 0; c < 8; c++) begin
@@ -824,6 +851,9 @@ module voter_tb;
       slot_counting[k] = 1'b0;
       loc_counting[k] = 1'b0;
       own_flag[k] = 1'b0;
+      gone_after[k] = 1'b1;
+      pa_reset_offset[k] = NONE;
+      pb_reset_offset[k] = NONE;
       pa_offset[k] = NONE;
       pb_offset[k] = NONE;
       pa_good[k] = 1'b1;
@@ -846,6 +876,8 @@ module voter_tb;
     end
     goto(cycle + 3);
     rst_n = 1'b1;
+    pa_rst_n = 1'b1;
+    pb_rst_n = 1'b1;
   endtask
 
   // Slots 0 to count - 1 vote. One more slot follows to release the last vote.
@@ -921,15 +953,21 @@ module voter_tb;
     pb_frame[k] = pa_frame[k];
   endfunction
 
-  // Peer A alone, with peer B gone. Output 15 decides which vector is lower,
-  // because an idle entry is lower than any connection: where a_lower is set
-  // the own entry is a connection and A's is idle, otherwise the reverse.
+  // Peer A alone, with peer B missing. Both vectors connect the same outputs,
+  // and the changed ones name other inputs, so output 15 decides which vector
+  // is lower: input 3 against input 9.
   function automatic void partner_only(int k, bit a_lower, bit [15:0] changed, bit [1:0] flags);
-    own_valid[k][15] = a_lower;
+    own_valid[k][15] = 1'b1;
+    own_input[k][15] = a_lower ? 4'd9 : 4'd3;
     pa_offset[k] = $urandom_range(12, 1);
     pb_offset[k] = NONE;
-    pa_frame[k] = peer_from(k, changed & 16'h7fff, flags);
-    pa_frame[k][5*15 +: 5] = a_lower ? 5'd0 : {1'b1, own_input[k][15]};
+    pa_frame[k] = own_word(k, flags);
+    for (int j = 0; j < 15; j++) begin
+      if (changed[j] && own_valid[k][j]) begin
+        pa_frame[k][5*j +: 4] = own_input[k][j] + 4'd1;
+      end
+    end
+    pa_frame[k][5*15 +: 5] = {1'b1, a_lower ? 4'd3 : 4'd9};
   endfunction
 
   // Slot 0 loses output 5 to input 9, slot 1 matches (9, 5) at class 3 and
@@ -1015,8 +1053,8 @@ module voter_tb;
 
     // Split views
     // One valid peer that differs gives an idle output, and the own decrement
-    // stays. Both peers take part in vote 0, since after a reset both count as
-    // gone and the two-copy rule would apply.
+    // stays. The peers' frames report no gone peer, so the two-copy rule is
+    // off even while the own frames still carry the reset's gone flag.
     start_test("split views");
     fill_status(50);
     random_schedule(0, 80);
@@ -1024,6 +1062,8 @@ module voter_tb;
     for (int k = 1; k < 5; k++) begin
       random_schedule(k, 80);
       both_peers(k, 16'h00f0, 16'h00f0);
+      pa_frame[k][80] = 1'b0;
+      pb_frame[k][80] = 1'b0;
       if (k[0]) begin
         pb_offset[k] = NONE;
       end else begin
@@ -1062,61 +1102,125 @@ module voter_tb;
     run_slots(4, 32);
 
     // Two live copies, lower vector
-    // Peer B has been gone since the reset. The vector of peer A is the lower
-    // one at votes 0 and 2, and both copies take it there. At votes 1 and 3 the
-    // own vector is lower and stays, so the output is not idle.
+    // Peer B has been missing since the reset, and both frames report a gone
+    // peer. The vector of peer A is the lower one at votes 0 and 2, and both
+    // copies take it there. At votes 1 and 3 the own vector is lower and
+    // stays, so the output is not idle.
     start_test("two copies, lower vector");
     fill_status(50);
     for (int k = 0; k < 4; k++) begin
       random_schedule(k, 80);
-      partner_only(k, !k[0], 16'h0211 << k, 2'b01);
+      partner_only(k, !k[0], 16'h0211 << k, 2'b11);
+      loc_counting[k] = 1'b1;
     end
     random_schedule(4, 80);
     run_slots(4, 32);
     check(pair_votes == 4 && adopt_votes == 2 && undo_ops > 0, "two-copy votes not exercised");
 
-    // Two live copies after four votes
-    // Both peers agree at vote 0. Peer B is missing from vote 1 on, so votes 1
-    // to 4 leave differing outputs idle and keep the own entries, and votes 5
-    // and 6 take the lower vector of peer A.
-    start_test("two copies after four votes");
+    // Two live copies, more connections
+    // Peer A connects output 14 where the own vector is idle, so its vector
+    // wins although it is the higher one.
+    start_test("two copies, more connections");
     fill_status(50);
-    for (int k = 0; k < 7; k++) begin
+    for (int k = 0; k < 4; k++) begin
       random_schedule(k, 80);
-      partner_only(k, 1'b1, 16'h0404, 2'b01);
+      partner_only(k, 1'b0, 16'h0000, 2'b11);
+      loc_counting[k] = 1'b1;
+      own_valid[k][14] = k[0];
+      pa_frame[k][5*14 +: 5] = k[0] ? 5'd0 : {1'b1, 4'd6};
+    end
+    random_schedule(4, 80);
+    run_slots(4, 32);
+    check(pair_votes == 4 && adopt_votes == 2, "connection count not exercised");
+
+    // Two live copies once a peer is gone
+    // Both peers agree at votes 0 and 1. Peer B is missing from vote 2 on, so
+    // the own frame reports it gone from slot 7, after vote 5. Votes 2 to 6
+    // leave differing outputs idle and keep the own entries, and votes 7 and 8
+    // take the lower vector of peer A.
+    start_test("two copies once a peer is gone");
+    fill_status(50);
+    for (int k = 0; k < 9; k++) begin
+      random_schedule(k, 80);
+      partner_only(k, 1'b1, 16'h0404, 2'b11);
+      loc_counting[k] = 1'b1;
     end
     both_peers(0, 16'h0000, 16'h0000);
-    random_schedule(7, 80);
-    run_slots(7, 32);
-    check(pair_votes == 2 && adopt_votes == 2, "fifth vote without peer B not exercised");
+    both_peers(1, 16'h0000, 16'h0000);
+    random_schedule(9, 80);
+    run_slots(9, 32);
+    check(pair_votes == 2 && adopt_votes == 2, "gone flag after four votes not exercised");
 
-    // Two live copies, own copy counted longer
-    // The own schedule of slot 0 was made while counting and peer A's was not,
-    // so the own vector wins every vote after it, although A's is lower.
-    start_test("two copies, own counted longer");
+    // Partner that still sees the third copy
+    // Peer B has been missing since the reset, but peer A's frames report no
+    // gone peer, since A still receives B. The rule stays off and every
+    // differing output is idle with the own entry kept.
+    start_test("two copies, partner sees the third");
+    fill_status(50);
+    for (int k = 0; k < 6; k++) begin
+      random_schedule(k, 80);
+      partner_only(k, 1'b1, 16'h0311, 2'b10);
+      loc_counting[k] = 1'b1;
+    end
+    random_schedule(6, 80);
+    run_slots(6, 32);
+    check(pair_votes == 0 && adopt_votes == 0 && undo_ops == 0, "partner without a gone peer took the rule");
+
+    // Counting flags do not rank the copies
+    // Peer A's frames show counting started two slots after the own ones, and
+    // then the other way round. Either way output 15 alone decides.
+    start_test("two copies, counting flags ignored");
     fill_status(50);
     for (int k = 0; k < 4; k++) begin
       random_schedule(k, 80);
       loc_counting[k] = 1'b1;
-      partner_only(k, 1'b1, 16'h0120, k == 0 ? 2'b01 : 2'b11);
+      partner_only(k, k[0], 16'h0120, k < 2 ? 2'b01 : 2'b11);
     end
-    random_schedule(4, 80);
-    run_slots(4, 32);
-    check(pair_votes == 4 && adopt_votes == 0 && undo_ops == 0, "rank of the own copy not exercised");
+    for (int k = 4; k < 8; k++) begin
+      random_schedule(k, 80);
+      loc_counting[k] = k >= 6;
+      partner_only(k, k[0], 16'h1002, 2'b11);
+    end
+    random_schedule(8, 80);
+    run_slots(8, 32);
+    check(pair_votes == 8 && adopt_votes == 4, "counting flags changed the two-copy vote");
 
-    // Two live copies, peer counted longer
-    // Peer A counts from the start and this copy from slot 2, so A's vector
-    // wins every vote, although the own vector is lower.
-    start_test("two copies, peer counted longer");
+    // Partner frame in the last cycle of the window
+    // Every frame of peer A completes one cycle before its vote, and the
+    // lower vector alternates, so the registered comparison must already
+    // see the new frame.
+    start_test("two copies, frame at the window end");
+    fill_status(50);
+    for (int k = 0; k < 6; k++) begin
+      random_schedule(k, 80);
+      loc_counting[k] = 1'b1;
+      partner_only(k, k[0], 16'h0000, 2'b11);
+      pa_offset[k] = 1;
+    end
+    random_schedule(6, 80);
+    run_slots(6, 32);
+    check(pair_votes == 6 && adopt_votes == 3, "comparison at the window end not exercised");
+
+    // Peer resets between handoff and vote
+    // Both receivers are reset at vote 1 and peer A's alone at vote 2, after
+    // their frames were handed over. A reset receiver's frame takes no part.
+    start_test("peer resets before the vote");
     fill_status(50);
     for (int k = 0; k < 4; k++) begin
       random_schedule(k, 80);
-      loc_counting[k] = k >= 2;
-      partner_only(k, 1'b0, 16'h1002, 2'b11);
+      both_peers(k, 16'h0000, 16'h0000);
+      loc_counting[k] = 1'b1;
+      slot_counting[k] = 1'b1;
     end
+    pa_offset[1] = 9;
+    pb_offset[1] = 7;
+    pa_reset_offset[1] = 4;
+    pb_reset_offset[1] = 3;
+    pa_offset[2] = 10;
+    pb_offset[2] = 5;
+    pa_reset_offset[2] = 2;
     random_schedule(4, 80);
     run_slots(4, 32);
-    check(pair_votes == 4 && adopt_votes == 4 && undo_ops > 0, "rank of the peer not exercised");
 
     // Vote window edges
     // A done 12 cycles before the vote counts. One 13 cycles before, or in the
@@ -1284,7 +1388,7 @@ module voter_tb;
       for (int k = 0; k < 24; k++) begin
         random_schedule(k, $urandom_range(100, 30));
         slot_start[k] = base;
-        base += $urandom_range(45, 31);
+        base += $urandom_range(60, 31);
         slot_counting[k] = $urandom_range(1, 0) == 1;
         loc_counting[k] = $urandom_range(1, 0) == 1;
         both_peers(k, $urandom_range(3, 0) == 0 ? 16'($urandom) & 16'($urandom) : 16'h0, $urandom_range(3, 0) == 0 ? 16'($urandom) & 16'($urandom) : 16'h0);
