@@ -180,12 +180,12 @@ Each has its directed test, assertion or timing check below.
        keep their decrements and drive the output idle, so both drain queues
        without sending cells.
      - serious
-     - Built. Once a peer has missed 4 votes in a row, the two live copies
-       adopt one whole vector where they differ: that of the copy ranked first
-       by the counting flags of the two grant frames of a slot, else the
-       numerically lower one. The frame is unchanged.
-     - voter unit bench (lower vector, fifth vote, own and peer ranked
-       first); card test S4.1 to S4.3 (run K4); model tests
+     - Built, and changed after its own review (T1 and T2 below). Once both
+       grant frames of a slot report a gone peer, the two live copies adopt
+       one whole vector where they differ: the one with more connections,
+       else the numerically lower one. The frame keeps its format.
+     - voter unit bench (lower vector, more connections, gone flag after
+       four votes); card test S4.1 to S4.6 (runs K4 and K7); model tests
    * - S5
      - A repair that charged its voted decrement to the class of a waiting
        decrement could leave one copy a cell over in another class for good.
@@ -196,25 +196,131 @@ Each has its directed test, assertion or timing check below.
      - voter unit bench (three directed cases on marked entries); bench runs
        reset_pin and peers; card test R3 with several classes
 
+Review of the two-live-copies change
+------------------------------------
+
+The change that built S4 was reviewed against the specification alone. Two
+findings were serious, and both changed the rule. The rule now reads a gone
+peer from flag 0 of both grant frames of the slot and takes the vector with
+more connections, then the lower one, so it keeps no rank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - All three copies run and copy 1 never receives copy 2 (a failed link,
+       or its ``CTRL[3]`` held). After five votes copy 1 applies the rule
+       with copy 0 alone, while copies 0 and 2 still vote three ways. Where
+       copy 0's vector is the lower one and differs at output 5, copy 1
+       configures copy 0's entry, undoes its correct decrement and stays a
+       cell over for good, and the configuration buses differ.
+     - serious
+     - Grant flag 0 reads 1 in every frame sent before counting. Once counting,
+       it reports a peer missing at the copy's votes of slots n-5 to n-2. The
+       rule needs the flag in the own grant frame and in the partner's, so
+       both copies decide from the same two bits. The review's proposal
+       combined the own live count with the partner's flag, which are taken at
+       different votes, and left a one-slot mismatch whenever a frame of the
+       third copy was lost on one link only. A slot remains where one copy
+       votes three ways and the other by the rule, when the third copy's
+       frame reaches only one of them at that vote (interface, where requests
+       meet).
+     - card test S4.4 (fails on the change: copy 1 configures input 2, queue
+       (7, 5, 0) reads 0, 11 and 0); voter unit bench case "partner sees the
+       third"; model test (run K7)
+   * - T2
+     - Copy 2 is out, copy 1 rejoins after a soft reset and copy 0 loses its
+       first two frames. The ranks, latched from those two slots only,
+       differ for good: copy 0 has none and copy 1 ranks copy 0 first. Where
+       copy 0 has a backlog that copy 1 lacks, each copy adopts the other's
+       vector, and the copies swap entries in every slot.
+     - serious
+     - The rank is dropped. The adopted vector is the one with more connected
+       outputs, and on a tie the lower one, from the two vectors of the voted
+       slot alone. A rejoining copy is short, so it follows the copy with the
+       backlog. Under full load with ties that backlog can wait some slots,
+       but it is never lost.
+     - card test S4.5 (fails on the change: the configuration buses differ
+       and copy 0 loses cells); voter unit bench cases "more connections" and
+       "counting flags ignored" (run K7)
+   * - T3
+     - The specification said the 90-bit frame has no spare bit. Grant flag 0
+       (ready) is 1 in every frame the interface allows.
+     - minor
+     - Flag 0 carries the gone peer once counting (T1), and its meaning is
+       given in the frame table.
+     - bench runs compare flag 0 of every grant frame with the model's; voter
+       unit bench checks the voter's flag at every ``loc_done`` (run B4)
+   * - T4
+     - Which slot's grant frame first carries flag 1 was given as "at least
+       two frames" only.
+     - minor
+     - Moot for the rule, which no longer reads flag 1. The interface now
+       states that the grant frames of slots k and k+1 carry it clear and
+       those from k+2 on carry it set.
+     - bench runs startup and reset_soft (the model masks slot k+1 only
+       where the marks are more than 25 request cycles apart)
+   * - T5
+     - Copy 2 rejoins while copies 0 and 1 differ at one output. At copy 2's
+       first votes all three entries differ, the output is idle and both
+       older copies keep their decrements, although the interface row on
+       rejoining copies read as if it covered this.
+     - minor
+     - The row now names the case it covers (the third copy out of service),
+       and this case has its own row and is listed under weaknesses.
+     - card test S4.6 (output 5 idle on all three, as specified)
+   * - T6
+     - A partner frame that completes one cycle before the vote could be
+       compared with the own vector a slot stale, since the comparison is
+       registered.
+     - checked
+     - None needed: a peer word is loaded with its done, so the registered
+       comparison already sees it at the vote.
+     - voter unit bench case "frame at the window end" (every partner frame
+       done one cycle before its vote, the lower vector alternating)
+
 Weaknesses found since
 ----------------------
 
 These are open and listed here until a test or a fix covers them.
 
-* The two-copy rule assumes that both live copies see the same frames. If the
-  third copy's frames reach one live copy and not the other, one votes among
-  three and the other by the two-copy rule, and for a slot they can take
-  different entries. A CRC error on the one slot whose two grant frames first
-  differ in the counting flag leaves the rank set in one copy and clear in the
-  other. Neither case is tested.
+* When the third copy's frame reaches one live copy and not the other at a
+  vote where both grant frames report a gone peer, one copy votes three ways
+  and the other by the two-copy rule, and for that slot the configuration
+  buses can differ (T1). This happens only as the third copy rejoins or drops
+  out, and it is not tested.
+* A third copy that rejoins while the two others differ at an output makes
+  all three entries differ at its first votes. The output is then idle and
+  both older copies keep their decrements, so each drains a cell without
+  sending it, in every such slot (T5, card test S4.6).
+* Flag 0 says that one peer is gone, not which. If two links fail, from the
+  third copy to copy P and from P to copy X, P applies the rule with X
+  while X votes with the third copy alone. Two link faults at once are not
+  tested.
+* Since the merge of the repair rules for card test R4 (marks passed on,
+  the marked query waiting for every bank's ``queue_idle``), a marked query
+  can wait until the next mark's pop. Its voted decrements then occupy the
+  banks, ``loc_start`` follows the pop by 8 cycles instead of 4, and the
+  grant frame leaves 23 to 27 cycles after the mark. In bench run peers
+  (mark 51) this put peer B's frame in the vote cycle, outside the window.
+  Bench runs reset_pin, reset_soft, reset_sweep, peers and ecc_queue fail on
+  it (run B4), and the voter unit bench fails at about one seed in twelve in
+  its backpressure and drain cases. Not fixed.
 * Copies released from reset one cycle apart can start counting one slot
   apart. In a draft of the card test's S4.1 (phases 0 and 3000 ps, releases
   0 and one ``clk`` period apart, copy 2 in reset, record of run K4) copy 0
   sent its first grant frame one slot before copy 1, voted alone, fixed its
   start one slot earlier and showed counting started one slot earlier. The
   requests of that slot are then counted by copy 0 only. The two-copy rule
-  ranks copy 0 first in that case, which is right, but the start-up rule of
-  finding R7 does not give one start slot there. Not diagnosed further.
+  follows copy 0 where its vector connects more outputs, and on a tie its
+  extra cells wait, but the start-up rule of finding R7 does not give one
+  start slot there. Not diagnosed further.
 
 * The voter reads a marked entry's repair class a fixed number of cycles after
   its undo was handed to the bank. A bank gives requests priority over queued
@@ -272,16 +378,6 @@ These are open and listed here until a test or a fix covers them.
   reserve took it to 11 (C11); the placer still puts many of the banks' SRAM
   address and enable drivers in the north band rather than in the channel.
 
-* A soft reset of both peer receivers that falls between the handoff of their
-  frames into ``clk`` and the vote makes the copy vote on the receivers'
-  reset words. The voter's peer windows are on the core reset, so both peers
-  still count as valid, and their cleared words agree on an all-idle vector.
-  The copy then undoes every local match and sends an all-idle configuration
-  frame with flag 1 clear, where the specification allows only the frames as
-  handed over or no peer frame at all (bench run ``reset_peers``, run U3).
-  With one peer reset in that window its cleared word only splits the vote.
-  The run is kept out of the sign-off bench and runs with ``make bench-open``
-  until the RTL is changed.
 * From a random start state the RTL fails every bench run at two of three
   seeds (Verilator's ``+verilator+rand+reset+2``, seeds 1 and 2; seed 3 and
   the all-ones start pass): grant data between frames from 118 ns, a grant

@@ -104,8 +104,9 @@ bits of W       field     meaning
 =============== ========= ============================================================
 ``[5j+3:5j]``   input     input connected to output j (0 when idle)
 ``[5j+4]``      valid     output j is connected
-``[80]``        flag 0    grant bus: ready (zero fill done); configuration bus: counting
-                          has started
+``[80]``        flag 0    grant bus: ready (zero fill done) before counting has
+                          started, a peer gone after (see Vote); configuration bus:
+                          counting has started
 ``[81]``        flag 1    grant bus: counting has started; configuration bus: no valid
                           peer at this vote (own schedule driven)
 ``[89:82]``     CRC-8     over ``W[81:0]``
@@ -135,14 +136,20 @@ design plan. Per output, a mismatch is counted when the voted entry differs
 from the own entry, and a no-majority event when there is no majority. A vote
 with no valid peer sets the no-peer alarm and is sent with flag 1 set.
 
-The two-copy rule of the design plan is in force at a vote that takes the
-frame of one peer alone, when the other peer's frame was also missing at the
-4 votes before it. Every output where the own entry and that peer's entry
-differ is then configured from the adopted vector, where it would otherwise be
-idle, and counts as a no-majority event on both copies. The copy whose vector
-lost also counts a mismatch and a repair at that output. The rule raises no
-alarm of its own. The missing peer shows in ``PEER_A_MISSING`` or
-``PEER_B_MISSING`` and in ``STATUS``.
+Once counting has started, flag 0 of the grant frame of slot n is set when the
+frame of one peer was missing at the copy's votes of slots n-5 to n-2, and
+clear otherwise. Before counting it is the ready flag, which is 1 in every
+frame sent. The two-copy rule of the design plan is in force at the vote of
+slot n when the frame of exactly one peer (the partner) takes part and both
+the own grant frame of slot n and the partner's carry flag 0. The adopted
+vector is the one of the two with more valid entries, and where both have as
+many, the lower ``W[79:0]``. Every output where the own entry and the
+partner's differ is then configured from the adopted vector, where it would
+otherwise be idle, and counts as a no-majority event on both copies. The copy
+whose vector lost also counts a mismatch and a repair at that output. The
+rule raises no alarm of its own. The missing peer shows in
+``PEER_A_MISSING`` or ``PEER_B_MISSING`` and in ``STATUS``, and no register
+shows whether the rule was applied.
 
 The latency from the request clock edge that takes a mark to the first beat of
 that slot's configuration frame at the pins is at most 64 core cycles (63 at
@@ -213,8 +220,10 @@ all 256 words (256 cycles) and then set the ready flag. Slots run, and frames
 are sent, only after the zero fill. The first slot k whose vote finds the own
 frame and every valid peer frame ready fixes the start. Requests taken after
 mark k+2 (the second legal mark after mark k) are counted; requests before are
-dropped and counted in ``DROPPED``. A copy that rejoins a running card, whose
-peers' frames show counting has started, treats those frames as ready.
+dropped and counted in ``DROPPED``. The grant frames of slots k and k+1 carry
+flag 1 clear, and those from slot k+2 on carry it set. A copy that rejoins a
+running card, whose peers' frames show counting has started, treats those
+frames as ready.
 
 Registers
 ---------
@@ -360,9 +369,16 @@ a mark and a request in the same request cycle              the request belongs 
 a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
 two live copies that differ at one output, rule in force    both configure the entry of the adopted vector, and the
                                                             copy that lost repairs to it
-a copy that rejoins a card of two copies                    both follow the copy that kept running, which ranks
-                                                            first, and the rejoining copy catches up as the queues
-                                                            drain
+a copy that rejoins a card whose third copy is out of       both follow the copy that kept running, whose vector
+service                                                     connects more outputs, and the rejoining copy catches up
+                                                            as the queues drain
+a third copy that rejoins while the two others differ at    all three entries differ: the output is idle on every
+one output                                                  copy, and the two older copies keep their decrements
+a link fails, so one copy misses the third copy's frames    that copy leaves a differing output idle and keeps its
+while the others see all three                              decrement, the others vote three ways
+the third copy rejoins or drops out, and its frame reaches  for that vote one copy votes three ways and the other by
+one live copy but not the other                             the two-copy rule, so the configuration buses can differ
+                                                            for one slot
 =========================================================== =========================================================
 
 Further rules
@@ -398,13 +414,11 @@ Vote
   lower-numbered output.
 * ``MISMATCHES``, ``NO_MAJORITY`` and ``REPAIRS`` count at the vote itself.
 * After a reset of the scheduler core both peers count as missing for 4
-  votes, so the two-copy rule is in force from the first vote that takes the
-  frame of one peer alone.
-* The rank against a peer is updated only at votes that take that peer's
-  frame, from flag 1 of the own grant frame of the voted slot and of the
-  peer's. A missing frame or one with a bad CRC leaves the rank as it was.
+  votes, so the grant frames carry flag 0 until the counts say otherwise.
 * Vectors are compared as ``W[79:0]``, unsigned. A copy that sent an idle
   entry with an input other than 0 would still be compared with input 0.
+* A peer frame that was handed over before a reset of that peer's receiver
+  takes no part in a vote after the reset asserts.
 
 Counter banks
 

@@ -144,48 +144,68 @@ Two live copies
 With one copy out of service, the two that remain cannot outvote each other.
 Under the rules above each would keep its own decrement where they differ while
 the output stays idle, so a disagreement would drain both copies' queues
-without sending cells. Once a peer has missed 4 votes in a row, the two live
-copies therefore settle every difference on one whole vector. The rule is in
-force at a vote where the frame of one peer (the partner) is valid and the
-other peer's frame was missing at this vote and at the 4 votes before it. The
-copies adopt the vector of the copy that has counted for longer, and where
-neither has, the numerically lower of the two 80-bit vectors (``W[79:0]`` read
-as an unsigned number, idle entries as 0). Both copies hold the same two
-vectors, so they choose alike. At every output where the two differ, the
-voted entry and the effective entry are those of the adopted vector, and the
-copy whose vector lost repairs its counts and pointers as for any effective
-entry. Both copies count a no-majority event at each such output, and the
-copy that lost counts the mismatch and the repair.
+without sending cells. The two live copies therefore settle every difference
+on one whole vector once the third copy is gone.
 
-The frames carry no count of slots, and the 90-bit frame has no spare bit. We
-rank the copies from flag 1 of the grant frame (counting has started), which
-both copies see in the two grant frames of every slot. Each copy keeps a rank
-against each peer and updates it at every vote in which that peer's frame
-takes part. If exactly one of the two frames of the slot shows counting
-started, that copy ranks first from then on. If neither does, the rank is
-cleared, and if both do, it is kept. A copy that rejoins a running card sends
-at least two frames without the flag before it counts (slots k and k+1 of its
-start-up), so both copies rank the one that kept running first. Copies that
-started counting in the same slot have no rank, and the lower vector decides.
-The voter needs a rank of 2 bits and a count of missed votes of 3 bits for
-each peer, the counting flag with each buffered schedule and one registered
-comparison of the vectors. The frame, its CRC and the slot timing stay as they
-were. A count of slots since start-up would need a field in the frame, which
-has no room for it.
+Both copies must agree on when that is, and a copy's own count of missed
+votes does not tell it whether its partner misses the third copy too. If one
+link fails, only the copy at its end misses the third copy's frames, and the
+other two still vote three ways. So each copy reports its own view in flag 0
+of its grant frame. Before counting has started that flag is the ready flag,
+which reads 1 in every frame a copy sends, since frames leave only after the
+zero fill. Once counting has started, flag 0 of the grant frame of slot n is
+set when, at the copy's vote of slot n-2 and at the 3 votes before it, the
+frame of one and the same peer was missing. Both copies see both grant
+frames of the slot, so they read the same two flags.
 
-After a reset of the scheduler core both peers count as missing for 4 votes
-and the rank is clear. A copy that rejoins a card of two then applies the rule
-from its first vote, as its partner already does.
+The rule is in force at the vote of slot n where the frame of exactly one peer
+(the partner) takes part, and both the copy's own grant frame of slot n and
+the partner's carry flag 0. The copies then adopt one of the two vectors: the
+one with more connected outputs, and where both connect as many, the
+numerically lower one (``W[79:0]`` read as an unsigned number, idle entries as
+0). The choice depends on nothing but the two vectors of the slot, so both
+copies make it alike. A copy that rejoins is short, and its vector connects
+fewer outputs than that of the copy with the backlog, so it follows that copy.
+At every output where the two differ, the voted entry and the effective entry
+are those of the adopted vector, and the copy whose vector lost repairs its
+counts and pointers as for any effective entry. Both copies count a
+no-majority event at each such output, and the copy that lost counts the
+mismatch and the repair.
 
-An example: copies 0 and 1 started counting in the same slot, and copy 2 is
-held in reset. In slot n both connect output 5, copy 0 to input 9 and copy 1
-to input 2, and the vectors agree elsewhere. Copy 1's entry (valid, input 2)
-is the lower one, so both configure input 2 on output 5. Copy 0 undoes its
-decrement of (9, 5), decrements (2, 5) and moves its pointers as for a
-first-iteration accept of (2, 5), while copy 1 changes nothing. Both count one
-no-majority event, and copy 0 counts one mismatch and one repair. Had copy 1
-rejoined the card after copy 0, copy 0 would rank first and both would
-configure input 9.
+The voter keeps a count of missed votes of 3 bits for each peer and the flag
+of each buffered schedule. The flag of slot n is taken at its ``loc_done``.
+Vote n-1 can come before or after that point, depending on the mark spacing,
+so the voter also keeps the value from before the latest vote and sends that
+one when vote n-1 has already been taken. Two registered comparisons, one
+for each peer, rank the peer's vector against the own one. The frame, its
+CRC and the slot timing stay as they were.
+
+After a reset of the scheduler core both peers count as missing for 4 votes,
+and frames sent before counting carry flag 0 anyway. A copy that rejoins a
+card of two therefore applies the rule from its first vote, and so does its
+partner, whose frames already report the third copy gone.
+
+An example: copy 2 is held in reset, and copies 0 and 1 have run for a while,
+so both grant frames of every slot carry flag 0. In slot n both connect 12
+outputs and agree except at output 5, where copy 0 has input 9 and copy 1 has
+input 2. Copy 1's vector is the lower one, so both configure input 2 on output
+5. Copy 0 undoes its decrement of (9, 5), decrements (2, 5) and moves its
+pointers as for a first-iteration accept of (2, 5), while copy 1 changes
+nothing. Both count one no-majority event, and copy 0 counts one mismatch and
+one repair. Had copy 1 been idle at output 5 instead, copy 0's vector would
+connect one output more and both would configure input 9.
+
+Were copy 2 running and only the link from copy 2 to copy 1 broken, copy 1
+would report copy 2 gone and copy 0 would not. Copy 1 then leaves output 5
+idle and keeps its decrement, copies 0 and 2 configure the majority's entry,
+and all three keep the same counts.
+
+The rule settles a difference between the two live copies only while the
+third is out. When the third copy rejoins, its first votes take both other
+frames, and the three-way rules apply. A difference between the two older
+copies in those slots meets the rejoining copy's idle entry, so all three
+differ, the output is idle and both older copies keep their decrements. This
+is listed under weaknesses in the design review.
 
 Start-up
 ~~~~~~~~

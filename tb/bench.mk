@@ -1,11 +1,11 @@
 # Chip testbench: vectors from the reference model, Verilator build and runs
 
 BENCH_BUILD ?= build/bench
-BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_sweep peers overrun startup \
-               ecc_queue bist registers test_mode
+BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_peers reset_sweep peers overrun \
+               startup ecc_queue bist registers test_mode
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Runs that fail on the current RTL; each is a listed miss until the RTL is fixed
-BENCH_OPEN := reset_peers
+BENCH_OPEN :=
 BENCH_SOURCES := tb/katun_tb.sv $(sort $(wildcard rtl/*.sv)) tests/models/kit_cells.sv \
                  $(BENCH_SRAM)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                  $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v

@@ -284,3 +284,167 @@
     check({name, " cells"}, conservation_errors(0, from, name) == 0, "copy 0 configured every request exactly once");
     live_queues_zero(name, pool);
   endtask
+
+  // Software queue write on one copy, which the other copies never see
+  task automatic write_queue(int k, int input_port, int output_port, int class_id, int cells);
+    spi_write(k, REG_QADDR, {5'd0, queue_address(input_port, output_port, class_id)});
+    spi_write(k, REG_QDATA_LO, 16'(cells));
+    spi_write(k, REG_QDATA_HI, 16'd0);
+    spi_write(k, REG_QCMD, 16'd2);
+    for (int poll = 0; poll < 8; poll++) begin
+      spi_read(k, REG_QCMD);
+      if (!spi_result[k][0]) break;
+    end
+  endtask
+
+  // configuration frames of copy k from a time on that carry input at output
+  function automatic int frames_with(int k, longint from, int output_port, int input_port);
+    int found;
+    found = 0;
+    for (int index = first_frame_after(1'b1, k, from); index < frame_total(1'b1, k); index++) begin
+      frame_t f;
+      f = frame_at(1'b1, k, index);
+      if (f.word[5*output_port+4] && f.word[5*output_port +: 4] == 4'(input_port)) found++;
+    end
+    return found;
+  endfunction
+
+  // S4.4: all three copies count, and copy 1 no longer takes copy 2's frames
+  // (its CTRL[3] held). Copy 0 gets three class-3 cells of (2, 5) by a queue
+  // write, so at output 5 its vector is the lower one against the (7, 5)
+  // traffic of the others. Copies 0 and 2 still vote three ways, so copy 1
+  // must not follow copy 0 alone.
+  task automatic run_s4_one_link(string name, longint phase [COPIES], longint release_delay [COPIES]);
+    bit ok;
+    bit agree;
+    longint from;
+    request_t pool[$];
+    request_t r;
+    card_start(name, phase, release_delay, ok);
+    if (!ok) return;
+    spi_write(VICTIM, REG_CTRL, 16'h0018);
+    wait_marks(8);
+    write_queue(0, SWAP_LOW, SWAP_OUTPUT, CLASSES - 1, 3);
+    from = $time;
+
+    r.input_port = 4'(7);
+    r.output_port = 4'(SWAP_OUTPUT);
+    r.class_id = 3'(0);
+    pool.push_back(r);
+    push_pool(12, pool);
+    wait_sent();
+    wait_marks(16);
+
+    check({name, " partner alone"}, frames_with(VICTIM, from, SWAP_OUTPUT, SWAP_LOW) == 0,
+          $sformatf("copy 1 never configures copy 0's input %0d at output %0d", SWAP_LOW, SWAP_OUTPUT));
+    check({name, " majority"}, differing_frames(1'b1, from, $time, 0, 2) == 0,
+          "copies 0 and 2 carry the same voted frames");
+    check({name, " cells"}, conservation_errors(2, from, name) == 0, "copy 2 configured every request exactly once");
+    read_queue_all(7, SWAP_OUTPUT, 0, agree);
+    check({name, " counts"}, agree && queue_count[0] == 0,
+          $sformatf("queue (7, %0d, 0) reads %0d %0d %0d", SWAP_OUTPUT, queue_count[0], queue_count[1],
+                    queue_count[2]));
+    spi_write(VICTIM, REG_CTRL, 16'h0010);
+  endtask
+
+  // S4.5: copy 1 rejoins a card of two, and copy 0 misses every frame that
+  // copy 1 sends before counting (copy 0's CTRL[2] held). Copy 0 still holds
+  // a backlog on (9, 5) that copy 1 never saw, so both must follow copy 0.
+  task automatic run_s4_rejoin_unseen(string name, longint phase [COPIES], longint release_delay [COPIES]);
+    bit ok;
+    longint from;
+    longint reset_at;
+    longint seen_from;
+    request_t pool[$];
+    request_t r;
+    live_start(name, phase, release_delay, ok);
+    if (!ok) return;
+    from = $time;
+
+    r.input_port = 4'(SWAP_HIGH);
+    r.output_port = 4'(SWAP_OUTPUT);
+    r.class_id = 3'(1);
+    pool.push_back(r);
+    push_pool(96, pool);
+    wait_sent();
+    spi_write(0, REG_CTRL, 16'h0014);
+    spi_write(VICTIM, REG_CTRL, 16'h0011);
+    spi_write(VICTIM, REG_CTRL, 16'h0010);
+    reset_at = $time;
+
+    ok = 0;
+    for (int slot = 0; slot < 40 && !ok; slot++) begin
+      wait_marks(1);
+      for (int index = first_frame_after(1'b0, VICTIM, reset_at); index < frame_total(1'b0, VICTIM); index++) begin
+        frame_t f;
+        f = frame_at(1'b0, VICTIM, index);
+        if (f.crc_ok && f.word[81]) ok = 1;
+      end
+    end
+    check({name, " rejoin"}, ok, "copy 1 sends grant frames with counting started");
+    spi_write(0, REG_CTRL, 16'h0010);
+    seen_from = $time;
+    wait_marks(2);
+
+    check({name, " configuration buses"}, differing_vectors(seen_from) == 0,
+          $sformatf("%0d frames of copy 1 once copy 0 takes its frames again, every vector alike on copy 0",
+                    frame_total(1'b1, 1) - first_frame_after(1'b1, 1, seen_from)));
+    live_drained(name, ok);
+    check({name, " configuration buses to the drain"}, differing_vectors(seen_from) == 0,
+          "copies 0 and 1 carry the same vectors until the backlog is gone");
+    check({name, " cells"}, conservation_errors(0, from, name) == 0, "copy 0 configured every request exactly once");
+    live_queues_zero(name, pool);
+  endtask
+
+  // S4.6: copy 2 rejoins while copies 0 and 1 differ at output 5. Queue
+  // writes give copy 0 class-3 cells of (2, 5) and copy 1 of (9, 5), so the
+  // two-copy rule configures input 2 while copy 2 is out. Once copy 2 votes,
+  // the three entries differ and output 5 is idle on every copy, while copies
+  // 0 and 1 keep their decrements (a listed weakness).
+  task automatic run_s4_third_rejoins(string name, longint phase [COPIES], longint release_delay [COPIES]);
+    bit ok;
+    longint released;
+    longint joined;
+    int idle_frames;
+    live_start(name, phase, release_delay, ok);
+    if (!ok) return;
+    write_queue(0, SWAP_LOW, SWAP_OUTPUT, CLASSES - 1, 200);
+    write_queue(VICTIM, SWAP_HIGH, SWAP_OUTPUT, CLASSES - 1, 200);
+    wait_marks(2);
+    check({name, " two copies"}, frames_with(0, $time - 64 * CLK_PERIOD, SWAP_OUTPUT, SWAP_LOW) != 0
+          && frames_with(VICTIM, $time - 64 * CLK_PERIOD, SWAP_OUTPUT, SWAP_LOW) != 0,
+          $sformatf("copies 0 and 1 configure input %0d at output %0d", SWAP_LOW, SWAP_OUTPUT));
+
+    // A frame that copy 2's reset cut at S4.4 completes in the monitor once its
+    // clock runs again, with a bad CRC and its old start, so it is skipped.
+    rst_n[2] = 1'b1;
+    released = $time;
+    joined = -1;
+    for (int slot = 0; slot < 40 && joined < 0; slot++) begin
+      wait_marks(1);
+      for (int index = 0; index < frame_total(1'b1, 2) && joined < 0; index++) begin
+        frame_t f;
+        f = frame_at(1'b1, 2, index);
+        if (f.crc_ok && f.start > released) joined = f.start;
+      end
+    end
+    check({name, " rejoin"}, joined > 0, "copy 2 sends configuration frames");
+    if (joined < 0) return;
+    wait_marks(4);
+    idle_frames = 0;
+    for (int k = 0; k < COPIES; k++) begin
+      for (int index = first_frame_after(1'b1, k, joined); index < frame_total(1'b1, k); index++) begin
+        frame_t f;
+        f = frame_at(1'b1, k, index);
+        if (!f.word[5*SWAP_OUTPUT+4]) idle_frames++;
+      end
+    end
+    check({name, " three entries"}, idle_frames >= 9 && frames_with(0, joined, SWAP_OUTPUT, SWAP_LOW) == 0
+          && frames_with(VICTIM, joined, SWAP_OUTPUT, SWAP_LOW) == 0,
+          $sformatf("output %0d idle in %0d configuration frames of the three copies since copy 2's first",
+                    SWAP_OUTPUT, idle_frames));
+    read_queue(0, queue_address(SWAP_LOW, SWAP_OUTPUT, CLASSES - 1));
+    read_queue(VICTIM, queue_address(SWAP_HIGH, SWAP_OUTPUT, CLASSES - 1));
+    $display("  %s queues written with 200 cells: copy 0 (2, 5) %0d, copy 1 (9, 5) %0d", name, queue_count[0],
+             queue_count[VICTIM]);
+  endtask

@@ -1324,6 +1324,10 @@ module card_tb;
       run_s4_tie("S4.2", 1'b0, phase, release_delay);
       release_delay = '{0, CLK_PERIOD, 2 * CLK_PERIOD};
       run_s4_rejoin("S4.3", phase, release_delay);
+      release_delay = '{0, 0, 0};
+      run_s4_one_link("S4.4", phase, release_delay);
+      run_s4_rejoin_unseen("S4.5", phase, release_delay);
+      run_s4_third_rejoins("S4.6", phase, release_delay);
     end
 
     finish_run();
