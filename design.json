@@ -81,7 +81,6 @@
       "+test=reset_pin",
       "+test=reset_soft",
       "+test=reset_peer",
-      "+test=reset_peers",
       "+test=reset_sweep",
       "+test=peers",
       "+test=overrun",

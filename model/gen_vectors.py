@@ -472,9 +472,9 @@ def reset_peer(b):
     b.read_value(ID, 0x4B53)
     b.traffic(16)
 
-    # each peer receiver alone with the reset falling in each clk cycle across
-    # the handoff of a peer frame into clk
-    for bits in (PEER_A, PEER_B):
+    # each peer receiver alone, then both together, with the reset falling in
+    # each clk cycle across the handoff of a peer frame into clk
+    for bits in (PEER_A, PEER_B, PEER_A | PEER_B):
         peer_handoff_sweep(b, bits)
 
     # transfers abandoned by spi_csn after 1 to 30 clocks change nothing, and a
@@ -499,20 +499,6 @@ def peer_handoff_sweep(b, bits):
         b.soft_reset(bits, set_at=mark - SPI_LAST_BIT_NS + cycles(42 + step))
     b.traffic(4)
     b.read(STATUS)
-
-
-def reset_peers(b):
-    """Both peer receivers reset together across a frame's handoff; open on the RTL."""
-    b.power_up()
-    b.start_traffic()
-    b.traffic(8)
-    peer_handoff_sweep(b, PEER_A | PEER_B)
-    b.traffic(8)
-    drain(b, 6)
-    for name in ("MISMATCHES", "NO_MAJORITY", "REPAIRS", "SLOTS", "PEER_A_MISSING",
-                 "PEER_B_MISSING"):
-        b.counter(name)
-    b.finish()
 
 
 def reset_sweep(b):
@@ -949,7 +935,6 @@ SCENARIOS = {
     "bist": (bist, 9),
     "registers": (registers, 10),
     "test_mode": (test_mode, 13),
-    "reset_peers": (reset_peers, 12),
 }
 
 

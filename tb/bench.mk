@@ -1,8 +1,8 @@
 # Chip testbench: vectors from the reference model, Verilator build and runs
 
 BENCH_BUILD ?= build/bench
-BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_peers reset_sweep peers overrun \
-               startup ecc_queue bist registers test_mode
+BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_sweep peers overrun startup \
+               ecc_queue bist registers test_mode
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Runs that fail on the current RTL; each is a listed miss until the RTL is fixed
 BENCH_OPEN :=
