@@ -103,9 +103,6 @@ pointers at its own class if that match was a first-iteration accept. Where they
   taken the cell from the status bits (a copy one slot behind on a queue of
   one cell does this). A count of 0 and one of -1 look alike before the undo,
   so the class is read only once the undo has reached the status matrix.
-  Requests go ahead of queued operations in a bank, so the voter waits until
-  every bank's operation queue is empty and its last operation has updated the
-  status matrix (``queue_idle``), not for a fixed number of cycles.
 * It moves the pointers as for a first-iteration accept of the effective match
   if its own entry for that output was a first-iteration accept, or if its own
   first iteration gave the effective input to another output that this vote
@@ -266,7 +263,6 @@ port               dir width  meaning
 ``st_addr``        out 8      its address
 ``st_set``         out 1      new status bit
 ``idle``           out 1      no operation queued or in flight, no update pending
-``queue_idle``     out 1      as ``idle``, but for queued operations only
 ``ready``          out 1      zero fill finished
 ``inject``         in  2      bit 0: flip one data bit, bit 1: flip two, at the next write
 ``ecc_single``     out 1      pulse: a single error was corrected

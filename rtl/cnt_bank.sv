@@ -23,7 +23,6 @@ module cnt_bank #(
   output logic [7:0]  st_addr,
   output logic        st_set,
   output logic        idle,
-  output logic        queue_idle,
   output logic        ready,
   input  logic [1:0]  inject,
   output logic        inject_taken,
@@ -445,26 +444,6 @@ module cnt_bank #(
 
   assign st_addr = recent_addr;
   assign rd_data = recent_count;
-
-  // Queued operations in flight. Requests go ahead of the queue, so this tells
-  // the voter when its own operations have reached the status bits.
-  logic read_queued;
-  logic correct_queued;
-  logic update_queued;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      read_queued <= 1'b0;
-      correct_queued <= 1'b0;
-      update_queued <= 1'b0;
-    end else begin
-      read_queued <= queue_pop;
-      correct_queued <= read_queued;
-      update_queued <= correct_queued;
-    end
-  end
-
-  assign queue_idle = !op_valid && queue_empty && !read_queued && !correct_queued && !update_queued;
 
   // Scrubs do not hold idle low. A count that a scrub finds lost to a double
   // error reaches the status bits only with that scrub's own update.

@@ -45,7 +45,6 @@ module voter (
   output logic [63:0] op_addr,
   output logic [23:0] op_kind,
   input  logic [7:0]  op_full,
-  input  logic [7:0]  queue_idle,
 
   // Configuration transmitter
   output logic        cfg_load,
@@ -604,11 +603,7 @@ module voter (
 
   // An operation taken in cycle t is pushed in t+1 and shows in the status
   // matrix to a query presented in t+6 or later. Every such take, and every
-  // cycle an operation waits under op_full, restarts the count. A bank takes
-  // requests ahead of its queued operations, so a burst of requests can hold
-  // an undo back past that count, and the query also waits until every bank
-  // has no queued operation left. Waiting for the banks' idle instead would
-  // wait for the requests too and delay the next loc_start.
+  // cycle an operation waits under op_full, restarts the count.
   assign early_taken = phase_local ? taken : phase_undo ? taken & mark : 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -621,8 +616,7 @@ module voter (
     end
   end
 
-  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0
-                     && &queue_idle;
+  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.

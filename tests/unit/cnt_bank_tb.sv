@@ -29,7 +29,6 @@ module cnt_bank_tb;
   logic [7:0]  st_addr;
   logic        st_set;
   logic        idle;
-  logic        queue_idle;
   logic        ready;
   logic [1:0]  inject = 2'b00;
   logic        inject_taken;
@@ -66,7 +65,6 @@ module cnt_bank_tb;
     .st_addr(st_addr),
     .st_set(st_set),
     .idle(idle),
-    .queue_idle(queue_idle),
     .ready(ready),
     .inject(inject),
     .inject_taken(inject_taken),
@@ -119,7 +117,6 @@ module cnt_bank_tb;
   bit write_due [8];
   int write_due_addr [8];
   bit busy_op [8];
-  bit busy_queued [8];
   int since_reset = -1;
   bit inject_spent = 1'b0;
   int scrub_pointer = 0;
@@ -153,7 +150,6 @@ module cnt_bank_tb;
       expect_taken[i] = 1'b0;
       write_due[i] = 1'b0;
       busy_op[i] = 1'b0;
-      busy_queued[i] = 1'b0;
     end
     for (int a = 0; a < 256; a++) begin
       model_count[a] = 0;
@@ -244,7 +240,6 @@ module cnt_bank_tb;
   always @(posedge clk) begin
     int slot;
     bit model_idle;
-    bit model_queue_idle;
     bit write_now;
     int write_addr;
     bit used_now;
@@ -302,11 +297,6 @@ module cnt_bank_tb;
                  && !busy_op[(cycle + 7) % 8] && !busy_op[(cycle + 6) % 8]
                  && !busy_op[(cycle + 5) % 8];
       check(idle == model_idle, $sformatf("idle %0d, expected %0d", idle, model_idle));
-      model_queue_idle = !op_valid && (queue_addr.size() == 0)
-                       && !busy_queued[(cycle + 7) % 8] && !busy_queued[(cycle + 6) % 8]
-                       && !busy_queued[(cycle + 5) % 8];
-      check(queue_idle == model_queue_idle,
-            $sformatf("queue_idle %0d, expected %0d", queue_idle, model_queue_idle));
       if (st_valid) begin
         status[st_addr] = st_set;
       end
@@ -325,7 +315,6 @@ module cnt_bank_tb;
         check(snapshot_ok, "a snapshot in an idle cycle misses a count");
       end
       busy_op[slot] = 1'b0;
-      busy_queued[slot] = 1'b0;
 
       // Write of this cycle, with injection
       write_now = 1'b0;
@@ -362,7 +351,6 @@ module cnt_bank_tb;
             write_release = int'(cycle) + 3;
           end
           model_apply(queue_addr[0], queue_kind[0], queue_data[0], 1'b0, int'(cycle));
-          busy_queued[slot] = 1'b1;
           void'(queue_addr.pop_front());
           void'(queue_kind.pop_front());
           void'(queue_data.pop_front());

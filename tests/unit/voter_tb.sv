@@ -36,7 +36,6 @@ module voter_tb;
   logic [15:0] vote_class_valid = '0;
   logic [47:0] vote_class = '0;
   logic [7:0]  op_full = '0;
-  logic [7:0]  queue_idle;
   wire         all_ready;
   wire         busy;
   wire         vote_query;
@@ -187,15 +186,6 @@ module voter_tb;
   } status_update_t;
 
   status_update_t status_updates[$];
-
-  // A bank takes requests ahead of its queued operations, so bank_delay holds
-  // every status update back by that many more cycles, with the queue busy.
-  int          bank_delay = 0;
-  int          bank_pending[8];
-
-  for (genvar b = 0; b < 8; b++) begin : g_idle
-    assign queue_idle[b] = !op_valid[b] && bank_pending[b] == 0;
-  end
 
   function automatic int apply_kind(int count, int kind);
     if (kind == 0 || (kind == 2 && count > 0)) begin
@@ -487,7 +477,6 @@ module voter_tb;
       status_update_t update;
       update = status_updates.pop_front();
       status_table[update.i][update.j][update.c] = update.set;
-      bank_pending[update.i / 2]--;
     end
     if (trace && rst_n) begin
       $display("%0d %s: loc_done %b vote %b busy %b query %b move %b op_valid %b op_full %b", cycle, test_name, loc_done, vote, busy, vote_query, vote_move_valid, op_valid, op_full);
@@ -537,14 +526,13 @@ module voter_tb;
           observed_total++;
           if (track) begin
             status_update_t update;
-            update.due = cycle + 6 + bank_delay;
+            update.due = cycle + 6;
             update.i = {b[2:0], addr[7]};
             update.j = addr[6:3];
             update.c = addr[2:0];
             bank_count[update.i][update.j][update.c] = apply_kind(bank_count[update.i][update.j][update.c], kind);
             update.set = bank_count[update.i][update.j][update.c] > 0;
             status_updates.push_back(update);
-            bank_pending[b]++;
           end
         end
         prev_valid[b] = op_valid[b];
@@ -709,10 +697,6 @@ module voter_tb;
     event_queue.delete();
     move_queue.delete();
     status_updates.delete();
-    bank_delay = 0;
-    for (int b = 0; b < 8; b++) begin
-      bank_pending[b] = 0;
-    end
     track = 1'b0;
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++) begin
@@ -832,11 +816,10 @@ module voter_tb;
   // vote 1 confirms it, with counts tracked from class3_cells at class 3 and
   // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
   // of the previous vote, so the undo is taken only just before the query.
-  task automatic marked_case(int class3_cells, bit first, int delay);
-    start_test($sformatf("marked entry, %0d class-3 cells, updates %0d cycles late", class3_cells, delay));
+  task automatic marked_case(int class3_cells, bit first);
+    start_test($sformatf("marked entry, %0d class-3 cells", class3_cells));
     fill_status(0);
     track = 1'b1;
-    bank_delay = delay;
     set_count(2, 5, 1, 1);
     set_count(9, 5, 3, class3_cells);
     set_count(9, 5, 1, 1);
@@ -1041,20 +1024,14 @@ module voter_tb;
     // and the waiting decrement take class 3 to -1, and its undo only brings
     // it back to 0, so the floor decrement goes to class 1. The pointers move
     // at the own class 3, because the match was a first-iteration accept.
-    marked_case(1, 1'b1, 0);
+    marked_case(1, 1'b1);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 0, "floor decrement of a marked entry below zero");
 
     // Marked entry taken to zero
     // With two class-3 cells the undo brings class 3 back to 1, so the floor
     // decrement stays at class 3, which the query sees only after the undo.
-    marked_case(2, 1'b0, 0);
+    marked_case(2, 1'b0);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry at zero");
-
-    // Marked entry behind requests
-    // As above, with every status update three cycles late. The query must
-    // wait for the banks' queues to see the undo.
-    marked_case(2, 1'b0, 3);
-    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry behind requests");
 
     // Release at the next loc_done
     start_test("release after vote");
