@@ -45,10 +45,13 @@ number.
        loser lost again later.
      - serious
      - Pointers never move speculatively. Every copy moves them from the
-       vote, with its own first-iteration flag where it agrees and the
-       first-iteration rule where it lost.
-     - card test R2/R3: pointers compared after repair, slots to agreement
-       reported and bounded
+       vote with its own first-iteration flag where it agrees. Where it
+       lost, it moves them to the voted match only if its own entry there
+       was a first-iteration accept, or its own first iteration gave the
+       voted input to another replaced output.
+     - card test R2/R3: the victim's frames differ in slot n alone, the
+       one-slot bound derived in the interface specification (run K6,
+       seeds 1 to 12 at both spacings); model tests of the pointer rule
    * - R4
      - Under uniform load every pointer moves every slot, and a repair at the
        vote overwrote the next slot's speculative move, so a copy that lost
@@ -58,7 +61,8 @@ number.
        stream, after the next slot's iterations and before the snapshot after
        that.
      - card test R4: one pointer flop flipped at full rate, mismatches stop
-       within a few slots
+       within 16 slots, counts equal after the drain (run K5, seeds 1 to
+       12; seeds 3 and 11 miss, see below)
    * - R5
      - A flipped status flop over a zero count made a decrement and its undo
        fail to cancel when counts stopped at zero, leaving a permanent extra
@@ -200,19 +204,50 @@ Weaknesses found since
 
 These are open and listed here until a test or a fix covers them.
 
-* The voter reads a marked entry's repair class a fixed number of cycles after
-  its undo was handed to the bank. A bank gives requests priority over queued
-  operations, so a burst of requests to that bank could delay the undo past
-  the read. No test reaches it; the fix is to wait for the bank's ``idle``.
-* The card test's R4 fails at seed 4: after a flipped grant pointer the
-  victim copy took 31 slots to agree again (bound 16) and held more cells
-  than its peers after the drain. Not diagnosed.
+* The voter reads a marked entry's repair class a fixed number of cycles
+  after its undo was handed to the bank. A bank takes requests ahead of its
+  queued operations, so a burst of requests can hold the undo past the read.
+  The card test's R4 reached it at seed 4 before run K5: bank 1 took requests
+  one and three cycles after the undo of a marked (2, 10, 0), the query found
+  that queue empty, the floor decrement was dropped, and the victim kept a
+  cell for good (31 slots to agree, drain failed). With the repair rules of
+  run K6 that seed no longer reaches it, but the hazard stands. Two fixes
+  were tried and taken out again. Waiting for every bank's idle pushed the
+  victim's loc_start up to 5 cycles late, and the bench saw grant frames that
+  belong to no slot. Waiting for the banks' queued operations alone made the
+  bench runs peers, reset_pin and reset_soft fail. That was not traced; the
+  likely cause is that the query then also waited for the undos that its own
+  release hands out at its start. The query has to wait for the marked undos
+  alone, for example with the release's other undos handed out after it.
+* The card test's R4 misses at two of seeds 1 to 12 (run K5). At seed 11 the
+  victim agrees again only after 31 slots, against 4 before. The flip made
+  its first iteration differ from the majority's, so a first-iteration flag
+  of its own was wrong, and the repair moved the class-0 accept pointer of
+  input 15 where the majority's stayed, which then decided later grants. A
+  repair cannot tell a wrong first iteration from a right one. Moving the
+  pointers at every replaced output (the rule before run K6) heals such
+  faults sooner but breaks the bound of a wrong schedule. At seed 3 the flip
+  changes no decision, and the rejoin check, which asks for at least one
+  differing slot to show the injection, fails.
 * After a double fault (both peers forced against a copy in one slot) the
   model's three copies stay in different states. The plan's claim that a
   losing copy always rejoins does not cover two faults at once.
-* A copy that lost a vote keeps pointers that differ from the majority's
-  until that output and class have a first-iteration accept, so there is no
-  fixed bound on the slots to agreement.
+* The rejoin bound of one slot holds only while the queues of the outputs
+  that a copy lost hold two cells or more. With single cells the copy serves
+  a queue one slot late, and traffic can keep that up, so there is no fixed
+  bound. R2 and R3 give each output one class so that their queues build up.
+  With a class for each queue at random, R3 needed 2 slots at 4 of 12 runs.
+* An upset of a first-iteration flag alone (``loc_first``) leaves the grant
+  frame as it is, so no vote repairs it. That copy's pointers then differ from
+  the majority's until the next first-iteration accept of that output and
+  class. No test reaches it.
+* The card test finds a copy's frames by their start within 6 cycles of copy
+  0's, and does not check that every grant frame starts 16 or 17 cycles after
+  its pop. A class query that waited for every bank's idle pushed the victim's
+  loc_start 5 cycles late (R4 at seed 1), which showed only as a longer
+  rejoin.
+* The repair rule changes of runs K5 and K6 (the chained mark and the
+  pointer rule) have not been through a design review.
 * The matcher at 4 classes did not global-route at 51.5% and a placement
   density of 0.70 (run M8, 3,260 overflows). At 40% and 0.55 it routes
   cleanly (run M9), but the flow's estimates read its long nets about 0.9 ns
