@@ -336,6 +336,15 @@ These are open and listed here until a test or a fix covers them.
   configuration frame of mark 51 went out with three outputs idle. The query
   has to wait for the marked undos alone, for example with the release's
   other undos handed out after it.
+* With the repair rules of runs K5 and K6 and the fixed settle count, bench
+  run ecc_queue fails its frame timing once: the grant frame of mark 133
+  leaves 21.18 core cycles after the mark, against at most 21 (run B4). It
+  fails alike without the two-copy change of run K7. Not traced.
+* The voter unit bench fails at 5 of seeds 1 to 60 with the repair rules of
+  runs K5 and K6 alone, and at 2 of 60 (seeds 21 and 43) with the two-copy
+  change merged, in its backpressure and drain cases: a floor decrement goes
+  missing while the banks are full, and the voter is still busy at the end.
+  The rules before K5 pass all 60. Not traced.
 * The card test's R4 misses at two of seeds 1 to 12 (run K5). At seed 11 the
   victim agrees again only after 31 slots, against 4 before. The flip made
   its first iteration differ from the majority's, so a first-iteration flag
