@@ -174,7 +174,7 @@ of each buffered schedule. The flag of slot n is taken at its ``loc_done``.
 Vote n-1 can come before or after that point, depending on the mark spacing,
 so the voter also keeps the value from before the latest vote and sends that
 one when vote n-1 has already been taken. Two registered comparisons, one
-for each peer, rank the peer's vector against the own one. The frame, its
+for each peer, weigh the peer's vector against the own one. The frame, its
 CRC and the slot timing stay as they were.
 
 After a reset of the scheduler core both peers count as missing for 4 votes,
