@@ -599,12 +599,13 @@ module voter (
 
   // Operation phases
 
-  // Local decrements go first, then undos, then voted decrements, so that an
+  // Undos go first, then local decrements, then voted decrements, so that an
   // undo always reaches its bank before a floor decrement of the same pair.
   // The phase is chosen from the masks before this cycle's takes, to keep the
   // bank ports out of its path, so a phase ends with one idle cycle.
-  // Marked entries are undone early, behind the local decrements of the
-  // loc_done that follows their marking. The snapshot of that slot is already
+  // Marked entries are undone early, at the loc_done that follows their
+  // marking and ahead of its local decrements, because the class query of a
+  // marked release waits for them. The snapshot of that slot is already
   // taken, and nothing reads the counts before the class query.
   logic [15:0] local_pending;
   logic [15:0] undo_pending;
@@ -669,8 +670,8 @@ module voter (
   // The source of each phase is selected one-hot from registers.
   assign local_entry = loc_done ? write_ptr : !write_ptr;
   assign undo_entry = early_undo ? mark_entry : release_start ? !vote_ptr : held_entry;
-  assign use_local = |local_held;
-  assign use_undo = !use_local && |undo_held;
+  assign use_undo = |undo_held;
+  assign use_local = !use_undo && |local_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -726,24 +727,40 @@ module voter (
     );
   end
 
-  // Settling of the local and early undo operations
+  // Settling of the marked undos
 
   // An operation taken in cycle t is pushed in t+1 and shows in the status
-  // matrix to a query presented in t+6 or later. Every such take, and every
-  // cycle an operation waits under op_full, restarts the count.
-  assign early_taken = phase_local ? taken : phase_undo ? taken & mark : 16'd0;
+  // matrix to a query presented in t+6 or later. Every marked undo taken, and
+  // every cycle one waits under op_full, restarts the count. The query reads
+  // only the voted pairs, and a local decrement of the same pair is a waiting
+  // hit that needs no class, so the local decrements are not waited for.
+  logic [7:0] marked_held;
+
+  assign early_taken = phase_undo ? taken & mark : 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_held <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (!op_valid[b] || !op_full[b]) begin
+          marked_held[b] <= phase_undo && (bank_taken[b] & mark) != 16'd0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 3'd0;
-    end else if (early_taken != 16'd0 || (op_valid & op_full) != 8'd0) begin
+    end else if (early_taken != 16'd0 || (op_valid & op_full & marked_held) != 8'd0) begin
       settle_count <= 3'd4;
     end else if (settle_count != 3'd0) begin
       settle_count <= settle_count - 3'd1;
     end
   end
 
-  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
+  assign ops_settled = !loc_done && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.

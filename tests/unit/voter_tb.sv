@@ -554,6 +554,8 @@ module voter_tb;
   bit   [2:0]  prev_kind[8];
   int          queries = 0;
   int          delayed_starts = 0;
+  int          last_vote = 0;
+  int          query_lag_max = 0;
 
   bit trace = 1'b0;
   initial trace = $test$plusargs("trace");
@@ -585,6 +587,12 @@ module voter_tb;
       query_answer_at = cycle + 1;
       query_inputs = vote_query_input;
       queries++;
+      if (cycle - last_vote > query_lag_max) begin
+        query_lag_max = cycle - last_vote;
+      end
+    end
+    if (rst_n && vote) begin
+      last_vote = cycle;
     end
 
     // Nothing is handed over while a vote waits for its release. Operations
@@ -958,8 +966,10 @@ module voter_tb;
   // vote 1 confirms it, with counts tracked from class3_cells at class 3 and
   // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
   // of the previous vote, so the undo is taken only just before the query.
-  task automatic marked_case(int class3_cells, bit first);
-    start_test($sformatf("marked entry, %0d class-3 cells", class3_cells));
+  // With full_next, slot 2 decrements at every other output, so the marked
+  // undo meets a full set of local decrements at its loc_done.
+  task automatic marked_case(int class3_cells, bit first, int spacing, bit full_next);
+    start_test($sformatf("marked entry, %0d class-3 cells, %0d-cycle slots", class3_cells, spacing));
     fill_status(0);
     track = 1'b1;
     set_count(2, 5, 1, 1);
@@ -967,6 +977,10 @@ module voter_tb;
     set_count(9, 5, 1, 1);
     for (int k = 0; k < 3; k++) begin
       random_schedule(k, 0);
+    end
+    if (full_next) begin
+      random_schedule(2, 100);
+      own_valid[2][5] = 1'b0;
     end
     own_valid[0][5] = 1'b1;
     own_input[0][5] = 4'd2;
@@ -981,12 +995,13 @@ module voter_tb;
     pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
     both_peers(1, 16'h0000, 16'h0000);
     both_peers(2, 16'h0000, 16'h0000);
-    run_slots(2, 40);
+    run_slots(2, spacing);
     check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked case not exercised");
   endtask
 
   task automatic start_test(string name);
     test_name = name;
+    query_lag_max = 0;
     undo_ops = 0;
     floor_ops = 0;
     waiting_ops = 0;
@@ -1294,14 +1309,23 @@ module voter_tb;
     // and the waiting decrement take class 3 to -1, and its undo only brings
     // it back to 0, so the floor decrement goes to class 1. The pointers move
     // at the own class 3, because the match was a first-iteration accept.
-    marked_case(1, 1'b1);
+    marked_case(1, 1'b1, 40, 1'b0);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 0, "floor decrement of a marked entry below zero");
 
     // Marked entry taken to zero
     // With two class-3 cells the undo brings class 3 back to 1, so the floor
     // decrement stays at class 3, which the query sees only after the undo.
-    marked_case(2, 1'b0);
+    marked_case(2, 1'b0, 40, 1'b0);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry at zero");
+
+    // Marked release at 32-cycle slots
+    // Vote 1 comes 8 cycles after slot 2's loc_done. The class query must go
+    // out in the cycle after each vote, as an unmarked one does, or the
+    // release reaches the banks late enough to hold back the next loc_start
+    // at the chip. It must still see the undo.
+    marked_case(2, 1'b0, 32, 1'b1);
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry at 32-cycle slots");
+    check(query_lag_max == 1, $sformatf("class query %0d cycles after its vote, expected 1", query_lag_max));
 
     // Release at the next loc_done
     start_test("release after vote");
