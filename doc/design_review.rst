@@ -323,28 +323,30 @@ These are open and listed here until a test or a fix covers them.
   one and three cycles after the undo of a marked (2, 10, 0), the query found
   that queue empty, the floor decrement was dropped, and the victim kept a
   cell for good (31 slots to agree, drain failed). With the repair rules of
-  run K6 that seed no longer reaches it, but the hazard stands. Two fixes
-  were tried and taken out again. Waiting for every bank's idle pushed the
-  victim's loc_start up to 5 cycles late, and the bench saw grant frames that
-  belong to no slot. Waiting for the banks' queued operations alone made the
-  bench runs peers, reset_pin and reset_soft fail. In run peers (mark 51)
-  the query waited until 9 cycles after the vote, the release then handed
-  its voted decrements to the banks at the next mark's pop, ``loc_start``
-  followed that pop by 8 cycles instead of 4, and the grant frame left 23.8
-  cycles after the mark. The bench's peer frames follow the chip's own, so
-  peer B's reached the voter in the vote cycle, outside the window, and the
-  configuration frame of mark 51 went out with three outputs idle. The query
-  has to wait for the marked undos alone, for example with the release's
-  other undos handed out after it.
-* With the repair rules of runs K5 and K6 and the fixed settle count, bench
-  run ecc_queue fails its frame timing once: the grant frame of mark 133
-  leaves 21.18 core cycles after the mark, against at most 21 (run B4). It
-  fails alike without the two-copy change of run K7. Not traced.
-* The voter unit bench fails at 5 of seeds 1 to 60 with the repair rules of
-  runs K5 and K6 alone, and at 2 of 60 (seeds 21 and 43) with the two-copy
-  change merged, in its backpressure and drain cases: a floor decrement goes
-  missing while the banks are full, and the voter is still busy at the end.
-  The rules before K5 pass all 60. Not traced.
+  run K6 that seed no longer reaches it, but the hazard stands. Waits on the
+  banks' idle or queued operations were tried and taken out, because they
+  also waited for requests and other operations and moved ``loc_start``
+  (runs K5 and B4). Since run B5 the marked undos go to the banks first, at
+  ``loc_done`` + 1 (or + 2 for a second one in the same bank), and the query
+  goes out at the vote + 1. With marks 23 or 24 request cycles apart that
+  leaves 0 to 3 cycles, so one request ahead of the undo in its bank can be
+  enough at 34-cycle pop spacing.
+* A release that starts while the class query of a marked release still
+  waits overwrites that release's copy of the vote, and only one release
+  follows. The voter before run B5 reached it in the unit bench's case
+  "vote while draining" at seeds 8 and 24, once the 32-cycle marked case had
+  been added ahead of it (``vote_move`` 2510 against 24c4, one release
+  without pointer moves, a floor decrement missing). Since B5 the marked
+  query waits for the marked undos alone, and those seeds pass, but a marked
+  undo held under ``op_full`` until the next vote's release would reach it.
+  No test does.
+* A release hands its undos to the banks at the vote + 3 and + 4 and its
+  voted decrements at + 5 and + 6 (run B5). With marks 23 request cycles
+  apart the pop after next comes 9 cycles after the vote, so a bank that
+  gets all four operations must pop them from the vote + 4 to that pop,
+  behind any requests of its two inputs. Three such requests in the 5
+  cycles before the pop move ``loc_start`` to P+5. This is found by
+  reasoning and not tested.
 * The card test's R4 misses at two of seeds 1 to 12 (run K5). At seed 11 the
   victim agrees again only after 31 slots, against 4 before. The flip made
   its first iteration differ from the majority's, so a first-iteration flag

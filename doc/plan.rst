@@ -105,6 +105,13 @@ pointers at its own class if that match was a first-iteration accept. Where they
   taken the cell from the status bits (a copy one slot behind on a queue of
   one cell does this). A count of 0 and one of -1 look alike before the undo,
   so the class is read only once the undo has reached the status matrix.
+  The undo goes to its bank at the next slot's ``loc_done``, ahead of that
+  slot's own decrements, and the class query waits for the marked undos
+  alone. With marks 23 or 24 request cycles apart the vote comes 6 to 9
+  cycles after that ``loc_done``. An undo shows to a query 6 cycles after it
+  is taken, so the query goes out in the cycle after the vote, as in a
+  release without marks, or one cycle later where two marked undos share a
+  bank and the vote comes at 6 cycles.
 * It moves the pointers as for a first-iteration accept of the effective match
   if its own entry for that output was a first-iteration accept, or if its own
   first iteration gave the effective input to another output that this vote

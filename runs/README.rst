@@ -55,6 +55,7 @@ T3    4       chip    flat timing    -8.208    n/a       -1.851   n/a        n/a
 P1    4       chip    own checks     n/a       n/a       n/a      n/a        n/a   outline, keep-out, TM2 pass  chip_c10_c11_routing.rst
 G1    4       match   gatesim trace  n/a       n/a       n/a      n/a        n/a   random start traced          chip_c10_c11_routing.rst
 C12   4       chip    global route   -0.780    -22.9     n/a      GR 11      n/r   repair at global route, est. chip_c10_c11_routing.rst
+B5    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, voter 60 of 60     card_s4_review.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

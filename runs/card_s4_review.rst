@@ -100,3 +100,83 @@ replace the ranks.
 Not run: mutants, coverage, the gate-level bench and synthesis of the chip.
 The cases where the third copy's frame reaches one live copy only, and two
 link faults at once, are not tested.
+
+B5: the marked class query and the slot timing
+----------------------------------------------
+
+We traced ecc_queue at mark 133 with the bench's verbose output and the
+slot controller's, matcher's and voter's signals printed at every ``clk``
+edge. The pop of mark 133 (P) is at 402216.14 ns, 3.18 cycles after the
+mark. Before the fix (commit c25abb7)::
+
+    402150.70  vote of mark 131    mark=2806, settle count 2, query held back
+    402172.52  vote_query          vote + 3
+    402187.06  release_now
+    402201.60  voted decrements    banks 0, 2, 3 and 7 (P-2)
+    402208.88  voted decrements    banks 0 and 7 (P-1), a request to bank 0
+    402216.15  pop (P)             bank_idle=60
+    402245.24  P+4                 bank_idle=fe, bank 0 still busy
+    402252.51  loc_start           P+5
+    402281.60  iteration 1         iterations 2 and 3 at 402296.14 and 402310.68
+    402325.23  loc_done            P+15, the grant transmitter loads
+    402347.04  first grant beat    P+18, 21.18 cycles after the mark
+
+The slot timing moved, so the bench's window of 19 to 21 cycles is right.
+The design plan (section Slot timing) fixes ``loc_start`` at P+4 and the first
+grant beat at P+16 or P+17, and a copy that starts a cycle late falls out
+of step with the other two. The cause is in the voter. With the chained
+marks of run K6 most releases of ecc_queue carry a mark, since every pair
+holds a cell and the same pairs come back slot after slot. A marked query
+waited until the next slot's local decrements had been taken and settled,
+and the marked undos were queued behind them, so it went out at the vote + 3
+instead of + 1. The voted decrements then reached bank 0 in the two cycles
+before the pop, and ``slot_ctrl`` held ``loc_start`` until that bank was idle.
+
+The query reads only the voted pairs, and a local decrement of a voted pair
+is a waiting hit, which takes its class from the schedule. So the local
+decrements need no wait. In commit fb78b35 undos take the bank ports ahead of
+local decrements, and the settle count follows the marked undos alone (their
+takes and their cycles under ``op_full``). After the fix::
+
+    402150.70  vote of mark 131    mark=2806, settle count 0
+    402157.97  vote_query          vote + 1
+    402172.52  release_now
+    402187.06  voted decrements    P-4, and P-3 for bank 0
+    402245.24  loc_start           P+4, bank_idle=ff
+    402317.96  loc_done            P+14
+    402332.50  first grant beat    P+16, 19.18 cycles after the mark
+
+The voter unit bench failed at seeds 21 and 43 for the same reason. At seed
+21 the last release of the backpressure case started with the ``loc_done``
+of cycle 4492. Its marked undo (output 10) waited behind 16 local decrements
+under 60% random ``op_full`` and was taken at 4501, and every cycle that any
+operation waited restarted the settle count. The query went out at 4511 and
+the voted decrements at 4514, and a floor decrement to bank 4 was still held
+on its port when the case ended at 4533. With the fix and the same bench, the
+``loc_done`` comes at 4483, the query at 4491 and the voter is idle from 4510.
+
+The unit bench now has the case "marked entry, 2 class-3 cells, 32-cycle
+slots". Slot 2 decrements at 15 outputs, vote 1 comes 8 cycles after its
+``loc_done``, and the case checks that every class query follows its vote by
+one cycle and still sees the undo. It fails on the voter of c25abb7 at each of
+seeds 1 to 60 ("class query 2 cycles after its vote, expected 1").
+
+======================================================= ======================== ==================
+check                                                   c25abb7                  fb78b35
+======================================================= ======================== ==================
+``signoff run signoff/chip.toml --only design,bench``   bench 18 of 19           19 of 19
+ecc_queue, mark 133                                     21.18 cycles             19.18 cycles
+``make unit-voter``, seeds 1 to 60 (bench of c25abb7)   2 fail (21, 43)          0 fail
+``make unit-voter``, seeds 1 to 60 (new bench)          60 fail                  0 fail
+======================================================= ======================== ==================
+
+With the new bench the voter of c25abb7 also fails the backpressure case at
+seeds 23, 49, 50 and 57, and "vote while draining" at seeds 8 and 24, where a
+second release started while a marked query still waited and overwrote the
+first one's copy of the vote. That hazard stays listed in the design review.
+
+Also passing at fb78b35: ``make model-test bench-vectors-check unit-bank
+xprop figures figures-bad`` (figures: 32.0 cycles a slot, latency 62.0,
+card-short 205 passed, 0 failed, worst latency 61.6 cycles). Not run: the
+card test's long groups, mutants, coverage, the gate-level bench and
+synthesis.
