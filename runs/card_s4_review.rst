@@ -177,6 +177,8 @@ first one's copy of the vote. That hazard stays listed in the design review.
 
 Also passing at fb78b35: ``make model-test bench-vectors-check unit-bank
 xprop figures figures-bad`` (figures: 32.0 cycles a slot, latency 62.0,
-card-short 205 passed, 0 failed, worst latency 61.6 cycles). Not run: the
-card test's long groups, mutants, coverage, the gate-level bench and
-synthesis.
+card-short 205 passed, 0 failed, worst latency 61.6 cycles). The card
+test's groups r3, r4 and s4 in their long form at seeds 1 to 4 give the
+same results as run K7, with R4 at seed 3 failing its rejoin check as
+before. Not run: the other long groups, mutants, coverage, the gate-level
+bench and synthesis.
