@@ -45,10 +45,13 @@ number.
        loser lost again later.
      - serious
      - Pointers never move speculatively. Every copy moves them from the
-       vote, with its own first-iteration flag where it agrees and the
-       first-iteration rule where it lost.
-     - card test R2/R3: pointers compared after repair, slots to agreement
-       reported and bounded
+       vote with its own first-iteration flag where it agrees. Where it
+       lost, it moves them to the voted match only if its own entry there
+       was a first-iteration accept, or its own first iteration gave the
+       voted input to another replaced output.
+     - card test R2/R3: the victim's frames differ in slot n alone, the
+       one-slot bound derived in the interface specification (run K6,
+       seeds 1 to 12 at both spacings); model tests of the pointer rule
    * - R4
      - Under uniform load every pointer moves every slot, and a repair at the
        vote overwrote the next slot's speculative move, so a copy that lost
@@ -58,7 +61,8 @@ number.
        stream, after the next slot's iterations and before the snapshot after
        that.
      - card test R4: one pointer flop flipped at full rate, mismatches stop
-       within a few slots
+       within 16 slots, counts equal after the drain (run K5, seeds 1 to
+       12; seeds 3 and 11 miss, see below)
    * - R5
      - A flipped status flop over a zero count made a decrement and its undo
        fail to cancel when counts stopped at zero, leaving a permanent extra
@@ -180,12 +184,12 @@ Each has its directed test, assertion or timing check below.
        keep their decrements and drive the output idle, so both drain queues
        without sending cells.
      - serious
-     - Built. Once a peer has missed 4 votes in a row, the two live copies
-       adopt one whole vector where they differ: that of the copy ranked first
-       by the counting flags of the two grant frames of a slot, else the
-       numerically lower one. The frame is unchanged.
-     - voter unit bench (lower vector, fifth vote, own and peer ranked
-       first); card test S4.1 to S4.3 (run K4); model tests
+     - Built, and changed after its own review (T1 and T2 below). Once both
+       grant frames of a slot report a gone peer, the two live copies adopt
+       one whole vector where they differ: the one with more connections,
+       else the numerically lower one. The frame keeps its format.
+     - voter unit bench (lower vector, more connections, gone flag after
+       four votes); card test S4.1 to S4.6 (runs K4 and K7); model tests
    * - S5
      - A repair that charged its voted decrement to the class of a waiting
        decrement could leave one copy a cell over in another class for good.
@@ -196,6 +200,95 @@ Each has its directed test, assertion or timing check below.
      - voter unit bench (three directed cases on marked entries); bench runs
        reset_pin and peers; card test R3 with several classes
 
+Review of the two-live-copies change
+------------------------------------
+
+The change that built S4 was reviewed against the specification alone. Two
+findings were serious, and both changed the rule. The rule now reads a gone
+peer from flag 0 of both grant frames of the slot and takes the vector with
+more connections, then the lower one, so it keeps no rank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - All three copies run and copy 1 never receives copy 2 (a failed link,
+       or its ``CTRL[3]`` held). After five votes copy 1 applies the rule
+       with copy 0 alone, while copies 0 and 2 still vote three ways. Where
+       copy 0's vector is the lower one and differs at output 5, copy 1
+       configures copy 0's entry, undoes its correct decrement and stays a
+       cell over for good, and the configuration buses differ.
+     - serious
+     - Grant flag 0 reads 1 in every frame sent before counting. Once counting,
+       it reports a peer missing at the copy's votes of slots n-5 to n-2. The
+       rule needs the flag in the own grant frame and in the partner's, so
+       both copies decide from the same two bits. The review's proposal
+       combined the own live count with the partner's flag, which are taken at
+       different votes, and left a one-slot mismatch whenever a frame of the
+       third copy was lost on one link only. A slot remains where one copy
+       votes three ways and the other by the rule, when the third copy's
+       frame reaches only one of them at that vote (interface, where requests
+       meet).
+     - card test S4.4 (fails on the change: copy 1 configures input 2, queue
+       (7, 5, 0) reads 0, 11 and 0); voter unit bench case "partner sees the
+       third"; model test (run K7)
+   * - T2
+     - Copy 2 is out, copy 1 rejoins after a soft reset and copy 0 loses its
+       first two frames. The ranks, latched from those two slots only,
+       differ for good: copy 0 has none and copy 1 ranks copy 0 first. Where
+       copy 0 has a backlog that copy 1 lacks, each copy adopts the other's
+       vector, and the copies swap entries in every slot.
+     - serious
+     - The rank is dropped. The adopted vector is the one with more connected
+       outputs, and on a tie the lower one, from the two vectors of the voted
+       slot alone. A rejoining copy is short, so it follows the copy with the
+       backlog. Under full load with ties that backlog can wait some slots,
+       but it is never lost.
+     - card test S4.5 (fails on the change: the configuration buses differ
+       and copy 0 loses cells); voter unit bench cases "more connections" and
+       "counting flags ignored" (run K7)
+   * - T3
+     - The specification said the 90-bit frame has no spare bit. Grant flag 0
+       (ready) is 1 in every frame the interface allows.
+     - minor
+     - Flag 0 carries the gone peer once counting (T1), and its meaning is
+       given in the frame table.
+     - bench runs compare flag 0 of every grant frame with the model's; voter
+       unit bench checks the voter's flag at every ``loc_done`` (run B4)
+   * - T4
+     - Which slot's grant frame first carries flag 1 was given as "at least
+       two frames" only.
+     - minor
+     - Moot for the rule, which no longer reads flag 1. The interface now
+       states that the grant frames of slots k and k+1 carry it clear and
+       those from k+2 on carry it set.
+     - bench runs startup and reset_soft (the model masks slot k+1 only
+       where the marks are more than 25 request cycles apart)
+   * - T5
+     - Copy 2 rejoins while copies 0 and 1 differ at one output. At copy 2's
+       first votes all three entries differ, the output is idle and both
+       older copies keep their decrements, although the interface row on
+       rejoining copies read as if it covered this.
+     - minor
+     - The row now names the case it covers (the third copy out of service),
+       and this case has its own row and is listed under weaknesses.
+     - card test S4.6 (output 5 idle on all three, as specified)
+   * - T6
+     - A partner frame that completes one cycle before the vote could be
+       compared with the own vector a slot stale, since the comparison is
+       registered.
+     - checked
+     - None needed: a peer word is loaded with its done, so the registered
+       comparison already sees it at the vote.
+     - voter unit bench case "frame at the window end" (every partner frame
+       done one cycle before its vote, the lower vector alternating)
+
 Review of the repair-rule change
 --------------------------------
 
@@ -205,8 +298,8 @@ copy's own entry was a first-iteration accept or its own first iteration gave
 the voted input to another lost output) and its one-slot rejoin bound were
 reviewed against the specification alone. The chained mark held in about
 8,000 random trials with the class read timed as specified. The findings
-below are open: none is fixed yet, and the tests named are still to be
-written.
+below are open. RR4 is narrowed (run B6) and not closed; the tests named
+for the others are still to be written.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +360,10 @@ written.
      - Issue the class query only after every bank with a marked undo has
        presented that undo's status update, and specify what the query sees
        of an update in its own cycle. Two fixed waits tried on the change
-       broke the bench (runs K5, K6) and were taken out.
+       broke the bench (runs K5, K6) and were taken out. Since run B6 the
+       undos go to the banks ahead of the local decrements and the query
+       waits only for them, which leaves 0 to 3 spare cycles, so a request
+       ahead of the undo in its bank can still delay it past the query.
      - voter and bank unit test of the burst at both mark spacings, card
        test with two-cell queues and the burst
    * - RR5
@@ -286,34 +382,88 @@ Weaknesses found since
 
 These are open and listed here until a test or a fix covers them.
 
-* The two-copy rule assumes that both live copies see the same frames. If the
-  third copy's frames reach one live copy and not the other, one votes among
-  three and the other by the two-copy rule, and for a slot they can take
-  different entries. A CRC error on the one slot whose two grant frames first
-  differ in the counting flag leaves the rank set in one copy and clear in the
-  other. Neither case is tested.
+* When the third copy's frame reaches one live copy and not the other at a
+  vote where both grant frames report a gone peer, one copy votes three ways
+  and the other by the two-copy rule, and for that slot the configuration
+  buses can differ (T1). This happens only as the third copy rejoins or drops
+  out, and it is not tested.
+* A third copy that rejoins while the two others differ at an output makes
+  all three entries differ at its first votes. The output is then idle and
+  both older copies keep their decrements, so each drains a cell without
+  sending it, in every such slot (T5, card test S4.6).
+* Flag 0 says that one peer is gone, not which. If two links fail, from the
+  third copy to copy P and from P to copy X, P applies the rule with X
+  while X votes with the third copy alone. Two link faults at once are not
+  tested.
 * Copies released from reset one cycle apart can start counting one slot
   apart. In a draft of the card test's S4.1 (phases 0 and 3000 ps, releases
   0 and one ``clk`` period apart, copy 2 in reset, record of run K4) copy 0
   sent its first grant frame one slot before copy 1, voted alone, fixed its
   start one slot earlier and showed counting started one slot earlier. The
   requests of that slot are then counted by copy 0 only. The two-copy rule
-  ranks copy 0 first in that case, which is right, but the start-up rule of
-  finding R7 does not give one start slot there. Not diagnosed further.
-
-* The voter reads a marked entry's repair class a fixed number of cycles after
-  its undo was handed to the bank. A bank gives requests priority over queued
-  operations, so a burst of requests to that bank could delay the undo past
-  the read. No test reaches it; the fix is to wait for the bank's ``idle``.
-* The card test's R4 fails at seed 4: after a flipped grant pointer the
-  victim copy took 31 slots to agree again (bound 16) and held more cells
-  than its peers after the drain. Not diagnosed.
+  follows copy 0 where its vector connects more outputs, and on a tie its
+  extra cells wait, but the start-up rule of finding R7 does not give one
+  start slot there. Not diagnosed further.
+* The voter reads a marked entry's repair class a fixed number of cycles
+  after its undo was handed to the bank. A bank takes requests ahead of its
+  queued operations, so a burst of requests can hold the undo past the read.
+  The card test's R4 reached it at seed 4 before run K5: bank 1 took requests
+  one and three cycles after the undo of a marked (2, 10, 0), the query found
+  that queue empty, the floor decrement was dropped, and the victim kept a
+  cell for good (31 slots to agree, drain failed). With the repair rules of
+  run K6 that seed no longer reaches it, but the hazard stands. Waits on the
+  banks' idle or queued operations were tried and taken out, because they
+  also waited for requests and other operations and moved ``loc_start``
+  (runs K5 and B4). Since run B5 the marked undos go to the banks first, at
+  ``loc_done`` + 1 (or + 2 for a second one in the same bank), and the query
+  goes out at the vote + 1. With marks 23 or 24 request cycles apart that
+  leaves 0 to 3 cycles, so one request ahead of the undo in its bank can be
+  enough at 34-cycle pop spacing.
+* A release that starts while the class query of a marked release still
+  waits overwrites that release's copy of the vote, and only one release
+  follows. The voter before run B5 reached it in the unit bench's case
+  "vote while draining" at seeds 8 and 24, once the 32-cycle marked case had
+  been added ahead of it (``vote_move`` 2510 against 24c4, one release
+  without pointer moves, a floor decrement missing). Since B5 the marked
+  query waits for the marked undos alone, and those seeds pass, but a marked
+  undo held under ``op_full`` until the next vote's release would reach it.
+  No test does.
+* A release hands its undos to the banks at the vote + 3 and + 4 and its
+  voted decrements at + 5 and + 6 (run B5). With marks 23 request cycles
+  apart the pop after next comes 9 cycles after the vote, so a bank that
+  gets all four operations must pop them from the vote + 4 to that pop,
+  behind any requests of its two inputs. Three such requests in the 5
+  cycles before the pop move ``loc_start`` to P+5. This is found by
+  reasoning and not tested.
+* The card test's R4 misses at two of seeds 1 to 12 (run K5). At seed 11 the
+  victim agrees again only after 31 slots, against 4 before. The flip made
+  its first iteration differ from the majority's, so a first-iteration flag
+  of its own was wrong, and the repair moved the class-0 accept pointer of
+  input 15 where the majority's stayed, which then decided later grants. A
+  repair cannot tell a wrong first iteration from a right one. Moving the
+  pointers at every replaced output (the rule before run K6) heals such
+  faults sooner but breaks the bound of a wrong schedule. At seed 3 the flip
+  changes no decision, and the rejoin check, which asks for at least one
+  differing slot to show the injection, fails.
 * After a double fault (both peers forced against a copy in one slot) the
   model's three copies stay in different states. The plan's claim that a
   losing copy always rejoins does not cover two faults at once.
-* A copy that lost a vote keeps pointers that differ from the majority's
-  until that output and class have a first-iteration accept, so there is no
-  fixed bound on the slots to agreement.
+* The rejoin bound of one slot holds only while the queues of the outputs
+  that a copy lost hold two cells or more. With single cells the copy serves
+  a queue one slot late, and traffic can keep that up, so there is no fixed
+  bound. R2 and R3 give each output one class so that their queues build up.
+  With a class for each queue at random, R3 needed 2 slots at 4 of 12 runs.
+* An upset of a first-iteration flag alone (``loc_first``) leaves the grant
+  frame as it is, so no vote repairs it. That copy's pointers then differ from
+  the majority's until the next first-iteration accept of that output and
+  class. No test reaches it.
+* The card test finds a copy's frames by their start within 6 cycles of copy
+  0's, and does not check that every grant frame starts 16 or 17 cycles after
+  its pop. A class query that waited for every bank's idle pushed the victim's
+  loc_start 5 cycles late (R4 at seed 1), which showed only as a longer
+  rejoin.
+* The repair rule changes of runs K5 and K6 (the chained mark and the
+  pointer rule) have not been through a design review.
 * The matcher at 4 classes did not global-route at 51.5% and a placement
   density of 0.70 (run M8, 3,260 overflows). At 40% and 0.55 it routes
   cleanly (run M9), but the flow's estimates read its long nets about 0.9 ns
@@ -360,16 +510,6 @@ These are open and listed here until a test or a fix covers them.
   reserve took it to 11 (C11); the placer still puts many of the banks' SRAM
   address and enable drivers in the north band rather than in the channel.
 
-* A soft reset of both peer receivers that falls between the handoff of their
-  frames into ``clk`` and the vote makes the copy vote on the receivers'
-  reset words. The voter's peer windows are on the core reset, so both peers
-  still count as valid, and their cleared words agree on an all-idle vector.
-  The copy then undoes every local match and sends an all-idle configuration
-  frame with flag 1 clear, where the specification allows only the frames as
-  handed over or no peer frame at all (bench run ``reset_peers``, run U3).
-  With one peer reset in that window its cleared word only splits the vote.
-  The run is kept out of the sign-off bench and runs with ``make bench-open``
-  until the RTL is changed.
 * From a random start state the RTL fails every bench run at two of three
   seeds (Verilator's ``+verilator+rand+reset+2``, seeds 1 and 2; seed 3 and
   the all-ones start pass): grant data between frames from 118 ns, a grant

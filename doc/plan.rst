@@ -100,15 +100,39 @@ pointers at its own class if that match was a first-iteration accept. Where they
   A waiting decrement whose class a repair used is marked. It is undone after
   its own slot's fourth iteration, and at its own vote the voted decrement is
   applied to the highest class above zero after that undo, even where the
-  entries agree. A count of 0 and one of -1 look alike before the undo, so the
-  class is read only once the undo has reached the status matrix.
-* It moves the pointers as for a first-iteration accept of the effective match,
-  since the vector does not say which iteration made it.
+  entries agree. If the next slot's own schedule names the same pair again,
+  that waiting decrement is used and marked instead, because it has already
+  taken the cell from the status bits (a copy one slot behind on a queue of
+  one cell does this). A count of 0 and one of -1 look alike before the undo,
+  so the class is read only once the undo has reached the status matrix.
+  The undo goes to its bank at the next slot's ``loc_done``, ahead of that
+  slot's own decrements, and the class query waits for the marked undos
+  alone. With marks 23 or 24 request cycles apart the vote comes 6 to 9
+  cycles after that ``loc_done``. An undo shows to a query 6 cycles after it
+  is taken, so the query goes out in the cycle after the vote, as in a
+  release without marks, or one cycle later where two marked undos share a
+  bank and the vote comes at 6 cycles.
+* It moves the pointers as for a first-iteration accept of the effective match
+  if its own entry for that output was a first-iteration accept, or if its own
+  first iteration gave the effective input to another output that this vote
+  also replaces. It leaves them otherwise. The vector does not say which
+  iteration made the majority's match, but the first iteration depends only
+  on the snapshot and the pointers. A copy whose counts and pointers were
+  right made the same first-iteration accepts as the majority, so its own flag
+  tells whether the majority's match at that output was one. A replaced
+  first-iteration accept shows that the copy's first iteration went wrong for
+  that input, which was then free for the majority's first iteration.
 
-A copy that lost therefore rejoins at that output's next first-iteration
-accept, and a copy that missed a request is short on that queue, not over, and
-catches up as the queue drains. Copies that agree with the vote change nothing
-at the vote, so they stay in lockstep.
+A copy that lost a vote through a wrong schedule therefore holds the
+majority's counts and pointers once that vote is applied, and agrees again
+from the next slot where its queues are not down to one cell (the interface
+specification derives the bound under Rejoin). A copy whose pointers or
+snapshot were upset can make other first-iteration accepts than the majority,
+and a pointer that differs is made equal again at the next first-iteration
+accept of its output (or input) and class. A copy that missed a request is
+short on that queue, not over, and catches up as the queue drains. Copies
+that agree with the vote change nothing at the vote, so they stay in
+lockstep.
 
 Everything that slot n's vote changes, counts and pointers alike, takes effect
 at a point fixed in the request stream: after slot n+1's fourth iteration has
@@ -124,48 +148,68 @@ Two live copies
 With one copy out of service, the two that remain cannot outvote each other.
 Under the rules above each would keep its own decrement where they differ while
 the output stays idle, so a disagreement would drain both copies' queues
-without sending cells. Once a peer has missed 4 votes in a row, the two live
-copies therefore settle every difference on one whole vector. The rule is in
-force at a vote where the frame of one peer (the partner) is valid and the
-other peer's frame was missing at this vote and at the 4 votes before it. The
-copies adopt the vector of the copy that has counted for longer, and where
-neither has, the numerically lower of the two 80-bit vectors (``W[79:0]`` read
-as an unsigned number, idle entries as 0). Both copies hold the same two
-vectors, so they choose alike. At every output where the two differ, the
-voted entry and the effective entry are those of the adopted vector, and the
-copy whose vector lost repairs its counts and pointers as for any effective
-entry. Both copies count a no-majority event at each such output, and the
-copy that lost counts the mismatch and the repair.
+without sending cells. The two live copies therefore settle every difference
+on one whole vector once the third copy is gone.
 
-The frames carry no count of slots, and the 90-bit frame has no spare bit. We
-rank the copies from flag 1 of the grant frame (counting has started), which
-both copies see in the two grant frames of every slot. Each copy keeps a rank
-against each peer and updates it at every vote in which that peer's frame
-takes part. If exactly one of the two frames of the slot shows counting
-started, that copy ranks first from then on. If neither does, the rank is
-cleared, and if both do, it is kept. A copy that rejoins a running card sends
-at least two frames without the flag before it counts (slots k and k+1 of its
-start-up), so both copies rank the one that kept running first. Copies that
-started counting in the same slot have no rank, and the lower vector decides.
-The voter needs a rank of 2 bits and a count of missed votes of 3 bits for
-each peer, the counting flag with each buffered schedule and one registered
-comparison of the vectors. The frame, its CRC and the slot timing stay as they
-were. A count of slots since start-up would need a field in the frame, which
-has no room for it.
+Both copies must agree on when that is, and a copy's own count of missed
+votes does not tell it whether its partner misses the third copy too. If one
+link fails, only the copy at its end misses the third copy's frames, and the
+other two still vote three ways. So each copy reports its own view in flag 0
+of its grant frame. Before counting has started that flag is the ready flag,
+which reads 1 in every frame a copy sends, since frames leave only after the
+zero fill. Once counting has started, flag 0 of the grant frame of slot n is
+set when, at the copy's vote of slot n-2 and at the 3 votes before it, the
+frame of one and the same peer was missing. Both copies see both grant
+frames of the slot, so they read the same two flags.
 
-After a reset of the scheduler core both peers count as missing for 4 votes
-and the rank is clear. A copy that rejoins a card of two then applies the rule
-from its first vote, as its partner already does.
+The rule is in force at the vote of slot n where the frame of exactly one peer
+(the partner) takes part, and both the copy's own grant frame of slot n and
+the partner's carry flag 0. The copies then adopt one of the two vectors: the
+one with more connected outputs, and where both connect as many, the
+numerically lower one (``W[79:0]`` read as an unsigned number, idle entries as
+0). The choice depends on nothing but the two vectors of the slot, so both
+copies make it alike. A copy that rejoins is short, and its vector connects
+fewer outputs than that of the copy with the backlog, so it follows that copy.
+At every output where the two differ, the voted entry and the effective entry
+are those of the adopted vector, and the copy whose vector lost repairs its
+counts and pointers as for any effective entry. Both copies count a
+no-majority event at each such output, and the copy that lost counts the
+mismatch and the repair.
 
-An example: copies 0 and 1 started counting in the same slot, and copy 2 is
-held in reset. In slot n both connect output 5, copy 0 to input 9 and copy 1
-to input 2, and the vectors agree elsewhere. Copy 1's entry (valid, input 2)
-is the lower one, so both configure input 2 on output 5. Copy 0 undoes its
-decrement of (9, 5), decrements (2, 5) and moves its pointers as for a
-first-iteration accept of (2, 5), while copy 1 changes nothing. Both count one
-no-majority event, and copy 0 counts one mismatch and one repair. Had copy 1
-rejoined the card after copy 0, copy 0 would rank first and both would
-configure input 9.
+The voter keeps a count of missed votes of 3 bits for each peer and the flag
+of each buffered schedule. The flag of slot n is taken at its ``loc_done``.
+Vote n-1 can come before or after that point, depending on the mark spacing,
+so the voter also keeps the value from before the latest vote and sends that
+one when vote n-1 has already been taken. Two registered comparisons, one
+for each peer, weigh the peer's vector against the own one. The frame, its
+CRC and the slot timing stay as they were.
+
+After a reset of the scheduler core both peers count as missing for 4 votes,
+and frames sent before counting carry flag 0 anyway. A copy that rejoins a
+card of two therefore applies the rule from its first vote, and so does its
+partner, whose frames already report the third copy gone.
+
+An example: copy 2 is held in reset, and copies 0 and 1 have run for a while,
+so both grant frames of every slot carry flag 0. In slot n both connect 12
+outputs and agree except at output 5, where copy 0 has input 9 and copy 1 has
+input 2. Copy 1's vector is the lower one, so both configure input 2 on output
+5. Copy 0 undoes its decrement of (9, 5), decrements (2, 5) and moves its
+pointers as for a first-iteration accept of (2, 5), while copy 1 changes
+nothing. Both count one no-majority event, and copy 0 counts one mismatch and
+one repair. Had copy 1 been idle at output 5 instead, copy 0's vector would
+connect one output more and both would configure input 9.
+
+Were copy 2 running and only the link from copy 2 to copy 1 broken, copy 1
+would report copy 2 gone and copy 0 would not. Copy 1 then leaves output 5
+idle and keeps its decrement, copies 0 and 2 configure the majority's entry,
+and all three keep the same counts.
+
+The rule settles a difference between the two live copies only while the
+third is out. When the third copy rejoins, its first votes take both other
+frames, and the three-way rules apply. A difference between the two older
+copies in those slots meets the rejoining copy's idle entry, so all three
+differ, the output is idle and both older copies keep their decrements. This
+is listed under weaknesses in the design review.
 
 Start-up
 ~~~~~~~~

@@ -20,11 +20,10 @@ ALARM_NO_PEER = 2
 ALARM_ECC = 4
 ALARM_BIST = 8
 
-# Two live copies: votes that a peer must miss first, and the link state after
-# a reset (votes without peer A, without peer B, rank against A, against B).
-# A rank is 1 where this copy has counted for longer, -1 where the peer has.
+# Two live copies: votes that a peer must miss first, and the votes missed by
+# peer A and peer B after a reset of the scheduler core
 ABSENT_LIMIT = 4
-LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT, 0, 0)
+LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT)
 
 
 class Ambiguous(Exception):
@@ -50,15 +49,20 @@ def entries_of(schedule):
     return [None if m is None else m.input for m in schedule]
 
 
-def ranked(rank, own_flag, peer_flag):
-    """Rank against a peer after a vote that saw both grant frames' counting flags."""
-    if own_flag and not peer_flag:
-        return 1
-    if peer_flag and not own_flag:
-        return -1
-    if not own_flag:
-        return 0
-    return rank
+def peer_gone(link):
+    """A peer's frame was missing at the last ABSENT_LIMIT votes."""
+    return max(link) >= ABSENT_LIMIT
+
+
+def connected(entries):
+    return sum(1 for entry in entries if entry is not None)
+
+
+def preferred(partner, own):
+    """The two-copy rule takes the vector with more connections, then the lower one."""
+    if connected(partner) != connected(own):
+        return connected(partner) > connected(own)
+    return frames.pack_vector(partner) < frames.pack_vector(own)
 
 
 def parity_good(data):
@@ -107,12 +111,14 @@ class Copy:
         self.grant_ptr = [[0] * self.nclass for _ in range(NPORT)]
         self.accept_ptr = [[0] * self.nclass for _ in range(NPORT)]
         self.waiting = None
+        self.waiting_first = None
         self.pending = None
         self.started = False
         self.start_slot = None
         self.counting = False
         self.forced = {}
         self.links = {LINK_START}
+        self.links_before = {LINK_START}
 
     def registers_reset(self):
         for counter in self.counters.values():
@@ -170,7 +176,11 @@ class Copy:
         return schedule
 
     def force(self, schedule, forced):
-        """Replace entries of a local schedule, as a fault in this copy would."""
+        """Replace entries of a local schedule, as an upset of the matcher's output registers would.
+
+        The first-iteration flags are registers of their own and keep their values.
+        """
+        firsts = [entry is not None and entry.first for entry in schedule]
         for output, source in forced.items():
             if callable(source):
                 source = source(self, schedule, output)
@@ -180,7 +190,7 @@ class Copy:
             cls = self.highest(source, output)
             if cls is None:
                 raise ValueError(f"{self.name}: forced pair ({source}, {output}) is empty")
-            schedule[output] = Match(source, cls, False)
+            schedule[output] = Match(source, cls, firsts[output])
         return schedule
 
     def run_slot(self, forced=None, early=()):
@@ -190,6 +200,7 @@ class Copy:
         where every copy applies it whatever the spacing of the marks.
         """
         schedule = self.match()
+        firsts = [entry is not None and entry.first for entry in schedule]
         if forced:
             schedule = self.force(schedule, forced)
         for output, entry in enumerate(schedule):
@@ -199,6 +210,7 @@ class Copy:
             self.apply_vote(self.pending, schedule, early)
             self.pending = None
         self.waiting = schedule
+        self.waiting_first = firsts
         return schedule
 
     # vote
@@ -208,28 +220,33 @@ class Copy:
             raise Ambiguous(f"{self.name}: the two-copy state depends on a peer at its reset")
         return next(iter(self.links))
 
+    def gone_flags(self):
+        """Possible values of flag 0 in this copy's next grant frame.
+
+        Before counting it is the ready flag. Once counting, it tells whether a
+        peer was missing at the vote two slots back and the votes before it.
+        """
+        if not self.counting:
+            return {1}
+        return {int(peer_gone(link)) for link in self.links_before}
+
     def vote(self, peer_a, peer_b, flags=(0, 0, 0), link=None):
         """Vote on the waiting schedule. Peers are entry lists, or None when not valid.
 
-        flags are the counting flags of the own, peer A and peer B grant frames.
+        flags are flag 0 of the own, peer A and peer B grant frames of the slot.
         The result carries the link state after the vote; take_vote keeps it.
         """
         own = entries_of(self.waiting)
-        absent_a, absent_b, rank_a, rank_b = self.link() if link is None else link
+        absent_a, absent_b = self.link() if link is None else link
         own_flag, flag_a, flag_b = flags
-        if peer_a is not None:
-            rank_a = ranked(rank_a, own_flag, flag_a)
-        if peer_b is not None:
-            rank_b = ranked(rank_b, own_flag, flag_b)
 
-        # two live copies, the third missing at this vote and the four before
+        # two live copies: the third missing now, and both frames report a gone peer
         partner = None
-        if peer_a is not None and peer_b is None and absent_b >= ABSENT_LIMIT:
-            partner, rank = peer_a, rank_a
-        elif peer_b is not None and peer_a is None and absent_a >= ABSENT_LIMIT:
-            partner, rank = peer_b, rank_b
-        adopt = partner is not None and (
-            rank < 0 or (rank == 0 and frames.pack_vector(partner) < frames.pack_vector(own)))
+        if own_flag and peer_a is not None and peer_b is None and flag_a:
+            partner = peer_a
+        elif own_flag and peer_b is not None and peer_a is None and flag_b:
+            partner = peer_b
+        adopt = partner is not None and preferred(partner, own)
 
         voted = []
         effective = []
@@ -271,6 +288,7 @@ class Copy:
         absent_b = 0 if peer_b is not None else min(ABSENT_LIMIT, absent_b + 1)
         return {
             "own": self.waiting,
+            "first": self.waiting_first,
             "voted": voted,
             "effective": effective,
             "mismatches": mismatches,
@@ -279,12 +297,13 @@ class Copy:
             "no_peer": peer_a is None and peer_b is None,
             "two_copy": partner is not None,
             "adopted": adopt,
-            "link": (absent_a, absent_b, rank_a, rank_b),
+            "link": (absent_a, absent_b),
         }
 
     def take_vote(self, results):
         """Hold a vote for its repair; results are its possible outcomes, alike in effect."""
         self.pending = results[0]
+        self.links_before = self.links
         self.links = {result["link"] for result in results}
 
     def move_pointers(self, source, output, cls, moved):
@@ -308,15 +327,25 @@ class Copy:
     def apply_vote(self, result, waiting_now, early=()):
         """Counts and pointers from a vote, with the next slot's matches waiting."""
         moved = set()
+        taken = {own.input for own, first, chosen in zip(result["own"], result["first"], result["effective"])
+                 if own is not None and first and chosen != own.input}
         for j in range(NPORT):
             own = result["own"][j]
             chosen = result["effective"][j]
             mine = None if own is None else own.input
+            later = waiting_now[j] if waiting_now is not None else None
             if own is not None and own.marked and chosen == mine:
                 self.count[own.input][j][own.cls] += 1
-                cls = self.status_class(chosen, j, early)
-                if cls is not None:
-                    self.count[chosen][j][cls] -= 1
+
+                # The next slot's own decrement of the same pair would hide this
+                # one's class from the status bits, so it is used and marked.
+                if later is not None and later.input == chosen:
+                    later.marked = True
+                    self.count[chosen][j][later.cls] -= 1
+                else:
+                    cls = self.status_class(chosen, j, early)
+                    if cls is not None:
+                        self.count[chosen][j][cls] -= 1
                 if own.first:
                     self.move_pointers(mine, j, own.cls, moved)
                 continue
@@ -328,7 +357,6 @@ class Copy:
                 self.count[own.input][j][own.cls] += 1
             if chosen is None:
                 continue
-            later = waiting_now[j] if waiting_now is not None else None
             if later is not None and later.input == chosen:
                 cls = later.cls
                 later.marked = True
@@ -338,7 +366,14 @@ class Copy:
                 if cls is None:
                     continue
                 self.count[chosen][j][cls] -= 1
-            self.move_pointers(chosen, j, cls, moved)
+
+            # The first iteration of a copy whose counts and pointers were right
+            # accepts what the majority's did, so the own flag tells whether the
+            # voted match was a first-iteration accept. An input that the copy's
+            # first iteration gave to another output, which the vote replaced,
+            # was free in the majority's first iteration.
+            if result["first"][j] or chosen in taken:
+                self.move_pointers(chosen, j, cls, moved)
 
     def settled(self):
         """True when the held vote changes no count, so a quiet read is exact."""

@@ -4,8 +4,8 @@
 // been released. The vote registers the configuration word at once, queries the
 // matcher for repair classes, and once the next slot's schedule is in, hands
 // the undo and decrement operations to the banks and the pointer moves to the
-// matcher. With one peer gone for four votes, the two live copies settle every
-// difference on one whole vector, chosen by counting rank and then by value.
+// matcher. With the third copy gone, the two live copies settle every
+// difference on one whole vector, the one with more connections, then the lower.
 module voter (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,7 +23,12 @@ module voter (
   output logic        all_ready,
   output logic        busy,
 
+  // Grant frame flag 0 once counting
+  output logic        gone_flag,
+
   // Peer receivers
+  input  logic        pa_rst_n,
+  input  logic        pb_rst_n,
   input  logic        pa_done,
   input  logic        pa_ok,
   input  logic [81:0] pa_word,
@@ -69,7 +74,7 @@ module voter (
   logic [1:0][63:0] entry_input;
   logic [1:0][47:0] entry_class;
   logic [1:0][15:0] entry_first;
-  logic [1:0]       entry_counting;
+  logic [1:0]       entry_gone;
   logic             write_ptr;
   logic             vote_ptr;
   logic [1:0]       unvoted;
@@ -90,14 +95,14 @@ module voter (
       entry_input <= '0;
       entry_class <= '0;
       entry_first <= '0;
-      entry_counting <= '0;
+      entry_gone <= '0;
       write_ptr <= 1'b0;
     end else if (loc_done) begin
       entry_valid[write_ptr] <= loc_valid;
       entry_input[write_ptr] <= loc_input_masked;
       entry_class[write_ptr] <= loc_class;
       entry_first[write_ptr] <= loc_first;
-      entry_counting[write_ptr] <= counting;
+      entry_gone[write_ptr] <= !counting || gone_flag;
       write_ptr <= !write_ptr;
     end
   end
@@ -124,27 +129,33 @@ module voter (
   // Peer windows
 
   // A good frame counts at a vote 1 to 12 cycles after its done. A bad frame
-  // closes the window, since the receiver now holds the bad word.
+  // closes the window, since the receiver now holds the bad word. Each window
+  // is reset with its receiver's handoff register, so that a peer reset
+  // between a handoff and the vote never leaves the cleared word open for the
+  // vote. The core reset needs no share, since no vote comes within the zero
+  // fill.
   logic [3:0] pa_window;
   logic [3:0] pb_window;
   logic       pa_live;
   logic       pb_live;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge pa_rst_n) begin
+    if (!pa_rst_n) begin
       pa_window <= 4'd0;
+    end else if (pa_done) begin
+      pa_window <= pa_ok ? 4'd12 : 4'd0;
+    end else if (pa_window != 4'd0) begin
+      pa_window <= pa_window - 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge pb_rst_n) begin
+    if (!pb_rst_n) begin
       pb_window <= 4'd0;
-    end else begin
-      if (pa_done) begin
-        pa_window <= pa_ok ? 4'd12 : 4'd0;
-      end else if (pa_window != 4'd0) begin
-        pa_window <= pa_window - 4'd1;
-      end
-      if (pb_done) begin
-        pb_window <= pb_ok ? 4'd12 : 4'd0;
-      end else if (pb_window != 4'd0) begin
-        pb_window <= pb_window - 4'd1;
-      end
+    end else if (pb_done) begin
+      pb_window <= pb_ok ? 4'd12 : 4'd0;
+    end else if (pb_window != 4'd0) begin
+      pb_window <= pb_window - 4'd1;
     end
   end
 
@@ -153,23 +164,19 @@ module voter (
 
   // Two live copies
 
-  // A peer counts as gone once it has missed four votes in a row, and after a
-  // reset both peers start out gone. The rank against a peer is set from the
-  // counting flags of the two grant frames of one slot, which both copies see
-  // alike: bit 1 means the peer has counted for longer, bit 0 this copy. Only
-  // the peer with the latest good frame can be the partner, so one comparison
-  // serves both. It is registered, since a peer word arrives at least one
-  // cycle before the vote that takes it and the own entry settles at loc_done.
+  // A peer is gone once it has missed four votes in a row, and after a reset
+  // both peers start out gone. The grant frame of slot n reports a gone peer
+  // as of vote n-2 whatever the mark spacing, so where vote n-1 has already
+  // come at loc_done the value from before it is sent. The rule is in force
+  // only where the own frame and the partner's both report a gone peer, so
+  // both copies decide it from the same two flags.
   logic [2:0]  pa_absent;
   logic [2:0]  pb_absent;
-  logic [1:0]  pa_rank;
-  logic [1:0]  pb_rank;
-  logic [1:0]  pa_rank_now;
-  logic [1:0]  pb_rank_now;
-  logic        partner_b;
-  logic        partner_b_next;
-  logic        partner_lower;
-  logic        own_counting;
+  logic        gone_now;
+  logic        gone_before;
+  logic        own_gone;
+  logic        pa_preferred;
+  logic        pb_preferred;
   logic        pair_a;
   logic        pair_b;
   logic        adopt_a;
@@ -177,64 +184,77 @@ module voter (
   logic [79:0] own_vector;
   logic [79:0] pa_vector;
   logic [79:0] pb_vector;
-  logic [79:0] partner_vector;
+  logic [15:0] own_valid;
+  logic [15:0] pa_valid;
+  logic [15:0] pb_valid;
+  logic [4:0]  own_connected;
+  logic [4:0]  pa_connected;
+  logic [4:0]  pb_connected;
 
-  assign own_counting = has_own && entry_counting[vote_ptr];
-
-  always_comb begin
-    pa_rank_now = pa_rank;
-    if (own_counting != pa_word[81]) begin
-      pa_rank_now = {pa_word[81], own_counting};
-    end else if (!own_counting) begin
-      pa_rank_now = 2'b00;
-    end
-    pb_rank_now = pb_rank;
-    if (own_counting != pb_word[81]) begin
-      pb_rank_now = {pb_word[81], own_counting};
-    end else if (!own_counting) begin
-      pb_rank_now = 2'b00;
-    end
-  end
+  assign gone_now = pa_absent == 3'd4 || pb_absent == 3'd4;
+  assign gone_flag = unvoted != 2'd0 ? gone_now : gone_before;
+  assign own_gone = has_own && entry_gone[vote_ptr];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pa_absent <= 3'd4;
       pb_absent <= 3'd4;
-      pa_rank <= 2'b00;
-      pb_rank <= 2'b00;
+      gone_before <= 1'b1;
     end else if (vote) begin
+      gone_before <= gone_now;
       if (pa_live) begin
         pa_absent <= 3'd0;
-        pa_rank <= pa_rank_now;
       end else if (pa_absent != 3'd4) begin
         pa_absent <= pa_absent + 3'd1;
       end
       if (pb_live) begin
         pb_absent <= 3'd0;
-        pb_rank <= pb_rank_now;
       end else if (pb_absent != 3'd4) begin
         pb_absent <= pb_absent + 3'd1;
       end
     end
   end
 
-  assign partner_b_next = (pa_done && pa_ok) ? 1'b0 : ((pb_done && pb_ok) ? 1'b1 : partner_b);
-  assign partner_vector = partner_b_next ? pb_vector : pa_vector;
+  // Preferred vector
+
+  // Both comparisons are registered. A peer word changes only with its done,
+  // at least one cycle before a vote that takes it, and the own entry
+  // settles at loc_done.
+  for (genvar j = 0; j < 16; j++) begin : g_connected
+    assign own_valid[j] = own_vector[5*j+4];
+    assign pa_valid[j] = pa_vector[5*j+4];
+    assign pb_valid[j] = pb_vector[5*j+4];
+  end
+
+  voter_popcount u_own_connected (
+    .bits  (own_valid),
+    .count (own_connected)
+  );
+
+  voter_popcount u_pa_connected (
+    .bits  (pa_valid),
+    .count (pa_connected)
+  );
+
+  voter_popcount u_pb_connected (
+    .bits  (pb_valid),
+    .count (pb_connected)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partner_b <= 1'b0;
-      partner_lower <= 1'b0;
+      pa_preferred <= 1'b0;
+      pb_preferred <= 1'b0;
     end else begin
-      partner_b <= partner_b_next;
-      partner_lower <= partner_vector < own_vector;
+      pa_preferred <= pa_connected > own_connected || (pa_connected == own_connected && pa_vector < own_vector);
+      pb_preferred <= pb_connected > own_connected || (pb_connected == own_connected && pb_vector < own_vector);
     end
   end
 
-  assign pair_a = pa_live && !pb_live && pb_absent == 3'd4;
-  assign pair_b = pb_live && !pa_live && pa_absent == 3'd4;
-  assign adopt_a = pair_a && (pa_rank_now[1] || (!pa_rank_now[0] && partner_lower));
-  assign adopt_b = pair_b && (pb_rank_now[1] || (!pb_rank_now[0] && partner_lower));
+  assign pair_a = pa_live && !pb_live && own_gone && pa_word[80];
+  assign pair_b = pb_live && !pa_live && own_gone && pb_word[80];
+  assign adopt_a = pair_a && pa_preferred;
+  assign adopt_b = pair_b && pb_preferred;
 
   // Vote
 
@@ -460,6 +480,8 @@ module voter (
   logic [15:0] held_valid;
   logic [47:0] held_class;
   logic [15:0] held_first;
+  logic [63:0] held_input;
+  logic [15:0] input_taken;
   logic [15:0] next_valid;
   logic [63:0] next_input;
   logic [47:0] next_class;
@@ -497,6 +519,7 @@ module voter (
   assign held_valid = entry_valid[held_entry];
   assign held_class = entry_class[held_entry];
   assign held_first = entry_first[held_entry];
+  assign held_input = entry_input[held_entry];
   assign next_valid = entry_valid[!held_entry];
   assign next_input = entry_input[!held_entry];
   assign next_class = entry_class[!held_entry];
@@ -510,18 +533,40 @@ module voter (
 
   // A mark from the previous release names an own decrement that a repair
   // has already used. That entry was undone at the next loc_done, and it takes
-  // a floor decrement even where the entries agree.
+  // a floor decrement even where the entries agree. Where the next slot names
+  // the same pair again, its decrement has already taken that class from the
+  // status bits, so the marked entry takes the waiting decrement and passes
+  // the mark on instead.
   assign repair = release_differ | mark;
+
+  // Voted inputs that the own first iteration gave to another replaced output
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      input_taken[j] = 1'b0;
+      for (int k = 0; k < 16; k++) begin
+        if (k != j && release_differ[k] && held_valid[k] && held_first[k]
+            && held_input[4*k +: 4] == move_input[4*j +: 4]) begin
+          input_taken[j] = 1'b1;
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      waiting_hit[j] = release_differ[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
+      waiting_hit[j] = repair[j] && release_valid[j] && next_valid[j] && next_input[4*j +: 4] == move_input[4*j +: 4];
       floor_hit[j] = repair[j] && release_valid[j] && !waiting_hit[j] && vote_class_valid[j];
       decrement_now[j] = waiting_hit[j] || floor_hit[j];
       decrement_class_now[3*j +: 3] = waiting_hit[j] ? next_class[3*j +: 3] : vote_class[3*j +: 3];
 
-      // A confirmed entry moves its own pointers, marked or not
-      move_now[j] = release_differ[j] ? decrement_now[j] : held_valid[j] && held_first[j];
+      // A confirmed entry moves its own pointers, marked or not. A replaced
+      // entry moves them to the voted match where the own entry was a
+      // first-iteration accept, because a copy with the right counts and
+      // pointers makes the majority's first-iteration accepts, or where the
+      // voted input went to another replaced output in the own first
+      // iteration, since it was then free in the majority's.
+      move_now[j] = release_differ[j] ? decrement_now[j] && (held_first[j] || input_taken[j])
+                                      : held_valid[j] && held_first[j];
       move_class_now[3*j +: 3] = release_differ[j] ? decrement_class_now[3*j +: 3] : held_class[3*j +: 3];
     end
   end
@@ -554,12 +599,13 @@ module voter (
 
   // Operation phases
 
-  // Local decrements go first, then undos, then voted decrements, so that an
+  // Undos go first, then local decrements, then voted decrements, so that an
   // undo always reaches its bank before a floor decrement of the same pair.
   // The phase is chosen from the masks before this cycle's takes, to keep the
   // bank ports out of its path, so a phase ends with one idle cycle.
-  // Marked entries are undone early, behind the local decrements of the
-  // loc_done that follows their marking. The snapshot of that slot is already
+  // Marked entries are undone early, at the loc_done that follows their
+  // marking and ahead of its local decrements, because the class query of a
+  // marked release waits for them. The snapshot of that slot is already
   // taken, and nothing reads the counts before the class query.
   logic [15:0] local_pending;
   logic [15:0] undo_pending;
@@ -624,8 +670,8 @@ module voter (
   // The source of each phase is selected one-hot from registers.
   assign local_entry = loc_done ? write_ptr : !write_ptr;
   assign undo_entry = early_undo ? mark_entry : release_start ? !vote_ptr : held_entry;
-  assign use_local = |local_held;
-  assign use_undo = !use_local && |undo_held;
+  assign use_undo = |undo_held;
+  assign use_local = !use_undo && |local_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -681,24 +727,40 @@ module voter (
     );
   end
 
-  // Settling of the local and early undo operations
+  // Settling of the marked undos
 
   // An operation taken in cycle t is pushed in t+1 and shows in the status
-  // matrix to a query presented in t+6 or later. Every such take, and every
-  // cycle an operation waits under op_full, restarts the count.
-  assign early_taken = phase_local ? taken : phase_undo ? taken & mark : 16'd0;
+  // matrix to a query presented in t+6 or later. Every marked undo taken, and
+  // every cycle one waits under op_full, restarts the count. The query reads
+  // only the voted pairs, and a local decrement of the same pair is a waiting
+  // hit that needs no class, so the local decrements are not waited for.
+  logic [7:0] marked_held;
+
+  assign early_taken = phase_undo ? taken & mark : 16'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      marked_held <= '0;
+    end else begin
+      for (int b = 0; b < 8; b++) begin
+        if (!op_valid[b] || !op_full[b]) begin
+          marked_held[b] <= phase_undo && (bank_taken[b] & mark) != 16'd0;
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_count <= 3'd0;
-    end else if (early_taken != 16'd0 || (op_valid & op_full) != 8'd0) begin
+    end else if (early_taken != 16'd0 || (op_valid & op_full & marked_held) != 8'd0) begin
       settle_count <= 3'd4;
     end else if (settle_count != 3'd0) begin
       settle_count <= settle_count - 3'd1;
     end
   end
 
-  assign ops_settled = !loc_done && local_pending == 16'd0 && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
+  assign ops_settled = !loc_done && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.

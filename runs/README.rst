@@ -69,6 +69,11 @@ P2    4       chip    finish, fill   n/a       n/a       n/a      n/a        14 
 D1    4       chip    current dens.  n/a       n/a       n/a      n/a        n/a   774,933 matched, 43.6%       chip_p2_fill_scan.rst
 C13   4       chip    global route   -2.124    -353.8    +0.05    GR 1532    n/r   regions, east in band, est.  chip_c13_regions.rst
 C13b  4       chip    global route   -0.839    -14.9     +0.05    GR 0       n/r   east column, own trunk, est. chip_c13_regions.rst
+K5    4       card    RTL, R4 x12    n/a       n/a       n/a      n/a        n/a   10 of 12 seeds (3, 11 miss)  card_r3_r4.rst
+K6    4       card    RTL, R2/R3     n/a       n/a       n/a      n/a        n/a   24 of 24 runs, 1 slot        card_r3_r4.rst
+K7    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, s4 46 of 46      card_s4_review.rst
+B4    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   18 of 19 (ecc_queue timing)  card_s4_review.rst
+B6    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, voter 60 of 60     card_s4_review.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
