@@ -17,96 +17,87 @@ review and the test that covers each finding are in doc/design_review.rst.
 ## Targets and results
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
-at maximum RC for setup and the fast corner at minimum RC for hold.
+at maximum RC for setup and the fast corner at minimum RC for hold. The last
+whole sign-off runs are M12 (matcher) and C11 (chip); the RTL, the floorplan
+and the clock structure have changed since, and runs after them give the
+flow's own estimates where marked.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B1, F1 |
-| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B1, K1, F1 |
-| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup -0.259 ns at the slow corner (52 endpoints); hold +0.058 ns | M12 |
-| core clock 137.5 MHz, chip, routed | no negative slack | setup -8.208 ns over 4,233 endpoints at the slow corner, hold -0.394 ns (func, fast) and -1.851 ns (shift, slow), flat with the matcher's netlist (`timing-flat`); sign-off's own figures in signoff/pending | C11, T3 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | clk 4.233 ns / 2.295 ns at the slow corner, divided clocks up to 6.02 ns (`timing-clock`) | C11 |
-| hold buffers | under 8% of cell area | 1.42%: 1,110 hold buffers of both levels (`timing-hold`) | C11 |
+| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B6, F1 |
+| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B6, K7 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup -0.259 ns at the slow corner (52 endpoints), hold +0.058 ns (M12, whole run); the flatter matcher with fitted wire RC reads -0.199 ns over 20 endpoints before its ECO (M13) | M12, M13 |
+| core clock 137.5 MHz, chip, routed | no negative slack | setup -8.208 ns, hold -0.394 ns (func, fast) and -1.851 ns (shift, slow), flat timing on C11; on the new floorplan -0.839 ns at global route, estimated (C13b) | C11, T3, C13b |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | routed C11: clk 4.233 ns / 2.295 ns; own trunk on C11's placement, estimated: 3.184 ns, skew 0.546 ns without and 1.433 ns with the two divider registers (open) | C11, T5 |
+| hold buffers | under 8% of cell area | 1.42% (`timing-hold`) | C11 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level) | M12, C11 |
-| outline aspect, starting utilization | 1.0 to 1.2, 52% | 1.015, 51.2% of both levels' cells and the SRAMs (`check-outline`); die 2586 x 2549 um, core 1885.92 x 1848.42 um | C11 |
-| matcher outline | at most 52% | 40.0%, core 1277.28 x 805.14 um, die 1292.64 x 820.26 um | M9 |
-| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells, none of 41,693 routed signal nets (`check-outline`) | C11 |
-| scan | six chains, pa_data to gnt_data through the matcher | 1,459 to 1,461 flops a chain, flush passes on the routed chip with the routed matcher | S2 |
+| outline: die area goal, aspect, starting utilization | 6.52 mm2, 1.0 to 1.2, 52% | die 2586 x 2515 um (6.504 mm2), aspect 1.028, 52.6% of both levels' cells and the SRAMs, core 1885.92 x 1814.40 um (`check-outline-placed`) | C14 |
+| matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um | M13 |
+| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (C14 placed); none of 41,693 routed signal nets (C11) | C14, C11 |
+| scan | six chains, pa_data to gnt_data through the matcher | 1,460 flops a chain, each pad straight into the matcher's scan_in (placed chip) | S3 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C11 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
-| mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U2, M12 |
-| sign-off, matcher (`signoff run signoff/match.toml`, whole) | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass; slack, electrical and gatesim fail, all in signoff/pending | M12 |
-| sign-off, chip (`signoff run signoff/chip.toml`, whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass (LVS among them); drc fails on density rules only, and gatesim, equiv, rtl, crossings, routing, slack, clocks, electrical, sdc and levels fail, mutants open; all in signoff/pending | C11 |
+| mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U3, M12 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, gatesim (M12); M15's whole run fails drc, slack, electrical | M12, M15 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass incl. LVS; all misses in signoff/pending | C11 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C11 |
 
 ## Status
 
-RTL freeze: the RTL of commit 76f4d1a is frozen. A change to rtl/ now needs a
-reason from a report, a review or a failing test, named in its commit. The
-one change since is commit ed204b8, for the gate-level bench misses (run G2):
-the matcher's clock gates open in reset and the transmitters' own reset. The
-layouts of M12 and C11 predate it.
+The design is not signed off. Both levels were routed and through whole
+sign-off runs on the RTL of the first full pass (M12, C11), and every miss of
+those runs stands in signoff/pending with its figure and cause. Since then
+the closure work has changed the RTL, the floorplan, the clock structure, the
+reset distribution, the hold repair and the fill, and neither level has been
+rebuilt and signed off on the final RTL yet.
 
-The matcher is routed, has been through two timing ECO rounds and a whole
-`signoff run`, and misses setup by 0.259 ns, one capacitance limit and the
-gate-level bench from one random start (M12). The chip is routed, streamed
-with the matcher's and the SRAMs' GDS, sealed and filled (C11), and has been
-through a whole `signoff run signoff/chip.toml` in both modes at all three
-corners (SIGNOFF FAIL, 18 checks pass, LVS among them; runs/chip_c11_signoff.txt);
-it is far from closed. The design is not signed off. Every miss of
-that run stands in signoff/pending with its figure and cause.
+RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
-Open, chip (C11 unless named):
-- Setup: -8.208 ns over 4,233 endpoints at the slow corner in flat timing.
-  The flow repaired the design on placement's estimates and left the repair
-  at global route out, and many bank nets detour round the SRAM strips, since
-  the placer puts the banks' address and enable drivers in the band beside
-  the matcher. Slew and capacitance limits fail at 581 and 150 pins, the core
-  reset's tree misses recovery by 2.329 ns. The flow repairs at global route
-  again (C12: -0.780 ns on the global route's estimates, after 96 of 960
-  failing endpoints; its detailed route had not ended at this stop).
-- Clock tree: clk insertion 4.233 ns and skew 2.295 ns at the slow corner,
-  divided clocks at up to 6.02 ns; 78 clock nets span over 500 um, with leaf
-  buffers in the north band and their sinks across the matcher; 14 clock pins
-  over the 150 ps slew limit at the typical corner.
-- Hold: -0.470 ns in shift on the banks' scan links (fast, C11), and with
-  the budgets counted from the pins (C11b): -0.350 ns at the request capture
-  flops (func, slow), -1.845 ns from the pb_data pins to their capture flops
-  and removal -0.820 ns from rst_n (shift, slow).
-- DRC: only density rules fail (global Activ, GatPoly and Metal2, and the
-  800 um windows of Metal1 to Metal5 over the matcher, which has no metal
-  fill); no spacing, width or enclosure rule fails.
-- Gate-level bench: the final netlist failed from every random start (mark
-  0's grant frame), the synthesized one from the second. The matcher's
-  status rows kept their random start behind a closed clock gate (run G2);
-  after the RTL change the new synthesized netlist passes from every start
-  (G3), and the final one waits for the next routed build.
-- Sign-off's routing check counts the port pins on the bond pads (TopMetal2)
-  as signal nets above Metal5; a tool row in signoff/pending, with the
-  outline check's signal-layer part standing in (no signal wire outside
-  Metal1 to Metal5).
-- Constraints and configuration changed after C11 (port budgets from the
-  pins, scan paths bounded in mission mode, [[crossing]] entries) have been
-  through crossings, sdc, constrained, exceptions and slack on C11's layout
-  (C11b: the first four pass), not through a whole run.
+- The matcher's clock gates open during reset, and the transmitters get
+  their own reset held until the divided clock has run (gate-level bench
+  misses of C11 and M12, traced in run G2).
+- Two live copies that disagree adopt one whole vector (design review S4),
+  reworked after its review: the gone peer is read from flag 0 of both grant
+  frames, and the vector with more connections wins, then the lower one.
+- Repair rules for card test R4: chained marks and pointer moves only from
+  the copy's own first iteration (runs K5, K6); the marked class query waits
+  only for the marked undos, which go to the banks first (run B6); each peer
+  window is reset with its receiver (bench run reset_peer).
 
-Open, matcher (M12):
-- Setup, -0.259 ns over 52 endpoints of the accept cycle. The flow's
-  estimates read its long nets about 0.9 ns faster than sign-off's
-  extraction, and each ECO round closes part of the gap.
-- One 300.9 fF pin against 300 fF.
-- Gate-level bench from the second random start: the configuration
-  transmitter's flops on the divided clock kept their random start through
-  reset (run G1). After the RTL change the new synthesized netlist passes
-  from every start (G3); the final one needs the matcher routed again.
+Flow changes since C11, each tried on a run:
 
-Open, both:
-- `make signoff` and `make handoff` have not been run end to end.
-- Mutants: 22 of 30 caught over all modules at the chip (bar 26).
-- Size: the design is about 1.85 times the planned 32,000 cells even at the
-  smallest accepted class count (runs/sizing.rst).
-- Weaknesses listed in doc/design_review.rst.
+- Floorplan: every SRAM faces away from the core edge, placement regions keep
+  each bank's logic in front of its SRAM and the east logic east of the
+  matcher, a flatter matcher and 52.3% utilization bring the die to
+  6.504 mm2 (C13, C13b, C14; runs/chip_c13_regions.rst).
+- Clock: a placed trunk round the matcher with one tap and tree per region
+  and balanced taps (T4, T5; runs/chip_clock_t4.rst).
+- Reset nets over 64 flops as placed buffer trees; hold repaired in four
+  sessions, func and shift at the slow and the fast corner; shift inputs that
+  the tester holds still are cut and the scan flush asserts them.
+- Scan chains start at the matcher, as the RTL connects them (S3).
+- Chip fill reaches every global density (P2); the matcher carries its own
+  metal fill and runs the density rules at its level (M13 to M16).
+- A timing ECO stage on the routed chip (`make chip-eco`, run E2 on C11:
+  setup -8.21 to -3.96 ns by sizing, clean detailed route); its antenna round
+  stops on DRT-0352, so it is not yet part of `make signoff`.
+
+Open:
+
+- The forwarded-clock dividers are clk sinks 1.4 ns ahead of the rest, so
+  the skew limit cannot be met while they are flops; the clock review asks
+  for clock-gate dividers (doc/design_review.rst).
+- Chip setup on the new floorplan: -0.839 ns at global route (C13b), and
+  -2.6 ns after the tree on C14's netlist at the SPI mismatch counters; not
+  routed and signed off.
+- Findings of the reviews of the repair rules (RR1 to RR5) and of the clock
+  structure, and the weaknesses listed in doc/design_review.rst.
+- Mutants: 22 of 30 at the chip (U3); five lost resets survive because every
+  clock runs through every reset.
+- `make signoff` has not run end to end in one invocation.
+- Size: about 1.85 times the planned 32,000 cells at the smallest accepted
+  class count (runs/sizing.rst).
 
 ## Tools
 
@@ -132,6 +123,10 @@ measure, each with a case that it must fail on:
 | keep-out on the GDS | `check-keepout-gds` | `selftest-keepout-gds` |
 | TopMetal2 spacing (TM2.bR) | `check-tm2` | `selftest-tm2`: generated GDS with two close wide lines |
 | DC current density from the IR run's current files | `check-current-density` | `selftest-current-density`: the currents times 1000 |
+| DRC density on the finished chip, with the kit's density rules | `check-density` | `selftest-density`: the unfilled sealed GDS |
+| every IR resistor matched to a database shape | `check-current-density` | `selftest-current-unmatched`: one piece moved off the grid |
+| hand-off views read back (GDS, LEF, Liberty, SPEF, SDC) | `handoff` | `handoff-selftest`: bad views in tests/cases/handoff |
+| inputs held still through the shift | `scan-held` | the flush with a moved pin (`+move_held`) |
 | floorplan, pin sides, macro orientation, chains, layers (CI) | `check-floorplan` | its cases in scripts/check_floorplan.py |
 
 One sign-off item stands open as a tool row (reason starting 'tool:' in
