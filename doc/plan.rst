@@ -440,7 +440,7 @@ Macros
      |                                                          |
      | req_rx,  |                                 | xchg_rx,    |
      | clock    |        katun_match              | voter,      |  east
-     | root,    |        1.29 x 0.82 mm           | cfg_tx,     |  pads
+     | root,    |        1.35 x 0.79 mm           | cfg_tx,     |  pads
      | mbist    |                                 | spi_regs    |
      |                                                          |
      | SRAM6          SRAM7        pins down (R0)               |
@@ -486,7 +486,10 @@ sized from its own cell area at synthesis, at no more than 52%, because it is
 the congestion point. At 51.5% (run M8) its global route overflowed at 3,260
 places, with the cells beside its pin edges packed to 90 to 105% of the rows.
 At 40% and a placement density of 0.55 (run M9) it routed without overflow and
-without a detailed-routing violation, in a core of 1277.28 x 805.14 um. Its pins
+without a detailed-routing violation, in a core of 1277.28 x 805.14 um. Run M13
+keeps the 40% in a flatter core of 1333.44 x 771.12 um (aspect 1.73), which
+lowers the band between the SRAM groups and so the die. Its global route has
+no overflow and uses 77% of Metal3, the fullest layer. Its pins
 face the banks (status buses on the north and south edges) and the voter
 (schedule and vote buses on the east edge). The request receiver and the clock
 root sit west of it beside the request and ``clk`` pads.
@@ -512,9 +515,14 @@ Clock tree
 One tree from the west ``clk`` pad serves the top's flops, the 16 SRAM clock
 pins, the matcher's clock pin and the two forwarded-clock dividers on the south
 and east edges. The tree builder works with leaves of at most 8 sinks and a
-buffer every 200 um on the trunk. The matcher's own tree takes about 2 ns at
-the slow corner (run M9), twice the 1 ns first planned, because IHP's fanout
-limit of 8 and the clock gates give it six to seven levels. Its clock pin is
+buffer every 200 um on the trunk. The matcher's own tree took about 2 ns at
+the slow corner in runs M9 to M12, twice the 1 ns first planned, because IHP's
+fanout limit of 8 and the clock gates gave it six to seven levels and a buffer
+on each side of most branch points. With trunk buffers 300 um apart it takes
+1.59 ns with 0.28 ns of skew (run M13). That leaves some branch points without
+a buffer, so a buffer that would drive more than 8 leaf buffers gets a level
+of split buffers below it, each at the middle of its 8 loads
+(flow/match/clock_fanout.tcl). Its clock pin is
 therefore not a leaf of the top's tree. Two buffers of its own, one beside the
 ``clk`` pad and one beside the pin, take it straight from the pad, so that the
 matcher's flops arrive with the top's (flow/chip/clock_taps.tcl). SRAM clock
@@ -535,9 +543,9 @@ the grant and configuration pads by script until each pin has its hold margin
 
 The insertion budget was first 0.3 ns in the pad, 2.0 ns in the top's tree
 and 1.0 ns inside the matcher, 3.3 ns against the limit of 3.5 ns. With the
-matcher's tree at about 2 ns it now reads 0.3 ns in the pad, up to 1.1 ns
-from the pad to the matcher's pin through its own two buffers and 2.0 ns
-inside the matcher, 3.4 ns, and the top's flops and SRAM pins must arrive
+matcher's tree at 1.6 ns it now reads 0.3 ns in the pad, up to 1.1 ns from
+the pad to the matcher's pin through its own two buffers and 1.6 ns inside the
+matcher, 3.0 ns, and the top's flops and SRAM pins must arrive
 within the 0.6 ns skew limit of that. It has not been measured on a routed
 chip yet. IHP's fanout limit of 8 holds on clock nets too, so a leaf buffer
 drives at most 8 sinks. Hold buffers must stay under 8% of standard-cell area,
