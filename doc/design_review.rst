@@ -215,9 +215,14 @@ These are open and listed here until a test or a fix covers them.
   fixed bound on the slots to agreement.
 * The matcher at 4 classes did not global-route at 51.5% and a placement
   density of 0.70 (run M8, 3,260 overflows). At 40% and 0.55 it routes
-  cleanly (run M9), but the flow's estimates read its long nets about 0.9 ns
-  faster than sign-off's extraction at maximum RC, and a timing ECO on the
-  routed block is needed to close setup (runs M10 and M11).
+  cleanly (run M9). With the platform's wire RC the flow's estimates read its
+  long nets about 0.9 ns faster than sign-off's extraction. With RC fitted to
+  the extraction the routed block still came 0.2 ns short (run M13), because
+  some nets route longer than their global routes, so the timing ECO on the
+  routed block stays part of the flow.
+* The matcher's metal fill is drawn in its GDS alone, so sign-off's
+  extraction, which reads the database, does not see the fill's coupling to
+  the signal wires 0.42 um away.
 * In shift mode the scan chains change clock domain at six places at the chip
   (req_clk, pa_clk, pb_clk, spi_sck and the divided clocks, all on ``clk`` in
   test mode, through their own test muxes). The flow times the chip with

@@ -199,7 +199,7 @@ while {[check_antennas] && $rounds < 3} {
   detailed_route {*}$route_args
   incr rounds
 }
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 
 write_db $results/6_1_fill.odb
