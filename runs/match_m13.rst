@@ -94,3 +94,73 @@ the flow last repaired on. The logic depth itself is what the RTL gives (a
 round-robin pick and the transposed class search in one cycle), and the RTL is
 frozen, so the ECO sizes these drivers against sign-off's own extraction.
 
+The ECO (``make match-eco``) ran two rounds, each on sign-off's extraction of
+the round before (runs M14 and M15):
+
+===== ================================ ======================== =============
+round edits                            setup in the ECO session nets rerouted
+===== ================================ ======================== =============
+M14   12 scan port buffers, 2 drivers  -0.20 to +0.107 ns       118
+      over 300 fF one size up, 23
+      resized, 13 pin swaps, 1 hold
+      buffer, 2 antenna diodes
+M15   1 resized, 10 pin swaps          -0.00 to +0.108 ns       20
+===== ================================ ======================== =============
+
+The ECO put back only the narrow fill cells, which took Activ from 35.5% to
+32.9% and broke AFil.g in M15's whole run. It now places the wide ones too,
+and M16 is M15 with its fill cells placed again that way (no wire changed).
+
+Sign-off
+--------
+
+M15 went through a whole ``signoff run signoff/match.toml -j 6`` (3,594 s of
+it DRC). It ended SIGNOFF FAIL with 22 checks passed (bench, coverage,
+mutants, equiv, rtl, crossings, routing, antenna, lvs, ir, clocks, sdc and
+constrained among them) and gatesim open on its pending row. Setup, hold and
+the electrical limits pass, and slack and electrical fail only because their
+pending rows from M12 now match nothing::
+
+    fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+         match:slack:setup/func/slow_1p08V_125C: remove the row
+
+Two density rules fail in DRC, and no other rule::
+
+    fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.'
+    fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.'
+
+AFil.g is the ECO's fill (above). TM2.c cannot pass at this level: TopMetal2
+over the matcher is the top's straps, so the block draws none, and the rule
+is met at the top. The record check fails because runs/signoff.csv still
+holds M12's figures, since this run was made without ``--record``.
+
+========================== ================ ================ =================
+slow corner unless named   M12              M13 (before ECO) M15
+========================== ================ ================ =================
+core                       1277.28 x 805.14 1333.44 x 771.12 1333.44 x 771.12
+setup, slow                -0.259 ns (52)   -0.199 ns (20)   +0.039 ns
+setup, typical / fast      +1.141 / +1.660  +1.244 / +1.713  +1.243 / +1.716
+hold, slow / fast          +0.155 / +0.058  +0.117 / +0.018  +0.196 / +0.038
+clock latency / skew       1.966 / 0.323    1.594 / 0.278    1.595 / 0.277
+port skew                  0.177 ns         0.163 ns         0.162 ns
+capacitance over limit     1 pin            2 pins           0
+ports without a buffer     0 (after ECO)    12               0
+cell area                  543,295 um2      n/a              565,922 um2
+wire length                2.854 m          n/a              3.003 m
+power                      22.71 mW         n/a              21.43 mW
+static IR drop             within 1%        n/a              1.66 mV (0.14%)
+DRC                        pass, no density n/a              AFil.g, TM2.c
+========================== ================ ================ =================
+
+Figures are sign-off's; the number of failing endpoints is in parentheses.
+
+M16 is M15's database with the wide fill cells placed again, streamed and
+filled by the same steps. Its decks were run again
+(``signoff run signoff/match.toml --only drc,lvs,placement,routing``):
+placement, routing and LVS pass, and the density deck finds TM2.c alone, with
+Activ at 35.54% and GatPoly at 23.13%. The metal layers stand at 53.5%, 44.5%,
+37.3%, 50.0% and 45.0% (Metal1 to Metal5) and TopMetal1 at 40.0%.
+
+Not done: a whole run on M16 with ``--record``, so runs/signoff.csv still
+holds M12's figures. The clock tree keeps its four delay buffers ahead of the
+ungated registers, and insertion is 1.59 ns rather than 1.5.
