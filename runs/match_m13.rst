@@ -32,9 +32,10 @@ A fit to the routed lengths gives the extraction's own values (Metal2 to
 Metal5 at 0.163, 0.195, 0.193 and 0.236 fF/um). Global routes are 12 to 22%
 longer than the wires, and short nets most, so with those values the
 global-route estimate read setup 0.28 ns worse than sign-off on M12. The
-committed values put Metal2 and Metal3 between the fit to the wires and the
-fit to the global routes (0.129 and 0.177 fF/um), which makes the capacitance
-summed over all nets agree and the worst slack agree within 0.02 ns.
+committed values lie between the fit to the wires and the fit to the global
+routes (Metal2 to Metal5 at 0.129, 0.177, 0.184 and 0.232 fF/um), which makes
+the capacitance summed over all nets agree and the worst slack agree within
+0.02 ns.
 
 ================================ ============ ============= ============
 M12, slow corner                 platform RC  fitted RC     extraction

@@ -4,8 +4,9 @@
 # extraction at maximum RC. The platform's values read Metal5 at 0.086 fF/um
 # where the extraction gives 0.23, and wires at 0.6 to 2.5 ohm/um where it
 # gives 0.44 but 20 ohm a cut. Global routes run 12 to 22% longer than the
-# wires, on short nets above all, so Metal2 and Metal3 are set under their
-# fit to the wires (0.164 and 0.195 fF/um). On M12 the extraction over the
+# wires, on short nets above all, so each layer is set between its fit to the
+# wires and its fit to the global routes, Metal2 and Metal3 furthest under the
+# wires' (0.164 and 0.195 fF/um). On M12 the extraction over the
 # global-route estimate is then 0.99 in capacitance summed over all signal
 # nets (1.23 with the platform's values), and the worst setup slack reads
 # -0.24 ns against sign-off's -0.26 (+0.01 before).
