@@ -159,7 +159,7 @@ M16 is M15's database with the wide fill cells placed again, streamed and
 filled by the same steps. Its decks were run again
 (``signoff run signoff/match.toml --only drc,lvs,placement,routing``):
 placement, routing and LVS pass, and DRC finds TM2.c alone among all the
-kit's rules (2,026 s), with Activ at 35.54% and GatPoly at 23.13%. The metal layers stand at 53.5%, 44.5%,
+kit's rules (1,502 s), with Activ at 35.54% and GatPoly at 23.13%. The metal layers stand at 53.5%, 44.5%,
 37.3%, 50.0% and 45.0% (Metal1 to Metal5) and TopMetal1 at 40.0%.
 
 Not done: a whole run on M16 with ``--record``, so runs/signoff.csv still
