@@ -479,6 +479,15 @@ pointers (2 x 16 x C x 4 bits) and the 32 arbiters, and talks to the rest only
 through the registered ports above. At 8 classes that is 2048 + 1024 + 1024 =
 4096 flops.
 
+The matcher's flow estimates wires with layer values fitted to sign-off's
+extraction at maximum RC (flow/match/wire_rc.tcl, from run M12), so that
+placement and repair see its long Metal5 nets as sign-off does. Its GDS
+carries its own metal fill on Metal1 to Metal5 and TopMetal1, in pieces of at
+most 4.9 um kept 0.42 um from metal (3.05 um on TopMetal1), and its rows end
+in the kit's wide fill cells, so the kit's density rules can be checked at its
+own level. TopMetal2 above it belongs to the top's straps, so the matcher
+draws none.
+
 Floorplan
 ---------
 
@@ -535,7 +544,7 @@ Macros
      |   band: banks 2 and 3                                    |
      | req_rx, |                                 | voter,         |
      | clock   |        katun_match              | xchg_rx,       |  east
-     | root,   |        1.33 x 0.79 mm           | xchg_tx,       |  pads
+     | root,   |        1.35 x 0.79 mm           | xchg_tx,       |  pads
      | mbist   |                                 | cfg_tx         |
      |   band: banks 6 and 7                                    |
      | SRAM6          SRAM7        pins up (MX)                 |
@@ -604,7 +613,10 @@ sized from its own cell area at synthesis, at no more than 52%, because it is
 the congestion point. At 51.5% (run M8) its global route overflowed at 3,260
 places, with the cells beside its pin edges packed to 90 to 105% of the rows.
 At 40% and a placement density of 0.55 (run M9) it routed without overflow and
-without a detailed-routing violation, in a core of 1277.28 x 805.14 um. Its pins
+without a detailed-routing violation, in a core of 1277.28 x 805.14 um. Run M13
+keeps the 40% in a flatter core of 1333.44 x 771.12 um (aspect 1.73), which
+lowers the band between the SRAM groups and so the die. Its global route has
+no overflow and uses 77% of Metal3, the fullest layer. Its pins
 face the banks (status buses on the north and south edges) and the voter
 (schedule and vote buses on the east edge). The request receiver and the clock
 root sit west of it beside the request and ``clk`` pads.
@@ -639,6 +651,14 @@ tap on it, and the tree builder then grows one leaf tree from each tap. The
 script is flow/chip/clock_tree.tcl (the flow's ``PRE_CTS_TCL``) and finds
 every object by query, so it follows the floorplan as it changes.
 
+The matcher's own tree took about 2 ns at the slow corner in runs M9 to M12,
+because IHP's fanout limit of 8 and the clock gates gave it six to seven
+levels and a buffer on each side of most branch points. With trunk buffers
+300 um apart it takes 1.59 ns with 0.28 ns of skew (run M13). That leaves
+some branch points without a buffer, so a buffer that would drive more than
+8 leaf buffers gets a level of split buffers below it, each at the middle of
+its 8 loads (flow/match/clock_fanout.tcl).
+
 Trunk
 ~~~~~
 
@@ -657,125 +677,7 @@ Regions and taps
 
 Every sink of the ``clk`` pad's net belongs to exactly one region:
 
-=================== ====================================================== ==========
-region              sinks                                                  T5 sinks
-=================== ====================================================== ==========
-``bank0`` to        the bank's flops (by hierarchy) and both clock pins of  349 to 352
-``bank7``           its SRAM
-``west``            other flops west of the matcher                        45
-``north``           other flops in the north band, such as ``spi_regs``     350
-``south``           other flops in the south band                          98
-``east``            other flops east of the matcher (voter, receivers)     1,118
-``gnt_div``,        the divider register and the test clock mux of that    2 each
-``cfg_div``         transmitter
-``req_mux``, ...    the test clock mux of each receive clock               1 each
-``match``           the matcher's clock pin                                1
-=================== ====================================================== ==========
-
-A region's tap buffer stands at the centre of its sinks, moved out of any
-macro or blockage. It is fed from the trunk buffer that is nearest the root
-in wire length among those within 400 um of the tap, so no spur is longer
-than a trunk stage. The tree builder is given only the tap nets and the nets
-behind the clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8
-sinks, because IHP's fanout limit of 8 holds on clock nets too. A leaf net
-therefore crosses the matcher only where one region's flops were placed on
-two sides of it (one net of bank 3 in T5). Within a bank the tree builder
-hangs the SRAM pins on a short tree of their own beside the register tree.
-Where a region's registers are fenced into a group, its tap, tree buffers
-and delay cells join that group, so that the legalizer keeps them inside.
-
-Balance
-~~~~~~~
-
-After the leaf trees are built, flow/chip/clock_balance.tcl (sourced from
-the post-tree hook) times every branch below each tap at the slow corner and
-brings it to the latest branch with delay cells (``sg13g2_dlygate4sd1_1`` to
-``sd3_1`` and ``sg13g2_buf_2``) placed ahead of it. The latest branch before
-any padding sets the target. For example in T5 the west region arrived at
-1.62 ns against a target of 3.44 ns (both counted from the board's driver)
-and ended at 3.36 ns. Every branch ends within 0.1 ns of the target, with 60
-delay cells in all.
-
-The matcher's tap
-~~~~~~~~~~~~~~~~~
-
-The matcher's clock pin has its own tap beside the pin, at the north-west
-corner of the matcher, fed from the trunk buffer at the north band's west
-end. It must arrive
-early by the matcher's own insertion, so that the matcher's registers fall
-with the top's. The balance script counts the matcher as its pin's arrival
-plus that insertion. The matcher's timing view gives 1.80 ns at the slow
-corner, but flat timing with its routed netlist reads 2.29 ns (run T4), so
-the flow sets the flat figure (``KATUN_MATCH_INSERTION_NS`` in the chip's
-configuration). This figure must be measured again whenever the matcher's
-tree changes. With it the matcher sets the target in T5, since its pin
-cannot be reached earlier than 0.85 ns after the pad.
-
-Dividers
-~~~~~~~~
-
-The register of each forwarded-clock divider and its test clock mux are
-moved beside the transmitter's registers, at the centre of the divided
-clock's sinks. Their tap is fed by an express line of eight buffers from the
-root with no other load, through the shorter band. The divided clock leaves
-the divider's register, passes the mux and a ``sg13g2_buf_16``, and then a
-leaf tree of its own. The divider's other load (the next flop of its scan
-chain) is moved behind a small buffer, because that long net made the
-register's output edge slow (0.86 ns of slew in T4's first trial). The
-divided clocks' registers then arrive at 3.26 to 3.32 ns at the slow
-corner. Note that the two divider registers are themselves ``clk`` sinks,
-1.4 ns ahead of the rest, so they count in the ``clk`` skew (below).
-
-Receive clocks
-~~~~~~~~~~~~~~
-
-``req_clk``, ``pa_clk``, ``pb_clk`` and ``spi_sck`` get their own trees from
-their test clock muxes. Each mux's ``clk`` input has a tap of its own, which
-the balance script times as in test mode (the ``clk`` arrival at the mux plus
-the receive tree), so that in shift the capture flops arrive with the rest.
-In T5 they end 0.06 ns early to 0.11 ns late (``pb_mux``, the farthest).
-
-Insertion and skew
-~~~~~~~~~~~~~~~~~~
-
-The insertion budget at the slow corner, from run T5, is 0.14 ns in the pad,
-0.14 ns in the root buffer, about 1.5 ns from the root to the farthest tap
-and about 1.4 ns in that tap and its leaf tree. The matcher's pin is reached at 0.85 ns and its own tree adds up
-to 2.29 ns. Figures are from ``make timing-clock`` (flat, with the matcher's
-routed netlist and sign-off's extraction of it) on the chip placed in run C11
-with its tree from placement estimates, so they are estimates until the chip
-is routed with this tree. The limits are 3.5 ns and 0.6 ns at every corner.
-
-=========================================== ======= ======= =======
-figure (ns), run T5                         slow    typical fast
-=========================================== ======= ======= =======
-``clk`` insertion, latest sink              3.184   2.259   1.715
-``clk`` skew without the divider registers  0.546   0.532   0.501
-``clk`` skew with the divider registers     1.433   1.009   0.756
-``gnt_div`` registers, latest               3.316   2.282   1.683
-``cfg_div`` registers, latest               3.255   2.240   1.653
-divided clocks' own skew, worst             0.053   0.054   0.052
-=========================================== ======= ======= =======
-
-Hold buffers must stay under 8% of standard-cell area, and the SRAM inputs
-and the divided clocks' flops take most of them.
-
-Hold is repaired after the tree in four sessions, mission mode and shift
-each at the slow and at the fast corner, every session with one corner loaded
-(flow/chip/hold_repair.tcl). With both corners in one session, the divided
-clocks get the slow corner's latency up to their dividers at the fast corner
-too, and the chip then showed 693 false hold misses down to -6.7 ns (probe
-C6). The slow corner needs its own session because the divided clocks' trees
-make hold fail there as well (-0.350 ns at the request capture flops on C11,
--1.78 ns before repair on run C13 with the stock tree). In the fast sessions
-the late data delays are derated by 2.2, the ratio of the slow corner's cell
-delays to the fast's, so that hold buffers keep off paths that are tight at
-the slow corner. The shift sessions read the sign-off constraints of shift
-mode, in which the scan-in pins keep the tester's 1 ns and every other input
-is held still. The resizer leaves the nets into output pads alone, so delay
-cells go in ahead of the grant and configuration pads by script until each
-pin has its hold margin.
-
+=================== ====================================================== ===
 Size
 ----
 
