@@ -137,8 +137,10 @@ clock         frequency        source
 
 The receive clocks are asynchronous to ``clk``, and the copies' ``clk`` need
 not share a phase. The card test (runs K1 and K2) sweeps the phases of the
-three ``clk`` and of the dividers. The duty cycle and the delay from the
-``clk`` pin to each forwarded clock pin are in the pad list.
+three ``clk`` and of the forwarded clocks. A forwarded clock is high for one
+``clk`` phase in each of its periods (a duty of 25%), so a receiver on the
+card must sample on its rising edge only. The duty cycle and the delay from
+the ``clk`` pin to each forwarded clock pin are in the pad list.
 
 Reset and start-up
 ------------------
@@ -149,8 +151,8 @@ Bring-up follows these steps:
 
 #. Run ``clk`` and ``req_clk`` and hold ``spi_csn`` high.
 #. Hold ``rst_n`` low for at least 100 ns, which covers two edges of every
-   clock. The dividers of the forwarded clocks are held in reset by
-   ``rst_n``, so the peer receive clocks of the card start only after the
+   clock. The forwarded clocks stay low while ``rst_n`` holds their phase
+   flops, so the peer receive clocks of the card start only after the
    release.
 #. Start no SPI transfer within 4 ``clk`` cycles of the release.
 #. Read ``ID`` (0x4B53) and ``CONFIG`` (4 classes as built).

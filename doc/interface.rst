@@ -41,7 +41,14 @@ pin                 side  dir    clock      function
 
 Both forwarded buses are source-synchronous. Data and frame change after the
 rising edge of their clock, and the receiver captures them on the next rising
-edge. The three copies of a card connect the grant bus of each chip to one peer
+edge. Each forwarded clock is ``clk`` passed by a clock gate on every second
+cycle, so it has a period of 14.5454 ns and is high for one ``clk`` high phase
+(3.6364 ns before the pad and the board), a duty of 25%. Only its rising edge
+carries timing, and the receivers (the peers' ``pa_clk`` and ``pb_clk``, and
+the crossbar slices) must not use the falling edge. The pin is low while
+``rst_n`` holds the chip in reset, and in test mode it carries ``clk`` itself.
+
+The three copies of a card connect the grant bus of each chip to one peer
 input of each of the other two. Which peer input a chip drives is fixed by the
 card wiring and does not matter to the chip.
 
@@ -380,8 +387,8 @@ Transmitters and receivers
 * A bus that goes idle in the middle of a frame completes it with a bad CRC.
 * A soft reset of the scheduler core in the middle of a frame cuts the frame
   short, so each peer counts one CRC error.
-* The dividers of the forwarded clocks are reset only by ``rst_n``, so the
-  forwarded clocks keep running through soft resets.
+* The phase flops of the forwarded clocks are reset only by ``rst_n``, so
+  the forwarded clocks keep running through soft resets.
 
 Errors and tests
 ----------------

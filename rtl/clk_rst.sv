@@ -1,9 +1,9 @@
-// Test clock muxes, forwarded-clock dividers and the reset synchronizers of
-// every domain. In test mode every clock is taken from clk and every reset
-// from the rst_n pin, so scan controls both. Soft resets assert
-// asynchronously through the synchronizer reset and release on the domain's
-// own clock, and the transmitters leave reset after the first divided-clock
-// edge.
+// Test clock muxes, forwarded-clock gates and the reset synchronizers of
+// every domain. Each forwarded clock is clk through a clock gate that a phase
+// flop opens on alternate cycles, so the clk tree meets a gate, not a divider
+// register. In test mode every clock is taken from clk and every reset from
+// the rst_n pin, so scan controls both. Soft resets release on the domain's
+// own clock, and the transmitters after the first divided-clock edge.
 module clk_rst (
   input  logic clk,
   input  logic req_clk_pad,
@@ -64,52 +64,62 @@ module clk_rst (
   );
 
   // Grant bus clock, clk/2
-  logic gnt_div;
-  logic gnt_div_n;
-  logic gnt_mux_out;
+  // The phase flop toggles on every clk edge after the chip reset, and the
+  // gate passes the edges at which the flop rises. The gate stays shut while
+  // the chip reset is asserted, so the pin is low then. In test mode its test
+  // enable passes every clk edge.
+  logic gnt_phase;
+  logic gnt_phase_n;
+  logic gnt_enable;
+  logic gnt_gclk;
 
-  sg13g2_dfrbp_1 u_gnt_div (
+  sg13g2_dfrbp_1 u_gnt_phase (
     .CLK(clk),
-    .D(gnt_div_n),
+    .D(gnt_phase_n),
     .RESET_B(chip_rst_n),
-    .Q(gnt_div),
-    .Q_N(gnt_div_n)
+    .Q(gnt_phase),
+    .Q_N(gnt_phase_n)
   );
 
-  clk_mux u_gnt_mux (
-    .clk0(gnt_div),
-    .clk1(clk),
-    .sel(test_mode),
-    .clk_out(gnt_mux_out)
+  assign gnt_enable = gnt_phase_n & chip_rst_n;
+
+  clk_gate u_gnt_gate (
+    .clk(clk),
+    .en(gnt_enable),
+    .test_en(test_mode),
+    .gclk(gnt_gclk)
   );
 
   sg13g2_buf_8 u_gnt_buf (
-    .A(gnt_mux_out),
+    .A(gnt_gclk),
     .X(gnt_clk)
   );
 
   // Configuration bus clock, clk/2
-  logic cfg_div;
-  logic cfg_div_n;
-  logic cfg_mux_out;
+  logic cfg_phase;
+  logic cfg_phase_n;
+  logic cfg_enable;
+  logic cfg_gclk;
 
-  sg13g2_dfrbp_1 u_cfg_div (
+  sg13g2_dfrbp_1 u_cfg_phase (
     .CLK(clk),
-    .D(cfg_div_n),
+    .D(cfg_phase_n),
     .RESET_B(chip_rst_n),
-    .Q(cfg_div),
-    .Q_N(cfg_div_n)
+    .Q(cfg_phase),
+    .Q_N(cfg_phase_n)
   );
 
-  clk_mux u_cfg_mux (
-    .clk0(cfg_div),
-    .clk1(clk),
-    .sel(test_mode),
-    .clk_out(cfg_mux_out)
+  assign cfg_enable = cfg_phase_n & chip_rst_n;
+
+  clk_gate u_cfg_gate (
+    .clk(clk),
+    .en(cfg_enable),
+    .test_en(test_mode),
+    .gclk(cfg_gclk)
   );
 
   sg13g2_buf_8 u_cfg_buf (
-    .A(cfg_mux_out),
+    .A(cfg_gclk),
     .X(cfg_clk)
   );
 
@@ -192,9 +202,10 @@ module clk_rst (
   );
 
   // Transmitter resets
-  // The bus-side flops get no clock while rst_n holds a divider, so we hold
-  // their reset until the divided clock has risen once and release it on a
-  // clk edge where that clock falls. Simulation can then clear them at that
+  // The bus-side flops get no clock while rst_n holds the phase flops, so we
+  // hold their reset until the divided clock has risen once and release it
+  // on a clk edge where that clock does not rise. A high phase flop means the
+  // gate passed the last clk edge. Simulation can then clear them at that
   // edge even when the reset was low from time 0, and the release always has
   // a full clk cycle before the next rising edge.
   logic gnt_hold_n;
@@ -205,8 +216,8 @@ module clk_rst (
       gnt_hold_n <= 1'b0;
       cfg_hold_n <= 1'b0;
     end else begin
-      gnt_hold_n <= gnt_hold_n | gnt_div;
-      cfg_hold_n <= cfg_hold_n | cfg_div;
+      gnt_hold_n <= gnt_hold_n | gnt_phase;
+      cfg_hold_n <= cfg_hold_n | cfg_phase;
     end
   end
 

@@ -463,7 +463,8 @@ def board_timing(args, rows, corners):
 
     text += heading("Forwarded clocks", "~")
     text += paragraph(
-        "Each transmit bus carries its own clock, ``clk``/2 from a divider inside the chip. The rise is the delay"
+        "Each transmit bus carries its own clock, ``clk`` gated open on every second cycle, so that it runs at"
+        " ``clk``/2 and is high for one ``clk`` phase. The rise is the delay"
         " from the rising edge at the ``clk`` pin to the rising edge at the clock pin, and the duty cycle is the"
         " high time over the period. The skew is the clock-to-output range of the bus's data and frame pins"
         " against its clock pin, which is what the receiver sees before the board adds its own.")
