@@ -17,6 +17,10 @@ proc sta_pin {iterm} {
   return [get_pins [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
 }
 
+proc clock_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
 # A cell with one signal input and one output passes the clock on
 proc repeater {inst} {
   set master [$inst getMaster]
@@ -87,9 +91,9 @@ proc block_insertion {master} {
 }
 
 # Arrival of one clock pin as the tree must see it. A hard block adds its
-# own tree. A clock mux stands for the domain behind it: a divided clock is
-# read at its registers, a receive clock as it arrives in test mode, where
-# the mux passes clk.
+# own tree. A clock gate or mux stands for the domain behind it: a divided
+# clock is read at its registers, a receive clock as it arrives in test mode,
+# where the mux passes clk.
 proc sink_arrival {iterm} {
   set inst [$iterm getInst]
   set master [$inst getMaster]
@@ -97,7 +101,7 @@ proc sink_arrival {iterm} {
   if {$arrival ne "" && [$master isBlock]} {
     return [expr {$arrival + [block_insertion [$master getName]]}]
   }
-  if {$arrival eq "" || [$master isSequential]} {
+  if {$arrival eq "" || ([$master isSequential] && ![clock_gate $inst])} {
     return $arrival
   }
   set out [output_net $inst]
@@ -112,7 +116,7 @@ proc sink_arrival {iterm} {
   }
   set at_input ""
   foreach other [$inst getITerms] {
-    if {[$other getIoType] eq "INPUT" && $other ne $iterm && [$other getNet] ne "NULL"} {
+    if {[$other getIoType] eq "INPUT" && $other ne $iterm && [$other getNet] ne "NULL" && ![clock_gate $inst]} {
       set value [rise_arrival [sta_pin $other]]
       if {$value ne ""} {
         set at_input $value
@@ -145,8 +149,12 @@ proc latest {iterms} {
 }
 
 proc clock_mux {iterm} {
-  set master [[$iterm getInst] getMaster]
-  return [expr {![$master isSequential] && ![$master isBlock] && ![repeater [$iterm getInst]]}]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[clock_gate $inst]} {
+    return 1
+  }
+  return [expr {![$master isSequential] && ![$master isBlock] && ![repeater $inst]}]
 }
 
 # Branches to balance: a tap with one load or with a clock mux below it is
@@ -192,8 +200,22 @@ set elements {sg13g2_dlygate4sd3_1 0.60 sg13g2_dlygate4sd2_1 0.33 sg13g2_dlygate
 set tolerance 0.03
 set added 0
 
-# The target is the latest branch before any delay is added. A divided or
-# receive clock behind a mux does not set it.
+# Time origin: the rising edge at the die's clk pin, the pad cell's outside
+# pin. The board driver's delay up to it is taken off every figure printed.
+set origin ""
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] isPad]} {
+    set origin [rise_arrival [sta_pin $iterm]]
+  }
+}
+if {$origin eq ""} {
+  error "no arrival at the clk pad's pin"
+}
+
+# The target is the latest branch before any delay is added, whatever it
+# clocks. A branch behind a clock gate or a receive mux can only be delayed,
+# so it must be able to set the target too, or shift mode misses the skew
+# limit where a receive tree ends late.
 set target ""
 for {set round 1} {$round <= 12} {incr round} {
   sta::worst_slack_cmd max
@@ -203,7 +225,7 @@ for {set round 1} {$round <= 12} {incr round} {
     set arrival [latest $sinks]
     if {$arrival eq ""} continue
     lappend measured [list $region $load $arrival $muxed]
-    if {$round == 1 && !$muxed && ($target eq "" || $arrival > $target)} {
+    if {$round == 1 && ($target eq "" || $arrival > $target)} {
       set target $arrival
     }
   }
@@ -212,7 +234,7 @@ for {set round 1} {$round <= 12} {incr round} {
   foreach entry $measured {
     lassign $entry region load arrival muxed
     if {$round == 1} {
-      puts [format "Branch %-8s %-40s %.3f ns" $region [string map {\\ {}} [[$load getInst] getName]] $arrival]
+      puts [format "Branch %-8s %-40s %.3f ns" $region [string map {\\ {}} [[$load getInst] getName]] [expr {$arrival - $origin}]]
     }
     set deficit [expr {$target - $arrival}]
     foreach {master delay} $elements {
@@ -232,7 +254,7 @@ for {set round 1} {$round <= 12} {incr round} {
       }
     }
   }
-  puts [format "Balance round %d: target %.3f ns, %d delay cells added" $round $target $inserted]
+  puts [format "Balance round %d: target %.3f ns from the clk pin, %d delay cells added" $round [expr {$target - $origin}] $inserted]
   if {!$inserted} break
   global_connect
   estimate_parasitics -placement
@@ -243,9 +265,9 @@ foreach branch [branches $block] {
   lassign $branch region load sinks muxed
   set arrival [latest $sinks]
   if {$arrival eq ""} continue
-  puts [format "Branch %-8s %-40s %.3f ns" $region [string map {\\ {}} [[$load getInst] getName]] $arrival]
+  puts [format "Branch %-8s %-40s %.3f ns" $region [string map {\\ {}} [[$load getInst] getName]] [expr {$arrival - $origin}]]
 }
-puts "Clock balance: $added delay cells"
+puts [format "Clock balance: %d delay cells, the clk pin at %.3f ns behind the board driver" $added $origin]
 
 # Tree buffers and delay cells below a fenced tap join its fence, since the
 # tree builder leaves them in no group

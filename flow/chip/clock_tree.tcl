@@ -10,7 +10,8 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Moves a point out of every macro and placement blockage, to the nearest
+# Moves a point out of every macro, placement blockage and routing
+# obstruction (the monitor's keep-out has only the last), to the nearest
 # side, so that the legalizer finds rows close by
 proc free_point {block x y} {
   set margin [expr {10 * [$block getDefUnits]}]
@@ -22,6 +23,9 @@ proc free_point {block x y} {
   }
   foreach blockage [$block getBlockages] {
     lappend boxes [$blockage getBBox]
+  }
+  foreach obstruction [$block getObstructions] {
+    lappend boxes [$obstruction getBBox]
   }
   foreach box $boxes {
     set x0 [expr {[$box xMin] - $margin}]
@@ -108,18 +112,22 @@ set west_x [expr {([$core xMin] + [$match_box xMin]) / 2}]
 set east_x [expr {([$match_box xMax] + [$core xMax]) / 2}]
 set middle_y [expr {($north_y + $south_y) / 2}]
 
-# Forwarded-clock dividers: a generated clock on a cell's output names the
-# clock mux, whose other input comes from the divider register. Both move
-# beside the registers of their transmitter.
-set dividers [dict create]
-set divider_points {}
+# Forwarded-clock gates: a generated clock on a cell's output names the
+# clock gate of that bus. Each gate moves to the centre of its divided
+# clock's sinks, beside the transmitter's registers, and drives them through
+# a strong buffer, since a slow edge there goes straight into the divided
+# clock's insertion. The gate's phase flop stays where placement put it.
+set gates [dict create]
+set gate_points [dict create]
 set clock_nets {}
 foreach clock [all_clocks] {
   if {![$clock is_generated]} continue
   foreach pin [$clock sources] {
     if {[$pin is_top_level_port]} continue
-    set mux [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set out_net [[$mux findITerm [get_property $pin lib_pin_name]] getNet]
+    set name [get_name $clock]
+    set gate [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set gate_out [$gate findITerm [get_property $pin lib_pin_name]]
+    set out_net [$gate_out getNet]
     set xs {}
     set ys {}
     foreach iterm [$out_net getITerms] {
@@ -136,59 +144,59 @@ foreach clock [all_clocks] {
         lappend ys [lindex $found 2]
       }
     }
+    if {![llength $xs]} {
+      error "generated clock $name: no sink on [$out_net getName]"
+    }
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     lassign [free_point $block $x $y] x y
-    foreach iterm [$mux getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
-        set divider [$driver getInst]
-        set divided [$iterm getNet]
-      }
-    }
-    $divider setLocation [expr {$x - 10 * $dbu}] $y
-    $divider setPlacementStatus PLACED
-    $mux setLocation $x $y
-    $mux setPlacementStatus PLACED
-    set name [get_name $clock]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
 
-    # The divider drives its mux alone, and the mux a strong buffer, since a
-    # slow edge here goes straight into the divided clock's insertion. The
-    # register's other loads (the scan chain) move behind a buffer of their own.
-    set others [odb::dbNet_create $block clk_divider_${name}_scan]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] clk_divider_${name}_scan_buffer]
-    $buffer setLocation [expr {$x - 10 * $dbu}] [expr {$y + 4 * $dbu}]
-    $buffer setPlacementStatus PLACED
-    foreach iterm [$divided getITerms] {
-      if {[$iterm getInst] ne $mux && [$iterm getInst] ne $divider} {
-        $iterm disconnect
-        $iterm connect $others
-      }
-    }
-    [$buffer findITerm A] connect $divided
-    [$buffer findITerm X] connect $others
-    set mux_out [$mux findITerm [get_property $pin lib_pin_name]]
-    set driven [odb::dbNet_create $block clk_divider_${name}_mux]
+    set driven [odb::dbNet_create $block clk_gate_${name}_out]
     $driven setSigType CLOCK
-    set buffer [odb::dbInst_create $block $trunk_master clk_divider_${name}_root]
+    set buffer [odb::dbInst_create $block $trunk_master clk_gate_${name}_root]
     $buffer setLocation [expr {$x + 10 * $dbu}] $y
     $buffer setPlacementStatus PLACED
-    $mux_out disconnect
-    $mux_out connect $driven
+    $gate_out disconnect
+    $gate_out connect $driven
     [$buffer findITerm A] connect $driven
     [$buffer findITerm X] connect $out_net
-    dict set dividers [$mux getName] $name
-    dict set dividers [$divider getName] $name
-    lappend divider_points [list $x $y]
+    dict set gates [$gate getName] $name
+    dict set gate_points $name [list $x $y]
     lappend clock_nets [$out_net getName]
-    puts "Divider of [get_name $clock] ([$divider getName]) placed beside its transmitter at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    puts "Clock gate of $name ([$gate getName]) placed beside its transmitter at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
   }
 }
 
+# Receive clock muxes move to the centre of their capture flops, so that in
+# test mode clk reaches those flops through a short tree
+foreach iterm [$root getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {$iterm eq $pad_pin || [$master isSequential] || [$master isBlock] || [dict exists $gates [$inst getName]]} continue
+  set mux_out [$inst findITerm X]
+  if {$mux_out eq "NULL" || [$mux_out getNet] eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach load [[$mux_out getNet] getITerms] {
+    if {[$load getIoType] ne "INPUT"} continue
+    lassign [center [[$load getInst] getBBox]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  lassign [free_point $block $x $y] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  puts "Clock mux [$inst getName] placed beside its [llength $xs] loads at ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+}
+
 # Regions. Every sink of the root net goes to exactly one: the matcher,
-# each clock mux (dividers on the mux's tap), each bank with its SRAM, and
-# the rest by location west, east, north or south of the matcher.
+# each clock gate and each clock mux, each bank with its SRAM, and the rest
+# by location west, east, north or south of the matcher.
 set regions [dict create]
 foreach iterm [$root getITerms] {
   if {$iterm eq $pad_pin} continue
@@ -197,8 +205,8 @@ foreach iterm [$root getITerms] {
   lassign [center [$inst getBBox]] x y
   if {$inst eq $match} {
     set region match
-  } elseif {[dict exists $dividers $name]} {
-    set region [dict get $dividers $name]
+  } elseif {[dict exists $gates $name]} {
+    set region [dict get $gates $name]
   } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
     set region [regsub {^u_} [lindex [split [string map {\\ {}} $name] /] end-1] {}]
   } elseif {[regexp {g_bank\W+(\d+)\W} $name -> bank]} {
@@ -218,8 +226,12 @@ foreach iterm [$root getITerms] {
 # Trunk: a root buffer beside the pad, to the west end of the north band,
 # along that band and down the east logic to the matcher's middle, and from
 # the north band's west end down the west band and along the south band
+# The root stands on the core edge nearest the pad
 lassign [center [$pad_pin getBBox]] pad_x pad_y
-set nodes [list [clock_buffer $block $trunk_master clk_trunk_root [expr {[$core xMin] + 10 * $dbu}] $pad_y $root]]
+set root_margin [expr {10 * $dbu}]
+set root_x [expr {max([$core xMin] + $root_margin, min([$core xMax] - $root_margin, $pad_x))}]
+set root_y [expr {max([$core yMin] + $root_margin, min([$core yMax] - $root_margin, $pad_y))}]
+set nodes [list [clock_buffer $block $trunk_master clk_trunk_root $root_x $root_y $root]]
 lassign [lindex $nodes 0] -> root_x root_y root_net
 set north_mouth [trunk_leg $block $trunk_master clk_trunk_west $root_x $root_y $west_x $north_y $root_net $max_segment]
 set north_band [trunk_leg $block $trunk_master clk_trunk_north $west_x $north_y $east_x $north_y [lindex $north_mouth end 3] $max_segment]
@@ -228,22 +240,29 @@ set south_mouth [trunk_leg $block $trunk_master clk_trunk_spine $west_x $north_y
 set south_band [trunk_leg $block $trunk_master clk_trunk_south $west_x $south_y $east_x $south_y [lindex $south_mouth end 3] $max_segment]
 lappend nodes {*}$north_mouth {*}$north_band {*}$east_band {*}$south_mouth {*}$south_band
 
-# Express line to the dividers, through the shorter band and down the east
-# logic, with no other load on it. The divided clocks come a register and a
-# mux later than clk, and their registers must still meet the insertion limit.
+# Express line to the clock gates, through the band nearer them and along
+# the east logic to the farthest gate, with no other load on it. The divided
+# clocks' registers come a gate and a tree later than clk's.
 set express {}
-if {[llength $divider_points]} {
-  set divider_y 0
-  foreach point $divider_points {
-    set divider_y [expr {$divider_y + [lindex $point 1] / [llength $divider_points]}]
+if {[dict size $gate_points]} {
+  set gate_y 0
+  dict for {name point} $gate_points {
+    set gate_y [expr {$gate_y + [lindex $point 1] / [dict size $gate_points]}]
   }
   set band_y $north_y
-  if {abs($root_y - $south_y) + abs($south_y - $divider_y) < abs($root_y - $north_y) + abs($north_y - $divider_y)} {
+  if {abs($root_y - $south_y) + abs($south_y - $gate_y) < abs($root_y - $north_y) + abs($north_y - $gate_y)} {
     set band_y $south_y
+  }
+  set end_y $band_y
+  dict for {name point} $gate_points {
+    if {abs([lindex $point 1] - $band_y) > abs($end_y - $band_y)} {
+      set end_y [lindex $point 1]
+    }
   }
   set input $root_net
   set from [list $root_x $root_y]
-  foreach to [list [list $west_x $band_y] [list $east_x $band_y] [list $east_x $divider_y]] {
+  foreach to [list [list $west_x $band_y] [list $east_x $band_y] [list $east_x $end_y]] {
+    if {$to eq $from} continue
     set leg [trunk_leg $block $trunk_master clk_express_[llength $express] {*}$from {*}$to $input $max_segment]
     lappend express {*}$leg
     set input [lindex $leg end 3]
@@ -290,17 +309,19 @@ dict for {region iterms} $regions {
   set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   lassign [free_point $block $x $y] x y
 
+  # A gate's tap takes the express buffer nearest to it
   set best ""
   set feeds $nodes
-  if {[dict exists $dividers [[[lindex $iterms 0] getInst] getName]] && [llength $express]} {
-    set feeds [lrange $express end end]
+  set gated [dict exists $gates [[[lindex $iterms 0] getInst] getName]]
+  if {$gated && [llength $express]} {
+    set feeds $express
   }
   foreach node $feeds {
     lassign $node name node_x node_y
     if {[dict get $loads $name] >= $fanout} continue
     set spur [expr {abs($node_x - $x) + abs($node_y - $y)}]
     set far [expr {$spur > $max_segment}]
-    set cost [expr {$far ? $spur : [dict get $reach $name]}]
+    set cost [expr {($far || $gated) ? $spur : [dict get $reach $name]}]
     if {$best eq "" || $far < $best_far || ($far == $best_far && $cost < $best_cost)} {
       set best_far $far
       set best $node
@@ -329,13 +350,11 @@ dict for {region iterms} $regions {
     $iterm disconnect
     $iterm connect $tap_net
     set master [[$iterm getInst] getMaster]
-    if {![$master isSequential] && ![$master isBlock] && ![dict exists $dividers [[$iterm getInst] getName]]} {
+    if {![$master isSequential] && ![$master isBlock] && ![dict exists $gates [[$iterm getInst] getName]]} {
       lappend clock_nets [[[[$iterm getInst] findITerm X] getNet] getName]
     }
   }
-  # A divider's tap drives its register and its mux directly, so that it
-  # stays early
-  if {[llength $iterms] > 1 && ![dict exists $dividers [[[lindex $iterms 0] getInst] getName]]} {
+  if {[llength $iterms] > 1} {
     lappend clock_nets [$tap_net getName]
   }
   puts [format "Region %-8s %4d sinks, tap at (%.1f, %.1f) on %s, %.0f um from the root" $region [llength $iterms] \
@@ -349,4 +368,4 @@ global_connect
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -balance_levels \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [join [lsort -unique $clock_nets] " "]]
-puts "Clock trunk: [llength $nodes] buffers and [llength $express] to the dividers, [dict size $regions] taps, trees on [llength [lsort -unique $clock_nets]] nets"
+puts "Clock trunk: [llength $nodes] buffers and [llength $express] to the clock gates, [dict size $regions] taps, trees on [llength [lsort -unique $clock_nets]] nets"
