@@ -1,4 +1,4 @@
-# Clock arrival at every register and SRAM clock pin, one corner, func mode
+# Clock arrival at every register and SRAM clock pin, one mode at one corner
 source [file join [file dirname [info script]] timing_session.tcl]
 
 set out [require TIMING_OUT]
@@ -107,6 +107,35 @@ if {$earliest ne ""} {
   puts $pad "$root\t$first\t[format %.4f [expr {$earliest * 1e9}]]"
 }
 close $pad
+
+# Matcher's clock pin, as the first cell inside the block sees it, so that
+# the judge can take the block's own insertion from flat timing
+set block_path ""
+if {[info exists ::env(TIMING_BLOCK_PATH)]} {
+  set block_path $::env(TIMING_BLOCK_PATH)
+}
+set block_table [open $out/block.tsv w]
+puts $block_table "block\tpin\tlatency_ns"
+if {$block_path ne ""} {
+  set block_net [get_nets -quiet $block_path/clk]
+  if {![llength $block_net]} {
+    error "no clock net $block_path/clk"
+  }
+  set earliest ""
+  foreach pin [get_pins -quiet -of_objects $block_net -filter "direction == input"] {
+    if {[get_property [get_cells -of_objects $pin] is_hierarchical]} continue
+    set latencies [rise_latencies $pin]
+    if {[dict exists $latencies $root] && ($earliest eq "" || [dict get $latencies $root] < $earliest)} {
+      set earliest [dict get $latencies $root]
+      set first [get_full_name $pin]
+    }
+  }
+  if {$earliest eq ""} {
+    error "no clock arrival inside $block_path"
+  }
+  puts $block_table "$block_path\t$first\t[format %.4f [expr {$earliest * 1e9}]]"
+}
+close $block_table
 
 # Forwarded clock pins, for the record
 set ports [open $out/ports.tsv w]

@@ -113,17 +113,24 @@ timing-flat:
 	  --corners $(TIMING_CORNERS) --block "$(TIMING_MATCH_INSTANCE)" \
 	  $(if $(filter 1,$(TIMING_COMPARE_VIEWS)),--views $(TIMING_OUT)/views)
 
-# Insertion and skew in the functional mode, where every clock is its own
+# Insertion and skew from the clk pin in every mode. The matcher's insertion
+# in flat timing is held to the figure that the tree was balanced on.
+TIMING_MATCH_INSERTION_NS ?= $(shell sed -n 's/^export KATUN_MATCH_INSERTION_NS *= *//p' flow/chip/config.mk)
+TIMING_MATCH_INSERTION_TOLERANCE_NS ?= 0.02
+TIMING_MATCH_INSERTION_CORNER ?= slow_1p08V_125C
+
 timing-clock:
 	@rm -rf $(TIMING_OUT)/clock
-	@$(foreach corner,$(TIMING_CORNERS), \
-	  mkdir -p $(TIMING_OUT)/clock/$(corner); \
-	  echo "clock insertion: $(corner)"; \
-	  $(call timing_session,func,$(corner),$(TIMING_OUT)/clock/$(corner)) \
-	    $(STA) -exit scripts/clock_insertion.tcl > $(TIMING_OUT)/clock/$(corner)/sta.log 2>&1 \
-	    || tail -3 $(TIMING_OUT)/clock/$(corner)/sta.log;)
-	$(PYTHON) scripts/timing_check.py clock --dir $(TIMING_OUT)/clock --corners $(TIMING_CORNERS) \
-	  --block "$(TIMING_MATCH_INSTANCE)" --max-insertion $(CLOCK_INSERTION_MAX_NS) --max-skew $(CLOCK_SKEW_MAX_NS)
+	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
+	  mkdir -p $(TIMING_OUT)/clock/$(mode)/$(corner); \
+	  echo "clock insertion: $(mode) $(corner)"; \
+	  $(call timing_session,$(mode),$(corner),$(TIMING_OUT)/clock/$(mode)/$(corner)) \
+	    $(STA) -exit scripts/clock_insertion.tcl > $(TIMING_OUT)/clock/$(mode)/$(corner)/sta.log 2>&1 \
+	    || tail -3 $(TIMING_OUT)/clock/$(mode)/$(corner)/sta.log;))
+	$(PYTHON) scripts/timing_check.py clock --dir $(TIMING_OUT)/clock --modes $(TIMING_MODES) --corners $(TIMING_CORNERS) \
+	  --block "$(TIMING_MATCH_INSTANCE)" --max-insertion $(CLOCK_INSERTION_MAX_NS) --max-skew $(CLOCK_SKEW_MAX_NS) \
+	  $(if $(TIMING_MATCH_INSTANCE),--block-insertion "$(TIMING_MATCH_INSERTION_NS)" \
+	    --block-corner $(TIMING_MATCH_INSERTION_CORNER) --block-tolerance $(TIMING_MATCH_INSERTION_TOLERANCE_NS))
 
 timing-hold:
 	@rm -rf $(TIMING_OUT)/hold; mkdir -p $(TIMING_OUT)/hold

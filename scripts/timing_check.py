@@ -101,91 +101,115 @@ def check_clock(args):
     failures = []
     summary = []
     pad = args.root
-    for corner in args.corners:
-        folder = Path(args.dir) / corner
-        session = read_facts(folder / "session.tsv")
-        clocks = {row["clock"]: row for row in read_table(folder / "clocks.tsv")}
-        if pad not in clocks:
-            raise Missing(f"{folder / 'clocks.tsv'} has no clock {pad}")
+    block_figures = []
+    for mode in args.modes:
+        for corner in args.corners:
+            folder = Path(args.dir) / mode / corner
+            session = read_facts(folder / "session.tsv")
+            clocks = {row["clock"]: row for row in read_table(folder / "clocks.tsv")}
+            if pad not in clocks:
+                raise Missing(f"{folder / 'clocks.tsv'} has no clock {pad}")
 
-        # Clocks from the pad: the root and every clock generated from it
-        counted = {pad}
-        grown = True
-        while grown:
-            grown = False
-            for name, row in clocks.items():
-                if name not in counted and row["master"] in counted:
-                    counted.add(name)
-                    grown = True
+            # Clocks from the pad: the root and every clock generated from it
+            counted = {pad}
+            grown = True
+            while grown:
+                grown = False
+                for name, row in clocks.items():
+                    if name not in counted and row["master"] in counted:
+                        counted.add(name)
+                        grown = True
 
-        # Each clock is judged on its own sinks, since a divided clock's
-        # registers meet clk only across a timed handoff
-        rows = read_table(folder / "sinks.tsv")
-        root = read_table(folder / "root.tsv")[0]
-        offset = float(root["latency_ns"])
-        groups = {}
-        kinds = {}
-        unclocked = []
-        other = 0
-        for row in rows:
-            if row["clock"] == "-":
-                unclocked.append(row["pin"])
-            elif row["clock"] in counted:
-                latency = float(row["latency_ns"]) - offset
-                groups.setdefault(row["clock"], []).append((latency, row["pin"]))
-                if row["cell"].startswith("RM_IHPSG13"):
-                    kind = "SRAM clock pins"
-                elif args.block and row["pin"].startswith(args.block + "/"):
-                    kind = "matcher registers"
+            # Every sink reached from the pad is held to one window, the
+            # divided clocks' registers too. Each clock is listed as well.
+            rows = read_table(folder / "sinks.tsv")
+            root = read_table(folder / "root.tsv")[0]
+            offset = float(root["latency_ns"])
+            groups = {}
+            kinds = {}
+            unclocked = []
+            other = 0
+            for row in rows:
+                if row["clock"] == "-":
+                    unclocked.append(row["pin"])
+                elif row["clock"] in counted:
+                    latency = float(row["latency_ns"]) - offset
+                    groups.setdefault(row["clock"], []).append((latency, row["pin"]))
+                    if row["cell"].startswith("RM_IHPSG13"):
+                        kind = "SRAM clock pins"
+                    elif args.block and row["pin"].startswith(args.block + "/"):
+                        kind = "matcher registers"
+                    else:
+                        kind = "top registers"
+                    kinds.setdefault((row["clock"], kind), []).append(latency)
                 else:
-                    kind = "top registers"
-                kinds.setdefault((row["clock"], kind), []).append(latency)
-            else:
-                other += 1
-        if unclocked:
-            failures.append(f"{corner}: {len(unclocked)} sinks without a clock, "
-                            f"first {unclocked[0]}")
-        if pad not in groups:
-            raise Missing(f"{folder / 'sinks.tsv'} has no sink of {pad}")
-        if args.block:
-            inside = [pin for _, pin in groups[pad] if pin.startswith(args.block + "/")]
-            if not inside:
-                failures.append(f"{corner}: no sink inside {args.block}")
+                    other += 1
+            if unclocked:
+                failures.append(f"{mode} {corner}: {len(unclocked)} sinks without a clock, "
+                                f"first {unclocked[0]}")
+            if pad not in groups:
+                raise Missing(f"{folder / 'sinks.tsv'} has no sink of {pad}")
+            if args.block:
+                inside = [pin for _, pin in groups[pad] if pin.startswith(args.block + "/")]
+                if not inside:
+                    failures.append(f"{mode} {corner}: no sink inside {args.block}")
 
-        print(f"{corner}: {sum(len(g) for g in groups.values())} sinks from the {pad} pad, "
-              f"{other} on other clocks not counted, board driver {offset:.3f} ns to "
-              f"{root['pin']} taken off, "
-              f"{session.get('seconds', '-')} s")
-        for clock in sorted(groups, key=lambda name: (name != pad, name)):
-            sinks = sorted(groups[clock])
-            latest, earliest = sinks[-1], sinks[0]
+            print(f"{mode} {corner}: {sum(len(g) for g in groups.values())} sinks from the {pad} pin, "
+                  f"{other} on other clocks not counted, board driver {offset:.3f} ns to "
+                  f"{root['pin']} taken off, {session.get('seconds', '-')} s")
+            for clock in sorted(groups, key=lambda name: (name != pad, name)):
+                sinks = sorted(groups[clock])
+                print(f"  {clock:8} {len(sinks):6d} sinks  max {sinks[-1][0]:.3f}  min {sinks[0][0]:.3f}  "
+                      f"skew {sinks[-1][0] - sinks[0][0]:.3f} ns")
+                for (group, kind), latencies in sorted(kinds.items()):
+                    if group == clock:
+                        print(f"    {kind:18} {len(latencies):6d}  max {max(latencies):.3f}  "
+                              f"min {min(latencies):.3f}")
+            every = sorted(sink for sinks in groups.values() for sink in sinks)
+            latest, earliest = every[-1], every[0]
             skew = latest[0] - earliest[0]
-            print(f"  {clock:8} {len(sinks):6d} sinks  max {latest[0]:.3f}  min {earliest[0]:.3f}  "
+            print(f"  all      {len(every):6d} sinks  max {latest[0]:.3f}  min {earliest[0]:.3f}  "
                   f"skew {skew:.3f} ns")
-            for (group, kind), latencies in sorted(kinds.items()):
-                if group == clock:
-                    print(f"    {kind:18} {len(latencies):6d}  max {max(latencies):.3f}  "
-                          f"min {min(latencies):.3f}")
-            for latency, pin in reversed(sinks[-args.worst:]):
+            for latency, pin in reversed(every[-args.worst:]):
                 print(f"    late  {latency:.3f}  {pin}")
-            for latency, pin in sinks[:args.worst]:
+            for latency, pin in every[:args.worst]:
                 print(f"    early {latency:.3f}  {pin}")
             if latest[0] > args.max_insertion:
-                over = sum(1 for latency, _ in sinks if latency > args.max_insertion)
-                failures.append(f"{corner} {clock}: insertion {latest[0]:.3f} ns over "
+                over = sum(1 for latency, _ in every if latency > args.max_insertion)
+                failures.append(f"{mode} {corner}: insertion {latest[0]:.3f} ns over "
                                 f"{args.max_insertion} ns at {over} sinks, worst {latest[1]}")
             if skew > args.max_skew:
-                failures.append(f"{corner} {clock}: skew {skew:.3f} ns over {args.max_skew} ns "
+                failures.append(f"{mode} {corner}: skew {skew:.3f} ns over {args.max_skew} ns "
                                 f"({latest[1]} against {earliest[1]})")
-            if clock == pad:
-                summary.append(f"{corner} {latest[0]:.3f}/{skew:.3f}")
-        ports = folder / "ports.tsv"
-        if ports.is_file():
-            with ports.open() as handle:
-                for row in csv.DictReader(handle, delimiter="\t"):
-                    latency = float(row["latency_ns"]) - offset
-                    print(f"  port {row['port']} ({row['clock']}) {latency:.3f} ns, not a sink")
-    figures = f"{pad} insertion/skew in ns: " + ", ".join(summary)
+            summary.append(f"{mode} {corner} {latest[0]:.3f}/{skew:.3f}")
+
+            # The matcher's own insertion, from its first cell to its latest
+            # register, against the figure that the tree was balanced on
+            if args.block:
+                entry = read_table(folder / "block.tsv")[0]
+                pin_arrival = float(entry["latency_ns"]) - offset
+                inside = [latency for latency, pin in groups[pad] if pin.startswith(args.block + "/")]
+                insertion = max(inside) - pin_arrival
+                print(f"  {args.block}: pin {pin_arrival:.3f}, registers {min(inside):.3f} to "
+                      f"{max(inside):.3f}, insertion {insertion:.3f} ns")
+                if mode == args.modes[0] and corner == args.block_corner:
+                    block_figures.append(insertion)
+                    if args.block_insertion is None:
+                        failures.append(f"{mode} {corner}: no configured insertion of {args.block}")
+                    elif abs(insertion - args.block_insertion) > args.block_tolerance:
+                        failures.append(f"{mode} {corner}: {args.block} insertion {insertion:.3f} ns in "
+                                        f"flat timing, the tree was balanced on {args.block_insertion:.3f} ns "
+                                        f"(tolerance {args.block_tolerance:.3f})")
+
+            ports = folder / "ports.tsv"
+            if ports.is_file():
+                with ports.open() as handle:
+                    for row in csv.DictReader(handle, delimiter="\t"):
+                        latency = float(row["latency_ns"]) - offset
+                        print(f"  port {row['port']} ({row['clock']}) {latency:.3f} ns, not a sink")
+    if args.block and args.block_corner in args.corners and not block_figures:
+        failures.append(f"no flat insertion of {args.block} at {args.block_corner}")
+    figures = f"insertion/skew in ns from the {pad} pin: " + ", ".join(summary)
     return verdict("clock insertion", failures, figures)
 
 
@@ -287,12 +311,16 @@ def main():
 
     clock = commands.add_parser("clock")
     clock.add_argument("--dir", required=True)
+    clock.add_argument("--modes", nargs="+", required=True)
     clock.add_argument("--corners", nargs="+", required=True)
     clock.add_argument("--root", default="clk")
     clock.add_argument("--block", default="")
     clock.add_argument("--max-insertion", type=float, required=True)
     clock.add_argument("--max-skew", type=float, required=True)
     clock.add_argument("--worst", type=int, default=3)
+    clock.add_argument("--block-insertion", type=lambda text: float(text) if text else None, default=None)
+    clock.add_argument("--block-corner", default="slow_1p08V_125C")
+    clock.add_argument("--block-tolerance", type=float, default=0.02)
 
     hold = commands.add_parser("hold")
     hold.add_argument("--dir", required=True)

@@ -48,7 +48,7 @@ lef = "build/orfs/match/results/ihp-sg13g2/match/base/katun_match.lef"
 gds = "build/orfs/match/results/ihp-sg13g2/match/base/6_final.gds"
 lib = { slow = "build/orfs/match/results/ihp-sg13g2/match/base/katun_match_slow.lib", typical = "build/orfs/match/results/ihp-sg13g2/match/base/katun_match_typ.lib", fast = "build/orfs/match/results/ihp-sg13g2/match/base/katun_match_fast.lib" }
 
-# Clock dividers of the two forwarded buses, clk/2 inside the chip
+# Gated clocks of the two forwarded buses, clk/2 inside the chip
 [[timing.clock]]
 name = "gnt_div"
 modes = ["func"]
