@@ -153,6 +153,24 @@ foreach clock [all_clocks] {
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
 
+    # The enable cell and the phase flop that drives it go with the gate, or
+    # the enable crosses the core on a small cell and eats the gate's setup.
+    set enable [[[$gate findITerm GATE] getNet] getFirstOutput]
+    if {$enable ne "NULL" && ![[[$enable getInst] getMaster] isSequential]} {
+      set enable_cell [$enable getInst]
+      $enable_cell setLocation [expr {$x - 10 * $dbu}] $y
+      $enable_cell setPlacementStatus PLACED
+      foreach input [$enable_cell getITerms] {
+        if {![$input isInputSignal] || [$input getNet] eq "NULL"} continue
+        set source [[$input getNet] getFirstOutput]
+        if {$source ne "NULL" && [[[$source getInst] getMaster] isSequential]} {
+          [$source getInst] setLocation [expr {$x - 20 * $dbu}] $y
+          [$source getInst] setPlacementStatus PLACED
+          puts "Phase flop [[$source getInst] getName] moved beside its gate"
+        }
+      }
+    }
+
     set driven [odb::dbNet_create $block clk_gate_${name}_out]
     $driven setSigType CLOCK
     set buffer [odb::dbInst_create $block $trunk_master clk_gate_${name}_root]
@@ -326,6 +344,7 @@ dict for {region iterms} $regions {
       set best_far $far
       set best $node
       set best_cost $cost
+      set best_spur $spur
       set best_distance [expr {[dict get $reach $name] + $spur}]
     }
   }
@@ -357,8 +376,9 @@ dict for {region iterms} $regions {
   if {[llength $iterms] > 1} {
     lappend clock_nets [$tap_net getName]
   }
-  puts [format "Region %-8s %4d sinks, tap at (%.1f, %.1f) on %s, %.0f um from the root" $region [llength $iterms] \
-    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [lindex $best 0] [expr {$best_distance / double($dbu)}]]
+  puts [format "Region %-8s %4d sinks, tap at (%.1f, %.1f) on %s, spur %.0f um, %.0f um from the root" $region [llength $iterms] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [lindex $best 0] [expr {$best_spur / double($dbu)}] \
+    [expr {$best_distance / double($dbu)}]]
 }
 global_connect
 

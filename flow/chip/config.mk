@@ -65,10 +65,10 @@ export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 export PRE_CTS_TCL = flow/chip/clock_tree.tcl
 # The taps are balanced on the matcher's insertion from its clock pin to its
 # latest register at the slow corner as flat timing reads it at the chip. For
-# M12 its timing view gave 1.80 ns and flat timing 2.29 ns (run T4). M13's
-# flatter tree reads 1.41 ns alone with an ideal edge at its pin, and the
-# chip's edge at the pin adds about 0.49 ns as it did on M12.
-export KATUN_MATCH_INSERTION_NS = 1.90
+# M12 its timing view gave 1.80 ns and flat timing 2.29 ns (run T4). M13 reads
+# 1.927 ns in flat timing with its placement estimates (runs T6 and T7), and
+# make timing-clock fails when the two differ by more than 20 ps.
+export KATUN_MATCH_INSERTION_NS = 1.93
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1

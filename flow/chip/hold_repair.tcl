@@ -1,7 +1,7 @@
 # Hold repair in one mode at one corner, between the clock tree and routing.
 # Each mode and corner gets a session of its own, because with several
 # corners loaded the divided clocks take the slow corner's latency up to their
-# dividers at the fast one too.
+# source at the fast one too.
 
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner $::env(HOLD_CORNER)

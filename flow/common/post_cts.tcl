@@ -15,7 +15,7 @@ if {[[ord::get_db_block] getName] eq "katun_chip"} {
 }
 
 # At the chip, both corners in one session give the divided clocks the slow
-# latency up to their dividers at the fast corner too, so hold is repaired
+# latency up to their source at the fast corner too, so hold is repaired
 # in sessions of one mode and corner each (flow/chip/hold_repair.tcl).
 if {[info exists ::env(KATUN_HOLD_SESSION)]} {
   repair_timing_helper -setup
