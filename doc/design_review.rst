@@ -196,6 +196,114 @@ Each has its directed test, assertion or timing check below.
      - voter unit bench (three directed cases on marked entries); bench runs
        reset_pin and peers; card test R3 with several classes
 
+Review of the clock structure
+-----------------------------
+
+The placed clock structure (trunk, taps, the express line to the forwarded
+clocks and the balance after the tree) was reviewed against the placement
+estimates of runs T4 and T5. Figures are at the slow corner unless named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - CT0
+     - The forwarded-clock dividers were registers on ``clk``, and their
+       registers sat 1.565 ns (``gnt``) ahead of the registers they clock.
+       With the latest ``clk`` sink at 3.184 ns, a divider's clock pin must
+       arrive after 2.584 ns for the skew limit and before 1.935 ns for the
+       insertion limit, so no tree can meet both.
+     - serious
+     - Each divider is a clock gate (``clk_gate``) opened on alternate
+       cycles by a phase flop. The gate is a node of the tree on the early
+       express line, and the phase flop an ordinary sink. The gated clock is
+       a generated clock with edges 1, 2 and 5 of ``clk``.
+     - ``make timing-clock``, both modes, three corners: skew 1.635 ns in
+       T6, 0.471 ns in T7 at the slow corner (placement estimates)
+   * - CT1
+     - ``clk`` and divided registers together spanned 0.678 ns even without
+       the divider registers, and each clock was judged only against itself.
+     - serious
+     - ``timing-clock`` holds every sink reached from the ``clk`` pin, the
+       divided registers included, to one window. The gate's branch is
+       balanced on its registers like any other branch.
+     - ``make timing-clock``: divided registers 3.093 to 3.242 ns among
+       sinks of 2.805 to 3.276 ns (run T7)
+   * - CT2
+     - The balance counted from the board's driver and the plan from the
+       pad, 0.30 ns apart, so the 3.44 ns target read as 3.14 ns in the plan.
+     - serious
+     - The origin is the die's ``clk`` pin, stated once in the plan. The
+       balance script and ``timing-clock`` take the arrival at that pin off
+       every figure.
+     - balance log and ``timing-clock`` of run T7; on C11's routed database
+       sign-off's clock figures lie 7 to 29 ps from ``timing-clock``'s
+       (runs/chip_clock_t6.rst)
+   * - CT3
+     - Shift mode was not measured. The receive capture flops are ``clk``
+       sinks in shift, and the ``pb_clk`` branch ended 0.11 ns late, for a
+       span of 0.612 ns.
+     - serious
+     - ``timing-clock`` measures shift at every corner. Branches behind a
+       receive mux or a clock gate can set the balance target, and each
+       receive mux is placed beside its capture flops.
+     - ``make timing-clock``, shift: skew 1.777 ns in T6, 0.471 ns in T7
+       at the slow corner
+   * - CT4
+     - The skew margin was 54 to 99 ps on placement estimates, balanced at
+       one corner, against a matcher spread of 0.464 ns.
+     - serious
+     - None yet. The margin must be measured again on the routed chip at
+       every corner and in both modes, and the matcher's share of the limit
+       set in its own sign-off configuration.
+     - open; routed chip
+   * - CT5
+     - The matcher's insertion was a hand-set constant, and a matcher whose
+       tree moved by more than the margin would break the chip's skew
+       without any check failing.
+     - serious
+     - ``timing-clock`` fails when the matcher's insertion in flat timing
+       differs from ``KATUN_MATCH_INSERTION_NS`` by more than 20 ps at the
+       slow corner.
+     - ``make timing-clock``: 1.927 ns against 1.90 failed on T6, 1.93
+       configured since (run T7)
+   * - CT6
+     - SRAM clock pins lost their lead on the registers, so SRAM input hold
+       (up to 1.0 ns slow, 0.4 ns fast) is met only with delay cells.
+     - minor
+     - None. The hold-buffer limit of 8% holds by the estimate of 1.3 to
+       2.5% of cell area.
+     - ``make timing-hold`` on the next routed chip
+   * - CT7
+     - Trunk, express and gate cells belong to no group, so the legalizer
+       would move them out of a fenced region.
+     - minor
+     - None needed while the flow removes the regions after global
+       placement, before the tree.
+     - flow/chip/regions.tcl
+   * - CT8
+     - The divider loop reused its register when a match failed, both
+       dividers hung on the last express buffer (a 560 um spur), the
+       keep-out was not avoided by the placement helper, and the root
+       assumed a west pad.
+     - minor
+     - The gate loop has no carried state, each gate's tap takes the
+       nearest express buffer, routing obstructions count as blockages, and
+       the root stands on the core edge nearest the ``clk`` pad.
+     - tree log of run T7: spurs of 16 and 182 um to the two gates
+   * - CT9
+     - The slew count covered only register clock pins at the typical
+       corner.
+     - minor
+     - None in this change. ``make timing-slew`` runs where an SDC limits
+       clock-path slew, and none does yet.
+     - open
+
 Weaknesses found since
 ----------------------
 
@@ -293,6 +401,15 @@ These are open and listed here until a test or a fix covers them.
   bank word with an error, so the correction of the other 24 count bits and
   of the check bits cannot be tested from the pins. A syndrome-compare mutant
   of count bit 11 survives for that reason (run U3).
+* The balance brings every branch to the latest one at the slow corner with
+  delay cells, and the SRAM branches need the most (bank 2's from 1.024 to
+  3.121 ns in run T7). Delay cells track the buffers poorly across corners,
+  so the skew at the fast corner after routing may differ from the 0.310 ns
+  of T7 more than the buffers alone would suggest.
+* With the forwarded clocks' gates the chip's timing-driven global placement
+  stopped on the voter's ``op_valid`` net (RSZ-2008, wire step options
+  empty), and run T7 was placed without timing-driven mode. ``make
+  chip-place`` is likely to stop the same way until this is diagnosed.
 * The test-mode branch of the peer receivers' ``clk``-side reset (and the
   lost resets of registers that are reloaded within a cycle of any reset)
   cannot be told apart at the pins of the RTL. Only a scan test on the

@@ -42,8 +42,9 @@ pin                 side  dir    clock      function
 Both forwarded buses are source-synchronous. Data and frame change after the
 rising edge of their clock, and the receiver captures them on the next rising
 edge. Each forwarded clock is ``clk`` passed by a clock gate on every second
-cycle, so it has a period of 14.5454 ns and is high for one ``clk`` high phase
-(3.6364 ns before the pad and the board), a duty of 25%. Only its rising edge
+cycle, so it has a period of 14.5454 ns and is high for one ``clk`` high phase,
+3.6364 ns at the gate (a duty of 25%). With the 8 pF load it is high for
+3.55 ns at the pin at the fast corner and 4.14 ns at the slow (run T7). Only its rising edge
 carries timing, and the receivers (the peers' ``pa_clk`` and ``pb_clk``, and
 the crossbar slices) must not use the falling edge. The pin is low while
 ``rst_n`` holds the chip in reset, and in test mode it carries ``clk`` itself.

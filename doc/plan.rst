@@ -204,7 +204,7 @@ SPI slave and registers   ``spi_regs``      chip    SPI shift logic at ``spi_sck
                                                     counters at ``clk``, alarm
 memory BIST               ``mbist``         chip    march test of all eight SRAMs
 clocks and resets         ``clk_rst``       chip    test clock muxes, reset synchronizers,
-                                                    forwarded-clock dividers
+                                                    forwarded-clock gates
 ========================= ================= ======= ==============================================
 
 Clock gates, clock muxes, synchronizers and the SRAM stand behind the wrappers
@@ -339,9 +339,9 @@ clock insertion, clock-to-output and the 8 pF pad             1      63
 
 That leaves one cycle, so no step may grow. A third cycle per iteration, or a
 second cycle in the handoff to either forwarded clock, would break the limit.
-The handoff to a divided clock costs a cycle at one divider phase, because a
-word is handed over only on a ``clk`` edge at which the divided clock does not
-rise. The vote is taken at P+54. A peer frame counts only if its handoff into
+The handoff to a divided clock costs a cycle at one of its two phases, because
+a word is handed over only on a ``clk`` edge at which the divided clock does
+not rise. The vote is taken at P+54. A peer frame counts only if its handoff into
 ``clk`` completed in cycles P+42 to P+53, a window of 12 cycles, so a late
 frame is dropped and can never be taken for the next slot.
 
@@ -378,27 +378,43 @@ clock                   source                       period                     
 ``req_clk``, ``pa_clk``, ``pb_clk`` and ``spi_sck`` are asynchronous to
 ``clk``. Source-synchronous inputs are captured by flops beside their pads on
 short local trees, so that the 0.8 ns and 1.0 ns minimum input delays cover
-hold. Each transmit bus has a divider on ``clk`` whose output, after the test
-clock mux and a buffer, clocks that bus's data and frame registers and drives
-its clock pad. The port is therefore timed on the divided clock, with a full
-14.5 ns from a rising edge to the receiver's next rising edge. The transmit
-units take their words from ``clk`` registers, which is a synchronous handoff
-from a clock to its own divided clock. A half-period scheme cannot meet the
-7.3 ns configuration output delay.
+hold. Each transmit bus has a clock gate (``clk_gate``) on ``clk`` and a phase
+flop that toggles on every ``clk`` edge after the chip reset. The gate is
+enabled while the phase flop is low, so it passes every second rising edge of
+``clk``, and its output, after one buffer, clocks that bus's data and frame
+registers and drives its clock pad. The gated clock has a period of 14.5454
+ns and is high for 3.6364 ns, and only its rising edges are used. The port is
+therefore timed on the divided clock, with a full 14.5 ns from a rising edge
+to the receiver's next rising edge. The transmit units take their words from
+``clk`` registers, which is a synchronous handoff from a clock to its own
+divided clock. A half-period scheme cannot meet the 7.3 ns configuration
+output delay.
+
+We gate ``clk`` rather than divide it in a register, because the tree must
+reach the gate's clock pin about 1.4 ns ahead of the registers behind it. A
+divider register there is itself a ``clk`` sink, and at the slow corner no
+arrival of it meets both the 3.5 ns insertion limit for its own registers and
+the 0.6 ns skew limit against the other ``clk`` sinks (the window was empty
+by 0.65 ns in run T5). A clock gate is a node of the tree, not a sink, and
+the phase flop is an ordinary sink timed with the rest. In run T7 the gate's enable had
+3.22 ns of setup slack and 1.26 ns of hold slack at the slow corner, and
+5.38 ns and 0.58 ns at the fast corner.
 
 ``rst_n`` asserts asynchronously and releases through a two-flop synchronizer
 in each domain. The resets of each domain, their reach and their minimum
-lengths are given in the interface specification. In test mode every domain
-clock, the two divided clocks included, is muxed to ``clk``, and the
-synchronized resets follow ``rst_n``.
+lengths are given in the interface specification. In test mode every receive
+clock is muxed to ``clk``, the gates of the two divided clocks are held open
+by their test enable, and the synchronized resets follow ``rst_n``.
 
-The divided clocks stop while ``rst_n`` holds their dividers, so each
-transmitter has a reset of its own. It asserts with the scheduler core's
-reset and is released on the first ``clk`` edge after the core's release at
-which the divided clock falls, once that clock has risen. The bus-side flops
-thus see one clock edge in reset, and the release has a full ``clk`` cycle
-ahead of the next rising edge. The divider phase and the frame timing are
-those of the slot timing above.
+The divided clocks stop while ``rst_n`` holds the phase flops, since the
+gate's enable also requires the chip reset to be released. Each transmitter
+therefore has a reset of its own. It asserts with the scheduler core's reset
+and is released on the first ``clk`` edge after the core's release at which
+the divided clock does not rise, once that clock has risen. A high phase flop
+marks a ``clk`` edge that the gate has just passed. The bus-side flops thus
+see one clock edge in reset, and the release has a full ``clk`` cycle ahead
+of the next rising edge. The phase after reset and the frame timing are those
+of the slot timing above.
 
 The modes are ``func`` and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
 ``clk`` at 20 MHz). There are six scan chains, scan in on ``pa_data[5:0]`` and
@@ -594,18 +610,25 @@ tap on it, and the tree builder then grows one leaf tree from each tap. The
 script is flow/chip/clock_tree.tcl (the flow's ``PRE_CTS_TCL``) and finds
 every object by query, so it follows the floorplan as it changes.
 
+Every clock figure here counts from the rising edge at the die's ``clk`` pin,
+the outside pin of its pad cell. The board driver's delay up to that pin is
+not the chip's, and the specification's 3.5 ns insertion limit is read from
+there. The balance script and ``make timing-clock`` both take the arrival at
+that pin off what they report.
+
 Trunk
 ~~~~~
 
-The trunk starts with a root buffer beside the pad. From there it runs to
-the west end of the north band, along that band to the east logic and down
+The trunk starts with a root buffer on the core edge nearest the pad. From
+there it runs to the west end of the north band, along that band to the east logic and down
 the east logic to the height of the matcher's middle. A second branch leaves
 the north band's west end, runs down the west band and along the south band
 to the east logic. The bands are found from the matcher's outline and the
 nearest SRAM edges above and below it. A trunk buffer is placed at least
 every 400 um, so a trunk stage is a buffer and at most 400 um of wire, about
-0.2 ns at the slow corner. The whole trunk has 16 buffers, and the farthest
-tap (bank 7, in the south channel) is about 3.0 mm of wire from the root.
+0.2 ns at the slow corner. In run T7 the trunk had 18 buffers, and the farthest
+tap (bank 7, in the band south of the matcher) is about 3.0 mm of wire
+from the root.
 
 Regions and taps
 ~~~~~~~~~~~~~~~~
@@ -613,31 +636,33 @@ Regions and taps
 Every sink of the ``clk`` pad's net belongs to exactly one region:
 
 =================== ====================================================== ==========
-region              sinks                                                  T5 sinks
+region              sinks                                                  T7 sinks
 =================== ====================================================== ==========
-``bank0`` to        the bank's flops (by hierarchy) and both clock pins of  349 to 352
+``bank0`` to        the bank's flops (by hierarchy) and both clock pins of  352
 ``bank7``           its SRAM
-``west``            other flops west of the matcher                        45
-``north``           other flops in the north band, such as ``spi_regs``     350
-``south``           other flops in the south band                          98
-``east``            other flops east of the matcher (voter, receivers)     1,118
-``gnt_div``,        the divider register and the test clock mux of that    2 each
-``cfg_div``         transmitter
+``west``            other flops west of the matcher                        187
+``north``           other flops in the north band, such as ``spi_regs``     109
+``south``           other flops in the south band                          57
+``east``            other flops east of the matcher (voter, receivers)     1,274
+``gnt_div``,        the clock gate of that transmitter                     1 each
+``cfg_div``
 ``req_mux``, ...    the test clock mux of each receive clock               1 each
 ``match``           the matcher's clock pin                                1
 =================== ====================================================== ==========
 
 A region's tap buffer stands at the centre of its sinks, moved out of any
-macro or blockage. It is fed from the trunk buffer that is nearest the root
-in wire length among those within 400 um of the tap, so no spur is longer
-than a trunk stage. The tree builder is given only the tap nets and the nets
-behind the clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8
-sinks, because IHP's fanout limit of 8 holds on clock nets too. A leaf net
-therefore crosses the matcher only where one region's flops were placed on
-two sides of it (one net of bank 3 in T5). Within a bank the tree builder
-hangs the SRAM pins on a short tree of their own beside the register tree.
-Where a region's registers are fenced into a group, its tap, tree buffers
-and delay cells join that group, so that the legalizer keeps them inside.
+macro, placement blockage or routing obstruction (the monitor's keep-out is
+one). It is fed from the trunk buffer that is nearest the root in wire length
+among those within 400 um of the tap, so no spur is longer than a trunk
+stage. A clock gate's tap is fed from the nearest buffer of the express line
+(below). The tree builder is given only the tap nets and the nets behind the
+clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8 sinks,
+because IHP's fanout limit of 8 holds on clock nets too. A leaf net therefore
+crosses the matcher only where one region's flops were placed on two sides
+of it. Within a bank the tree builder hangs the SRAM pins on a short tree of
+their own beside the register tree. Where a region's registers are fenced
+into a group, its tap, tree buffers and delay cells join that group, so that
+the legalizer keeps them inside.
 
 Balance
 ~~~~~~~
@@ -645,72 +670,85 @@ Balance
 After the leaf trees are built, flow/chip/clock_balance.tcl (sourced from
 the post-tree hook) times every branch below each tap at the slow corner and
 brings it to the latest branch with delay cells (``sg13g2_dlygate4sd1_1`` to
-``sd3_1`` and ``sg13g2_buf_2``) placed ahead of it. The latest branch before
-any padding sets the target. For example in T5 the west region arrived at
-1.62 ns against a target of 3.44 ns (both counted from the board's driver)
-and ended at 3.36 ns. Every branch ends within 0.1 ns of the target, with 60
-delay cells in all.
+``sd3_1`` and ``sg13g2_buf_2``) placed ahead of it. A branch behind a clock
+gate is read at the gate's registers, and one behind a receive mux as in test
+mode (the ``clk`` arrival at the mux plus the receive tree). The latest branch
+of any kind, before padding, sets the target, because a branch can only be
+delayed. A receive tree that ends late would otherwise break the skew limit
+in shift mode, where its capture flops are ``clk`` sinks. Every branch ends
+within 0.1 ns of the target. In run T7 the branch of the ``gnt_div`` gate set
+the target at 3.158 ns, and the SRAM branch of bank 2, at 1.024 ns before
+padding, ended at 3.121 ns.
 
 The matcher's tap
 ~~~~~~~~~~~~~~~~~
 
 The matcher's clock pin has its own tap beside the pin, at the north-west
 corner of the matcher, fed from the trunk buffer at the north band's west
-end. It must arrive
-early by the matcher's own insertion, so that the matcher's registers fall
-with the top's. The balance script counts the matcher as its pin's arrival
-plus that insertion. The matcher's timing view gives 1.80 ns at the slow
-corner, but flat timing with its routed netlist reads 2.29 ns (run T4), so
-the flow sets the flat figure (``KATUN_MATCH_INSERTION_NS`` in the chip's
-configuration). This figure must be measured again whenever the matcher's
-tree changes. With it the matcher sets the target in T5, since its pin
-cannot be reached earlier than 0.85 ns after the pad.
+end. It must arrive early by the matcher's own insertion, so that the
+matcher's registers fall with the top's. The balance script counts the
+matcher as its pin's arrival plus that insertion, the figure
+``KATUN_MATCH_INSERTION_NS`` in the chip's configuration. The matcher's
+timing view understates it, because the view's 1.80 ns is close to the
+matcher's earliest register rather than its latest (run T4), so the flow
+sets the figure from flat timing. ``make timing-clock`` reads the matcher's
+insertion from its first cell to its latest register in flat timing and
+fails when that differs from the configured figure by more than 20 ps at the
+slow corner, so a re-hardened matcher whose tree has moved cannot go
+unnoticed.
 
-Dividers
-~~~~~~~~
+Forwarded clocks
+~~~~~~~~~~~~~~~~
 
-The register of each forwarded-clock divider and its test clock mux are
-moved beside the transmitter's registers, at the centre of the divided
-clock's sinks. Their tap is fed by an express line of eight buffers from the
-root with no other load, through the shorter band. The divided clock leaves
-the divider's register, passes the mux and a ``sg13g2_buf_16``, and then a
-leaf tree of its own. The divider's other load (the next flop of its scan
-chain) is moved behind a small buffer, because that long net made the
-register's output edge slow (0.86 ns of slew in T4's first trial). The
-divided clocks' registers then arrive at 3.26 to 3.32 ns at the slow
-corner. Note that the two divider registers are themselves ``clk`` sinks,
-1.4 ns ahead of the rest, so they count in the ``clk`` skew (below).
+The clock gate of each forwarded clock is moved to the centre of the divided
+clock's sinks, beside the transmitter's registers, and drives them through a
+``sg13g2_buf_16`` and a leaf tree of its own. Its tap is fed by an express
+line from the root with no other load, through the band nearer the gates and
+down the east logic as far as the farther gate, and each gate's tap takes the
+express buffer nearest to it (spurs of 16 and 182 um in run T7). The express
+line lets the gate's clock pin arrive ahead of the other ``clk`` sinks by the
+delay of the gate, its buffer and its leaf tree, so that the divided clocks'
+registers land with the rest. The balance pads the gate's branch like any
+other. The phase flop and the enable cell move beside the gate, since the
+enable otherwise crossed the core on a small cell (1.34 ns of setup slack in
+T7's first tree). The phase flop stays an ordinary ``clk`` sink of the
+region around it.
 
 Receive clocks
 ~~~~~~~~~~~~~~
 
 ``req_clk``, ``pa_clk``, ``pb_clk`` and ``spi_sck`` get their own trees from
-their test clock muxes. Each mux's ``clk`` input has a tap of its own, which
-the balance script times as in test mode (the ``clk`` arrival at the mux plus
-the receive tree), so that in shift the capture flops arrive with the rest.
-In T5 they end 0.06 ns early to 0.11 ns late (``pb_mux``, the farthest).
+their test clock muxes. Each mux is moved to the centre of its capture flops,
+and its ``clk`` input has a tap of its own, so that in shift the capture
+flops get ``clk`` through a short tree and arrive with the rest.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
 
-The insertion budget at the slow corner, from run T5, is 0.14 ns in the pad,
-0.14 ns in the root buffer, about 1.5 ns from the root to the farthest tap
-and about 1.4 ns in that tap and its leaf tree. The matcher's pin is reached at 0.85 ns and its own tree adds up
-to 2.29 ns. Figures are from ``make timing-clock`` (flat, with the matcher's
-routed netlist and sign-off's extraction of it) on the chip placed in run C11
-with its tree from placement estimates, so they are estimates until the chip
-is routed with this tree. The limits are 3.5 ns and 0.6 ns at every corner.
+The limits are 3.5 ns and 0.6 ns at every corner and in both modes, over
+every flop and SRAM clock pin reached from the ``clk`` pin, the divided
+clocks' registers and the matcher's registers included. ``make
+timing-clock`` measures them flat, with the matcher's netlist. In run T7 the
+matcher's pin is reached at 1.28 ns at the slow corner and its own tree adds
+1.93 ns. The matcher's own registers spread over 0.40 ns, which is most of
+the skew. Both runs below had their trees built on placement estimates, so
+the figures are estimates until the chip is routed with this tree.
 
-=========================================== ======= ======= =======
-figure (ns), run T5                         slow    typical fast
-=========================================== ======= ======= =======
-``clk`` insertion, latest sink              3.184   2.259   1.715
-``clk`` skew without the divider registers  0.546   0.532   0.501
-``clk`` skew with the divider registers     1.433   1.009   0.756
-``gnt_div`` registers, latest               3.316   2.282   1.683
-``cfg_div`` registers, latest               3.255   2.240   1.653
-divided clocks' own skew, worst             0.053   0.054   0.052
-=========================================== ======= ======= =======
+======================================== ===================== =====================
+figure (ns), slow / typical / fast       T6, divider registers T7, clock gates
+======================================== ===================== =====================
+func, latest sink                        3.318 / 2.276 / 1.674 3.276 / 2.276 / 1.699
+func, earliest sink                      1.683 / 1.189 / 0.903 2.805 / 1.906 / 1.389
+func, skew over every sink               1.635 / 1.087 / 0.771 0.471 / 0.371 / 0.310
+func, skew without the divider registers 0.905 / 0.614 / 0.440
+divided clocks' registers, slow          3.052 to 3.318        3.093 to 3.242
+shift, latest sink                       3.460 / 2.499 / 1.934 3.276 / 2.276 / 1.699
+shift, skew over every sink              1.777 / 1.310 / 1.031 0.471 / 0.371 / 0.329
+``pb_clk`` capture flops in shift, slow  3.437 to 3.447        2.965 to 2.972
+matcher's pin, slow                      0.889                 1.280
+matcher's insertion in flat timing, slow 1.927                 1.927
+delay cells placed by the balance        47                    61
+======================================== ===================== =====================
 
 Hold buffers must stay under 8% of standard-cell area, and the SRAM inputs
 and the divided clocks' flops take most of them.
@@ -718,7 +756,7 @@ and the divided clocks' flops take most of them.
 Hold is repaired after the tree in four sessions, mission mode and shift
 each at the slow and at the fast corner, every session with one corner loaded
 (flow/chip/hold_repair.tcl). With both corners in one session, the divided
-clocks get the slow corner's latency up to their dividers at the fast corner
+clocks get the slow corner's latency up to their source at the fast corner
 too, and the chip then showed 693 false hold misses down to -6.7 ns (probe
 C6). The slow corner needs its own session because the divided clocks' trees
 make hold fail there as well (-0.350 ns at the request capture flops on C11,

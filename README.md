@@ -44,9 +44,11 @@ at maximum RC for setup and the fast corner at minimum RC for hold.
 
 RTL freeze: the RTL of commit 76f4d1a is frozen. A change to rtl/ now needs a
 reason from a report, a review or a failing test, named in its commit. The
-one change since is commit ed204b8, for the gate-level bench misses (run G2):
-the matcher's clock gates open in reset and the transmitters' own reset. The
-layouts of M12 and C11 predate it.
+changes since are commit ed204b8, for the gate-level bench misses (run G2):
+the matcher's clock gates open in reset and the transmitters' own reset, and
+commit f79988f, for the review of the clock structure: the forwarded clocks
+come from clock gates rather than divider registers. The layouts of M12 and
+C11 predate both.
 
 The matcher is routed, has been through two timing ECO rounds and a whole
 `signoff run`, and misses setup by 0.259 ns, one capacitance limit and the
@@ -69,7 +71,10 @@ Open, chip (C11 unless named):
 - Clock tree: clk insertion 4.233 ns and skew 2.295 ns at the slow corner,
   divided clocks at up to 6.02 ns; 78 clock nets span over 500 um, with leaf
   buffers in the north band and their sinks across the matcher; 14 clock pins
-  over the 150 ps slew limit at the typical corner.
+  over the 150 ps slew limit at the typical corner. The placed trunk and the
+  gated forwarded clocks meet both limits on placement estimates in both
+  modes at every corner (run T7: 3.247 ns and 0.442 ns at the slow corner),
+  not yet routed.
 - Hold: -0.470 ns in shift on the banks' scan links (fast, C11), and with
   the budgets counted from the pins (C11b): -0.350 ns at the request capture
   flops (func, slow), -1.845 ns from the pb_data pins to their capture flops
