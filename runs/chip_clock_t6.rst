@@ -123,6 +123,16 @@ Counted from the board's driver the same pins read 6.290 and 5.830 ns, 0.3
 ns above sign-off, so sign-off's clock figures count from the pin as well.
 The remaining 7 to 29 ps were not traced.
 
+Setup after the tree step reads -2.105 ns on T7 (TNS -51.9 ns) against
+-0.419 ns on chipG's tree. The worst paths are long, weakly driven nets into
+the matcher's ``loc_start`` from the banks' idle logic, which the untimed
+global placement spread out, so T7 says nothing about setup:
+
+::
+
+    final |       0 |       1 |      107 |      0 |     6 |    +0.0% |   -0.419 |       -2.9 |       -0.7 |      4 | u_core\/u_match/loc_start
+    final |       1 |       9 |      367 |      0 |    59 |    -0.0% |   -2.105 |      -51.9 |      -27.5 |     45 | u_core\/u_match/loc_start
+
 What was not run
 ----------------
 
