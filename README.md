@@ -26,20 +26,20 @@ flow's own estimates where marked.
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B6, F1 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B6, K7 |
-| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup -0.259 ns at the slow corner (52 endpoints), hold +0.058 ns (M12, whole run); the flatter matcher with fitted wire RC reads -0.199 ns over 20 endpoints before its ECO (M13) | M12, M13 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.038 ns, no capacitance, slew or fanout miss (M15, whole run, RTL before the reset change) | M15 |
 | core clock 137.5 MHz, chip, routed | no negative slack | setup -8.208 ns, hold -0.394 ns (func, fast) and -1.851 ns (shift, slow), flat timing on C11; on the new floorplan -0.839 ns at global route, estimated (C13b) | C11, T3, C13b |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | routed C11: clk 4.233 ns / 2.295 ns; own trunk on C11's placement, estimated: 3.184 ns, skew 0.546 ns without and 1.433 ns with the two divider registers (open) | C11, T5 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | routed C11: clk 4.233 ns / 2.295 ns; own trunk and gated forwarded clocks, placed, estimated: 3.276 ns / 0.471 ns at the slow corner, both modes (`timing-clock` passes at every corner) | C11, T7 |
 | hold buffers | under 8% of cell area | 1.42% (`timing-hold`) | C11 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level) | M12, C11 |
 | outline: die area goal, aspect, starting utilization | 6.52 mm2, 1.0 to 1.2, 52% | die 2586 x 2515 um (6.504 mm2), aspect 1.028, 52.6% of both levels' cells and the SRAMs, core 1885.92 x 1814.40 um (`check-outline-placed`) | C14 |
-| matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um | M13 |
+| matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13 |
 | north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (C14 placed); none of 41,693 routed signal nets (C11) | C14, C11 |
 | scan | six chains, pa_data to gnt_data through the matcher | 1,460 flops a chain, each pad straight into the matcher's scan_in (placed chip) | S3 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C11 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U3, M12 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF FAIL: slack, electrical, gatesim (M12); M15's whole run fails drc, slack, electrical | M12, M15 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF FAIL: gatesim (the RTL fix is not in M15's netlist), drc TM2.c (the block draws no TopMetal2), record; slack and electrical fail only on stale pending rows | M15, M16 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass incl. LVS; all misses in signoff/pending | C11 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C11 |
 
@@ -64,6 +64,9 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   the copy's own first iteration (runs K5, K6); the marked class query waits
   only for the marked undos, which go to the banks first (run B6); each peer
   window is reset with its receiver (bench run reset_peer).
+- The forwarded clocks come from clock gates opened on alternate cycles
+  rather than from divider registers, which as clk sinks 1.4 ns ahead of
+  the rest made the skew limit unreachable (review of the clock structure).
 
 Flow changes since C11, each tried on a run:
 
@@ -85,9 +88,9 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The forwarded-clock dividers are clk sinks 1.4 ns ahead of the rest, so
-  the skew limit cannot be met while they are flops; the clock review asks
-  for clock-gate dividers (doc/design_review.rst).
+- Clock insertion and skew: with the gated forwarded clocks the placed tree
+  meets 3.276 ns and 0.471 ns at the slow corner in both modes on placement
+  estimates (run T7), not yet routed.
 - Chip setup on the new floorplan: -0.839 ns at global route (C13b), and
   -2.6 ns after the tree on C14's netlist at the SPI mismatch counters; not
   routed and signed off.
