@@ -87,10 +87,10 @@ figure                               C11       C13       C13b
 ==================================== ========= ========= ============
 global route overflow                11        1,532     0
 setup at global route, before repair -5.148    -4.286    -2.782
-setup at global route, after repair  -0.780    -2.124    see below
+setup at global route, after repair  -0.780    -2.124    -0.839
 endpoints failing before repair      960       1,428     946
 hold buffers, func slow session      n/a       584       181
-hold buffers, func fast session      683       515       see below
+hold buffers, func fast session      683       515       134
 clock tree                           stock     stock     own trunk
 ==================================== ========= ========= ============
 
@@ -99,5 +99,34 @@ global route). Hold at the slow corner started at -1.78 ns on C13 (the
 transmitters' shift registers on the divided clocks, stock tree) and at
 -0.59 ns on C13b.
 
-Not run: detailed routing and sign-off of either; C13b's figures after the
-repair are in the runs table once its stage ends.
+C13b's repair at global route ended at -0.839 ns (TNS -14.9 ns, 64
+endpoints) at the matcher's loc_start pin, having upsized 265 cells within
+the platform's one-footprint limit. The repairs after the tree and at global
+route now size across footprints, as the repair after placement already did.
+
+Not run: sign-off of either. C13b's detailed route was started at a low
+priority and had not ended at this record.
+
+C14: the netlist of the RTL changes, the flatter matcher
+--------------------------------------------------------
+
+C14 takes the chip's netlist with the reset and two-live-copies changes and
+the flatter matcher of M13 (its views, before the RTL change of run G2 in the
+matcher). With the utilization of 51.5% the cell area widened the core to
+1908.96 um and the die to 6.56 mm2, over the outline goal; at 52.3% the
+width falls back to what the north group and the keep-out need::
+
+    check_outline: cells 616564 um2 top + 411479 um2 matcher + 770133 um2 in 8 SRAMs over a core of 3421813 um2: 52.6%
+    check_outline: die 2586.0 x 2515.0 um, aspect 1.028
+    check_outline: PASS utilization 52.6%, aspect 1.028, keep-out: 0 instances, 0 signal nets of 0 routed (placed database, wires not checked)
+
+The first try of C14 used timing-driven global placement. It kept 5,129
+buffers at an overflow of 0.64, and the repair after placement then needed
+over 14,000 more (+14% area) before it was stopped. The chip now places
+without the timing-driven mode. The picture layout_chip_c14_placed.png shows
+C14's placement (make placement-picture): bank logic red in the channels and
+bands, the east logic green, other named units blue. The SPI registers
+ended in the gaps between the SRAMs of each strip, and the setup repair
+after the tree stopped at -2.6 ns on their mismatch counters, fed from the
+voter east of the matcher. A region for them beside the north pads is the
+next change to try.

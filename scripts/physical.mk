@@ -37,7 +37,7 @@ CHIP_DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_FLOORPLAN_M
 .PHONY: physical-checks physical-selftest check-outline check-outline-placed check-keepout-gds
 .PHONY: check-tm2 check-current-density chip-finish pad-list
 .PHONY: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
-.PHONY: check-density selftest-current-unmatched selftest-density
+.PHONY: check-density selftest-current-unmatched selftest-density placement-picture
 
 physical-checks: check-outline check-keepout-gds check-tm2 check-current-density check-density
 
@@ -142,3 +142,10 @@ selftest-pad-list:
 	$(call expect_fail,$(ODB_PYTHON) scripts/pad_list.py --odb $(CHIP_PLACED_ODB) \
 	  --sdc $(CHECKS)/selftest/chip_func_no_ports.sdc --rst $(CHECKS)/selftest/pad_list.rst \
 	  --csv $(CHECKS)/selftest/pad_list.csv,$(CHECKS)/selftest/pad_list.log,input req_mark has no input delay budget)
+
+# Placed chip with its cells coloured by region, for the runs folder
+PLACEMENT_PNG ?= $(CHECKS)/placement.png
+placement-picture:
+	@mkdir -p $(CHECKS)
+	$(ODB_PYTHON) scripts/placement_groups.py $(CHIP_PLACED_ODB) $(CHECKS)/placement_boxes.txt
+	KATUN_BOXES=$(CHECKS)/placement_boxes.txt KATUN_PNG=$(PLACEMENT_PNG) $(KLAYOUT_PYTHON) scripts/placement_picture.py
