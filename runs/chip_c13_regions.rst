@@ -125,8 +125,8 @@ buffers at an overflow of 0.64, and the repair after placement then needed
 over 14,000 more (+14% area) before it was stopped. The chip now places
 without the timing-driven mode. The picture layout_chip_c14_placed.png shows
 C14's placement (make placement-picture): bank logic red in the channels and
-bands, the east logic green, other named units blue. The SPI registers
-ended in the gaps between the SRAMs of each strip, and the setup repair
+bands, the east logic green, other named units blue. Of the SPI registers' 393
+named flops, 90 ended in the gaps between the SRAMs of each strip, and the setup repair
 after the tree stopped at -2.6 ns on their mismatch counters, fed from the
 voter east of the matcher. A region for them beside the north pads is the
 next change to try.
