@@ -74,8 +74,10 @@ Flow changes since C11, each tried on a run:
   each bank's logic in front of its SRAM and the east logic east of the
   matcher, a flatter matcher and 52.3% utilization bring the die to
   6.504 mm2 (C13, C13b, C14; runs/chip_c13_regions.rst).
-- Clock: a placed trunk round the matcher with one tap and tree per region
-  and balanced taps (T4, T5; runs/chip_clock_t4.rst).
+- Clock: a placed trunk round the matcher with one tap and tree per region,
+  balanced taps and the forwarded clocks' gates on an early line (T4 to T7;
+  runs/chip_clock_t4.rst, runs/chip_clock_t6.rst). `timing-clock` now
+  measures func and shift at every corner.
 - Reset nets over 64 flops as placed buffer trees; hold repaired in four
   sessions, func and shift at the slow and the fast corner; shift inputs that
   the tester holds still are cut and the scan flush asserts them.
