@@ -81,7 +81,7 @@ M16   4       match   M15 refilled   n/a       n/a       n/a      n/a        0  
 T6    4       chip    clock tree     -0.419    -2.9      n/r      n/a        n/r   skew 1.635 func, 1.777 shift chip_clock_t6.rst
 T7    4       chip    clock tree     -2.105    -51.9     n/r      n/a        n/r   3.276 / 0.471 ns, both modes chip_clock_t6.rst
 E2    4       chip    ECO on C11     -3.961    -164.6    -0.388   n/a        0     sizing; antenna round fails  (this table)
-C14   4       chip    placed         n/a       n/a       n/a      n/a        n/r   die 2586 x 2515, 52.6%       chip_c13_regions.rst
+C14   4       chip    global route   -1.965    -140.4    +0.05    GR 0       n/r   die 2586 x 2515, 52.6%, est. chip_c13_regions.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -130,3 +130,8 @@ named flops, 90 ended in the gaps between the SRAMs of each strip, and the setup
 after the tree stopped at -2.6 ns on their mismatch counters, fed from the
 voter east of the matcher. A region for them beside the north pads is the
 next change to try.
+
+C14's global route ended without overflow (usage 23.1%), with setup at
+-2.896 ns before and -1.965 ns after the repair (TNS -140.4 ns, repair
+sizing across footprints), the worst endpoint again an SPI mismatch counter
+(u_core/u_spi_regs/counter[42]).

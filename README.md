@@ -93,9 +93,10 @@ Open:
 - Clock insertion and skew: with the gated forwarded clocks the placed tree
   meets 3.276 ns and 0.471 ns at the slow corner in both modes on placement
   estimates (run T7), not yet routed.
-- Chip setup on the new floorplan: -0.839 ns at global route (C13b), and
-  -2.6 ns after the tree on C14's netlist at the SPI mismatch counters; not
-  routed and signed off.
+- Chip setup on the new floorplan: -0.839 ns at global route on C11's
+  netlist (C13b), and -1.965 ns at global route on C14's netlist, at the SPI
+  mismatch counters, which placement put partly in the gaps between the
+  SRAMs; no overflow in either. Not routed and signed off.
 - Findings of the reviews of the repair rules (RR1 to RR5) and of the clock
   structure, and the weaknesses listed in doc/design_review.rst.
 - Mutants: 22 of 30 at the chip (U3); five lost resets survive because every
