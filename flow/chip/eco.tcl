@@ -6,21 +6,13 @@
 # first step changed, then the rerouting of every net whose pins changed or
 # moved. Both corners in one session would give the divided clocks the slow
 # latency up to their dividers at the fast corner too.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set results $::env(RESULTS_DIR)
 set step $::env(ECO_STEP)
-set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+set corner $step
+source flow/chip/corner_libs.tcl
 if {$step eq "slow"} {
-  read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-  read_liberty ${sram_lib}_slow_1p08V_125C.lib
-  read_liberty $::env(MATCH_RESULTS)/katun_match_slow.lib
   read_db $results/6_final.odb
 } else {
-  read_liberty $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  read_liberty $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-  read_liberty ${sram_lib}_fast_1p32V_m55C.lib
-  read_liberty $::env(MATCH_RESULTS)/katun_match_fast.lib
   read_db $results/6_eco_slow.odb
 }
 set block [ord::get_db_block]
