@@ -26,7 +26,7 @@ flow's own estimates where marked.
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B6, F1 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B6, K7 |
-| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.038 ns, no capacitance, slew or fanout miss (M15, whole run, RTL before the reset change) | M15 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.041 ns, hold +0.034 ns, no capacitance, slew or fanout miss, clock 1.70 ns / 0.32 ns, gate-level bench passes (M17, the matcher on the final RTL) | M17 |
 | core clock 137.5 MHz, chip, routed | no negative slack | setup -8.208 ns, hold -0.394 ns (func, fast) and -1.851 ns (shift, slow), flat timing on C11; on the new floorplan -0.839 ns at global route, estimated (C13b) | C11, T3, C13b |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | routed C11: clk 4.233 ns / 2.295 ns; own trunk and gated forwarded clocks, placed, estimated: 3.276 ns / 0.471 ns at the slow corner, both modes (`timing-clock` passes at every corner) | C11, T7 |
 | hold buffers | under 8% of cell area | 1.42% (`timing-hold`) | C11 |
@@ -39,7 +39,7 @@ flow's own estimates where marked.
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U3, M12 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF FAIL: gatesim (the RTL fix is not in M15's netlist), drc TM2.c (the block draws no TopMetal2), record; slack and electrical fail only on stale pending rows | M15, M16 |
+| sign-off, matcher (whole) | SIGNOFF PASS | M15's whole run: SIGNOFF FAIL on gatesim (netlist before the reset fix), drc TM2.c (the block draws no TopMetal2) and record; M17 passes slack, electrical, clocks, gatesim, equiv, LVS, routing and antenna, the rest of its run in M17b | M15, M17 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass incl. LVS; all misses in signoff/pending | C11 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C11 |
 
