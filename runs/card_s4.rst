@@ -62,9 +62,9 @@ apart can start counting a slot apart. It is listed as a weakness in
 doc/design_review.rst, and S4.1 and S4.2 now release both copies together.
 
 B3 is ``signoff run signoff/chip.toml --only lock,design,bench -j 4`` on the
-RTL of 19eab3a (50 s)::
+RTL of 19eab3a (50 s), in a build where the lock item had nothing to compare
+and reported N/A::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 2 s
     PASS  bench        18 of 18 items passed, 48 s
     figures: bench_slot_cycles=32 bench_latency_cycles=62

@@ -17,7 +17,7 @@ cycles by a phase flop (``rtl/clk_rst.sv``), the gated clocks are generated
 clocks with ``clk``'s edges 1, 2 and 5, the gate sits on the express line,
 each receive mux beside its capture flops, and any branch may set the
 balance target. T7 was synthesized, floorplanned, placed and given its tree
-in this worktree, with the matcher of M13 (its views and LEF). Global
+from this RTL, with the matcher of M13 (its views and LEF). Global
 placement ran without timing-driven mode, because the timing-driven pass
 stopped on the voter's ``op_valid`` net:
 
