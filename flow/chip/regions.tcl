@@ -4,7 +4,10 @@
 # in that direction. The outer SRAMs face the bank channel and the inner ones
 # face the band beside the matcher, so no bank net has to find its way round
 # a strip. The voter, the peer receivers and both transmitters go east of the
-# matcher, where its schedule and vote pins are. Members are the registers by
+# matcher, where its schedule and vote pins are. The SPI registers go there
+# too: their event counters count the voter's mismatches, and left free 90 of
+# their 393 flops ended in the gaps between the SRAMs, where the counters'
+# paths from the voter missed setup by 2.6 ns after the tree (run C14). Members are the registers by
 # their RTL names and the gates whose fanout, or else whose fanin, lies in one
 # region alone. The regions only steer global placement: they are removed
 # after it (flow/chip/post_global_place.tcl), because the legalizer keeps
@@ -102,7 +105,7 @@ proc region_of_name {name} {
   if {[regexp {^u_core\\?/g_bank\\?\[(\d)\\?\]\.u_bank\\?/} $name -> bank]} {
     return "bank$bank"
   }
-  if {[regexp {^u_core\\?/(u_voter|u_xchg_rx_a|u_xchg_rx_b|u_xchg_tx|u_cfg_tx)\\?/} $name]} {
+  if {[regexp {^u_core\\?/(u_voter|u_xchg_rx_a|u_xchg_rx_b|u_xchg_tx|u_cfg_tx|u_spi_regs)\\?/} $name]} {
     return east
   }
   return ""
