@@ -15,8 +15,9 @@ SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 # The specification's 52%, with a small margin that keeps the die within the
 # outline goal of 6.52 mm2 as the cell area grows. At 51.5% the cells of
-# C14's netlist widened the core to 1908.96 um and the die to 6.56 mm2.
-UTILIZATION = 0.523
+# C14's netlist widened the core to 1908.96 um and the die to 6.56 mm2, and
+# at 52.3% those of the final RTL (C15) to 1899.36 um and 6.539 mm2.
+UTILIZATION = 0.526
 # The matcher is the congestion point. At 51.5% its global route overflowed at
 # 3,260 places, with the edges packed to 90-105% by the pins' pull.
 MATCH_UTILIZATION = 0.40
