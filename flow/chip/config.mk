@@ -92,11 +92,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/chip/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
-# Global routing stops after 12 passes and leaves what overflow remains to
-# detailed routing. The antenna repair at global route reroutes incrementally
+# Global routing stops after 30 passes and leaves what overflow remains to
+# detailed routing. At 12 passes, 208 overflows were left on five north-south
+# nets straight over the matcher (C15), still falling at the last pass. The antenna repair at global route reroutes incrementally
 # without allowing congestion: with 11 overflows left it stopped on GRT-0232
 # after 15 minutes (C11), so antennas are repaired after detailed routing only.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 4 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
 
 

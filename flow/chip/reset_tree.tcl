@@ -48,6 +48,66 @@ proc reset_clusters {items} {
     [reset_clusters [lrange $sorted $half end]]]
 }
 
+# The matcher's reset pin takes 2.7 ns of recovery in its own timing view,
+# for the tree inside it, and sits on its west edge while the synchronizer is
+# east of it. As one leaf of the cluster tree it missed recovery by 0.8 ns
+# after the tree (run C15). It gets a chain of buffers round the nearer of the
+# block's north and south edges, one every 300 um.
+proc reset_chain {net pin tree} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set box [[$pin getInst] getBBox]
+  set pin_box [$pin getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+  set clearance [expr {10 * $dbu}]
+  set north [expr {[$box yMax] + $clearance}]
+  set south [expr {[$box yMin] - $clearance}]
+  if {abs($dy - $north) + abs($py - $north) <= abs($dy - $south) + abs($py - $south)} {
+    set side $north
+  } else {
+    set side $south
+  }
+  set xs [expr {$px < [$box xMin] + $clearance ? [$box xMin] - $clearance : ($px > [$box xMax] - $clearance ? [$box xMax] + $clearance : $px)}]
+  set corners [list [list $dx $dy] [list $dx $side] [list $xs $side] [list $xs $py] [list $px $py]]
+
+  # Points every 300 um along the path, from the driver
+  set step [expr {300 * $dbu}]
+  set points [list [list $dx $dy]]
+  set travelled 0
+  foreach from [lrange $corners 0 end-1] to [lrange $corners 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    while {$travelled + $step < $length} {
+      set travelled [expr {$travelled + $step}]
+      set fraction [expr {double($travelled) / $length}]
+      lappend points [list [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]]
+    }
+    set travelled [expr {$travelled - $length}]
+  }
+
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set objects {}
+  set input $net
+  set index 0
+  foreach point $points {
+    set buffer [odb::dbInst_create $block $master "reset_${tree}_chain_$index"]
+    $buffer setLocation {*}$point
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "reset_net_${tree}_chain_$index"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    lappend objects $buffer $output
+    set input $output
+    incr index
+  }
+  $pin connect $input
+  puts "Reset chain to [[$pin getInst] getName]/[[$pin getMTerm] getName]: $index buffers"
+  return $objects
+}
+
 proc reset_center {iterm} {
   set box [[$iterm getInst] getBBox]
   list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -90,6 +150,16 @@ foreach name $roots {
   foreach iterm $loads {
     $iterm disconnect
   }
+  set block_pins {}
+  set cell_loads {}
+  foreach iterm $loads {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend block_pins $iterm
+    } else {
+      lappend cell_loads $iterm
+    }
+  }
+  set loads $cell_loads
   foreach buffer $buffers {
     set out [[$buffer findITerm X] getNet]
     odb::dbInst_destroy $buffer
@@ -131,6 +201,11 @@ foreach name $roots {
   $top setLocation {*}[$driver_inst getLocation]
   [lindex $items 0 0] connect $net
   lappend tree_objects $net
+
+  # A block's reset pin gets a repeater chain of its own round the block
+  foreach pin $block_pins {
+    lappend tree_objects {*}[reset_chain $net $pin $rebuilt]
+  }
   foreach object $tree_objects {
     $object setDoNotTouch 1
   }
