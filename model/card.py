@@ -86,6 +86,8 @@ class Scenario:
         self.actions = {}
         self.ready = {}
         self.forced = {}
+        self.out = set()
+        self.early = set()
         self.spi_free_ns = 0.0
         self.end_ns = 0.0
 
@@ -299,12 +301,17 @@ class Card:
 
     def peer_valid(self, slot_index, peer, time):
         action = self.scenario.actions.get((slot_index, peer), OK)
-        if action != OK:
+        if action != OK or (slot_index, peer) in self.scenario.out:
             return False, action
         start = time + cycles(GNT_START[0])
         end = time + cycles(VOTE[1])
         state = self.peer_receiver(peer, start - MARGIN_NS, end)
         if state == OFF:
+            return False, action
+
+        # A receiver in reset at the vote takes no frame, and one handed over
+        # before the reset asserted takes no part either.
+        if self.peer_receiver(peer, time + cycles(VOTE[0]), end) == OFF:
             return False, action
         if state == MIXED:
             return None, action
@@ -340,9 +347,12 @@ class Card:
         slot["peer_actions"] = {}
         for name in self.peers:
             action = self.scenario.actions.get((slot_index, name), OK)
+            if (slot_index, name) in self.scenario.out:
+                action = NONE
             if action == LATE and self.scenario.actions.get((slot_index + 1, name), OK) != NONE:
                 raise ValueError(f"slot {slot_index}: a late frame of peer {name} must be followed by none")
             slot["peer_actions"][name] = action
+        slot["peer_early"] = {name: (slot_index, name) in self.scenario.early for name in self.peers}
         if status != "none":
             slot["local"] = entries_of(schedules["dut"])
             slot["gnt_checked"] = gnt_sent
@@ -359,12 +369,13 @@ class Card:
             other = "B" if name == "A" else "A"
             options = []
             seen_cases = [True, False] if dut_maybe else [dut_seen]
+            view_other = None if (slot_index, other) in self.scenario.out else frames_sent[other][0]
             for seen in seen_cases:
                 view_dut = dut_frame if seen else None
                 for dut_flag in sorted(dut_gone):
                     flags = (frames_sent[name][1], dut_flag, frames_sent[other][1])
                     for link in sorted(copy.links):
-                        options.append((copy.vote(view_dut, frames_sent[other][0], flags, link), seen))
+                        options.append((copy.vote(view_dut, view_other, flags, link), seen))
             first = options[0][0]
             for result, _ in options[1:]:
                 if result["effective"] != first["effective"]:

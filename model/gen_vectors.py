@@ -7,7 +7,7 @@ import sys
 
 from model import frames
 from model.card import (
-    BAD_CRC, FILL, LATE, MARGIN_NS, NONE, PEER_NS, POP, REQ_NS, Card, Scenario, Window,
+    BAD_CRC, CLK_NS, FILL, LATE, MARGIN_NS, NONE, PEER_NS, POP, REQ_NS, Card, Scenario, Window,
     capture_ns, cycles,
 )
 from model.katun import COUNT_MAX, NCLASS, NPORT, Ambiguous, request_word
@@ -559,8 +559,9 @@ def reset_sweep(b):
 def peers(b):
     b.power_up()
     b.start_traffic()
-    actions = b.scenario.actions
-    forced = b.scenario.forced
+    scenario = b.scenario
+    actions = scenario.actions
+    forced = scenario.forced
 
     # one peer out of step, alone and with the other missing or bad
     forced[(6, "A")] = {3: other_input, 9: None}
@@ -586,12 +587,34 @@ def peers(b):
     forced[(40, "A")] = forced[(40, "B")] = {5: other_input, 12: None}
     forced[(46, "A")] = forced[(46, "B")] = {0: other_input, 4: other_input, 8: other_input,
                                              11: None}
+    # peer B alone out of step while peer A agrees with the chip
+    forced[(64, "B")] = {3: None, 9: None, 13: other_input}
+    forced[(65, "B")] = {0: other_input, 6: None, 15: None}
+
+    # peer A missing for one vote and peer B out of step, so the rule of two
+    # live copies is not in force and the differing outputs go idle
+    for slot, changes in ((68, {6: None, 2: other_input}), (70, {6: other_input, 11: None}),
+                          (72, {6: None, 7: None, 12: other_input})):
+        actions[(slot, "A")] = NONE
+        forced[(slot, "B")] = changes
+
+    # peer A out of service: neither the chip nor peer B sees its frames, and
+    # from the fifth vote both report it gone. Peer B's differences are then
+    # settled on the vector with more connections, or the lower one.
+    for slot in range(76, 92):
+        scenario.out.add((slot, "A"))
+    for slot, changes in ((81, {14: None}), (82, {1: None}), (83, {15: other_input}),
+                          (84, {0: other_input}), (85, {10: None, 12: None}),
+                          (86, {2: None, 4: None, 5: None}), (87, {8: other_input, 9: None}),
+                          (88, {7: other_input, 11: other_input}), (89, {13: None}),
+                          (90, {3: other_input})):
+        forced[(slot, "B")] = changes
     b.traffic(32)
     b.alarm_pin()
     b.read(ALARM)
     b.clear_alarm(0x2)
     b.alarm_pin()
-    b.traffic(30)
+    b.traffic(70)
     drain(b)
     all_counters(b)
     b.read(STATUS)
@@ -918,6 +941,20 @@ def test_mode(b):
     b.read_value(STATUS, 0x0001, 0x0001, at=release + cycles(FILL[1] + 10))
     b.queue_read(6, 9, 2)
     b.read_value(ALARM, 0x0000)
+
+    # the request bus on clk: bad parity, bad class and good requests, which
+    # are dropped since no slot has started. The bench plays one entry a clk
+    # cycle in test mode, so entry k is taken at about CLK_NS / REQ_NS of the
+    # time that the model gives it.
+    b.scenario.idle_until((b.spi_free + 200.0) * REQ_NS / CLK_NS)
+    requests = [request_word(3, 5, 1) ^ 1] * 5 + [request_word(7, 2, NCLASS)] * 3 + \
+               [request_word(12, 0, 0)] * 4
+    for data in requests:
+        b.scenario.cycle(1, data, 0)
+    b.scenario.idle_until(b.spi_free)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 5)
+    b.read_value(COUNTERS["CLASS_ERRORS"], 3)
+    b.read_value(COUNTERS["DROPPED"], 4)
     b.scenario.idle_until(b.spi_free)
     b.finish(tail=500.0)
 
@@ -959,8 +996,8 @@ def slot_line(card, slot):
         flags, mask = slot["cfg_flags"]
         cfg_mode = 1 if slot.get("cfg_checked") else 2
         cfg = field(cfg_mode, frames.body(slot["voted"], flags & 1, flags >> 1), mask)
-    peer_a = slot["peer_words"]["A"] | (slot["peer_actions"]["A"] << 84)
-    peer_b = slot["peer_words"]["B"] | (slot["peer_actions"]["B"] << 84)
+    peer_a, peer_b = (slot["peer_words"][name] | (int(slot["peer_early"][name]) << 82)
+                      | (slot["peer_actions"][name] << 84) for name in ("A", "B"))
     return gnt | (1 << 95) | (cfg << 96) | (peer_a << 192) | (peer_b << 288)
 
 

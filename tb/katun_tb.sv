@@ -28,6 +28,7 @@ module katun_tb;
   localparam int PEER_OK = 1;
   localparam int PEER_LATE = 2;
   localparam int PEER_BAD_CRC = 3;
+  localparam real EARLY_CYCLES = 11.0;
 
   // Pins
   logic       clk = 1'b0;
@@ -173,6 +174,10 @@ module katun_tb;
     return peer_b ? int'(slot_mem[m][373:372]) : int'(slot_mem[m][277:276]);
   endfunction
 
+  function automatic bit peer_early(input int m, input bit peer_b);
+    return peer_b ? slot_mem[m][370] : slot_mem[m][274];
+  endfunction
+
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.2727;
@@ -273,9 +278,16 @@ module katun_tb;
     index = 0;
     #1;
     forever begin
-      @(posedge req_clk);
-      edge_time = $realtime;
-      #($urandom_range(4500, 800) / 1000.0);
+      // In test mode the request bus is taken on clk, one entry a cycle
+      if (test_mode) begin
+        @(posedge clk);
+        edge_time = $realtime;
+        #1.0;
+      end else begin
+        @(posedge req_clk);
+        edge_time = $realtime;
+        #($urandom_range(4500, 800) / 1000.0);
+      end
       entry = req_mem[index];
       if (entry[15]) begin
         req_valid = 1'b0;
@@ -463,7 +475,9 @@ module katun_tb;
 
   task automatic peer_edge(input bit peer_b, input real edge_time, inout int next, inout int beat,
                            inout logic [89:0] word, output logic [5:0] data, output logic frame);
-    int action;
+    int  action;
+    bit  early;
+    real due;
     data = '0;
     frame = 1'b0;
     if (beat != 0) begin
@@ -471,7 +485,13 @@ module katun_tb;
       beat = (beat == 14) ? 0 : beat + 1;
       return;
     end
-    while (next < mark_count && trig_set[next] && trig_time[next] <= edge_time) begin
+    while (next < mark_count) begin
+      // An early frame leaves 11 cycles after its mark, about 8 cycles ahead
+      // of the chip's own, so that its handoff comes near the start of the
+      // vote window.
+      early = mark_legal(next) && peer_early(next, peer_b);
+      due = early ? mark_time[next] + cycles(EARLY_CYCLES) : trig_time[next];
+      if (!(early || trig_set[next]) || due > edge_time) return;
       action = peer_action(next, peer_b);
       if (action == PEER_NONE || !mark_legal(next)) begin
         next++;
@@ -480,7 +500,7 @@ module katun_tb;
       if (action == PEER_LATE && edge_time < trig_time[next] + cycles(10.0)) return;
       // A frame that follows the previous one back to back can leave up to
       // one peer clock period after its trigger.
-      if (action != PEER_LATE && edge_time - trig_time[next] > (peer_b ? PB_NS : PA_NS) + 0.1)
+      if (action != PEER_LATE && edge_time - due > (peer_b ? PB_NS : PA_NS) + 0.1)
         fail($sformatf("mark %0d: peer %s frame could not leave on time", next,
                        peer_b ? "B" : "A"));
       word[81:0] = peer_word(next, peer_b);
