@@ -352,7 +352,7 @@ class Card:
             if action == LATE and self.scenario.actions.get((slot_index + 1, name), OK) != NONE:
                 raise ValueError(f"slot {slot_index}: a late frame of peer {name} must be followed by none")
             slot["peer_actions"][name] = action
-        slot["peer_early"] = {name: (slot_index, name) in self.scenario.early for name in self.peers}
+        slot["peer_early"] = {name: (record["index"], name) in self.scenario.early for name in self.peers}
         if status != "none":
             slot["local"] = entries_of(schedules["dut"])
             slot["gnt_checked"] = gnt_sent

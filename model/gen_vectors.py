@@ -477,6 +477,10 @@ def reset_peer(b):
     for bits in (PEER_A, PEER_B, PEER_A | PEER_B):
         peer_handoff_sweep(b, bits)
 
+    # each peer receiver reset after a frame's handoff and before its vote
+    early_frame_reset(b, PEER_A, "A")
+    early_frame_reset(b, PEER_B, "B")
+
     # transfers abandoned by spi_csn after 1 to 30 clocks change nothing, and a
     # read after the minimum gap works
     for bits in (1, 8, 16, 24, 30):
@@ -491,6 +495,28 @@ def reset_peer(b):
     b.alarm_pin()
     all_counters(b)
     b.finish()
+
+
+def early_frame_reset(b, bit, peer):
+    """A peer receiver reset between an early frame's handoff and its vote.
+
+    The frame leaves 11 cycles after its mark and is handed over about 46
+    cycles after it, within the 12 cycles before the vote (55 to 58). The
+    write's last bit comes 43.5 to 45.5 cycles after the mark, so the reset
+    has asserted by cycle 54.5 at the latest and holds through the vote. The
+    frame must then take no part, and the peer counts as missing.
+    """
+    for offset in (43.5, 44.5, 45.5):
+        b.mark_after(b.spi_free + SPI_LAST_BIT_NS + 100.0)
+        b.slot(16, spacing=36)
+        mark = b.last_mark_ns()
+        b.scenario.early.add((len(b.scenario.stim) - 1, peer))
+        on_lo, on_hi = b.write(CTRL, SCRUB | bit, at=mark + cycles(offset) - SPI_LAST_BIT_NS)
+        off_lo, off_hi = b.write(CTRL, SCRUB)
+        b.scenario.event(on_lo, "window", domain=peer,
+                         window=Window(on_lo, on_hi + cycles(1), off_lo, off_hi + 4 * PEER_NS))
+    b.traffic(4)
+    b.read(STATUS)
 
 
 def peer_handoff_sweep(b, bits):
