@@ -102,19 +102,20 @@ class Builder:
         start = self.now if at is None else at
         self.op(start, OP_WATCH, data=int(enable))
 
-    def reset_pin(self, at, length=100.0, issue=None):
+    def reset_pin(self, at, length=100.0, issue=None, hold_clock=False):
         """rst_n low for length ns from at; every domain and every register.
 
         With issue, the bench takes the operation then and waits until at, so
-        that the pulse can fall during the SPI transfer that follows.
+        that the pulse can fall during the SPI transfer that follows. With
+        hold_clock, clk has no rising edge while rst_n is low.
         """
         release = at + length
         if issue is None:
-            self.op(at, OP_RESET, aux=int(round(length)))
+            self.op(at, OP_RESET, data=int(hold_clock), aux=int(round(length)))
         else:
             delay_ps = int(round((at - issue) * 1000))
-            self.op(issue, OP_RESET, low=delay_ps & 0xFFFF, high=delay_ps >> 16,
-                    aux=int(round(length)))
+            self.op(issue, OP_RESET, data=int(hold_clock), low=delay_ps & 0xFFFF,
+                    high=delay_ps >> 16, aux=int(round(length)))
         core = Window(at, at, release, release + cycles(3))
         edges = [capture_ns(k) for k in range(int(release // REQ_NS) - 2, int(release // REQ_NS) + 6)
                  if capture_ns(k) > release]
@@ -940,12 +941,38 @@ def registers(b):
     b.finish()
 
 
+def test_clock_edges(time_ns, holds):
+    """Rising clk edges before time_ns in test mode, where the bench plays one request entry an edge.
+
+    The bench's clk rises a quarter period after time 0 and then once a
+    period, except at the cycles that start while a reset holds it.
+    """
+    count = 0
+    for k in range(int(time_ns // CLK_NS) + 1):
+        start = CLK_NS / 4 + k * CLK_NS
+        if start < time_ns and not any(low <= start <= high for low, high in holds):
+            count += 1
+    return count
+
+
 def test_mode(b):
-    """test_mode held high from the start, scan_en low: every domain on clk, resets from rst_n alone."""
-    b.power_up()
+    """test_mode held high from the start, scan_en low: every domain on clk, resets from rst_n alone.
+
+    Every reset follows rst_n directly in test mode and needs no clock edge,
+    so both resets here hold clk low throughout, and bad requests come in the
+    first cycles after each of them.
+    """
+    # the control loop takes an operation at time 0 half a nanosecond late
+    holds = [(0.5, 100.5)]
+    b.reset_pin(0.0, 100.0, hold_clock=True)
+    b.watch_alarm(False, at=0.0)
+    for _ in range(6):
+        b.scenario.cycle(1, request_word(9, 4, 2) ^ 1, 0)
     b.first_read(100.0, ID, 0x4B53, test_mode=True)
     b.read_value(CTRL, 0x0010)
     b.read_value(CONFIG, NCLASS)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 6)
+    b.read_value(ALARM, 0x0000)
     b.read_value(STATUS, 0x0001, 0x0001, at=100.0 + cycles(FILL[1] + 10))
 
     # soft resets reach no domain: the banks stay filled and the alarm low
@@ -960,28 +987,32 @@ def test_mode(b):
     b.queue_read(6, 9, 2)
     b.write(QADDR, 0x0321)
 
-    # rst_n clears every register and, after the zero fill, every count
-    release = b.reset_pin(b.spi_free + 50.0, 100.0)
-    b.first_read(release, CTRL, 0x0010, test_mode=True)
-    b.read_value(QADDR, 0x0000)
-    b.read_value(STATUS, 0x0001, 0x0001, at=release + cycles(FILL[1] + 10))
-    b.queue_read(6, 9, 2)
-    b.read_value(ALARM, 0x0000)
-
     # the request bus on clk: bad parity, bad class and good requests, which
-    # are dropped since no slot has started. The bench plays one entry a clk
-    # cycle in test mode, so entry k is taken at about CLK_NS / REQ_NS of the
-    # time that the model gives it.
-    b.scenario.idle_until((b.spi_free + 200.0) * REQ_NS / CLK_NS)
+    # are dropped since no slot has started
+    b.scenario.idle_until(capture_ns(test_clock_edges(b.spi_free + 200.0, holds)))
     requests = [request_word(3, 5, 1) ^ 1] * 5 + [request_word(7, 2, NCLASS)] * 3 + \
                [request_word(12, 0, 0)] * 4
     for data in requests:
         b.scenario.cycle(1, data, 0)
-    b.scenario.idle_until(b.spi_free)
-    b.read_value(COUNTERS["PARITY_ERRORS"], 5)
+    at = b.spi_free + 200.0 + cycles(20)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 11, at=at)
     b.read_value(COUNTERS["CLASS_ERRORS"], 3)
     b.read_value(COUNTERS["DROPPED"], 4)
-    b.scenario.idle_until(b.spi_free)
+
+    # rst_n clears every register and, after the zero fill, every count. The
+    # 18 entries so far leave the FIFO's write pointer at 18.
+    at = b.spi_free + 50.0
+    holds.append((at, at + 100.0))
+    release = b.reset_pin(at, 100.0, hold_clock=True)
+    b.scenario.idle_until(capture_ns(test_clock_edges(release, holds)))
+    for _ in range(7):
+        b.scenario.cycle(1, request_word(2, 13, 1) ^ 1, 0)
+    b.first_read(release, CTRL, 0x0010, test_mode=True)
+    b.read_value(QADDR, 0x0000)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 7)
+    b.read_value(STATUS, 0x0001, 0x0001, at=release + cycles(FILL[1] + 10))
+    b.queue_read(6, 9, 2)
+    b.read_value(ALARM, 0x0000)
     b.finish(tail=500.0)
 
 

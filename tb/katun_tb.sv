@@ -46,7 +46,7 @@ module katun_tb;
   logic       spi_csn = 1'b1;
   logic       spi_mosi = 1'b0;
   wire        spi_miso;
-  logic       rst_n = 1'b0;
+  logic       rst_n = 1'b1;
   wire        alarm;
   wire        gnt_clk;
   wire  [5:0] gnt_data;
@@ -179,10 +179,18 @@ module katun_tb;
   endfunction
 
   // Clocks
+  // A reset that holds the clock stops clk in its low phase, so that no
+  // rising edge comes between the fall of rst_n and its rise.
+  bit clk_held = 1'b0;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.2727;
     #(period_ns / 4.0);
     forever begin
+      if (clk_held) begin
+        #(period_ns);
+        continue;
+      end
       clk = 1'b1;
       #(period_ns / 2.0);
       clk = 1'b0;
@@ -632,15 +640,21 @@ module katun_tb;
           // The loop loads the next operation before the fork runs, so the
           // pulse length is taken here. A delayed pulse lets rst_n fall in
           // the middle of the SPI transfer that follows.
-          if (delay == 0.0) rst_n = 1'b0;
+          automatic bit hold = data[0];
+          if (delay == 0.0) begin
+            rst_n = 1'b0;
+            clk_held = hold;
+          end
           fork
             begin
               if (delay > 0.0) begin
                 #(delay);
                 rst_n = 1'b0;
+                clk_held = hold;
               end
               #(length);
               rst_n = 1'b1;
+              clk_held = 1'b0;
             end
           join_none
         end
