@@ -633,7 +633,7 @@ These are open and listed here until a test or a fix covers them.
 * ``INJECT`` flips data bit 0, or bits 0 and 1, and no other route writes a
   bank word with an error, so the correction of the other 24 count bits and
   of the check bits cannot be tested from the pins. A syndrome-compare mutant
-  of count bit 11 survives for that reason (run U3).
+  of count bit 11 survives for that reason (runs U3 and U4).
 * The balance brings every branch to the latest one at the slow corner with
   delay cells, and the SRAM branches need the most (bank 2's from 1.024 to
   3.121 ns in run T7). Delay cells track the buffers poorly across corners,
@@ -643,8 +643,14 @@ These are open and listed here until a test or a fix covers them.
   stopped on the voter's ``op_valid`` net (RSZ-2008, wire step options
   empty), and run T7 was placed without timing-driven mode. ``make
   chip-place`` is likely to stop the same way until this is diagnosed.
-* The test-mode branch of the peer receivers' ``clk``-side reset (and the
-  lost resets of registers that are reloaded within a cycle of any reset)
-  cannot be told apart at the pins of the RTL. Only a scan test on the
-  netlist would show the first, and the others change no output while every
-  clock runs through its reset, as the minimum lengths require.
+* Two lost resets (the request capture data and the matcher's move classes)
+  change no output under any clock, since each register is read only behind
+  a reset flag that loads with it. A third (a bank's correct-stage valid)
+  can outlast a test-mode reset with ``clk`` held, but the stage's other
+  registers and the SRAM capture flop are reset, so the operation it starts
+  changes nothing (by reasoning, and the test-mode run passes with it; run
+  U4).
+* After a 16-slot outage of one peer with its partner out of step in 10 of
+  them, the three copies' schedules still differ at 5 to 14 outputs a slot
+  34 slots later, when the bench's peers run ends (run U4). No test checks
+  how long the card takes to agree again after such a period.

@@ -83,6 +83,7 @@ T7    4       chip    clock tree     -2.105    -51.9     n/r      n/a        n/r
 E2    4       chip    ECO on C11     -3.961    -164.6    -0.388   n/a        0     sizing; antenna round fails  (this table)
 C14   4       chip    global route   -1.965    -140.4    +0.05    GR 0       n/r   die 2586 x 2515, 52.6%, est. chip_c13_regions.rst
 M17   4       match   routed, final  +0.041    0         +0.034   n/a        2     drc AFil.g, TM2.c; rest pass (this table)
+U4    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 18 of 20 caught    bench_u4_mutants.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -38,7 +38,7 @@ flow's own estimates where marked.
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C11 |
 | size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
 | coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
-| mutants | 85% of 30 and 70% of 20 | chip 22 of 30 (73%), 19 of 20; matcher passes | U3, M12 |
+| mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 18 of 20; matcher passes | U4, M12 |
 | sign-off, matcher (whole) | SIGNOFF PASS | M15's whole run: SIGNOFF FAIL on gatesim (netlist before the reset fix), drc TM2.c (the block draws no TopMetal2) and record; M17 (the final RTL) passes every check it ran but drc: AFil.g (built before the wide fill cells came back) and TM2.c (the block draws no TopMetal2); bench, coverage and mutants not run on it | M15, M17 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass incl. LVS; all misses in signoff/pending | C11 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C11 |
@@ -99,8 +99,6 @@ Open:
   SRAMs; no overflow in either. Not routed and signed off.
 - Findings of the reviews of the repair rules (RR1 to RR5) and of the clock
   structure, and the weaknesses listed in doc/design_review.rst.
-- Mutants: 22 of 30 at the chip (U3); five lost resets survive because every
-  clock runs through every reset.
 - `make signoff` has not run end to end in one invocation.
 - Size: about 1.85 times the planned 32,000 cells at the smallest accepted
   class count (runs/sizing.rst).
