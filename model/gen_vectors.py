@@ -7,7 +7,7 @@ import sys
 
 from model import frames
 from model.card import (
-    BAD_CRC, FILL, LATE, MARGIN_NS, NONE, PEER_NS, POP, REQ_NS, Card, Scenario, Window,
+    BAD_CRC, CLK_NS, FILL, LATE, MARGIN_NS, NONE, PEER_NS, POP, REQ_NS, Card, Scenario, Window,
     capture_ns, cycles,
 )
 from model.katun import COUNT_MAX, NCLASS, NPORT, Ambiguous, request_word
@@ -102,19 +102,20 @@ class Builder:
         start = self.now if at is None else at
         self.op(start, OP_WATCH, data=int(enable))
 
-    def reset_pin(self, at, length=100.0, issue=None):
+    def reset_pin(self, at, length=100.0, issue=None, hold_clock=False):
         """rst_n low for length ns from at; every domain and every register.
 
         With issue, the bench takes the operation then and waits until at, so
-        that the pulse can fall during the SPI transfer that follows.
+        that the pulse can fall during the SPI transfer that follows. With
+        hold_clock, clk has no rising edge while rst_n is low.
         """
         release = at + length
         if issue is None:
-            self.op(at, OP_RESET, aux=int(round(length)))
+            self.op(at, OP_RESET, data=int(hold_clock), aux=int(round(length)))
         else:
             delay_ps = int(round((at - issue) * 1000))
-            self.op(issue, OP_RESET, low=delay_ps & 0xFFFF, high=delay_ps >> 16,
-                    aux=int(round(length)))
+            self.op(issue, OP_RESET, data=int(hold_clock), low=delay_ps & 0xFFFF,
+                    high=delay_ps >> 16, aux=int(round(length)))
         core = Window(at, at, release, release + cycles(3))
         edges = [capture_ns(k) for k in range(int(release // REQ_NS) - 2, int(release // REQ_NS) + 6)
                  if capture_ns(k) > release]
@@ -477,6 +478,10 @@ def reset_peer(b):
     for bits in (PEER_A, PEER_B, PEER_A | PEER_B):
         peer_handoff_sweep(b, bits)
 
+    # each peer receiver reset after a frame's handoff and before its vote
+    early_frame_reset(b, PEER_A, "A")
+    early_frame_reset(b, PEER_B, "B")
+
     # transfers abandoned by spi_csn after 1 to 30 clocks change nothing, and a
     # read after the minimum gap works
     for bits in (1, 8, 16, 24, 30):
@@ -491,6 +496,28 @@ def reset_peer(b):
     b.alarm_pin()
     all_counters(b)
     b.finish()
+
+
+def early_frame_reset(b, bit, peer):
+    """A peer receiver reset between an early frame's handoff and its vote.
+
+    The frame leaves 11 cycles after its mark and is handed over about 46
+    cycles after it, within the 12 cycles before the vote (55 to 58). The
+    write's last bit comes 43.5 to 45.5 cycles after the mark, so the reset
+    has asserted by cycle 54.5 at the latest and holds through the vote. The
+    frame must then take no part, and the peer counts as missing.
+    """
+    for offset in (43.5, 44.5, 45.5):
+        b.mark_after(b.spi_free + SPI_LAST_BIT_NS + 100.0)
+        b.slot(16, spacing=36)
+        mark = b.last_mark_ns()
+        b.scenario.early.add((len(b.scenario.stim) - 1, peer))
+        on_lo, on_hi = b.write(CTRL, SCRUB | bit, at=mark + cycles(offset) - SPI_LAST_BIT_NS)
+        off_lo, off_hi = b.write(CTRL, SCRUB)
+        b.scenario.event(on_lo, "window", domain=peer,
+                         window=Window(on_lo, on_hi + cycles(1), off_lo, off_hi + 4 * PEER_NS))
+    b.traffic(4)
+    b.read(STATUS)
 
 
 def peer_handoff_sweep(b, bits):
@@ -559,8 +586,9 @@ def reset_sweep(b):
 def peers(b):
     b.power_up()
     b.start_traffic()
-    actions = b.scenario.actions
-    forced = b.scenario.forced
+    scenario = b.scenario
+    actions = scenario.actions
+    forced = scenario.forced
 
     # one peer out of step, alone and with the other missing or bad
     forced[(6, "A")] = {3: other_input, 9: None}
@@ -586,12 +614,34 @@ def peers(b):
     forced[(40, "A")] = forced[(40, "B")] = {5: other_input, 12: None}
     forced[(46, "A")] = forced[(46, "B")] = {0: other_input, 4: other_input, 8: other_input,
                                              11: None}
+    # peer B alone out of step while peer A agrees with the chip
+    forced[(64, "B")] = {3: None, 9: None, 13: other_input}
+    forced[(65, "B")] = {0: other_input, 6: None, 15: None}
+
+    # peer A missing for one vote and peer B out of step, so the rule of two
+    # live copies is not in force and the differing outputs go idle
+    for slot, changes in ((68, {6: None, 2: other_input}), (70, {6: other_input, 11: None}),
+                          (72, {6: None, 7: None, 12: other_input})):
+        actions[(slot, "A")] = NONE
+        forced[(slot, "B")] = changes
+
+    # peer A out of service: neither the chip nor peer B sees its frames, and
+    # from the fifth vote both report it gone. Peer B's differences are then
+    # settled on the vector with more connections, or the lower one.
+    for slot in range(76, 92):
+        scenario.out.add((slot, "A"))
+    for slot, changes in ((81, {14: None}), (82, {1: None}), (83, {15: other_input}),
+                          (84, {0: other_input}), (85, {10: None, 12: None}),
+                          (86, {2: None, 4: None, 5: None}), (87, {8: other_input, 9: None}),
+                          (88, {7: other_input, 11: other_input}), (89, {13: None}),
+                          (90, {3: other_input})):
+        forced[(slot, "B")] = changes
     b.traffic(32)
     b.alarm_pin()
     b.read(ALARM)
     b.clear_alarm(0x2)
     b.alarm_pin()
-    b.traffic(30)
+    b.traffic(70)
     drain(b)
     all_counters(b)
     b.read(STATUS)
@@ -891,12 +941,38 @@ def registers(b):
     b.finish()
 
 
+def test_clock_edges(time_ns, holds):
+    """Rising clk edges before time_ns in test mode, where the bench plays one request entry an edge.
+
+    The bench's clk rises a quarter period after time 0 and then once a
+    period, except at the cycles that start while a reset holds it.
+    """
+    count = 0
+    for k in range(int(time_ns // CLK_NS) + 1):
+        start = CLK_NS / 4 + k * CLK_NS
+        if start < time_ns and not any(low <= start <= high for low, high in holds):
+            count += 1
+    return count
+
+
 def test_mode(b):
-    """test_mode held high from the start, scan_en low: every domain on clk, resets from rst_n alone."""
-    b.power_up()
+    """test_mode held high from the start, scan_en low: every domain on clk, resets from rst_n alone.
+
+    Every reset follows rst_n directly in test mode and needs no clock edge,
+    so both resets here hold clk low throughout, and bad requests come in the
+    first cycles after each of them.
+    """
+    # the control loop takes an operation at time 0 half a nanosecond late
+    holds = [(0.5, 100.5)]
+    b.reset_pin(0.0, 100.0, hold_clock=True)
+    b.watch_alarm(False, at=0.0)
+    for _ in range(6):
+        b.scenario.cycle(1, request_word(9, 4, 2) ^ 1, 0)
     b.first_read(100.0, ID, 0x4B53, test_mode=True)
     b.read_value(CTRL, 0x0010)
     b.read_value(CONFIG, NCLASS)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 6)
+    b.read_value(ALARM, 0x0000)
     b.read_value(STATUS, 0x0001, 0x0001, at=100.0 + cycles(FILL[1] + 10))
 
     # soft resets reach no domain: the banks stay filled and the alarm low
@@ -911,14 +987,32 @@ def test_mode(b):
     b.queue_read(6, 9, 2)
     b.write(QADDR, 0x0321)
 
-    # rst_n clears every register and, after the zero fill, every count
-    release = b.reset_pin(b.spi_free + 50.0, 100.0)
+    # the request bus on clk: bad parity, bad class and good requests, which
+    # are dropped since no slot has started
+    b.scenario.idle_until(capture_ns(test_clock_edges(b.spi_free + 200.0, holds)))
+    requests = [request_word(3, 5, 1) ^ 1] * 5 + [request_word(7, 2, NCLASS)] * 3 + \
+               [request_word(12, 0, 0)] * 4
+    for data in requests:
+        b.scenario.cycle(1, data, 0)
+    at = b.spi_free + 200.0 + cycles(20)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 11, at=at)
+    b.read_value(COUNTERS["CLASS_ERRORS"], 3)
+    b.read_value(COUNTERS["DROPPED"], 4)
+
+    # rst_n clears every register and, after the zero fill, every count. The
+    # 18 entries so far leave the FIFO's write pointer at 18.
+    at = b.spi_free + 50.0
+    holds.append((at, at + 100.0))
+    release = b.reset_pin(at, 100.0, hold_clock=True)
+    b.scenario.idle_until(capture_ns(test_clock_edges(release, holds)))
+    for _ in range(7):
+        b.scenario.cycle(1, request_word(2, 13, 1) ^ 1, 0)
     b.first_read(release, CTRL, 0x0010, test_mode=True)
     b.read_value(QADDR, 0x0000)
+    b.read_value(COUNTERS["PARITY_ERRORS"], 7)
     b.read_value(STATUS, 0x0001, 0x0001, at=release + cycles(FILL[1] + 10))
     b.queue_read(6, 9, 2)
     b.read_value(ALARM, 0x0000)
-    b.scenario.idle_until(b.spi_free)
     b.finish(tail=500.0)
 
 
@@ -959,8 +1053,8 @@ def slot_line(card, slot):
         flags, mask = slot["cfg_flags"]
         cfg_mode = 1 if slot.get("cfg_checked") else 2
         cfg = field(cfg_mode, frames.body(slot["voted"], flags & 1, flags >> 1), mask)
-    peer_a = slot["peer_words"]["A"] | (slot["peer_actions"]["A"] << 84)
-    peer_b = slot["peer_words"]["B"] | (slot["peer_actions"]["B"] << 84)
+    peer_a, peer_b = (slot["peer_words"][name] | (int(slot["peer_early"][name]) << 82)
+                      | (slot["peer_actions"][name] << 84) for name in ("A", "B"))
     return gnt | (1 << 95) | (cfg << 96) | (peer_a << 192) | (peer_b << 288)
 
 
