@@ -629,7 +629,12 @@ These are open and listed here until a test or a fix covers them.
   frame of no slot, then random bits in mark 0's grant frame at 3,172 ns. The
   transmitter's flops on the divided grant clock keep their start values
   through reset, as in run G1, so the chip's gate-level miss of the same
-  frame most likely has this cause too.
+  frame most likely has this cause too. Since the transmitters' reset is
+  held until their divided clock has run (run G2), the workload run passes
+  from random starts at seeds 1 to 3, and with the bench of run U4 the
+  workload, reset_pin and test_mode runs pass at seeds 1 and 2 (seed 3 was
+  run on six of the twelve runs). The whole bench has not been run from
+  every seed.
 * ``INJECT`` flips data bit 0, or bits 0 and 1, and no other route writes a
   bank word with an error, so the correction of the other 24 count bits and
   of the check bits cannot be tested from the pins. A syndrome-compare mutant

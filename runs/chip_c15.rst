@@ -1,0 +1,96 @@
+Chip C15 and matcher M18: both levels on the final RTL
+======================================================
+
+C15 is the chip built from synthesis on the final RTL with the floorplan,
+regions, clock structure, reset trees and hold sessions of C13b and C14, and
+the views of the matcher M18. M18 is M17's routed matcher with the wide fill
+cells placed again: M17's ECO had placed the narrow ones, which left the
+block's Activ density at 32.9%. The refill (remove_fillers, then
+filler_placement with sg13g2_fill_8, 4, 2 and 1) is the last step of the
+matcher's ECO stage in flow/match/eco_timing.tcl, so the flow as committed
+gives the same fill. The matcher's LEF, netlist and timing views did not
+change (compared byte for byte).
+
+Matcher M18
+-----------
+
+``signoff run signoff/match.toml -j 4 --record`` on M18 (excerpt in
+match_m18_signoff.txt)::
+
+    PASS  slack        42 of 42 items passed, 416 s
+    PASS  gatesim      22 of 22 items passed, 2330 s
+    OPEN  drc          3 of 4 items passed, 2352 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+    PASS  mutants      2 of 2 items passed, 2492 s
+    SIGNOFF OPEN match (not signed off): 26 passed; open: drc; ...
+
+Setup +0.041 ns and hold +0.034 ns, power 21.9 mW. Global Activ density is
+35.49% by a flat count of the filled GDS (AFil.g passes). The one open item is
+TopMetal2 density: the block draws no TopMetal2, since the chip's TopMetal2
+straps run over it.
+
+Floorplan and placement
+-----------------------
+
+The final RTL's cells (top 34,789, matcher 27,603 logic cells, 1,031,867 um2
+with scan flops) widened the core to 1899.36 um at 52.3% and the die to
+6.539 mm2, over the outline goal. At 52.6% the die is 2589 x 2515 um
+(6.511 mm2), core 1888.80 x 1814.40 um. The SPI registers now join the east
+region, since their event counters count the voter's mismatches and, left
+free on C14, 90 of their flops sat in the gaps between the SRAMs. The east
+region holds 16,255 cells at 49.9% of its area.
+
+Matcher reset
+-------------
+
+After the tree, setup failed by 0.815 ns at the matcher's ``rst_n`` pin. Its
+timing view asks for 2.7 ns of recovery (the tree inside the block), the pin
+sits on the block's west edge, and the core reset's synchronizer is east of
+the block. As one leaf of the cluster tree the signal went from the
+synchronizer's top buffer through a 0.79 pF star (1.49 ns slew at the next
+buffer) and three more levels. flow/chip/reset_tree.tcl now takes a block's
+reset pin out of the cluster tree and gives it a chain of buffers round the
+nearer of the block's north and south edges, one every 300 um (8 buffers).
+
+============================== ========== ==========
+after the tree (estimates)     before     after
+============================== ========== ==========
+``u_match/rst_n`` slack        -0.815 ns  +0.432 ns
+worst setup slack              -0.815 ns  -0.722 ns
+============================== ========== ==========
+
+Clock tree and hold
+-------------------
+
+The taps were balanced to 3.322 ns from the ``clk`` pin in six rounds (67
+delay cells). On placement estimates the tree reads 3.074 to 3.500 ns over
+every sink at the slow corner, skew 0.426 ns, the latest sinks being the
+matcher's accept pointers; the matcher's registers lie 1.940 ns behind its
+pin against the 1.93 ns in flow/chip/config.mk (measured with
+``make timing-clock TIMING_STAGE=estimated`` on the tree's database and
+M17's sign-off extraction). The hold sessions inserted 248 buffers (func,
+slow, from -0.65 ns) and 116 (func, fast, from -0.89 ns); shift needed none.
+
+Global route
+------------
+
+At 12 passes global routing left 208 overflows, all on five north-south nets
+that it had taken straight over the matcher (the block's Metal2 to Metal5
+capacity is zero). The overflow was still falling at the last pass (9,721 at
+pass 4, 5,077 at pass 8, 206 at pass 12), so the flow now allows 30 passes,
+after which none is left.
+
+============================ ============== ==============
+global route                 12 passes      30 passes
+============================ ============== ==============
+overflow                     208            0
+setup after repair (est.)    -0.559 ns      -0.694 ns
+endpoints failing            85             86
+============================ ============== ==============
+
+The failing paths after the repair at global route are the SPI queue read
+(``q_read_bank`` through the mux of the eight banks to ``q_rdata``, nand3_1
+gates driving long wires) and the voter (``release_differ`` to
+``vote_move_class``, a sdfrbpq_1 and buf_1 driving 0.15 pF). The launch
+clocks read up to 4.04 ns on global-route estimates, against 3.5 ns after
+the tree.
