@@ -14,7 +14,7 @@ PYTHON ?= python3
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: match-synth match-floorplan match-place match-abstract match-final match-eco
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-final ci-match-gpl ci-chip-synth check-floorplan
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-eco chip-final ci-match-gpl ci-chip-synth check-floorplan
 
 # Matcher partition
 match-synth:
@@ -89,18 +89,32 @@ $(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair
 	done
 	touch $@
 
-# Timing ECO on the routed chip against sign-off's extraction, one corner a
-# session (flow/chip/eco.tcl). Run E2 on C11 reached a clean detailed route;
-# its antenna round stopped on DRT-0352, so the stage is not yet part of
-# signoff-build.
-CHIP_ECO_SPEF ?= build/signoff/chip/parasitics/slow_1p08V_125C.spef
+# Timing ECO on the routed chip (flow/chip/eco.tcl), one session a step:
+# sizing against sign-off's slow extraction, hold against its fast one, then
+# the detailed route of the changed nets, antennas and fill into 6_1_fill.odb,
+# and the flow's final report and GDS from it. It builds nothing ahead of
+# itself and works on 6_final.odb as it stands, with the extraction of that
+# database in CHIP_ECO_PARASITICS (signoff run ... --only parasitics). A
+# finished round rewrites 6_final.odb, so the next round needs a new
+# extraction. CHIP_ECO_STEPS resumes a round at a later step.
+CHIP_ECO_PARASITICS ?= build/signoff/chip/parasitics
+CHIP_ECO_SDC ?= sdc/chip_flow.sdc
+CHIP_ECO_STEPS ?= slow fast route
+CHIP_LOGS = build/orfs/chip/logs/ihp-sg13g2/chip/base
+CHIP_REPORTS = build/orfs/chip/reports/ihp-sg13g2/chip/base
 chip-eco:
-	for step in slow fast; do \
-	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=build/orfs/chip/reports/ihp-sg13g2/chip/base MATCH_RESULTS=$(MATCH_RESULTS) \
-	    KATUN_SDC=sdc/chip_flow.sdc ECO_STEP=$$step ECO_SPEF=$(CHIP_ECO_SPEF) \
+	@test $(CHIP_ECO_PARASITICS)/slow_1p08V_125C.spef -nt $(CHIP_RESULTS)/6_final.odb || \
+	  { echo "chip-eco: $(CHIP_ECO_PARASITICS) is older than $(CHIP_RESULTS)/6_final.odb"; exit 1; }
+	mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
+	for step in $(CHIP_ECO_STEPS); do \
+	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) \
+	    KATUN_SDC=$(CHIP_ECO_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
-	    > build/orfs/chip/logs/ihp-sg13g2/chip/base/6_eco_$$step.log 2>&1 || exit 1; \
+	    > $(CHIP_LOGS)/6_eco_$$step.log 2>&1 || exit 1; \
 	done
+	cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_RESULTS)/6_1_fill.sdc
+	$(CHIP_ORFS) do-6_report
+	$(CHIP_ORFS) do-gds
 
 chip-final: chip-cts
 	$(CHIP_ORFS) finish

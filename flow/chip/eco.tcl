@@ -1,13 +1,66 @@
-# Timing ECO on the routed chip, one corner a session
+# Timing ECO on the routed chip, one session a step (ECO_STEP)
 
-# ECO_STEP "slow": setup, recovery and design rules against sign-off's own
-# extraction at the slow corner, on 6_final.odb. ECO_STEP "fast": hold at the
-# fast corner on the result, on global-route estimates for the nets that the
-# first step changed, then the rerouting of every net whose pins changed or
-# moved. Both corners in one session would give the divided clocks the slow
-# latency up to their dividers at the fast corner too.
 set results $::env(RESULTS_DIR)
 set step $::env(ECO_STEP)
+
+# Each net's pins, their cells' masters and places. A resized cell keeps its
+# name and place but not its pin shapes.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
+  }
+  return [lsort $pins]
+}
+
+proc congested_guides {block} {
+  set count 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Detailed routing, antennas and fill
+#
+# This step has a session of its own, as the flow's route stage has. The
+# antenna repair gives each net a diode and then reroutes it globally on the
+# grid that the global router holds in memory. After the fast step's global
+# route that grid is the whole chip's, with its overflow, and the new guides
+# come out marked congested, which detailed_route then refuses (DRT-0352, run
+# E2). Read from the database, the grid holds only the repaired nets.
+if {$step eq "route"} {
+  read_db $results/6_eco_grt.odb
+  set block [ord::get_db_block]
+  set route_args [list -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+
+  puts "Congested guides: [congested_guides $block]"
+  detailed_route {*}$route_args
+
+  set rounds 0
+  while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    puts "Congested guides: [congested_guides $block]"
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  puts "Antenna rounds: $rounds"
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+  if {![design_is_routed]} {
+    error "Nets left unrouted"
+  }
+
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+  global_connect
+  write_db $results/6_1_fill.odb
+  exit
+}
+
 set corner $step
 source flow/chip/corner_libs.tcl
 if {$step eq "slow"} {
@@ -23,21 +76,12 @@ source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
-# Each net's pins, their cells' masters and places on the routed database. A
-# resized cell keeps its name and place but not its pin shapes.
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [$inst getName]/[[$inst getMaster] getName]/[[$iterm getMTerm] getName]@[$inst getLocation]
-  }
-  return [lsort $pins]
-}
-
+# Setup, recovery and design rules against sign-off's slow extraction
 if {$step eq "slow"} {
-  read_spef $::env(ECO_SPEF)
+  read_spef $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
   report_worst_slack -max
   report_tns -max
+  report_worst_slack -min
 
   remove_fillers
   set before [dict create]
@@ -49,36 +93,75 @@ if {$step eq "slow"} {
   puts $file [list set ::eco_before $before]
   close $file
 
-  # Design rules first, then setup and recovery on what is left
+  # Design rules first, then setup and recovery on what is left, then hold at
+  # this corner, where the resizer's own setup check guards it
   repair_design -verbose
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
+  report_worst_slack -min
+  report_tns -min
+  report_worst_slack -max
+  report_tns -max
+
   detailed_placement
   check_placement -verbose
   write_db $results/6_eco_slow.odb
   exit
 }
 
-# Fast corner: the nets of the first step need routes before any estimate
-source $results/6_eco_pins.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 12 -allow_congestion
-global_route -start_incremental
-estimate_parasitics -global_routing
+# Hold at the fast corner against sign-off's fast extraction. The nets that
+# the slow step split or created differ from it: those pins read no wire,
+# which makes their hold slack smaller, not larger.
+suppress_message STA 1651
+read_spef $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
 report_worst_slack -min
 report_tns -min
 
 # Late data delays stand in for the slow corner, as in the hold sessions
-# after the tree
+# after the tree, so that no buffer lands on a path that misses setup there.
+# Run E2 repaired on global-route estimates of every net instead. Its worst
+# endpoint was the gnt_data[5] pin, whose net into the pad the resizer leaves
+# alone, and no buffer was kept.
 set_timing_derate -late -data -cell_delay 2.2
 set_timing_derate -late -data -net_delay 2.2
+report_worst_slack -max
+report_tns -max
+set hold_cells [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
+
+# Forwarded-bus outputs, as in the hold sessions after the tree
+set added 0
+foreach port [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] {
+  set name [get_full_name $port]
+  set pad [get_cells "u_pad_[regsub -all {[\[\]]} [string map {[ _} $name] {}]"]
+  for {set round 0} {$round < 8} {incr round} {
+    set path [find_timing_paths -path_delay min -to $port]
+    if {[get_property $path slack] >= 0.05} break
+    set load [get_pins [get_full_name $pad]/c2p]
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
+    set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $load]] \
+      -load_pins $load -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
+      -buffer_name "hold_eco_pad_$added" -net_name "hold_eco_pad_net_$added"
+    incr added
+  }
+}
+puts "Delay cells ahead of output pads: $added"
+puts "Hold cells added: [expr {[llength [get_cells -quiet hold*]] - $hold_cells}]"
+report_worst_slack -min
+report_tns -min
+report_worst_slack -max
+report_tns -max
+
 detailed_placement
 check_placement -verbose
 
-# Wires of the nets whose pins changed or moved go, so that they are rerouted
+# Old wires of the nets whose pins changed or moved in either step go
+source $results/6_eco_pins.tcl
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -91,20 +174,13 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "Nets to reroute: $rerouted"
-global_route -end_incremental -allow_congestion
 
-set route_args [list -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break antenna rules again
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+# Global routes for them, with the capacities of the flow's global route. A
+# session that reads the database holds no global routes, and
+# global_route -start_incremental then routes nothing.
+source flow/common/fastroute.tcl
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.15
+global_route -congestion_iterations 12 -allow_congestion -verbose
 global_connect
-
-write_db $results/6_1_fill.odb
-write_sdc -no_timestamp $results/6_1_fill.sdc
+write_db $results/6_eco_grt.odb
