@@ -160,7 +160,19 @@ report_tns -max
 detailed_placement
 check_placement -verbose
 
-# Old wires of the nets whose pins changed or moved in either step go
+# Global routes for the nets that have no wires, which are the nets that
+# either step created. The global router leaves every net with wires alone.
+source flow/common/fastroute.tcl
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.15
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -congestion_iterations 12 -allow_congestion -verbose
+
+# Then the old wires of the nets whose pins changed or moved in either step
+# go. These nets keep the guides of the flow's global route, which has routed
+# them once among all the others. Run E3 first gave them new global routes
+# as well, and detailed routing then stalled at 320 to 400 shorts on Metal3
+# to Metal5 from its fourth pass to its thirty-third.
 source $results/6_eco_pins.tcl
 set rerouted 0
 foreach net [$block getNets] {
@@ -174,13 +186,5 @@ foreach net [$block getNets] {
   incr rerouted
 }
 puts "Nets to reroute: $rerouted"
-
-# Global routes for them, with the capacities of the flow's global route. A
-# session that reads the database holds no global routes, and
-# global_route -start_incremental then routes nothing.
-source flow/common/fastroute.tcl
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-global_route -congestion_iterations 12 -allow_congestion -verbose
 global_connect
 write_db $results/6_eco_grt.odb
