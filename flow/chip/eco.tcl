@@ -160,31 +160,73 @@ report_tns -max
 detailed_placement
 check_placement -verbose
 
-# Global routes for the nets that have no wires, which are the nets that
-# either step created. The global router leaves every net with wires alone.
+# Nets whose pins changed or moved in either step
+source $results/6_eco_pins.tcl
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [net_pins $net]} continue
+  lappend changed $net
+}
+
+# A changed net keeps the guides of the flow's global route, which placed it
+# among all the others, as long as they come within a routing cell of each
+# of its pins. Detailed routing bridges that much, as it did for the moved
+# and resized cells of run E2. The global router of a session that reads the
+# database counts no usage for nets that keep their wires (189 new nets took
+# 0.37% of the tracks), so its own routes for all 3,538 changed nets of run E3
+# crossed crowded regions, and detailed routing stalled at 320 to 400 shorts.
+# A net that gained a pin far from its old guides, as a long net does from a
+# hold buffer placed halfway along it, is routed globally again: the old
+# guides led its wires across the power straps (17 shorts in E3).
+set grid_x [[$block getGCellGrid] getGridX]
+set reach [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
+proc guides_reach_pins {net reach} {
+  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    set inside 0
+    foreach box $boxes {
+      if {[$box xMin] - $reach <= $x && $x <= [$box xMax] + $reach
+          && [$box yMin] - $reach <= $y && $y <= [$box yMax] + $reach} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# The global router routes just the nets without wires
+set routed 0
+foreach net $changed {
+  if {[guides_reach_pins $net $reach]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr routed
+}
+puts "Changed nets routed globally: $routed"
 source flow/common/fastroute.tcl
 set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.15
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_iterations 12 -allow_congestion -verbose
 
-# Then the old wires of the nets whose pins changed or moved in either step
-# go. These nets keep the guides of the flow's global route, which has routed
-# them once among all the others. Run E3 first gave them new global routes
-# as well, and detailed routing then stalled at 320 to 400 shorts on Metal3
-# to Metal5 from its fourth pass to its thirty-third.
-source $results/6_eco_pins.tcl
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [net_pins $net]} continue
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr rerouted
 }
-puts "Nets to reroute: $rerouted"
+puts "Nets to reroute: [llength $changed]"
 global_connect
 write_db $results/6_eco_grt.odb
