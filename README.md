@@ -84,9 +84,11 @@ Flow changes since C11, each tried on a run:
 - Scan chains start at the matcher, as the RTL connects them (S3).
 - Chip fill reaches every global density (P2); the matcher carries its own
   metal fill and runs the density rules at its level (M13 to M16).
-- A timing ECO stage on the routed chip (`make chip-eco`, run E2 on C11:
-  setup -8.21 to -3.96 ns by sizing, clean detailed route); its antenna round
-  stops on DRT-0352, so it is not yet part of `make signoff`.
+- A timing ECO stage on the routed chip (`make chip-eco`, runs E2 and E3 on
+  C11): setup -8.21 to -3.96 ns by sizing, hold to +0.05 ns at both corners
+  with 118 buffers, then routing, antennas and fill in a session of its own,
+  which removed E2's DRT-0352, and the flow's final report and GDS. It is not
+  yet part of `make signoff` (runs/chip_e3_eco.rst).
 
 Open:
 
