@@ -40,8 +40,9 @@ a global route of the chip in the same session   5        213
 The detailed route and its antenna rounds therefore run in a session that
 reads the database, as the flow's own route stage does, and the step prints
 the number of congested guides ahead of every detailed route. In E3 the
-first antenna round found 29 nets (44 pins), inserted 104 diodes, left no
-congested guide, and its detailed route ran.
+first antenna round found 29 nets, inserted 104 diodes and left no
+congested guide, in the second attempt (44 pins) and in the last (42 pins),
+and its detailed route ran.
 
 Global routes of the changed nets
 ---------------------------------
@@ -59,8 +60,8 @@ all routed globally again                    320 to 400 shorts (Metal3 to Metal5
                                              pass 4 to pass 33, stopped
 all kept from the flow's global route        17 shorts, one net, after 64 passes; 34
                                              after the first antenna round
-kept where they reach every pin within a     see below
-routing cell (215 routed again)
+kept where they reach every pin within a     0 after 9 passes (27 minutes with pin
+routing cell (215 routed again)              access)
 ============================================ =========================================
 
 The one net of the second row is pb_data_core[0], from the pb_data[0] pad
@@ -118,6 +119,10 @@ and .spef, and ``do-gds`` 6_final.gds, in 5 minutes together.
 
 Not checked
 -----------
+
+When this record was written, the last attempt's detailed route after its
+first antenna round was still running, so its antenna count after repair,
+the fill, the final report and the GDS of E3 itself are not in it.
 
 No sign-off run judged the result: C11 does not meet the current constraints'
 clock gate names, and E3's figures are the ECO's own on C11's extraction.
