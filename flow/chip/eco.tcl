@@ -30,10 +30,10 @@ proc congested_guides {block} {
 #
 # This step has a session of its own, as the flow's route stage has. The
 # antenna repair gives each net a diode and then reroutes it globally on the
-# grid that the global router holds in memory. After the fast step's global
-# route that grid is the whole chip's, with its overflow, and the new guides
-# come out marked congested, which detailed_route then refuses (DRT-0352, run
-# E2). Read from the database, the grid holds only the repaired nets.
+# grid that the global router holds in memory. In run E2 that grid held the
+# whole chip's global routes, with their overflow, and the new guides came
+# out marked congested, which detailed_route then refused (DRT-0352). Read
+# from the database, the grid holds only the repaired nets.
 if {$step eq "route"} {
   read_db $results/6_eco_grt.odb
   set block [ord::get_db_block]
