@@ -120,9 +120,12 @@ and .spef, and ``do-gds`` 6_final.gds, in 5 minutes together.
 Not checked
 -----------
 
-When this record was written, the last attempt's detailed route after its
-first antenna round was still running, so its antenna count after repair,
-the fill, the final report and the GDS of E3 itself are not in it.
+In the last attempt the detailed route after the first antenna round ended
+clean too (1,973 violations in its first pass, none after its fifth). The
+second round found 5 nets (6 pins) and inserted 22 diodes with no congested
+guide. When this record was written its detailed route was still running,
+so the antenna count at the end, the fill, the final report and the GDS of
+E3 itself are not in it.
 
 No sign-off run judged the result: C11 does not meet the current constraints'
 clock gate names, and E3's figures are the ECO's own on C11's extraction.
