@@ -83,14 +83,14 @@ T7    4       chip    clock tree     -2.105    -51.9     n/r      n/a        n/r
 E2    4       chip    ECO on C11     -3.961    -164.6    -0.388   n/a        0     sizing; antenna round fails  (this table)
 C14   4       chip    global route   -1.965    -140.4    +0.05    GR 0       n/r   die 2586 x 2515, 52.6%, est. chip_c13_regions.rst
 M17   4       match   routed, final  +0.041    0         +0.034   n/a        2     drc AFil.g, TM2.c; rest pass (this table)
-E3    4       chip    ECO on C11     -3.961    -164.6    +0.051   n/a        0     118 hold buffers, antennas   chip_e3_eco.rst
+E3    4       chip    ECO on C11     -4.38     -428.8    -0.01    n/a        0     118 hold, 127 diodes, GDS    chip_e3_eco.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
 0.20); GR is global routing (without a clock tree up to M8). From M9 on, WNS,
 TNS and hold of routed runs are sign-off's (``signoff run``, its extraction at
 maximum RC for setup, minimum RC for hold), and DRC is the router's count;
-C7's and C9's figures are the flow's estimates after the tree and hold repair, C10's hold and C12's setup the flow's estimates at global route; C11's are sign-off's (its hold figure is a scan path between unrelated clocks in mission mode, which the constraints now bound; T3 gives the functional figures). C13's and C13b's are the flow's estimates after the repair at global route, T4's and T5's the tree step's on C11's placed chip; H1's hold figure is the pin timing of the pad list on C11 (request pins, slow corner); P2's DRC count is the kit's density rules alone. M17 is the matcher rebuilt from synthesis on the RTL with the reset change of G2 (the matcher's RTL has not changed since), with the flow of M13 (before M15's ECO and fill changes): `signoff run --only lock,design,slack,clocks,electrical,gatesim,equiv,lvs,routing,antenna` passed every item, the gate-level bench from every start included; its one failing item was the pending row of the old gatesim miss, which matched nothing and is removed. The rest of its checks (M17b: placement, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, structure, crossings, rtl, size, drc) passed but drc, which fails global Activ density (AFil.g, the fill cells of M13's flow) and TopMetal2 density (TM2.c, a pending row). Neither run covered bench, coverage or mutants on M17. E2 is flow/chip/eco.tcl on C11's routed database with C11's sign-off extraction: its slow step sized 829 cells (setup -8.21 to -3.96 ns), its fast step found 241 hold endpoints and inserted nothing under the setup guard, and the detailed route of the 2,109 changed nets ended clean; the antenna round then stopped on DRT-0352 (input route guides congested). E3 is the same stage on the same database with hold repaired at both corners on sign-off's extraction and the routing in a session of its own; its figures are the ECO's own, and its DRC count is that of the detailed route ahead of the antenna round, whose result was not in when it was recorded (chip_e3_eco.rst). n/a
+C7's and C9's figures are the flow's estimates after the tree and hold repair, C10's hold and C12's setup the flow's estimates at global route; C11's are sign-off's (its hold figure is a scan path between unrelated clocks in mission mode, which the constraints now bound; T3 gives the functional figures). C13's and C13b's are the flow's estimates after the repair at global route, T4's and T5's the tree step's on C11's placed chip; H1's hold figure is the pin timing of the pad list on C11 (request pins, slow corner); P2's DRC count is the kit's density rules alone. M17 is the matcher rebuilt from synthesis on the RTL with the reset change of G2 (the matcher's RTL has not changed since), with the flow of M13 (before M15's ECO and fill changes): `signoff run --only lock,design,slack,clocks,electrical,gatesim,equiv,lvs,routing,antenna` passed every item, the gate-level bench from every start included; its one failing item was the pending row of the old gatesim miss, which matched nothing and is removed. The rest of its checks (M17b: placement, grid, power, ir, corners, parasitics, sdc, constrained, exceptions, structure, crossings, rtl, size, drc) passed but drc, which fails global Activ density (AFil.g, the fill cells of M13's flow) and TopMetal2 density (TM2.c, a pending row). Neither run covered bench, coverage or mutants on M17. E2 is flow/chip/eco.tcl on C11's routed database with C11's sign-off extraction: its slow step sized 829 cells (setup -8.21 to -3.96 ns), its fast step found 241 hold endpoints and inserted nothing under the setup guard, and the detailed route of the 2,109 changed nets ended clean; the antenna round then stopped on DRT-0352 (input route guides congested). E3 is the same stage on the same database with hold repaired at both corners on sign-off's extraction and the routing in a session of its own; its figures are the flow's extraction of its routed result (do-6_report), not sign-off's, and it ran through three antenna rounds, fill and GDS with no router violation (chip_e3_eco.rst). n/a
 means the run did not measure it, n/r that the run did not reach routing, so
 no DRC count exists yet. E1 ran ``signoff run --early`` on M7's global
 placement and on C5's synthesized netlist: lock, sdc, constrained and

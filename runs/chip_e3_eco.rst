@@ -113,22 +113,39 @@ ahead of the pads, and 3,559 nets lost their wires. On E2's slow-step
 database, before the slow step had hold repair, the fast step read -0.47 ns
 and added 105 hold buffers for 92 endpoints.
 
-The make target's last part was run on its own, with C11's routed database
-standing in for 6_1_fill.odb: ``do-6_report`` wrote 6_final.odb, .def, .v
-and .spef, and ``do-gds`` 6_final.gds, in 5 minutes together.
+The route step of the last attempt took 65 minutes. Each detailed route
+ended with no violation: 9 passes first, then 5, 4 and 2 after the three
+antenna rounds, which found 29, 5 and 1 nets and inserted 104, 22 and 1
+diodes, each with no congested guide. check_antennas then found no net.
+make went on through the fill, ``do-6_report`` (4.5 minutes) and ``do-gds``
+to 6_final.gds.
+
+On the routed result, timed with the flow's own extraction from
+``do-6_report`` (6_final.spef, the platform's rules), one corner a session,
+against the same database of C11 extracted the same way:
+
+===================================== ========= ==========
+figure (flow's extraction, ns)        C11       E3
+===================================== ========= ==========
+setup WNS, slow                       -7.06     -4.38
+setup TNS, slow                       -1388.71  -428.77
+hold WNS, slow                        -0.30     +0.04
+setup WNS, fast                       +1.26     +2.12
+hold WNS, fast                        -0.54     -0.01
+hold TNS, fast                        -8.82     -0.03
+===================================== ========= ==========
+
+Setup comes out 0.4 ns worse than the slow step's own figure, since the
+rerouted nets and new buffers now have their wires.
 
 Not checked
 -----------
 
-In the last attempt the detailed route after the first antenna round ended
-clean too (1,973 violations in its first pass, none after its fifth). The
-second round found 5 nets (6 pins) and inserted 22 diodes with no congested
-guide. When this record was written its detailed route was still running,
-so the antenna count at the end, the fill, the final report and the GDS of
-E3 itself are not in it.
 
 No sign-off run judged the result: C11 does not meet the current constraints'
-clock gate names, and E3's figures are the ECO's own on C11's extraction.
+clock gate names, so E3's figures are the ECO's own and the flow's
+extraction, not sign-off's. The fast corner's hold on the routed result
+misses by 10 ps.
 The shift mode was not repaired or timed, and neither were the fast corner's
 setup nor the slow corner's hold after the fast step's buffers. The ECO has
 not met DRT-1231 on C11, and the stage does not handle it.
