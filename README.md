@@ -85,10 +85,11 @@ Flow changes since C11, each tried on a run:
 - Chip fill reaches every global density (P2); the matcher carries its own
   metal fill and runs the density rules at its level (M13 to M16).
 - A timing ECO stage on the routed chip (`make chip-eco`, runs E2 and E3 on
-  C11): setup -8.21 to -3.96 ns by sizing, hold to +0.05 ns at both corners
-  with 118 buffers, then routing, antennas and fill in a session of its own,
-  which removed E2's DRT-0352, and the flow's final report and GDS. It is not
-  yet part of `make signoff` (runs/chip_e3_eco.rst).
+  C11): sizing and 118 hold buffers on sign-off's extraction, then routing,
+  antennas and fill in a session of its own, which removed E2's DRT-0352,
+  and the flow's final report and GDS. On the flow's extraction of the routed
+  result, setup went from -7.06 to -4.38 ns and fast hold from -0.54 to
+  -0.01 ns (E3). It is not yet part of `make signoff` (runs/chip_e3_eco.rst).
 
 Open:
 
