@@ -496,7 +496,7 @@ through the registered ports above. At 8 classes that is 2048 + 1024 + 1024 =
 4096 flops.
 
 The matcher's flow estimates wires with layer values fitted to sign-off's
-extraction at maximum RC (flow/match/wire_rc.tcl, from run M12), so that
+extraction at maximum RC (flow/common/wire_rc.tcl, from run M12), so that
 placement and repair see its long Metal5 nets as sign-off does. Its GDS
 carries its own metal fill on Metal1 to Metal5 and TopMetal1, in pieces of at
 most 4.9 um kept 0.42 um from metal (3.05 um on TopMetal1), and its rows end

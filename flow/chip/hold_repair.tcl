@@ -9,7 +9,11 @@ source flow/chip/corner_libs.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(KATUN_SDC)
-source $platform/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $platform/setRC.tcl
+}
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 estimate_parasitics -placement
 

@@ -17,7 +17,7 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 7272
 export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export CORNERS = slow fast
-export LAYER_PARASITICS_FILE = flow/match/wire_rc.tcl
+export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
 
 # Floorplan
 export MAKE_TRACKS = flow/common/make_tracks.tcl

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 
 set ::clock_tree_built 1
 read_sdc $::env(KATUN_SDC)
-source flow/match/wire_rc.tcl
+source flow/common/wire_rc.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
