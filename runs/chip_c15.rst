@@ -94,3 +94,53 @@ gates driving long wires) and the voter (``release_differ`` to
 ``vote_move_class``, a sdfrbpq_1 and buf_1 driving 0.15 pF). The launch
 clocks read up to 4.04 ns on global-route estimates, against 3.5 ns after
 the tree.
+
+Routing
+-------
+
+Detailed routing took 2 h 30 min on 8 threads (``5_2_route``: 8,973 s),
+in four passes (the route and three antenna rounds for 224, 35 and 7 nets), and ended without violations. The picture
+layout_chip_routed.png is C15's final DEF (scripts/layout_picture.py): bank
+logic in the channels and bands, the east logic and the SPI registers in the
+east column, the matcher green.
+
+Sign-off
+--------
+
+``signoff run signoff/chip.toml -j 10 --record`` on C15 (excerpt in
+chip_c15_signoff.txt). The checks that failed on C11 for the scan stitch
+and the gate-level bench now pass: equiv, rtl and gatesim pass every item
+but their stale pending rows, and crossings, coverage, mutants (26 of 30),
+ir and power pass. The misses:
+
+=============================== =========== ====================================================
+item                            C15         worst
+=============================== =========== ====================================================
+setup, func, slow               -2.844 ns   q_read_bank to q_rdata, 1,064 endpoints, TNS -634 ns
+recovery, func, slow            -2.176 ns   chip reset tree to q_read_bank, 172 endpoints
+hold, func, slow / fast         -0.158 ns   pb_data[1] to its capture flop, 4 endpoints
+output hold, grant bus, fast    -0.801 ns   gnt_data[0] against gnt_clk, 7 of 15 pins
+hold, shift, slow               -1.201 ns   pa_data[1] to the peer A capture flop, 29 endpoints
+slew, slow                      314 pins    reset_1_1_4/A 5.289 ns (limit 2.507 ns)
+capacitance, slow               57 pins     fanout5385/X 921.4 fF (limit 600 fF)
+=============================== =========== ====================================================
+
+The flow's estimate after the repair at global route read -0.694 ns; the
+extraction reads long nets about half again heavier (reset_1_2_1 drives
+1.38 pF extracted against 0.88 pF estimated), and weak gates (o21ai_1,
+nand4_1) driving 0.1 to 0.16 pF of wire take 1.3 to 3.1 ns on the queue read
+path. The chip still estimated wires with the platform's RC, while the
+matcher has used RC fitted to sign-off's extraction since M13. The reset
+trees' upper levels drive their children across the core in one star, and
+the trees are held from the repair at global route.
+
+Own checks on C15: ``scan-final`` passes (six chains of 1,463 and 1,464
+flops, 257 or 258 bits checked a chain, 0 wrong, and a moved held pin fails
+the flush); ``timing-hold`` passes (382 hold buffers, 0.47% of the
+standard-cell area); ``check-keepout-gds`` and ``check-tm2`` pass;
+``check-outline`` misses the starting utilization by 0.02 points (53.0%, see
+signoff/pending); ``timing-clock`` fails (3.773 ns insertion at the grant
+transmitter's divided clock, skew 0.854 ns in func and 1.017 ns in shift at
+slow; the matcher 1.941 ns behind its pin against the flow's 1.93 ns);
+``timing-flat`` fails (setup -3.443 ns, hold -1.184 ns in shift at slow) and
+finds 143 nets of the chip's netlist without a net in sign-off's SPEF.
