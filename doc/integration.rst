@@ -9,9 +9,9 @@ the chip into a package. Pins, frames and registers are specified in the
 interface specification (doc/interface.rst), the pads with their board timing
 in the pad list (doc/pad_list.rst).
 
-The chip is not signed off. The views below come from the chip's run C11 and
-the matcher's run M12, whose open items stand in signoff/pending, and they
-will be built again from the final databases.
+The chip is not signed off. The views below come from the chip's run C15 and
+the matcher's run M18, both on the final RTL, whose open items stand in
+signoff/pending.
 
 Hand-off views
 --------------
@@ -166,9 +166,8 @@ A copy rejoins a running card after its own reset (``rst_n`` of that copy
 alone, or ``CTRL[1]``). Its frames then show ready, and its peers' frames show
 that counting has started, which it takes as ready. It starts from zero
 counts, so it is short on every queue and catches up as the queues drain. The
-card test R3 measured 6 slots until a copy that lost a vote agrees again, at
-marks 33 request cycles apart, against the test's bound of 4 (run K2, a listed
-miss). A copy whose peers stay silent counts alone and sets the no-peer alarm.
+card test R3 measured one slot until a copy that lost a vote agrees again,
+in 24 of 24 runs, which is the bound that the repair rules give (run K6). A copy whose peers stay silent counts alone and sets the no-peer alarm.
 
 A soft reset bit of ``CTRL`` must stay set for at least 8 ``clk`` cycles and 4
 edges of that domain's clock, which the following SPI transfer (1.6 us at 20
@@ -244,21 +243,21 @@ The chip has six scan chains through the top and the matcher, shifted on
 ========= ================== ================== ========
 chain     scan in            scan out           flops
 ========= ================== ================== ========
-0         ``pa_data[0]``     ``gnt_data[0]``    1,460
-1         ``pa_data[1]``     ``gnt_data[1]``    1,460
-2         ``pa_data[2]``     ``gnt_data[2]``    1,459
-3         ``pa_data[3]``     ``gnt_data[3]``    1,461
-4         ``pa_data[4]``     ``gnt_data[4]``    1,460
-5         ``pa_data[5]``     ``gnt_data[5]``    1,460
+0         ``pa_data[0]``     ``gnt_data[0]``    1,464
+1         ``pa_data[1]``     ``gnt_data[1]``    1,463
+2         ``pa_data[2]``     ``gnt_data[2]``    1,463
+3         ``pa_data[3]``     ``gnt_data[3]``    1,464
+4         ``pa_data[4]``     ``gnt_data[4]``    1,463
+5         ``pa_data[5]``     ``gnt_data[5]``    1,464
 ========= ================== ================== ========
 
-A full load takes 1,461 cycles, 73 us at 20 MHz. The lengths come from run
-S2, which traced the chains in C11's routed netlist with M12's routed
-matcher inside and flushed a pseudo-random stream through all six without an
-error (``make scan-final``, Verilator, without cell delays). Only shift has
-been simulated. No capture cycle, test pattern or fault coverage exists yet,
-and sign-off's timing of the shift mode still misses hold by 1.845 ns from
-the ``pb_data`` pins and removal by 0.820 ns from ``rst_n`` (run C11b).
+A full load takes 1,464 cycles, 73 us at 20 MHz. The lengths come from
+``make scan-final`` on C15's routed netlist with M18's routed matcher inside,
+which flushed a pseudo-random stream through all six without an error
+(Verilator, without cell delays), and failed as it must with a held pin
+moved. Only shift has been simulated. No capture cycle, test pattern or fault
+coverage exists yet, and sign-off's timing of the shift mode on C15 still
+misses hold by 1.201 ns from ``pa_data[1]`` to the peer A capture flop.
 
 What was run
 ------------
@@ -266,11 +265,11 @@ What was run
 ================================================= ==================== ===============================================
 figure                                            run                  command
 ================================================= ==================== ===============================================
-pad timing, windows, duty cycle, link margins     C11 (hand-off build) ``make handoff``, on C11's sign-off extraction
-read-back of every hand-off view                  C11, M12             ``make handoff-check``
+pad timing, windows, duty cycle, link margins     C15 (hand-off build) ``make handoff``, on C15's sign-off extraction
+read-back of every hand-off view                  C15, M18             ``make handoff-check``
 power 199.2 mW, drop 0.88%                        C11                  ``signoff run signoff/chip.toml``
-chain lengths, flush                              S2                   ``make scan-final``
-rejoin after a lost vote, 6 slots                 K2                   card test, ``+spacing=33``
+chain lengths, flush                              C15, M18             ``make scan-final``
+rejoin after a lost vote, 1 slot                  K6                   card test R2 and R3
 BIST sequence over SPI                            B2                   ``signoff run --only lock,design,bench``
 ================================================= ==================== ===============================================
 

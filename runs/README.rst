@@ -85,6 +85,10 @@ C14   4       chip    global route   -1.965    -140.4    +0.05    GR 0       n/r
 M17   4       match   routed, final  +0.041    0         +0.034   n/a        2     drc AFil.g, TM2.c; rest pass (this table)
 U4    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 18 of 20 caught    bench_u4_mutants.rst
 E3    4       chip    ECO on C11     -4.38     -428.8    -0.01    n/a        0     118 hold, 127 diodes, GDS    chip_e3_eco.rst
+M18   4       match   M17 refilled   +0.041    0         +0.034   n/a        1     whole run OPEN, TM2.c only   chip_c15.rst
+C15   4       chip    global route   -0.694    -17.2     +0.05    GR 0       n/r   die 2589 x 2515, 53.0%, est. chip_c15.rst
+C15   4       chip    routed, whole  -2.844    -634.1    -0.801   n/a        n/r   sign-off run, see record     chip_c15.rst
+C16   4       chip    global route   -0.590    -17.8     +0.05    GR 0       n/r   C15 with fitted wire RC      chip_c15.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -144,3 +144,28 @@ transmitter's divided clock, skew 0.854 ns in func and 1.017 ns in shift at
 slow; the matcher 1.941 ns behind its pin against the flow's 1.93 ns);
 ``timing-flat`` fails (setup -3.443 ns, hold -1.184 ns in shift at slow) and
 finds 143 nets of the chip's netlist without a net in sign-off's SPEF.
+
+C16: C15 with the fitted wire RC
+--------------------------------
+
+C16 repeats C15 from placement with LAYER_PARASITICS_FILE set to the wire RC
+fitted on the matcher (flow/common/wire_rc.tcl), for the flow's repairs,
+tree, hold sessions and global route, on 4 threads. It stops at global
+route. With the heavier estimates the repairs do more work earlier:
+
+============================== =========== ===========
+flow's estimate                C15         C16
+============================== =========== ===========
+after placement repair         -1.518 ns   -1.454 ns
+after the tree and its repair  -0.713 ns   +0.001 ns
+hold buffers, func slow/fast   248 / 116   208 / 143
+global route overflow          0           0
+after the repair at GR         -0.694 ns   -0.590 ns
+endpoints failing at GR        86          124
+============================== =========== ===========
+
+The worst paths at C16's global route are the same queue read paths to
+``q_rdata``: the eight banks' data and ready bits meet in one multiplexer
+whose inputs lie up to 1.5 mm apart, which sizing alone cannot bring under
+a cycle. C16 was not routed, so how well its estimate tracks sign-off at the
+chip is not measured yet.

@@ -18,39 +18,39 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
 at maximum RC for setup and the fast corner at minimum RC for hold. The last
-whole sign-off runs are M12 (matcher) and C11 (chip); the RTL, the floorplan
-and the clock structure have changed since, and runs after them give the
-flow's own estimates where marked.
+whole sign-off runs are M18 (matcher) and C15 (chip), both on the final RTL
+(C15 was built by the flow of commit 2128cee; excerpts in
+runs/match_m18_signoff.txt and runs/chip_c15_signoff.txt).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
-| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | B6, F1 |
-| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | B6, K7 |
-| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.041 ns, hold +0.034 ns, no capacitance, slew or fanout miss, clock 1.70 ns / 0.32 ns, gate-level bench passes (M17, the matcher on the final RTL) | M17 |
-| core clock 137.5 MHz, chip, routed | no negative slack | setup -8.208 ns, hold -0.394 ns (func, fast) and -1.851 ns (shift, slow), flat timing on C11; on the new floorplan -0.839 ns at global route, estimated (C13b) | C11, T3, C13b |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | routed C11: clk 4.233 ns / 2.295 ns; own trunk and gated forwarded clocks, placed, estimated: 3.276 ns / 0.471 ns at the slow corner, both modes (`timing-clock` passes at every corner) | C11, T7 |
-| hold buffers | under 8% of cell area | 1.42% (`timing-hold`) | C11 |
-| static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level) | M12, C11 |
-| outline: die area goal, aspect, starting utilization | 6.52 mm2, 1.0 to 1.2, 52% | die 2586 x 2515 um (6.504 mm2), aspect 1.028, 52.6% of both levels' cells and the SRAMs, core 1885.92 x 1814.40 um (`check-outline-placed`) | C14 |
-| matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13 |
-| north-east keep-out, 300 um | no cells, no signal wires | no rows, no cells (C14 placed); none of 41,693 routed signal nets (C11) | C14, C11 |
-| scan | six chains, pa_data to gnt_data through the matcher | 1,460 flops a chain, each pad straight into the matcher's scan_in (placed chip) | S3 |
-| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C11 |
-| size | about 32,000 cells | 59,347 logic cells at 4 classes (27,480 matcher + 31,867 top) | sizing.rst |
-| coverage | 90% of lines and branches | 99.8% lines, 97.8% branches | V2 |
-| mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 18 of 20; matcher passes | U4, M12 |
-| sign-off, matcher (whole) | SIGNOFF PASS | M15's whole run: SIGNOFF FAIL on gatesim (netlist before the reset fix), drc TM2.c (the block draws no TopMetal2) and record; M17 (the final RTL) passes every check it ran but drc: AFil.g (built before the wide fill cells came back) and TM2.c (the block draws no TopMetal2); bench, coverage and mutants not run on it | M15, M17 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: 18 checks pass incl. LVS; all misses in signoff/pending | C11 |
-| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C11 |
+| throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
+| latency, mark at the pins to first configuration beat | 64 core cycles | 62 (bench); 61.6 (card, phases swept) | C15, K7 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.041 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes | M18 |
+| core clock 137.5 MHz, chip, routed | no negative slack | setup -2.844 ns over 1,064 endpoints (queue read to `q_rdata`), recovery -2.176 ns, hold -0.158 ns (func, slow), output hold -0.801 ns (grant bus, fast), hold -1.201 ns (shift, slow); flat timing -3.443 ns | C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | 3.773 ns / 0.854 ns (func) and 1.017 ns (shift) at the slow corner, routed; `clk` alone 3.608 ns / 0.689 ns; fails `timing-clock` | C15 |
+| hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
+| static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level) | M18, C15 |
+| outline: die area goal, aspect, starting utilization | 6.52 mm2, 1.0 to 1.2, 52% | die 2589 x 2515 um (6.511 mm2), aspect 1.029, core 1888.80 x 1814.40 um, 53.0% (`check-outline` misses 52% +/- 1 by 0.02 points) | C15 |
+| matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
+| north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
+| scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
+| pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
+| size | about 32,000 cells | 62,392 logic cells at 4 classes (27,603 matcher + 34,789 top) | C15, sizing.rst |
+| coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
+| mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 18 of 20; matcher passes | U4, C15, M18 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, TopMetal2 density open (the block draws none; met at the chip); with the release bars SIGNOFF FAIL on that item alone | M18 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: see C15's record and signoff/pending | C15 |
+| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C15 |
 
 ## Status
 
-The design is not signed off. Both levels were routed and through whole
-sign-off runs on the RTL of the first full pass (M12, C11), and every miss of
-those runs stands in signoff/pending with its figure and cause. Since then
-the closure work has changed the RTL, the floorplan, the clock structure, the
-reset distribution, the hold repair and the fill, and neither level has been
-rebuilt and signed off on the final RTL yet.
+The design is not signed off. Both levels were rebuilt on the final RTL and
+judged by whole sign-off runs: the matcher (M18) is open only on TopMetal2
+density, which the chip meets over it, and the chip (C15) misses setup,
+recovery, hold, slew and capacitance, clock insertion and skew, and the
+level check that follows the matcher's verdict. Every miss stands in
+signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
@@ -71,39 +71,54 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
 Flow changes since C11, each tried on a run:
 
 - Floorplan: every SRAM faces away from the core edge, placement regions keep
-  each bank's logic in front of its SRAM and the east logic east of the
-  matcher, a flatter matcher and 52.3% utilization bring the die to
-  6.504 mm2 (C13, C13b, C14; runs/chip_c13_regions.rst).
+  each bank's logic in front of its SRAM and the east logic and the SPI
+  registers east of the matcher, and a flatter matcher and 52.6% utilization
+  in the generator bring the die to 6.511 mm2 (C13 to C15;
+  runs/chip_c13_regions.rst, runs/chip_c15.rst).
 - Clock: a placed trunk round the matcher with one tap and tree per region,
   balanced taps and the forwarded clocks' gates on an early line (T4 to T7;
-  runs/chip_clock_t4.rst, runs/chip_clock_t6.rst). `timing-clock` now
-  measures func and shift at every corner.
-- Reset nets over 64 flops as placed buffer trees; hold repaired in four
-  sessions, func and shift at the slow and the fast corner; shift inputs that
-  the tester holds still are cut and the scan flush asserts them.
-- Scan chains start at the matcher, as the RTL connects them (S3).
-- Chip fill reaches every global density (P2); the matcher carries its own
-  metal fill and runs the density rules at its level (M13 to M16).
+  runs/chip_clock_t4.rst, runs/chip_clock_t6.rst). `timing-clock` measures
+  func and shift at every corner.
+- Reset nets over 64 flops as placed buffer trees, and the matcher's reset
+  pin on a repeater chain of its own round the block (C15); hold repaired in
+  four sessions, func and shift at the slow and the fast corner; shift inputs
+  that the tester holds still are cut and the scan flush asserts them.
+- Scan chains start at the matcher, as the RTL connects them (S3; equiv and
+  rtl pass on C15).
+- Chip fill reaches every global density and the matcher carries its own
+  metal fill: the own density check passes on C15 (Activ 39.13%, Metal2
+  47.89%), and the matcher runs the density rules at its level (M13 to M18).
+- Global routing runs 30 congestion passes (208 overflows left at 12 on C15,
+  none at 30).
 - A timing ECO stage on the routed chip (`make chip-eco`, runs E2 and E3 on
-  C11): sizing and 118 hold buffers on sign-off's extraction, then routing,
-  antennas and fill in a session of its own, which removed E2's DRT-0352,
-  and the flow's final report and GDS. On the flow's extraction of the routed
-  result, setup went from -7.06 to -4.38 ns and fast hold from -0.54 to
-  -0.01 ns (E3). It is not yet part of `make signoff` (runs/chip_e3_eco.rst).
+  C11): sizing and hold buffers on sign-off's extraction, then routing,
+  antennas and fill in a session of its own, and the flow's final report and
+  GDS. On the flow's extraction of the routed result, setup went from -7.06
+  to -4.38 ns and fast hold from -0.54 to -0.01 ns (E3). It is not yet part
+  of `make signoff` (runs/chip_e3_eco.rst).
 
 Open:
 
-- Clock insertion and skew: with the gated forwarded clocks the placed tree
-  meets 3.276 ns and 0.471 ns at the slow corner in both modes on placement
-  estimates (run T7), not yet routed.
-- Chip setup on the new floorplan: -0.839 ns at global route on C11's
-  netlist (C13b), and -1.965 ns at global route on C14's netlist, at the SPI
-  mismatch counters, which placement put partly in the gaps between the
-  SRAMs; no overflow in either. Not routed and signed off.
+- Chip setup: the SPI queue read path from `q_read_bank` through the eight
+  banks' read multiplexer to `q_rdata` (-2.844 ns on C15, -0.590 ns at global
+  route with the fitted wire RC on C16). Its inputs lie up to about 1.5 mm
+  apart, so the next step is to register each bank's read data before the
+  multiplexer, and to use the fitted wire RC at the chip.
+- Recovery, slew and capacitance on the upper levels of the reset trees,
+  which drive their children across the core in one star and are kept from
+  the repair at global route.
+- Clock: the routed tree adds up to 0.45 ns to the placed balance, most at
+  the grant transmitter's divided clock (3.773 ns); skew 0.854 ns (func) and
+  1.017 ns (shift) at the slow corner.
+- Hold in shift from the peer A data pins (scan inputs) to their capture
+  flops (-1.201 ns, slow) and output hold of the grant bus (-0.801 ns, fast).
+- Starting utilization 53.0% against 52% +/- 1: at 52% the final RTL needs a
+  die of about 6.61 mm2, over the outline goal.
 - Findings of the reviews of the repair rules (RR1 to RR5) and of the clock
   structure, and the weaknesses listed in doc/design_review.rst.
-- `make signoff` has not run end to end in one invocation.
-- Size: about 1.85 times the planned 32,000 cells at the smallest accepted
+- `make signoff` has not run end to end in one invocation; C15 and M18 were
+  built stage by stage with the committed flow.
+- Size: about 1.95 times the planned 32,000 cells at the smallest accepted
   class count (runs/sizing.rst).
 
 ## Tools
