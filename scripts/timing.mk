@@ -67,8 +67,8 @@ CLOCK_INSERTION_MAX_NS ?= 3.5
 CLOCK_SKEW_MAX_NS ?= 0.6
 HOLD_AREA_MAX_PCT ?= 8
 # Instances that repair_timing -hold inserts, and the delay cells that the
-# chip's hold sessions put ahead of output pads, named by corner
-HOLD_NAME_PATTERN ?= ^hold([0-9]+|_pad_(slow|fast)_[0-9]+)$$
+# chip's hold sessions and ECO put ahead of output pads, named by session
+HOLD_NAME_PATTERN ?= ^hold([0-9]+|_pad_(slow|fast|eco)_[0-9]+)$$
 
 .PHONY: timing-checks timing-flat timing-clock timing-hold timing-slew timing-estimate timing-cases
 

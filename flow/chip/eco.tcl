@@ -138,23 +138,8 @@ set hold_cells [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Forwarded-bus outputs, as in the hold sessions after the tree
-set added 0
-foreach port [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] {
-  set name [get_full_name $port]
-  set pad [get_cells "u_pad_[regsub -all {[\[\]]} [string map {[ _} $name] {}]"]
-  for {set round 0} {$round < 8} {incr round} {
-    set path [find_timing_paths -path_delay min -to $port]
-    if {[get_property $path slack] >= 0.05} break
-    set load [get_pins [get_full_name $pad]/c2p]
-    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction==output"]
-    set location [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_full_name [get_nets -of_objects $load]] \
-      -load_pins $load -location [list [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}]] \
-      -buffer_name "hold_eco_pad_$added" -net_name "hold_eco_pad_net_$added"
-    incr added
-  }
-}
-puts "Delay cells ahead of output pads: $added"
+source flow/chip/pad_hold.tcl
+pad_hold_delays [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] 0.05 eco 0
 puts "Hold cells added: [expr {[llength [get_cells -quiet hold*]] - $hold_cells}]"
 report_worst_slack -min
 report_tns -min
