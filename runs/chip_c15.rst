@@ -169,3 +169,29 @@ The worst paths at C16's global route are the same queue read paths to
 whose inputs lie up to 1.5 mm apart, which sizing alone cannot bring under
 a cycle. C16 was not routed, so how well its estimate tracks sign-off at the
 chip is not measured yet.
+
+E4: the ECO stage on C15
+------------------------
+
+E4 is ``make chip-eco`` on a copy of C15 with C15's sign-off extraction
+(build/orfs/chipE4, 4 threads). Its first two sessions, figures from their
+logs on sign-off's SPEF:
+
+============================== ============ ============
+session                        before       after
+============================== ============ ============
+slow: setup WNS / TNS          -2.84 / -825 -1.85 / -67
+slow: hold WNS                 -0.16        +0.05
+fast: hold WNS                 -0.80        +0.05
+============================== ============ ============
+
+The slow session resized 921 cells and put 99 buffers on 134 nets
+(repair_design, then repair_timing), and 9 hold buffers; the fast session
+added 66 hold buffers and 23 delay cells ahead of the grant and
+configuration pads. The route session then did not converge: the detailed
+route of the changed nets stood at 432 to 639 violations from its tenth to
+its 21st pass (shorts on Metal3 to Metal5, no congested guide), and it was
+stopped there. With this many changed nets the stage's rule of keeping a
+net's old guides unless a pin moved by more than one routing cell leaves
+the router too little room; E3 on C11 changed fewer nets and routed clean.
+No sign-off run has judged E4.

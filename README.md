@@ -94,8 +94,11 @@ Flow changes since C11, each tried on a run:
   C11): sizing and hold buffers on sign-off's extraction, then routing,
   antennas and fill in a session of its own, and the flow's final report and
   GDS. On the flow's extraction of the routed result, setup went from -7.06
-  to -4.38 ns and fast hold from -0.54 to -0.01 ns (E3). It is not yet part
-  of `make signoff` (runs/chip_e3_eco.rst).
+  to -4.38 ns and fast hold from -0.54 to -0.01 ns (E3). On C15 its sizing
+  and hold sessions took setup on sign-off's extraction from -2.84 to
+  -1.85 ns and fast hold from -0.80 to +0.05 ns, but the route of the 1,000
+  or so changed nets did not converge (E4). It is not part of `make signoff`
+  (runs/chip_e3_eco.rst, runs/chip_c15.rst).
 
 Open:
 
