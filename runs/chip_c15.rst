@@ -108,7 +108,10 @@ Sign-off
 --------
 
 ``signoff run signoff/chip.toml -j 10 --record`` on C15 (excerpt in
-chip_c15_signoff.txt). The checks that failed on C11 for the scan stitch
+chip_c15_signoff.txt). When this record was written, about 90 minutes in, lvs and drc (the
+kit's maximum deck takes about two hours on one thread) and the level, goal
+and record checks that follow them had not ended, so the run has no verdict
+and wrote no figures. The checks that failed on C11 for the scan stitch
 and the gate-level bench now pass: equiv, rtl and gatesim pass every item
 but their stale pending rows, and crossings, coverage, mutants (26 of 30),
 ir and power pass. The misses:

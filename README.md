@@ -20,7 +20,8 @@ Sign-off figures are `signoff run`'s, at the slow corner with its extraction
 at maximum RC for setup and the fast corner at minimum RC for hold. The last
 whole sign-off runs are M18 (matcher) and C15 (chip), both on the final RTL
 (C15 was built by the flow of commit 2128cee; excerpts in
-runs/match_m18_signoff.txt and runs/chip_c15_signoff.txt).
+runs/match_m18_signoff.txt and runs/chip_c15_signoff.txt). C15's run had not
+ended its DRC and LVS when this README was written.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -40,7 +41,7 @@ runs/match_m18_signoff.txt and runs/chip_c15_signoff.txt).
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 18 of 20; matcher passes | U4, C15, M18 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, TopMetal2 density open (the block draws none; met at the chip); with the release bars SIGNOFF FAIL on that item alone | M18 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF FAIL: see C15's record and signoff/pending | C15 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows (removed since); lvs, drc and the level, goal and record checks had not ended | C15 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C15 |
 
 ## Status
@@ -48,9 +49,8 @@ runs/match_m18_signoff.txt and runs/chip_c15_signoff.txt).
 The design is not signed off. Both levels were rebuilt on the final RTL and
 judged by whole sign-off runs: the matcher (M18) is open only on TopMetal2
 density, which the chip meets over it, and the chip (C15) misses setup,
-recovery, hold, slew and capacitance, clock insertion and skew, and the
-level check that follows the matcher's verdict. Every miss stands in
-signoff/pending with its figure and cause.
+recovery, hold, slew and capacitance, and our own clock insertion and skew
+check. Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
