@@ -613,7 +613,11 @@ clearance and the 300 um keep-out need a core 1.89 mm wide. The height is the
 two groups, the two bands and the matcher. The matcher is flatter than before
 (aspect 1.73, 0.79 mm high with its margins), so that the die meets the
 outline goal of 6.52 mm2, the specification's 52% of the cells of both levels
-and the SRAMs at RTL freeze.
+and the SRAMs at RTL freeze. The RTL changes after the freeze grew the cells
+to 1.05 mm2 of both levels (run C15), and at 52% the core would then be
+1.93 mm wide and the die 6.61 mm2. The floorplan generator therefore aims at
+52.6%, which the floorplan's database reads as 53.0%, for a die of
+2589 x 2515 um (6.511 mm2).
 
 The 300 um square at the north-east core corner has no rows and a routing
 blockage on Metal1 to Metal5. It has no placement blockage, since global
