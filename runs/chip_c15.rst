@@ -114,7 +114,15 @@ and record checks that follow them had not ended, so the run has no verdict
 and wrote no figures. The checks that failed on C11 for the scan stitch
 and the gate-level bench now pass: equiv, rtl and gatesim pass every item
 but their stale pending rows, and crossings, coverage, mutants (26 of 30),
-ir and power pass. The misses:
+ir and power pass. Run C15b, ``signoff run signoff/chip.toml --only equiv,clocks,gatesim,rtl -j
+4`` on C15 with those rows removed, passes all four::
+
+    PASS  equiv        6 of 6 items passed, 68 s
+    PASS  rtl          6 of 6 items passed, 194 s
+    PASS  gatesim      24 of 24 items passed, 259 s
+    PASS  clocks       25 of 25 items passed, 300 s
+
+The misses:
 
 =============================== =========== ====================================================
 item                            C15         worst

@@ -41,7 +41,7 @@ ended its DRC and LVS when this README was written.
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 18 of 20; matcher passes | U4, C15, M18 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, TopMetal2 density open (the block draws none; met at the chip); with the release bars SIGNOFF FAIL on that item alone | M18 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows (removed since); lvs, drc and the level, goal and record checks had not ended | C15 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows and pass without them (C15b); lvs, drc and the level, goal and record checks had not ended | C15, C15b |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C15 |
 
 ## Status
