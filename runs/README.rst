@@ -87,7 +87,7 @@ U4    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a
 E3    4       chip    ECO on C11     -4.38     -428.8    -0.01    n/a        0     118 hold, 127 diodes, GDS    chip_e3_eco.rst
 M18   4       match   M17 refilled   +0.041    0         +0.034   n/a        1     whole run OPEN, TM2.c only   chip_c15.rst
 C15   4       chip    global route   -0.694    -17.2     +0.05    GR 0       n/r   die 2589 x 2515, 53.0%, est. chip_c15.rst
-C15   4       chip    routed, whole  -2.844    -634.1    -0.801   n/a        n/r   sign-off run, see record     chip_c15.rst
+C15   4       chip    routed, whole  -2.844    -634.1    -0.801   n/a        n/a   sign-off run, see record     chip_c15.rst
 C15b  4       chip    routed, 4 chk  n/a       n/a       n/a      n/a        n/a   equiv, rtl, gatesim, clocks  chip_c15.rst
 C16   4       chip    global route   -0.590    -17.8     +0.05    GR 0       n/r   C15 with fitted wire RC      chip_c15.rst
 E4    4       chip    ECO on C15     -1.85     -67       +0.05    n/a        n/r   route did not converge       chip_c15.rst
