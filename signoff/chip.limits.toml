@@ -186,9 +186,11 @@ figure = "bench_max_latency_cycles"
 max = 64
 
 # Outline at the specification's 52% starting utilization. The cells of both
-# levels and the SRAMs at RTL freeze take 51.2% of a 1885.92 x 1848.42 um core
-# (about 1.785 mm2); at 52% that is a core of 3.43 mm2 and, with the 350 um of
-# pad ring, seal ring and core ring on each side, a die of 6.52 mm2.
+# levels and the SRAMs of the final RTL take 53.0% of a 1888.80 x 1814.40 um
+# core (run C15, about 1.816 mm2); at 52% that is a core of about 3.49 mm2
+# and, with the 350 um of pad ring, seal ring and core ring on each side, a
+# die of about 6.61 mm2. The figure at RTL freeze (6.52 mm2) is superseded by
+# the reviewed RTL changes made since.
 [[goal]]
 figure = "die_area_um2"
-max = 6520000
+max = 6620000

@@ -12,7 +12,9 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "Metal5"
-top_supply_layer = "TopMetal1"
+# Supply up to TopMetal2, so that the block's own GDS can carry TopMetal2
+# and meet the kit's density rule for it at this level
+top_supply_layer = "TopMetal2"
 
 [[timing.clock]]
 name = "clk"
