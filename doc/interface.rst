@@ -475,3 +475,12 @@ cycles. ``INJECT`` lets software plant such errors for a test.
 BIST runs a March C- test over all eight SRAMs through their functional ports
 (about 2,600 cycles), sets ``STATUS[5]`` and, on a failure, ``STATUS[6]``, the
 BIST alarm and the failing banks in ``BIST[15:8]``.
+
+Scan shift runs at 20 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high.
+The six chains enter on ``pa_data[5:0]`` and leave on ``gnt_data[5:0]``, and
+every other input is held still. The chains shift on the rising edge of
+``clk``. The tester drives the scan inputs at the middle of the shift period,
+25 ns after the rising edge at the ``clk`` pin, to within 2 ns, and strobes the
+scan outputs 20 ns after it. An input then changes about 20 ns away from any
+shifting edge, so the clock tree's insertion of about 3.5 ns enters neither
+the setup nor the hold margin at the pins.

@@ -519,8 +519,8 @@ south to north on the east and west sides).
 ======= ============================================================= ======== =======
 side    signal pads                                                   supply   total
 ======= ============================================================= ======== =======
-west    ``req_data[11:0]``, ``req_valid``, ``req_mark``, ``req_clk``,  2 + 2    20
-        ``clk``
+west    ``req_data[11:6]``, ``clk``, ``req_data[5:0]``, ``req_valid``, 2 + 2    20
+        ``req_mark``, ``req_clk``
 north   ``pa_data[5:0]``, ``pa_frame``, ``pa_clk``, ``spi_sck``,       4 + 2    20
         ``spi_csn``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``alarm``
 south   ``pb_data[5:0]``, ``pb_frame``, ``pb_clk``,                    2 + 2    20
@@ -531,6 +531,9 @@ east    ``cfg_data[5:0]``, ``cfg_frame``, ``cfg_clk``, ``test_mode``,  4 + 6    
 
 The supply column gives core pads plus I/O pads: 12 core (VDD and VSS) and 12
 I/O (IOVDD and IOVSS) in all, with core and I/O pairs on every side.
+``clk`` sits in the middle of the west side, so that the clock tree's root is
+as near the north half of the core as the south half (on C15, with ``clk`` at
+the north end, the trunk reached the south-east taps over 3.1 to 3.4 mm).
 
 Core and die
 ~~~~~~~~~~~~
@@ -833,8 +836,8 @@ make hold fail there as well (-0.350 ns at the request capture flops on C11,
 the late data delays are derated by 2.2, the ratio of the slow corner's cell
 delays to the fast's, so that hold buffers keep off paths that are tight at
 the slow corner. The shift sessions read the sign-off constraints of shift
-mode, in which the scan-in pins keep the tester's 1 ns and every other input
-is held still. The resizer leaves the nets into output pads alone, so delay
+mode, in which the tester drives the scan-in pins at the middle of the shift
+period and every other input is held still. The resizer leaves the nets into output pads alone, so delay
 cells go in ahead of the grant and configuration pads by script until each
 pin has its hold margin.
 

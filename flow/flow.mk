@@ -83,7 +83,7 @@ $(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair
 	for session in $(CHIP_HOLD_SESSIONS); do \
 	  mode=$${session%%:*}; corner=$${session##*:}; \
 	  sdc=sdc/chip_flow.sdc; [ $$mode = shift ] && sdc=sdc/chip_shift.sdc; \
-	  RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) KATUN_SDC=$$sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+	  RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl KATUN_SDC=$$sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
 	    HOLD_SLACK_MARGIN=0.05 openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_repair.tcl \
 	    > build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done
@@ -107,7 +107,7 @@ chip-eco:
 	  { echo "chip-eco: $(CHIP_ECO_PARASITICS) is older than $(CHIP_RESULTS)/6_final.odb"; exit 1; }
 	mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
 	for step in $(CHIP_ECO_STEPS); do \
-	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) \
+	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
 	    KATUN_SDC=$(CHIP_ECO_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
 	    > $(CHIP_LOGS)/6_eco_$$step.log 2>&1 || exit 1; \

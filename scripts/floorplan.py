@@ -13,11 +13,11 @@ STDCELL_LIB = PLATFORM / "lib" / "sg13g2_stdcell_slow_1p08V_125C.lib"
 
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
-# The specification's 52%, with a small margin that keeps the die within the
-# outline goal of 6.52 mm2 as the cell area grows. At 51.5% the cells of
-# C14's netlist widened the core to 1908.96 um and the die to 6.56 mm2, and
-# at 52.3% those of the final RTL (C15) to 1899.36 um and 6.539 mm2.
-UTILIZATION = 0.526
+# The specification's 52%. The database counts 0.76% more than this script
+# does (C15: 52.6% here, 53.0% there), so 52.0% here reads about 52.4% in
+# the database, inside 52% +/- 1 and with room for the cells that the RTL
+# changes after C15 add under the die goal of 6.62 mm2.
+UTILIZATION = 0.520
 # The matcher is the congestion point. At 51.5% its global route overflowed at
 # 3,260 places, with the edges packed to 90-105% by the pins' pull.
 MATCH_UTILIZATION = 0.40
@@ -61,7 +61,12 @@ DIE_TO_CORE = IO_OFFSET + PAD_DEPTH + RING_SPACE
 # Signal pads in the order of the design plan's pad table, west and east from
 # south to north, north and south from west to east.
 SIGNAL_PADS = {
-    "west": [f"req_data_{bit}" for bit in range(11, -1, -1)] + ["req_valid", "req_mark", "req_clk", "clk"],
+    # clk in the middle of its side, so that the clock root is as near the
+    # north half of the core as the south half
+    "west": [f"req_data_{bit}" for bit in range(11, 5, -1)]
+    + ["clk"]
+    + [f"req_data_{bit}" for bit in range(5, -1, -1)]
+    + ["req_valid", "req_mark", "req_clk"],
     "north": [f"pa_data_{bit}" for bit in range(5, -1, -1)]
     + ["pa_frame", "pa_clk", "spi_sck", "spi_csn", "spi_mosi", "spi_miso", "rst_n", "alarm"],
     "south": [f"pb_data_{bit}" for bit in range(5, -1, -1)]

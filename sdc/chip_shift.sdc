@@ -13,13 +13,16 @@ create_generated_clock -name cfg_clk -source [get_ports clk] -divide_by 1 [get_p
 
 source sdc/chip_margins.sdc
 
-# Tester timing at 40% of the shift period, against the clk pin's edge. Scan
-# enters on pa_data and leaves on gnt_data, and the receive clock pins are
-# plain inputs here.
+# Tester timing. The tester drives its inputs at the middle of the shift
+# period, 25 ns after the clk pin's rising edge, to within 2 ns, so that an
+# input changes far from the edge on which the chains shift and neither
+# check depends on the clock tree's insertion. It strobes the outputs at 40%
+# of the period. Scan enters on pa_data and leaves on gnt_data, and the
+# receive clock pins are plain inputs here.
 set tester_inputs [get_ports {req_* pa_* pb_* spi_csn spi_mosi spi_sck rst_n}]
 set tester_outputs [get_ports {gnt_data* gnt_frame cfg_data* cfg_frame spi_miso alarm}]
-set_input_delay -clock clk -max 20.0 $tester_inputs
-set_input_delay -clock clk -min 1.0 $tester_inputs
+set_input_delay -clock clk -max 27.0 $tester_inputs
+set_input_delay -clock clk -min 23.0 $tester_inputs
 set_output_delay -clock clk -max 20.0 $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
 

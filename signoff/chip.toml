@@ -64,11 +64,12 @@ period_ns = 14.5454
 name = "*"
 driver = "sg13g2_buf_4"
 
-# Scan shift at 20 MHz: scan in on the peer A pins, scan out on the grant pins
+# Scan shift at 20 MHz: scan in on the peer A pins, driven by the tester at
+# 25 +/- 2 ns, scan out on the grant pins, strobed at 20 ns
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [1.0, 20.0]
+input_ns = [23.0, 27.0]
 output_ns = [0.0, 20.0]
 load_ff = 8000
 

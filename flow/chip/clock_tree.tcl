@@ -10,38 +10,7 @@ proc center {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Moves a point out of every macro, placement blockage and routing
-# obstruction (the monitor's keep-out has only the last), to the nearest
-# side, so that the legalizer finds rows close by
-proc free_point {block x y} {
-  set margin [expr {10 * [$block getDefUnits]}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  foreach blockage [$block getBlockages] {
-    lappend boxes [$blockage getBBox]
-  }
-  foreach obstruction [$block getObstructions] {
-    lappend boxes [$obstruction getBBox]
-  }
-  foreach box $boxes {
-    set x0 [expr {[$box xMin] - $margin}]
-    set y0 [expr {[$box yMin] - $margin}]
-    set x1 [expr {[$box xMax] + $margin}]
-    set y1 [expr {[$box yMax] + $margin}]
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    lassign [lindex [lsort -integer -index 0 $moves] 0] -> x y
-  }
-  set core [$block getCoreArea]
-  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
-  set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
-  return [list $x $y]
-}
+source flow/chip/free_point.tcl
 
 proc clock_buffer {block master name x y input} {
   lassign [free_point $block $x $y] x y
@@ -241,50 +210,93 @@ foreach iterm [$root getITerms] {
   dict lappend regions $region $iterm
 }
 
-# Trunk: a root buffer beside the pad, to the west end of the north band,
-# along that band and down the east logic to the matcher's middle, and from
-# the north band's west end down the west band and along the south band
-# The root stands on the core edge nearest the pad
+# Centre of a region's sinks, clear of macros, or the pin for a block
+proc region_point {block iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lassign [center [$iterm getBBox]] x y
+    } else {
+      lassign [center [[$iterm getInst] getBBox]] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  return [free_point $block $x $y]
+}
+
+# Regions east of the matcher, with the divided clocks' gates, hang on the
+# express line below, which carries no other load
+set points [dict create]
+set express_regions {}
+dict for {region iterms} $regions {
+  set point [region_point $block $iterms]
+  dict set points $region $point
+  if {[dict exists $gates [[[lindex $iterms 0] getInst] getName]] || [lindex $point 0] > [$match_box xMax]} {
+    lappend express_regions $region
+  }
+}
+
+# Trunk: a root buffer beside the pad, across to the west band, up it to
+# the north band, along that band and down the east logic to the matcher's
+# middle, and down the west band and along the south band. The root stands
+# on the core edge nearest the pad.
 lassign [center [$pad_pin getBBox]] pad_x pad_y
 set root_margin [expr {10 * $dbu}]
 set root_x [expr {max([$core xMin] + $root_margin, min([$core xMax] - $root_margin, $pad_x))}]
 set root_y [expr {max([$core yMin] + $root_margin, min([$core yMax] - $root_margin, $pad_y))}]
 set nodes [list [clock_buffer $block $trunk_master clk_trunk_root $root_x $root_y $root]]
 lassign [lindex $nodes 0] -> root_x root_y root_net
-set north_mouth [trunk_leg $block $trunk_master clk_trunk_west $root_x $root_y $west_x $north_y $root_net $max_segment]
-set north_band [trunk_leg $block $trunk_master clk_trunk_north $west_x $north_y $east_x $north_y [lindex $north_mouth end 3] $max_segment]
+set fork_y [expr {max($south_y, min($north_y, $root_y))}]
+set west_fork [trunk_leg $block $trunk_master clk_trunk_fork $root_x $root_y $west_x $fork_y $root_net $max_segment]
+set fork_net [lindex $west_fork end 3]
+set north_mouth {}
+set north_input $fork_net
+if {$fork_y != $north_y} {
+  set north_mouth [trunk_leg $block $trunk_master clk_trunk_west $west_x $fork_y $west_x $north_y $fork_net $max_segment]
+  set north_input [lindex $north_mouth end 3]
+}
+set north_band [trunk_leg $block $trunk_master clk_trunk_north $west_x $north_y $east_x $north_y $north_input $max_segment]
 set east_band [trunk_leg $block $trunk_master clk_trunk_east $east_x $north_y $east_x $middle_y [lindex $north_band end 3] $max_segment]
-set south_mouth [trunk_leg $block $trunk_master clk_trunk_spine $west_x $north_y $west_x $south_y [lindex $north_mouth end 3] $max_segment]
-set south_band [trunk_leg $block $trunk_master clk_trunk_south $west_x $south_y $east_x $south_y [lindex $south_mouth end 3] $max_segment]
-lappend nodes {*}$north_mouth {*}$north_band {*}$east_band {*}$south_mouth {*}$south_band
+set south_mouth {}
+set south_input $fork_net
+if {$fork_y != $south_y} {
+  set south_mouth [trunk_leg $block $trunk_master clk_trunk_spine $west_x $fork_y $west_x $south_y $fork_net $max_segment]
+  set south_input [lindex $south_mouth end 3]
+}
+set south_band [trunk_leg $block $trunk_master clk_trunk_south $west_x $south_y $east_x $south_y $south_input $max_segment]
+lappend nodes {*}$west_fork {*}$north_mouth {*}$north_band {*}$east_band {*}$south_mouth {*}$south_band
 
-# Express line to the clock gates, through the band nearer them and along
-# the east logic to the farthest gate, with no other load on it. The divided
-# clocks' registers come a gate and a tree later than clk's.
+# Express line through the band nearer the east regions and along the east
+# logic to the farthest of them, north and south. With no tap on the way
+# its buffers drive one span of wire each, so they stand 600 um apart. On
+# C15 the trunk took 0.64 ns a millimetre to the east logic and the
+# express line to the gates 0.45.
 set express {}
-if {[dict size $gate_points]} {
-  set gate_y 0
-  dict for {name point} $gate_points {
-    set gate_y [expr {$gate_y + [lindex $point 1] / [dict size $gate_points]}]
-  }
+set express_segment [expr {round(600 * $dbu)}]
+if {[llength $express_regions]} {
+  set east_ys [lmap region $express_regions {lindex [dict get $points $region] 1}]
+  set east_y [expr {[tcl::mathop::+ {*}$east_ys] / double([llength $east_ys])}]
   set band_y $north_y
-  if {abs($root_y - $south_y) + abs($south_y - $gate_y) < abs($root_y - $north_y) + abs($north_y - $gate_y)} {
+  if {abs($root_y - $south_y) + abs($south_y - $east_y) < abs($root_y - $north_y) + abs($north_y - $east_y)} {
     set band_y $south_y
-  }
-  set end_y $band_y
-  dict for {name point} $gate_points {
-    if {abs([lindex $point 1] - $band_y) > abs($end_y - $band_y)} {
-      set end_y [lindex $point 1]
-    }
   }
   set input $root_net
   set from [list $root_x $root_y]
-  foreach to [list [list $west_x $band_y] [list $east_x $band_y] [list $east_x $end_y]] {
-    if {$to eq $from} continue
-    set leg [trunk_leg $block $trunk_master clk_express_[llength $express] {*}$from {*}$to $input $max_segment]
+  foreach to [list [list $west_x $band_y] [list $east_x $band_y]] {
+    set leg [trunk_leg $block $trunk_master clk_express_[llength $express] {*}$from {*}$to $input $express_segment]
     lappend express {*}$leg
     set input [lindex $leg end 3]
     set from $to
+  }
+  set corner_net $input
+  foreach end_y [list [tcl::mathfunc::max {*}$east_ys] [tcl::mathfunc::min {*}$east_ys]] {
+    if {abs($end_y - $band_y) < 50 * $dbu} continue
+    set leg [trunk_leg $block $trunk_master clk_express_[llength $express] $east_x $band_y $east_x $end_y $corner_net $express_segment]
+    lappend express {*}$leg
   }
 }
 
@@ -307,39 +319,35 @@ foreach node [concat $nodes $express] {
 }
 
 # Taps: one buffer a region at its sinks' centre, or beside the pin for the
-# matcher. It is fed from the trunk buffer with the shortest wire from the
-# root among those within one segment of it, or else from the nearest, and
-# no trunk buffer drives more than IHP's fanout limit of 8.
+# matcher. The express regions take the nearest express buffer. The others
+# take, among the trunk buffers within one segment, the one with the longest
+# wire from the root, so that the trunk's own delay stands in for delay
+# cells, which track it poorly across corners. The matcher, whose own tree
+# comes on top, takes the one with the shortest. No trunk buffer drives more
+# than IHP's fanout limit of 8.
 set fanout 8
 dict for {region iterms} $regions {
-  set xs {}
-  set ys {}
-  foreach iterm $iterms {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      lassign [center [$iterm getBBox]] x y
-    } else {
-      lassign [center [[$iterm getInst] getBBox]] x y
-    }
-    lappend xs $x
-    lappend ys $y
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  lassign [free_point $block $x $y] x y
-
-  # A gate's tap takes the express buffer nearest to it
+  lassign [dict get $points $region] x y
   set best ""
   set feeds $nodes
-  set gated [dict exists $gates [[[lindex $iterms 0] getInst] getName]]
-  if {$gated && [llength $express]} {
+  set express_fed [expr {$region in $express_regions && [llength $express]}]
+  if {$express_fed} {
     set feeds $express
   }
+  set block_tap [[[lindex $iterms 0] getInst] getMaster]
+  set block_tap [$block_tap isBlock]
   foreach node $feeds {
     lassign $node name node_x node_y
     if {[dict get $loads $name] >= $fanout} continue
     set spur [expr {abs($node_x - $x) + abs($node_y - $y)}]
     set far [expr {$spur > $max_segment}]
-    set cost [expr {($far || $gated) ? $spur : [dict get $reach $name]}]
+    if {$far || $express_fed} {
+      set cost $spur
+    } elseif {$block_tap} {
+      set cost [dict get $reach $name]
+    } else {
+      set cost [expr {-[dict get $reach $name]}]
+    }
     if {$best eq "" || $far < $best_far || ($far == $best_far && $cost < $best_cost)} {
       set best_far $far
       set best $node

@@ -40,6 +40,12 @@ export CORNERS = slow fast
 # Input pads would otherwise serve ABC and the resizer as buffers
 export DONT_USE_CELLS += sg13g2_IOPad*
 
+# Wire RC of every estimate, from placement to the repair at global route,
+# fitted to sign-off's extraction. With the platform's values C15's reset
+# net reset_1_2_1 read 0.88 pF where sign-off extracted 1.38 pF, and the
+# worst setup slack went from -0.69 ns at global route to -2.84 ns routed.
+export LAYER_PARASITICS_FILE = flow/common/wire_rc.tcl
+
 # Floorplan
 export FOOTPRINT_TCL = $(KATUN_FLOORPLAN)/pads.tcl
 export MAKE_TRACKS = flow/common/make_tracks.tcl

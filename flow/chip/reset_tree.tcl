@@ -6,11 +6,15 @@
 # its loads are split by location into clusters of at most eight (the
 # Liberty's fanout limit), each cluster gets a buffer at its center, and the
 # buffers are clustered again until one buffer beside the driver is left.
-# The tree is marked dont_touch, since the setup repair otherwise strings
-# small rebuffers into it (three of them added 2.6 ns on run C13).
+# On C15 the upper levels drove their children across the core in one star
+# (1.38 pF extracted on one net, 5.3 ns of slew, recovery -2.18 ns), so every
+# edge of the tree longer than a repeater span gets repeaters along it. The
+# tree is not held from the repairs that follow.
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
+
+source flow/chip/free_point.tcl
 
 # Loads of a net, looking through the buffers that placement put on it
 proc reset_loads {net buffers_name} {
@@ -108,6 +112,47 @@ proc reset_chain {net pin tree} {
   return $objects
 }
 
+# Repeaters every reset_span along an edge of the tree, x first, so that no
+# buffer drives more than one span of wire. At the fitted wire RC a span of
+# 400 um loads a sg13g2_buf_8 with about 90 fF.
+set reset_span [expr {400 * $dbu}]
+proc reset_spoke {load from_x from_y name} {
+  set block [ord::get_db_block]
+  set net [$load getNet]
+  lassign [reset_center $load] -> to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil(double($length) / $::reset_span)) - 1}]
+  if {$count < 1} {
+    return {}
+  }
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set objects {}
+  set input $net
+  $load disconnect
+  for {set i 1} {$i <= $count} {incr i} {
+    set travelled [expr {double($length) * $i / ($count + 1)}]
+    set run [expr {abs($to_x - $from_x)}]
+    if {$travelled <= $run} {
+      set x [expr {round($from_x + ($to_x > $from_x ? 1 : -1) * $travelled)}]
+      set y $from_y
+    } else {
+      set x $to_x
+      set y [expr {round($from_y + ($to_y > $from_y ? 1 : -1) * ($travelled - $run))}]
+    }
+    lassign [free_point $block $x $y] x y
+    set buffer [odb::dbInst_create $block $master "${name}_$i"]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "reset_net_[string range $name 6 end]_$i"]
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $output
+    lappend objects $buffer
+    set input $output
+  }
+  $load connect $input
+  return $objects
+}
+
 proc reset_center {iterm} {
   set box [[$iterm getInst] getBBox]
   list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -169,7 +214,7 @@ foreach name $roots {
   }
 
   # Levels of buffers, leaves first
-  set tree_objects {}
+  set tree_buffers {}
   set items [lmap iterm $loads {reset_center $iterm}]
   set level 0
   while {[llength $items] > 1 || $level == 0} {
@@ -183,7 +228,7 @@ foreach name $roots {
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
       set leaf_net [odb::dbNet_create $block "reset_net_${rebuilt}_${level}_$index"]
-      lappend tree_objects $buffer $leaf_net
+      lappend tree_buffers $buffer
       [$buffer findITerm X] connect $leaf_net
       foreach item $cluster {
         [lindex $item 0] connect $leaf_net
@@ -200,16 +245,24 @@ foreach name $roots {
   set driver_inst [[$net getFirstOutput] getInst]
   $top setLocation {*}[$driver_inst getLocation]
   [lindex $items 0 0] connect $net
-  lappend tree_objects $net
 
   # A block's reset pin gets a repeater chain of its own round the block
   foreach pin $block_pins {
-    lappend tree_objects {*}[reset_chain $net $pin $rebuilt]
+    reset_chain $net $pin $rebuilt
   }
-  foreach object $tree_objects {
-    $object setDoNotTouch 1
+  # Long edges get repeaters, from the top down
+  set repeaters 0
+  foreach object $tree_buffers {
+    set output [[$object findITerm X] getNet]
+    lassign [reset_center [$object findITerm X]] -> from_x from_y
+    set index 0
+    foreach load [$output getITerms] {
+      if {![$load isInputSignal]} continue
+      incr repeaters [llength [reset_spoke $load $from_x $from_y "[$object getName]_span_$index"]]
+      incr index
+    }
   }
-  puts "Reset net $name: $reset_pins reset pins of [llength $loads] loads, [llength $buffers] buffers replaced by a tree of $level levels"
+  puts "Reset net $name: $reset_pins reset pins of [llength $loads] loads, [llength $buffers] buffers replaced by a tree of $level levels and $repeaters repeaters"
   incr rebuilt
 }
 if {$rebuilt == 0} {
