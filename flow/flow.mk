@@ -90,8 +90,8 @@ $(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair
 	touch $@
 
 # Timing ECO on the routed chip (flow/chip/eco.tcl), one session a step:
-# sizing against sign-off's slow extraction, hold against its fast one, then
-# the detailed route of the changed nets, antennas and fill into 6_1_fill.odb,
+# sizing against sign-off's slow extraction, hold against its fast one in
+# mission mode and then in shift, then the detailed route of the changed nets, antennas and fill into 6_1_fill.odb,
 # and the flow's final report and GDS from it. It builds nothing ahead of
 # itself and works on 6_final.odb as it stands, with the extraction of that
 # database in CHIP_ECO_PARASITICS (signoff run ... --only parasitics). A
@@ -99,7 +99,8 @@ $(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair
 # extraction. CHIP_ECO_STEPS resumes a round at a later step.
 CHIP_ECO_PARASITICS ?= build/signoff/chip/parasitics
 CHIP_ECO_SDC ?= sdc/chip_flow.sdc
-CHIP_ECO_STEPS ?= slow fast route
+CHIP_ECO_SHIFT_SDC ?= sdc/chip_shift.sdc
+CHIP_ECO_STEPS ?= slow fast shift route
 CHIP_LOGS = build/orfs/chip/logs/ihp-sg13g2/chip/base
 CHIP_REPORTS = build/orfs/chip/reports/ihp-sg13g2/chip/base
 chip-eco:
@@ -108,7 +109,7 @@ chip-eco:
 	mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
 	for step in $(CHIP_ECO_STEPS); do \
 	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
-	    KATUN_SDC=$(CHIP_ECO_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
+	    KATUN_SDC=$(CHIP_ECO_SDC) ECO_SHIFT_SDC=$(CHIP_ECO_SHIFT_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
 	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
 	    > $(CHIP_LOGS)/6_eco_$$step.log 2>&1 || exit 1; \
 	done

@@ -37,16 +37,26 @@ proc congested_guides {block} {
 if {$step eq "route"} {
   read_db $results/6_eco_grt.odb
   set block [ord::get_db_block]
-  set route_args [list -droute_end_iter 64 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+  set route_args [list -droute_end_iter 30 -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+
+  # A route that does not converge stops the stage. Run E4 stood at 432 to
+  # 639 violations from its 10th pass to its 21st.
+  proc eco_route {args} {
+    detailed_route {*}$args
+    set left [detailed_route_num_drvs]
+    if {$left > 0} {
+      error "eco.tcl: detailed routing ended with $left violations"
+    }
+  }
 
   puts "Congested guides: [congested_guides $block]"
-  detailed_route {*}$route_args
+  eco_route {*}$route_args
 
   set rounds 0
   while {[check_antennas] && $rounds < 3} {
     repair_antennas
     puts "Congested guides: [congested_guides $block]"
-    detailed_route {*}$route_args
+    eco_route {*}$route_args
     incr rounds
   }
   puts "Antenna rounds: $rounds"
@@ -61,17 +71,15 @@ if {$step eq "route"} {
   exit
 }
 
-set corner $step
+# Shift mode's hold is repaired at the fast corner, in a session of its own
+# on sign-off's constraints of that mode
+set corner [expr {$step eq "shift" ? "fast" : $step}]
 source flow/chip/corner_libs.tcl
-if {$step eq "slow"} {
-  read_db $results/6_final.odb
-} else {
-  read_db $results/6_eco_slow.odb
-}
+read_db $results/[dict get {slow 6_final fast 6_eco_slow shift 6_eco_fast} $step].odb
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
-read_sdc $::env(KATUN_SDC)
+read_sdc [expr {$step eq "shift" ? $::env(ECO_SHIFT_SDC) : $::env(KATUN_SDC)}]
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -97,9 +105,15 @@ if {$step eq "slow"} {
   puts $file [list set ::eco_before $before]
   close $file
 
-  # Design rules first, then setup and recovery on what is left, then hold at
-  # this corner, where the resizer's own setup check guards it
+  # Design rules first, then setup and recovery on what is left, sizing in
+  # place before any buffer goes in, then hold at this corner, where the
+  # resizer's own setup check guards it. A resized cell keeps its place, so
+  # its nets keep their routes. Run E4 added 99 buffers and resized 921
+  # cells in one pass, changed about 1,000 nets, and its route stalled.
   repair_design -verbose
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+  report_worst_slack -max
+  report_tns -max
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
   report_worst_slack -max
   report_tns -max
@@ -117,8 +131,9 @@ if {$step eq "slow"} {
   exit
 }
 
-# Hold at the fast corner against sign-off's fast extraction. The nets that
-# the slow step split or created differ from it: those pins read no wire,
+# Hold at the fast corner against sign-off's fast extraction, in mission mode
+# and then in shift. The nets that the slow step split or created differ
+# from it: those pins read no wire,
 # which makes their hold slack smaller, not larger.
 suppress_message STA 1651
 read_spef $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
@@ -138,8 +153,10 @@ set hold_cells [llength [get_cells -quiet hold*]]
 repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose
 
 # Forwarded-bus outputs, as in the hold sessions after the tree
-source flow/chip/pad_hold.tcl
-pad_hold_delays [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] 0.05 eco 0
+if {$step eq "fast"} {
+  source flow/chip/pad_hold.tcl
+  pad_hold_delays [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] 0.05 eco 0
+}
 puts "Hold cells added: [expr {[llength [get_cells -quiet hold*]] - $hold_cells}]"
 report_worst_slack -min
 report_tns -min
@@ -148,8 +165,12 @@ report_tns -max
 
 detailed_placement
 check_placement -verbose
+if {$step eq "fast"} {
+  write_db $results/6_eco_fast.odb
+  exit
+}
 
-# Nets whose pins changed or moved in either step
+# Nets whose pins changed or moved in any step
 source $results/6_eco_pins.tcl
 set changed {}
 foreach net [$block getNets] {
@@ -159,44 +180,27 @@ foreach net [$block getNets] {
   lappend changed $net
 }
 
-# A changed net keeps the guides of the flow's global route, which placed it
-# among all the others, as long as they come within a routing cell of each
-# of its pins. Detailed routing bridges that much, as it did for the moved
-# and resized cells of run E2. The global router of a session that reads the
-# database counts no usage for nets that keep their wires (189 new nets took
-# 0.37% of the tracks), so its own routes for all 3,538 changed nets of run E3
-# crossed crowded regions, and detailed routing stalled at 320 to 400 shorts.
-# A net that gained a pin far from its old guides, as a long net does from a
-# hold buffer placed halfway along it, is routed globally again: the old
-# guides led its wires across the power straps (17 shorts in E3).
-set grid_x [[$block getGCellGrid] getGridX]
-set reach [expr {[lindex $grid_x 1] - [lindex $grid_x 0]}]
-proc guides_reach_pins {net reach} {
-  set boxes [lmap guide [$net getGuides] {$guide getBox}]
+# A changed net whose pins all stay where they were (a cell resized in place)
+# keeps the guides of the flow's global route, which placed it among all the
+# others. Any other changed net is routed globally again: in runs E3 and E4
+# old guides kept within a routing cell of moved pins led detailed routing
+# into crowded regions and across the power straps, where it stalled.
+proc pin_places {net} {
+  set places {}
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-      lassign [[$iterm getInst] getLocation] x y
-    }
-    set inside 0
-    foreach box $boxes {
-      if {[$box xMin] - $reach <= $x && $x <= [$box xMax] + $reach
-          && [$box yMin] - $reach <= $y && $y <= [$box yMax] + $reach} {
-        set inside 1
-        break
-      }
-    }
-    if {!$inside} {
-      return 0
-    }
+    lappend places [[$iterm getInst] getName]/[[$iterm getMTerm] getName]@[[$iterm getInst] getLocation]
   }
-  return 1
+  return [lsort $places]
+}
+proc places_of {pins} {
+  return [lsort [lmap pin $pins {regsub {/[^/@]+/([^/@]+)@} $pin {/\1@}}]]
 }
 
 # The global router routes just the nets without wires
 set routed 0
 foreach net $changed {
-  if {[guides_reach_pins $net $reach]} continue
+  set name [$net getName]
+  if {[dict exists $::eco_before $name] && [places_of [dict get $::eco_before $name]] eq [pin_places $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -115,7 +115,7 @@ proc reset_chain {net pin tree} {
 # Repeaters every reset_span along an edge of the tree, x first, so that no
 # buffer drives more than one span of wire. At the fitted wire RC a span of
 # 400 um loads a sg13g2_buf_8 with about 90 fF.
-set reset_span [expr {400 * $dbu}]
+set ::reset_span [expr {400 * $dbu}]
 proc reset_spoke {load from_x from_y name} {
   set block [ord::get_db_block]
   set net [$load getNet]
