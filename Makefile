@@ -74,27 +74,67 @@ ci-floorplan:
 ci-scan: ci-match-gpl
 	$(MAKE) --no-print-directory scan-match scan-broken SCAN_MATCH_ODB=$(MATCH_RESULTS)/3_3_place_gp.odb
 
-# Sign-off: both levels from a clean checkout to GDS, the sign-off command on
-# each, then the project's own checks. Every step runs, then the tally decides.
-SIGNOFF_STEPS := signoff-match signoff-chip handoff scan-final timing-flat timing-clock timing-hold timing-slew \
-  timing-cases physical-checks physical-selftest handoff-selftest xprop figures
+# Sign-off: both levels rebuilt stage by stage (flow/flow.mk), ECOs included,
+# the sign-off command on each, then the project's own checks. A build stage
+# that fails stops the build, then every step of the tally runs. Each step is
+# a stage too, skipped when it finished with the same key, and a sign-off run
+# that reached its verdict counts as finished whatever the verdict.
+SIGNOFF_CHECKS := handoff scan-final timing-flat timing-clock timing-hold timing-slew timing-cases \
+  physical-checks physical-selftest handoff-selftest xprop figures
+SIGNOFF_STEPS := signoff-match signoff-chip $(addprefix signoff-,$(SIGNOFF_CHECKS))
 
-.PHONY: signoff signoff-build signoff-match signoff-chip scan-final
+.PHONY: signoff signoff-build signoff-tally signoff-match signoff-chip signoff-record scan-final
 
-signoff: signoff-build
+signoff:
+	@build=PASS; $(MAKE) --no-print-directory signoff-build || build=FAIL; \
+	$(MAKE) --no-print-directory signoff-tally; tally=$$?; \
+	echo "$$build signoff-build"; \
+	[ $$build = PASS ] && [ $$tally -eq 0 ]
+
+signoff-build: chip-finish
+
+signoff-tally:
 	$(call run_steps,$(SIGNOFF_STEPS),build/checks)
 
-signoff-build: match-abstract chip-final chip-finish
+# Committed inputs of every sign-off run, beside the stages that it judges
+SIGNOFF_INPUTS = signoff/pending 'rtl/*.sv' tb/katun_tb.sv 'tb/vectors/*' 'model/*.py' doc/interface.rst
 
 signoff-match:
-	signoff run signoff/match.toml -j 8
+	$(STAGE) $@ --after match-abstract --verdict build/signoff/match/report.json \
+	  --inputs $(SIGNOFF_INPUTS) signoff/match.toml signoff/match.limits.toml designs/match.json 'sdc/match_*.sdc' \
+	  -- signoff run signoff/match.toml -j $(FLOW_THREADS) --out build/signoff/match
 
 signoff-chip:
-	signoff run signoff/chip.toml -j 8
+	$(STAGE) $@ --after chip-finish --verdict build/signoff/chip/report.json \
+	  --inputs $(SIGNOFF_INPUTS) signoff/chip.toml signoff/chip.limits.toml design.json 'sdc/chip_*.sdc' \
+	  -- signoff run signoff/chip.toml -j $(FLOW_THREADS) --out build/signoff/chip
+
+# The own checks read the scripts, cases and makefiles below, and the results
+# of the stages named for each. A check is stamped only when it passes.
+CHECK_INPUTS = Makefile flow/flow.mk 'flow/*/config.mk' 'scripts/*' 'tests/**' 'tb/**' 'rtl/*.sv' 'sdc/*.sdc' \
+  'signoff/*' 'model/*.py' design.json
+check_after_handoff = signoff-match signoff-chip
+check_after_scan-final = chip-finish
+check_after_timing-flat = signoff-match signoff-chip
+check_after_timing-clock = signoff-match signoff-chip
+check_after_timing-hold = chip-finish
+check_after_timing-slew = signoff-match signoff-chip
+check_after_physical-checks = signoff-match signoff-chip
+check_after_physical-selftest = signoff-chip
+
+# The check's make goes through a variable, so that make -n prints it
+CHECK_MAKE = $(MAKE) --no-print-directory
+
+signoff-%:
+	$(STAGE) $* --after $(check_after_$*) --inputs $(CHECK_INPUTS) -- $(CHECK_MAKE) $*
 
 scan-final:
 	$(MAKE) --no-print-directory scan-chip scan-held SCAN_BUILD=build/scan-final \
 	  SCAN_MATCH_ODB=$(MATCH_RESULTS)/6_final.odb SCAN_CHIP_ODB=$(CHIP_RESULTS)/6_final.odb
+
+# Short form of the record's latest invocation in runs/, on request
+signoff-record:
+	$(PYTHON) scripts/stage.py summary --record build/signoff_record.tsv --out runs/signoff_record.txt
 
 clean:
 	rm -rf build/*

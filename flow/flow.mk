@@ -13,22 +13,64 @@ PYTHON ?= python3
 
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
-.PHONY: match-synth match-floorplan match-place match-abstract match-final match-eco
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-eco chip-final ci-match-gpl ci-chip-synth check-floorplan
+.PHONY: match-synth match-floorplan match-place match-cts match-route match-final match-eco match-abstract
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-hold chip-grt chip-route chip-final chip-eco
+.PHONY: ci-match-gpl ci-chip-synth check-floorplan
+
+# Every stage runs through scripts/stage.py, which skips it when its stamp in
+# build/stages holds the same key: a hash of its commands, of the content of
+# the committed files listed with it and of the keys of the stages before it.
+# A stage of several commands writes them to a script there first, so that
+# they join the key. The ORFS steps are called by their do- targets, which
+# leave ORFS's own date checks out.
+STAGE = $(PYTHON) scripts/stage.py run
+STAGES = build/stages
+stage_script = $(shell mkdir -p $(STAGES))$(file >$(STAGES)/$@.sh,$($(1)))
+
+# One name for every stage of a make invocation, in the record
+ifndef STAGE_INVOCATION
+export STAGE_INVOCATION := $(shell date -u +%Y-%m-%dT%H:%M:%SZ)
+endif
 
 # Matcher partition
+MATCH_INPUTS = flow/match/config.mk flow/common/wire_rc.tcl sdc/match_flow.sdc sdc/match_clock.sdc sdc/match_ports.sdc
+
+define match_synth_commands
+$(MATCH_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+$(PYTHON) scripts/floorplan.py match --netlist $(MATCH_RESULTS)/1_2_yosys.v --out build/flow/match
+endef
+
 match-synth:
-	$(MATCH_ORFS) synth
-	$(PYTHON) scripts/floorplan.py match --netlist $(MATCH_RESULTS)/1_2_yosys.v --out build/flow/match
+	$(call stage_script,match_synth_commands)
+	$(STAGE) $@ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) rtl/katun_pkg.sv rtl/katun_match.sv 'rtl/match_*.sv' \
+	  rtl/clk_gate.sv scripts/floorplan.py
 
 match-floorplan: match-synth
-	$(MATCH_ORFS) floorplan
+	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
+	  flow/common/scan_replace.tcl flow/match/pdn.tcl -- $(MATCH_ORFS) do-floorplan
 
 match-place: match-floorplan
-	$(MATCH_ORFS) place
+	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/scan_stitch.tcl flow/common/supplies.tcl \
+	  flow/common/place_repair.tcl flow/common/rebuffer_chains.tcl -- $(MATCH_ORFS) do-place
 
-match-final: match-place
-	$(MATCH_ORFS) finish
+match-cts: match-place
+	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/post_cts.tcl flow/common/rebuffer_chains.tcl \
+	  flow/match/clock_fanout.tcl -- $(MATCH_ORFS) do-cts
+
+match-route: match-cts
+	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/global_route.tcl flow/common/boundary_antennas.tcl \
+	  flow/common/fastroute.tcl flow/common/supplies.tcl -- $(MATCH_ORFS) do-route
+
+# The routed database is kept aside, for the timing ECO to start from
+define match_final_commands
+$(MATCH_ORFS) do-finish
+$(MATCH_ORFS) do-gds
+cp $(MATCH_RESULTS)/6_final.odb $(MATCH_RESULTS)/6_final_before_eco.odb
+endef
+
+match-final: match-route
+	$(call stage_script,match_final_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS)
 
 # Timing ECO on the routed matcher, against sign-off's own extraction of it,
 # in two rounds, each followed by the final report. The second round starts
@@ -36,88 +78,137 @@ match-final: match-place
 # The GDS then gets its metal fill, which the chip reads with it.
 MATCH_ECO_SIGNOFF = build/signoff/match-eco
 MATCH_ECO_ROUNDS = 1 2
+define match_eco_commands
+cp $(MATCH_RESULTS)/6_final_before_eco.odb $(MATCH_RESULTS)/6_final.odb
+for round in $(MATCH_ECO_ROUNDS); do \
+  signoff run signoff/match.toml --only parasitics -j $(FLOW_THREADS) --out $(MATCH_ECO_SIGNOFF) || exit 1; \
+  RESULTS_DIR=$(MATCH_RESULTS) REPORTS_DIR=build/orfs/match/reports/ihp-sg13g2/match/base \
+    KATUN_SDC=sdc/match_flow.sdc ECO_SPEF_SLOW=$(MATCH_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+    ECO_SPEF_FAST=$(MATCH_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/match/eco_timing.tcl \
+    > build/orfs/match/logs/ihp-sg13g2/match/base/6_eco_$$round.log 2>&1 || exit 1; \
+  $(MATCH_ORFS) do-6_report || exit 1; \
+done
+$(MATCH_ORFS) do-gds
+$(KLAYOUT_PYTHON) scripts/metal_fill.py $(MATCH_RESULTS)/6_final.gds --out $(MATCH_RESULTS)/6_final_filled.gds
+mv $(MATCH_RESULTS)/6_final_filled.gds $(MATCH_RESULTS)/6_final.gds
+endef
+
 match-eco: match-final
-	for round in $(MATCH_ECO_ROUNDS); do \
-	  signoff run signoff/match.toml --only parasitics -j $(FLOW_THREADS) --out $(MATCH_ECO_SIGNOFF) || exit 1; \
-	  RESULTS_DIR=$(MATCH_RESULTS) REPORTS_DIR=build/orfs/match/reports/ihp-sg13g2/match/base \
-	    KATUN_SDC=sdc/match_flow.sdc ECO_SPEF_SLOW=$(MATCH_ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	    ECO_SPEF_FAST=$(MATCH_ECO_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
-	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/match/eco_timing.tcl \
-	    > build/orfs/match/logs/ihp-sg13g2/match/base/6_eco_$$round.log 2>&1 || exit 1; \
-	  $(MATCH_ORFS) do-6_report || exit 1; \
-	done
-	$(MATCH_ORFS) do-gds
-	$(KLAYOUT_PYTHON) scripts/metal_fill.py $(MATCH_RESULTS)/6_final.gds --out $(MATCH_RESULTS)/6_final_filled.gds
-	mv $(MATCH_RESULTS)/6_final_filled.gds $(MATCH_RESULTS)/6_final.gds
+	$(call stage_script,match_eco_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) flow/match/eco_timing.tcl \
+	  scripts/metal_fill.py signoff/match.toml signoff/match.limits.toml designs/match.json
 
 # One corner per session, or every view gets the slow clock-to-output
+define match_abstract_commands
+for corner in slow fast typ; do \
+  $(MATCH_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+done
+endef
+
 match-abstract: match-eco
-	for corner in slow fast typ; do \
-	  $(MATCH_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	done
+	$(call stage_script,match_abstract_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS)
 
 # Chip, with the matcher as a macro
+CHIP_INPUTS = flow/chip/config.mk flow/common/wire_rc.tcl sdc/chip_flow.sdc sdc/chip_func_clocks.sdc \
+  sdc/chip_func_muxes.sdc sdc/chip_margins.sdc sdc/chip_func_ports.sdc sdc/chip_crossings.sdc
+
+define chip_synth_commands
+$(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+$(PYTHON) scripts/floorplan.py chip --netlist $(CHIP_RESULTS)/1_2_yosys.v \
+  --match-netlist $(MATCH_RESULTS)/1_2_yosys.v --match-lef $(MATCH_RESULTS)/katun_match.lef \
+  --out build/flow/chip
+endef
+
 chip-synth: match-abstract
-	$(CHIP_ORFS) synth
-	$(PYTHON) scripts/floorplan.py chip --netlist $(CHIP_RESULTS)/1_2_yosys.v \
-	  --match-netlist $(MATCH_RESULTS)/1_2_yosys.v --match-lef $(MATCH_RESULTS)/katun_match.lef \
-	  --out build/flow/chip
+	$(call stage_script,chip_synth_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) 'rtl/*.sv' \
+	  flow/chip/synth_canonicalize.tcl scripts/floorplan.py
 
 chip-floorplan: chip-synth
-	$(CHIP_ORFS) floorplan
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
+	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl \
+	  -- $(CHIP_ORFS) do-floorplan
 
 chip-place: chip-floorplan
-	$(CHIP_ORFS) place
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/post_global_place.tcl flow/common/scan_stitch.tcl \
+	  flow/common/supplies.tcl flow/common/place_repair.tcl flow/common/rebuffer_chains.tcl \
+	  flow/chip/reset_tree.tcl flow/chip/free_point.tcl -- $(CHIP_ORFS) do-place
 
 chip-cts: chip-place
-	$(CHIP_ORFS) cts
-	$(MAKE) --no-print-directory $(CHIP_RESULTS)/4_2_hold.done
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/clock_tree.tcl flow/chip/free_point.tcl \
+	  flow/common/post_cts.tcl flow/common/rebuffer_chains.tcl flow/chip/clock_balance.tcl -- $(CHIP_ORFS) do-cts
 
 # Hold repair on the tree's database, one session for each mode and corner:
 # mission mode on the flow's constraints, shift on sign-off's own. It edits
-# 4_cts.odb in place, so it starts again from the tree's own copy each time,
-# and runs only when the tree, the script or the constraints have changed.
+# 4_cts.odb in place, so it starts again from the tree's own copy each time.
 CHIP_HOLD_SESSIONS = func:slow shift:slow func:fast shift:fast
-$(CHIP_RESULTS)/4_2_hold.done: $(CHIP_RESULTS)/4_1_cts.odb flow/chip/hold_repair.tcl $(wildcard sdc/chip_*.sdc)
-	cp $(CHIP_RESULTS)/4_1_cts.odb $(CHIP_RESULTS)/4_cts.odb
-	for session in $(CHIP_HOLD_SESSIONS); do \
-	  mode=$${session%%:*}; corner=$${session##*:}; \
-	  sdc=sdc/chip_flow.sdc; [ $$mode = shift ] && sdc=sdc/chip_shift.sdc; \
-	  RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl KATUN_SDC=$$sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
-	    HOLD_SLACK_MARGIN=0.05 openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_repair.tcl \
-	    > build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
-	done
-	touch $@
+define chip_hold_commands
+cp $(CHIP_RESULTS)/4_1_cts.odb $(CHIP_RESULTS)/4_cts.odb
+for session in $(CHIP_HOLD_SESSIONS); do \
+  mode=$${session%%:*}; corner=$${session##*:}; \
+  sdc=sdc/chip_flow.sdc; [ $$mode = shift ] && sdc=sdc/chip_shift.sdc; \
+  RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl KATUN_SDC=$$sdc HOLD_MODE=$$mode HOLD_CORNER=$$corner \
+    HOLD_SLACK_MARGIN=0.05 openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/hold_repair.tcl \
+    > build/orfs/chip/logs/ihp-sg13g2/chip/base/4_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+done
+endef
+
+chip-hold: chip-cts
+	$(call stage_script,chip_hold_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/hold_repair.tcl \
+	  flow/chip/corner_libs.tcl flow/chip/pad_hold.tcl sdc/chip_shift.sdc
+
+chip-grt: chip-hold
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/common/global_route.tcl flow/common/boundary_antennas.tcl \
+	  flow/common/fastroute.tcl flow/chip/post_global_route.tcl flow/common/supplies.tcl -- $(CHIP_ORFS) do-5_1_grt
+
+# ORFS's do-route would run global routing again
+chip-route: chip-grt
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) -- $(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+define chip_final_commands
+$(CHIP_ORFS) do-finish
+$(CHIP_ORFS) do-gds
+cp $(CHIP_RESULTS)/6_final.odb $(CHIP_RESULTS)/6_final_before_eco.odb
+endef
+
+chip-final: chip-route
+	$(call stage_script,chip_final_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS)
 
 # Timing ECO on the routed chip (flow/chip/eco.tcl), one session a step:
 # sizing against sign-off's slow extraction, hold against its fast one, then
 # the detailed route of the changed nets, antennas and fill into 6_1_fill.odb,
-# and the flow's final report and GDS from it. It builds nothing ahead of
-# itself and works on 6_final.odb as it stands, with the extraction of that
-# database in CHIP_ECO_PARASITICS (signoff run ... --only parasitics). A
-# finished round rewrites 6_final.odb, so the next round needs a new
-# extraction. CHIP_ECO_STEPS resumes a round at a later step.
-CHIP_ECO_PARASITICS ?= build/signoff/chip/parasitics
+# and the flow's final report and GDS from it. It starts from the routed
+# database that chip-final kept and extracts it first, so a stopped round
+# starts again from the beginning. CHIP_ECO_STEPS runs some steps alone.
+CHIP_ECO_SIGNOFF = build/signoff/chip-eco
+CHIP_ECO_PARASITICS = $(CHIP_ECO_SIGNOFF)/parasitics
 CHIP_ECO_SDC ?= sdc/chip_flow.sdc
 CHIP_ECO_STEPS ?= slow fast route
 CHIP_LOGS = build/orfs/chip/logs/ihp-sg13g2/chip/base
 CHIP_REPORTS = build/orfs/chip/reports/ihp-sg13g2/chip/base
-chip-eco:
-	@test $(CHIP_ECO_PARASITICS)/slow_1p08V_125C.spef -nt $(CHIP_RESULTS)/6_final.odb || \
-	  { echo "chip-eco: $(CHIP_ECO_PARASITICS) is older than $(CHIP_RESULTS)/6_final.odb"; exit 1; }
-	mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
-	for step in $(CHIP_ECO_STEPS); do \
-	  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
-	    KATUN_SDC=$(CHIP_ECO_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
-	    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
-	    > $(CHIP_LOGS)/6_eco_$$step.log 2>&1 || exit 1; \
-	done
-	cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_RESULTS)/6_1_fill.sdc
-	$(CHIP_ORFS) do-6_report
-	$(CHIP_ORFS) do-gds
+define chip_eco_commands
+cp $(CHIP_RESULTS)/6_final_before_eco.odb $(CHIP_RESULTS)/6_final.odb
+signoff run signoff/chip.toml --only parasitics -j $(FLOW_THREADS) --out $(CHIP_ECO_SIGNOFF)
+mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
+for step in $(CHIP_ECO_STEPS); do \
+  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
+    KATUN_SDC=$(CHIP_ECO_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
+    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
+    > $(CHIP_LOGS)/6_eco_$$step.log 2>&1 || exit 1; \
+done
+cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_RESULTS)/6_1_fill.sdc
+$(CHIP_ORFS) do-6_report
+$(CHIP_ORFS) do-gds
+endef
 
-chip-final: chip-cts
-	$(CHIP_ORFS) finish
+chip-eco: chip-final
+	$(call stage_script,chip_eco_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/corner_libs.tcl \
+	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml design.json
 
 # CI: the matcher through global placement, then the flow gate on it
 ci-match-gpl: match-synth

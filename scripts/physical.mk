@@ -71,10 +71,15 @@ check-current-density:
 check-density:
 	$(KLAYOUT_PYTHON) scripts/check_density.py $(CHIP_FINISHED_GDS) --work $(CHECKS)/density --threads $(DENSITY_THREADS)
 
-# Seal ring and fill, the GDS that is handed off
-chip-finish:
-	$(KLAYOUT_PYTHON) scripts/chip_finish.py $(CHIP_GDS) --out $(CHIP_FINISHED_GDS) \
-	  --die "$(CHIP_DIE_SIZE)" --core "$(CHIP_CORE_AREA)" --work $(FINISH)
+# Seal ring and fill, the GDS that is handed off, as the stage after the ECO
+define chip_finish_commands
+$(KLAYOUT_PYTHON) scripts/chip_finish.py $(CHIP_GDS) --out $(CHIP_FINISHED_GDS) \
+  --die "$(CHIP_DIE_SIZE)" --core "$(CHIP_CORE_AREA)" --work $(FINISH)
+endef
+
+chip-finish: chip-eco
+	$(call stage_script,chip_finish_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs scripts/chip_finish.py
 
 # Pad list for the package and board teams, committed in doc/, with the
 # pin timing of the last hand-off build

@@ -97,7 +97,7 @@ Flow changes since C11, each tried on a run:
   to -4.38 ns and fast hold from -0.54 to -0.01 ns (E3). On C15 its sizing
   and hold sessions took setup on sign-off's extraction from -2.84 to
   -1.85 ns and fast hold from -0.80 to +0.05 ns, but the route of the 1,000
-  or so changed nets did not converge (E4). It is not part of `make signoff`
+  or so changed nets did not converge (E4). It is a stage of `make signoff`
   (runs/chip_e3_eco.rst, runs/chip_c15.rst).
 
 Open:
@@ -172,10 +172,36 @@ placement with its gate, the scan flush of the matcher's placed chains and of
 the broken copies, `signoff run --early` on both levels and the floorplan
 check.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS (matcher,
-its timing ECO and views, the chip, seal ring and fill, the hand-off views in
-build/handoff), then runs `signoff run` on each level and every check in the
-table above, and prints a tally. It takes several hours on 8 threads.
+## Build and sign-off
+
+`make signoff` rebuilds both levels from a clean checkout into build/ and
+judges them. The matcher goes through synthesis, floorplan, placement, clock
+tree, routing, finish, its two ECO rounds and its three timing views (stages
+`match-synth` to `match-abstract`). The chip follows with synthesis, floorplan,
+placement, clock tree, the four hold sessions, global and detailed routing,
+finish, its ECO and the seal ring and fill (`chip-synth` to `chip-finish`).
+Then `signoff run` judges each level (`signoff-match`, `signoff-chip`, in
+build/signoff/match and build/signoff/chip), every check in the table above
+runs, and a tally ends the run. A build stage that fails stops the build, and
+the tally still reports what it can. The whole run takes several hours on 8
+threads.
+
+Every stage runs through scripts/stage.py. It skips a stage whose stamp in
+build/stages holds the same key, which is a hash of the stage's commands, of
+the committed files listed with it in flow/flow.mk or the Makefile, and of the
+keys of the stages before it. File dates play no part, so a stopped run
+carries on when `make signoff` is invoked again, also from a new checkout of
+the same commit with build/ kept. A changed input runs its stage again, and
+every stage after it. A file that a stage starts to read must be added to its
+list. A sign-off run that reached its verdict counts as finished whatever the
+verdict, and a check is stamped only when it passes.
+
+`make NAME` runs one stage by hand, and runs or skips every stage before it
+first. FLOW_THREADS (default 8) sets the threads of every flow tool and
+the jobs of every sign-off run. Each run or skip is appended to
+build/signoff_record.tsv with its key, the commit and whether the tree had
+changes, and `make signoff-record` writes the latest invocation's stages to
+runs/signoff_record.txt.
 
 ## Layout of the repository
 
