@@ -29,7 +29,7 @@ stage_script = $(shell mkdir -p $(STAGES))$(file >$(STAGES)/$@.sh,$($(1)))
 
 # One name for every stage of a make invocation, in the record
 ifndef STAGE_INVOCATION
-export STAGE_INVOCATION := $(shell date -u +%Y-%m-%dT%H:%M:%SZ)
+export STAGE_INVOCATION := $(shell date -u +%Y-%m-%dT%H:%M:%S.%3NZ)
 endif
 
 # Matcher partition

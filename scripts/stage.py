@@ -122,7 +122,11 @@ def append_record(record, fields):
 # The command gets its own process group, so that a signal to this script
 # stops every tool under it. Its output goes to the terminal and the log.
 def run_command(argv, log_path):
-    child = subprocess.Popen(argv, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, start_new_session=True)
+    try:
+        child = subprocess.Popen(argv, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, start_new_session=True)
+    except OSError as error:
+        say(f"{argv[0]}: {error.strerror}")
+        return 127, None
     stopped = []
 
     def forward(signum, frame):
@@ -219,7 +223,9 @@ def run(args):
     if finished:
         stamp = {"stage": args.stage, "key": key, "after": sorted(before), "result": result,
                  "status": status, "end": utc_now()}
-        (stamps / f"{args.stage}.stamp").write_text(json.dumps(stamp, indent=1) + "\n")
+        written = stamps / f"{args.stage}.stamp.new"
+        written.write_text(json.dumps(stamp, indent=1) + "\n")
+        written.replace(stamps / f"{args.stage}.stamp")
     say(f"stage {args.stage}: {result} (exit {status})")
     if not finished and status == 0:
         status = 1
