@@ -2,10 +2,11 @@
 """Build stages keyed by content, and their record.
 
 A stage runs its command unless its stamp holds the same key, a hash of the
-command, of the content of its committed inputs and of the keys of the stages
-before it. Dates never decide. A stage that runs first removes its own stamp
-and those of every stage after it, so an interrupted run starts that stage
-again. Each run or skip is one line in an append-only record.
+command, of make's command-line variables, of the content of its committed
+inputs and of the keys of the stages before it. Dates never decide. A stage
+that runs first removes its own stamp and those of every stage after it, so an
+interrupted run starts that stage again. Each run or skip is one line in an
+append-only record.
 """
 
 import argparse
@@ -77,9 +78,17 @@ def command_text(args):
     return text.replace(root + "/", "").replace(root, ".")
 
 
+# Variables set on make's command line reach ORFS through MAKEFLAGS, so they
+# join the key as well.
+def command_line_variables():
+    flags = " " + os.environ.get("MAKEFLAGS", "")
+    return flags.split(" -- ", 1)[1].strip() if " -- " in flags else ""
+
+
 def stage_key(text, files, before):
     digest = hashlib.sha256()
     digest.update(text.encode() + b"\0")
+    digest.update(command_line_variables().encode() + b"\0")
     for path in files:
         digest.update(f"{path}\0{file_digest(path)}\0".encode())
     for name in sorted(before):
@@ -207,6 +216,8 @@ def run(args):
     if args.verdict:
         Path(args.verdict).unlink(missing_ok=True)
     say(f"stage {args.stage}: running with key {key[:12]}, log in {log_path}")
+    if command_line_variables():
+        say(f"stage {args.stage}: make's command line sets {command_line_variables()}")
     argv = ["bash", "-eo", "pipefail", args.script] if args.script else args.command
     status, stopped = run_command(argv, log_path)
 
