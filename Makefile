@@ -97,7 +97,7 @@ signoff-tally:
 	$(call run_steps,$(SIGNOFF_STEPS),build/checks)
 
 # Committed inputs of every sign-off run, beside the stages that it judges
-SIGNOFF_INPUTS = signoff/pending 'rtl/*.sv' tb/katun_tb.sv 'tb/vectors/*' 'model/*.py' doc/interface.rst
+SIGNOFF_INPUTS = signoff/pending 'rtl/*.sv' 'tb/**' 'model/*.py' doc/interface.rst
 
 signoff-match:
 	$(STAGE) $@ --after match-abstract --verdict build/signoff/match/report.json \

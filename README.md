@@ -192,14 +192,15 @@ the variables set on make's command line, of the committed files listed with
 it in flow/flow.mk or the Makefile, and of the keys of the stages before it.
 File dates play no part, so a stopped run carries on when `make signoff` is
 invoked again in the same way, also from a new checkout of the same commit
-with build/ kept. A changed input runs its stage again, and
-every stage after it. A file that a stage starts to read must be added to its
-list. A sign-off run that reached its verdict counts as finished whatever the
-verdict, and a check is stamped only when it passes.
+with build/ kept. A changed input runs its stage again, and every stage after
+it. A file that a stage starts to read must be added to its list. A sign-off
+run that reached its verdict counts as finished whatever the verdict, and a
+check is stamped only when it passes. Removing a stage's stamp makes it run
+again with the same key.
 
 `make NAME` runs one stage by hand, and runs or skips every stage before it
-first. FLOW_THREADS (default 8) sets the threads of every flow tool and
-the jobs of every sign-off run. Each run or skip is appended to
+first. FLOW_THREADS (default 8) sets the threads of every flow tool and the
+jobs of every sign-off run. Each run or skip is appended to
 build/signoff_record.tsv with its key, the commit and whether the tree had
 changes, and `make signoff-record` writes the latest invocation's stages to
 runs/signoff_record.txt.
