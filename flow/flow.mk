@@ -20,10 +20,9 @@ STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_1
 # Every stage runs through scripts/stage.py, which skips it when its stamp in
 # build/stages holds the same key: a hash of its commands, of make's
 # command-line variables, of the content of the committed files listed with it
-# and of the keys of the stages before it.
-# A stage of several commands writes them to a script there first, so that
-# they join the key. The ORFS steps are called by their do- targets, which
-# leave ORFS's own date checks out.
+# and of the keys of the stages before it. A stage of several commands writes
+# them to a script there first, so that they join the key. The ORFS steps are
+# called by their do- targets, which leave ORFS's own date checks out.
 STAGE = $(PYTHON) scripts/stage.py run
 STAGES = build/stages
 stage_script = $(shell mkdir -p $(STAGES))$(file >$(STAGES)/$@.sh,$($(1)))
