@@ -189,7 +189,7 @@ threads.
 Every stage runs through scripts/stage.py. It skips a stage whose stamp in
 build/stages holds the same key, which is a hash of the stage's commands, of
 the variables set on make's command line, of the committed files listed with
-it in flow/flow.mk or the Makefile, and of the keys of the stages before it.
+it in the makefiles, and of the keys of the stages before it.
 File dates play no part, so a stopped run carries on when `make signoff` is
 invoked again in the same way, also from a new checkout of the same commit
 with build/ kept. A changed input runs its stage again, and every stage after
