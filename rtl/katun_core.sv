@@ -188,7 +188,6 @@ module katun_core #(
   logic [7:0]  q_grant;
   logic        q_pending;
   logic        q_reading;
-  logic [2:0]  q_read_bank;
   logic [7:0]  rd_valid;
   logic [199:0] rd_data;
 
@@ -199,10 +198,50 @@ module katun_core #(
     assign op_kind[3*b+2:3*b] = voter_op_valid[b] ? voter_op_kind[3*b+2:3*b] : (q_write ? 3'd4 : 3'd3);
   end
 
+  // Queue read return
+  // Each bank's read result is registered in its own channel, zero unless it
+  // is the read's, so the eight results meet in an OR with no select. Only the
+  // one SPI read in flight returns data, since scrubs and voter operations
+  // raise no rd_valid.
+  logic [7:0]   read_valid;
+  logic [199:0] read_data;
+  logic         banks_ready;
+  logic         read_return;
+  logic [24:0]  read_result;
+
+  for (genvar b = 0; b < 8; b++) begin : g_read
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        read_valid[b] <= 1'b0;
+        read_data[25*b+24:25*b] <= '0;
+      end else begin
+        read_valid[b] <= rd_valid[b];
+        read_data[25*b+24:25*b] <= rd_valid[b] ? rd_data[25*b+24:25*b] : '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      banks_ready <= 1'b0;
+    end else begin
+      banks_ready <= &bank_ready;
+    end
+  end
+
+  always_comb begin
+    read_result = '0;
+    for (int b = 0; b < 8; b++) begin
+      read_result = read_result | read_data[25*b+:25];
+    end
+  end
+
+  assign read_return = |read_valid;
+
   // SPI queue access
   // A read in flight when the core is reset never returns its data, so it
-  // completes with zero when the bank drops ready, to free the command
-  // register.
+  // completes with zero once the banks drop ready, to free the command
+  // register. The read registers are cleared by the same reset.
   logic q_handover;
 
   assign q_handover = |q_grant;
@@ -211,7 +250,6 @@ module katun_core #(
     if (!chip_rst_n) begin
       q_pending <= 1'b0;
       q_reading <= 1'b0;
-      q_read_bank <= '0;
       q_done <= 1'b0;
       q_rdata <= '0;
     end else begin
@@ -221,12 +259,11 @@ module katun_core #(
       end else if (q_handover) begin
         q_pending <= 1'b0;
         q_reading <= ~q_write;
-        q_read_bank <= q_bank;
         q_done <= q_write;
-      end else if (q_reading && (rd_valid[q_read_bank] || !bank_ready[q_read_bank])) begin
+      end else if (q_reading && (read_return || !banks_ready)) begin
         q_reading <= 1'b0;
         q_done <= 1'b1;
-        q_rdata <= bank_ready[q_read_bank] ? rd_data[25*q_read_bank+:25] : '0;
+        q_rdata <= read_result;
       end
     end
   end
