@@ -39,9 +39,32 @@ pin                 side  dir    clock      function
 ``scan_en``         east  in     static     scan shift enable (test mode only)
 =================== ===== ====== ========== =========================================================
 
-Both forwarded buses are source-synchronous. Data and frame change after the
-rising edge of their clock, and the receiver captures them on the next rising
-edge. Each forwarded clock is ``clk`` passed by a clock gate on every second
+Both forwarded buses are source-synchronous. A rising edge of the clock
+launches a beat, data and frame change at the pins on the falling edge that
+follows, and the receiver captures them on the next rising edge. A latch that
+is open while the clock is low holds each pin, so a beat appears half a
+``clk`` period (3.64 ns at the gate) after its edge and stays for one full
+period of the forwarded clock. Every change then falls inside the receivers'
+window at each corner:
+
+=================== ==================== ========================== ======================
+bus                 window at our pins   change after the edge,     setup / hold slack,
+                                         fast to slow (run L1)      slow / fast (run L1)
+=================== ==================== ========================== ======================
+grant (``gnt_*``)   1.2 to 8.7 ns        4.0 to 7.9 ns              +1.01 / +2.81 ns
+configuration       0 to 7.2 ns          3.6 to 6.2 ns              +1.09 / +3.64 ns
+(``cfg_*``)
+=================== ==================== ========================== ======================
+
+The window runs from the receiver's hold to its setup before the next
+rising edge, 14.55 ns after the first: for the grant bus the peers' 1.0 ns
+minimum input delay with 0.2 ns of board skew, and the 5.8 ns output delay;
+for the configuration bus 0 and the 7.3 ns output delay. Note that the peers'
+own input budget counts on a change at most 5.8 ns after the edge, which the
+slow corner exceeds by up to 2.1 ns in run L1 (an estimate on C15's
+placement, with the weak drivers that C15 put ahead of the data pads). A reset of a
+transmitter clears its data and frame pins at once, not on a clock edge. Each
+forwarded clock is ``clk`` passed by a clock gate on every second
 cycle, so it has a period of 14.5454 ns and is high for one ``clk`` high phase,
 3.6364 ns at the gate (a duty of 25%). With the 8 pF load it is high for
 3.55 ns at the pin at the fast corner and 4.14 ns at the slow (run T7). Only its rising edge

@@ -377,11 +377,13 @@ later, with pad and board                                     3      52
 handoff from the peer clock into ``clk``                      4      56
 peer closed the slot a cycle later                            1      57
 vote, registered (P+54)                                       1      58
-configuration word loaded, first beat at P+57 or P+58         4      62
-clock insertion, clock-to-output and the 8 pF pad             1      63
+configuration word loaded, first beat launched at P+57 or
+P+58                                                          4      62
+pin latch opens on the falling edge, half a cycle later       0.5    62.5
+clock insertion, latch and the 8 pF pad                       1      63.5
 ============================================================= ====== =======
 
-That leaves one cycle, so no step may grow. A third cycle per iteration, or a
+That leaves half a cycle, so no step may grow. A third cycle per iteration, or a
 second cycle in the handoff to either forwarded clock, would break the limit.
 The handoff to a divided clock costs a cycle at one of its two phases, because
 a word is handed over only on a ``clk`` edge at which the divided clock does
@@ -427,12 +429,21 @@ flop that toggles on every ``clk`` edge after the chip reset. The gate is
 enabled while the phase flop is low, so it passes every second rising edge of
 ``clk``, and its output, after one buffer, clocks that bus's data and frame
 registers and drives its clock pad. The gated clock has a period of 14.5454
-ns and is high for 3.6364 ns, and only its rising edges are used. The port is
-therefore timed on the divided clock, with a full 14.5 ns from a rising edge
-to the receiver's next rising edge. The transmit units take their words from
+ns and is high for 3.6364 ns. The transmit units take their words from
 ``clk`` registers, which is a synchronous handoff from a clock to its own
-divided clock. A half-period scheme cannot meet the 7.3 ns configuration
-output delay.
+divided clock.
+
+The data and frame pins of each bus are held by latches in ``katun_core``
+that are open while the divided clock is low. A beat launched by a rising
+edge therefore reaches the pins on the falling edge that follows, and the
+receiver captures it on the next rising edge, 10.9 ns later. Launched on the
+rising edge itself, the beat left the pins with the clock pin, and the grant
+bus missed the peers' 1.2 ns hold by 0.80 ns at the fast corner in run C15,
+while the configuration bus held by 0.07 ns only behind two delay cells a pin.
+The half-period launch moves every change into the middle of the receivers'
+windows (interface specification, section Pins) at each corner, and the ports
+are still timed against the rising edge at the clock pin, so the constraints
+need no exception.
 
 We gate ``clk`` rather than divide it in a register, because the tree must
 reach the gate's clock pin about 1.4 ns ahead of the registers behind it. A
@@ -464,7 +475,9 @@ The modes are ``func`` and ``shift`` (``test_mode`` = 1, ``scan_en`` = 1,
 ``clk`` at 20 MHz). There are six scan chains, scan in on ``pa_data[5:0]`` and
 scan out on ``gnt_data[5:0]``, each passing through the matcher, which declares
 its scan ports in RTL. No chain ends on a synchronizer's first stage. All flops
-are positive-edge, so no lock-up latch is needed. The flow stitches the chains
+are positive-edge, so no lock-up latch is needed. The pin latches of the
+forwarded buses are no scan cells. In test mode they pass ``clk``'s low phase
+like any other, and ``gnt_data`` shows the scan outputs through its test mux. The flow stitches the chains
 by location after global placement (flow/common/scan_stitch.tcl). Each chain
 starts at the matcher: the ``pa_data`` pad drives the matcher's ``scan_in``
 directly, as the RTL connects it, then 523 or 524 of the matcher's flops lead

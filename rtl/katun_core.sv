@@ -423,6 +423,7 @@ module katun_core #(
 
   // Exchange transmitter
   logic [5:0] grant_data;
+  logic       grant_frame;
 
   xchg_tx u_xchg_tx (
     .clk(clk),
@@ -431,13 +432,29 @@ module katun_core #(
     .load(loc_done),
     .word(grant_word),
     .data(grant_data),
-    .frame(gnt_frame),
+    .frame(grant_frame),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 
-  assign gnt_data = test_mode ? scan_out : grant_data;
+  // Grant pins, launched on the falling edge of gnt_clk
+  // A beat launched with the clock edge left its pins less than the peers'
+  // 1.0 ns input hold after gnt_clk at the fast corner. The latch opens half
+  // a clk period after the rising edge, which puts every change in the middle
+  // of the peers' 1.0 to 5.8 ns window at all corners.
+  logic [5:0] grant_pin_data;
+  logic       grant_pin_frame;
+
+  always_latch begin
+    if (!gnt_clk) begin
+      grant_pin_data = grant_data;
+      grant_pin_frame = grant_frame;
+    end
+  end
+
+  assign gnt_data = test_mode ? scan_out : grant_pin_data;
+  assign gnt_frame = grant_pin_frame;
 
   // Peer receivers
   logic        pa_done;
@@ -535,18 +552,31 @@ module katun_core #(
   );
 
   // Configuration transmitter
+  logic [5:0] config_data;
+  logic       config_frame;
+
   cfg_tx u_cfg_tx (
     .clk(clk),
     .rst_n(cfg_rst_n),
     .tx_clk(cfg_clk),
     .load(cfg_load),
     .word(cfg_word),
-    .data(cfg_data),
-    .frame(cfg_frame),
+    .data(config_data),
+    .frame(config_frame),
     /* verilator lint_off PINCONNECTEMPTY */
     .busy()
     /* verilator lint_on PINCONNECTEMPTY */
   );
+
+  // Configuration pins, launched on the falling edge of cfg_clk like the grant
+  // pins. Launched with the edge they held for 0.07 ns at the fast corner,
+  // and only behind two delay cells a pin.
+  always_latch begin
+    if (!cfg_clk) begin
+      cfg_data = config_data;
+      cfg_frame = config_frame;
+    end
+  end
 
   // Memory BIST
   logic       bist_busy;

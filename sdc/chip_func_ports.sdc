@@ -22,7 +22,9 @@ set_output_delay -clock cfg_div 0.0 [get_ports cfg_clk]
 set_output_delay -clock gnt_clk -max 5.8 [get_ports {gnt_data* gnt_frame}]
 # The peers take these pins with a minimum input delay of 1.0 ns, and the
 # board may skew clock against data by 0.2 ns, so data holds 1.2 ns past the
-# gnt_clk edge at our pins.
+# gnt_clk edge at our pins. The core's pin latches open on the divided
+# clock's falling edge, so the timer launches these paths half a clk period
+# after the rising edge that both delays count from.
 set_output_delay -clock gnt_clk -min -1.2 [get_ports {gnt_data* gnt_frame}]
 set_output_delay -clock cfg_clk -max 7.3 [get_ports {cfg_data* cfg_frame}]
 set_output_delay -clock cfg_clk -min 0.0 [get_ports {cfg_data* cfg_frame}]

@@ -377,21 +377,56 @@ module katun_tb;
                      gnt_shift[81:0], expected, mask));
   endtask
 
+  // Forwarded bus pins change on the falling edge of their clock, so a beat is
+  // sampled at the rising edge after the one that launched it. A change must
+  // come inside the receivers' window after the launching edge, except where
+  // a reset of the transmitter clears both pins at once.
+  localparam real GNT_WINDOW_MIN = 1.0;
+  localparam real GNT_WINDOW_MAX = 5.8;
+  localparam real CFG_WINDOW_MIN = 0.1;
+  localparam real CFG_WINDOW_MAX = 7.3;
+
+  real gnt_edge = -1.0;
+  real cfg_edge = -1.0;
+
+  task automatic pin_window(input string bus, input real launch, input real low, input real high,
+                            input logic [5:0] data, input logic frame);
+    real after;
+    if (!rst_n || test_mode || launch < 0.0) return;
+    if (data == '0 && !frame) return;
+    after = $realtime - launch;
+    if (after < low || after > high)
+      fail($sformatf("%s pins changed %0.3f ns after the clock edge, outside %0.1f to %0.1f ns",
+                     bus, after, low, high));
+  endtask
+
+  always @(gnt_data or gnt_frame) pin_window("grant", gnt_edge, GNT_WINDOW_MIN, GNT_WINDOW_MAX, gnt_data, gnt_frame);
+  always @(cfg_data or cfg_frame) pin_window("configuration", cfg_edge, CFG_WINDOW_MIN, CFG_WINDOW_MAX, cfg_data, cfg_frame);
+
+  // The peers leave on their first clock edge after our grant frame's
+  // launching edge, which they can tell only once the frame pin has risen.
+  always @(posedge gnt_frame) begin
+    automatic int m = slot_of(gnt_edge, 12.0, 28.0);
+    if (rst_n && !test_mode && m >= 0 && !trig_set[m]) begin
+      trig_time[m] = gnt_edge;
+      trig_set[m] = 1'b1;
+    end
+  end
+
   always @(posedge gnt_clk) begin
     real edge_time;
+    real launch;
+    launch = gnt_edge;
     edge_time = $realtime;
+    gnt_edge = edge_time;
     #0.05;
     if (gnt_frame) begin
       if (gnt_beat != 0 && gnt_slot >= 0 && gnt_mode(gnt_slot) == 2'd1)
         fail($sformatf("mark %0d: grant frame pin high at beat %0d", gnt_slot, gnt_beat));
       gnt_beat = 0;
-      gnt_launch = edge_time;
-      gnt_slot = slot_of(edge_time, 12.0, 28.0);
-      if (verbose) $display("BENCH %0.3f ns: grant frame of mark %0d", edge_time, gnt_slot);
-      if (gnt_slot >= 0 && !trig_set[gnt_slot]) begin
-        trig_time[gnt_slot] = edge_time;
-        trig_set[gnt_slot] = 1'b1;
-      end
+      gnt_launch = launch;
+      gnt_slot = slot_of(launch, 12.0, 28.0);
+      if (verbose) $display("BENCH %0.3f ns: grant frame of mark %0d", launch, gnt_slot);
     end
     if (gnt_frame || gnt_beat != 0) begin
       gnt_shift[gnt_beat*6 +: 6] = gnt_data;
@@ -410,6 +445,10 @@ module katun_tb;
   int          cfg_beat = 0;
   real         cfg_launch;
   int          cfg_slot = -1;
+  real         cfg_pin_time;
+  real         cfg_frame_rise;
+
+  always @(posedge cfg_frame) cfg_frame_rise = $realtime;
 
   task automatic cfg_done();
     logic [81:0] expected;
@@ -434,10 +473,11 @@ module katun_tb;
     if (((cfg_shift[81:0] ^ expected) & mask) != '0)
       fail($sformatf("mark %0d: configuration frame %021h, expected %021h (mask %021h)",
                      cfg_slot, cfg_shift[81:0], expected, mask));
-    // The vote comes at pop + 54 and the first beat 3 or 4 cycles later
-    latency = (cfg_launch - mark_time[cfg_slot]) / period_ns;
+    // The vote comes at pop + 54, the first beat's edge 3 or 4 cycles later,
+    // and the beat is at the pins half a cycle after its edge
+    latency = (cfg_pin_time - mark_time[cfg_slot]) / period_ns;
     if (latency > latency_max) latency_max = latency;
-    if (latency > 64.0 || latency < 59.9 || latency > 62.1)
+    if (latency > 64.0 || latency < 60.4 || latency > 62.6)
       fail($sformatf("mark %0d: latency %0.2f cycles", cfg_slot, latency));
     if (cfg_checked == 0) cfg_first_time = cfg_launch;
     cfg_last_time = cfg_launch;
@@ -446,15 +486,19 @@ module katun_tb;
 
   always @(posedge cfg_clk) begin
     real edge_time;
+    real launch;
+    launch = cfg_edge;
     edge_time = $realtime;
+    cfg_edge = edge_time;
     #0.05;
     if (cfg_frame) begin
       if (cfg_beat != 0 && cfg_slot >= 0 && cfg_mode(cfg_slot) == 2'd1)
         fail($sformatf("mark %0d: configuration frame pin high at beat %0d", cfg_slot, cfg_beat));
       cfg_beat = 0;
-      cfg_launch = edge_time;
-      cfg_slot = slot_of(edge_time, 50.0, 66.0);
-      if (verbose) $display("BENCH %0.3f ns: configuration frame of mark %0d", edge_time, cfg_slot);
+      cfg_launch = launch;
+      cfg_pin_time = cfg_frame_rise;
+      cfg_slot = slot_of(launch, 50.0, 66.0);
+      if (verbose) $display("BENCH %0.3f ns: configuration frame of mark %0d", launch, cfg_slot);
     end
     if (cfg_frame || cfg_beat != 0) begin
       cfg_shift[cfg_beat*6 +: 6] = cfg_data;
@@ -471,6 +515,8 @@ module katun_tb;
   always @(negedge rst_n) begin
     gnt_beat = 0;
     cfg_beat = 0;
+    gnt_edge = -1.0;
+    cfg_edge = -1.0;
   end
 
   // Peers: each frame leaves on the first edge of the peer clock after the chip's own grant frame
@@ -522,14 +568,19 @@ module katun_tb;
     end
   endtask
 
+  // A peer decides on its beat 3.7 ns after its edge, when a grant frame
+  // launched before that edge shows at our pins, and drives it within the
+  // 1.0 to 5.8 ns window of the specification.
+  localparam real PEER_DECIDE_NS = 3.7;
+
   always @(posedge pa_clk) begin
     real edge_time;
     logic [5:0] data;
     logic frame;
     edge_time = $realtime;
-    #0.1;
+    #(PEER_DECIDE_NS);
     peer_edge(1'b0, edge_time, pa_next, pa_beat, pa_word, data, frame);
-    #($urandom_range(5800, 1000) / 1000.0 - 0.1);
+    #($urandom_range(5800, 3800) / 1000.0 - PEER_DECIDE_NS);
     pa_data = data;
     pa_frame = frame;
   end
@@ -539,9 +590,9 @@ module katun_tb;
     logic [5:0] data;
     logic frame;
     edge_time = $realtime;
-    #0.1;
+    #(PEER_DECIDE_NS);
     peer_edge(1'b1, edge_time, pb_next, pb_beat, pb_word, data, frame);
-    #($urandom_range(5800, 1000) / 1000.0 - 0.1);
+    #($urandom_range(5800, 3800) / 1000.0 - PEER_DECIDE_NS);
     pb_data = data;
     pb_frame = frame;
   end
