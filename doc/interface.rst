@@ -329,8 +329,9 @@ after the one that samples bit 16. A write takes effect when bit 0 has been
 sampled; a transfer that ends early does nothing. ``spi_miso`` is low outside
 the data bits. ``spi_csn`` must be high for at least 2 ``spi_sck`` periods
 between transfers, and a transfer must not start within 8 ``clk`` cycles of
-the previous write's last bit. The first transfer after ``rst_n`` rises must
-not start within 4 ``clk`` cycles of it.
+the previous write's last bit. The first transfer after ``rst_n`` rises may
+start (``spi_csn`` falls) at the fourth rising ``clk`` edge after it, and not
+before.
 
 Resets
 ------
@@ -363,6 +364,49 @@ A soft reset of the request receiver also resets the scheduler core. Without
 that, a copy whose receiver was held for some slots would keep counts its
 peers had already served, request for them in every slot and keep losing its
 vote with no way to shed the excess.
+
+Leaving reset
+~~~~~~~~~~~~~
+
+Every part leaves reset on a fixed edge of its own clock. We count that
+clock's rising edges from the first one after the reset's source clears,
+edge 1. For ``rst_n`` the source clears when the pin rises. A soft reset
+clears on the ``clk`` edge at which its ``CTRL`` bit takes the 0, which is
+``clk`` edge 4 after the last rising ``spi_sck`` edge of the write, counted in
+the same way. The synchronizer's two flops take edges 1 and 2, the reset
+ends just after edge 2, and edge 3 is the first that the logic behind it
+acts on. A source that clears within a flop's setup time of edge 1 is taken
+one edge later, which moves every figure of that reset by one.
+
+=============================== ============ ===========================================================
+part                            clock        first edge that acts, and what it takes
+=============================== ============ ===========================================================
+SPI registers, alarm            ``clk``      3 after ``rst_n``
+SPI shifter                     ``spi_sck``  the first ``spi_sck`` edge after ``clk`` edge 2; ``spi_csn``
+                                             may fall at ``clk`` edge 4 after ``rst_n`` rises, and a
+                                             transfer that starts then is taken
+scheduler core (slot sequencer, ``clk``      3 after ``rst_n``, ``CTRL[0]`` or ``CTRL[1]``
+matcher, voter, FIFO read side)
+counter banks' zero fill        ``clk``      3, which starts the fill; the 256 words are written on edges 4
+                                             to 259, a bank takes its first operation on edge 260, and
+                                             ``STATUS[0]`` reads 1 from edge 261
+forwarded clocks                ``clk``      the first rising edge of ``gnt_clk`` and ``cfg_clk`` comes with
+                                             ``clk`` edge 3 after ``rst_n`` (soft resets do not stop them)
+transmitters                    ``gnt_clk``, the first forwarded-clock edge from ``clk`` edge 4 on, that is
+                                ``cfg_clk``  edge 5 after ``rst_n``, and 4 or 5 after ``CTRL[0]`` or
+                                             ``CTRL[1]``
+request receiver                ``req_clk``  3 after ``rst_n`` or ``CTRL[1]``: a request or mark at the pins
+                                             on ``req_clk`` edge 3 is taken, one on edge 2 is not
+peer receiver                   ``pa_clk``,  3 after ``rst_n`` or its own ``CTRL`` bit: a frame whose first
+                                ``pb_clk``   beat is at the pins on edge 3 is taken; its handoff side and
+                                             its vote window act from ``clk`` edge 3
+=============================== ============ ===========================================================
+
+An example: software clears ``CTRL[0]`` with a write whose last ``spi_sck``
+edge comes at time t. ``CTRL[0]`` falls at the fourth ``clk`` edge after t,
+the scheduler core acts from the seventh, the zero fill writes through the
+263rd, and ``STATUS[0]`` reads 1 from the 265th. A request taken before then
+is dropped and counted in ``DROPPED``.
 
 Minimum lengths: ``rst_n`` must be low for at least 100 ns, which covers two
 edges of every clock in ``func``. A soft reset bit must stay set for at least

@@ -456,8 +456,13 @@ the phase flop is an ordinary sink timed with the rest. In run T7 the gate's ena
 5.38 ns and 0.58 ns at the fast corner.
 
 ``rst_n`` asserts asynchronously and releases through a two-flop synchronizer
-in each domain. The resets of each domain, their reach and their minimum
-lengths are given in the interface specification. In test mode every receive
+in each domain. Each synchronizer's output reaches its registers through a
+buffered tree that the flow builds and times as a recovery path within one
+cycle, so every register of a domain leaves reset on the same edge: the third
+edge of the domain's own clock after the source clears, with the zero fill
+and the transmitters following at fixed offsets. The resets of each domain,
+their reach, the edge on which each part leaves reset and their minimum
+lengths are given in the interface specification (section Resets). In test mode every receive
 clock is muxed to ``clk``, the gates of the two divided clocks are held open
 by their test enable, and the synchronized resets follow ``rst_n``.
 

@@ -512,6 +512,45 @@ module katun_tb;
     end
   end
 
+  // Leaving the chip reset: the forwarded clocks rise first with the third
+  // clk edge after rst_n rises. A rise of rst_n at a clk edge is not judged.
+  int  release_edges = -1;
+  int  release_checks = 0;
+  real clk_rise = -1.0;
+  bit  gnt_started = 1'b0;
+  bit  cfg_started = 1'b0;
+
+  always @(posedge clk) begin
+    clk_rise = $realtime;
+    if (release_edges >= 0) release_edges++;
+  end
+
+  always @(posedge rst_n) begin
+    release_edges = ($realtime == clk_rise) ? -1 : 0;
+    if (verbose) $display("BENCH %0.3f ns: rst_n rises, last clk edge %0.3f ns", $realtime, clk_rise);
+    gnt_started = 1'b0;
+    cfg_started = 1'b0;
+  end
+
+  task automatic first_edge(input string name);
+    release_checks++;
+    if (verbose) $display("BENCH %0.3f ns: %s rises, %0d clk edges after rst_n", $realtime, name, release_edges);
+    if (release_edges != 3)
+      fail($sformatf("%s rose first with clk edge %0d after rst_n rose, expected 3", name, release_edges));
+  endtask
+
+  always @(posedge gnt_clk) begin
+    #0.01;
+    if (!gnt_started && release_edges >= 0 && !test_mode) first_edge("gnt_clk");
+    gnt_started = 1'b1;
+  end
+
+  always @(posedge cfg_clk) begin
+    #0.01;
+    if (!cfg_started && release_edges >= 0 && !test_mode) first_edge("cfg_clk");
+    cfg_started = 1'b1;
+  end
+
   always @(negedge rst_n) begin
     gnt_beat = 0;
     cfg_beat = 0;
@@ -618,18 +657,28 @@ module katun_tb;
     spi_mosi = 1'b0;
   endtask
 
-  // SPI master, mode 0, with two clocks of spi_csn high before each transfer
-  task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read);
+  // SPI master, mode 0, with two clocks of spi_csn high before each transfer.
+  // A transfer that follows a reset pulse at once instead starts at the
+  // fourth clk edge after rst_n rises, the earliest that the specification
+  // allows, since spi_csn has been high through the pulse.
+  task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read,
+                              input bit at_release = 1'b0);
     if (test_mode) begin
       spi_transfer_test(command, bits, read);
       return;
     end
     read = '0;
-    for (int p = 0; p < 2; p++) begin
-      spi_sck = 1'b0;
-      #(SCK_NS / 2.0);
-      spi_sck = 1'b1;
-      #(SCK_NS / 2.0);
+    if (at_release) begin
+      wait (rst_n === 1'b1);
+      repeat (4) @(posedge clk);
+      spi_releases++;
+    end else begin
+      for (int p = 0; p < 2; p++) begin
+        spi_sck = 1'b0;
+        #(SCK_NS / 2.0);
+        spi_sck = 1'b1;
+        #(SCK_NS / 2.0);
+      end
     end
     spi_sck = 1'b0;
     spi_csn = 1'b0;
@@ -650,6 +699,9 @@ module katun_tb;
   endtask
 
   // Control operations in time order
+  real reset_end = -1.0;
+  int  spi_releases = 0;
+
   initial begin : control
     logic [127:0] op;
     real          start;
@@ -678,7 +730,8 @@ module katun_tb;
       case (kind)
         OP_WRITE: spi_transfer({1'b1, address, 8'h00, data}, (aux > 32) ? int'(aux) : 32, value);
         OP_READ: begin
-          spi_transfer({1'b0, address, 8'h00, 16'h0000}, 32, value);
+          spi_transfer({1'b0, address, 8'h00, 16'h0000}, 32, value,
+                       reset_end >= 0.0 && start >= reset_end - 1.0 && start <= reset_end + 1.0 && spi_csn);
           if (verbose) $display("BENCH %0.3f ns: register %02h reads %04h", $realtime, address, value);
           if ((value & mask) < low || (value & mask) > high)
             fail($sformatf("register %02h reads %04h (mask %04h), expected %04h to %04h",
@@ -692,6 +745,7 @@ module katun_tb;
           // pulse length is taken here. A delayed pulse lets rst_n fall in
           // the middle of the SPI transfer that follows.
           automatic bit hold = data[0];
+          reset_end = start + delay + length;
           if (delay == 0.0) begin
             rst_n = 1'b0;
             clk_held = hold;
@@ -727,6 +781,8 @@ module katun_tb;
           end
           $display("BENCH %s: %0d marks, %0d configuration frames checked, latency %0.2f cycles",
                    test_name, mark_count, cfg_checked, latency_max);
+          $display("BENCH %s: %0d forwarded clock starts after rst_n checked, %0d SPI transfers at release",
+                   test_name, release_checks, spi_releases);
           if (errors == 0) $display("BENCH PASS");
           else $display("BENCH FAIL: %0d errors", errors);
           $finish;
