@@ -92,6 +92,9 @@ C15b  4       chip    routed, 4 chk  n/a       n/a       n/a      n/a        n/a
 C16   4       chip    global route   -0.590    -17.8     +0.05    GR 0       n/r   C15 with fitted wire RC      chip_c15.rst
 E4    4       chip    ECO on C15     -1.85     -67       +0.05    n/a        n/r   route did not converge       chip_c15.rst
 L1    4       chip    C15, pin latch n/a       n/a       +2.81    n/a        n/a   pins: setup +1.01, estimates chip_l1_pin_latch.rst
+B7    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b7_u5.rst
+U5    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 7 survivors       bench_b7_u5.rst
+K8    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b7_u5.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
