@@ -163,6 +163,35 @@ module cnt_bank #(
     end
   end
 
+  // BIST port registers
+  // The controller drives all eight banks, so each bank registers its
+  // outputs beside the SRAM to keep the broadcast nets away from the macro
+  // pins. They run on the chip reset, like the controller.
+  logic        test_sel;
+  logic        test_write;
+  logic [7:0]  test_write_addr;
+  logic [31:0] test_write_data;
+  logic        test_read;
+  logic [7:0]  test_read_addr;
+
+  always_ff @(posedge clk or negedge chip_rst_n) begin
+    if (!chip_rst_n) begin
+      test_sel <= 1'b0;
+      test_write <= 1'b0;
+      test_write_addr <= 8'd0;
+      test_write_data <= 32'd0;
+      test_read <= 1'b0;
+      test_read_addr <= 8'd0;
+    end else begin
+      test_sel <= bist_sel;
+      test_write <= bist_wen;
+      test_write_addr <= bist_waddr;
+      test_write_data <= bist_wdata;
+      test_read <= bist_ren;
+      test_read_addr <= bist_raddr;
+    end
+  end
+
   // SRAM
   logic        write_enable;
   logic [7:0]  write_addr;
@@ -178,12 +207,12 @@ module cnt_bank #(
     .wr_en(write_enable),
     .wr_addr(write_addr),
     .wr_data(write_word),
-    .bist_sel(bist_sel),
-    .bist_wen(bist_wen),
-    .bist_waddr(bist_waddr),
-    .bist_wdata(bist_wdata),
-    .bist_ren(bist_ren),
-    .bist_raddr(bist_raddr)
+    .bist_sel(test_sel),
+    .bist_wen(test_write),
+    .bist_waddr(test_write_addr),
+    .bist_wdata(test_write_data),
+    .bist_ren(test_read),
+    .bist_raddr(test_read_addr)
   );
 
   assign bist_rdata = sram_word;

@@ -1,7 +1,8 @@
 // Memory BIST: March C- over all eight bank SRAMs at once, solid backgrounds.
 // One operation runs each cycle, so a read and the write to the same word never
-// share an edge. Read data comes back two cycles after the read is issued and is
-// compared per bank, and a failing bank stays marked until the next start.
+// share an edge. Each bank registers these outputs beside its SRAM, so read data
+// comes back three cycles after the read is issued. It is compared per bank, and
+// a failing bank stays marked until the next start.
 module mbist (
   input  logic         clk,
   input  logic         rst_n,
@@ -60,7 +61,9 @@ module mbist (
   assign bist_raddr = address;
   assign bist_wdata = {32{element[0]}};
 
-  // Read checks, two cycles behind the read
+  // Read checks, three cycles behind the read
+  logic       check_sent;
+  logic       expect_sent;
   logic       check_pending;
   logic       expect_pending;
   logic       check_now;
@@ -71,13 +74,17 @@ module mbist (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      check_sent <= 1'b0;
+      expect_sent <= 1'b0;
       check_pending <= 1'b0;
       expect_pending <= 1'b0;
       check_now <= 1'b0;
       expect_now <= 1'b0;
     end else begin
-      check_pending <= reading;
-      expect_pending <= !element[0];
+      check_sent <= reading;
+      expect_sent <= !element[0];
+      check_pending <= check_sent;
+      expect_pending <= expect_sent;
       check_now <= check_pending;
       expect_now <= expect_pending;
     end
@@ -90,10 +97,11 @@ module mbist (
   end
 
   assign fail_next = (check_now && busy) ? (fail_banks | mismatch) : fail_banks;
-  assign finish = (state == STATE_DRAIN) && allow && !check_pending;
+  assign finish = (state == STATE_DRAIN) && allow && !check_sent && !check_pending;
 
-  // Sequencer. Dropping allow aborts the run and leaves done low. The SRAMs
-  // are handed back in the next cycle, ahead of the core's reset release.
+  // Sequencer. Dropping allow aborts the run and leaves done low. The banks
+  // hand their SRAMs back on the second edge after, ahead of the zero fill's
+  // first write on the fourth edge after the core's reset source clears.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;

@@ -516,12 +516,14 @@ module cnt_bank_tb;
     end
     bist_wen = 1'b0;
 
-    // BIST read path: data is in bist_rdata two edges after the read is issued
+    // BIST read path: the bank registers the BIST port, so data is in
+    // bist_rdata three edges after the read is issued
     for (int a = 0; a < 4; a++) begin
       bist_ren = 1'b1;
       bist_raddr = 8'(3 * a);
       next_cycle();
       bist_ren = 1'b0;
+      next_cycle();
       next_cycle();
       check(bist_rdata == 32'hFFFF_FFFF, $sformatf("BIST read %08x", bist_rdata));
     end
@@ -534,6 +536,7 @@ module cnt_bank_tb;
     bist_raddr = 8'd7;
     next_cycle();
     bist_ren = 1'b0;
+    next_cycle();
     next_cycle();
     check(bist_rdata == 32'h1234_5678, $sformatf("BIST read back %08x", bist_rdata));
     bist_sel = 1'b0;

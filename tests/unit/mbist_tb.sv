@@ -49,6 +49,32 @@ module mbist_tb;
   );
 
   for (genvar b = 0; b < 8; b++) begin : g_bank
+    // The register stage that every counter bank puts in front of its SRAM
+    logic        test_sel;
+    logic        test_write;
+    logic [7:0]  test_write_addr;
+    logic [31:0] test_write_data;
+    logic        test_read;
+    logic [7:0]  test_read_addr;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        test_sel <= 1'b0;
+        test_write <= 1'b0;
+        test_write_addr <= 8'd0;
+        test_write_data <= 32'd0;
+        test_read <= 1'b0;
+        test_read_addr <= 8'd0;
+      end else begin
+        test_sel <= bist_sel;
+        test_write <= bist_wen;
+        test_write_addr <= bist_waddr;
+        test_write_data <= bist_wdata;
+        test_read <= bist_ren;
+        test_read_addr <= bist_raddr;
+      end
+    end
+
     sram_2p_256x32 u_sram (
       .clk(clk),
       .rst_n(rst_n),
@@ -58,12 +84,12 @@ module mbist_tb;
       .wr_en(1'b0),
       .wr_addr(8'd0),
       .wr_data(32'd0),
-      .bist_sel(bist_sel),
-      .bist_wen(bist_wen),
-      .bist_waddr(bist_waddr),
-      .bist_wdata(bist_wdata),
-      .bist_ren(bist_ren),
-      .bist_raddr(bist_raddr)
+      .bist_sel(test_sel),
+      .bist_wen(test_write),
+      .bist_waddr(test_write_addr),
+      .bist_wdata(test_write_data),
+      .bist_ren(test_read),
+      .bist_raddr(test_read_addr)
     );
 
     // Stuck-at-0 read bit in one macro, in this testbench only
