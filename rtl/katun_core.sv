@@ -186,16 +186,42 @@ module katun_core #(
   logic [63:0] op_addr;
   logic [23:0] op_kind;
   logic [7:0]  q_grant;
-  logic        q_pending;
+  logic [7:0]  q_request;
+  logic [63:0] q_request_addr;
+  logic [7:0]  q_request_write;
+  logic [7:0]  q_taken;
   logic        q_reading;
   logic [7:0]  rd_valid;
   logic [199:0] rd_data;
 
+  // SPI queue command per bank
+  // Each bank takes its own copy of the command from the SPI registers, so
+  // the wires to the eight banks end in flops and the grant is decided from
+  // that bank's signals alone. A core reset drops a command that its bank has
+  // not taken yet, which then never reaches the queue after the zero fill.
   for (genvar b = 0; b < 8; b++) begin : g_op
-    assign q_grant[b] = q_pending & (q_bank == 3'(b)) & bank_ready[b] & ~voter_op_valid[b] & ~op_full[b];
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        q_request[b] <= 1'b0;
+        q_request_addr[8*b+7:8*b] <= '0;
+        q_request_write[b] <= 1'b0;
+        q_taken[b] <= 1'b0;
+      end else begin
+        q_taken[b] <= q_grant[b];
+        if (q_req && (q_bank == 3'(b))) begin
+          q_request[b] <= 1'b1;
+          q_request_addr[8*b+7:8*b] <= q_addr;
+          q_request_write[b] <= q_write;
+        end else if (q_grant[b]) begin
+          q_request[b] <= 1'b0;
+        end
+      end
+    end
+
+    assign q_grant[b] = q_request[b] & bank_ready[b] & ~voter_op_valid[b] & ~op_full[b];
     assign op_valid[b] = voter_op_valid[b] | q_grant[b];
-    assign op_addr[8*b+7:8*b] = voter_op_valid[b] ? voter_op_addr[8*b+7:8*b] : q_addr;
-    assign op_kind[3*b+2:3*b] = voter_op_valid[b] ? voter_op_kind[3*b+2:3*b] : (q_write ? 3'd4 : 3'd3);
+    assign op_addr[8*b+7:8*b] = voter_op_valid[b] ? voter_op_addr[8*b+7:8*b] : q_request_addr[8*b+7:8*b];
+    assign op_kind[3*b+2:3*b] = voter_op_valid[b] ? voter_op_kind[3*b+2:3*b] : (q_request_write[b] ? 3'd4 : 3'd3);
   end
 
   // Queue read return
@@ -239,25 +265,22 @@ module katun_core #(
   assign read_return = |read_valid;
 
   // SPI queue access
+  // The handover is seen a cycle after the grant, from the banks' registers.
   // A read in flight when the core is reset never returns its data, so it
   // completes with zero once the banks drop ready, to free the command
   // register. The read registers are cleared by the same reset.
   logic q_handover;
 
-  assign q_handover = |q_grant;
+  assign q_handover = |q_taken;
 
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
-      q_pending <= 1'b0;
       q_reading <= 1'b0;
       q_done <= 1'b0;
       q_rdata <= '0;
     end else begin
       q_done <= 1'b0;
-      if (q_req) begin
-        q_pending <= 1'b1;
-      end else if (q_handover) begin
-        q_pending <= 1'b0;
+      if (q_handover) begin
         q_reading <= ~q_write;
         q_done <= q_write;
       end else if (q_reading && (read_return || !banks_ready)) begin
