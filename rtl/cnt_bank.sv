@@ -166,7 +166,9 @@ module cnt_bank #(
   // BIST port registers
   // The controller drives all eight banks, so each bank registers its
   // outputs beside the SRAM to keep the broadcast nets away from the macro
-  // pins. They run on the chip reset, like the controller.
+  // pins. They run on the chip reset, like the controller. The eight banks'
+  // copies have the same inputs, and synthesis would merge them back into one
+  // set of flops without the keep.
   logic        test_sel;
   logic        test_write;
   logic [7:0]  test_write_addr;
@@ -174,6 +176,7 @@ module cnt_bank #(
   logic        test_read;
   logic [7:0]  test_read_addr;
 
+  (* keep *)
   always_ff @(posedge clk or negedge chip_rst_n) begin
     if (!chip_rst_n) begin
       test_sel <= 1'b0;
