@@ -629,6 +629,7 @@ module voter (
   logic        use_local;
   logic        use_undo;
   logic [1:0]  source_from;
+  logic [1:0]  source_next;
   logic [63:0] source_input;
   logic [47:0] source_class;
   logic [15:0] source_pending;
@@ -685,26 +686,50 @@ module voter (
     if (!rst_n) begin
       source_from <= 2'd0;
     end else begin
-      source_from[0] <= (use_local && !local_entry) || (use_undo && !undo_entry);
-      source_from[1] <= (use_local && local_entry) || (use_undo && undo_entry);
+      source_from <= source_next;
     end
   end
 
-  assign source_input = ({64{source_from[0]}} & entry_input[0]) | ({64{source_from[1]}} & entry_input[1]) | ({64{phase_decrement}} & move_input);
+  assign source_next[0] = (use_local && !local_entry) || (use_undo && !undo_entry);
+  assign source_next[1] = (use_local && local_entry) || (use_undo && undo_entry);
+
+  // The pair inputs are registered from the next state of the selects and of
+  // the entries they select, so the ports' bank compare starts at a flop. The
+  // register holds in every cycle what the selects would give in that cycle.
+  logic [1:0][63:0] entry_input_next;
+
+  always_comb begin
+    entry_input_next = entry_input;
+    if (loc_done) begin
+      entry_input_next[write_ptr] = loc_input_masked;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_input <= '0;
+    end else begin
+      source_input <= ({64{source_next[0]}} & entry_input_next[0])
+                    | ({64{source_next[1]}} & entry_input_next[1])
+                    | ({64{!use_local && !use_undo}} & (release_start ? effective_input : move_input));
+    end
+  end
+
   assign source_class = ({48{source_from[0]}} & entry_class[0]) | ({48{source_from[1]}} & entry_class[1]) | ({48{phase_decrement}} & decrement_class);
 
   assign source_floor = phase_decrement ? decrement_floor : 16'd0;
 
-  always_comb begin
-    source_pending = '0;
-    if (phase_local) begin
-      source_pending = local_pending;
-    end
-    if (phase_undo) begin
-      source_pending = undo_pending;
-    end
-    if (phase_decrement) begin
-      source_pending = decrement_pending;
+  // The pending mask of the next phase is registered in the same way, after
+  // this cycle's takes.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      source_pending <= '0;
+    end else if (use_undo) begin
+      source_pending <= undo_next;
+    end else if (use_local) begin
+      source_pending <= local_next;
+    end else begin
+      source_pending <= decrement_next;
     end
   end
 
