@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Memory BIST over eight SRAM wrappers, checked against the March C- sequence
+// Memory BIST over eight counter banks, checked against the March C- sequence
 module mbist_tb;
 
   localparam int WORDS = 256;
@@ -48,55 +48,48 @@ module mbist_tb;
     .ev_fail(ev_fail)
   );
 
+  // Counter banks held in their core reset, as while BIST runs on the chip
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    // The register stage that every counter bank puts in front of its SRAM
-    logic        test_sel;
-    logic        test_write;
-    logic [7:0]  test_write_addr;
-    logic [31:0] test_write_data;
-    logic        test_read;
-    logic [7:0]  test_read_addr;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        test_sel <= 1'b0;
-        test_write <= 1'b0;
-        test_write_addr <= 8'd0;
-        test_write_data <= 32'd0;
-        test_read <= 1'b0;
-        test_read_addr <= 8'd0;
-      end else begin
-        test_sel <= bist_sel;
-        test_write <= bist_wen;
-        test_write_addr <= bist_waddr;
-        test_write_data <= bist_wdata;
-        test_read <= bist_ren;
-        test_read_addr <= bist_raddr;
-      end
-    end
-
-    sram_2p_256x32 u_sram (
+    /* verilator lint_off PINCONNECTEMPTY */
+    cnt_bank u_bank (
       .clk(clk),
-      .rst_n(rst_n),
-      .rd_en(1'b0),
-      .rd_addr(8'd0),
-      .rd_data(bist_rdata[32*b +: 32]),
-      .wr_en(1'b0),
-      .wr_addr(8'd0),
-      .wr_data(32'd0),
-      .bist_sel(test_sel),
-      .bist_wen(test_write),
-      .bist_waddr(test_write_addr),
-      .bist_wdata(test_write_data),
-      .bist_ren(test_read),
-      .bist_raddr(test_read_addr)
+      .rst_n(1'b0),
+      .chip_rst_n(rst_n),
+      .scrub_en(1'b0),
+      .inc_valid(1'b0),
+      .inc_addr(8'd0),
+      .op_valid(1'b0),
+      .op_addr(8'd0),
+      .op_kind(3'd0),
+      .op_data(25'd0),
+      .op_full(),
+      .rd_valid(),
+      .rd_data(),
+      .st_valid(),
+      .st_addr(),
+      .st_set(),
+      .idle(),
+      .ready(),
+      .inject(2'b00),
+      .inject_taken(),
+      .ecc_single(),
+      .ecc_double(),
+      .sat(),
+      .bist_sel(bist_sel),
+      .bist_wen(bist_wen),
+      .bist_waddr(bist_waddr),
+      .bist_wdata(bist_wdata),
+      .bist_ren(bist_ren),
+      .bist_raddr(bist_raddr),
+      .bist_rdata(bist_rdata[32*b +: 32])
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // Stuck-at-0 read bit in one macro, in this testbench only
     initial begin
       #1;
       if (stuck_bank == b) begin
-        force u_sram.u_macro.B_DOUT[13] = 1'b0;
+        force u_bank.u_sram.u_macro.B_DOUT[13] = 1'b0;
       end
     end
   end
