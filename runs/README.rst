@@ -95,6 +95,10 @@ L1    4       chip    C15, pin latch n/a       n/a       +2.81    n/a        n/a
 B7    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b7_u5.rst
 U5    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 7 survivors       bench_b7_u5.rst
 K8    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b7_u5.rst
+B8    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b8_u6.rst
+U6    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 8 survivors       bench_b8_u6.rst
+K9    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b8_u6.rst
+X2    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails bench_b8_u6.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
