@@ -106,6 +106,11 @@ cycles before the moves are registered, so a register on ``input_taken``
 would cost no cycle, provided no ``loc_done`` rewrites the held entry in
 between. That case has not been worked through.
 
+``make unit-core`` failed on one check, eight requests to distinct outputs
+matched in one slot, because the smoke bench still gave them classes 0 to 7
+and the chip takes 4, so half were dropped as class errors. With the classes
+taken modulo ``NCLASS`` it passes 13 of 13, worst latency 62.31 cycles.
+
 X2 is ``make xprop`` on the same RTL: no control output is unknown after
 reset, and the copy without the alarm reset is still refused.
 

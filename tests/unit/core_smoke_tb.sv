@@ -258,7 +258,7 @@ module core_smoke_tb;
     // Eight requests to distinct outputs in one slot
     frames_before = cfg_frames;
     for (int i = 0; i < 8; i++) begin
-      pending_requests.push_back(request_word(2 * i, (3 * i + 1) % 16, i % 8));
+      pending_requests.push_back(request_word(2 * i, (3 * i + 1) % 16, i % katun_pkg::NCLASS));
     end
     for (int slot = 0; slot < 4; slot++) begin
       run_slot(23 + slot % 2);
