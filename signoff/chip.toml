@@ -132,3 +132,9 @@ scheme = "other"
 from = ["pa_data"]
 to = ["u_core.u_match.scan_in"]
 reason = "the matcher's scan inputs on the peer A data pads, used only in shift mode, where every domain runs on clk"
+
+# Forwarded-bus pins
+[[allow]]
+what = "latch"
+names = ["u_core.grant_pin_data", "u_core.gnt_frame", "u_core.cfg_data", "u_core.cfg_frame"]
+reason = "each grant and configuration pin is held by a latch that is open while its forwarded clock is low, so that a beat reaches the pins half a clk period after the clock's rising edge, in the middle of the receivers' window at every corner"

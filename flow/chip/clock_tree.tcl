@@ -210,6 +210,23 @@ foreach iterm [$root getITerms] {
   dict lappend regions $region $iterm
 }
 
+# The east logic is split by height into regions of at most 600 sinks. As
+# one region of 1,543 sinks (C17) its tree was six levels deep over the
+# whole height of the core, and its sinks spread over 0.42 ns at global route
+# where placement estimates had shown 0.21.
+if {[dict exists $regions east]} {
+  set east_sinks [lsort -integer -index 1 [lmap iterm [dict get $regions east] {
+    list $iterm [lindex [center [[$iterm getInst] getBBox]] 1]
+  }]]
+  set parts [expr {int(ceil([llength $east_sinks] / 600.0))}]
+  set size [expr {int(ceil([llength $east_sinks] / double($parts)))}]
+  dict unset regions east
+  for {set part 0} {$part < $parts} {incr part} {
+    set chunk [lrange $east_sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+    dict set regions east$part [lmap item $chunk {lindex $item 0}]
+  }
+}
+
 # Centre of a region's sinks, clear of macros, or the pin for a block
 proc region_point {block iterms} {
   set xs {}
