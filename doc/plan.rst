@@ -680,7 +680,7 @@ the top's cells) and 1% inside the matcher, at the full-load workload. At
 Clock tree
 ----------
 
-The ``clk`` pad sits at the north end of the west side, and the sinks it
+The ``clk`` pad sits in the middle of the west side, and the sinks it
 serves lie all round the matcher: eight banks in the two channels, the
 request and clock logic in the west band, the spare logic in the north and
 south bands, the voter and the receivers east of the matcher, and the two
@@ -709,16 +709,18 @@ its 8 loads (flow/match/clock_fanout.tcl).
 Trunk
 ~~~~~
 
-The trunk starts with a root buffer on the core edge nearest the pad. From
-there it runs to the west end of the north band, along that band to the east logic and down
-the east logic to the height of the matcher's middle. A second branch leaves
-the north band's west end, runs down the west band and along the south band
-to the east logic. The bands are found from the matcher's outline and the
-nearest SRAM edges above and below it. A trunk buffer is placed at least
-every 400 um, so a trunk stage is a buffer and at most 400 um of wire, about
-0.2 ns at the slow corner. In run T7 the trunk had 18 buffers, and the farthest
-tap (bank 7, in the band south of the matcher) is about 3.0 mm of wire
-from the root.
+The trunk starts with a root buffer on the core edge nearest the pad and runs
+across to the west band, where it forks. One branch runs up the west band to
+the north band, along that band to the east logic and down the east logic to
+the height of the matcher's middle. The other runs down the west band and
+along the south band to the east logic. The bands are found from the
+matcher's outline and the nearest SRAM edges above and below it. A trunk
+buffer is placed at least every 400 um, so a trunk stage is a buffer and at
+most 400 um of wire. Each trunk buffer also drives up to seven taps, and on
+C15 the trunk took 0.64 ns a millimetre at the slow corner. With ``clk`` at
+the north end of its side (C15), the south-east taps lay 3.1 to 3.4 mm of
+trunk from the root. From the middle of the side the farthest tap is about
+2.2 mm away (trial C17).
 
 Regions and taps
 ~~~~~~~~~~~~~~~~
@@ -740,12 +742,20 @@ region              sinks                                                  T7 si
 ``match``           the matcher's clock pin                                1
 =================== ====================================================== ==========
 
+The other flops east of the matcher are split by height into regions of at
+most 600 sinks (``east0`` to ``east2``). As one region of 1,543 sinks its
+tree was six levels deep over the core's whole height, and at global route of
+trial C17 its sinks spread over 0.42 ns where the placement estimates had
+shown 0.21 ns.
+
 A region's tap buffer stands at the centre of its sinks, moved out of any
 macro, placement blockage or routing obstruction (the monitor's keep-out is
-one). It is fed from the trunk buffer that is nearest the root in wire length
-among those within 400 um of the tap, so no spur is longer than a trunk
-stage. A clock gate's tap is fed from the nearest buffer of the express line
-(below). The tree builder is given only the tap nets and the nets behind the
+one). Regions east of the matcher and the clock gates take the nearest buffer
+of the express line (below). Every other region takes, among the trunk
+buffers within 400 um of its tap, the one farthest from the root in wire
+length, so that the trunk's own delay stands in for delay cells, which track
+buffers poorly across corners. The matcher, whose own tree comes on top,
+takes the nearest to the root instead. The tree builder is given only the tap nets and the nets behind the
 clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8 sinks,
 because IHP's fanout limit of 8 holds on clock nets too. A leaf net therefore
 crosses the matcher only where one region's flops were placed on two sides
@@ -793,9 +803,12 @@ Forwarded clocks
 The clock gate of each forwarded clock is moved to the centre of the divided
 clock's sinks, beside the transmitter's registers, and drives them through a
 ``sg13g2_buf_16`` and a leaf tree of its own. Its tap is fed by an express
-line from the root with no other load, through the band nearer the gates and
-down the east logic as far as the farther gate, and each gate's tap takes the
-express buffer nearest to it (spurs of 16 and 182 um in run T7). The express
+line from the root that carries only taps, through the band nearer the east
+logic and then up and down the east logic as far as its northernmost and
+southernmost regions. The regions east of the matcher, the receive clock
+muxes there and both gates take the express buffer nearest to them. With no
+tap on the way its buffers stand 600 um apart. On C15 the express line took
+0.45 ns a millimetre at the slow corner, against 0.64 ns on the trunk. The express
 line lets the gate's clock pin arrive ahead of the other ``clk`` sinks by the
 delay of the gate, its buffer and its leaf tree, so that the divided clocks'
 registers land with the rest. The balance pads the gate's branch like any
@@ -811,6 +824,22 @@ Receive clocks
 their test clock muxes. Each mux is moved to the centre of its capture flops,
 and its ``clk`` input has a tap of its own, so that in shift the capture
 flops get ``clk`` through a short tree and arrive with the rest.
+
+Reset trees
+~~~~~~~~~~~
+
+Every reset net that reaches more than 64 flops is rebuilt after placement
+(flow/chip/reset_tree.tcl). Its loads are split by location into clusters of
+at most eight, each cluster gets a buffer at its centre, and the buffers are
+clustered again until one buffer beside the synchronizer is left. Every edge
+of that tree longer than 400 um gets ``sg13g2_buf_8`` repeaters along it, so
+that no buffer drives more than about 90 fF of wire at the fitted wire RC.
+The matcher's reset pin has a chain of its own round the block. The trees are
+not held from the repairs that follow. On C15 the upper levels drove their
+children across the core in one star (1.38 pF on one net, 5.3 ns of slew) and
+recovery missed by 2.18 ns. At global route of trial C17 the core reset's
+tree, 4 levels and 24 repeaters over 3,518 flops, met recovery with 0.34 ns
+to spare at the slow corner.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
