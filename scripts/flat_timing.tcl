@@ -21,11 +21,16 @@ foreach line [split [lindex [unannotated_nets] 1] \n] {
   set name [string trim $line]
   if {[llength [get_ports -quiet $name]]} {
     set net [get_nets -quiet $name]
+    if {![llength $net]} {
+      lappend missing $name
+      continue
+    }
   } else {
+    # The clock tree's dummy loads drive no net, so they have no wire
     set net [get_nets -quiet -of_objects [get_pins $name]]
-  }
-  if {![llength $net] || $net eq "NULL"} {
-    continue
+    if {![llength $net] || $net eq "NULL"} {
+      continue
+    }
   }
   set pins [get_pins -quiet -of_objects $net]
   set ports [get_ports -quiet -of_objects $net]
@@ -44,6 +49,7 @@ foreach line [split [lindex [unannotated_nets] 1] \n] {
   lappend missing $name
 }
 puts $facts "unannotated\t[llength $missing]"
+puts $facts "spef_unmatched\t$::spef_unmatched"
 set listing [open $out/unannotated.txt w]
 puts $listing [join $missing \n]
 close $listing

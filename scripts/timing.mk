@@ -21,13 +21,16 @@ TIMING_CHIP_PARASITICS = $(TIMING_ESTIMATED)/chip/parasitics
 TIMING_MATCH_PARASITICS = $(TIMING_ESTIMATED)/match/parasitics
 endif
 
-# Routed results of each level
+# Routed results of each level. The netlists are written from the final
+# databases with their antenna diodes, which the flow's 6_final.v leaves out
+# and the extraction keeps (run T8).
 TIMING_CHIP_RESULTS ?= build/orfs/chip/results/ihp-sg13g2/chip/base
 TIMING_MATCH_RESULTS ?= build/orfs/match/results/ihp-sg13g2/match/base
-TIMING_CHIP_NETLIST ?= $(TIMING_CHIP_RESULTS)/6_final.v
-TIMING_MATCH_NETLIST ?= $(TIMING_MATCH_RESULTS)/6_final.v
 TIMING_CHIP_ODB ?= $(TIMING_CHIP_RESULTS)/6_final.odb
 TIMING_MATCH_ODB ?= $(TIMING_MATCH_RESULTS)/6_final.odb
+TIMING_NETLISTS ?= $(TIMING_OUT)/netlists
+TIMING_CHIP_NETLIST ?= $(TIMING_NETLISTS)/chip.v
+TIMING_MATCH_NETLIST ?= $(TIMING_NETLISTS)/match.v
 TIMING_HOLD_DBS ?= chip $(TIMING_CHIP_ODB) match $(TIMING_MATCH_ODB)
 
 # Parasitics extracted by sign-off, one SPEF per corner named after it.
@@ -95,7 +98,19 @@ views_session = TIMING_OUT=$(3) TIMING_LIBS="$(TIMING_LIBS_$(2)) $(TIMING_MATCH_
   TIMING_SPEF=$(call chip_spef,$(2)) TIMING_BLOCK_SPEF= TIMING_BLOCK_PATH= \
   TIMING_SDC="$(TIMING_SDC_$(1))"
 
-timing-flat:
+write_netlist = mkdir -p $(@D) && \
+  NETLIST_ODB=$< NETLIST_OUT=$@.partial $(OPENROAD_BATCH) -exit scripts/timing_netlist.tcl > $@.log 2>&1 \
+  && mv $@.partial $@ || { tail -3 $@.log; exit 1; }
+
+$(TIMING_NETLISTS)/chip.v: $(TIMING_CHIP_ODB)
+	$(write_netlist)
+
+$(TIMING_NETLISTS)/match.v: $(TIMING_MATCH_ODB)
+	$(write_netlist)
+
+timing_netlists = $(TIMING_CHIP_NETLIST) $(TIMING_MATCH_NETLIST)
+
+timing-flat: $(timing_netlists)
 	@rm -rf $(TIMING_OUT)/flat $(TIMING_OUT)/views
 	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
 	  mkdir -p $(TIMING_OUT)/flat/$(mode)/$(corner); \
@@ -119,7 +134,7 @@ TIMING_MATCH_INSERTION_NS ?= $(shell sed -n 's/^export KATUN_MATCH_INSERTION_NS 
 TIMING_MATCH_INSERTION_TOLERANCE_NS ?= 0.02
 TIMING_MATCH_INSERTION_CORNER ?= slow_1p08V_125C
 
-timing-clock:
+timing-clock: $(timing_netlists)
 	@rm -rf $(TIMING_OUT)/clock
 	@$(foreach mode,$(TIMING_MODES),$(foreach corner,$(TIMING_CORNERS), \
 	  mkdir -p $(TIMING_OUT)/clock/$(mode)/$(corner); \
@@ -141,7 +156,7 @@ timing-hold:
 	  --levels $(filter-out %.odb,$(TIMING_HOLD_DBS)) --max-percent $(HOLD_AREA_MAX_PCT)
 
 # Measured only where an SDC limits the slew on clock paths
-timing-slew:
+timing-slew: $(timing_netlists)
 	@rm -rf $(TIMING_OUT)/slew
 	@limit=$$($(PYTHON) scripts/timing_check.py slew --find $(foreach mode,$(TIMING_MODES),$(TIMING_SDC_$(mode)))); \
 	status=$$?; \
@@ -198,5 +213,13 @@ timing-cases:
 	  echo "FAIL timing-cases: timing-flat passed without parasitics"; failed=1; \
 	else \
 	  echo "seen to fail: timing-flat without parasitics"; grep "^FAIL" $(TIMING_CASES)/missing.log | sed 's/^/  /'; \
+	fi; \
+	sed 's/ hold2 (/ renamed_hold (/' tests/cases/timing/tiny.v > $(TIMING_CASES)/renamed.v; \
+	$(call timing_case,renamed) TIMING_CHIP_NETLIST=$(TIMING_CASES)/renamed.v timing-flat > $(TIMING_CASES)/renamed.log 2>&1; \
+	if grep -q "SPEF names not in the netlist" $(TIMING_CASES)/renamed.log; then \
+	  echo "seen to fail: timing-flat on a netlist without a cell of its SPEF"; \
+	  grep "SPEF names\|loaded nets" $(TIMING_CASES)/renamed.log | sed 's/^/  /'; \
+	else \
+	  echo "FAIL timing-cases: timing-flat read a SPEF with a cell that its netlist lacks"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ] && echo "PASS timing-cases: every check failed on its bad input"

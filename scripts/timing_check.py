@@ -74,6 +74,10 @@ def check_flat(args):
             if unannotated:
                 failures.append(f"{mode} {corner}: {unannotated} loaded nets without parasitics "
                                 f"({path.parent / 'unannotated.txt'})")
+            unmatched = int(number(facts, "spef_unmatched", path))
+            if unmatched:
+                failures.append(f"{mode} {corner}: {unmatched} SPEF names not in the netlist "
+                                f"({path.parent / 'sta.log'})")
             if args.block and number(facts, "block_registers", path) == 0:
                 failures.append(f"{mode} {corner}: no register of {args.block} was linked")
 

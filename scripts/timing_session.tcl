@@ -33,11 +33,17 @@ foreach netlist [require_files [require TIMING_NETLISTS]] {
 link_design [require TIMING_TOP]
 
 # Parasitics of each level. A block's SPEF is scoped to its instance.
+# A SPEF name that the netlist lacks drops that node and every resistor on
+# it, which can cut a net's loads off its driver, so each one is counted.
 proc read_parasitics {} {
+  sta::redirect_string_begin
   read_spef [require_files [require TIMING_SPEF]]
   if {[info exists ::env(TIMING_BLOCK_SPEF)] && $::env(TIMING_BLOCK_SPEF) ne ""} {
     read_spef -path [require TIMING_BLOCK_PATH] [require_files $::env(TIMING_BLOCK_SPEF)]
   }
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  set ::spef_unmatched [regexp -all -line {^Warning \d+: .* not found\.$} $text]
 }
 read_parasitics
 
