@@ -308,6 +308,7 @@ def chip_floorplan(args, areas):
     lines += [
         "connect_by_abutment",
         "place_bondpad -bond bondpad_70x70 u_pad_* -offset {5.0 -70.0}",
+        "source flow/chip/pad_pins.tcl",
         "remove_io_rows",
         "",
     ]
