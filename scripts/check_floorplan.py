@@ -86,9 +86,6 @@ def check_layers(level, block):
     if (low, high) != ("Metal2", "Metal5"):
         miss(level, f"signal routing set to {low}-{high}, not Metal2-Metal5")
     for bterm in block.getBTerms():
-        # At the chip every port is a bond pad on the top metal
-        if level == "chip":
-            break
         for bpin in bterm.getBPins():
             for box in bpin.getBoxes():
                 layer = box.getTechLayer().getName()
