@@ -92,6 +92,7 @@ C15b  4       chip    routed, 4 chk  n/a       n/a       n/a      n/a        n/a
 C16   4       chip    global route   -0.590    -17.8     +0.05    GR 0       n/r   C15 with fitted wire RC      chip_c15.rst
 E4    4       chip    ECO on C15     -1.85     -67       +0.05    n/a        n/r   route did not converge       chip_c15.rst
 T8    4       chip    flat timing    -3.443    -2348     -1.201   n/a        n/a   C15 and M18, 0 unannotated   chip_t8_flat_timing.rst
+P3    4       chip    ports, trial   n/a       n/a       n/a      n/a        0     C15, ports on Metal5 pins    chip_p3_ports.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

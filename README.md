@@ -42,7 +42,7 @@ ended its DRC and LVS when this README was written.
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 18 of 20; matcher passes | U4, C15, M18 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, TopMetal2 density open (the block draws none; met at the chip); with the release bars SIGNOFF FAIL on that item alone | M18 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows and pass without them (C15b); lvs, drc and the level, goal and record checks had not ended | C15, C15b |
-| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); sign-off's routing check counts the ports on the bond pads (tool row) | C15 |
+| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
 
@@ -154,11 +154,11 @@ measure, each with a case that it must fail on:
 | inputs held still through the shift | `scan-held` | the flush with a moved pin (`+move_held`) |
 | floorplan, pin sides, macro orientation, chains, layers (CI) | `check-floorplan` | its cases in scripts/check_floorplan.py |
 
-One sign-off item stands open as a tool row (reason starting 'tool:' in
-signoff/pending): the chip's `routing:top_layer` counts the signal ports,
-whose pins the pad ring places on the bond pads' TopMetal2, as nets above
-Metal5. The signal-layer part of `check-outline` stands in for it: no signal
-or clock net of the routed chip has a wire or via outside Metal1 to Metal5.
+The chip's signal ports sit on the Metal5 strip of their pad cells' `pad`
+pins (flow/chip/pad_pins.tcl), with the bond pads unchanged on TopMetal2.
+C15 was built with the ports on the bond pads, which sign-off's
+`routing:top_layer` counts as nets above Metal5. On a copy of C15 with the
+ports moved, routing passes and LVS finds no port fault (run P3).
 
 ## Test command
 
