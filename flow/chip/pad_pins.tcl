@@ -1,8 +1,7 @@
 # Chip ports on the pad cells' Metal5
 # place_bondpad puts each signal port on its bond pad's TopMetal2, which
-# reads as a signal net above the routing layers. The port moves onto the
-# Metal5 shape of the pad cell's own pad pin, the strip that the bond pad
-# abuts, so the bond pad itself stays as placed.
+# counts as a signal net above Metal5. The port takes the Metal5 strip of the
+# pad cell's own pad pin instead, and the bond pad stays as placed.
 set block [ord::get_db_block]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
 
