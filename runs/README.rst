@@ -95,6 +95,8 @@ L1    4       chip    C15, pin latch n/a       n/a       +2.81    n/a        n/a
 B7    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b7_u5.rst
 U5    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 7 survivors       bench_b7_u5.rst
 K8    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b7_u5.rst
+T8    4       chip    flat timing    -3.443    -2348     -1.201   n/a        n/a   C15 and M18, 0 unannotated   chip_t8_flat_timing.rst
+P3    4       chip    ports, trial   n/a       n/a       n/a      n/a        0     C15, ports on Metal5 pins    chip_p3_ports.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
