@@ -128,7 +128,7 @@ chip-synth: match-abstract
 
 chip-floorplan: chip-synth
 	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
-	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl \
+	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl flow/chip/pad_pins.tcl \
 	  -- $(CHIP_ORFS) do-floorplan
 
 chip-place: chip-floorplan
