@@ -22,6 +22,9 @@ FRAME_CYCLES = 30
 REQUEST_POP = (2, 12)
 FILL = (256, 272)
 QUERY_AFTER_POP = 17
+# A marked release's query also waits for its undos, which a burst of
+# requests in their banks can hold for a few cycles past the vote.
+MARKED_QUERY_WAIT = 8
 MIN_SPACING = 23
 
 ON, OFF, MIXED = "on", "off", "mixed"
@@ -518,14 +521,16 @@ class Card:
         if previous:
             query = max(query, previous[-1]["time"] + cycles(VOTE[1]))
         query += MARGIN_NS
+        marked_query = query + cycles(MARKED_QUERY_WAIT)
         found = []
         stim = self.scenario.stim
         position = index + 1
-        while position < len(stim) and capture_ns(position) <= query:
+        while position < len(stim) and capture_ns(position) <= marked_query:
             valid, data, mark = stim[position]
             cls = (data >> 1) & 0x7
             if valid and parity_good(data) and cls < self.nclass:
-                found.append(((data >> 8) & 0xF, (data >> 4) & 0xF, cls, position))
+                found.append(((data >> 8) & 0xF, (data >> 4) & 0xF, cls, position,
+                              capture_ns(position) > query))
             if mark:
                 break
             position += 1

@@ -314,11 +314,13 @@ class Copy:
         moved.add((source, cls))
         self.accept_ptr[source][cls] = (output + 1) % NPORT
 
-    def status_class(self, source, output, early):
+    def status_class(self, source, output, early, marked=False):
+        """Highest class above zero, open where a request near the query could raise it."""
         cls = self.highest(source, output)
         floor = -1 if cls is None else cls
         late = [request[3] for request in early
-                if request[0] == source and request[1] == output and request[2] > floor]
+                if request[0] == source and request[1] == output and request[2] > floor
+                and (marked or len(request) < 5 or not request[4])]
         if late:
             raise Ambiguous(f"{self.name}: repair class of ({source}, {output}) "
                             f"depends on a request of the next slot", late)
@@ -327,6 +329,9 @@ class Copy:
     def apply_vote(self, result, waiting_now, early=()):
         """Counts and pointers from a vote, with the next slot's matches waiting."""
         moved = set()
+
+        # One query serves the release, and with a mark it waits for the undos.
+        marked_release = any(own is not None and own.marked for own in result["own"])
         taken = {own.input for own, first, chosen in zip(result["own"], result["first"], result["effective"])
                  if own is not None and first and chosen != own.input}
         for j in range(NPORT):
@@ -343,7 +348,7 @@ class Copy:
                     later.marked = True
                     self.count[chosen][j][later.cls] -= 1
                 else:
-                    cls = self.status_class(chosen, j, early)
+                    cls = self.status_class(chosen, j, early, marked_release)
                     if cls is not None:
                         self.count[chosen][j][cls] -= 1
                 if own.first:
@@ -362,7 +367,7 @@ class Copy:
                 later.marked = True
                 self.count[chosen][j][cls] -= 1
             else:
-                cls = self.status_class(chosen, j, early)
+                cls = self.status_class(chosen, j, early, marked_release)
                 if cls is None:
                     continue
                 self.count[chosen][j][cls] -= 1

@@ -23,6 +23,7 @@ module cnt_bank #(
   output logic [7:0]  st_addr,
   output logic        st_set,
   output logic        idle,
+  output logic        ops_idle,
   output logic        ready,
   input  logic [1:0]  inject,
   output logic        inject_taken,
@@ -444,6 +445,25 @@ module cnt_bank #(
 
   assign st_addr = recent_addr;
   assign rd_data = recent_count;
+
+  // Queued operations in flight, for ops_idle
+  logic read_queued;
+  logic correct_queued;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_queued <= 1'b0;
+      correct_queued <= 1'b0;
+    end else begin
+      read_queued <= queue_pop;
+      correct_queued <= read_queued;
+    end
+  end
+
+  // Blind to increments, so that a burst of requests does not hold it low.
+  // It rises one cycle before the last operation's status update, because the
+  // voter's class query that waits for it is registered.
+  assign ops_idle = !op_valid && queue_empty && !read_queued && !correct_queued;
 
   // Scrubs do not hold idle low. A count that a scrub finds lost to a double
   // error reaches the status bits only with that scrub's own update.

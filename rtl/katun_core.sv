@@ -120,6 +120,7 @@ module katun_core #(
   // Slot sequencer
   logic [7:0]  bank_ready;
   logic [7:0]  bank_idle;
+  logic [7:0]  bank_ops_idle;
   logic [7:0]  inc_valid;
   logic [63:0] inc_addr;
   logic        voter_busy;
@@ -268,6 +269,7 @@ module katun_core #(
       .st_addr(st_addr[8*b+7:8*b]),
       .st_set(st_set[b]),
       .idle(bank_idle[b]),
+      .ops_idle(bank_ops_idle[b]),
       .ready(bank_ready[b]),
       .inject((inject_bank == 3'(b)) ? inject : 2'b00),
       .inject_taken(bank_inject_taken[b]),
@@ -484,6 +486,7 @@ module katun_core #(
     .op_addr(voter_op_addr),
     .op_kind(voter_op_kind),
     .op_full(op_full),
+    .ops_idle(bank_ops_idle),
     .cfg_load(cfg_load),
     .cfg_word(cfg_word),
     .peer_a_valid(peer_a_valid),

@@ -51,6 +51,7 @@ module voter (
   output logic [63:0] op_addr,
   output logic [23:0] op_kind,
   input  logic [7:0]  op_full,
+  input  logic [7:0]  ops_idle,
 
   // Configuration transmitter
   output logic        cfg_load,
@@ -446,7 +447,7 @@ module voter (
 
   // A marked entry that the vote confirms is decremented at the highest class
   // above zero after its undo, so while marks are set the query waits until
-  // the undos and the local decrements have reached the status matrix.
+  // the marked undos have reached the status matrix.
   assign query_clear = mark == 16'd0 || ops_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -618,7 +619,9 @@ module voter (
   logic        early_undo;
   logic [15:0] undo_load;
   logic [15:0] early_taken;
-  logic [2:0]  settle_count;
+  logic [7:0]  marked_wait;
+  logic [7:0]  marked_open;
+  logic [15:0] local_blocked;
   logic        phase_local;
   logic        phase_undo;
   logic        phase_decrement;
@@ -698,7 +701,7 @@ module voter (
   always_comb begin
     source_pending = '0;
     if (phase_local) begin
-      source_pending = local_pending;
+      source_pending = local_pending & ~local_blocked;
     end
     if (phase_undo) begin
       source_pending = undo_pending;
@@ -729,38 +732,44 @@ module voter (
 
   // Settling of the marked undos
 
-  // An operation taken in cycle t is pushed in t+1 and shows in the status
-  // matrix to a query presented in t+6 or later. Every marked undo taken, and
-  // every cycle one waits under op_full, restarts the count. The query reads
-  // only the voted pairs, and a local decrement of the same pair is a waiting
-  // hit that needs no class, so the local decrements are not waited for.
-  logic [7:0] marked_held;
-
+  // A bank serves requests ahead of its queued operations, so a burst of
+  // requests can hold a marked undo for many cycles. The query therefore waits
+  // until every bank that took a marked undo reports no operation queued or
+  // in flight. Local decrements for those banks are held back until then, so
+  // that the query waits for the undos alone. A query presented in the cycle
+  // of the last undo's status update sees it.
   assign early_taken = phase_undo ? taken & mark : 16'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      marked_held <= '0;
+      marked_wait <= '0;
     end else begin
       for (int b = 0; b < 8; b++) begin
-        if (!op_valid[b] || !op_full[b]) begin
-          marked_held[b] <= phase_undo && (bank_taken[b] & mark) != 16'd0;
+        if (phase_undo && (bank_taken[b] & mark) != 16'd0) begin
+          marked_wait[b] <= 1'b1;
+        end else if (ops_idle[b]) begin
+          marked_wait[b] <= 1'b0;
         end
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      settle_count <= 3'd0;
-    end else if (early_taken != 16'd0 || (op_valid & op_full & marked_held) != 8'd0) begin
-      settle_count <= 3'd4;
-    end else if (settle_count != 3'd0) begin
-      settle_count <= settle_count - 3'd1;
+  always_comb begin
+    marked_open = marked_wait;
+    for (int j = 0; j < 16; j++) begin
+      if (undo_held[j] && mark[j]) begin
+        marked_open[entry_input[mark_entry][4*j+1 +: 3]] = 1'b1;
+      end
     end
   end
 
-  assign ops_settled = !loc_done && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      local_blocked[j] = marked_open[source_input[4*j+1 +: 3]];
+    end
+  end
+
+  assign ops_settled = !loc_done && (undo_pending & mark) == 16'd0 && early_taken == 16'd0 && marked_wait == 8'd0;
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.

@@ -29,6 +29,7 @@ module cnt_bank_tb;
   logic [7:0]  st_addr;
   logic        st_set;
   logic        idle;
+  logic        ops_idle;
   logic        ready;
   logic [1:0]  inject = 2'b00;
   logic        inject_taken;
@@ -65,6 +66,7 @@ module cnt_bank_tb;
     .st_addr(st_addr),
     .st_set(st_set),
     .idle(idle),
+    .ops_idle(ops_idle),
     .ready(ready),
     .inject(inject),
     .inject_taken(inject_taken),
@@ -117,6 +119,7 @@ module cnt_bank_tb;
   bit write_due [8];
   int write_due_addr [8];
   bit busy_op [8];
+  bit busy_queued [8];
   int since_reset = -1;
   bit inject_spent = 1'b0;
   int scrub_pointer = 0;
@@ -131,6 +134,7 @@ module cnt_bank_tb;
   int seen_sat = 0;
   int seen_forward [4];
   int seen_idle = 0;
+  int seen_held = 0;
   int seen_reads = 0;
 
   function automatic bit class_in_use(input int addr);
@@ -150,6 +154,7 @@ module cnt_bank_tb;
       expect_taken[i] = 1'b0;
       write_due[i] = 1'b0;
       busy_op[i] = 1'b0;
+      busy_queued[i] = 1'b0;
     end
     for (int a = 0; a < 256; a++) begin
       model_count[a] = 0;
@@ -240,6 +245,7 @@ module cnt_bank_tb;
   always @(posedge clk) begin
     int slot;
     bit model_idle;
+    bit model_ops_idle;
     bit write_now;
     int write_addr;
     bit used_now;
@@ -252,6 +258,7 @@ module cnt_bank_tb;
             "no events in reset");
       check(op_full && !ready, "op_full high and ready low in reset");
       check(idle == (!inc_valid && !op_valid), "idle in reset");
+      check(ops_idle == !op_valid, "ops_idle in reset");
     end else begin
       since_reset++;
       model_ready = (since_reset >= FILL_CYCLES);
@@ -297,6 +304,15 @@ module cnt_bank_tb;
                  && !busy_op[(cycle + 7) % 8] && !busy_op[(cycle + 6) % 8]
                  && !busy_op[(cycle + 5) % 8];
       check(idle == model_idle, $sformatf("idle %0d, expected %0d", idle, model_idle));
+
+      // ops_idle ignores increments and rises while the last queued
+      // operation is in its update stage, a cycle before its status update.
+      model_ops_idle = !op_valid && (queue_addr.size() == 0)
+                     && !busy_queued[(cycle + 7) % 8] && !busy_queued[(cycle + 6) % 8];
+      check(ops_idle == model_ops_idle, $sformatf("ops_idle %0d, expected %0d", ops_idle, model_ops_idle));
+      if (!ops_idle && inc_valid && queue_addr.size() != 0) begin
+        seen_held++;
+      end
       if (st_valid) begin
         status[st_addr] = st_set;
       end
@@ -315,6 +331,7 @@ module cnt_bank_tb;
         check(snapshot_ok, "a snapshot in an idle cycle misses a count");
       end
       busy_op[slot] = 1'b0;
+      busy_queued[slot] = 1'b0;
 
       // Write of this cycle, with injection
       write_now = 1'b0;
@@ -351,6 +368,7 @@ module cnt_bank_tb;
             write_release = int'(cycle) + 3;
           end
           model_apply(queue_addr[0], queue_kind[0], queue_data[0], 1'b0, int'(cycle));
+          busy_queued[cycle % 8] = 1'b1;
           void'(queue_addr.pop_front());
           void'(queue_kind.pop_front());
           void'(queue_data.pop_front());
@@ -668,6 +686,16 @@ module cnt_bank_tb;
     wait_ready();
     send_op(1, 3, 0);
     settle(12);
+
+    // Request burst behind an undo
+    // The undo waits for twelve increments to another address, and ops_idle
+    // stays low until the undo reaches its update stage.
+    send_op(9, 1, 0);
+    for (int i = 0; i < 12; i++) begin
+      send_inc(2);
+    end
+    settle(12);
+    check(seen_held >= 12, $sformatf("undo held behind a burst in %0d cycles", seen_held));
 
     $display("reads %0d, single %0d, double %0d, saturated %0d, idle cycles %0d",
              seen_reads, seen_single, seen_double, seen_sat, seen_idle);

@@ -38,6 +38,7 @@ module voter_tb;
   logic [15:0] vote_class_valid = '0;
   logic [47:0] vote_class = '0;
   logic [7:0]  op_full = '0;
+  logic [7:0]  ops_idle;
   wire         all_ready;
   wire         busy;
   wire         gone_flag;
@@ -114,6 +115,23 @@ module voter_tb;
   int          full_percent = 50;
   int          stall_from = NONE;
   int          stall_until = NONE;
+
+  // Request bursts: a bank in burst_bank serves an increment in every cycle
+  // from burst_from to burst_until, so the operations it holds wait. A
+  // bank's operations issue in order, one a cycle, and each shows to a query
+  // sampled five cycles after it issues. ops_idle rises one cycle before the
+  // last one shows, as the bank's does.
+  bit   [7:0]  burst_bank = '0;
+  int          burst_from = NONE;
+  int          burst_until = NONE;
+  int          bank_free_at[8];
+  int          bank_last_due[8];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      ops_idle[b] = !op_valid[b] && bank_last_due[b] <= cycle + 3;
+    end
+  end
 
   function automatic bit [81:0] own_word(int k, bit [1:0] flags);
     bit [81:0] word;
@@ -562,10 +580,13 @@ module voter_tb;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
-    while (status_updates.size() > 0 && status_updates[0].due <= cycle) begin
-      status_update_t update;
-      update = status_updates.pop_front();
-      status_table[update.i][update.j][update.c] = update.set;
+    // Updates of one bank come in order, and banks never share an address.
+    for (int n = 0; n < status_updates.size(); n++) begin
+      if (status_updates[n].due <= cycle) begin
+        status_table[status_updates[n].i][status_updates[n].j][status_updates[n].c] = status_updates[n].set;
+        status_updates.delete(n);
+        n--;
+      end
     end
     if (trace && rst_n) begin
       $display("%0d %s: loc_done %b vote %b busy %b query %b move %b op_valid %b op_full %b", cycle, test_name, loc_done, vote, busy, vote_query, vote_move_valid, op_valid, op_full);
@@ -608,6 +629,7 @@ module voter_tb;
       for (int b = 0; b < 8; b++) begin
         bit [7:0] addr;
         bit [2:0] kind;
+        int issue;
         addr = op_addr[8*b +: 8];
         kind = op_kind[3*b +: 3];
         if (prev_valid[b] && prev_full[b]) begin
@@ -619,9 +641,15 @@ module voter_tb;
         if (op_valid[b] && !op_full[b] && kind <= 3'd2) begin
           obs_ops[kind][b][addr]++;
           observed_total++;
+          issue = cycle + 1 > bank_free_at[b] ? cycle + 1 : bank_free_at[b];
+          while (burst_bank[b] && issue >= burst_from && issue < burst_until) begin
+            issue++;
+          end
+          bank_free_at[b] = issue + 1;
+          bank_last_due[b] = issue + 5;
           if (track) begin
             status_update_t update;
-            update.due = cycle + 6;
+            update.due = issue + 5;
             update.i = {b[2:0], addr[7]};
             update.j = addr[6:3];
             update.c = addr[2:0];
@@ -810,6 +838,13 @@ module voter_tb;
     backpressure = 1'b0;
     stall_from = NONE;
     stall_until = NONE;
+    burst_bank = '0;
+    burst_from = NONE;
+    burst_until = NONE;
+    for (int b = 0; b < 8; b++) begin
+      bank_free_at[b] = 0;
+      bank_last_due[b] = 0;
+    end
     hold_active = 1'b0;
     pa_last = NONE;
     pb_last = NONE;
@@ -997,6 +1032,51 @@ module voter_tb;
     both_peers(2, 16'h0000, 16'h0000);
     run_slots(2, spacing);
     check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked case not exercised");
+  endtask
+
+  // As marked_case with two class-3 cells, where bank 4 (inputs 8 and 9)
+  // takes sixteen requests back to back from slot 2's pop + 5, as the FIFO
+  // hands them over after its stop for the snapshot. The marked undo then
+  // waits in the bank past the vote, and the query must wait for it. Slot 3
+  // follows, so that a release held too long shows as a late loc_start.
+  task automatic marked_burst_case(int spacing);
+    int base;
+    int held_before;
+    start_test($sformatf("marked entry behind a request burst, %0d-cycle slots", spacing));
+    fill_status(0);
+    track = 1'b1;
+    set_count(2, 5, 1, 1);
+    set_count(9, 5, 3, 2);
+    set_count(9, 5, 1, 1);
+    for (int k = 0; k < 4; k++) begin
+      random_schedule(k, 0);
+    end
+    random_schedule(2, 100);
+    own_valid[2][5] = 1'b0;
+    own_valid[0][5] = 1'b1;
+    own_input[0][5] = 4'd2;
+    own_class[0][5] = 3'd1;
+    own_first[0][5] = 1'b1;
+    own_valid[1][5] = 1'b1;
+    own_input[1][5] = 4'd9;
+    own_class[1][5] = 3'd3;
+    own_first[1][5] = 1'b0;
+    both_peers(0, 16'h0000, 16'h0000);
+    pa_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
+    both_peers(1, 16'h0000, 16'h0000);
+    both_peers(2, 16'h0000, 16'h0000);
+    base = cycle + 2;
+    burst_bank = 8'h10;
+    burst_from = base + 2 * spacing + 5;
+    burst_until = burst_from + 16;
+    held_before = delayed_starts;
+    run_slots(3, spacing);
+    check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked burst case not exercised");
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0,
+          "floor decrement of a marked entry behind a burst");
+    check(delayed_starts == held_before, $sformatf("%0d loc_start held by busy", delayed_starts - held_before));
+    $display("  query %0d cycles after its vote", query_lag_max);
   endtask
 
   task automatic start_test(string name);
@@ -1326,6 +1406,12 @@ module voter_tb;
     marked_case(2, 1'b0, 32, 1'b1);
     check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0, "floor decrement of a marked entry at 32-cycle slots");
     check(query_lag_max == 1, $sformatf("class query %0d cycles after its vote, expected 1", query_lag_max));
+
+    // Marked release behind a request burst
+    // Marks 23 and 24 request cycles apart pop 31 or 32 and 33 core cycles
+    // apart. In each the undo reaches the status table after the vote.
+    marked_burst_case(31);
+    marked_burst_case(33);
 
     // Release at the next loc_done
     start_test("release after vote");
