@@ -60,9 +60,11 @@ number.
      - As R3, and vote updates take effect at a fixed point of the request
        stream, after the next slot's iterations and before the snapshot after
        that.
-     - card test R4: one pointer flop flipped at full rate, mismatches stop
-       within 16 slots, counts equal after the drain (run K5, seeds 1 to
-       12; seeds 3 and 11 miss, see below)
+     - card test R4: one pointer flop flipped at full rate, the
+       configuration buses carry the majority in every slot, counts equal
+       and mismatches still after the drain (run K8, seeds 1 to 12). The
+       slots in which the copy differs are reported, not bounded, since a
+       flipped pointer has no bound (RR1)
    * - R5
      - A flipped status flop over a zero count made a decrement and its undo
        fail to cancel when counts stopped at zero, leaving a permanent extra
@@ -297,9 +299,11 @@ entry for the same pair, and a lost output moves its pointers only where the
 copy's own entry was a first-iteration accept or its own first iteration gave
 the voted input to another lost output) and its one-slot rejoin bound were
 reviewed against the specification alone. The chained mark held in about
-8,000 random trials with the class read timed as specified. The findings
-below are open. RR4 is narrowed (run B6) and not closed; the tests named
-for the others are still to be written.
+8,000 random trials with the class read timed as specified. RR4 was a lost
+cell and is fixed in the RTL. RR1 to RR3 need information that the grant
+vector does not carry, or a second class snapshot in the matcher, so the
+specification now states the bound's conditions and what happens outside
+them, and the card test shows it (run K8).
 
 .. list-table::
    :header-rows: 1
@@ -320,13 +324,16 @@ for the others are still to be written.
        so it moves the pointers for the voted (1,2), which the majority never
        moves, and it loses output 2 every second slot for good.
      - serious
-     - No local rule recovers the majority's pointer, since the vector
-       carries no flags or classes. Either a realignment that every copy
-       applies at one point of the request stream, or the specification
-       states that the divergence can be permanent and that a soft reset of
-       the core is the recovery.
-     - card test: pointer flip under steady traffic, agreement within a
-       bound (fails today)
+     - None within the requirements' rules, since the vector carries neither
+       the iteration nor the class of a match and pointers move only on
+       first-iteration accepts. The specification (Rejoin) now states that
+       such a divergence can last, that the configuration buses carry the
+       majority and the copy's ``MISMATCHES`` rise, and that the recovery is
+       a soft reset of that copy's scheduler core. The sentence that a
+       differing pointer is made equal at the next first-iteration accept is
+       gone from both documents.
+     - card test RR1 (the case above, then ``CTRL[0]`` of the copy); model
+       tests of the trap and of the soft reset (run K8)
    * - RR2
      - Queues of 3 to 5 cells, one output upset at slot n, the majority's
        (6,12) a class-2 first-iteration match. A class-3 request for (6,12)
@@ -335,20 +342,32 @@ for the others are still to be written.
        n+2 and n+3 then differ at three outputs (the bound broke in 195 of
        300 such cases).
      - serious
-     - Keep slot n's class snapshot until vote n and take the repair class
-       from it, or add "no higher-class request for a voted pair before its
-       vote" to the bound's conditions.
-     - card test R2 with a higher-class arrival in slot n+1
+     - The condition is part of the bound, and the specification states the
+       outcome (pointers of the wrong class, cells held in other classes
+       until the pair drains). Keeping slot n's class snapshot until vote n
+       would fix it at its cause, but it adds 256 pair classes (about 1,000
+       flops) to the matcher, which is the congestion point, and would need
+       its own review.
+     - card test RR2 (the class-3 grant pointer of output 12 moves in the
+       copy where the majority's class-2 one does); model test of the higher
+       class before the vote (run K8)
    * - RR3
      - The specification's own rejoin example with output 0 upset to input 9
        instead of 6: the second pointer clause fires for output 1 and moves
        the pointers the example calls wrong. 17 of 600 double upsets broke
        the bound.
      - serious
-     - Parity on each entry's held input and first-iteration flag, leaving
-       a bad entry out of the second clause, or a bound stated for an upset
-       of one output only.
-     - the example with input 9, as a card case
+     - The bound now needs that no wrong input at a first-iteration output is
+       the majority's input at another replaced output, which always holds
+       for one wrong output, and the example has one. The outcome where it
+       fails is stated. Parity on the held entries was not added. It would
+       catch the example's upsets, but it needs a bit on each entry from the
+       matcher's output registers through the voter's buffer, and it misses
+       an upset of two bits in one entry.
+     - card test RR3 (a first-iteration output given a later-iteration
+       output's input: the copy's grant pointers of that output differ from
+       the majority's after vote n); model tests of one and of two wrong
+       outputs (run K8)
    * - RR4
      - Pair (b,j) with two class-c cells and a marked undo for it handed to
        the bank at loc_done, behind slot n+1's decrements, while 16 requests
@@ -357,15 +376,17 @@ for the others are still to be written.
        drops the voted decrement. The copy keeps one cell for good (4 to 5%
        of single-upset trials in the model with the read before the undo).
      - serious
-     - Issue the class query only after every bank with a marked undo has
-       presented that undo's status update, and specify what the query sees
-       of an update in its own cycle. Two fixed waits tried on the change
-       broke the bench (runs K5, K6) and were taken out. Since run B6 the
-       undos go to the banks ahead of the local decrements and the query
-       waits only for them, which leaves 0 to 3 spare cycles, so a request
-       ahead of the undo in its bank can still delay it past the query.
-     - voter and bank unit test of the burst at both mark spacings, card
-       test with two-cell queues and the burst
+     - Fixed. Each bank reports ``ops_idle`` (no operation queued or before
+       its update stage, increments ignored). The class query of a vote with
+       marks waits until every bank that took a marked undo reports it, and
+       those banks' local decrements wait until the query has gone out. A
+       query sees a status update of its own cycle. The query now goes out
+       up to 5 cycles after the vote under the worst burst, and the model
+       reads a marked release's class over 8 more cycles of requests.
+     - voter unit bench "marked entry behind a request burst" at 31 and 33
+       cycles (fails on the voter before the fix); bank unit bench of
+       ``ops_idle`` with an undo behind 12 increments; card test RR4.23 and
+       RR4.24 (two-cell queue, 16 requests of slot n+3 back to back)
    * - RR5
      - The text says a mark is undone after its own slot's fourth iteration
        (the RTL does it at the next loc_done), reads as a double undo for a
@@ -374,8 +395,11 @@ for the others are still to be written.
        vote agrees), and counts four repair operations per bank where marks
        add up to eight.
      - minor
-     - Restate each rule once as built.
-     - model tests
+     - Restated once as built in the design plan (Vote and repair, slot
+       budget of 6 repair operations a bank) and the interface
+       specification's further rules.
+     - model tests of a marked entry whose vote differs and of one that
+       agrees without a class (run K8)
 
 Review of the clock structure
 -----------------------------
@@ -512,30 +536,15 @@ These are open and listed here until a test or a fix covers them.
   follows copy 0 where its vector connects more outputs, and on a tie its
   extra cells wait, but the start-up rule of finding R7 does not give one
   start slot there. Not diagnosed further.
-* The voter reads a marked entry's repair class a fixed number of cycles
-  after its undo was handed to the bank. A bank takes requests ahead of its
-  queued operations, so a burst of requests can hold the undo past the read.
-  The card test's R4 reached it at seed 4 before run K5: bank 1 took requests
-  one and three cycles after the undo of a marked (2, 10, 0), the query found
-  that queue empty, the floor decrement was dropped, and the victim kept a
-  cell for good (31 slots to agree, drain failed). With the repair rules of
-  run K6 that seed no longer reaches it, but the hazard stands. Waits on the
-  banks' idle or queued operations were tried and taken out, because they
-  also waited for requests and other operations and moved ``loc_start``
-  (runs K5 and B4). Since run B5 the marked undos go to the banks first, at
-  ``loc_done`` + 1 (or + 2 for a second one in the same bank), and the query
-  goes out at the vote + 1. With marks 23 or 24 request cycles apart that
-  leaves 0 to 3 cycles, so one request ahead of the undo in its bank can be
-  enough at 34-cycle pop spacing.
 * A release that starts while the class query of a marked release still
   waits overwrites that release's copy of the vote, and only one release
   follows. The voter before run B5 reached it in the unit bench's case
   "vote while draining" at seeds 8 and 24, once the 32-cycle marked case had
   been added ahead of it (``vote_move`` 2510 against 24c4, one release
   without pointer moves, a floor decrement missing). Since B5 the marked
-  query waits for the marked undos alone, and those seeds pass, but a marked
-  undo held under ``op_full`` until the next vote's release would reach it.
-  No test does.
+  query waits for the marked undos alone, and since RR4 for the ``ops_idle``
+  of their banks, and those seeds pass, but a marked undo held under
+  ``op_full`` until the next vote's release would reach it. No test does.
 * A release hands its undos to the banks at the vote + 3 and + 4 and its
   voted decrements at + 5 and + 6 (run B5). With marks 23 request cycles
   apart the pop after next comes 9 cycles after the vote, so a bank that
@@ -543,16 +552,6 @@ These are open and listed here until a test or a fix covers them.
   behind any requests of its two inputs. Three such requests in the 5
   cycles before the pop move ``loc_start`` to P+5. This is found by
   reasoning and not tested.
-* The card test's R4 misses at two of seeds 1 to 12 (run K5). At seed 11 the
-  victim agrees again only after 31 slots, against 4 before. The flip made
-  its first iteration differ from the majority's, so a first-iteration flag
-  of its own was wrong, and the repair moved the class-0 accept pointer of
-  input 15 where the majority's stayed, which then decided later grants. A
-  repair cannot tell a wrong first iteration from a right one. Moving the
-  pointers at every replaced output (the rule before run K6) heals such
-  faults sooner but breaks the bound of a wrong schedule. At seed 3 the flip
-  changes no decision, and the rejoin check, which asks for at least one
-  differing slot to show the injection, fails.
 * After a double fault (both peers forced against a copy in one slot) the
   model's three copies stay in different states. The plan's claim that a
   losing copy always rejoins does not cover two faults at once.
@@ -563,15 +562,14 @@ These are open and listed here until a test or a fix covers them.
   With a class for each queue at random, R3 needed 2 slots at 4 of 12 runs.
 * An upset of a first-iteration flag alone (``loc_first``) leaves the grant
   frame as it is, so no vote repairs it. That copy's pointers then differ from
-  the majority's until the next first-iteration accept of that output and
-  class. No test reaches it.
+  the majority's until both make the same first-iteration accept at that
+  output and class, which under some traffic never comes (RR1). No test
+  reaches it.
 * The card test finds a copy's frames by their start within 6 cycles of copy
   0's, and does not check that every grant frame starts 16 or 17 cycles after
   its pop. A class query that waited for every bank's idle pushed the victim's
   loc_start 5 cycles late (R4 at seed 1), which showed only as a longer
   rejoin.
-* The repair rule changes of runs K5 and K6 (the chained mark and the
-  pointer rule) have not been through a design review.
 * The matcher at 4 classes did not global-route at 51.5% and a placement
   density of 0.70 (run M8, 3,260 overflows). At 40% and 0.55 it routes
   cleanly (run M9). With the platform's wire RC the flow's estimates read its
@@ -657,5 +655,22 @@ These are open and listed here until a test or a fix covers them.
   U4).
 * After a 16-slot outage of one peer with its partner out of step in 10 of
   them, the three copies' schedules still differ at 5 to 14 outputs a slot
-  34 slots later, when the bench's peers run ends (run U4). No test checks
-  how long the card takes to agree again after such a period.
+  34 slots later, when the bench's peers run ends (run U4). The interface
+  specification (Rejoin) now states that no bound exists and why. No test
+  follows the card until it agrees again.
+* A copy that takes a soft reset while the queues it missed never drain
+  stays short on them. In a draft of card test RR1 that kept its steady
+  traffic through the reset, the copy's grant frame differed from the
+  majority's in 9 of 12 slots after the rejoin: its first counted slot came
+  after the majority had served one cell of each served queue, so it stayed
+  one cell behind on queues that the traffic kept at one cell (run K8). The
+  configuration buses carried the majority throughout. RR1 now stops the
+  traffic and lets the card drain before it checks agreement.
+* The class query of a marked release can now go out up to 5 cycles after
+  the vote (voter unit bench under the worst burst). In the card test's RR4
+  the next ``loc_start`` still came at the pop + 4, but two marked undos in
+  one bank behind such a burst at the shortest mark spacing are not tested,
+  and by reckoning their release could hold the next ``loc_start`` for a
+  cycle.
+* ``ops_idle`` also waits for a software queue operation (``QCMD``) in the
+  bank, which can hold a marked query a few cycles more. Not tested.

@@ -167,10 +167,11 @@ Rejoin
 ~~~~~~
 
 A copy that loses a vote agrees with the majority again within a number of
-slots that the repair rules of the design plan bound. We count the slots in
-which its grant frame differs from the majority's, for a copy whose local
-schedule is wrong in one slot n (an upset of the matcher's output registers,
-for example) while its counts, pointers and first-iteration flags are right.
+slots that the repair rules of the design plan bound, for one kind of fault. We
+count the slots in which its grant frame differs from the majority's, for a
+copy whose local schedule is wrong in one slot n (an upset of the matcher's
+output registers, for example) while its counts, pointers and first-iteration
+flags are right.
 
 1. Slot n differs, because of the fault.
 2. Slot n+1 uses the pointers of vote n-1 and earlier, which are the same in
@@ -179,46 +180,96 @@ for example) while its counts, pointers and first-iteration flags are right.
    the majority's by one cell on each pair of a differing output. Where every
    such pair keeps its status bit, slot n+1's schedule is the majority's.
 3. Vote n undoes the copy's wrong decrements and applies the voted ones, so
-   every count is the majority's again before slot n+2's snapshot. The pointer
+   every count is the majority's again before slot n+2's snapshot. A voted
+   decrement takes the class of the majority's match, which is the pair's
+   highest class at slot n, because the copy's counts were right. The pointer
    moves are the majority's too, because the copy's own first-iteration flag
    at an output it lost is the majority's.
 4. From slot n+2 on the copy's state is the majority's.
 
 The bound is therefore one slot: the copy's grant frame differs in slot n
-alone. The card test's R2 and R3 hold the copy to it.
+alone. The card test's R2, R3 and RR4 hold the copy to it.
 
 An example at 4 classes: in slot n the majority matches input 4 to output 0 at
-class 1 in the first iteration, and input 9 to output 1 at class 1 in the
-third. An upset in the copy's output registers changes the input of output 0
-to 6 and that of output 1 to 13, while its first-iteration flags still read 1
-for output 0 and 0 for output 1. Both peers name 4 and 9, so vote n undoes
-(6, 0) and (13, 1), decrements (4, 0) and (9, 1), and moves the class-1 grant
-pointer of output 0 to 5 and the class-1 accept pointer of input 4 to 1, as the
-majority's first-iteration accept did. The pointers of output 1 and input 9
-stay where the majority's stay. With several cells in each of these queues no
-status bit changes, slot n+1 agrees, and only slot n differs. Had the copy
-moved the pointers of output 1 as well, that grant pointer would read 10
-against the majority's unmoved one, and the copy would lose again in slot n+2
-or later, whenever that pointer decides a grant.
+class 1 in the first iteration. An upset in the copy's output registers
+changes the input of output 0 to 6, while its first-iteration flag still reads
+1. Both peers name 4, so vote n undoes (6, 0), decrements (4, 0) at class 1,
+and moves the class-1 grant pointer of output 0 to 5 and the class-1 accept
+pointer of input 4 to 1, as the majority's first-iteration accept did. With
+several cells in both queues no status bit changes, slot n+1 agrees, and only
+slot n differs.
 
-The bound holds under these conditions:
+The bound needs all of the following. Where one of them fails, the copy can
+differ in later slots, and there is no bound in slots.
 
-* A pair of a differing output that holds a single cell (or that the copy's
-  wrong decrement takes from 1 to 0) changes its status bit in slot n+1, so
-  slot n+1 can differ as well. The copy is then one slot behind on that queue:
-  it serves the cell a slot late, and its first iteration can give an input to
-  that queue's output where the majority's gave it elsewhere. The repair rules
-  cover this case for the counts, and for the pointers where the vote replaces
-  that first-iteration accept. Every slot whose difference changes a status
+* The queues of every differing output hold two cells or more. A pair that
+  holds a single cell (or that the copy's wrong decrement takes from 1 to 0)
+  changes its status bit in slot n+1, so slot n+1 can differ as well. The
+  copy is then one slot behind on that queue. It serves the cell a slot late,
+  and its first iteration can give an input to that queue's output where the
+  majority's gave it elsewhere. Every slot whose difference changes a status
   bit adds one slot, and traffic that keeps an output's queues at one cell
-  each can repeat it, so with short queues there is no fixed bound. The
-  configuration bus carries the majority throughout.
-* A fault in the pointers or the snapshot (card test R4 and R5) can change the
-  copy's first iteration, so its flags no longer follow the majority's. A
-  pointer that differs is made equal at the next first-iteration accept of its
-  output (or input) and class, which these rules do not bound in slots.
-* With one peer frame missing or bad, the copy keeps its own entry and does not
-  rejoin through that vote.
+  each can repeat it. The repair rules keep the counts right in this case.
+* No request of a higher class for the voted pair is counted before the
+  vote's class query (or, where slot n+1 matches that pair again, before slot
+  n+1's snapshot). The repair takes its class from the status bits at that
+  point, which then show the new class, so the copy's voted decrement and
+  pointer move go to that class instead of the majority's. The pointers of
+  that output and input at the majority's class stay where they were. The
+  copy also holds the pair's cells in other classes than the majority until
+  the pair drains, except where slot n+1 matched the pair again with one new
+  cell, when the marked entry's decrement at vote n+1 puts the counts right.
+* No wrong input at an output with a first-iteration flag is the majority's
+  input at another output that the vote replaces, which always holds where
+  one output is wrong. Where it fails, the upset input looks free in the
+  majority's first iteration, so vote n moves that other output's pointers
+  even where the majority matched it in a later iteration (card test RR3).
+* The copy's pointers, snapshot and first-iteration flags are right. A fault
+  in them (card tests R4 and R5) changes the copy's first iteration, so its
+  flags no longer follow the majority's.
+* Both peer frames are valid at vote n. With one missing or bad, the copy keeps
+  its own entry and does not rejoin through that vote.
+
+A pointer that differs from the majority's is made equal when the copy and
+the majority make the same first-iteration accept at its output (or input) and
+class, or when the copy loses such a grant and the majority's match there was
+a first-iteration accept too. Under most traffic that happens at the next
+grant that the pointer decides. It never happens where the majority matches
+that output in a later iteration in every slot while the copy, from its
+pointer, matches it in the first. An example is card test RR1. One cell each
+waits in (0, 0, 1), (0, 2, 0), (1, 2, 0), (2, 0, 0) and (2, 2, 0), and (0, 0,
+1) and (1, 2, 0) are requested again as they are served. The majority matches
+(0, 0) in the first iteration and (1, 2) in the second, so its class-0 grant
+pointer of output 2 never moves from 0. A copy whose pointer reads 2 grants
+input 2 in the first iteration and loses output 2. Its own entry was a
+first-iteration accept, so the repair sets the pointer to 2 again, and the
+copy loses output 2 in every second slot for as long as that traffic lasts.
+
+No rule of the copy can repair this, because the grant vector carries neither
+the iteration nor the class of a match. Throughout, the configuration bus of
+every copy carries the majority's schedule, the counts stay right, and the
+copy's ``MISMATCHES`` and ``REPAIRS`` rise while its peers' stay still. No
+alarm is raised. Software that sees one copy's ``MISMATCHES`` rise over many
+slots while its peers' stay still sets and clears ``CTRL[0]`` of that copy.
+The copy then rejoins through start-up with zero counts and every pointer at
+0, and catches up as the queues drain. Until they have drained it can lose
+every second slot on queues that the traffic keeps at one cell, as under the
+first condition above. This restores agreement where the majority's pointers
+that decide grants are ones that the rejoining copy's first-iteration accepts
+will set alike, or that lead to the same grants as 0. In RR1 the majority's
+pointer moves to 3 in the drain, and from 3 it grants input 0 first, as 0
+does. In other cases the divergence can return, and only a reset of all
+three scheduler cores at once aligns every pointer, at the cost of the queued
+cells.
+
+After a period in which one peer was missing and the two live copies settled
+differences by the two-copy rule, the copy whose vector lost repaired its
+pointers by its own flags as well, and a copy that rejoined starts with every
+pointer at 0. The copies' pointers can therefore differ afterwards in the way
+described above, and no bound in slots exists for their return to agreement.
+The bench's ``peers`` run shows it: after a 16-slot outage of one peer with
+its partner out of step in 10 of those slots, the schedules still differ at 5
+to 14 outputs a slot 34 slots later (run U4).
 
 Start-up
 --------
@@ -412,8 +463,20 @@ Vote
 * Idle entries are compared and sent with input 0.
 * With no valid peer the vote counts as all ready, so a copy alone on the card
   starts counting by itself.
-* If a repair finds neither a waiting decrement nor a class with its status
-  bit set, that output gets no decrement and no pointer move.
+* If the repair of a replaced output finds neither a waiting decrement nor a
+  class with its status bit set, that output gets no decrement and no pointer
+  move. A marked entry whose vote agrees moves its pointers at its own class
+  if it was a first-iteration accept, whether or not its decrement finds a
+  class.
+* A marked entry is undone once, when the next slot's schedule is made, and
+  never again at its own vote, whether that vote agrees with it or not.
+* The class query of a vote sees every status update of the banks up to and
+  including its own cycle. It goes out in the cycle after the vote, or after
+  the next slot's schedule is made where that is later. Where the vote has
+  marked entries, it goes out only once every bank that took a marked undo
+  has applied it, which a burst of requests to that bank can hold off (at most
+  8 cycles after the vote at legal rates). Which requests of the next slot it
+  sees is not specified.
 * ``REPAIRS`` counts the outputs where the effective entry differed from the
   own entry.
 * Two pointer moves of one vote that name the same input and class (possible

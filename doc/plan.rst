@@ -97,21 +97,6 @@ pointers at its own class if that match was a first-iteration accept. Where they
   decrement on that pair that still waits for its vote, if there is one, and
   otherwise the highest class of the pair whose status bit is set. In the
   second case the decrement is dropped if it would take the count below zero.
-  A waiting decrement whose class a repair used is marked. It is undone after
-  its own slot's fourth iteration, and at its own vote the voted decrement is
-  applied to the highest class above zero after that undo, even where the
-  entries agree. If the next slot's own schedule names the same pair again,
-  that waiting decrement is used and marked instead, because it has already
-  taken the cell from the status bits (a copy one slot behind on a queue of
-  one cell does this). A count of 0 and one of -1 look alike before the undo,
-  so the class is read only once the undo has reached the status matrix.
-  The undo goes to its bank at the next slot's ``loc_done``, ahead of that
-  slot's own decrements, and the class query waits for the marked undos
-  alone. With marks 23 or 24 request cycles apart the vote comes 6 to 9
-  cycles after that ``loc_done``. An undo shows to a query 6 cycles after it
-  is taken, so the query goes out in the cycle after the vote, as in a
-  release without marks, or one cycle later where two marked undos share a
-  bank and the vote comes at 6 cycles.
 * It moves the pointers as for a first-iteration accept of the effective match
   if its own entry for that output was a first-iteration accept, or if its own
   first iteration gave the effective input to another output that this vote
@@ -123,16 +108,54 @@ pointers at its own class if that match was a first-iteration accept. Where they
   first-iteration accept shows that the copy's first iteration went wrong for
   that input, which was then free for the majority's first iteration.
 
-A copy that lost a vote through a wrong schedule therefore holds the
-majority's counts and pointers once that vote is applied, and agrees again
-from the next slot where its queues are not down to one cell (the interface
-specification derives the bound under Rejoin). A copy whose pointers or
-snapshot were upset can make other first-iteration accepts than the majority,
-and a pointer that differs is made equal again at the next first-iteration
-accept of its output (or input) and class. A copy that missed a request is
-short on that queue, not over, and catches up as the queue drains. Copies
-that agree with the vote change nothing at the vote, so they stay in
-lockstep.
+A waiting decrement whose class a repair used is marked. It has then served
+twice, once for its own slot and once for the repair, so it is undone once,
+when the next slot's schedule is made (``loc_done``), ahead of that slot's own
+decrements. It is not undone again at its own vote. There, where the vote
+agrees with it, the voted decrement goes to the highest class above zero after
+the undo, and the pointers move at its own class if it was a first-iteration
+accept. Where the vote differs, the effective decrement follows the rule
+above. If the next slot's own schedule names the same pair again, that
+waiting decrement is used and marked instead, because it has already taken the
+cell from the status bits (a copy one slot behind on a queue of one cell does
+this).
+
+A count of 0 and one of -1 look alike before the undo, so the class of a
+marked entry is read only once its undo has reached the status matrix. A bank
+serves requests ahead of its queued operations, and a burst of requests for
+its two inputs can hold the undo there for many cycles. The class query of a
+vote with marked entries therefore waits until every bank that took a marked
+undo reports through ``ops_idle`` that it has no operation left, and the
+local decrements for those banks are held back until the query has gone out,
+so that it waits for the undos alone. A query sees every status update
+presented in its own cycle. With marks 23 or 24 request cycles apart the vote
+comes 6 to 9 cycles after ``loc_done``, and an undo taken at ``loc_done`` + 1
+shows 6 cycles later, so without a burst the query goes out in the cycle after
+the vote, as in a release without marks. The worst burst is sixteen requests
+for the bank's inputs that the FIFO hands over back to back after its stop for
+the snapshot, until the pop + 20. The undo then issues at the pop + 21 and
+the query goes out at most 5 cycles after the vote (voter unit bench, marks
+31 and 33 cycles apart). With such a burst at marks 23 and 24 request cycles
+apart, the copy's next ``loc_start`` still came at the pop + 4 (card test RR4,
+run K8).
+
+A copy that lost a vote through a wrong schedule at one output therefore
+holds the majority's counts and pointers once that vote is applied, and
+agrees again from the next slot where its queues are not down to one cell
+and no higher class has arrived for the voted pair (the interface
+specification derives the bound under Rejoin and lists its conditions). A
+copy whose pointers or snapshot were upset can make other first-iteration
+accepts than the majority. A pointer that differs is made equal only where
+the copy and the majority make the same first-iteration accept at its output
+(or input) and class, or where the copy loses such a grant to a majority's
+first-iteration accept. Traffic that the majority always matches at that
+output in a later iteration never does this, and the copy then loses that
+output for good. The vector carries neither the iteration nor the class of a
+match, so no rule of the copy can find the majority's pointer, and the
+recovery is a soft reset of that copy's scheduler core, as the interface
+specification states under Rejoin. A copy that missed a request is short on
+that queue, not over, and catches up as the queue drains. Copies that agree
+with the vote change nothing at the vote, so they stay in lockstep.
 
 Everything that slot n's vote changes, counts and pointers alike, takes effect
 at a point fixed in the request stream: after slot n+1's fourth iteration has
@@ -301,7 +324,8 @@ A status update presented on ``st_`` in cycle t is seen by a snapshot whose
 the next state of the status matrix. ``loc_done`` follows ``loc_start`` after a
 fixed 10 cycles (input register, snapshot, four iterations of two cycles, the
 last of which loads the output registers). ``vote_class`` is valid two cycles
-after ``vote_query`` and reflects the status matrix at the query. Pointer moves
+after ``vote_query`` and reflects the status matrix at the query, including a
+status update presented in the cycle of the query. Pointer moves
 presented in cycle t are used by any ``loc_start`` presented in cycle t+1 or
 later. The voter presents moves only between iterations. Each bank presents at
 most one status update a cycle, and the matrix rows of bank b are written only
@@ -329,6 +353,8 @@ port               dir width  meaning
 ``st_addr``        out 8      its address
 ``st_set``         out 1      new status bit
 ``idle``           out 1      no operation queued or in flight, no update pending
+``ops_idle``       out 1      no operation on the port, queued or before its update
+                              stage, increments ignored
 ``ready``          out 1      zero fill finished
 ``inject``         in  2      bit 0: flip one data bit, bit 1: flip two, at the next write
 ``ecc_single``     out 1      pulse: a single error was corrected
@@ -399,10 +425,14 @@ previous one as an overrun, in the FIFO entry itself, so all three copies agree
 on it.
 
 Per bank and per slot the RMW pipeline absorbs up to 16 increments (every
-request of a slot can name the same two inputs), 2 speculative decrements and 4
-repair operations, 22 of the 30 or more cycles of a slot. The FIFO stops popping
-from the mark until the snapshot is loaded (5 cycles, about 4 request cycles),
-so 32 entries leave room for a whole slot of requests behind the stop.
+request of a slot can name the same two inputs), 2 speculative decrements and 6
+repair operations (2 undos, 2 marked undos and 2 voted decrements, the marked
+entries' decrements among them, since the voted entries of one vote name each
+input once), 24 of the 30 or more cycles of a slot. Where split views make two
+effective entries name one input, a vote can add 2 more voted decrements. The
+FIFO stops popping from the mark until the snapshot is loaded (5 cycles, about 4
+request cycles), so 32 entries leave room for a whole slot of requests behind
+the stop.
 
 Clocks, resets and test
 -----------------------

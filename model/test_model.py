@@ -538,3 +538,147 @@ def test_saturation_drops_at_the_maximum(value):
     taken = copy.add_request(0, 0, 0)
     assert taken == (value < (1 << 24) - 1)
     assert copy.counters["SATURATED"].low == (0 if taken else 1)
+
+
+# limits of the repair rules
+
+def run_three(copies, slots, requests=None, before=None):
+    """Copies vote every slot with both peers; returns each slot's entries per copy."""
+    history = []
+    for slot in range(slots):
+        if before is not None:
+            before(slot, copies)
+        for copy in copies:
+            for request in (requests(slot) if requests else ()):
+                copy.add_request(*request)
+        entries = [entries_of(copy.run_slot()) for copy in copies]
+        for index, copy in enumerate(copies):
+            others = [entries[k] for k in range(3) if k != index]
+            copy.pending = copy.vote(others[0], others[1])
+        history.append(entries)
+    return history
+
+
+def pointer_trap():
+    copies = [Copy(name) for name in ("copy 0", "victim", "copy 2")]
+    for copy in copies:
+        for source, output, cls in ((0, 0, 1), (0, 2, 0), (1, 2, 0), (2, 0, 0), (2, 2, 0)):
+            copy.count[source][output][cls] = 1
+    return copies
+
+
+def steady_requests(slot):
+    return [(0, 0, 1), (1, 2, 0)]
+
+
+def test_a_pointer_that_the_majority_never_moves_keeps_the_copy_losing():
+    # The majority matches (1, 2) in the second iteration in every slot, so
+    # its class-0 grant pointer of output 2 stays at 0. The victim's reads 2,
+    # it grants input 2 first, and each repair sets the pointer to 2 again.
+    copies = pointer_trap()
+    run_three(copies, 3, steady_requests)
+    copies[1].grant_ptr[2][0] = 2
+    history = run_three(copies, 20, steady_requests)
+    differing = [slot for slot, entries in enumerate(history) if entries[1] != entries[0]]
+    assert all(entries[0] == entries[2] for entries in history)
+    assert len(differing) >= 9 and differing[-1] >= 18
+    assert copies[0].grant_ptr[2][0] == 0 and copies[1].grant_ptr[2][0] == 2
+
+
+def test_a_soft_reset_of_the_losing_copy_restores_agreement_after_a_drain():
+    # As above, then the victim restarts with zero counts and every pointer
+    # at 0 while the card drains. In the drain the majority's pointer of
+    # output 2 moves to 3, from which it grants input 0 first, as the
+    # victim's 0 does, so the same traffic then finds the copies agreeing.
+    copies = pointer_trap()
+    run_three(copies, 3, steady_requests)
+    copies[1].grant_ptr[2][0] = 2
+    run_three(copies, 6, steady_requests)
+    copies[1].core_reset()
+    run_three(copies, 12)
+    assert all(value == 0 for copy in copies for row in copy.count for pair in row for value in pair)
+    assert copies[0].grant_ptr[2][0] == 3 and copies[1].grant_ptr[2][0] == 0
+    for copy in copies:
+        for source, output, cls in ((0, 0, 1), (0, 2, 0), (1, 2, 0), (2, 0, 0), (2, 2, 0)):
+            copy.add_request(source, output, cls)
+    history = run_three(copies, 12, steady_requests)
+    assert all(entries[1] == entries[0] for entries in history)
+
+
+def test_a_higher_class_before_the_vote_moves_the_pointers_of_that_class():
+    # The majority serves (6, 12) at class 2 in the first iteration of slot 0
+    # while the victim's entry is upset. A class-3 cell of (6, 12) arrives for
+    # slot 1, so both serve it there, vote 0 uses that waiting decrement, and
+    # the victim moves the class-3 pointers where the majority moved the
+    # class-2 ones. Slot 2 then grants output 12 from different pointers.
+    copies = [Copy(name) for name in ("copy 0", "victim", "copy 2")]
+    for copy in copies:
+        copy.count[6][12][2] = 4
+        copy.count[9][12][2] = 4
+    history = []
+    for slot in range(3):
+        if slot == 1:
+            for copy in copies:
+                copy.add_request(6, 12, 3)
+        entries = []
+        for index, copy in enumerate(copies):
+            forced = {12: 9} if index == 1 and slot == 0 else None
+            entries.append(entries_of(copy.run_slot(forced)))
+        if slot == 1:
+            assert copies[0].grant_ptr[12][2] == 7 and copies[1].grant_ptr[12][2] == 0
+            assert copies[0].grant_ptr[12][3] == 0 and copies[1].grant_ptr[12][3] == 7
+        for index, copy in enumerate(copies):
+            others = [entries[k] for k in range(3) if k != index]
+            copy.pending = copy.vote(others[0], others[1])
+        history.append(entries)
+    assert history[0][0][12] == 6 and history[0][1][12] == 9
+    assert history[1][0] == history[1][1]
+    assert history[2][0][12] == 9 and history[2][1][12] == 6
+
+
+@pytest.mark.parametrize("upset, moved", [((6, 9), (0, 0)), ((9, 13), (10, 2))])
+def test_wrong_outputs_move_output_1_pointers_only_when_two_are_wrong(upset, moved):
+    # The interface specification's example: the majority matches (4, 0)
+    # first and (9, 1) in the third iteration. With output 0 alone upset (to
+    # input 6) output 1 agrees and moves nothing. With output 0 upset to 9
+    # and output 1 to 13, vote n takes 9 as free in the majority's first
+    # iteration and moves output 1's pointers, which the majority leaves.
+    copy = empty_copy()
+    copy.count[4][0][1] = 5
+    copy.count[9][1][1] = 5
+    copy.waiting = [Match(upset[0], 1, True), Match(upset[1], 1, False)] + [None] * 14
+    copy.waiting_first = [True, False] + [False] * 14
+    majority = [4, 9] + [None] * 14
+    vote_of(copy, majority, majority)
+    copy.run_slot()
+    assert copy.grant_ptr[0][1] == 5 and copy.accept_ptr[4][1] == 1
+    assert (copy.grant_ptr[1][1], copy.accept_ptr[9][1]) == moved
+
+
+def marked_copy():
+    """A copy whose slot-1 entry (9, 5) at class 3 was used and marked by vote 0."""
+    copy = empty_copy()
+    copy.count[9][5][3] = 2
+    copy.count[3][5][3] = 2
+    copy.waiting = [None] * 5 + [Match(9, 3, True)] + [None] * 10
+    copy.waiting_first = [False] * 5 + [True] + [False] * 10
+    copy.waiting[5].marked = True
+    return copy
+
+
+def test_a_marked_entry_whose_vote_differs_is_undone_once():
+    copy = marked_copy()
+    vote_of(copy, [None] * 5 + [3] + [None] * 10, [None] * 5 + [3] + [None] * 10)
+    copy.apply_vote(copy.pending, None)
+    assert copy.count[9][5][3] == 3 and copy.count[3][5][3] == 1
+
+
+def test_a_marked_entry_that_agrees_moves_its_pointers_without_a_class():
+    # Its undo leaves no class above zero, so it gets no decrement, and the
+    # pointers still move at its own class.
+    copy = marked_copy()
+    copy.count[9][5][3] = -1
+    vote_of(copy, [None] * 5 + [9] + [None] * 10, [None] * 5 + [9] + [None] * 10)
+    copy.apply_vote(copy.pending, None)
+    assert copy.count[9][5][3] == 0
+    assert copy.grant_ptr[5][3] == 10 and copy.accept_ptr[9][3] == 6

@@ -91,6 +91,8 @@ C15   4       chip    routed, whole  -2.844    -634.1    -0.801   n/a        n/a
 C15b  4       chip    routed, 4 chk  n/a       n/a       n/a      n/a        n/a   equiv, rtl, gatesim, clocks  chip_c15.rst
 C16   4       chip    global route   -0.590    -17.8     +0.05    GR 0       n/r   C15 with fitted wire RC      chip_c15.rst
 E4    4       chip    ECO on C15     -1.85     -67       +0.05    n/a        n/r   route did not converge       chip_c15.rst
+K8    4       card    RTL, RR1-RR4   n/a       n/a       n/a      n/a        n/a   R4 12 of 12, RR1, RR3, RR4   card_rr_k8.rst
+B7    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 19 of 20 caught    card_rr_k8.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -7,17 +7,17 @@ module card_tb;
   // Copy 1 takes every fault injection, so copies 0 and 2 stay the majority.
   localparam int VICTIM = 1;
   localparam longint MATCH_WINDOW = 6 * CLK_PERIOD;
-  // A wrong schedule in one slot differs in that slot alone while the queues it
-  // touches hold two cells or more. The repair rules put no bound in slots on
-  // a flipped pointer, so R4 has a looser bound of its own.
+  // A wrong schedule at one output differs in that slot alone while the queues
+  // it touches hold two cells or more. A flipped pointer has no bound in slots.
   localparam int AGREE_BOUND = 1;
-  localparam int POINTER_BOUND = 16;
   localparam real LATENCY_LIMIT = 64.0;
 
   // Internal names reached by the fault injections. These are the only RTL
   // names that the card test uses, so a rename inside the chip is fixed here.
   `define VICTIM_MATCH g_copy[1].u_chip.u_core.u_match
   `define VICTIM_GRANT_POINTER g_copy[1].u_chip.u_core.u_match.u_pointers.grant_pointer[POINTER_OUTPUT][POINTER_CLASS]
+  `define VICTIM_POINTERS g_copy[1].u_chip.u_core.u_match.u_pointers
+  `define MAJORITY_POINTERS g_copy[0].u_chip.u_core.u_match.u_pointers
   `define VICTIM_STATUS g_copy[1].u_chip.u_core.u_match.u_status.g_bank[PHANTOM_INPUT / 2].rows[PHANTOM_INPUT % 2][PHANTOM_OUTPUT][PHANTOM_CLASS]
   `define VICTIM_CLK clk[1]
   `define SLOT_CORE g_copy[0].u_chip.u_core
@@ -197,6 +197,7 @@ module card_tb;
   int slot_requests = 16;
   bit random_spacing = 0;
   bit request_quiet = 0;
+  bit requests_first = 0;
   int spacing_index = 0;
   int fixed_spacing = 0;
   int expected_overruns = 0;
@@ -228,7 +229,7 @@ module card_tb;
       count = request_quiet ? 0 : pending.size();
       if (count > slot_requests) count = slot_requests;
       if (count > spacing) count = spacing;
-      first = $urandom_range(0, spacing - count);
+      first = requests_first ? 0 : $urandom_range(0, spacing - count);
       for (int c = 0; c < spacing; c++) begin
         #(2500);
         if (c >= first && c < first + count && pending.size() != 0 && !request_quiet) begin
@@ -1022,6 +1023,16 @@ module card_tb;
     $display("  %s throughput %.2f million schedules per second", name,
              real'(frames) * 1.0e6 / real'(stop_time - flipped_at));
 
+    // A flipped pointer has no bound in slots, so the slots that differ are
+    // only reported.
+    slots = slots_to_agree(flipped_at, stop_time, steady);
+    $display("  %s victim's local schedule differs over %0d slots after the flip", name, slots);
+    check({name, " majority"}, steady, "copies 0 and 2 send the same grant frames throughout");
+    check({name, " configuration buses"},
+          differing_frames(1'b1, flipped_at, stop_time, 0, 1) == 0 && differing_frames(1'b1, flipped_at, stop_time, 0, 2) == 0,
+          "every copy configures the majority's schedule in every slot");
+
+    wait_drained(name, ok);
     read_all(REG_MISMATCHES);
     mismatches = spi_result;
     wait_marks(10);
@@ -1029,12 +1040,6 @@ module card_tb;
     check({name, " MISMATCHES still"}, spi_result == mismatches && spi_result[0] == 0 && spi_result[2] == 0,
           $sformatf("%0d %0d %0d, then %0d %0d %0d", mismatches[0], mismatches[1], mismatches[2],
                     spi_result[0], spi_result[1], spi_result[2]));
-    slots = slots_to_agree(flipped_at, stop_time, steady);
-    check({name, " rejoin"}, slots >= 1 && slots <= POINTER_BOUND && steady,
-          $sformatf("victim's local schedule agrees again %0d slots after the flip (bound %0d)", slots,
-                    POINTER_BOUND));
-
-    wait_drained(name, ok);
     expect_register(name, REG_NO_MAJORITY, "NO_MAJORITY", 0, 0, 0);
     for (int k = 0; k < COPIES; k++) begin
       check({name, " cells"}, conservation_errors(k, from, name) == 0,
@@ -1246,6 +1251,7 @@ module card_tb;
   endtask
 
   `include "card_s4.svh"
+  `include "card_rr.svh"
 
   // sequence
   function automatic void random_phases(ref longint phase [COPIES], ref longint release_delay [COPIES]);
@@ -1263,7 +1269,7 @@ module card_tb;
     longint phase [COPIES];
     longint release_delay [COPIES];
 
-    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,s4";
+    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("spacing=%d", fixed_spacing)) fixed_spacing = 0;
     long_form = $test$plusargs("long");
@@ -1317,6 +1323,16 @@ module card_tb;
       end
     end
 
+    phase = '{0, 3000, 5500};
+    release_delay = '{0, CLK_PERIOD, 2 * CLK_PERIOD};
+    if (has_test(tests, "rr1")) run_rr1(phase, release_delay);
+    if (has_test(tests, "rr2")) run_rr2(phase, release_delay);
+    if (has_test(tests, "rr3")) run_rr3(phase, release_delay);
+    if (has_test(tests, "rr4")) begin
+      run_rr4(23, phase, release_delay);
+      run_rr4(24, phase, release_delay);
+    end
+
     if (has_test(tests, "s4")) begin
       phase = '{0, 3000, 5500};
       release_delay = '{0, 0, 0};
@@ -1333,9 +1349,15 @@ module card_tb;
     finish_run();
   end
 
+  // Names are whole items of the comma-separated list, so r1 does not pick rr1.
   function automatic bit has_test(string tests, string test);
-    for (int i = 0; i + test.len() <= tests.len(); i++) begin
-      if (tests.substr(i, i + test.len() - 1) == test) return 1;
+    int start;
+    start = 0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests[i] == ",") begin
+        if (i > start && tests.substr(start, i - 1) == test) return 1;
+        start = i + 1;
+      end
     end
     return 0;
   endfunction

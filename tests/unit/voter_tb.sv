@@ -1002,15 +1002,24 @@ module voter_tb;
   // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
   // of the previous vote, so the undo is taken only just before the query.
   // With full_next, slot 2 decrements at every other output, so the marked
-  // undo meets a full set of local decrements at its loc_done.
-  task automatic marked_case(int class3_cells, bit first, int spacing, bit full_next);
-    start_test($sformatf("marked entry, %0d class-3 cells, %0d-cycle slots", class3_cells, spacing));
+  // undo meets a full set of local decrements at its loc_done. With burst,
+  // bank 4 (inputs 8 and 9) takes sixteen requests back to back from slot 2's
+  // pop + 5, as the FIFO hands them over after its stop for the snapshot, so
+  // the marked undo waits in the bank past the vote. Slot 3 then follows, so
+  // that a release held too long shows as a late loc_start.
+  task automatic marked_case(int class3_cells, bit first, int spacing, bit full_next, bit burst = 1'b0);
+    int base;
+    int slots;
+    int held_before;
+    start_test($sformatf("marked entry, %0d class-3 cells, %0d-cycle slots%s", class3_cells, spacing,
+                         burst ? ", behind a request burst" : ""));
     fill_status(0);
     track = 1'b1;
     set_count(2, 5, 1, 1);
     set_count(9, 5, 3, class3_cells);
     set_count(9, 5, 1, 1);
-    for (int k = 0; k < 3; k++) begin
+    slots = burst ? 3 : 2;
+    for (int k = 0; k <= slots; k++) begin
       random_schedule(k, 0);
     end
     if (full_next) begin
@@ -1030,53 +1039,19 @@ module voter_tb;
     pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
     both_peers(1, 16'h0000, 16'h0000);
     both_peers(2, 16'h0000, 16'h0000);
-    run_slots(2, spacing);
-    check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked case not exercised");
-  endtask
-
-  // As marked_case with two class-3 cells, where bank 4 (inputs 8 and 9)
-  // takes sixteen requests back to back from slot 2's pop + 5, as the FIFO
-  // hands them over after its stop for the snapshot. The marked undo then
-  // waits in the bank past the vote, and the query must wait for it. Slot 3
-  // follows, so that a release held too long shows as a late loc_start.
-  task automatic marked_burst_case(int spacing);
-    int base;
-    int held_before;
-    start_test($sformatf("marked entry behind a request burst, %0d-cycle slots", spacing));
-    fill_status(0);
-    track = 1'b1;
-    set_count(2, 5, 1, 1);
-    set_count(9, 5, 3, 2);
-    set_count(9, 5, 1, 1);
-    for (int k = 0; k < 4; k++) begin
-      random_schedule(k, 0);
-    end
-    random_schedule(2, 100);
-    own_valid[2][5] = 1'b0;
-    own_valid[0][5] = 1'b1;
-    own_input[0][5] = 4'd2;
-    own_class[0][5] = 3'd1;
-    own_first[0][5] = 1'b1;
-    own_valid[1][5] = 1'b1;
-    own_input[1][5] = 4'd9;
-    own_class[1][5] = 3'd3;
-    own_first[1][5] = 1'b0;
-    both_peers(0, 16'h0000, 16'h0000);
-    pa_frame[0][5*5 +: 5] = {1'b1, 4'd9};
-    pb_frame[0][5*5 +: 5] = {1'b1, 4'd9};
-    both_peers(1, 16'h0000, 16'h0000);
-    both_peers(2, 16'h0000, 16'h0000);
     base = cycle + 2;
-    burst_bank = 8'h10;
-    burst_from = base + 2 * spacing + 5;
-    burst_until = burst_from + 16;
+    if (burst) begin
+      burst_bank = 8'h10;
+      burst_from = base + 2 * spacing + 5;
+      burst_until = burst_from + 16;
+    end
     held_before = delayed_starts;
-    run_slots(3, spacing);
-    check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked burst case not exercised");
-    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0,
-          "floor decrement of a marked entry behind a burst");
-    check(delayed_starts == held_before, $sformatf("%0d loc_start held by busy", delayed_starts - held_before));
-    $display("  query %0d cycles after its vote", query_lag_max);
+    run_slots(slots, spacing);
+    check(waiting_ops == 1 && marked_agree == 1 && floor_ops == 1, "marked case not exercised");
+    if (burst) begin
+      check(delayed_starts == held_before, $sformatf("%0d loc_start held by busy", delayed_starts - held_before));
+      $display("  query %0d cycles after its vote", query_lag_max);
+    end
   endtask
 
   task automatic start_test(string name);
@@ -1410,8 +1385,12 @@ module voter_tb;
     // Marked release behind a request burst
     // Marks 23 and 24 request cycles apart pop 31 or 32 and 33 core cycles
     // apart. In each the undo reaches the status table after the vote.
-    marked_burst_case(31);
-    marked_burst_case(33);
+    marked_case(2, 1'b0, 31, 1'b1, 1'b1);
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0,
+          "floor decrement of a marked entry behind a burst");
+    marked_case(2, 1'b0, 33, 1'b1, 1'b1);
+    check(obs_ops[2][4][{1'b1, 4'd5, 3'd3}] == 1 && obs_ops[2][4][{1'b1, 4'd5, 3'd1}] == 0,
+          "floor decrement of a marked entry behind a burst");
 
     // Release at the next loc_done
     start_test("release after vote");

@@ -64,6 +64,10 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   the copy's own first iteration (runs K5, K6); the marked class query waits
   only for the marked undos, which go to the banks first (run B6); each peer
   window is reset with its receiver (bench run reset_peer).
+- The marked class query waits until every bank that took a marked undo
+  reports `ops_idle`, and those banks' local decrements wait for the query,
+  since a burst of requests could hold the undo past it and lose a cell
+  (design review RR4, run K8).
 - The forwarded clocks come from clock gates opened on alternate cycles
   rather than from divider registers, which as clk sinks 1.4 ns ahead of
   the rest made the skew limit unreachable (review of the clock structure).
