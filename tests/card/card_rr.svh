@@ -40,10 +40,10 @@
 
   always @(posedge `VICTIM_CLK) begin
     victim_cycle++;
-    if (g_copy[1].u_chip.u_core.rx_valid && g_copy[1].u_chip.u_core.rx_mark && !g_copy[1].u_chip.u_core.rx_overrun) begin
+    if (`VICTIM_CORE.rx_valid && `VICTIM_CORE.rx_mark && !`VICTIM_CORE.rx_overrun) begin
       victim_pop_cycle = victim_cycle;
     end
-    if (g_copy[1].u_chip.u_core.loc_start && victim_cycle - victim_pop_cycle > victim_start_latest) begin
+    if (`VICTIM_CORE.loc_start && victim_cycle - victim_pop_cycle > victim_start_latest) begin
       victim_start_latest = victim_cycle - victim_pop_cycle;
     end
   end
@@ -187,10 +187,7 @@
     steady_on = 0;
     wait_drained(name, ok);
     expect_register(name, REG_MISMATCHES, "MISMATCHES after the drain", 0, 0, 0);
-    for (int k = 0; k < COPIES; k++) begin
-      check({name, " cells"}, conservation_errors(k, from, name) == 0,
-            $sformatf("copy %0d configured every request exactly once", k));
-    end
+    expect_cells(name, from);
     expect_queues_zero(name, cells);
   endtask
 
@@ -211,7 +208,6 @@
     longint from;
     longint forced_at;
     request_t pool[$];
-    logic [15:0] mismatches [COPIES];
     logic [3:0] victim_class2;
     logic [3:0] majority_class2;
     logic [3:0] victim_class3;
@@ -258,17 +254,8 @@
     check({name, " configuration buses"}, steady && buses_agree(forced_at, $time),
           "copies 0 and 2 agree, and every copy configures their schedule in every slot");
     wait_drained(name, ok);
-    read_all(REG_MISMATCHES);
-    mismatches = spi_result;
-    wait_marks(8);
-    read_all(REG_MISMATCHES);
-    check({name, " MISMATCHES still"}, spi_result == mismatches && spi_result[0] == 0 && spi_result[2] == 0,
-          $sformatf("%0d %0d %0d, then %0d %0d %0d", mismatches[0], mismatches[1], mismatches[2],
-                    spi_result[0], spi_result[1], spi_result[2]));
-    for (int k = 0; k < COPIES; k++) begin
-      check({name, " cells"}, conservation_errors(k, from, name) == 0,
-            $sformatf("copy %0d configured every request exactly once", k));
-    end
+    expect_mismatches_still(name, 8);
+    expect_cells(name, from);
     pool.delete();
     pool.push_back(queue_of(6, 12, 2));
     pool.push_back(queue_of(9, 12, 2));
@@ -370,10 +357,7 @@
     check({name, " configuration buses"}, steady && buses_agree(forced_at, $time),
           "copies 0 and 2 agree, and every copy configures their schedule in every slot");
     wait_drained(name, ok);
-    for (int k = 0; k < COPIES; k++) begin
-      check({name, " cells"}, conservation_errors(k, from, name) == 0,
-            $sformatf("copy %0d configured every request exactly once", k));
-    end
+    expect_cells(name, from);
     while (pool.size() > 6) pool.pop_back();
     expect_queues_zero(name, pool);
   endtask
@@ -397,7 +381,6 @@
     longint forced_at;
     request_t pool[$];
     request_t burst[$];
-    logic [15:0] mismatches [COPIES];
     name = $sformatf("RR4.%0d", spacing);
     card_start(name, phase, release_delay, ok);
     if (!ok) return;
@@ -441,17 +424,8 @@
     check({name, " rejoin"}, slots >= 1 && slots <= AGREE_BOUND && steady,
           $sformatf("victim's local schedule agrees again %0d slots after slot n (bound %0d)", slots, AGREE_BOUND));
     wait_drained(name, ok);
-    read_all(REG_MISMATCHES);
-    mismatches = spi_result;
-    wait_marks(8);
-    read_all(REG_MISMATCHES);
-    check({name, " MISMATCHES still"}, spi_result == mismatches && spi_result[0] == 0 && spi_result[2] == 0,
-          $sformatf("%0d %0d %0d, then %0d %0d %0d", mismatches[0], mismatches[1], mismatches[2],
-                    spi_result[0], spi_result[1], spi_result[2]));
-    for (int k = 0; k < COPIES; k++) begin
-      check({name, " cells"}, conservation_errors(k, from, name) == 0,
-            $sformatf("copy %0d configured every request exactly once", k));
-    end
+    expect_mismatches_still(name, 8);
+    expect_cells(name, from);
     pool.pop_back();
     pool.push_back(queue_of(0, 6, 1));
     pool.push_back(burst[0]);

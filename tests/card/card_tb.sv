@@ -14,6 +14,7 @@ module card_tb;
 
   // Internal names reached by the fault injections. These are the only RTL
   // names that the card test uses, so a rename inside the chip is fixed here.
+  `define VICTIM_CORE g_copy[1].u_chip.u_core
   `define VICTIM_MATCH g_copy[1].u_chip.u_core.u_match
   `define VICTIM_GRANT_POINTER g_copy[1].u_chip.u_core.u_match.u_pointers.grant_pointer[POINTER_OUTPUT][POINTER_CLASS]
   `define VICTIM_POINTERS g_copy[1].u_chip.u_core.u_match.u_pointers
@@ -648,6 +649,25 @@ module card_tb;
           $sformatf("%0d %0d %0d", spi_result[0], spi_result[1], spi_result[2]));
   endtask
 
+  // MISMATCHES read twice some slots apart: still on every copy, 0 on copies 0 and 2
+  task automatic expect_mismatches_still(string name, int slots);
+    logic [15:0] earlier [COPIES];
+    read_all(REG_MISMATCHES);
+    earlier = spi_result;
+    wait_marks(slots);
+    read_all(REG_MISMATCHES);
+    check({name, " MISMATCHES still"}, spi_result == earlier && spi_result[0] == 0 && spi_result[2] == 0,
+          $sformatf("%0d %0d %0d, then %0d %0d %0d", earlier[0], earlier[1], earlier[2],
+                    spi_result[0], spi_result[1], spi_result[2]));
+  endtask
+
+  task automatic expect_cells(string name, longint from);
+    for (int k = 0; k < COPIES; k++) begin
+      check({name, " cells"}, conservation_errors(k, from, name) == 0,
+            $sformatf("copy %0d configured every request exactly once", k));
+    end
+  endtask
+
   task automatic expect_queues_zero(string name, request_t queues[$]);
     int bad;
     bad = 0;
@@ -985,7 +1005,6 @@ module card_tb;
     longint stop_time;
     int frames;
     request_t queues[$];
-    logic [15:0] mismatches [COPIES];
     logic [3:0] pointer_before;
     logic [3:0] pointer_after;
     name = "R4";
@@ -1033,18 +1052,9 @@ module card_tb;
           "every copy configures the majority's schedule in every slot");
 
     wait_drained(name, ok);
-    read_all(REG_MISMATCHES);
-    mismatches = spi_result;
-    wait_marks(10);
-    read_all(REG_MISMATCHES);
-    check({name, " MISMATCHES still"}, spi_result == mismatches && spi_result[0] == 0 && spi_result[2] == 0,
-          $sformatf("%0d %0d %0d, then %0d %0d %0d", mismatches[0], mismatches[1], mismatches[2],
-                    spi_result[0], spi_result[1], spi_result[2]));
+    expect_mismatches_still(name, 10);
     expect_register(name, REG_NO_MAJORITY, "NO_MAJORITY", 0, 0, 0);
-    for (int k = 0; k < COPIES; k++) begin
-      check({name, " cells"}, conservation_errors(k, from, name) == 0,
-            $sformatf("copy %0d configured every request exactly once", k));
-    end
+    expect_cells(name, from);
     sample_queues(4, 2, queues);
     expect_queues_zero(name, queues);
   endtask
