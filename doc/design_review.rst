@@ -329,9 +329,11 @@ them, and the card test shows it (run K8).
        first-iteration accepts. The specification (Rejoin) now states that
        such a divergence can last, that the configuration buses carry the
        majority and the copy's ``MISMATCHES`` rise, and that the recovery is
-       a soft reset of that copy's scheduler core. The sentence that a
-       differing pointer is made equal at the next first-iteration accept is
-       gone from both documents.
+       a soft reset of that copy's scheduler core, which restores agreement
+       once the queues have drained where the majority's deciding pointers
+       grant as 0 does, and otherwise only a reset of all three cores does.
+       The sentence that a differing pointer is made equal at the next
+       first-iteration accept is gone from both documents.
      - card test RR1 (the case above, then ``CTRL[0]`` of the copy); model
        tests of the trap and of the soft reset (run K8)
    * - RR2
