@@ -97,6 +97,8 @@ U5    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a
 K8    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b7_u5.rst
 T8    4       chip    flat timing    -3.443    -2348     -1.201   n/a        n/a   C15 and M18, 0 unannotated   chip_t8_flat_timing.rst
 P3    4       chip    ports, trial   n/a       n/a       n/a      n/a        0     C15, ports on Metal5 pins    chip_p3_ports.rst
+K10   4       card    RTL, RR1-RR4   n/a       n/a       n/a      n/a        n/a   R4 12 of 12, RR1, RR3, RR4   card_rr_k10.rst
+U7    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 19 of 20 caught    card_rr_k10.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
