@@ -97,21 +97,6 @@ pointers at its own class if that match was a first-iteration accept. Where they
   decrement on that pair that still waits for its vote, if there is one, and
   otherwise the highest class of the pair whose status bit is set. In the
   second case the decrement is dropped if it would take the count below zero.
-  A waiting decrement whose class a repair used is marked. It is undone after
-  its own slot's fourth iteration, and at its own vote the voted decrement is
-  applied to the highest class above zero after that undo, even where the
-  entries agree. If the next slot's own schedule names the same pair again,
-  that waiting decrement is used and marked instead, because it has already
-  taken the cell from the status bits (a copy one slot behind on a queue of
-  one cell does this). A count of 0 and one of -1 look alike before the undo,
-  so the class is read only once the undo has reached the status matrix.
-  The undo goes to its bank at the next slot's ``loc_done``, ahead of that
-  slot's own decrements, and the class query waits for the marked undos
-  alone. With marks 23 or 24 request cycles apart the vote comes 6 to 9
-  cycles after that ``loc_done``. An undo shows to a query 6 cycles after it
-  is taken, so the query goes out in the cycle after the vote, as in a
-  release without marks, or one cycle later where two marked undos share a
-  bank and the vote comes at 6 cycles.
 * It moves the pointers as for a first-iteration accept of the effective match
   if its own entry for that output was a first-iteration accept, or if its own
   first iteration gave the effective input to another output that this vote
@@ -123,16 +108,54 @@ pointers at its own class if that match was a first-iteration accept. Where they
   first-iteration accept shows that the copy's first iteration went wrong for
   that input, which was then free for the majority's first iteration.
 
-A copy that lost a vote through a wrong schedule therefore holds the
-majority's counts and pointers once that vote is applied, and agrees again
-from the next slot where its queues are not down to one cell (the interface
-specification derives the bound under Rejoin). A copy whose pointers or
-snapshot were upset can make other first-iteration accepts than the majority,
-and a pointer that differs is made equal again at the next first-iteration
-accept of its output (or input) and class. A copy that missed a request is
-short on that queue, not over, and catches up as the queue drains. Copies
-that agree with the vote change nothing at the vote, so they stay in
-lockstep.
+A waiting decrement whose class a repair used is marked. It has then served
+twice, once for its own slot and once for the repair, so it is undone once,
+when the next slot's schedule is made (``loc_done``), ahead of that slot's own
+decrements. It is not undone again at its own vote. There, where the vote
+agrees with it, the voted decrement goes to the highest class above zero after
+the undo, and the pointers move at its own class if it was a first-iteration
+accept. Where the vote differs, the effective decrement follows the rule
+above. If the next slot's own schedule names the same pair again, that
+waiting decrement is used and marked instead, because it has already taken the
+cell from the status bits (a copy one slot behind on a queue of one cell does
+this).
+
+A count of 0 and one of -1 look alike before the undo, so the class of a
+marked entry is read only once its undo has reached the status matrix. A bank
+serves requests ahead of its queued operations, and a burst of requests for
+its two inputs can hold the undo there for many cycles. The class query of a
+vote with marked entries therefore waits until every bank that took a marked
+undo reports through ``ops_idle`` that it has no operation left, and the
+local decrements for those banks are held back until the query has gone out,
+so that it waits for the undos alone. A query sees every status update
+presented in its own cycle. With marks 23 or 24 request cycles apart the vote
+comes 6 to 9 cycles after ``loc_done``, and an undo taken at ``loc_done`` + 1
+shows 6 cycles later, so without a burst the query goes out in the cycle after
+the vote, as in a release without marks. The worst burst is sixteen requests
+for the bank's inputs that the FIFO hands over back to back after its stop for
+the snapshot, until the pop + 20. The undo then issues at the pop + 21 and
+the query goes out at most 5 cycles after the vote (voter unit bench, marks
+31 and 33 cycles apart). With such a burst at marks 23 and 24 request cycles
+apart, the copy's next ``loc_start`` still came at the pop + 4 (card test RR4,
+run K10).
+
+A copy that lost a vote through a wrong schedule at one output therefore
+holds the majority's counts and pointers once that vote is applied, and
+agrees again from the next slot where its queues are not down to one cell
+and no higher class has arrived for the voted pair (the interface
+specification derives the bound under Rejoin and lists its conditions). A
+copy whose pointers or snapshot were upset can make other first-iteration
+accepts than the majority. A pointer that differs is made equal only where
+the copy and the majority make the same first-iteration accept at its output
+(or input) and class, or where the copy loses such a grant to a majority's
+first-iteration accept. Traffic that the majority always matches at that
+output in a later iteration never does this, and the copy then loses that
+output for good. The vector carries neither the iteration nor the class of a
+match, so no rule of the copy can find the majority's pointer, and the
+recovery is a soft reset of that copy's scheduler core, as the interface
+specification states under Rejoin. A copy that missed a request is short on
+that queue, not over, and catches up as the queue drains. Copies that agree
+with the vote change nothing at the vote, so they stay in lockstep.
 
 Everything that slot n's vote changes, counts and pointers alike, takes effect
 at a point fixed in the request stream: after slot n+1's fourth iteration has
@@ -301,7 +324,8 @@ A status update presented on ``st_`` in cycle t is seen by a snapshot whose
 the next state of the status matrix. ``loc_done`` follows ``loc_start`` after a
 fixed 10 cycles (input register, snapshot, four iterations of two cycles, the
 last of which loads the output registers). ``vote_class`` is valid two cycles
-after ``vote_query`` and reflects the status matrix at the query. Pointer moves
+after ``vote_query`` and reflects the status matrix at the query, including a
+status update presented in the cycle of the query. Pointer moves
 presented in cycle t are used by any ``loc_start`` presented in cycle t+1 or
 later. The voter presents moves only between iterations. Each bank presents at
 most one status update a cycle, and the matrix rows of bank b are written only
@@ -329,6 +353,8 @@ port               dir width  meaning
 ``st_addr``        out 8      its address
 ``st_set``         out 1      new status bit
 ``idle``           out 1      no operation queued or in flight, no update pending
+``ops_idle``       out 1      no operation on the port, queued or before its update
+                              stage, increments ignored
 ``ready``          out 1      zero fill finished
 ``inject``         in  2      bit 0: flip one data bit, bit 1: flip two, at the next write
 ``ecc_single``     out 1      pulse: a single error was corrected
@@ -401,10 +427,14 @@ previous one as an overrun, in the FIFO entry itself, so all three copies agree
 on it.
 
 Per bank and per slot the RMW pipeline absorbs up to 16 increments (every
-request of a slot can name the same two inputs), 2 speculative decrements and 4
-repair operations, 22 of the 30 or more cycles of a slot. The FIFO stops popping
-from the mark until the snapshot is loaded (5 cycles, about 4 request cycles),
-so 32 entries leave room for a whole slot of requests behind the stop.
+request of a slot can name the same two inputs), 2 speculative decrements and 6
+repair operations (2 undos, 2 marked undos and 2 voted decrements, the marked
+entries' decrements among them, since the voted entries of one vote name each
+input once), 24 of the 30 or more cycles of a slot. Where split views make two
+effective entries name one input, a vote can add 2 more voted decrements. The
+FIFO stops popping from the mark until the snapshot is loaded (5 cycles, about 4
+request cycles), so 32 entries leave room for a whole slot of requests behind
+the stop.
 
 Clocks, resets and test
 -----------------------
@@ -680,7 +710,7 @@ the top's cells) and 1% inside the matcher, at the full-load workload. At
 Clock tree
 ----------
 
-The ``clk`` pad sits at the north end of the west side, and the sinks it
+The ``clk`` pad sits in the middle of the west side, and the sinks it
 serves lie all round the matcher: eight banks in the two channels, the
 request and clock logic in the west band, the spare logic in the north and
 south bands, the voter and the receivers east of the matcher, and the two
@@ -709,16 +739,18 @@ its 8 loads (flow/match/clock_fanout.tcl).
 Trunk
 ~~~~~
 
-The trunk starts with a root buffer on the core edge nearest the pad. From
-there it runs to the west end of the north band, along that band to the east logic and down
-the east logic to the height of the matcher's middle. A second branch leaves
-the north band's west end, runs down the west band and along the south band
-to the east logic. The bands are found from the matcher's outline and the
-nearest SRAM edges above and below it. A trunk buffer is placed at least
-every 400 um, so a trunk stage is a buffer and at most 400 um of wire, about
-0.2 ns at the slow corner. In run T7 the trunk had 18 buffers, and the farthest
-tap (bank 7, in the band south of the matcher) is about 3.0 mm of wire
-from the root.
+The trunk starts with a root buffer on the core edge nearest the pad and runs
+across to the west band, where it forks. One branch runs up the west band to
+the north band, along that band to the east logic and down the east logic to
+the height of the matcher's middle. The other runs down the west band and
+along the south band to the east logic. The bands are found from the
+matcher's outline and the nearest SRAM edges above and below it. A trunk
+buffer is placed at least every 400 um, so a trunk stage is a buffer and at
+most 400 um of wire. Each trunk buffer also drives up to seven taps, and on
+C15 the trunk took 0.64 ns a millimetre at the slow corner. With ``clk`` at
+the north end of its side (C15), the south-east taps lay 3.1 to 3.4 mm of
+trunk from the root. From the middle of the side the farthest tap is about
+2.2 mm away (trial C17).
 
 Regions and taps
 ~~~~~~~~~~~~~~~~
@@ -740,12 +772,20 @@ region              sinks                                                  T7 si
 ``match``           the matcher's clock pin                                1
 =================== ====================================================== ==========
 
+The other flops east of the matcher are split by height into regions of at
+most 600 sinks (``east0`` to ``east2``). As one region of 1,543 sinks its
+tree was six levels deep over the core's whole height, and at global route of
+trial C17 its sinks spread over 0.42 ns where the placement estimates had
+shown 0.21 ns.
+
 A region's tap buffer stands at the centre of its sinks, moved out of any
 macro, placement blockage or routing obstruction (the monitor's keep-out is
-one). It is fed from the trunk buffer that is nearest the root in wire length
-among those within 400 um of the tap, so no spur is longer than a trunk
-stage. A clock gate's tap is fed from the nearest buffer of the express line
-(below). The tree builder is given only the tap nets and the nets behind the
+one). Regions east of the matcher and the clock gates take the nearest buffer
+of the express line (below). Every other region takes, among the trunk
+buffers within 400 um of its tap, the one farthest from the root in wire
+length, so that the trunk's own delay stands in for delay cells, which track
+buffers poorly across corners. The matcher, whose own tree comes on top,
+takes the nearest to the root instead. The tree builder is given only the tap nets and the nets behind the
 clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8 sinks,
 because IHP's fanout limit of 8 holds on clock nets too. A leaf net therefore
 crosses the matcher only where one region's flops were placed on two sides
@@ -793,9 +833,12 @@ Forwarded clocks
 The clock gate of each forwarded clock is moved to the centre of the divided
 clock's sinks, beside the transmitter's registers, and drives them through a
 ``sg13g2_buf_16`` and a leaf tree of its own. Its tap is fed by an express
-line from the root with no other load, through the band nearer the gates and
-down the east logic as far as the farther gate, and each gate's tap takes the
-express buffer nearest to it (spurs of 16 and 182 um in run T7). The express
+line from the root that carries only taps, through the band nearer the east
+logic and then up and down the east logic as far as its northernmost and
+southernmost regions. The regions east of the matcher, the receive clock
+muxes there and both gates take the express buffer nearest to them. With no
+tap on the way its buffers stand 600 um apart. On C15 the express line took
+0.45 ns a millimetre at the slow corner, against 0.64 ns on the trunk. The express
 line lets the gate's clock pin arrive ahead of the other ``clk`` sinks by the
 delay of the gate, its buffer and its leaf tree, so that the divided clocks'
 registers land with the rest. The balance pads the gate's branch like any
@@ -811,6 +854,22 @@ Receive clocks
 their test clock muxes. Each mux is moved to the centre of its capture flops,
 and its ``clk`` input has a tap of its own, so that in shift the capture
 flops get ``clk`` through a short tree and arrive with the rest.
+
+Reset trees
+~~~~~~~~~~~
+
+Every reset net that reaches more than 64 flops is rebuilt after placement
+(flow/chip/reset_tree.tcl). Its loads are split by location into clusters of
+at most eight, each cluster gets a buffer at its centre, and the buffers are
+clustered again until one buffer beside the synchronizer is left. Every edge
+of that tree longer than 400 um gets ``sg13g2_buf_8`` repeaters along it, so
+that no buffer drives more than about 90 fF of wire at the fitted wire RC.
+The matcher's reset pin has a chain of its own round the block. The trees are
+not held from the repairs that follow. On C15 the upper levels drove their
+children across the core in one star (1.38 pF on one net, 5.3 ns of slew) and
+recovery missed by 2.18 ns. At global route of trial C17 the core reset's
+tree, 4 levels and 24 repeaters over 3,518 flops, met recovery with 0.34 ns
+to spare at the slow corner.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~

@@ -51,6 +51,7 @@ module voter (
   output logic [63:0] op_addr,
   output logic [23:0] op_kind,
   input  logic [7:0]  op_full,
+  input  logic [7:0]  ops_idle,
 
   // Configuration transmitter
   output logic        cfg_load,
@@ -446,7 +447,7 @@ module voter (
 
   // A marked entry that the vote confirms is decremented at the highest class
   // above zero after its undo, so while marks are set the query waits until
-  // the undos and the local decrements have reached the status matrix.
+  // the marked undos have reached the status matrix.
   assign query_clear = mark == 16'd0 || ops_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -618,7 +619,12 @@ module voter (
   logic        early_undo;
   logic [15:0] undo_load;
   logic [15:0] early_taken;
-  logic [2:0]  settle_count;
+  logic [7:0]  marked_wait;
+  logic [7:0]  marked_wait_next;
+  logic [15:0] mark_next;
+  logic        mark_entry_next;
+  logic [7:0]  marked_open_next;
+  logic [15:0] local_blocked_next;
   logic        phase_local;
   logic        phase_undo;
   logic        phase_decrement;
@@ -631,6 +637,7 @@ module voter (
   logic [1:0]  source_from;
   logic [1:0]  source_next;
   logic [63:0] source_input;
+  logic [63:0] source_input_next;
   logic [47:0] source_class;
   logic [15:0] source_pending;
   logic [15:0] source_floor;
@@ -705,13 +712,15 @@ module voter (
     end
   end
 
+  assign source_input_next = ({64{source_next[0]}} & entry_input_next[0])
+                           | ({64{source_next[1]}} & entry_input_next[1])
+                           | ({64{!use_local && !use_undo}} & (release_start ? effective_input : move_input));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_input <= '0;
     end else begin
-      source_input <= ({64{source_next[0]}} & entry_input_next[0])
-                    | ({64{source_next[1]}} & entry_input_next[1])
-                    | ({64{!use_local && !use_undo}} & (release_start ? effective_input : move_input));
+      source_input <= source_input_next;
     end
   end
 
@@ -727,7 +736,7 @@ module voter (
     end else if (use_undo) begin
       source_pending <= undo_next;
     end else if (use_local) begin
-      source_pending <= local_next;
+      source_pending <= local_next & ~local_blocked_next;
     end else begin
       source_pending <= decrement_next;
     end
@@ -754,38 +763,58 @@ module voter (
 
   // Settling of the marked undos
 
-  // An operation taken in cycle t is pushed in t+1 and shows in the status
-  // matrix to a query presented in t+6 or later. Every marked undo taken, and
-  // every cycle one waits under op_full, restarts the count. The query reads
-  // only the voted pairs, and a local decrement of the same pair is a waiting
-  // hit that needs no class, so the local decrements are not waited for.
-  logic [7:0] marked_held;
-
+  // A bank serves requests ahead of its queued operations, so a burst of
+  // requests can hold a marked undo for many cycles. The query therefore waits
+  // until every bank that took a marked undo reports no operation queued or
+  // in flight. Local decrements for those banks are held back until then, so
+  // that the query waits for the undos alone. A query presented in the cycle
+  // of the last undo's status update sees it.
   assign early_taken = phase_undo ? taken & mark : 16'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      marked_held <= '0;
-    end else begin
-      for (int b = 0; b < 8; b++) begin
-        if (!op_valid[b] || !op_full[b]) begin
-          marked_held[b] <= phase_undo && (bank_taken[b] & mark) != 16'd0;
-        end
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      marked_wait_next[b] = marked_wait[b];
+      if (phase_undo && (bank_taken[b] & mark) != 16'd0) begin
+        marked_wait_next[b] = 1'b1;
+      end else if (ops_idle[b]) begin
+        marked_wait_next[b] = 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_count <= 3'd0;
-    end else if (early_taken != 16'd0 || (op_valid & op_full & marked_held) != 8'd0) begin
-      settle_count <= 3'd4;
-    end else if (settle_count != 3'd0) begin
-      settle_count <= settle_count - 3'd1;
+      marked_wait <= '0;
+    end else begin
+      marked_wait <= marked_wait_next;
     end
   end
 
-  assign ops_settled = !loc_done && (undo_pending & mark) == 16'd0 && settle_count == 3'd0;
+  // Banks closed to local decrements, from the next state of the marks, the
+  // marked undos and the pair inputs, for the registered pending mask. An undo
+  // taken at a release start is never marked, so it cannot close a bank. The
+  // early undos that a loc_done would add in the next cycle are left out,
+  // because loc_start waits for busy to fall, so no loc_done comes in a local
+  // phase.
+  assign mark_next = release_now ? waiting_hit : mark;
+  assign mark_entry_next = release_now ? !held_entry : mark_entry;
+
+  always_comb begin
+    marked_open_next = marked_wait_next;
+    for (int j = 0; j < 16; j++) begin
+      if (undo_next[j] && mark_next[j]) begin
+        marked_open_next[entry_input_next[mark_entry_next][4*j+1 +: 3]] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      local_blocked_next[j] = marked_open_next[source_input_next[4*j+1 +: 3]];
+    end
+  end
+
+  assign ops_settled = !loc_done && (undo_pending & mark) == 16'd0 && early_taken == 16'd0 && marked_wait == 8'd0;
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.

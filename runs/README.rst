@@ -95,6 +95,10 @@ L1    4       chip    C15, pin latch n/a       n/a       +2.81    n/a        n/a
 B7    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b7_u5.rst
 U5    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 7 survivors       bench_b7_u5.rst
 K8    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b7_u5.rst
+T8    4       chip    flat timing    -3.443    -2348     -1.201   n/a        n/a   C15 and M18, 0 unannotated   chip_t8_flat_timing.rst
+P3    4       chip    ports, trial   n/a       n/a       n/a      n/a        0     C15, ports on Metal5 pins    chip_p3_ports.rst
+K10   4       card    RTL, RR1-RR4   n/a       n/a       n/a      n/a        n/a   R4 12 of 12, RR1, RR3, RR4   card_rr_k10.rst
+U7    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 19 of 20 caught    card_rr_k10.rst
 B8    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b8_u6.rst
 U6    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 8 survivors       bench_b8_u6.rst
 K9    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b8_u6.rst
