@@ -366,7 +366,7 @@ port               dir width  meaning
 ``bist_wdata``     in  32     BIST write data
 ``bist_ren``       in  1      BIST read on port B
 ``bist_raddr``     in  8      BIST read address
-``bist_rdata``     out 32     registered read data (one cycle after the read)
+``bist_rdata``     out 32     read data, two cycles after ``bist_ren`` at this port
 ================== === ====== ======================================================
 
 Increments have priority over queued operations, so a request is never held.
