@@ -103,6 +103,9 @@ B8    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a
 U6    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 8 survivors       bench_b8_u6.rst
 K9    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b8_u6.rst
 X2    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails bench_b8_u6.rst
+B9    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b9_u8.rst
+U8    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 17 of 20 caught    bench_b9_u8.rst
+K11   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   273 of 273, latency 62.1     bench_b9_u8.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
