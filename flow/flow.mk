@@ -128,7 +128,7 @@ chip-synth: match-abstract
 
 chip-floorplan: chip-synth
 	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
-	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl flow/chip/pad_pins.tcl \
+	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl flow/chip/pad_pins.tcl flow/chip/bank_of.tcl \
 	  -- $(CHIP_ORFS) do-floorplan
 
 chip-place: chip-floorplan
@@ -137,7 +137,7 @@ chip-place: chip-floorplan
 	  flow/chip/reset_tree.tcl flow/chip/free_point.tcl -- $(CHIP_ORFS) do-place
 
 chip-cts: chip-place
-	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/clock_tree.tcl flow/chip/free_point.tcl \
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/clock_tree.tcl flow/chip/free_point.tcl flow/chip/bank_of.tcl \
 	  flow/common/post_cts.tcl flow/common/rebuffer_chains.tcl flow/chip/clock_balance.tcl -- $(CHIP_ORFS) do-cts
 
 # Hold repair on the tree's database, one session for each mode and corner:

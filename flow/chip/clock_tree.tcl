@@ -11,6 +11,7 @@ proc center {box} {
 }
 
 source flow/chip/free_point.tcl
+source flow/chip/bank_of.tcl
 
 proc clock_buffer {block master name x y input} {
   lassign [free_point $block $x $y] x y
@@ -196,8 +197,8 @@ foreach iterm [$root getITerms] {
     set region [dict get $gates $name]
   } elseif {![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
     set region [regsub {^u_} [lindex [split [string map {\\ {}} $name] /] end-1] {}]
-  } elseif {[regexp {g_bank\W+(\d+)\W} $name -> bank]} {
-    set region bank$bank
+  } elseif {[bank_of_name $name] ne ""} {
+    set region bank[bank_of_name $name]
   } elseif {$x < [$match_box xMin]} {
     set region west
   } elseif {$x > [$match_box xMax]} {

@@ -101,8 +101,10 @@ foreach obstruction [$block getObstructions] {
 dict set region_boxes east [list $east_x0 [$core yMin] [$core xMax] $east_y1]
 
 # Registers by their RTL names
+source flow/chip/bank_of.tcl
 proc region_of_name {name} {
-  if {[regexp {^u_core\\?/g_bank\\?\[(\d)\\?\]\.u_bank\\?/} $name -> bank]} {
+  set bank [bank_of_name $name]
+  if {$bank ne ""} {
     return "bank$bank"
   }
   if {[regexp {^u_core\\?/(u_voter|u_xchg_rx_a|u_xchg_rx_b|u_xchg_tx|u_cfg_tx|u_spi_regs)\\?/} $name]} {
