@@ -50,11 +50,14 @@ match-eco: match-final
 	$(KLAYOUT_PYTHON) scripts/metal_fill.py $(MATCH_RESULTS)/6_final.gds --out $(MATCH_RESULTS)/6_final_filled.gds
 	mv $(MATCH_RESULTS)/6_final_filled.gds $(MATCH_RESULTS)/6_final.gds
 
-# One corner per session, or every view gets the slow clock-to-output
+# One corner per session, or every view gets the slow clock-to-output. The
+# abstract obstructs every layer that the block uses, so the TopMetal2
+# obstruction is then cut back around the supply stubs.
 match-abstract: match-eco
 	for corner in slow fast typ; do \
 	  $(MATCH_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 	done
+	$(PYTHON) flow/match/stub_obstruction.py $(MATCH_RESULTS)/katun_match.lef
 
 # Chip, with the matcher as a macro
 chip-synth: match-abstract

@@ -14,9 +14,9 @@ NO_FILL = 23
 
 # Fill takes the free space of each layer, cut into tiles where it is larger.
 # The kit's rules for Metal1 to Metal5 fill are 0.42 um to metal and to other
-# fill, 1 um least width and 5 um widest; for TopMetal1 fill they are 3 um,
-# 5 um and 10 um. Tiles of 4 um on a 5 um pitch keep the lower metals under
-# the global maximum of 60% where the routing is dense.
+# fill, 1 um least width and 5 um widest; for TopMetal1 and TopMetal2 fill
+# they are 3 um, 5 um and 10 um. Tiles of 4 um on a 5 um pitch keep the lower
+# metals under the global maximum of 60% where the routing is dense.
 LAYERS = [
     # name, layer, keep-out, least width, tile, pitch
     ("Metal1", 8, 0.42, 1.0, 4.9, 5.32),
@@ -25,6 +25,7 @@ LAYERS = [
     ("Metal4", 50, 0.42, 1.0, 4.9, 5.32),
     ("Metal5", 67, 0.42, 1.0, 4.9, 5.32),
     ("TopMetal1", 126, 3.05, 5.0, 10.0, 13.05),
+    ("TopMetal2", 134, 3.05, 5.0, 10.0, 13.05),
 ]
 
 
@@ -86,9 +87,11 @@ def main():
     top = layout.top_cell()
     dbu = layout.dbu
     die = db.Region(top.bbox())
-    inner = die.sized(-round(args.edge / dbu))
 
+    # Fill stays at least its keep-out inside the outline. The level above
+    # keeps its own fill as far outside, since neither sees the other's.
     for name, layer, keep_out, least, tile, pitch in LAYERS:
+        inner = die.sized(-round(max(args.edge, keep_out) / dbu))
         metal = layer_region(layout, top, layer, (DRAWN, PIN, FILLER, NO_FILL))
         fill = tiles(inner - metal.sized(round(keep_out / dbu)), inner.bbox(), tile, least, pitch, dbu)
 

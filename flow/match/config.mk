@@ -25,6 +25,7 @@ export FASTROUTE_TCL = flow/common/fastroute.tcl
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = flow/common/scan_replace.tcl
 export PDN_TCL = flow/match/pdn.tcl
+export POST_PDN_TCL = flow/match/supply_pins.tcl
 
 # Placement
 export PRE_IO_PLACEMENT_TCL = $(KATUN_FLOORPLAN)/pins.tcl
