@@ -1,5 +1,6 @@
 """Floorplan and scan targets on the placed databases, run by openroad -python."""
 
+import argparse
 import os
 import re
 import sys
@@ -12,7 +13,8 @@ MATCH_MIN_UTILIZATION = 0.38
 KEEPOUT = 300.0
 SRAM = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
-SUPPLY_LAYERS = {"match": {"Metal1", "TopMetal1"}, "chip": {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}}
+SUPPLY_LAYERS = {"match": {"Metal1", "TopMetal1", "TopMetal2"}, "chip": {"Metal1", "Metal5", "TopMetal1", "TopMetal2"}}
+TOP_LAYERS = {"TopMetal1", "TopMetal2"}
 SRAM_ORIENT = {0: "R0", 1: "R0", 2: "R0", 3: "R0", 4: "MX", 5: "MX", 6: "MX", 7: "MX"}
 PAD_SIDES = {
     "west": r"req_.*|clk",
@@ -251,6 +253,61 @@ def check_tm2(level, block):
         miss(level, f"{close} pairs of TopMetal2 lines closer than {TM2_SPACE} um (TM2.bR)")
 
 
+def matcher_stubs(inst):
+    """The matcher's TopMetal2 supply pins in chip coordinates, as (net, box) pairs."""
+    x, y = inst.getLocation()
+    stubs = []
+    for net in ("VDD", "VSS"):
+        for mpin in inst.getMaster().findMTerm(net).getMPins():
+            for box in mpin.getGeometry():
+                if box.getTechLayer().getName() == "TopMetal2":
+                    stubs.append((net, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())))
+    return stubs
+
+
+def check_straps(level, block):
+    """Every matcher stub meets a chip strap of its own net and no other, and
+    the chip draws nothing on the top layers over the matcher."""
+    matchers = [inst for inst in block.getInsts() if inst.getMaster().getName() == "katun_match"]
+    if not matchers:
+        miss(level, "no matcher in the floorplan")
+    wires = []
+    for net in block.getNets():
+        if net.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for swire in net.getSWires():
+            for box in swire.getWires():
+                if box.isVia():
+                    via = box.getTechVia() or box.getBlockVia()
+                    layers = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+                else:
+                    layers = {box.getTechLayer().getName()}
+                wires.append((net.getName(), layers, box))
+    for inst in matchers:
+        outline = inst.getBBox()
+        area = (outline.xMin(), outline.yMin(), outline.xMax(), outline.yMax())
+        over = [(net, layers) for net, layers, box in wires if layers & TOP_LAYERS and overlap(box, area)]
+        if over:
+            miss(level, f"{len(over)} supply shapes of the chip on {', '.join(sorted(over[0][1]))} over the matcher")
+        stubs = matcher_stubs(inst)
+        if not stubs:
+            miss(level, "the matcher has no TopMetal2 supply stubs")
+        for net, stub in stubs:
+            met = set()
+            for other, layers, box in wires:
+                if "TopMetal2" not in layers or box.isVia():
+                    continue
+                # Touching counts, since a strap ends on the stub's outer edge
+                if box.xMin() <= stub[2] and stub[0] <= box.xMax() and box.yMin() < stub[3] and stub[1] < box.yMax():
+                    met.add(other)
+            y = microns(block, (stub[1] + stub[3]) / 2)
+            if met - {net}:
+                miss(level, f"{net} stub at y {y:.2f} um meets a {' and '.join(sorted(met - {net}))} strap")
+            elif net not in met:
+                miss(level, f"{net} stub at y {y:.2f} um meets no strap")
+        notes.append(f"{level}: {len(stubs)} matcher stubs checked against the chip's TopMetal2 straps")
+
+
 def check_match(results):
     level = "match"
     floorplan = results / "2_floorplan.odb"
@@ -299,10 +356,14 @@ def check_match(results):
     return cell_area
 
 
-def check_chip(results, match_cells):
+def check_chip(results, match_cells, floorplan=None):
     level = "chip"
-    floorplan = results / "2_floorplan.odb"
+    floorplan = floorplan or results / "2_floorplan.odb"
     placed = next((p for p in (results / "3_place.odb", results / "3_3_place_gp.odb") if p.exists()), None)
+    if floorplan.exists():
+        db, block = load(floorplan)
+        notes.append(f"{level}: power grid checked on {floorplan}")
+        check_straps(level, block)
     if not floorplan.exists() or placed is None:
         notes.append(f"chip: no placed database under {results}, not checked")
         return
@@ -391,9 +452,12 @@ def check_chip(results, match_cells):
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--chip-floorplan", type=Path, help="chip floorplan database in place of the build's")
+    args = parser.parse_args()
     build = Path(os.environ.get("KATUN_BUILD", "build/orfs"))
     match_cells = check_match(build / "match" / "results" / "ihp-sg13g2" / "match" / "base")
-    check_chip(build / "chip" / "results" / "ihp-sg13g2" / "chip" / "base", match_cells)
+    check_chip(build / "chip" / "results" / "ihp-sg13g2" / "chip" / "base", match_cells, args.chip_floorplan)
     for note in notes:
         print(f"check_floorplan: {note}")
     for text in misses:

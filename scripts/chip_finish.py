@@ -24,9 +24,12 @@ SEAL_LAYERS = [(1, 0), (8, 0), (10, 0), (30, 0), (50, 0), (67, 0), (126, 0), (13
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
 DRAWN, PIN, FILL, NOFILL, SLIT = 0, 2, 22, 23, 24
 
-# The matcher brings its own fill, so the top fills nothing over it
+# The matcher brings its own fill, so the top fills nothing over it. Its
+# TopMetal fill stays 3.05 um inside its outline and ours as far outside,
+# since neither level sees the other's fill (TM1Fil.b, TM2Fil.b).
 MATCH_CELL = "katun_match"
 MATCH_MARGIN = 1.0
+MATCH_TOP_MARGIN = 3.05
 
 # Front-end fill tiles: a GatPoly square over an Activ square, 0.18 um inside
 # it (GFil.j), and 0.8 um between GatPoly squares (GFil.c). The large tile is
@@ -100,13 +103,13 @@ def place_tiles(top, free, tiles, name, shapes):
     return count
 
 
-def matcher_area(layout, top):
+def matcher_area(layout, top, margin=MATCH_MARGIN):
     """The matcher's outline with a margin, or nothing if the chip has no matcher."""
     area = kdb.Region()
     for instance in top.each_inst():
         if instance.cell.name == MATCH_CELL:
             area.insert(instance.bbox())
-    return area.sized(round(MATCH_MARGIN / layout.dbu))
+    return area.sized(round(margin / layout.dbu))
 
 
 def front_end_fill(layout, top, keepout):
@@ -189,9 +192,11 @@ def fill(source, target, core):
     print(f"chip_finish: front-end fill in {time.time() - start:.0f} s")
     metal_fill(layout, top, keepout)
 
-    # The kit's TopMetal fill stays out of the keep-out too
+    # The kit's TopMetal fill stays out of the keep-out too, and off the matcher
     for gds in [*METALS.values(), 126, 134]:
         top.shapes(layout.layer(gds, NOFILL)).insert(keepout)
+    for gds in [126, 134]:
+        top.shapes(layout.layer(gds, NOFILL)).insert(matcher_area(layout, top, MATCH_TOP_MARGIN))
     layout.write(str(target))
 
 
@@ -266,7 +271,8 @@ def main():
 
     # The kit's Activ and poly fill takes hours at this size, and its metal
     # fill reaches into the matcher, so we fill those layers ourselves and
-    # leave TopMetal1 and TopMetal2 to the kit.
+    # leave TopMetal1 and TopMetal2 to the kit, kept off the matcher by the
+    # nofill shapes above.
     filled = work / "2_filled.gds"
     fill(sealed, filled, core)
 

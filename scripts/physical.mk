@@ -37,12 +37,12 @@ CHIP_DIE_SIZE = $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(CHIP_FLOORPLAN_M
 .PHONY: physical-checks physical-selftest check-outline check-outline-placed check-keepout-gds
 .PHONY: check-tm2 check-current-density chip-finish pad-list
 .PHONY: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density selftest-pad-list
-.PHONY: check-density selftest-current-unmatched selftest-density placement-picture
+.PHONY: check-density selftest-current-unmatched selftest-density placement-picture selftest-floorplan-straps
 
 physical-checks: check-outline check-keepout-gds check-tm2 check-current-density check-density
 
 physical-selftest: selftest-outline selftest-signal-layers selftest-keepout-gds selftest-tm2 selftest-current-density \
-  selftest-current-unmatched selftest-density selftest-pad-list
+  selftest-current-unmatched selftest-density selftest-pad-list selftest-floorplan-straps
 
 # Utilization, aspect ratio, the keep-out and the signal layers on the routed chip
 check-outline:
@@ -95,6 +95,14 @@ selftest-signal-layers:
 	$(call expect_fail,$(ODB_PYTHON) scripts/check_outline.py --chip-start $(CHIP_START_ODB) \
 	  --match-start $(MATCH_START_ODB) --chip $(CHECKS)/selftest/signal_above_metal5.odb --placed, \
 	  $(CHECKS)/selftest/signal_layers.log,signal nets wired outside Metal1 to Metal5)
+
+# The matcher moved by half a strap pitch puts every stub on a strap of the
+# other net
+selftest-floorplan-straps:
+	@mkdir -p $(CHECKS)/selftest
+	$(ODB_PYTHON) tests/cases/chip_db_cases.py match_shift $(CHIP_START_ODB) --out $(CHECKS)/selftest/match_half_pitch.odb
+	$(call expect_fail,$(ODB_PYTHON) scripts/check_floorplan.py --chip-floorplan $(CHECKS)/selftest/match_half_pitch.odb, \
+	  $(CHECKS)/selftest/floorplan_straps.log,VSS stub at y [0-9.]* um meets a VDD strap)
 
 selftest-keepout-gds selftest-tm2: $(CHECKS)/selftest/keepout_wire.gds
 

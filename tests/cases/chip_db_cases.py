@@ -1,13 +1,15 @@
 """Bad copies of a chip database for the outline check, run by openroad -python.
 
 keepout: one cell and one Metal2 wire moved into the north-east keep-out.
-signal_layer: one signal net given a TopMetal1 segment near the south-west core corner."""
+signal_layer: one signal net given a TopMetal1 segment near the south-west core corner.
+match_shift: the matcher moved north by half the TopMetal2 strap pitch after the power grid."""
 
 import argparse
 
 import odb
 
 KEEPOUT_UM = 300.0
+STRAP_PITCH_UM = 50.0
 
 
 def add_segment(db, net, layer, x, y0, y1):
@@ -22,7 +24,7 @@ def add_segment(db, net, layer, x, y0, y1):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("case", choices=["keepout", "signal_layer"])
+    parser.add_argument("case", choices=["keepout", "signal_layer", "match_shift"])
     parser.add_argument("odb")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -43,6 +45,14 @@ def main():
         print(f"moved {cell.getName()} into the keep-out")
         add_segment(db, net, "Metal2", middle_x, middle_y - round(50 * dbu), middle_y + round(50 * dbu))
         print(f"routed {net.getName()} across the keep-out")
+    elif args.case == "match_shift":
+        match = next(inst for inst in block.getInsts() if inst.getMaster().getName() == "katun_match")
+        x, y = match.getLocation()
+        status = match.getPlacementStatus()
+        match.setPlacementStatus("PLACED")
+        match.setLocation(x, y + round(STRAP_PITCH_UM / 2 * dbu))
+        match.setPlacementStatus(status)
+        print(f"moved {match.getName()} north by {STRAP_PITCH_UM / 2:g} um")
     else:
         x = core.xMin() + round(100 * dbu)
         y = core.yMin() + round(100 * dbu)
