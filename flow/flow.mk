@@ -47,7 +47,7 @@ match-synth:
 
 match-floorplan: match-synth
 	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
-	  flow/common/scan_replace.tcl flow/match/pdn.tcl -- $(MATCH_ORFS) do-floorplan
+	  flow/common/scan_replace.tcl flow/match/pdn.tcl flow/match/supply_pins.tcl -- $(MATCH_ORFS) do-floorplan
 
 match-place: match-floorplan
 	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/scan_stitch.tcl flow/common/supplies.tcl \
@@ -99,16 +99,19 @@ match-eco: match-final
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) flow/match/eco_timing.tcl \
 	  scripts/metal_fill.py signoff/match.toml signoff/match.limits.toml designs/match.json
 
-# One corner per session, or every view gets the slow clock-to-output
+# One corner per session, or every view gets the slow clock-to-output. The
+# abstract obstructs every layer that the block uses, so the TopMetal2
+# obstruction is then cut back around the supply stubs.
 define match_abstract_commands
 for corner in slow fast typ; do \
   $(MATCH_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 done
+$(PYTHON) flow/match/stub_obstruction.py $(MATCH_RESULTS)/katun_match.lef
 endef
 
 match-abstract: match-eco
 	$(call stage_script,match_abstract_commands)
-	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) flow/match/stub_obstruction.py
 
 # Chip, with the matcher as a macro
 CHIP_INPUTS = flow/chip/config.mk flow/common/wire_rc.tcl sdc/chip_flow.sdc sdc/chip_func_clocks.sdc \
