@@ -91,6 +91,8 @@ C15   4       chip    routed, whole  -2.844    -634.1    -0.801   n/a        n/a
 C15b  4       chip    routed, 4 chk  n/a       n/a       n/a      n/a        n/a   equiv, rtl, gatesim, clocks  chip_c15.rst
 C16   4       chip    global route   -0.590    -17.8     +0.05    GR 0       n/r   C15 with fitted wire RC      chip_c15.rst
 E4    4       chip    ECO on C15     -1.85     -67       +0.05    n/a        n/r   route did not converge       chip_c15.rst
+M19   4       match   routed, whole  +0.039    0         +0.034   n/a        0     TopMetal2 46.2%, edge pins   match_m19_tm2.rst
+C17   4       chip    floorplan      n/a       n/a       n/a      n/a        n/r   62 stubs on straps of M19    match_m19_tm2.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
@@ -138,3 +140,8 @@ matcher netlist inside it (``make scan-chip``, Verilator): 1,460, 1,460,
 1,459, 1,461, 1,460 and 1,460 flops, 257 to 259 bits checked a chain, none
 wrong. M12's matcher netlist alone passed too (``make scan-match``).
 
+M19 is the matcher rebuilt from synthesis with its own TopMetal2 straps, fill
+and edge pins, and its figures are those of the whole ``signoff run``. Its one
+failed item was the pending row of TopMetal2 density, under which nothing
+failed any more, and the row is removed. C17 is the chip's floorplan and power
+grid around M19's abstract, and it went no further.
