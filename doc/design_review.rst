@@ -485,6 +485,66 @@ estimates of runs T4 and T5. Figures are at the slow corner unless named.
        clock-path slew, and none does yet.
      - open
 
+Review of the matcher's TopMetal2
+---------------------------------
+
+The matcher's whole sign-off failed on the kit's global TopMetal2 density
+(TM2.c) alone, because it drew no TopMetal2 (run M18). The change that gives
+it its own TopMetal2 straps, fill and edge pins was reviewed against the
+plan's Power section before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - P1
+     - With straps and fill on TopMetal1 and TopMetal2 across the matcher,
+       its abstract obstructs both layers over the whole outline. Every top
+       strap drawn over the matcher or on its face then lies in the
+       obstruction, and the chip's routing check reports it as a short.
+     - serious
+     - The matcher's supply pins are TopMetal2 stubs at its west and east
+       edges, cut out of the obstruction, and the chip ends its straps on
+       them.
+     - C17: every stub meets a strap of its net, and the grid check finds
+       the matcher's pins connected. Chip sign-off (routing with no shorts,
+       lvs and grid) is open.
+   * - P2
+     - Straps at the top's pitch fix only the period. A matcher placed half
+       a period off puts a VSS stub under every top VDD strap.
+     - serious
+     - The chip's straps take their offset from the matcher's VSS stub, and
+       the floorplan check holds the nets of every stub.
+     - ``make selftest-floorplan-straps`` on C17 (matcher moved by half a
+       pitch, 62 stubs on the other net). Chip lvs is open.
+   * - P3
+     - Each level fills TopMetal2 seeing only its own shapes, so top fill
+       1 um outside the edge and matcher fill 1 um inside stand 2 um apart
+       and break the fill spacing in the merged layout.
+     - serious
+     - Both levels keep their fill at least the kit's spacing off the
+       outline.
+     - M19: the matcher's top fill lies 3.05 um inside its outline. Chip
+       DRC and ``make check-tm2`` on the finished GDS are open.
+   * - P4
+     - A die cap of 6.62 mm2 passes dies too small for 52%. The margin
+       measured on C15 is 350 um a side, so 6.61 mm2 stands.
+     - minor
+     - The outline check holds 52% +/- 1, which bounds the die from below.
+     - ``make check-outline`` on the rebuilt chip (open)
+   * - P5
+     - If the matcher's pins were its whole straps, its own IR run would feed
+       each strap along its length, while in the chip current enters at the
+       edges.
+     - minor
+     - Covered by P1's edge pins.
+     - M19: ir fed at the 62 stubs, 0.09% drop
+
 Weaknesses found since
 ----------------------
 
@@ -655,6 +715,18 @@ These are open and listed here until a test or a fix covers them.
   registers and the SRAM capture flop are reset, so the operation it starts
   changes nothing (by reasoning, and the test-mode run passes with it; run
   U4).
+* The matcher's clock tree has 11 levels of ``sg13g2_buf_16`` to its 808
+  ungated registers and 7 to 10 to the gated ones (run M19, the same tree as
+  M18). A tree held to the fanout limit of 8 needs about four levels for its
+  3,143 registers, so its 1.70 ns from the pin to the registers could come
+  down. The trunk buffers 300 um apart and the split level below them make
+  the depth. Flattening it needs a new tree, route and ECO, and was not
+  tried.
+* flow/chip/pdn.tcl runs pdngen itself, adds the pieces that carry the
+  TopMetal2 straps on to the matcher's stubs, and leaves the flow's own
+  pdngen call an existing grid. A flow that built the grid again would drop
+  the pieces and leave the matcher unfed. ``make check-floorplan`` then fails
+  on every stub, and the chip's grid check would fail too.
 * After a 16-slot outage of one peer with its partner out of step in 10 of
   them, the three copies' schedules still differ at 5 to 14 outputs a slot
   34 slots later, when the bench's peers run ends (run U4). No test checks

@@ -498,11 +498,10 @@ through the registered ports above. At 8 classes that is 2048 + 1024 + 1024 =
 The matcher's flow estimates wires with layer values fitted to sign-off's
 extraction at maximum RC (flow/common/wire_rc.tcl, from run M12), so that
 placement and repair see its long Metal5 nets as sign-off does. Its GDS
-carries its own metal fill on Metal1 to Metal5 and TopMetal1, in pieces of at
-most 4.9 um kept 0.42 um from metal (3.05 um on TopMetal1), and its rows end
-in the kit's wide fill cells, so the kit's density rules can be checked at its
-own level. TopMetal2 above it belongs to the top's straps, so the matcher
-draws none.
+carries its own metal fill on Metal1 to Metal5, TopMetal1 and TopMetal2, in
+pieces of at most 4.9 um kept 0.42 um from metal (10 um and 3.05 um on the top
+metals), and its rows end in the kit's wide fill cells, so the kit's density
+rules can be checked at its own level (section Power).
 
 Floorplan
 ---------
@@ -647,10 +646,47 @@ Power
 A core ring on TopMetal1 and TopMetal2 is fed by the core supply pads. A
 TopMetal1 (vertical) and TopMetal2 (horizontal) mesh covers the core, with
 Metal1 rails on the rows. Metal5 straps over each SRAM join its Metal4 ``VDD!``,
-``VDDARRAY!`` and ``VSS!`` pins to the mesh. The matcher brings its supplies up
-on TopMetal1 and the top's TopMetal2 straps join them. Where a TopMetal2 line
+``VDDARRAY!`` and ``VSS!`` pins to the mesh. Where a TopMetal2 line
 is wider than 5 um and runs beside another for over 50 um, they stand 5 um
 apart (the kit's TM2.bR).
+
+The matcher brings its supplies up to TopMetal2 and draws its own TopMetal2
+straps, 4.8 um wide at the chip's 50 um pitch, VSS and VDD alternating every
+25 um. They run from its west edge to its east edge, join its TopMetal1
+straps at every crossing, and carry the kit's TopMetal2 fill between them, so
+that the matcher's own GDS meets every density rule of the kit (TopMetal2
+reads 18.9% drawn and 46.2% with its fill in run M19). The matcher is
+786.24 um high, and 31 straps span 30 x 25 + 4.8 = 754.8 um of it. The
+31.44 um left over are shared equally, so the first strap starts 15.72 um
+above the south edge, and the chip's next strap on either side lies
+25 - 4.8 - 15.72 = 4.48 um outside the outline.
+
+The matcher's supply pins are the last 10 um of each strap at the west and
+east edges (62 stubs in all). The rest of the strap is obstruction in its
+abstract, cut back 2 um (the kit's TopMetal2 spacing) around each stub
+(flow/match/stub_obstruction.py). The chip ends each TopMetal2 strap on a
+stub of its own net and draws no TopMetal1, TopMetal2 or fill over the
+matcher, because the routing check counts a top supply wire or fill in the
+obstruction as a short. Current therefore enters the matcher at its edges
+only, and its own IR run feeds it at the stubs, as the chip does. Fed so,
+its static drop is 0.09% on VDD (run M19), against its share of 1%.
+
+The chip's TopMetal2 straps take their offset from the matcher's lowest VSS
+stub, so every strap that meets the matcher meets a stub of its own net. The
+floorplan keeps the matcher on the 0.42 um routing tracks for its signal
+pins, and those meet a fixed 50 um strap grid only every 1050 um, so the
+straps follow the matcher rather than the other way round. pdngen stops each
+strap 4 um short of a block and trims it back to its last via, so
+flow/chip/pdn.tcl carries each strap on to the stub after pdngen. The
+floorplan check (make check-floorplan) fails when a stub meets no strap or
+one of the other net, or when a top supply shape lies over the matcher.
+
+Neither level's run sees the other's fill, so each keeps its fill at least
+the kit's fill spacing off the matcher's outline. The matcher's TopMetal1 and
+TopMetal2 fill stays 3.05 um inside it (2 um on Metal1 to Metal5), and the
+chip's stays 3.05 um outside it (1 um on Metal1 to Metal5). Fill pieces on
+either side of the outline are therefore at least 6.1 um apart on the top
+metals, against the kit's 3 um (TM1Fil.b and TM2Fil.b).
 
 The 3% static drop is shared as 2% at the top (pads to the matcher's pins and
 the top's cells) and 1% inside the matcher, at the full-load workload. At
