@@ -42,10 +42,10 @@ The whole sign-off run passed 26 checks and failed one item,
 ``pending/rule/TM2.c: nothing fails under the pending row``, so the row is
 removed from signoff/pending (runs/match_m19_signoff.txt). The drc check
 alone, run again without the row (``signoff run signoff/match.toml --only drc
--j 4``), reads ``PASS  drc  3 of 3 items passed, 1243 s``, so every check of
-the matcher now passes on M19. The lock check was N/A in our working copy,
-which has no lock folder beside it. Every density rule of the kit passes at
-the matcher's own level:
+-j 4``), reads ``PASS  drc  3 of 3 items passed, 1243 s``, so every check
+that ran passes on M19. The lock check could not compare anything in this
+working copy and still has to pass on a landing. Every density rule of the
+kit passes at the matcher's own level:
 
 =================== ========= ========= ==========
 figure              M18       M19       limit
