@@ -99,6 +99,8 @@ T8    4       chip    flat timing    -3.443    -2348     -1.201   n/a        n/a
 P3    4       chip    ports, trial   n/a       n/a       n/a      n/a        0     C15, ports on Metal5 pins    chip_p3_ports.rst
 K10   4       card    RTL, RR1-RR4   n/a       n/a       n/a      n/a        n/a   R4 12 of 12, RR1, RR3, RR4   card_rr_k10.rst
 U7    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 19 of 20 caught    card_rr_k10.rst
+M19   4       match   routed, whole  +0.039    0         +0.034   n/a        0     TopMetal2 46.2%, edge pins   match_m19_tm2.rst
+C18   4       chip    floorplan      n/a       n/a       n/a      n/a        n/r   62 stubs on straps of M19    match_m19_tm2.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
@@ -146,3 +148,8 @@ matcher netlist inside it (``make scan-chip``, Verilator): 1,460, 1,460,
 1,459, 1,461, 1,460 and 1,460 flops, 257 to 259 bits checked a chain, none
 wrong. M12's matcher netlist alone passed too (``make scan-match``).
 
+M19 is the matcher rebuilt from synthesis with its own TopMetal2 straps, fill
+and edge pins, and its figures are those of the whole ``signoff run``. Its one
+failed item was the pending row of TopMetal2 density, under which nothing
+failed any more, and the row is removed. C18 is the chip's floorplan and power
+grid around M19's abstract, and it went no further.
