@@ -47,7 +47,7 @@ match-synth:
 
 match-floorplan: match-synth
 	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
-	  flow/common/scan_replace.tcl flow/match/pdn.tcl -- $(MATCH_ORFS) do-floorplan
+	  flow/common/scan_replace.tcl flow/match/pdn.tcl flow/match/supply_pins.tcl -- $(MATCH_ORFS) do-floorplan
 
 match-place: match-floorplan
 	$(STAGE) $@ --after $^ --inputs $(MATCH_INPUTS) flow/common/scan_stitch.tcl flow/common/supplies.tcl \
@@ -99,16 +99,19 @@ match-eco: match-final
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) flow/match/eco_timing.tcl \
 	  scripts/metal_fill.py signoff/match.toml signoff/match.limits.toml designs/match.json
 
-# One corner per session, or every view gets the slow clock-to-output
+# One corner per session, or every view gets the slow clock-to-output. The
+# abstract obstructs every layer that the block uses, so the TopMetal2
+# obstruction is then cut back around the supply stubs.
 define match_abstract_commands
 for corner in slow fast typ; do \
   $(MATCH_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
 done
+$(PYTHON) flow/match/stub_obstruction.py $(MATCH_RESULTS)/katun_match.lef
 endef
 
 match-abstract: match-eco
 	$(call stage_script,match_abstract_commands)
-	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) flow/match/stub_obstruction.py
 
 # Chip, with the matcher as a macro
 CHIP_INPUTS = flow/chip/config.mk flow/common/wire_rc.tcl sdc/chip_flow.sdc sdc/chip_func_clocks.sdc \
@@ -128,7 +131,7 @@ chip-synth: match-abstract
 
 chip-floorplan: chip-synth
 	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/common/make_tracks.tcl flow/common/fastroute.tcl \
-	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl flow/chip/pad_pins.tcl \
+	  flow/common/scan_replace.tcl flow/chip/regions.tcl flow/chip/tapcell.tcl flow/chip/pdn.tcl flow/chip/pad_pins.tcl flow/chip/bank_of.tcl \
 	  -- $(CHIP_ORFS) do-floorplan
 
 chip-place: chip-floorplan
@@ -137,7 +140,7 @@ chip-place: chip-floorplan
 	  flow/chip/reset_tree.tcl flow/chip/free_point.tcl -- $(CHIP_ORFS) do-place
 
 chip-cts: chip-place
-	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/clock_tree.tcl flow/chip/free_point.tcl \
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/clock_tree.tcl flow/chip/free_point.tcl flow/chip/bank_of.tcl \
 	  flow/common/post_cts.tcl flow/common/rebuffer_chains.tcl flow/chip/clock_balance.tcl -- $(CHIP_ORFS) do-cts
 
 # Hold repair on the tree's database, one session for each mode and corner:
