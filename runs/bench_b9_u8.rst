@@ -1,5 +1,5 @@
-B9, U8 and K11: bench, mutants and card on the registered voter ports with the RR4 bank wait
-============================================================================================
+B9, U8, K11 and X3: bench, mutants, card and four-state test on the merged voter
+================================================================================
 
 The voter's operation ports take their pair inputs and pending mask from
 registers (run B8), and the marked class query of RR4 closes the banks with
@@ -84,8 +84,11 @@ slot, core cycles             32.0         32.0
 latency, card                 62.1         62.1
 ============================= ============ ============
 
+X3 is ``make xprop`` on commit 5515202: no control output is unknown after
+reset (``XPROP PASS``, 1,348 samples), and the copy without the alarm reset
+is still reported unknown.
+
 Not run
 -------
 
-The chip flow past synthesis on the merged RTL, ``card-long``, and the
-four-state test.
+The chip flow past synthesis on the merged RTL, and ``card-long``.
