@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--clock-nets", required=True, help="clock net names, one a line")
     parser.add_argument("--shortest", type=float, default=100.0, help="nets shorter than this (um) are left out")
     parser.add_argument("--via-ohms", type=float, default=20.0)
+    parser.add_argument("--longest", type=int, default=0, help="list this many of the longest nets, net by net")
     args = parser.parse_args()
 
     extracted = read_spef(args.extracted)
@@ -114,6 +115,17 @@ def main():
                 continue
             count, cap_sum, cap_median, res_sum, res_median = result
             print(f"{label:14} {group:>8} {count:6d} {cap_sum:7.3f} {cap_median:7.3f} {res_sum:7.3f} {res_median:7.3f}")
+
+    if args.longest:
+        estimates = [(spec.split("=", 1)[0], read_spef(spec.split("=", 1)[1])) for spec in args.estimate]
+        longest = sorted((name for name in extracted if name in routed), key=lambda name: -routed[name]["total"])
+        print(f"\n{args.longest} longest nets: length (um), extracted C (fF) and R (ohm), then each estimate's")
+        for name in longest[: args.longest]:
+            cells = "  ".join(
+                f"{label} {estimate[name][0]:7.1f} {estimate[name][1]:7.0f}" if name in estimate else f"{label} missing"
+                for label, estimate in estimates
+            )
+            print(f"{name:48} {routed[name]['total']:7.0f} {extracted[name][0]:7.1f} {extracted[name][1]:7.0f}  {cells}")
 
     print(f"\nper layer fF/um and ohm/um, nets of at least {args.shortest:g} um")
     for source, lengths in (("wires", routed), ("global", global_routes)):
