@@ -576,6 +576,12 @@ Weaknesses found since
 
 These are open and listed here until a test or a fix covers them.
 
+* The voter's registered pending mask (run B9) equals the combinational one
+  only while no ``loc_done`` arrives in a local phase, which the slot
+  controller's wait for ``busy`` rules out. The equivalence proof assumes it,
+  and the card test counts such cycles in every copy and fails on one, but no
+  proof at the core level shows that none can come.
+
 * When the third copy's frame reaches one live copy and not the other at a
   vote where both grant frames report a gone peer, one copy votes three ways
   and the other by the two-copy rule, and for that slot the configuration

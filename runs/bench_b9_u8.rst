@@ -88,6 +88,13 @@ X3 is ``make xprop`` on commit 5515202: no control output is unknown after
 reset (``XPROP PASS``, 1,348 samples), and the copy without the alarm reset
 is still reported unknown.
 
+The voter's registered pending mask matches the combinational one only while
+no ``loc_done`` comes in a local phase (the equivalence proof assumes it). The
+card test now counts such cycles in every copy and fails any test that sees
+one. On ``card-short-r1`` at seed 1 it reads 0, 0 and 0; a scratch copy of the
+test with the condition widened to ``loc_done || phase_local`` fails it
+(1,037 in each copy), so the check can fail.
+
 Not run
 -------
 

@@ -134,6 +134,11 @@ module card_tb;
       .scan_en(1'b0)
     );
 
+    wire loc_done_in_local = u_chip.u_core.u_voter.loc_done && u_chip.u_core.u_voter.phase_local;
+    always @(posedge clk[k]) begin
+      if (loc_done_in_local) local_phase_loc_done[k]++;
+    end
+
     frame_monitor #(.NAME($sformatf("gnt%0d", k))) u_gnt_monitor (
       .bus_clk(gnt_clk[k]),
       .bus_data(gnt_data[k]),
@@ -187,7 +192,15 @@ module card_tb;
     end
   endfunction
 
+  // The voter's registered pending mask leaves out a loc_done that comes in a
+  // local phase, since loc_start waits for busy to fall. Every copy is watched
+  // for one in every test.
+  int local_phase_loc_done [3];
+
   function automatic void finish_run();
+    check("voter_loc_done", local_phase_loc_done[0] + local_phase_loc_done[1] + local_phase_loc_done[2] == 0,
+          $sformatf("loc_done in a local phase: %0d, %0d, %0d", local_phase_loc_done[0], local_phase_loc_done[1],
+                    local_phase_loc_done[2]));
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "card test failed");
     $finish;
