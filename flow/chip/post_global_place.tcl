@@ -19,17 +19,25 @@ foreach region [$block getRegions] {
 set dbu [$block getDefUnits]
 set core [$block getCoreArea]
 set margin [expr {5 * $dbu}]
+set driver_master [[ord::get_db] findMaster sg13g2_buf_8]
 set drivers 0
-foreach port [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}] {
-  set name [get_full_name $port]
-  set pad [get_cells "u_pad_[regsub -all {[\[\]]} [string map {[ _} $name] {}]"]
-  set load [get_pins [get_full_name $pad]/c2p]
-  set box [[sta::sta_to_db_pin $load] getBBox]
+foreach port {gnt_data[0] gnt_data[1] gnt_data[2] gnt_data[3] gnt_data[4] gnt_data[5] gnt_frame
+              cfg_data[0] cfg_data[1] cfg_data[2] cfg_data[3] cfg_data[4] cfg_data[5] cfg_frame} {
+  set pad [$block findInst "u_pad_[regsub -all {[\[\]]} [string map {[ _} $port] {}]"]
+  set load [$pad findITerm c2p]
+  set net [$load getNet]
+  set box [$load getBBox]
   set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, ([$box xMin] + [$box xMax]) / 2))}]
   set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, ([$box yMin] + [$box yMax]) / 2))}]
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_full_name [get_nets -of_objects $load]] -load_pins $load \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name "pad_driver_$drivers" -net_name "pad_driver_net_$drivers"
+  set driver [odb::dbInst_create $block $driver_master "pad_driver_$drivers"]
+  $driver setLocation $x $y
+  $driver setPlacementStatus PLACED
+  set driven [odb::dbNet_create $block "pad_driver_net_$drivers"]
+  $load disconnect
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $driven
+  $load connect $driven
   incr drivers
 }
+global_connect
 puts "Forwarded-bus pad drivers: $drivers"
