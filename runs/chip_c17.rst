@@ -81,3 +81,14 @@ through one ``sg13g2_inv_8`` on 1.84 pF. Then the voter's ``op_addr``
 (-0.88 ns). The first three are fixed in the RTL since (per-bank BIST port
 registers, registered voter operation inputs, the queue read registered in
 each bank's channel).
+
+Detailed routing
+----------------
+
+Detailed routing at 4 threads reached no violation after its own passes
+(38,281 after the first on C15, 36,586 here), and the antenna rounds found
+237, 36 and 9 violations in turn, each routed clean again. The third round
+was still routing when the session ended, so C17 has no final database and
+no sign-off extraction: its routed clock insertion, recovery and the table of
+the flow's estimate against sign-off's extraction (``scripts/wire_rc.py
+--longest``) are still to be made on the sign-off build.
