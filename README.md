@@ -145,6 +145,12 @@ Open:
 
 - The chip rebuilt on the final RTL with the new flow, through its ECO stage,
   and judged by a whole sign-off run (the `make signoff` stages).
+- The request broadcast from the request receiver to the eight banks:
+  -2.42 ns after the tree on the sign-off build (C19, placement estimates),
+  through a `nor4_2` on 0.19 pF and about 1.5 mm of wire. It needs a register
+  in each bank's channel before the chip is routed.
+- Die area: the RTL fixes since C15 added about 45,500 um2 of cells, so at
+  52% the die is 6.687 mm2 against the goal of 6.62 mm2 (C19's floorplan).
 - Clock insertion and skew after routing with the new trunk (C15: 3.773 ns,
   0.854 ns); C17 reads 3.11 to 3.35 ns at global route.
 - RR2 is stated rather than fixed: keeping slot n's class snapshot until its
