@@ -102,7 +102,7 @@ U7    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a
 M19   4       match   routed, whole  +0.039    0         +0.034   n/a        0     TopMetal2 46.2%, edge pins   match_m19_tm2.rst
 C18   4       chip    floorplan      n/a       n/a       n/a      n/a        n/r   62 stubs on straps of M19    match_m19_tm2.rst
 C17   4       chip    global route   -2.025    -19.2     +0.05    GR 0       n/r   old RTL, new flow; 52.4%     chip_c17.rst
-C19   4       chip    clock tree     -2.42     -450.8    +0.05    n/a        n/r   final RTL, 6.687 mm2, 52.4%  chip_c19_build.rst
+C19   4       chip    global route   -2.13     -477.5    -0.03    GR 0       n/r   final RTL, 6.687 mm2, 52.4%  chip_c19_build.rst
 B8    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b8_u6.rst
 U6    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 8 survivors       bench_b8_u6.rst
 K9    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b8_u6.rst

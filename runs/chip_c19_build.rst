@@ -1,5 +1,5 @@
-Chip C19: the sign-off build on the final RTL, first stages
-===========================================================
+Chip C19: the sign-off build on the final RTL, to global route
+=============================================================
 
 C19 is ``make signoff`` on commit 1baa26b, started in an empty build folder,
 which builds matcher M20 and chip C19 as content-keyed stages (the record in
@@ -66,8 +66,33 @@ about 1.5 mm of buffered wire into every bank's ``queue_count`` and
 each bank's channel, like the queue command, before the chip is routed.
 Recovery is met (+0.10 ns at ``q_reading``).
 
+Global route
+------------
+
+No overflow after the 30 passes (Metal2 29.9%, Metal3 27.3%, Metal4 17.9%,
+Metal5 11.6%). The flow's repair ended at -4.395 ns on ``gnt_data[5]`` by its
+own multi-corner count. A session with the slow corner alone (fitted RC,
+global-route estimates) reads:
+
+================================ ==========================================
+check                            worst
+================================ ==========================================
+setup, ``clk``                   -2.13 ns, TNS -477.5 ns, the request
+                                 broadcast into ``queue_count`` of banks 2
+                                 and 5
+recovery                         -0.32 ns at ``q_rdata`` and bank 7's BIST
+                                 port registers
+setup, ``gnt_data[5]``           -0.41 ns (the other grant pins +0.15 ns or
+                                 more)
+hold                             -0.03 ns
+================================ ==========================================
+
+Detailed routing started by itself as the next stage and was stopped
+(``stage chip-route: stopped by signal 15``), since routing is not worth its
+2.5 hours with setup 2 ns short. The chip stages from synthesis on must run
+again once the request broadcast is registered in the RTL.
+
 Not run
 -------
 
-The build was stopped in global routing at the end of the session. Routing,
-the ECO stage, the finish, and both sign-off runs have not been reached.
+Routing, the ECO stage, the finish, and both sign-off runs.
