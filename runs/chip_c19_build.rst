@@ -1,5 +1,5 @@
 Chip C19: the sign-off build on the final RTL, to global route
-=============================================================
+==============================================================
 
 C19 is ``make signoff`` on commit 1baa26b, started in an empty build folder,
 which builds matcher M20 and chip C19 as content-keyed stages (the record in
