@@ -94,6 +94,13 @@ module katun_core #(
   logic       rx_mark;
   logic       rx_overrun;
   logic       rx_hold;
+  logic       rx_next_valid;
+  logic       rx_next_request;
+  logic [3:0] rx_next_input;
+  logic [3:0] rx_next_output;
+  logic [2:0] rx_next_class;
+  logic       rx_next_parity_error;
+  logic       rx_next_class_error;
 
   req_rx #(
     .NCLASS(NCLASS)
@@ -114,7 +121,14 @@ module katun_core #(
     .rx_parity_error(rx_parity_error),
     .rx_class_error(rx_class_error),
     .rx_mark(rx_mark),
-    .rx_overrun(rx_overrun)
+    .rx_overrun(rx_overrun),
+    .rx_next_valid(rx_next_valid),
+    .rx_next_request(rx_next_request),
+    .rx_next_input(rx_next_input),
+    .rx_next_output(rx_next_output),
+    .rx_next_class(rx_next_class),
+    .rx_next_parity_error(rx_next_parity_error),
+    .rx_next_class_error(rx_next_class_error)
   );
 
   // Slot sequencer
@@ -150,8 +164,6 @@ module katun_core #(
     .rx_hold(rx_hold),
     .bank_ready(bank_ready),
     .bank_idle(bank_idle),
-    .inc_valid(inc_valid),
-    .inc_addr(inc_addr),
     .voter_busy(voter_busy),
     .all_ready(all_ready),
     .loc_start(loc_start),
@@ -163,6 +175,34 @@ module katun_core #(
     .ev_dropped(ev_dropped),
     .ev_overrun(ev_overrun)
   );
+
+  // Increments
+  // Each bank keeps its own copy of the popped request, loaded from the
+  // FIFO's next entry on the same edge as rx_valid, so the wires from the
+  // receiver to the eight banks end in flops and the bank decides from its own
+  // copy. The copy shows the request in the same cycle as rx_valid, so an
+  // increment reaches its bank in the cycle it did when the banks decoded
+  // rx_valid themselves (run C19 missed setup by 2.13 ns on that broadcast).
+  logic       inc_next_good;
+  logic [7:0] inc_request;
+
+  assign inc_next_good = rx_next_valid & rx_next_request & ~rx_next_parity_error & ~rx_next_class_error;
+
+  for (genvar b = 0; b < 8; b++) begin : g_inc
+    always_ff @(posedge clk or negedge req_rd_rst_n) begin
+      if (!req_rd_rst_n) begin
+        inc_request[b] <= 1'b0;
+        inc_addr[8*b+7:8*b] <= '0;
+      end else begin
+        inc_request[b] <= inc_next_good & (rx_next_input[3:1] == 3'(b));
+        if (inc_next_good && (rx_next_input[3:1] == 3'(b))) begin
+          inc_addr[8*b+7:8*b] <= {rx_next_input[0], rx_next_output, rx_next_class};
+        end
+      end
+    end
+
+    assign inc_valid[b] = inc_request[b] & counting;
+  end
 
   // Register outputs of the SPI slave
   logic        scrub_en;

@@ -23,7 +23,16 @@ module req_rx #(
   output logic        rx_parity_error,
   output logic        rx_class_error,
   output logic        rx_mark,
-  output logic        rx_overrun
+  output logic        rx_overrun,
+  // The entry that rx_valid and the rx_ fields show in the next cycle, for
+  // registers that copy them elsewhere on the die
+  output logic        rx_next_valid,
+  output logic        rx_next_request,
+  output logic [3:0]  rx_next_input,
+  output logic [3:0]  rx_next_output,
+  output logic [2:0]  rx_next_class,
+  output logic        rx_next_parity_error,
+  output logic        rx_next_class_error
 );
 
   localparam int DEPTH = 32;
@@ -171,5 +180,14 @@ module req_rx #(
   end
 
   assign {rx_request, rx_input, rx_output, rx_class, rx_parity_error, rx_class_error, rx_mark, rx_overrun} = read_entry;
+
+  // A copy loaded with pop as enable from these holds what rx_valid and the
+  // fields hold, cycle for cycle, once it shares their reset
+  logic rx_next_mark;
+  logic rx_next_overrun;
+
+  assign rx_next_valid = pop;
+  assign {rx_next_request, rx_next_input, rx_next_output, rx_next_class, rx_next_parity_error, rx_next_class_error,
+          rx_next_mark, rx_next_overrun} = memory[read_bin[4:0]];
 
 endmodule

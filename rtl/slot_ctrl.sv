@@ -1,8 +1,8 @@
 // Each legal mark popped while every bank is ready starts a slot. Pops stop
 // at the mark, loc_start follows at pop+4 or later once the banks are idle and
 // the voter has handed over its operations, and the vote comes at exactly
-// pop+54. Counted requests go to their bank's increment port, and counting
-// starts after the second slot mark that follows the first all-ready vote.
+// pop+54. Counting starts after the second slot mark that follows the first
+// all-ready vote; the core gates each bank's increments with it.
 module slot_ctrl (
   input  logic        clk,
   input  logic        rst_n,
@@ -19,8 +19,6 @@ module slot_ctrl (
   output logic        rx_hold,
   input  logic [7:0]  bank_ready,
   input  logic [7:0]  bank_idle,
-  output logic [7:0]  inc_valid,
-  output logic [63:0] inc_addr,
   input  logic        voter_busy,
   input  logic        all_ready,
   output logic        loc_start,
@@ -137,12 +135,6 @@ module slot_ctrl (
       marks_to_go <= marks_to_go - 2'd1;
       counting <= marks_to_go == 2'd1;
     end
-  end
-
-  // Increments
-  for (genvar b = 0; b < 8; b++) begin : g_inc
-    assign inc_valid[b] = good_request & counting & (rx_input[3:1] == 3'(b));
-    assign inc_addr[8*b+7:8*b] = {rx_input[0], rx_output, rx_class};
   end
 
   // Events, counted even while the core is in reset

@@ -22,12 +22,25 @@ set_max_delay 14.0 -from [get_ports scan_en]
 
 # Scan paths from one domain into another exist only in shift, where every
 # domain runs on clk and sign-off's shift mode times them. Here they would be
-# timed between unrelated mission clocks, so they are cut.
+# timed between unrelated mission clocks, so they are cut. The matcher's scan
+# inputs count with the flops' SCD pins: the scan-in pins drive them, and
+# the crossing bound from pa_clk into clk held them to 7 ns (-0.28 ns at
+# global route on run C19).
 set mission_clocks {clk req_clk pa_clk pb_clk spi_sck gnt_div cfg_div}
+set scan_cut_pins [concat [get_pins -hierarchical */SCD] [get_pins u_core/u_match/scan_in*]]
 foreach launch $mission_clocks {
   foreach capture $mission_clocks {
     if {$launch ne $capture} {
-      set_false_path -from [get_clocks $launch] -to [get_clocks $capture] -through [get_pins -hierarchical */SCD]
+      set_false_path -from [get_clocks $launch] -to [get_clocks $capture] -through $scan_cut_pins
     }
   }
 }
+
+# The flow's slew target is tighter than the library's limit, so that the
+# repairs buffer a long or heavily loaded net that is legal but slow. On run
+# C19 a nor4_2 drove 0.19 pF with 2.5 ns of slew on the request broadcast,
+# the reset synchronizer's gate 0.21 pF with 2.2 ns, and one buffer took the
+# gnt_data[5] latch's 0.78 pF of wire to its pad's multiplexer with 2.0 ns at
+# the far end, all under the limit and left as they were. Sign-off judges the
+# library's limits.
+set_max_transition 1.0 [current_design]

@@ -1,15 +1,16 @@
 # Bank of a register by its RTL name, or "" for none
 
-# The queue command and read-back registers of each bank are arrays in the
-# core, indexed by bank or by bank and bit, and belong with that bank.
+# The increment, queue command and read-back registers of each bank are
+# arrays in the core, indexed by bank or by bank and bit, and belong with that
+# bank.
 proc bank_of_name {name} {
   if {[regexp {^u_core\\?/g_bank\\?\[(\d)\\?\]\.u_bank\\?/} $name -> bank]} {
     return $bank
   }
-  if {[regexp {^u_core\\?/(q_request|q_request_write|q_taken|read_valid)\\?\[(\d)\\?\]} $name -> kind bank]} {
+  if {[regexp {^u_core\\?/(inc_request|q_request|q_request_write|q_taken|read_valid)\\?\[(\d)\\?\]} $name -> kind bank]} {
     return $bank
   }
-  if {[regexp {^u_core\\?/q_request_addr\\?\[(\d+)\\?\]} $name -> bit]} {
+  if {[regexp {^u_core\\?/(?:inc_addr|q_request_addr)\\?\[(\d+)\\?\]} $name -> bit]} {
     return [expr {$bit / 8}]
   }
   if {[regexp {^u_core\\?/read_data\\?\[(\d+)\\?\]} $name -> bit]} {

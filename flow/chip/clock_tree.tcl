@@ -247,7 +247,7 @@ proc region_point {block iterms} {
 }
 
 # Regions east of the matcher, with the divided clocks' gates, hang on the
-# express line below, which carries no other load
+# express lines below, which carry no other load
 set points [dict create]
 set express_regions {}
 dict for {region iterms} $regions {
@@ -288,20 +288,26 @@ if {$fork_y != $south_y} {
 set south_band [trunk_leg $block $trunk_master clk_trunk_south $west_x $south_y $east_x $south_y $south_input $max_segment]
 lappend nodes {*}$west_fork {*}$north_mouth {*}$north_band {*}$east_band {*}$south_mouth {*}$south_band
 
-# Express line through the band nearer the east regions and along the east
-# logic to the farthest of them, north and south. With no tap on the way
-# its buffers drive one span of wire each, so they stand 600 um apart. On
-# C15 the trunk took 0.64 ns a millimetre to the east logic and the
-# express line to the gates 0.45.
+# Express lines through the north and the south band to the east regions.
+# Each region hangs on the line with the shorter path from the root, and
+# each line runs along the east logic only as far as its farthest region.
+# With no tap on the way their buffers drive one span of wire each, so they
+# stand 600 um apart. On C15 the trunk took 0.64 ns a millimetre to the east
+# logic and the express line to the gates 0.45. With one line through the
+# south band (C19) the peer A mux in the north-east hung 3,128 um of wire
+# from the root and the gnt_div gate 2,602 um, and that gate's branch set
+# the balance target of 3.156 ns.
 set express {}
 set express_segment [expr {round(600 * $dbu)}]
-if {[llength $express_regions]} {
-  set east_ys [lmap region $express_regions {lindex [dict get $points $region] 1}]
-  set east_y [expr {[tcl::mathop::+ {*}$east_ys] / double([llength $east_ys])}]
-  set band_y $north_y
-  if {abs($root_y - $south_y) + abs($south_y - $east_y) < abs($root_y - $north_y) + abs($north_y - $east_y)} {
-    set band_y $south_y
-  }
+set lines [dict create]
+foreach region $express_regions {
+  lassign [dict get $points $region] x y
+  set run [expr {abs($root_x - $west_x) + abs($east_x - $west_x)}]
+  set via_north [expr {$run + abs($root_y - $north_y) + abs($north_y - $y)}]
+  set via_south [expr {$run + abs($root_y - $south_y) + abs($south_y - $y)}]
+  dict lappend lines [expr {$via_north <= $via_south ? $north_y : $south_y}] $y
+}
+dict for {band_y ys} $lines {
   set input $root_net
   set from [list $root_x $root_y]
   foreach to [list [list $west_x $band_y] [list $east_x $band_y]] {
@@ -311,11 +317,18 @@ if {[llength $express_regions]} {
     set from $to
   }
   set corner_net $input
-  foreach end_y [list [tcl::mathfunc::max {*}$east_ys] [tcl::mathfunc::min {*}$east_ys]] {
-    if {abs($end_y - $band_y) < 50 * $dbu} continue
+  set ends {}
+  if {[tcl::mathfunc::max {*}$ys] > $band_y + 50 * $dbu} {
+    lappend ends [tcl::mathfunc::max {*}$ys]
+  }
+  if {[tcl::mathfunc::min {*}$ys] < $band_y - 50 * $dbu} {
+    lappend ends [tcl::mathfunc::min {*}$ys]
+  }
+  foreach end_y $ends {
     set leg [trunk_leg $block $trunk_master clk_express_[llength $express] $east_x $band_y $east_x $end_y $corner_net $express_segment]
     lappend express {*}$leg
   }
+  puts [format "Express line through y = %.1f: %d regions" [expr {$band_y / double($dbu)}] [llength $ys]]
 }
 
 # Wire length from the root to each trunk buffer
@@ -337,7 +350,8 @@ foreach node [concat $nodes $express] {
 }
 
 # Taps: one buffer a region at its sinks' centre, or beside the pin for the
-# matcher. The express regions take the nearest express buffer. The others
+# matcher. The express regions take the express buffer with the shortest
+# wire from the root through it to the tap. The others
 # take, among the trunk buffers within one segment, the one with the longest
 # wire from the root, so that the trunk's own delay stands in for delay
 # cells, which track it poorly across corners. The matcher, whose own tree
@@ -359,8 +373,10 @@ dict for {region iterms} $regions {
     if {[dict get $loads $name] >= $fanout} continue
     set spur [expr {abs($node_x - $x) + abs($node_y - $y)}]
     set far [expr {$spur > $max_segment}]
-    if {$far || $express_fed} {
+    if {$far} {
       set cost $spur
+    } elseif {$express_fed} {
+      set cost [expr {[dict get $reach $name] + $spur}]
     } elseif {$block_tap} {
       set cost [dict get $reach $name]
     } else {
