@@ -3,6 +3,19 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Clock gate roots back beside their gates. The tree builder moves the driver
+# of every net that it builds to that tree's root point, which put the
+# gnt_div gate's buffer 272 um from the gate (C19), on a wire that the gate's
+# own small output drove (0.49 ns and 0.53 ns of slew).
+foreach inst [$block getInsts] {
+  if {![regexp {^clk_gate_(\w+)_root$} [$inst getName] -> name]} continue
+  set gate [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  lassign [$gate getLocation] x y
+  $inst setLocation [expr {$x + 10 * [$block getDefUnits]}] $y
+  puts "Clock gate root of $name back beside [$gate getName]"
+}
+estimate_parasitics -placement
+
 # Latest arrival of the rising edge at a clock pin, over the loaded corners.
 # Each pin here sees one clock, and every clock rises at time zero.
 proc rise_arrival {pin} {
