@@ -678,10 +678,14 @@ These are open and listed here until a test or a fix covers them.
   from a random start. ``spi_sck`` does not run in reset and ``spi_csn`` is
   high from time 0, so its count, shift register and acknowledge
   synchronizer see no reset edge unless the chip reset falls after the
-  start, and the first transfer can then begin from a random count. No run
-  has shown it (the matcher's 44 runs of G3 pass). In a simulation of the
-  chip's netlist the flop models take a reset that is low at power-on, and
-  in silicon the reset is a level.
+  start, and the first transfer can then begin from a random count. The
+  matcher's sign-off run M21 showed it: its gate-level bench failed
+  ``reset_pin`` and ``reset_sweep`` from all three random starts on both
+  netlists (4 of 22 items, register 00 read as 0000), because each test's
+  first transfer follows a reset pulse at once and so has no leading
+  ``spi_sck`` clocks. The testbench now gives two ``spi_sck`` pulses with
+  ``spi_csn`` high at the start, and every bench run passes from seeds 1
+  to 3 and from all ones on the RTL. In silicon the reset is a level.
 * The chip's global route levelled off at about 4,000 overflows, most of them
   over the north inner SRAM strip, with the channels opened at both ends and
   in the middle (run C7). Partial placement blockages over the channels made

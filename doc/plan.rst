@@ -816,8 +816,9 @@ shown 0.21 ns.
 
 A region's tap buffer stands at the centre of its sinks, moved out of any
 macro, placement blockage or routing obstruction (the monitor's keep-out is
-one). Regions east of the matcher and the clock gates take the nearest buffer
-of the express line (below). Every other region takes, among the trunk
+one). Regions east of the matcher and the clock gates take the buffer of the
+express lines (below) with the shortest wire from the root through it to the
+tap. Every other region takes, among the trunk
 buffers within 400 um of its tap, the one farthest from the root in wire
 length, so that the trunk's own delay stands in for delay cells, which track
 buffers poorly across corners. The matcher, whose own tree comes on top,
@@ -844,7 +845,9 @@ delayed. A receive tree that ends late would otherwise break the skew limit
 in shift mode, where its capture flops are ``clk`` sinks. Every branch ends
 within 0.1 ns of the target. In run T7 the branch of the ``gnt_div`` gate set
 the target at 3.158 ns, and the SRAM branch of bank 2, at 1.024 ns before
-padding, ended at 3.121 ns.
+padding, ended at 3.121 ns. In run C20 the ``gnt_div`` gate's branch and the
+matcher's set it at 2.836 ns, and bank 4's branches, the earliest at
+1.226 ns before padding, ended within 0.02 ns of it (placement estimates).
 
 The matcher's tap
 ~~~~~~~~~~~~~~~~~
@@ -868,16 +871,24 @@ Forwarded clocks
 
 The clock gate of each forwarded clock is moved to the centre of the divided
 clock's sinks, beside the transmitter's registers, and drives them through a
-``sg13g2_buf_16`` and a leaf tree of its own. Its tap is fed by an express
-line from the root that carries only taps, through the band nearer the east
-logic and then up and down the east logic as far as its northernmost and
-southernmost regions. The regions east of the matcher, the receive clock
-muxes there and both gates take the express buffer nearest to them. With no
-tap on the way its buffers stand 600 um apart. On C15 the express line took
-0.45 ns a millimetre at the slow corner, against 0.64 ns on the trunk. The express
-line lets the gate's clock pin arrive ahead of the other ``clk`` sinks by the
-delay of the gate, its buffer and its leaf tree, so that the divided clocks'
-registers land with the rest. The balance pads the gate's branch like any
+``sg13g2_buf_16`` and a leaf tree of its own. The tree builder moves the
+driver of each net that it builds to that tree's root point, which left the
+``gnt_div`` gate's buffer 272 um from the gate on C19, on a wire that the
+gate's small output drove. The balance script puts each gate's buffer back
+beside its gate first (0.26 ns earlier for ``gnt_div`` on C19's tree).
+
+The gates' taps are fed by two express lines from the root that carry only
+taps, one through the north band and one through the south band, each then
+running along the east logic as far as its farthest region. Every region
+east of the matcher, receive clock mux there and gate hangs on the line with
+the shorter path from the root. With no tap on the way their buffers stand
+600 um apart. On C15 the express line took 0.45 ns a millimetre at the slow
+corner, against 0.64 ns on the trunk. With one line through the south band
+(C19) the peer A mux in the north-east hung 3,128 um of wire from the root,
+and with two it hangs 2,526 um (C20). The express lines let a gate's clock
+pin arrive ahead of the other ``clk`` sinks by the delay of the gate, its
+buffer and its leaf tree, so that the divided clocks' registers land with
+the rest. The balance pads the gate's branch like any
 other. The phase flop and the enable cell move beside the gate, since the
 enable otherwise crossed the core on a small cell (1.34 ns of setup slack in
 T7's first tree). The phase flop stays an ordinary ``clk`` sink of the

@@ -636,6 +636,20 @@ module katun_tb;
     pb_frame = frame;
   end
 
+  // Two spi_sck pulses with spi_csn high while rst_n is low at the start. The
+  // shifter's count is cleared while spi_csn is high, but a simulator applies
+  // that clear only on an event, so from a random start a transfer right after
+  // a reset pulse, which has no leading clocks, began from a random count.
+  initial begin : sck_prime
+    #2.0;
+    repeat (2) begin
+      spi_sck = 1'b1;
+      #5.0;
+      spi_sck = 1'b0;
+      #5.0;
+    end
+  end
+
   // In test mode the shifter runs on clk, so the master drives spi_mosi and
   // samples spi_miso around clk edges.
   task automatic spi_transfer_test(input logic [31:0] command, input int bits,
