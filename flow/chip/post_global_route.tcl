@@ -9,18 +9,25 @@
 # times those outputs one corner at a time, and the false path goes again
 # before the constraints are written.
 set forwarded [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}]
-set_false_path -to $forwarded
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design_helper
+set_false_path -setup -to $forwarded
 set ::env(TNS_END_PERCENT) 100
-repair_timing_helper -setup
-detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+
+# The reroute of the repaired nets moved the estimates by up to 0.44 ns on
+# C20, so a second round follows when the first leaves a miss
 estimate_parasitics -global_routing
-report_worst_slack -max
+for {set round 1} {$round <= 2} {incr round} {
+  global_route -start_incremental
+  repair_design_helper
+  repair_timing_helper -setup
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
+  estimate_parasitics -global_routing
+  puts "Setup repair round $round"
+  report_worst_slack -max
+  if {[sta::worst_slack_cmd max] >= 0.0} break
+}
 report_tns -max
-reset_path -to $forwarded
+unset_path_exceptions -setup -to $forwarded
 write_guides $::env(RESULTS_DIR)/route.guide
 
 source flow/common/supplies.tcl
