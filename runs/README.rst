@@ -103,6 +103,9 @@ M19   4       match   routed, whole  +0.039    0         +0.034   n/a        0  
 C18   4       chip    floorplan      n/a       n/a       n/a      n/a        n/r   62 stubs on straps of M19    match_m19_tm2.rst
 C17   4       chip    global route   -2.025    -19.2     +0.05    GR 0       n/r   old RTL, new flow; 52.4%     chip_c17.rst
 C19   4       chip    global route   -2.13     -477.5    -0.03    GR 0       n/r   final RTL, 6.687 mm2, 52.4%  chip_c19_build.rst
+M21   4       match   routed, whole  +0.039    0         +0.034   n/a        0     FAIL: gatesim 18 of 22       match_m21.rst
+M22   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 27 checks      match_m21.rst
+C20   4       chip    global route   -0.18     -0.55     -0.04    GR 0       n/r   6.707 mm2; tree 2.836 ns     chip_c20.rst
 B8    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b8_u6.rst
 U6    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 8 survivors       bench_b8_u6.rst
 K9    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b8_u6.rst

@@ -1,0 +1,89 @@
+Chip C20: the request broadcast registered per bank, two express lines, and a second repair at global route
+===========================================================================================================
+
+C20 is ``make signoff`` in the build folder of C19, on commits c4e2858 to
+46c5d09. The matcher's stages (M20) were skipped with the same keys. Each
+change below was committed before the stage that it feeds, and the stage
+then ran again; the record in build/signoff_record.tsv names the commit of
+each stage.
+
+Changes since C19
+-----------------
+
+C19 reached global route at -2.13 ns (slow corner alone, global-route
+estimates) on the request broadcast: ``u_req_rx/rx_valid`` and the popped
+entry's fields went through a ``nor4_2`` on 0.19 pF (2.5 ns of slew) and
+about 1.5 mm of buffered wire into every bank's ``queue_count``, read
+address and SRAM enable. Each bank now keeps its own copy of the popped
+request (``inc_request[b]``, ``inc_addr[8b+7:8b]``), loaded from the FIFO's
+next entry on the edge that loads ``rx_valid``. The copy shows the request
+in the same cycle as before, so no cycle of the slot timing moves. The bench
+(19 of 19), the mutants, the card test and xprop pass on it (commit
+c4e2858).
+
+The other changes:
+
+* The flow's slew target is 1.0 ns (``set_max_transition`` in the flow's
+  constraints only), so that the repairs buffer nets that are legal but slow.
+  C19 left the reset synchronizer's gate on 0.21 pF at 2.2 ns and the
+  ``gnt_data[5]`` latch's wire at 2.0 ns as they were.
+* The matcher's scan inputs join the flow's scan cuts between mission clocks
+  (-0.28 ns at the pa_clk crossing bound on C19, a path that exists only in
+  shift).
+* Two express clock lines, through the north and the south band, each region
+  east of the matcher on the line with the shorter path from the root. The
+  peer A mux hung 3,128 um of wire from the root on C19, and 2,526 um now.
+* Each clock gate's root buffer goes back beside its gate after the tree
+  builder, which moves the driver of every net that it builds to that tree's
+  root point and had put the ``gnt_div`` gate's buffer 272 um from the gate.
+* A second setup repair at global route on every failing endpoint, with the
+  forwarded-bus outputs set aside (below).
+
+Tree
+----
+
+=================== ============ ============
+branch              C19          C20
+=================== ============ ============
+``gnt_div`` gate    3.156 ns     2.836 ns
+matcher             2.799 ns     2.834 ns
+``pa_mux``          2.967 ns     2.660 ns
+``east2``           2.553 ns     2.160 ns
+balance target      3.156 ns     2.836 ns
+=================== ============ ============
+
+Natural arrivals of the latest branches before padding, from the ``clk``
+pin at the slow corner (placement estimates, fitted wire RC), as the balance
+script prints them. After the tree, the slow corner alone reads setup
+-0.04 ns (TNS -0.10 ns), recovery +0.41 ns and the forwarded outputs +1.12 ns
+or more.
+
+Global route
+------------
+
+No overflow (Metal2 29.7%, Metal3 27.1%, Metal4 18.3%, Metal5 12.2%). The
+flow's repair at global route loads both corners, and the forwarded outputs'
+generated clocks then mix the corners' latencies: it read -2.495 ns at
+``cfg_data[1]``, which reads +1.39 ns at the slow corner alone, and with its
+budget of 10% of the failing endpoints it repaired 7 of 76. A session with
+the slow corner alone then read -1.12 ns (TNS -22.7 ns) on the voter's
+``source_pending``, behind a ``buf_1`` with 0.39 pF and 2.45 ns of slew, and
+-0.53 ns on the new ``inc_addr`` copies. The detailed route that had started
+was stopped.
+
+The step now repairs again in its post-route hook with those outputs set
+aside, on every failing endpoint, and a second round follows when the
+reroute of the repaired nets leaves a miss:
+
+=========================== =============== ================
+global route                setup (ns)      TNS (ns)
+=========================== =============== ================
+step's own repair           -1.12           -22.66
+second repair, round 1      -0.44           n/r
+second repair, round 2      -0.18           -0.55
+=========================== =============== ================
+
+Slow corner alone, global-route estimates, fitted wire RC; the first row
+from the stopped attempt, the others from the step's log. Recovery reads
++0.64 ns and hold -0.04 ns (three SRAM data pins, which the ECO's hold
+repair at the slow corner covers).
