@@ -1,7 +1,7 @@
 # Chip testbench: vectors from the reference model, Verilator build and runs
 
 BENCH_BUILD ?= build/bench
-BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_sweep peers overrun startup \
+BENCH_TESTS := workload reset_pin reset_soft reset_peer reset_sweep reset_edges peers overrun startup \
                ecc_queue bist registers test_mode
 BENCH_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 # Runs that fail on the current RTL; each is a listed miss until the RTL is fixed
@@ -11,7 +11,7 @@ BENCH_SOURCES := tb/katun_tb.sv $(sort $(wildcard rtl/*.sv)) tests/models/kit_ce
                  $(BENCH_SRAM)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 BENCH_PERIOD := 7.2727
 
-.PHONY: bench bench-open bench-build bench-vectors bench-vectors-check bench-model
+.PHONY: bench bench-open bench-build bench-starts bench-vectors bench-vectors-check bench-model
 
 bench-build: $(BENCH_BUILD)/obj/Vkatun_tb
 
@@ -30,6 +30,27 @@ bench: bench-build
 	  last=$$(grep -v '^- ' $(BENCH_BUILD)/$$test.log | tail -1); \
 	  echo "$$test: $$last"; \
 	  [ "$$last" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+# Every run from the random starts of sign-off's gate-level bench (seeds 1 to
+# 3) and from all ones; each must end with BENCH PASS
+BENCH_STARTS := seed1 seed2 seed3 ones
+
+bench-starts: bench-build
+	@mkdir -p $(BENCH_BUILD)/starts; status=0; \
+	for start in $(BENCH_STARTS); do \
+	  case $$start in \
+	    ones) args="+verilator+rand+reset+1" ;; \
+	    *) args="+verilator+rand+reset+2 +verilator+seed+$${start#seed}" ;; \
+	  esac; \
+	  for test in $(BENCH_TESTS); do \
+	    log=$(BENCH_BUILD)/starts/$$start-$$test.log; \
+	    $(BENCH_BUILD)/obj/Vkatun_tb $$args +test=$$test +period_ns=$(BENCH_PERIOD) > $$log 2>&1; \
+	    last=$$(grep -v '^- ' $$log | tail -1); \
+	    echo "$$start $$test: $$last"; \
+	    [ "$$last" = "BENCH PASS" ] || status=1; \
+	  done; \
 	done; \
 	exit $$status
 

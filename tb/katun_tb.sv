@@ -97,12 +97,16 @@ module katun_tb;
   logic [127:0] ctrl_mem [0:MAX_OP-1];
 
   string test_name;
+  string then_name;
   real   period_ns;
   int    errors = 0;
   int    mark_count = 0;
   bit    stream_done = 1'b0;
   bit    watch_alarm = 1'b0;
   bit    verbose = 1'b0;
+
+  localparam string DRIVEN_TEST = "reset_edges";
+  bit    driven_run = 1'b0;
 
   real   mark_time [0:MAX_MARK-1];
   bit    mark_seen [0:MAX_MARK-1];
@@ -233,12 +237,16 @@ module katun_tb;
   endfunction
 
   // Load the scenario
+  // The reset_edges run has no scenario: the bench drives the traffic itself. It
+  // can also follow a scenario's run with +then=reset_edges.
   initial begin
     string folder;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     test_mode = (test_name == "test_mode");
     if (!$value$plusargs("vectors=%s", folder)) folder = "tb/vectors";
+    if (!$value$plusargs("then=%s", then_name)) then_name = "";
     verbose = $test$plusargs("verbose");
+    driven_run = (test_name == DRIVEN_TEST);
     for (int k = 0; k < MAX_MARK; k++) begin
       mark_seen[k] = 1'b0;
       trig_set[k] = 1'b0;
@@ -247,9 +255,15 @@ module katun_tb;
       mark_time[k] = 0.0;
       trig_time[k] = 0.0;
     end
-    $readmemh({folder, "/", test_name, ".req"}, req_mem);
-    $readmemh({folder, "/", test_name, ".slot"}, slot_mem);
-    $readmemh({folder, "/", test_name, ".ctrl"}, ctrl_mem);
+    if (!driven_run) begin
+      $readmemh({folder, "/", test_name, ".req"}, req_mem);
+      $readmemh({folder, "/", test_name, ".slot"}, slot_mem);
+      $readmemh({folder, "/", test_name, ".ctrl"}, ctrl_mem);
+    end
+    if (then_name != "" && then_name != DRIVEN_TEST) begin
+      $display("BENCH FAIL: no bench-driven run named %s", then_name);
+      $finish;
+    end
     #1;
     $display("BENCH test %s, clk period %0.4f ns", test_name, period_ns);
   end
@@ -285,6 +299,7 @@ module katun_tb;
     logic [15:0] entry;
     index = 0;
     #1;
+    if (driven_run) disable request_player;
     forever begin
       // In test mode the request bus is taken on clk, one entry a cycle
       if (test_mode) begin
@@ -349,6 +364,10 @@ module katun_tb;
     logic [81:0] expected;
     logic [81:0] mask;
     real         offset;
+    if (driven_run) begin
+      driven_frame_done("grant", gnt_shift);
+      return;
+    end
     if (gnt_slot < 0) begin
       fail("grant frame that belongs to no slot");
       return;
@@ -421,7 +440,7 @@ module katun_tb;
     gnt_edge = edge_time;
     #0.05;
     if (gnt_frame) begin
-      if (gnt_beat != 0 && gnt_slot >= 0 && gnt_mode(gnt_slot) == 2'd1)
+      if (gnt_beat != 0 && (driven_run || (gnt_slot >= 0 && gnt_mode(gnt_slot) == 2'd1)))
         fail($sformatf("mark %0d: grant frame pin high at beat %0d", gnt_slot, gnt_beat));
       gnt_beat = 0;
       gnt_launch = launch;
@@ -454,6 +473,10 @@ module katun_tb;
     logic [81:0] expected;
     logic [81:0] mask;
     real         latency;
+    if (driven_run) begin
+      driven_frame_done("configuration", cfg_shift);
+      return;
+    end
     if (cfg_slot < 0) begin
       fail("configuration frame that belongs to no slot");
       return;
@@ -492,7 +515,7 @@ module katun_tb;
     cfg_edge = edge_time;
     #0.05;
     if (cfg_frame) begin
-      if (cfg_beat != 0 && cfg_slot >= 0 && cfg_mode(cfg_slot) == 2'd1)
+      if (cfg_beat != 0 && (driven_run || (cfg_slot >= 0 && cfg_mode(cfg_slot) == 2'd1)))
         fail($sformatf("mark %0d: configuration frame pin high at beat %0d", cfg_slot, cfg_beat));
       cfg_beat = 0;
       cfg_launch = launch;
@@ -617,9 +640,14 @@ module katun_tb;
     logic [5:0] data;
     logic frame;
     edge_time = $realtime;
-    #(PEER_DECIDE_NS);
-    peer_edge(1'b0, edge_time, pa_next, pa_beat, pa_word, data, frame);
-    #($urandom_range(5800, 3800) / 1000.0 - PEER_DECIDE_NS);
+    if (driven_run) begin
+      driven_peer_edge(0, edge_time, data, frame);
+      #($urandom_range(5800, 3800) / 1000.0);
+    end else begin
+      #(PEER_DECIDE_NS);
+      peer_edge(1'b0, edge_time, pa_next, pa_beat, pa_word, data, frame);
+      #($urandom_range(5800, 3800) / 1000.0 - PEER_DECIDE_NS);
+    end
     pa_data = data;
     pa_frame = frame;
   end
@@ -629,9 +657,14 @@ module katun_tb;
     logic [5:0] data;
     logic frame;
     edge_time = $realtime;
-    #(PEER_DECIDE_NS);
-    peer_edge(1'b1, edge_time, pb_next, pb_beat, pb_word, data, frame);
-    #($urandom_range(5800, 3800) / 1000.0 - PEER_DECIDE_NS);
+    if (driven_run) begin
+      driven_peer_edge(1, edge_time, data, frame);
+      #($urandom_range(5800, 3800) / 1000.0);
+    end else begin
+      #(PEER_DECIDE_NS);
+      peer_edge(1'b1, edge_time, pb_next, pb_beat, pb_word, data, frame);
+      #($urandom_range(5800, 3800) / 1000.0 - PEER_DECIDE_NS);
+    end
     pb_data = data;
     pb_frame = frame;
   end
@@ -656,6 +689,8 @@ module katun_tb;
     spi_csn = 1'b1;
     spi_mosi = 1'b0;
   endtask
+
+  event spi_last_rise;
 
   // SPI master, mode 0, with two clocks of spi_csn high before each transfer.
   // A transfer that follows a reset pulse at once instead starts at the
@@ -687,6 +722,7 @@ module katun_tb;
       spi_mosi = (k < 32) ? command[31-k] : 1'b0;
       #(SCK_NS / 2.0 - 5.0);
       spi_sck = 1'b1;
+      if (k == 31) -> spi_last_rise;
       #(SCK_NS / 2.0);
       spi_sck = 1'b0;
       if ((k < 15 || k > 30) && spi_miso !== 1'b0)
@@ -696,6 +732,495 @@ module katun_tb;
     #(SCK_NS / 2.0);
     spi_csn = 1'b1;
     spi_mosi = 1'b0;
+  endtask
+
+  // Forwarded clocks: every second clk edge while rst_n is high, soft resets
+  // included
+  real gnt_last_rise = -1.0;
+  real cfg_last_rise = -1.0;
+
+  task automatic forwarded_period(input string name, input real last);
+    real gap;
+    gap = $realtime - last;
+    if (!test_mode && rst_n && last >= 0.0 && (gap < 2.0 * period_ns - 0.01 || gap > 2.0 * period_ns + 0.01))
+      fail($sformatf("%s rose %0.3f ns after its previous edge, expected %0.3f ns", name, gap,
+                     2.0 * period_ns));
+  endtask
+
+  always @(posedge gnt_clk) begin
+    forwarded_period("gnt_clk", gnt_last_rise);
+    gnt_last_rise = $realtime;
+  end
+
+  always @(posedge cfg_clk) begin
+    forwarded_period("cfg_clk", cfg_last_rise);
+    cfg_last_rise = $realtime;
+  end
+
+  always @(negedge rst_n) begin
+    gnt_last_rise = -1.0;
+    cfg_last_rise = -1.0;
+  end
+
+  // Bench-driven run reset_edges
+  // Each trial resets one or more domains in the middle of traffic. Across
+  // the release the bench switches that domain's traffic to a stream that the
+  // error counters see: requests with bad parity, two marks five request
+  // cycles apart, and peer frames with a bad CRC, placed on edges counted
+  // from the reset source's release (edge 1 is the first after it). The
+  // counters then show which edge was the first that the domain acted on.
+  localparam int  CLASSES = 4;
+  localparam real DRIVE_NS = 2.0;
+  localparam int  STREAM_EDGES = 12;
+  localparam int  CLOSE_MARKS = 5;
+  localparam int  BAD_FRAMES = 2;
+  localparam int  BACKGROUND_MARKS = 24;
+  localparam real BACKGROUND_NS = 2000.0;
+
+  localparam logic [6:0] REG_ID = 7'h00;
+  localparam logic [6:0] REG_CTRL = 7'h02;
+  localparam logic [6:0] REG_STATUS = 7'h03;
+  localparam logic [6:0] REG_PARITY_ERRORS = 7'h10;
+  localparam logic [6:0] REG_OVERRUNS = 7'h12;
+  localparam logic [6:0] REG_DROPPED = 7'h13;
+  localparam logic [6:0] REG_PEER_A_CRC = 7'h17;
+  localparam logic [6:0] REG_PEER_B_CRC = 7'h18;
+
+  localparam logic [15:0] CTRL_CORE = 16'h0001;
+  localparam logic [15:0] CTRL_RECEIVER = 16'h0002;
+  localparam logic [15:0] CTRL_PEER_A = 16'h0004;
+  localparam logic [15:0] CTRL_PEER_B = 16'h0008;
+  localparam logic [15:0] CTRL_SCRUB = 16'h0010;
+
+  localparam int TRAFFIC_IDLE = 0;
+  localparam int TRAFFIC_BACKGROUND = 1;
+  localparam int TRAFFIC_COUNTED = 2;
+  localparam int TRAFFIC_GOOD = 3;
+
+  int trials = 0;
+  int checks_made = 0;
+  int frames_seen = 0;
+
+  // Counter values that the trials since the last rst_n add up to
+  int expect_parity = 0;
+  int expect_overruns = 0;
+  int expect_dropped = 0;
+  int expect_crc [0:1];
+
+  function automatic logic [11:0] request(input int source, input int destination, input int class_code);
+    logic [11:0] word;
+    word = {4'(source), 4'(destination), 3'(class_code), 1'b0};
+    word[0] = ^word[11:1];
+    return word;
+  endfunction
+
+  // Request traffic, driven 2 ns after each req_clk edge for the next one
+  int  req_traffic = TRAFFIC_IDLE;
+  real req_origin = -1.0;
+  int  req_edge = 0;
+  int  req_first_mark = 0;
+  int  background_count = 0;
+  int  good_sent = 0;
+
+  initial begin : driven_requests
+    int next;
+    wait (driven_run);
+    forever begin
+      @(posedge req_clk);
+      if (req_origin >= 0.0 && $realtime > req_origin) req_edge++;
+      #(DRIVE_NS);
+      next = req_edge + 1;
+      req_valid = 1'b0;
+      req_mark = 1'b0;
+      req_data = '0;
+      case (req_traffic)
+        TRAFFIC_BACKGROUND: begin
+          background_count++;
+          req_valid = 1'b1;
+          req_data = request($urandom_range(15), $urandom_range(15), $urandom_range(7, CLASSES));
+          if (background_count >= BACKGROUND_MARKS) begin
+            req_mark = 1'b1;
+            background_count = 0;
+          end
+        end
+        TRAFFIC_COUNTED: begin
+          if (req_origin < 0.0 || next <= STREAM_EDGES) begin
+            req_valid = 1'b1;
+            req_data = request($urandom_range(15), $urandom_range(15), $urandom_range(CLASSES - 1)) ^ 12'h001;
+          end
+          if (req_origin >= 0.0 && req_first_mark > 0)
+            req_mark = (next == req_first_mark) || (next == req_first_mark + CLOSE_MARKS);
+        end
+        TRAFFIC_GOOD: begin
+          req_valid = 1'b1;
+          req_data = request($urandom_range(15), $urandom_range(15), $urandom_range(CLASSES - 1));
+          good_sent++;
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // Peer traffic: idle frames with a good CRC in the background, frames
+  // with a bad CRC from a given edge after the release
+  int          peer_traffic [0:1];
+  real         peer_origin [0:1];
+  int          peer_edges [0:1];
+  int          peer_first [0:1];
+  int          peer_sent [0:1];
+  int          peer_beat [0:1];
+  logic [89:0] peer_frame [0:1];
+
+  initial begin
+    for (int p = 0; p < 2; p++) begin
+      peer_traffic[p] = TRAFFIC_IDLE;
+      peer_origin[p] = -1.0;
+      peer_edges[p] = 0;
+      peer_first[p] = 0;
+      peer_sent[p] = 0;
+      peer_beat[p] = 0;
+      expect_crc[p] = 0;
+    end
+  end
+
+  task automatic driven_peer_edge(input int p, input real edge_time, output logic [5:0] data,
+                                  output logic frame);
+    int next;
+    logic [81:0] body;
+    if (peer_origin[p] >= 0.0 && edge_time > peer_origin[p]) peer_edges[p]++;
+    next = peer_edges[p] + 1;
+    data = '0;
+    frame = 1'b0;
+    if (peer_beat[p] != 0) begin
+      data = peer_frame[p][peer_beat[p]*6 +: 6];
+      peer_beat[p] = (peer_beat[p] == 14) ? 0 : peer_beat[p] + 1;
+      return;
+    end
+    if (peer_traffic[p] == TRAFFIC_BACKGROUND) begin
+      peer_frame[p] = '0;
+    end else if (peer_traffic[p] == TRAFFIC_COUNTED && peer_origin[p] >= 0.0 && next >= peer_first[p]
+                 && peer_sent[p] < BAD_FRAMES) begin
+      if (peer_sent[p] == 0 && next != peer_first[p])
+        fail($sformatf("trial %0d: peer frame placed on edge %0d, not %0d", trials, next, peer_first[p]));
+      body = {$urandom, $urandom, $urandom};
+      peer_frame[p] = {crc8(body) ^ 8'h01, body};
+      peer_sent[p]++;
+    end else begin
+      return;
+    end
+    data = peer_frame[p][5:0];
+    frame = 1'b1;
+    peer_beat[p] = 1;
+  endtask
+
+  task automatic driven_frame_done(input string bus, input logic [89:0] word);
+    frames_seen++;
+    if (word[89:82] != crc8(word[81:0]))
+      fail($sformatf("%s frame CRC %02h, expected %02h", bus, word[89:82], crc8(word[81:0])));
+  endtask
+
+  // Transmitter pins: a reset clears them at once while the forwarded clocks
+  // are low, and otherwise when they fall half a clk cycle later, since the
+  // pin latches are closed while the clock is high. They then stay low while
+  // the scheduler core is in reset and in its zero fill.
+  real quiet_from = -1.0;
+  real quiet_to = -1.0;
+
+  function automatic bit transmitters_low();
+    return gnt_data == '0 && !gnt_frame && cfg_data == '0 && !cfg_frame;
+  endfunction
+
+  task automatic transmitters_reset(input real at);
+    quiet_from = at + period_ns / 2.0;
+    quiet_to = 1.0e12;
+    fork
+      begin
+        #0.01;
+        if (verbose && !transmitters_low())
+          $display("BENCH %0.3f ns: transmitter pins held until the forwarded clock falls", $realtime);
+        #(period_ns / 2.0);
+        checks_made++;
+        if (!transmitters_low())
+          fail("transmitter pins high half a clk cycle after a reset of the scheduler core");
+      end
+    join_none
+  endtask
+
+  always @(posedge clk) begin
+    #0.2;
+    if (driven_run && quiet_from >= 0.0 && $realtime > quiet_from && $realtime < quiet_to
+        && (gnt_data != '0 || gnt_frame || cfg_data != '0 || cfg_frame))
+      fail("transmitter pins high while the scheduler core is in reset or in its zero fill");
+  end
+
+  // Where a release falls in each clock's cycle, for the record
+  real req_rise = 0.0;
+  real pa_rise = 0.0;
+  real pb_rise = 0.0;
+
+  always @(posedge req_clk) req_rise = $realtime;
+  always @(posedge pa_clk) pa_rise = $realtime;
+  always @(posedge pb_clk) pb_rise = $realtime;
+
+  task automatic show_release(input string source, input real after_clk);
+    $display("BENCH %0.3f ns: trial %0d, %s released %0.3f ns after clk, %0.3f after req_clk, %0.3f after pa_clk, %0.3f after pb_clk",
+             $realtime, trials, source, after_clk, $realtime - req_rise, $realtime - pa_rise,
+             $realtime - pb_rise);
+  endtask
+
+  task automatic wait_until(input real time_ns);
+    if ($realtime < time_ns) #(time_ns - $realtime);
+  endtask
+
+  task automatic background();
+    req_traffic = TRAFFIC_BACKGROUND;
+    req_origin = -1.0;
+    req_first_mark = 0;
+    background_count = 0;
+    for (int p = 0; p < 2; p++) begin
+      peer_traffic[p] = TRAFFIC_BACKGROUND;
+      peer_origin[p] = -1.0;
+    end
+  endtask
+
+  task automatic count_requests(input int first_mark);
+    req_traffic = TRAFFIC_COUNTED;
+    req_origin = -1.0;
+    req_edge = 0;
+    req_first_mark = first_mark;
+  endtask
+
+  task automatic count_frames(input int p, input int first);
+    peer_traffic[p] = TRAFFIC_COUNTED;
+    peer_origin[p] = -1.0;
+    peer_edges[p] = 0;
+    peer_first[p] = first;
+    peer_sent[p] = 0;
+    peer_beat[p] = 0;
+  endtask
+
+  // Counted streams: requests on edges 3 to 12, a mark on edge 3 with the
+  // overrun five cycles later or on edge 2 with a legal mark, and frames
+  // that begin on edge 2 or 3
+  task automatic expect_streams(input bit requests, input int first_mark, input bit peer_a,
+                                input bit peer_b);
+    if (requests) begin
+      expect_parity += STREAM_EDGES - 2;
+      expect_overruns += (first_mark >= 3) ? 1 : 0;
+    end
+    for (int p = 0; p < 2; p++) begin
+      if ((p == 0) ? peer_a : peer_b)
+        expect_crc[p] += BAD_FRAMES - ((peer_first[p] < 3) ? 1 : 0);
+    end
+  endtask
+
+  task automatic check_register(input logic [6:0] address, input logic [15:0] expected,
+                                input logic [15:0] mask, input string what);
+    logic [15:0] value;
+    spi_transfer({1'b0, address, 8'h00, 16'h0000}, 32, value);
+    checks_made++;
+    if (verbose) $display("BENCH %0.3f ns: %s reads %04h", $realtime, what, value);
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("trial %0d: %s (register %02h) reads %04h, expected %04h (mask %04h)", trials,
+                     what, address, value, expected, mask));
+  endtask
+
+  task automatic check_counters(input bit requests, input bit peer_a, input bit peer_b);
+    if (requests) begin
+      check_register(REG_PARITY_ERRORS, 16'(expect_parity), 16'hFFFF, "PARITY_ERRORS");
+      check_register(REG_OVERRUNS, 16'(expect_overruns), 16'hFFFF, "OVERRUNS");
+    end
+    if (peer_a) check_register(REG_PEER_A_CRC, 16'(expect_crc[0]), 16'hFFFF, "PEER_A_CRC");
+    if (peer_b) check_register(REG_PEER_B_CRC, 16'(expect_crc[1]), 16'hFFFF, "PEER_B_CRC");
+  endtask
+
+  // CTRL write; effect is the clk edge at which the register takes the value,
+  // the fourth after the write's last rising spi_sck edge. The domains in
+  // released count their edges from there.
+  task automatic write_ctrl(input logic [15:0] value, input logic [15:0] released, output real effect);
+    logic [15:0] unused;
+    real last;
+    fork
+      spi_transfer({1'b1, REG_CTRL, 8'h00, value}, 32, unused);
+      begin
+        @(spi_last_rise);
+        last = $realtime;
+        #0.001;
+        if (clk_rise == last) fail("spi_sck rose on a clk edge, so the trial has no defined release");
+        repeat (4) @(posedge clk);
+        effect = $realtime;
+        if (verbose && released != '0) show_release($sformatf("CTRL %04h", released), 0.0);
+
+        // A core reset cuts a frame in flight short, after the receivers
+        // have taken the beat that the closed pin latches still hold
+        if (value & (CTRL_CORE | CTRL_RECEIVER)) begin
+          transmitters_reset(effect);
+          #0.1;
+          gnt_beat = 0;
+          cfg_beat = 0;
+        end
+        if (released & CTRL_RECEIVER) begin
+          req_origin = effect;
+          req_edge = 0;
+        end
+        if (released & CTRL_PEER_A) peer_origin[0] = effect;
+        if (released & CTRL_PEER_B) peer_origin[1] = effect;
+      end
+    join
+  endtask
+
+  // rst_n low for its minimum of 100 ns, rising phase ns after a pa_clk
+  // edge. With held bits, those soft resets hold their domains for 8 clk
+  // cycles before rst_n falls and ends them.
+  task automatic pin_trial(input real phase, input int first, input logic [15:0] held);
+    real effect;
+    logic [15:0] value;
+    trials++;
+    if (held != '0) begin
+      write_ctrl(CTRL_SCRUB | held, '0, effect);
+      wait_until(effect + cycles(8.0));
+    end
+    @(posedge pa_clk);
+    #(7.0 * PA_NS - 100.0 + phase);
+    rst_n = 1'b0;
+    transmitters_reset($realtime);
+    count_requests(first);
+    count_frames(0, first);
+    count_frames(1, 5 - first);
+    #(100.0);
+    rst_n = 1'b1;
+    req_origin = $realtime;
+    peer_origin[0] = $realtime;
+    peer_origin[1] = $realtime;
+    quiet_to = $realtime + cycles(259.0);
+    if (verbose) show_release("rst_n", $realtime - clk_rise);
+    expect_parity = 0;
+    expect_overruns = 0;
+    expect_dropped = 0;
+    expect_crc[0] = 0;
+    expect_crc[1] = 0;
+    expect_streams(1'b1, first, 1'b1, 1'b1);
+
+    // The first transfer starts at the fourth clk edge
+    spi_transfer({1'b0, REG_CTRL, 8'h00, 16'h0000}, 32, value, 1'b1);
+    checks_made++;
+    if (value != CTRL_SCRUB)
+      fail($sformatf("trial %0d: CTRL reads %04h at the first transfer after rst_n", trials, value));
+    check_counters(1'b1, 1'b1, 1'b1);
+    background();
+  endtask
+
+  // Soft resets set and cleared by two writes at the shortest SPI spacing
+  task automatic soft_trial(input logic [15:0] bits, input int first, input real skew);
+    real set_effect;
+    real clear_effect;
+    bit  requests;
+    trials++;
+    requests = (bits & CTRL_RECEIVER) != '0;
+    #(skew);
+    write_ctrl(CTRL_SCRUB | bits, '0, set_effect);
+    fork
+      begin
+        wait_until(set_effect + 50.0);
+        if (requests) count_requests(first);
+        if (bits & CTRL_PEER_A) count_frames(0, first);
+        if (bits & CTRL_PEER_B) count_frames(1, (bits & CTRL_PEER_A) ? 5 - first : first);
+      end
+    join_none
+    write_ctrl(CTRL_SCRUB, bits, clear_effect);
+    if (bits & (CTRL_CORE | CTRL_RECEIVER)) quiet_to = clear_effect + cycles(259.0);
+    if (verbose) $display("BENCH %0.3f ns: trial %0d, CTRL %04h from %0.3f to %0.3f ns", $realtime,
+                          trials, bits, set_effect, clear_effect);
+    expect_streams(requests, first, (bits & CTRL_PEER_A) != '0, (bits & CTRL_PEER_B) != '0);
+    #(600.0);
+    check_counters(requests, (bits & CTRL_PEER_A) != '0, (bits & CTRL_PEER_B) != '0);
+    background();
+  endtask
+
+  // Scheduler core: good requests from inside the reset until after it are
+  // all dropped and counted, the transmitters stay low through the zero
+  // fill, and STATUS[0] shows the fill's end
+  task automatic core_trial(input real skew);
+    real set_effect;
+    real clear_effect;
+    trials++;
+    #(skew);
+    write_ctrl(CTRL_SCRUB | CTRL_CORE, '0, set_effect);
+    fork
+      begin
+        wait_until(set_effect + 50.0);
+        good_sent = 0;
+        req_traffic = TRAFFIC_GOOD;
+      end
+    join_none
+    write_ctrl(CTRL_SCRUB, '0, clear_effect);
+    quiet_to = clear_effect + cycles(259.0);
+    fork
+      begin
+        wait_until(clear_effect + cycles(100.0));
+        req_traffic = TRAFFIC_IDLE;
+      end
+    join_none
+    check_register(REG_STATUS, 16'h0000, 16'h0001, "STATUS in the zero fill");
+    wait_until(clear_effect + cycles(270.0));
+    expect_dropped += good_sent;
+    check_register(REG_STATUS, 16'h0001, 16'h0001, "STATUS after the zero fill");
+    check_register(REG_DROPPED, 16'(expect_dropped), 16'hFFFF, "DROPPED");
+    background();
+  endtask
+
+  task automatic reset_edges();
+    logic [15:0] value;
+    driven_run = 1'b1;
+    watch_alarm = 1'b0;
+
+    // Power-up at the minimum length, then traffic
+    rst_n = 1'b0;
+    #(100.0);
+    rst_n = 1'b1;
+    background();
+    spi_transfer({1'b0, REG_ID, 8'h00, 16'h0000}, 32, value);
+    if (value != 16'h4B53) fail($sformatf("ID reads %04h", value));
+    #(BACKGROUND_NS);
+
+    // rst_n alone, released in steps of 1.6 ns across a peer clock cycle,
+    // so at every phase of clk, req_clk and both peer clocks
+    for (int k = 0; k < 9; k++) begin
+      pin_trial(0.7 + 1.6 * k, (k % 2 == 0) ? 3 : 2, '0);
+      #(BACKGROUND_NS);
+    end
+
+    // Request receiver alone
+    soft_trial(CTRL_RECEIVER, 3, 0.0);
+    #(BACKGROUND_NS);
+    soft_trial(CTRL_RECEIVER, 2, 3.3);
+    #(BACKGROUND_NS);
+    soft_trial(CTRL_RECEIVER, 3, 6.1);
+    #(BACKGROUND_NS);
+
+    // Each peer receiver alone
+    soft_trial(CTRL_PEER_A, 3, 1.1);
+    soft_trial(CTRL_PEER_A, 2, 4.7);
+    soft_trial(CTRL_PEER_B, 2, 2.9);
+    soft_trial(CTRL_PEER_B, 3, 8.3);
+    #(BACKGROUND_NS);
+
+    // Scheduler core alone
+    core_trial(1.7);
+    #(BACKGROUND_NS);
+
+    // Every soft reset together, then every soft reset ended by rst_n
+    soft_trial(CTRL_CORE | CTRL_RECEIVER | CTRL_PEER_A | CTRL_PEER_B, 3, 5.3);
+    #(BACKGROUND_NS);
+    pin_trial(4.1, 3, CTRL_CORE | CTRL_RECEIVER | CTRL_PEER_A | CTRL_PEER_B);
+    #(BACKGROUND_NS);
+
+    req_traffic = TRAFFIC_IDLE;
+    peer_traffic[0] = TRAFFIC_IDLE;
+    peer_traffic[1] = TRAFFIC_IDLE;
+    #(cycles(100.0));
+    $display("BENCH %s: %0d reset trials, %0d checks, %0d frames seen", DRIVEN_TEST, trials,
+             checks_made, frames_seen);
   endtask
 
   // Control operations in time order
@@ -714,7 +1239,11 @@ module katun_tb;
     logic [15:0]  aux;
     logic [15:0]  value;
     #0.5;
-    for (int k = 0; k < MAX_OP; k++) begin
+    if (driven_run) begin
+      reset_edges();
+      verdict();
+    end
+    for (int k = 0; k < MAX_OP && !driven_run; k++) begin
       op = ctrl_mem[k];
       start = real'(op[31:0]) / 1000.0;
       kind = int'(op[39:32]);
@@ -781,11 +1310,12 @@ module katun_tb;
           end
           $display("BENCH %s: %0d marks, %0d configuration frames checked, latency %0.2f cycles",
                    test_name, mark_count, cfg_checked, latency_max);
-          $display("BENCH %s: %0d forwarded clock starts after rst_n checked, %0d SPI transfers at release",
-                   test_name, release_checks, spi_releases);
-          if (errors == 0) $display("BENCH PASS");
-          else $display("BENCH FAIL: %0d errors", errors);
-          $finish;
+          if (then_name != "") begin
+            driven_run = 1'b1;
+            reset_edges();
+          end
+          verdict();
+          break;
         end
         default: begin
           fail($sformatf("operation %0d has kind %0d", k, kind));
@@ -794,6 +1324,14 @@ module katun_tb;
       endcase
     end
   end
+
+  task automatic verdict();
+    $display("BENCH %s: %0d forwarded clock starts after rst_n checked, %0d SPI transfers at release",
+             test_name, release_checks, spi_releases);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
 
   always @(alarm) begin
     if (verbose) $display("BENCH %0.3f ns: alarm %b", $realtime, alarm);
