@@ -63,7 +63,10 @@ for the configuration bus 0 and the 7.3 ns output delay. Note that the peers'
 own input budget counts on a change at most 5.8 ns after the edge, which the
 slow corner exceeds by up to 2.1 ns in run L1 (an estimate on C15's
 placement, with the weak drivers that C15 put ahead of the data pads). A reset of a
-transmitter clears its data and frame pins at once, not on a clock edge. Each
+transmitter clears its data and frame pins at once while the forwarded clock
+is low. If the reset comes while the clock is high, the pins clear when it
+falls, half a ``clk`` period later at most, because the pin latches are closed
+until then (run B10). Each
 forwarded clock is ``clk`` passed by a clock gate on every second
 cycle, so it has a period of 14.5454 ns and is high for one ``clk`` high phase,
 3.6364 ns at the gate (a duty of 25%). With the 8 pF load it is high for
