@@ -776,6 +776,7 @@ module katun_tb;
   localparam int  BAD_FRAMES = 2;
   localparam int  BACKGROUND_MARKS = 24;
   localparam real BACKGROUND_NS = 2000.0;
+  localparam real REQUEST_PHASES [4] = '{0.5, 1.5, 2.5, 6.0};
 
   localparam logic [6:0] REG_ID = 7'h00;
   localparam logic [6:0] REG_CTRL = 7'h02;
@@ -1070,9 +1071,11 @@ module katun_tb;
   endtask
 
   // rst_n low for its minimum of 100 ns, rising phase ns after a pa_clk
-  // edge. With held bits, those soft resets hold their domains for 8 clk
-  // cycles before rst_n falls and ends them.
-  task automatic pin_trial(input real phase, input int first, input logic [15:0] held);
+  // edge, or a req_clk edge with on_request. With held bits, those soft
+  // resets hold their domains for 8 clk cycles before rst_n falls and ends
+  // them.
+  task automatic pin_trial(input real phase, input int first, input logic [15:0] held,
+                           input bit on_request = 1'b0);
     real effect;
     logic [15:0] value;
     trials++;
@@ -1080,8 +1083,13 @@ module katun_tb;
       write_ctrl(CTRL_SCRUB | held, '0, effect);
       wait_until(effect + cycles(8.0));
     end
-    @(posedge pa_clk);
-    #(7.0 * PA_NS - 100.0 + phase);
+    if (on_request) begin
+      @(posedge req_clk);
+      #(phase);
+    end else begin
+      @(posedge pa_clk);
+      #(7.0 * PA_NS - 100.0 + phase);
+    end
     rst_n = 1'b0;
     transmitters_reset($realtime);
     count_requests(first);
@@ -1183,10 +1191,14 @@ module katun_tb;
     if (value != 16'h4B53) fail($sformatf("ID reads %04h", value));
     #(BACKGROUND_NS);
 
-    // rst_n alone, released in steps of 1.6 ns across a peer clock cycle,
-    // so at every phase of clk, req_clk and both peer clocks
+    // rst_n alone, released in steps of 1.6 ns across a peer A clock cycle,
+    // then at four phases of a request cycle that those leave out
     for (int k = 0; k < 9; k++) begin
       pin_trial(0.7 + 1.6 * k, (k % 2 == 0) ? 3 : 2, '0);
+      #(BACKGROUND_NS);
+    end
+    foreach (REQUEST_PHASES[k]) begin
+      pin_trial(REQUEST_PHASES[k], (k % 2 == 0) ? 2 : 3, '0, 1'b1);
       #(BACKGROUND_NS);
     end
 
