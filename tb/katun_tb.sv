@@ -690,6 +690,7 @@ module katun_tb;
     spi_mosi = 1'b0;
   endtask
 
+  event spi_address_rise;
   event spi_last_rise;
 
   // SPI master, mode 0, with two clocks of spi_csn high before each transfer.
@@ -697,7 +698,7 @@ module katun_tb;
   // fourth clk edge after rst_n rises, the earliest that the specification
   // allows, since spi_csn has been high through the pulse.
   task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read,
-                              input bit at_release = 1'b0);
+                              input bit at_release = 1'b0, input bit abandon = 1'b0);
     if (test_mode) begin
       spi_transfer_test(command, bits, read);
       return;
@@ -719,9 +720,11 @@ module katun_tb;
     spi_csn = 1'b0;
     for (int k = 0; k < bits; k++) begin
       #5.0;
+      if (abandon && !rst_n) break;
       spi_mosi = (k < 32) ? command[31-k] : 1'b0;
       #(SCK_NS / 2.0 - 5.0);
       spi_sck = 1'b1;
+      if (k == 7) -> spi_address_rise;
       if (k == 31) -> spi_last_rise;
       #(SCK_NS / 2.0);
       spi_sck = 1'b0;
@@ -1177,6 +1180,37 @@ module katun_tb;
     background();
   endtask
 
+  // rst_n falling in a given clk cycle after the spi_sck edge that takes a
+  // read's last address bit, so while the read crosses into clk and its
+  // data comes back. The master abandons the read, and the first transfer
+  // after the release must read right.
+  task automatic read_cut_trial(input int step);
+    logic [15:0] value;
+    trials++;
+    fork
+      spi_transfer({1'b0, REG_ID, 8'h00, 16'h0000}, 32, value, 1'b0, 1'b1);
+      begin
+        @(spi_address_rise);
+        repeat (step) @(posedge clk);
+        #(1.0);
+        rst_n = 1'b0;
+        transmitters_reset($realtime);
+        #(100.0);
+        rst_n = 1'b1;
+        quiet_to = $realtime + cycles(259.0);
+      end
+    join
+    expect_parity = 0;
+    expect_overruns = 0;
+    expect_dropped = 0;
+    expect_crc[0] = 0;
+    expect_crc[1] = 0;
+    spi_transfer({1'b0, REG_CTRL, 8'h00, 16'h0000}, 32, value, 1'b1);
+    checks_made++;
+    if (value != CTRL_SCRUB)
+      fail($sformatf("trial %0d: CTRL reads %04h after a read cut by rst_n", trials, value));
+  endtask
+
   task automatic reset_edges();
     logic [15:0] value;
     driven_run = 1'b1;
@@ -1201,6 +1235,10 @@ module katun_tb;
       pin_trial(REQUEST_PHASES[k], (k % 2 == 0) ? 2 : 3, '0, 1'b1);
       #(BACKGROUND_NS);
     end
+
+    // rst_n in each clk cycle of a register read's handoff
+    for (int k = 0; k < 8; k++) read_cut_trial(k);
+    #(BACKGROUND_NS);
 
     // Request receiver alone
     soft_trial(CTRL_RECEIVER, 3, 0.0);
