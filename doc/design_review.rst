@@ -674,14 +674,21 @@ These are open and listed here until a test or a fix covers them.
   The gate-level bench passes on both levels' new synthesized netlists from
   every start (run G3). The final netlists wait for the next routed build,
   and the matcher's M12 layout predates the change.
-* The SPI shifter has the same exposure in a simulation of the top's RTL
-  from a random start. ``spi_sck`` does not run in reset and ``spi_csn`` is
-  high from time 0, so its count, shift register and acknowledge
-  synchronizer see no reset edge unless the chip reset falls after the
-  start, and the first transfer can then begin from a random count. No run
-  has shown it (the matcher's 44 runs of G3 pass). In a simulation of the
-  chip's netlist the flop models take a reset that is low at power-on, and
-  in silicon the reset is a level.
+* The SPI shifter's count and shift register are reset through ``~spi_csn
+  & rst_n``, which is low from time 0 while ``spi_csn`` is high. In a
+  simulation of the RTL from a random start they therefore see no reset
+  edge, even when the chip reset falls later in the run, and only a
+  ``spi_sck`` edge with ``spi_csn`` high clears them, which the two periods
+  before an ordinary transfer give. A first transfer that starts at the
+  fourth ``clk`` edge after ``rst_n`` rises, as the interface specification
+  allows, begins from a random count. The reset_pin and reset_sweep runs
+  read ``ID`` as 0x0000 or 0x96A6 (the value shifted by one bit) at their
+  first transfer from random starts (run B10), and a scratch copy of the
+  bench that gives two ``spi_sck`` periods at 200 ns passes both at seeds 2
+  and 3 (and fails seed 1 only on the grant pins, below). In a simulation
+  of the chip's netlist the flop models take a reset that is low at
+  power-on, and in silicon the reset is a level.
+
 * The chip's global route levelled off at about 4,000 overflows, most of them
   over the north inner SRAM strip, with the channels opened at both ends and
   in the middle (run C7). Partial placement blockages over the channels made
@@ -689,18 +696,32 @@ These are open and listed here until a test or a fix covers them.
   reserve took it to 11 (C11); the placer still puts many of the banks' SRAM
   address and enable drivers in the north band rather than in the channel.
 
-* From a random start state the RTL fails every bench run at two of three
-  seeds (Verilator's ``+verilator+rand+reset+2``, seeds 1 and 2; seed 3 and
-  the all-ones start pass): grant data between frames from 118 ns, a grant
-  frame of no slot, then random bits in mark 0's grant frame at 3,172 ns. The
-  transmitter's flops on the divided grant clock keep their start values
-  through reset, as in run G1, so the chip's gate-level miss of the same
-  frame most likely has this cause too. Since the transmitters' reset is
-  held until their divided clock has run (run G2), the workload run passes
-  from random starts at seeds 1 to 3, and with the bench of run U4 the
-  workload, reset_pin and test_mode runs pass at seeds 1 and 2 (seed 3 was
-  run on six of the twelve runs). The whole bench has not been run from
-  every seed.
+* Run B10 ran the whole bench, reset_edges included, from sign-off's random
+  starts (Verilator's ``+verilator+rand+reset+2`` at seeds 1 to 3, and all
+  ones) on the RTL of commit 05fcc19 with ``make bench-starts``. Seed 2 and
+  all ones pass every run. Seed 1 fails 12 of the 13 runs and seed 3 fails
+  reset_pin and reset_sweep. Both failures come from flops whose
+  asynchronous reset is low from time 0, so that the simulator sees no reset
+  edge, as in runs G1 and G2. At seed 1 the grant frame pin is high through
+  the power-up reset. The grant transmitter's flops on the divided clock
+  start with their frame bit set, that clock does not run in reset, and the
+  pin latch is open while it is low. The change of run G2 clears those flops
+  at the first ``gnt_clk`` edge, but until then the pin shows the start
+  value, so the bench sees a frame begin at that edge and fails it at 321.8
+  ns, as a grant frame of no slot (in reset_edges, on its CRC), in every run
+  but test_mode. The reset_pin and reset_sweep failures are the SPI
+  shifter's above. Over seeds 4 to 12 the workload and reset_pin runs show
+  the same on the grant or configuration pins (frame or data) at seeds 4, 9,
+  10 and 12, and the shifter's at seed 11. Which flop starts with which
+  value depends on every variable of the build, the bench's included, so a
+  seed does not name the same start from one bench to the next. Before
+  reset_edges was added, seed 1 passed the workload run and seeds 1 to 3
+  failed only in the shifter. The gate-level bench, whose flop models take a
+  reset that is low at power-on, has not been run on this bench.
+* Sign-off's bench takes twelve runs at most, and design.json lists twelve,
+  so the reset_edges run is not among them. ``make bench`` and ``make
+  bench-starts`` run it, and ``+test=reset_sweep +then=reset_edges`` runs it
+  after the reset_sweep scenario within one of the twelve.
 * ``INJECT`` flips data bit 0, or bits 0 and 1, and no other route writes a
   bank word with an error, so the correction of the other 24 count bits and
   of the check bits cannot be tested from the pins. A syndrome-compare mutant
