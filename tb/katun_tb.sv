@@ -222,13 +222,15 @@ module katun_tb;
     end
   end
 
+  real pb_half_ns = PB_NS / 2.0;
+
   initial begin
     #(PB_PHASE_NS);
     forever begin
       pb_clk = 1'b1;
-      #(PB_NS / 2.0);
+      #(pb_half_ns);
       pb_clk = 1'b0;
-      #(PB_NS / 2.0);
+      #(pb_half_ns);
     end
   end
 
@@ -1215,6 +1217,11 @@ module katun_tb;
     logic [15:0] value;
     driven_run = 1'b1;
     watch_alarm = 1'b0;
+
+    // At 1 ps resolution PB_NS makes pb_clk exactly clk/2, so every release on
+    // a clk edge would come 0.21 ns before a pb_clk edge. Here peer B drifts
+    // against clk as peer A does.
+    pb_half_ns = 7.2735;
 
     // Power-up at the minimum length, then traffic
     rst_n = 1'b0;
