@@ -698,7 +698,7 @@ These are open and listed here until a test or a fix covers them.
 
 * Run B10 ran the whole bench, reset_edges included, from sign-off's random
   starts (Verilator's ``+verilator+rand+reset+2`` at seeds 1 to 3, and all
-  ones) on the RTL of commit 05fcc19 with ``make bench-starts``. Seed 2 and
+  ones) on the RTL of commit bb67923 with ``make bench-starts``. Seed 2 and
   all ones pass every run. Seed 1 fails 12 of the 13 runs and seed 3 fails
   reset_pin and reset_sweep. Both failures come from flops whose
   asynchronous reset is low from time 0, so that the simulator sees no reset

@@ -51,9 +51,13 @@ shortest spacing                             after the set to the end of the zer
 The nine peer-cycle releases fall 0.2 to 6.6 ns after a ``clk`` edge, at
 most 1.0 ns apart, and with the four request-cycle ones the request phases
 are at most 1.8 ns apart. The soft releases come on ``clk`` edges. With the
-bench's 1 ps resolution ``pb_clk`` has exactly twice the ``clk`` period, so
-a soft release can fall only 0.21 ns or 7.48 ns before a ``pb_clk`` edge,
-and the peer B trials (27, 28 and 30) all had 0.21 ns. Every
+bench's 1 ps resolution ``pb_clk`` has exactly twice the ``clk`` period in
+the other runs, so a soft release could fall only 0.21 ns or 7.48 ns before
+a ``pb_clk`` edge, and in the run's earlier form the peer B trials all came
+0.21 ns before one. In reset_edges ``pb_clk`` therefore has the period of
+``pa_clk``, 14.548 ns, and drifts against ``clk``. Peer B's soft releases
+now come 13.2, 0.2 and 5.4 ns before a ``pb_clk`` edge (trials 27, 28 and 30), and peer A's 10.1, 4.4
+and 12.7 ns before a ``pa_clk`` edge (trials 25, 26 and 30). Every
 run also checks now that ``gnt_clk`` and ``cfg_clk`` rise on every second
 ``clk`` edge while ``rst_n`` is high, soft resets included.
 
@@ -63,8 +67,8 @@ follows any scenario's run instead, after that run's own checks.
 Results on the RTL
 ------------------
 
-``make bench`` at commit 05fcc19 passes all 13 runs. reset_edges makes 123
-checks in 31 trials and sees 532 frames (1.86 s of CPU time). Sign-off's
+``make bench`` at commit bb67923 passes all 13 runs. reset_edges makes 123
+checks in 31 trials and sees 532 frames (1.81 s of CPU time). Sign-off's
 bench (``signoff run signoff/chip.toml --only lock,design,bench -j 3
 --out build/signoff/b10``) passes 19 of 19 items on design.json's twelve
 runs, and with ``+test=reset_sweep +then=reset_edges`` in place of
@@ -72,7 +76,7 @@ runs, and with ``+test=reset_sweep +then=reset_edges`` in place of
 again::
 
     PASS  design       14 of 14 items passed, 2 s
-    PASS  bench        19 of 19 items passed, 119 s
+    PASS  bench        19 of 19 items passed, 102 s
     figures: bench_slot_cycles=32 bench_latency_cycles=63
 
 ==================== =============== ===============================
@@ -83,8 +87,8 @@ reset_pin            0.74            yes
 reset_soft           1.21            yes
 reset_peer           2.02            yes
 reset_sweep          1.38            yes
-reset_edges          1.86            no (twelve runs at most)
-reset_sweep, then    3.51            in place of reset_sweep
+reset_edges          1.81            no (twelve runs at most)
+reset_sweep, then    3.23            in place of reset_sweep
 reset_edges
 peers                0.49            yes
 overrun              0.33            yes
@@ -95,7 +99,7 @@ registers            5.97            yes
 test_mode            0.67            yes
 ==================== =============== ===============================
 
-The twelve runs took 18.4 s together (``rtl_simulation_s``), and 20.5 s with
+The twelve runs took 18.4 s together (``rtl_simulation_s``), and 20.1 s with
 reset_edges appended to reset_sweep, under sign-off's 40 s.
 
 One trial showed that the interface specification was wrong about the
@@ -143,7 +147,7 @@ Sign-off's gate-level bench runs every run from Verilator's
 ``+verilator+rand+reset+1``. ``make bench-starts`` runs the whole bench on
 the RTL from the same four starts and fails on any run that does not end in
 BENCH PASS. With a run name that does not exist it fails every start. At
-commit 05fcc19:
+commit bb67923:
 
 =========== ====== ====== ====== ======
 run         seed 1 seed 2 seed 3 ones
