@@ -82,25 +82,27 @@ again::
 ==================== =============== ===============================
 run                  CPU time (s)    in sign-off's list
 ==================== =============== ===============================
-workload             0.46            yes
-reset_pin            0.74            yes
-reset_soft           1.21            yes
-reset_peer           2.02            yes
-reset_sweep          1.38            yes
+workload             0.42            yes
+reset_pin            0.73            yes
+reset_soft           1.28            yes
+reset_peer           2.09            yes
+reset_sweep          1.54            yes
 reset_edges          1.81            no (twelve runs at most)
 reset_sweep, then    3.23            in place of reset_sweep
 reset_edges
 peers                0.49            yes
-overrun              0.33            yes
-startup              0.25            yes
-ecc_queue            4.45            yes
+overrun              0.35            yes
+startup              0.27            yes
+ecc_queue            4.41            yes
 bist                 0.42            yes
-registers            5.97            yes
-test_mode            0.67            yes
+registers            6.30            yes
+test_mode            0.74            yes
 ==================== =============== ===============================
 
-The twelve runs took 18.4 s together (``rtl_simulation_s``), and 20.1 s with
-reset_edges appended to reset_sweep, under sign-off's 40 s.
+The twelve runs took 19.0 s together (``rtl_simulation_s``), and 20.1 s with
+reset_edges appended to reset_sweep, under sign-off's 40 s. The times vary by
+about 5% from one sign-off run to the next (18.1 to 19.0 s for the twelve
+runs over three runs of this change).
 
 One trial showed that the interface specification was wrong about the
 pins. In one ``CTRL[1]`` trial the reset asserted on a ``clk`` edge at which
