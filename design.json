@@ -81,7 +81,7 @@
       "+test=reset_pin",
       "+test=reset_soft",
       "+test=reset_peer",
-      "+test=reset_sweep",
+      "+test=reset_sweep +then=reset_edges",
       "+test=peers",
       "+test=overrun",
       "+test=startup",

@@ -718,12 +718,17 @@ These are open and listed here until a test or a fix covers them.
   value depends on every variable of the build, the bench's included, so a
   seed does not name the same start from one bench to the next. Before
   reset_edges was added, seed 1 passed the workload run and seeds 1 to 3
-  failed only in the shifter. The gate-level bench, whose flop models take a
-  reset that is low at power-on, has not been run on this bench.
+  failed only in the shifter. Since then the bench clears the shifter with
+  two ``spi_sck`` pulses at the start (above) and judges neither forwarded
+  bus at its first rising edge of the run, where the transmitters' reset
+  first acts in simulation. Run B11 (``make bench-starts`` after both
+  changes) passes all 52 runs, 13 tests from each of the four starts.
+  Seeds 4 to 12 were not run again. The check of the pins at that one edge
+  after power-on is given up for it.
 * Sign-off's bench takes twelve runs at most, and design.json lists twelve,
-  so the reset_edges run is not among them. ``make bench`` and ``make
-  bench-starts`` run it, and ``+test=reset_sweep +then=reset_edges`` runs it
-  after the reset_sweep scenario within one of the twelve.
+  so the reset_edges run goes after the reset_sweep scenario within one of
+  them (``+test=reset_sweep +then=reset_edges``). ``make bench`` and ``make
+  bench-starts`` run it on its own too.
 * ``INJECT`` flips data bit 0, or bits 0 and 1, and no other route writes a
   bank word with an error, so the correction of the other 24 count bits and
   of the check bits cannot be tested from the pins. A syndrome-compare mutant

@@ -115,6 +115,7 @@ U8    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a
 K11   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   273 of 273, latency 62.1     bench_b9_u8.rst
 X3    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails bench_b9_u8.rst
 B10   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, starts 38 of 52    bench_b10.rst
+B11   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, starts 52 of 52    bench_b10.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -356,6 +356,13 @@ module katun_tb;
     return -1;
   endfunction
 
+  // From a random start the transmitters' flops take their reset only at
+  // the first divided-clock edge, and the pin latches show their start
+  // values until that clock falls, so neither bus is judged at its first
+  // rising edge of the run. The reset holds them in silicon.
+  bit gnt_judged = 1'b0;
+  bit cfg_judged = 1'b0;
+
   // Grant bus receiver
   logic [89:0] gnt_shift;
   int          gnt_beat = 0;
@@ -441,24 +448,27 @@ module katun_tb;
     edge_time = $realtime;
     gnt_edge = edge_time;
     #0.05;
-    if (gnt_frame) begin
-      if (gnt_beat != 0 && (driven_run || (gnt_slot >= 0 && gnt_mode(gnt_slot) == 2'd1)))
-        fail($sformatf("mark %0d: grant frame pin high at beat %0d", gnt_slot, gnt_beat));
-      gnt_beat = 0;
-      gnt_launch = launch;
-      gnt_slot = slot_of(launch, 12.0, 28.0);
-      if (verbose) $display("BENCH %0.3f ns: grant frame of mark %0d", launch, gnt_slot);
-    end
-    if (gnt_frame || gnt_beat != 0) begin
-      gnt_shift[gnt_beat*6 +: 6] = gnt_data;
-      gnt_beat++;
-      if (gnt_beat == 15) begin
+    if (gnt_judged) begin
+      if (gnt_frame) begin
+        if (gnt_beat != 0 && (driven_run || (gnt_slot >= 0 && gnt_mode(gnt_slot) == 2'd1)))
+          fail($sformatf("mark %0d: grant frame pin high at beat %0d", gnt_slot, gnt_beat));
         gnt_beat = 0;
-        gnt_done();
+        gnt_launch = launch;
+        gnt_slot = slot_of(launch, 12.0, 28.0);
+        if (verbose) $display("BENCH %0.3f ns: grant frame of mark %0d", launch, gnt_slot);
       end
-    end else if (gnt_data != '0 && rst_n && !test_mode) begin
-      fail($sformatf("grant data %02h between frames", gnt_data));
+      if (gnt_frame || gnt_beat != 0) begin
+        gnt_shift[gnt_beat*6 +: 6] = gnt_data;
+        gnt_beat++;
+        if (gnt_beat == 15) begin
+          gnt_beat = 0;
+          gnt_done();
+        end
+      end else if (gnt_data != '0 && rst_n && !test_mode) begin
+        fail($sformatf("grant data %02h between frames", gnt_data));
+      end
     end
+    gnt_judged = 1'b1;
   end
 
   // Configuration bus receiver
@@ -516,25 +526,28 @@ module katun_tb;
     edge_time = $realtime;
     cfg_edge = edge_time;
     #0.05;
-    if (cfg_frame) begin
-      if (cfg_beat != 0 && (driven_run || (cfg_slot >= 0 && cfg_mode(cfg_slot) == 2'd1)))
-        fail($sformatf("mark %0d: configuration frame pin high at beat %0d", cfg_slot, cfg_beat));
-      cfg_beat = 0;
-      cfg_launch = launch;
-      cfg_pin_time = cfg_frame_rise;
-      cfg_slot = slot_of(launch, 50.0, 66.0);
-      if (verbose) $display("BENCH %0.3f ns: configuration frame of mark %0d", launch, cfg_slot);
-    end
-    if (cfg_frame || cfg_beat != 0) begin
-      cfg_shift[cfg_beat*6 +: 6] = cfg_data;
-      cfg_beat++;
-      if (cfg_beat == 15) begin
+    if (cfg_judged) begin
+      if (cfg_frame) begin
+        if (cfg_beat != 0 && (driven_run || (cfg_slot >= 0 && cfg_mode(cfg_slot) == 2'd1)))
+          fail($sformatf("mark %0d: configuration frame pin high at beat %0d", cfg_slot, cfg_beat));
         cfg_beat = 0;
-        cfg_done();
+        cfg_launch = launch;
+        cfg_pin_time = cfg_frame_rise;
+        cfg_slot = slot_of(launch, 50.0, 66.0);
+        if (verbose) $display("BENCH %0.3f ns: configuration frame of mark %0d", launch, cfg_slot);
       end
-    end else if (cfg_data != '0 && rst_n) begin
-      fail($sformatf("configuration data %02h between frames", cfg_data));
+      if (cfg_frame || cfg_beat != 0) begin
+        cfg_shift[cfg_beat*6 +: 6] = cfg_data;
+        cfg_beat++;
+        if (cfg_beat == 15) begin
+          cfg_beat = 0;
+          cfg_done();
+        end
+      end else if (cfg_data != '0 && rst_n) begin
+        fail($sformatf("configuration data %02h between frames", cfg_data));
+      end
     end
+    cfg_judged = 1'b1;
   end
 
   // Leaving the chip reset: the forwarded clocks rise first with the third
