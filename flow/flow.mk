@@ -32,6 +32,10 @@ ifndef STAGE_INVOCATION
 export STAGE_INVOCATION := $(shell date -u +%Y-%m-%dT%H:%M:%S.%3NZ)
 endif
 
+# The ECO stages' extraction reads the design file's top, platform, macros
+# and flow entries, not its bench or RTL lists, so only those join their keys
+ECO_DESIGN_ENTRIES = top,platform,macros,flow
+
 # Matcher partition
 MATCH_INPUTS = flow/match/config.mk flow/common/wire_rc.tcl sdc/match_flow.sdc sdc/match_clock.sdc sdc/match_ports.sdc
 
@@ -97,7 +101,7 @@ endef
 match-eco: match-final
 	$(call stage_script,match_eco_commands)
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(MATCH_INPUTS) flow/match/eco_timing.tcl \
-	  scripts/metal_fill.py signoff/match.toml signoff/match.limits.toml designs/match.json
+	  scripts/metal_fill.py signoff/match.toml signoff/match.limits.toml $(ECO_DESIGN_ENTRIES:%=designs/match.json:%)
 
 # One corner per session, or every view gets the slow clock-to-output. The
 # abstract obstructs every layer that the block uses, so the TopMetal2
@@ -213,7 +217,7 @@ endef
 chip-eco: chip-final
 	$(call stage_script,chip_eco_commands)
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/corner_libs.tcl \
-	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml design.json
+	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml $(ECO_DESIGN_ENTRIES:%=design.json:%)
 
 # CI: the matcher through global placement, then the flow gate on it
 ci-match-gpl: match-synth

@@ -47,9 +47,17 @@ def file_digest(path):
     return digest.hexdigest()
 
 
+# PATH:KEY,KEY names the listed entries of a JSON file, so that a stage keys
+# on those alone
 def input_files(patterns):
     files = set()
     for pattern in patterns:
+        if ":" in pattern:
+            path, keys = pattern.split(":", 1)
+            if not os.path.isfile(path):
+                raise StageError(f"input {path} is not a file")
+            files.add(f"{os.path.normpath(path)}:{keys}")
+            continue
         matches = [path for path in glob.glob(pattern, recursive=True)
                    if os.path.isfile(path) and "__pycache__" not in Path(path).parts]
         if not matches:
@@ -90,6 +98,15 @@ def stage_key(text, files, before):
     digest.update(text.encode() + b"\0")
     digest.update(command_line_variables().encode() + b"\0")
     for path in files:
+        if ":" in path:
+            name, keys = path.split(":", 1)
+            data = json.loads(Path(name).read_text())
+            missing = [key for key in keys.split(",") if key not in data]
+            if missing:
+                raise StageError(f"input {name} has no entry {missing[0]}")
+            entries = json.dumps({key: data[key] for key in keys.split(",")}, sort_keys=True)
+            digest.update(f"{path}\0{hashlib.sha256(entries.encode()).hexdigest()}\0".encode())
+            continue
         digest.update(f"{path}\0{file_digest(path)}\0".encode())
     for name in sorted(before):
         digest.update(f"{name}\0{before[name]}\0".encode())
