@@ -87,3 +87,51 @@ Slow corner alone, global-route estimates, fitted wire RC; the first row
 from the stopped attempt, the others from the step's log. Recovery reads
 +0.64 ns and hold -0.04 ns (three SRAM data pins, which the ECO's hold
 repair at the slow corner covers).
+
+Detailed route
+--------------
+
+The route of commit 46c5d09 took 1 h 42 min on eight threads and ended with
+no violation after three antenna rounds (195, 16 and 2 nets with antenna
+violations, then none). Wire length 4.06 m (Metal2 1.06 m, Metal3 1.53 m,
+Metal4 0.82 m, Metal5 0.65 m), 409,845 vias.
+
+The stamps lost
+---------------
+
+Once the route had its stamp, the build was stopped so that it could carry
+on from commit e3dad0a, which put the new reset_edges run into both levels'
+bench lists. Those lists are in the design files, and the matcher's ECO stage
+had the whole of designs/match.json among its inputs, so the new invocation
+ran the matcher's ECO again and removed the stamps of every stage after it,
+the chip's included, before it was stopped in turn. The chip's routed
+database stayed in the folder, but the record no longer vouches for it.
+
+The ECO stages now key only on the entries of the design files that their
+extraction reads (commit e28117c), and the sign-off build runs again from the
+matcher's ECO (run C21). C20's routed database was copied out and taken
+through the chip-final and ECO commands by hand as a trial, outside the
+record.
+
+ECO, trial
+----------
+
+Sign-off's extraction of the routed database read setup -0.82 ns (TNS
+-35.11 ns over 201 endpoints) and hold -0.03 ns at the slow corner, in func
+on the flow's constraints. The ECO's steps:
+
+=================== ================ ================ ===============
+step                before           after            cells
+=================== ================ ================ ===============
+slow, setup         -0.82 ns         -0.36 ns         355 resized, 70
+                    (TNS -35.11)     (TNS -0.72)      repair buffers
+slow, hold          -0.03 ns         +0.06 ns         8 hold buffers
+fast, hold (func)   -0.16 ns         +0.05 ns         139 hold buffers
+fast, hold (shift)  -0.02 ns         +0.05 ns         63 hold buffers
+=================== ================ ================ ===============
+
+The eight endpoints left are the voter's ``source_pending``, whose
+next-state logic from ``release_differ`` is about 20 cells deep. The
+sizing had no more to give there, and buffering failed on the nets of that
+cone (RSZ-0075). The global-route estimate of the same paths had read
+-0.18 ns after the second repair.

@@ -78,6 +78,30 @@ source flow/chip/corner_libs.tcl
 read_db $results/[dict get {slow 6_final fast 6_eco_slow shift 6_eco_fast} $step].odb
 set block [ord::get_db_block]
 
+# Legalizing with every cell free moved the neighbours of each new or resized
+# cell, and the trial on C20 then had 4,217 nets to route again, which stalled
+# at about 1,500 violations. Cells that the step leaves as they were are
+# locked around the legalizer, so only new and resized cells move.
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+proc legalize_changed {block masters} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  puts "Legalized with [llength $locked] cells locked"
+}
+
 set ::clock_tree_built 1
 read_sdc [expr {$step eq "shift" ? $::env(ECO_SHIFT_SDC) : $::env(KATUN_SDC)}]
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
@@ -125,7 +149,7 @@ if {$step eq "slow"} {
   report_worst_slack -max
   report_tns -max
 
-  detailed_placement
+  legalize_changed $block $masters
   check_placement -verbose
   write_db $results/6_eco_slow.odb
   exit
@@ -163,7 +187,7 @@ report_tns -min
 report_worst_slack -max
 report_tns -max
 
-detailed_placement
+legalize_changed $block $masters
 check_placement -verbose
 if {$step eq "fast"} {
   write_db $results/6_eco_fast.odb

@@ -18,42 +18,44 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
 at maximum RC for setup and the fast corner at minimum RC for hold. The last
-whole sign-off runs are M19 (matcher, with its own TopMetal2) and C15 (chip,
-built by the flow of commit 2128cee before the fixes listed under Status;
-excerpts in runs/match_m19_signoff.txt and runs/chip_c15_signoff.txt). C15's
-run had not ended its DRC and LVS when it was stopped. The chip has not been
-rebuilt with the fixes yet: `make signoff` was started on the commit that
-holds them, and its stages carry on where they stopped.
+whole sign-off runs are M22 (matcher, on the final RTL, SIGNOFF PASS) and C15
+(chip, built by the flow of commit 2128cee before the fixes listed under
+Status; excerpts in runs/match_m19_signoff.txt and runs/chip_c15_signoff.txt).
+C15's run had not ended its DRC and LVS when it was stopped. The chip on the
+final RTL (C20) has been routed, and its ECO was tried on sign-off's
+extraction outside the build record (runs/chip_c20.rst); `make signoff`
+builds it again as C21 and carries on where it stopped.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
-| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes | M19 |
-| core clock 137.5 MHz, chip, routed | no negative slack | setup -2.844 ns over 1,064 endpoints (queue read to `q_rdata`), recovery -2.176 ns, hold -0.158 ns (func, slow), output hold -0.801 ns (grant bus, fast), hold -1.201 ns (shift, slow); flat timing -3.443 ns | C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | 3.773 ns / 0.854 ns (func) and 1.017 ns (shift) at the slow corner, routed; `clk` alone 3.608 ns / 0.689 ns; fails `timing-clock` | C15 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M22 |
+| core clock 137.5 MHz, chip, routed | no negative slack | final RTL, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) before the ECO and -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C20 trial, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | final RTL: balance target 2.836 ns from the `clk` pin at the slow corner, placement estimates (C19: 3.156 ns). Last routed: 3.773 ns / 0.854 ns (func) and 1.017 ns (shift) at the slow corner; fails `timing-clock` | C20, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | C15: die 2589 x 2515 um (6.511 mm2), 53.0% (`check-outline` missed 52% +/- 1 by 0.02 points); trial C17's floorplan: die 2611 x 2515 um (6.567 mm2), aspect 1.038, 52.4% | C15, C17 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | final RTL: die 2667 x 2515 um (6.707 mm2), aspect 1.060, core 1966.08 x 1814.40 um at the generator's 52.0%; misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C20, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
 | scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
-| size | about 32,000 cells | 62,392 logic cells at 4 classes (27,603 matcher + 34,789 top) | C15, sizing.rst |
+| size | about 32,000 cells | 64,849 logic cells at 4 classes (27,603 matcher + 37,246 top) | C20, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 17 of 20; matcher passes | U8, M19 |
-| sign-off, matcher (whole) | SIGNOFF PASS | 26 checks pass; the verdict was FAIL on one item, the stale pending row of TopMetal2 density, which nothing failed any more and which is removed (TopMetal2 46.2%) | M19 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the final RTL; M21 before it failed only the gate-level bench from random starts, a bench fault since fixed | M22 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows and pass without them (C15b); lvs, drc and the level, goal and record checks had not ended | C15, C15b |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
 
-The design is not signed off. The matcher (M19) now draws its own TopMetal2
-and passes every check of its whole sign-off run. The chip's last whole run
-(C15) missed setup, recovery, hold, slew and capacitance and our own clock
-insertion and skew check, and it has not been rebuilt since the RTL and flow
-fixes below landed. A trial of the new flow on C15's netlist (C17) met
-recovery and shift hold at global route. Every miss stands in signoff/pending
+The design is not signed off. The matcher on the final RTL (M22) passes
+every check of its whole sign-off run. The chip's last whole run (C15) missed
+setup, recovery, hold, slew and capacitance and our own clock insertion and
+skew check. On the final RTL the chip (C20) reached global route at -0.18 ns
+and routed clean, and a trial of its ECO on sign-off's extraction left
+-0.36 ns on eight voter endpoints with hold met at both corners. Its sign-off
+build (C21) carries on in `make signoff`. Every miss stands in signoff/pending
 with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -93,8 +95,20 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   marked undo past the class query) is fixed in the voter and banks; RR1,
   RR2, RR3 and RR5 are stated in the specification as built, with card tests
   (runs K10, U7).
+- Each bank keeps its own copy of the popped request, loaded from the
+  request FIFO's next entry on the edge that loads `rx_valid`, so the wires
+  from the receiver to the banks end in flops and no cycle moves (C19:
+  -2.13 ns on that broadcast at global route; C20: -0.18 ns over all paths).
 
 Flow changes since C11, each tried on a run:
+
+- Since C19 (run C20): a flow slew target of 1.0 ns for the repairs; two
+  express clock lines, one through each band; each clock gate's buffer put
+  back beside its gate after the tree builder moves it (balance target
+  2.836 ns against 3.156 ns); a second setup repair at global route with the
+  forwarded outputs' corner-mixed figures set aside (-1.12 to -0.18 ns); the
+  ECO locks the cells that it leaves alone while it legalizes (4,217 nets to
+  route again on the first trial, 1,665 on the second).
 
 - Since C15: wire RC fitted to sign-off's extraction at every estimate;
   reset trees with a repeater on every edge over 400 um, free for the
@@ -143,16 +157,18 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip rebuilt on the final RTL with the new flow, through its ECO stage,
-  and judged by a whole sign-off run (the `make signoff` stages).
-- The request broadcast from the request receiver to the eight banks:
-  -2.42 ns after the tree on the sign-off build (C19, placement estimates),
-  through a `nor4_2` on 0.19 pF and about 1.5 mm of wire. It needs a register
-  in each bank's channel before the chip is routed.
-- Die area: the RTL fixes since C15 added about 45,500 um2 of cells, so at
-  52% the die is 6.687 mm2 against the goal of 6.62 mm2 (C19's floorplan).
-- Clock insertion and skew after routing with the new trunk (C15: 3.773 ns,
-  0.854 ns); C17 reads 3.11 to 3.35 ns at global route.
+- The chip's sign-off build C21 through routing, its ECO, the finish and both
+  whole sign-off runs: `make signoff` carries on from its last stamped stage.
+- Setup on the voter's `source_pending`: -0.36 ns over eight endpoints after
+  the ECO trial's sizing on C20 (sign-off's slow extraction), about 20 cells
+  of next-state logic from `release_differ`.
+- The ECO's detailed route of the changed nets: the first trial on C20
+  stalled at about 1,500 violations with 4,217 nets to route again.
+- Die area: 6.707 mm2 at 52% against the goal of 6.62 mm2, since the RTL
+  fixes after C15 added cells (pending row).
+- Clock insertion and skew after routing with the new trunk and express
+  lines (C15: 3.773 ns, 0.854 ns; C20's balance target 2.836 ns before
+  routing).
 - RR2 is stated rather than fixed: keeping slot n's class snapshot until its
   vote would add about 1,000 flops to the matcher and needs a review of its
   own.
@@ -160,8 +176,8 @@ Open:
   flattening it needs a new tree, route and ECO.
 - The findings of the clock review and the weaknesses listed in
   doc/design_review.rst.
-- Size: about 1.95 times the planned 32,000 cells at the smallest accepted
-  class count (runs/sizing.rst).
+- Size: 64,849 logic cells on C20, about 2.0 times the planned 32,000 at the
+  smallest accepted class count (runs/sizing.rst gives the reasons).
 
 ## Tools
 
@@ -229,7 +245,10 @@ Every stage runs through scripts/stage.py. It skips a stage whose stamp in
 build/stages holds the same key, which is a hash of the stage's commands, of
 the variables set on make's command line, of the committed files listed with
 it in the makefiles, and of the keys of the stages before it.
-File dates play no part, so a stopped run carries on when `make signoff` is
+An input written PATH:KEY,KEY keys on those entries of a JSON file alone, so
+the ECO stages follow the design files' top, platform, macros and flow
+entries and not their bench lists. File dates play no part, so a stopped run
+carries on when `make signoff` is
 invoked again in the same way, also from a new checkout of the same commit
 with build/ kept. A changed input runs its stage again, and every stage after
 it. A file that a stage starts to read must be added to its list. A sign-off
