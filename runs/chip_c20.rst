@@ -123,7 +123,7 @@ on the flow's constraints. The ECO's steps:
 =================== ================ ================ ===============
 step                before           after            cells
 =================== ================ ================ ===============
-slow, setup         -0.82 ns         -0.36 ns         355 resized, 70
+slow, setup         -0.82 ns         -0.36 ns         398 resized, 70
                     (TNS -35.11)     (TNS -0.72)      repair buffers
 slow, hold          -0.03 ns         +0.06 ns         8 hold buffers
 fast, hold (func)   -0.16 ns         +0.05 ns         139 hold buffers
@@ -135,3 +135,47 @@ next-state logic from ``release_differ`` is about 20 cells deep. The
 sizing had no more to give there, and buffering failed on the nets of that
 cone (RSZ-0075). The global-route estimate of the same paths had read
 -0.18 ns after the second repair.
+
+The path that is left, as sign-off's extraction reads it before the ECO::
+
+    u_core/u_voter/mark[12]$_DFF_PN0_/Q        0.616   3.564 ^
+    fanout7400/X (sg13g2_buf_16, fanout 8)      0.290   3.854 ^
+    ...
+    fanout2399/X to fanout2393/X (four buffers) 0.676   7.569 v
+    _41737_/Y (sg13g2_nand3b_1, 0.084 pF)       0.965   8.615 v
+    wire2264/X (sg13g2_buf_8)                   0.451   9.066 v
+    ...
+    u_core/u_voter/source_pending[13]$_DFF_PN0_/D       10.114 v
+    slack                                               -0.824
+
+Paths from ``source_pending`` back into ``source_pending`` miss too (-0.32 ns
+from bit 0), so a later clock at those flops would not help. The next-state
+logic needs another register stage or a shorter form, which changes the RTL.
+
+ECO route, trial
+----------------
+
+The first trial legalized the ECO's 210 hold buffers and 70 repair buffers
+with every cell free. 3,647 nets were routed globally again and 4,217
+detailed, and the route stood at about 1,500 violations from its fifth
+iteration on; it was stopped. The ECO now locks the cells that a step leaves
+as they were while it legalizes (commit 23c0300). In the second trial 49,990
+cells were locked, 1,326 nets were routed globally again and 1,665 detailed,
+and the route ended its 30 iterations with 1,062 violations, which the stage
+refuses::
+
+    Error: eco.tcl, 72 eco.tcl: detailed routing ended with 1062 violations
+
+1,045 of them are shorts, nearly all in the east and north-east I/O ring
+(x above 2,200 um): ring supplies (``IOVSS``, ``IOVDD``), pad fillers and the
+``cfg_data[0]`` pad shorted to core nets such as ``_08300_``, and to nets of
+the ECO. The main route had none, so the ECO's session routes into the ring,
+where the flow's own global route does not. That is the next fix of the ECO.
+
+Layout
+------
+
+runs/layout_chip_c20.png is C20's routed DEF before the ECO
+(scripts/layout_picture.py): the eight SRAMs (orange) in two rows above and
+below the matcher (green), the east logic in its column, the empty keep-out
+in the north-east corner and the pad ring (grey).
