@@ -179,3 +179,76 @@ runs/layout_chip_c20.png is C20's routed DEF before the ECO
 (scripts/layout_picture.py): the eight SRAMs (orange) in two rows above and
 below the matcher (green), the east logic in its column, the empty keep-out
 in the north-east corner and the pad ring (grey).
+
+Sign-off's timing checks, trial
+-------------------------------
+
+``signoff run signoff/chip.toml --only parasitics,slack,clocks,electrical,corners
+-j 6`` on C20's routed database before the ECO (chip-final's commands by
+hand, in the trial's folder):
+
+====================================== ============================================
+item                                   result
+====================================== ============================================
+setup, func, slow                      -0.824 ns, 157 endpoints (voter, above)
+recovery, func, slow                   -0.073 ns, 1 endpoint (bank 3's BIST port)
+hold, func                             -0.028 ns slow (SRAM data), -0.104 ns
+                                       typical and -0.163 ns fast (``spi_mosi``
+                                       into the SPI shifter, 26 endpoints)
+output setup, shift                    -3.809 ns slow, -0.578 ns typical, 8 of
+                                       16 pins (``cfg_data``, ``cfg_frame`` and
+                                       ``gnt_frame``)
+hold, shift                            -0.028 ns slow, -0.074 ns fast (32
+                                       endpoints, ``u_mbist/ev_fail`` into SCD)
+port skew, gnt_div / cfg_div           0.632 / 0.574 ns against 0.5 ns: the frame
+                                       latches' gates at 3.518 / 3.395 ns, the
+                                       means 2.886 / 2.821 ns
+fanout                                 ``clkbuf_0_u_core/pa_clk_int`` 32 and
+                                       ``clkbuf_0_clk_tap_south_net`` 16 against 8
+slew, capacitance                      128 pins over 2.507 ns at slow (worst
+                                       5.82 ns on nets held by case analysis in the
+                                       flow), 3 SRAM ``B_DOUT`` pins at 75.7 fF
+                                       against 64 fF
+corners, parasitics                    pass
+====================================== ============================================
+
+The ECO's hold steps cover the hold rows in func and shift, and its sizing
+the setup row in part (above). The others need changes before the next
+build:
+
+* The shift mode's output setup misses at the pins behind the pin latches,
+  which open on the falling edge of the shift clock, so those pins change
+  about 33 ns after the rising edge at the slow corner, while the shift
+  constraints strobe every output 30 ns after it. The scan outputs on
+  ``gnt_data`` leave through the test multiplexer after the latches and
+  pass. The pins that carry no scan data are not strobed by the tester, and
+  sdc/chip_shift.sdc should say so, with its reason, rather than time them.
+* The frame latches sit away from their buses' data latches, and their clock
+  arrives 0.5 to 0.6 ns after the bus's mean.
+* Two leaf nets of the tree builder drive 16 and 32 sinks, beyond IHP's
+  fanout limit of 8.
+* The flow leaves nets under case analysis unrepaired, and sign-off's slew
+  check counts them.
+
+Clock tree, routed
+------------------
+
+``make timing-clock`` on the same trial (flat timing of both levels with
+sign-off's extraction, the matcher's ECO'd netlist and its SPEF of M22), in
+ns from the ``clk`` pin:
+
+========= ================== ================== ==================
+mode      slow               typical            fast
+========= ================== ================== ==================
+func      2.986 / 0.597      1.914 / 0.393      1.307 / 0.291
+shift     2.986 / 0.725      1.914 / 0.484      1.307 / 0.353
+========= ================== ================== ==================
+
+Insertion / skew over every register and SRAM clock pin of both levels
+(C15: 3.773 / 0.854 ns in func at slow). Insertion is within the
+specification's 3.5 ns at every corner and mode, and skew within 0.6 ns
+everywhere but shift at the slow corner, where peer A's receive
+flops (``u_xchg_rx_a``, 2.261 ns) arrive 0.725 ns before bank 3's read path
+(2.986 ns). The matcher's registers sit 1.942 ns behind its pin (2.389 to
+2.814 ns). The divided clocks' registers arrive at 2.624 to 2.802 ns. The
+check fails on the shift skew alone.

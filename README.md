@@ -32,7 +32,7 @@ builds it again as C21 and carries on where it stopped.
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M22 |
 | core clock 137.5 MHz, chip, routed | no negative slack | final RTL, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) before the ECO and -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C20 trial, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | final RTL: balance target 2.836 ns from the `clk` pin at the slow corner, placement estimates (C19: 3.156 ns). Last routed: 3.773 ns / 0.854 ns (func) and 1.017 ns (shift) at the slow corner; fails `timing-clock` | C20, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | final RTL, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
 | outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | final RTL: die 2667 x 2515 um (6.707 mm2), aspect 1.060, core 1966.08 x 1814.40 um at the generator's 52.0%; misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C20, C15 |
@@ -166,9 +166,15 @@ Open:
   stalled at about 1,500 violations with 4,217 nets to route again.
 - Die area: 6.707 mm2 at 52% against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
-- Clock insertion and skew after routing with the new trunk and express
-  lines (C15: 3.773 ns, 0.854 ns; C20's balance target 2.836 ns before
-  routing).
+- Clock skew in shift at the slow corner: 0.725 ns on C20 (peer A's receive
+  flops early), with insertion (2.986 ns) and every other corner and mode
+  within the limits.
+- From C20's sign-off checks before its ECO: recovery -0.073 ns at one BIST
+  port flop; `spi_mosi` input hold -0.163 ns at fast; the shift mode's output
+  setup at the latched pins that carry no scan data (-3.81 ns); port skew of
+  the forwarded buses 0.63 and 0.57 ns against 0.5 ns (frame latches); two
+  leaf nets over the fanout limit (32 and 16); slew on nets under case
+  analysis (runs/chip_c20.rst).
 - RR2 is stated rather than fixed: keeping slot n's class snapshot until its
   vote would add about 1,000 flops to the matcher and needs a review of its
   own.
