@@ -252,3 +252,16 @@ flops (``u_xchg_rx_a``, 2.261 ns) arrive 0.725 ns before bank 3's read path
 (2.986 ns). The matcher's registers sit 1.942 ns behind its pin (2.389 to
 2.814 ns). The divided clocks' registers arrive at 2.624 to 2.802 ns. The
 check fails on the shift skew alone.
+
+C21, the sign-off build again
+-----------------------------
+
+``make signoff`` on commit e28117c ran the matcher's ECO and its three
+timing views again (both stamped PASS, not judged again), then the chip's stages from
+synthesis. Global route read exactly what C20's had read: the step's own
+repair, then -0.44 ns after the first round of the second repair and
+-0.18 ns (TNS -0.55 ns) after the second, at the slow corner alone. The
+stages run with pinned thread counts, so a stage repeats its results, and
+C21's detailed route, which followed at 21:45, went through the same first
+pass and antenna rounds as C20's. It was still running when this record was
+written; ``make signoff`` carries on from the last stamp.
