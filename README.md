@@ -31,7 +31,7 @@ builds it again as C21 and carries on where it stopped.
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M22 |
-| core clock 137.5 MHz, chip, routed | no negative slack | final RTL, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) before the ECO and -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C20 trial, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | final RTL, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C20 trial, C15 |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | final RTL, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
