@@ -107,7 +107,7 @@ M21   4       match   routed, whole  +0.039    0         +0.034   n/a        0  
 M22   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 27 checks      match_m21.rst
 C20   4       chip    global route   -0.18     -0.55     -0.04    GR 0       n/r   6.707 mm2; tree 2.836 ns     chip_c20.rst
 C20   4       chip    routed, ECO    -0.36     -0.72     +0.05    n/a        1,062 before: -0.82; route refused   chip_c20.rst
-C21   4       chip    global route   -0.18     -0.55     -0.04    GR 0       n/r   C20 again, same figures      chip_c20.rst
+C21   4       chip    routed         -0.18     -0.55     -0.04    GR 0       n/r   C20 again to chip-final      chip_c20.rst
 B8    4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19 items               bench_b8_u6.rst
 U6    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   bars pass, 8 survivors       bench_b8_u6.rst
 K9    4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   205 of 205, latency 62.1     bench_b8_u6.rst

@@ -262,6 +262,9 @@ synthesis. Global route read exactly what C20's had read: the step's own
 repair, then -0.44 ns after the first round of the second repair and
 -0.18 ns (TNS -0.55 ns) after the second, at the slow corner alone. The
 stages run with pinned thread counts, so a stage repeats its results, and
-C21's detailed route, which followed at 21:45, went through the same first
-pass and antenna rounds as C20's. It was still running when this record was
-written; ``make signoff`` carries on from the last stamp.
+C21's detailed route went through the same first pass and antenna rounds
+as C20's and was stamped PASS after 83 minutes, and chip-final after it. The
+ECO stage that followed ran the ECO script of commit e28117c, before the
+cells were locked, and it was stopped, since the next invocation on a later
+commit runs the stage again with the locking script. ``make signoff``
+carries on from chip-eco.
