@@ -617,3 +617,7 @@ every other input is held still. The chains shift on the rising edge of
 scan outputs 20 ns after it. An input then changes about 20 ns away from any
 shifting edge, so the clock tree's insertion of about 3.5 ns enters neither
 the setup nor the hold margin at the pins.
+The pins behind the pin latches (``gnt_frame``, ``cfg_data[5:0]`` and
+``cfg_frame``) carry no scan data. Their latches pass data while ``clk`` is
+low in test mode, so these pins settle after the falling edge, and a tester
+that compares them strobes them 20 ns after that edge.

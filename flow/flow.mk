@@ -145,7 +145,8 @@ chip-place: chip-floorplan
 
 chip-cts: chip-place
 	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/chip/clock_tree.tcl flow/chip/free_point.tcl flow/chip/bank_of.tcl \
-	  flow/common/post_cts.tcl flow/common/rebuffer_chains.tcl flow/chip/clock_balance.tcl -- $(CHIP_ORFS) do-cts
+	  flow/common/post_cts.tcl flow/common/rebuffer_chains.tcl flow/chip/clock_balance.tcl \
+	  flow/match/clock_fanout.tcl -- $(CHIP_ORFS) do-cts
 
 # Hold repair on the tree's database, one session for each mode and corner:
 # mission mode on the flow's constraints, shift on sign-off's own. It edits

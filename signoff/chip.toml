@@ -59,6 +59,13 @@ name = "cfg_div"
 modes = ["func"]
 period_ns = 14.5454
 
+# The pin latches pass data while the divided clocks are low, so the data
+# pins change on the falling edge, in the middle of the peers' window. They
+# sit at that edge's arrival, 0.6 ns from the rising edge's mean on C20.
+[[timing.offset]]
+name = ["u_core/grant_pin_data*", "u_core/gnt_frame*", "u_core/cfg_data*", "u_core/cfg_frame*"]
+reason = "pin latches of the forwarded buses, clocked on the divided clocks' falling edge for pin timing"
+
 # Static test pins, the reset and the asynchronous alarm
 [[timing.port]]
 name = "*"

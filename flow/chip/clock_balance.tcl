@@ -3,6 +3,11 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
+# Tree buffers over the fanout limit get a level below them, as in the
+# matcher. On C20 the root buffers of the peer A receive tree and of the south
+# tap drove 32 and 16 loads, and peer A's flops spread over 0.4 ns.
+source flow/match/clock_fanout.tcl
+
 # Clock gate roots back beside their gates. The tree builder moves the driver
 # of every net that it builds to that tree's root point, which put the
 # gnt_div gate's buffer 272 um from the gate (C19), on a wire that the gate's

@@ -59,6 +59,9 @@ export PDN_TCL = flow/chip/pdn.tcl
 
 # Placement
 export DONT_BUFFER_PORTS = 1
+# The repairs keep 20% below each capacitance limit. The SRAMs' read data
+# outputs (64 fF) read up to 75.7 fF in sign-off's slow extraction on C20.
+export CAP_MARGIN = 20
 export PLACE_DENSITY = 0.60
 # Plain global placement: on the regions, the timing-driven mode stopped
 # inside the resizer (RSZ-2008, run C13b) or, on C14's netlist, kept 5,129

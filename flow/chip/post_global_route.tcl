@@ -12,12 +12,19 @@ set forwarded [get_ports {gnt_data[*] gnt_frame cfg_data[*] cfg_frame}]
 set_false_path -setup -to $forwarded
 set ::env(TNS_END_PERCENT) 100
 
+# The repair aims 0.3 ns past zero. On C20 the routed chip read -0.82 ns in
+# sign-off's slow extraction where this step's estimate had left -0.18 ns,
+# both on the voter's source_pending.
+set ::env(SETUP_SLACK_MARGIN) 0.3
+
 # The reroute of the repaired nets moved the estimates by up to 0.44 ns on
 # C20, so a second round follows when the first leaves a miss
 estimate_parasitics -global_routing
 for {set round 1} {$round <= 2} {incr round} {
   global_route -start_incremental
+  unset_case_analysis [get_ports test_mode]
   repair_design_helper
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing_helper -setup
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_setup_repair.rpt
