@@ -264,7 +264,9 @@ again with the same key.
 
 `make NAME` runs one stage by hand, and runs or skips every stage before it
 first. FLOW_THREADS (default 8) sets the threads of every flow tool and the
-jobs of every sign-off run. Each run or skip is appended to
+jobs of every sign-off run. Any variable on make's command line enters every
+key, even FLOW_THREADS=8, so the sign-off build is always invoked without
+one. Each run or skip is appended to
 build/signoff_record.tsv with its key, the commit and whether the tree had
 changes, and `make signoff-record` writes the latest invocation's stages to
 runs/signoff_record.txt.
