@@ -221,7 +221,7 @@ proc places_of {pins} {
 }
 
 # The global router routes just the nets without wires
-set routed 0
+set routed {}
 foreach net $changed {
   set name [$net getName]
   if {[dict exists $::eco_before $name] && [places_of [dict get $::eco_before $name]] eq [pin_places $net]} continue
@@ -229,14 +229,65 @@ foreach net $changed {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr routed
+  lappend routed $net
 }
-puts "Changed nets routed globally: $routed"
+puts "Changed nets routed globally: [llength $routed]"
+
+# Every net that keeps its wire blocks its own tracks here (Metal2 offers
+# 439,571 track crossings against the flow's 688,151), so the capacity that
+# the flow's global route holds back for detailed routing is not held back a
+# second time. With the flow's 25% on Metal2 and 15% above, the band east of
+# the matcher had no vertical track left between y = 1,100 and 1,300 um, and
+# after 12 passes 15 nets went round it through the east pad ring, where the
+# pads' obstructions leave no capacity either. Detailed routing on those
+# guides stopped at 1,062 shorts with the pads, all of them in the ring (C20
+# trial). Without the margin, 30 passes leave no overflow.
 source flow/common/fastroute.tcl
-set_global_routing_layer_adjustment Metal2 0.25
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
-global_route -congestion_iterations 12 -allow_congestion -verbose
+set_global_routing_layer_adjustment Metal2-Metal5 0.0
+global_route -congestion_iterations 30 -allow_congestion -verbose
+
+# Stop on a guide into the pad ring, ahead of the detailed route. The depth
+# of a guide is measured from the core-facing edge of each ring cell that it
+# overlaps. The flow's own global route leaves guides one routing cell inside
+# the pads (7.4 um on the east side, nets net7229 and net9900 on C20), which
+# detailed routing resolves beside the ring, so only deeper guides count.
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set grid_x [[$block getGCellGrid] getGridX]
+set limit [expr {2 * ([lindex $grid_x 1] - [lindex $grid_x 0])}]
+set ring {}
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {![string match PAD* $type] && $type ne "COVER"} continue
+  set outline [$inst getBBox]
+  lassign [list [$outline xMin] [$outline yMin] [$outline xMax] [$outline yMax]] x0 y0 x1 y1
+  set gaps [list [expr {$x0 - [$die xMin]}] west [expr {[$die xMax] - $x1}] east [expr {$y0 - [$die yMin]}] south [expr {[$die yMax] - $y1}] north]
+  set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
+  lappend ring $inst $side $x0 $y0 $x1 $y1
+}
+set crossing {}
+foreach net $routed {
+  set own [lmap iterm [$net getITerms] {$iterm getInst}]
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]} continue
+    foreach {inst side x0 y0 x1 y1} $ring {
+      if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} continue
+      switch $side {
+        west {set depth [expr {$x1 - max($x0, [$box xMin])}]}
+        east {set depth [expr {min($x1, [$box xMax]) - $x0}]}
+        south {set depth [expr {$y1 - max($y0, [$box yMin])}]}
+        north {set depth [expr {min($y1, [$box yMax]) - $y0}]}
+      }
+      if {$depth <= $limit || [lsearch -exact $own $inst] >= 0} continue
+      lappend crossing "[$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]"
+    }
+  }
+}
+if {[llength $crossing] > 0} {
+  puts [join [lrange $crossing 0 19] \n]
+  error "eco.tcl: [llength $crossing] guides enter pad ring cells of other nets"
+}
 
 foreach net $changed {
   set wire [$net getWire]
