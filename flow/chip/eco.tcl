@@ -241,7 +241,8 @@ puts "Changed nets routed globally: [llength $routed]"
 # after 12 passes 15 nets went round it through the east pad ring, where the
 # pads' obstructions leave no capacity either. Detailed routing on those
 # guides stopped at 1,062 shorts with the pads, all of them in the ring (C20
-# trial). Without the margin, 30 passes leave no overflow.
+# trial). Without the margin, 30 passes leave no overflow, and detailed
+# routing of the same nets reached 0 violations in its 7th pass.
 source flow/common/fastroute.tcl
 set_global_routing_layer_adjustment Metal2-Metal5 0.0
 global_route -congestion_iterations 30 -allow_congestion -verbose
