@@ -826,7 +826,11 @@ takes the nearest to the root instead. The tree builder is given only the tap ne
 clock muxes (``clock_tree_synthesis -clk_nets``), with leaves of 8 sinks,
 because IHP's fanout limit of 8 holds on clock nets too. A leaf net therefore
 crosses the matcher only where one region's flops were placed on two sides
-of it. Within a bank the tree builder hangs the SRAM pins on a short tree of
+of it. The tree builder still lets a few buffers drive more than eight loads (on C20 the root of the peer A
+receive tree drove 32 leaf buffers and the south tap's root 16, and peer A's
+flops spread over 0.4 ns in shift), so the balance script first gives each
+such buffer a level of buffers below it, one per group of up to eight loads,
+as the matcher does. Within a bank the tree builder hangs the SRAM pins on a short tree of
 their own beside the register tree. Where a region's registers are fenced
 into a group, its tap, tree buffers and delay cells join that group, so that
 the legalizer keeps them inside.
@@ -917,6 +921,18 @@ children across the core in one star (1.38 pF on one net, 5.3 ns of slew) and
 recovery missed by 2.18 ns. At global route of trial C17 the core reset's
 tree, 4 levels and 24 repeaters over 3,518 flops, met recovery with 0.34 ns
 to spare at the slow corner.
+
+``test_mode`` is static too, but it is held at 0 by case analysis in the
+flow's constraints, so the repairs see its nets as constants and leave them
+alone. On C20 its pad drove 19 loads across the core and an ``sg13g2_inv_1``
+fed the reset multiplexers of every domain, which gave 4.1 ns of slew at the
+typical corner, 5.8 ns at slow and 0.74 pF in shift. Its pad now gets an
+``sg13g2_buf_16`` receiver after global placement, and the design is
+repaired twice there with the case analysis lifted (flow/chip/
+post_global_place.tcl). The second pass buffers the long wires that the
+first pass's fanout buffers leave. On C20's placement that brought the far
+loads from 3.4 ns to about 0.4 ns. The repair at global route lifts it in
+the same way.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~

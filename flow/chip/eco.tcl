@@ -134,7 +134,11 @@ if {$step eq "slow"} {
   # resizer's own setup check guards it. A resized cell keeps its place, so
   # its nets keep their routes. Run E4 added 99 buffers and resized 921
   # cells in one pass, changed about 1,000 nets, and its route stalled.
+  # test_mode's nets are repaired with its case analysis lifted, as in the
+  # flow.
+  unset_case_analysis [get_ports test_mode]
   repair_design -verbose
+  set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
   report_worst_slack -max
   report_tns -max
