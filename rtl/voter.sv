@@ -439,6 +439,7 @@ module voter (
   logic        release_start;
   logic        release_now;
   logic [15:0] mark;
+  logic        mark_any;
   logic        ops_settled;
 
   assign next_present = unvoted == 2'd2 || loc_done;
@@ -448,7 +449,7 @@ module voter (
   // A marked entry that the vote confirms is decremented at the highest class
   // above zero after its undo, so while marks are set the query waits until
   // the marked undos have reached the status matrix.
-  assign query_clear = mark == 16'd0 || ops_settled;
+  assign query_clear = !mark_any || ops_settled;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -598,6 +599,42 @@ module voter (
   assign vote_move_input = move_input;
   assign vote_move_class = move_class;
 
+  // Undo loads in short form
+
+  // The phase selects fan out to every pending and pair input register, so
+  // they test the two undo loads from registers that hold |mark and
+  // |undo_now. Each is loaded from the next state of its inputs and so always
+  // equals the reduction of the current ones.
+  logic [15:0]      mark_next;
+  logic [15:0]      differ_next;
+  logic             vote_ptr_next;
+  logic [1:0][15:0] entry_valid_next;
+  logic [15:0]      undo_now_next;
+  logic             undo_now_any;
+
+  assign mark_next = release_now ? waiting_hit : mark;
+  assign differ_next = vote ? differ_now : differ;
+  assign vote_ptr_next = take_entry ? !vote_ptr : vote_ptr;
+
+  always_comb begin
+    entry_valid_next = entry_valid;
+    if (loc_done) begin
+      entry_valid_next[write_ptr] = loc_valid;
+    end
+  end
+
+  assign undo_now_next = differ_next & entry_valid_next[!vote_ptr_next] & ~mark_next;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_any <= 1'b0;
+      undo_now_any <= 1'b0;
+    end else begin
+      mark_any <= |mark_next;
+      undo_now_any <= |undo_now_next;
+    end
+  end
+
   // Operation phases
 
   // Undos go first, then local decrements, then voted decrements, so that an
@@ -615,16 +652,17 @@ module voter (
   logic [15:0] undo_next;
   logic [15:0] decrement_next;
   logic [15:0] local_held;
-  logic [15:0] undo_held;
   logic        early_undo;
   logic [15:0] undo_load;
   logic [15:0] early_taken;
   logic [7:0]  marked_wait;
   logic [7:0]  marked_wait_next;
-  logic [15:0] mark_next;
-  logic        mark_entry_next;
-  logic [7:0]  marked_open_next;
+  logic [7:0]  marked_open_local;
+  logic [63:0] local_input_next;
   logic [15:0] local_blocked_next;
+  logic [15:0] pending_keep;
+  logic [15:0] pending_add;
+  logic        pending_strip;
   logic        phase_local;
   logic        phase_undo;
   logic        phase_decrement;
@@ -649,10 +687,9 @@ module voter (
     end
   end
 
-  assign early_undo = loc_done && mark != 16'd0;
+  assign early_undo = loc_done && mark_any;
   assign local_held = loc_done ? loc_valid : local_pending;
   assign undo_load = (early_undo ? mark : 16'd0) | (release_start ? undo_now : 16'd0);
-  assign undo_held = undo_pending | undo_load;
   assign local_next = loc_done ? loc_valid : local_pending & ~(phase_local ? taken : 16'd0);
   assign undo_next = (undo_pending & ~(phase_undo ? taken : 16'd0)) | undo_load;
   assign decrement_next = release_now ? decrement_now : decrement_pending & ~(phase_decrement ? taken : 16'd0);
@@ -678,7 +715,7 @@ module voter (
   // The source of each phase is selected one-hot from registers.
   assign local_entry = loc_done ? write_ptr : !write_ptr;
   assign undo_entry = early_undo ? mark_entry : release_start ? !vote_ptr : held_entry;
-  assign use_undo = |undo_held;
+  assign use_undo = |undo_pending || early_undo || (release_start && undo_now_any);
   assign use_local = !use_undo && |local_held;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -728,17 +765,31 @@ module voter (
 
   assign source_floor = phase_decrement ? decrement_floor : 16'd0;
 
-  // The pending mask of the next phase is registered in the same way, after
-  // this cycle's takes.
+  // The pending mask of the next phase is registered in the same way. It is
+  // split into the bits kept from the current phase, which lose this cycle's
+  // takes, and the bits loaded afresh, so that the takes come in at the last
+  // gate before the register.
+  always_comb begin
+    if (use_undo) begin
+      pending_keep = undo_pending;
+      pending_add = undo_load;
+      pending_strip = phase_undo;
+    end else if (use_local) begin
+      pending_keep = loc_done ? 16'd0 : local_pending & ~local_blocked_next;
+      pending_add = loc_done ? loc_valid & ~local_blocked_next : 16'd0;
+      pending_strip = phase_local && !loc_done;
+    end else begin
+      pending_keep = release_now ? 16'd0 : decrement_pending;
+      pending_add = release_now ? decrement_now : 16'd0;
+      pending_strip = phase_decrement && !release_now;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       source_pending <= '0;
-    end else if (use_undo) begin
-      source_pending <= undo_next;
-    end else if (use_local) begin
-      source_pending <= local_next & ~local_blocked_next;
     end else begin
-      source_pending <= decrement_next;
+      source_pending <= pending_add | (pending_keep & ~(pending_strip ? taken : 16'd0));
     end
   end
 
@@ -790,27 +841,20 @@ module voter (
     end
   end
 
-  // Banks closed to local decrements, from the next state of the marks, the
-  // marked undos and the pair inputs, for the registered pending mask. An undo
-  // taken at a release start is never marked, so it cannot close a bank. The
-  // early undos that a loc_done would add in the next cycle are left out,
-  // because loc_start waits for busy to fall, so no loc_done comes in a local
-  // phase.
-  assign mark_next = release_now ? waiting_hit : mark;
-  assign mark_entry_next = release_now ? !held_entry : mark_entry;
-
-  always_comb begin
-    marked_open_next = marked_wait_next;
-    for (int j = 0; j < 16; j++) begin
-      if (undo_next[j] && mark_next[j]) begin
-        marked_open_next[entry_input_next[mark_entry_next][4*j+1 +: 3]] = 1'b1;
-      end
-    end
-  end
+  // Banks closed to local decrements, for the registered pending mask of a
+  // local phase. A local phase is chosen only when no undo is pending or
+  // loaded, so no marked undo is left to close a bank, and where it follows an
+  // undo phase the mask of that phase is empty and nothing is taken. The banks
+  // still closed are then those of marked_wait that do not report ops_idle,
+  // and mark, the takes and the phase selects stay out of this path. The early
+  // undos that a loc_done would add in the next cycle are left out, because
+  // loc_start waits for busy to fall, so no loc_done comes in a local phase.
+  assign marked_open_local = marked_wait & ~ops_idle;
+  assign local_input_next = loc_done ? loc_input_masked : entry_input[!write_ptr];
 
   always_comb begin
     for (int j = 0; j < 16; j++) begin
-      local_blocked_next[j] = marked_open_next[source_input_next[4*j+1 +: 3]];
+      local_blocked_next[j] = marked_open_local[local_input_next[4*j+1 +: 3]];
     end
   end
 
