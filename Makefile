@@ -14,6 +14,7 @@ include tests/unit/bank.mk
 include tests/unit/core.mk
 include tests/unit/link.mk
 include tests/unit/voter.mk
+include tests/formal/formal.mk
 include tb/bench.mk
 include tests/card/card.mk
 include tests/xprop/xprop.mk
