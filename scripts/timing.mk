@@ -223,3 +223,31 @@ timing-cases:
 	  echo "FAIL timing-cases: timing-flat read a SPEF with a cell that its netlist lacks"; failed=1; \
 	fi; \
 	[ $$failed -eq 0 ] && echo "PASS timing-cases: every check failed on its bad input"
+
+# Logic depth of the voter alone: synthesis as the chip's (area mapping at the
+# clock period) with the slow library and no wires. VOTER_DEPTH_REF takes the
+# RTL from a commit instead of the checkout.
+VOTER_DEPTH_OUT ?= build/checks/voter_depth
+VOTER_DEPTH_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+VOTER_DEPTH_FILES := voter voter_op_port voter_popcount
+
+.PHONY: voter-depth
+
+voter-depth:
+	mkdir -p $(VOTER_DEPTH_OUT)/rtl
+	for name in $(VOTER_DEPTH_FILES); do \
+	  if [ -n "$(VOTER_DEPTH_REF)" ]; then \
+	    git show $(VOTER_DEPTH_REF):rtl/$$name.sv > $(VOTER_DEPTH_OUT)/rtl/$$name.sv || exit 1; \
+	  else \
+	    cp rtl/$$name.sv $(VOTER_DEPTH_OUT)/rtl/; \
+	  fi; \
+	done
+	printf 'set_driving_cell sg13g2_buf_4\nset_load 0.01\n' > $(VOTER_DEPTH_OUT)/abc.constr
+	yosys -q -l $(VOTER_DEPTH_OUT)/synth.log -p "read_slang $(foreach name,$(VOTER_DEPTH_FILES),$(VOTER_DEPTH_OUT)/rtl/$(name).sv) --top voter; \
+	  synth -top voter -flatten; dfflibmap -liberty $(VOTER_DEPTH_LIB); \
+	  abc -script $(FLOW_HOME)/scripts/abc_area.script -liberty $(VOTER_DEPTH_LIB) -constr $(VOTER_DEPTH_OUT)/abc.constr -D 7272; \
+	  opt_clean; stat -liberty $(VOTER_DEPTH_LIB); write_verilog -noattr $(VOTER_DEPTH_OUT)/voter.v"
+	KATUN_LIB=$(VOTER_DEPTH_LIB) KATUN_NETLIST=$(VOTER_DEPTH_OUT)/voter.v \
+	  $(STA) -exit scripts/voter_depth.tcl > $(VOTER_DEPTH_OUT)/depth.txt 2>&1
+	@sed -n '/^register/,/^pending to pending/p' $(VOTER_DEPTH_OUT)/depth.txt
+	@grep -m1 'Chip area' $(VOTER_DEPTH_OUT)/synth.log
