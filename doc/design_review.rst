@@ -581,6 +581,15 @@ These are open and listed here until a test or a fix covers them.
   controller's wait for ``busy`` rules out. The equivalence proof assumes it,
   and the card test counts such cycles in every copy and fails on one, but no
   proof at the core level shows that none can come.
+* Each phase takes the pair inputs of its latest load for every bit still
+  pending. If a release starts while voted decrements of the previous
+  release still wait for their port under ``op_full``, those decrements go
+  out with the new vote's inputs, or are dropped when the new release loads
+  its own decrements two cycles later. An early undo or a release start
+  during an undo phase does the same to the undos left. A phase holds at most
+  two operations for each bank, so a bank must refuse its port for most of
+  a slot first. Found by reasoning while the pending mask was shortened (run
+  D1), and not tested.
 
 * When the third copy's frame reaches one live copy and not the other at a
   vote where both grant frames report a gone peer, one copy votes three ways

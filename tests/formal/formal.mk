@@ -1,6 +1,7 @@
 # Sequential equivalence of the voter with an earlier commit of its RTL
 # Included from the top Makefile. VOTER_EQUIV_REF names the commit to compare
-# with, and VOTER_EQUIV_TASK the proof by induction on z3 (prove) or on Yices (prove_yices), or a bounded search (bmc).
+# with. VOTER_EQUIV_TASK picks the proof by induction on z3 (prove) or on
+# Yices (prove_yices), by abc pdr (pdr), or a bounded search (bmc).
 
 FORMAL_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 FORMAL_BUILD ?= build/formal
@@ -13,7 +14,7 @@ VOTER_EQUIV_TASK ?= prove
 # versions can sit in one design.
 voter-equiv:
 	@mkdir -p $(FORMAL_BUILD)
-	for name in voter voter_op_port voter_popcount; do \
+	set -o pipefail; for name in voter voter_op_port voter_popcount; do \
 	  git show $(VOTER_EQUIV_REF):rtl/$$name.sv \
 	    | sed -E 's/\<(voter|voter_op_port|voter_popcount)\>/\1_ref/g' > $(FORMAL_BUILD)/$${name}_ref.sv || exit 1; \
 	done

@@ -104,7 +104,7 @@ module voter_equiv (
   end
 
   // Registers of both versions, and the reductions that the new one keeps in
-  // registers. With these the property holds by induction over one cycle.
+  // registers. With these the property is inductive.
   always_comb begin
     assert (u_new.all_ready == u_ref.all_ready);
     assert (u_new.await_next == u_ref.await_next);

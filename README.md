@@ -99,6 +99,12 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   request FIFO's next entry on the edge that loads `rx_valid`, so the wires
   from the receiver to the banks end in flops and no cycle moves (C19:
   -2.13 ns on that broadcast at global route; C20: -0.18 ns over all paths).
+- The voter reads the banks closed to local decrements from `marked_wait`
+  and `ops_idle` alone, and its undo loads from two registers that hold
+  `|mark` and `|undo_now`. The worst path into `source_pending` goes from 26
+  logic cells to 14 in a synthesis of the voter alone (C20: -0.824 ns there
+  at the slow corner; run D1). No cycle moves, which a k-induction proof
+  against the previous voter shows (run Q1).
 
 Flow changes since C11, each tried on a run:
 
@@ -161,7 +167,8 @@ Open:
   whole sign-off runs: `make signoff` carries on from its last stamped stage.
 - Setup on the voter's `source_pending`: -0.36 ns over eight endpoints after
   the ECO trial's sizing on C20 (sign-off's slow extraction), about 20 cells
-  of next-state logic from `release_differ`.
+  of next-state logic from `release_differ`. The RTL since takes that logic
+  from 26 to 14 cells (run D1); no chip has been built on it yet.
 - The ECO's detailed route of the changed nets: the first trial on C20
   stalled at about 1,500 violations with 4,217 nets to route again.
 - Die area: 6.707 mm2 at 52% against the goal of 6.62 mm2, since the RTL
