@@ -123,6 +123,7 @@ Q1    4       voter   RTL equiv      n/a       n/a       n/a      n/a        n/a
 B12   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, make bench 13/13   voter_d1_pending.rst
 U9    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 17 of 20 caught    voter_d1_pending.rst
 K12   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   280 of 280, latency 62.1     voter_d1_pending.rst
+X4    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails voter_d1_pending.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

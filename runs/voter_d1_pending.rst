@@ -1,5 +1,5 @@
-D1, Q1, B12, K12 and U9: a shorter next state for the voter's pending mask
-==========================================================================
+D1, Q1, B12, U9, K12 and X4: a shorter next state for the voter's pending mask
+===============================================================================
 
 On the routed chip C20, sign-off's slow extraction read -0.824 ns at the
 voter's ``source_pending`` (runs/chip_c20.rst), and the ECO's sizing left
@@ -32,8 +32,8 @@ bits loaded afresh, so that ``taken`` enters at the last gates.
 Logic depth
 -----------
 
-D1 is ``make voter-depth`` on the voter alone, before (``VOTER_DEPTH_REF=6de34b5``)
-and after (commit c5ffaa6). It synthesizes with the chip's area mapping at the
+D1 is ``make voter-depth`` on the voter alone, before
+(``VOTER_DEPTH_REF=6de34b5``) and after (commit c5ffaa6). It synthesizes with the chip's area mapping at the
 clock period and times with the slow library and no wires, so the figures
 compare the two forms and are not the chip's. Arrival in ns at the worst
 register of each group, with its logic cells and repeaters (buffers and
@@ -116,8 +116,8 @@ minutes in its induction step.
 The proof fails on a bad input. With the closed banks taken as
 ``marked_wait`` alone, the induction step fails at
 ``u_new.source_pending == u_ref.source_pending`` and sby ends ``DONE
-(UNKNOWN, rc=4)``, which the make target refuses. With the outputs alone asserted
-the proof did not close: abc pdr was stopped after 5 minutes at frame 4,
+(UNKNOWN, rc=4)``, which the make target refuses. With the outputs alone
+asserted the proof did not close: abc pdr was stopped after 5 minutes at frame 4,
 and ABC's ``dprove`` ended undecided after pairing 2 of 2,048 registers,
 likely because every register of both copies starts free.
 
@@ -150,9 +150,10 @@ banks leave out the early undos of such a ``loc_done``, as the registered
 mask did before, so that watch still guards the same condition.
 
 U9 is the mutants check of that run: 26 of 30 caught in the full draw and
-17 of 20 in the control draw, with the survivors of U8 (1, 3, 11 and 31;
-98, 104 and 106). Mutant 28 fell on the new register, ``mark_any`` stuck
-at 0 in ``early_undo``, and run ``peers`` caught it.
+17 of 20 in the control draw. Every survivor is of a kind seen before, the
+three lost resets (1, 3 and 11) and a SEC-DED compare of bank 3 (31) as in
+U4, and 98, 104 and 106 as in U8. Mutant 28 fell on the new register,
+``mark_any`` stuck at 0 in ``early_undo``, and run ``peers`` caught it.
 
 =========================== ================ ================
 figure                      B9, U8, K11      B12, U9, K12
@@ -165,6 +166,10 @@ card checks passed          273 of 273       280 of 280
 slot, core cycles           32.0             32.0
 latency, bench / card       63 / 62.1        63 / 62.1
 =========================== ================ ================
+
+X4 is ``make xprop`` on the same commit: no control output is unknown after
+reset (``XPROP PASS``, 1,348 samples), and the copy without the alarm reset
+is still reported unknown.
 
 Not run
 -------
