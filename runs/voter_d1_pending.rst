@@ -100,26 +100,34 @@ new one (tests/formal), both driven by the same free inputs after a first
 cycle in which all three resets are asserted. It asserts every output, every
 register of both versions, ``mark_any == |mark``, ``undo_now_any ==
 |undo_now`` and that an undo phase's registered mask equals
-``undo_pending``. With these the property is inductive, and SymbiYosys
-proved it by k-induction at depth 2::
+``undo_pending``. With these the property is inductive over one cycle, and
+the default task proves it with Yosys's own SAT solver (``sat -tempinduct``
+on the model as SymbiYosys prepares it, 3 minutes)::
+
+    Base case for induction length 1 proven.
+    Induction step proven: SUCCESS!
+
+SymbiYosys proved the same miter by k-induction at depth 2 on Yices (task
+``prove_yices``, 7 minutes)::
 
     SBY [voter_equiv_prove] summary: successful proof by k-induction.
     SBY [voter_equiv_prove] DONE (PASS, rc=0)
 
-That is the Yices run (task ``prove_yices``, 7 minutes). The widest
-arithmetic in the miter is the 80-bit comparison of the preferred vectors,
-the same in both versions, and no sum is as wide as 64 bits. The same proof
-on z3 (task ``prove``, the default) and abc pdr on the same miter (task
-``pdr``) had not ended when this record was written: z3 had spent over 45
-minutes in its induction step.
+Yosys's solver works on bits, so neither proof rests on Yices alone. The
+widest arithmetic in the miter is the 80-bit comparison of the preferred
+vectors, the same in both versions, and no sum is as wide as 64 bits. The
+same proof on z3 (task ``prove``) and abc pdr (task ``pdr``) had not ended
+when this record was written, z3 after 80 minutes in its induction step and
+pdr at frame 11.
 
 The proof fails on a bad input. With the closed banks taken as
-``marked_wait`` alone, the induction step fails at
-``u_new.source_pending == u_ref.source_pending`` and sby ends ``DONE
-(UNKNOWN, rc=4)``, which the make target refuses. With the outputs alone
-asserted the proof did not close: abc pdr was stopped after 5 minutes at frame 4,
-and ABC's ``dprove`` ended undecided after pairing 2 of 2,048 registers,
-likely because every register of both copies starts free.
+``marked_wait`` alone, the induction fails at lengths 1 and 2 in Yosys
+(``Reached maximum number of time steps -> proof failed.``), and on Yices
+at ``u_new.source_pending == u_ref.source_pending`` (``DONE (UNKNOWN,
+rc=4)``). The make target refuses both. With the outputs alone asserted the
+proof did not close: abc pdr was stopped after 5 minutes at frame 4, and
+ABC's ``dprove`` ended undecided after pairing 2 of 2,048 registers, likely
+because every register of both copies starts free.
 
 Bench, card and mutants
 -----------------------
