@@ -116,9 +116,9 @@ SymbiYosys proved the same miter by k-induction at depth 2 on Yices (task
 Yosys's solver works on bits, so neither proof rests on Yices alone. The
 widest arithmetic in the miter is the 80-bit comparison of the preferred
 vectors, the same in both versions, and no sum is as wide as 64 bits. The
-same proof on z3 (task ``prove``) and abc pdr (task ``pdr``) had not ended
-when this record was written, z3 after 80 minutes in its induction step and
-pdr at frame 11.
+same proof on z3 (task ``prove``) and abc pdr (task ``pdr``) gave no result:
+z3 was stopped after 90 minutes in its induction step and pdr after 45
+minutes, back at frame 5 on its retries.
 
 The proof fails on a bad input. With the closed banks taken as
 ``marked_wait`` alone, the induction fails at lengths 1 and 2 in Yosys
