@@ -589,7 +589,7 @@ These are open and listed here until a test or a fix covers them.
   during an undo phase does the same to the undos left. A phase holds at most
   two operations for each bank, so a bank must refuse its port for most of
   a slot first. Found by reasoning while the pending mask was shortened (run
-  D1), and not tested.
+  D2), and not tested.
 
 * When the third copy's frame reaches one live copy and not the other at a
   vote where both grant frames report a gone peer, one copy votes three ways

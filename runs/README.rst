@@ -118,12 +118,12 @@ K11   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a
 X3    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails bench_b9_u8.rst
 B10   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, starts 38 of 52    bench_b10.rst
 B11   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, starts 52 of 52    bench_b10.rst
-D1    4       voter   synth, no wire n/a       n/a       n/a      n/a        n/a   pending 3.89 to 2.68 ns      voter_d1_pending.rst
-Q1    4       voter   RTL equiv      n/a       n/a       n/a      n/a        n/a   k-induction, no cycle moved  voter_d1_pending.rst
-B12   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, make bench 13/13   voter_d1_pending.rst
-U9    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 17 of 20 caught    voter_d1_pending.rst
-K12   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   280 of 280, latency 62.1     voter_d1_pending.rst
-X4    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails voter_d1_pending.rst
+D2    4       voter   synth, no wire n/a       n/a       n/a      n/a        n/a   pending 3.89 to 2.68 ns      voter_d2_pending.rst
+Q1    4       voter   RTL equiv      n/a       n/a       n/a      n/a        n/a   k-induction, no cycle moved  voter_d2_pending.rst
+B12   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19 of 19, make bench 13/13   voter_d2_pending.rst
+U9    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 17 of 20 caught    voter_d2_pending.rst
+K12   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   280 of 280, latency 62.1     voter_d2_pending.rst
+X4    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails voter_d2_pending.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

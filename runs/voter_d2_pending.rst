@@ -1,4 +1,4 @@
-D1, Q1, B12, U9, K12 and X4: a shorter next state for the voter's pending mask
+D2, Q1, B12, U9, K12 and X4: a shorter next state for the voter's pending mask
 ===============================================================================
 
 On the routed chip C20, sign-off's slow extraction read -0.824 ns at the
@@ -32,7 +32,7 @@ bits loaded afresh, so that ``taken`` enters at the last gates.
 Logic depth
 -----------
 
-D1 is ``make voter-depth`` on the voter alone, before
+D2 is ``make voter-depth`` on the voter alone, before
 (``VOTER_DEPTH_REF=6de34b5``) and after (commit c5ffaa6). It synthesizes with the chip's area mapping at the
 clock period and times with the slow library and no wires, so the figures
 compare the two forms and are not the chip's. Arrival in ns at the worst

@@ -103,7 +103,7 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   and `ops_idle` alone, and its undo loads from two registers that hold
   `|mark` and `|undo_now`. The worst path into `source_pending` goes from 26
   logic cells to 14 in a synthesis of the voter alone (C20: -0.824 ns there
-  at the slow corner; run D1). No cycle moves, which a k-induction proof
+  at the slow corner; run D2). No cycle moves, which a k-induction proof
   against the previous voter shows (run Q1).
 
 Flow changes since C11, each tried on a run:
@@ -168,7 +168,7 @@ Open:
 - Setup on the voter's `source_pending`: -0.36 ns over eight endpoints after
   the ECO trial's sizing on C20 (sign-off's slow extraction), about 20 cells
   of next-state logic from `release_differ`. The RTL since takes that logic
-  from 26 to 14 cells (run D1); no chip has been built on it yet.
+  from 26 to 14 cells (run D2); no chip has been built on it yet.
 - The ECO's detailed route of the changed nets: the first trial on C20
   stalled at about 1,500 violations with 4,217 nets to route again.
 - Die area: 6.707 mm2 at 52% against the goal of 6.62 mm2, since the RTL
