@@ -604,12 +604,16 @@ module voter (
   // The phase selects fan out to every pending and pair input register, so
   // they test the two undo loads from registers that hold |mark and
   // |undo_now. Each is loaded from the next state of its inputs and so always
-  // equals the reduction of the current ones.
+  // equals the reduction of the current ones. The vote's compares feed
+  // undo_now_next, so its reduction is split at the register, four bits to a
+  // flop, and the last OR joins the OR of undo_pending after it (C23: -0.39 ns
+  // into a single flop after the tree).
   logic [15:0]      mark_next;
   logic [15:0]      differ_next;
   logic             vote_ptr_next;
   logic [1:0][15:0] entry_valid_next;
   logic [15:0]      undo_now_next;
+  logic [3:0]       undo_now_quarter;
   logic             undo_now_any;
 
   assign mark_next = release_now ? waiting_hit : mark;
@@ -628,12 +632,16 @@ module voter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_any <= 1'b0;
-      undo_now_any <= 1'b0;
+      undo_now_quarter <= '0;
     end else begin
       mark_any <= |mark_next;
-      undo_now_any <= |undo_now_next;
+      for (int q = 0; q < 4; q++) begin
+        undo_now_quarter[q] <= |undo_now_next[4*q +: 4];
+      end
     end
   end
+
+  assign undo_now_any = |undo_now_quarter;
 
   // Operation phases
 

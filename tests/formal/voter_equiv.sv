@@ -170,6 +170,9 @@ module voter_equiv (
     assert (u_new.write_ptr == u_ref.write_ptr);
     assert (u_new.mark_any == (u_new.mark != 16'd0));
     assert (u_new.undo_now_any == (u_new.undo_now != 16'd0));
+    for (int q = 0; q < 4; q++) begin
+      assert (u_new.undo_now_quarter[q] == (u_new.undo_now[4*q +: 4] != 4'd0));
+    end
     assert (!u_ref.phase_undo || u_ref.source_pending == u_ref.undo_pending);
   end
 
