@@ -124,6 +124,9 @@ B12   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a
 U9    4       chip    RTL mutants    n/a       n/a       n/a      n/a        n/a   26 of 30, 17 of 20 caught    voter_d2_pending.rst
 K12   4       card    RTL, 3 copies  n/a       n/a       n/a      n/a        n/a   280 of 280, latency 62.1     voter_d2_pending.rst
 X4    4       chip    RTL, Icarus    n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails voter_d2_pending.rst
+C22   4       chip    global route   -0.68     -8.38     n/r      GR 0       n/r   trial; flow fixes, C20 voter chip_c22_c24.rst
+C23   4       chip    global route   -0.55     -1.25     n/r      GR 1       n/r   voter D2; at undo_now_any    chip_c22_c24.rst
+C24   4       chip    after tree     -0.22     -2.66     +0.05    n/a        n/r   6.695 mm2; tree 2.900 ns     chip_c22_c24.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

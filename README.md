@@ -21,26 +21,27 @@ at maximum RC for setup and the fast corner at minimum RC for hold. The last
 whole sign-off runs are M22 (matcher, on the final RTL, SIGNOFF PASS) and C15
 (chip, built by the flow of commit 2128cee before the fixes listed under
 Status; excerpts in runs/match_m19_signoff.txt and runs/chip_c15_signoff.txt).
-C15's run had not ended its DRC and LVS when it was stopped. The chip on the
-final RTL (C20) has been routed, and its ECO was tried on sign-off's
-extraction outside the build record (runs/chip_c20.rst); `make signoff`
-builds it again as C21 and carries on where it stopped.
+C15's run had not ended its DRC and LVS when it was stopped. The chip C20 has
+been routed, and its ECO was tried on sign-off's extraction outside the build
+record (runs/chip_c20.rst). The voter has changed twice since, and the chip
+on the present RTL (C24) has been built through its hold sessions;
+`make signoff` carries on where it stopped.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M22 |
-| core clock 137.5 MHz, chip, routed | no negative slack | final RTL, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C20 trial, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | final RTL, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | C24 (RTL of commit 20ff24b), after the tree, placement estimate: setup -0.22 ns at the voter. RTL of C20, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C24, C20 trial, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | RTL of C20, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | final RTL: die 2667 x 2515 um (6.707 mm2), aspect 1.060, core 1966.08 x 1814.40 um at the generator's 52.0%; misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C20, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | present RTL: die 2662 x 2515 um (6.695 mm2), aspect 1.058, core 1961.76 x 1814.40 um at the generator's 52.0%; misses the die goal (pending row). C20: 6.707 mm2. C15: 6.511 mm2, 53.0% | C24, C20, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
 | scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
-| size | about 32,000 cells | 64,849 logic cells at 4 classes (27,603 matcher + 37,246 top) | C20, sizing.rst |
+| size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 17 of 20; matcher passes | U8, M19 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the final RTL; M21 before it failed only the gate-level bench from random starts, a bench fault since fixed | M22 |
@@ -52,11 +53,13 @@ builds it again as C21 and carries on where it stopped.
 The design is not signed off. The matcher on the final RTL (M22) passes
 every check of its whole sign-off run. The chip's last whole run (C15) missed
 setup, recovery, hold, slew and capacitance and our own clock insertion and
-skew check. On the final RTL the chip (C20) reached global route at -0.18 ns
-and routed clean, and a trial of its ECO on sign-off's extraction left
--0.36 ns on eight voter endpoints with hold met at both corners. Its sign-off
-build (C21) carries on in `make signoff`. Every miss stands in signoff/pending
-with its figure and cause.
+skew check. On the RTL of C20 the chip routed clean, and a trial of its ECO
+on sign-off's extraction left -0.36 ns on eight voter endpoints with hold met
+at both corners. The flow and constraint fixes for C20's other misses and two
+voter changes followed (runs C22 to C24, runs/chip_c22_c24.rst). The sign-off
+build C24 on them has passed its tree and hold sessions, and `make signoff`
+carries on from its last stamped stage. Every miss stands in signoff/pending with its figure and
+cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
@@ -105,9 +108,23 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   logic cells to 14 in a synthesis of the voter alone (C20: -0.824 ns there
   at the slow corner; run D2). No cycle moves, which a k-induction proof
   against the previous voter shows (run Q1).
+- The OR of `undo_now` is split at its register, four bits to a flop, since
+  the vote's compares feed it (C23: -0.39 ns into the one flop after the
+  tree, -0.55 ns at global route). The same proof passes with an invariant
+  for each flop (run C24, runs/chip_c22_c24.rst).
 
 Flow changes since C11, each tried on a run:
 
+- Since C20 (runs C22 to C24, each tried on C20's data first): `test_mode`
+  gets a receiver at its pad and its nets are repaired with its case analysis
+  lifted (128 slew pins on C20, 0.4 ns after); clock buffers over fanout 8
+  get a level below them; the repairs keep 20% below each capacitance limit;
+  the repair at global route aims 0.3 ns past zero, since C20's routed chip
+  read 0.64 ns below that step's estimate; in shift the pins behind the pin
+  latches are timed from clk's falling edge; the pin latches are listed as a
+  timing offset; and the ECO's global route keeps the kept wires' capacity
+  and stops on a guide into the pad ring (its route on C20's data: no
+  violation in the seventh pass).
 - Since C19 (run C20): a flow slew target of 1.0 ns for the repairs; two
   express clock lines, one through each band; each clock gate's buffer put
   back beside its gate after the tree builder moves it (balance target
@@ -163,25 +180,28 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C21 through routing, its ECO, the finish and both
+- The chip's sign-off build C24 through routing, its ECO, the finish and both
   whole sign-off runs: `make signoff` carries on from its last stamped stage.
-- Setup on the voter's `source_pending`: -0.36 ns over eight endpoints after
-  the ECO trial's sizing on C20 (sign-off's slow extraction), about 20 cells
-  of next-state logic from `release_differ`. The RTL since takes that logic
-  from 26 to 14 cells (run D2); no chip has been built on it yet.
-- The ECO's detailed route of the changed nets: the first trial on C20
-  stalled at about 1,500 violations with 4,217 nets to route again.
-- Die area: 6.707 mm2 at 52% against the goal of 6.62 mm2, since the RTL
+- Setup on the voter: -0.22 ns at `source_pending` after C24's tree
+  (placement estimate), on a path from the matcher's `loc_done` that carries
+  a 0.65 ns hold delay cell from the hold sessions; the split reduction's
+  flops at -0.007 ns. C20's routed chip read 0.6 ns worse in sign-off's
+  extraction than on such an estimate.
+- The flow's estimates read about 0.6 ns better than sign-off's extraction on
+  C20's worst path (runs/chip_c22_c24.rst), and the repair at global route
+  aims 0.3 ns past zero for it, which took that step from 8 to 57 minutes.
+- Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
 - Clock skew in shift at the slow corner: 0.725 ns on C20 (peer A's receive
-  flops early), with insertion (2.986 ns) and every other corner and mode
-  within the limits.
-- From C20's sign-off checks before its ECO: recovery -0.073 ns at one BIST
-  port flop; `spi_mosi` input hold -0.163 ns at fast; the shift mode's output
-  setup at the latched pins that carry no scan data (-3.81 ns); port skew of
-  the forwarded buses 0.63 and 0.57 ns against 0.5 ns (frame latches); two
-  leaf nets over the fanout limit (32 and 16); slew on nets under case
-  analysis (runs/chip_c20.rst).
+  flops early, their tree's root driving 32 leaf buffers), with insertion
+  (2.986 ns) and every other corner and mode within the limits. Such roots
+  are now split; no routed chip with it has been measured.
+- From C20's sign-off checks before its ECO, each with a fix not yet judged on
+  a routed chip: recovery -0.073 ns at one BIST port flop and `spi_mosi` input
+  hold -0.163 ns at fast (both for the ECO); slew, capacitance and fanout
+  (test_mode's nets, the SRAM read outputs, two tree roots). The shift
+  mode's output setup at the latched pins and the port skew of the pin latches
+  pass on C20 with the new constraints and the offset.
 - RR2 is stated rather than fixed: keeping slot n's class snapshot until its
   vote would add about 1,000 flops to the matcher and needs a review of its
   own.
@@ -189,7 +209,7 @@ Open:
   flattening it needs a new tree, route and ECO.
 - The findings of the clock review and the weaknesses listed in
   doc/design_review.rst.
-- Size: 64,849 logic cells on C20, about 2.0 times the planned 32,000 at the
+- Size: 64,399 logic cells on C24, about 2.0 times the planned 32,000 at the
   smallest accepted class count (runs/sizing.rst gives the reasons).
 
 ## Tools
