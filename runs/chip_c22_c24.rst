@@ -149,9 +149,14 @@ folder stayed as it was.
   output and carries ``hold10071``, a ``dlygate4sd3_1`` of 0.65 ns that a
   hold session put on that net. Without it the path meets setup with about
   0.4 ns.
-* Global route had not ended when the build was stopped. Its first pass ran
-  on into its 30 extra passes against overflow, as C23's did (all 30, one
-  overflow left), where C22's needed 8.
+* Global route: after all 30 extra passes, 3,353 overflows were left
+  (Metal3 1,920, Metal2 915, Metal4 333, Metal5 185), and the wire grew to
+  5.98 m against C23's 5.47 m and C22's 5.08 m. The congestion started over
+  the matcher, as on C23, and then stayed in the east logic column (x 1,750
+  to 2,300 um) and spilled into the pad ring, whose cells have no routing
+  capacity. C23 ended the same passes with one overflow and C22 needed 8
+  passes for none, with the same flow and nearly the same netlist. The build
+  was stopped before its repair, so that no detailed route starts on it.
 
 Not run
 -------

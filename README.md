@@ -57,8 +57,8 @@ skew check. On the RTL of C20 the chip routed clean, and a trial of its ECO
 on sign-off's extraction left -0.36 ns on eight voter endpoints with hold met
 at both corners. The flow and constraint fixes for C20's other misses and two
 voter changes followed (runs C22 to C24, runs/chip_c22_c24.rst). The sign-off
-build C24 on them has passed its tree and hold sessions, and `make signoff`
-carries on from its last stamped stage. Every miss stands in signoff/pending with its figure and
+build C24 on them has passed its tree and hold sessions, and its global route
+left 3,353 overflows where C23's left one, so it was stopped there. Every miss stands in signoff/pending with its figure and
 cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -181,7 +181,9 @@ Flow changes since C11, each tried on a run:
 Open:
 
 - The chip's sign-off build C24 through routing, its ECO, the finish and both
-  whole sign-off runs: `make signoff` carries on from its last stamped stage.
+  whole sign-off runs. Its global route left 3,353 overflows in the east
+  logic column and the pad ring (C23: one, C22: none, same flow), which needs
+  its cause found before `make signoff` carries on from the hold stage.
 - Setup on the voter: -0.22 ns at `source_pending` after C24's tree
   (placement estimate), on a path from the matcher's `loc_done` that carries
   a 0.65 ns hold delay cell from the hold sessions; the split reduction's
