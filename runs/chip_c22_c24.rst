@@ -158,6 +158,48 @@ folder stayed as it was.
   passes for none, with the same flow and nearly the same netlist. The build
   was stopped before its repair, so that no detailed route starts on it.
 
+H2, the hold sessions on C24's tree
+-----------------------------------
+
+H2 ran the four hold sessions again on a copy of C24's tree database, with
+the database saved after each, to find the delay cell on ``loc_done``. It and
+the one on bank 4's ``rd_data[8]`` came from the func fast session. They
+served ``write_ptr`` (+0.028 ns of fast hold against the 0.05 ns margin) and
+an SRAM ``A_DIN`` pin (+0.038 ns), and added 0.65 and 0.92 ns at the slow
+corner, where those paths then failed by 0.22 and 0.19 ns. Three faults in
+the session script let them in:
+
+* The wire RC script's loop overwrites ``corner``, so the fast sessions never
+  derated their late delays by 2.2 and timed wires at the slow RC.
+* With the derate in effect nothing changed (127 cells again), because a
+  ``dlygate4sd3_1`` is 2.6 to 2.8 times slower at slow than at fast and the
+  setup times and clocks are not derated. A 0.8 ns setup margin still left 21
+  failing endpoints.
+* The shift sessions ran on an ideal tree, because shift's constraints never
+  propagate the clocks. With the tree propagated, fast shift hold read
+  -0.027 ns where the session had found nothing.
+
+The session script now propagates the clocks, sets ``corner`` again after the
+wire RC script, and leaves only the shortest delay cell to the fast sessions
+(commit 1c91955):
+
+======================================= ================= =================
+after the four sessions (estimates)     C24's script      fixed
+======================================= ================= =================
+slow setup, func (WNS / TNS)            -0.221 / -2.660   -0.014 / -0.039
+failing endpoints (with a hold cell)    28 (24)           6 (0)
+``source_pending[12]``                  -0.22 ns          +0.03 ns
+hold, func (slow / fast)                0.076 / 0.040     0.077 / 0.051
+hold, shift (slow / fast)               0.108 / -0.027    0.125 / 0.051
+hold cells (area share)                 0.51%             0.57%
+======================================= ================= =================
+
+The tree alone read -0.014 ns (TNS -0.024 ns) before any session. The ECO's
+hold steps still allow every delay cell, and the wire RC script still
+overwrites ``corner`` for any script that sources it, so that a fast session
+times wires at the slow RC. That script feeds the matcher's stages too, so it
+is left for a change that rebuilds both levels.
+
 Not run
 -------
 

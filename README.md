@@ -124,7 +124,10 @@ Flow changes since C11, each tried on a run:
   latches are timed from clk's falling edge; the pin latches are listed as a
   timing offset; and the ECO's global route keeps the kept wires' capacity
   and stops on a guide into the pad ring (its route on C20's data: no
-  violation in the seventh pass).
+  violation in the seventh pass). The hold sessions propagate the clocks in
+  shift too, apply their fast-corner derate, and use only the shortest delay
+  cell at the fast corner (H2: setup after them on C24's tree from -0.221 to
+  -0.014 ns, which the tree alone read).
 - Since C19 (run C20): a flow slew target of 1.0 ns for the repairs; two
   express clock lines, one through each band; each clock gate's buffer put
   back beside its gate after the tree builder moves it (balance target
@@ -184,11 +187,14 @@ Open:
   whole sign-off runs. Its global route left 3,353 overflows in the east
   logic column and the pad ring (C23: one, C22: none, same flow), which needs
   its cause found before `make signoff` carries on from the hold stage.
-- Setup on the voter: -0.22 ns at `source_pending` after C24's tree
-  (placement estimate), on a path from the matcher's `loc_done` that carries
-  a 0.65 ns hold delay cell from the hold sessions; the split reduction's
-  flops at -0.007 ns. C20's routed chip read 0.6 ns worse in sign-off's
-  extraction than on such an estimate.
+- Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
+  (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
+  routed chip read 0.6 ns worse in sign-off's extraction than on such an
+  estimate.
+- The wire RC script overwrites the variable `corner` of any script that
+  sources it, so fast sessions time wires at the slow RC; it also feeds the
+  matcher's stages and is left for a change that rebuilds both levels. The
+  ECO's hold steps still allow every delay cell.
 - The flow's estimates read about 0.6 ns better than sign-off's extraction on
   C20's worst path (runs/chip_c22_c24.rst), and the repair at global route
   aims 0.3 ns past zero for it, which took that step from 8 to 57 minutes.
