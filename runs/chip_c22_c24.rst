@@ -155,8 +155,11 @@ folder stayed as it was.
   the matcher, as on C23, and then stayed in the east logic column (x 1,750
   to 2,300 um) and spilled into the pad ring, whose cells have no routing
   capacity. C23 ended the same passes with one overflow and C22 needed 8
-  passes for none, with the same flow and nearly the same netlist. The build
-  was stopped before its repair, so that no detailed route starts on it.
+  passes for none, with the same flow and nearly the same netlist. Standard
+  cells fill 55.5% of the 250 um square at x 2,000 to 2,250 um, y 1,250 to
+  1,500 um after C24's placement, against 45.5% on C23, and no other square
+  differs by more than 8 points. The build was stopped before its repair, so
+  that no detailed route starts on it.
 
 H2, the hold sessions on C24's tree
 -----------------------------------
