@@ -137,7 +137,8 @@ four-state test passes.
 
 C24 is ``make chip-final`` on commit 20ff24b in a build folder of its own,
 which holds the matcher's stages of C23 with their stamps, so that C23's
-folder stayed as it was.
+folder stayed as it was. runs/signoff_record.txt holds its stages as the
+record gives them.
 
 * Placement: -2.01 ns at ``cfg_data[1]`` (both corners loaded).
 * Tree: balance target 2.900 ns, 51 delay cells, nothing split.
