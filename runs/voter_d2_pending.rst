@@ -136,9 +136,9 @@ B12 is ``make bench`` on commit c5ffaa6: all 13 runs end ``BENCH PASS``. The
 voter's unit bench (``make unit-voter``) makes 95,924 checks and passes,
 as many as in run B9. Sign-off's bench, ``signoff run signoff/chip.toml
 --only lock,design,bench,mutants -j 3 --out build/signoff/b12`` on the same
-commit::
+commit, outside the main checkout, so that its lock item had nothing to
+compare (N/A)::
 
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 3 s
     PASS  bench        19 of 19 items passed, 182 s
     PASS  mutants      2 of 2 items passed, 1024 s
