@@ -159,8 +159,10 @@ record gives them.
   passes for none, with the same flow and nearly the same netlist. Standard
   cells fill 55.5% of the 250 um square at x 2,000 to 2,250 um, y 1,250 to
   1,500 um after C24's placement, against 45.5% on C23, and no other square
-  differs by more than 8 points. The build was stopped before its repair, so
-  that no detailed route starts on it.
+  differs by more than 8 points. Most of the difference is the voter: its
+  registers take 11,374 um2 of that square on C24 and 6,860 um2 on C23, and
+  its unnamed logic cells 15,736 um2 against 12,911 um2. The build was
+  stopped before its repair, so that no detailed route starts on it.
 
 H2, the hold sessions on C24's tree
 -----------------------------------
