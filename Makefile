@@ -62,7 +62,7 @@ ci-card: figures figures-bad
 
 ci-xprop: xprop
 
-ci-flow: ci-match-gpl ci-chip-synth
+ci-flow: check-global-route-cases ci-match-gpl ci-chip-synth
 
 ci-early:
 	signoff run signoff/match.toml --early $(MATCH_RESULTS)/3_3_place_gp.odb -j 4 --out build/signoff/ci-match-early

@@ -121,11 +121,19 @@ match-abstract: match-eco
 CHIP_INPUTS = flow/chip/config.mk flow/common/wire_rc.tcl sdc/chip_flow.sdc sdc/chip_func_clocks.sdc \
   sdc/chip_func_muxes.sdc sdc/chip_margins.sdc sdc/chip_func_ports.sdc sdc/chip_crossings.sdc
 
+# The matcher stands 15% of the band's free width from the core's west edge
+# (93 um), not 30%. C24's global route overflowed in the east column's
+# north-south routing beside the matcher's 404 east pins, over the column's
+# whole width, while at most 190 nets ran north-south in the 185 um west of
+# the matcher. The share is given here, since scripts/floorplan.py also
+# sizes the matcher and is one of its stage's inputs.
+CHIP_MATCH_WEST_SHARE = 0.15
+
 define chip_synth_commands
 $(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 $(PYTHON) scripts/floorplan.py chip --netlist $(CHIP_RESULTS)/1_2_yosys.v \
   --match-netlist $(MATCH_RESULTS)/1_2_yosys.v --match-lef $(MATCH_RESULTS)/katun_match.lef \
-  --out build/flow/chip
+  --match-west-share $(CHIP_MATCH_WEST_SHARE) --out build/flow/chip
 endef
 
 chip-synth: match-abstract
@@ -168,9 +176,18 @@ chip-hold: chip-cts
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/hold_repair.tcl \
 	  flow/chip/corner_libs.tcl flow/chip/pad_hold.tcl sdc/chip_shift.sdc
 
+# Detailed routing starts only on a global route without overflow: the stage
+# fails on any overflow that the global route or its repairs leave.
+define chip_grt_commands
+$(CHIP_ORFS) do-5_1_grt
+$(PYTHON) scripts/check_global_route.py build/orfs/chip/logs/ihp-sg13g2/chip/base/5_1_grt.log
+endef
+
 chip-grt: chip-hold
-	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) flow/common/global_route.tcl flow/common/boundary_antennas.tcl \
-	  flow/common/fastroute.tcl flow/chip/post_global_route.tcl flow/common/supplies.tcl -- $(CHIP_ORFS) do-5_1_grt
+	$(call stage_script,chip_grt_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/common/global_route.tcl \
+	  flow/common/boundary_antennas.tcl flow/common/fastroute.tcl flow/chip/post_global_route.tcl flow/common/supplies.tcl \
+	  scripts/check_global_route.py
 
 # ORFS's do-route would run global routing again
 chip-route: chip-grt
@@ -234,3 +251,14 @@ check-floorplan:
 # netlist alone is made, since the database after it wants the matcher's LEF.
 ci-chip-synth:
 	$(CHIP_ORFS) $(CHIP_RESULTS)/1_2_yosys.v
+
+# The global route gate on logs in tests/cases/grt: clean.log must pass and
+# every other case must fail
+GRT_CASES = tests/cases/grt
+.PHONY: check-global-route-cases
+check-global-route-cases:
+	$(PYTHON) scripts/check_global_route.py $(GRT_CASES)/clean.log
+	@for case in $(filter-out %/clean.log,$(wildcard $(GRT_CASES)/*.log)); do \
+	  if $(PYTHON) scripts/check_global_route.py $$case; then echo "check-global-route-cases: $$case was accepted"; exit 1; fi; \
+	done
+	@echo "check-global-route-cases: every bad log refused"
