@@ -175,6 +175,10 @@ report_tns -min
 # alone, and no buffer was kept.
 set_timing_derate -late -data -cell_delay 2.2
 set_timing_derate -late -data -net_delay 2.2
+# Only the shortest delay cell, as in the fast hold sessions after the tree
+# (flow/chip/hold_repair.tcl): a dlygate4sd3_1 is 2.6 to 2.8 times slower at
+# the slow corner than at fast, beyond the derate (run H2).
+set_dont_use {sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 report_worst_slack -max
 report_tns -max
 set hold_cells [llength [get_cells -quiet hold*]]
