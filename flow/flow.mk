@@ -121,13 +121,15 @@ match-abstract: match-eco
 CHIP_INPUTS = flow/chip/config.mk flow/common/wire_rc.tcl sdc/chip_flow.sdc sdc/chip_func_clocks.sdc \
   sdc/chip_func_muxes.sdc sdc/chip_margins.sdc sdc/chip_func_ports.sdc sdc/chip_crossings.sdc
 
-# The matcher stands 15% of the band's free width from the core's west edge
-# (93 um), not 30%. C24's global route overflowed in the east column's
-# north-south routing beside the matcher's 404 east pins, over the column's
-# whole width, while at most 190 nets ran north-south in the 185 um west of
-# the matcher. The share is given here, since scripts/floorplan.py also
-# sizes the matcher and is one of its stage's inputs.
-CHIP_MATCH_WEST_SHARE = 0.15
+# The matcher stands 18% of the band's free width from the core's west edge
+# (111 um), not 30% (185 um). C24's global route overflowed in the east
+# column's north-south routing beside the matcher's 404 east pins, over the
+# column's whole width, while at most 190 nets ran north-south west of the
+# matcher. At 15% and less the chip's power grid script finds no TopMetal2
+# strap between the core ring and the matcher's west stubs. The share is
+# given here, since scripts/floorplan.py also sizes the matcher and is one of
+# its stage's inputs.
+CHIP_MATCH_WEST_SHARE = 0.18
 
 define chip_synth_commands
 $(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth

@@ -104,7 +104,7 @@ dict set region_boxes east [list $east_x0 [$core yMin] [$core xMax] $east_y1]
 # column, level with the matcher. In C24 the column's north-south routing
 # overflowed over its whole width between y 750 and 1,250 um, beside the
 # matcher's 404 east pins (3,353 overflows after 30 passes); the floorplan
-# now leaves that band wider (flow/flow.mk, chip-synth).
+# now leaves that band 74 um wider (flow/flow.mk, chip-synth).
 set extra_boxes {}
 if {[$match_box xMax] < $east_x0} {
   dict set extra_boxes east [list [$match_box xMax] [$match_box yMin] $east_x0 [$match_box yMax]]
