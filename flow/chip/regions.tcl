@@ -100,15 +100,9 @@ foreach obstruction [$block getObstructions] {
 }
 dict set region_boxes east [list $east_x0 [$core yMin] [$core xMax] $east_y1]
 
-# The east region also takes the band between the matcher's east edge and the
-# column, level with the matcher. In C24 the column's north-south routing
-# overflowed over its whole width between y 750 and 1,250 um, beside the
-# matcher's 404 east pins (3,353 overflows after 30 passes); the floorplan
-# now leaves that band 74 um wider (flow/flow.mk, chip-synth).
-set extra_boxes {}
-if {[$match_box xMax] < $east_x0} {
-  dict set extra_boxes east [list [$match_box xMax] [$match_box yMin] $east_x0 [$match_box yMax]]
-}
+# The band between the matcher's east edge and the column stays out of the
+# region: global placement takes a region of two boxes as their bounding box,
+# over the east SRAMs and the bank regions, and diverged on it (GPL-0305).
 
 # Registers by their RTL names
 source flow/chip/bank_of.tcl
@@ -192,9 +186,6 @@ dict for {name box} $region_boxes {
   set region [odb::dbRegion_create $block "region_$name"]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
-  if {[dict exists $extra_boxes $name]} {
-    odb::dbBox_create $region {*}[dict get $extra_boxes $name]
-  }
   odb::dbGroup_create $region "group_$name"
 }
 set counts {}
@@ -211,10 +202,6 @@ dict for {name box} $region_boxes {
     set area [expr {$area + [$master getWidth] * [$master getHeight]}]
   }
   set box_area [expr {double($x1 - $x0) * ($y1 - $y0)}]
-  if {[dict exists $extra_boxes $name]} {
-    lassign [dict get $extra_boxes $name] ex0 ey0 ex1 ey1
-    set box_area [expr {$box_area + double($ex1 - $ex0) * ($ey1 - $ey0)}]
-  }
   puts [format "region %-6s %7.1f %7.1f %7.1f %7.1f um, %5d cells, %5.1f%% of its area" $name \
     [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] \
     [dict get $counts $name] [expr {100 * $area / $box_area}]]
