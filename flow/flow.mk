@@ -121,21 +121,11 @@ match-abstract: match-eco
 CHIP_INPUTS = flow/chip/config.mk flow/common/wire_rc.tcl sdc/chip_flow.sdc sdc/chip_func_clocks.sdc \
   sdc/chip_func_muxes.sdc sdc/chip_margins.sdc sdc/chip_func_ports.sdc sdc/chip_crossings.sdc
 
-# The matcher stands 18% of the band's free width from the core's west edge
-# (111 um), not 30% (185 um). C24's global route overflowed in the east
-# column's north-south routing beside the matcher's 404 east pins, over the
-# column's whole width, while at most 190 nets ran north-south west of the
-# matcher. At 15% and less the chip's power grid script finds no TopMetal2
-# strap between the core ring and the matcher's west stubs. The share is
-# given here, since scripts/floorplan.py also sizes the matcher and is one of
-# its stage's inputs.
-CHIP_MATCH_WEST_SHARE = 0.18
-
 define chip_synth_commands
 $(CHIP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 $(PYTHON) scripts/floorplan.py chip --netlist $(CHIP_RESULTS)/1_2_yosys.v \
   --match-netlist $(MATCH_RESULTS)/1_2_yosys.v --match-lef $(MATCH_RESULTS)/katun_match.lef \
-  --match-west-share $(CHIP_MATCH_WEST_SHARE) --out build/flow/chip
+  --out build/flow/chip
 endef
 
 chip-synth: match-abstract
@@ -187,7 +177,7 @@ endef
 
 chip-grt: chip-hold
 	$(call stage_script,chip_grt_commands)
-	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/common/global_route.tcl \
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/global_route.tcl flow/common/global_route.tcl \
 	  flow/common/boundary_antennas.tcl flow/common/fastroute.tcl flow/chip/post_global_route.tcl flow/common/supplies.tcl \
 	  scripts/check_global_route.py
 

@@ -97,7 +97,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export KATUN_HOLD_SESSION = 1
 
 # Routing
-export PRE_GLOBAL_ROUTE_TCL = flow/common/global_route.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/chip/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/chip/post_global_route.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

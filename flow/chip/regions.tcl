@@ -100,10 +100,6 @@ foreach obstruction [$block getObstructions] {
 }
 dict set region_boxes east [list $east_x0 [$core yMin] [$core xMax] $east_y1]
 
-# The band between the matcher's east edge and the column stays out of the
-# region: global placement takes a region of two boxes as their bounding box,
-# over the east SRAMs and the bank regions, and diverged on it (GPL-0305).
-
 # Registers by their RTL names
 source flow/chip/bank_of.tcl
 proc region_of_name {name} {
