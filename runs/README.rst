@@ -4,8 +4,8 @@ Runs
 One row a run that decided something. Slack is at the slow corner with 5%
 derates and the uncertainty in; placed runs use ideal clocks and estimated
 wires. M runs are the matcher, C runs the chip, B and U the sign-off bench and
-mutants, E the early checks, V coverage, X the four-state test and F the
-figures check. Runs M1 to M6 and C1 to C4 used working states of
+mutants, E the early checks, V coverage, X the four-state test, F the
+figures check and W global routes on a saved database. Runs M1 to M6 and C1 to C4 used working states of
 the RTL at 8 classes between commits 393f1ea and 03a8873.
 
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
@@ -129,6 +129,12 @@ C23   4       chip    global route   -0.55     -1.25     n/r      GR 1       n/r
 C24   4       chip    after tree     -0.22     -2.66     +0.05    n/a        n/r   6.695 mm2; tree 2.900 ns     chip_c22_c24.rst
 C24   4       chip    global route   n/r       n/r       n/r      GR 3353    n/r   stopped before its repair    chip_c22_c24.rst
 H2    4       chip    hold sessions  -0.014    -0.039    +0.051   n/a        n/r   C24 tree; was -0.221 ns      chip_c22_c24.rst
+C25a  4       chip    floorplan      n/a       n/a       n/a      n/a        n/r   west share 0.15: grid fails  chip_c25.rst
+C25b  4       chip    global place   n/a       n/a       n/a      n/a        n/r   share 0.18, band: GPL-0305   chip_c25.rst
+C25c  4       chip    global place   n/a       n/a       n/a      n/a        n/r   share 0.18: GPL-0305         chip_c25.rst
+W1    4       chip    global route   n/a       n/a       n/a      GR 1352    n/r   C24 tree, flow's capacity    chip_c25.rst
+W2    4       chip    global route   n/a       n/a       n/a      GR 0       n/r   C24 tree, M4/M5 free         chip_c25.rst
+W3    4       chip    global route   n/a       n/a       n/a      GR 0       n/r   C24 tree, all layers freer   chip_c25.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -1,0 +1,74 @@
+Chip C25: C24's global route overflow, and the sign-off build on its placement
+==============================================================================
+
+C24's global route left 3,353 overflows after its 30 passes (runs/chip_c22_c24.rst).
+C25 is the sign-off build on the same RTL (commit 20ff24b) with the hold
+sessions of run H2 and a global route that keeps no reserve on Metal4 and
+Metal5.
+
+Where C24 overflowed
+--------------------
+
+The congestion reports of C24's stage (every 4th pass) place the overflow:
+
+* After 4 passes, 1,380 of the overflowed edges with capacity lay in
+  x 1,750 to 2,500 um, y 750 to 1,250 um, all of them vertical, spread evenly
+  over the east column's whole width (x 1,850 to 2,350 um). C23 had 233 there
+  at the same pass. The rest sat over the matcher, where the block leaves no
+  capacity, and left it in later passes.
+* After 30 passes 3,145 of the 3,288 reported edges had no capacity at all:
+  the router had pushed north-south nets into the pad ring south and north
+  of the column.
+* About 1,027 nets crossed y = 1,000 um inside the column on C24's placement
+  after the tree, against 869 on C23's; their bounding boxes mostly span
+  750 to 1,250 um, so they are the column's own logic (voter, peer
+  receivers, transmitters, SPI registers) beside the matcher's 404 east pins.
+  West of the matcher at most 190 nets ran north-south in its 185 um.
+
+Floorplan attempts
+------------------
+
+========= =========================================== ==============================================
+run       change                                      result
+========= =========================================== ==============================================
+C25a      matcher at 15% of the band's free width     the power grid script found no TopMetal2 strap
+          from the west edge (93 um, from 185), the   between the core ring and the matcher's west
+          band beside it added to the east region     stubs (pdn.tcl). On C25a's floorplan the script
+                                                      fails for shares of 0.05 to 0.15 and passes for
+                                                      0.18, 0.20, 0.25 and 0.30.
+C25b      share 0.18, band in the east region         global placement diverged (GPL-0305). It took
+                                                      the region of two boxes as their bounding box
+                                                      (768,346 um2, over the east SRAMs and the bank
+                                                      regions).
+C25c      share 0.18, east region as on C24           global placement diverged again (GPL-0305): the
+                                                      overflow stayed at 0.74 to 0.87 after the
+                                                      routability passes, also with density 0.55
+                                                      (with the band) and, from the same floorplan,
+                                                      without routability mode
+========= =========================================== ==============================================
+
+The cause of the divergence at share 0.18 was not found; C24's floorplan,
+whose placement converges, was kept.
+
+Global route capacity
+---------------------
+
+The stage's global route, without its pin access step, on C24's database
+after the tree (4_cts.odb), one thread each:
+
+===== ============================================== ==============================
+run   layer adjustments (Metal2 / 3 / 4 / 5)           overflow
+===== ============================================== ==============================
+W1    0.25 / 0.15 / 0.15 / 0.15 (the flow's)           1,352 after 30 passes
+W2    0.25 / 0.15 / 0 / 0                              none, after 11 passes
+W3    0.15 / 0.10 / 0.05 / 0.05                        none, after 12 passes
+===== ============================================== ==============================
+
+C25 takes W2's settings for the chip alone (flow/chip/global_route.tcl),
+so the matcher's stages keep their keys. Metal4 and Metal5 carried 19.5%
+and 16.2% of their capacity on C24.
+
+The global route stage now fails on any overflow that it or its repairs
+leave (scripts/check_global_route.py), so that no detailed route starts on
+one, as C23's did. It refuses the logs of C24, C23 and C20 (C20's repair
+left congestion in two incremental routes) and passes C22's.
