@@ -105,8 +105,12 @@ module katun_tb;
   bit    watch_alarm = 1'b0;
   bit    verbose = 1'b0;
 
-  localparam string DRIVEN_TEST = "reset_edges";
   bit    driven_run = 1'b0;
+
+  // Runs that the bench drives itself, without vectors
+  function automatic bit bench_driven(input string name);
+    return name == "reset_edges" || name == "reset_cross" || name == "reset_random";
+  endfunction
 
   real   mark_time [0:MAX_MARK-1];
   bit    mark_seen [0:MAX_MARK-1];
@@ -239,8 +243,8 @@ module katun_tb;
   endfunction
 
   // Load the scenario
-  // The reset_edges run has no scenario: the bench drives the traffic itself. It
-  // can also follow a scenario's run with +then=reset_edges.
+  // The bench-driven runs have no scenario. Each can also follow a scenario's
+  // run, for example with +then=reset_edges.
   initial begin
     string folder;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -248,7 +252,7 @@ module katun_tb;
     if (!$value$plusargs("vectors=%s", folder)) folder = "tb/vectors";
     if (!$value$plusargs("then=%s", then_name)) then_name = "";
     verbose = $test$plusargs("verbose");
-    driven_run = (test_name == DRIVEN_TEST);
+    driven_run = bench_driven(test_name);
     for (int k = 0; k < MAX_MARK; k++) begin
       mark_seen[k] = 1'b0;
       trig_set[k] = 1'b0;
@@ -262,7 +266,7 @@ module katun_tb;
       $readmemh({folder, "/", test_name, ".slot"}, slot_mem);
       $readmemh({folder, "/", test_name, ".ctrl"}, ctrl_mem);
     end
-    if (then_name != "" && then_name != DRIVEN_TEST) begin
+    if (then_name != "" && !bench_driven(then_name)) begin
       $display("BENCH FAIL: no bench-driven run named %s", then_name);
       $finish;
     end
@@ -558,7 +562,10 @@ module katun_tb;
   bit  gnt_started = 1'b0;
   bit  cfg_started = 1'b0;
 
+  real clk_period_seen = 0.0;
+
   always @(posedge clk) begin
+    if (clk_rise >= 0.0) clk_period_seen = $realtime - clk_rise;
     clk_rise = $realtime;
     if (release_edges >= 0) release_edges++;
   end
@@ -725,9 +732,12 @@ module katun_tb;
   // SPI master, mode 0, with two clocks of spi_csn high before each transfer.
   // A transfer that follows a reset pulse at once instead starts at the
   // fourth clk edge after rst_n rises, the earliest that the specification
-  // allows, since spi_csn has been high through the pulse.
+  // allows, since spi_csn has been high through the pulse. With quiet_lead the
+  // caller has held spi_csn high with spi_sck low, and the transfer starts at
+  // once.
   task automatic spi_transfer(input logic [31:0] command, input int bits, output logic [15:0] read,
-                              input bit at_release = 1'b0, input bit abandon = 1'b0);
+                              input bit at_release = 1'b0, input bit abandon = 1'b0,
+                              input bit quiet_lead = 1'b0);
     if (test_mode) begin
       spi_transfer_test(command, bits, read);
       return;
@@ -737,7 +747,7 @@ module katun_tb;
       wait (rst_n === 1'b1);
       repeat (4) @(posedge clk);
       spi_releases++;
-    end else begin
+    end else if (!quiet_lead) begin
       for (int p = 0; p < 2; p++) begin
         spi_sck = 1'b0;
         #(SCK_NS / 2.0);
@@ -829,6 +839,8 @@ module katun_tb;
   localparam int TRAFFIC_BACKGROUND = 1;
   localparam int TRAFFIC_COUNTED = 2;
   localparam int TRAFFIC_GOOD = 3;
+  localparam int TRAFFIC_PARITY = 4;
+  localparam int TRAFFIC_BAD_FRAMES = 5;
 
   int trials = 0;
   int checks_made = 0;
@@ -854,6 +866,9 @@ module katun_tb;
   int  req_first_mark = 0;
   int  background_count = 0;
   int  good_sent = 0;
+  int  parity_sent = 0;
+  bit  stream_marks = 1'b0;
+  real last_mark_taken = -1.0;
 
   initial begin : driven_requests
     int next;
@@ -874,6 +889,7 @@ module katun_tb;
           if (background_count >= BACKGROUND_MARKS) begin
             req_mark = 1'b1;
             background_count = 0;
+            last_mark_taken = $realtime - DRIVE_NS + REQ_NS;
           end
         end
         TRAFFIC_COUNTED: begin
@@ -889,8 +905,22 @@ module katun_tb;
           req_data = request($urandom_range(15), $urandom_range(15), $urandom_range(CLASSES - 1));
           good_sent++;
         end
+        TRAFFIC_PARITY: begin
+          req_valid = 1'b1;
+          req_data = request($urandom_range(15), $urandom_range(15), $urandom_range(CLASSES - 1)) ^ 12'h001;
+          parity_sent++;
+        end
         default: ;
       endcase
+
+      // Legal marks in the counted streams, so that slots and frames go on
+      if (stream_marks && (req_traffic == TRAFFIC_GOOD || req_traffic == TRAFFIC_PARITY)) begin
+        background_count++;
+        if (background_count >= BACKGROUND_MARKS) begin
+          req_mark = 1'b1;
+          background_count = 0;
+        end
+      end
     end
   end
 
@@ -903,6 +933,10 @@ module katun_tb;
   int          peer_sent [0:1];
   int          peer_beat [0:1];
   logic [89:0] peer_frame [0:1];
+  int          bad_sent [0:1];
+  real         peer_capture [0:1];
+  event        peer_a_last;
+  event        peer_b_last;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -913,8 +947,19 @@ module katun_tb;
       peer_sent[p] = 0;
       peer_beat[p] = 0;
       expect_crc[p] = 0;
+      bad_sent[p] = 0;
+      peer_capture[p] = -1.0;
     end
   end
+
+  function automatic real peer_period(input int p);
+    return (p == 0) ? PA_NS : 2.0 * pb_half_ns;
+  endfunction
+
+  task automatic wait_last_beat(input int p);
+    if (p == 0) @(peer_a_last);
+    else @(peer_b_last);
+  endtask
 
   task automatic driven_peer_edge(input int p, input real edge_time, output logic [5:0] data,
                                   output logic frame);
@@ -926,11 +971,20 @@ module katun_tb;
     frame = 1'b0;
     if (peer_beat[p] != 0) begin
       data = peer_frame[p][peer_beat[p]*6 +: 6];
+      if (peer_beat[p] == 14) begin
+        peer_capture[p] = edge_time + peer_period(p);
+        if (p == 0) ->peer_a_last;
+        else ->peer_b_last;
+      end
       peer_beat[p] = (peer_beat[p] == 14) ? 0 : peer_beat[p] + 1;
       return;
     end
     if (peer_traffic[p] == TRAFFIC_BACKGROUND) begin
       peer_frame[p] = '0;
+    end else if (peer_traffic[p] == TRAFFIC_BAD_FRAMES) begin
+      body = {$urandom, $urandom, $urandom};
+      peer_frame[p] = {crc8(body) ^ 8'h01, body};
+      bad_sent[p]++;
     end else if (peer_traffic[p] == TRAFFIC_COUNTED && peer_origin[p] >= 0.0 && next >= peer_first[p]
                  && peer_sent[p] < BAD_FRAMES) begin
       if (peer_sent[p] == 0 && next != peer_first[p])
@@ -946,8 +1000,13 @@ module katun_tb;
     peer_beat[p] = 1;
   endtask
 
+  int gnt_frames_seen = 0;
+  int cfg_frames_seen = 0;
+
   task automatic driven_frame_done(input string bus, input logic [89:0] word);
     frames_seen++;
+    if (bus == "grant") gnt_frames_seen++;
+    else cfg_frames_seen++;
     if (word[89:82] != crc8(word[81:0]))
       fail($sformatf("%s frame CRC %02h, expected %02h", bus, word[89:82], crc8(word[81:0])));
   endtask
@@ -1109,7 +1168,6 @@ module katun_tb;
   task automatic pin_trial(input real phase, input int first, input logic [15:0] held,
                            input bit on_request = 1'b0);
     real effect;
-    logic [15:0] value;
     trials++;
     if (held != '0) begin
       write_ctrl(CTRL_SCRUB | held, '0, effect);
@@ -1122,6 +1180,12 @@ module katun_tb;
       @(posedge pa_clk);
       #(7.0 * PA_NS - 100.0 + phase);
     end
+    pin_pulse(first);
+  endtask
+
+  // rst_n low for 100 ns from now, with the counted streams from the release
+  task automatic pin_pulse(input int first);
+    logic [15:0] value;
     rst_n = 1'b0;
     transmitters_reset($realtime);
     count_requests(first);
@@ -1240,7 +1304,8 @@ module katun_tb;
       fail($sformatf("trial %0d: CTRL reads %04h after a read cut by rst_n", trials, value));
   endtask
 
-  task automatic reset_edges();
+  // Power-up at the minimum length, then traffic
+  task automatic power_up();
     logic [15:0] value;
     driven_run = 1'b1;
     watch_alarm = 1'b0;
@@ -1250,7 +1315,6 @@ module katun_tb;
     // against clk as peer A does.
     pb_half_ns = 7.2735;
 
-    // Power-up at the minimum length, then traffic
     rst_n = 1'b0;
     #(100.0);
     rst_n = 1'b1;
@@ -1258,6 +1322,19 @@ module katun_tb;
     spi_transfer({1'b0, REG_ID, 8'h00, 16'h0000}, 32, value);
     if (value != 16'h4B53) fail($sformatf("ID reads %04h", value));
     #(BACKGROUND_NS);
+  endtask
+
+  task automatic driven_end(input string name);
+    req_traffic = TRAFFIC_IDLE;
+    peer_traffic[0] = TRAFFIC_IDLE;
+    peer_traffic[1] = TRAFFIC_IDLE;
+    #(cycles(100.0));
+    $display("BENCH %s: %0d reset trials, %0d checks, %0d frames seen", name, trials, checks_made,
+             frames_seen);
+  endtask
+
+  task automatic reset_edges();
+    power_up();
 
     // rst_n alone, released in steps of 1.6 ns across a peer A clock cycle,
     // then at four phases of a request cycle that those leave out
@@ -1298,13 +1375,361 @@ module katun_tb;
     #(BACKGROUND_NS);
     pin_trial(4.1, 3, CTRL_CORE | CTRL_RECEIVER | CTRL_PEER_A | CTRL_PEER_B);
     #(BACKGROUND_NS);
+    driven_end("reset_edges");
+  endtask
 
+  // Bench-driven run reset_cross
+  // Each reset falls or ends in each clk cycle of a transfer between clocks.
+  // The domains that a reset leaves alone keep a counted stream running, and
+  // their counters must come out exact.
+  localparam int  CROSS_STEPS = 8;
+  localparam int  FRAME_STEPS = 10;
+  localparam int  FRAME_BEATS = 15;
+  localparam int  FRAMES_AFTER_FILL = 3;
+  localparam real WRITE_NS = 2.0 * SCK_NS + 32.0 * SCK_NS + SCK_NS / 2.0;
+  localparam real SET_LEAD_NS = WRITE_NS - SCK_NS;
+  localparam real CLEAR_LEAD_NS = WRITE_NS + SET_LEAD_NS;
+
+  // The first time origin + k * period at or after a given time
+  function automatic real next_of(input real origin, input real period, input real after);
+    return origin + period * $ceil((after - origin) / period);
+  endfunction
+
+  // The time of clk edge n, counted from the first edge after origin
+  function automatic real clk_edge(input real origin, input int n);
+    real first;
+    first = clk_rise + clk_period_seen * ($floor((origin - clk_rise) / clk_period_seen + 1.0e-6) + 1.0);
+    return first + clk_period_seen * real'(n - 1);
+  endfunction
+
+  function automatic logic [6:0] crc_register(input int p);
+    return (p == 0) ? REG_PEER_A_CRC : REG_PEER_B_CRC;
+  endfunction
+
+  // rst_n falls in a given clk cycle of a frame's handoff from peer p, one
+  // cycle before the edge that captures its last beat to six after it. The
+  // frame has a bad CRC, and it must not reach PEER_x_CRC after the release.
+  task automatic pin_handoff_trial(input int p, input int step, input int first);
+    real capture;
+    trials++;
+    peer_traffic[p] = TRAFFIC_BAD_FRAMES;
+    wait_last_beat(p);
+    wait_last_beat(p);
+    capture = peer_capture[p];
+    wait_until(capture + cycles(real'(step) - 1.0));
+    @(posedge clk);
+    #(1.0);
+    if (verbose) $display("BENCH %0.3f ns: trial %0d, rst_n falls %0.3f ns after peer %0d's last capture",
+                          $realtime, trials, $realtime - capture, p);
+    pin_pulse(first);
+  endtask
+
+  // A soft reset set, or cleared, in a given clk cycle of a bad frame's
+  // handoff from peer p, a domain that the reset leaves alone. Every bad
+  // frame of peer p is counted. So are the requests with bad parity under a
+  // peer reset, and the good requests under CTRL[0], which are dropped.
+  // Those go without marks, and none are sent between the trials, so that no
+  // vote can start the counting.
+  task automatic soft_handoff_trial(input logic [15:0] bits, input int p, input int step,
+                                    input bit at_clear);
+    real capture;
+    real lead;
+    real target;
+    real set_effect;
+    real clear_effect;
+    int  frames_from;
+    int  good_from;
+    int  parity_from;
+    trials++;
+    good_from = good_sent;
+    parity_from = parity_sent;
+    frames_from = bad_sent[p];
+    stream_marks = (bits != CTRL_CORE);
+    if (bits == CTRL_CORE) req_traffic = TRAFFIC_GOOD;
+    if (bits & (CTRL_PEER_A | CTRL_PEER_B)) req_traffic = TRAFFIC_PARITY;
+    peer_traffic[p] = TRAFFIC_BAD_FRAMES;
+    wait_last_beat(p);
+    wait_last_beat(p);
+    capture = peer_capture[p];
+
+    // The write's effect comes on the fourth clk edge after its last
+    // spi_sck edge, so it is started 3.5 cycles ahead of that
+    lead = (at_clear ? CLEAR_LEAD_NS : SET_LEAD_NS) + cycles(3.5);
+    target = next_of(capture, real'(FRAME_BEATS) * peer_period(p), $realtime + lead + 10.0)
+             + cycles(real'(step) - 1.0);
+    wait_until(target - lead);
+    write_ctrl(CTRL_SCRUB | bits, '0, set_effect);
+    write_ctrl(CTRL_SCRUB, '0, clear_effect);
+    if (bits & (CTRL_CORE | CTRL_RECEIVER)) quiet_to = clear_effect + cycles(259.0);
+    if (verbose) $display("BENCH %0.3f ns: trial %0d, CTRL %04h from %0.3f to %0.3f ns, peer %0d capture target %0.3f ns",
+                          $realtime, trials, bits, set_effect, clear_effect, p, target);
+    #(1000.0);
+    stream_marks = 1'b0;
+    background();
+    if (bits == CTRL_CORE) req_traffic = TRAFFIC_IDLE;
+    #(600.0);
+
+    if (bits == CTRL_CORE) begin
+      expect_dropped += good_sent - good_from;
+      check_register(REG_DROPPED, 16'(expect_dropped), 16'hFFFF, "DROPPED");
+    end
+    if (bits & (CTRL_PEER_A | CTRL_PEER_B)) begin
+      expect_parity += parity_sent - parity_from;
+      check_register(REG_PARITY_ERRORS, 16'(expect_parity), 16'hFFFF, "PARITY_ERRORS");
+    end
+    expect_crc[p] += bad_sent[p] - frames_from;
+    check_register(crc_register(p), 16'(expect_crc[p]), 16'hFFFF, (p == 0) ? "PEER_A_CRC" : "PEER_B_CRC");
+  endtask
+
+  // rst_n (bits 0) or a soft reset of the scheduler core in a given clk cycle
+  // around the first beat of a grant frame (from mark + 16) or of a
+  // configuration frame (from mark + 56). The pins clear and stay low through
+  // the zero fill, and frames follow it. One read brackets the edge from which
+  // STATUS[0] reads 1: it takes the register after the spi_sck edge that
+  // samples the last address bit and before the one that samples bit 16.
+  task automatic frame_trial(input logic [15:0] bits, input bit configuration, input int step);
+    real entry;
+    real lead;
+    real target;
+    real effect;
+    real origin;
+    real fill_edge;
+    int  grant_from;
+    int  configuration_from;
+    logic [15:0] value;
+    trials++;
+    entry = $realtime;
+    stream_marks = 1'b0;
+    background();
+    wait_until(entry + 2.0 * real'(BACKGROUND_MARKS) * REQ_NS + 20.0);
+    lead = (bits == '0) ? 0.0 : SET_LEAD_NS + cycles(3.5);
+    target = next_of(last_mark_taken, real'(BACKGROUND_MARKS) * REQ_NS, $realtime + lead + 10.0)
+             + cycles((configuration ? 56.0 : 16.0) + real'(step));
+    wait_until(target - lead);
+    if (bits == '0) begin
+      @(posedge clk);
+      #(1.0);
+      rst_n = 1'b0;
+      transmitters_reset($realtime);
+      #(100.0);
+      rst_n = 1'b1;
+      origin = $realtime;
+      expect_parity = 0;
+      expect_overruns = 0;
+      expect_dropped = 0;
+      expect_crc[0] = 0;
+      expect_crc[1] = 0;
+    end else begin
+      write_ctrl(CTRL_SCRUB | bits, '0, effect);
+      write_ctrl(CTRL_SCRUB, '0, origin);
+    end
+    quiet_to = origin + cycles(259.0);
+    grant_from = gnt_frames_seen;
+    configuration_from = cfg_frames_seen;
+    if (verbose) $display("BENCH %0.3f ns: trial %0d, reset %04h at mark + %0d, released %0.3f ns",
+                          $realtime, trials, bits, (configuration ? 56 : 16) + step, origin);
+
+    fill_edge = clk_edge(origin, 260);
+    checks_made++;
+    if (step % 2 == 0) begin
+      wait_until(fill_edge + 2.0 - (2.0 * SCK_NS + 15.0 * SCK_NS + SCK_NS / 2.0));
+      spi_transfer({1'b0, REG_STATUS, 8'h00, 16'h0000}, 32, value);
+      if (value[0] !== 1'b0)
+        fail($sformatf("trial %0d: STATUS %04h, read with bit 16 sampled just after edge 260", trials, value));
+    end else begin
+      wait_until(fill_edge + 2.0 - (2.0 * SCK_NS + 7.0 * SCK_NS + SCK_NS / 2.0));
+      spi_transfer({1'b0, REG_STATUS, 8'h00, 16'h0000}, 32, value);
+      if (value[0] !== 1'b1)
+        fail($sformatf("trial %0d: STATUS %04h, read with its address sampled just after edge 260", trials, value));
+    end
+
+    wait_until(fill_edge + 2000.0);
+    checks_made++;
+    if (gnt_frames_seen - grant_from < FRAMES_AFTER_FILL || cfg_frames_seen - configuration_from < FRAMES_AFTER_FILL)
+      fail($sformatf("trial %0d: %0d grant and %0d configuration frames in the 2 us after the zero fill",
+                     trials, gnt_frames_seen - grant_from, cfg_frames_seen - configuration_from));
+  endtask
+
+  // spi_csn rises delay clk cycles (and 1 ns) after the spi_sck edge that
+  // takes the given number of bits, and then stays high for two spi_sck
+  // periods with spi_sck low, the shortest reset of the shifter. The
+  // transfer itself starts after the same gap.
+  task automatic spi_cut(input logic [31:0] command, input int bits, input int delay);
+    real raised;
+    spi_sck = 1'b0;
+    spi_csn = 1'b1;
+    #(2.0 * SCK_NS);
+    spi_csn = 1'b0;
+    for (int k = 0; k < bits; k++) begin
+      #5.0;
+      spi_mosi = command[31-k];
+      #(SCK_NS / 2.0 - 5.0);
+      spi_sck = 1'b1;
+      if (k < bits - 1) begin
+        #(SCK_NS / 2.0);
+        spi_sck = 1'b0;
+      end
+    end
+    fork
+      begin
+        #(SCK_NS / 2.0);
+        spi_sck = 1'b0;
+      end
+      begin
+        repeat (delay) @(posedge clk);
+        #(1.0);
+        spi_csn = 1'b1;
+        raised = $realtime;
+      end
+    join
+    spi_mosi = 1'b0;
+    wait_until(raised + 2.0 * SCK_NS);
+  endtask
+
+  // A transfer cut by spi_csn, then a read at once after the shortest gap
+  task automatic spi_cut_trial(input logic [31:0] command, input int bits, input int delay,
+                               input logic [6:0] address, input logic [15:0] expected,
+                               input logic [15:0] mask);
+    logic [15:0] value;
+    trials++;
+    spi_cut(command, bits, delay);
+    spi_transfer({1'b0, address, 8'h00, 16'h0000}, 32, value, 1'b0, 1'b0, 1'b1);
+    checks_made++;
+    if ((value & mask) != (expected & mask))
+      fail($sformatf("trial %0d: register %02h reads %04h after a transfer %08h cut at %0d bits, %0d cycles, expected %04h (mask %04h)",
+                     trials, address, value, command, bits, delay, expected, mask));
+  endtask
+
+  localparam logic [15:0] CROSS_BITS [4] = '{CTRL_CORE, CTRL_RECEIVER, CTRL_PEER_A, CTRL_PEER_B};
+  localparam logic [6:0] REG_QADDR = 7'h07;
+
+  task automatic reset_cross();
+    int  p;
+    real effect;
+    power_up();
+
+    // rst_n in each clk cycle of a frame's handoff from each peer
+    for (int peer = 0; peer < 2; peer++) begin
+      for (int step = 0; step < CROSS_STEPS; step++) begin
+        pin_handoff_trial(peer, step, (step % 2 == 0) ? 3 : 2);
+        #(BACKGROUND_NS);
+      end
+    end
+
+    // Each soft reset set, then cleared, in each clk cycle of the handoff of
+    // a peer that it leaves alone. A core reset with the request bus idle
+    // first ends any counting that the background's votes have started.
     req_traffic = TRAFFIC_IDLE;
-    peer_traffic[0] = TRAFFIC_IDLE;
-    peer_traffic[1] = TRAFFIC_IDLE;
-    #(cycles(100.0));
-    $display("BENCH %s: %0d reset trials, %0d checks, %0d frames seen", DRIVEN_TEST, trials,
-             checks_made, frames_seen);
+    write_ctrl(CTRL_SCRUB | CTRL_CORE, '0, effect);
+    write_ctrl(CTRL_SCRUB, '0, effect);
+    quiet_to = effect + cycles(259.0);
+    wait_until(effect + cycles(300.0));
+    foreach (CROSS_BITS[k]) begin
+      for (int at_clear = 0; at_clear < 2; at_clear++) begin
+        for (int step = 0; step < CROSS_STEPS; step++) begin
+          p = (CROSS_BITS[k] == CTRL_PEER_A) ? 1 : (CROSS_BITS[k] == CTRL_PEER_B) ? 0 : step % 2;
+          soft_handoff_trial(CROSS_BITS[k], p, step, at_clear != 0);
+        end
+      end
+    end
+
+    // rst_n, CTRL[0] and CTRL[1] around a grant frame's first beat, and rst_n
+    // and CTRL[0] around a configuration frame's
+    for (int step = 0; step < FRAME_STEPS; step++) begin
+      frame_trial('0, 1'b0, step);
+      frame_trial(CTRL_CORE, 1'b0, step);
+      frame_trial(CTRL_RECEIVER, 1'b0, step);
+      frame_trial('0, 1'b1, step);
+      frame_trial(CTRL_CORE, 1'b1, step);
+    end
+    #(BACKGROUND_NS);
+
+    // spi_csn in each clk cycle of a read's handoff after its address, then
+    // in each spi_sck cycle up to its data, and after the last bit of a
+    // write, which takes effect, or one bit before it, which does nothing
+    for (int delay = 0; delay < 8; delay++)
+      spi_cut_trial({1'b0, REG_ID, 24'h0}, 8, delay, REG_CTRL, CTRL_SCRUB, 16'hFFFF);
+    for (int bits = 9; bits <= 17; bits++)
+      spi_cut_trial({1'b0, REG_CTRL, 24'h0}, bits, 1, REG_ID, 16'h4B53, 16'hFFFF);
+    spi_cut_trial({1'b0, REG_ID, 24'h0}, 24, 2, REG_CTRL, CTRL_SCRUB, 16'hFFFF);
+    spi_cut_trial({1'b0, REG_ID, 24'h0}, 31, 2, REG_CTRL, CTRL_SCRUB, 16'hFFFF);
+    for (int delay = 0; delay < 8; delay++)
+      spi_cut_trial({1'b1, REG_QADDR, 8'h00, 16'h0100 | 16'(delay)}, 32, delay, REG_QADDR,
+                    16'h0100 | 16'(delay), 16'hFFFF);
+    for (int delay = 0; delay < 7; delay++)
+      spi_cut_trial({1'b1, REG_QADDR, 8'h00, 16'h0200 | 16'(delay)}, 31, delay, REG_QADDR, 16'h0107,
+                    16'hFFFF);
+
+    // A write of CTRL[0] cut one bit short resets nothing: the read that
+    // follows comes inside the zero fill that a reset would start
+    spi_cut_trial({1'b1, REG_CTRL, 8'h00, CTRL_SCRUB | CTRL_CORE}, 31, 3, REG_STATUS, 16'h0001, 16'h0001);
+    check_register(REG_CTRL, CTRL_SCRUB, 16'hFFFF, "CTRL after a cut write");
+    driven_end("reset_cross");
+  endtask
+
+  // Bench-driven run reset_random
+  // Trials of reset_edges drawn at random, with random phases, so that each
+  // reset meets the chip in a random state. The draw follows the simulator's
+  // seed and is printed, so a failing trial can be repeated.
+  localparam int RANDOM_TRIALS = 24;
+
+  task automatic reset_random();
+    int          pick;
+    int          first;
+    real         phase;
+    logic [15:0] bits;
+    int          step;
+    int          delay;
+    power_up();
+    for (int t = 0; t < RANDOM_TRIALS; t++) begin
+      pick = $urandom_range(5);
+      first = $urandom_range(3, 2);
+      case (pick)
+        0: begin
+          phase = 0.2 + real'($urandom_range(14100)) / 1000.0;
+          bits = ($urandom_range(2) == 0) ? 16'($urandom_range(15, 1)) : 16'h0000;
+          $display("BENCH reset_random %0d: rst_n released %0.3f ns into a pa_clk cycle, CTRL %04h before it",
+                   t, phase, bits);
+          pin_trial(phase, first, bits);
+        end
+        1: begin
+          phase = 0.2 + real'($urandom_range(9600)) / 1000.0;
+          $display("BENCH reset_random %0d: rst_n released %0.3f ns into a req_clk cycle", t, phase);
+          pin_trial(phase, first, '0, 1'b1);
+        end
+        2: begin
+          bits = 16'($urandom_range(15, 1));
+          phase = real'($urandom_range(10000)) / 1000.0;
+          $display("BENCH reset_random %0d: CTRL %04h, first counted edge %0d, %0.3f ns later", t, bits,
+                   first, phase);
+          soft_trial(bits, first, phase);
+        end
+        3: begin
+          phase = real'($urandom_range(10000)) / 1000.0;
+          $display("BENCH reset_random %0d: CTRL[0], %0.3f ns later", t, phase);
+          core_trial(phase);
+        end
+        4: begin
+          step = $urandom_range(7);
+          $display("BENCH reset_random %0d: rst_n %0d cycles into a read's handoff", t, step);
+          read_cut_trial(step);
+        end
+        default: begin
+          step = $urandom_range(31, 1);
+          delay = $urandom_range(7, 0);
+          $display("BENCH reset_random %0d: a read cut by spi_csn at %0d bits, %0d cycles", t, step, delay);
+          spi_cut_trial({1'b0, REG_ID, 24'h0}, step, delay, REG_CTRL, CTRL_SCRUB, 16'hFFFF);
+        end
+      endcase
+      #(BACKGROUND_NS);
+    end
+    driven_end("reset_random");
+  endtask
+
+  task automatic run_driven(input string name);
+    if (name == "reset_cross") reset_cross();
+    else if (name == "reset_random") reset_random();
+    else reset_edges();
   endtask
 
   // Control operations in time order
@@ -1324,7 +1749,7 @@ module katun_tb;
     logic [15:0]  value;
     #0.5;
     if (driven_run) begin
-      reset_edges();
+      run_driven(test_name);
       verdict();
     end
     for (int k = 0; k < MAX_OP && !driven_run; k++) begin
@@ -1396,7 +1821,7 @@ module katun_tb;
                    test_name, mark_count, cfg_checked, latency_max);
           if (then_name != "") begin
             driven_run = 1'b1;
-            reset_edges();
+            run_driven(then_name);
           end
           verdict();
           break;
