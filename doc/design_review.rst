@@ -731,9 +731,10 @@ These are open and listed here until a test or a fix covers them.
   two ``spi_sck`` pulses at the start (above) and judges neither forwarded
   bus at its first rising edge of the run, where the transmitters' reset
   first acts in simulation. Run B11 (``make bench-starts`` after both
-  changes) passes all 52 runs, 13 tests from each of the four starts.
-  Seeds 4 to 12 were not run again. The check of the pins at that one edge
-  after power-on is given up for it.
+  changes) passes all 52 runs, 13 tests from each of the four starts, and
+  run B13 passes all 169 runs from seeds 1 to 12 and all ones on the RTL of
+  commit a5b2eb0. The check of the pins at that one edge after power-on is
+  given up for it.
 * Sign-off's bench takes twelve runs at most, and design.json lists twelve,
   so the reset_edges run goes after the reset_sweep scenario within one of
   them (``+test=reset_sweep +then=reset_edges``). ``make bench`` and ``make
@@ -791,3 +792,41 @@ These are open and listed here until a test or a fix covers them.
   cycle.
 * ``ops_idle`` also waits for a software queue operation (``QCMD``) in the
   bank, which can hold a marked query a few cycles more. Not tested.
+
+* The Leaving reset table of the interface specification lists the FIFO's
+  read side with the scheduler core and names ``CTRL[0]`` among its sources,
+  while the Resets section says that the FIFO is still emptied under
+  ``CTRL[0]`` and its requests are dropped and counted. The RTL follows the
+  Resets section, since the read side is reset by ``rst_n`` and ``CTRL[1]``
+  alone, and reset_cross holds it to that: every good request sent across a
+  ``CTRL[0]`` reset is counted in ``DROPPED`` (run B14). The table row reads
+  as if the read side stopped under ``CTRL[0]``.
+* Software cannot make a soft reset as short as the specification's minimum
+  of 8 ``clk`` cycles and 4 edges of the domain's clock. The write that
+  clears a ``CTRL`` bit starts two ``spi_sck`` periods after the write that
+  set it at the earliest, so at 20 MHz the bit stays set for one transfer,
+  1.725 us or about 237 ``clk`` cycles. The bench tests soft resets at that
+  shortest spacing, and only ``rst_n`` ends one after 8 cycles (reset_edges
+  trial 31).
+* The specification does not say on which ``clk`` edge a read takes its
+  register, only that it comes after the ``spi_sck`` edge that samples the
+  last address bit and before the one that samples bit 16. reset_cross
+  brackets the end of the zero fill with such reads (``STATUS[0]`` set when
+  the address bit is sampled just after edge 260, clear when bit 16 is).
+  The first catches ``STATUS[0]`` set later than the read's own delay
+  allows (the bad copy status_late sets it 8 cycles late), the second only
+  one set about 50 cycles early. A fill that ends early also lets frames out
+  while the bench holds the pins quiet. Edges 260 and 261 of the Leaving
+  reset table are not checked exactly.
+* The transmitters' first edge after a reset (``clk`` edge 5 after
+  ``rst_n``, 4 or 5 after a soft reset of the core) cannot be seen at the
+  pins, since they send nothing until the zero fill has ended. The bench
+  checks that the pins stay low through the fill and that frames follow it.
+* The bench's peer clocks run through every ``rst_n`` pulse. On a card the
+  peers' forwarded clocks are low while the peers are in reset, so at a
+  card's power-up the peer receivers see no edge of their clock during
+  ``rst_n``, and the specification's remark that 100 ns covers two edges of
+  every clock does not hold for them. Their flops reset asynchronously, so
+  silicon is not affected, but a simulation from a random start keeps those
+  flops' start values until the first peer clock edge, as in runs G1 and G2.
+  Neither the bench nor the card test runs that case from a random start.

@@ -129,6 +129,8 @@ C23   4       chip    global route   -0.55     -1.25     n/r      GR 1       n/r
 C24   4       chip    after tree     -0.22     -2.66     +0.05    n/a        n/r   6.695 mm2; tree 2.900 ns     chip_c22_c24.rst
 C24   4       chip    global route   n/r       n/r       n/r      GR 3353    n/r   stopped before its repair    chip_c22_c24.rst
 H2    4       chip    hold sessions  -0.014    -0.039    +0.051   n/a        n/r   C24 tree; was -0.221 ns      chip_c22_c24.rst
+B13   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   169 of 169, seeds 1 to 12    bench_b13_resets.rst
+B14   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   28 of 28 resets, 9 bad fail  bench_b13_resets.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
