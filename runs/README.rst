@@ -135,6 +135,8 @@ C25c  4       chip    global place   n/a       n/a       n/a      n/a        n/r
 W1    4       chip    global route   n/a       n/a       n/a      GR 1352    n/r   C24 tree, flow's capacity    chip_c25.rst
 W2    4       chip    global route   n/a       n/a       n/a      GR 0       n/r   C24 tree, M4/M5 free         chip_c25.rst
 W3    4       chip    global route   n/a       n/a       n/a      GR 0       n/r   C24 tree, all layers freer   chip_c25.rst
+B13   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   169 of 169, seeds 1 to 12    bench_b13_resets.rst
+B14   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   28 of 28 resets, 9 bad fail  bench_b13_resets.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
