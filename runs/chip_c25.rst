@@ -72,3 +72,29 @@ The global route stage now fails on any overflow that it or its repairs
 leave (scripts/check_global_route.py), so that no detailed route starts on
 one, as C23's did. It refuses the logs of C24, C23 and C20 (C20's repair
 left congestion in two incremental routes) and passes C22's.
+
+The build
+---------
+
+``make signoff`` at commit a005d2e and later (build stages in
+build/signoff_record.tsv), eight threads:
+
+* Placement, tree and hold sessions as C24's (balance target 2.900 ns from
+  the clk pin, 51 delay cells). Hold sessions (run H2's script): func slow
+  -0.49 ns to +0.05 ns with 249 buffers, func fast -0.09 ns to +0.05 ns with
+  151, shift slow +0.03 ns to +0.05 ns with 2, shift fast -0.03 ns to
+  +0.05 ns with 47.
+* Global route: no overflow after 10 passes, in 198 s (C24: 3,353 after 30
+  passes in 22 minutes), with Metal2 to Metal5 at 29.4%, 27.1%, 17.1% and
+  9.5% of their capacity. The repairs left no overflow either. Setup on the
+  global-route estimate: the worst endpoint at -0.457 ns against the
+  0.3 ns margin (``source_pending[12]``) before the second repair, 0.00 ns
+  worst slack and 0.00 ns TNS after it, with the forwarded outputs set aside
+  as in C20. The stage took 17.6 minutes.
+* Detailed route: 44,740 violations after the first pass, then 28,914,
+  26,912, 5,143, 1,728, 980, 492, 235 and 177, each pass 6 to 34 minutes;
+  C20's route was at 90 after its fifth pass. Most of those left after the
+  fifth pass were Metal2 shorts and spacing (1,005 and 498 of 1,728).
+
+The matcher's whole run passed again at commit a5b2eb0 (run M23, 28 checks,
+47 minutes): setup +0.039 ns and hold +0.034 ns, as M22.

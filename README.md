@@ -23,9 +23,10 @@ whole sign-off runs are M22 (matcher, on the final RTL, SIGNOFF PASS) and C15
 Status; excerpts in runs/match_m19_signoff.txt and runs/chip_c15_signoff.txt).
 C15's run had not ended its DRC and LVS when it was stopped. The chip C20 has
 been routed, and its ECO was tried on sign-off's extraction outside the build
-record (runs/chip_c20.rst). The voter has changed twice since, and the chip
-on the present RTL (C24) has been built through its hold sessions;
-`make signoff` carries on where it stopped.
+record (runs/chip_c20.rst). The voter has changed twice since. The sign-off
+build on the present RTL (C25, C24's placement with a global route that keeps
+no reserve on Metal4 and Metal5) has been globally routed without overflow and
+detail routed (runs/chip_c25.rst); `make signoff` carries on where it stopped.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -57,9 +58,11 @@ skew check. On the RTL of C20 the chip routed clean, and a trial of its ECO
 on sign-off's extraction left -0.36 ns on eight voter endpoints with hold met
 at both corners. The flow and constraint fixes for C20's other misses and two
 voter changes followed (runs C22 to C24, runs/chip_c22_c24.rst). The sign-off
-build C24 on them has passed its tree and hold sessions, and its global route
-left 3,353 overflows where C23's left one, so it was stopped there. Every miss stands in signoff/pending with its figure and
-cause.
+build C24 on them left 3,353 overflows in its global route, north-south in
+the east logic column. C25, the same placement with Metal4 and Metal5 at
+their whole capacity in the chip's global route, routed globally without
+overflow and with setup met on the estimate (run C25, runs/chip_c25.rst).
+Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
@@ -115,6 +118,13 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
 Flow changes since C11, each tried on a run:
 
+- Since C24 (run C25): the chip's global route keeps no reserve on Metal4
+  and Metal5 (flow/chip/global_route.tcl). On C24's database after the tree
+  the route left 1,352 overflows with the flow's reserve and none without it
+  (runs W1 and W2); in C25 it took 198 s with no overflow, against 22 minutes
+  and 3,353 overflows in C24. The global route stage fails on any overflow
+  that it or its repairs leave (`check-global-route-cases`), and the ECO's
+  fast hold steps use only the shortest delay cell, as the hold sessions do.
 - Since C20 (runs C22 to C24, each tried on C20's data first): `test_mode`
   gets a receiver at its pad and its nets are repaired with its case analysis
   lifted (128 slew pins on C20, 0.4 ns after); clock buffers over fanout 8
@@ -183,21 +193,22 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C24 through routing, its ECO, the finish and both
-  whole sign-off runs. Its global route left 3,353 overflows in the east
-  logic column and the pad ring (C23: one, C22: none, same flow), which needs
-  its cause found before `make signoff` carries on from the hold stage.
+- The chip's sign-off build C25 through its ECO, the finish and its whole
+  sign-off run. The matcher's whole run passed again at commit a5b2eb0 (run
+  M23, 28 checks); the bench has gained reset runs since, so `make signoff`
+  runs it again.
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
   (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
   routed chip read 0.6 ns worse in sign-off's extraction than on such an
   estimate.
 - The wire RC script overwrites the variable `corner` of any script that
   sources it, so fast sessions time wires at the slow RC; it also feeds the
-  matcher's stages and is left for a change that rebuilds both levels. The
-  ECO's hold steps still allow every delay cell.
+  matcher's stages and is left for a change that rebuilds both levels.
 - The flow's estimates read about 0.6 ns better than sign-off's extraction on
   C20's worst path (runs/chip_c22_c24.rst), and the repair at global route
-  aims 0.3 ns past zero for it, which took that step from 8 to 57 minutes.
+  aims 0.3 ns past zero for it (C25: the stage's repairs took about 10 minutes).
+- Global placement diverged (GPL-0305) with the matcher moved 74 um west to
+  widen the east column (runs C25a to C25c); the cause was not found.
 - Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
 - Clock skew in shift at the slow corner: 0.725 ns on C20 (peer A's receive
@@ -250,6 +261,7 @@ measure, each with a case that it must fail on:
 | hand-off views read back (GDS, LEF, Liberty, SPEF, SDC) | `handoff` | `handoff-selftest`: bad views in tests/cases/handoff |
 | inputs held still through the shift | `scan-held` | the flush with a moved pin (`+move_held`) |
 | floorplan, pin sides, macro orientation, chains, layers (CI) | `check-floorplan` | its cases in scripts/check_floorplan.py |
+| no overflow left by the chip's global route and its repairs, before detailed routing (a step of `chip-grt`) | `check-global-route-cases` (CI) | tests/cases/grt: C24's and C20's logs, a cut and an unreadable table |
 
 The chip's signal ports sit on the Metal5 strip of their pad cells' `pad`
 pins (flow/chip/pad_pins.tcl), with the bond pads unchanged on TopMetal2.
