@@ -25,8 +25,9 @@ C15's run had not ended its DRC and LVS when it was stopped. The chip C20 has
 been routed, and its ECO was tried on sign-off's extraction outside the build
 record (runs/chip_c20.rst). The voter has changed twice since. The sign-off
 build on the present RTL (C25, C24's placement with a global route that keeps
-no reserve on Metal4 and Metal5) has been globally routed without overflow and
-detail routed (runs/chip_c25.rst); `make signoff` carries on where it stopped.
+no reserve on Metal4 and Metal5) has been globally routed without overflow,
+and its detailed route was in its last passes when this record was written
+(runs/chip_c25.rst); `make signoff` carries on where it stopped.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
