@@ -92,9 +92,18 @@ build/signoff_record.tsv), eight threads:
   worst slack and 0.00 ns TNS after it, with the forwarded outputs set aside
   as in C20. The stage took 17.6 minutes.
 * Detailed route: 44,740 violations after the first pass, then 28,914,
-  26,912, 5,143, 1,728, 980, 492, 235 and 177, each pass 6 to 34 minutes;
-  C20's route was at 90 after its fifth pass. Most of those left after the
-  fifth pass were Metal2 shorts and spacing (1,005 and 498 of 1,728).
+  26,912, 5,143, 1,728, 980, 492, 235 and 177, then 24 after the 16th pass,
+  14 after the 21st and none after the 22nd. Most of those left after the
+  fifth pass were Metal2 shorts and spacing (1,005 and 498 of 1,728), and the
+  last 24 were 19 Metal2, 3 Metal3 and 2 Metal4 shorts. The route took
+  3 h 42 min on eight threads (13,688 s), against about 85 minutes for C20,
+  whose first passes were 13 to 17 minutes against 28 to 34 here and which
+  was at 90 violations after its fifth pass: the detailed router pays for the
+  global route's missing reserve on Metal4 and Metal5. 4,156,469 um of wire
+  (Metal2 1,068,334, Metal3 1,516,883, Metal4 926,021, Metal5 645,230) and
+  419,206 vias.
+* Antennas after the route: 214 violations, 401 diodes inserted, and the
+  router's passes again on the changed nets.
 
 The matcher's whole run passed again at commit a5b2eb0 (run M23, 28 checks,
 47 minutes): setup +0.039 ns and hold +0.034 ns, as M22.

@@ -25,9 +25,10 @@ C15's run had not ended its DRC and LVS when it was stopped. The chip C20 has
 been routed, and its ECO was tried on sign-off's extraction outside the build
 record (runs/chip_c20.rst). The voter has changed twice since. The sign-off
 build on the present RTL (C25, C24's placement with a global route that keeps
-no reserve on Metal4 and Metal5) has been globally routed without overflow,
-and its detailed route was in its last passes when this record was written
-(runs/chip_c25.rst); `make signoff` carries on where it stopped.
+no reserve on Metal4 and Metal5) has been globally routed without overflow
+and detail routed with no violation after 22 passes (3 h 42 min); its
+antenna repair was being routed when this record was written
+(runs/chip_c25.rst), and `make signoff` carries on where it stopped.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -62,7 +63,9 @@ voter changes followed (runs C22 to C24, runs/chip_c22_c24.rst). The sign-off
 build C24 on them left 3,353 overflows in its global route, north-south in
 the east logic column. C25, the same placement with Metal4 and Metal5 at
 their whole capacity in the chip's global route, routed globally without
-overflow and with setup met on the estimate (run C25, runs/chip_c25.rst).
+overflow and with setup met on the estimate, and its detailed route ended
+with no violation (run C25, runs/chip_c25.rst). Nothing of C25 has been
+judged on sign-off's extraction yet.
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
