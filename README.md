@@ -213,6 +213,10 @@ Open:
   aims 0.3 ns past zero for it (C25: the stage's repairs took about 10 minutes).
 - Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause was not found.
+- The chip's detailed route took 3 h 42 min on C25, 2.6 times C20's, since
+  the global route leaves Metal4 and Metal5 no reserve. A small reserve on
+  every layer (run W3's settings) also routed globally without overflow; its
+  detailed route has not been tried.
 - Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
 - Clock skew in shift at the slow corner: 0.725 ns on C20 (peer A's receive
