@@ -139,7 +139,7 @@ B13   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a
 B14   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   28 of 28 resets, 9 bad fail  bench_b13_resets.rst
 M23   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c25.rst
 C25   4       chip    global route   0.00      0.00      n/r      GR 0       n/r   C24 placement, M4/M5 free    chip_c25.rst
-C25   4       chip    detail route   n/r       n/r       n/r      n/a        0     22 passes, 3 h 42 min        chip_c25.rst
+C25   4       chip    detail route   n/r       n/r       n/r      n/a        0     22 passes; antennas stopped  chip_c25.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

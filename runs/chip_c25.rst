@@ -102,8 +102,29 @@ build/signoff_record.tsv), eight threads:
   global route's missing reserve on Metal4 and Metal5. 4,156,469 um of wire
   (Metal2 1,068,334, Metal3 1,516,883, Metal4 926,021, Metal5 645,230) and
   419,206 vias.
-* Antennas after the route: 214 violations, 401 diodes inserted, and the
-  router's passes again on the changed nets.
+* Antennas after the route (the flow's repair after detailed routing, since
+  the chip's global route stage skips its own): 214 violations and 401
+  diodes. The router's passes that follow opened 15,694 violations in their
+  first pass (12 minutes), nearly a route of its own. The build was stopped
+  in that round's second pass, at the end of the working session, so C25
+  has no routed database: ``make signoff`` starts again at the detailed
+  route.
+
+Next
+----
+
+* Antennas at global route: C11 stopped its antenna repair there on
+  GRT-0232 with 11 overflows left, but C25's global route has none. A
+  repair there would leave the detailed router's diodes fewer, and the
+  round after it shorter.
+* A small reserve on every layer (W3's settings) routed globally without
+  overflow too; its detailed route may be shorter than C25's 3 h 42 min.
 
 The matcher's whole run passed again at commit a5b2eb0 (run M23, 28 checks,
 47 minutes): setup +0.039 ns and hold +0.034 ns, as M22.
+
+runs/layout_chip_c25_placed.png is C25's database after global route
+(scripts/layout_picture.py on its 5_1_grt.odb): the SRAMs (orange) in two
+groups above and below the matcher (green), the bank logic in the channels,
+and the east column full from the south edge up to the keep-out's empty
+north-east corner.

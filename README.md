@@ -26,9 +26,11 @@ been routed, and its ECO was tried on sign-off's extraction outside the build
 record (runs/chip_c20.rst). The voter has changed twice since. The sign-off
 build on the present RTL (C25, C24's placement with a global route that keeps
 no reserve on Metal4 and Metal5) has been globally routed without overflow
-and detail routed with no violation after 22 passes (3 h 42 min); its
-antenna repair was being routed when this record was written
-(runs/chip_c25.rst), and `make signoff` carries on where it stopped.
+and detail routed with no violation after 22 passes (3 h 42 min). The
+flow's antenna repair after it (401 diodes) opened 15,694 violations in the
+router's first pass again, and the build was stopped in that round, so C25
+has no routed database and `make signoff` starts again at the detailed route
+(runs/chip_c25.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -64,8 +66,9 @@ build C24 on them left 3,353 overflows in its global route, north-south in
 the east logic column. C25, the same placement with Metal4 and Metal5 at
 their whole capacity in the chip's global route, routed globally without
 overflow and with setup met on the estimate, and its detailed route ended
-with no violation (run C25, runs/chip_c25.rst). Nothing of C25 has been
-judged on sign-off's extraction yet.
+with no violation; the antenna round after it was stopped unfinished (run
+C25, runs/chip_c25.rst). Nothing of C25 has been judged on sign-off's
+extraction.
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -197,8 +200,11 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C25 through its ECO, the finish and its whole
-  sign-off run. The matcher's whole run passed again at commit a5b2eb0 (run
+- The chip's sign-off build C25 from its detailed route (stopped in the
+  antenna round after it) through its ECO, the finish and its whole sign-off
+  run. Repairing antennas at global route, which C11's overflow ruled out and
+  C25's clean global route allows, would shorten that round; it has not been
+  tried. The matcher's whole run passed again at commit a5b2eb0 (run
   M23, 28 checks); the bench has gained reset runs since, so `make signoff`
   runs it again.
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
