@@ -181,9 +181,11 @@ chip-grt: chip-hold
 	  flow/common/boundary_antennas.tcl flow/common/fastroute.tcl flow/chip/post_global_route.tcl flow/common/supplies.tcl \
 	  scripts/check_global_route.py
 
-# ORFS's do-route would run global routing again
+# ORFS's do-route would run global routing again. Antennas are repaired at
+# global route (flow/chip/post_global_route.tcl) and in the ECO's route step,
+# not after this detailed route, whose repair reroutes the whole chip.
 chip-route: chip-grt
-	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) -- $(CHIP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(STAGE) $@ --after $^ --inputs $(CHIP_INPUTS) -- $(CHIP_ORFS) SKIP_ANTENNA_REPAIR_POST_DRT=1 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 define chip_final_commands
 $(CHIP_ORFS) do-finish

@@ -35,6 +35,18 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 report_tns -max
 unset_path_exceptions -setup -to $forwarded
+
+# Antennas are repaired on the global route, with the ratio held 30% under
+# the rule's, so that detailed routing starts with the diodes in place. The
+# flow's repair after detailed routing is skipped (chip-route): on C25 it
+# found 214 violations, inserted 401 diodes, and the detailed route that
+# followed started again from 15,694 violations, a route of hours. What the
+# check after detailed routing still finds, the ECO's route step repairs
+# with an incremental route of those nets.
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max
 write_guides $::env(RESULTS_DIR)/route.guide
 
 source flow/common/supplies.tcl
