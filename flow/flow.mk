@@ -256,3 +256,24 @@ check-global-route-cases:
 	  if $(PYTHON) scripts/check_global_route.py $$case; then echo "check-global-route-cases: $$case was accepted"; exit 1; fi; \
 	done
 	@echo "check-global-route-cases: every bad log refused"
+
+# The flow's wire estimate at global route (5_1_grt.odb, the estimate that
+# the last repair used) against sign-off's slow extraction of the routed chip
+# before its ECO (extracted by chip-eco into $(CHIP_ECO_PARASITICS)), on the
+# longest signal nets and on the worst setup path, in mission mode
+EVE_OUT = build/figures/estimate_vs_extraction
+EVE_RUN ?= this build
+.PHONY: estimate-vs-extraction
+estimate-vs-extraction:
+	mkdir -p $(EVE_OUT)
+	EVE_SOURCE=extraction EVE_ODB=$(CHIP_RESULTS)/6_final_before_eco.odb EVE_SPEF=$(CHIP_ECO_PARASITICS)/slow_1p08V_125C.spef \
+	  EVE_SDC=sdc/chip_flow.sdc EVE_NETS=$(EVE_OUT)/nets.txt EVE_LONGEST=10 EVE_OUT=$(EVE_OUT)/extraction.tsv \
+	  MATCH_RESULTS=$(MATCH_RESULTS) openroad -no_init -no_splash -threads 1 -exit scripts/estimate_vs_extraction.tcl \
+	  > $(EVE_OUT)/extraction.log 2>&1
+	EVE_SOURCE=estimate EVE_ODB=$(CHIP_RESULTS)/5_1_grt.odb \
+	  EVE_SDC=sdc/chip_flow.sdc EVE_NETS=$(EVE_OUT)/nets.txt EVE_OUT=$(EVE_OUT)/estimate.tsv \
+	  MATCH_RESULTS=$(MATCH_RESULTS) openroad -no_init -no_splash -threads 1 -exit scripts/estimate_vs_extraction.tcl \
+	  > $(EVE_OUT)/estimate.log 2>&1
+	$(PYTHON) scripts/estimate_vs_extraction.py $(EVE_OUT)/extraction.tsv $(EVE_OUT)/estimate.tsv \
+	  --title "Estimate against extraction, $(EVE_RUN)" > $(EVE_OUT)/table.rst
+	cat $(EVE_OUT)/table.rst
