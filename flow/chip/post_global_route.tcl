@@ -17,25 +17,6 @@ set ::env(TNS_END_PERCENT) 100
 # both on the voter's source_pending.
 set ::env(SETUP_SLACK_MARGIN) 0.3
 
-# Antennas are repaired on the global route, with the ratio held 30% under
-# the rule's, so that detailed routing starts with the diodes in place. The
-# flow's repair after detailed routing is skipped (chip-route): on C25 it
-# found 214 violations, inserted 401 diodes, and the detailed route that
-# followed started again from 15,694 violations, a route of hours. The repair
-# comes ahead of the setup repair, which then sees the diodes and the
-# jumpers' layer changes: repaired after it (C26a), the voter read -0.211 ns
-# at the slow corner alone, after a repair that had reported 0.00 ns. A second pass takes
-# the nets that the setup repair made. What the check after detailed routing
-# still finds, the ECO's route step repairs with an incremental route of
-# those nets.
-proc repair_chip_antennas {} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
-  estimate_parasitics -global_routing
-}
-repair_chip_antennas
-report_worst_slack -max
-
 # The reroute of the repaired nets moved the estimates by up to 0.44 ns on
 # C20, so a second round follows when the first leaves a miss
 estimate_parasitics -global_routing
@@ -53,11 +34,19 @@ for {set round 1} {$round <= 2} {incr round} {
   if {[sta::worst_slack_cmd max] >= 0.0} break
 }
 report_tns -max
-repair_chip_antennas
-report_worst_slack -max
-report_tns -max
 unset_path_exceptions -setup -to $forwarded
 
+# Antennas are repaired on the global route, with the ratio held 30% under
+# the rule's, so that detailed routing starts with the diodes in place. The
+# flow's repair after detailed routing is skipped (chip-route): on C25 it
+# found 214 violations, inserted 401 diodes, and the detailed route that
+# followed started again from 15,694 violations, a route of hours. What the
+# check after detailed routing still finds, the ECO's route step repairs
+# with an incremental route of those nets.
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
+estimate_parasitics -global_routing
+report_worst_slack -max
 write_guides $::env(RESULTS_DIR)/route.guide
 
 source flow/common/supplies.tcl
