@@ -140,6 +140,11 @@ B14   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a
 M23   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c25.rst
 C25   4       chip    global route   0.00      0.00      n/r      GR 0       n/r   C24 placement, M4/M5 free    chip_c25.rst
 C25   4       chip    detail route   n/r       n/r       n/r      n/a        0     22 passes; antennas stopped  chip_c25.rst
+M24   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c26.rst
+C26a  4       chip    global route   0.00      0.00      n/r      GR 0       n/r   antennas after GR repair     chip_c26.rst
+C26b  4       chip    global route   n/r       n/r       n/r      GR 0       n/r   antennas first: EST-0104     chip_c26.rst
+C26p  4       chip    GR netlist     n/a       n/a       n/a      n/a        n/a   8 sign-off checks pass       chip_c26.rst
+C26   4       chip    global route   -1.378    -1.64     n/r      GR 0       n/r   = C26a; slow alone           chip_c26.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -1,0 +1,124 @@
+Chip C26: antennas at global route, and the sign-off build's detailed route
+===========================================================================
+
+C25 (runs/chip_c25.rst) routed without a violation after 22 passes in
+3 h 42 min, and the flow's antenna repair after it then found 214
+violations, inserted 401 diodes and routed the whole chip again from 15,694
+violations; the build was stopped there. C26 keeps C25's synthesis,
+floorplan, placement, tree and hold sessions (their stage keys are
+unchanged) and moves the antenna repair to the global route.
+
+Where C25's detailed route spent its time
+-----------------------------------------
+
+The router's first four passes took 34, 31, 32 and 27 minutes on eight
+threads and left 44,740, 28,914, 26,912 and 5,143 violations. Its report
+after the 5th pass (5_route_drc.rpt-5.rpt) lists 980 violations (699 shorts,
+281 metal spacing): 974 of them lie in x 1,750 to 2,500 um and y 750 to
+1,250 um, the same part of the east column where C24's global route
+overflowed (runs/chip_c25.rst), many of them Metal2 shorts with the
+supply via stacks under the TopMetal1 straps. The time goes to that one
+crowded area; the rest of the chip routes in the first passes.
+
+Global route runs
+-----------------
+
+===== ============================================== ==================================================
+run   change (commit)                                result
+===== ============================================== ==================================================
+C26a  antennas repaired after the setup repair at    no overflow (as C25, 5,126,788 um). Setup repair as
+      global route, ratio margin 30%, 5 passes; the  C25's: 0.00 ns on the two-corner estimate with the
+      flow's repair after detailed routing skipped   forwarded outputs set aside. Antennas: 222
+      (62b8242)                                      violations, 123 jumpers on 108 nets, 117, 197
+                                                     diodes, 11, 5 jumpers, 6, 13 diodes, 0 (128
+                                                     jumpers, 210 diodes in all). Stage 18.8 min.
+C26b  antennas repaired ahead of the setup repair    the same global route, 5,126,788 um to the micron,
+      and again after it; the most critical 10% of   so the critical-net preference changed nothing.
+      the nets routed first (8ba1ff0)                Antennas 226 to 0 (136 jumpers, 215 diodes). The
+                                                     setup repair after them stopped on EST-0104
+                                                     (inconsistent parasitics state) in repair_design.
+                                                     Reverted (01d0031).
+C26   C26a again (01d0031), the sign-off build       the same log as C26a's, line for line; stage
+                                                     18.2 min. Detailed route below.
+===== ============================================== ==================================================
+
+Slow corner alone on C26a's global route
+----------------------------------------
+
+The stage's session loads both corners, which mixes the forwarded clocks'
+latencies, so C26a's 5_1_grt.odb was timed again with the slow corner
+alone (cells, pads, SRAMs and the matcher's slow view, sdc/chip_flow.sdc,
+the flow's wire RC and its global-route estimate):
+
+* Worst setup slack -1.378 ns, TNS -1.64 ns. The worst endpoint is the
+  forwarded grant bit ``gnt_data[4]``; then three voter flops,
+  ``g_port[1].u_port/op_addr[2]`` at -0.211 ns, ``g_port[5].u_port/op_addr[0]``
+  at -0.031 ns and ``marked_wait[4]`` at -0.021 ns. ``gnt_data[5]`` has
+  +0.068 ns, every other forwarded output more than +0.7 ns.
+* ``gnt_data[4]``: the net from the last repeater in the east column
+  (``wire10453``, at 1,940 / 1,066 um) to the test multiplexer in the
+  channel between banks 6 and 7 (``_39473_``, 1,125 / 703 um) has 4.65 mm of
+  guides for 1.18 mm between its pins and carries 0.923 pF; the
+  multiplexer's stage takes 2.819 ns. The guides run west along the band
+  under the matcher, up its west side, round its north side and down the
+  east column: the direct way, south through the east column's crowded
+  part and west along the band, was full. The repair at global route never
+  saw it, since it sets the forwarded outputs aside.
+* 99 nets have over 1 mm more guide length than their pins' half perimeter,
+  318 over 0.5 mm. Some of these must go round the matcher; they were not
+  sorted further.
+
+A slow-corner repair on a copy of that database (repair_timing -setup with a
+0.05 ns margin, incremental global route, the ECO's cell limits) ended at
++0.053 ns with 8 resized cells, 3 buffers added, 2 removed and 6 pin swaps.
+The incremental route could not restore ``net10452`` from its guides (GRT-0304:
+the driver pin ``wire10453/X`` not covered) and routed it again at 0.196 pF,
+which took ``gnt_data[4]`` to +0.978 ns. So the guides of that net, as saved,
+do not reach its driver, and the 0.923 pF may be the estimate of a broken
+guide rather than the route that detailed routing will draw. The routed chip
+and sign-off's extraction will tell. The setup repair of the ECO's slow step
+times the forwarded outputs on sign-off's slow extraction, one corner alone,
+as this trial did.
+
+Sign-off checks on the globally routed netlist (C26p)
+-----------------------------------------------------
+
+``signoff run signoff/chip.toml --only bench,coverage,mutants,gatesim,equiv,rtl,structure,crossings``,
+with ``-D results`` on a folder holding C26's synthesized netlist and its
+global-route database in place of the final one, four jobs:
+
+=========== ========= ===================================================================
+check       result    figures
+=========== ========= ===================================================================
+bench       PASS      19 of 19 items, 328 s
+coverage    PASS      lines 99.84% (1,269 of 1,271), branches 98.66% (517 of 524), 721 s
+mutants     PASS      26 of 30 (86.7%), control 17 of 20 (85%), 1,227 s
+gatesim     PASS      24 of 24 items, 791 s
+equiv       PASS      6 of 6 items, 280 s (scan_en and test_mode at 0)
+rtl         PASS      6 of 6 items, 692 s
+structure   PASS      7 of 7 items, 80 s
+crossings   PASS      11 of 11 items, 89 s
+=========== ========= ===================================================================
+
+A second run with ``--only lock,design,size,placement,macros,grid,sdc,constrained,exceptions``
+passed placement (3 of 3), grid (11 of 11), macros (11 of 11), size and
+design. Its sdc, constrained and exceptions checks could not run, since
+sign-off's extraction found no routed net in the global-route database.
+None of this is a sign-off of the chip. The final netlist adds the ECO's
+cells, and the whole run judges it again.
+
+Matcher (M24)
+-------------
+
+``make signoff-match`` ran the matcher's whole sign-off run again on the
+bench with the reset runs (commit 62b8242, its stage key follows the RTL,
+bench, constraints and pending list): SIGNOFF PASS, 28 checks passed, setup
++0.039 ns, hold +0.034 ns, gatesim 22 of 22 items, mutants 2 of 2 items.
+The checks of the tally that need no routed chip passed beside it
+(bench-resets, bench-resets-bad, xprop, timing-cases, handoff-selftest,
+figures).
+
+The detailed route
+------------------
+
+(C26's chip-route, from 01d0031: to be filled from its log.)
