@@ -140,6 +140,7 @@ B14   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a
 M23   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c25.rst
 C25   4       chip    global route   0.00      0.00      n/r      GR 0       n/r   C24 placement, M4/M5 free    chip_c25.rst
 C25   4       chip    detail route   n/r       n/r       n/r      n/a        0     22 passes; antennas stopped  chip_c25.rst
+X5    4       both    C26a netlists  n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails (this table)
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
@@ -181,6 +182,13 @@ case needs the IR run's files of a routed chip and was not run. On C9's placed
 chip itself, ``make check-outline-placed`` passed: starting utilization 51.9%
 of both levels' cells and the SRAMs, aspect 1.071, no instance in the
 keep-out (wires not checked before routing).
+
+X5 ran the four-state test on netlists written from C26a's database after
+global route and from the matcher's routed database of the same build (``make
+xprop-final`` and ``make xprop-final-bad``, Icarus with the kit's cell models).
+The netlists gave the RTL's figures (1348 samples, 4 grant and 4
+configuration frames, ``STATUS`` 0x0083), and the copy with the alarm flops'
+resets tied off ended with ``XPROP FAIL: 790 errors``.
 
 S1 flushed the six chains of C9's placed chip netlist with M12's routed
 matcher netlist inside it (``make scan-chip``, Verilator): 1,460, 1,460,
