@@ -145,6 +145,7 @@ C26a  4       chip    global route   0.00      0.00      n/r      GR 0       n/r
 C26b  4       chip    global route   n/r       n/r       n/r      GR 0       n/r   antennas first: EST-0104     chip_c26.rst
 C26p  4       chip    GR netlist     n/a       n/a       n/a      n/a        n/a   8 sign-off checks pass       chip_c26.rst
 C26   4       chip    global route   -1.378    -1.64     n/r      GR 0       n/r   = C26a; slow alone           chip_c26.rst
+X5    4       both    C26a netlists  n/a       n/a       n/a      n/a        n/a   no X at pins, bad copy fails (this table)
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
@@ -186,6 +187,13 @@ case needs the IR run's files of a routed chip and was not run. On C9's placed
 chip itself, ``make check-outline-placed`` passed: starting utilization 51.9%
 of both levels' cells and the SRAMs, aspect 1.071, no instance in the
 keep-out (wires not checked before routing).
+
+X5 ran the four-state test on netlists written from C26a's database after
+global route and from the matcher's routed database of the same build (``make
+xprop-final`` and ``make xprop-final-bad``, Icarus with the kit's cell models).
+The netlists gave the RTL's figures (1348 samples, 4 grant and 4
+configuration frames, ``STATUS`` 0x0083), and the copy with the alarm flops'
+resets tied off ended with ``XPROP FAIL: 790 errors``.
 
 S1 flushed the six chains of C9's placed chip netlist with M12's routed
 matcher netlist inside it (``make scan-chip``, Verilator): 1,460, 1,460,
