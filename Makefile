@@ -81,7 +81,7 @@ ci-scan: ci-match-gpl
 # a stage too, skipped when it finished with the same key, and a sign-off run
 # that reached its verdict counts as finished whatever the verdict.
 SIGNOFF_CHECKS := handoff scan-final timing-flat timing-clock timing-hold timing-slew timing-cases \
-  physical-checks physical-selftest handoff-selftest xprop figures bench-resets bench-resets-bad
+  physical-checks physical-selftest handoff-selftest xprop xprop-final xprop-final-bad figures bench-resets bench-resets-bad
 SIGNOFF_STEPS := signoff-match signoff-chip $(addprefix signoff-,$(SIGNOFF_CHECKS))
 
 .PHONY: signoff signoff-build signoff-tally signoff-match signoff-chip signoff-record scan-final
@@ -119,6 +119,8 @@ check_after_scan-final = chip-finish
 check_after_timing-flat = signoff-match signoff-chip
 check_after_timing-clock = signoff-match signoff-chip
 check_after_timing-hold = chip-finish
+check_after_xprop-final = chip-finish
+check_after_xprop-final-bad = chip-finish
 check_after_timing-slew = signoff-match signoff-chip
 check_after_physical-checks = signoff-match signoff-chip
 check_after_physical-selftest = signoff-chip

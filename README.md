@@ -260,6 +260,7 @@ measure, each with a case that it must fail on:
 |---|---|---|
 | scan flush through all six chains, matcher and chip netlists | `scan-match`, `scan-chip`, `scan-final` | `scan-broken`: a chain with a skipped flop, a flop held out of shift |
 | four-state reset simulation in Icarus, no output pin unknown | `xprop` | `xprop-bad`: a copy of the SPI registers with one reset removed |
+| the same on the final netlists of both levels, with the kit's cell models | `xprop-final` | `xprop-final-bad`: the chip netlist with the alarm flops' resets tied off |
 | each reset in each clk cycle of the crossings with the other domains' counts exact, and resets at random, from zeros, sign-off's random starts, all ones and seeds 4 to 12 (runs reset_cross and reset_random) | `bench-resets` | `bench-resets-bad`: nine copies of the RTL with one reset fault each, tests/cases/resets |
 | latency and throughput from the bench's FIGURE lines, and the card test | `figures` | `figures-bad`: six bad logs in tests/cases/figures |
 | flat timing of the chip with the matcher's netlist and parasitics, every mode and corner | `timing-flat` | `timing-cases`: a small design with failing paths and a missing SPEF |
