@@ -121,4 +121,31 @@ figures).
 The detailed route
 ------------------
 
-(C26's chip-route, from 01d0031: to be filled from its log.)
+``make signoff`` from commit 01d0031 on eight threads (the stage
+chip-route, 14:21 to 16:39 UTC). The router's passes:
+
+====== ========== ======================================================
+pass   C26        C25
+====== ========== ======================================================
+0      46,860     44,740 (C26's pass took 24 min, C25's 34)
+1      30,490     28,914
+2      28,428     26,912
+3      5,475      5,143
+4      1,885      1,728
+7      365        235
+10     68
+last   0 (28th)   0 (22nd)
+====== ========== ======================================================
+
+``detailed_route`` took 8,245 s (2 h 17 min, C25 13,688 s) and left
+4,168,290 um of wire (Metal2 1,076,067, Metal3 1,526,125, Metal4 919,683,
+Metal5 646,413) and 422,789 vias. The check after it, with the flow's
+repair skipped::
+
+    [INFO ANT-0002] Found 73 net violations.
+    [INFO ANT-0001] Found 80 pin violations.
+
+These go to the ECO's route step. C26 ran on eight threads with the
+machine's other cores busy with the runs above for part of the time, so
+the two routes' times compare only roughly. The layout picture of the
+routed chip is runs/layout_chip_c26.png.

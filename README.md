@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_c20.png)
+![Chip](runs/layout_chip_c26.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -18,25 +18,21 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
 at maximum RC for setup and the fast corner at minimum RC for hold. The last
-whole sign-off runs are M22 (matcher, on the final RTL, SIGNOFF PASS) and C15
-(chip, built by the flow of commit 2128cee before the fixes listed under
-Status; excerpts in runs/match_m19_signoff.txt and runs/chip_c15_signoff.txt).
-C15's run had not ended its DRC and LVS when it was stopped. The chip C20 has
-been routed, and its ECO was tried on sign-off's extraction outside the build
-record (runs/chip_c20.rst). The voter has changed twice since. The sign-off
-build on the present RTL (C25, C24's placement with a global route that keeps
-no reserve on Metal4 and Metal5) has been globally routed without overflow
-and detail routed with no violation after 22 passes (3 h 42 min). The
-flow's antenna repair after it (401 diodes) opened 15,694 violations in the
-router's first pass again, and the build was stopped in that round, so C25
-has no routed database and `make signoff` starts again at the detailed route
-(runs/chip_c25.rst).
+whole sign-off runs are M24 (matcher, on the final RTL and bench, SIGNOFF
+PASS) and C15 (chip, built by the flow of commit 2128cee before the fixes
+listed under Status; excerpts in runs/match_m19_signoff.txt and
+runs/chip_c15_signoff.txt). C15's run had not ended its DRC and LVS when it
+was stopped. The sign-off build on the present RTL, C26 (`make signoff` from
+commit 01d0031), has routed with no violation in 2 h 17 min, with its antennas
+repaired at global route; its ECO, finish and whole sign-off run were still
+to come at this record (runs/chip_c26.rst). Sign-off's function and logic
+checks passed on its global-route netlist (C26p).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
-| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M22 |
+| core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
 | core clock 137.5 MHz, chip, routed | no negative slack | C24 (RTL of commit 20ff24b), after the tree, placement estimate: setup -0.22 ns at the voter. RTL of C20, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C24, C20 trial, C15 |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | RTL of C20, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
@@ -49,26 +45,28 @@ has no routed database and `make signoff` starts again at the detailed route
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 17 of 20; matcher passes | U8, M19 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 27 checks, on the final RTL; M21 before it failed only the gate-level bench from random starts, a bench fault since fixed | M22 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs | M24 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows and pass without them (C15b); lvs, drc and the level, goal and record checks had not ended | C15, C15b |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
 
-The design is not signed off. The matcher on the final RTL (M22) passes
+The design is not signed off. The matcher on the final RTL (M24) passes
 every check of its whole sign-off run. The chip's last whole run (C15) missed
 setup, recovery, hold, slew and capacitance and our own clock insertion and
 skew check. On the RTL of C20 the chip routed clean, and a trial of its ECO
 on sign-off's extraction left -0.36 ns on eight voter endpoints with hold met
 at both corners. The flow and constraint fixes for C20's other misses and two
-voter changes followed (runs C22 to C24, runs/chip_c22_c24.rst). The sign-off
-build C24 on them left 3,353 overflows in its global route, north-south in
-the east logic column. C25, the same placement with Metal4 and Metal5 at
-their whole capacity in the chip's global route, routed globally without
-overflow and with setup met on the estimate, and its detailed route ended
-with no violation; the antenna round after it was stopped unfinished (run
-C25, runs/chip_c25.rst). Nothing of C25 has been judged on sign-off's
-extraction.
+voter changes followed (runs C22 to C24, runs/chip_c22_c24.rst). C24's
+global route overflowed in the east logic column, and C25 routed the same
+placement with Metal4 and Metal5 at their whole capacity, but the flow's
+antenna repair after its detailed route started the route over (run C25,
+runs/chip_c25.rst). C26 repairs antennas at global route and leaves what
+the router's check still finds to the ECO's route step. Its detailed route
+ended with no violation after 28 passes in 2 h 17 min (C25: 3 h 42 min),
+and the check after it found 73 nets with antenna violations (run C26,
+runs/chip_c26.rst). Nothing of C26 had been judged on sign-off's extraction
+at this record.
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -125,6 +123,11 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
 Flow changes since C11, each tried on a run:
 
+- Since C25 (run C26): antennas are repaired on the chip's global route,
+  after its setup repair, with the ratio held 30% under the rule's (128
+  jumpers and 210 diodes, none left). The flow's repair after detailed
+  routing, which rerouted the whole chip on C25, is skipped, and the ECO's
+  route step repairs what the check after the route finds.
 - Since C24 (run C25): the chip's global route keeps no reserve on Metal4
   and Metal5 (flow/chip/global_route.tcl). On C24's database after the tree
   the route left 1,352 overflows with the flow's reserve and none without it
@@ -200,13 +203,9 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C25 from its detailed route (stopped in the
-  antenna round after it) through its ECO, the finish and its whole sign-off
-  run. Repairing antennas at global route, which C11's overflow ruled out and
-  C25's clean global route allows, would shorten that round; it has not been
-  tried. The matcher's whole run passed again at commit a5b2eb0 (run
-  M23, 28 checks); the bench has gained reset runs since, so `make signoff`
-  runs it again.
+- The chip's sign-off build C26 from its ECO (which repairs the 73 antenna
+  nets that the route's check found) through the finish and its whole
+  sign-off run. The matcher's whole run passed on the present bench (M24).
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
   (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
   routed chip read 0.6 ns worse in sign-off's extraction than on such an
@@ -219,10 +218,12 @@ Open:
   aims 0.3 ns past zero for it (C25: the stage's repairs took about 10 minutes).
 - Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause was not found.
-- The chip's detailed route took 3 h 42 min on C25, 2.6 times C20's, since
-  the global route leaves Metal4 and Metal5 no reserve. A small reserve on
-  every layer (run W3's settings) also routed globally without overflow; its
-  detailed route has not been tried.
+- The chip's detailed route took 2 h 17 min on C26 and 3 h 42 min on C25,
+  against about 85 minutes on C20, since the global route leaves Metal4 and
+  Metal5 no reserve. Nearly all the violations of its later passes lie in the
+  east column beside the matcher (C25's report after its 5th pass: 974 of
+  980). A small reserve on every layer (run W3's settings) also routed
+  globally without overflow; its detailed route has not been tried.
 - Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
 - Clock skew in shift at the slow corner: 0.725 ns on C20 (peer A's receive
