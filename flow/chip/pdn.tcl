@@ -63,7 +63,15 @@ puts [format "TopMetal2 straps: offset %.3f um, on the VSS stub at %.3f um" $str
 add_pdn_stripe -grid core -layer TopMetal2 -width 4.8 -pitch $strap_pitch -spacing 20.2 -offset $strap_offset \
   -starts_with GROUND -extend_to_core_ring
 
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# The rail-to-strap stacks are held to four cuts across. At the strap's full
+# width (14 cuts) their pads on Metal2 to Metal5 were 5.62 um wide at every
+# row under both straps of each 50 um, which closed 22% of the vertical
+# tracks on Metal2 and Metal4. The east column beside the matcher ran out of
+# exactly those: C26's global route sent nets round the matcher (gnt_data[4]:
+# 4.4 mm routed for 1.18 mm between its pins), and its ECO's reroute of 1,388
+# nets overflowed into the pad ring. The rails carry a few microamperes a
+# stack, so four cuts hold the drop and the current density.
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs bring VDD!, VDDARRAY! and VSS! up on Metal4, so Metal5 straps cross
