@@ -149,3 +149,93 @@ These go to the ECO's route step. C26 ran on eight threads with the
 machine's other cores busy with the runs above for part of the time, so
 the two routes' times compare only roughly. The layout picture of the
 routed chip is runs/layout_chip_c26.png.
+
+Estimate against extraction
+---------------------------
+
+``make estimate-vs-extraction EVE_RUN=C26`` (scripts/estimate_vs_extraction.tcl)
+times C26 at the slow corner in mission mode twice: the global-route
+database with the flow's fitted wire RC and its global-route estimate, as
+the last repair saw it, and the routed database before the ECO with
+sign-off's slow extraction (the ECO stage's own extraction). It lists the
+ten longest routed signal nets and every net of 100 um or more on the
+worst path of the extraction:
+
+==================================  ====  ===========  ==================  ===================  =====
+Net                                 Kind  Routed (um)  Estimate wire (fF)  Extracted wire (fF)  Ratio
+==================================  ====  ===========  ==================  ===================  =====
+``net10452``                        long  4422         920.8               879.2                0.95
+``net6786``                         long  3385         697.0               740.1                1.06
+``net3118``                         long  3006         629.1               740.7                1.18
+``net6817``                         long  2887         606.8               677.1                1.12
+``net6805``                         long  2867         536.7               638.4                1.19
+``net7937``                         long  2864         607.4               518.4                0.85
+``net7312``                         long  2809         585.0               623.7                1.07
+``net6842``                         long  2807         539.8               581.4                1.08
+``net6848``                         long  2754         595.0               637.8                1.07
+``net6854``                         long  2745         581.4               656.6                1.13
+``_38122_``                         path  210          33.8                44.4                 1.31
+``_38121_``                         path  111          15.7                22.2                 1.42
+``net4179``                         path  1555         292.6               340.7                1.16
+``_29047_``                         path  658          107.3               146.2                1.36
+``net4927``                         path  743          131.2               179.7                1.37
+``_29045_``                         path  856          156.8               189.5                1.21
+``net7554``                         path  268          36.8                60.5                 1.65
+``net7557``                         path  356          62.1                88.1                 1.42
+``_28944_``                         path  1123         237.9               259.1                1.09
+``clknet_4_8_0_clk_tap_east0_net``  path  239          38.0                50.5                 1.33
+``clknet_2_2_0_clk_tap_east0_net``  path  269          42.8                58.1                 1.36
+``clknet_0_clk_tap_east0_net``      path  430          80.4                106.2                1.32
+``clk_express_7_3_net``             path  1084         214.5               264.4                1.23
+``clk_express_7_2_net``             path  564          131.3               65.4                 0.50
+``clk_express_7_1_net``             path  569          126.0               101.4                0.81
+``clk_express_6_1_net``             path  561          100.0               117.2                1.17
+``clk_trunk_root_net``              path  713          115.0               114.5                1.00
+==================================  ====  ===========  ==================  ===================  =====
+
+Worst setup slack (func, slow): estimate -1.378 ns, extraction -1.459 ns.
+At the extraction's worst endpoint ``u_core/u_voter/g_port[1].u_port/op_addr[2]$_DFFE_PN0P_/D``: estimate -0.211 ns, extraction -1.459 ns.
+
+The long nets read within 20% of their estimate, so the fitted RC holds on
+a wire that follows its guides. The worst path is the voter's
+``op_addr[2]``, and its nets read 1.2 to 1.65 times their estimate: they run
+through the east column, where detailed routing took its detours. That one
+endpoint went from -0.211 ns on the estimate to -1.459 ns on the
+extraction, while the worst slack of the two sessions differs by 0.08 ns
+only (``gnt_data[4]`` on the estimate, the voter on the extraction).
+``net10452``, the forwarded bit's net, was routed 4,422 um long, so its
+detour is in the routed chip, not only in its guides.
+
+The ECO (stopped)
+-----------------
+
+``make signoff`` went on to chip-final (5 min) and chip-eco, which stopped in
+its global route (16:49 UTC):
+
+============ ================================================== ========================================
+step         change                                             result on sign-off's extraction
+============ ================================================== ========================================
+slow         repair_design: 86 resized, 52 buffers in 215 nets  setup -1.46 ns (TNS -55.74) to -1.04 ns
+             (206 slew, 9 fanout violations); repair_timing:    (TNS -2.96) on 6 endpoints, the worst
+             264 resized, 144 pin swaps; 4 hold buffers         ``gnt_data[4]``; RSZ-0075
+                                                                ``makeBufferedNet failed`` on its path
+fast         231 hold buffers                                   hold -0.04 to +0.05 ns (fast)
+shift        47 hold buffers                                    hold -0.05 to +0.05 ns (shift, fast)
+route        1,388 nets whose pins moved routed globally        1,875 overflows left at 0% reserve;
+             at 0% reserve, the kept wires as obstacles         278 guides into the pad ring, stopped
+============ ================================================== ========================================
+
+The legalizer moved one of the slow step's new cells 323.6 um. New nets
+such as ``net10504`` were routed through the east pad ring from its north to
+its south end. The check on guides in the ring stopped the stage before
+detailed routing, as it is meant to. In a trial route of ``net10452`` alone
+on the routed database at 0% reserve, its guides came to 2,052 um, still
+through the column's east edge at x = 2,311 to 2,333 um.
+
+Both the detour of ``gnt_data[4]`` and the ECO's overflow come from one
+shortage, vertical tracks in the east column between y = 750 and 1,250 um.
+The next build frees the vertical tracks under the TopMetal1 straps
+(run C27).
+
+With sign-off's constraints of mission mode at the fast corner, the routed
+chip before its ECO has setup +1.76 ns (``gnt_data[4]``) and hold -0.09 ns.
