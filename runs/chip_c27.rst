@@ -1,0 +1,80 @@
+Chip C27: via stacks of four cuts under the TopMetal1 straps
+=============================================================
+
+C26 (runs/chip_c26.rst) routed, but its worst setup path went round the
+matcher and its ECO's reroute overflowed into the pad ring, both for want of
+vertical tracks in the east column. The chip's grid joins the Metal1 rails
+to the TopMetal1 straps (6 um wide, two to every 50 um) with stacked vias at
+every row. At the strap's full width each stack had 14 cuts across, and its
+pads on Metal2 to Metal5 were 5.62 um wide:
+
+==================================== ======================== =======================
+via of the Metal1 to TopMetal1 stack C26 (14 cuts)            C27 (-max_columns 4)
+==================================== ======================== =======================
+via1_2 to via4_5, pad width          5.62 um                  1.52 um
+vertical tracks closed under straps  22% of Metal2 and Metal4 6% of Metal2 and Metal4
+==================================== ======================== =======================
+
+A Metal2 or Metal4 wire cannot pass a pad that sits at every row, so those
+tracks were lost over the whole core. The stacks carry a few microamperes
+each (the standard cells draw some tens of milliamperes over thousands of
+stacks), so four cuts should change neither the drop nor the current density
+by much. Sign-off's IR check and the current density check judge it on the
+finished chip; neither has run on C27 yet. The change is one option in flow/chip/pdn.tcl
+(``add_pdn_connect ... -max_columns 4``), commit 53b1f44.
+
+Build
+-----
+
+``make chip-grt`` from chip-floorplan on, eight threads, 16:52 to 17:15 UTC:
+floorplan 0.7 min, placement 10.0 min, tree 3.8 min, hold sessions 1.0 min,
+global route 6.8 min.
+
+======================================= ==================== ====================
+figure                                  C26 (C25's stages)   C27
+======================================= ==================== ====================
+Metal2 / Metal4 capacity at global      503,073 / 702,991    572,611 / 791,916
+route (routing cells' track crossings)
+first global route                      198 s                62 s
+global route wire length                5,126,788 um         4,854,895 um
+layer use, Metal2 / 3 / 4 / 5           29.4 / 27.1 /        28.3 / 25.2 /
+                                        17.1 / 9.5%          13.3 / 7.8%
+setup repair at global route            two rounds, 0.00 ns  one round, +0.11 ns
+(two corners, forwarded outputs aside)
+slow corner alone, after antennas       -1.378 ns, TNS -1.64 +0.11 ns, TNS 0.00
+``gnt_data[4]``, slow alone             -1.378 ns            +1.304 ns
+nets over 1 mm / 0.5 mm longer than     99 / 318             92 / 240
+their pins' half perimeter
+antennas at global route                128 jumpers,         146 jumpers,
+                                        210 diodes           164 diodes
+tree balance target, delay cells        2.900 ns, 51         2.850 ns, 48
+======================================= ==================== ====================
+
+The hold sessions after the tree: func slow -0.58 to +0.05 ns (286
+buffers), func fast -0.07 to +0.05 ns (123), shift slow +0.03 to +0.05 ns
+(3), shift fast -0.04 to +0.05 ns (134). ``gnt_data[4]``'s path now runs
+from its latch through one repeater (``wire6444``, 0.447 pF) to the test
+multiplexer, where C26 needed four repeaters and a 0.923 pF detour.
+
+Clock on the global-route database, with placement estimates
+(``make timing-estimate timing-clock TIMING_STAGE=estimated``, the stock
+wire RC, the matcher's placed database):
+
+====== ====================== ======================
+mode   insertion slow / typ / skew slow / typ / fast
+       fast (ns)              (ns)
+====== ====================== ======================
+func   3.003 / 2.137 / 1.628  0.448 / 0.374 / 0.381
+shift  3.003 / 2.137 / 1.628  0.566 / 0.513 / 0.511
+====== ====================== ======================
+
+The check itself fails there on the matcher's insertion (2.098 ns on its
+placed database against the 1.930 ns that the tree was balanced on), which
+the routed matcher's figures replace in the real check. Shift at the slow
+corner is the closest to the 0.6 ns limit, as on C20.
+
+Open
+----
+
+Detailed routing, the ECO and the whole sign-off run follow in
+``make signoff``. Nothing of C27 has been judged on sign-off's extraction.
