@@ -22,11 +22,10 @@ whole sign-off runs are M24 (matcher, on the final RTL and bench, SIGNOFF
 PASS) and C15 (chip, built by the flow of commit 2128cee before the fixes
 listed under Status; excerpts in runs/match_m19_signoff.txt and
 runs/chip_c15_signoff.txt). C15's run had not ended its DRC and LVS when it
-was stopped. The sign-off build on the present RTL, C26 (`make signoff` from
-commit 01d0031), has routed with no violation in 2 h 17 min, with its antennas
-repaired at global route; its ECO, finish and whole sign-off run were still
-to come at this record (runs/chip_c26.rst). Sign-off's function and logic
-checks passed on its global-route netlist (C26p).
+was stopped. The sign-off build C26 on the present RTL routed with no violation, and
+its ECO stopped in its global route (runs/chip_c26.rst). Sign-off's function
+and logic checks passed on its global-route netlist (C26p). The next build,
+C27, frees vertical tracks under the power straps (runs/chip_c27.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -64,9 +63,16 @@ antenna repair after its detailed route started the route over (run C25,
 runs/chip_c25.rst). C26 repairs antennas at global route and leaves what
 the router's check still finds to the ECO's route step. Its detailed route
 ended with no violation after 28 passes in 2 h 17 min (C25: 3 h 42 min),
-and the check after it found 73 nets with antenna violations (run C26,
-runs/chip_c26.rst). Nothing of C26 had been judged on sign-off's extraction
-at this record.
+and the check after it found 73 nets with antenna violations. On sign-off's
+extraction it read setup -1.46 ns, at the voter and at `gnt_data[4]`, whose
+net went 4.4 mm round the matcher, and its ECO's reroute of 1,388 nets
+overflowed into the pad ring and stopped (runs C26 and E5,
+runs/chip_c26.rst). Both came from a shortage of vertical tracks in the east
+column. C27 holds the grid's rail-to-strap via stacks to four cuts across,
+which frees 16% of the vertical tracks on Metal2 and Metal4: its global
+route takes 62 s with 5% less wire, and its estimate at the slow corner
+alone reads +0.11 ns, with `gnt_data[4]` at +1.30 ns (run C27,
+runs/chip_c27.rst). Its detailed route was running at this record.
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -123,6 +129,10 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
 Flow changes since C11, each tried on a run:
 
+- Since C26 (run C27): the stacked vias from the Metal1 rails to the
+  TopMetal1 straps are four cuts across instead of the strap's fourteen, so
+  their pads close 6% of the vertical tracks on Metal2 and Metal4 instead
+  of 22%.
 - Since C25 (run C26): antennas are repaired on the chip's global route,
   after its setup repair, with the ratio held 30% under the rule's (128
   jumpers and 210 diodes, none left). The flow's repair after detailed
@@ -203,9 +213,10 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C26 from its ECO (which repairs the 73 antenna
-  nets that the route's check found) through the finish and its whole
-  sign-off run. The matcher's whole run passed on the present bench (M24).
+- The chip's sign-off build C27 from its detailed route through its ECO,
+  the finish and its whole sign-off run. The matcher's whole run passed on
+  the present bench (M24). C26's ECO stopped on 278 guides into the pad
+  ring after its reroute of 1,388 nets at 0% reserve overflowed (E5).
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
   (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
   routed chip read 0.6 ns worse in sign-off's extraction than on such an
