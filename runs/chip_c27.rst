@@ -73,8 +73,59 @@ placed database against the 1.930 ns that the tree was balanced on), which
 the routed matcher's figures replace in the real check. Shift at the slow
 corner is the closest to the 0.6 ns limit, as on C20.
 
+Detailed route
+--------------
+
+``make signoff`` from commit fd84154 (the stage keys of chip-route on are
+those of 53b1f44's flow), eight threads, chip-route 17:17 to 18:05 UTC:
+
+====== ========== ========== ==========
+pass   C27        C26        C25
+====== ========== ========== ==========
+0      37,950     46,860     44,740
+1      21,414     30,490     28,914
+2      20,559     28,428     26,912
+3      2,505      5,475      5,143
+4      335        1,885      1,728
+5      34         1,211      980
+8      0          199
+last   0 (9th)    0 (28th)   0 (22nd)
+====== ========== ========== ==========
+
+``detailed_route`` took 2,850 s (C26 8,245 s, C25 13,688 s). Pass 0 took
+10 min 21 s (C26 24 min). 3,912,024 um of wire (Metal2 1,138,367, Metal3
+1,413,779, Metal4 845,683, Metal5 514,193) and 389,748 vias. The check
+after it::
+
+    [INFO ANT-0002] Found 55 net violations.
+    [INFO ANT-0001] Found 63 pin violations.
+
+ECO
+---
+
+chip-final took 5 minutes, and the ECO stage (E6) started at 18:10 UTC on
+sign-off's extraction of the routed chip:
+
+============ ================================================ =========================================
+step         change                                           result
+============ ================================================ =========================================
+slow         repair_design: 58 resized, 40 buffers in 152     setup -0.96 ns (TNS -38.20) to -0.55 ns
+             nets; repair_timing: 135 resized, 66 pin swaps;  (TNS -0.71) on 2 endpoints, the worst
+             9 hold buffers                                   ``u_core/u_match/loc_start`` from bank
+                                                              0's ``read_valid`` (RSZ-0075 on its
+                                                              drivers); hold at slow -0.09 to +0.06 ns
+fast         209 hold buffers                                 hold -0.05 to +0.05 ns
+shift        18 hold buffers                                  hold 0.00 to +0.05 ns
+route        951 nets routed globally at 0% reserve,          no overflow, no guide in the pad ring;
+             1,121 rerouted                                   detailed route 7,594, 1,462, 1,282, 29,
+                                                              0 violations; 65 antenna violations
+                                                              then repaired and routed again
+============ ================================================ =========================================
+
 Open
 ----
 
-Detailed routing, the ECO and the whole sign-off run follow in
-``make signoff``. Nothing of C27 has been judged on sign-off's extraction.
+The rest of the ECO's antenna rounds, the finish and the whole sign-off
+run. The ECO's sizing could not buffer the path from bank 0's
+``read_valid`` to the matcher's ``loc_start`` pin (-0.548 ns on sign-off's
+slow extraction).
