@@ -122,10 +122,47 @@ route        951 nets routed globally at 0% reserve,          no overflow, no gu
                                                               then repaired and routed again
 ============ ================================================ =========================================
 
+The antenna rounds: 65 violations, routed clean in 5 passes, then 4,
+routed clean, then none (``Antenna rounds: 2``). The stage ended at 18:44 UTC
+(about 34 minutes).
+
+Sign-off on the chip after its ECO (C27s)
+-----------------------------------------
+
+``signoff run signoff/chip.toml --only parasitics,slack,electrical,clocks,antenna``
+on the ECO's 6_final.odb, seven jobs, its own output folder:
+
+=========== ======= ===========================================================
+check       result  figures
+=========== ======= ===========================================================
+parasitics  PASS    3 of 3 items
+slack       OPEN    35 of 36 items. Setup in func at slow -1.418 ns, 106 of
+                    13,208 endpoints, TNS -59.63 ns, from the voter's
+                    ``phase_decrement`` to ``g_port[1].u_port/op_addr[2]``.
+                    Setup at typical +1.90 ns, at fast +2.41 ns; shift +20.17
+                    ns. Hold +0.160 / +0.105 / +0.027 ns (slow, typical, fast)
+                    in both modes. Recovery +2.06 ns, removal +0.19 ns, output
+                    setup +1.01 ns, output hold +1.87 ns at their worst corner
+electrical  OPEN    15 of 19 items. At slow in both modes, slew over at one pin
+                    (bank 0's SRAM ``A_DIN[23]``, 0.628 ns against 0.595 ns)
+                    and capacitance over at one (``fanout10243/X``, 305.2 fF
+                    against 300 fF)
+clocks      PASS    19 of 19 items; latency 2.915 ns, port skew 0.429 ns
+antenna     PASS    1 of 1 item
+=========== ======= ===========================================================
+
+The worst path runs through ``wire10244``, a buf_1 that drives 294 fF with a
+1.858 ns slew and takes 1.393 ns. The ECO's sizing judged the chip on the
+extraction made before it, and its reroute of 1,121 nets then gave the
+changed nets new wires that no step timed again: after sizing the ECO's own
+figure was -0.548 ns on 2 endpoints, and sign-off reads -1.418 ns on 106.
+
 Open
 ----
 
-The rest of the ECO's antenna rounds, the finish and the whole sign-off
-run. The ECO's sizing could not buffer the path from bank 0's
-``read_valid`` to the matcher's ``loc_start`` pin (-0.548 ns on sign-off's
-slow extraction).
+* A second ECO round on the ECO's own result, extracted again, as the
+  matcher's flow does, and a look at why the repairs leave a buf_1 on
+  294 fF in the voter's path.
+* The finish and the whole sign-off run (DRC, LVS, IR and the rest).
+* The path from bank 0's ``read_valid`` to the matcher's ``loc_start`` pin,
+  which the ECO's sizing could not buffer (-0.548 ns before the reroute).
