@@ -152,7 +152,8 @@ E5    4       chip    ECO on C26     -1.04     -2.96     +0.05    GR 1875    n/r
 C27   4       chip    global route   +0.11     0.00      +0.05    GR 0       n/r   4-cut stacks; slow alone     chip_c27.rst
 C27   4       chip    detail route   n/r       n/r       n/r      n/a        0     9 passes, 47.5 min           chip_c27.rst
 C27   4       chip    routed         -0.96     -38.20    -0.09    n/a        0     sign-off extraction, pre-ECO chip_c27.rst
-E6    4       chip    ECO on C27     -0.55     -0.71     +0.05    GR 0       0     loc_start; antennas running  chip_c27.rst
+E6    4       chip    ECO on C27     -0.55     -0.71     +0.05    GR 0       0     own estimate; antennas clean chip_c27.rst
+C27s  4       chip    after ECO      -1.418    -59.63    +0.027   n/a        0     setup open; hold, clocks met chip_c27.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -32,7 +32,7 @@ C27, frees vertical tracks under the power straps (runs/chip_c27.rst).
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C24 (RTL of commit 20ff24b), after the tree, placement estimate: setup -0.22 ns at the voter. RTL of C20, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C24, C20 trial, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | C27 after its ECO, sign-off's slack check: setup -1.418 ns in func at slow (106 voter endpoints; +1.90 ns typical, +2.41 ns fast), hold +0.027 ns at worst, every other item met. C24 (RTL of commit 20ff24b), after the tree, placement estimate: setup -0.22 ns at the voter. RTL of C20, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C24, C20 trial, C15 |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | RTL of C20, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
@@ -71,8 +71,13 @@ runs/chip_c26.rst). Both came from a shortage of vertical tracks in the east
 column. C27 holds the grid's rail-to-strap via stacks to four cuts across,
 which frees 16% of the vertical tracks on Metal2 and Metal4: its global
 route takes 62 s with 5% less wire, and its estimate at the slow corner
-alone reads +0.11 ns, with `gnt_data[4]` at +1.30 ns (run C27,
-runs/chip_c27.rst). Its detailed route was running at this record.
+alone reads +0.11 ns, with `gnt_data[4]` at +1.30 ns. It routed with no
+violation in 9 passes and 47.5 minutes, and its ECO ended with no router or
+antenna violation. Sign-off's slack, electrical, clocks and antenna checks
+on the result (C27s, not a whole run) pass hold at every corner in both modes
+(+0.027 ns at worst), clocks, recovery and the pin budgets, and miss setup
+in func at slow by 1.418 ns on 106 voter endpoints, with one slew and one
+capacitance pin over (run C27, runs/chip_c27.rst).
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -213,8 +218,9 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C27 from its detailed route through its ECO,
-  the finish and its whole sign-off run. The matcher's whole run passed on
+- The chip's sign-off build C27: setup in func at slow (-1.418 ns after its
+  ECO, whose sizing was judged before its reroute), one slew and one
+  capacitance pin, a second ECO round, and the whole sign-off run. The matcher's whole run passed on
   the present bench (M24). C26's ECO stopped on 278 guides into the pad
   ring after its reroute of 1,388 nets at 0% reserve overflowed (E5).
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
