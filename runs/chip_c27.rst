@@ -157,9 +157,27 @@ extraction made before it, and its reroute of 1,121 nets then gave the
 changed nets new wires that no step timed again: after sizing the ECO's own
 figure was -0.548 ns on 2 endpoints, and sign-off reads -1.418 ns on 106.
 
+Our own ``timing-clock`` on the same result, with the chip's SPEF of C27s
+and the matcher's of M24 (``make timing-clock`` with TIMING_CHIP_PARASITICS
+on C27s's folder, flat across both levels)::
+
+    FAIL clock insertion: insertion/skew in ns from the clk pin: func slow_1p08V_125C 2.969/0.643,
+      func typ_1p20V_25C 1.900/0.417, func fast_1p32V_m40C 1.295/0.302, shift slow_1p08V_125C 2.969/0.696,
+      shift typ_1p20V_25C 1.900/0.450, shift fast_1p32V_m40C 1.295/0.304
+    func slow_1p08V_125C: skew 0.643 ns over 0.6 ns (u_core/g_bank[5].u_bank/u_sram/u_macro/A_CLK
+      against u_core/u_match/u_snapshot.snapshot_class[673]$_DFF_PN0_/CLK)
+    shift slow_1p08V_125C: skew 0.696 ns over 0.6 ns (u_core/g_bank[5].u_bank/u_sram/u_macro/A_CLK
+      against u_core/u_xchg_rx_a/running_crc[5]$_DFFE_PN0P_/CLK)
+
+Insertion is within 3.5 ns at every corner, and skew misses the 0.6 ns limit
+at the slow corner only, in both modes, between bank 5's SRAM clock and the
+earliest flops (the matcher's snapshot in func, peer A's receiver in shift).
+
 Open
 ----
 
+* Clock skew at slow: 0.643 ns (func) and 0.696 ns (shift), bank 5's SRAM
+  clock the latest.
 * A second ECO round on the ECO's own result, extracted again, as the
   matcher's flow does, and a look at why the repairs leave a buf_1 on
   294 fF in the voter's path.

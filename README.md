@@ -33,7 +33,7 @@ C27, frees vertical tracks under the power straps (runs/chip_c27.rst).
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
 | core clock 137.5 MHz, chip, routed | no negative slack | C27 after its ECO, sign-off's slack check: setup -1.418 ns in func at slow (106 voter endpoints; +1.90 ns typical, +2.41 ns fast), hold +0.027 ns at worst, every other item met. C24 (RTL of commit 20ff24b), after the tree, placement estimate: setup -0.22 ns at the voter. RTL of C20, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C24, C20 trial, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | RTL of C20, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C20 trial, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C27 after its ECO, sign-off's extraction (`timing-clock`): insertion 2.969 ns at slow, 1.900 typical, 1.295 fast; skew 0.643 / 0.417 / 0.302 ns in func and 0.696 / 0.450 / 0.304 ns in shift, so it fails at slow in both modes (bank 5's SRAM clock the latest). RTL of C20, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C27s, C20 trial, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
 | outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | present RTL: die 2662 x 2515 um (6.695 mm2), aspect 1.058, core 1961.76 x 1814.40 um at the generator's 52.0%; misses the die goal (pending row). C20: 6.707 mm2. C15: 6.511 mm2, 53.0% | C24, C20, C15 |
@@ -243,7 +243,9 @@ Open:
   globally without overflow; its detailed route has not been tried.
 - Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
-- Clock skew in shift at the slow corner: 0.725 ns on C20 (peer A's receive
+- Clock skew at the slow corner on C27 after its ECO: 0.643 ns in func and
+  0.696 ns in shift, between bank 5's SRAM clock and the earliest flops.
+  Before that, in shift at the slow corner: 0.725 ns on C20 (peer A's receive
   flops early, their tree's root driving 32 leaf buffers), with insertion
   (2.986 ns) and every other corner and mode within the limits. Such roots
   are now split; no routed chip with it has been measured.
