@@ -76,8 +76,9 @@ corner is the closest to the 0.6 ns limit, as on C20.
 Detailed route
 --------------
 
-``make signoff`` from commit fd84154 (the stage keys of chip-route on are
-those of 53b1f44's flow), eight threads, chip-route 17:17 to 18:05 UTC:
+``make signoff`` from commit b1ad5ea (the flow of 53b1f44; the stage keys
+follow content, and the later commits are records), eight threads,
+chip-route 17:17 to 18:05 UTC:
 
 ====== ========== ========== ==========
 pass   C27        C26        C25
@@ -125,6 +126,8 @@ route        951 nets routed globally at 0% reserve,          no overflow, no gu
 The antenna rounds: 65 violations, routed clean in 5 passes, then 4,
 routed clean, then none (``Antenna rounds: 2``). The stage ended at 18:44 UTC
 (about 34 minutes).
+
+The layout picture of the chip after its ECO is runs/layout_chip_c27.png.
 
 Sign-off on the chip after its ECO (C27s)
 -----------------------------------------
