@@ -235,12 +235,13 @@ Open:
   aims 0.3 ns past zero for it (C25: the stage's repairs took about 10 minutes).
 - Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause was not found.
-- The chip's detailed route took 2 h 17 min on C26 and 3 h 42 min on C25,
-  against about 85 minutes on C20, since the global route leaves Metal4 and
-  Metal5 no reserve. Nearly all the violations of its later passes lie in the
-  east column beside the matcher (C25's report after its 5th pass: 974 of
-  980). A small reserve on every layer (run W3's settings) also routed
-  globally without overflow; its detailed route has not been tried.
+- The chip's detailed route took 47.5 minutes on C27, against 2 h 17 min on
+  C26 and 3 h 42 min on C25, once the grid's via stacks left the vertical
+  tracks under the TopMetal1 straps free.
+- Three trunk buffers (buf_16) of C26's clock tree drive no load
+  (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`): the tree
+  script keeps the last buffer of a trunk leg that no tap takes. C27 has not
+  been checked for it.
 - Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
   fixes after C15 added cells (pending row).
 - Clock skew at the slow corner on C27 after its ECO: 0.643 ns in func and
