@@ -137,7 +137,8 @@ Flow changes since C11, each tried on a run:
 - Since C26 (run C27): the stacked vias from the Metal1 rails to the
   TopMetal1 straps are four cuts across instead of the strap's fourteen, so
   their pads close 6% of the vertical tracks on Metal2 and Metal4 instead
-  of 22%.
+  of 22%. The detailed route then took 47.5 minutes (C26: 2 h 17 min, C25:
+  3 h 42 min).
 - Since C25 (run C26): antennas are repaired on the chip's global route,
   after its setup repair, with the ratio held 30% under the rule's (128
   jumpers and 210 diodes, none left). The flow's repair after detailed
@@ -235,9 +236,6 @@ Open:
   aims 0.3 ns past zero for it (C25: the stage's repairs took about 10 minutes).
 - Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause was not found.
-- The chip's detailed route took 47.5 minutes on C27, against 2 h 17 min on
-  C26 and 3 h 42 min on C25, once the grid's via stacks left the vertical
-  tracks under the TopMetal1 straps free.
 - Three trunk buffers (buf_16) of C26's clock tree drive no load
   (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`): the tree
   script keeps the last buffer of a trunk leg that no tap takes. C27 has not
