@@ -197,38 +197,50 @@ chip-final: chip-route
 	$(call stage_script,chip_final_commands)
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS)
 
-# Timing ECO on the routed chip (flow/chip/eco.tcl), one session a step:
-# sizing against sign-off's slow extraction, hold against its fast one in
-# mission mode and then in shift, then the detailed route of the changed
-# nets, antennas and fill into 6_1_fill.odb, and the flow's final report and
-# GDS from it. It starts from the routed database that chip-final kept and
-# extracts it first, so a stopped round starts again from the beginning.
-# CHIP_ECO_STEPS runs some steps alone.
+# Timing ECO on the routed chip (flow/chip/eco.tcl), in rounds, one session
+# a step. Each round extracts the routed chip with sign-off's parasitics
+# check and then: the clock tree's branches levelled again (first round
+# only, flow/chip/eco_clock.tcl), sizing against sign-off's slow extraction,
+# hold against its fast one in mission mode and then in shift, the detailed
+# route of the changed nets, antennas and fill into 6_1_fill.odb, and the
+# flow's final report into 6_final.odb, which the next round extracts. In
+# run E6 one round left the nets that it rerouted to their estimate, and
+# sign-off read 0.87 ns more on them (run C27s). It starts from the routed
+# database that chip-final kept, so a stopped ECO starts again from the
+# beginning. CHIP_ECO_ROUNDS and CHIP_ECO_STEPS run some rounds or steps
+# alone.
 CHIP_ECO_SIGNOFF = build/signoff/chip-eco
 CHIP_ECO_PARASITICS = $(CHIP_ECO_SIGNOFF)/parasitics
 CHIP_ECO_SDC ?= sdc/chip_flow.sdc
 CHIP_ECO_SHIFT_SDC ?= sdc/chip_shift.sdc
-CHIP_ECO_STEPS ?= slow fast shift route
+CHIP_ECO_ROUNDS ?= 1 2
+CHIP_ECO_STEPS ?= clock slow fast shift route
 CHIP_LOGS = build/orfs/chip/logs/ihp-sg13g2/chip/base
 CHIP_REPORTS = build/orfs/chip/reports/ihp-sg13g2/chip/base
 define chip_eco_commands
 cp $(CHIP_RESULTS)/6_final_before_eco.odb $(CHIP_RESULTS)/6_final.odb
-signoff run signoff/chip.toml --only parasitics -j $(FLOW_THREADS) --out $(CHIP_ECO_SIGNOFF)
 mkdir -p $(CHIP_LOGS) $(CHIP_REPORTS)
-for step in $(CHIP_ECO_STEPS); do \
-  RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
-    KATUN_SDC=$(CHIP_ECO_SDC) ECO_SHIFT_SDC=$(CHIP_ECO_SHIFT_SDC) ECO_STEP=$$step ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
-    openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
-    > $(CHIP_LOGS)/6_eco_$$step.log 2>&1 || exit 1; \
+for round in $(CHIP_ECO_ROUNDS); do \
+  signoff run signoff/chip.toml --only parasitics -j $(FLOW_THREADS) --out $(CHIP_ECO_SIGNOFF) || exit 1; \
+  from=6_final; \
+  for step in $(CHIP_ECO_STEPS); do \
+    if [ $$step = clock ] && [ $$round != 1 ]; then continue; fi; \
+    RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
+      KATUN_SDC=$(CHIP_ECO_SDC) ECO_SHIFT_SDC=$(CHIP_ECO_SHIFT_SDC) ECO_STEP=$$step ECO_FROM=$$from ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
+      KATUN_MATCH_INSERTION_NS=$(TIMING_MATCH_INSERTION_NS) \
+      openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl \
+      > $(CHIP_LOGS)/6_eco_$${round}_$$step.log 2>&1 || exit 1; \
+    from=6_eco_$$step; \
+  done; \
+  cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_RESULTS)/6_1_fill.sdc; \
+  $(CHIP_ORFS) do-6_report || exit 1; \
 done
-cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_RESULTS)/6_1_fill.sdc
-$(CHIP_ORFS) do-6_report
 $(CHIP_ORFS) do-gds
 endef
 
 chip-eco: chip-final
 	$(call stage_script,chip_eco_commands)
-	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/corner_libs.tcl \
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/eco_clock.tcl flow/chip/corner_libs.tcl \
 	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml $(ECO_DESIGN_ENTRIES:%=design.json:%)
 
 # CI: the matcher through global placement, then the flow gate on it

@@ -71,12 +71,27 @@ if {$step eq "route"} {
   exit
 }
 
-# Shift mode's hold is repaired at the fast corner, in a session of its own
-# on sign-off's constraints of that mode
-set corner [expr {$step eq "shift" ? "fast" : $step}]
+# Each step reads the database that the step before it wrote (ECO_FROM);
+# the first step of a round reads the routed 6_final. The clock step and
+# shift mode's hold work on sign-off's constraints of shift mode, where every
+# register is on clk; shift's hold is repaired at the fast corner.
+set corner [expr {$step eq "shift" ? "fast" : ($step eq "clock" ? "slow" : $step)}]
 source flow/chip/corner_libs.tcl
-read_db $results/[dict get {slow 6_final fast 6_eco_slow shift 6_eco_fast} $step].odb
+read_db $results/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
+
+# Nets whose pins change in this round are compared against the round's first
+# database
+if {$::env(ECO_FROM) eq "6_final"} {
+  set before [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    dict set before [$net getName] [net_pins $net]
+  }
+  set file [open $results/6_eco_pins.tcl w]
+  puts $file [list set ::eco_before $before]
+  close $file
+}
 
 # Legalizing with every cell free moved the neighbours of each new or resized
 # cell, and the trial on C20 then had 4,217 nets to route again, which stalled
@@ -103,7 +118,7 @@ proc legalize_changed {block masters} {
 }
 
 set ::clock_tree_built 1
-read_sdc [expr {$step eq "shift" ? $::env(ECO_SHIFT_SDC) : $::env(KATUN_SDC)}]
+read_sdc [expr {$step in {shift clock} ? $::env(ECO_SHIFT_SDC) : $::env(KATUN_SDC)}]
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -112,22 +127,49 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
+# Sign-off's extraction for every net that the step leaves as it was, and the
+# fitted wire estimate for every net that it changes or adds. The placement
+# estimate made first stays the resizer's source of parasitics, so each net
+# that an edit touches is estimated again, while the extraction read after it
+# stands for the others. In E6 the extraction alone was read: the nets that
+# the repair split or added read no wire at all, its sizing left a buf_1
+# (wire10244) on what extraction later read as 294 fF with a 1.86 ns slew,
+# and sign-off read -1.418 ns where the ECO had judged -0.548 ns (run C27s).
+# The extraction is of the round's first database, so each later step
+# estimates again every net whose pins have changed since, and every new net.
+suppress_message STA 1651
+estimate_parasitics -placement
+read_spef $::env(ECO_PARASITICS)/[expr {$corner eq "fast" ? "fast_1p32V_m40C" : "slow_1p08V_125C"}].spef
+if {$::env(ECO_FROM) ne "6_final"} {
+  source $results/6_eco_pins.tcl
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [net_pins $net]} continue
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} $name]]
+    incr estimated
+  }
+  puts "Nets estimated again: $estimated"
+}
+
+# Tree branches against sign-off's slow extraction
+if {$step eq "clock"} {
+  remove_fillers
+  source flow/chip/eco_clock.tcl
+  legalize_changed $block $masters
+  check_placement -verbose
+  write_db $results/6_eco_clock.odb
+  exit
+}
+
 # Setup, recovery and design rules against sign-off's slow extraction
 if {$step eq "slow"} {
-  read_spef $::env(ECO_PARASITICS)/slow_1p08V_125C.spef
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
 
   remove_fillers
-  set before [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set before [$net getName] [net_pins $net]
-  }
-  set file [open $results/6_eco_pins.tcl w]
-  puts $file [list set ::eco_before $before]
-  close $file
 
   # Design rules first, then setup and recovery on what is left, sizing in
   # place before any buffer goes in, then hold at this corner, where the
@@ -136,8 +178,17 @@ if {$step eq "slow"} {
   # cells in one pass, changed about 1,000 nets, and its route stalled.
   # test_mode's nets are repaired with its case analysis lifted, as in the
   # flow.
+  # A margin on slew and capacitance, since the rerouted nets read more wire
+  # than their estimate: in run C27s one capacitance pin (305.2 fF against
+  # 300 fF) and one SRAM input's slew (0.628 ns against 0.595 ns) were over.
+  # Wires over 800 um get repeaters. The path from bank 0's read_valid to
+  # the matcher's loc_start crosses the die in single wires of up to 465 fF,
+  # one of them 0.85 ns long, which sizing cannot shorten: it stalled at
+  # -0.49 ns on the extraction. In trials on C27 after the clock step (run
+  # E7t), 800 um gave 337 repeaters and -0.06 ns after sizing, 1,200 um gave
+  # 54 and -0.35 ns.
   unset_case_analysis [get_ports test_mode]
-  repair_design -verbose
+  repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10 -verbose
   set_case_analysis 0 [get_ports test_mode]
   repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
   report_worst_slack -max
@@ -152,6 +203,8 @@ if {$step eq "slow"} {
   report_tns -min
   report_worst_slack -max
   report_tns -max
+  report_checks -path_delay max -fields {cap slew fanout} -digits 3
+  report_checks -path_delay max -group_path_count 10 -format end
 
   legalize_changed $block $masters
   check_placement -verbose
@@ -160,11 +213,8 @@ if {$step eq "slow"} {
 }
 
 # Hold at the fast corner against sign-off's fast extraction, in mission mode
-# and then in shift. The nets that the slow step split or created differ
-# from it: those pins read no wire,
-# which makes their hold slack smaller, not larger.
-suppress_message STA 1651
-read_spef $::env(ECO_PARASITICS)/fast_1p32V_m40C.spef
+# and then in shift. The nets that the steps before split or created read
+# the fitted estimate.
 report_worst_slack -min
 report_tns -min
 
