@@ -80,6 +80,11 @@ source flow/chip/corner_libs.tcl
 read_db $results/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
 
+# Fillers go before any estimate: removed after it, they left the estimate's
+# state inconsistent, and repair_design stopped on EST-0104 (second round of
+# run E7, whose first step read a filled database).
+remove_fillers
+
 # Nets whose pins change in this round are compared against the round's first
 # database
 if {$::env(ECO_FROM) eq "6_final"} {
@@ -91,6 +96,23 @@ if {$::env(ECO_FROM) eq "6_final"} {
   set file [open $results/6_eco_pins.tcl w]
   puts $file [list set ::eco_before $before]
   close $file
+  set ::eco_before $before
+} else {
+  source $results/6_eco_pins.tcl
+}
+
+# The fitted estimate for every net whose pins differ from the round's first
+# database, and for every new net
+proc eco_estimate_changed {block} {
+  set estimated 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [net_pins $net]} continue
+    est::estimate_parasitic_net [get_nets [string map {\\ {}} $name]]
+    incr estimated
+  }
+  return $estimated
 }
 
 # Legalizing with every cell free moved the neighbours of each new or resized
@@ -106,6 +128,7 @@ proc legalize_changed {block masters} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[info exists ::eco_moved] && [lsearch -exact $::eco_moved $name] >= 0} continue
     if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -141,21 +164,11 @@ suppress_message STA 1651
 estimate_parasitics -placement
 read_spef $::env(ECO_PARASITICS)/[expr {$corner eq "fast" ? "fast_1p32V_m40C" : "slow_1p08V_125C"}].spef
 if {$::env(ECO_FROM) ne "6_final"} {
-  source $results/6_eco_pins.tcl
-  set estimated 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $::eco_before $name] && [dict get $::eco_before $name] eq [net_pins $net]} continue
-    est::estimate_parasitic_net [get_nets [string map {\\ {}} $name]]
-    incr estimated
-  }
-  puts "Nets estimated again: $estimated"
+  puts "Nets estimated again: [eco_estimate_changed $block]"
 }
 
 # Tree branches against sign-off's slow extraction
 if {$step eq "clock"} {
-  remove_fillers
   source flow/chip/eco_clock.tcl
   legalize_changed $block $masters
   check_placement -verbose
@@ -168,8 +181,6 @@ if {$step eq "slow"} {
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
-
-  remove_fillers
 
   # Design rules first, then setup and recovery on what is left, sizing in
   # place before any buffer goes in, then hold at this corner, where the
@@ -187,6 +198,7 @@ if {$step eq "slow"} {
   # -0.49 ns on the extraction. In trials on C27 after the clock step (run
   # E7t), 800 um gave 337 repeaters and -0.06 ns after sizing, 1,200 um gave
   # 54 and -0.35 ns.
+  source flow/chip/eco_detour.tcl
   unset_case_analysis [get_ports test_mode]
   repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10 -verbose
   set_case_analysis 0 [get_ports test_mode]
