@@ -176,6 +176,57 @@ Insertion is within 3.5 ns at every corner, and skew misses the 0.6 ns limit
 at the slow corner only, in both modes, between bank 5's SRAM clock and the
 earliest flops (the matcher's snapshot in func, peer A's receiver in shift).
 
+Estimate against extraction
+---------------------------
+
+``make estimate-vs-extraction EVE_RUN=C27`` with CHIP_ECO_PARASITICS on a
+copy of the slow SPEF that chip-eco's first extraction made of C27's routed
+database before its ECO (run E7 of runs/chip_c27_eco.rst; the same database
+as E6's), and C27's 5_1_grt.odb for the estimate:
+
+========================  ====  ===========  ==================  ===================  =====
+Net                       Kind  Routed (um)  Estimate wire (fF)  Extracted wire (fF)  Ratio
+========================  ====  ===========  ==================  ===================  =====
+``net6707``               long  3393         679.0               702.6                1.03
+``net6700``               long  3142         655.8               718.6                1.10
+``net6641``               long  3060         625.9               688.8                1.10
+``net6656``               long  3060         632.5               713.8                1.13
+``net3081``               long  2980         622.2               726.5                1.17
+``net6710``               long  2941         604.2               668.4                1.11
+``net6660``               long  2811         585.3               646.0                1.10
+``net6644``               long  2788         539.4               647.7                1.20
+``net6672``               long  2783         587.4               692.9                1.18
+``net7157``               long  2648         477.3               557.6                1.17
+``_00697_``               path  469          86.8                107.2                1.23
+``net2257``               path  193          37.5                49.7                 1.32
+``_06428_``               path  112          16.8                25.2                 1.50
+``net2890``               path  453          73.5                108.3                1.47
+``net2891``               path  738          126.1               171.7                1.36
+``_05080_``               path  312          56.4                78.7                 1.40
+``net3516``               path  621          104.1               153.3                1.47
+``_05029_``               path  177          24.5                42.5                 1.74
+``_05003_``               path  225          37.9                54.2                 1.43
+``_04997_``               path  170          29.5                36.3                 1.23
+``net9348``               path  171          28.7                40.7                 1.42
+``net7845``               path  311          45.1                66.0                 1.46
+``net7846``               path  282          48.6                67.1                 1.38
+``clk_trunk_west_1_net``  path  529          93.0                60.1                 0.65
+``clk_trunk_fork_1_net``  path  623          97.8                85.5                 0.87
+``clk_trunk_root_net``    path  721          98.9                125.7                1.27
+========================  ====  ===========  ==================  ===================  =====
+
+Worst setup slack (func, slow): estimate 0.112 ns, extraction -0.964 ns.
+At the extraction's worst endpoint ``u_core/u_voter/source_pending[11]$_DFF_PN0_/D``: estimate 0.361 ns, extraction -0.964 ns.
+
+The ten longest nets read 1.03 to 1.20 times their estimate (C26: 0.85 to
+1.19). The worst path's nets read 1.23 to 1.74 times, the shortest the most:
+the fitted RC is a per-length figure, and a short net's vias and pin
+access add more than it counts. The worst endpoint, the voter's
+``source_pending[11]``, went from +0.361 ns on the estimate to -0.964 ns on
+the extraction. The ECO records (runs/chip_c27_eco.rst) found the other
+half of the gap: nets between the banks north and south of the matcher are
+estimated straight over it and routed round it.
+
 Open
 ----
 

@@ -93,7 +93,12 @@ def place_tiles(top, free, tiles, name, shapes):
         footprint = kdb.DBox(0, 0, tile["pitch"], tile["pitch"]).to_itype(dbu)
         left = kdb.Region()
         unfilled = kdb.Region()
-        top.fill_region(free, cell.cell_index(), footprint, None, left, kdb.Vector(), unfilled)
+        # Tiles on one raster from the origin, so that every square lands on
+        # the kit's 5 nm grid. Without an origin klayout places each piece's
+        # tiles where they fit best, to the database unit: the back-end deck
+        # found about 1.5 million metal fill squares off the grid on C27's finished
+        # GDS (metal1/3/4/5_filler_Offgrid).
+        top.fill_region(free, cell.cell_index(), footprint, kdb.Point(0, 0), left, kdb.Vector(), unfilled)
         placed = sum(instance.size() for instance in top.each_inst() if instance.cell_index == cell.cell_index())
         if placed == 0:
             # An unplaced tile cell would stand as a second top cell

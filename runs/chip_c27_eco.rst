@@ -1,0 +1,106 @@
+C27's ECO in rounds: E7t, E7 and E8
+===================================
+
+C27 is the chip built in runs/chip_c27.rst. Its first ECO (E6) sized the
+chip on sign-off's extraction, rerouted the changed nets and stopped there;
+sign-off then read setup -1.418 ns at slow in func (run C27s), where the ECO
+had judged -0.548 ns, and our clock check read a skew of 0.643 ns (func) and
+0.696 ns (shift) at slow. This record is the work on the ECO stage
+(flow/chip/eco.tcl, flow/chip/eco_clock.tcl, flow/chip/eco_detour.tcl,
+chip-eco in flow/flow.mk) and what it gave on C27's routed database.
+
+Causes found
+------------
+
+* **New nets read no wire.** E6 read sign-off's extraction alone. The nets
+  that the repair split or added had no parasitics, so the sizing saw only
+  pin loads: it left ``wire10244``, a buf_1, on what extraction then read as
+  294 fF (1.86 ns slew). A probe on C27 showed that with a placement estimate
+  made first and the extraction read over it, the resizer estimates every
+  net that it touches and keeps the extraction for the others: the same
+  buffer came out a buf_8 on 174 fF.
+* **The tree drifted after routing.** The tree had been levelled on the
+  fitted estimate (target 2.850 ns). On the extraction, each branch's latest
+  register lay between 2.313 ns (peer A's receive mux, in shift) and 2.970
+  ns (bank 5's SRAM), from the clk pin at slow; the east taps ended at
+  2.64 to 2.66 ns, the bank taps at 2.74 to 2.97 ns and the matcher's
+  registers at 2.33 to 2.75 ns.
+* **Wires round the matcher.** The matcher covers 535 to 1,879 um in x and
+  861 to 1,648 um in y, and no signal wire crosses it. Nets between the banks
+  north and south of it are routed round it, while every estimate, and every
+  repeater that the repair places, follows the straight line over it. The
+  legalizer moved such repeaters to the block's edges: ``wire6809`` at
+  (1053, 1655) and ``wire10381`` at (1106, 839) lie 816 um apart across the
+  block, and the wire between them read 498 fF on the extraction.
+* **A cell on the wrong side.** The path from bank 0's ``read_valid`` to the
+  matcher's ``loc_start`` and to the slot controller's ``hold`` runs through
+  ``_61739_``, a nor4 that takes bank 0's signal from the north and three
+  southern banks' signals. The placer put it south, so the path went round
+  the matcher twice: south to ``_61739_`` at (1163, 680) and back north to
+  ``_61747_`` at (1224, 1916).
+
+Trials (E7t)
+------------
+
+Each step of flow/chip/eco.tcl run alone in a scratch folder on copies of
+C27's databases, with the extraction of C27 before its ECO, eight threads:
+
+============================================ =====================================================
+trial                                        result
+============================================ =====================================================
+clock step (flow/chip/eco_clock.tcl), first  18 delay cells in round 1; the receive muxes'
+version: delay cells by the table alone      dlygate4sd3_1 read 0.69 to 0.71 ns (table 0.60), the
+                                             matcher's dlygate4sd1_1 0.35 ns (table 0.24): branches
+                                             ended at up to 3.084 ns
+clock step, delay cells made shorter or      25 delay cells in four rounds; every branch's latest
+taken out where a branch ends over the       register at 2.893 to 2.982 ns (target 2.970 ns)
+target
+sizing after it, repeaters on wires over     337 repeaters, then -0.06 ns on the estimate
+800 um
+the same, 1,200 um                           54 repeaters, then -0.35 ns
+the same with the sizing of E6 only          -0.49 ns on 2 endpoints (``loc_start``)
+fillers removed after the estimate           repair_design stops on EST-0104; removed before it,
+                                             the same repair runs (155 repeaters, -0.84 ns on the
+                                             first round's extraction)
+repeaters along the way round the matcher    371 repeaters on 99 two-pin nets (128 crossing nets
+(flow/chip/eco_detour.tcl), then the sizing  with more loads left to the repair); -0.91 ns on the
+                                             estimate, now counted round the block
+the same with wrong-side cells moved         ``_61739_`` moved beside ``_61747_``, 9 buffers
+                                             between them taken out, 374 repeaters on 99 nets;
+                                             0.00 ns on the estimate (setup margin 0.05 ns), the
+                                             next endpoint +0.04 ns
+============================================ =====================================================
+
+E7: two rounds, stopped in the second
+-------------------------------------
+
+``make chip-finish`` (taskset on eight cores, the flow of commit f6a6afd:
+the clock step, the estimate for changed nets and the 800 um repeaters, but
+neither the detour repeaters nor the cell moves), 19:43 to 20:26 UTC:
+
+============ =====================================================================
+step         result
+============ =====================================================================
+extraction   sign-off's parasitics check on C27's routed database, 77 s
+clock        25 delay cells, branches at 2.893 to 2.982 ns (target 2.970 ns)
+slow         43 nets estimated again; setup -0.95 ns (TNS -41.95) on the
+             extraction; repair_design: 148 resized, 412 buffers in 458 nets;
+             repair_timing: 113 resized; setup +0.03 ns on the estimate; hold at
+             slow -0.16 to +0.05 ns with 4 buffers
+fast         hold -0.08 to +0.05 ns (56 cells)
+shift        hold 0.00 to +0.05 ns (3 cells)
+route        1,530 nets routed globally (no overflow, 19 s), 1,781 rerouted;
+             detailed route 18,855, 2,567, 2,116, 66, 5, 5, 0 violations;
+             antenna rounds 90, 5, 1, 1: one left after the third round
+             (``clk_delay_2/A`` on ``clk_express_8_3_net``, Metal2 ratio 213
+             against 200)
+second round sign-off's extraction of the first round's result: setup -0.89 ns
+             (TNS -9.76 ns) at slow, hold -0.01 ns; its sizing then stopped on
+             EST-0104
+============ =====================================================================
+
+On that extraction the worst endpoints were the matcher's ``loc_start``
+(-0.893 ns), the BIST's ``ev_fail`` (-0.657 ns), ``inc_addr[9]`` (-0.43 ns)
+and the slot controller's ``hold`` (-0.41 ns): TNS fell from -41.95 ns to
+-9.76 ns, but the paths across the matcher read their detours. The
+repeaters that the first round had put on them stood at the block's edges.
