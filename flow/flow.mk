@@ -205,7 +205,9 @@ chip-final: chip-route
 # route of the changed nets, antennas and fill into 6_1_fill.odb, and the
 # flow's final report into 6_final.odb, which the next round extracts. In
 # run E6 one round left the nets that it rerouted to their estimate, and
-# sign-off read 0.87 ns more on them (run C27s). It starts from the routed
+# sign-off read 0.87 ns more on them (run C27s); after two rounds (E8) the
+# worst endpoints that the second had sized read 0.2 to 0.4 ns less than its
+# estimate (C27t). It starts from the routed
 # database that chip-final kept, so a stopped ECO starts again from the
 # beginning. CHIP_ECO_ROUNDS and CHIP_ECO_STEPS run some rounds or steps
 # alone.
@@ -213,7 +215,7 @@ CHIP_ECO_SIGNOFF = build/signoff/chip-eco
 CHIP_ECO_PARASITICS = $(CHIP_ECO_SIGNOFF)/parasitics
 CHIP_ECO_SDC ?= sdc/chip_flow.sdc
 CHIP_ECO_SHIFT_SDC ?= sdc/chip_shift.sdc
-CHIP_ECO_ROUNDS ?= 1 2
+CHIP_ECO_ROUNDS ?= 1 2 3
 CHIP_ECO_STEPS ?= clock slow fast shift route
 CHIP_LOGS = build/orfs/chip/logs/ihp-sg13g2/chip/base
 CHIP_REPORTS = build/orfs/chip/reports/ihp-sg13g2/chip/base

@@ -104,3 +104,51 @@ On that extraction the worst endpoints were the matcher's ``loc_start``
 and the slot controller's ``hold`` (-0.41 ns): TNS fell from -41.95 ns to
 -9.76 ns, but the paths across the matcher read their detours. The
 repeaters that the first round had put on them stood at the block's edges.
+
+E8: two rounds on C27
+---------------------
+
+``make chip-finish`` (taskset on eight cores, the flow of commit 11952e1 with
+the fill of d9ad0cc), 20:48 to 22:03 UTC. The first round started from C27's
+routed database as E6 and E7 had:
+
+============ =====================================================================
+step         result
+============ =====================================================================
+round 1      sign-off's extraction of C27 before any ECO
+clock        25 delay cells, as in E7
+slow         setup -0.95 ns (TNS -41.95) on the extraction; ``_61739_`` moved
+             beside ``_61747_`` and 9 buffers between them taken out; 374
+             detour repeaters on 99 nets (128 crossing nets with more loads
+             left); repair_design: 145 resized, 314 buffers in 361 nets;
+             repair_timing: 144 resized, 4 buffers; setup 0.00 ns on the
+             estimate; hold at slow -0.16 to +0.05 ns (4 buffers)
+fast         hold -0.08 to +0.05 ns (56 cells)
+shift        hold 0.00 to +0.05 ns (3 cells)
+route        1,831 nets routed globally, 2,088 rerouted; detailed route
+             19,070, 2,634, 2,219, 59, 0 violations; antenna rounds 91
+             (170 diodes), 6 (9), 1 (1), then none
+round 2      sign-off's extraction of round 1's result: setup -0.72 ns (TNS
+             -6.94 ns), hold -0.02 ns at slow
+slow         no cell moved; 70 detour repeaters on 21 nets; repair_design: 34
+             resized, 59 buffers in 75 nets; repair_timing: 65 resized, 4
+             buffers; setup -0.50 ns (TNS -0.51 ns) on the estimate, on the
+             matcher's ``loc_start`` (-0.50 ns) and the slot controller's
+             ``hold`` (-0.01 ns), every other endpoint +0.05 ns or more; hold at
+             slow +0.06 ns
+fast         hold -0.03 to +0.05 ns (35 cells)
+shift        hold -0.05 to +0.05 ns (32 cells)
+route        578 nets routed globally, 667 rerouted; detailed route 7,104,
+             785, 625, 22, 1, 0 violations; one antenna round (8 nets, 16
+             diodes), then none
+finish       seal ring and on-grid fill (231,826 Metal1 and 221,430 Metal2
+             squares)
+============ =====================================================================
+
+The second round's ``loc_start`` path starts at the slot controller's
+``counting`` flop south of the matcher and crosses to the north, where the
+logic cone of ``loc_start`` sits, through 14 repeaters and 6 logic cells:
+6.15 ns of data. Paths through the matcher's outputs into the voter read
+-0.05 to 0.00 ns on round 1's extraction, and ``vote_query_input[36]`` into
+the matcher +0.04 ns, so no clock skew between the matcher and the top is
+left to give.

@@ -77,6 +77,12 @@ if {$step eq "route"} {
 # register is on clk; shift's hold is repaired at the fast corner.
 set corner [expr {$step eq "shift" ? "fast" : ($step eq "clock" ? "slow" : $step)}]
 source flow/chip/corner_libs.tcl
+# The wire RC script sets a variable `corner` of its own, so the step's
+# corner is kept under another name. In run E8 the fast steps read it after
+# that script and so read the slow extraction: their hold repair judged data
+# paths slower than they are, and sign-off then read -0.061 ns at fast on
+# seven bank 4 SRAM inputs (run C27t).
+set eco_corner $corner
 read_db $results/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
 
@@ -147,6 +153,14 @@ if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) 
 } else {
   source $platform/setRC.tcl
 }
+# At the fast corner the estimate takes the fast extraction's share of the
+# capacitance (fast_scale of the wire RC script), as the extraction does.
+if {$eco_corner eq "fast"} {
+  foreach {kind values} [list -signal $signal_rc -clock $clock_rc] {
+    lassign $values resistance capacitance
+    set_wire_rc $kind -resistance $resistance -capacitance [expr {$capacitance * $fast_scale}]
+  }
+}
 set_propagated_clock [all_clocks]
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_IOPad*}
 
@@ -162,7 +176,7 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 # estimates again every net whose pins have changed since, and every new net.
 suppress_message STA 1651
 estimate_parasitics -placement
-read_spef $::env(ECO_PARASITICS)/[expr {$corner eq "fast" ? "fast_1p32V_m40C" : "slow_1p08V_125C"}].spef
+read_spef $::env(ECO_PARASITICS)/[expr {$eco_corner eq "fast" ? "fast_1p32V_m40C" : "slow_1p08V_125C"}].spef
 if {$::env(ECO_FROM) ne "6_final"} {
   puts "Nets estimated again: [eco_estimate_changed $block]"
 }
@@ -189,6 +203,13 @@ if {$step eq "slow"} {
   # cells in one pass, changed about 1,000 nets, and its route stalled.
   # test_mode's nets are repaired with its case analysis lifted, as in the
   # flow.
+  # Changed nets read their estimate, and short ones read 1.23 to 1.74 times
+  # more on the extraction (C27's estimate against extraction): in run E8
+  # endpoints that the second round had sized to +0.05 ns read down to
+  # -0.32 ns on sign-off's extraction of its result (C27t). Each round aims
+  # 0.1 ns past zero.
+  set eco_setup_margin 0.1
+
   # A margin on slew and capacitance, since the rerouted nets read more wire
   # than their estimate: in run C27s one capacitance pin (305.2 fF against
   # 300 fF) and one SRAM input's slew (0.628 ns against 0.595 ns) were over.
@@ -202,10 +223,10 @@ if {$step eq "slow"} {
   unset_case_analysis [get_ports test_mode]
   repair_design -max_wire_length 800 -slew_margin 10 -cap_margin 10 -verbose
   set_case_analysis 0 [get_ports test_mode]
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
   report_worst_slack -max
   report_tns -max
-  repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   report_worst_slack -max
   report_tns -max
   report_worst_slack -min
