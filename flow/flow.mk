@@ -199,8 +199,8 @@ chip-final: chip-route
 
 # Timing ECO on the routed chip (flow/chip/eco.tcl), in rounds, one session
 # a step. Each round extracts the routed chip with sign-off's parasitics
-# check and then: the clock tree's branches levelled again (first round
-# only, flow/chip/eco_clock.tcl), sizing against sign-off's slow extraction,
+# check and then: the clock tree's branches levelled again on it
+# (flow/chip/eco_clock.tcl), sizing against sign-off's slow extraction,
 # hold against its fast one in mission mode and then in shift, the detailed
 # route of the changed nets, antennas and fill into 6_1_fill.odb, and the
 # flow's final report into 6_final.odb, which the next round extracts. In
@@ -226,7 +226,6 @@ for round in $(CHIP_ECO_ROUNDS); do \
   signoff run signoff/chip.toml --only parasitics -j $(FLOW_THREADS) --out $(CHIP_ECO_SIGNOFF) || exit 1; \
   from=6_final; \
   for step in $(CHIP_ECO_STEPS); do \
-    if [ $$step = clock ] && [ $$round != 1 ]; then continue; fi; \
     RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) MATCH_RESULTS=$(MATCH_RESULTS) LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
       KATUN_SDC=$(CHIP_ECO_SDC) ECO_SHIFT_SDC=$(CHIP_ECO_SHIFT_SDC) ECO_STEP=$$step ECO_FROM=$$from ECO_PARASITICS=$(CHIP_ECO_PARASITICS) \
       KATUN_MATCH_INSERTION_NS=$(TIMING_MATCH_INSERTION_NS) \

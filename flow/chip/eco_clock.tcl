@@ -144,33 +144,78 @@ proc eco_clock_estimate {cell} {
   }
 }
 
+# Every round of the ECO levels the branches again on its own extraction,
+# since the routed delay cells and their wires read otherwise than their
+# estimate: after E8's rounds the clock-gated branches ended 0.15 ns over
+# the target and the matcher 0.06 ns under it, a skew of 0.634 ns at slow
+# (run C27t). The delay cells that earlier rounds or passes put in front of
+# a branch are found again each pass, so that they can be made shorter too,
+# and the target is the latest branch that has none.
+proc eco_clock_is_delay {inst} {
+  return [string match clk_eco_delay_* [$inst getName]]
+}
+
+# The branch's delay cells in signal order: those in front of its load, the
+# load itself if it is one, and those that follow it one to one
+proc eco_clock_chain {load} {
+  set chain {}
+  set net [$load getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![eco_clock_is_delay [$driver getInst]]} break
+    set chain [linsert $chain 0 [$driver getInst]]
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set inst [$load getInst]
+  while {[eco_clock_is_delay $inst]} {
+    lappend chain $inst
+    set loads [lmap iterm [[[$inst findITerm X] getNet] getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+  }
+  return $chain
+}
+
 set eco_clock_added 0
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_eco_delay_(\d+)$} [$inst getName] -> number] && $number >= $eco_clock_added} {
+    set eco_clock_added [expr {$number + 1}]
+  }
+}
 set eco_clock_target ""
-set eco_clock_cells [dict create]
 for {set round 1} {$round <= 12} {incr round} {
   sta::worst_slack_cmd max
   set measured {}
+  set latest_all ""
   foreach branch [eco_clock_branches $block] {
     lassign $branch region load sinks
     set arrival [eco_clock_latest $sinks]
     if {$arrival eq ""} {
       error "eco_clock.tcl: no arrival below [[$load getInst] getName] ($region)"
     }
-    lappend measured [list $region $load $arrival]
-    if {$round == 1 && ($eco_clock_target eq "" || $arrival > $eco_clock_target)} {
-      set eco_clock_target $arrival
+    set chain [eco_clock_chain $load]
+    lappend measured [list $region $load $arrival $chain]
+    if {$round == 1} {
+      if {$latest_all eq "" || $arrival > $latest_all} {
+        set latest_all $arrival
+      }
+      if {[llength $chain] == 0 && ($eco_clock_target eq "" || $arrival > $eco_clock_target)} {
+        set eco_clock_target $arrival
+      }
     }
+  }
+  if {$eco_clock_target eq ""} {
+    set eco_clock_target $latest_all
   }
   set changed 0
   foreach entry $measured {
-    lassign $entry region load arrival
-    set key [[$load getInst] getName]/[[$load getMTerm] getName]
-    puts [format "Round %d branch %-8s %-40s %.3f ns" $round $region [string map {\\ {}} [[$load getInst] getName]] [expr {$arrival - $eco_clock_origin}]]
+    lassign $entry region load arrival chain
+    puts [format "Round %d branch %-8s %-40s %.3f ns, %d delay cells" $round $region [string map {\\ {}} [[$load getInst] getName]] [expr {$arrival - $eco_clock_origin}] [llength $chain]]
     set deficit [expr {$eco_clock_target - $arrival}]
-    if {$deficit < -$eco_clock_tolerance && [dict exists $eco_clock_cells $key] && [llength [dict get $eco_clock_cells $key]] > 0} {
-      set cell [lindex [dict get $eco_clock_cells $key] end]
+    if {$deficit < -$eco_clock_tolerance && [llength $chain] > 0} {
+      set cell [lindex $chain end]
       set index [lsearch -exact $eco_clock_elements [[$cell getMaster] getName]]
-      if {$index + 2 < [llength $eco_clock_elements]} {
+      if {$index >= 0 && $index + 2 < [llength $eco_clock_elements]} {
         $cell swapMaster [[ord::get_db] findMaster [lindex $eco_clock_elements [expr {$index + 2}]]]
         eco_clock_estimate $cell
       } else {
@@ -183,7 +228,6 @@ for {set round 1} {$round <= 12} {incr round} {
         }
         odb::dbInst_destroy $cell
         odb::dbNet_destroy $output
-        dict set eco_clock_cells $key [lrange [dict get $eco_clock_cells $key] 0 end-1]
         est::estimate_parasitic_net [get_nets [string map {\\ {}} [$input getName]]]
       }
       incr changed
@@ -200,7 +244,6 @@ for {set round 1} {$round <= 12} {incr round} {
         $load disconnect
         $load connect $net
         [$cell findITerm X] connect $net
-        dict lappend eco_clock_cells $key $cell
         global_connect
         eco_clock_estimate $cell
         incr eco_clock_added
@@ -213,7 +256,9 @@ for {set round 1} {$round <= 12} {incr round} {
   if {!$changed} break
 }
 set left 0
-dict for {key cells} $eco_clock_cells {
-  incr left [llength $cells]
+foreach inst [$block getInsts] {
+  if {[eco_clock_is_delay $inst]} {
+    incr left
+  }
 }
-puts [format "Clock ECO: %d delay cells, target %.3f ns from the clk pin" $left [expr {$eco_clock_target - $eco_clock_origin}]]
+puts [format "Clock ECO: %d delay cells in the tree, target %.3f ns from the clk pin" $left [expr {$eco_clock_target - $eco_clock_origin}]]
