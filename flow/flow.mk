@@ -272,14 +272,18 @@ check-global-route-cases:
 
 # The flow's wire estimate at global route (5_1_grt.odb, the estimate that
 # the last repair used) against sign-off's slow extraction of the routed chip
-# before its ECO (extracted by chip-eco into $(CHIP_ECO_PARASITICS)), on the
-# longest signal nets and on the worst setup path, in mission mode
+# before its ECO (6_final_before_eco.odb, extracted here by sign-off's
+# parasitics check, since the ECO's own folder holds its last round's), on
+# the longest signal nets and on the worst setup path, in mission mode
 EVE_OUT = build/figures/estimate_vs_extraction
 EVE_RUN ?= this build
 .PHONY: estimate-vs-extraction
 estimate-vs-extraction:
-	mkdir -p $(EVE_OUT)
-	EVE_SOURCE=extraction EVE_ODB=$(CHIP_RESULTS)/6_final_before_eco.odb EVE_SPEF=$(CHIP_ECO_PARASITICS)/slow_1p08V_125C.spef \
+	rm -rf $(EVE_OUT) && mkdir -p $(EVE_OUT)/results
+	ln -s $(abspath $(CHIP_RESULTS))/6_final_before_eco.odb $(EVE_OUT)/results/6_final.odb
+	ln -s $(abspath $(CHIP_RESULTS))/1_2_yosys.v $(EVE_OUT)/results/1_2_yosys.v
+	signoff run signoff/chip.toml --only parasitics -j $(FLOW_THREADS) -D results=$(EVE_OUT)/results --out $(EVE_OUT)/signoff
+	EVE_SOURCE=extraction EVE_ODB=$(CHIP_RESULTS)/6_final_before_eco.odb EVE_SPEF=$(EVE_OUT)/signoff/parasitics/slow_1p08V_125C.spef \
 	  EVE_SDC=sdc/chip_flow.sdc EVE_NETS=$(EVE_OUT)/nets.txt EVE_LONGEST=10 EVE_OUT=$(EVE_OUT)/extraction.tsv \
 	  MATCH_RESULTS=$(MATCH_RESULTS) openroad -no_init -no_splash -threads 1 -exit scripts/estimate_vs_extraction.tcl \
 	  > $(EVE_OUT)/extraction.log 2>&1

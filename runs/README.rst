@@ -154,6 +154,11 @@ C27   4       chip    detail route   n/r       n/r       n/r      n/a        0  
 C27   4       chip    routed         -0.96     -38.20    -0.09    n/a        0     sign-off extraction, pre-ECO chip_c27.rst
 E6    4       chip    ECO on C27     -0.55     -0.71     +0.05    GR 0       0     own estimate; antennas clean chip_c27.rst
 C27s  4       chip    after ECO      -1.418    -59.63    +0.027   n/a        0     setup open; hold, clocks met chip_c27.rst
+E7t   4       chip    ECO trials     0.00      n/a       +0.05    n/a        n/r   est.; detour, moves, clock   chip_c27_eco.rst
+E7    4       chip    ECO, 2 rounds  -0.89     -9.76     -0.01    GR 0       0     stopped: EST-0104, round 2   chip_c27_eco.rst
+E8    4       chip    ECO, 2 rounds  -0.50     -0.51     +0.05    GR 0       0     own estimate, round 2        chip_c27_eco.rst
+C27t  4       chip    after E8       -0.711    -5.45     -0.061   n/a        0     20 checks pass; slack open   chip_c27_eco.rst
+D1    4       chip    DRC on E6      n/a       n/a       n/a      n/a        1.5M  fill off the 5 nm grid       chip_c27_eco.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

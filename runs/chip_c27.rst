@@ -182,7 +182,11 @@ Estimate against extraction
 ``make estimate-vs-extraction EVE_RUN=C27`` with CHIP_ECO_PARASITICS on a
 copy of the slow SPEF that chip-eco's first extraction made of C27's routed
 database before its ECO (run E7 of runs/chip_c27_eco.rst; the same database
-as E6's), and C27's 5_1_grt.odb for the estimate:
+as E6's), and C27's 5_1_grt.odb for the estimate. Since the ECO runs in
+rounds, its folder holds the last round's extraction, so the target now
+extracts the routed database before the ECO itself (sign-off's parasitics
+check on 6_final_before_eco.odb); run so, it gave the same table to the
+digit:
 
 ========================  ====  ===========  ==================  ===================  =====
 Net                       Kind  Routed (um)  Estimate wire (fF)  Extracted wire (fF)  Ratio

@@ -152,3 +152,70 @@ logic cone of ``loc_start`` sits, through 14 repeaters and 6 logic cells:
 -0.05 to 0.00 ns on round 1's extraction, and ``vote_query_input[36]`` into
 the matcher +0.04 ns, so no clock skew between the matcher and the top is
 left to give.
+
+Sign-off on E8's result (C27t)
+------------------------------
+
+``signoff run signoff/chip.toml --only lock,design,size,equiv,rtl,structure,crossings,placement,macros,grid,routing,antenna,power,ir,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,levels,goals``
+on E8's 6_final.odb, seven jobs, its own output folder (not a whole run):
+
+=========== ======= ===========================================================
+check       result  figures
+=========== ======= ===========================================================
+slack       OPEN    31 of 36 items. Setup in func at slow -0.711 ns on 30 of
+                    13,208 endpoints (TNS -5.45 ns): the matcher's
+                    ``loc_start`` -0.711 ns from the slot controller's
+                    ``counting``, then ``inc_addr[9]`` -0.317 ns and 27 voter,
+                    BIST and slot controller endpoints from -0.28 to -0.02 ns.
+                    Hold at fast -0.061 ns on 7 endpoints and at slow
+                    -0.015 ns on 1, in both modes: bank 4's read data into its
+                    SRAM's ``A_DIN``. Every other item met
+electrical  FAIL    19 of 20 items: every slew, capacitance and fanout limit
+                    met; the one failure is the pending row, under which
+                    nothing fails any more
+levels      FAIL    the matcher's own whole run was not in this build's
+                    folder (its last run there had been stopped)
+goals       ERROR   the bench's figures were not measured (bench left out);
+                    die area 6.6949 mm2 against 6.62 mm2 (pending row)
+others      PASS    lock, design, size, equiv, rtl, structure, crossings,
+                    placement, macros, grid, routing, antenna, power, ir,
+                    corners, parasitics, clocks, sdc, constrained, exceptions
+=========== ======= ===========================================================
+
+Figures of the run: power 175.57 mW, cell area 878,010 um2, wire length
+4,036,700 um, 47,140 cells synthesized.
+
+Our ``timing-clock`` on E8's result with C27t's extraction and the matcher's
+own (``make timing-clock`` with TIMING_CHIP_PARASITICS on C27t's folder and
+TIMING_MATCH_PARASITICS on a ``signoff run signoff/match.toml --only
+parasitics`` of M24)::
+
+    FAIL clock insertion: insertion/skew in ns from the clk pin: func slow_1p08V_125C 3.119/0.634,
+      func typ_1p20V_25C 2.036/0.454, func fast_1p32V_m40C 1.423/0.365, shift slow_1p08V_125C 3.119/0.634, ...
+    func slow_1p08V_125C: skew 0.634 ns over 0.6 ns (u_core/u_cfg_tx/u_frame_tx/shift[26]$_DFF_PN0_/CLK
+      against u_core/u_match/u_snapshot.snapshot_class[673]$_DFF_PN0_/CLK)
+
+At slow the matcher's registers lay at 2.485 to 2.910 ns, the top's at 2.734
+to 3.074 ns, the SRAM clocks at 2.861 to 2.999 ns and the configuration
+transmitter's divided-clock registers at 3.065 to 3.119 ns. Skew missed by
+0.034 ns in both modes at slow and was within the limit at typical and fast;
+insertion was within 3.5 ns everywhere.
+
+Three causes were found in these results and fixed for E9: the fast steps
+had read the slow extraction (the wire RC script sets a variable named
+``corner`` of its own), the second round's changed nets read 0.2 to 0.4 ns
+less than their estimate, and the clock step ran in the first round only,
+so the routed delay cells of the clock-gated branches ended 0.15 ns late
+and the matcher's 0.06 ns early with nothing to level them again.
+
+DRC on C27's finish
+-------------------
+
+``signoff run signoff/chip.toml --only drc`` on a copy of the finished GDS of
+E6 (run D1, 8,227 s, four jobs): OPEN, 3 of 7 items. It failed only on fill
+off the 5 nm grid (metal1_filler_Offgrid 11,332, metal3 129,712, metal4
+576,492, metal5 818,964): klayout's fill had placed each piece's tiles where
+they fitted best, to the database unit. The kit's 1,042 Pad.fR markers,
+where a bond pad meets its I/O cell, lie inside the kit's black boxes and are
+not counted. The density, front-end, well and five extra decks found
+nothing. The fill now lies on one raster (commit d9ad0cc).
