@@ -158,7 +158,10 @@ E7t   4       chip    ECO trials     0.00      n/a       +0.05    n/a        n/r
 E7    4       chip    ECO, 2 rounds  -0.89     -9.76     -0.01    GR 0       0     stopped: EST-0104, round 2   chip_c27_eco.rst
 E8    4       chip    ECO, 2 rounds  -0.50     -0.51     +0.05    GR 0       0     own estimate, round 2        chip_c27_eco.rst
 C27t  4       chip    after E8       -0.711    -5.45     -0.061   n/a        0     20 checks pass; slack open   chip_c27_eco.rst
-D1    4       chip    DRC on E6      n/a       n/a       n/a      n/a        1.5M  fill off the 5 nm grid       chip_c27_eco.rst
+DR1   4       chip    DRC on E6      n/a       n/a       n/a      n/a        1.5M  fill off the 5 nm grid       chip_c27_eco.rst
+E9    4       chip    ECO, 3 rounds  -0.33     -0.33     +0.05    GR 0       0     own estimate, round 3        chip_c27_eco.rst
+C27u  4       chip    after E9       -0.645    -3.51     -0.009   n/a        0     clock, outline checks pass   chip_c27_eco.rst
+DR2   4       chip    DRC on E8      n/a       n/a       n/a      n/a        0     every rule met; 7,231 s      chip_c27_eco.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -208,14 +208,115 @@ less than their estimate, and the clock step ran in the first round only,
 so the routed delay cells of the clock-gated branches ended 0.15 ns late
 and the matcher's 0.06 ns early with nothing to level them again.
 
-DRC on C27's finish
--------------------
+DRC on C27's finish (DR1)
+-------------------------
 
 ``signoff run signoff/chip.toml --only drc`` on a copy of the finished GDS of
-E6 (run D1, 8,227 s, four jobs): OPEN, 3 of 7 items. It failed only on fill
+E6 (run DR1, 8,227 s, four jobs): OPEN, 3 of 7 items. It failed only on fill
 off the 5 nm grid (metal1_filler_Offgrid 11,332, metal3 129,712, metal4
 576,492, metal5 818,964): klayout's fill had placed each piece's tiles where
 they fitted best, to the database unit. The kit's 1,042 Pad.fR markers,
 where a bond pad meets its I/O cell, lie inside the kit's black boxes and are
 not counted. The density, front-end, well and five extra decks found
 nothing. The fill now lies on one raster (commit d9ad0cc).
+
+E9: three rounds on C27
+-----------------------
+
+``make chip-finish`` (taskset on eight cores, the flow of commit e04e435:
+fast steps on the fast extraction, setup aimed 0.1 ns past zero, the clock
+step in every round), 22:17 to 23:58 UTC. Each round's first figures are
+sign-off's extraction of the database that it started from:
+
+===== ======================================================= ===================================================
+round step and figures                                        route
+===== ======================================================= ===================================================
+1     clock: 25 delay cells, target 2.970 ns. slow: setup     2,067 nets routed globally, 2,341 rerouted; clean
+      -0.95 ns (TNS -41.95); ``_61739_`` moved, 9 buffers     in the 5th pass; antenna rounds 176, 14 and 3
+      out, 374 detour repeaters on 99 nets, repair_design     diodes, 2 nets left to the next round
+      145 resized and 314 buffers, repair_timing 182
+      resized and 5 buffers: 0.00 ns on the estimate. fast:
+      hold -0.12 to +0.05 ns (147 cells). shift: 0.00 to
+      +0.05 ns (none)
+2     clock: target 2.990 ns, 8 delay cells added or changed  560 nets routed globally, 663 rerouted; clean in
+      (27 in the tree). slow: setup -0.67 ns (TNS -6.74),     the 5th pass; one antenna round (24 diodes), none
+      hold +0.05 ns; 72 detour repeaters on 22 nets;          left
+      repair_design 30 resized and 60 buffers, repair_timing
+      92 resized and 10 buffers: -0.28 ns on the estimate.
+      fast: hold -0.03 to +0.05 ns (31 cells). shift: none
+3     clock: target 2.993 ns, 1 delay cell (28 in the tree).  233 nets routed globally, 262 rerouted; clean in
+      slow: setup -0.73 ns (TNS -6.12), hold +0.12 ns; 8      the 7th pass; one antenna round (2 diodes), none
+      detour repeaters on 2 nets; repair_design 7 resized     left
+      and 29 buffers, repair_timing 51 resized and 7
+      buffers: -0.33 ns on the estimate. fast: 2 hold cells.
+      shift: 2
+===== ======================================================= ===================================================
+
+Each round took its own endpoints to about -0.3 ns or better on the
+estimate, and the next extraction read the worst again at -0.67 to -0.73 ns
+with TNS about -6 ns: the reroute of the changed nets gives back about as
+much as the sizing takes. The matcher's ``loc_start`` stayed the worst in
+every round.
+
+Sign-off on E9's result (C27u)
+------------------------------
+
+The same ``signoff run --only`` list as C27t on E9's 6_final.odb, seven jobs:
+
+=========== ======= ===========================================================
+check       result  figures
+=========== ======= ===========================================================
+slack       OPEN    33 of 36 items. Setup in func at slow -0.645 ns on 19 of
+                    13,208 endpoints (TNS -3.51 ns): ``loc_start`` -0.645 ns
+                    from the slot controller's ``counting``, the voter's
+                    ``undo_now_quarter[1]`` -0.320 ns and ``op_addr[2]``
+                    -0.302 ns, ``inc_addr[9]`` -0.268 ns, the slot
+                    controller's ``hold`` -0.152 ns, the rest -0.11 to 0.00
+                    ns. Hold at fast -0.009 ns on one endpoint in each mode
+                    (bank 4's ``rd_data[4]`` into its SRAM's ``A_DIN[4]``).
+                    Every other item met
+electrical  FAIL    19 of 20: every limit met; the pending row is stale
+others      PASS    lock, design, size, equiv, rtl, structure, crossings,
+                    placement, macros, grid, routing, antenna, power,
+                    corners, parasitics, clocks, sdc, constrained, exceptions
+=========== ======= ===========================================================
+
+Our own checks on E9's result:
+
+* ``make timing-clock`` with C27u's extraction and the matcher's (M24)::
+
+      PASS clock insertion: insertion/skew in ns from the clk pin: func slow_1p08V_125C 3.033/0.535,
+        func typ_1p20V_25C 2.004/0.414, func fast_1p32V_m40C 1.405/0.342, shift slow_1p08V_125C 3.033/0.535,
+        shift typ_1p20V_25C 2.004/0.414, shift fast_1p32V_m40C 1.405/0.342
+
+* ``make check-outline``::
+
+      check_outline: PASS utilization 52.4%, aspect 1.058, keep-out: 0 instances, 0 signal nets of 49841 routed,
+        signal wires: 0 nets outside Metal1 to Metal5
+
+The layout picture of E9's result is runs/layout_chip_c27_e9.png.
+
+What is left
+------------
+
+``loc_start`` is the slot controller's combinational AND of its hold state,
+the eight banks' ``bank_idle`` and the voter's ``busy`` (rtl/slot_ctrl.sv),
+registered inside the matcher. Its cone reaches every bank north and south
+of the matcher and the east column, and its 6.15 ns of data cross the
+matcher once at least; the paths through the matcher's outputs and into its
+other inputs have no slack to give it by clock skew. No sizing or repeater
+reaches it, so it needs the RTL: the banks' idle flags registered before the
+AND, or ``loc_start`` itself registered, both of which move it by a cycle
+and need their proof that no bank leaves idle in the cycle between. The
+other misses are paths whose nets each round changed and whose extraction
+read 0.2 to 0.4 ns more than the estimate.
+
+DRC on E8's finish (DR2)
+------------------------
+
+``signoff run signoff/chip.toml --only drc`` on a copy of E8's finished GDS,
+whose fill lies on one raster (commit d9ad0cc), four jobs, 7,231 s: every
+rule of the kit's decks passed, and the item that failed was the pending row
+of DRC, under which nothing failed any more (it is removed). The same 1,042
+Pad.fR markers inside the kit's black boxes were not counted. E9's GDS,
+finished by the same script, has not been through the DRC deck.

@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_c27.png)
+![Chip](runs/layout_chip_c27_e9.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -25,18 +25,21 @@ runs/chip_c15_signoff.txt). C15's run had not ended its DRC and LVS when it
 was stopped. The sign-off build C26 on the present RTL routed with no violation, and
 its ECO stopped in its global route (runs/chip_c26.rst). Sign-off's function
 and logic checks passed on its global-route netlist (C26p). The next build,
-C27, frees vertical tracks under the power straps (runs/chip_c27.rst).
+C27, frees vertical tracks under the power straps (runs/chip_c27.rst), and
+its ECO now runs in three rounds, each on a fresh extraction (run E9). The
+chip figures below marked C27u are sign-off's checks on E9's result, not a
+whole run (runs/chip_c27_eco.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C27 after its ECO, sign-off's slack check: setup -1.418 ns in func at slow (106 voter endpoints; +1.90 ns typical, +2.41 ns fast), hold +0.027 ns at worst, every other item met. C24 (RTL of commit 20ff24b), after the tree, placement estimate: setup -0.22 ns at the voter. RTL of C20, ECO trial on sign-off's extraction: setup -0.82 ns (TNS -35.1 ns) and recovery -0.073 ns before the ECO, setup -0.36 ns over 8 voter endpoints after its sizing; hold +0.06 ns (slow), +0.05 ns (fast, func and shift) after 210 hold buffers. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C24, C20 trial, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C27 after its ECO, sign-off's extraction (`timing-clock`): insertion 2.969 ns at slow, 1.900 typical, 1.295 fast; skew 0.643 / 0.417 / 0.302 ns in func and 0.696 / 0.450 / 0.304 ns in shift, so it fails at slow in both modes (bank 5's SRAM clock the latest). RTL of C20, routed, sign-off's extraction (trial before the ECO): 2.986 ns at slow, 1.914 typical, 1.307 fast; skew 0.597 / 0.393 / 0.291 ns in func and 0.725 / 0.484 / 0.353 ns in shift, so `timing-clock` fails on shift at slow only (C15: 3.773 ns / 0.854 ns) | C27s, C20 trial, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | C27 after its three-round ECO (E9), sign-off's slack check: setup -0.645 ns in func at slow on 19 endpoints (TNS -3.51 ns), the worst at the matcher's `loc_start`, whose combinational cone crosses the matcher (it needs the RTL); hold -0.009 ns at fast on one SRAM input; every other item met, slew, capacitance and fanout met. After the two-round ECO E8: -0.711 ns on 30 endpoints, hold -0.061 ns. After the one-round ECO E6: -1.418 ns on 106. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C27u, C27t, C27s, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C27 after E9, sign-off's extraction (`timing-clock` passes): insertion 3.033 ns at slow, 2.004 typical, 1.405 fast; skew 0.535 / 0.414 / 0.342 ns in func and in shift. After E8: 0.634 ns at slow (fail); after E6: 0.643 ns func, 0.696 ns shift (fail). C15: 3.773 ns / 0.854 ns | C27u, C27t, C27s, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | present RTL: die 2662 x 2515 um (6.695 mm2), aspect 1.058, core 1961.76 x 1814.40 um at the generator's 52.0%; misses the die goal (pending row). C20: 6.707 mm2. C15: 6.511 mm2, 53.0% | C24, C20, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2662 x 2515 um (6.695 mm2; sign-off's goals check 6.6949 mm2), aspect 1.058, core 1961.76 x 1814.40 um; `check-outline` passes on C27 after E9 (utilization 52.4%, keep-out clean); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C27u, C24, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
 | scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
@@ -45,7 +48,7 @@ C27, frees vertical tracks under the power straps (runs/chip_c27.rst).
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 17 of 20; matcher passes | U8, M19 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs | M24 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off: of the checks that had ended at this record, 19 pass, slack, electrical and routing (tool row) are open, and equiv, rtl, gatesim and clocks failed only on their stale pending rows and pass without them (C15b); lvs, drc and the level, goal and record checks had not ended | C15, C15b |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C27 after E9, 20 checks pass (lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions), slack is open and electrical failed only on its stale pending row (C27u); DRC passes on E8's finished GDS (DR2). Bench, coverage, mutants, gatesim, LVS and the level, record and fault checks have not run on C27 | C27u, DR2, C15 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
@@ -78,6 +81,18 @@ on the result (C27s, not a whole run) pass hold at every corner in both modes
 (+0.027 ns at worst), clocks, recovery and the pin budgets, and miss setup
 in func at slow by 1.418 ns on 106 voter endpoints, with one slew and one
 capacitance pin over (run C27, runs/chip_c27.rst).
+The ECO was then reworked on C27 (runs E7 to E9, runs/chip_c27_eco.rst). It
+runs in three rounds, each on a fresh extraction of the routed chip; every
+net that it changes reads the fitted estimate instead of no wire; its first
+step levels the clock tree's branches again on the extraction; a cell on the
+wrong side of the matcher moves across and two-pin nets round the matcher
+get repeaters along their way round it. After it, sign-off's checks on the
+result (C27u, not a whole run) pass electrical, clocks, antenna, routing,
+power, IR and the logic checks, our clock check passes (skew 0.535 ns at
+slow), and setup misses by 0.645 ns at the matcher's `loc_start`, whose
+combinational cone spans the die and needs an RTL change, and by up to
+0.32 ns on 18 more endpoints. The chip's fill now lies on the kit's 5 nm
+grid, and DRC passes on E8's finished GDS (DR2).
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -133,6 +148,24 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   for each flop (run C24, runs/chip_c22_c24.rst).
 
 Flow changes since C11, each tried on a run:
+
+- Since C27's first ECO (runs E7 to E9, runs/chip_c27_eco.rst): the ECO
+  runs in three rounds, each on sign-off's extraction of the last; the nets
+  that a step changes read the fitted estimate (a placement estimate made
+  before the extraction is read over it), the fast steps the fast
+  extraction; each round levels the tree's branches again on the extraction
+  (flow/chip/eco_clock.tcl); a logic cell whose path neighbours both lie on
+  the other side of the matcher moves beside them, two-pin nets across the
+  matcher get repeaters along the way round it (flow/chip/eco_detour.tcl),
+  and wires over 800 um get repeaters; setup is aimed 0.1 ns past zero.
+  Setup at slow went from -1.418 ns on 106 endpoints (E6) to -0.645 ns on 19
+  (E9), hold from +0.027 to -0.009 ns, and our clock skew at slow from
+  0.696 ns to 0.535 ns.
+- The chip's fill tiles lie on one raster from the origin, on the kit's
+  5 nm grid: sign-off's DRC had found about 1.5 million fill squares off it
+  (DR1), and passes every rule on the new fill (DR2).
+- `make estimate-vs-extraction` extracts the routed database before the ECO
+  itself, since the ECO's folder holds its last round's extraction.
 
 - Since C26 (run C27): the stacked vias from the Metal1 rails to the
   TopMetal1 straps are four cuts across instead of the strap's fourteen, so
@@ -219,35 +252,48 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C27: setup in func at slow (-1.418 ns after its
-  ECO, whose sizing was judged before its reroute), one slew and one
-  capacitance pin, a second ECO round, and the whole sign-off run. The matcher's whole run passed on
-  the present bench (M24). C26's ECO stopped on 278 guides into the pad
-  ring after its reroute of 1,388 nets at 0% reserve overflowed (E5).
+- The chip's sign-off build C27 after its three-round ECO (C27u): setup in
+  func at slow misses by 0.645 ns at the matcher's `loc_start` and by 0.32
+  ns or less on 18 more endpoints, and hold at fast by 0.009 ns on one SRAM
+  input. `loc_start` is the slot controller's combinational AND of its hold
+  state, the eight banks' idle flags and the voter's busy, registered inside
+  the matcher; its cone spans the die, and the paths through the matcher's
+  other pins leave no clock skew to give it. It needs the RTL: the idle flags
+  or `loc_start` registered, with a proof that no bank leaves idle in the
+  cycle between, then a rebuild. The other misses are on nets that the ECO's
+  rounds rerouted: each round's extraction read 0.2 to 0.4 ns more on them
+  than its estimate, and TNS stayed near -6 ns from round to round before the
+  last one's sizing. The whole sign-off run, with bench, coverage, mutants,
+  gatesim, LVS and DRC on the final GDS, has not run on C27. The matcher's
+  whole run passed on the present bench (M24).
+- flow/chip/eco_clock.tcl repeats the delay insertion of
+  flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
+  serve both at the next change of the tree stage, which rebuilds the chip
+  from its tree.
+- The comment in flow/chip/config.mk still says that antennas are repaired
+  after detailed routing only; they are repaired at global route since C26.
+  The file is an input of every chip stage and is left for the next rebuild.
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
   (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
   routed chip read 0.6 ns worse in sign-off's extraction than on such an
   estimate.
 - The wire RC script overwrites the variable `corner` of any script that
   sources it, so fast sessions time wires at the slow RC; it also feeds the
-  matcher's stages and is left for a change that rebuilds both levels.
+  matcher's stages and is left for a change that rebuilds both levels. The
+  chip's ECO keeps its corner under another name and scales its estimate to
+  the fast corner itself (run E9).
 - The flow's estimates read about 0.6 ns better than sign-off's extraction on
   C20's worst path (runs/chip_c22_c24.rst), and the repair at global route
   aims 0.3 ns past zero for it (C25: the stage's repairs took about 10 minutes).
 - Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause was not found.
-- Three trunk buffers (buf_16) of C26's clock tree drive no load
-  (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`): the tree
-  script keeps the last buffer of a trunk leg that no tap takes. C27 has not
-  been checked for it.
-- Die area: 6.695 mm2 at 52% (C24) against the goal of 6.62 mm2, since the RTL
-  fixes after C15 added cells (pending row).
-- Clock skew at the slow corner on C27 after its ECO: 0.643 ns in func and
-  0.696 ns in shift, between bank 5's SRAM clock and the earliest flops.
-  Before that, in shift at the slow corner: 0.725 ns on C20 (peer A's receive
-  flops early, their tree's root driving 32 leaf buffers), with insertion
-  (2.986 ns) and every other corner and mode within the limits. Such roots
-  are now split; no routed chip with it has been measured.
+- Three trunk buffers (buf_16) of the clock tree drive no load
+  (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`, on C26 and on
+  C27 after E9): the tree script keeps the last buffer of a trunk leg that no
+  tap takes.
+- Die area: 6.695 mm2 at 52% (C24; 6.6949 mm2 in sign-off's goals check on
+  C27) against the goal of 6.62 mm2, since the RTL fixes after C15 added
+  cells (pending row).
 - From C20's sign-off checks before its ECO, each with a fix not yet judged on
   a routed chip: recovery -0.073 ns at one BIST port flop and `spi_mosi` input
   hold -0.163 ns at fast (both for the ECO); slew, capacitance and fanout
