@@ -320,3 +320,31 @@ rule of the kit's decks passed, and the item that failed was the pending row
 of DRC, under which nothing failed any more (it is removed). The same 1,042
 Pad.fR markers inside the kit's black boxes were not counted. E9's GDS,
 finished by the same script, has not been through the DRC deck.
+
+Flat timing of E9's result
+--------------------------
+
+``make timing-flat`` with C27u's extraction of the chip and a sign-off
+extraction of the matcher's M24 database (``signoff run signoff/match.toml
+--only parasitics``), every net annotated::
+
+    mode   corner            setup WNS        TNS   ends   hold WNS        TNS   ends   time   by views: setup, hold
+    func   slow_1p08V_125C      -3.455  -1455.184    920      0.125      0.000      0    55s   -0.645, 0.125
+    func   typ_1p20V_25C         1.008      0.000      0      0.104      0.000      0    46s   1.847, 0.104
+    func   fast_1p32V_m40C       2.382      0.000      0     -0.009     -0.009      1    45s   2.382, -0.009
+    shift  slow_1p08V_125C      19.486      0.000      0      0.125      0.000      0    45s   19.486, 0.125
+    shift  typ_1p20V_25C        22.469      0.000      0      0.104      0.000      0    44s   22.753, 0.104
+    shift  fast_1p32V_m40C      22.684      0.000      0     -0.009     -0.009      1    51s   22.798, -0.009
+    FAIL flat timing: setup WNS -3.455 ns, hold WNS -0.009 ns over 2 modes and 3 corners
+
+With the matcher's timing views the chip reads sign-off's -0.645 ns. Flat,
+the worst paths lie inside the matcher: ``u_snapshot.snapshot_class[90]``
+to ``first_accept[8]`` reads -3.455 ns through ``place18535`` (a buf_1 on
+231 fF, 1.44 ns slew) and ``_44696_`` (a nor3_1 on 168 fF, 3.22 ns slew),
+and the matcher's reset input buffer ``input40`` (a buf_2 on 405 fF)
+leaves -0.466 ns of recovery at ``output_matched[2]``, where the matcher's
+view reads +0.55 ns at its ``rst_n`` pin. The matcher's own whole run (M24)
+met setup at +0.039 ns and every electrical limit on the same database, so
+one of the two timings of these nets is wrong; which one has not been found
+(run T8 on C15 showed the same kind of gap, -3.443 ns flat against -2.844
+ns).
