@@ -266,6 +266,12 @@ Open:
   last one's sizing. The whole sign-off run, with bench, coverage, mutants,
   gatesim, LVS and DRC on the final GDS, has not run on C27. The matcher's
   whole run passed on the present bench (M24).
+- Flat timing of C27 after E9 with the matcher's netlist and extraction
+  (`timing-flat`) reads -3.455 ns on 920 endpoints in func at slow, inside
+  the matcher, where slews reach 3.2 ns, while the chip with the matcher's
+  views reads -0.645 ns and the matcher's own whole run (M24) met +0.039 ns
+  on the same database. Which timing of those nets is wrong has not been
+  found (pending row; runs/chip_c27_eco.rst).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
   flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
   serve both at the next change of the tree stage, which rebuilds the chip
