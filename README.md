@@ -374,7 +374,8 @@ judges them. The matcher goes through synthesis, floorplan, placement, clock
 tree, routing, finish, its two ECO rounds and its three timing views (stages
 `match-synth` to `match-abstract`). The chip follows with synthesis, floorplan,
 placement, clock tree, the four hold sessions, global and detailed routing,
-finish, its ECO and the seal ring and fill (`chip-synth` to `chip-finish`).
+finish, its three ECO rounds (about 100 minutes on 8 threads, run E9) and
+the seal ring and fill (`chip-synth` to `chip-finish`).
 Then `signoff run` judges each level (`signoff-match`, `signoff-chip`, in
 build/signoff/match and build/signoff/chip), every check in the table above
 runs, and a tally ends the run. A build stage that fails stops the build, and
