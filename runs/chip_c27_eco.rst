@@ -344,7 +344,18 @@ to ``first_accept[8]`` reads -3.455 ns through ``place18535`` (a buf_1 on
 and the matcher's reset input buffer ``input40`` (a buf_2 on 405 fF)
 leaves -0.466 ns of recovery at ``output_matched[2]``, where the matcher's
 view reads +0.55 ns at its ``rst_n`` pin. The matcher's own whole run (M24)
-met setup at +0.039 ns and every electrical limit on the same database, so
-one of the two timings of these nets is wrong; which one has not been found
-(run T8 on C15 showed the same kind of gap, -3.443 ns flat against -2.844
-ns).
+met setup at +0.039 ns and every electrical limit on the same database.
+
+The cause is in our own session script (scripts/timing_session.tcl), which
+reads both levels' SPEFs, then the SDC, then both SPEFs again. Sourced alone
+on these files, it leaves the matcher's net of ``_44696_/Y`` with 0.166 pF
+of wire, where the SPEF gives 0.083 pF and a session that reads the SPEFs
+once reads 0.083 pF: the matcher's SPEF, read a second time after the SDC,
+adds to the first. A trial that read the matcher's SPEF only once left
+1,408 loaded nets without parasitics (the top's second read drops them), so
+it was not kept and the script is unchanged. Until the session reads each
+level's parasitics exactly once, the flat figures of ``timing-flat`` and the
+matcher's register arrivals in ``timing-clock`` (C27u's PASS included, and
+the 1.93 ns of matcher insertion that the tree was balanced on, which came
+from the same session) are in doubt. Run T8 on C15 showed the same kind of
+gap (-3.443 ns flat against -2.844 ns).

@@ -36,7 +36,7 @@ whole run (runs/chip_c27_eco.rst).
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
 | core clock 137.5 MHz, chip, routed | no negative slack | C27 after its three-round ECO (E9), sign-off's slack check: setup -0.645 ns in func at slow on 19 endpoints (TNS -3.51 ns), the worst at the matcher's `loc_start`, whose combinational cone crosses the matcher (it needs the RTL); hold -0.009 ns at fast on one SRAM input; every other item met, slew, capacitance and fanout met. After the two-round ECO E8: -0.711 ns on 30 endpoints, hold -0.061 ns. After the one-round ECO E6: -1.418 ns on 106. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C27u, C27t, C27s, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C27 after E9, sign-off's extraction (`timing-clock` passes): insertion 3.033 ns at slow, 2.004 typical, 1.405 fast; skew 0.535 / 0.414 / 0.342 ns in func and in shift. After E8: 0.634 ns at slow (fail); after E6: 0.643 ns func, 0.696 ns shift (fail). C15: 3.773 ns / 0.854 ns | C27u, C27t, C27s, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C27 after E9, sign-off's extraction (`timing-clock` passes): insertion 3.033 ns at slow, 2.004 typical, 1.405 fast; skew 0.535 / 0.414 / 0.342 ns in func and in shift; the matcher's arrivals in this check are in doubt, since its session counts the matcher's wire capacitance twice (see Open). After E8: 0.634 ns at slow (fail); after E6: 0.643 ns func, 0.696 ns shift (fail). C15: 3.773 ns / 0.854 ns | C27u, C27t, C27s, C15 |
 | hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
 | outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2662 x 2515 um (6.695 mm2; sign-off's goals check 6.6949 mm2), aspect 1.058, core 1961.76 x 1814.40 um; `check-outline` passes on C27 after E9 (utilization 52.4%, keep-out clean); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C27u, C24, C15 |
@@ -266,12 +266,17 @@ Open:
   last one's sizing. The whole sign-off run, with bench, coverage, mutants,
   gatesim, LVS and DRC on the final GDS, has not run on C27. The matcher's
   whole run passed on the present bench (M24).
-- Flat timing of C27 after E9 with the matcher's netlist and extraction
-  (`timing-flat`) reads -3.455 ns on 920 endpoints in func at slow, inside
-  the matcher, where slews reach 3.2 ns, while the chip with the matcher's
-  views reads -0.645 ns and the matcher's own whole run (M24) met +0.039 ns
-  on the same database. Which timing of those nets is wrong has not been
-  found (pending row; runs/chip_c27_eco.rst).
+- Our flat timing session (scripts/timing_session.tcl) reads the matcher's
+  SPEF a second time after the SDC, and the second read adds to the first:
+  a matcher net with 0.083 pF of wire in its SPEF reads 0.166 pF. So
+  `timing-flat` reads -3.455 ns inside the matcher on C27 after E9, where the
+  chip with the matcher's views reads -0.645 ns and the matcher's own run
+  (M24) met +0.039 ns, and the matcher's register arrivals in `timing-clock`
+  (its PASS on C27u included, and the 1.93 ns of matcher insertion that the
+  tree was balanced on) are in doubt. Reading the matcher's SPEF only once
+  left 1,408 nets without parasitics, so the script is unchanged until the
+  session reads each level's parasitics exactly once (pending row;
+  runs/chip_c27_eco.rst).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
   flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
   serve both at the next change of the tree stage, which rebuilds the chip
