@@ -143,6 +143,7 @@ module katun_core #(
   logic        vote;
   logic        running;
   logic        counting;
+  logic [7:0]  counting_bank;
   logic        ev_parity;
   logic        ev_class;
   logic        ev_dropped;
@@ -170,6 +171,7 @@ module katun_core #(
     .vote(vote),
     .running(running),
     .counting(counting),
+    .counting_bank(counting_bank),
     .ev_parity(ev_parity),
     .ev_class(ev_class),
     .ev_dropped(ev_dropped),
@@ -201,7 +203,7 @@ module katun_core #(
       end
     end
 
-    assign inc_valid[b] = inc_request[b] & counting;
+    assign inc_valid[b] = inc_request[b] & counting_bank[b];
   end
 
   // Register outputs of the SPI slave

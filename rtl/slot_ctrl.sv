@@ -25,6 +25,7 @@ module slot_ctrl (
   output logic        vote,
   output logic        running,
   output logic        counting,
+  output logic [7:0]  counting_bank,
   output logic        ev_parity,
   output logic        ev_class,
   output logic        ev_dropped,
@@ -120,20 +121,51 @@ module slot_ctrl (
 
   assign later_slots = 2'(timer_active[0]) + 2'(timer_active[1]) + 2'(slot_mark);
 
+  logic       counting_next;
+
+  always_comb begin
+    counting_next = counting;
+    if (!fixed) begin
+      if (all_ready) begin
+        counting_next = later_slots >= 2'd2;
+      end
+    end else if (!counting && slot_mark) begin
+      counting_next = marks_to_go == 2'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fixed <= 1'b0;
       marks_to_go <= '0;
       counting <= 1'b0;
-    end else if (!fixed) begin
-      if (all_ready) begin
-        fixed <= 1'b1;
-        marks_to_go <= (later_slots >= 2'd2) ? 2'd0 : 2'd2 - later_slots;
-        counting <= later_slots >= 2'd2;
+    end else begin
+      counting <= counting_next;
+      if (!fixed) begin
+        if (all_ready) begin
+          fixed <= 1'b1;
+          marks_to_go <= (later_slots >= 2'd2) ? 2'd0 : 2'd2 - later_slots;
+        end
+      end else if (!counting && slot_mark) begin
+        marks_to_go <= marks_to_go - 2'd1;
       end
-    end else if (!counting && slot_mark) begin
-      marks_to_go <= marks_to_go - 2'd1;
-      counting <= marks_to_go == 2'd1;
+    end
+  end
+
+  // One copy of counting for each bank's increment gate, loaded with the same
+  // next state under the same reset, so that each equals counting in every
+  // cycle (make slot-ctrl-equiv proves it). The floorplan puts each copy in
+  // its bank's region, so the path from a bank's idle flag to loc_start no
+  // longer starts at this controller: run C27u missed setup by 0.645 ns on
+  // counting, the bank's increment gate and its idle flag to the matcher.
+  // The eight copies have the same inputs, and synthesis would merge them
+  // back into one flop without the keep.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counting_bank <= '0;
+    end else begin
+      counting_bank <= {8{counting_next}};
     end
   end
 

@@ -2,12 +2,15 @@
 
 # The increment, queue command and read-back registers of each bank are
 # arrays in the core, indexed by bank or by bank and bit, and belong with that
-# bank.
+# bank, as does the slot controller's copy of counting for that bank.
 proc bank_of_name {name} {
   if {[regexp {^u_core\\?/g_bank\\?\[(\d)\\?\]\.u_bank\\?/} $name -> bank]} {
     return $bank
   }
   if {[regexp {^u_core\\?/(inc_request|q_request|q_request_write|q_taken|read_valid)\\?\[(\d)\\?\]} $name -> kind bank]} {
+    return $bank
+  }
+  if {[regexp {^u_core\\?/u_slot_ctrl\\?/counting_bank\\?\[(\d)\\?\]} $name -> bank]} {
     return $bank
   }
   if {[regexp {^u_core\\?/(?:inc_addr|q_request_addr)\\?\[(\d+)\\?\]} $name -> bit]} {

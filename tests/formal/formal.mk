@@ -9,7 +9,7 @@ FORMAL_BUILD ?= build/formal
 VOTER_EQUIV_REF ?= 6de34b5
 VOTER_EQUIV_TASK ?= sat
 
-.PHONY: voter-equiv
+.PHONY: voter-equiv slot-ctrl-equiv
 
 # The earlier RTL is taken from git with its modules renamed, so that both
 # versions can sit in one design.
@@ -38,3 +38,25 @@ VOTER_EQUIV_SAT = read_slang $(foreach name,voter voter_op_port voter_popcount,$
 	prep -top voter_equiv; flatten; async2sync; chformal -assume -early; \
 	formalff -setundef -clk2ff -ff2anyinit -hierarchy; setundef -undriven -anyseq; opt -fast; \
 	sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout 3000 voter_equiv
+
+# The slot controller with its bank copies of counting against the
+# controller before them, every output and register in every cycle.
+# SLOT_CTRL_EQUIV_MUTATE, a sed expression applied to the new RTL, shows the
+# proof failing on a broken copy.
+SLOT_CTRL_EQUIV_REF ?= 9547605
+SLOT_CTRL_EQUIV_MUTATE ?=
+
+slot-ctrl-equiv:
+	@mkdir -p $(FORMAL_BUILD)
+	set -o pipefail; git show $(SLOT_CTRL_EQUIV_REF):rtl/slot_ctrl.sv \
+	  | sed -E 's/\<slot_ctrl\>/slot_ctrl_ref/g' > $(FORMAL_BUILD)/slot_ctrl_ref.sv
+	sed -e '$(SLOT_CTRL_EQUIV_MUTATE)' rtl/slot_ctrl.sv > $(FORMAL_BUILD)/slot_ctrl.sv
+	yosys -l $(FORMAL_BUILD)/slot_ctrl_equiv.log -p "$(SLOT_CTRL_EQUIV_SAT)" > /dev/null; \
+	  status=$$?; grep -E '^(Base case|Induction step)' $(FORMAL_BUILD)/slot_ctrl_equiv.log; \
+	  grep -q '^Induction step proven: SUCCESS' $(FORMAL_BUILD)/slot_ctrl_equiv.log && [ $$status -eq 0 ]
+
+SLOT_CTRL_EQUIV_SAT = read_slang $(FORMAL_BUILD)/slot_ctrl_ref.sv $(FORMAL_BUILD)/slot_ctrl.sv \
+	$(FORMAL_DIR)slot_ctrl_equiv.sv --top slot_ctrl_equiv; \
+	prep -top slot_ctrl_equiv; flatten; async2sync; chformal -assume -early; \
+	formalff -setundef -clk2ff -ff2anyinit -hierarchy; setundef -undriven -anyseq; opt -fast; \
+	sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout 600 slot_ctrl_equiv
