@@ -103,9 +103,12 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 # Global routing stops after 30 passes and leaves what overflow remains to
 # detailed routing. At 12 passes, 208 overflows were left on five north-south
-# nets straight over the matcher (C15), still falling at the last pass. The antenna repair at global route reroutes incrementally
-# without allowing congestion: with 11 overflows left it stopped on GRT-0232
-# after 15 minutes (C11), so antennas are repaired after detailed routing only.
+# nets straight over the matcher (C15), still falling at the last pass.
+# The flow's own antenna repair at global route reroutes incrementally without
+# allowing congestion: with 11 overflows left it stopped on GRT-0232 after 15
+# minutes (C11), so it is skipped. flow/chip/post_global_route.tcl repairs
+# antennas on the global route after its setup repair instead, and the ECO's
+# route step repairs what the check after detailed routing still finds.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 4 -allow_congestion -verbose
 export SKIP_ANTENNA_REPAIR = 1
 

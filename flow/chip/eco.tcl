@@ -206,9 +206,11 @@ if {$step eq "slow"} {
   # Changed nets read their estimate, and short ones read 1.23 to 1.74 times
   # more on the extraction (C27's estimate against extraction): in run E8
   # endpoints that the second round had sized to +0.05 ns read down to
-  # -0.32 ns on sign-off's extraction of its result (C27t). Each round aims
-  # 0.1 ns past zero.
-  set eco_setup_margin 0.1
+  # -0.32 ns on sign-off's extraction of its result (C27t). With 0.1 ns,
+  # after three rounds, 18 endpoints besides loc_start still read down to
+  # -0.32 ns on the nets that the rounds had rerouted (C27u), so each round
+  # now aims 0.2 ns past zero.
+  set eco_setup_margin 0.2
 
   # A margin on slew and capacitance, since the rerouted nets read more wire
   # than their estimate: in run C27s one capacitance pin (305.2 fF against
