@@ -158,14 +158,17 @@ module slot_ctrl (
   // its bank's region, so the path from a bank's idle flag to loc_start no
   // longer starts at this controller: run C27u missed setup by 0.645 ns on
   // counting, the bank's increment gate and its idle flag to the matcher.
-  // The eight copies have the same inputs, and synthesis would merge them
-  // back into one flop without the keep.
-  (* keep *)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      counting_bank <= '0;
-    end else begin
-      counting_bank <= {8{counting_next}};
+  // The eight copies have the same inputs, and synthesis merges them back
+  // into one flop unless each is a process of its own with the keep (as one
+  // vector in one process, seven of the eight bits were removed).
+  for (genvar b = 0; b < 8; b++) begin : g_counting
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counting_bank[b] <= 1'b0;
+      end else begin
+        counting_bank[b] <= counting_next;
+      end
     end
   end
 
