@@ -78,11 +78,12 @@ export POST_DETAIL_PLACE_TCL = flow/common/supplies.tcl
 # POST_CTS_TCL)
 export PRE_CTS_TCL = flow/chip/clock_tree.tcl
 # The taps are balanced on the matcher's insertion from its clock pin to its
-# latest register at the slow corner as flat timing reads it at the chip. For
-# M12 its timing view gave 1.80 ns and flat timing 2.29 ns (run T4). M13 reads
-# 1.927 ns in flat timing with its placement estimates (runs T6 and T7), and
-# make timing-clock fails when the two differ by more than 20 ps.
-export KATUN_MATCH_INSERTION_NS = 1.93
+# latest register at the slow corner as flat timing reads it at the chip, and
+# make timing-clock fails when the two differ by more than 20 ps. M24 reads
+# 1.625 ns on C27 after its ECO (run T9). The 1.93 ns used before came from
+# flat sessions that read the matcher's SPEF twice, which doubles its wire
+# capacitance: on the same database they read 1.942 ns.
+export KATUN_MATCH_INSERTION_NS = 1.625
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
