@@ -162,6 +162,7 @@ DR1   4       chip    DRC on E6      n/a       n/a       n/a      n/a        1.5
 E9    4       chip    ECO, 3 rounds  -0.33     -0.33     +0.05    GR 0       0     own estimate, round 3        chip_c27_eco.rst
 C27u  4       chip    after E9       -0.645    -3.51     -0.009   n/a        0     clock, outline checks pass   chip_c27_eco.rst
 DR2   4       chip    DRC on E8      n/a       n/a       n/a      n/a        0     every rule met; 7,231 s      chip_c27_eco.rst
+T9    4       chip    flat timing    -0.680    -3.85     -0.009   n/a        n/a   C27u+M24, SPEF read once     chip_t9_flat_timing.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
