@@ -940,11 +940,14 @@ Insertion and skew
 The limits are 3.5 ns and 0.6 ns at every corner and in both modes, over
 every flop and SRAM clock pin reached from the ``clk`` pin, the divided
 clocks' registers and the matcher's registers included. ``make
-timing-clock`` measures them flat, with the matcher's netlist. In run T7 the
-matcher's pin is reached at 1.28 ns at the slow corner and its own tree adds
-1.93 ns. The matcher's own registers spread over 0.40 ns, which is most of
-the skew. Both runs below had their trees built on placement estimates, so
-the figures are estimates until the chip is routed with this tree.
+timing-clock`` measures them flat, with the matcher's netlist. The tree is
+balanced on the matcher's insertion from its pin to its latest register,
+which is 1.625 ns at the slow corner for M24 on C27's routed chip (run T9).
+Runs T6 and T7 below read 1.927 ns, because their sessions read the
+matcher's SPEF twice and so counted its wire capacitance twice, and the
+chip's trees up to C27 were balanced on that figure. The matcher's own
+registers spread over 0.34 ns at slow (T9), which is most of the skew. Both
+runs below had their trees built on placement estimates.
 
 ======================================== ===================== =====================
 figure (ns), slow / typical / fast       T6, divider registers T7, clock gates
