@@ -163,6 +163,11 @@ E9    4       chip    ECO, 3 rounds  -0.33     -0.33     +0.05    GR 0       0  
 C27u  4       chip    after E9       -0.645    -3.51     -0.009   n/a        0     clock, outline checks pass   chip_c27_eco.rst
 DR2   4       chip    DRC on E8      n/a       n/a       n/a      n/a        0     every rule met; 7,231 s      chip_c27_eco.rst
 T9    4       chip    flat timing    -0.680    -3.85     -0.009   n/a        n/a   C27u+M24, SPEF read once     chip_t9_flat_timing.rst
+M25   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c28.rst
+C28   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2663 x 2515, 52.4%       chip_c28.rst
+E10   4       chip    ECO, 3 rounds  -0.84     -7.92     n/a      n/a        0     2,881/817/389 rerouted       chip_c28.rst
+C28s  4       chip    after E10      -0.980    -6.31     +0.051   n/a        0     clock skew 0.399 ns, PASS    chip_c28.rst
+C29t  4       chip    global route   -0.06     -0.17     n/a      GR 0       n/r   idle joins, BIST copies      chip_c28.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
