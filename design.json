@@ -2,6 +2,7 @@
   "top": "katun_chip",
   "files": [
     "rtl/katun_pkg.sv",
+    "rtl/bank_copies.sv",
     "rtl/cfg_tx.sv",
     "rtl/clk_gate.sv",
     "rtl/clk_mux.sv",
@@ -9,6 +10,7 @@
     "rtl/cnt_bank.sv",
     "rtl/crc8.sv",
     "rtl/frame_tx.sv",
+    "rtl/idle_join.sv",
     "rtl/katun_chip.sv",
     "rtl/katun_core.sv",
     "rtl/katun_match.sv",

@@ -149,6 +149,25 @@ module katun_core #(
   logic        ev_dropped;
   logic        ev_overrun;
 
+  // Idle flags of each side
+  // Synthesis mixes the north and south banks' flags in one gate tree, and
+  // on C28 the path from bank 3's flag ran south of the matcher and back
+  // north to loc_start (-1.18 ns on sign-off's extraction in the ECO's
+  // second round). Each side is joined in a module of its own that synthesis
+  // keeps, so that one wire a side reaches the slot controller.
+  logic idle_north;
+  logic idle_south;
+
+  idle_join u_idle_north (
+    .idle(bank_idle[3:0]),
+    .all_idle(idle_north)
+  );
+
+  idle_join u_idle_south (
+    .idle(bank_idle[7:4]),
+    .all_idle(idle_south)
+  );
+
   slot_ctrl u_slot_ctrl (
     .clk(clk),
     .rst_n(core_rst_n),
@@ -164,7 +183,7 @@ module katun_core #(
     .rx_overrun(rx_overrun),
     .rx_hold(rx_hold),
     .bank_ready(bank_ready),
-    .bank_idle(bank_idle),
+    .bank_idle({{4{idle_south}}, {4{idle_north}}}),
     .voter_busy(voter_busy),
     .all_ready(all_ready),
     .loc_start(loc_start),

@@ -67,7 +67,7 @@ module mbist (
   logic       check_pending;
   logic       expect_pending;
   logic       check_now;
-  logic       expect_now;
+  logic [7:0] expect_bank;
   logic [7:0] mismatch;
   logic [7:0] fail_next;
   logic       finish;
@@ -79,20 +79,29 @@ module mbist (
       check_pending <= 1'b0;
       expect_pending <= 1'b0;
       check_now <= 1'b0;
-      expect_now <= 1'b0;
     end else begin
       check_sent <= reading;
       expect_sent <= !element[0];
       check_pending <= check_sent;
       expect_pending <= expect_sent;
       check_now <= check_pending;
-      expect_now <= expect_pending;
     end
   end
 
+  // One copy of the expected value for each bank's compare, placed in the
+  // bank's region, so that only the compare's result crosses the die. With
+  // one flop for all eight, its path ran out to a bank and back to ev_fail
+  // (-0.980 ns on sign-off's extraction of C28 after its ECO).
+  bank_copies u_expect_bank (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(expect_pending),
+    .q(expect_bank)
+  );
+
   always_comb begin
     for (int b = 0; b < 8; b++) begin
-      mismatch[b] = (bist_rdata[32*b +: 32] != {32{expect_now}});
+      mismatch[b] = (bist_rdata[32*b +: 32] != {32{expect_bank[b]}});
     end
   end
 

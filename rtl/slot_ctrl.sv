@@ -158,19 +158,12 @@ module slot_ctrl (
   // its bank's region, so the path from a bank's idle flag to loc_start no
   // longer starts at this controller: run C27u missed setup by 0.645 ns on
   // counting, the bank's increment gate and its idle flag to the matcher.
-  // The eight copies have the same inputs, and synthesis merges them back
-  // into one flop unless each is a process of its own with the keep (as one
-  // vector in one process, seven of the eight bits were removed).
-  for (genvar b = 0; b < 8; b++) begin : g_counting
-    (* keep *)
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        counting_bank[b] <= 1'b0;
-      end else begin
-        counting_bank[b] <= counting_next;
-      end
-    end
-  end
+  bank_copies u_counting_bank (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(counting_next),
+    .q(counting_bank)
+  );
 
   // Events, counted even while the core is in reset
   always_ff @(posedge clk or negedge rd_rst_n) begin

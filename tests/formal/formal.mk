@@ -1,4 +1,5 @@
-# Sequential equivalence of the voter with an earlier commit of its RTL
+# Sequential equivalence of the voter with an earlier commit of its RTL, but
+# for busy, which now leaves out the ports' op_valid
 # Included from the top Makefile. VOTER_EQUIV_REF names the commit to compare
 # with. VOTER_EQUIV_TASK picks the proof by induction in Yosys's own SAT
 # solver (sat), on z3 (prove) or on Yices (prove_yices), by abc pdr (pdr), or
@@ -9,7 +10,7 @@ FORMAL_BUILD ?= build/formal
 VOTER_EQUIV_REF ?= 6de34b5
 VOTER_EQUIV_TASK ?= sat
 
-.PHONY: voter-equiv slot-ctrl-equiv
+.PHONY: voter-equiv
 
 # The earlier RTL is taken from git with its modules renamed, so that both
 # versions can sit in one design.
@@ -39,24 +40,31 @@ VOTER_EQUIV_SAT = read_slang $(foreach name,voter voter_op_port voter_popcount,$
 	formalff -setundef -clk2ff -ff2anyinit -hierarchy; setundef -undriven -anyseq; opt -fast; \
 	sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout 3000 voter_equiv
 
-# The slot controller with its bank copies of counting against the
-# controller before them, every output and register in every cycle.
-# SLOT_CTRL_EQUIV_MUTATE, a sed expression applied to the new RTL, shows the
-# proof failing on a broken copy.
-SLOT_CTRL_EQUIV_REF ?= 9547605
-SLOT_CTRL_EQUIV_MUTATE ?=
+# A module with its bank copies of a register against its version before
+# them, every output and register in every cycle: the slot controller's
+# copies of counting and the BIST controller's copies of the expected value.
+# EQUIV_MUTATE, a sed expression applied to the new RTL, shows a proof
+# failing on a broken copy.
+EQUIV_REF ?= 9547605
+EQUIV_MUTATE ?=
+
+.PHONY: slot-ctrl-equiv mbist-equiv
 
 slot-ctrl-equiv:
-	@mkdir -p $(FORMAL_BUILD)
-	set -o pipefail; git show $(SLOT_CTRL_EQUIV_REF):rtl/slot_ctrl.sv \
-	  | sed -E 's/\<slot_ctrl\>/slot_ctrl_ref/g' > $(FORMAL_BUILD)/slot_ctrl_ref.sv
-	sed -e '$(SLOT_CTRL_EQUIV_MUTATE)' rtl/slot_ctrl.sv > $(FORMAL_BUILD)/slot_ctrl.sv
-	yosys -l $(FORMAL_BUILD)/slot_ctrl_equiv.log -p "$(SLOT_CTRL_EQUIV_SAT)" > /dev/null; \
-	  status=$$?; grep -E '^(Base case|Induction step)' $(FORMAL_BUILD)/slot_ctrl_equiv.log; \
-	  grep -q '^Induction step proven: SUCCESS' $(FORMAL_BUILD)/slot_ctrl_equiv.log && [ $$status -eq 0 ]
+	$(call copy_equiv,slot_ctrl)
 
-SLOT_CTRL_EQUIV_SAT = read_slang $(FORMAL_BUILD)/slot_ctrl_ref.sv $(FORMAL_BUILD)/slot_ctrl.sv \
-	$(FORMAL_DIR)slot_ctrl_equiv.sv --top slot_ctrl_equiv; \
-	prep -top slot_ctrl_equiv; flatten; async2sync; chformal -assume -early; \
-	formalff -setundef -clk2ff -ff2anyinit -hierarchy; setundef -undriven -anyseq; opt -fast; \
-	sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout 600 slot_ctrl_equiv
+mbist-equiv:
+	$(call copy_equiv,mbist)
+
+define copy_equiv
+@mkdir -p $(FORMAL_BUILD)
+set -o pipefail; git show $(EQUIV_REF):rtl/$(1).sv \
+  | sed -E 's/\<$(1)\>/$(1)_ref/g' > $(FORMAL_BUILD)/$(1)_ref.sv
+sed -e '$(EQUIV_MUTATE)' rtl/$(1).sv > $(FORMAL_BUILD)/$(1).sv
+yosys -l $(FORMAL_BUILD)/$(1)_equiv.log -p "read_slang $(FORMAL_BUILD)/$(1)_ref.sv $(FORMAL_BUILD)/$(1).sv rtl/bank_copies.sv \
+  $(FORMAL_DIR)$(1)_equiv.sv --top $(1)_equiv; prep -top $(1)_equiv; flatten; async2sync; chformal -assume -early; \
+  formalff -setundef -clk2ff -ff2anyinit -hierarchy; setundef -undriven -anyseq; opt -fast; \
+  sat -tempinduct -prove-asserts -set-assumes -maxsteps 2 -timeout 600 $(1)_equiv" > /dev/null; \
+  status=$$?; grep -E '^(Base case|Induction step)' $(FORMAL_BUILD)/$(1)_equiv.log; \
+  grep -q '^Induction step proven: SUCCESS' $(FORMAL_BUILD)/$(1)_equiv.log && [ $$status -eq 0 ]
+endef

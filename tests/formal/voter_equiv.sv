@@ -1,4 +1,4 @@
-// Voter against an earlier version of itself, every output in every cycle
+// Voter against an earlier version of itself, every output in every cycle, busy without the ports' op_valid
 module voter_equiv (
   input  logic        clk,
   input  logic        rst_n,
@@ -100,7 +100,11 @@ module voter_equiv (
     if (!started) begin
       assume (!rst_n && !pa_rst_n && !pb_rst_n);
     end
-    assert (outputs_new == outputs_ref);
+    assert (outputs_new[WIDTH-1:2] == outputs_ref[WIDTH-1:2]);
+    assert (outputs_new[0] == outputs_ref[0]);
+
+    // busy leaves out the ports' op_valid, which the banks' idle flags cover
+    assert (outputs_ref[1] == (outputs_new[1] || outputs_new[197 +: 8] != 8'd0));
   end
 
   // Registers of both versions, and the reductions that the new one keeps in

@@ -29,7 +29,7 @@ unit-bank-cnt5:
 unit-bank-mbist:
 	mkdir -p $(BANK_BUILD)
 	$(BANK_VERILATOR) --top-module mbist_tb -Mdir $(BANK_BUILD)/mbist \
-		$(BANK_SRAM_MODELS) $(BANK_RTL) rtl/mbist.sv tests/unit/mbist_tb.sv > $(BANK_BUILD)/mbist.build.log 2>&1 \
+		$(BANK_SRAM_MODELS) $(BANK_RTL) rtl/bank_copies.sv rtl/mbist.sv tests/unit/mbist_tb.sv > $(BANK_BUILD)/mbist.build.log 2>&1 \
 		|| { tail -20 $(BANK_BUILD)/mbist.build.log; exit 1; }
 	$(BANK_BUILD)/mbist/Vmbist_tb
 	$(BANK_BUILD)/mbist/Vmbist_tb +stuck_bank=5
