@@ -130,10 +130,10 @@ Our checks on C28, with sign-off's extractions of C28s and M24:
 
 Bench, coverage, mutants, gatesim, DRC and LVS were not run on C28.
 
-Trial C29t: the idle flags and the BIST compare by side
--------------------------------------------------------
+Trial C29t: the idle flags, the BIST compare and the voter's busy
+------------------------------------------------------------------
 
-Two RTL changes keep these paths on one side of the matcher:
+Three RTL changes keep these paths on one side of the matcher:
 
 * The four north banks' and the four south banks' idle flags are each
   joined in a module that synthesis keeps (``idle_join``), so the slot
@@ -141,26 +141,36 @@ Two RTL changes keep these paths on one side of the matcher:
 * The BIST keeps one copy of the expected value for each bank, in the bank's
   region, so only each compare's result crosses the die. ``make
   mbist-equiv`` proves the controller equal to the version before, every copy
-  equal to the old ``expect_now``, and fails on a copy loaded a cycle early.
+  equal to the old ``expect_now``, and fails on copies loaded a cycle early.
+  The copies of both controllers are now made by one module
+  (``bank_copies``).
+* The voter's busy leaves out the ports' ``op_valid``, since each bank's
+  idle flag is low while its port's ``op_valid`` is set, and ``loc_start``
+  waits for every bank's idle flag. ``make voter-equiv`` proves the voter
+  equal to its earlier RTL, busy allowed to leave out ``op_valid``, and fails
+  if busy also loses ``vote_query``.
 
-Built from synthesis to global route in a separate checkout (7 cores), with
-the flow's fitted placement estimate at slow (``report_checks`` on
-5_1_grt.odb):
+The bench's 19 runs and the mutants pass on the result (commit 49fd7f9). Each
+step was built from synthesis to global route in a separate checkout on 7
+cores, before the copies moved into ``bank_copies`` (same logic, other flop
+names), and timed with the flow's fitted placement estimate at slow
+(``report_checks`` on 5_1_grt.odb):
 
-========================================== ============== ==============
-figure at global route                     C28            C29t
-========================================== ============== ==============
-overflow, wire                             0, 4,894,228   0, 4,786,617
-worst slack / TNS (slow alone)             -0.10 / -0.19  -0.06 / -0.17
-``loc_start``, worst start                 +0.07, bank 3  +0.18, voter
-                                                          port 6
-``ev_fail``, worst start                   +0.15,         +0.67, bank 6
-                                           ``expect_now`` read data
-========================================== ============== ==============
+============================ ============== ============== ============== ==============
+figure at global route       C28            idle joins     and BIST       and busy (C29t)
+                                                           copies
+============================ ============== ============== ============== ==============
+overflow, wire (um)          0, 4,894,228   0, 4,786,617   n/r            0, 4,649,378
+worst slack, TNS (ns)        -0.10, -0.19   -0.37, -0.79   -0.06, -0.17   -0.01, -0.03
+``loc_start`` (ns), its      +0.07, bank 3  +0.05, bank 2  +0.18, voter   +0.46, bank 1
+worst start                  ``read_scrub`` queue count    port 6         ``ready``
+``ev_fail`` (ns), its worst  +0.15,         +0.07,         +0.67, bank 6  +0.89, bank 0
+start                        ``expect_now`` ``expect_now`` read data      read data
+============================ ============== ============== ============== ==============
 
-In C29t the worst ``loc_start`` path from a bank runs from bank 2 through
-the north join along the north edge to the matcher's east side, with no
-crossing. Its slack on the estimate differs little, since the repair at
-global route aims 0.3 ns past zero on both, and C28 read about 1 ns worse
-after routing. C29t was not routed. The voter's busy still ORs the ports'
-``op_valid`` across the die.
+With the joins, the worst ``loc_start`` path from a bank runs along the
+north edge to the matcher's east side with no crossing; on C28 it crossed
+twice. C28 read about 1 ns worse after routing than on this estimate, since
+the repair at global route aims 0.3 ns past zero. C29t has 36,854 top logic
+cells, a die of 2664 x 2515 um and a core of 1963.68 x 1814.40 um at 52.0%.
+It was not routed.

@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_c27_e9.png)
+![Chip](runs/layout_chip_c28.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -18,8 +18,8 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
 at maximum RC for setup and the fast corner at minimum RC for hold. The last
-whole sign-off runs are M24 (matcher, on the final RTL and bench, SIGNOFF
-PASS) and C15 (chip, built by the flow of commit 2128cee before the fixes
+whole sign-off runs are M25 and M24 (matcher, on the final RTL and bench,
+SIGNOFF PASS) and C15 (chip, built by the flow of commit 2128cee before the fixes
 listed under Status; excerpts in runs/match_m19_signoff.txt and
 runs/chip_c15_signoff.txt). C15's run had not ended its DRC and LVS when it
 was stopped. The sign-off build C26 on the present RTL routed with no violation, and
@@ -27,19 +27,21 @@ its ECO stopped in its global route (runs/chip_c26.rst). Sign-off's function
 and logic checks passed on its global-route netlist (C26p). The next build,
 C27, frees vertical tracks under the power straps (runs/chip_c27.rst), and
 its ECO now runs in three rounds, each on a fresh extraction (run E9). The
-chip figures below marked C27u are sign-off's checks on E9's result, not a
-whole run (runs/chip_c27_eco.rst).
+chip figures below marked C28s are sign-off's checks on C28 after its
+three-round ECO E10, not a whole run (runs/chip_c28.rst). The RTL has changed
+since C28 (idle flags and BIST compare kept on each side of the matcher, the
+voter's busy), and C29t took it to global route only.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C27 after its three-round ECO (E9), sign-off's slack check: setup -0.645 ns in func at slow on 19 endpoints (TNS -3.51 ns), the worst at the matcher's `loc_start`, whose combinational cone crosses the matcher (it needs the RTL); hold -0.009 ns at fast on one SRAM input; every other item met, slew, capacitance and fanout met. After the two-round ECO E8: -0.711 ns on 30 endpoints, hold -0.061 ns. After the one-round ECO E6: -1.418 ns on 106. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C27u, C27t, C27s, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C27 after E9, sign-off's extraction (`timing-clock` passes): insertion 3.033 ns at slow, 2.004 typical, 1.405 fast; skew 0.535 / 0.414 / 0.342 ns in func and in shift; the matcher's arrivals in this check are in doubt, since its session counts the matcher's wire capacitance twice (see Open). After E8: 0.634 ns at slow (fail); after E6: 0.643 ns func, 0.696 ns shift (fail). C15: 3.773 ns / 0.854 ns | C27u, C27t, C27s, C15 |
-| hold buffers | under 8% of cell area | 0.47% (`timing-hold`) | C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns); hold met at every corner in both modes (+0.051 ns at fast); slew, capacitance and fanout met. C27 after E9: -0.645 ns, hold -0.009 ns. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C28s, C27u, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C28, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.135 ns at slow, 2.036 typical, 1.413 fast; skew 0.399 / 0.287 / 0.235 ns, the same in func and in shift. C27 after E9 read 0.766 ns at slow once our session read the matcher's SPEF once (T9): its tree had been balanced on 1.93 ns of matcher insertion, which came from reading that SPEF twice, where the matcher has 1.625 ns. C15: 3.773 ns / 0.854 ns | C28, T9, C15 |
+| hold buffers | under 8% of cell area | 0.75%, 702 buffers (`timing-hold`) | C28 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2662 x 2515 um (6.695 mm2; sign-off's goals check 6.6949 mm2), aspect 1.058, core 1961.76 x 1814.40 um; `check-outline` passes on C27 after E9 (utilization 52.4%, keep-out clean); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C27u, C24, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um; `check-outline` passes on C28 after E10 (utilization 52.4%, keep-out clean); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C28s, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
 | scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
@@ -47,8 +49,8 @@ whole run (runs/chip_c27_eco.rst).
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
 | mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 17 of 20; matcher passes | U8, M19 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs | M24 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C27 after E9, 20 checks pass (lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, sdc, constrained, exceptions), slack is open and electrical failed only on its stale pending row (C27u); DRC passes on E8's finished GDS (DR2). Bench, coverage, mutants, gatesim, LVS and the level, record and fault checks have not run on C27 | C27u, DR2, C15 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows | M24, M25 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C28 after E10, 22 checks pass (lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, levels) and slack is open on setup (C28s); DRC passes on E8's finished GDS (DR2). Bench, coverage, mutants, gatesim, LVS and the record and fault checks have not run on a C27 or C28 layout | C28s, DR2, C15 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
@@ -93,6 +95,17 @@ slow), and setup misses by 0.645 ns at the matcher's `loc_start`, whose
 combinational cone spans the die and needs an RTL change, and by up to
 0.32 ns on 18 more endpoints. The chip's fill now lies on the kit's 5 nm
 grid, and DRC passes on E8's finished GDS (DR2).
+C28 gives each bank's increment gate its own copy of `counting`, and its tree
+is balanced on the matcher's true insertion of 1.625 ns, which our flat
+session reads since it reads each SPEF once (run T9). After its three-round
+ECO (E10), sign-off's checks on the result (C28s) pass 22 checks, hold is met
+at every corner in both modes, our clock check passes with 0.399 ns of skew
+at slow, and setup misses by 0.980 ns on 20 endpoints: the BIST compare,
+where one flop feeds the compare beside every bank, the voter, and
+`loc_start`, first from bank 3's idle flag through a gate tree that crossed
+the matcher twice and after the ECO through the voter's busy. The RTL now
+keeps these paths on one side of the matcher (trial C29t at global route,
+runs/chip_c28.rst), and the next build takes it.
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -142,6 +155,19 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   logic cells to 14 in a synthesis of the voter alone (C20: -0.824 ns there
   at the slow corner; run D2). No cycle moves, which a k-induction proof
   against the previous voter shows (run Q1).
+- Each bank's increment gate takes its own copy of `counting`, loaded with
+  its next state in the bank's region (C27u: -0.645 ns from `counting` out
+  to a bank and back to `loc_start`). The BIST keeps one copy of its
+  expected value beside each bank (C28s: -0.980 ns from the one flop out to a
+  bank's compare and back). Both are proved equal to the versions before
+  them by induction (`make slot-ctrl-equiv`, `make mbist-equiv`).
+- The banks' idle flags are joined on each side of the matcher in a module
+  that synthesis keeps, and the voter's busy leaves out the ports'
+  `op_valid`, which the banks' idle flags already cover (C28: bank 3's flag
+  crossed the matcher twice on its way to `loc_start`, -1.18 ns in E10's
+  second round, and port 0's `op_valid` reached it through busy, -0.613 ns).
+  The voter's proof against its earlier RTL holds with busy allowed to leave
+  out `op_valid`. Taken to global route only (C29t).
 - The OR of `undo_now` is split at its register, four bits to a flop, since
   the vote's compares feed it (C23: -0.39 ns into the one flop after the
   tree, -0.55 ns at global route). The same proof passes with an invariant
@@ -157,7 +183,12 @@ Flow changes since C11, each tried on a run:
   (flow/chip/eco_clock.tcl); a logic cell whose path neighbours both lie on
   the other side of the matcher moves beside them, two-pin nets across the
   matcher get repeaters along the way round it (flow/chip/eco_detour.tcl),
-  and wires over 800 um get repeaters; setup is aimed 0.1 ns past zero.
+  and wires over 800 um get repeaters; setup is aimed 0.1 ns past zero, and
+  0.2 ns since C28, since rerouted nets read 0.2 to 0.4 ns more than their
+  estimate.
+- Since C28: the tree is balanced on the matcher's insertion of 1.625 ns,
+  and our flat timing session reads each level's SPEF once and stops if a
+  block net's wire differs from its SPEF (run T9).
   Setup at slow went from -1.418 ns on 106 endpoints (E6) to -0.645 ns on 19
   (E9), hold from +0.027 to -0.009 ns, and our clock skew at slow from
   0.696 ns to 0.535 ns.
@@ -252,38 +283,22 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's sign-off build C27 after its three-round ECO (C27u): setup in
-  func at slow misses by 0.645 ns at the matcher's `loc_start` and by 0.32
-  ns or less on 18 more endpoints, and hold at fast by 0.009 ns on one SRAM
-  input. `loc_start` is the slot controller's combinational AND of its hold
-  state, the eight banks' idle flags and the voter's busy, registered inside
-  the matcher; its cone spans the die, and the paths through the matcher's
-  other pins leave no clock skew to give it. It needs the RTL: the idle flags
-  or `loc_start` registered, with a proof that no bank leaves idle in the
-  cycle between, then a rebuild. The other misses are on nets that the ECO's
-  rounds rerouted: each round's extraction read 0.2 to 0.4 ns more on them
-  than its estimate, and TNS stayed near -6 ns from round to round before the
-  last one's sizing. The whole sign-off run, with bench, coverage, mutants,
-  gatesim, LVS and DRC on the final GDS, has not run on C27. The matcher's
-  whole run passed on the present bench (M24).
-- Our flat timing session (scripts/timing_session.tcl) reads the matcher's
-  SPEF a second time after the SDC, and the second read adds to the first:
-  a matcher net with 0.083 pF of wire in its SPEF reads 0.166 pF. So
-  `timing-flat` reads -3.455 ns inside the matcher on C27 after E9, where the
-  chip with the matcher's views reads -0.645 ns and the matcher's own run
-  (M24) met +0.039 ns, and the matcher's register arrivals in `timing-clock`
-  (its PASS on C27u included, and the 1.93 ns of matcher insertion that the
-  tree was balanced on) are in doubt. Reading the matcher's SPEF only once
-  left 1,408 nets without parasitics, so the script is unchanged until the
-  session reads each level's parasitics exactly once (pending row;
-  runs/chip_c27_eco.rst).
+- The chip's build C28 after its three-round ECO (C28s): setup in func at
+  slow misses by 0.980 ns on 20 endpoints, at the BIST compare, the voter
+  (`source_input[11]` to `vote_query`, -0.630 ns) and `loc_start` through
+  the voter's busy. The RTL changes for the BIST compare and `loc_start` are
+  in, taken to global route only (C29t); the voter's `source_input` path has
+  no change yet. Each round's extraction read 0.3 to 0.9 ns worse than the
+  round before had estimated (E10: -0.24, then -1.18 ns; -0.55, then
+  -0.84 ns), and the third round's sizing ended at -0.95 ns on its estimate
+  for the BIST path. The whole sign-off run, with bench, coverage, mutants, gatesim, LVS
+  and DRC on the final GDS, has not run on C27 or C28, and runs/signoff.csv's
+  chip figures are still C11's, so its record check will fail until they are
+  renewed on the final build. The matcher's whole run passes (M24, M25).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
   flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
   serve both at the next change of the tree stage, which rebuilds the chip
   from its tree.
-- The comment in flow/chip/config.mk still says that antennas are repaired
-  after detailed routing only; they are repaired at global route since C26.
-  The file is an input of every chip stage and is left for the next rebuild.
 - Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
   (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
   routed chip read 0.6 ns worse in sign-off's extraction than on such an
@@ -300,10 +315,10 @@ Open:
   widen the east column (runs C25a to C25c); the cause was not found.
 - Three trunk buffers (buf_16) of the clock tree drive no load
   (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`, on C26 and on
-  C27 after E9): the tree script keeps the last buffer of a trunk leg that no
-  tap takes.
-- Die area: 6.695 mm2 at 52% (C24; 6.6949 mm2 in sign-off's goals check on
-  C27) against the goal of 6.62 mm2, since the RTL fixes after C15 added
+  C27 after E9; not checked on C28): the tree script keeps the last buffer of
+  a trunk leg that no tap takes.
+- Die area: 6.695 mm2 at 52% (C24; 6.6974 mm2 in sign-off's goals check on
+  C28) against the goal of 6.62 mm2, since the RTL fixes after C15 added
   cells (pending row).
 - From C20's sign-off checks before its ECO, each with a fix not yet judged on
   a routed chip: recovery -0.073 ns at one BIST port flop and `spi_mosi` input
@@ -314,8 +329,8 @@ Open:
 - RR2 is stated rather than fixed: keeping slot n's class snapshot until its
   vote would add about 1,000 flops to the matcher and needs a review of its
   own.
-- The matcher's clock tree is as deep as M18's (1.94 ns behind its pin);
-  flattening it needs a new tree, route and ECO.
+- The matcher's clock tree puts its registers 1.625 ns behind its pin at
+  slow (T9); flattening it needs a new tree, route and ECO.
 - The findings of the clock review and the weaknesses listed in
   doc/design_review.rst.
 - Size: 64,399 logic cells on C24, about 2.0 times the planned 32,000 at the
