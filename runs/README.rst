@@ -168,6 +168,7 @@ C28   4       chip    routed         n/a       n/a       n/a      GR 0       0  
 E10   4       chip    ECO, 3 rounds  -0.84     -7.92     n/a      n/a        0     2,881/817/389 rerouted       chip_c28.rst
 C28s  4       chip    after E10      -0.980    -6.31     +0.051   n/a        0     clock skew 0.399 ns, PASS    chip_c28.rst
 C29t  4       chip    global route   -0.01     -0.03     n/a      GR 0       n/r   joins, BIST copies, busy     chip_c28.rst
+C29   4       chip    global route   -0.02     -0.03     n/a      GR 0       n/r   die 2662 x 2515, 52.0%       chip_c28.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

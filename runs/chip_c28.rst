@@ -174,3 +174,16 @@ twice. C28 read about 1 ns worse after routing than on this estimate, since
 the repair at global route aims 0.3 ns past zero. C29t has 36,854 top logic
 cells, a die of 2664 x 2515 um and a core of 1963.68 x 1814.40 um at 52.0%.
 It was not routed.
+
+C29 at global route
+-------------------
+
+The sign-off build on commit 3df871b ran ``make chip-grt`` on eight threads
+from 06:04 to 06:28 UTC, and its stages up to global route are stamped for
+the next session to carry on from. Its floorplan is 2662 x 2515 um with a
+core of 1961.76 x 1814.40 um (36,599 top logic cells at 52.0%). The tree's
+balance aimed at 2.822 ns from the clk pin with 50 delay cells. Global route
+left no overflow (4,710,009 um). On the fitted placement estimate at slow,
+the worst slack is -0.02 ns (TNS -0.03 ns), ``loc_start`` +0.14 ns and
+``ev_fail`` +0.93 ns.
+

@@ -30,7 +30,7 @@ its ECO now runs in three rounds, each on a fresh extraction (run E9). The
 chip figures below marked C28s are sign-off's checks on C28 after its
 three-round ECO E10, not a whole run (runs/chip_c28.rst). The RTL has changed
 since C28 (idle flags and BIST compare kept on each side of the matcher, the
-voter's busy), and C29t took it to global route only.
+voter's busy), and C29t and C29 took it to global route only.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -105,7 +105,9 @@ where one flop feeds the compare beside every bank, the voter, and
 `loc_start`, first from bank 3's idle flag through a gate tree that crossed
 the matcher twice and after the ECO through the voter's busy. The RTL now
 keeps these paths on one side of the matcher (trial C29t at global route,
-runs/chip_c28.rst), and the next build takes it.
+runs/chip_c28.rst). The build on it, C29, has reached global route with no
+overflow and -0.02 ns on the flow's estimate; routing, its ECO and the whole
+sign-off run come next.
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
