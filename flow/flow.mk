@@ -241,7 +241,7 @@ endef
 
 chip-eco: chip-final
 	$(call stage_script,chip_eco_commands)
-	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/eco_clock.tcl flow/chip/corner_libs.tcl \
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/eco_clock.tcl flow/chip/eco_detour.tcl flow/chip/corner_libs.tcl \
 	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml $(ECO_DESIGN_ENTRIES:%=design.json:%)
 
 # CI: the matcher through global placement, then the flow gate on it

@@ -231,6 +231,37 @@ if {$step eq "slow"} {
   repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffer_removal -verbose
   report_worst_slack -max
   report_tns -max
+
+  # The buffering pass can string rebuffer cells one after another along a
+  # side path. In the first round of C29's ECO it put 22 in a row on the way
+  # to read_entry[15], 2.3 ns of delay that the estimate did not show: the
+  # round ended at -0.21 ns on it and the extraction of its result read
+  # -1.40 ns there. Each rebuffer that this step added and that feeds only
+  # another such cell is taken out, and the step sizes once more without
+  # buffering. The flow's own chains are left to flow/common/rebuffer_chains.tcl.
+  set chained {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match rebuffer* $name] || [dict exists $masters $name]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      set loads [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
+      if {[llength $loads] != 1} continue
+      set load [[[lindex $loads 0] getInst] getName]
+      if {[string match rebuffer* $load] && ![dict exists $masters $load]} {
+        lappend chained $name
+      }
+    }
+  }
+  puts "Rebuffer chain cells removed: [llength $chained]"
+  # An empty list would make remove_buffers strip every buffer
+  if {[llength $chained] > 0} {
+    remove_buffers {*}$chained
+    puts "Nets estimated again: [eco_estimate_changed $block]"
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal -verbose
+    report_worst_slack -max
+    report_tns -max
+  }
   report_worst_slack -min
   report_tns -min
   repair_timing -hold -hold_margin 0.05 -repair_tns 100 -verbose

@@ -205,6 +205,29 @@ foreach path $eco_detour_failing {
         lappend chain [$inst getName]
       }
     }
+    # Every other cell on the cell's nets must lie away from its own side,
+    # the buffers taken out aside. In the first round of C29's ECO the nor2
+    # _61955_ moved north beside _61956_ while its other input came from the
+    # south and its output drove a south buffer of two loads on the way to
+    # _61956_: the net then crossed the die three times and sign-off read
+    # -1.75 ns at inc_addr[11], where the estimate, blind to the way round
+    # the matcher, read -0.21 ns.
+    set stays 0
+    foreach iterm [$cell getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      foreach other [$net getITerms] {
+        set inst [$other getInst]
+        if {$inst eq $cell || [lsearch -exact $chain [$inst getName]] >= 0} continue
+        if {[eco_detour_side $inst $eco_detour_box] eq $side} {
+          set stays 1
+        }
+      }
+    }
+    if {$stays} {
+      puts "Kept [$cell getName] $side of the matcher: a cell on its nets lies there too"
+      continue
+    }
     lassign [$after getLocation] x y
     $cell setLocation $x $y
     lappend ::eco_moved [$cell getName]
