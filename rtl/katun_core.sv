@@ -204,6 +204,11 @@ module katun_core #(
   // copy. The copy shows the request in the same cycle as rx_valid, so an
   // increment reaches its bank in the cycle it did when the banks decoded
   // rx_valid themselves (run C19 missed setup by 2.13 ns on that broadcast).
+  // The address copies load every cycle: a bank reads inc_addr only with
+  // inc_valid, which the request flop beside them gives for the same entry, so
+  // the address needs no enable decoded from the entry (run E12 missed setup
+  // by 0.48 ns on that enable, from the FIFO's read pointer). Each copy has a
+  // process of its own with the keep, or synthesis merges the eight.
   logic       inc_next_good;
   logic [7:0] inc_request;
 
@@ -213,12 +218,17 @@ module katun_core #(
     always_ff @(posedge clk or negedge req_rd_rst_n) begin
       if (!req_rd_rst_n) begin
         inc_request[b] <= 1'b0;
-        inc_addr[8*b+7:8*b] <= '0;
       end else begin
         inc_request[b] <= inc_next_good & (rx_next_input[3:1] == 3'(b));
-        if (inc_next_good && (rx_next_input[3:1] == 3'(b))) begin
-          inc_addr[8*b+7:8*b] <= {rx_next_input[0], rx_next_output, rx_next_class};
-        end
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge req_rd_rst_n) begin
+      if (!req_rd_rst_n) begin
+        inc_addr[8*b+7:8*b] <= '0;
+      end else begin
+        inc_addr[8*b+7:8*b] <= {rx_next_input[0], rx_next_output, rx_next_class};
       end
     end
 
