@@ -169,6 +169,14 @@ E10   4       chip    ECO, 3 rounds  -0.84     -7.92     n/a      n/a        0  
 C28s  4       chip    after E10      -0.980    -6.31     +0.051   n/a        0     clock skew 0.399 ns, PASS    chip_c28.rst
 C29t  4       chip    global route   -0.01     -0.03     n/a      GR 0       n/r   joins, BIST copies, busy     chip_c28.rst
 C29   4       chip    global route   -0.02     -0.03     n/a      GR 0       n/r   die 2662 x 2515, 52.0%       chip_c28.rst
+C29   4       chip    routed         n/a       n/a       n/a      GR 0       0     3,782,557 um wire, 8 passes  chip_c29.rst
+E11   4       chip    ECO, stopped   -1.61     -46.73    n/a      n/a        n/r   rounds ran away: 2 faults    chip_c29.rst
+E11t  4       chip    ECO round 1    -0.18     n/a       n/a      n/a        n/r   trial of both fixes          chip_c29.rst
+E12   4       chip    ECO, 3 rounds  -0.48     -8.11     n/a      n/a        n/r   2,426/833/219 rerouted       chip_c29.rst
+B15   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   52+117 starts, 28 resets     chip_c29.rst
+C29b  4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19/19, 27 of 30, 17 of 20    chip_c29.rst
+C29s  4       chip    after E12      -0.539    n/a       +0.038   n/a        n/r   reports lost with machine    chip_c29.rst
+B16   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19/19, 27 of 30, 17 of 20    chip_c30.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

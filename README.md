@@ -169,13 +169,28 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   crossed the matcher twice on its way to `loc_start`, -1.18 ns in E10's
   second round, and port 0's `op_valid` reached it through busy, -0.613 ns).
   The voter's proof against its earlier RTL holds with busy allowed to leave
-  out `op_valid`. Taken to global route only (C29t).
+  out `op_valid` (trial C29t; built in C29 and C30).
+- The eight banks' copies of the increment address load every cycle, each in
+  a process of its own with the keep, and only the request flop beside them
+  decodes the entry: a bank reads `inc_addr` only with `inc_valid`, so the
+  address needs no load enable (E12: -0.48 ns at bank 1's `inc_addr` from
+  the FIFO's read pointer through that enable). Bench, coverage, mutants and
+  every random start pass on it (B16, runs/chip_c30.rst).
 - The OR of `undo_now` is split at its register, four bits to a flop, since
   the vote's compares feed it (C23: -0.39 ns into the one flop after the
   tree, -0.55 ns at global route). The same proof passes with an invariant
   for each flop (run C24, runs/chip_c22_c24.rst).
 
 Flow changes since C11, each tried on a run:
+
+- Since C29's first ECO (E11, runs/chip_c29.rst): after each round's
+  buffering pass, a rebuffer cell that the pass added and that feeds only
+  another such cell is taken out and the round sizes again without
+  buffering (E11 had strung 22 of them on one path, -1.40 ns); and a cell
+  moves across the matcher only if no other cell on its nets lies on its
+  own side (E11 moved a nor2 whose other input and output buffer stayed
+  behind, -1.75 ns). E12's rounds then read -0.64, -0.60 and -0.48 ns at
+  their first extractions, where E11's had run away to -1.75 ns.
 
 - Since C27's first ECO (runs E7 to E9, runs/chip_c27_eco.rst): the ECO
   runs in three rounds, each on sign-off's extraction of the last; the nets
