@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_c28.png)
+![Chip](runs/layout_chip_c30.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -28,16 +28,17 @@ and logic checks passed on its global-route netlist (C26p). The next build,
 C27, frees vertical tracks under the power straps (runs/chip_c27.rst), and
 its ECO now runs in three rounds, each on a fresh extraction (run E9). The
 chip figures below marked C28s are sign-off's checks on C28 after its
-three-round ECO E10, not a whole run (runs/chip_c28.rst). The RTL has changed
-since C28 (idle flags and BIST compare kept on each side of the matcher, the
-voter's busy), and C29t and C29 took it to global route only.
+three-round ECO E10, not a whole run (runs/chip_c28.rst). The chip figures
+marked C30s are sign-off's checks (all but DRC and the record check) on C30,
+the build of commit 2b3fc71 after its three-round ECO E13, again not a whole
+run; M26 is the matcher's whole run in the same build (runs/chip_c30.rst).
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns); hold met at every corner in both modes (+0.051 ns at fast); slew, capacitance and fanout met. C27 after E9: -0.645 ns, hold -0.009 ns. Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C28s, C27u, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | C30 after its three-round ECO (E13), sign-off's slack check: setup -0.592 ns in func at slow on 5 of 13,236 endpoints (TNS -1.567 ns), from bank 0's queue count through the north idle join to the matcher's `loc_start`, then the matcher's outputs to the voter (-0.402 ns) and `hold` of the slot control (-0.320 ns); hold -0.009 ns at fast on one endpoint (bank 4's SRAM data input) in func and shift; slew, capacitance and fanout met (`electrical` passes). C29 after E12: setup -0.539 ns, hold +0.038 ns. C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns). Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C30s, C29s, C28s, C15 |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C28, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.135 ns at slow, 2.036 typical, 1.413 fast; skew 0.399 / 0.287 / 0.235 ns, the same in func and in shift. C27 after E9 read 0.766 ns at slow once our session read the matcher's SPEF once (T9): its tree had been balanced on 1.93 ns of matcher insertion, which came from reading that SPEF twice, where the matcher has 1.625 ns. C15: 3.773 ns / 0.854 ns | C28, T9, C15 |
 | hold buffers | under 8% of cell area | 0.75%, 702 buffers (`timing-hold`) | C28 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
@@ -47,9 +48,9 @@ voter's busy), and C29t and C29 took it to global route only.
 | scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
-| coverage | 90% of lines and branches | `coverage` passes at each level; 99.8% lines, 97.8% branches in V2 | M18, C15, V2 |
-| mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (87%), 17 of 20; matcher passes | U8, M19 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows | M24, M25 |
+| coverage | 90% of lines and branches | `coverage` passes at each level; chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the present RTL | M26, B16 |
+| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 (90%, 2 more proved equivalent), 17 of 20 (85%) on the present RTL; matcher passes | B16, M26 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows, and again rebuilt from an empty build folder on commit 2b3fc71 (setup +0.039 ns, hold +0.034 ns) | M24, M25, M26 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C28 after E10, 22 checks pass (lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, levels) and slack is open on setup (C28s); DRC passes on E8's finished GDS (DR2). Bench, coverage, mutants, gatesim, LVS and the record and fault checks have not run on a C27 or C28 layout | C28s, DR2, C15 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
@@ -105,9 +106,20 @@ where one flop feeds the compare beside every bank, the voter, and
 `loc_start`, first from bank 3's idle flag through a gate tree that crossed
 the matcher twice and after the ECO through the voter's busy. The RTL now
 keeps these paths on one side of the matcher (trial C29t at global route,
-runs/chip_c28.rst). The build on it, C29, has reached global route with no
-overflow and -0.02 ns on the flow's estimate; routing, its ECO and the whole
-sign-off run come next.
+runs/chip_c28.rst). The build on it, C29, routed with no violation, and its
+first ECO (E11) ran away from zero through two faults of the ECO itself, a
+chain of 22 rebuffers and a cell moved across the matcher away from its
+other neighbours; both are mended, and the ECO E12 ended at -0.539 ns on
+bank 1's increment address, whose load enable was decoded from the FIFO's
+next entry (C29s; its reports went with the machine that held them,
+runs/chip_c29.rst). C30 loads the increment addresses every cycle and was
+built from an empty folder with the matcher M26 (SIGNOFF PASS again). After
+its ECO E13, whose third round started at -0.23 ns, sign-off's checks on it
+(C30s) miss setup by 0.592 ns on 5 endpoints and hold by 0.009 ns on one.
+The worst path runs through the north idle join into `loc_start`, whose
+nets the ECO's sessions could not annotate from the extraction (names in
+the kept module not found), so the ECO sized it on its estimate
+(runs/chip_c30.rst).
 Every miss stands in signoff/pending with its figure and cause.
 
 RTL changes since the freeze of commit 76f4d1a, each with its reason:
@@ -300,18 +312,20 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's build C28 after its three-round ECO (C28s): setup in func at
-  slow misses by 0.980 ns on 20 endpoints, at the BIST compare, the voter
-  (`source_input[11]` to `vote_query`, -0.630 ns) and `loc_start` through
-  the voter's busy. The RTL changes for the BIST compare and `loc_start` are
-  in, taken to global route only (C29t); the voter's `source_input` path has
-  no change yet. Each round's extraction read 0.3 to 0.9 ns worse than the
-  round before had estimated (E10: -0.24, then -1.18 ns; -0.55, then
-  -0.84 ns), and the third round's sizing ended at -0.95 ns on its estimate
-  for the BIST path. The whole sign-off run, with bench, coverage, mutants, gatesim, LVS
-  and DRC on the final GDS, has not run on C27 or C28, and runs/signoff.csv's
-  chip figures are still C11's, so its record check will fail until they are
-  renewed on the final build. The matcher's whole run passes (M24, M25).
+- The chip's build C30 after its three-round ECO (C30s): setup in func at
+  slow misses by 0.592 ns on 5 endpoints (TNS -1.567 ns), first from bank
+  0's queue count through the north idle join to `loc_start`, then from the
+  matcher's outputs to the voter's `undo_now_quarter[3]` (-0.402 ns) and the
+  slot control's `hold` (-0.320 ns); hold misses by 0.009 ns at fast on
+  bank 4's SRAM data input. The ECO's sessions read the extraction without
+  the nets inside the kept idle-join modules (`u_core/u_idle_north/_3_` and
+  47 more estimated again, where sign-off's own session annotates all), so
+  its rounds timed the worst path on the fitted estimate: the next step is
+  to map those names in the ECO's read of the SPEF, then one more ECO on
+  C30's routed database. The whole `make signoff` has not run on C30: DRC
+  on its finished GDS and the record check were left out of C30s, and
+  runs/signoff.csv holds C30s's figures. The matcher's whole run passes
+  (M24, M25, M26).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
   flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
   serve both at the next change of the tree stage, which rebuilds the chip
@@ -331,8 +345,8 @@ Open:
 - Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause was not found.
 - Three trunk buffers (buf_16) of the clock tree drive no load
-  (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`, on C26 and on
-  C27 after E9; not checked on C28): the tree script keeps the last buffer of
+  (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`, on C26, on
+  C27 after E9 and on C30's tree, read from its 4_cts.odb): the tree script keeps the last buffer of
   a trunk leg that no tap takes.
 - Die area: 6.695 mm2 at 52% (C24; 6.6974 mm2 in sign-off's goals check on
   C28) against the goal of 6.62 mm2, since the RTL fixes after C15 added
