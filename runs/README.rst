@@ -177,6 +177,10 @@ B15   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a
 C29b  4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19/19, 27 of 30, 17 of 20    chip_c29.rst
 C29s  4       chip    after E12      -0.539    n/a       +0.038   n/a        n/r   reports lost with machine    chip_c29.rst
 B16   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   19/19, 27 of 30, 17 of 20    chip_c30.rst
+M26   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c30.rst
+C30   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2661 x 2515, 52.0%       chip_c30.rst
+E13   4       chip    ECO, 3 rounds  -0.23     -1.03     n/a      n/a        n/r   2,634/715/314 rerouted       chip_c30.rst
+C30s  4       chip    after E13      -0.592    -1.567    -0.009   n/a        n/r   27 checks pass, LVS passes   chip_c30.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

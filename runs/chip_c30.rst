@@ -74,3 +74,56 @@ no rebuffer chain; the fast hold step added 32 and 4 delay cells and the
 shift step 1 and 7. Bank 1's increment address, E12's worst endpoint, was
 not among any round's worst endpoints. The third round started at -0.23 ns
 where E12's had started at -0.48 ns.
+
+Sign-off's checks on C30 (C30s)
+-------------------------------
+
+``signoff run signoff/chip.toml --only`` every check but ``drc`` and
+``record``, eight jobs, ``--record``, on C30 after E13 (excerpt in
+runs/chip_c30_signoff.txt): 27 checks pass, LVS among them (25 of 25
+items), with bench, coverage, mutants, gatesim, equiv, electrical, clocks,
+power (198.2 mW) and IR. Two are open, each under its pending row:
+
+* ``slack``: setup -0.592 ns in func at slow on 5 of 13,236 endpoints
+  (TNS -1.567 ns): bank 0's ``queue_count[2]`` through the north idle join
+  to the matcher's ``loc_start`` (-0.592 ns), the matcher's outputs to the
+  voter's ``undo_now_quarter[3]`` (-0.402 ns), the slot control's ``hold``
+  (-0.320 ns), the voter's ``pb_preferred`` (-0.147 ns) and
+  ``source_input[38]`` (-0.106 ns). On the worst path the nand2
+  ``u_core/u_idle_north/_3_`` drives 200 fF at 0.98 ns of slew. Hold misses
+  by 0.009 ns at fast, in func and in shift, on one endpoint: bank 4's
+  ``rd_data[7]`` to its SRAM's ``A_DIN[7]``.
+* ``goals``: die 6.6924 mm2 against the goal of 6.62 mm2.
+
+Each ECO round's slow session printed 376 warnings that nets and pins of
+``u_core/u_idle_north`` and ``u_core/u_idle_south`` named in the extraction
+were not found, and estimated 48 nets again; sign-off's own session on the
+same extraction printed none. So the ECO sized the worst path on its
+fitted estimate rather than on the extraction. The next step is to map
+those names where the ECO reads the SPEF, then one more ECO from C30's
+routed database.
+
+The record's table runs/signoff.csv holds this run's chip figures. DRC on
+C30's finished GDS was started beside it on seven jobs; its result is given
+below where it ended within this record.
+
+A read of C30's database after the tree (4_cts.odb) finds the same three
+trunk buffers without a load as on C26 and C27: ``clk_express_5_1``,
+``clk_trunk_south_5`` and ``clk_trunk_east_2``.
+
+Own checks on C30
+-----------------
+
+Run on C30's final databases with C30s's extraction and M26's:
+
+* ``make timing-clock`` passes: insertion from the ``clk`` pin 3.097 ns at
+  slow, 1.984 ns at typical and 1.362 ns at fast, skew 0.435, 0.286 and
+  0.214 ns, the same in func and in shift (C28: 3.135 ns, 0.399 ns).
+* ``make timing-hold`` passes: 652 hold buffers, 0.70% of the standard-cell
+  area of both levels.
+* ``make scan-final`` passes: six chains of 1,568 flops (one of 1,567),
+  1,044 a chain in the top and 524 (one of 523) in the matcher, flushed
+  without an error; the copy with a held pin moved fails as it must.
+* ``make xprop-final`` passes on the final netlists (1348 samples, 4 grant
+  and 4 configuration frames, ``STATUS`` 0x0083), and ``make
+  xprop-final-bad`` sees its bad copy fail with 790 errors.

@@ -39,19 +39,19 @@ run; M26 is the matcher's whole run in the same build (runs/chip_c30.rst).
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
 | core clock 137.5 MHz, chip, routed | no negative slack | C30 after its three-round ECO (E13), sign-off's slack check: setup -0.592 ns in func at slow on 5 of 13,236 endpoints (TNS -1.567 ns), from bank 0's queue count through the north idle join to the matcher's `loc_start`, then the matcher's outputs to the voter (-0.402 ns) and `hold` of the slot control (-0.320 ns); hold -0.009 ns at fast on one endpoint (bank 4's SRAM data input) in func and shift; slew, capacitance and fanout met (`electrical` passes). C29 after E12: setup -0.539 ns, hold +0.038 ns. C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns). Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C30s, C29s, C28s, C15 |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C28, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.135 ns at slow, 2.036 typical, 1.413 fast; skew 0.399 / 0.287 / 0.235 ns, the same in func and in shift. C27 after E9 read 0.766 ns at slow once our session read the matcher's SPEF once (T9): its tree had been balanced on 1.93 ns of matcher insertion, which came from reading that SPEF twice, where the matcher has 1.625 ns. C15: 3.773 ns / 0.854 ns | C28, T9, C15 |
-| hold buffers | under 8% of cell area | 0.75%, 702 buffers (`timing-hold`) | C28 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C30, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.097 ns at slow, 1.984 typical, 1.362 fast; skew 0.435 / 0.286 / 0.214 ns, the same in func and in shift. C28: 3.135 ns, skew 0.399 ns. C15: 3.773 ns / 0.854 ns | C30, C28, C15 |
+| hold buffers | under 8% of cell area | 0.70%, 652 buffers (`timing-hold`) | C30 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
 | outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um; `check-outline` passes on C28 after E10 (utilization 52.4%, keep-out clean); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C28s, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
-| scan | six chains, pa_data to gnt_data through the matcher | 1,463 and 1,464 flops a chain, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C15, M18 |
+| scan | six chains, pa_data to gnt_data through the matcher | 1,568 flops a chain (one of 1,567), each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C30, M26 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level; chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the present RTL | M26, B16 |
 | mutants | 85% of 30 and 70% of 20 | chip 27 of 30 (90%, 2 more proved equivalent), 17 of 20 (85%) on the present RTL; matcher passes | B16, M26 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows, and again rebuilt from an empty build folder on commit 2b3fc71 (setup +0.039 ns, hold +0.034 ns) | M24, M25, M26 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C28 after E10, 22 checks pass (lock, design, size, equiv, rtl, structure, crossings, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, clocks, electrical, sdc, constrained, exceptions, levels) and slack is open on setup (C28s); DRC passes on E8's finished GDS (DR2). Bench, coverage, mutants, gatesim, LVS and the record and fault checks have not run on a C27 or C28 layout | C28s, DR2, C15 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C30 after E13, 27 checks pass (lock, design, size, structure, placement, antenna, crossings, parasitics, electrical, corners, equiv, bench, exceptions, routing, constrained, clocks, sdc, macros, coverage, grid, gatesim, rtl, power, ir, mutants, lvs, levels); slack and goals are open (C30s, excerpt in runs/chip_c30_signoff.txt). DRC passes on E8's finished GDS (DR2); on C30's GDS it did not end within the record | C30s, DR2 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
