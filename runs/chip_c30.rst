@@ -127,3 +127,15 @@ Run on C30's final databases with C30s's extraction and M26's:
 * ``make xprop-final`` passes on the final netlists (1348 samples, 4 grant
   and 4 configuration frames, ``STATUS`` 0x0083), and ``make
   xprop-final-bad`` sees its bad copy fail with 790 errors.
+* ``make timing-flat`` fails, as its pending row lists: flat, with each
+  level's SPEF read once, setup -0.650 ns on 8 endpoints in func at slow
+  (TNS -1.830 ns), where the same session by the matcher's views reads
+  -0.592 ns; hold -0.009 ns at fast in func and in shift on one endpoint;
+  every other mode and corner met.
+* ``make timing-slew`` finds no clock-path slew limit in the constraints and
+  measures nothing, as before.
+* ``make check-outline`` (the first of ``make physical-checks``) passes:
+  utilization 52.4% on the floorplan's database against the target of
+  52.0%, die 2661 x 2515 um, aspect 1.058, no instance and none of 49,367
+  routed signal nets in the keep-out, no signal wire outside Metal1 to
+  Metal5.

@@ -42,7 +42,7 @@ run; M26 is the matcher's whole run in the same build (runs/chip_c30.rst).
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C30, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.097 ns at slow, 1.984 typical, 1.362 fast; skew 0.435 / 0.286 / 0.214 ns, the same in func and in shift. C28: 3.135 ns, skew 0.399 ns. C15: 3.773 ns / 0.854 ns | C30, C28, C15 |
 | hold buffers | under 8% of cell area | 0.70%, 652 buffers (`timing-hold`) | C30 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um; `check-outline` passes on C28 after E10 (utilization 52.4%, keep-out clean); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C28s, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2661 x 2515 um (sign-off's goals check 6.6924 mm2), aspect 1.058, core 1960.80 x 1814.40 um; `check-outline` passes on C30 after E13 (utilization 52.4%, keep-out clean, 0 of 49,367 signal nets outside Metal1 to Metal5); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C30s, C30, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
 | scan | six chains, pa_data to gnt_data through the matcher | 1,568 flops a chain (one of 1,567), each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C30, M26 |
