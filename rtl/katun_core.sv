@@ -101,6 +101,7 @@ module katun_core #(
   logic [2:0] rx_next_class;
   logic       rx_next_parity_error;
   logic       rx_next_class_error;
+  logic       rx_next_mark;
 
   req_rx #(
     .NCLASS(NCLASS)
@@ -128,7 +129,8 @@ module katun_core #(
     .rx_next_output(rx_next_output),
     .rx_next_class(rx_next_class),
     .rx_next_parity_error(rx_next_parity_error),
-    .rx_next_class_error(rx_next_class_error)
+    .rx_next_class_error(rx_next_class_error),
+    .rx_next_mark(rx_next_mark)
   );
 
   // Slot sequencer
@@ -271,7 +273,22 @@ module katun_core #(
   // the wires to the eight banks end in flops and the grant is decided from
   // that bank's signals alone. A core reset drops a command that its bank has
   // not taken yet, which then never reaches the queue after the zero fill.
+  // A command also waits from the cycle in which a mark pops until the cycle
+  // after loc_start, so that no software operation is still in a bank at the
+  // snapshot. q_hold is registered from the FIFO's next entry and rx_hold, so
+  // it is high in the pop cycle and stays high while the slot holds the FIFO.
+  logic [7:0] q_hold;
+
   for (genvar b = 0; b < 8; b++) begin : g_op
+    (* keep *)
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        q_hold[b] <= 1'b0;
+      end else begin
+        q_hold[b] <= rx_hold | (rx_next_valid & rx_next_mark);
+      end
+    end
+
     always_ff @(posedge clk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         q_request[b] <= 1'b0;
@@ -290,7 +307,7 @@ module katun_core #(
       end
     end
 
-    assign q_grant[b] = q_request[b] & bank_ready[b] & ~voter_op_valid[b] & ~op_full[b];
+    assign q_grant[b] = q_request[b] & bank_ready[b] & ~voter_op_valid[b] & ~op_full[b] & ~q_hold[b];
     assign op_valid[b] = voter_op_valid[b] | q_grant[b];
     assign op_addr[8*b+7:8*b] = voter_op_valid[b] ? voter_op_addr[8*b+7:8*b] : q_request_addr[8*b+7:8*b];
     assign op_kind[3*b+2:3*b] = voter_op_valid[b] ? voter_op_kind[3*b+2:3*b] : (q_request_write[b] ? 3'd4 : 3'd3);

@@ -32,7 +32,8 @@ module req_rx #(
   output logic [3:0]  rx_next_output,
   output logic [2:0]  rx_next_class,
   output logic        rx_next_parity_error,
-  output logic        rx_next_class_error
+  output logic        rx_next_class_error,
+  output logic        rx_next_mark
 );
 
   localparam int DEPTH = 32;
@@ -183,7 +184,6 @@ module req_rx #(
 
   // A copy loaded with pop as enable from these holds what rx_valid and the
   // fields hold, cycle for cycle, once it shares their reset
-  logic rx_next_mark;
   logic rx_next_overrun;
 
   assign rx_next_valid = pop;

@@ -252,10 +252,33 @@ module voter (
     end
   end
 
+  // The loser of a vote made its next entry before its repair, so after a
+  // vote that settled two differing vectors the same copy's vector is adopted
+  // at the next vote too. Both copies know which vector that was.
+  logic held;
+  logic held_a;
+  logic held_partner;
+  logic pa_differs;
+  logic pb_differs;
+
   assign pair_a = pa_live && !pb_live && own_gone && pa_word[80];
   assign pair_b = pb_live && !pa_live && own_gone && pb_word[80];
-  assign adopt_a = pair_a && pa_preferred;
-  assign adopt_b = pair_b && pb_preferred;
+  assign adopt_a = pair_a && ((held && held_a) ? held_partner : pa_preferred);
+  assign adopt_b = pair_b && ((held && !held_a) ? held_partner : pb_preferred);
+  assign pa_differs = own_vector != pa_vector;
+  assign pb_differs = own_vector != pb_vector;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+      held_a <= 1'b0;
+      held_partner <= 1'b0;
+    end else if (vote) begin
+      held <= (pair_a && pa_differs) || (pair_b && pb_differs);
+      held_a <= pair_a;
+      held_partner <= adopt_a || adopt_b;
+    end
+  end
 
   // Vote
 
@@ -336,6 +359,29 @@ module voter (
 
   assign ready_now = (!pa_live || pa_word[80] || pa_word[81]) && (!pb_live || pb_word[80] || pb_word[81]);
 
+  // Start-up
+  // With both peers valid a ready vote may fix the start at once. Otherwise
+  // the same peers must have been present for eight votes, so that a copy
+  // released up to seven slots before the others waits for them rather than
+  // counting alone. A peer is present until it has missed four votes.
+  logic [1:0] present_now;
+  logic [1:0] present_before;
+  logic [3:0] steady;
+  logic [3:0] steady_next;
+
+  assign present_now = {pb_live || pb_absent < 3'd3, pa_live || pa_absent < 3'd3};
+  assign steady_next = present_now != present_before ? 4'd1 : (steady == 4'd8 ? 4'd8 : steady + 4'd1);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      present_before <= 2'b00;
+      steady <= 4'd0;
+    end else if (vote) begin
+      present_before <= present_now;
+      steady <= steady_next;
+    end
+  end
+
   // Vote result
 
   logic [15:0] effective_valid;
@@ -377,7 +423,7 @@ module voter (
       no_majority_seen <= '0;
     end else begin
       cfg_load <= vote;
-      all_ready <= vote && ready_now;
+      all_ready <= vote && ready_now && ((pa_live && pb_live) || steady_next == 4'd8);
       mismatch_seen <= vote ? mismatch : 16'd0;
       no_majority_seen <= vote ? no_majority : 16'd0;
     end
