@@ -793,14 +793,6 @@ These are open and listed here until a test or a fix covers them.
 * ``ops_idle`` also waits for a software queue operation (``QCMD``) in the
   bank, which can hold a marked query a few cycles more. Not tested.
 
-* The Leaving reset table of the interface specification lists the FIFO's
-  read side with the scheduler core and names ``CTRL[0]`` among its sources,
-  while the Resets section says that the FIFO is still emptied under
-  ``CTRL[0]`` and its requests are dropped and counted. The RTL follows the
-  Resets section, since the read side is reset by ``rst_n`` and ``CTRL[1]``
-  alone, and reset_cross holds it to that: every good request sent across a
-  ``CTRL[0]`` reset is counted in ``DROPPED`` (run B14). The table row reads
-  as if the read side stopped under ``CTRL[0]``.
 * Software cannot make a soft reset as short as the specification's minimum
   of 8 ``clk`` cycles and 4 edges of the domain's clock. The write that
   clears a ``CTRL`` bit starts two ``spi_sck`` periods after the write that

@@ -194,7 +194,7 @@ register                    use
 ``MISMATCHES``,             disagreement between the copies, per output and vote
 ``NO_MAJORITY``
 ``SLOTS`` (0x1D)            votes taken, to see that slots run
-``QADDR``, ``QCMD``         read or write one queue count, with ``CTRL[0]`` low
+``QADDR``, ``QCMD``         read or write one queue count, with ``CTRL[0]`` and ``CTRL[1]`` low
 =========================== ==============================================================
 
 Counters stop at 0xFFFF and clear on any write. An alarm bit stays set until
@@ -207,16 +207,19 @@ The BIST runs a March C- test over all eight SRAMs through their functional
 ports. It overwrites the counts, so it runs with the scheduler core in reset:
 
 #. Write ``CTRL`` with bit 0 set (scheduler core soft reset).
-#. Write ``BIST`` with bit 0 set. The start is ignored unless ``CTRL[0]`` is 1.
+#. Write ``BIST`` with bit 0 set. The start is ignored unless ``CTRL[0]`` or
+   ``CTRL[1]`` is 1.
 #. Poll ``STATUS`` until bit 5 (done) is set, about 2,600 ``clk`` cycles
-   (19 us). Bit 4 is set while the test runs.
+   (19 us). Bit 4 is set while the test runs. Clearing ``CTRL[0]`` and
+   ``CTRL[1]`` before done aborts the run, leaves done low, and the banks
+   zero fill.
 #. ``STATUS[6]`` and ``ALARM[3]`` report a failure, and ``BIST[15:8]`` names
    the failing banks.
 #. Clear ``CTRL[0]``. The banks then zero fill and the copy starts again as
    after a reset.
 
 The testbench's ``bist`` test runs this sequence over SPI on the RTL, with a
-start refused while ``CTRL[0]`` is low (run B2), and the unit bench
+start refused while ``CTRL[0]`` and ``CTRL[1]`` are low (run B2), and the unit bench
 tests/unit/mbist_tb.sv plants a stuck bit in one SRAM and sees its bank
 reported. Neither has run on a netlist.
 
@@ -230,9 +233,11 @@ The chip has six scan chains through the top and the matcher, shifted on
 #. Hold ``rst_n`` low for 4 ``clk`` cycles, then high. In test mode every
    synchronized reset follows ``rst_n`` directly.
 #. Shift at up to 20 MHz (50 ns), each chain from ``pa_data[k]`` to
-   ``gnt_data[k]``. The tester changes scan data between 1 ns and 20 ns
-   after a rising ``clk`` edge at the pins and needs each scan output 20 ns
-   before the next edge (sdc/chip_shift.sdc).
+   ``gnt_data[k]``. The tester drives the scan inputs 25 ns after the rising
+   edge at the ``clk`` pin, to within 2 ns, and strobes the scan outputs 20 ns
+   after that edge. The pins behind the pin latches (``gnt_frame``,
+   ``cfg_data`` and ``cfg_frame``) carry no scan data, and a tester that
+   compares them strobes them 20 ns after the falling edge.
 #. The tester holds every other input low: ``req_clk``, ``req_data``,
    ``req_valid``, ``req_mark``, ``pa_clk``, ``pa_frame``, ``pb_clk``,
    ``pb_data``, ``pb_frame``, ``spi_sck``, ``spi_csn`` and ``spi_mosi``.
@@ -240,24 +245,23 @@ The chip has six scan chains through the top and the matcher, shifted on
    test mode too, and its flops lie on a chain.
    ``gnt_clk`` and ``cfg_clk`` carry ``clk`` itself in test mode.
 
-========= ================== ================== ========
-chain     scan in            scan out           flops
-========= ================== ================== ========
-0         ``pa_data[0]``     ``gnt_data[0]``    1,464
-1         ``pa_data[1]``     ``gnt_data[1]``    1,463
-2         ``pa_data[2]``     ``gnt_data[2]``    1,463
-3         ``pa_data[3]``     ``gnt_data[3]``    1,464
-4         ``pa_data[4]``     ``gnt_data[4]``    1,463
-5         ``pa_data[5]``     ``gnt_data[5]``    1,464
-========= ================== ================== ========
+Each chain passes the matcher's flops first and then the top's:
 
-A full load takes 1,464 cycles, 73 us at 20 MHz. The lengths come from
-``make scan-final`` on C15's routed netlist with M18's routed matcher inside,
+============ ============ ============ ============
+chains       matcher      top          flops
+============ ============ ============ ============
+five         524          1,044        1,568
+one          523          1,044        1,567
+============ ============ ============ ============
+
+A full load takes 1,568 cycles, 78.4 us at 20 MHz. The lengths come from
+``make scan-final`` on C30's routed netlist with M26's routed matcher inside,
 which flushed a pseudo-random stream through all six without an error
 (Verilator, without cell delays), and failed as it must with a held pin
-moved. Only shift has been simulated. No capture cycle, test pattern or fault
-coverage exists yet, and sign-off's timing of the shift mode on C15 still
-misses hold by 1.201 ns from ``pa_data[1]`` to the peer A capture flop.
+moved. Only shift has been simulated. No capture
+cycle, test pattern or fault coverage exists yet, and sign-off's timing of
+the shift mode on C30 (run C30s) misses hold by 0.009 ns on one endpoint at
+the fast corner, bank 4's ``rd_data[7]`` to its SRAM, as in ``func``.
 
 What was run
 ------------
@@ -268,7 +272,7 @@ figure                                            run                  command
 pad timing, windows, duty cycle, link margins     C15 (hand-off build) ``make handoff``, on C15's sign-off extraction
 read-back of every hand-off view                  C15, M18             ``make handoff-check``
 power 199.2 mW, drop 0.88%                        C11                  ``signoff run signoff/chip.toml``
-chain lengths, flush                              C15, M18             ``make scan-final``
+chain lengths, flush                              C30, M26             ``make scan-final``
 rejoin after a lost vote, 1 slot                  K6                   card test R2 and R3
 BIST sequence over SPI                            B2                   ``signoff run --only lock,design,bench``
 ================================================= ==================== ===============================================

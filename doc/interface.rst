@@ -25,7 +25,7 @@ pin                 side  dir    clock      function
 ``spi_mosi``        north in     spi_sck    SPI data in
 ``spi_miso``        north out    spi_sck    SPI data out
 ``rst_n``           north in     async      chip reset, low active
-``alarm``           north out    async      high while any alarm bit is set
+``alarm``           north out    async      the OR of the ``ALARM`` bits, one ``clk`` cycle later
 ``pb_clk``          south in                peer B forwarded clock
 ``pb_data[5:0]``    south in     pb_clk     peer B frame beats
 ``pb_frame``        south in     pb_clk     first beat of a peer B frame
@@ -73,7 +73,9 @@ cycle, so it has a period of 14.5454 ns and is high for one ``clk`` high phase,
 3.55 ns at the pin at the fast corner and 4.14 ns at the slow (run T7). Only its rising edge
 carries timing, and the receivers (the peers' ``pa_clk`` and ``pb_clk``, and
 the crossbar slices) must not use the falling edge. The pin is low while
-``rst_n`` holds the chip in reset, and in test mode it carries ``clk`` itself.
+``rst_n`` holds the chip in reset (a high phase under way when ``rst_n`` falls
+completes first, within half a ``clk`` period), and in test mode it carries
+``clk`` itself.
 
 The three copies of a card connect the grant bus of each chip to one peer
 input of each of the other two. Which peer input a chip drives is fixed by the
@@ -140,7 +142,8 @@ bits of W       field     meaning
 ``[5j+4]``      valid     output j is connected
 ``[80]``        flag 0    grant bus: ready (zero fill done) before counting has
                           started, a peer gone after (see Vote); configuration bus:
-                          counting has started
+                          counting had started at this vote, first set at the first
+                          vote after mark k+2 of Start-up pops
 ``[81]``        flag 1    grant bus: counting has started; configuration bus: no valid
                           peer at this vote (own schedule driven)
 ``[89:82]``     CRC-8     over ``W[81:0]``
@@ -168,11 +171,14 @@ frame takes part in the vote if it completed its handoff into ``clk`` in the
 part. The voting rules, the effective entry and the repair are those of the
 design plan. Per output, a mismatch is counted when the voted entry differs
 from the own entry, and a no-majority event when there is no majority. A vote
-with no valid peer sets the no-peer alarm and is sent with flag 1 set.
+with no valid peer sets the no-peer alarm and is sent with flag 1 set. Two
+peers that send the same vector naming one input at more than two outputs are
+two faulty copies, outside the fault model of one faulty copy, and what the
+chip then does is not specified.
 
 Once counting has started, flag 0 of the grant frame of slot n is set when the
-frame of one peer was missing at the copy's votes of slots n-5 to n-2, and
-clear otherwise. Before counting it is the ready flag, which is 1 in every
+frame of either peer, or of both, was missing at the copy's votes of slots n-5
+to n-2, and clear otherwise. Before counting it is the ready flag, which is 1 in every
 frame sent. The two-copy rule of the design plan is in force at the vote of
 slot n when the frame of exactly one peer (the partner) takes part and both
 the own grant frame of slot n and the partner's carry flag 0. The adopted
@@ -330,11 +336,12 @@ address  name                 access reset   fields
                                              alarm pin
 0x04     ``ALARM``            r/w1c  0       [0] overrun mark, [1] no valid peer, [2] ECC double
                                              error, [3] BIST failure
-0x05     ``BIST``             rw     0       write [0] = 1: start (only while ``CTRL[0]`` is 1); read
-                                             [15:8] failing banks
+0x05     ``BIST``             rw     0       write [0] = 1: start (only while ``CTRL[0]`` or ``CTRL[1]``
+                                             is 1); read [15:8] failing banks
 0x06     ``INJECT``           rw     0       [0] flip one data bit, [1] flip two data bits, [6:4]
-                                             bank; applies to that bank's next written word, then
-                                             clears
+                                             bank; applies to the next word that the bank itself
+                                             writes (a count or the zero fill), never to a BIST
+                                             write, then clears
 0x07     ``QADDR``            rw     0       [10:8] bank, [7:0] local address {input bit 0, output,
                                              class}
 0x08     ``QDATA_LO``         rw     0       count [15:0]
@@ -345,7 +352,7 @@ address  name                 access reset   fields
 0x11     ``CLASS_ERRORS``     r/wc   0       requests dropped for class range
 0x12     ``OVERRUNS``         r/wc   0       overrun marks
 0x13     ``DROPPED``          r/wc   0       requests dropped before counting started
-0x14     ``SATURATED``        r/wc   0       requests dropped at the maximum count
+0x14     ``SATURATED``        r/wc   0       requests and undos dropped at the maximum count
 0x15     ``MISMATCHES``       r/wc   0       outputs where the voted entry differed from the own
 0x16     ``NO_MAJORITY``      r/wc   0       outputs with no majority
 0x17     ``PEER_A_CRC``       r/wc   0       peer A frames with a bad CRC
@@ -358,8 +365,8 @@ address  name                 access reset   fields
 0x1E     ``REPAIRS``          r/wc   0       outputs repaired
 ======== ==================== ====== ======= ========================================================
 
-Counters are 16 bits, stop at 0xFFFF, and clear on any write. ``alarm`` is the
-OR of the ``ALARM`` bits. A set alarm bit stays until it is written with 1.
+Counters are 16 bits, stop at 0xFFFF, and clear on any write. A set alarm bit
+stays until it is written with 1.
 
 SPI transfers
 ~~~~~~~~~~~~~
@@ -410,8 +417,11 @@ reset                            what it resets                          what th
 
 No port accepts a transfer while the logic behind it is in reset. The request
 receiver drops what arrives while it is in reset; while the scheduler core is
-in reset or in its zero fill, the FIFO is still emptied and its requests are
-dropped and counted. A peer receiver in reset takes no frame. Frames arriving
+in reset or in its zero fill, the FIFO is still emptied, its good requests
+are dropped and counted in ``DROPPED``, and ``PARITY_ERRORS``, ``CLASS_ERRORS``
+and ``OVERRUNS`` count as usual. Requests taken and still in the FIFO when ``CTRL[1]``
+or ``rst_n`` asserts are lost and counted nowhere, and the copy then restarts
+from zero counts. A peer receiver in reset takes no frame. Frames arriving
 in the first cycle after a reset ends are taken if they begin after it ends.
 
 A soft reset of the request receiver also resets the scheduler core. Without
@@ -440,7 +450,8 @@ SPI shifter                     ``spi_sck``  the first ``spi_sck`` edge after ``
                                              may fall at ``clk`` edge 4 after ``rst_n`` rises, and a
                                              transfer that starts then is taken
 scheduler core (slot sequencer, ``clk``      3 after ``rst_n``, ``CTRL[0]`` or ``CTRL[1]``
-matcher, voter, FIFO read side)
+matcher, voter)
+FIFO read side                  ``clk``      3 after ``rst_n`` or ``CTRL[1]``
 counter banks' zero fill        ``clk``      3, which starts the fill; the 256 words are written on edges 4
                                              to 259, a bank takes its first operation on edge 260, and
                                              ``STATUS[0]`` reads 1 from edge 261
@@ -491,9 +502,9 @@ SPI write (clear) of a counter in the cycle of an event     the counter is clear
 SPI read or write of a queue (``QCMD``) during traffic      one bank operation, applied atomically between others;
                                                             a write replaces the count, increments of the same
                                                             cycle are applied after it
-BIST started while traffic runs                             ignored unless ``CTRL[0]`` holds the core in reset;
-                                                            BIST overwrites the SRAMs, so the core must zero fill
-                                                            after it
+BIST started while traffic runs                             ignored unless ``CTRL[0]`` or ``CTRL[1]`` is 1, which
+                                                            holds the core in reset; BIST overwrites the SRAMs,
+                                                            so the core must zero fill after it
 a mark and a request in the same request cycle              the request belongs to the slot that the mark closes
 a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
 two live copies that differ at one output, rule in force    both configure the entry of the adopted vector, and the
@@ -553,20 +564,24 @@ Vote
   only when split views make two effective entries name one input) both move
   their outputs' grant pointers, and the accept pointer takes the move of the
   lower-numbered output.
-* ``MISMATCHES``, ``NO_MAJORITY`` and ``REPAIRS`` count at the vote itself.
+* The counts of a vote (``MISMATCHES``, ``NO_MAJORITY``, ``REPAIRS``,
+  ``SLOTS``, ``PEER_A_MISSING`` and ``PEER_B_MISSING``) and its no-peer alarm
+  reach the registers two cycles after the vote. A reset of the scheduler
+  core in those two cycles drops them.
 * After a reset of the scheduler core both peers count as missing for 4
   votes, so the grant frames carry flag 0 until the counts say otherwise.
 * Vectors are compared as ``W[79:0]``, unsigned. A copy that sent an idle
   entry with an input other than 0 would still be compared with input 0.
 * A peer frame that was handed over before a reset of that peer's receiver
-  takes no part in a vote after the reset asserts.
+  takes no part in a vote in or after the cycle in which the reset asserts.
 
 Counter banks
 
 * A double error takes the count as 0 and then applies the operation, so an
   increment leaves a count of 1.
 * A decrement never takes a count below -2^24, and an undo never above
-  2^24-1; such an operation is dropped.
+  2^24-1; such an operation is dropped. An undo dropped at 2^24-1 counts in
+  ``SATURATED``, and a decrement dropped at -2^24 is not counted.
 * Software queue writes (``QCMD`` = 2) reach a bank one at a time, since each
   takes a whole SPI transfer.
 
@@ -589,7 +604,8 @@ Transmitters and receivers
 
 * A frame pin high during a frame restarts reception and the partial frame is
   lost, also when it comes on the last beat.
-* A bus that goes idle in the middle of a frame completes it with a bad CRC.
+* A bus that goes idle in the middle of a frame completes it with a bad CRC,
+  also when its clock stops, once it runs again.
 * A soft reset of the scheduler core in the middle of a frame cuts the frame
   short, so each peer counts one CRC error.
 * The phase flops of the forwarded clocks are reset only by ``rst_n``, so
@@ -607,7 +623,9 @@ cycles. ``INJECT`` lets software plant such errors for a test.
 
 BIST runs a March C- test over all eight SRAMs through their functional ports
 (about 2,600 cycles), sets ``STATUS[5]`` and, on a failure, ``STATUS[6]``, the
-BIST alarm and the failing banks in ``BIST[15:8]``.
+BIST alarm and the failing banks in ``BIST[15:8]``. A run aborts when
+``CTRL[0]`` and ``CTRL[1]`` are both cleared before ``STATUS[5]`` is set. It
+then leaves ``STATUS[5]`` low, and the banks zero fill.
 
 Scan shift runs at 20 MHz on ``clk`` with ``test_mode`` and ``scan_en`` high.
 The six chains enter on ``pa_data[5:0]`` and leave on ``gnt_data[5:0]``, and

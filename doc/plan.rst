@@ -58,8 +58,8 @@ schedule, as given under repair below.
 Counts and status
 ~~~~~~~~~~~~~~~~~
 
-A count is a 25-bit signed number. A queue holds up to 2^24-1 cells, and a
-request that would pass that is dropped and counted as saturated. The status
+A count is a 25-bit signed number. A queue holds up to 2^24-1 cells, and
+requests and undos dropped at the maximum count are counted as saturated. The status
 bit of a queue means that its count is above zero. A count goes below zero
 only between the two halves of a repair, so that an undo always cancels the
 decrement it undoes.
@@ -327,7 +327,8 @@ last of which loads the output registers). ``vote_class`` is valid two cycles
 after ``vote_query`` and reflects the status matrix at the query, including a
 status update presented in the cycle of the query. Pointer moves
 presented in cycle t are used by any ``loc_start`` presented in cycle t+1 or
-later. The voter presents moves only between iterations. Each bank presents at
+later. The voter presents moves only from ``loc_done`` to the next
+``loc_start``. Each bank presents at
 most one status update a cycle, and the matrix rows of bank b are written only
 from bank b.
 
@@ -515,9 +516,10 @@ forwarded buses are no scan cells. In test mode they pass ``clk``'s low phase
 like any other, and ``gnt_data`` shows the scan outputs through its test mux. The flow stitches the chains
 by location after global placement (flow/common/scan_stitch.tcl). Each chain
 starts at the matcher: the ``pa_data`` pad drives the matcher's ``scan_in``
-directly, as the RTL connects it, then 523 or 524 of the matcher's flops lead
-to its ``scan_out``, and 936 or 937 of the top's flops follow it to the
-``gnt_data`` test mux, 1,460 flops in all (run S3). The top's flops of one clock domain stay
+directly, as the RTL connects it, then 524 of the matcher's flops lead to its
+``scan_out``, and 1,044 of the top's flops follow it to the ``gnt_data`` test
+mux, 1,568 flops a chain. One chain has 523 in the matcher and 1,567 in all
+(``make scan-final`` on C30 with M26). The top's flops of one clock domain stay
 together, so a chain changes domain at six places over the six chains, and
 each synchronizer's first stage stands directly ahead of its second stage. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``test_mode``, on register groups
@@ -566,8 +568,8 @@ south to north on the east and west sides).
 ======= ============================================================= ======== =======
 side    signal pads                                                   supply   total
 ======= ============================================================= ======== =======
-west    ``req_data[11:6]``, ``clk``, ``req_data[5:0]``, ``req_valid``, 2 + 2    20
-        ``req_mark``, ``req_clk``
+west    ``req_data[11:6]``, ``clk``, ``req_data[5:0]``,                2 + 2    20
+        ``req_valid``, ``req_mark``, ``req_clk``
 north   ``pa_data[5:0]``, ``pa_frame``, ``pa_clk``, ``spi_sck``,       4 + 2    20
         ``spi_csn``, ``spi_mosi``, ``spi_miso``, ``rst_n``, ``alarm``
 south   ``pb_data[5:0]``, ``pb_frame``, ``pb_clk``,                    2 + 2    20
