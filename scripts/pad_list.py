@@ -551,8 +551,9 @@ def test_mode():
         ["``test_mode``, ``scan_en``", "high from the tester, tied low on the card"],
     ])
     text += paragraph(
-        "In shift the tester's budgets are 40% of the shift period against the ``clk`` pin (sdc/chip_shift.sdc),"
-        " and the scan procedure is in the integration notes.")
+        "In shift the tester drives the scan inputs 25 ns after the rising edge at the ``clk`` pin, to"
+        " within 2 ns, and strobes the scan outputs 20 ns after that edge and the pins behind the pin"
+        " latches 20 ns after the falling edge. The scan procedure is in the integration notes.")
     return text
 
 

@@ -9,9 +9,15 @@ set_input_delay -clock req_clk -max 4.5 [get_ports {req_data* req_valid req_mark
 set_input_delay -clock req_clk -min 0.8 [get_ports {req_data* req_valid req_mark}]
 
 # Peer buses, from the other two copies on the card
-set_input_delay -clock pa_clk -max 5.8 [get_ports {pa_data* pa_frame}]
+# Each peer is another Katun-SCH, whose grant pins are held below to change
+# between 1.2 ns and 8.75 ns (the gnt_clk period less 5.8 ns) after their
+# clock pin at every corner. With the board's 0.2 ns of clock-to-data skew a
+# peer's data therefore changes up to 8.95 ns after pa_clk or pb_clk at our
+# pins, later than the specification's 5.8 ns, so the later figure is used.
+# The earliest change, 1.0 ns, is the specification's.
+set_input_delay -clock pa_clk -max 8.95 [get_ports {pa_data* pa_frame}]
 set_input_delay -clock pa_clk -min 1.0 [get_ports {pa_data* pa_frame}]
-set_input_delay -clock pb_clk -max 5.8 [get_ports {pb_data* pb_frame}]
+set_input_delay -clock pb_clk -max 8.95 [get_ports {pb_data* pb_frame}]
 set_input_delay -clock pb_clk -min 1.0 [get_ports {pb_data* pb_frame}]
 
 # Forwarded outputs count from their own clock pin. The clock pins themselves

@@ -17,21 +17,22 @@ source sdc/chip_margins.sdc
 # period, 25 ns after the clk pin's rising edge, to within 2 ns, so that an
 # input changes far from the edge on which the chains shift and neither
 # check depends on the clock tree's insertion. It strobes gnt_data, spi_miso
-# and alarm at 40% of the period. Scan enters on pa_data and leaves on gnt_data, and the
-# receive clock pins are plain inputs here.
+# and alarm 20 ns after the rising edge, 30 ns before the next one. Scan
+# enters on pa_data and leaves on gnt_data, and the receive clock pins are
+# plain inputs here.
 set tester_inputs [get_ports {req_* pa_* pb_* spi_csn spi_mosi spi_sck rst_n}]
 set tester_outputs [get_ports {gnt_data* spi_miso alarm}]
 set_input_delay -clock clk -max 27.0 $tester_inputs
 set_input_delay -clock clk -min 23.0 $tester_inputs
-set_output_delay -clock clk -max 20.0 $tester_outputs
+set_output_delay -clock clk -max 30.0 $tester_outputs
 set_output_delay -clock clk -min 0.0 $tester_outputs
 
 # The pins behind the pin latches follow the falling edge of clk in test
 # mode, since the latches pass data while their clock is low. The tester
-# strobes them 20 ns after that edge. Against the rising edge they missed by
-# 3.81 ns at the slow corner on C20.
+# strobes them 20 ns after that edge, 30 ns before the next falling edge.
+# Against the rising edge they missed by 3.81 ns at the slow corner on C20.
 set latched_outputs [get_ports {gnt_frame cfg_data* cfg_frame}]
-set_output_delay -clock clk -clock_fall -max 20.0 $latched_outputs
+set_output_delay -clock clk -clock_fall -max 30.0 $latched_outputs
 set_output_delay -clock clk -clock_fall -min 0.0 $latched_outputs
 
 # The tester holds every other input at one level through the shift: the

@@ -72,12 +72,13 @@ name = "*"
 driver = "sg13g2_buf_4"
 
 # Scan shift at 20 MHz: scan in on the peer A pins, driven by the tester at
-# 25 +/- 2 ns, scan out on the grant pins, strobed at 20 ns
+# 25 +/- 2 ns, scan out on the grant pins, strobed 20 ns after the edge, so
+# 30 ns before the next one
 [[timing.port]]
 name = "*"
 modes = ["shift"]
 input_ns = [23.0, 27.0]
-output_ns = [0.0, 20.0]
+output_ns = [0.0, 30.0]
 load_ff = 8000
 
 # The output pads drive the 8 pF board loads of the specification, beyond the
@@ -112,7 +113,17 @@ reason = "a peer receiver's handoff register, loaded on its receive clock and st
 [[crossing]]
 scheme = "qualified"
 from = ["u_core.u_req_rx.memory"]
-reason = "request FIFO entries, read in clk only behind the synchronized write pointer"
+to = ["u_core.u_req_rx.read_entry", "u_core.inc_request", "u_core.q_hold"]
+reason = "request FIFO entries, taken in clk only on a pop, which follows from the synchronized write pointer. read_entry loads with the pop as its enable, and each bank's inc_request and q_hold take the entry at the read pointer ANDed with the pop (rx_next_valid)"
+
+# The address copies have no enable, so they sample a word that the request
+# clock may be writing. The 11.8 ns is three clk periods (21.82 ns) less one
+# req_clk period (10 ns).
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_req_rx.memory"]
+to = ["u_core.inc_addr"]
+reason = "each bank's increment address copy samples the FIFO entry at the read pointer on every clk edge, also while req_clk writes that entry into an empty FIFO, and its bank takes the copy only with inc_valid (inc_request and counting). inc_request loads on the pop of that same entry, and by the pop edge the entry has been stable for at least 11.8 ns, because it is written one req_clk period after the write pointer moves, and the pointer needs at least three clk edges (two synchronizer stages and write_gray_late) to raise the pop"
 
 [[crossing]]
 scheme = "qualified"
