@@ -158,9 +158,12 @@ Bring-up follows these steps:
 #. Read ``ID`` (0x4B53) and ``CONFIG`` (4 classes as built).
 #. The counter banks write all 256 words, which takes 256 ``clk`` cycles,
    and then ``STATUS[0]`` rises and the copy sends frames with its ready flag.
-#. The first slot whose vote finds every valid frame ready fixes the start,
+#. The first slot whose vote finds every valid frame ready, with both peers
+   valid or the same peers present for eight votes, fixes the start,
    and requests after the second legal mark that follows it are counted
    (``STATUS[1]``). Requests before that are dropped and counted in ``DROPPED``.
+   The three copies of a card start on one slot when their ``rst_n`` rise
+   within seven slots (1.6 us) of each other.
 
 A copy rejoins a running card after its own reset (``rst_n`` of that copy
 alone, or ``CTRL[1]``). Its frames then show ready, and its peers' frames show

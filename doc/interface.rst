@@ -183,7 +183,10 @@ frame sent. The two-copy rule of the design plan is in force at the vote of
 slot n when the frame of exactly one peer (the partner) takes part and both
 the own grant frame of slot n and the partner's carry flag 0. The adopted
 vector is the one of the two with more valid entries, and where both have as
-many, the lower ``W[79:0]``. Every output where the own entry and the
+many, the lower ``W[79:0]``. After a vote under the rule at which the two
+vectors differed, the vector of the copy that was adopted there is adopted
+again at the next vote under the rule, whatever the counts, because the other
+copy made its next schedule before its repair. Every output where the own entry and the
 partner's differ is then configured from the adopted vector, where it would
 otherwise be idle, and counts as a no-majority event on both copies. The copy
 whose vector lost also counts a mismatch and a repair at that output. The
@@ -308,8 +311,14 @@ Start-up
 
 After a reset or a soft reset of the scheduler core, the counter banks write
 all 256 words (256 cycles) and then set the ready flag. Slots run, and frames
-are sent, only after the zero fill. The first slot k whose vote finds the own
-frame and every valid peer frame ready fixes the start. Requests taken after
+are sent, only after the zero fill. A vote fixes the start at slot k when the
+own frame and every valid peer frame are ready and either both peer frames are
+valid, or the same peers have been present at this vote and the seven votes
+before it. A peer is present at a vote when its frame takes part or it has
+missed fewer than three votes in a row before. A copy alone therefore fixes
+its start at its eighth vote, and a copy released up to seven slots before
+the others waits for them. Copies that release further apart start on
+different slots, and the first one counts requests that the others drop. Requests taken after
 mark k+2 (the second legal mark after mark k) are counted; requests before are
 dropped and counted in ``DROPPED``. The grant frames of slots k and k+1 carry
 flag 1 clear, and those from slot k+2 on carry it set. A copy that rejoins a

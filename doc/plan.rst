@@ -193,6 +193,12 @@ numerically lower one (``W[79:0]`` read as an unsigned number, idle entries as
 0). The choice depends on nothing but the two vectors of the slot, so both
 copies make it alike. A copy that rejoins is short, and its vector connects
 fewer outputs than that of the copy with the backlog, so it follows that copy.
+A copy that lost a vote made its next schedule before the repair, so at the
+next vote it can offer a cell that the vote has just connected. After a vote
+that settled two differing vectors, both copies therefore adopt the same copy's
+vector again at the next vote, and the counts decide only after a vote at
+which the two vectors were equal.
+
 At every output where the two differ, the voted entry and the effective entry
 are those of the adopted vector, and the copy whose vector lost repairs its
 counts and pointers as for any effective entry. Both copies count a
@@ -240,9 +246,13 @@ Start-up
 After reset, and after a soft reset of the scheduler core, the counter banks
 write zero words to all 256 addresses. Requests that arrive until counting
 starts are dropped and counted. After its zero fill a copy sends frames with
-its ready flag set. The first slot k whose vote sees every valid frame ready
-fixes the start, and the copy counts the requests that follow mark k+2 in the
-request stream. Copies that see the same frames pick the same k. A copy that
+its ready flag set. The first slot k whose vote sees every valid frame ready,
+with both peers valid or the same peers present for eight votes, fixes the
+start, and the copy counts the requests that follow mark k+2 in the request
+stream. Copies that see the same frames pick the same k. The wait of eight
+votes keeps a copy whose peers leave reset a few slots later from counting
+alone: its first votes see no peer frame, and the others' first frames then
+reach all three copies at the same vote. A copy that
 joins a running card starts from zero counts, so it is short and catches up as
 the queues drain.
 
