@@ -152,9 +152,12 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
   adds no cycle (proved equal under the condition that the card test
   watches, run B9).
 - The grant and configuration pins are held by latches that open half a clk
-  period after their forwarded clock rises, so every change falls in the
-  middle of the receivers' window (C15: -0.801 ns output hold at fast;
-  run L1).
+  period after their forwarded clock rises, which takes the pins' hold away
+  from the clock edge (C15: -0.801 ns output hold at fast; run L1). The
+  grant pins then change up to 8.75 ns after gnt_clk by their own output
+  budget, so the peer inputs are timed for changes up to 8.95 ns after
+  their clock (that budget and 0.2 ns of board skew). The measured windows
+  of each link are in the pad list.
 - The repair-rule findings RR1 to RR5: RR4 (a lost cell when a burst held a
   marked undo past the class query) is fixed in the voter and banks; RR1,
   RR2, RR3 and RR5 are stated in the specification as built, with card tests
