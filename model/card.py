@@ -377,19 +377,23 @@ class Card:
                 view_dut = dut_frame if seen else None
                 for dut_flag in sorted(dut_gone):
                     flags = (frames_sent[name][1], dut_flag, frames_sent[other][1])
-                    for link in sorted(copy.links):
-                        options.append((copy.vote(view_dut, view_other, flags, link), seen))
+                    for state in sorted(copy.states):
+                        options.append((copy.vote(view_dut, view_other, flags, state), seen))
             first = options[0][0]
             for result, _ in options[1:]:
                 if result["effective"] != first["effective"]:
                     raise Ambiguous(f"slot {slot_index}: peer {name} depends on a cut frame")
             copy.take_vote([result for result, _ in options])
+
+            # The chip's frame is ready whenever it is valid, since flag 0 is
+            # the ready flag before counting and flag 1 is set after.
             if name not in self.start_mark and not copy.started:
-                readies = [bool(frames_sent[name][1])]
-                if dut_seen:
-                    readies.append(True)
-                readies.append(bool(frames_sent[other][1] or frames_sent[other][2]))
-                if all(readies):
+                other_ready = view_other is None or bool(frames_sent[other][1] or frames_sent[other][2])
+                ready = bool(frames_sent[name][1]) and other_ready
+                decisions = {ready and result["may_start"] for result, _ in options}
+                if len(decisions) > 1:
+                    raise Ambiguous(f"slot {slot_index}: start of peer {name} depends on a cut frame")
+                if decisions.pop():
                     copy.started = True
                     self.start_mark[name] = slot_index + 2
 
@@ -407,8 +411,8 @@ class Card:
                 view_b = frames_sent["B"][0] if b else None
                 for dut_flag in sorted(dut_gone):
                     flags = (dut_flag, frames_sent["A"][1], frames_sent["B"][1])
-                    for link in sorted(self.dut.links):
-                        cases.append((self.dut.vote(view_a, view_b, flags, link), a, b))
+                    for state in sorted(self.dut.states):
+                        cases.append((self.dut.vote(view_a, view_b, flags, state), a, b))
         first = cases[0][0]
         for result, _, _ in cases[1:]:
             if result["effective"] != first["effective"] and voted is True:
@@ -450,16 +454,17 @@ class Card:
         elif any(no_peer):
             self.dut.alarm_open |= ALARM_NO_PEER
         if voted:
+            validities = {(a, b) for _, a, b in cases}
             for name, valid in zip(("A", "B"), (cases[0][1], cases[0][2])):
                 self.status_peer[name] = 1 if valid else 0
-            if len(cases) > 1:
+            if len(validities) > 1:
                 self.status_peer = {"A": None, "B": None}
 
         # start-up of the chip
         if not self.dut.started and voted:
             decisions = set()
-            for _, a, b in cases:
-                readies = []
+            for result, a, b in cases:
+                readies = [result["may_start"]]
                 for name, valid in (("A", a), ("B", b)):
                     if valid:
                         readies.append(bool(frames_sent[name][1] or frames_sent[name][2]))

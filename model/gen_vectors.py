@@ -340,6 +340,13 @@ def other_input(copy, schedule, output):
     return None
 
 
+def connect_idle(copy, schedule, output):
+    """The own match, or where the output is idle a free input with cells for it."""
+    if schedule[output] is not None:
+        return schedule[output].input
+    return other_input(copy, schedule, output)
+
+
 def drain(b, slots=24):
     b.quiet_marks(slots)
     b.scenario.idle(40)
@@ -625,23 +632,33 @@ def peers(b):
         actions[(slot, "A")] = NONE
         forced[(slot, "B")] = changes
 
-    # peer A out of service: neither the chip nor peer B sees its frames, and
-    # from the fifth vote both report it gone. Peer B's differences are then
-    # settled on the vector with more connections, or the lower one.
-    for slot in range(76, 92):
+    # peer A out of service from slot 76: neither the chip nor peer B sees its
+    # frames, and from the fifth vote both report it gone. Peer B's differences
+    # are then settled on the vector with more connections, or the lower one,
+    # and the copy that won a vote on differing vectors wins the next one too.
+    # Traffic is light from slot 56, so that most of these differences, four
+    # slots apart, are over within a few votes. At slot 122 peer B connects
+    # every idle output it can, and its vector still loses, because the chip's
+    # vector won vote 121.
+    for slot in range(76, 127):
         scenario.out.add((slot, "A"))
-    for slot, changes in ((81, {14: None}), (82, {1: None}), (83, {15: other_input}),
-                          (84, {0: other_input}), (85, {10: None, 12: None}),
-                          (86, {2: None, 4: None, 5: None}), (87, {8: other_input, 9: None}),
-                          (88, {7: other_input, 11: other_input}), (89, {13: None}),
-                          (90, {3: other_input})):
+    for slot, changes in zip(range(81, 121, 4), (
+            {14: None}, {1: None}, {15: other_input}, {0: other_input}, {10: None, 12: None},
+            {2: None, 4: None, 5: None}, {8: other_input, 9: None}, {7: other_input, 11: other_input},
+            {13: None}, {3: other_input})):
         forced[(slot, "B")] = changes
+    forced[(121, "B")] = {6: None, 9: None}
+    forced[(122, "B")] = {output: connect_idle for output in range(NPORT)}
     b.traffic(32)
     b.alarm_pin()
     b.read(ALARM)
     b.clear_alarm(0x2)
     b.alarm_pin()
-    b.traffic(70)
+    b.traffic(24)
+
+    # light traffic from slot 56
+    b.traffic(71, count=6)
+    b.traffic(8)
     drain(b)
     all_counters(b)
     b.read(STATUS)
@@ -698,6 +715,16 @@ def startup(b):
 
     b.model_call(b.now, not_ready)
     b.traffic(26)
+
+    # a core reset while peer A is out of service: the chip sees peer B alone
+    # and fixes its start only at its eighth vote after the zero fill
+    def peer_a_out(card):
+        for slot in range(len(card.slots), len(card.slots) + 24):
+            card.scenario.out.add((slot, "A"))
+
+    off_lo, _ = b.soft_reset(CORE, set_at=b.now)
+    b.model_call(off_lo, peer_a_out)
+    b.traffic(30)
     drain(b)
     for name in ("DROPPED", "MISMATCHES", "NO_MAJORITY", "REPAIRS", "SLOTS"):
         b.counter(name)

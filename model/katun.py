@@ -1,5 +1,7 @@
 """One Katun-SCH copy at slot level: counts, pointers, matching, vote and repair."""
 
+from collections import namedtuple
+
 from model import frames
 
 NPORT = 16
@@ -24,6 +26,22 @@ ALARM_BIST = 8
 # peer A and peer B after a reset of the scheduler core
 ABSENT_LIMIT = 4
 LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT)
+
+# Start-up: a peer counts as present until it has missed this many votes in a
+# row, and without both peers valid the start needs the same peers present for
+# STEADY_VOTES votes
+PRESENT_LIMIT = 3
+STEADY_VOTES = 8
+
+# Two-copy vote held for the next one: the partner's port and whether its
+# vector was adopted, or no port after a vote that settled no difference
+NOT_HELD = ("", False)
+
+# What a copy keeps from vote to vote: the votes each peer missed, the held
+# two-copy vote, the peers present at the last vote and the votes since that
+# set last changed
+VoteState = namedtuple("VoteState", "link held present steady")
+VOTE_START = VoteState(LINK_START, NOT_HELD, (False, False), 0)
 
 
 class Ambiguous(Exception):
@@ -117,7 +135,7 @@ class Copy:
         self.start_slot = None
         self.counting = False
         self.forced = {}
-        self.links = {LINK_START}
+        self.states = {VOTE_START}
         self.links_before = {LINK_START}
 
     def registers_reset(self):
@@ -215,10 +233,10 @@ class Copy:
 
     # vote
 
-    def link(self):
-        if len(self.links) != 1:
-            raise Ambiguous(f"{self.name}: the two-copy state depends on a peer at its reset")
-        return next(iter(self.links))
+    def state(self):
+        if len(self.states) != 1:
+            raise Ambiguous(f"{self.name}: the vote state depends on a peer at its reset")
+        return next(iter(self.states))
 
     def gone_flags(self):
         """Possible values of flag 0 in this copy's next grant frame.
@@ -230,23 +248,41 @@ class Copy:
             return {1}
         return {int(peer_gone(link)) for link in self.links_before}
 
-    def vote(self, peer_a, peer_b, flags=(0, 0, 0), link=None):
+    def vote(self, peer_a, peer_b, flags=(0, 0, 0), state=None):
         """Vote on the waiting schedule. Peers are entry lists, or None when not valid.
 
         flags are flag 0 of the own, peer A and peer B grant frames of the slot.
-        The result carries the link state after the vote; take_vote keeps it.
+        The result carries the vote state after the vote; take_vote keeps it.
         """
         own = entries_of(self.waiting)
-        absent_a, absent_b = self.link() if link is None else link
+        state = self.state() if state is None else state
+        absent_a, absent_b = state.link
         own_flag, flag_a, flag_b = flags
 
         # two live copies: the third missing now, and both frames report a gone peer
         partner = None
+        port = ""
         if own_flag and peer_a is not None and peer_b is None and flag_a:
-            partner = peer_a
+            partner, port = peer_a, "A"
         elif own_flag and peer_b is not None and peer_a is None and flag_b:
-            partner = peer_b
-        adopt = partner is not None and preferred(partner, own)
+            partner, port = peer_b, "B"
+
+        # The loser of a vote that settled a difference made its next entry
+        # before its repair, so the same copy wins the next vote with that partner.
+        held_port, held_adopted = state.held
+        if partner is None:
+            adopt = False
+        elif held_port == port:
+            adopt = held_adopted
+        else:
+            adopt = preferred(partner, own)
+        held = (port, adopt) if partner is not None and partner != own else NOT_HELD
+
+        # start-up: both peers valid, or the same peers present for STEADY_VOTES votes
+        present = (peer_a is not None or absent_a < PRESENT_LIMIT,
+                   peer_b is not None or absent_b < PRESENT_LIMIT)
+        steady = 1 if present != state.present else min(STEADY_VOTES, state.steady + 1)
+        may_start = (peer_a is not None and peer_b is not None) or steady == STEADY_VOTES
 
         voted = []
         effective = []
@@ -297,14 +333,15 @@ class Copy:
             "no_peer": peer_a is None and peer_b is None,
             "two_copy": partner is not None,
             "adopted": adopt,
-            "link": (absent_a, absent_b),
+            "may_start": may_start,
+            "state": VoteState((absent_a, absent_b), held, present, steady),
         }
 
     def take_vote(self, results):
         """Hold a vote for its repair; results are its possible outcomes, alike in effect."""
         self.pending = results[0]
-        self.links_before = self.links
-        self.links = {result["link"] for result in results}
+        self.links_before = {state.link for state in self.states}
+        self.states = {result["state"] for result in results}
 
     def move_pointers(self, source, output, cls, moved):
         """Outputs come in ascending order, so the lowest output keeps a shared accept pointer."""

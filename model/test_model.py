@@ -9,7 +9,9 @@ from model import frames
 from model.card import (
     CLK_NS, Card, Scenario, capture_ns, copy_timing, handoff_done, in_window, latency_cycles,
 )
-from model.katun import ABSENT_LIMIT, NCLASS, NPORT, Copy, Match, entries_of, request_word
+from model.katun import (
+    ABSENT_LIMIT, NCLASS, NPORT, STEADY_VOTES, VOTE_START, Copy, Match, entries_of, request_word,
+)
 
 
 RTL_PACKAGE = Path(__file__).resolve().parents[1] / "rtl" / "katun_pkg.sv"
@@ -238,9 +240,99 @@ def test_more_connections_win_over_a_lower_vector():
     copy.waiting = [Match(0, 0, True)] + [None] * 15
     result = vote_of(copy, idle_vector(), None, (1, 1, 0))
     assert not result["adopted"] and result["voted"][0] == 0
+    copy = empty_copy()
     copy.waiting = [None, Match(9, 1, True)] + [None] * 14
     result = vote_of(copy, [2, 4] + [None] * 14, None, (1, 1, 0))
     assert result["adopted"] and result["voted"][:2] == [2, 4]
+
+
+def two_copy_vote(copy, own, partner, port="A"):
+    copy.waiting = [None if source is None else Match(source, 0, True) for source in own]
+    if port == "A":
+        return vote_of(copy, partner, None, (1, 1, 0))
+    return vote_of(copy, None, partner, (1, 0, 1))
+
+
+def test_the_winner_of_a_differing_two_copy_vote_wins_the_next_one():
+    # Output 0 decides which vector is lower. The own vector wins vote 0 and
+    # then vote 1 although the partner's is lower there. After the equal vote
+    # 2 the comparison is back: the partner wins vote 3 and then vote 4,
+    # where the own vector is lower.
+    copy = empty_copy()
+    lower, higher = [2] + [None] * 15, [7] + [None] * 15
+    assert not two_copy_vote(copy, lower, higher)["adopted"]
+    result = two_copy_vote(copy, higher, lower)
+    assert result["two_copy"] and not result["adopted"]
+    assert result["voted"][0] == 7 and result["effective"][0] == 7 and result["repairs"] == 0
+    assert not two_copy_vote(copy, lower, lower)["adopted"]
+    assert two_copy_vote(copy, higher, lower)["adopted"]
+    result = two_copy_vote(copy, lower, higher)
+    assert result["adopted"] and result["voted"][0] == 7 and result["repairs"] == 1
+
+
+def test_a_held_two_copy_vote_binds_only_the_same_partner_port():
+    # Peer A's vector wins vote 0. At vote 1 peer B is the partner, and its
+    # higher vector loses to the own one.
+    copy = empty_copy()
+    lower, higher = [2] + [None] * 15, [7] + [None] * 15
+    assert two_copy_vote(copy, higher, lower)["adopted"]
+    result = two_copy_vote(copy, lower, higher, port="B")
+    assert result["two_copy"] and not result["adopted"]
+
+
+def test_the_held_vote_ends_after_a_vote_without_the_two_copy_rule():
+    copy = empty_copy()
+    lower, higher = [2] + [None] * 15, [7] + [None] * 15
+    assert not two_copy_vote(copy, lower, higher)["adopted"]
+    copy.waiting = [Match(2, 0, True)] + [None] * 15
+    assert not vote_of(copy, higher, None, (0, 1, 0))["two_copy"]
+    assert two_copy_vote(copy, higher, lower)["adopted"]
+
+
+# start-up
+
+def start_votes(copy, peers_by_vote):
+    """may_start at each vote, for peers given per vote as (peer A valid, peer B valid)."""
+    found = []
+    for valid_a, valid_b in peers_by_vote:
+        copy.waiting = idle_vector()
+        result = vote_of(copy, idle_vector() if valid_a else None, idle_vector() if valid_b else None)
+        found.append(result["may_start"])
+    return found
+
+
+def test_a_copy_without_peers_may_start_at_its_eighth_vote():
+    assert start_votes(empty_copy(), [(False, False)] * 10) == [False] * 7 + [True] * 3
+
+
+def test_both_peers_valid_allow_the_start_at_once():
+    assert start_votes(empty_copy(), [(True, True)] + [(False, True)] * 3) == [True, False, False, False]
+
+
+def test_a_peer_that_appears_starts_the_count_again():
+    votes = [(False, False)] * 5 + [(True, False)] * 9
+    assert start_votes(empty_copy(), votes) == [False] * 12 + [True] * 2
+
+
+def test_a_peer_stays_present_through_three_missed_votes():
+    # Peer A leaves the present set at its fourth missed vote, vote 11, and
+    # the count starts again there.
+    votes = [(True, False)] * 8 + [(False, False)] * 12
+    assert start_votes(empty_copy(), votes) == [False] * 7 + [True] * 4 + [False] * 7 + [True] * 2
+
+
+def test_the_chip_with_one_peer_starts_after_eight_votes():
+    # Peer A is out of service from the reset, so the chip and peer B see one
+    # peer each and fix the start at vote 7, counting from mark 9.
+    scenario = Scenario("unit")
+    scenario.idle_until(2600.0)
+    for slot in range(14):
+        scenario.out.add((slot, "A"))
+        slot_of_requests(scenario, [request_word(1, 2, 3)])
+    card = Card(scenario).run()
+    assert card.dut.start_slot == 7
+    assert card.start_mark["dut"] == 9 and card.start_mark["B"] == 9
+    assert [slot.get("start", False) for slot in card.slots].index(True) == 7
 
 
 def test_the_gone_flag_follows_the_vote_two_slots_back():
@@ -258,18 +350,23 @@ def test_the_gone_flag_follows_the_vote_two_slots_back():
     assert flags == [{1}, {0}, {0}, {0}, {0}, {0}, {1}]
 
 
+def copy_with_link(link):
+    """A copy whose peers have missed the given numbers of votes, present as such for a while."""
+    copy = empty_copy()
+    present = tuple(missed < ABSENT_LIMIT - 1 for missed in link)
+    copy.states = {VOTE_START._replace(link=link, present=present, steady=STEADY_VOTES)}
+    copy.links_before = {link}
+    return copy
+
+
 def running_copy():
     """A copy that has voted with both peers for a while."""
-    copy = empty_copy()
-    copy.links = copy.links_before = {(0, 0)}
-    return copy
+    return copy_with_link((0, 0))
 
 
 def gone_copy():
     """A copy of a card whose third copy has been out of service for a while."""
-    copy = empty_copy()
-    copy.links = copy.links_before = {(0, ABSENT_LIMIT)}
-    return copy
+    return copy_with_link((0, ABSENT_LIMIT))
 
 
 def run_card(copies, slots, seen=None, requests=None, forced=None, counting=None):

@@ -266,13 +266,28 @@ module voter_tb;
   int          observed_total = 0;
 
   // Two live copies: votes without each peer, whether a peer was gone after
-  // each vote, and flag 0 of each own grant frame as the voter took it
+  // each vote, and flag 0 of each own grant frame as the voter took it. The
+  // tally of adopted votes counts only those on differing vectors.
   int          absent_a = 4;
   int          absent_b = 4;
   bit          gone_after[MAX_SLOTS];
   bit          own_flag[MAX_SLOTS];
   int          pair_votes = 0;
   int          adopt_votes = 0;
+
+  // Two-copy vote held for the next one, and the differing votes that the
+  // held vote decided against the comparison
+  bit          held = 1'b0;
+  bit          held_a = 1'b0;
+  bit          held_partner = 1'b0;
+  int          overruled_votes = 0;
+
+  // Start-up: peers present at the last vote, votes since that set changed,
+  // and the votes with all_ready
+  bit   [1:0]  present_before = '0;
+  int          steady = 0;
+  int          ready_votes = 0;
+  int          first_ready = NONE;
 
   typedef struct {
     int        due;
@@ -454,8 +469,13 @@ module voter_tb;
     bit b_live;
     bit pair_a;
     bit pair_b;
+    bit a_preferred;
+    bit b_preferred;
     bit adopt_a;
     bit adopt_b;
+    bit differs;
+    bit [1:0] present_now;
+    int steady_next;
     bit [79:0] voted;
     int mismatches;
     int no_majority;
@@ -467,10 +487,17 @@ module voter_tb;
     b_live = pb_last != NONE && pb_last_ok && sample - pb_last >= 1 && sample - pb_last <= 12;
     pair_a = a_live && !b_live && own_flag[k] && pa_last_word[80];
     pair_b = b_live && !a_live && own_flag[k] && pb_last_word[80];
-    adopt_a = pair_a && preferred(peer_vector(pa_last_word), own_vector(k));
-    adopt_b = pair_b && preferred(peer_vector(pb_last_word), own_vector(k));
+    a_preferred = preferred(peer_vector(pa_last_word), own_vector(k));
+    b_preferred = preferred(peer_vector(pb_last_word), own_vector(k));
+    adopt_a = pair_a && ((held && held_a) ? held_partner : a_preferred);
+    adopt_b = pair_b && ((held && !held_a) ? held_partner : b_preferred);
+    differs = (pair_a && peer_vector(pa_last_word) != own_vector(k)) || (pair_b && peer_vector(pb_last_word) != own_vector(k));
     pair_votes += int'(pair_a || pair_b);
-    adopt_votes += int'(adopt_a || adopt_b);
+    adopt_votes += int'(differs && (adopt_a || adopt_b));
+    overruled_votes += int'(differs && (adopt_a || adopt_b) != (pair_a ? a_preferred : b_preferred));
+    held = differs;
+    held_a = pair_a;
+    held_partner = adopt_a || adopt_b;
     mismatches = 0;
     no_majority = 0;
     repairs = 0;
@@ -522,7 +549,18 @@ module voter_tb;
 
     cfg.due = sample + 1;
     cfg.word = {!a_live && !b_live, slot_counting[k], voted};
-    cfg.ready = (!a_live || pa_last_word[80] || pa_last_word[81]) && (!b_live || pb_last_word[80] || pb_last_word[81]);
+    present_now = {b_live || absent_b < 3, a_live || absent_a < 3};
+    steady_next = present_now != present_before ? 1 : (steady == 8 ? 8 : steady + 1);
+    present_before = present_now;
+    steady = steady_next;
+    cfg.ready = (!a_live || pa_last_word[80] || pa_last_word[81]) && (!b_live || pb_last_word[80] || pb_last_word[81])
+                && ((a_live && b_live) || steady_next == 8);
+    if (cfg.ready) begin
+      ready_votes++;
+      if (first_ready == NONE) begin
+        first_ready = k;
+      end
+    end
     cfg.a_valid = a_live;
     cfg.b_valid = b_live;
     cfg_queue.push_back(cfg);
@@ -859,6 +897,11 @@ module voter_tb;
     track = 1'b0;
     absent_a = 4;
     absent_b = 4;
+    held = 1'b0;
+    held_a = 1'b0;
+    held_partner = 1'b0;
+    present_before = '0;
+    steady = 0;
     for (int i = 0; i < 16; i++) begin
       for (int j = 0; j < 16; j++) begin
         for (int c = 0; c < 8; c++) begin
@@ -997,6 +1040,13 @@ module voter_tb;
     pa_frame[k][5*15 +: 5] = {1'b1, a_lower ? 4'd3 : 4'd9};
   endfunction
 
+  // Peer A alone with the own vector, which ends a held two-copy vote
+  function automatic void partner_equal(int k, bit [1:0] flags);
+    pa_offset[k] = $urandom_range(12, 1);
+    pb_offset[k] = NONE;
+    pa_frame[k] = own_word(k, flags);
+  endfunction
+
   // Slot 0 loses output 5 to input 9, slot 1 matches (9, 5) at class 3 and
   // vote 1 confirms it, with counts tracked from class3_cells at class 3 and
   // one cell at class 1. Slots 40 cycles apart put each loc_done in the cycle
@@ -1064,6 +1114,9 @@ module voter_tb;
     draining_votes = 0;
     pair_votes = 0;
     adopt_votes = 0;
+    overruled_votes = 0;
+    ready_votes = 0;
+    first_ready = NONE;
     reset_all();
   endtask
 
@@ -1137,6 +1190,46 @@ module voter_tb;
     random_schedule(3, 80);
     run_slots(3, 32);
 
+    // Start-up without peers
+    // The set of present peers is empty from the reset, so all_ready comes
+    // first at vote 7, the eighth.
+    start_test("start without peers");
+    fill_status(50);
+    for (int k = 0; k < 10; k++) begin
+      random_schedule(k, 80);
+    end
+    random_schedule(10, 80);
+    run_slots(10, 32);
+    check(first_ready == 7 && ready_votes == 3, "start without peers not exercised");
+
+    // Start-up with one peer
+    // Peer A appears at vote 5, so the count starts again there and all_ready
+    // comes first at vote 12. Peer A misses votes 14 to 17, stays present
+    // through the third of them and leaves the set at vote 17.
+    start_test("start with one peer");
+    fill_status(50);
+    for (int k = 0; k < 18; k++) begin
+      random_schedule(k, 80);
+      if (k >= 5 && k < 14) begin
+        pa_offset[k] = $urandom_range(12, 1);
+        pa_frame[k] = own_word(k, 2'b01);
+      end
+    end
+    random_schedule(18, 80);
+    run_slots(18, 32);
+    check(first_ready == 12 && ready_votes == 5, "start with one peer not exercised");
+
+    // Start-up with both peers
+    start_test("start with both peers");
+    fill_status(50);
+    for (int k = 0; k < 3; k++) begin
+      random_schedule(k, 80);
+      both_peers(k, 16'h0000, 16'h0000);
+    end
+    random_schedule(3, 80);
+    run_slots(3, 32);
+    check(first_ready == 0 && ready_votes == 3, "start with both peers not exercised");
+
     // No majority
     start_test("no majority");
     fill_status(50);
@@ -1156,35 +1249,45 @@ module voter_tb;
 
     // Two live copies, lower vector
     // Peer B has been missing since the reset, and both frames report a gone
-    // peer. The vector of peer A is the lower one at votes 0 and 2, and both
-    // copies take it there. At votes 1 and 3 the own vector is lower and
-    // stays, so the output is not idle.
+    // peer. The vectors differ at the even votes, and each odd vote is on
+    // equal vectors, so that no vote is held. The vector of peer A is the
+    // lower one at votes 0 and 4, and both copies take it there. At votes 2
+    // and 6 the own vector is lower and stays, so the output is not idle.
     start_test("two copies, lower vector");
     fill_status(50);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       random_schedule(k, 80);
-      partner_only(k, !k[0], 16'h0211 << k, 2'b11);
+      if (k[0]) begin
+        partner_equal(k, 2'b11);
+      end else begin
+        partner_only(k, !k[1], 16'h0211 << (k / 2), 2'b11);
+      end
       loc_counting[k] = 1'b1;
     end
-    random_schedule(4, 80);
-    run_slots(4, 32);
-    check(pair_votes == 4 && adopt_votes == 2 && undo_ops > 0, "two-copy votes not exercised");
+    random_schedule(8, 80);
+    run_slots(8, 32);
+    check(pair_votes == 8 && adopt_votes == 2 && overruled_votes == 0 && undo_ops > 0, "two-copy votes not exercised");
 
     // Two live copies, more connections
-    // Peer A connects output 14 where the own vector is idle, so its vector
-    // wins although it is the higher one.
+    // At votes 0 and 4 peer A connects output 14 where the own vector is
+    // idle, so its vector wins although it is the higher one. At votes 2 and
+    // 6 the own vector connects more. The odd votes are on equal vectors.
     start_test("two copies, more connections");
     fill_status(50);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       random_schedule(k, 80);
-      partner_only(k, 1'b0, 16'h0000, 2'b11);
       loc_counting[k] = 1'b1;
-      own_valid[k][14] = k[0];
-      pa_frame[k][5*14 +: 5] = k[0] ? 5'd0 : {1'b1, 4'd6};
+      if (k[0]) begin
+        partner_equal(k, 2'b11);
+      end else begin
+        partner_only(k, 1'b0, 16'h0000, 2'b11);
+        own_valid[k][14] = k[1];
+        pa_frame[k][5*14 +: 5] = k[1] ? 5'd0 : {1'b1, 4'd6};
+      end
     end
-    random_schedule(4, 80);
-    run_slots(4, 32);
-    check(pair_votes == 4 && adopt_votes == 2, "connection count not exercised");
+    random_schedule(8, 80);
+    run_slots(8, 32);
+    check(pair_votes == 8 && adopt_votes == 2 && overruled_votes == 0, "connection count not exercised");
 
     // Two live copies once a peer is gone
     // Both peers agree at votes 0 and 1. Peer B is missing from vote 2 on, so
@@ -1204,6 +1307,33 @@ module voter_tb;
     run_slots(9, 32);
     check(pair_votes == 2 && adopt_votes == 2, "gone flag after four votes not exercised");
 
+    // Held two-copy vote
+    // After a vote on differing vectors the copy that won wins the next vote
+    // too, until a vote on equal vectors. The own vector wins vote 0 as the
+    // lower one and keeps vote 1 against the lower vector of peer A. Vote 2 is
+    // on equal vectors, so peer A's lower vector wins vote 3 and then vote 4,
+    // where the own vector is lower, and vote 5. At vote 6 peer B is the
+    // partner, and its higher vector loses although vote 5 was held for A.
+    start_test("two copies, held vote");
+    fill_status(50);
+    for (int k = 0; k < 7; k++) begin
+      random_schedule(k, 80);
+      loc_counting[k] = 1'b1;
+    end
+    partner_only(0, 1'b0, 16'h0000, 2'b11);
+    partner_only(1, 1'b1, 16'h0000, 2'b11);
+    partner_equal(2, 2'b11);
+    partner_only(3, 1'b1, 16'h0000, 2'b11);
+    partner_only(4, 1'b0, 16'h4040, 2'b11);
+    partner_only(5, 1'b1, 16'h0000, 2'b11);
+    partner_only(6, 1'b0, 16'h0000, 2'b11);
+    pb_frame[6] = pa_frame[6];
+    pb_offset[6] = pa_offset[6];
+    pa_offset[6] = NONE;
+    random_schedule(7, 80);
+    run_slots(7, 32);
+    check(pair_votes == 7 && adopt_votes == 3 && overruled_votes == 2, "held two-copy vote not exercised");
+
     // Partner that still sees the third copy
     // Peer B has been missing since the reset, but peer A's frames report no
     // gone peer, since A still receives B. The rule stays off and every
@@ -1220,39 +1350,46 @@ module voter_tb;
     check(pair_votes == 0 && adopt_votes == 0 && undo_ops == 0, "partner without a gone peer took the rule");
 
     // Counting flags do not rank the copies
-    // Peer A's frames show counting started two slots after the own ones, and
-    // then the other way round. Either way output 15 alone decides.
+    // Peer A's frames show counting started four slots after the own ones,
+    // and then the other way round. Either way output 15 alone decides. Every
+    // odd vote is on equal vectors with the same flags.
     start_test("two copies, counting flags ignored");
     fill_status(50);
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 16; k++) begin
+      int m;
+      m = k / 2;
       random_schedule(k, 80);
-      loc_counting[k] = 1'b1;
-      partner_only(k, k[0], 16'h0120, k < 2 ? 2'b01 : 2'b11);
+      loc_counting[k] = m < 4 || m >= 6;
+      if (k[0]) begin
+        partner_equal(k, m < 2 ? 2'b01 : 2'b11);
+      end else begin
+        partner_only(k, m[0], m < 4 ? 16'h0120 : 16'h1002, m < 2 ? 2'b01 : 2'b11);
+      end
     end
-    for (int k = 4; k < 8; k++) begin
-      random_schedule(k, 80);
-      loc_counting[k] = k >= 6;
-      partner_only(k, k[0], 16'h1002, 2'b11);
-    end
-    random_schedule(8, 80);
-    run_slots(8, 32);
-    check(pair_votes == 8 && adopt_votes == 4, "counting flags changed the two-copy vote");
+    random_schedule(16, 80);
+    run_slots(16, 32);
+    check(pair_votes == 16 && adopt_votes == 4 && overruled_votes == 0, "counting flags changed the two-copy vote");
 
     // Partner frame in the last cycle of the window
-    // Every frame of peer A completes one cycle before its vote, and the
-    // lower vector alternates, so the registered comparison must already
-    // see the new frame.
+    // Every frame of peer A completes one cycle before its vote. The vectors
+    // differ at the even votes, with the lower one alternating, and are equal
+    // at the odd ones, so the registered comparison must already see the new
+    // frame.
     start_test("two copies, frame at the window end");
     fill_status(50);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 12; k++) begin
       random_schedule(k, 80);
       loc_counting[k] = 1'b1;
-      partner_only(k, k[0], 16'h0000, 2'b11);
+      if (k[0]) begin
+        partner_equal(k, 2'b11);
+      end else begin
+        partner_only(k, k[1], 16'h0000, 2'b11);
+      end
       pa_offset[k] = 1;
     end
-    random_schedule(6, 80);
-    run_slots(6, 32);
-    check(pair_votes == 6 && adopt_votes == 3, "comparison at the window end not exercised");
+    random_schedule(12, 80);
+    run_slots(12, 32);
+    check(pair_votes == 12 && adopt_votes == 3 && overruled_votes == 0, "comparison at the window end not exercised");
 
     // Peer resets between handoff and vote
     // Both receivers are reset at vote 1 and peer A's alone at vote 2, after
