@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 
 PYTHON ?= /usr/bin/python3
 
-.PHONY: all ci ci-model ci-unit ci-bench ci-card ci-flow ci-early ci-floorplan model-test clean
+.PHONY: all ci ci-model ci-unit ci-bench ci-match-bench ci-card ci-flow ci-early ci-floorplan model-test clean
 
 all: ci
 
@@ -26,7 +26,7 @@ include scripts/timing.mk
 include scripts/handoff.mk
 
 # Continuous integration: every step runs, then the tally decides
-CI_STEPS := ci-model ci-unit ci-bench ci-card ci-xprop ci-flow ci-scan ci-early ci-floorplan
+CI_STEPS := ci-model ci-unit ci-bench ci-match-bench ci-card ci-xprop ci-flow ci-scan ci-early ci-floorplan
 
 # Every step runs with its log in a folder, then the tally decides
 define run_steps
@@ -54,9 +54,12 @@ model-test:
 
 ci-unit: unit-bank unit-link unit-voter unit-match
 
+# The steps run one after another, so each sign-off run takes every thread
 ci-bench:
-	signoff run signoff/chip.toml --only lock,design,bench,mutants -j 6 --out build/signoff/ci-chip-bench
-	signoff run signoff/match.toml --only lock,design -j 4 --out build/signoff/ci-match-design
+	signoff run signoff/chip.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci-chip-bench
+
+ci-match-bench:
+	signoff run signoff/match.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci-match-bench
 
 ci-card: figures figures-bad
 

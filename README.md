@@ -414,12 +414,13 @@ ports moved, routing passes and LVS finds no port fault (run P3).
     make ci
 
 `.ci/run` installs the packages it needs and calls this command. It runs the
-model tests, the vector check, the unit benches, the sign-off bench
-(`signoff run --only lock,design,bench,mutants`), the figures check with the
-short card test, the four-state simulation, the matcher flow through global
-placement with its gate, the scan flush of the matcher's placed chains and of
-the broken copies, `signoff run --early` on both levels and the floorplan
-check.
+model tests, the vector check, the unit benches, the sign-off bench with
+coverage and mutants on each level (`signoff run --only
+lock,design,bench,coverage,mutants` on the chip, then on the matcher, each
+with FLOW_THREADS jobs), the figures check with the short card test, the
+four-state simulation, the matcher flow through global placement with its
+gate, the scan flush of the matcher's placed chains and of the broken copies,
+`signoff run --early` on both levels and the floorplan check.
 
 ## Build and sign-off
 
