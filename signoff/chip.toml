@@ -116,14 +116,13 @@ from = ["u_core.u_req_rx.memory"]
 to = ["u_core.u_req_rx.read_entry", "u_core.inc_request", "u_core.q_hold"]
 reason = "request FIFO entries, taken in clk only on a pop, which follows from the synchronized write pointer. read_entry loads with the pop as its enable, and each bank's inc_request and q_hold take the entry at the read pointer ANDed with the pop (rx_next_valid)"
 
-# The address copies have no enable, so they sample a word that the request
-# clock may be writing. The 11.8 ns is three clk periods (21.82 ns) less one
-# req_clk period (10 ns).
+# The address copies have no enable, so they can sample a word while the
+# request clock writes it
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_req_rx.memory"]
 to = ["u_core.inc_addr"]
-reason = "each bank's increment address copy samples the FIFO entry at the read pointer on every clk edge, also while req_clk writes that entry into an empty FIFO, and its bank takes the copy only with inc_valid (inc_request and counting). inc_request loads on the pop of that same entry, and by the pop edge the entry has been stable for at least 11.8 ns, because it is written one req_clk period after the write pointer moves, and the pointer needs at least three clk edges (two synchronizer stages and write_gray_late) to raise the pop"
+reason = "each bank's increment address copy samples the FIFO entry at the read pointer on every clk edge, also while req_clk writes that entry into an empty FIFO, and its bank takes the copy only with inc_valid (inc_request and counting). inc_request loads on the pop of that same entry, and by the pop edge the entry has been stable for at least 11.8 ns, because it is written one req_clk period (10 ns) after the write pointer moves, and the pop edge comes at least three clk periods (21.82 ns) after that move, since the pointer passes two synchronizer stages and write_gray_late before the pop rises"
 
 [[crossing]]
 scheme = "qualified"
