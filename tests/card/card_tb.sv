@@ -22,6 +22,7 @@ module card_tb;
   `define VICTIM_STATUS g_copy[1].u_chip.u_core.u_match.u_status.g_bank[PHANTOM_INPUT / 2].rows[PHANTOM_INPUT % 2][PHANTOM_OUTPUT][PHANTOM_CLASS]
   `define VICTIM_CLK clk[1]
   `define SLOT_CORE g_copy[0].u_chip.u_core
+  `define COPY_CORE(k) g_copy[k].u_chip.u_core
 
   // the pointer flipped in R4 and the empty queue given a status bit in R5
   localparam int POINTER_OUTPUT = 3;
@@ -212,6 +213,7 @@ module card_tb;
   bit random_spacing = 0;
   bit request_quiet = 0;
   bit requests_first = 0;
+  bit requests_last = 0;
   int spacing_index = 0;
   int fixed_spacing = 0;
   int expected_overruns = 0;
@@ -244,6 +246,7 @@ module card_tb;
       if (count > slot_requests) count = slot_requests;
       if (count > spacing) count = spacing;
       first = requests_first ? 0 : $urandom_range(0, spacing - count);
+      if (requests_last) first = spacing - count;
       for (int c = 0; c < spacing; c++) begin
         #(2500);
         if (c >= first && c < first + count && pending.size() != 0 && !request_quiet) begin
@@ -1275,6 +1278,7 @@ module card_tb;
 
   `include "card_s4.svh"
   `include "card_rr.svh"
+  `include "card_slot.svh"
 
   // sequence
   function automatic void random_phases(ref longint phase [COPIES], ref longint release_delay [COPIES]);
@@ -1292,7 +1296,7 @@ module card_tb;
     longint phase [COPIES];
     longint release_delay [COPIES];
 
-    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4";
+    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4,t1,t2";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("spacing=%d", fixed_spacing)) fixed_spacing = 0;
     long_form = $test$plusargs("long");
@@ -1367,6 +1371,15 @@ module card_tb;
       run_s4_one_link("S4.4", phase, release_delay);
       run_s4_rejoin_unseen("S4.5", phase, release_delay);
       run_s4_third_rejoins("S4.6", phase, release_delay);
+    end
+
+    phase = '{0, 3000, 5500};
+    release_delay = '{0, CLK_PERIOD, 2 * CLK_PERIOD};
+    if (has_test(tests, "t1")) run_t1(long_form, phase, release_delay);
+    if (has_test(tests, "t2")) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        if (long_form || bank == 1 || bank == 6) run_t2(bank, 100, phase, release_delay);
+      end
     end
 
     finish_run();
