@@ -29,14 +29,14 @@ CARD_VERILATOR_FLAGS := --binary --timing -j 4 --output-split-cfuncs 1000 --top-
 CARD_BINARY := $(CARD_BUILD)/obj/Vcard_tb
 
 # Each group runs as its own simulation, so make -j4 runs them side by side.
-CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 rr3,rr4 s4
-CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4
+CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 rr3,rr4 s4 s5,s6
+CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4 s5 s6
 
 .PHONY: card-build card-short card-long card-clean
 
 card-build: $(CARD_BINARY)
 
-$(CARD_BINARY): $(CARD_SOURCES) $(CARD_DIR)card_s4.svh $(CARD_DIR)card_rr.svh
+$(CARD_BINARY): $(CARD_SOURCES) $(CARD_DIR)card_s4.svh $(CARD_DIR)card_rr.svh $(CARD_DIR)card_start.svh
 	@mkdir -p $(CARD_BUILD)
 	verilator $(CARD_VERILATOR_FLAGS) -I$(CARD_DIR) --Mdir $(CARD_BUILD)/obj -o Vcard_tb $(CARD_SOURCES) \
 		> $(CARD_BUILD)/verilator.log 2>&1 || (tail -40 $(CARD_BUILD)/verilator.log; exit 1)

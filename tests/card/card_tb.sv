@@ -1275,6 +1275,7 @@ module card_tb;
 
   `include "card_s4.svh"
   `include "card_rr.svh"
+  `include "card_start.svh"
 
   // sequence
   function automatic void random_phases(ref longint phase [COPIES], ref longint release_delay [COPIES]);
@@ -1292,7 +1293,7 @@ module card_tb;
     longint phase [COPIES];
     longint release_delay [COPIES];
 
-    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4";
+    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4,s5,s6";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("spacing=%d", fixed_spacing)) fixed_spacing = 0;
     long_form = $test$plusargs("long");
@@ -1368,6 +1369,18 @@ module card_tb;
       run_s4_rejoin_unseen("S4.5", phase, release_delay);
       run_s4_third_rejoins("S4.6", phase, release_delay);
     end
+
+    // copy 0 released 6 to 10 cycles ahead, with copy 2 running or held in reset
+    phase = '{0, 3000, 5500};
+    if (has_test(tests, "s5")) begin
+      for (int skew = 6; skew <= 10; skew += (long_form ? 1 : 2)) begin
+        run_s5($sformatf("S5.3.%0d", skew), skew, 3, phase);
+        run_s5($sformatf("S5.2.%0d", skew), skew, 2, phase);
+      end
+    end
+
+    release_delay = '{0, 0, 0};
+    if (has_test(tests, "s6")) run_s6(phase, release_delay);
 
     finish_run();
   end
