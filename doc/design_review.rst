@@ -570,6 +570,41 @@ plan's Power section before it was built.
      - minor
      - Covered by P1's edge pins.
      - M19: ir fed at the 62 stubs, 0.09% drop
+   * - F1
+     - A QCMD read or write that reaches a bank from a mark's pop to the pop
+       + 4 holds the bank's idle low through its pipeline, and ``loc_start``
+       waits for it: the grant frame leaves up to 5 cycles late.
+     - serious
+     - A bank takes no software operation from the cycle in which a mark
+       pops until the cycle after ``loc_start`` (``q_hold``).
+     - card test T1: 74 of 12,939 frames late before, none after
+   * - F2
+     - A bank that takes its inputs' requests up to the pop still holds the
+       undos and voted decrements of the vote before, and ``loc_start``
+       waits for them (see Weaknesses).
+     - serious
+     - None yet: the bank's cycles between the vote and the pop do not hold
+       the work.
+     - card test T2 fails (open)
+   * - F3
+     - A copy released from reset 6 to 10 cycles before the others finds no
+       peer frame at its first vote, fixes the start alone one slot before
+       them and keeps the requests of that slot, which the others never
+       counted, with rising ``MISMATCHES`` and no alarm.
+     - serious
+     - A vote fixes the start only with both peers valid, or with the same
+       peers present at eight votes in a row (interface specification,
+       Start-up).
+     - card test S5 (three copies, and two with the third in reset);
+       voter unit bench and model
+   * - F4
+     - Under the two-copy rule the copy that lost vote n made its slot n+1
+       schedule before its repair. When that schedule's vector wins vote
+       n+1, a cell that vote n connected is connected again.
+     - serious
+     - After a vote that settled two differing vectors, the copy adopted
+       there is adopted again at the next vote.
+     - card test S6 (six cases); voter unit bench; bench run ``peers``
 
 Weaknesses found since
 ----------------------
@@ -604,15 +639,12 @@ These are open and listed here until a test or a fix covers them.
   third copy to copy P and from P to copy X, P applies the rule with X
   while X votes with the third copy alone. Two link faults at once are not
   tested.
-* Copies released from reset one cycle apart can start counting one slot
-  apart. In a draft of the card test's S4.1 (phases 0 and 3000 ps, releases
-  0 and one ``clk`` period apart, copy 2 in reset, record of run K4) copy 0
-  sent its first grant frame one slot before copy 1, voted alone, fixed its
-  start one slot earlier and showed counting started one slot earlier. The
-  requests of that slot are then counted by copy 0 only. The two-copy rule
-  follows copy 0 where its vector connects more outputs, and on a tie its
-  extra cells wait, but the start-up rule of finding R7 does not give one
-  start slot there. Not diagnosed further.
+* A copy that has counted alone for eight votes or more and is then joined
+  by both other copies keeps the cells of the slots it counted alone, which
+  the two others never counted. The start rule (finding F3) covers copies
+  whose releases lie within seven slots of each other, and a later pair
+  rejoins as the integration notes describe. Found by reasoning and not
+  tested.
 * A release that starts while the class query of a marked release still
   waits overwrites that release's copy of the vote, and only one release
   follows. The voter before run B5 reached it in the unit bench's case
@@ -624,11 +656,17 @@ These are open and listed here until a test or a fix covers them.
   ``op_full`` until the next vote's release would reach it. No test does.
 * A release hands its undos to the banks at the vote + 3 and + 4 and its
   voted decrements at + 5 and + 6 (run B5). With marks 23 request cycles
-  apart the pop after next comes 9 cycles after the vote, so a bank that
-  gets all four operations must pop them from the vote + 4 to that pop,
-  behind any requests of its two inputs. Three such requests in the 5
-  cycles before the pop move ``loc_start`` to P+5. This is found by
-  reasoning and not tested.
+  apart the pop after next comes about 9 cycles after the vote, and a bank
+  pops its operations only in cycles without an increment, so the
+  operations of a bank that also takes its inputs' requests in those cycles
+  are still queued at the pop. Card test T2 (16 requests a slot for one
+  bank, that bank's copy forced to lose in three slots of four) measures
+  it: the losing copy launched 94 of 98 grant frames late on bank 1 and 89
+  of 98 on bank 6, up to the pop + 22, with ``loc_start`` up to P+10
+  (finding F2). Giving the operations priority does not mend it: in the
+  cycles from the vote + 3 to the pop a bank can have four operations and
+  about four increments to issue in seven cycles, so the work does not fit
+  in any order. It stays open.
 * After a double fault (both peers forced against a copy in one slot) the
   model's three copies stay in different states. The plan's claim that a
   losing copy always rejoins does not cover two faults at once.
