@@ -33,10 +33,11 @@ finding F2, which stays open (design review, Weaknesses).
 On the same RTL with the model and vectors of commit 48569d4: ``make
 model-test`` 51 passed, ``make bench`` 13 of 13, ``make bench-starts`` 52 of
 52, ``make unit-voter`` passes (and fails with 121 misses on the voter of
-commit e0ad3ab). ``signoff run`` with ``lock,design,bench,coverage,mutants``
-at three jobs passes on both levels (chip 14.1 min, 26 of 30 mutants in the
+commit e0ad3ab). Run B17, ``signoff run`` with ``lock,design,bench,coverage,mutants``
+at three jobs, passes on both levels (chip 14.1 min, 26 of 30 mutants in the
 draw over all modules, which is the bar, and 17 of 20 in the control draw;
-matcher 9.1 min).
+one survivor, the voter's ``!own_pa`` held at 1 in the two-copy compare, is
+new with the held vote; matcher 9.1 min with 3 survivors).
 
 Build
 -----
@@ -52,6 +53,13 @@ sessions on the tree inserted 249 buffers in func at slow, 99 at fast, 6 and
 and 382,010 vias; the check after it found 49 nets with antenna
 violations, which the ECO's route step repairs. ``chip-final`` ended at
 18:00 UTC.
+
+Matcher M27
+-----------
+
+``make signoff-match`` (the whole ``signoff run signoff/match.toml``, four
+jobs) on M27: SIGNOFF PASS, 28 checks, setup +0.039 ns, hold +0.034 ns,
+564,550 um2 of cells and 2,927,300 um of wire, the figures of M26.
 
 Sign-off's checks before the ECO (C31s)
 ---------------------------------------

@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_c30.png)
+![Chip](runs/layout_chip_c31.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -32,13 +32,18 @@ three-round ECO E10, not a whole run (runs/chip_c28.rst). The chip figures
 marked C30s are sign-off's checks (all but DRC and the record check) on C30,
 the build of commit 2b3fc71 after its three-round ECO E13, again not a whole
 run; M26 is the matcher's whole run in the same build (runs/chip_c30.rst).
+C31 is the build of the present RTL (commit c12a4e9, with the mends of
+findings F1, F3 and F4), routed with no violation; its ECO has not run, and
+C31s is sign-off's timing and layout checks on its routed database before
+the ECO. M27 is the matcher's whole run in that build (runs/chip_c31.rst).
+The C30 figures below are of the RTL before those mends.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C30 after its three-round ECO (E13), sign-off's slack check: setup -0.592 ns in func at slow on 5 of 13,236 endpoints (TNS -1.567 ns), from bank 0's queue count through the north idle join to the matcher's `loc_start`, then the matcher's outputs to the voter (-0.402 ns) and `hold` of the slot control (-0.320 ns); hold -0.009 ns at fast on one endpoint (bank 4's SRAM data input) in func and shift; slew, capacitance and fanout met (`electrical` passes). C29 after E12: setup -0.539 ns, hold +0.038 ns. C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns). Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C30s, C29s, C28s, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | C31 before its ECO (C31s): setup -0.431 ns in func at slow on 46 of 13,286 endpoints (TNS -6.853 ns), worst at the voter; hold -0.113 ns at fast and -0.174 ns at slow (bank 1's SRAM address); 49 nets with antenna violations and 9 SRAM data inputs over the slew limit, which the ECO repairs. C30 after its three-round ECO (E13), sign-off's slack check: setup -0.592 ns in func at slow on 5 of 13,236 endpoints (TNS -1.567 ns), from bank 0's queue count through the north idle join to the matcher's `loc_start`, then the matcher's outputs to the voter (-0.402 ns) and `hold` of the slot control (-0.320 ns); hold -0.009 ns at fast on one endpoint (bank 4's SRAM data input) in func and shift; slew, capacitance and fanout met (`electrical` passes). C29 after E12: setup -0.539 ns, hold +0.038 ns. C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns). Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C31s, C30s, C29s, C28s, C15 |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C30, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.097 ns at slow, 1.984 typical, 1.362 fast; skew 0.435 / 0.286 / 0.214 ns, the same in func and in shift. C28: 3.135 ns, skew 0.399 ns. C15: 3.773 ns / 0.854 ns | C30, C28, C15 |
 | hold buffers | under 8% of cell area | 0.70%, 652 buffers (`timing-hold`) | C30 |
 | static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
@@ -48,15 +53,28 @@ run; M26 is the matcher's whole run in the same build (runs/chip_c30.rst).
 | scan | six chains, pa_data to gnt_data through the matcher | 1,568 flops a chain (one of 1,567), each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C30, M26 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
-| coverage | 90% of lines and branches | `coverage` passes at each level; chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the present RTL | M26, B16 |
-| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 (90%, 2 more proved equivalent), 17 of 20 (85%) on the present RTL; matcher passes | B16, M26 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows, and again rebuilt from an empty build folder on commit 2b3fc71 (setup +0.039 ns, hold +0.034 ns) | M24, M25, M26 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL. On C30 after E13, 27 checks pass (lock, design, size, structure, placement, antenna, crossings, parasitics, electrical, corners, equiv, bench, exceptions, routing, constrained, clocks, sdc, macros, coverage, grid, gatesim, rtl, power, ir, mutants, lvs, levels); slack and goals are open (C30s, excerpt in runs/chip_c30_signoff.txt). DRC passes on E8's finished GDS (DR2); on C30's GDS it did not end within the record | C30s, DR2 |
+| coverage | 90% of lines and branches | `coverage` passes at each level on the present RTL (B17, M27); chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the RTL before the mends | B17, M27, B16 |
+| mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (at the bar; one survivor in the voter's two-copy compare is new) and 17 of 20 on the present RTL; matcher passes (3 survivors); before the mends 27 of 30 and 17 of 20 | B17, M27, B16 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows, and again rebuilt from an empty build folder on commits 2b3fc71 and c12a4e9 (setup +0.039 ns, hold +0.034 ns) | M24, M25, M26, M27 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL, whose build C31 has not been through its ECO. C31s: 14 checks pass (among them crossings, sdc with the peer and shift budgets of the present constraints, constrained, exceptions, routing), and slack, clocks (a 195 ps clock slew at typical on two `q_hold` flops), electrical, antenna and goals fail before the ECO. On C30 after E13, 27 checks pass (lock, design, size, structure, placement, antenna, crossings, parasitics, electrical, corners, equiv, bench, exceptions, routing, constrained, clocks, sdc, macros, coverage, grid, gatesim, rtl, power, ir, mutants, lvs, levels); slack and goals are open (C30s, excerpt in runs/chip_c30_signoff.txt). DRC passes on E8's finished GDS (DR2); on C30's GDS it did not end within the record | C31s, C30s, DR2 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
 
 ## Status
 
-The design is not signed off. The matcher on the final RTL (M24) passes
+The design is not signed off. The present RTL mends the design review's
+findings F1 (a software queue command near a mark's pop delayed the grant
+frame), F3 (a copy released a few cycles before the others started counting
+alone) and F4 (a cell connected twice over two two-copy votes), each with its
+card test (T1, S5, S6). Finding F2 is open: a bank that takes its inputs'
+requests up to a mark's pop still holds the previous vote's repairs there,
+and the losing copy's grant frame then leaves up to 5 cycles late (card test
+T2, which runs apart in `card-open` as a listed miss; design review,
+Weaknesses). Its build C31 routed with no violation, and its ECO has not
+run. The ECO's sessions still cannot read the extraction of the nets inside
+the kept idle-join modules, which C30's ECO therefore sized on estimates
+(runs/chip_c31.rst); that comes first before C31's ECO.
+
+Before the present RTL: The matcher on the final RTL (M24) passes
 every check of its whole sign-off run. The chip's last whole run (C15) missed
 setup, recovery, hold, slew and capacitance and our own clock insertion and
 skew check. On the RTL of C20 the chip routed clean, and a trial of its ECO
