@@ -86,6 +86,22 @@ set eco_corner $corner
 read_db $results/$::env(ECO_FROM).odb
 set block [ord::get_db_block]
 
+# Names inside the kept idle-join modules came out of the flow with only
+# their first slash escaped (u_core\/u_idle_north/_3_), and the session found
+# none of them under the name that sign-off's extraction gives
+# (u_core/u_idle_north/_3_): on C31 read_spef warned 229 times and left their
+# drivers on the estimate, where sign-off's session annotates every net. With
+# every slash of such a name escaped, as in all other names below u_core, the
+# same session read the extraction with no warning and no partly annotated
+# driver, and its worst setup slack and TNS at slow equalled sign-off's
+# (-0.43 ns, -6.85 ns; run C31s).
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {[regexp {[^\\]/} $name] && [string first "\\/" $name] >= 0} {
+    $object rename [string map {/ \\/} [string map {\\/ /} $name]]
+  }
+}
+
 # Fillers go before any estimate: removed after it, they left the estimate's
 # state inconsistent, and repair_design stopped on EST-0104 (second round of
 # run E7, whose first step read a filled database).

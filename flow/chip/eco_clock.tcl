@@ -176,6 +176,78 @@ proc eco_clock_chain {load} {
   return $chain
 }
 
+# A register whose leaf buffer is far away gets a slow clock edge. On C31 the
+# south tap's leaf clknet_3_3__leaf_clk_tap_south_net reached u_core/q_hold[7]
+# 784 um from its buffer, next to bank 7, and sign-off read a slew of 195 ps
+# there at the typical corner, where 150 ps is the limit (run C31s); the next
+# farthest register on a leaf was 649 um from its buffer and within the limit.
+# Such a register, with the antenna diodes beside it on the same net, moves to
+# the nearest leaf buffer of registers alone that has room for them within
+# the fanout limit of 8;
+# the levelling below then measures it on its new branch.
+set eco_clock_far_um 700
+set eco_clock_near_um 20
+proc eco_clock_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+proc eco_clock_leaf_loads {net} {
+  return [llength [lmap iterm [$net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]]
+}
+set eco_clock_leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_*_leaf_clk_tap_* [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lappend eco_clock_leaves $net
+}
+set eco_clock_moved 0
+foreach net $eco_clock_leaves {
+  set driver [[$net getFirstOutput] getInst]
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isSequential]} continue
+    if {[eco_clock_distance $driver $inst] <= $eco_clock_far_um} continue
+    set moving [list $iterm]
+    foreach diode [$net getITerms] {
+      if {[string match sg13g2_antenna* [[[$diode getInst] getMaster] getName]] && [eco_clock_distance [$diode getInst] $inst] <= $eco_clock_near_um} {
+        lappend moving $diode
+      }
+    }
+    set best ""
+    foreach other $eco_clock_leaves {
+      if {$other eq $net || [eco_clock_leaf_loads $other] + [llength $moving] > 8} continue
+      set macro 0
+      foreach load [$other getITerms] {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          set macro 1
+        }
+      }
+      if {$macro} continue
+      set distance [eco_clock_distance [[$other getFirstOutput] getInst] $inst]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $other]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $eco_clock_far_um} {
+      error "eco_clock.tcl: no leaf within $eco_clock_far_um um has a free load for [$inst getName]"
+    }
+    set target [lindex $best 1]
+    foreach pin $moving {
+      $pin disconnect
+      $pin connect $target
+    }
+    puts [format "Clock ECO: %s moved from %s (%.0f um) to %s (%.0f um), with %d diodes" [string map {\\ {}} [$inst getName]] [$net getName] [eco_clock_distance $driver $inst] [$target getName] [lindex $best 0] [expr {[llength $moving] - 1}]]
+    foreach changed [list $net $target] {
+      est::estimate_parasitic_net [get_nets [string map {\\ {}} [$changed getName]]]
+    }
+    incr eco_clock_moved
+  }
+}
+puts "Clock ECO: $eco_clock_moved far registers moved to a nearer leaf"
+
 set eco_clock_added 0
 foreach inst [$block getInsts] {
   if {[regexp {^clk_eco_delay_(\d+)$} [$inst getName] -> number] && $number >= $eco_clock_added} {
