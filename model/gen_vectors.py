@@ -621,6 +621,11 @@ def peers(b):
     forced[(40, "A")] = forced[(40, "B")] = {5: other_input, 12: None}
     forced[(46, "A")] = forced[(46, "B")] = {0: other_input, 4: other_input, 8: other_input,
                                              11: None}
+
+    # peer B off at every output of a full slot, idle or on another input, so
+    # the chip sides with peer A wherever it connects and counts no mismatch
+    forced[(34, "B")] = {output: other_input if output % 2 else None for output in range(NPORT)}
+
     # peer B alone out of step while peer A agrees with the chip
     forced[(64, "B")] = {3: None, 9: None, 13: other_input}
     forced[(65, "B")] = {0: other_input, 6: None, 15: None}
