@@ -186,6 +186,7 @@ C31   4       chip    routed         n/a       n/a       n/a      GR 0       0  
 C31s  4       chip    before ECO     -0.431    -6.853    -0.174   n/a        n/r   14 checks pass, 5 fail       chip_c31.rst
 B17   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 26 of 30, 17 of 20    chip_c31.rst
 M27   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c31.rst
+B18   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 27 of 30, 17 of 20    bench_b18_mutants.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

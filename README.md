@@ -54,7 +54,7 @@ The C30 figures below are of the RTL before those mends.
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level on the present RTL (B17, M27); chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the RTL before the mends | B17, M27, B16 |
-| mutants | 85% of 30 and 70% of 20 | chip 26 of 30 (at the bar; one survivor in the voter's two-copy compare is new) and 17 of 20 on the present RTL; matcher passes (3 survivors); before the mends 27 of 30 and 17 of 20 | B17, M27, B16 |
+| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 and 17 of 20 on the present RTL (B17: 26 of 30, the voter's survivor now caught by the peers run); matcher passes (3 survivors); before the mends 27 of 30 and 17 of 20 | B18, B17, M27, B16 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows, and again rebuilt from an empty build folder on commits 2b3fc71 and c12a4e9 (setup +0.039 ns, hold +0.034 ns) | M24, M25, M26, M27 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL, whose build C31 has not been through its ECO. C31s: 14 checks pass (among them crossings, sdc with the peer and shift budgets of the present constraints, constrained, exceptions, routing), and slack, clocks (a 195 ps clock slew at typical on two `q_hold` flops), electrical, antenna and goals fail before the ECO. On C30 after E13, 27 checks pass (lock, design, size, structure, placement, antenna, crossings, parasitics, electrical, corners, equiv, bench, exceptions, routing, constrained, clocks, sdc, macros, coverage, grid, gatesim, rtl, power, ir, mutants, lvs, levels); slack and goals are open (C30s, excerpt in runs/chip_c30_signoff.txt). DRC passes on E8's finished GDS (DR2); on C30's GDS it did not end within the record | C31s, C30s, DR2 |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
