@@ -215,7 +215,10 @@ CHIP_ECO_SIGNOFF = build/signoff/chip-eco
 CHIP_ECO_PARASITICS = $(CHIP_ECO_SIGNOFF)/parasitics
 CHIP_ECO_SDC ?= sdc/chip_flow.sdc
 CHIP_ECO_SHIFT_SDC ?= sdc/chip_shift.sdc
-CHIP_ECO_ROUNDS ?= 1 2 3
+# After three rounds on C31, sign-off read setup -0.029 ns on one endpoint
+# and hold -0.007 ns on one SRAM data input (run C31e), each rerouted in the
+# third round; a fourth round repairs them on the third's extraction.
+CHIP_ECO_ROUNDS ?= 1 2 3 4
 CHIP_ECO_STEPS ?= clock slow fast shift route
 CHIP_LOGS = build/orfs/chip/logs/ihp-sg13g2/chip/base
 CHIP_REPORTS = build/orfs/chip/reports/ihp-sg13g2/chip/base

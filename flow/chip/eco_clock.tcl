@@ -179,13 +179,13 @@ proc eco_clock_chain {load} {
 # A register whose leaf buffer is far away gets a slow clock edge. On C31 the
 # south tap's leaf clknet_3_3__leaf_clk_tap_south_net reached u_core/q_hold[7]
 # 784 um from its buffer, next to bank 7, and sign-off read a slew of 195 ps
-# there at the typical corner, where 150 ps is the limit (run C31s); the next
-# farthest register on a leaf was 649 um from its buffer and within the limit.
-# Such a register, with the antenna diodes beside it on the same net, moves to
-# the nearest leaf buffer of registers alone that has room for them within
-# the fanout limit of 8;
-# the levelling below then measures it on its new branch.
-set eco_clock_far_um 700
+# there at the typical corner, where 150 ps is the limit (run C31s). After
+# three rounds that moved q_hold[7] alone, u_core/q_rdata[20], 649 um from its
+# buffer, read 151.8 ps (run C31e). Such a register, with the antenna diodes
+# beside it on the same net, moves to the nearest leaf buffer of registers
+# alone that has room for them within the fanout limit of 8; the levelling
+# below then measures it on its new branch.
+set eco_clock_far_um 600
 set eco_clock_near_um 20
 proc eco_clock_distance {a b} {
   lassign [$a getLocation] ax ay
