@@ -103,9 +103,15 @@ signoff-tally:
 # Committed inputs of every sign-off run, beside the stages that it judges
 SIGNOFF_INPUTS = signoff/pending 'rtl/*.sv' 'tb/**' 'model/*.py' doc/interface.rst
 
+# The matcher's run reads only the pending rows that can name it, so it keys
+# on those rows alone and not on the chip's
+MATCH_PENDING = build/stages/match.pending
+
 signoff-match:
+	@mkdir -p $(dir $(MATCH_PENDING))
+	grep -E '^(match|\*)[-:]' signoff/pending > $(MATCH_PENDING); [ $$? -le 1 ]
 	$(STAGE) $@ --after match-abstract --verdict build/signoff/match/report.json \
-	  --inputs $(SIGNOFF_INPUTS) signoff/match.toml signoff/match.limits.toml designs/match.json 'sdc/match_*.sdc' \
+	  --inputs $(filter-out signoff/pending,$(SIGNOFF_INPUTS)) $(MATCH_PENDING) signoff/match.toml signoff/match.limits.toml designs/match.json 'sdc/match_*.sdc' \
 	  -- signoff run signoff/match.toml -j $(FLOW_THREADS) --out build/signoff/match
 
 signoff-chip:

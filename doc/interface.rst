@@ -44,25 +44,27 @@ launches a beat, data and frame change at the pins on the falling edge that
 follows, and the receiver captures them on the next rising edge. A latch that
 is open while the clock is low holds each pin, so a beat appears half a
 ``clk`` period (3.64 ns at the gate) after its edge and stays for one full
-period of the forwarded clock. Every change then falls inside the receivers'
+period of the forwarded clock. Every change must fall inside the receivers'
 window at each corner:
 
-=================== ==================== ========================== ======================
-bus                 window at our pins   change after the edge,     setup / hold slack,
-                                         fast to slow (run L1)      slow / fast (run L1)
-=================== ==================== ========================== ======================
-grant (``gnt_*``)   1.2 to 8.7 ns        4.0 to 7.9 ns              +1.01 / +2.81 ns
-configuration       0 to 7.2 ns          3.6 to 6.2 ns              +1.09 / +3.64 ns
+=================== ====================
+bus                 window at our pins
+=================== ====================
+grant (``gnt_*``)   1.2 to 8.75 ns
+configuration       0 to 7.2 ns
 (``cfg_*``)
-=================== ==================== ========================== ======================
+=================== ====================
 
 The window runs from the receiver's hold to its setup before the next
-rising edge, 14.55 ns after the first: for the grant bus the peers' 1.0 ns
-minimum input delay with 0.2 ns of board skew, and the 5.8 ns output delay;
-for the configuration bus 0 and the 7.3 ns output delay. Note that the peers'
-own input budget counts on a change at most 5.8 ns after the edge, which the
-slow corner exceeds by up to 2.1 ns in run L1 (an estimate on C15's
-placement, with the weak drivers that C15 put ahead of the data pads). A reset of a
+rising edge, 14.55 ns after the first. For the grant bus that is the peers'
+1.0 ns minimum input delay with 0.2 ns of board skew, and the 5.8 ns output
+delay. For the configuration bus it is 0 and the 7.3 ns output delay. Since
+a peer is another Katun-SCH, its data reach our peer inputs up to 8.95 ns
+after ``pa_clk`` or ``pb_clk`` (the grant window's end plus the board skew),
+and the chip is timed for that rather than for a peer that keeps to 5.8 ns.
+The pad list gives each pin's change after its clock at the slow and fast
+corners, and the setup and hold slack of each link, for the chip as built.
+A reset of a
 transmitter clears its data and frame pins at once while the forwarded clock
 is low. If the reset comes while the clock is high, the pins clear when it
 falls, half a ``clk`` period later at most, because the pin latches are closed
