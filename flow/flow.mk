@@ -14,7 +14,7 @@ PYTHON ?= python3
 STDCELL_SLOW = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 
 .PHONY: match-synth match-floorplan match-place match-cts match-route match-final match-eco match-abstract
-.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-hold chip-grt chip-route chip-final chip-eco
+.PHONY: chip-synth chip-floorplan chip-place chip-cts chip-hold chip-grt chip-route chip-final chip-eco chip-eco-pins
 .PHONY: ci-match-gpl ci-chip-synth check-floorplan
 
 # Every stage runs through scripts/stage.py, which skips it when its stamp in
@@ -246,6 +246,24 @@ chip-eco: chip-final
 	$(call stage_script,chip_eco_commands)
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/eco_clock.tcl flow/chip/eco_detour.tcl flow/chip/corner_libs.tcl \
 	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml $(ECO_DESIGN_ENTRIES:%=design.json:%)
+
+# The SRAM input pins that the ECO's rounds leave over a limit, each behind a
+# buffer of its own (flow/chip/eco_pins.tcl), then the ECO's route step, the
+# final report and the GDS
+define chip_eco_pins_commands
+RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco_pins.tcl > $(CHIP_LOGS)/6_eco_pins.log 2>&1
+RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) ECO_STEP=route \
+  openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl > $(CHIP_LOGS)/6_eco_pins_route.log 2>&1
+cp $(CHIP_RESULTS)/6_final.sdc $(CHIP_RESULTS)/6_1_fill.sdc
+$(CHIP_ORFS) do-6_report
+$(CHIP_ORFS) do-gds
+endef
+
+chip-eco-pins: chip-eco
+	$(call stage_script,chip_eco_pins_commands)
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco_pins.tcl flow/chip/eco.tcl \
+	  flow/chip/corner_libs.tcl flow/common/fastroute.tcl
 
 # CI: the matcher through global placement, then the flow gate on it
 ci-match-gpl: match-synth

@@ -77,7 +77,7 @@ $(KLAYOUT_PYTHON) scripts/chip_finish.py $(CHIP_GDS) --out $(CHIP_FINISHED_GDS) 
   --die "$(CHIP_DIE_SIZE)" --core "$(CHIP_CORE_AREA)" --work $(FINISH)
 endef
 
-chip-finish: chip-eco
+chip-finish: chip-eco-pins
 	$(call stage_script,chip_finish_commands)
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs scripts/chip_finish.py
 
