@@ -11,13 +11,15 @@ remove_fillers
 # (run C31f), and the rounds left them as they were. At bank 0's A_DIN[7]
 # hold missed by 0.0074 ns at fast, where the ECO's hold repair estimated the
 # net again and read +0.05 ns. At bank 1's A_DIN[17] the slew at slow was
-# 0.614 ns against the SRAM's 0.595 ns. A buffer beside each pin adds its
-# delay to the write data, which have nanoseconds of setup to spare, and
-# gives the pin a short wire of its own. The buffer's name takes a number
-# from the resizer. A pin already behind such a buffer is left alone, so the
-# stage can run again on its own result.
+# 0.614 ns against the SRAM's 0.595 ns. A cell beside each pin gives the pin
+# a short wire of its own. A buf_1 at bank 0's pin gained only 3.8 ps of the
+# 7.4, since the shorter wire took back most of its delay (run C31g), so that
+# pin gets the shortest delay cell. Its write data have 4.2 ns of setup to
+# spare. The resizer appends a number to each cell's name. A pin that is
+# already behind its cell keeps it, with the master listed here, so the stage
+# can run again on its own result.
 set pins {
-  {u_core/g_bank[0].u_bank/u_sram/u_macro/A_DIN[7]} sg13g2_buf_1 hold_pin_0
+  {u_core/g_bank[0].u_bank/u_sram/u_macro/A_DIN[7]} sg13g2_dlygate4sd1_1 hold_pin_0
   {u_core/g_bank[1].u_bank/u_sram/u_macro/A_DIN[17]} sg13g2_buf_4 slew_pin_0
 }
 set added {}
@@ -25,8 +27,14 @@ foreach {name cell buffer} $pins {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction==output"]
-  if {[string match ${buffer}* [get_full_name [get_cells -of_objects $driver]]]} {
-    puts "$name: behind $buffer already"
+  set present [get_cells -of_objects $driver]
+  if {[string match ${buffer}* [get_full_name $present]]} {
+    set inst [sta::sta_to_db_inst $present]
+    if {[[$inst getMaster] getName] ne $cell} {
+      $inst swapMaster [[ord::get_db] findMaster $cell]
+      lappend added [get_full_name $present]
+    }
+    puts "$name: behind [get_full_name $present] already, now $cell"
     continue
   }
   set box [[sta::sta_to_db_pin $pin] getBBox]
