@@ -90,15 +90,110 @@ The ECO's extraction of the idle joins
 --------------------------------------
 
 A session like the ECO's (``read_db`` of 6_final.odb, then ``read_spef`` of
-sign-off's slow extraction of C31) prints 229 STA-1648 and STA-1650
+sign-off's slow extraction of C31) printed 229 STA-1648 and STA-1650
 warnings, every one on an instance or net inside the kept modules
-``u_core/u_idle_north`` and ``u_core/u_idle_south`` (for example
-``u_core/u_idle_north/_3_:A not found``), and
-``report_parasitic_annotation`` finds 689 unannotated drivers. The
-extraction writes ``*DIVIDER |``. The same file with ``*DIVIDER /`` gives the
-same 229 warnings, so the divider is not the cause. The path through the
-north idle join was C30's worst after its ECO (-0.592 ns), so this stays the
-first work before C31's ECO.
+``u_core/u_idle_north`` and ``u_core/u_idle_south``. The extraction writes
+``*DIVIDER |``, and the same file with ``*DIVIDER /`` gave the same 229
+warnings. The cause is in the database: those 18 names have only their first
+slash escaped (``u_core\/u_idle_north/_3_``), where every other name under
+``u_core`` has all of them escaped. Sign-off's export renames them before it
+extracts, so the SPEF has ``u_core/u_idle_north/_3_``, which the ECO's
+session could not find. With every slash of such a name escaped after
+``read_db`` (commit 83cdfa3), the same session read the SPEF with no warning
+and no partly annotated driver, and its slack at slow equalled sign-off's:
+
+==================================== =========== ===========
+session on C31 before the ECO        WNS (ns)    TNS (ns)
+==================================== =========== ===========
+names as in the database             -0.43       -6.73
+every slash escaped                  -0.43       -6.85
+sign-off's slack check (C31s)        -0.431      -6.853
+==================================== =========== ===========
+
+The 681 drivers that stay unannotated in both are drivers without a load.
+
+ECO E14 and its checks (C31e)
+-----------------------------
+
+``make chip-eco`` on eight threads with the names mended and with registers
+over 700 um from their leaf buffer moved to a nearer leaf (``q_hold[7]``,
+784 um, which gave C31s its clock slew miss, went to an east leaf 218 um
+away). Three rounds from 21:33 to 22:43 UTC. Each round opens on sign-off's
+extraction of the round before:
+
+======= ============== ============= ==================
+round   setup at slow  hold at fast  nets rerouted
+======= ============== ============= ==================
+1       -0.52 ns       -0.07 ns      n/r
+2       -0.30 ns       -0.03 ns      671
+3       -0.04 ns       -0.01 ns      191
+======= ============== ============= ==================
+
+``signoff run signoff/chip.toml --only
+parasitics,slack,clocks,electrical,antenna,routing,placement,corners,goals``
+on the result (C31e): placement, antenna (no net over), parasitics,
+corners and routing pass. The misses are each one endpoint or pin::
+
+    fail setup/func/slow_1p08V_125C: -0.029083 ns, u_core/q_hold[5]$_DFF_PN0_/Q to u_core/u_match/loc_start
+    fail hold/func/fast_1p32V_m40C: -0.007223 ns, u_core/g_bank[0].u_bank/rd_data[7]$_DFF_PN0_/Q
+      to u_core/g_bank[0].u_bank/u_sram/u_macro/A_DIN[7] (the same in shift)
+    fail slew/func/slow_1p08V_125C: u_core/g_bank[1].u_bank/u_sram/u_macro/A_DIN[17] 0.6142 ns (at most 0.5952)
+    fail slew/func/typ_1p20V_25C: 151.8 ps (at most 150), u_core/q_rdata[20]$_DFFE_PN0P_/CLK
+
+The setup path leaves ``q_hold[5]`` with 180 fF on its output, then runs
+through the south idle join to ``loc_start``. The third round had closed it
+on its estimate (+0.16 ns) and rerouted its nets. ``q_rdata[20]`` is 649 um
+from its leaf buffer. The goals check also stopped on the bench figures,
+which only a run with the bench gives. For the next ECO, E15, the register
+distance is lowered to 600 um and a fourth round is added (commit
+99bfa22).
+
+ECO E15 and the pin stage (C31f to C31h)
+---------------------------------------
+
+``make chip-eco`` again from C31's routed database, with four rounds and the
+register distance at 600 um (``q_rdata[20]`` moved to a bank 7 leaf 57 um
+away, ``q_hold[7]`` as before), 00:33 to 01:58 UTC:
+
+======= ============== ============= ==================
+round   setup at slow  hold at fast  nets rerouted
+======= ============== ============= ==================
+1       -0.52 ns       -0.07 ns      2,299
+2       -0.26 ns       -0.02 ns      671
+3       -0.04 ns       -0.01 ns      206
+4       +0.01 ns       -0.01 ns      94
+======= ============== ============= ==================
+
+The same checks on the result (C31f) pass setup (+0.077 ns) and clocks. Two
+SRAM pins stay over: hold at bank 0's ``A_DIN[7]`` (-0.0074 ns at fast)
+and slew at bank 1's ``A_DIN[17]`` (0.614 ns). The fourth round's hold
+repair had found the first at -0.007 ns, then estimated its net again and
+read +0.051 ns without adding a cell::
+
+            0 |       0 |       0 |            0 |    +0.0% |  -0.007 |  -0.007 | u_core/g_bank[0].u_bank/u_sram/u_macro/A_DIN[7]
+        final |       0 |       0 |            0 |    +0.0% |   0.051 |   0.000 | u_core/g_bank[5].u_bank/u_sram/u_macro/B_REN
+
+The stage ``chip-eco-pins`` (flow/chip/eco_pins.tcl) puts a cell beside
+each such pin on the routed database and routes the four nets with the
+ECO's route step. A ``buf_1`` at ``A_DIN[7]`` left -0.0036 ns (C31g),
+since the shorter wire took back most of its delay, and the stage now puts
+the shortest delay cell there (setup at that pin: 4.23 ns to spare).
+Results of the same checks on each database:
+
+=============================== ========= ========= ========= =========
+check                           C31s      C31e      C31f      C31h
+=============================== ========= ========= ========= =========
+setup, func, slow               -0.431    -0.029    +0.077    +0.077
+hold, func and shift, fast      -0.113    -0.007    -0.007    +0.0077
+hold, func, slow                -0.174    met       met       met
+clock slew, typical (ps)        195.4     151.8     met       met
+SRAM input slew, slow (ns)      0.755     0.614     0.614     met
+antenna nets                    49        0         0         0
+=============================== ========= ========= ========= =========
+
+On C31h every one of placement, antenna, parasitics, electrical, slack,
+corners, clocks and routing passes: 36 of 36 slack items, setup +0.076606 ns
+and hold +0.00769 ns, 874,090 um2 of cells and 3,848,300 um of wire.
 
 Not run
 -------

@@ -1,19 +1,19 @@
 name,figure,value
 chip,bench_latency_cycles,63
 chip,bench_slot_cycles,32
-chip,cell_area_um2,876883
-chip,core_area_um2,3.55768e+06
-chip,die_area_um2,6.69242e+06
-chip,excepted_endpoints,19622
+chip,cell_area_um2,874091
+chip,core_area_um2,3.56029e+06
+chip,die_area_um2,6.69744e+06
+chip,excepted_endpoints,19721
 chip,exceptions,28
-chip,hold_slack_ns,-0.009202
+chip,hold_slack_ns,0.00769
 chip,max_delays_ns,32
 chip,period_ns,7.2727
-chip,power_mw,198.209
-chip,setup_slack_ns,-0.592281
-chip,synth_cells,46790
-chip,timed_endpoints,32743
-chip,wire_length_um,3.97722e+06
+chip,power_mw,197.998
+chip,setup_slack_ns,0.076606
+chip,synth_cells,46812
+chip,timed_endpoints,32844
+chip,wire_length_um,3.84825e+06
 match,bench_latency_cycles,62
 match,bench_slot_cycles,32
 match,cell_area_um2,564547
