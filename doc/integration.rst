@@ -9,9 +9,10 @@ the chip into a package. Pins, frames and registers are specified in the
 interface specification (doc/interface.rst), the pads with their board timing
 in the pad list (doc/pad_list.rst).
 
-The chip is not signed off. The views below come from the chip's run C15 and
-the matcher's run M18, both on the final RTL, whose open items stand in
-signoff/pending.
+The views below come from the chip's build C31 (whole sign-off run C31w)
+and the matcher's build M27 (whole run M28), both on the present RTL. The
+matcher is signed off. The chip passes every sign-off check but its die area
+goal, which stands open in signoff/pending.
 
 Hand-off views
 --------------
@@ -39,8 +40,8 @@ match/katun_match_func.sdc, _shift.sdc          its constraints of each mode
 =============================================== ==============================================================
 
 The netlists come from sign-off rather than from the flow, because the flow's
-final netlist leaves out the 893 antenna diodes that the GDS and the SPEF
-hold. The matcher's constraints take their port budgets from the register
+final netlist leaves out the antenna diodes that the GDS and the SPEF
+hold (605 in the top and 340 in the matcher, C31w and M28). The matcher's constraints take their port budgets from the register
 nearest the mean clock arrival, which a sign-off helper finds on the layout.
 The hand-off SDC names that register instead of calling the helper, so it is
 read by any timer.
@@ -99,24 +100,24 @@ The core runs at 1.2 V nominal and is signed off from 1.08 V (slow) to 1.32 V
 3.3 and 3.6 V), and every signal pin switches at IOVDD. Every side has a core
 and an I/O pair, and the east side has six I/O pads.
 
-Sign-off's power check (run C11) gives 199.2 mW at the typical corner on the
-sustained workload of the testbench (57.1 us of traffic at full rate), with
-the matcher counted at the 22.7 mW of its own run (M12):
+Sign-off's power check (run C31w) gives 198.0 mW at the typical corner on
+the sustained workload of the testbench (57.1 us of traffic at full rate),
+with the matcher counted at the 21.9 mW of its own run (M28):
 
 =========================== =========
 part                        mW
 =========================== =========
-SRAMs and the matcher       86.1
-clock network               42.6
-output and input pads       37.5
-flops                       30.1
-logic                       2.9
+SRAMs and the matcher       85.3
+clock network               38.1
+output and input pads       37.6
+flops                       34.0
+logic                       3.1
 =========================== =========
 
 The activity comes from a simulation without cell delays, so glitch power is
 left out. Without the pads the core draws about 160 mW, so we expect about
 135 mA from VDD at 1.2 V. That current is our estimate and was not measured.
-The static drop of that run is 0.88% on VDD (10.6 mV) and 0.66% on VSS, within
+The static drop of that run is 0.83% on VDD (9.9 mV) and 0.62% on VSS, within
 the top's share of 2%. Sign-off left the pads' own current and the IOVDD and
 IOVSS rings out of the drop.
 
@@ -248,23 +249,15 @@ The chip has six scan chains through the top and the matcher, shifted on
    test mode too, and its flops lie on a chain.
    ``gnt_clk`` and ``cfg_clk`` carry ``clk`` itself in test mode.
 
-Each chain passes the matcher's flops first and then the top's:
-
-============ ============ ============ ============
-chains       matcher      top          flops
-============ ============ ============ ============
-five         524          1,044        1,568
-one          523          1,044        1,567
-============ ============ ============ ============
-
-A full load takes 1,568 cycles, 78.4 us at 20 MHz. The lengths come from
-``make scan-final`` on C30's routed netlist with M26's routed matcher inside,
-which flushed a pseudo-random stream through all six without an error
-(Verilator, without cell delays), and failed as it must with a held pin
+Each chain passes the matcher's flops first and then the top's. Four chains
+hold 1,571 flops and two hold 1,570, so a full load takes 1,571 cycles,
+78.6 us at 20 MHz. The lengths come from ``make scan-final`` on C31's routed
+netlist with M27's routed matcher inside, which flushed a pseudo-random
+stream through all six without an error (Verilator, without cell delays),
+and failed as it must with a held pin
 moved. Only shift has been simulated. No capture
-cycle, test pattern or fault coverage exists yet, and sign-off's timing of
-the shift mode on C30 (run C30s) misses hold by 0.009 ns on one endpoint at
-the fast corner, bank 4's ``rd_data[7]`` to its SRAM, as in ``func``.
+cycle, test pattern or fault coverage exists yet. Sign-off times the shift
+mode with no miss on C31 (run C31w).
 
 What was run
 ------------
@@ -274,8 +267,8 @@ figure                                            run                  command
 ================================================= ==================== ===============================================
 pad timing, windows, duty cycle, link margins     C15 (hand-off build) ``make handoff``, on C15's sign-off extraction
 read-back of every hand-off view                  C15, M18             ``make handoff-check``
-power 199.2 mW, drop 0.88%                        C11                  ``signoff run signoff/chip.toml``
-chain lengths, flush                              C30, M26             ``make scan-final``
+power 198.0 mW, drop 0.83%                        C31w                 ``make signoff``
+chain lengths, flush                              C31, M27             ``make scan-final``
 rejoin after a lost vote, 1 slot                  K6                   card test R2 and R3
 BIST sequence over SPI                            B2                   ``signoff run --only lock,design,bench``
 ================================================= ==================== ===============================================

@@ -526,10 +526,10 @@ forwarded buses are no scan cells. In test mode they pass ``clk``'s low phase
 like any other, and ``gnt_data`` shows the scan outputs through its test mux. The flow stitches the chains
 by location after global placement (flow/common/scan_stitch.tcl). Each chain
 starts at the matcher: the ``pa_data`` pad drives the matcher's ``scan_in``
-directly, as the RTL connects it, then 524 of the matcher's flops lead to its
-``scan_out``, and 1,044 of the top's flops follow it to the ``gnt_data`` test
-mux, 1,568 flops a chain. One chain has 523 in the matcher and 1,567 in all
-(``make scan-final`` on C30 with M26). The top's flops of one clock domain stay
+directly, as the RTL connects it, then the matcher's flops lead to its
+``scan_out``, and the top's flops follow it to the ``gnt_data`` test mux.
+Four chains hold 1,571 flops and two hold 1,570 (``make scan-final`` on C31
+with M27). The top's flops of one clock domain stay
 together, so a chain changes domain at six places over the six chains, and
 each synchronizer's first stage stands directly ahead of its second stage. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable on ``test_mode``, on register groups

@@ -187,6 +187,14 @@ C31s  4       chip    before ECO     -0.431    -6.853    -0.174   n/a        n/r
 B17   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 26 of 30, 17 of 20    chip_c31.rst
 M27   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c31.rst
 B18   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 27 of 30, 17 of 20    bench_b18_mutants.rst
+E14   4       chip    ECO, 3 rounds  -0.52     n/a       -0.07    n/a        n/r   n/r/671/191 rerouted         chip_c31.rst
+C31e  4       chip    after E14      -0.029    -0.029    -0.007   n/a        n/r   4 single misses              chip_c31.rst
+E15   4       chip    ECO, 4 rounds  -0.52     n/a       -0.07    n/a        n/r   2,299/671/206/94 rerouted    chip_c31.rst
+C31f  4       chip    after E15      +0.077    0         -0.007   n/a        n/r   2 SRAM pins over             chip_c31.rst
+C31g  4       chip    pins, buf_1    +0.077    0         -0.004   n/a        n/r   1 SRAM pin short             chip_c31.rst
+C31h  4       chip    pins, delay    +0.077    0         +0.0077  n/a        n/r   8 checks pass                chip_c31.rst
+M28   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c31.rst
+C31w  4       chip    whole          +0.077    0         +0.0077  n/a        DRCX  DRCAREA                      chip_c31.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -17,40 +17,28 @@ review and the test that covers each finding are in doc/design_review.rst.
 ## Targets and results
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
-at maximum RC for setup and the fast corner at minimum RC for hold. The last
-whole sign-off runs are M25 and M24 (matcher, on the final RTL and bench,
-SIGNOFF PASS) and C15 (chip, built by the flow of commit 2128cee before the fixes
-listed under Status; excerpts in runs/match_m19_signoff.txt and
-runs/chip_c15_signoff.txt). C15's run had not ended its DRC and LVS when it
-was stopped. The sign-off build C26 on the present RTL routed with no violation, and
-its ECO stopped in its global route (runs/chip_c26.rst). Sign-off's function
-and logic checks passed on its global-route netlist (C26p). The next build,
-C27, frees vertical tracks under the power straps (runs/chip_c27.rst), and
-its ECO now runs in three rounds, each on a fresh extraction (run E9). The
-chip figures below marked C28s are sign-off's checks on C28 after its
-three-round ECO E10, not a whole run (runs/chip_c28.rst). The chip figures
-marked C30s are sign-off's checks (all but DRC and the record check) on C30,
-the build of commit 2b3fc71 after its three-round ECO E13, again not a whole
-run; M26 is the matcher's whole run in the same build (runs/chip_c30.rst).
-C31 is the build of the present RTL (commit c12a4e9, with the mends of
-findings F1, F3 and F4), routed with no violation; its ECO has not run, and
-C31s is sign-off's timing and layout checks on its routed database before
-the ECO. M27 is the matcher's whole run in that build (runs/chip_c31.rst).
-The C30 figures below are of the RTL before those mends.
+at maximum RC for setup and the fast corner at minimum RC for hold. The
+figures below are of C31, the build of the present RTL (die 2663 x 2515 um),
+after its four-round ECO (E15) and the stage that puts a cell beside the two
+SRAM inputs that the ECO left over a limit (runs/chip_c31.rst). C31w is
+the chip's whole `signoff run`, made by `make signoff` on commit 40dcf18,
+and M28 the matcher's whole run in the same build (its layout is M27's).
+Excerpts of both are in runs/chip_c31_signoff.txt. C30 and C15 are builds of
+earlier RTL.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C31 before its ECO (C31s): setup -0.431 ns in func at slow on 46 of 13,286 endpoints (TNS -6.853 ns), worst at the voter; hold -0.113 ns at fast and -0.174 ns at slow (bank 1's SRAM address); 49 nets with antenna violations and 9 SRAM data inputs over the slew limit, which the ECO repairs. C30 after its three-round ECO (E13), sign-off's slack check: setup -0.592 ns in func at slow on 5 of 13,236 endpoints (TNS -1.567 ns), from bank 0's queue count through the north idle join to the matcher's `loc_start`, then the matcher's outputs to the voter (-0.402 ns) and `hold` of the slot control (-0.320 ns); hold -0.009 ns at fast on one endpoint (bank 4's SRAM data input) in func and shift; slew, capacitance and fanout met (`electrical` passes). C29 after E12: setup -0.539 ns, hold +0.038 ns. C28 after its three-round ECO (E10), sign-off's slack check: setup -0.980 ns in func at slow on 20 endpoints (TNS -6.31 ns), at the BIST compare (-0.980 ns), the voter (-0.630 ns) and the matcher's `loc_start` through the voter's busy (-0.613 ns). Last whole run: setup -2.844 ns, recovery -2.176 ns, output hold -0.801 ns | C31s, C30s, C29s, C28s, C15 |
+| core clock 137.5 MHz, chip, routed | no negative slack | met in func and shift at every corner: setup +0.077 ns (func, slow), hold +0.0077 ns (fast, bank 0's SRAM data input behind its delay cell), 36 of 36 slack items; slew, capacitance and fanout met. Flat timing with the matcher's netlist and extraction (`timing-flat`, before the whole run): setup +0.023 ns, hold +0.008 ns. Before the ECO (C31s): setup -0.431 ns, hold -0.174 ns. C30 after its ECO: setup -0.592 ns | C31w, C31h, C31s, C30s |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C30, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.097 ns at slow, 1.984 typical, 1.362 fast; skew 0.435 / 0.286 / 0.214 ns, the same in func and in shift. C28: 3.135 ns, skew 0.399 ns. C15: 3.773 ns / 0.854 ns | C30, C28, C15 |
-| hold buffers | under 8% of cell area | 0.70%, 652 buffers (`timing-hold`) | C30 |
-| static IR drop | 2% top, 1% matcher | both within their limits (`ir` passes at each level; the matcher fed at its 62 edge stubs, 0.09%) | M19, C15 |
+| hold buffers | under 8% of cell area | 0.65%, 606 buffers over both levels (`timing-hold`) | C31 |
+| static IR drop | 2% top, 1% matcher | chip 0.83% on VDD (9.92 mV) and 0.62% on VSS (7.43 mV), fed at its pads; matcher 0.09%, fed at its 62 edge stubs (`ir` passes at each level) | C31w, M19 |
 | outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2661 x 2515 um (sign-off's goals check 6.6924 mm2), aspect 1.058, core 1960.80 x 1814.40 um; `check-outline` passes on C30 after E13 (utilization 52.4%, keep-out clean, 0 of 49,367 signal nets outside Metal1 to Metal5); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C30s, C30, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
-| scan | six chains, pa_data to gnt_data through the matcher | 1,568 flops a chain (one of 1,567), each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C30, M26 |
+| scan | six chains, pa_data to gnt_data through the matcher | four chains of 1,571 flops and two of 1,570, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C31, M27 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | `coverage` passes at each level on the present RTL (B17, M27); chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the RTL before the mends | B17, M27, B16 |
@@ -61,18 +49,19 @@ The C30 figures below are of the RTL before those mends.
 
 ## Status
 
-The design is not signed off. The present RTL mends the design review's
-findings F1 (a software queue command near a mark's pop delayed the grant
-frame), F3 (a copy released a few cycles before the others started counting
-alone) and F4 (a cell connected twice over two two-copy votes), each with its
-card test (T1, S5, S6). Finding F2 is open: a bank that takes its inputs'
-requests up to a mark's pop still holds the previous vote's repairs there,
-and the losing copy's grant frame then leaves up to 5 cycles late (card test
-T2, which runs apart in `card-open` as a listed miss; design review,
-Weaknesses). Its build C31 routed with no violation, and its ECO has not
-run. The ECO's sessions still cannot read the extraction of the nets inside
-the kept idle-join modules, which C30's ECO therefore sized on estimates
-(runs/chip_c31.rst); that comes first before C31's ECO.
+The matcher is signed off (M28, SIGNOFF PASS). The chip's whole run C31w
+passes every check but the die area goal, which stands in signoff/pending,
+so its verdict is SIGNOFF OPEN (runs/chip_c31.rst; see the table). The
+present RTL mends the design review's findings F1 (a software queue command
+near a mark's pop delayed the grant frame), F3 (a copy released a few cycles
+before the others started counting alone) and F4 (a cell connected twice
+over two two-copy votes), each with its card test (T1, S5, S6). Finding F2
+is open: a bank that takes its inputs' requests up to a mark's pop still
+holds the previous vote's repairs there, and the losing copy's grant frame
+then leaves up to 5 cycles late (card test T2, which runs apart in
+`card-open` as a listed miss; design review, Weaknesses). Mending it needs
+the repairs earlier in the slot or a status path after the snapshot, and so
+a new layout.
 
 Before the present RTL: The matcher on the final RTL (M24) passes
 every check of its whole sign-off run. The chip's last whole run (C15) missed
@@ -216,6 +205,14 @@ RTL changes since the freeze of commit 76f4d1a, each with its reason:
 
 Flow changes since C11, each tried on a run:
 
+- Since C31's routed database (runs E14, E15 and C31e to C31h,
+  runs/chip_c31.rst): the ECO's sessions escape every slash of the idle
+  joins' names, so they read sign-off's extraction of those nets (229
+  warnings before); the clock step moves a register over 600 um from its leaf
+  buffer to a nearer leaf (`q_hold[7]`, `q_rdata[20]`); the ECO runs four
+  rounds; and the stage `chip-eco-pins` puts a cell beside each SRAM input
+  that the rounds leave over a limit. Setup went from -0.431 ns before the
+  ECO to +0.077 ns, hold from -0.174 ns to +0.0077 ns.
 - Since C29's first ECO (E11, runs/chip_c29.rst): after each round's
   buffering pass, a rebuffer cell that the pass added and that feeds only
   another such cell is taken out and the round sizes again without
@@ -333,28 +330,19 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's build C30 after its three-round ECO (C30s): setup in func at
-  slow misses by 0.592 ns on 5 endpoints (TNS -1.567 ns), first from bank
-  0's queue count through the north idle join to `loc_start`, then from the
-  matcher's outputs to the voter's `undo_now_quarter[3]` (-0.402 ns) and the
-  slot control's `hold` (-0.320 ns); hold misses by 0.009 ns at fast on
-  bank 4's SRAM data input. The ECO's sessions read the extraction without
-  the nets inside the kept idle-join modules (`u_core/u_idle_north/_3_` and
-  47 more estimated again, where sign-off's own session annotates all), so
-  its rounds timed the worst path on the fitted estimate: the next step is
-  to map those names in the ECO's read of the SPEF, then one more ECO on
-  C30's routed database. The whole `make signoff` has not run on C30: DRC
-  on its finished GDS and the record check were left out of C30s, and
-  runs/signoff.csv holds C30s's figures. The matcher's whole run passes
-  (M24, M25, M26).
+- Finding F2 (card test T2 in `card-open`), above.
+- The ECO's hold repair estimates a net again before it repairs, and so
+  left bank 0's SRAM data input 0.007 ns short at fast after four rounds
+  (run C31f); the stage `chip-eco-pins` mends such pins by name, each with
+  its figure in flow/chip/eco_pins.tcl, and a new layout needs its own list.
+- Six mutants survive in the chip's draw (C31w): three registers never
+  reset, the matcher's `loc_first` loaded one cycle early, and two in the
+  queue command's `q_done` and `q_reading` when the banks leave ready, which
+  no input sequence found so far makes visible at a pin (run B18).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
   flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
   serve both at the next change of the tree stage, which rebuilds the chip
   from its tree.
-- Setup on the voter: -0.014 ns after C24's tree and the fixed hold sessions
-  (H2, placement estimate; -0.22 ns with the old sessions' delay cells). C20's
-  routed chip read 0.6 ns worse in sign-off's extraction than on such an
-  estimate.
 - The wire RC script overwrites the variable `corner` of any script that
   sources it, so fast sessions time wires at the slow RC; it also feeds the
   matcher's stages and is left for a change that rebuilds both levels. The
@@ -369,15 +357,9 @@ Open:
   (`clk_express_5_1`, `clk_trunk_south_5`, `clk_trunk_east_2`, on C26, on
   C27 after E9 and on C30's tree, read from its 4_cts.odb): the tree script keeps the last buffer of
   a trunk leg that no tap takes.
-- Die area: 6.695 mm2 at 52% (C24; 6.6974 mm2 in sign-off's goals check on
-  C28) against the goal of 6.62 mm2, since the RTL fixes after C15 added
-  cells (pending row).
-- From C20's sign-off checks before its ECO, each with a fix not yet judged on
-  a routed chip: recovery -0.073 ns at one BIST port flop and `spi_mosi` input
-  hold -0.163 ns at fast (both for the ECO); slew, capacitance and fanout
-  (test_mode's nets, the SRAM read outputs, two tree roots). The shift
-  mode's output setup at the latched pins and the port skew of the pin latches
-  pass on C20 with the new constraints and the offset.
+- Die area: 6.6974 mm2 at 52% on C31 (sign-off's goals check, C31w)
+  against the goal of 6.62 mm2, since the RTL fixes after C15 added cells
+  (pending row).
 - RR2 is stated rather than fixed: keeping slot n's class snapshot until its
   vote would add about 1,000 flops to the matcher and needs a review of its
   own.
