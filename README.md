@@ -32,7 +32,7 @@ earlier RTL.
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M24 |
 | core clock 137.5 MHz, chip, routed | no negative slack | met in func and shift at every corner: setup +0.077 ns (func, slow), hold +0.0077 ns (fast, bank 0's SRAM data input behind its delay cell), 36 of 36 slack items; slew, capacitance and fanout met. Flat timing with the matcher's netlist and extraction (`timing-flat`, before the whole run): setup +0.023 ns, hold +0.008 ns. Before the ECO (C31s): setup -0.431 ns, hold -0.174 ns. C30 after its ECO: setup -0.592 ns | C31w, C31h, C31s, C30s |
-| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | C30, sign-off's extraction of both levels (`timing-clock` passes): insertion 3.097 ns at slow, 1.984 typical, 1.362 fast; skew 0.435 / 0.286 / 0.214 ns, the same in func and in shift. C28: 3.135 ns, skew 0.399 ns. C15: 3.773 ns / 0.854 ns | C30, C28, C15 |
+| clock insertion / skew, both levels | 3.5 ns / 0.6 ns | sign-off's extraction of both levels (`timing-clock` passes, run on C31w's extraction before the tally reached it): insertion 2.996 ns at slow, 1.926 typical, 1.328 fast; skew 0.412 / 0.279 / 0.215 ns, the same in func and in shift. C30: 3.097 ns, skew 0.435 ns. C15: 3.773 ns / 0.854 ns | C31, C30, C15 |
 | hold buffers | under 8% of cell area | 0.65%, 606 buffers over both levels (`timing-hold`) | C31 |
 | static IR drop | 2% top, 1% matcher | chip 0.83% on VDD (9.92 mV) and 0.62% on VSS (7.43 mV), fed at its pads; matcher 0.09%, fed at its 62 edge stubs (`ir` passes at each level) | C31w, M19 |
 | outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2661 x 2515 um (sign-off's goals check 6.6924 mm2), aspect 1.058, core 1960.80 x 1814.40 um; `check-outline` passes on C30 after E13 (utilization 52.4%, keep-out clean, 0 of 49,367 signal nets outside Metal1 to Metal5); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C30s, C30, C15 |
