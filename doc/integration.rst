@@ -265,8 +265,8 @@ What was run
 ================================================= ==================== ===============================================
 figure                                            run                  command
 ================================================= ==================== ===============================================
-pad timing, windows, duty cycle, link margins     C15 (hand-off build) ``make handoff``, on C15's sign-off extraction
-read-back of every hand-off view                  C15, M18             ``make handoff-check``
+pad timing, windows, duty cycle, link margins     C31 (hand-off build) ``make handoff``, on C31w's extraction
+read-back of every hand-off view                  C31w, M28            ``make handoff-check``
 power 198.0 mW, drop 0.83%                        C31w                 ``make signoff``
 chain lengths, flush                              C31, M27             ``make scan-final``
 rejoin after a lost vote, 1 slot                  K6                   card test R2 and R3

@@ -194,7 +194,7 @@ C31f  4       chip    after E15      +0.077    0         -0.007   n/a        n/r
 C31g  4       chip    pins, buf_1    +0.077    0         -0.004   n/a        n/r   1 SRAM pin short             chip_c31.rst
 C31h  4       chip    pins, delay    +0.077    0         +0.0077  n/a        n/r   8 checks pass                chip_c31.rst
 M28   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c31.rst
-C31w  4       chip    whole          +0.077    0         +0.0077  n/a        DRCX  DRCAREA                      chip_c31.rst
+C31w  4       chip    whole          +0.077    0         +0.0077  n/a        0     SIGNOFF OPEN, die area only  chip_c31.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -195,9 +195,61 @@ On C31h every one of placement, antenna, parasitics, electrical, slack,
 corners, clocks and routing passes: 36 of 36 slack items, setup +0.076606 ns
 and hold +0.00769 ns, 874,090 um2 of cells and 3,848,300 um of wire.
 
+Whole runs (C31w, M28)
+----------------------
+
+``make signoff`` on eight threads, invoked on commit 40dcf18 at 02:46 UTC.
+The build stages were skipped on their keys, since C31h is the result of
+``chip-eco-pins`` and ``chip-finish`` with the same inputs. The matcher's
+whole run M28 (``make signoff-match``, 00:37 to 00:59 UTC, on the same
+build as M27 with the peers case of B18 in its bench) was skipped on its key
+too: SIGNOFF PASS, 28 checks, setup +0.039 ns, hold +0.034 ns, 21.9 mW.
+
+C31w, the chip's whole ``signoff run``, passes lock, design, size,
+structure, placement, antenna, parasitics, electrical, slack, corners,
+crossings, equiv, bench, grid, clocks, constrained, sdc, exceptions,
+routing, coverage, macros, gatesim, rtl, power, ir, mutants and lvs.
+DRC passes too (3 of 3 items, 4,755 s, with the kit's extra rules; 1,042
+Pad.fR markers where the kit's bond pads meet their I/O cells are noted by
+sign-off and not counted), and so do levels and record. The one item that
+fails is the die area goal (6.6974 mm2 against 6.62 mm2), which stands in
+signoff/pending, so the verdict is::
+
+    SIGNOFF OPEN chip (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
+
+
+==================================== =========================================
+figure                               C31w
+==================================== =========================================
+setup, func, slow                    +0.077 ns (36 of 36 slack items pass)
+hold, func and shift, fast           +0.0077 ns
+power, typical, workload             198.0 mW
+static drop                          VDD 0.83% (9.92 mV), VSS 0.62% (7.43 mV)
+mutants                              27 of 30 and 17 of 20
+LVS                                  25 of 25 items
+DRC                                  3 of 3 items, 4,755 s
+==================================== =========================================
+
+The project's own checks of the tally, each a stage keyed on its inputs:
+handoff (the views of both levels read back), scan-final (flush through
+six chains of 1,571 and 1,570 flops, and the moved held pin caught),
+timing-flat (setup +0.023 ns, hold +0.008 ns), timing-clock (insertion
+2.996 / 1.926 / 1.328 ns and skew 0.412 / 0.279 / 0.215 ns at slow,
+typical and fast, the same in func and shift), timing-hold (606 buffers,
+0.65% of the cell area), timing-slew, timing-cases, handoff-selftest,
+xprop, xprop-final and xprop-final-bad, figures (card-short 368 passed,
+latency 62.1 cycles at worst), bench-resets and bench-resets-bad pass.
+Several of them ran as their own stages beside the chip's run, on the same
+inputs, and the tally took them from their stamps. In physical-checks,
+check-outline (utilization 52.4%, aspect 1.059, keep-out and signal layers
+clean), check-keepout-gds, check-tm2 and check-current-density (worst 28.7%
+of the limit on the chip, 13.4% on the matcher) passed.
+
 Not run
 -------
 
-The ECO (``make chip-eco``), ``chip-finish``, DRC, LVS, the function checks
-on the final netlist (gatesim, equiv, rtl), power, IR and the project's own
-checks of ``make signoff`` were not run on C31. The chip is not signed off.
+The density check of physical-checks and the selftests of physical-selftest
+had not ended when the record was written, so the tally's verdict of
+``make signoff`` is not in this record. No release run (``--release``) was
+made, since the die area goal is open. Finding F2 stays open (card test T2
+in ``card-open``).

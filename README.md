@@ -35,17 +35,17 @@ earlier RTL.
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | sign-off's extraction of both levels (`timing-clock` passes, run on C31w's extraction before the tally reached it): insertion 2.996 ns at slow, 1.926 typical, 1.328 fast; skew 0.412 / 0.279 / 0.215 ns, the same in func and in shift. C30: 3.097 ns, skew 0.435 ns. C15: 3.773 ns / 0.854 ns | C31, C30, C15 |
 | hold buffers | under 8% of cell area | 0.65%, 606 buffers over both levels (`timing-hold`) | C31 |
 | static IR drop | 2% top, 1% matcher | chip 0.83% on VDD (9.92 mV) and 0.62% on VSS (7.43 mV), fed at its pads; matcher 0.09%, fed at its 62 edge stubs (`ir` passes at each level) | C31w, M19 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2661 x 2515 um (sign-off's goals check 6.6924 mm2), aspect 1.058, core 1960.80 x 1814.40 um; `check-outline` passes on C30 after E13 (utilization 52.4%, keep-out clean, 0 of 49,367 signal nets outside Metal1 to Metal5); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C30s, C30, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um (`check-outline`: utilization 52.4%); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C31w, C31, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
-| north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 44,650 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C15 |
+| north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 49,296 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C31 |
 | scan | six chains, pa_data to gnt_data through the matcher | four chains of 1,571 flops and two of 1,570, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C31, M27 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
-| coverage | 90% of lines and branches | `coverage` passes at each level on the present RTL (B17, M27); chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the RTL before the mends | B17, M27, B16 |
-| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 and 17 of 20 on the present RTL (B17: 26 of 30, the voter's survivor now caught by the peers run); matcher passes (3 survivors); before the mends 27 of 30 and 17 of 20 | B18, B17, M27, B16 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the final RTL with the bench's reset runs, again with the present pending rows, and again rebuilt from an empty build folder on commits 2b3fc71 and c12a4e9 (setup +0.039 ns, hold +0.034 ns) | M24, M25, M26, M27 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not signed off; no whole run on the present RTL, whose build C31 has not been through its ECO. C31s: 14 checks pass (among them crossings, sdc with the peer and shift budgets of the present constraints, constrained, exceptions, routing), and slack, clocks (a 195 ps clock slew at typical on two `q_hold` flops), electrical, antenna and goals fail before the ECO. On C30 after E13, 27 checks pass (lock, design, size, structure, placement, antenna, crossings, parasitics, electrical, corners, equiv, bench, exceptions, routing, constrained, clocks, sdc, macros, coverage, grid, gatesim, rtl, power, ir, mutants, lvs, levels); slack and goals are open (C30s, excerpt in runs/chip_c30_signoff.txt). DRC passes on E8's finished GDS (DR2); on C30's GDS it did not end within the record | C31s, C30s, DR2 |
-| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`); with the ports on the pad cells' Metal5, sign-off's routing check passes on C15's copy (top_layer 0 nets) | C15, P3 |
+| coverage | 90% of lines and branches | `coverage` passes at each level on the present RTL; chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the RTL before the mends | C31w, M28, B16 |
+| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 and 17 of 20 on the present RTL (B17: 26 of 30, the voter's survivor now caught by the peers run); matcher passes (3 survivors) | C31w, B18, M28 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the present RTL and bench (setup +0.039 ns, hold +0.034 ns, 21.9 mW); before it on the final RTL with the bench's reset runs, and rebuilt from an empty build folder on commits 2b3fc71 and c12a4e9 | M28, M27, M26, M24 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C31w |
+| signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`), and sign-off's routing check passes | C31, C31w |
 
 ## Status
 
