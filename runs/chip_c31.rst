@@ -243,13 +243,14 @@ Several of them ran as their own stages beside the chip's run, on the same
 inputs, and the tally took them from their stamps. In physical-checks,
 check-outline (utilization 52.4%, aspect 1.059, keep-out and signal layers
 clean), check-keepout-gds, check-tm2 and check-current-density (worst 28.7%
-of the limit on the chip, 13.4% on the matcher) passed.
+of the limit on the chip, 13.4% on the matcher) passed, and so did the
+density check on the finished GDS (726 s), so physical-checks passes.
 
 Not run
 -------
 
-The density check of physical-checks and the selftests of physical-selftest
-had not ended when the record was written, so the tally's verdict of
-``make signoff`` is not in this record. No release run (``--release``) was
+The selftests of physical-selftest had not ended when the record was
+written, so the tally's final line of ``make signoff`` is not in this
+record; every other step of it passed. No release run (``--release``) was
 made, since the die area goal is open. Finding F2 stays open (card test T2
 in ``card-open``).
