@@ -249,8 +249,8 @@ density check on the finished GDS (726 s), so physical-checks passes.
 Not run
 -------
 
-The selftests of physical-selftest had not ended when the record was
-written, so the tally's final line of ``make signoff`` is not in this
-record; every other step of it passed. No release run (``--release``) was
+physical-selftest passes too, and ``make signoff`` ended with ``18 passed, 0
+failed`` and ``PASS signoff-build`` at 04:42 UTC (stages in
+runs/signoff_record.txt). No release run (``--release``) was
 made, since the die area goal is open. Finding F2 stays open (card test T2
 in ``card-open``).
