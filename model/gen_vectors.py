@@ -639,12 +639,15 @@ def peers(b):
 
     # peer A out of service from slot 76: neither the chip nor peer B sees its
     # frames, and from the fifth vote both report it gone. Peer B's differences
-    # are then settled on the vector with more connections, or the lower one,
-    # and the copy that won a vote on differing vectors wins the next one too.
-    # Traffic is light from slot 56, so that most of these differences, four
-    # slots apart, are over within a few votes. At slot 122 peer B connects
-    # every idle output it can, and its vector still loses, because the chip's
-    # vector won vote 121.
+    # are then settled on the vector with more connections, or the lower one.
+    # Traffic is light from slot 56 and the differences come four slots apart,
+    # so the counts decide the first vote of each. At the next vote the copy
+    # that lost often offers again a cell that the vote connected, and its
+    # vector gives way whatever the counts (slots 82, 86, 92, 94, 98, 102 and
+    # 110). At slot 119 the counts take peer B's vector, although the chip's
+    # won vote 118. At slot 121 the chip offers again the cell that vote 120
+    # connected at output 15, so peer B's vector is adopted with outputs 6 and
+    # 9 idle, and at slot 122 peer B connects every idle output it can.
     for slot in range(76, 127):
         scenario.out.add((slot, "A"))
     for slot, changes in zip(range(81, 121, 4), (

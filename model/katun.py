@@ -33,15 +33,15 @@ LINK_START = (ABSENT_LIMIT, ABSENT_LIMIT)
 PRESENT_LIMIT = 3
 STEADY_VOTES = 8
 
-# Two-copy vote held for the next one: the partner's port and whether its
-# vector was adopted, or no port after a vote that settled no difference
-NOT_HELD = ("", False)
+# Outputs lost at the last vote by the own copy, peer A and peer B, each as
+# pairs of the output and the voted entry there
+NO_LOSSES = ((), (), ())
 
-# What a copy keeps from vote to vote: the votes each peer missed, the held
-# two-copy vote, the peers present at the last vote and the votes since that
-# set last changed
-VoteState = namedtuple("VoteState", "link held present steady")
-VOTE_START = VoteState(LINK_START, NOT_HELD, (False, False), 0)
+# What a copy keeps from vote to vote: the votes each peer missed, the
+# outputs lost at the last vote, the peers present at that vote and the votes
+# since that set last changed
+VoteState = namedtuple("VoteState", "link lost present steady")
+VOTE_START = VoteState(LINK_START, NO_LOSSES, (False, False), 0)
 
 
 class Ambiguous(Exception):
@@ -81,6 +81,16 @@ def preferred(partner, own):
     if connected(partner) != connected(own):
         return connected(partner) > connected(own)
     return frames.pack_vector(partner) < frames.pack_vector(own)
+
+
+def losses(entries, voted):
+    """Outputs where the voted entry is valid and the copy's differs, with that entry."""
+    return tuple((j, voted[j]) for j in range(NPORT) if voted[j] is not None and entries[j] != voted[j])
+
+
+def suspect(entries, lost):
+    """The vector offers again the voted entry at an output that its copy lost."""
+    return any(entries[j] == entry for j, entry in lost)
 
 
 def parity_good(data):
@@ -267,16 +277,18 @@ class Copy:
         elif own_flag and peer_b is not None and peer_a is None and flag_b:
             partner, port = peer_b, "B"
 
-        # The loser of a vote that settled a difference made its next entry
-        # before its repair, so the same copy wins the next vote with that partner.
-        held_port, held_adopted = state.held
-        if partner is None:
-            adopt = False
-        elif held_port == port:
-            adopt = held_adopted
-        else:
-            adopt = preferred(partner, own)
-        held = (port, adopt) if partner is not None and partner != own else NOT_HELD
+        # The loser of the last vote made this entry before its repair. A
+        # vector that offers the cell connected there again gives way to one
+        # that does not, and the counts decide between two that are alike.
+        lost_own, lost_a, lost_b = state.lost
+        adopt = False
+        if partner is not None:
+            own_suspect = suspect(own, lost_own)
+            partner_suspect = suspect(partner, lost_a if port == "A" else lost_b)
+            if own_suspect != partner_suspect:
+                adopt = own_suspect
+            else:
+                adopt = preferred(partner, own)
 
         # start-up: both peers valid, or the same peers present for STEADY_VOTES votes
         present = (peer_a is not None or absent_a < PRESENT_LIMIT,
@@ -320,6 +332,9 @@ class Copy:
                 mismatches += 1
             voted.append(result)
             effective.append(chosen)
+        lost = (losses(own, voted),
+                () if peer_a is None else losses(peer_a, voted),
+                () if peer_b is None else losses(peer_b, voted))
         absent_a = 0 if peer_a is not None else min(ABSENT_LIMIT, absent_a + 1)
         absent_b = 0 if peer_b is not None else min(ABSENT_LIMIT, absent_b + 1)
         return {
@@ -334,7 +349,7 @@ class Copy:
             "two_copy": partner is not None,
             "adopted": adopt,
             "may_start": may_start,
-            "state": VoteState((absent_a, absent_b), held, present, steady),
+            "state": VoteState((absent_a, absent_b), lost, present, steady),
         }
 
     def take_vote(self, results):

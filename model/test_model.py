@@ -253,11 +253,12 @@ def two_copy_vote(copy, own, partner, port="A"):
     return vote_of(copy, None, partner, (1, 0, 1))
 
 
-def test_the_winner_of_a_differing_two_copy_vote_wins_the_next_one():
-    # Output 0 decides which vector is lower. The own vector wins vote 0 and
-    # then vote 1 although the partner's is lower there. After the equal vote
-    # 2 the comparison is back: the partner wins vote 3 and then vote 4,
-    # where the own vector is lower.
+def test_a_vector_that_offers_the_voted_cell_again_gives_way():
+    # Output 0 decides which vector is lower. The own vector wins vote 0, so
+    # the partner lost output 0 to input 2. At vote 1 the partner offers input
+    # 2 there again and gives way, although its vector is the lower one. Vote
+    # 2 is on equal vectors. The partner wins vote 3, and at vote 4 the own
+    # vector offers input 2 again and gives way in turn.
     copy = empty_copy()
     lower, higher = [2] + [None] * 15, [7] + [None] * 15
     assert not two_copy_vote(copy, lower, higher)["adopted"]
@@ -270,22 +271,65 @@ def test_the_winner_of_a_differing_two_copy_vote_wins_the_next_one():
     assert result["adopted"] and result["voted"][0] == 7 and result["repairs"] == 1
 
 
-def test_a_held_two_copy_vote_binds_only_the_same_partner_port():
-    # Peer A's vector wins vote 0. At vote 1 peer B is the partner, and its
-    # higher vector loses to the own one.
+def test_the_counts_decide_again_once_the_loser_stops_repeating():
+    # The partner's lower vector wins vote 0 at output 4. At vote 1 the own
+    # vector offers that cell (2, 4) again and gives way, so output 4 is idle.
+    # At vote 2 the own vector offers (6, 4), which no vote connected, and
+    # wins by its extra connection, as it does at vote 3 against a partner
+    # that lost output 4 to it but does not offer input 6 again.
     copy = empty_copy()
-    lower, higher = [2] + [None] * 15, [7] + [None] * 15
-    assert two_copy_vote(copy, higher, lower)["adopted"]
-    result = two_copy_vote(copy, lower, higher, port="B")
-    assert result["two_copy"] and not result["adopted"]
+    own = [9, None, None, None, 6] + [None] * 11
+    partner = [9, None, None, None, 2] + [None] * 11
+    assert two_copy_vote(copy, own, partner)["adopted"]
+    own[4] = 2
+    partner[4] = None
+    result = two_copy_vote(copy, own, partner)
+    assert result["adopted"] and result["voted"][4] is None
+    own[4] = 6
+    for _ in range(2):
+        result = two_copy_vote(copy, own, partner)
+        assert result["two_copy"] and not result["adopted"]
+        assert result["voted"][4] == 6 and result["repairs"] == 0
 
 
-def test_the_held_vote_ends_after_a_vote_without_the_two_copy_rule():
+def test_the_outputs_lost_at_a_vote_of_three_count_at_the_next_two_copy_vote():
+    # Both peers take input 3 at output 5 against the own input 8. Peer B then
+    # drops out, and the own vector that offers input 3 again gives way to
+    # peer A's, although it is the lower one. Where peer A is the one that
+    # lost, its repeated input 3 gives way to the own input 8 instead.
+    copy = empty_copy()
+    copy.waiting = [None] * 5 + [Match(8, 0, True)] + [None] * 10
+    vote_of(copy, [None] * 5 + [3] + [None] * 10, [None] * 5 + [3] + [None] * 10)
+    result = two_copy_vote(copy, [None] * 5 + [3] + [None] * 10, [None] * 5 + [8] + [None] * 10)
+    assert result["two_copy"] and result["adopted"] and result["voted"][5] == 8
+    copy = empty_copy()
+    copy.waiting = [None] * 5 + [Match(3, 0, True)] + [None] * 10
+    vote_of(copy, [None] * 5 + [8] + [None] * 10, [None] * 5 + [3] + [None] * 10)
+    result = two_copy_vote(copy, [None] * 5 + [8] + [None] * 10, [None] * 5 + [3] + [None] * 10)
+    assert result["two_copy"] and not result["adopted"] and result["voted"][5] == 8
+
+
+def test_the_outputs_lost_by_one_peer_do_not_pass_to_the_other():
+    # Peer A loses output 0 to the own input 2 at vote 0. At vote 1 peer B,
+    # whose frame took no part in vote 0, offers input 2 there and wins as
+    # the lower vector.
     copy = empty_copy()
     lower, higher = [2] + [None] * 15, [7] + [None] * 15
     assert not two_copy_vote(copy, lower, higher)["adopted"]
-    copy.waiting = [Match(2, 0, True)] + [None] * 15
-    assert not vote_of(copy, higher, None, (0, 1, 0))["two_copy"]
+    result = two_copy_vote(copy, higher, lower, port="B")
+    assert result["two_copy"] and result["adopted"]
+
+
+def test_an_idle_output_of_a_vote_without_the_rule_is_not_lost():
+    # The partner's flag 0 is clear at vote 1, so the rule is off and the
+    # differing output 0 is idle. Nothing is lost there, and at vote 2 the
+    # counts decide.
+    copy = empty_copy()
+    lower, higher = [2] + [None] * 15, [7] + [None] * 15
+    assert not two_copy_vote(copy, lower, higher)["adopted"]
+    copy.waiting = [Match(7, 0, True)] + [None] * 15
+    result = vote_of(copy, lower, None, (1, 0, 0))
+    assert not result["two_copy"] and result["voted"][0] is None
     assert two_copy_vote(copy, higher, lower)["adopted"]
 
 
@@ -457,6 +501,46 @@ def test_a_copy_that_rejoins_follows_the_copy_with_the_backlog(lost):
     assert all(voted[0]["voted"] == voted[1]["voted"] for voted in agreed)
     cells = configured_cells(history, 0)
     assert cells[4][1] == 4 and cells[8][3] == 2 and cells[10][3] == 1
+    assert copies[0].count == copies[1].count
+
+
+@pytest.mark.parametrize("backlog", [0, 1])
+def test_the_copy_with_the_backlog_is_followed_after_it_lost_a_vote(backlog):
+    # Two live copies. The copy with the backlog holds two cells of (6, 4) and
+    # one of (2, 4), with its grant pointer of output 4 at 6, and the other
+    # copy holds the cell of (2, 4) alone. The other copy wins vote 0 with the
+    # lower vector. The copy with the backlog must then win the votes at which
+    # it offers input 6, so that every cell is connected once.
+    copies = [gone_copy(), gone_copy(), None]
+    for copy in copies[:2]:
+        copy.count[2][4][0] = 1
+    copies[backlog].count[6][4][0] = 2
+    copies[backlog].grant_ptr[4][0] = 6
+    history = run_card(copies, 8)
+    assert history[0][0]["voted"][4] == 2
+    assert all(voted[0]["voted"] == voted[1]["voted"] for voted in history)
+    cells = configured_cells(history, 0)
+    assert cells[2][4] == 1 and cells[6][4] == 2
+    assert all(value == 0 for copy in copies[:2] for row in copy.count for pair in row for value in pair)
+
+
+@pytest.mark.parametrize("loser", [0, 1])
+def test_a_cell_lost_at_a_vote_of_three_is_not_connected_again_by_two(loser):
+    # Copy 2's frames reach the others at slot 0 alone, so vote 0 is of three
+    # copies and vote 1 under the two-copy rule. The loser's grant pointer of
+    # output 5 reads 4, so it grants input 8 where the others grant input 3.
+    # Its slot 1 schedule, made before its repair, offers (3, 5) again with
+    # the lower vector, and it must give way to the vector that offers (8, 5).
+    copies = [gone_copy(), gone_copy(), running_copy()]
+    for copy in copies:
+        copy.count[3][5][0] = 1
+        copy.count[8][5][0] = 1
+    copies[loser].grant_ptr[5][0] = 4
+    history = run_card(copies, 4, seen=lambda receiver, sender, slot: sender != 2 or receiver == 2 or slot == 0)
+    assert history[0][loser]["voted"][5] == 3 and history[1][0]["two_copy"]
+    assert all(voted[0]["voted"] == voted[1]["voted"] for voted in history)
+    cells = configured_cells(history, 0)
+    assert cells[3][5] == 1 and cells[8][5] == 1
     assert copies[0].count == copies[1].count
 
 

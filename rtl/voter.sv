@@ -252,31 +252,58 @@ module voter (
     end
   end
 
-  // The loser of a vote made its next entry before its repair, so after a
-  // vote that settled two differing vectors the same copy's vector is adopted
-  // at the next vote too. Both copies know which vector that was.
-  logic held;
-  logic held_a;
-  logic held_partner;
-  logic pa_differs;
-  logic pb_differs;
+  // A copy that lost a vote at an output made its next entry before its
+  // repair, so that entry can offer again the cell that the vote connected
+  // there. At each vote we keep, for every copy, the outputs where the voted
+  // entry is valid and differs from that copy's entry (for the own copy, the
+  // repaired outputs). A vector that offers the last voted entry again at one
+  // of its kept outputs is suspect. Under the rule a suspect vector gives way
+  // to one that is not, and the counts decide between two that are alike.
+  // Both copies keep the same bits when they took the same frames.
+  logic [15:0] own_lost;
+  logic [15:0] pa_lost;
+  logic [15:0] pb_lost;
+  logic [15:0] pa_lost_now;
+  logic [15:0] pb_lost_now;
+  logic [15:0] own_again;
+  logic [15:0] pa_again;
+  logic [15:0] pb_again;
+  logic        own_suspect;
+  logic        pa_suspect;
+  logic        pb_suspect;
 
   assign pair_a = pa_live && !pb_live && own_gone && pa_word[80];
   assign pair_b = pb_live && !pa_live && own_gone && pb_word[80];
-  assign adopt_a = pair_a && ((held && held_a) ? held_partner : pa_preferred);
-  assign adopt_b = pair_b && ((held && !held_a) ? held_partner : pb_preferred);
-  assign pa_differs = own_vector != pa_vector;
-  assign pb_differs = own_vector != pb_vector;
+  assign adopt_a = pair_a && ((own_suspect != pa_suspect) ? own_suspect : pa_preferred);
+  assign adopt_b = pair_b && ((own_suspect != pb_suspect) ? own_suspect : pb_preferred);
+
+  // The kept bits and the last voted vector change only at a vote, and the
+  // vectors as for the preferred one above, so the flags are registered.
+  for (genvar j = 0; j < 16; j++) begin : g_again
+    assign own_again[j] = own_lost[j] && own_vector[5*j +: 5] == cfg_word[5*j +: 5];
+    assign pa_again[j] = pa_lost[j] && pa_vector[5*j +: 5] == cfg_word[5*j +: 5];
+    assign pb_again[j] = pb_lost[j] && pb_vector[5*j +: 5] == cfg_word[5*j +: 5];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      held <= 1'b0;
-      held_a <= 1'b0;
-      held_partner <= 1'b0;
+      own_suspect <= 1'b0;
+      pa_suspect <= 1'b0;
+      pb_suspect <= 1'b0;
+    end else begin
+      own_suspect <= |own_again;
+      pa_suspect <= |pa_again;
+      pb_suspect <= |pb_again;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pa_lost <= '0;
+      pb_lost <= '0;
     end else if (vote) begin
-      held <= (pair_a && pa_differs) || (pair_b && pb_differs);
-      held_a <= pair_a;
-      held_partner <= adopt_a || adopt_b;
+      pa_lost <= pa_lost_now;
+      pb_lost <= pb_lost_now;
     end
   end
 
@@ -342,6 +369,11 @@ module voter (
         mismatch[j] = 1'b0;
         no_majority[j] = 1'b0;
       end
+
+      // A peer lost where the voted entry is the own valid one and differs
+      // from the peer's
+      pa_lost_now[j] = !own_idle && !own_pa && ((pa_live && pb_live && own_pb) || (pair_a && !adopt_a));
+      pb_lost_now[j] = !own_idle && !own_pb && ((pa_live && pb_live && own_pa) || (pair_b && !adopt_b));
 
       // Only two agreeing peers, or the partner's vector adopted, move the
       // copy off its own entry.
@@ -414,6 +446,9 @@ module voter (
       differ <= differ_now;
     end
   end
+
+  // The own copy lost where the vote moved it off its entry to a valid one
+  assign own_lost = differ & effective_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

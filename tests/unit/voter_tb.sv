@@ -275,12 +275,17 @@ module voter_tb;
   int          pair_votes = 0;
   int          adopt_votes = 0;
 
-  // Two-copy vote held for the next one, and the differing votes that the
-  // held vote decided against the comparison
-  bit          held = 1'b0;
-  bit          held_a = 1'b0;
-  bit          held_partner = 1'b0;
+  // Outputs that each copy lost at the last vote, the voted vector of that
+  // vote, and the differing two-copy votes that a suspect vector decided
+  // against the comparison
+  bit   [15:0] own_lost = '0;
+  bit   [15:0] pa_lost = '0;
+  bit   [15:0] pb_lost = '0;
+  bit   [79:0] last_voted = '0;
   int          overruled_votes = 0;
+
+  // Voted vector as seen on cfg_word, by slot
+  bit   [79:0] cfg_seen[MAX_SLOTS];
 
   // Start-up: peers present at the last vote, votes since that set changed,
   // and the votes with all_ready
@@ -290,6 +295,7 @@ module voter_tb;
   int          first_ready = NONE;
 
   typedef struct {
+    int        slot;
     int        due;
     bit [81:0] word;
     bit        ready;
@@ -358,6 +364,17 @@ module voter_tb;
       return connections(peer) > connections(own);
     end
     return peer < own;
+  endfunction
+
+  // A vector is suspect where it offers the last voted entry again at an
+  // output that its copy lost at that vote.
+  function automatic bit suspect(bit [79:0] vector, bit [15:0] lost);
+    for (int j = 0; j < 16; j++) begin
+      if (lost[j] && vector[5*j +: 5] == last_voted[5*j +: 5]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // Flag 0 of the grant frame of slot k reports a gone peer as of vote k-2.
@@ -473,6 +490,9 @@ module voter_tb;
     bit b_preferred;
     bit adopt_a;
     bit adopt_b;
+    bit own_suspect;
+    bit a_suspect;
+    bit b_suspect;
     bit differs;
     bit [1:0] present_now;
     int steady_next;
@@ -489,15 +509,15 @@ module voter_tb;
     pair_b = b_live && !a_live && own_flag[k] && pb_last_word[80];
     a_preferred = preferred(peer_vector(pa_last_word), own_vector(k));
     b_preferred = preferred(peer_vector(pb_last_word), own_vector(k));
-    adopt_a = pair_a && ((held && held_a) ? held_partner : a_preferred);
-    adopt_b = pair_b && ((held && !held_a) ? held_partner : b_preferred);
+    own_suspect = suspect(own_vector(k), own_lost);
+    a_suspect = suspect(peer_vector(pa_last_word), pa_lost);
+    b_suspect = suspect(peer_vector(pb_last_word), pb_lost);
+    adopt_a = pair_a && (own_suspect != a_suspect ? own_suspect : a_preferred);
+    adopt_b = pair_b && (own_suspect != b_suspect ? own_suspect : b_preferred);
     differs = (pair_a && peer_vector(pa_last_word) != own_vector(k)) || (pair_b && peer_vector(pb_last_word) != own_vector(k));
     pair_votes += int'(pair_a || pair_b);
     adopt_votes += int'(differs && (adopt_a || adopt_b));
     overruled_votes += int'(differs && (adopt_a || adopt_b) != (pair_a ? a_preferred : b_preferred));
-    held = differs;
-    held_a = pair_a;
-    held_partner = adopt_a || adopt_b;
     mismatches = 0;
     no_majority = 0;
     repairs = 0;
@@ -540,6 +560,9 @@ module voter_tb;
         effective = own;
       end
       voted[5*j +: 5] = result;
+      own_lost[j] = result[4] && own != result;
+      pa_lost[j] = a_live && result[4] && a != result;
+      pb_lost[j] = b_live && result[4] && b != result;
       mismatches += int'(result != own);
       repairs += int'(effective != own);
       eff_valid[k][j] = effective[4];
@@ -547,6 +570,8 @@ module voter_tb;
       differ[k][j] = effective != own;
     end
 
+    last_voted = voted;
+    cfg.slot = k;
     cfg.due = sample + 1;
     cfg.word = {!a_live && !b_live, slot_counting[k], voted};
     present_now = {b_live || absent_b < 3, a_live || absent_a < 3};
@@ -715,6 +740,7 @@ module voter_tb;
         cfg = cfg_queue.pop_front();
         check(cycle == cfg.due, $sformatf("cfg_load in cycle %0d, expected %0d", cycle, cfg.due));
         check(cfg_word == cfg.word, $sformatf("cfg_word %h, expected %h", cfg_word, cfg.word));
+        cfg_seen[cfg.slot] = cfg_word[79:0];
         check(all_ready == cfg.ready, "all_ready");
         check(peer_a_valid == cfg.a_valid && peer_b_valid == cfg.b_valid, "peer valid status");
       end
@@ -897,9 +923,10 @@ module voter_tb;
     track = 1'b0;
     absent_a = 4;
     absent_b = 4;
-    held = 1'b0;
-    held_a = 1'b0;
-    held_partner = 1'b0;
+    own_lost = '0;
+    pa_lost = '0;
+    pb_lost = '0;
+    last_voted = '0;
     present_before = '0;
     steady = 0;
     for (int i = 0; i < 16; i++) begin
@@ -929,6 +956,7 @@ module voter_tb;
       pa_good[k] = 1'b1;
       pb_good[k] = 1'b1;
       own_valid[k] = '0;
+      cfg_seen[k] = '0;
     end
     for (int kind = 0; kind < 3; kind++) begin
       for (int b = 0; b < 8; b++) begin
@@ -1040,11 +1068,34 @@ module voter_tb;
     pa_frame[k][5*15 +: 5] = {1'b1, a_lower ? 4'd3 : 4'd9};
   endfunction
 
-  // Peer A alone with the own vector, which ends a held two-copy vote
+  // Peer A alone with the own vector
   function automatic void partner_equal(int k, bit [1:0] flags);
     pa_offset[k] = $urandom_range(12, 1);
     pb_offset[k] = NONE;
     pa_frame[k] = own_word(k, flags);
+  endfunction
+
+  // Input source off every output of the own schedule of slot k
+  function automatic void take_off(int k, int source);
+    for (int j = 0; j < 16; j++) begin
+      if (own_valid[k][j] && own_input[k][j] == 4'(source)) begin
+        own_valid[k][j] = 1'b0;
+      end
+    end
+  endfunction
+
+  function automatic bit [4:0] entry_of(int source);
+    return source == NONE ? 5'd0 : {1'b1, 4'(source)};
+  endfunction
+
+  // Own entry of output j in slot k, or idle with NONE
+  function automatic void set_own(int k, int j, int source);
+    own_valid[k][j] = source != NONE;
+    own_input[k][j] = 4'(source);
+  endfunction
+
+  function automatic void check_voted(int k, int j, int source);
+    check(cfg_seen[k][5*j +: 5] == entry_of(source), $sformatf("vote %0d configures %h at output %0d, expected %h", k, cfg_seen[k][5*j +: 5], j, entry_of(source)));
   endfunction
 
   // Slot 0 loses output 5 to input 9, slot 1 matches (9, 5) at class 3 and
@@ -1250,7 +1301,8 @@ module voter_tb;
     // Two live copies, lower vector
     // Peer B has been missing since the reset, and both frames report a gone
     // peer. The vectors differ at the even votes, and each odd vote is on
-    // equal vectors, so that no vote is held. The vector of peer A is the
+    // equal vectors, so that no copy lost an output at the vote before a
+    // differing one. The vector of peer A is the
     // lower one at votes 0 and 4, and both copies take it there. At votes 2
     // and 6 the own vector is lower and stays, so the output is not idle.
     start_test("two copies, lower vector");
@@ -1307,14 +1359,15 @@ module voter_tb;
     run_slots(9, 32);
     check(pair_votes == 2 && adopt_votes == 2, "gone flag after four votes not exercised");
 
-    // Held two-copy vote
-    // After a vote on differing vectors the copy that won wins the next vote
-    // too, until a vote on equal vectors. The own vector wins vote 0 as the
-    // lower one and keeps vote 1 against the lower vector of peer A. Vote 2 is
-    // on equal vectors, so peer A's lower vector wins vote 3 and then vote 4,
-    // where the own vector is lower, and vote 5. At vote 6 peer B is the
-    // partner, and its higher vector loses although vote 5 was held for A.
-    start_test("two copies, held vote");
+    // Two live copies, suspect vector
+    // Output 15 decides which vector is lower. The own vector wins vote 0,
+    // and at vote 1 peer A offers the voted input 3 there again, so its lower
+    // vector gives way. Vote 2 is on equal vectors. Peer A's lower vector
+    // wins vote 3, and at vote 4 the own vector offers input 3 again and gives
+    // way. At vote 5 the own vector repeats input 9 of vote 4 and is also the
+    // higher one. At vote 6 peer B is the partner, and the own vector, which
+    // repeats input 3 of vote 5, gives way to the higher vector of peer B.
+    start_test("two copies, suspect vector");
     fill_status(50);
     for (int k = 0; k < 7; k++) begin
       random_schedule(k, 80);
@@ -1332,7 +1385,82 @@ module voter_tb;
     pa_offset[6] = NONE;
     random_schedule(7, 80);
     run_slots(7, 32);
-    check(pair_votes == 7 && adopt_votes == 3 && overruled_votes == 2, "held two-copy vote not exercised");
+    check(pair_votes == 7 && adopt_votes == 4 && overruled_votes == 3, "suspect vectors not exercised");
+    check_voted(0, 15, 3);
+    check_voted(1, 15, 9);
+    check_voted(3, 15, 3);
+    check_voted(4, 15, 9);
+    check_voted(5, 15, 3);
+    check_voted(6, 15, 9);
+
+    // Two live copies, backlog after a lost vote
+    // The copy with the backlog holds two cells of (6, 4) and one of (2, 4),
+    // and the other copy only the cell of (2, 4), as after a rejoin. The
+    // other copy's lower vector wins vote 0. At vote 1 the copy with the
+    // backlog offers (2, 4) again and gives way although it connects more. At
+    // votes 2 and 3 it offers (6, 4), which no vote has connected, and its
+    // extra connection wins. Vote 4 is on equal vectors.
+    for (int own_backlog = 1; own_backlog >= 0; own_backlog--) begin
+      int backlog[5] = '{6, 2, 6, 6, NONE};
+      int short_of[5] = '{2, NONE, NONE, NONE, NONE};
+      start_test(own_backlog ? "two copies, backlog of the own copy" : "two copies, backlog of peer A");
+      fill_status(50);
+      for (int k = 0; k < 5; k++) begin
+        random_schedule(k, 80);
+        take_off(k, 2);
+        take_off(k, 6);
+        set_own(k, 4, NONE);
+        partner_equal(k, 2'b11);
+        set_own(k, 4, own_backlog ? backlog[k] : short_of[k]);
+        pa_frame[k][5*4 +: 5] = entry_of(own_backlog ? short_of[k] : backlog[k]);
+        loc_counting[k] = 1'b1;
+      end
+      random_schedule(5, 80);
+      run_slots(5, 32);
+      check(pair_votes == 5 && adopt_votes == 2 && overruled_votes == 1, "backlog after a lost vote not exercised");
+      check_voted(0, 4, 2);
+      check_voted(1, 4, NONE);
+      check_voted(2, 4, 6);
+      check_voted(3, 4, 6);
+    end
+
+    // Two live copies after a vote of three
+    // Peer B's frames take part in vote 4 alone, so vote 4 is of three copies
+    // and the rule is in force at vote 5, from the flags of vote 3. The loser
+    // of vote 4 offers input 8 at output 5 where the other two offer input 3.
+    // Its slot 5 schedule, made before its repair, offers (3, 5) again with
+    // the lower vector, and it must give way to the vector that offers
+    // (8, 5). The loser is the own copy, then peer A.
+    for (int own_loses = 1; own_loses >= 0; own_loses--) begin
+      start_test(own_loses ? "two copies after a vote of three, own copy lost" : "two copies after a vote of three, peer A lost");
+      fill_status(50);
+      for (int k = 0; k < 7; k++) begin
+        random_schedule(k, 80);
+        take_off(k, 3);
+        take_off(k, 8);
+        set_own(k, 5, NONE);
+        partner_equal(k, 2'b11);
+        loc_counting[k] = 1'b1;
+      end
+      set_own(4, 5, 3);
+      pb_offset[4] = $urandom_range(12, 1);
+      pb_frame[4] = own_word(4, 2'b01);
+      pa_frame[4] = own_word(4, 2'b11);
+      if (own_loses) begin
+        set_own(4, 5, 8);
+        set_own(5, 5, 3);
+        pa_frame[5][5*5 +: 5] = entry_of(8);
+      end else begin
+        pa_frame[4][5*5 +: 5] = entry_of(8);
+        set_own(5, 5, 8);
+        pa_frame[5][5*5 +: 5] = entry_of(3);
+      end
+      random_schedule(7, 80);
+      run_slots(7, 32);
+      check(pair_votes == 5 && adopt_votes == own_loses && overruled_votes == 1, "vote of three before a two-copy vote not exercised");
+      check_voted(4, 5, 3);
+      check_voted(5, 5, 8);
+    end
 
     // Partner that still sees the third copy
     // Peer B has been missing since the reset, but peer A's frames report no
