@@ -17,6 +17,7 @@ module cnt_bank #(
   input  logic [2:0]  op_kind,
   input  logic [24:0] op_data,
   output logic        op_full,
+  output logic        op_clear,
   output logic        rd_valid,
   output logic [24:0] rd_data,
   output logic        st_valid,
@@ -87,7 +88,7 @@ module cnt_bank #(
   assign op_full = !filled || queue_count[3];
   assign queue_empty = (queue_count == 4'd0);
   assign queue_push = op_valid && !op_full;
-  assign queue_pop = !inc_valid && !queue_empty;
+  assign queue_pop = !queue_empty;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -98,6 +99,61 @@ module cnt_bank #(
     end else if (queue_push) begin
       queue_addr[queue_tail] <= op_addr;
       queue_kind[queue_tail] <= op_kind;
+    end
+  end
+
+  // Increments. Queued operations go ahead of them, so that a repair or a
+  // software command handed over before a mark's pop has left the bank by the
+  // snapshot whatever the requests. An increment that meets a queued
+  // operation waits in the buffer and the next ones follow it in order. Each
+  // queued operation displaces at most one increment, and a slot brings at
+  // most 11 of them, so 16 entries are never all used.
+  logic [7:0] inc_buffer [16];
+  logic [3:0] inc_head;
+  logic [3:0] inc_tail;
+  logic [4:0] inc_count;
+  logic       inc_waiting;
+  logic       inc_ready;
+  logic [7:0] inc_ready_addr;
+  logic       inc_issue;
+  logic       inc_push;
+  logic       inc_pop;
+
+  assign inc_waiting = (inc_count != 5'd0);
+  assign inc_ready = inc_valid || inc_waiting;
+  assign inc_ready_addr = inc_waiting ? inc_buffer[inc_head] : inc_addr;
+  assign inc_issue = inc_ready && queue_empty;
+  assign inc_pop = inc_issue && inc_waiting;
+  assign inc_push = inc_valid && !(inc_issue && !inc_waiting);
+  assign op_clear = queue_empty;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        inc_buffer[i] <= 8'd0;
+      end
+    end else if (inc_push) begin
+      inc_buffer[inc_tail] <= inc_addr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inc_head <= 4'd0;
+      inc_tail <= 4'd0;
+      inc_count <= 5'd0;
+    end else begin
+      if (inc_push) begin
+        inc_tail <= inc_tail + 4'd1;
+      end
+      if (inc_pop) begin
+        inc_head <= inc_head + 4'd1;
+      end
+      if (inc_push && !inc_pop) begin
+        inc_count <= inc_count + 5'd1;
+      end else if (inc_pop && !inc_push) begin
+        inc_count <= inc_count - 5'd1;
+      end
     end
   end
 
@@ -133,23 +189,23 @@ module cnt_bank #(
     end
   end
 
-  // Issue: increments first, then queued operations, then the scrubber
+  // Issue: queued operations, then increments, then the scrubber
   logic       issue_scrub;
   logic       issue_valid;
   logic [7:0] issue_addr;
   logic [2:0] issue_kind;
   logic [7:0] scrub_addr;
 
-  assign issue_scrub = filled && !inc_valid && queue_empty && scrub_en;
-  assign issue_valid = (filled && inc_valid) || queue_pop || issue_scrub;
+  assign issue_scrub = filled && !inc_ready && queue_empty && scrub_en;
+  assign issue_valid = (filled && inc_issue) || queue_pop || issue_scrub;
 
   always_comb begin
-    if (inc_valid) begin
-      issue_addr = inc_addr;
-      issue_kind = KIND_INCREMENT;
-    end else if (!queue_empty) begin
+    if (!queue_empty) begin
       issue_addr = queue_addr[queue_head];
       issue_kind = queue_kind[queue_head];
+    end else if (inc_ready) begin
+      issue_addr = inc_ready_addr;
+      issue_kind = KIND_INCREMENT;
     end else begin
       issue_addr = scrub_addr;
       issue_kind = KIND_READ;
@@ -478,17 +534,20 @@ module cnt_bank #(
   assign st_addr = recent_addr;
   assign rd_data = recent_count;
 
-  // Queued operations in flight, for ops_idle
+  // Queued operations in flight
   logic read_queued;
   logic correct_queued;
+  logic update_queued;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_queued <= 1'b0;
       correct_queued <= 1'b0;
+      update_queued <= 1'b0;
     end else begin
       read_queued <= queue_pop;
       correct_queued <= read_queued;
+      update_queued <= correct_queued;
     end
   end
 
@@ -497,11 +556,9 @@ module cnt_bank #(
   // voter's class query that waits for it is registered.
   assign ops_idle = !op_valid && queue_empty && !read_queued && !correct_queued;
 
-  // Scrubs do not hold idle low. A count that a scrub finds lost to a double
-  // error reaches the status bits only with that scrub's own update.
-  assign idle = !inc_valid && !op_valid && queue_empty
-              && !(read_valid && !read_scrub)
-              && !(correct_valid && !correct_scrub)
-              && !(update_valid && !update_scrub);
+  // The snapshot waits for queued operations only. Increments still in the
+  // buffer or the pipeline then reach the status bits after it, and their
+  // cells are matched from the next slot. Scrubs hold nothing either.
+  assign idle = ops_idle && !update_queued;
 
 endmodule

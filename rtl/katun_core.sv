@@ -256,6 +256,7 @@ module katun_core #(
   logic [63:0] voter_op_addr;
   logic [23:0] voter_op_kind;
   logic [7:0]  op_full;
+  logic [7:0]  op_clear;
   logic [7:0]  op_valid;
   logic [63:0] op_addr;
   logic [23:0] op_kind;
@@ -273,10 +274,15 @@ module katun_core #(
   // the wires to the eight banks end in flops and the grant is decided from
   // that bank's signals alone. A core reset drops a command that its bank has
   // not taken yet, which then never reaches the queue after the zero fill.
-  // A command also waits from the cycle in which a mark pops until the cycle
-  // after loc_start, so that no software operation is still in a bank at the
-  // snapshot. q_hold is registered from the FIFO's next entry and rx_hold, so
-  // it is high in the pop cycle and stays high while the slot holds the FIFO.
+  // A bank takes a command only while its operation queue is empty, and
+  // queued operations go ahead of increments, so the command issues in the
+  // next cycle. It also waits from the cycle in which a mark
+  // pops until the cycle after loc_start. A command taken at the latest in
+  // the cycle before a pop therefore issues by the pop and has left the bank
+  // at the pop + 4, so no software operation is still in a bank at the
+  // snapshot, whatever that bank's requests. q_hold is registered from the
+  // FIFO's next entry and rx_hold, so it is high in the pop cycle and stays
+  // high while the slot holds the FIFO.
   logic [7:0] q_hold;
 
   for (genvar b = 0; b < 8; b++) begin : g_op
@@ -307,7 +313,7 @@ module katun_core #(
       end
     end
 
-    assign q_grant[b] = q_request[b] & bank_ready[b] & ~voter_op_valid[b] & ~op_full[b] & ~q_hold[b];
+    assign q_grant[b] = q_request[b] & bank_ready[b] & ~voter_op_valid[b] & op_clear[b] & ~q_hold[b];
     assign op_valid[b] = voter_op_valid[b] | q_grant[b];
     assign op_addr[8*b+7:8*b] = voter_op_valid[b] ? voter_op_addr[8*b+7:8*b] : q_request_addr[8*b+7:8*b];
     assign op_kind[3*b+2:3*b] = voter_op_valid[b] ? voter_op_kind[3*b+2:3*b] : (q_request_write[b] ? 3'd4 : 3'd3);
@@ -411,6 +417,7 @@ module katun_core #(
       .op_kind(op_kind[3*b+2:3*b]),
       .op_data(q_wdata),
       .op_full(op_full[b]),
+      .op_clear(op_clear[b]),
       .rd_valid(rd_valid[b]),
       .rd_data(rd_data[25*b+24:25*b]),
       .st_valid(st_valid[b]),

@@ -29,16 +29,15 @@ CARD_VERILATOR_FLAGS := --binary --timing -j 4 --output-split-cfuncs 1000 --top-
 CARD_BINARY := $(CARD_BUILD)/obj/Vcard_tb
 
 # Each group runs as its own simulation, so make -j4 runs them side by side.
-CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 rr3,rr4 s4 t1 s5,s6
-CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4 t1 s5 s6
-# Checks that fail on the current RTL; each is a listed miss until it is mended
-CARD_OPEN_GROUPS := t2
+CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 rr3,rr4 s4 t1 t2 s5,s6 t3 s7 s8
+CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4 t1 t2 s5 s6 t3 s7 s8
 
-.PHONY: card-build card-short card-long card-open card-clean
+.PHONY: card-build card-short card-long card-clean
 
 card-build: $(CARD_BINARY)
 
-$(CARD_BINARY): $(CARD_SOURCES) $(CARD_DIR)card_s4.svh $(CARD_DIR)card_rr.svh $(CARD_DIR)card_slot.svh $(CARD_DIR)card_start.svh
+$(CARD_BINARY): $(CARD_SOURCES) $(CARD_DIR)card_s4.svh $(CARD_DIR)card_rr.svh $(CARD_DIR)card_slot.svh $(CARD_DIR)card_start.svh \
+		$(CARD_DIR)card_pair.svh
 	@mkdir -p $(CARD_BUILD)
 	verilator $(CARD_VERILATOR_FLAGS) -I$(CARD_DIR) --Mdir $(CARD_BUILD)/obj -o Vcard_tb $(CARD_SOURCES) \
 		> $(CARD_BUILD)/verilator.log 2>&1 || (tail -40 $(CARD_BUILD)/verilator.log; exit 1)
@@ -50,10 +49,6 @@ card-short: $(addprefix card-short-,$(CARD_SHORT_GROUPS))
 card-long: $(addprefix card-long-,$(CARD_LONG_GROUPS))
 	@cat $(foreach group,$(CARD_LONG_GROUPS),$(CARD_BUILD)/long-$(group).log) | \
 		awk '/^PASS /{p++} /^FAIL /{f++; print} /^latency:/{print} END{printf "card-long: %d passed, %d failed\n", p, f; exit (f > 0)}'
-
-card-open: $(addprefix card-short-,$(CARD_OPEN_GROUPS))
-	@cat $(foreach group,$(CARD_OPEN_GROUPS),$(CARD_BUILD)/short-$(group).log) | \
-		awk '/^PASS /{p++} /^FAIL /{f++; print} END{printf "card-open: %d passed, %d failed\n", p, f; exit (f > 0)}'
 
 # A failing group still leaves its log for the summary above.
 # A group that stops without its summary line counts as a failure.

@@ -63,6 +63,7 @@ module mbist_tb;
       .op_kind(3'd0),
       .op_data(25'd0),
       .op_full(),
+      .op_clear(),
       .rd_valid(),
       .rd_data(),
       .st_valid(),
