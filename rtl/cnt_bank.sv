@@ -88,7 +88,7 @@ module cnt_bank #(
   assign op_full = !filled || queue_count[3];
   assign queue_empty = (queue_count == 4'd0);
   assign queue_push = op_valid && !op_full;
-  assign queue_pop = !queue_empty;
+  assign queue_pop = !queue_empty && !inc_full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -105,14 +105,15 @@ module cnt_bank #(
   // Increments. Queued operations go ahead of them, so that a repair or a
   // software command handed over before a mark's pop has left the bank by the
   // snapshot whatever the requests. An increment that meets a queued
-  // operation waits in the buffer and the next ones follow it in order. Each
-  // queued operation displaces at most one increment, and a slot brings at
-  // most 11 of them, so 16 entries are never all used.
+  // operation waits in the buffer and the next ones follow it in order. Legal
+  // traffic leaves it far from full. Should it fill, increments go first
+  // until it has room, so that no request is lost and the snapshot waits.
   logic [7:0] inc_buffer [16];
   logic [3:0] inc_head;
   logic [3:0] inc_tail;
   logic [4:0] inc_count;
   logic       inc_waiting;
+  logic       inc_full;
   logic       inc_ready;
   logic [7:0] inc_ready_addr;
   logic       inc_issue;
@@ -120,9 +121,10 @@ module cnt_bank #(
   logic       inc_pop;
 
   assign inc_waiting = (inc_count != 5'd0);
+  assign inc_full = inc_count[4];
   assign inc_ready = inc_valid || inc_waiting;
   assign inc_ready_addr = inc_waiting ? inc_buffer[inc_head] : inc_addr;
-  assign inc_issue = inc_ready && queue_empty;
+  assign inc_issue = inc_ready && (queue_empty || inc_full);
   assign inc_pop = inc_issue && inc_waiting;
   assign inc_push = inc_valid && !(inc_issue && !inc_waiting);
   assign op_clear = queue_empty;
@@ -200,7 +202,7 @@ module cnt_bank #(
   assign issue_valid = (filled && inc_issue) || queue_pop || issue_scrub;
 
   always_comb begin
-    if (!queue_empty) begin
+    if (queue_pop) begin
       issue_addr = queue_addr[queue_head];
       issue_kind = queue_kind[queue_head];
     end else if (inc_ready) begin

@@ -23,6 +23,7 @@ module cnt_bank_tb;
   logic [2:0]  op_kind = 3'd0;
   logic [24:0] op_data = 25'd0;
   logic        op_full;
+  logic        op_clear;
   logic        rd_valid;
   logic [24:0] rd_data;
   logic        st_valid;
@@ -46,6 +47,9 @@ module cnt_bank_tb;
 
   always #3.63635 clk = ~clk;
 
+  // BANK_WITHOUT_CLEAR leaves op_clear unconnected, so that the bench also
+  // builds around a bank from before that port. The op_clear checks are then
+  // replaced by one failed check.
   cnt_bank #(
     .NCLASS(NCLASS)
   ) dut (
@@ -59,6 +63,9 @@ module cnt_bank_tb;
     .op_addr(op_addr),
     .op_kind(op_kind),
     .op_data(op_data),
+`ifndef BANK_WITHOUT_CLEAR
+    .op_clear(op_clear),
+`endif
     .op_full(op_full),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
@@ -85,14 +92,19 @@ module cnt_bank_tb;
   // Results
   int passed = 0;
   int failed = 0;
+  int fail_limit = 20;
   int unsigned cycle = 0;
+
+  initial begin
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+  end
 
   task automatic check(input bit ok, input string what);
     if (ok) begin
       passed++;
     end else begin
       failed++;
-      if (failed <= 20) begin
+      if (failed <= fail_limit) begin
         $display("FAIL cycle %0d: %s", cycle, what);
       end
     end
@@ -107,6 +119,12 @@ module cnt_bank_tb;
   int queue_addr [$];
   int queue_kind [$];
   int queue_data [$];
+  int buffer_addr [$];
+  int buffer_peak = 0;
+  int full_cycles = 0;
+  int increment_until [256];
+  int due_cycle [$];
+  int due_addr [$];
   bit expect_st_valid [8];
   int expect_st_addr [8];
   bit expect_st_set [8];
@@ -118,7 +136,6 @@ module cnt_bank_tb;
   bit expect_taken [8];
   bit write_due [8];
   int write_due_addr [8];
-  bit busy_op [8];
   bit busy_queued [8];
   int since_reset = -1;
   bit inject_spent = 1'b0;
@@ -134,8 +151,11 @@ module cnt_bank_tb;
   int seen_sat = 0;
   int seen_forward [4];
   int seen_idle = 0;
-  int seen_held = 0;
   int seen_reads = 0;
+  int seen_waiting = 0;
+  int seen_ahead = 0;
+  int seen_idle_waiting = 0;
+  int idle_low_cycles = 0;
 
   function automatic bit class_in_use(input int addr);
     return (addr % 8) < NCLASS;
@@ -145,6 +165,9 @@ module cnt_bank_tb;
     queue_addr.delete();
     queue_kind.delete();
     queue_data.delete();
+    buffer_addr.delete();
+    due_cycle.delete();
+    due_addr.delete();
     for (int i = 0; i < 8; i++) begin
       expect_st_valid[i] = 1'b0;
       expect_rd_valid[i] = 1'b0;
@@ -153,13 +176,13 @@ module cnt_bank_tb;
       expect_sat[i] = 1'b0;
       expect_taken[i] = 1'b0;
       write_due[i] = 1'b0;
-      busy_op[i] = 1'b0;
       busy_queued[i] = 1'b0;
     end
     for (int a = 0; a < 256; a++) begin
       model_count[a] = 0;
       last_write[a] = -100;
       lost_until[a] = -100;
+      increment_until[a] = -100;
       status[a] = 1'b0;
     end
     since_reset = -1;
@@ -238,7 +261,6 @@ module cnt_bank_tb;
     write_due[slot] = 1'b1;
     write_due_addr[slot] = addr;
     last_write[addr] = issue + LATENCY;
-    busy_op[issue % 8] = !scrub;
   endfunction
 
   // Cycle model, run at the edge that closes each cycle
@@ -246,6 +268,7 @@ module cnt_bank_tb;
     int slot;
     bit model_idle;
     bit model_ops_idle;
+    bit model_clear;
     bit write_now;
     int write_addr;
     bit used_now;
@@ -257,8 +280,11 @@ module cnt_bank_tb;
       check(!st_valid && !rd_valid && !ecc_single && !ecc_double && !sat && !inject_taken,
             "no events in reset");
       check(op_full && !ready, "op_full high and ready low in reset");
-      check(idle == (!inc_valid && !op_valid), "idle in reset");
+      check(idle == !op_valid, "idle in reset");
       check(ops_idle == !op_valid, "ops_idle in reset");
+`ifndef BANK_WITHOUT_CLEAR
+      check(op_clear, "op_clear high in reset");
+`endif
     end else begin
       since_reset++;
       model_ready = (since_reset >= FILL_CYCLES);
@@ -297,21 +323,39 @@ module cnt_bank_tb;
       expect_sat[slot] = 1'b0;
       expect_taken[slot] = 1'b0;
 
-      // Idle, and what a snapshot in an idle cycle would see. A scrub holds
-      // no operation back, so a count that it finds lost to a double error
-      // reaches the status bits only with its own update.
-      model_idle = !inc_valid && !op_valid && (queue_addr.size() == 0)
-                 && !busy_op[(cycle + 7) % 8] && !busy_op[(cycle + 6) % 8]
-                 && !busy_op[(cycle + 5) % 8];
+      // Idle, and what a snapshot in an idle cycle would see. Increments and
+      // scrubs do not hold idle low, so a count that an increment changes
+      // before its status update, or that a scrub finds lost to a double
+      // error, is left out of the snapshot check until that update.
+      model_idle = !op_valid && (queue_addr.size() == 0)
+                 && !busy_queued[(cycle + 7) % 8] && !busy_queued[(cycle + 6) % 8]
+                 && !busy_queued[(cycle + 5) % 8];
       check(idle == model_idle, $sformatf("idle %0d, expected %0d", idle, model_idle));
+      if (model_ready && !idle) begin
+        idle_low_cycles++;
+      end
 
       // ops_idle ignores increments and rises while the last queued
       // operation is in its update stage, a cycle before its status update.
       model_ops_idle = !op_valid && (queue_addr.size() == 0)
                      && !busy_queued[(cycle + 7) % 8] && !busy_queued[(cycle + 6) % 8];
       check(ops_idle == model_ops_idle, $sformatf("ops_idle %0d, expected %0d", ops_idle, model_ops_idle));
-      if (!ops_idle && inc_valid && queue_addr.size() != 0) begin
-        seen_held++;
+
+      model_clear = (queue_addr.size() == 0);
+`ifndef BANK_WITHOUT_CLEAR
+      check(op_clear == model_clear, $sformatf("op_clear %0d, expected %0d", op_clear, model_clear));
+`endif
+
+      // Status updates that the stimulus expects at a fixed cycle
+      while (due_cycle.size() != 0 && due_cycle[0] <= int'(cycle)) begin
+        check(due_cycle[0] == int'(cycle) && st_valid && st_addr == 8'(due_addr[0]),
+              $sformatf("queued operation on %02x not updated five cycles after its push",
+                        due_addr[0]));
+        void'(due_cycle.pop_front());
+        void'(due_addr.pop_front());
+      end
+      if (idle && buffer_addr.size() != 0) begin
+        seen_idle_waiting++;
       end
       if (st_valid) begin
         status[st_addr] = st_set;
@@ -321,6 +365,7 @@ module cnt_bank_tb;
         snapshot_ok = 1'b1;
         for (int a = 0; a < 256; a++) begin
           if (class_in_use(a) && lost_until[a] < int'(cycle)
+              && increment_until[a] <= int'(cycle)
               && status[a] != (model_count[a] > 0)) begin
             if (snapshot_ok && failed < 20) begin
               $display("  address %02x status %0d count %0d", a, status[a], model_count[a]);
@@ -330,7 +375,6 @@ module cnt_bank_tb;
         end
         check(snapshot_ok, "a snapshot in an idle cycle misses a count");
       end
-      busy_op[slot] = 1'b0;
       busy_queued[slot] = 1'b0;
 
       // Write of this cycle, with injection
@@ -357,12 +401,13 @@ module cnt_bank_tb;
         inject_spent = 1'b1;
       end
 
-      // Issue: increments, then the queue, then the scrubber
+      // Issue: the queue head, then the oldest waiting increment, then the
+      // arriving one, then the scrubber. An increment that cannot issue in
+      // its own cycle waits in the buffer. A full buffer issues first.
       accept_push = op_valid && model_ready && (queue_addr.size() < 8);
       if (model_ready) begin
-        if (inc_valid) begin
-          model_apply(int'(inc_addr), 1, 0, 1'b0, int'(cycle));
-        end else if (queue_addr.size() != 0) begin
+        if (queue_addr.size() != 0 && buffer_addr.size() < 16) begin
+          seen_ahead += int'(inc_valid || buffer_addr.size() != 0);
           if (queue_kind[0] == 4) begin
             write_pending = 1'b0;
             write_release = int'(cycle) + 3;
@@ -372,10 +417,31 @@ module cnt_bank_tb;
           void'(queue_addr.pop_front());
           void'(queue_kind.pop_front());
           void'(queue_data.pop_front());
+          if (inc_valid) begin
+            buffer_addr.push_back(int'(inc_addr));
+            seen_waiting++;
+          end
+        end else if (buffer_addr.size() != 0) begin
+          model_apply(buffer_addr[0], 1, 0, 1'b0, int'(cycle));
+          increment_until[buffer_addr[0]] = int'(cycle) + LATENCY;
+          void'(buffer_addr.pop_front());
+          if (inc_valid) begin
+            buffer_addr.push_back(int'(inc_addr));
+            seen_waiting++;
+          end
+        end else if (inc_valid) begin
+          model_apply(int'(inc_addr), 1, 0, 1'b0, int'(cycle));
+          increment_until[inc_addr] = int'(cycle) + LATENCY;
         end else if (scrub_en) begin
           model_apply(scrub_pointer, 3, 0, 1'b1, int'(cycle));
           scrub_pointer = (scrub_pointer + 1) % 256;
         end
+      end
+      if (buffer_addr.size() > buffer_peak) begin
+        buffer_peak = buffer_addr.size();
+      end
+      if (buffer_addr.size() > 16) begin
+        check(1'b0, $sformatf("increment buffer at %0d entries", buffer_addr.size()));
       end
 
       // Push
@@ -398,6 +464,14 @@ module cnt_bank_tb;
   int op_percent = 40;
   int inject_percent = 0;
   int write_percent = 15;
+
+  // Legal traffic window, at most 11 pushes and 16 increments in any 30 cycles
+  localparam int WINDOW_CYCLES = 30;
+  bit window_op [WINDOW_CYCLES];
+  bit window_inc [WINDOW_CYCLES];
+  int window_ops = 0;
+  int window_incs = 0;
+  int window_index = 0;
 
   function automatic int pick_address();
     int a;
@@ -427,6 +501,15 @@ module cnt_bank_tb;
     end
   endtask
 
+  // A queued operation pushed in this cycle issues in the next one, so its
+  // status update is due four cycles after that
+  task automatic expect_update(input int addr);
+    if (class_in_use(addr)) begin
+      due_cycle.push_back(int'(cycle) + 5);
+      due_addr.push_back(addr);
+    end
+  endtask
+
   task automatic send_op(input int addr, input int kind, input int data);
     while (op_full) begin
       idle_inputs();
@@ -437,8 +520,37 @@ module cnt_bank_tb;
     op_addr = 8'(addr);
     op_kind = 3'(kind);
     op_data = 25'(data);
+    expect_update(addr);
     next_cycle();
     op_valid = 1'b0;
+  endtask
+
+  // A queued operation in a request burst. The increments alternate between
+  // the operation's address and the next one.
+  task automatic op_in_burst(input int addr, input int kind, input int data,
+                             input int leading, input int trailing, input bit with_increment);
+    for (int i = 0; i < leading; i++) begin
+      inc_valid = 1'b1;
+      inc_addr = 8'(addr + i % 2);
+      next_cycle();
+    end
+
+    inc_valid = with_increment;
+    inc_addr = 8'(addr);
+    op_valid = 1'b1;
+    op_addr = 8'(addr);
+    op_kind = 3'(kind);
+    op_data = 25'(data);
+    expect_update(addr);
+    next_cycle();
+    op_valid = 1'b0;
+
+    for (int i = 0; i < trailing; i++) begin
+      inc_valid = 1'b1;
+      inc_addr = 8'(addr + 1 - i % 2);
+      next_cycle();
+    end
+    inc_valid = 1'b0;
   endtask
 
   task automatic send_inc(input int addr);
@@ -447,6 +559,20 @@ module cnt_bank_tb;
     op_valid = 1'b0;
     next_cycle();
     inc_valid = 1'b0;
+  endtask
+
+  // The bank holds one write's data, so writes are spaced
+  task automatic write_count(input int addr, input int value);
+    send_op(addr, 4, value);
+    settle(4);
+  endtask
+
+  // Count as the stimulus expects it, its status bit and a read of it
+  task automatic check_count(input int addr, input int expected);
+    check(model_count[addr] == expected,
+          $sformatf("count of %02x %0d, expected %0d", addr, model_count[addr], expected));
+    check(status[addr] == (expected > 0), $sformatf("status of %02x %0d", addr, status[addr]));
+    send_op(addr, 3, 0);
   endtask
 
   task automatic settle(input int cycles);
@@ -459,7 +585,9 @@ module cnt_bank_tb;
   task automatic random_traffic(input int cycles);
     int kind;
     repeat (cycles) begin
-      inc_valid = ($urandom_range(0, 99) < inc_percent);
+      window_ops -= int'(window_op[window_index]);
+      window_incs -= int'(window_inc[window_index]);
+      inc_valid = ($urandom_range(0, 99) < inc_percent) && (window_incs < 16);
       inc_addr = 8'(pick_counted_address());
       op_valid = 1'b0;
       if ($urandom_range(0, 99) < op_percent) begin
@@ -468,8 +596,7 @@ module cnt_bank_tb;
             && int'(cycle) >= write_release && !op_full) begin
           kind = 4;
         end
-        // Offered while full too, which the bank must ignore
-        op_valid = (kind != 4) || !op_full;
+        op_valid = ((kind != 4) || !op_full) && (window_ops < 11);
         op_addr = 8'(pick_address());
         op_kind = 3'(kind);
         case ($urandom_range(0, 3))
@@ -482,6 +609,11 @@ module cnt_bank_tb;
       if (inject == 2'b00 && !inject_spent && $urandom_range(0, 999) < inject_percent) begin
         inject = 2'($urandom_range(1, 3));
       end
+      window_op[window_index] = op_valid;
+      window_inc[window_index] = inc_valid;
+      window_ops += int'(op_valid);
+      window_incs += int'(inc_valid);
+      window_index = (window_index + 1) % WINDOW_CYCLES;
       next_cycle();
     end
     idle_inputs();
@@ -518,6 +650,8 @@ module cnt_bank_tb;
 
   initial begin
     int word;
+    int peak;
+    int waited;
     void'($urandom(SEED));
 
     // Chip reset, then garbage through the BIST port while the core is in reset
@@ -637,6 +771,198 @@ module cnt_bank_tb;
     settle(300);
     scrub_en = 1'b0;
 
+    // Queued operations pushed into an empty queue in request bursts. Each
+    // must issue in the cycle after its push, and every increment must apply.
+    send_op(33, 4, 1000);
+    settle(4);
+    op_in_burst(33, 3, 0, 4, 12, 1'b1);
+    settle(8);
+    op_in_burst(33, 4, 500, 3, 1, 1'b1);
+    settle(8);
+    op_in_burst(34, 3, 0, 0, 1, 1'b1);
+    settle(8);
+    op_in_burst(33, 3, 0, 6, 0, 1'b0);
+    settle(8);
+    op_in_burst(34, 4, -2, 2, 2, 1'b1);
+    settle(4);
+    op_in_burst(33, 3, 0, 1, 2, 1'b0);
+    settle(8);
+    send_op(33, 3, 0);
+    send_op(34, 3, 0);
+    settle(8);
+
+    // Queued operations in a continuous request burst
+    // Each issues in the cycle after its push and leaves one more increment
+    // waiting. The waiting ones issue in arrival order after the burst, and
+    // the read of 49 must not see those still waiting.
+    for (int a = 48; a < 52; a++) begin
+      write_count(a, 0);
+    end
+    write_count(56, 10);
+    write_count(57, 0);
+    write_count(58, 3);
+    for (int i = 0; i < 40; i++) begin
+      inc_valid = 1'b1;
+      inc_addr = 8'(48 + i % 4);
+      op_valid = 1'b1;
+      case (i)
+        3: begin
+          op_addr = 8'd56;
+          op_kind = 3'd0;
+        end
+        4: begin
+          op_addr = 8'd57;
+          op_kind = 3'd1;
+        end
+        5: begin
+          op_addr = 8'd58;
+          op_kind = 3'd2;
+        end
+        6: begin
+          op_addr = 8'd56;
+          op_kind = 3'd3;
+        end
+        15: begin
+          op_addr = 8'd57;
+          op_kind = 3'd2;
+        end
+        16: begin
+          op_addr = 8'd58;
+          op_kind = 3'd0;
+        end
+        20: begin
+          op_addr = 8'd49;
+          op_kind = 3'd3;
+        end
+        30: begin
+          op_addr = 8'd58;
+          op_kind = 3'd3;
+        end
+        default: op_valid = 1'b0;
+      endcase
+      if (op_valid) begin
+        expect_update(int'(op_addr));
+      end
+      next_cycle();
+    end
+    check(buffer_addr.size() == 8, $sformatf("%0d increments waiting after the burst, expected 8",
+                                             buffer_addr.size()));
+    settle(7);
+    check(buffer_addr.size() == 1, "waiting increments issue one a cycle");
+    settle(8);
+    check(buffer_addr.size() == 0, "increment buffer empty after the burst");
+    for (int a = 48; a < 52; a++) begin
+      check_count(a, 10);
+    end
+    check_count(56, 9);
+    check_count(57, 0);
+    check_count(58, 1);
+    settle(8);
+
+    // Idle in a request burst
+    // Idle stays high through a burst without queued operations. It goes
+    // low from an operation's push to its update stage, five cycles for one
+    // operation and seven for three back to back.
+    scrub_en = 1'b1;
+    for (int run = 0; run < 4; run++) begin
+      idle_low_cycles = 0;
+      for (int i = 0; i < 30; i++) begin
+        inc_valid = 1'b1;
+        inc_addr = 8'(48 + i % 4);
+        op_valid = (run == 1 && i == 10) || (run == 2 && i >= 10 && i < 13)
+                   || (run == 3 && (i == 5 || i == 15));
+        op_addr = 8'(56 + i % 3);
+        op_kind = 3'd3;
+        if (op_valid) begin
+          expect_update(int'(op_addr));
+        end
+        next_cycle();
+      end
+      settle(12);
+      case (run)
+        0: check(idle_low_cycles == 0,
+                 $sformatf("idle low for %0d cycles in a burst alone", idle_low_cycles));
+        1: check(idle_low_cycles == 5,
+                 $sformatf("idle low for %0d cycles for one operation", idle_low_cycles));
+        2: check(idle_low_cycles == 7,
+                 $sformatf("idle low for %0d cycles for three operations", idle_low_cycles));
+        default: check(idle_low_cycles == 10,
+                       $sformatf("idle low for %0d cycles for two operations", idle_low_cycles));
+      endcase
+    end
+    scrub_en = 1'b0;
+    check(seen_idle_waiting > 0, "idle high with increments waiting");
+    settle(8);
+
+    // Eleven queued operations interleaved into a request burst
+    // Every one leaves an increment waiting, so the buffer holds eleven until
+    // the burst ends, and none of them may be lost.
+    for (int a = 48; a < 52; a++) begin
+      write_count(a, 0);
+    end
+    write_count(56, 20);
+    write_count(57, 20);
+    write_count(58, 20);
+    peak = 0;
+    for (int i = 0; i < 48; i++) begin
+      inc_valid = 1'b1;
+      inc_addr = 8'(48 + i % 4);
+      op_valid = (i % 2 == 0) && (i < 22);
+      op_addr = 8'(56 + (i / 2) % 3);
+      op_kind = 3'd0;
+      if (op_valid) begin
+        expect_update(int'(op_addr));
+      end
+      next_cycle();
+      if (buffer_addr.size() > peak) begin
+        peak = buffer_addr.size();
+      end
+    end
+    settle(16);
+    check(peak == 11, $sformatf("increment buffer reached %0d entries, expected 11", peak));
+    $display("increment buffer: %0d entries with eleven operations in a burst", peak);
+    for (int a = 48; a < 52; a++) begin
+      check_count(a, 12);
+    end
+    check_count(56, 16);
+    check_count(57, 16);
+    check_count(58, 17);
+    settle(8);
+
+    // Past the traffic limit
+    // An increment every cycle with an operation every other cycle fills the
+    // buffer. It must then stay at 16 with increments first, and lose none.
+    for (int a = 48; a < 52; a++) begin
+      write_count(a, 0);
+    end
+    write_count(56, 40);
+    write_count(57, 40);
+    peak = 0;
+    full_cycles = 0;
+    for (int i = 0; i < 80; i++) begin
+      inc_valid = 1'b1;
+      inc_addr = 8'(48 + i % 4);
+      op_valid = (i % 2 == 0) && (i < 60) && !op_full;
+      op_addr = 8'(56 + (i / 2) % 2);
+      op_kind = 3'd0;
+      next_cycle();
+      if (buffer_addr.size() > peak) begin
+        peak = buffer_addr.size();
+      end
+      full_cycles += int'(buffer_addr.size() == 16);
+    end
+    inc_valid = 1'b0;
+    op_valid = 1'b0;
+    settle(40);
+    check(peak == 16 && full_cycles > 10, $sformatf("buffer past the limit: peak %0d, %0d cycles full",
+                                                    peak, full_cycles));
+    $display("increment buffer past the traffic limit: %0d entries, full for %0d cycles", peak, full_cycles);
+    for (int a = 48; a < 52; a++) begin
+      check_count(a, 20);
+    end
+    settle(8);
+    check(seen_ahead >= 30, $sformatf("queued operations ahead of an increment: %0d", seen_ahead));
+
     // Random traffic on a few addresses, so that everything collides
     scrub_en = 1'b1;
     address_span = 3;
@@ -673,7 +999,7 @@ module cnt_bank_tb;
     random_traffic(1000);
     settle(12);
 
-    // Reset of one cycle, with a queue held full behind increments
+    // Reset of one cycle, with increments waiting behind queued operations
     scrub_en = 1'b1;
     for (int i = 0; i < 10; i++) begin
       inc_valid = 1'b1;
@@ -683,27 +1009,46 @@ module cnt_bank_tb;
       op_kind = 3'd1;
       next_cycle();
     end
-    check(op_full, "queue full behind increments");
+    check(buffer_addr.size() == 9, $sformatf("%0d increments waiting at the reset", buffer_addr.size()));
     idle_inputs();
     core_reset(1);
+
+    // Operations offered during the zero fill, which the bank must refuse
+    op_valid = 1'b1;
+    op_addr = 8'd1;
+    op_kind = 3'd1;
+    repeat (6) begin
+      next_cycle();
+    end
+    check(op_full, "queue refuses operations during the zero fill");
     wait_ready();
     send_op(1, 3, 0);
+    send_op(2, 3, 0);
     settle(12);
 
     // Request burst behind an undo
-    // The undo waits for twelve increments to another address, and ops_idle
-    // stays low until the undo reaches its update stage.
+    // The undo issues first, and each of the twelve increments waits one
+    // cycle behind it or behind the one before.
+    waited = seen_waiting;
     send_op(9, 1, 0);
     for (int i = 0; i < 12; i++) begin
       send_inc(2);
     end
     settle(12);
-    check(seen_held >= 12, $sformatf("undo held behind a burst in %0d cycles", seen_held));
+    check(seen_waiting - waited == 12, $sformatf("%0d increments waited behind an undo",
+                                                 seen_waiting - waited));
 
     $display("reads %0d, single %0d, double %0d, saturated %0d, idle cycles %0d",
              seen_reads, seen_single, seen_double, seen_sat, seen_idle);
     $display("forwarded at distance 0..3: %0d %0d %0d %0d", seen_forward[0],
              seen_forward[1], seen_forward[2], seen_forward[3]);
+    $display("queued operations ahead of an increment %0d, increments that waited %0d",
+             seen_ahead, seen_waiting);
+    $display("idle cycles with increments waiting %0d, highest buffer occupancy %0d",
+             seen_idle_waiting, buffer_peak);
+`ifdef BANK_WITHOUT_CLEAR
+    check(1'b0, "op_clear not connected");
+`endif
     check(seen_single > 5 && seen_double > 5 && seen_sat > 2, "error and saturation cases reached");
     check(seen_forward[0] > 0 && seen_forward[1] > 0 && seen_forward[2] > 0 && seen_forward[3] > 0,
           "every forwarding distance reached");
