@@ -573,19 +573,31 @@ plan's Power section before it was built.
    * - F1
      - A QCMD read or write that reaches a bank from a mark's pop to the pop
        + 4 holds the bank's idle low through its pipeline, and ``loc_start``
-       waits for it: the grant frame leaves up to 5 cycles late.
+       waits for it: the grant frame leaves up to 5 cycles late. Granted
+       1 to 3 cycles before the pop, it waits in the bank's queue behind the
+       increments of requests just before the mark, with the same result.
      - serious
      - A bank takes no software operation from the cycle in which a mark
-       pops until the cycle after ``loc_start`` (``q_hold``).
-     - card test T1: 74 of 12,939 frames late before, none after
+       pops until the cycle after ``loc_start`` (``q_hold``), and takes one
+       only into an empty queue (``op_clear``). Queued operations issue
+       ahead of increments (F2), so one taken the cycle before the pop has
+       left the bank at the pop + 4.
+     - card tests T1 and T3; bank unit bench
    * - F2
      - A bank that takes its inputs' requests up to the pop still holds the
-       undos and voted decrements of the vote before, and ``loc_start``
-       waits for them (see Weaknesses).
+       undos and voted decrements of the vote before, because it pops its
+       queue only in cycles without an increment, and ``loc_start`` waits
+       for them: at full rate with 16 requests a slot for one bank the
+       losing copy's grant frame leaves up to 6 cycles late.
      - serious
-     - None yet: the bank's cycles between the vote and the pop do not hold
-       the work.
-     - card test T2 fails (open)
+     - Queued operations issue ahead of increments, and an increment that
+       meets one waits in a 16-entry buffer. ``loc_start`` waits for the
+       queued operations only, so every repair still reaches slot n+2's
+       snapshot. An increment still in the buffer or the pipeline at the
+       snapshot reaches the status bits after it, and its cell is matched
+       from the next slot.
+     - card test T2 (frame cycles, counts and every cell configured once);
+       bank unit bench
    * - F3
      - A copy released from reset 6 to 10 cycles before the others finds no
        peer frame at its first vote, fixes the start alone one slot before
@@ -598,13 +610,30 @@ plan's Power section before it was built.
      - card test S5 (three copies, and two with the third in reset);
        voter unit bench and model
    * - F4
-     - Under the two-copy rule the copy that lost vote n made its slot n+1
-       schedule before its repair. When that schedule's vector wins vote
-       n+1, a cell that vote n connected is connected again.
+     - The copy that lost vote n made its slot n+1 schedule before its
+       repair. When that schedule's vector wins vote n+1 under the two-copy
+       rule, a cell that vote n connected is connected again, also where
+       vote n was a vote of three.
      - serious
-     - After a vote that settled two differing vectors, the copy adopted
-       there is adopted again at the next vote.
-     - card test S6 (six cases); voter unit bench; bench run ``peers``
+     - At every vote each copy keeps, for its own vector and each peer's
+       that took part, the outputs where that vector lost. A vector that
+       offers the voted entry there again at the next vote is suspect and
+       gives way to one that is not (interface specification, Vote).
+     - card tests S6 and S8 (vote n a vote of three); voter unit bench;
+       bench run ``peers``
+   * - F5
+     - The repeat rule that mended F4 first adopted again, at every vote
+       under the two-copy rule, the copy adopted at the vote before for as
+       long as the vectors differed. A copy with a backlog keeps them
+       different, so its partner's vector won for good and the backlog's
+       cells were never connected.
+     - serious
+     - Replaced by the suspect rule of F4, which holds a copy back only
+       while its vector repeats a connected cell, so the counts decide again
+       as soon as it does not.
+     - card test S7 (forced backlog, a copy rejoining after a soft reset of
+       its scheduler core, and a copy that misses 40 requests); voter unit
+       bench; model tests
 
 Weaknesses found since
 ----------------------
@@ -654,19 +683,27 @@ These are open and listed here until a test or a fix covers them.
   query waits for the marked undos alone, and since RR4 for the ``ops_idle``
   of their banks, and those seeds pass, but a marked undo held under
   ``op_full`` until the next vote's release would reach it. No test does.
-* A release hands its undos to the banks at the vote + 3 and + 4 and its
-  voted decrements at + 5 and + 6 (run B5). With marks 23 request cycles
-  apart the pop after next comes about 9 cycles after the vote, and a bank
-  pops its operations only in cycles without an increment, so the
-  operations of a bank that also takes its inputs' requests in those cycles
-  are still queued at the pop. Card test T2 (16 requests a slot for one
-  bank, that bank's copy forced to lose in three slots of four) measures
-  it: the losing copy launched 94 of 98 grant frames late on bank 1 and 89
-  of 98 on bank 6, up to the pop + 22, with ``loc_start`` up to P+10
-  (finding F2). Giving the operations priority does not mend it: in the
-  cycles from the vote + 3 to the pop a bank can have four operations and
-  about four increments to issue in seven cycles, so the work does not fit
-  in any order. It stays open.
+* The reference model takes every request before a mark into that slot's
+  snapshot. It does not model an increment that a bank's queued operations
+  move past the snapshot, so a bench vector that brings one would fail the
+  bench although the chip follows its specification. The bench's vectors
+  bring none (run B19).
+* An increment moved past the snapshot happens only in a bank with queued
+  operations near the pop, which mostly means a copy that repairs. That
+  copy's schedule can then differ from the others' in that slot, and it
+  repairs again. How often this happens under the traffic of T2 was not
+  measured.
+* The increment buffer's size rests on the operations a slot can bring (11)
+  and the requests it can bring (16). Where they fall in the slot matters
+  too, and no proof covers it. A full buffer loses nothing but lets the
+  snapshot wait. The card tests report the highest occupancy they reach.
+* The voter registers the three suspect flags from the vectors one cycle
+  before the vote. A ``loc_done`` in the cycle before the vote would change
+  the own vector after its flag was taken, which the slot controller's wait
+  for ``busy`` rules out. No test reaches that cycle.
+* Card test S7.5 (a copy rejoining after a soft reset) caught the repeat
+  rule's lost cells only on some draws of its traffic. S7.1 to S7.4 and
+  S7.6 catch it on every draw.
 * After a double fault (both peers forced against a copy in one slot) the
   model's three copies stay in different states. The plan's claim that a
   losing copy always rejoins does not cover two faults at once.

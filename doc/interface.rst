@@ -185,10 +185,13 @@ frame sent. The two-copy rule of the design plan is in force at the vote of
 slot n when the frame of exactly one peer (the partner) takes part and both
 the own grant frame of slot n and the partner's carry flag 0. The adopted
 vector is the one of the two with more valid entries, and where both have as
-many, the lower ``W[79:0]``. After a vote under the rule at which the two
-vectors differed, the vector of the copy that was adopted there is adopted
-again at the next vote under the rule, whatever the counts, because the other
-copy made its next schedule before its repair. Every output where the own entry and the
+many, the lower ``W[79:0]``. A copy that lost the vote before at an output, of
+three copies or of two, made its next schedule before its repair. Where that
+schedule offers the previous voted entry again at such an output, its vector is
+suspect, and a suspect vector gives way to one that is not, whatever the
+counts. Both copies weigh the two vectors against the voted vector of the vote
+before, so they choose alike when both took the same frames at that vote.
+Every output where the own entry and the
 partner's differ is then configured from the adopted vector, where it would
 otherwise be idle, and counts as a no-majority event on both copies. The copy
 whose vector lost also counts a mismatch and a repair at that output. The
@@ -517,6 +520,11 @@ BIST started while traffic runs                             ignored unless ``CTR
                                                             holds the core in reset; BIST overwrites the SRAMs,
                                                             so the core must zero fill after it
 a mark and a request in the same request cycle              the request belongs to the slot that the mark closes
+a request shortly before a mark, for a bank with queued     the request is counted; where the bank's queued
+operations                                                  operations (repairs, local decrements, a ``QCMD``)
+                                                            moved its increment past the snapshot, its cell is
+                                                            matched from the next slot, and the frames keep
+                                                            their cycles
 a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
 two live copies that differ at one output, rule in force    both configure the entry of the adopted vector, and the
                                                             copy that lost repairs to it

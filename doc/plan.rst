@@ -193,11 +193,17 @@ numerically lower one (``W[79:0]`` read as an unsigned number, idle entries as
 0). The choice depends on nothing but the two vectors of the slot, so both
 copies make it alike. A copy that rejoins is short, and its vector connects
 fewer outputs than that of the copy with the backlog, so it follows that copy.
-A copy that lost a vote made its next schedule before the repair, so at the
-next vote it can offer a cell that the vote has just connected. After a vote
-that settled two differing vectors, both copies therefore adopt the same copy's
-vector again at the next vote, and the counts decide only after a vote at
-which the two vectors were equal.
+A copy that lost a vote at an output made its next schedule before the
+repair, so at the next vote it can offer again the cell that the vote has just
+connected there. At every vote, of three copies or of two, each copy therefore
+keeps for itself and for each peer whose frame took part the outputs at which
+the voted entry is valid and differs from that copy's entry, and the voted
+vector. Before the next vote a vector that offers the kept voted entry again at
+one of its kept outputs is suspect. Under the rule a suspect vector gives way
+to one that is not, and the counts decide between two that are alike. A copy
+that only lost is not held back for longer than that: as soon as its next
+vector no longer repeats the connected cell, the counts decide again, so the
+copy with the backlog is followed.
 
 At every output where the two differ, the voted entry and the effective entry
 are those of the adopted vector, and the copy whose vector lost repairs its
@@ -210,7 +216,10 @@ of each buffered schedule. The flag of slot n is taken at its ``loc_done``.
 Vote n-1 can come before or after that point, depending on the mark spacing,
 so the voter also keeps the value from before the latest vote and sends that
 one when vote n-1 has already been taken. Two registered comparisons, one
-for each peer, weigh the peer's vector against the own one. The frame, its
+for each peer, weigh the peer's vector against the own one. Three registered
+flags, one for each vector, mark it suspect. They come from 48 bits kept at
+each vote (16 outputs for the own copy and for each peer) and the last voted
+vector, which the configuration frame already holds. The frame, its
 CRC and the slot timing stay as they were.
 
 After a reset of the scheduler core both peers count as missing for 4 votes,
@@ -358,6 +367,7 @@ port               dir width  meaning
                               would go below zero, 3 read, 4 write ``op_data``
 ``op_data``        in  25     count for a write
 ``op_full``        out 1      the queue holds 8 operations
+``op_clear``       out 1      the queue is empty
 ``rd_valid``       out 1      pulse: ``rd_data`` holds the count of a read operation
 ``rd_data``        out 25     that count
 ``st_valid``       out 1      status update, registered
@@ -380,11 +390,25 @@ port               dir width  meaning
 ``bist_rdata``     out 32     read data, two cycles after ``bist_ren`` at this port
 ================== === ====== ======================================================
 
-Increments have priority over queued operations, so a request is never held.
-An operation taken in cycle a presents its status update in cycle a+4 at the
-latest. ``idle`` is high in a cycle in which no operation is queued or in
-flight other than one whose status update is presented in that same cycle, so
-a ``loc_start`` in a cycle where every bank is idle sees every count. Every update of a count sends a status update, and so
+Queued operations have priority over increments. The queue's head issues in
+every cycle in which the queue is not empty, so an operation taken into an
+empty queue in cycle a issues in cycle a+1 and presents its status update in
+cycle a+5, whatever the requests. An increment that meets a queued operation
+waits in a 16-entry buffer, and increments issue in request order in the
+cycles that the queue leaves free. Each queued operation displaces at most
+one increment, and a slot brings at most 11 of them (2 local decrements, 8
+repairs and one software command), so legal traffic leaves the buffer short
+of full. Should it fill, increments go first until it has room, so that no
+request is lost and the snapshot waits for the queue instead. The core hands
+a ``QCMD`` read or write to a bank only while ``op_clear`` is high and
+``q_hold`` low, so a command taken at the latest one cycle before a mark pops
+has left the bank at the pop + 4. ``idle`` is high in a cycle in which no
+queued operation waits or is in flight other than one whose status update is
+presented in that same cycle, so
+a ``loc_start`` in a cycle where every bank is idle sees every repair, local
+decrement and software operation. Increments do not hold ``idle`` low. One
+that is still in the buffer or the pipeline at the snapshot reaches the status
+bits after it, and its cell is matched from the next slot. Every update of a count sends a status update, and so
 does every scrub of an address in use.
 
 Other units are internal to the chip level and are fixed by their RTL.
