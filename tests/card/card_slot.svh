@@ -333,16 +333,22 @@
   // T2: at full rate every slot carries sixteen requests for the two inputs
   // of one bank, sent in the request cycles before its mark, and the
   // victim's local schedule is wrong for that bank in three slots of four.
-  // Its repairs then reach the same bank as the next slot's requests.
+  // Its repairs then reach the same bank as the next slot's requests. An
+  // increment that waits behind them past the snapshot is matched a slot
+  // later, so after the drain every request must have been configured once
+  // and every queue of the bank must read 0.
   task automatic run_t2(int bank, int slots, longint phase [COPIES], longint release_delay [COPIES]);
     string name;
     bit ok;
     int forced;
+    longint case_from;
     longint from;
     longint stop_time;
+    request_t queues[$];
     name = $sformatf("T2.%0d", bank);
     card_start(name, phase, release_delay, ok);
     if (!ok) return;
+    case_from = $time;
     for (int k = 0; k < COPIES; k++) pops[k].delete();
 
     for (int n = 0; n < 16 * (slots + 4); n++) begin
@@ -401,4 +407,136 @@
                     forced, slots));
     $display("  %s victim's loc_start at the latest %0d cycles after its pop", name, victim_start_latest);
     expect_slot_timing(name, 1'b0, from, stop_time);
+
+    // No increment lost or counted twice. Two inputs take at most two cells
+    // a slot, so the backlog of sixteen requests a slot takes several hundred
+    // slots to drain.
+    wait_drained(name, ok, 16 * slots);
+    check({name, " cells"}, conservation_errors(0, case_from, name) == 0,
+          "copy 0 configured every request exactly once");
+    for (int input_port = 2 * bank; input_port < 2 * bank + 2; input_port++) begin
+      for (int output_port = 0; output_port < OUTPUTS; output_port++) begin
+        for (int class_id = 0; class_id < CLASSES; class_id++) begin
+          queues.push_back(queue_of(input_port, output_port, class_id));
+        end
+      end
+    end
+    expect_queues_zero(name, queues);
+  endtask
+
+  // T3: queue commands that reach a bank in the cycles just before a pop,
+  // while five requests for the two inputs of that bank come on the last five
+  // request cycles of every slot, the last one with the mark, so that the
+  // bank has an increment in the pop cycle. The commands go to class 3, which
+  // the requests leave alone, and the write puts a negative count as in T1.
+  task automatic run_t3(bit long_form, longint phase [COPIES], longint release_delay [COPIES]);
+    string name;
+    bit ok;
+    int samples;
+    int offsets;
+    int first_offset;
+    int wrong_data;
+    int stuck;
+    longint from;
+    longint stop_time;
+    name = "T3";
+    card_start(name, phase, release_delay, ok);
+    if (!ok) return;
+    fixed_spacing = int'(QUIET_SPACING);
+    slot_requests = 5;
+    requests_last = 1;
+    steady_pool.delete();
+    for (int n = 0; n < 5; n++) steady_pool.push_back(queue_of(n % 2, $urandom_range(0, OUTPUTS - 1), n % 3));
+    steady_on = 1;
+    wait_marks(3);
+    for (int k = 0; k < COPIES; k++) pops[k].delete();
+    queue_commands.delete();
+    wait_marks(2);
+    from = $time;
+
+    first_offset = -4;
+    offsets = 4;
+    samples = 8 * offsets * (long_form ? 3 : 1);
+    wrong_data = 0;
+    stuck = 0;
+    for (int s = 0; s < samples; s++) begin
+      int k;
+      int bank;
+      int offset;
+      bit idle;
+      logic [24:0] count;
+      logic [10:0] address;
+      k = s % COPIES;
+      bank = s % 8;
+      offset = first_offset + (s / 8) % offsets;
+      count = 25'(-(2000 + 41 * s));
+      address = queue_address(2 * bank + (s / 8) % 2, (3 * s) % OUTPUTS, 3);
+
+      // the requests follow the bank of the command
+      steady_pool.delete();
+      for (int n = 0; n < 5; n++) begin
+        steady_pool.push_back(queue_of(2 * bank + n % 2, $urandom_range(0, OUTPUTS - 1), $urandom_range(0, 2)));
+      end
+
+      spi_write(k, REG_QADDR, {5'd0, address});
+      spi_write(k, REG_QDATA_LO, count[15:0]);
+      spi_write(k, REG_QDATA_HI, {7'd0, count[24:16]});
+      timed_queue_command(k, 2, bank, offset);
+      wait_queue_idle(k, idle);
+      if (!idle) stuck++;
+
+      spi_write(k, REG_QDATA_LO, 16'h5A5A);
+      spi_write(k, REG_QDATA_HI, 16'h00A5);
+      timed_queue_command(k, 1, bank, offset);
+      wait_queue_idle(k, idle);
+      if (!idle) stuck++;
+      spi_read(k, REG_QDATA_LO);
+      queue_count[k][15:0] = spi_result[k];
+      spi_read(k, REG_QDATA_HI);
+      queue_count[k][24:16] = spi_result[k][8:0];
+      if (queue_count[k] != count) begin
+        if (wrong_data < 4) begin
+          $display("  %s copy %0d bank %0d offset %0d: read %0d, wrote %0d", name, k, bank, offset,
+                   queue_count[k], $signed(count));
+        end
+        wrong_data++;
+      end
+    end
+    wait_marks(4);
+    stop_time = $time - 100 * CLK_PERIOD;
+    steady_on = 0;
+    pending.delete();
+    requests_last = 0;
+    slot_requests = 16;
+
+    check({name, " data"}, wrong_data == 0 && stuck == 0,
+          $sformatf("%0d queue writes read back, %0d wrong, %0d commands still busy after 8 polls", samples,
+                    wrong_data, stuck));
+
+    for (int offset = first_offset; offset < first_offset + offsets; offset++) begin
+      int commands;
+      int late;
+      real latest;
+      commands = 0;
+      late = 0;
+      latest = 0.0;
+      foreach (queue_commands[n]) begin
+        queue_command_t record;
+        int index;
+        real launch;
+        record = queue_commands[n];
+        if (record.offset != offset || !record.popped) continue;
+        index = 0;
+        launch = launch_offset(1'b0, record.copy, record.pop, GRANT_FIRST_CYCLE, index);
+        commands++;
+        if (launch < 0.0 || launch > real'(GRANT_FIRST_CYCLE) + 1.25) late++;
+        if (launch > latest) latest = launch;
+      end
+      $display("  %s command at the pop - %0d: %0d commands, %0d grant frames late, latest at the pop + %.1f", name,
+               -offset, commands, late, latest);
+    end
+
+    expect_slot_timing(name, 1'b0, from, stop_time);
+    expect_slot_timing(name, 1'b1, from, stop_time);
+    fixed_spacing = 0;
   endtask

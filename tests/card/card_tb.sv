@@ -23,6 +23,7 @@ module card_tb;
   `define VICTIM_CLK clk[1]
   `define SLOT_CORE g_copy[0].u_chip.u_core
   `define COPY_CORE(k) g_copy[k].u_chip.u_core
+  `define INC_BUFFER_FILL(k, b) g_copy[k].u_chip.u_core.g_bank[b].u_bank.inc_count
 
   // the pointer flipped in R4 and the empty queue given a status bit in R5
   localparam int POINTER_OUTPUT = 3;
@@ -69,6 +70,9 @@ module card_tb;
   logic [11:0] req_data = '0;
   logic req_valid = 1'b0;
   logic req_mark = 1'b0;
+  // one copy's request wires can carry bad parity while the others' stay good
+  int parity_faults [COPIES] = '{0, 0, 0};
+  bit bad_parity [COPIES] = '{0, 0, 0};
   logic spi_sck [COPIES];
   logic spi_csn [COPIES];
   logic spi_mosi [COPIES];
@@ -97,6 +101,7 @@ module card_tb;
     wire cfg_clk_pin;
     wire [5:0] cfg_data_pin;
     wire cfg_frame_pin;
+    wire [11:0] req_data_pin = req_data ^ {11'd0, bad_parity[k]};
 
     assign spi_miso[k] = spi_miso_pin;
     assign alarm[k] = alarm_pin;
@@ -110,7 +115,7 @@ module card_tb;
     katun_chip u_chip (
       .clk(clk[k]),
       .req_clk(req_clk),
-      .req_data(req_data),
+      .req_data(req_data_pin),
       .req_valid(req_valid),
       .req_mark(req_mark),
       .pa_clk(pa_clk[k]),
@@ -198,7 +203,40 @@ module card_tb;
   // for one in every test.
   int local_phase_loc_done [3];
 
+  // Highest fill of any bank's increment buffer in any copy over the run.
+  // Legal traffic leaves every buffer short of full, so a full one fails.
+  // Define CARD_NO_INC_BUFFER to build against RTL whose banks have none.
+  localparam int INC_BUFFER_DEPTH = 16;
+  int inc_buffer_highest = 0;
+  longint inc_buffer_full_at = -1;
+  string inc_buffer_full_bank = "";
+
+`ifndef CARD_NO_INC_BUFFER
+  for (genvar k = 0; k < COPIES; k++) begin : g_inc_buffer
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      always @(posedge clk[k]) begin
+        int fill;
+        fill = int'(`INC_BUFFER_FILL(k, b));
+        if (fill > inc_buffer_highest) inc_buffer_highest = fill;
+        if (fill >= INC_BUFFER_DEPTH && inc_buffer_full_at < 0) begin
+          inc_buffer_full_at = $time;
+          inc_buffer_full_bank = $sformatf("copy %0d bank %0d", k, b);
+        end
+      end
+    end
+  end
+`endif
+
   function automatic void finish_run();
+`ifdef CARD_NO_INC_BUFFER
+    $display("inc_buffer: not watched, built with CARD_NO_INC_BUFFER");
+`else
+    $display("inc_buffer: highest %0d of %0d", inc_buffer_highest, INC_BUFFER_DEPTH);
+    if (inc_buffer_full_at >= 0) begin
+      check("inc_buffer", 0, $sformatf("%s held %0d increments at %0t", inc_buffer_full_bank, INC_BUFFER_DEPTH,
+                                       inc_buffer_full_at));
+    end
+`endif
     check("voter_loc_done", local_phase_loc_done[0] + local_phase_loc_done[1] + local_phase_loc_done[2] == 0,
           $sformatf("loc_done in a local phase: %0d, %0d, %0d", local_phase_loc_done[0], local_phase_loc_done[1],
                     local_phase_loc_done[2]));
@@ -252,9 +290,14 @@ module card_tb;
         if (c >= first && c < first + count && pending.size() != 0 && !request_quiet) begin
           req_valid = 1'b1;
           req_data = request_message(pending.pop_front());
+          for (int k = 0; k < COPIES; k++) begin
+            bad_parity[k] = parity_faults[k] != 0;
+            if (parity_faults[k] != 0) parity_faults[k]--;
+          end
         end else begin
           req_valid = 1'b0;
           req_data = '0;
+          for (int k = 0; k < COPIES; k++) bad_parity[k] = 1'b0;
         end
         req_mark = (c == spacing - 1);
         @(posedge req_clk);
@@ -305,6 +348,15 @@ module card_tb;
 
   task automatic wait_sent();
     while (pending.size() != 0) @(mark_event);
+  endtask
+
+  // Sends requests that copy k alone takes with bad parity, after those
+  // already pending, and returns once the last has gone out.
+  task automatic send_bad_parity(int k, request_t requests[$]);
+    wait_sent();
+    parity_faults[k] = requests.size();
+    foreach (requests[q]) pending.push_back(requests[q]);
+    wait_sent();
   endtask
 
   task automatic wait_cycles(int n);
@@ -632,13 +684,13 @@ module card_tb;
     clear_counters();
   endtask
 
-  task automatic wait_drained(string name, output bit ok);
+  task automatic wait_drained(string name, output bit ok, input int slots = 400);
     longint from;
     ok = 0;
     wait_sent();
     wait_marks(2);
     from = $time;
-    for (int slot = 0; slot < 400 && !ok; slot++) begin
+    for (int slot = 0; slot < slots && !ok; slot++) begin
       wait_marks(1);
       ok = 1;
       for (int k = 0; k < COPIES; k++) begin
@@ -1280,6 +1332,7 @@ module card_tb;
   `include "card_rr.svh"
   `include "card_slot.svh"
   `include "card_start.svh"
+  `include "card_pair.svh"
 
   // sequence
   function automatic void random_phases(ref longint phase [COPIES], ref longint release_delay [COPIES]);
@@ -1297,7 +1350,7 @@ module card_tb;
     longint phase [COPIES];
     longint release_delay [COPIES];
 
-    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4,t1,t2,s5,s6";
+    if (!$value$plusargs("tests=%s", tests)) tests = "r1,r2,r3,r4,r5,r6,r7,r8,rr1,rr2,rr3,rr4,s4,t1,t2,t3,s5,s6,s7,s8";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("spacing=%d", fixed_spacing)) fixed_spacing = 0;
     long_form = $test$plusargs("long");
@@ -1382,6 +1435,7 @@ module card_tb;
         if (long_form || bank == 1 || bank == 6) run_t2(bank, 100, phase, release_delay);
       end
     end
+    if (has_test(tests, "t3")) run_t3(long_form, phase, release_delay);
 
     // copy 0 released 6 to 10 cycles ahead, with copy 2 running or held in reset
     phase = '{0, 3000, 5500};
@@ -1394,6 +1448,8 @@ module card_tb;
 
     release_delay = '{0, 0, 0};
     if (has_test(tests, "s6")) run_s6(phase, release_delay);
+    if (has_test(tests, "s7")) run_s7(long_form, phase, release_delay);
+    if (has_test(tests, "s8")) run_s8(long_form, phase, release_delay);
 
     finish_run();
   end
