@@ -247,11 +247,13 @@ chip-eco: chip-final
 	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco.tcl flow/chip/eco_clock.tcl flow/chip/eco_detour.tcl flow/chip/corner_libs.tcl \
 	  flow/chip/pad_hold.tcl flow/common/fastroute.tcl signoff/chip.toml signoff/chip.limits.toml $(ECO_DESIGN_ENTRIES:%=design.json:%)
 
-# The SRAM input pins that the ECO's rounds leave over a limit, each behind a
-# buffer of its own (flow/chip/eco_pins.tcl), then the ECO's route step, the
-# final report and the GDS
+# The pins that the ECO's rounds leave over a limit, each behind a cell of its
+# own (flow/chip/eco_pins.tcl with the layout's list), then the ECO's route
+# step, the final report and the GDS. Each layout needs a list of its own,
+# written from its sign-off after the ECO, and the stage fails without one.
+ECO_PINS_LIST ?= flow/chip/eco_pins_c33.tcl
 define chip_eco_pins_commands
-RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) \
+RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) ECO_PINS_LIST=$(ECO_PINS_LIST) \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco_pins.tcl > $(CHIP_LOGS)/6_eco_pins.log 2>&1
 RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) ECO_STEP=route \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco.tcl > $(CHIP_LOGS)/6_eco_pins_route.log 2>&1
@@ -262,7 +264,7 @@ endef
 
 chip-eco-pins: chip-eco
 	$(call stage_script,chip_eco_pins_commands)
-	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco_pins.tcl flow/chip/eco.tcl \
+	$(STAGE) $@ --after $^ --script $(STAGES)/$@.sh --inputs $(CHIP_INPUTS) flow/chip/eco_pins.tcl $(ECO_PINS_LIST) flow/chip/eco.tcl \
 	  flow/chip/corner_libs.tcl flow/common/fastroute.tcl
 
 # CI: the matcher through global placement, then the flow gate on it

@@ -1,4 +1,4 @@
-# Last SRAM input pins, each with a buffer beside it on the routed chip
+# Last pins of the routed chip, each with a cell of its own beside it
 
 set results $::env(RESULTS_DIR)
 set corner slow
@@ -7,21 +7,13 @@ read_db $results/6_final.odb
 set block [ord::get_db_block]
 remove_fillers
 
-# Sign-off read these two pins over their limits after the four-round ECO
-# (run C31f), and the rounds left them as they were. At bank 0's A_DIN[7]
-# hold missed by 0.0074 ns at fast, where the ECO's hold repair estimated the
-# net again and read +0.05 ns. At bank 1's A_DIN[17] the slew at slow was
-# 0.614 ns against the SRAM's 0.595 ns. A cell beside each pin gives the pin
-# a short wire of its own. A buf_1 at bank 0's pin gained only 3.8 ps of the
-# 7.4, since the shorter wire took back most of its delay (run C31g), so that
-# pin gets the shortest delay cell. Its write data have 4.2 ns of setup to
-# spare. The resizer appends a number to each cell's name. A pin that is
-# already behind its cell keeps it, with the master listed here, so the stage
-# can run again on its own result.
-set pins {
-  {u_core/g_bank[0].u_bank/u_sram/u_macro/A_DIN[7]} sg13g2_dlygate4sd1_1 hold_pin_0
-  {u_core/g_bank[1].u_bank/u_sram/u_macro/A_DIN[17]} sg13g2_buf_4 slew_pin_0
-}
+# The layout's own list (ECO_PINS_LIST) sets pins, each a load pin with the
+# cell put beside it and the cell's name, and drivers, each a net with a
+# buffer beside its driver that takes every load. The resizer appends a number
+# to each cell's name. A pin or net that is already behind its cell keeps it,
+# with the master listed, so the stage can run again on its own result.
+source $::env(ECO_PINS_LIST)
+
 set added {}
 foreach {name cell buffer} $pins {
   set pin [get_pins $name]
@@ -43,6 +35,30 @@ foreach {name cell buffer} $pins {
   insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
     -buffer_name $buffer -net_name ${buffer}_net
   set inserted [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  lappend added [get_full_name $inserted]
+  puts "$name: $cell [get_full_name $inserted] at $x $y"
+}
+
+foreach {name cell buffer} $drivers {
+  set net [get_nets $name]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  set present [concat [get_cells -of_objects $driver] [get_cells -of_objects $loads]]
+  set done 0
+  foreach inst $present {
+    if {[string match ${buffer}* [get_full_name $inst]]} {
+      set done 1
+    }
+  }
+  if {$done} {
+    puts "$name: behind its buffer already"
+    continue
+  }
+  set box [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getBBox]
+  set x [expr {[$box xMax] / 1000.0 + 2.0}]
+  set y [expr {[$box yMin] / 1000.0}]
+  insert_buffer -buffer_cell $cell -net $name -load_pins $loads -location [list $x $y] -buffer_name $buffer
+  set inserted [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]]
   lappend added [get_full_name $inserted]
   puts "$name: $cell [get_full_name $inserted] at $x $y"
 }
