@@ -696,7 +696,8 @@ These are open and listed here until a test or a fix covers them.
 * The increment buffer's size rests on the operations a slot can bring (11)
   and the requests it can bring (16). Where they fall in the slot matters
   too, and no proof covers it. A full buffer loses nothing but lets the
-  snapshot wait. The card tests report the highest occupancy they reach.
+  snapshot wait. The card tests report the highest occupancy they reach
+  (4 of 16 in run K15l, in T2).
 * The voter registers the three suspect flags from the vectors one cycle
   before the vote. A ``loc_done`` in the cycle before the vote would change
   the own vector after its flag was taken, which the slot controller's wait

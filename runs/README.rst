@@ -195,6 +195,12 @@ C31g  4       chip    pins, buf_1    +0.077    0         -0.004   n/a        n/r
 C31h  4       chip    pins, delay    +0.077    0         +0.0077  n/a        n/r   8 checks pass                chip_c31.rst
 M28   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c31.rst
 C31w  4       chip    whole          +0.077    0         +0.0077  n/a        0     SIGNOFF OPEN, die area only  chip_c31.rst
+B19   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 28 of 30, 17 of 20    chip_c33.rst
+K15   4       card    RTL, short     n/a       n/a       n/a      n/a        n/a   431 pass, T2 and T3 pass     chip_c33.rst
+K15l  4       card    RTL, long      n/a       n/a       n/a      n/a        n/a   887 pass, buffer at most 4   chip_c33.rst
+K16   4       card    old RTL        n/a       n/a       n/a      n/a        n/a   T2, T3, S7, S8 fail          chip_c33.rst
+M30   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c33.rst
+C33   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2788 x 2515, 52.0%       chip_c33.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
@@ -211,7 +217,8 @@ The sizing of the class count is in sizing.rst. The pictures are generated
 by scripts/layout_picture.py: layout_chip_placed.png from run C7's placed DEF
 (the matcher's outline is left blank, since its LEF did not load with the
 DEF), layout_match_routed.png from run M12's final DEF (cells and fill),
-layout_chip_routed.png from run C11's final DEF with the matcher's LEF.
+layout_chip_routed.png from run C11's final DEF with the matcher's LEF, and
+layout_chip_c33_routed.png from run C33's routed DEF before its ECO, the same way.
 
 M12's whole ``signoff run signoff/match.toml --record`` (2,633 s of it DRC)
 ended SIGNOFF FAIL with 24 checks passed and gatesim, slack and electrical

@@ -18,13 +18,17 @@ review and the test that covers each finding are in doc/design_review.rst.
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
 at maximum RC for setup and the fast corner at minimum RC for hold. The
-figures below are of C31, the build of the present RTL (die 2663 x 2515 um),
-after its four-round ECO (E15) and the stage that puts a cell beside the two
-SRAM inputs that the ECO left over a limit (runs/chip_c31.rst). C31w is
-the chip's whole `signoff run`, made by `make signoff` on commit 40dcf18,
-and M28 the matcher's whole run in the same build (its layout is M27's).
-Excerpts of both are in runs/chip_c31_signoff.txt. C30 and C15 are builds of
-earlier RTL.
+chip's figures below are of C31 (die 2663 x 2515 um), the last finished
+layout, built from the RTL of commit c12a4e9 and laid out after its
+four-round ECO (E15) and the stage that puts a cell beside the two SRAM
+inputs that the ECO left over a limit (runs/chip_c31.rst). C31w is the
+chip's whole `signoff run`, made by `make signoff` on commit 40dcf18. The
+present RTL differs from C31's in the voter and the counter banks (Status,
+below), and its layout C33 has not finished (runs/chip_c33.rst). The
+matcher's RTL is the same in both. M30 is the matcher's whole run on the
+present commit's inputs, built from an empty folder, and gives the same
+figures as M28, its run in C31's build. Excerpts of C31w and M28 are in
+runs/chip_c31_signoff.txt. C30 and C15 are builds of earlier RTL.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
@@ -35,33 +39,49 @@ earlier RTL.
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | sign-off's extraction of both levels (`timing-clock` passes, run on C31w's extraction before the tally reached it): insertion 2.996 ns at slow, 1.926 typical, 1.328 fast; skew 0.412 / 0.279 / 0.215 ns, the same in func and in shift. C30: 3.097 ns, skew 0.435 ns. C15: 3.773 ns / 0.854 ns | C31, C30, C15 |
 | hold buffers | under 8% of cell area | 0.65%, 606 buffers over both levels (`timing-hold`) | C31 |
 | static IR drop | 2% top, 1% matcher | chip 0.83% on VDD (9.92 mV) and 0.62% on VSS (7.43 mV), fed at its pads; matcher 0.09%, fed at its 62 edge stubs (`ir` passes at each level) | C31w, M19 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um (`check-outline`: utilization 52.4%); misses the die goal (pending row). C15: 6.511 mm2, 53.0% | C31w, C31, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | C31: die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um (`check-outline`: utilization 52.4%); misses the die goal (pending row). The present RTL's floorplan: die 2788 x 2515 um (7.012 mm2), aspect 1.109, core 2087.04 x 1814.40 um at 52.0%. C15: 6.511 mm2, 53.0% | C31w, C31, C33, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 49,296 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C31 |
 | scan | six chains, pa_data to gnt_data through the matcher | four chains of 1,571 flops and two of 1,570, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C31, M27 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
-| coverage | 90% of lines and branches | `coverage` passes at each level on the present RTL; chip 99.84% lines (1282 of 1284), 98.68% branches (525 of 532) on the RTL before the mends | C31w, M28, B16 |
-| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 and 17 of 20 on the present RTL (B17: 26 of 30, the voter's survivor now caught by the peers run); matcher passes (3 survivors) | C31w, B18, M28 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, on the present RTL and bench (setup +0.039 ns, hold +0.034 ns, 21.9 mW); before it on the final RTL with the bench's reset runs, and rebuilt from an empty build folder on commits 2b3fc71 and c12a4e9 | M28, M27, M26, M24 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | SIGNOFF OPEN: 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C31w |
+| coverage | 90% of lines and branches | chip 99.85% lines (1336 of 1338), 98.75% branches (553 of 560) on the present RTL; passes at each level | B19, M30 |
+| mutants | 85% of 30 and 70% of 20 | chip 28 of 30 and 17 of 20 on the present RTL (C31w: 27 of 30 and 17 of 20 on C31's); matcher passes | B19, M30 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rebuilt from an empty build folder on the present commit's inputs (setup +0.039 ns, hold +0.034 ns, 21.9 mW); the same in C31's build and before it | M30, M28, M27, M26, M24 |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not run on the present RTL, whose layout C33 has not finished. C31 (RTL of commit c12a4e9): SIGNOFF OPEN, 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C31w |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`), and sign-off's routing check passes | C31, C31w |
 
 ## Status
 
-The matcher is signed off (M28, SIGNOFF PASS). The chip's whole run C31w
-passes every check but the die area goal, which stands in signoff/pending,
-so its verdict is SIGNOFF OPEN (runs/chip_c31.rst; see the table). The
-present RTL mends the design review's findings F1 (a software queue command
-near a mark's pop delayed the grant frame), F3 (a copy released a few cycles
-before the others started counting alone) and F4 (a cell connected twice
-over two two-copy votes), each with its card test (T1, S5, S6). Finding F2
-is open: a bank that takes its inputs' requests up to a mark's pop still
-holds the previous vote's repairs there, and the losing copy's grant frame
-then leaves up to 5 cycles late (card test T2, which runs apart in
-`card-open` as a listed miss; design review, Weaknesses). Mending it needs
-the repairs earlier in the slot or a status path after the snapshot, and so
-a new layout.
+The matcher is signed off (M30, SIGNOFF PASS, on the present commit's
+inputs). The chip is not signed off on the present RTL. The last finished
+layout, C31, is of the RTL of commit c12a4e9, and its whole run C31w passes
+every check but the die area goal, which stands in signoff/pending, so its
+verdict is SIGNOFF OPEN (runs/chip_c31.rst).
+
+The present RTL mends every finding of the design review. Its banks issue
+repairs, local decrements and software queue commands ahead of increments,
+and an increment that meets one waits in a 16-entry buffer. The snapshot
+waits for queued operations only, so every grant frame leaves 16 or 17
+cycles after its pop whatever the requests and commands (F1, F2; card tests
+T1, T2 and T3, bank unit bench). Under the two-copy rule a vector that
+offers again a cell that the vote before connected gives way to one that
+does not, and the counts decide otherwise, so no cell is connected twice
+and a copy with a backlog is followed (F4, F5; card tests S6, S7 and S8,
+voter unit bench). F3 is mended as before (S5). On this RTL the bench,
+coverage and mutants pass (B19: 28 of 30 and 17 of 20 mutants caught),
+card-short passes 431 checks (K15) and the bank unit bench 178,359.
+The bank buffers bring the top level from 36,556 logic cells (C31) to 42,740, and the
+floorplan at 52% to a die of 2788 x 2515 um (7.012 mm2, C33), further from
+the die area goal.
+
+C33, the layout of the present RTL, routed with no violation and no global
+route overflow (runs/chip_c33.rst, picture runs/layout_chip_c33_routed.png).
+On sign-off's extraction before its ECO it read setup -0.55 ns at slow and
+hold -0.05 ns at fast, close to C31 before its ECO (-0.431 and -0.174 ns).
+Its ECO (E17) had not finished when this state was recorded, so it has no
+timing after the ECO, no pin stage, no finished GDS and no sign-off run, and
+the chip's figures in the table stay C31's.
 
 Before the present RTL: The matcher on the final RTL (M24) passes
 every check of its whole sign-off run. The chip's last whole run (C15) missed
@@ -330,15 +350,18 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- Finding F2 (card test T2 in `card-open`), above.
+- The chip's layout of the present RTL (C33) and its sign-off (runs/chip_c33.rst).
 - The ECO's hold repair estimates a net again before it repairs, and so
   left bank 0's SRAM data input 0.007 ns short at fast after four rounds
-  (run C31f); the stage `chip-eco-pins` mends such pins by name, each with
-  its figure in flow/chip/eco_pins.tcl, and a new layout needs its own list.
-- Six mutants survive in the chip's draw (C31w): three registers never
-  reset, the matcher's `loc_first` loaded one cycle early, and two in the
+  (run C31f). The stage `chip-eco-pins` mends such pins by name with the
+  layout's own list (flow/chip/eco_pins.tcl reads it from `ECO_PINS_LIST`).
+  C31's list is flow/chip/eco_pins_c31.tcl, outside the build; it ran at
+  commit a687a0b, where it stood in flow/chip/eco_pins.tcl. C33 has no list
+  yet, since its ECO has not finished.
+- Mutants that survive in the chip's draw (B19: 2 of 30 and 3 of 20): two
+  registers never reset, the matcher's `loc_first` loaded one cycle early, and two in the
   queue command's `q_done` and `q_reading` when the banks leave ready, which
-  no input sequence found so far makes visible at a pin (run B18).
+  no input sequence found so far makes visible at a pin (runs B18, B19).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
   flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
   serve both at the next change of the tree stage, which rebuilds the chip
