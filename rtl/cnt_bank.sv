@@ -73,6 +73,19 @@ module cnt_bank #(
 
   assign ready = filled;
 
+  // Increment buffer
+  logic [7:0] inc_buffer [16];
+  logic [3:0] inc_head;
+  logic [3:0] inc_tail;
+  logic [4:0] inc_count;
+  logic       inc_waiting;
+  logic       inc_full;
+  logic       inc_ready;
+  logic [7:0] inc_ready_addr;
+  logic       inc_issue;
+  logic       inc_push;
+  logic       inc_pop;
+
   // Operation queue
   logic [7:0]  queue_addr [8];
   logic [2:0]  queue_kind [8];
@@ -108,18 +121,6 @@ module cnt_bank #(
   // operation waits in the buffer and the next ones follow it in order. Legal
   // traffic leaves it far from full. Should it fill, increments go first
   // until it has room, so that no request is lost and the snapshot waits.
-  logic [7:0] inc_buffer [16];
-  logic [3:0] inc_head;
-  logic [3:0] inc_tail;
-  logic [4:0] inc_count;
-  logic       inc_waiting;
-  logic       inc_full;
-  logic       inc_ready;
-  logic [7:0] inc_ready_addr;
-  logic       inc_issue;
-  logic       inc_push;
-  logic       inc_pop;
-
   assign inc_waiting = (inc_count != 5'd0);
   assign inc_full = inc_count[4];
   assign inc_ready = inc_valid || inc_waiting;
