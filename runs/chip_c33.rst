@@ -2,7 +2,9 @@ Chip C33 and matcher M30: the build with the bank and two-copy mends
 ====================================================================
 
 C33 is the chip on the RTL of commit 21351ae, built from an empty build
-folder on a replaced machine with six threads a stage. The RTL changes since
+folder on a replaced machine with six threads a stage. The RTL of commit
+9e50aed differs from it only in the order of the counter bank's
+declarations, which the four-state test's stricter reader needs. The RTL changes since
 C31 mend findings F1, F2, F4 and F5 of the design review. Each bank issues
 its queued operations (repairs, local decrements and software queue
 commands) ahead of increments and keeps an increment that meets one in a

@@ -26,8 +26,9 @@ chip's whole `signoff run`, made by `make signoff` on commit 40dcf18. The
 present RTL differs from C31's in the voter and the counter banks (Status,
 below), and its layout C33 has not finished (runs/chip_c33.rst). The
 matcher's RTL is the same in both. M30 is the matcher's whole run on the
-present commit's inputs, built from an empty folder, and gives the same
-figures as M28, its run in C31's build. Excerpts of C31w and M28 are in
+RTL of commit 21351ae, built from an empty folder, and gives the same
+figures as M28, its run in C31's build. The present RTL differs from
+21351ae's only in the order of the counter bank's declarations. Excerpts of C31w and M28 are in
 runs/chip_c31_signoff.txt. C30 and C15 are builds of earlier RTL.
 
 | target (specification) | limit | measured | run |
@@ -47,14 +48,14 @@ runs/chip_c31_signoff.txt. C30 and C15 are builds of earlier RTL.
 | size | about 32,000 cells | 64,399 logic cells at 4 classes (27,603 matcher + 36,796 top) | C24, sizing.rst |
 | coverage | 90% of lines and branches | chip 99.85% lines (1336 of 1338), 98.75% branches (553 of 560) on the present RTL; passes at each level | B19, M30 |
 | mutants | 85% of 30 and 70% of 20 | chip 28 of 30 and 17 of 20 on the present RTL (C31w: 27 of 30 and 17 of 20 on C31's); matcher passes | B19, M30 |
-| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rebuilt from an empty build folder on the present commit's inputs (setup +0.039 ns, hold +0.034 ns, 21.9 mW); the same in C31's build and before it | M30, M28, M27, M26, M24 |
+| sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rebuilt from an empty build folder on the RTL of commit 21351ae (setup +0.039 ns, hold +0.034 ns, 21.9 mW); the same in C31's build and before it | M30, M28, M27, M26, M24 |
 | sign-off, chip (whole, func and shift) | SIGNOFF PASS | not run on the present RTL, whose layout C33 has not finished. C31 (RTL of commit c12a4e9): SIGNOFF OPEN, 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C31w |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`), and sign-off's routing check passes | C31, C31w |
 
 ## Status
 
-The matcher is signed off (M30, SIGNOFF PASS, on the present commit's
-inputs). The chip is not signed off on the present RTL. The last finished
+The matcher is signed off (M30, SIGNOFF PASS, on the RTL of commit
+21351ae). The chip is not signed off on the present RTL. The last finished
 layout, C31, is of the RTL of commit c12a4e9, and its whole run C31w passes
 every check but the die area goal, which stands in signoff/pending, so its
 verdict is SIGNOFF OPEN (runs/chip_c31.rst).
@@ -68,7 +69,7 @@ T1, T2 and T3, bank unit bench). Under the two-copy rule a vector that
 offers again a cell that the vote before connected gives way to one that
 does not, and the counts decide otherwise, so no cell is connected twice
 and a copy with a backlog is followed (F4, F5; card tests S6, S7 and S8,
-voter unit bench). F3 is mended as before (S5). On this RTL the bench,
+voter unit bench). F3 is mended as before (S5). On the RTL of 21351ae the bench,
 coverage and mutants pass (B19: 28 of 30 and 17 of 20 mutants caught),
 card-short passes 431 checks (K15) and the bank unit bench 178,359.
 The bank buffers bring the top level from 36,556 logic cells (C31) to 42,740, and the
