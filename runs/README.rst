@@ -201,6 +201,7 @@ K15l  4       card    RTL, long      n/a       n/a       n/a      n/a        n/a
 K16   4       card    old RTL        n/a       n/a       n/a      n/a        n/a   T2, T3, S7, S8 fail          chip_c33.rst
 M30   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c33.rst
 C33   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2788 x 2515, 52.0%       chip_c33.rst
+E17   4       chip    ECO, round 1   -0.55     -14.87    -0.05    n/a        0     2,360 rerouted, unfinished   chip_c33.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -78,7 +78,9 @@ ECO (E17)         first round, on sign-off's extraction of the routed chip:
                   nearer clock leaf, 464 detour repeaters on 132 nets round
                   the matcher, 307 buffers and 157 hold buffers, 2,360 nets
                   routed again (17,431 violations after the first pass of
-                  that route). ECO_ROUNDS
+                  that route, none after it, and antennas repaired to none
+                  in two rounds). The second round had not reached its
+                  sizing when this record was written.
 ================= ============================================================
 
 M30, ``make signoff-match FLOW_THREADS=6`` (00:15 to 00:43 UTC): SIGNOFF
