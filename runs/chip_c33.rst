@@ -79,8 +79,9 @@ ECO (E17)         first round, on sign-off's extraction of the routed chip:
                   the matcher, 307 buffers and 157 hold buffers, 2,360 nets
                   routed again (17,431 violations after the first pass of
                   that route, none after it, and antennas repaired to none
-                  in two rounds). The second round had not reached its
-                  sizing when this record was written.
+                  in two rounds). The second round's extraction read
+                  setup -0.33 ns (TNS -1.90 ns) and slow hold +0.18 ns;
+                  the round had not ended when this record was written.
 ================= ============================================================
 
 M30, ``make signoff-match FLOW_THREADS=6`` (00:15 to 00:43 UTC): SIGNOFF

@@ -80,7 +80,8 @@ C33, the layout of the present RTL, routed with no violation and no global
 route overflow (runs/chip_c33.rst, picture runs/layout_chip_c33_routed.png).
 On sign-off's extraction before its ECO it read setup -0.55 ns at slow and
 hold -0.05 ns at fast, close to C31 before its ECO (-0.431 and -0.174 ns).
-Its ECO (E17) had not finished when this state was recorded, so it has no
+After the first round of its ECO (E17) the extraction read setup -0.33 ns.
+The ECO had not finished when this state was recorded, so C33 has no
 timing after the ECO, no pin stage, no finished GDS and no sign-off run, and
 the chip's figures in the table stay C31's.
 
