@@ -520,11 +520,6 @@ BIST started while traffic runs                             ignored unless ``CTR
                                                             holds the core in reset; BIST overwrites the SRAMs,
                                                             so the core must zero fill after it
 a mark and a request in the same request cycle              the request belongs to the slot that the mark closes
-a request shortly before a mark, for a bank with queued     the request is counted; where the bank's queued
-operations                                                  operations (repairs, local decrements, a ``QCMD``)
-                                                            moved its increment past the snapshot, its cell is
-                                                            matched from the next slot, and the frames keep
-                                                            their cycles
 a peer frame that completes after the vote window           it takes part in no vote and is counted as missing
 two live copies that differ at one output, rule in force    both configure the entry of the adopted vector, and the
                                                             copy that lost repairs to it

@@ -559,9 +559,10 @@ module cnt_bank #(
   // voter's class query that waits for it is registered.
   assign ops_idle = !op_valid && queue_empty && !read_queued && !correct_queued;
 
-  // The snapshot waits for queued operations only. Increments still in the
-  // buffer or the pipeline then reach the status bits after it, and their
-  // cells are matched from the next slot. Scrubs hold nothing either.
+  // The snapshot waits for queued operations only. An increment still in the
+  // buffer or the pipeline reaches the status bits after it, which leaves its
+  // request out of the slot's schedule, an open fault of this bank. Scrubs
+  // hold nothing.
   assign idle = ops_idle && !update_queued;
 
 endmodule
