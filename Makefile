@@ -61,7 +61,7 @@ ci-bench:
 ci-match-bench:
 	signoff run signoff/match.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out build/signoff/ci-match-bench
 
-ci-card: figures figures-bad
+ci-card: figures figures-bad card-open card-open-bad
 
 ci-xprop: xprop
 

@@ -31,13 +31,15 @@ CARD_BINARY := $(CARD_BUILD)/obj/Vcard_tb
 # Each group runs as its own simulation, so make -j4 runs them side by side.
 CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 rr3,rr4 s4 t1 t2 s5,s6 t3 s7 s8
 CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4 t1 t2 s5 s6 t3 s7 s8
+# Tests of the open bank fault, which fail on the present RTL
+CARD_OPEN_GROUPS := t4 t5 t6
 
-.PHONY: card-build card-short card-long card-clean
+.PHONY: card-build card-short card-long card-open card-open-bad card-clean
 
 card-build: $(CARD_BINARY)
 
 $(CARD_BINARY): $(CARD_SOURCES) $(CARD_DIR)card_s4.svh $(CARD_DIR)card_rr.svh $(CARD_DIR)card_slot.svh $(CARD_DIR)card_start.svh \
-		$(CARD_DIR)card_pair.svh
+		$(CARD_DIR)card_pair.svh $(CARD_DIR)card_bank.svh
 	@mkdir -p $(CARD_BUILD)
 	verilator $(CARD_VERILATOR_FLAGS) -I$(CARD_DIR) --Mdir $(CARD_BUILD)/obj -o Vcard_tb $(CARD_SOURCES) \
 		> $(CARD_BUILD)/verilator.log 2>&1 || (tail -40 $(CARD_BUILD)/verilator.log; exit 1)
@@ -49,6 +51,42 @@ card-short: $(addprefix card-short-,$(CARD_SHORT_GROUPS))
 card-long: $(addprefix card-long-,$(CARD_LONG_GROUPS))
 	@cat $(foreach group,$(CARD_LONG_GROUPS),$(CARD_BUILD)/long-$(group).log) | \
 		awk '/^PASS /{p++} /^FAIL /{f++; print} /^latency:/{print} END{printf "card-long: %d passed, %d failed\n", p, f; exit (f > 0)}'
+
+# Passes while every open group still fails on the fault's own check and on
+# nothing else. A group that stops without its summary line is an error, not
+# the expected failure.
+CARD_OPEN_CHECK_t4 := ^FAIL T4\.[0-9]*\.(read|write) frames:
+CARD_OPEN_CHECK_t5 := ^FAIL T5\.[a-z0-9.]* snapshot:
+CARD_OPEN_CHECK_t6 := ^FAIL T6\.[0-9]* grant frames:
+
+card-open: $(addprefix card-short-,$(CARD_OPEN_GROUPS))
+	@status=0; failing=""; \
+	$(foreach group,$(CARD_OPEN_GROUPS),log=$(CARD_BUILD)/short-$(group).log; \
+	if ! grep -q '^[0-9]* passed, [0-9]* failed' $$log; then \
+		echo "card-open: $(group) ended without its result line"; status=1; \
+	elif grep '^FAIL ' $$log | grep -Ev '$(CARD_OPEN_CHECK_$(group))'; then \
+		echo "card-open: $(group) fails a check other than the fault's"; status=1; \
+	elif ! grep -Eq '$(CARD_OPEN_CHECK_$(group))' $$log; then \
+		echo "card-open: $(group) no longer fails"; status=1; \
+	else \
+		failing="$$failing $(group)"; \
+	fi;) \
+	echo "card-open: still failing:$${failing:- none}"; \
+	exit $$status
+
+# card-open must refuse each stand-in simulation in tests/cases/card_open
+CARD_OPEN_CASES := $(sort $(wildcard tests/cases/card_open/*.sh))
+
+card-open-bad:
+	@[ -n "$(CARD_OPEN_CASES)" ] || { echo "no cases in tests/cases/card_open"; exit 1; }
+	@for case in $(CARD_OPEN_CASES); do \
+		build=$(CARD_BUILD)/open-bad/$$(basename $$case .sh); rm -rf $$build; mkdir -p $$build; \
+		if $(MAKE) --no-print-directory -f $(CARD_DIR)card.mk card-open CARD_BUILD=$$build CARD_BINARY=$(CURDIR)/$$case \
+			> $$build.log 2>&1; then \
+			echo "card-open-bad: $$case was accepted"; exit 1; \
+		fi; \
+		echo "$$case: $$(grep -m1 'card-open: [a-z0-9]* ' $$build.log)"; \
+	done
 
 # A failing group still leaves its log for the summary above.
 # A group that stops without its summary line counts as a failure.

@@ -24,6 +24,9 @@ module card_tb;
   `define SLOT_CORE g_copy[0].u_chip.u_core
   `define COPY_CORE(k) g_copy[k].u_chip.u_core
   `define INC_BUFFER_FILL(k, b) g_copy[k].u_chip.u_core.g_bank[b].u_bank.inc_count
+  `define COPY_BANK(k, b) g_copy[k].u_chip.u_core.g_bank[b].u_bank
+  `define COPY_MATCH(k) g_copy[k].u_chip.u_core.u_match
+  `define COPY_STATUS(k) g_copy[k].u_chip.u_core.u_match.u_status
 
   // the pointer flipped in R4 and the empty queue given a status bit in R5
   localparam int POINTER_OUTPUT = 3;
@@ -254,6 +257,9 @@ module card_tb;
   bit requests_last = 0;
   int spacing_index = 0;
   int fixed_spacing = 0;
+  // spacings used in turn, ahead of fixed_spacing
+  int spacing_pattern[$];
+  int pattern_index = 0;
   int expected_overruns = 0;
   event mark_event;
   int mark_count = 0;
@@ -266,6 +272,10 @@ module card_tb;
       spacing = $urandom_range(21, 24);
       if (spacing <= 22) expected_overruns++;
       return spacing;
+    end
+    if (spacing_pattern.size() != 0) begin
+      pattern_index = (pattern_index + 1) % spacing_pattern.size();
+      return spacing_pattern[pattern_index];
     end
     if (fixed_spacing != 0) return fixed_spacing;
     spacing_index = (spacing_index + 1) % 11;
@@ -1333,6 +1343,7 @@ module card_tb;
   `include "card_slot.svh"
   `include "card_start.svh"
   `include "card_pair.svh"
+  `include "card_bank.svh"
 
   // sequence
   function automatic void random_phases(ref longint phase [COPIES], ref longint release_delay [COPIES]);
@@ -1436,6 +1447,11 @@ module card_tb;
       end
     end
     if (has_test(tests, "t3")) run_t3(long_form, phase, release_delay);
+
+    // the open fault of the counter banks
+    if (has_test(tests, "t4")) run_t4(long_form, phase, release_delay);
+    if (has_test(tests, "t5")) run_t5_all(long_form, phase, release_delay);
+    if (has_test(tests, "t6")) run_t6(long_form, phase, release_delay);
 
     // copy 0 released 6 to 10 cycles ahead, with copy 2 running or held in reset
     phase = '{0, 3000, 5500};
