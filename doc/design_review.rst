@@ -577,12 +577,17 @@ plan's Power section before it was built.
        1 to 3 cycles before the pop, it waits in the bank's queue behind the
        increments of requests just before the mark, with the same result.
      - serious
-     - A bank takes no software operation from the cycle in which a mark
-       pops until the cycle after ``loc_start`` (``q_hold``), and takes one
-       only into an empty queue (``op_clear``). Queued operations issue
+     - Open. A bank takes no software operation from the cycle in which a
+       mark pops until the cycle after ``loc_start`` (``q_hold``), and takes
+       one only into an empty queue (``op_clear``). Queued operations issue
        ahead of increments (F2), so one taken the cycle before the pop has
-       left the bank at the pop + 4.
-     - card tests T1 and T3; bank unit bench
+       left the bank at the pop + 4 and the frame keeps its cycle. The
+       request then loses instead: a ``QCMD`` granted the cycle before the
+       pop issues at the pop, a request taken with the mark for the same
+       bank waits in the increment buffer, reaches the status bits at the
+       pop + 5, after the snapshot, and is left out of that slot's schedule.
+     - card tests T1 and T3 (frame cycles); T4, the failing case, kept in
+       ``card-open``; bank unit bench
    * - F2
      - A bank that takes its inputs' requests up to the pop still holds the
        undos and voted decrements of the vote before, because it pops its
@@ -590,14 +595,27 @@ plan's Power section before it was built.
        for them: at full rate with 16 requests a slot for one bank the
        losing copy's grant frame leaves up to 6 cycles late.
      - serious
-     - Queued operations issue ahead of increments, and an increment that
-       meets one waits in a 16-entry buffer. ``loc_start`` waits for the
-       queued operations only, so every repair still reaches slot n+2's
-       snapshot. An increment still in the buffer or the pipeline at the
-       snapshot reaches the status bits after it, and its cell is matched
-       from the next slot.
+     - Open. Queued operations issue ahead of increments, an increment that
+       meets one waits in a 16-entry buffer, and ``loc_start`` waits for the
+       queued operations only. Two failing cases remain. At the shortest
+       mark spacing the vote of slot n comes 9 to 11 cycles before the pop
+       of mark n+2, and its undos and voted decrements for one bank fall
+       into the cycles in which slot n+2's last requests arrive. Those
+       requests wait in the buffer past the snapshot and are left out of the
+       copy's schedule of slot n+2, which then differs from the others' and
+       repairs again. A vote of six operations for one bank (two undos and
+       four voted decrements) issues its last one at the pop + 1, so
+       ``loc_start`` comes at the pop + 5 and the grant frame leaves late.
+       The reference model takes every request before a mark into that
+       slot's snapshot, so a bench vector that brought such a case would fail
+       the bench; the bench's vectors bring none (run B19). No issue order
+       alone can mend this. At the shortest spacing a bank can have to take
+       six operations from the vote and up to seven requests in the nine
+       cycles before the pop, and each needs one read of the SRAM and one
+       status update before the snapshot, so a mend must give requests
+       their status without a read of their own.
      - card test T2 (frame cycles, counts and every cell configured once);
-       bank unit bench
+       T5 and T6, the failing cases, kept in ``card-open``; bank unit bench
    * - F3
      - A copy released from reset 6 to 10 cycles before the others finds no
        peer frame at its first vote, fixes the start alone one slot before
@@ -683,16 +701,6 @@ These are open and listed here until a test or a fix covers them.
   query waits for the marked undos alone, and since RR4 for the ``ops_idle``
   of their banks, and those seeds pass, but a marked undo held under
   ``op_full`` until the next vote's release would reach it. No test does.
-* The reference model takes every request before a mark into that slot's
-  snapshot. It does not model an increment that a bank's queued operations
-  move past the snapshot, so a bench vector that brings one would fail the
-  bench although the chip follows its specification. The bench's vectors
-  bring none (run B19).
-* An increment moved past the snapshot happens only in a bank with queued
-  operations near the pop, which mostly means a copy that repairs. That
-  copy's schedule can then differ from the others' in that slot, and it
-  repairs again. How often this happens under the traffic of T2 was not
-  measured.
 * The increment buffer's size rests on the operations a slot can bring (11)
   and the requests it can bring (16). Where they fall in the slot matters
   too, and no proof covers it. A full buffer loses nothing but lets the

@@ -121,9 +121,9 @@ cell from the status bits (a copy one slot behind on a queue of one cell does
 this).
 
 A count of 0 and one of -1 look alike before the undo, so the class of a
-marked entry is read only once its undo has reached the status matrix. A bank
-serves requests ahead of its queued operations, and a burst of requests for
-its two inputs can hold the undo there for many cycles. The class query of a
+marked entry is read only once its undo has reached the status matrix. The
+undo can wait in its bank's queue behind other operations, and behind
+requests while the bank's increment buffer is full. The class query of a
 vote with marked entries therefore waits until every bank that took a marked
 undo reports through ``ops_idle`` that it has no operation left, and the
 local decrements for those banks are held back until the query has gone out,
@@ -406,9 +406,11 @@ has left the bank at the pop + 4. ``idle`` is high in a cycle in which no
 queued operation waits or is in flight other than one whose status update is
 presented in that same cycle, so
 a ``loc_start`` in a cycle where every bank is idle sees every repair, local
-decrement and software operation. Increments do not hold ``idle`` low. One
-that is still in the buffer or the pipeline at the snapshot reaches the status
-bits after it, and its cell is matched from the next slot. Every update of a count sends a status update, and so
+decrement and software operation. Every increment of a slot's requests must
+have reached the status bits when ``loc_start`` takes the snapshot. The
+present bank does not hold ``idle`` low for increments, and fails this where
+queued operations near a mark's pop keep an increment in the buffer past the
+snapshot (design review, F1 and F2, open). Every update of a count sends a status update, and so
 does every scrub of an address in use.
 
 Other units are internal to the chip level and are fixed by their RTL.

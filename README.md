@@ -60,21 +60,34 @@ layout, C31, is of the RTL of commit c12a4e9, and its whole run C31w passes
 every check but the die area goal, which stands in signoff/pending, so its
 verdict is SIGNOFF OPEN (runs/chip_c31.rst).
 
-The present RTL mends every finding of the design review. Its banks issue
-repairs, local decrements and software queue commands ahead of increments,
-and an increment that meets one waits in a 16-entry buffer. The snapshot
-waits for queued operations only, so every grant frame leaves 16 or 17
-cycles after its pop whatever the requests and commands (F1, F2; card tests
-T1, T2 and T3, bank unit bench). Under the two-copy rule a vector that
-offers again a cell that the vote before connected gives way to one that
-does not, and the counts decide otherwise, so no cell is connected twice
-and a copy with a backlog is followed (F4, F5; card tests S6, S7 and S8,
-voter unit bench). F3 is mended as before (S5). On the RTL of 21351ae the bench,
-coverage and mutants pass (B19: 28 of 30 and 17 of 20 mutants caught),
-card-short passes 431 checks (K15) and the bank unit bench 178,359.
-The bank buffers bring the top level from 36,556 logic cells (C31) to 42,740, and the
-floorplan at 52% to a die of 2788 x 2515 um (7.012 mm2, C33), further from
-the die area goal.
+Two findings of the design review are open on the present RTL, F1 and F2.
+Its banks issue repairs, local decrements and software queue commands ahead
+of increments, and an increment that meets one waits in a 16-entry buffer.
+The snapshot waits for the queued operations only. A request taken near a
+mark's pop for a bank with queued operations can therefore reach the status
+bits after the snapshot and be left out of its slot's schedule: behind a
+`QCMD` granted the cycle before the pop (card test T4), and behind a vote's
+undos and voted decrements at the shortest mark spacing (T5). A vote of six
+operations for one bank holds `loc_start` to the pop + 5, so that slot's
+grant frame leaves late (T6). These three tests fail and are kept in
+`make -f tests/card/card.mk card-open`, which CI runs and which passes only
+while each of them still fails. The frames of card tests T1, T2 and T3
+leave 16 or 17 cycles after their pops.
+
+The two-copy faults F4 and F5 are mended. Under the two-copy rule a vector
+that offers again a cell that the vote before connected gives way to one
+that does not, and the counts decide otherwise, so no cell is connected
+twice and a copy with a backlog is followed (card tests S6, S7 and S8,
+voter unit bench). F3 is mended as before (S5). On the RTL of 21351ae the
+bench, coverage and mutants pass (B19: 28 of 30 and 17 of 20 mutants
+caught), card-short passes 431 checks (K15) and the bank unit bench 178,359.
+The bank buffers bring the top level from 36,556 logic cells (C31) to
+42,740, and the floorplan at 52% to a die of 2788 x 2515 um (7.012 mm2,
+C33), further from the die area goal.
+
+The last finished layout, C31, is of the RTL of commit c12a4e9. It carries
+the two-copy faults F4 and F5 and the late grant frames of F1 and F2, which
+that RTL's banks sent where the present ones leave a request out.
 
 C33, the layout of the present RTL, routed with no violation and no global
 route overflow (runs/chip_c33.rst, picture runs/layout_chip_c33_routed.png).
@@ -413,6 +426,7 @@ measure, each with a case that it must fail on:
 | the same on the final netlists of both levels, with the kit's cell models | `xprop-final` | `xprop-final-bad`: the chip netlist with the alarm flops' resets tied off |
 | each reset in each clk cycle of the crossings with the other domains' counts exact, and resets at random, from zeros, sign-off's random starts, all ones and seeds 4 to 12 (runs reset_cross and reset_random) | `bench-resets` | `bench-resets-bad`: nine copies of the RTL with one reset fault each, tests/cases/resets |
 | latency and throughput from the bench's FIGURE lines, and the card test | `figures` | `figures-bad`: six bad logs in tests/cases/figures |
+| card tests T4, T5 and T6 of the open bank fault still fail on the fault's own checks and on nothing else | `card-open` (CI) | `card-open-bad`: three stand-in simulations in tests/cases/card_open |
 | flat timing of the chip with the matcher's netlist and parasitics, every mode and corner | `timing-flat` | `timing-cases`: a small design with failing paths and a missing SPEF |
 | clock insertion (3.5 ns) and skew (0.6 ns) over both levels | `timing-clock` | `timing-cases` |
 | hold buffers under 8% of cell area | `timing-hold` | `timing-cases` |
@@ -443,7 +457,7 @@ model tests, the vector check, the unit benches, the sign-off bench with
 coverage and mutants on each level (`signoff run --only
 lock,design,bench,coverage,mutants` on the chip, then on the matcher, each
 with FLOW_THREADS jobs), the figures check with the short card test, the
-four-state simulation, the matcher flow through global placement with its
+card tests of the open bank fault (`card-open`), the four-state simulation, the matcher flow through global placement with its
 gate, the scan flush of the matcher's placed chains and of the broken copies,
 `signoff run --early` on both levels and the floorplan check.
 
