@@ -251,8 +251,12 @@ chip-eco: chip-final
 # own (flow/chip/eco_pins.tcl with the layout's list), then the ECO's route
 # step, the final report and the GDS. Each layout needs a list of its own,
 # written from its sign-off after the ECO, and the stage fails without one.
-ECO_PINS_LIST ?= flow/chip/eco_pins_c33.tcl
+# The stage starts from the ECO's own result, which it keeps under the ECO
+# stage's key the first time, so a changed list never meets the cells of an
+# earlier one.
+ECO_PINS_LIST ?= flow/chip/eco_pins_c34.tcl
 define chip_eco_pins_commands
+eco=$(CHIP_RESULTS)/6_final_eco_$$(sed -n 's/.*"key": "\([0-9a-f]\{12\}\).*/\1/p' $(STAGES)/chip-eco.stamp).odb; [ -f $$eco ] || cp $(CHIP_RESULTS)/6_final.odb $$eco; cp $$eco $(CHIP_RESULTS)/6_final.odb
 RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) ECO_PINS_LIST=$(ECO_PINS_LIST) \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco_pins.tcl > $(CHIP_LOGS)/6_eco_pins.log 2>&1
 RESULTS_DIR=$(CHIP_RESULTS) REPORTS_DIR=$(CHIP_REPORTS) ECO_STEP=route \

@@ -202,6 +202,13 @@ K16   4       card    old RTL        n/a       n/a       n/a      n/a        n/a
 M30   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c33.rst
 C33   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2788 x 2515, 52.0%       chip_c33.rst
 E17   4       chip    ECO, round 1   -0.55     -14.87    -0.05    n/a        0     2,360 rerouted, unfinished   chip_c33.rst
+M31   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c34.rst
+K17   4       card    RTL, open      n/a       n/a       n/a      n/a        n/a   T4, T5, T6 fail as expected  chip_c34.rst
+C34   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2788 x 2515, 52.0%       chip_c34.rst
+E18   4       chip    ECO, 4 rounds  -0.55     -14.87    -0.05    n/a        0     round 4 started at -0.44     chip_c34.rst
+C34e  4       chip    after E18      -0.276    n/a       +0.0367  n/a        0     5 slew pins over             chip_c34.rst
+C34p  4       chip    pins stage     -0.170    n/a       +0.0447  n/a        0     7 of 8 checks pass           chip_c34.rst
+C34q  4       chip    pins, again    -0.403    n/a       n/r      n/a        0     worse, list withdrawn        chip_c34.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
@@ -219,7 +226,8 @@ by scripts/layout_picture.py: layout_chip_placed.png from run C7's placed DEF
 (the matcher's outline is left blank, since its LEF did not load with the
 DEF), layout_match_routed.png from run M12's final DEF (cells and fill),
 layout_chip_routed.png from run C11's final DEF with the matcher's LEF, and
-layout_chip_c33_routed.png from run C33's routed DEF before its ECO, the same way.
+layout_chip_c33_routed.png from run C33's routed DEF before its ECO, and
+layout_chip_c34.png from C34's final DEF after its pin stage, the same way.
 
 M12's whole ``signoff run signoff/match.toml --record`` (2,633 s of it DRC)
 ended SIGNOFF FAIL with 24 checks passed and gatesim, slack and electrical

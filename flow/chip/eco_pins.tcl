@@ -8,10 +8,16 @@ set block [ord::get_db_block]
 remove_fillers
 
 # The layout's own list (ECO_PINS_LIST) sets pins, each a load pin with the
-# cell put beside it and the cell's name, and drivers, each a net with a
-# buffer beside its driver that takes every load. The resizer appends a number
-# to each cell's name. A pin or net that is already behind its cell keeps it,
-# with the master listed, so the stage can run again on its own result.
+# cell put beside it and the cell's name, drivers, each a net with a buffer
+# beside its driver that takes every load, and repeaters, each a net and one
+# of its load pins with a buffer at the place given that takes that load.
+# The resizer appends a number to each cell's name, and a cell put into a
+# kept module carries the module's path in front of it. A pin or net that is
+# already behind its cell keeps it, with the master listed, so the stage can
+# run again on its own result.
+set pins {}
+set drivers {}
+set repeaters {}
 source $::env(ECO_PINS_LIST)
 
 set added {}
@@ -20,11 +26,11 @@ foreach {name cell buffer} $pins {
   set net [get_nets -of_objects $pin]
   set driver [get_pins -of_objects $net -filter "direction==output"]
   set present [get_cells -of_objects $driver]
-  if {[string match ${buffer}* [get_full_name $present]]} {
+  if {[string match *${buffer}* [get_full_name $present]]} {
     set inst [sta::sta_to_db_inst $present]
     if {[[$inst getMaster] getName] ne $cell} {
       $inst swapMaster [[ord::get_db] findMaster $cell]
-      lappend added [get_full_name $present]
+      lappend added [[sta::sta_to_db_inst $present] getName]
     }
     puts "$name: behind [get_full_name $present] already, now $cell"
     continue
@@ -35,7 +41,7 @@ foreach {name cell buffer} $pins {
   insert_buffer -buffer_cell $cell -net [get_full_name $net] -load_pins $pin -location [list $x $y] \
     -buffer_name $buffer -net_name ${buffer}_net
   set inserted [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
-  lappend added [get_full_name $inserted]
+  lappend added [[sta::sta_to_db_inst $inserted] getName]
   puts "$name: $cell [get_full_name $inserted] at $x $y"
 }
 
@@ -46,7 +52,7 @@ foreach {name cell buffer} $drivers {
   set present [concat [get_cells -of_objects $driver] [get_cells -of_objects $loads]]
   set done 0
   foreach inst $present {
-    if {[string match ${buffer}* [get_full_name $inst]]} {
+    if {[string match *${buffer}* [get_full_name $inst]]} {
       set done 1
     }
   }
@@ -59,8 +65,23 @@ foreach {name cell buffer} $drivers {
   set y [expr {[$box yMin] / 1000.0}]
   insert_buffer -buffer_cell $cell -net $name -load_pins $loads -location [list $x $y] -buffer_name $buffer
   set inserted [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]]
-  lappend added [get_full_name $inserted]
+  lappend added [[sta::sta_to_db_inst $inserted] getName]
   puts "$name: $cell [get_full_name $inserted] at $x $y"
+}
+
+# Repeaters on nets that cross the matcher's rows, each at the side of the
+# matcher that the route takes and driving the loads across it
+foreach {name load cell buffer x y} $repeaters {
+  set pin [get_pins $load]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if {[string match *${buffer}* [get_full_name [get_cells -of_objects $driver]]]} {
+    puts "$load: behind its repeater already"
+    continue
+  }
+  insert_buffer -buffer_cell $cell -net $name -load_pins $pin -location [list $x $y] -buffer_name $buffer
+  set inserted [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"]]
+  lappend added [[sta::sta_to_db_inst $inserted] getName]
+  puts "$load: $cell [get_full_name $inserted] at $x $y"
 }
 
 # Only the new buffers move into legal places

@@ -24,7 +24,7 @@ four-round ECO (E15) and the stage that puts a cell beside the two SRAM
 inputs that the ECO left over a limit (runs/chip_c31.rst). C31w is the
 chip's whole `signoff run`, made by `make signoff` on commit 40dcf18. The
 present RTL differs from C31's in the voter and the counter banks (Status,
-below), and its layout C33 has not finished (runs/chip_c33.rst). The
+below), and its layout C34 has no whole sign-off run (runs/chip_c34.rst). The
 matcher's RTL is the same in both. M30 is the matcher's whole run on the
 RTL of commit 21351ae, built from an empty folder, and gives the same
 figures as M28, its run in C31's build. The present RTL differs from
@@ -40,7 +40,7 @@ runs/chip_c31_signoff.txt. C30 and C15 are builds of earlier RTL.
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | sign-off's extraction of both levels (`timing-clock` passes, run on C31w's extraction before the tally reached it): insertion 2.996 ns at slow, 1.926 typical, 1.328 fast; skew 0.412 / 0.279 / 0.215 ns, the same in func and in shift. C30: 3.097 ns, skew 0.435 ns. C15: 3.773 ns / 0.854 ns | C31, C30, C15 |
 | hold buffers | under 8% of cell area | 0.65%, 606 buffers over both levels (`timing-hold`) | C31 |
 | static IR drop | 2% top, 1% matcher | chip 0.83% on VDD (9.92 mV) and 0.62% on VSS (7.43 mV), fed at its pads; matcher 0.09%, fed at its 62 edge stubs (`ir` passes at each level) | C31w, M19 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | C31: die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um (`check-outline`: utilization 52.4%); misses the die goal (pending row). The present RTL's floorplan: die 2788 x 2515 um (7.012 mm2), aspect 1.109, core 2087.04 x 1814.40 um at 52.0%. C15: 6.511 mm2, 53.0% | C31w, C31, C33, C15 |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | C31: die 2663 x 2515 um (sign-off's goals check 6.6974 mm2), aspect 1.059, core 1962.24 x 1814.40 um (`check-outline`: utilization 52.4%); misses the die goal (pending row). The present RTL's floorplan: die 2788 x 2515 um (7.012 mm2), aspect 1.109, core 2087.04 x 1814.40 um at 52.0%. C15: 6.511 mm2, 53.0% | C31w, C31, C33, C34p, C15 |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 49,296 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C31 |
 | scan | six chains, pa_data to gnt_data through the matcher | four chains of 1,571 flops and two of 1,570, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C31, M27 |
@@ -49,7 +49,7 @@ runs/chip_c31_signoff.txt. C30 and C15 are builds of earlier RTL.
 | coverage | 90% of lines and branches | chip 99.85% lines (1336 of 1338), 98.75% branches (553 of 560) on the present RTL; passes at each level | B19, M30 |
 | mutants | 85% of 30 and 70% of 20 | chip 28 of 30 and 17 of 20 on the present RTL (C31w: 27 of 30 and 17 of 20 on C31's); matcher passes | B19, M30 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rebuilt from an empty build folder on the RTL of commit 21351ae (setup +0.039 ns, hold +0.034 ns, 21.9 mW); the same in C31's build and before it | M30, M28, M27, M26, M24 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not run on the present RTL, whose layout C33 has not finished. C31 (RTL of commit c12a4e9): SIGNOFF OPEN, 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C31w |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not run whole on the present RTL. Its layout C34 after the pin stage passes placement, antenna, parasitics, electrical, corners, clocks and routing, and misses setup by 0.170 ns on six paths from `banks_ready` (C34p, not a whole run). C31 (RTL of commit c12a4e9): SIGNOFF OPEN, 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C31w |
 | signal routing | Metal1 to Metal5 | no signal wire outside Metal1 to Metal5 (`check-outline`), and sign-off's routing check passes | C31, C31w |
 
 ## Status
@@ -89,14 +89,16 @@ The last finished layout, C31, is of the RTL of commit c12a4e9. It carries
 the two-copy faults F4 and F5 and the late grant frames of F1 and F2, which
 that RTL's banks sent where the present ones leave a request out.
 
-C33, the layout of the present RTL, routed with no violation and no global
-route overflow (runs/chip_c33.rst, picture runs/layout_chip_c33_routed.png).
-On sign-off's extraction before its ECO it read setup -0.55 ns at slow and
-hold -0.05 ns at fast, close to C31 before its ECO (-0.431 and -0.174 ns).
-After the first round of its ECO (E17) the extraction read setup -0.33 ns.
-The ECO had not finished when this state was recorded, so C33 has no
-timing after the ECO, no pin stage, no finished GDS and no sign-off run, and
-the chip's figures in the table stay C31's.
+C34, the layout of the present RTL built again from an empty folder on
+eight threads, routed with no violation in 1 h 03 min and went through the
+four-round ECO (E18) and the pin stage with its own list
+(flow/chip/eco_pins_c34.tcl). Sign-off's checks on the result (C34p, not a
+whole run) pass placement, antenna, parasitics, electrical, corners,
+clocks and routing, hold is met (+0.045 ns), and setup misses by 0.170 ns on
+six paths from `banks_ready` to the request FIFO's pop, which cross the
+die round the matcher and want an RTL change (runs/chip_c34.rst, picture
+runs/layout_chip_c34.png). C34 has no whole sign-off run, so the chip's
+figures in the table stay C31's.
 
 Before the present RTL: The matcher on the final RTL (M24) passes
 every check of its whole sign-off run. The chip's last whole run (C15) missed
@@ -365,14 +367,14 @@ Flow changes since C11, each tried on a run:
 
 Open:
 
-- The chip's layout of the present RTL (C33) and its sign-off (runs/chip_c33.rst).
+- The chip's sign-off on the present RTL: C34 misses setup by 0.170 ns from `banks_ready` and has no whole run (runs/chip_c34.rst).
 - The ECO's hold repair estimates a net again before it repairs, and so
   left bank 0's SRAM data input 0.007 ns short at fast after four rounds
   (run C31f). The stage `chip-eco-pins` mends such pins by name with the
   layout's own list (flow/chip/eco_pins.tcl reads it from `ECO_PINS_LIST`).
   C31's list is flow/chip/eco_pins_c31.tcl, outside the build; it ran at
-  commit a687a0b, where it stood in flow/chip/eco_pins.tcl. C33 has no list
-  yet, since its ECO has not finished.
+  commit a687a0b, where it stood in flow/chip/eco_pins.tcl. C34's list is
+  flow/chip/eco_pins_c34.tcl.
 - Mutants that survive in the chip's draw (B19: 2 of 30 and 3 of 20): two
   registers never reset, the matcher's `loc_first` loaded one cycle early, and two in the
   queue command's `q_done` and `q_reading` when the banks leave ready, which
