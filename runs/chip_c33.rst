@@ -5,7 +5,8 @@ C33 is the chip on the RTL of commit 21351ae, built from an empty build
 folder on a replaced machine with six threads a stage. The RTL of commit
 9e50aed differs from it only in the order of the counter bank's
 declarations, which the four-state test's stricter reader needs. The RTL changes since
-C31 mend findings F1, F2, F4 and F5 of the design review. Each bank issues
+C31 address findings F1, F2, F4 and F5 of the design review, of which F1
+and F2 stay open (card tests T4 to T6, runs/chip_c34.rst). Each bank issues
 its queued operations (repairs, local decrements and software queue
 commands) ahead of increments and keeps an increment that meets one in a
 16-entry buffer, and its idle flag, which ``loc_start`` waits for, covers the
