@@ -208,7 +208,7 @@ C34   4       chip    routed         n/a       n/a       n/a      GR 0       0  
 E18   4       chip    ECO, 4 rounds  -0.55     -14.87    -0.05    n/a        0     round 4 started at -0.44     chip_c34.rst
 C34e  4       chip    after E18      -0.276    n/a       +0.0367  n/a        0     5 slew pins over             chip_c34.rst
 C34p  4       chip    pins stage     -0.170    n/a       +0.0447  n/a        0     7 of 8 checks pass           chip_c34.rst
-C34q  4       chip    pins, again    -0.403    n/a       n/r      n/a        0     worse, list withdrawn        chip_c34.rst
+C34q  4       chip    pins, again    -0.403    n/a       +0.0447  n/a        0     worse, list withdrawn        chip_c34.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to
