@@ -9,9 +9,8 @@ remove_fillers
 
 # The layout's own list (ECO_PINS_LIST) sets pins, each a load pin with the
 # cell put beside it and the cell's name, drivers, each a net with a buffer
-# beside its driver that takes every load, repeaters, each a net and one of
-# its load pins with a buffer at the place given that takes that load, and
-# sizes, each a cell and the master that it takes in its place.
+# beside its driver that takes every load, and repeaters, each a net and one
+# of its load pins with a buffer at the place given that takes that load.
 # The resizer appends a number to each cell's name, and a cell put into a
 # kept module carries the module's path in front of it. A pin or net that is
 # already behind its cell keeps it, with the master listed, so the stage can
@@ -19,21 +18,9 @@ remove_fillers
 set pins {}
 set drivers {}
 set repeaters {}
-set sizes {}
 source $::env(ECO_PINS_LIST)
 
 set added {}
-foreach {name cell} $sizes {
-  set inst [sta::sta_to_db_inst [get_cells $name]]
-  if {[[$inst getMaster] getName] eq $cell} {
-    puts "$name: $cell already"
-    continue
-  }
-  replace_cell [get_cells $name] [get_lib_cells */$cell]
-  lappend added [$inst getName]
-  puts "$name: now $cell"
-}
-
 foreach {name cell buffer} $pins {
   set pin [get_pins $name]
   set net [get_nets -of_objects $pin]

@@ -1,16 +1,14 @@
-# Pin list of layout C34 for flow/chip/eco_pins.tcl
+# Pin list of layout C34 for flow/chip/eco_pins.tcl, from sign-off's checks
+# on the result of its four-round ECO (E18). C35 is the same layout built
+# again (runs/chip_c35.rst).
 
-# After the four-round ECO (E18) sign-off read setup -0.276 ns at slow on
-# the south idle join into loc_start, whose two gates are kept in their own
-# module and drive 140 and 106 fF on nand2_2 and nor2_2 (0.59 and 0.89 ns).
-# The paths from banks_ready to the request FIFO's pop miss by up to
-# 0.218 ns, the worst through a nand2_2 west of the matcher with 108 fF on
-# its way to bank 5's q_hold. A buffer beside each of those drivers, and
-# beside the nor4_2 that makes loc_start, takes the wire off the gate.
-# With those in (run C34p), the paths from banks_ready still missed by up to
-# 0.170 ns. A buffer beside that flop's Q made them worse (run C34q), since
-# it was placed away from the flop and both nets stayed long, so it is not
-# listed.
+# After the ECO, setup misses by 0.276 ns at slow on the south idle join
+# into loc_start: the join's two gates, kept in their own module, drive 140
+# and 106 fF on a nand2_2 and a nor2_2 (0.59 and 0.89 ns). The paths from
+# banks_ready to the request FIFO's pop miss by up to 0.218 ns, the worst
+# through a nand2_2 west of the matcher with 108 fF on its way to bank 5's
+# q_hold. A buffer beside each of those drivers, and beside the nor4_2 that
+# makes loc_start, takes the wire off the gate.
 set drivers {
   {u_core/u_idle_south/_1_} sg13g2_buf_8 idle_south_buffer_0
   {u_core/idle_south} sg13g2_buf_8 idle_south_buffer_1
@@ -29,3 +27,11 @@ set repeaters {
   net7300 wire12250/A sg13g2_buf_8 cross_repeater_3 552.0 1285.0
   net12145 wire12258/A sg13g2_buf_8 cross_repeater_4 1938.0 1255.0
 }
+
+# With these entries, setup still misses by 0.170 ns on six paths from
+# banks_ready to the request FIFO's pop (run C34p). The flop lies south of
+# the matcher and the slot sequencer that reads it north of it, and the paths
+# run on from there along the north side to the west side and back: about
+# 6 ns of cells and wire from Q to D. The ECO already gives the flop an
+# sdfrbpq_2, the strongest of the kit's scan flops, so no entry here meets
+# them (pending row).
