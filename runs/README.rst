@@ -209,6 +209,11 @@ E18   4       chip    ECO, 4 rounds  -0.55     -14.87    -0.05    n/a        0  
 C34e  4       chip    after E18      -0.276    n/a       +0.0367  n/a        0     5 slew pins over             chip_c34.rst
 C34p  4       chip    pins stage     -0.170    n/a       +0.0447  n/a        0     7 of 8 checks pass           chip_c34.rst
 C34q  4       chip    pins, again    -0.403    n/a       +0.0447  n/a        0     worse, list withdrawn        chip_c34.rst
+M32   4       match   routed, whole  +0.039    0         +0.034   n/a        0     SIGNOFF PASS, 28 checks      chip_c35.rst
+C35   4       chip    routed         n/a       n/a       n/a      GR 0       0     die 2788 x 2515, 52.0%       chip_c35.rst
+E19   4       chip    ECO, stopped   -0.55     -14.87    -0.05    n/a        0     C34's rounds, no pin stage   chip_c35.rst
+C35a  4       chip    banks_ready    -0.227    n/a       n/a      n/a        n/a   after round 1, flop is _2    chip_c35.rst
+C35r  4       chip    placement      n/a       n/a       n/a      n/a        n/a   areas to signoff.csv         chip_c35.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -1,9 +1,9 @@
 name,figure,value
 chip,bench_latency_cycles,63
 chip,bench_slot_cycles,32
-chip,cell_area_um2,874091
-chip,core_area_um2,3.56029e+06
-chip,die_area_um2,6.69744e+06
+chip,cell_area_um2,1.01916e+06
+chip,core_area_um2,3.78673e+06
+chip,die_area_um2,7.01182e+06
 chip,excepted_endpoints,19721
 chip,exceptions,28
 chip,hold_slack_ns,0.00769
