@@ -148,8 +148,8 @@ that shows it:
   registers east of the matcher; the generator sizes the core at 52.0%
   (runs/chip_c13_regions.rst, runs/chip_c15.rst).
 - Power grid: the stacked vias from the Metal1 rails to the TopMetal1 straps
-  are four cuts across, which leaves the vertical tracks on Metal2 and
-  Metal4 to the router (run C27). The matcher has TopMetal2 straps at the
+  are four cuts across, so their pads close 6% of the vertical tracks on
+  Metal2 and Metal4, against 22% with the strap's fourteen (run C27). The matcher has TopMetal2 straps at the
   chip's pitch, its own fill and its supply pins as stubs at its west and
   east edges; the chip's straps end on them (M19, C18).
 - Clock: a trunk forked at a root in the middle of the west side, an express
@@ -232,7 +232,7 @@ Open:
   matcher's stages and is left for a change that rebuilds both levels. The
   chip's ECO keeps its corner under another name and scales its estimate to
   the fast corner itself (run E9).
-- Global placement diverges (GPL-0305) with the matcher moved 74 um west to
+- Global placement diverged (GPL-0305) with the matcher moved 74 um west to
   widen the east column (runs C25a to C25c); the cause is not known.
 - The clock tree script keeps the last buffer of a trunk leg that no tap
   takes, so a trunk buffer (buf_16) can drive no load (three on the trees
