@@ -9,10 +9,12 @@ the chip into a package. Pins, frames and registers are specified in the
 interface specification (doc/interface.rst), the pads with their board timing
 in the pad list (doc/pad_list.rst).
 
-The views below come from the chip's build C31 (whole sign-off run C31w)
-and the matcher's build M27 (whole run M28), both on the present RTL. The
-matcher is signed off. The chip passes every sign-off check but its die area
-goal, which stands open in signoff/pending.
+The chip's views and figures below come from its build C31 (whole sign-off
+run C31w), a layout of the RTL of commit c12a4e9. On that layout the chip
+passed every sign-off check but its die area goal. The present RTL differs
+from c12a4e9 in the voter, the counter banks and the slot controller, and has
+no finished layout yet. The matcher's views come from its build M27 (whole
+run M28). Its RTL is the same in both, and it is signed off.
 
 Hand-off views
 --------------

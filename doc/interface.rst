@@ -618,10 +618,13 @@ Transmitters and receivers
 
 * A frame pin high during a frame restarts reception and the partial frame is
   lost, also when it comes on the last beat.
-* A bus that goes idle in the middle of a frame completes it with a bad CRC,
-  also when its clock stops, once it runs again.
+* A bus that goes idle in the middle of a frame completes it with zero
+  beats, also when its clock stops, once it runs again. Its CRC fails unless
+  the CRC-8 of the beats sent is zero (about one cut in 256), and the frame
+  then counts as good.
 * A soft reset of the scheduler core in the middle of a frame cuts the frame
-  short, so each peer counts one CRC error.
+  short. Each peer completes it with zero beats and counts one CRC error, or
+  takes the cut vector, flags clear, as that copy's.
 * The phase flops of the forwarded clocks are reset only by ``rst_n``, so
   the forwarded clocks keep running through soft resets.
 

@@ -6,7 +6,7 @@ requests, each computes a 16x16 schedule for every slot of 32 core cycles,
 they exchange their schedules over a shared grant bus, and each drives the
 per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
-and an 80-pad ring, and runs at 137.5 MHz at the slow corner.
+and an 80-pad ring, and is built for 137.5 MHz at the slow corner.
 
 ![Chip](runs/layout_chip_c34.png)
 
