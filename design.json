@@ -10,7 +10,6 @@
     "rtl/cnt_bank.sv",
     "rtl/crc8.sv",
     "rtl/frame_tx.sv",
-    "rtl/idle_join.sv",
     "rtl/katun_chip.sv",
     "rtl/katun_core.sv",
     "rtl/katun_match.sv",
@@ -20,6 +19,7 @@
     "rtl/match_snapshot.sv",
     "rtl/match_status.sv",
     "rtl/mbist.sv",
+    "rtl/op_queue.sv",
     "rtl/req_rx.sv",
     "rtl/reset_sync.sv",
     "rtl/secded_dec.sv",

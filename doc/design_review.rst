@@ -577,45 +577,39 @@ plan's Power section before it was built.
        1 to 3 cycles before the pop, it waits in the bank's queue behind the
        increments of requests just before the mark, with the same result.
      - serious
-     - Open. A bank takes no software operation from the cycle in which a
-       mark pops until the cycle after ``loc_start`` (``q_hold``), and takes
-       one only into an empty queue (``op_clear``). Queued operations issue
-       ahead of increments (F2), so one taken the cycle before the pop has
-       left the bank at the pop + 4 and the frame keeps its cycle. The
-       request then loses instead: a ``QCMD`` granted the cycle before the
-       pop issues at the pop, a request taken with the mark for the same
-       bank waits in the increment buffer, reaches the status bits at the
-       pop + 5, after the snapshot, and is left out of that slot's schedule.
-     - card tests T1 and T3 (frame cycles); T4, the failing case, kept in
-       ``card-open``; bank unit bench
+     - A bank takes an operation only in a cycle without an increment and
+       issues it in that cycle, and takes none from the cycle in which a mark
+       pops until the cycle after ``loc_start`` (``q_hold``). A command that
+       has not been taken by the pop waits in the core's command register,
+       so it never delays a request, and ``loc_start`` comes at the pop + 4
+       without waiting for any bank.
+     - card tests T1 and T3 (frame cycles), T4 (the request taken with the
+       mark is in its slot's schedule); bank unit bench
    * - F2
      - A bank that takes its inputs' requests up to the pop still holds the
        undos and voted decrements of the vote before, because it pops its
        queue only in cycles without an increment, and ``loc_start`` waits
        for them: at full rate with 16 requests a slot for one bank the
-       losing copy's grant frame leaves up to 6 cycles late.
+       losing copy's grant frame leaves up to 6 cycles late. Issuing the
+       queue ahead of increments instead leaves requests taken near the pop
+       out of their slot's schedule.
      - serious
-     - Open. Queued operations issue ahead of increments, an increment that
-       meets one waits in a 16-entry buffer, and ``loc_start`` waits for the
-       queued operations only. Two failing cases remain. At the shortest
-       mark spacing the vote of slot n comes 9 to 11 cycles before the pop
-       of mark n+2, and its undos and voted decrements for one bank fall
-       into the cycles in which slot n+2's last requests arrive. Those
-       requests wait in the buffer past the snapshot and are left out of the
-       copy's schedule of slot n+2, which then differs from the others' and
-       repairs again. A vote of six operations for one bank (two undos and
-       four voted decrements) issues its last one at the pop + 1, so
-       ``loc_start`` comes at the pop + 5 and the grant frame leaves late.
-       The reference model takes every request before a mark into that
-       slot's snapshot, so a bench vector that brought such a case would fail
-       the bench; the bench's vectors bring none (run B19). No issue order
-       alone can mend this. At the shortest spacing a bank can have to take
-       six operations from the vote and up to seven requests in the nine
-       cycles before the pop, and each needs one read of the SRAM and one
-       status update before the snapshot, so a mend must give requests
-       their status without a read of their own.
-     - card test T2 (frame cycles, counts and every cell configured once);
-       T5 and T6, the failing cases, kept in ``card-open``; bank unit bench
+     - Increments issue in the cycle they arrive, and the voter's operations
+       wait in a queue of 8 in front of each bank (``op_queue``), taken only
+       as F1 says. Every request up to the pop is in the snapshot and
+       ``loc_start`` waits for no bank. The work cannot all fit before the
+       pop: at the shortest mark spacing a bank can have six operations
+       from the vote and up to seven requests in the nine cycles before it,
+       each with one read of the SRAM. An operation still waiting at the pop
+       is applied after the snapshot, so a losing copy whose bank was busy
+       with requests makes its slot n+2 schedule before part of its repair
+       and can lose again (interface specification, Rejoin). The counts stay
+       right. Giving requests their status without a read of their own would
+       remove that, and is not done.
+     - card tests T2 (frame cycles, counts and every cell configured once),
+       T5 (every snapshot against every increment up to the pop and every
+       operation taken before ``loc_start``) and T6 (six operations handed
+       over at the pop, frames on their cycles); bank unit bench
    * - F3
      - A copy released from reset 6 to 10 cycles before the others finds no
        peer frame at its first vote, fixes the start alone one slot before
@@ -671,7 +665,9 @@ These are open and listed here until a test or a fix covers them.
   during an undo phase does the same to the undos left. A phase holds at most
   two operations for each bank, so a bank must refuse its port for most of
   a slot first. Found by reasoning while the pending mask was shortened (run
-  D2), and not tested.
+  D2), and not tested. The port is now refused only while the queue of 8 in
+  front of the bank is full, and the card tests filled it to 4 at most (run
+  K18).
 
 * When the third copy's frame reaches one live copy and not the other at a
   vote where both grant frames report a gone peer, one copy votes three ways

@@ -119,7 +119,13 @@ Slots and schedules
 Each legal mark starts one slot. For slot n the chip computes the local
 schedule from the counts that hold once every request of slot n has been
 added, every decrement of slot n-1's local schedule has been applied, and
-every update of the vote of slot n-2 and earlier has been applied. The
+every update of the vote of slot n-2 and earlier has been applied. A counter
+bank serves requests first and takes no operation from the pop to the
+snapshot, so a decrement or an update that it has not taken by the pop of
+mark n is applied after that snapshot instead. That happens where requests
+for the bank's inputs filled the cycles since the operation was handed over,
+and at the shortest mark spacing where a vote hands one bank more operations
+than there are cycles left before the pop (six, for example). The
 matching rules are those of the design plan: the highest nonempty class of each
 pair, strict priority between classes, round-robin within a class from the
 output's grant pointer and then from the input's accept pointer, four
@@ -228,7 +234,10 @@ flags are right.
 4. From slot n+2 on the copy's state is the majority's.
 
 The bound is therefore one slot: the copy's grant frame differs in slot n
-alone. The card test's R2, R3 and RR4 hold the copy to it.
+alone. The card test's R2, R3 and RR4 hold the copy to it. RR4.23 misses it
+where it runs after RR3 (run K18). Its sixteen requests for one bank right
+after mark n+2 keep that bank busy while the repairs wait, and the copy
+agrees again 4 slots after slot n.
 
 An example at 4 classes: in slot n the majority matches input 4 to output 0 at
 class 1 in the first iteration. An upset in the copy's output registers
@@ -250,6 +259,9 @@ differ in later slots, and there is no bound in slots.
   majority's gave it elsewhere. Every slot whose difference changes a status
   bit adds one slot, and traffic that keeps an output's queues at one cell
   each can repeat it. The repair rules keep the counts right in this case.
+* Every bank takes its operations of vote n before the pop of mark n+2.
+  Where one does not (Slots and schedules), slot n+2 can differ as well, and
+  each slot so made adds one to the bound. The counts stay right.
 * No request of a higher class for the voted pair is counted before the
   vote's class query (or, where slot n+1 matches that pair again, before slot
   n+1's snapshot). The repair takes its class from the status bits at that
@@ -513,9 +525,9 @@ scrub against traffic                                       the scrubber reads o
 SPI read of a counter being updated                         the read returns the value before the update of the same
                                                             cycle
 SPI write (clear) of a counter in the cycle of an event     the counter is cleared and the event counted, reading 1
-SPI read or write of a queue (``QCMD``) during traffic      one bank operation, applied atomically between others;
-                                                            a write replaces the count, increments of the same
-                                                            cycle are applied after it
+SPI read or write of a queue (``QCMD``) during traffic      one bank operation, applied atomically between others
+                                                            in a cycle without a request for that bank; a write
+                                                            replaces the count
 BIST started while traffic runs                             ignored unless ``CTRL[0]`` or ``CTRL[1]`` is 1, which
                                                             holds the core in reset; BIST overwrites the SRAMs,
                                                             so the core must zero fill after it

@@ -122,8 +122,8 @@ this).
 
 A count of 0 and one of -1 look alike before the undo, so the class of a
 marked entry is read only once its undo has reached the status matrix. The
-undo can wait in its bank's queue behind other operations, and behind
-requests while the bank's increment buffer is full. The class query of a
+undo can wait in front of its bank behind other operations, behind requests
+and while the bank holds for a snapshot. The class query of a
 vote with marked entries therefore waits until every bank that took a marked
 undo reports through ``ops_idle`` that it has no operation left, and the
 local decrements for those banks are held back until the query has gone out,
@@ -361,20 +361,20 @@ port               dir width  meaning
 ``scrub_en``       in  1      scrubber enabled (register bit)
 ``inc_valid``      in  1      a counted request for this bank, always accepted
 ``inc_addr``       in  8      its local address
-``op_valid``       in  1      a bank operation, into a queue of 8
+``hold``           in  1      take no operation (from a mark's pop to after ``loc_start``)
+``op_valid``       in  1      a bank operation, issued in the cycle it is taken
 ``op_addr``        in  8      its local address
 ``op_kind``        in  3      0 decrement, 1 increment (undo), 2 decrement unless it
                               would go below zero, 3 read, 4 write ``op_data``
-``op_data``        in  25     count for a write
-``op_full``        out 1      the queue holds 8 operations
-``op_clear``       out 1      the queue is empty
+``op_data``        in  25     count for a write, held until the write is done
+``op_full``        out 1      no operation taken in this cycle: an increment, ``hold``,
+                              reset or the zero fill
 ``rd_valid``       out 1      pulse: ``rd_data`` holds the count of a read operation
 ``rd_data``        out 25     that count
 ``st_valid``       out 1      status update, registered
 ``st_addr``        out 8      its address
 ``st_set``         out 1      new status bit
-``idle``           out 1      no operation queued or in flight, no update pending
-``ops_idle``       out 1      no operation on the port, queued or before its update
+``ops_idle``       out 1      no operation taken in this cycle or before its update
                               stage, increments ignored
 ``ready``          out 1      zero fill finished
 ``inject``         in  2      bit 0: flip one data bit, bit 1: flip two, at the next write
@@ -390,28 +390,26 @@ port               dir width  meaning
 ``bist_rdata``     out 32     read data, two cycles after ``bist_ren`` at this port
 ================== === ====== ======================================================
 
-Queued operations have priority over increments. The queue's head issues in
-every cycle in which the queue is not empty, so an operation taken into an
-empty queue in cycle a issues in cycle a+1 and presents its status update in
-cycle a+5, whatever the requests. An increment that meets a queued operation
-waits in a 16-entry buffer, and increments issue in request order in the
-cycles that the queue leaves free. Each queued operation displaces at most
-one increment, and a slot brings at most 11 of them (2 local decrements, 8
-repairs and one software command), so legal traffic leaves the buffer short
-of full. Should it fill, increments go first until it has room, so that no
-request is lost and the snapshot waits for the queue instead. The core hands
-a ``QCMD`` read or write to a bank only while ``op_clear`` is high and
-``q_hold`` low, so a command taken at the latest one cycle before a mark pops
-has left the bank at the pop + 4. ``idle`` is high in a cycle in which no
-queued operation waits or is in flight other than one whose status update is
-presented in that same cycle, so
-a ``loc_start`` in a cycle where every bank is idle sees every repair, local
-decrement and software operation. Every increment of a slot's requests must
-have reached the status bits when ``loc_start`` takes the snapshot. The
-present bank does not hold ``idle`` low for increments, and fails this where
-queued operations near a mark's pop keep an increment in the buffer past the
-snapshot (design review, F1 and F2, open). Every update of a count sends a status update, and so
-does every scrub of an address in use.
+An increment issues in the cycle it arrives, and nothing delays it. The bank
+takes an operation only in a cycle without an increment and with ``hold`` low,
+and issues it in that cycle, so an operation taken in cycle a presents its
+status update in cycle a+4 and the bank holds no work of its own. The voter's
+operations wait in a queue of 8 in front of each bank (``op_queue``), and a
+``QCMD`` read or write waits in the core's command register until its bank
+takes it while that queue is empty. ``hold`` is ``q_hold``, high from the
+cycle in which a mark pops until the cycle after ``loc_start``, so at
+``loc_start`` (pop + 4) the status bits hold every increment up to the pop and
+every operation that its bank took before the pop.
+
+An operation still waiting at the pop goes into the next slot's snapshot. We
+gave requests the bank's cycles because the work cannot all fit: at the
+shortest spacing the vote of slot n comes 9 to 11 cycles before the pop of
+mark n+2, and one bank can then have six of its operations and up to seven
+requests to issue in those cycles, each with one read of the SRAM. Where that
+happens on a copy that lost vote n, its slot n+2 schedule is made before
+part of its repair and can differ from the majority's again. The counts stay
+right, since the repair is applied one slot later. Every update of a count
+sends a status update, and so does every scrub of an address in use.
 
 Other units are internal to the chip level and are fixed by their RTL.
 

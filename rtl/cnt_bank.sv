@@ -3,6 +3,11 @@
 // in its third cycle, updated in its fourth and written back on port A in its
 // fifth, so one operation can start every cycle. Results that an operation's read
 // missed are forwarded to it, and cycles with nothing to do scrub one word each.
+//
+// An increment issues in the cycle it arrives. The bank takes an operation only
+// in a cycle with no increment and outside hold, and issues it in that cycle,
+// so it holds no work of its own: whatever it has taken reaches the status bits
+// four cycles later, and operations that it has not taken wait in front of it.
 module cnt_bank #(
   parameter int NCLASS = katun_pkg::NCLASS
 ) (
@@ -12,18 +17,17 @@ module cnt_bank #(
   input  logic        scrub_en,
   input  logic        inc_valid,
   input  logic [7:0]  inc_addr,
+  input  logic        hold,
   input  logic        op_valid,
   input  logic [7:0]  op_addr,
   input  logic [2:0]  op_kind,
   input  logic [24:0] op_data,
   output logic        op_full,
-  output logic        op_clear,
   output logic        rd_valid,
   output logic [24:0] rd_data,
   output logic        st_valid,
   output logic [7:0]  st_addr,
   output logic        st_set,
-  output logic        idle,
   output logic        ops_idle,
   output logic        ready,
   input  logic [1:0]  inject,
@@ -73,142 +77,33 @@ module cnt_bank #(
 
   assign ready = filled;
 
-  // Increment buffer
-  logic [7:0] inc_buffer [16];
-  logic [3:0] inc_head;
-  logic [3:0] inc_tail;
-  logic [4:0] inc_count;
-  logic       inc_waiting;
-  logic       inc_full;
-  logic       inc_ready;
-  logic [7:0] inc_ready_addr;
-  logic       inc_issue;
-  logic       inc_push;
-  logic       inc_pop;
-
-  // Operation queue
-  logic [7:0]  queue_addr [8];
-  logic [2:0]  queue_kind [8];
-  logic [2:0]  queue_head;
-  logic [2:0]  queue_tail;
-  logic [3:0]  queue_count;
-  logic        queue_empty;
-  logic        queue_push;
-  logic        queue_pop;
-
-  // The queue reads as full in reset and during the zero fill, when nothing
-  // may be taken.
-  assign op_full = !filled || queue_count[3];
-  assign queue_empty = (queue_count == 4'd0);
-  assign queue_push = op_valid && !op_full;
-  assign queue_pop = !queue_empty && !inc_full;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        queue_addr[i] <= 8'd0;
-        queue_kind[i] <= 3'd0;
-      end
-    end else if (queue_push) begin
-      queue_addr[queue_tail] <= op_addr;
-      queue_kind[queue_tail] <= op_kind;
-    end
-  end
-
-  // Increments. Queued operations go ahead of them, so that a repair or a
-  // software command handed over before a mark's pop has left the bank by the
-  // snapshot whatever the requests. An increment that meets a queued
-  // operation waits in the buffer and the next ones follow it in order. Legal
-  // traffic leaves it far from full. Should it fill, increments go first
-  // until it has room, so that no request is lost and the snapshot waits.
-  assign inc_waiting = (inc_count != 5'd0);
-  assign inc_full = inc_count[4];
-  assign inc_ready = inc_valid || inc_waiting;
-  assign inc_ready_addr = inc_waiting ? inc_buffer[inc_head] : inc_addr;
-  assign inc_issue = inc_ready && (queue_empty || inc_full);
-  assign inc_pop = inc_issue && inc_waiting;
-  assign inc_push = inc_valid && !(inc_issue && !inc_waiting);
-  assign op_clear = queue_empty;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        inc_buffer[i] <= 8'd0;
-      end
-    end else if (inc_push) begin
-      inc_buffer[inc_tail] <= inc_addr;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      inc_head <= 4'd0;
-      inc_tail <= 4'd0;
-      inc_count <= 5'd0;
-    end else begin
-      if (inc_push) begin
-        inc_tail <= inc_tail + 4'd1;
-      end
-      if (inc_pop) begin
-        inc_head <= inc_head + 4'd1;
-      end
-      if (inc_push && !inc_pop) begin
-        inc_count <= inc_count + 5'd1;
-      end else if (inc_pop && !inc_push) begin
-        inc_count <= inc_count - 5'd1;
-      end
-    end
-  end
-
-  // One data register serves the writes, which come only from software and
-  // far apart. A second write must not be pushed before the first is applied.
-  logic [24:0] write_data;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_data <= 25'd0;
-    end else if (queue_push && (op_kind == KIND_WRITE)) begin
-      write_data <= op_data;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_head <= 3'd0;
-      queue_tail <= 3'd0;
-      queue_count <= 4'd0;
-    end else begin
-      if (queue_push) begin
-        queue_tail <= queue_tail + 3'd1;
-      end
-      if (queue_pop) begin
-        queue_head <= queue_head + 3'd1;
-      end
-      if (queue_push && !queue_pop) begin
-        queue_count <= queue_count + 4'd1;
-      end else if (queue_pop && !queue_push) begin
-        queue_count <= queue_count - 4'd1;
-      end
-    end
-  end
-
-  // Issue: queued operations, then increments, then the scrubber
+  // Issue: an arriving increment, then an operation, then the scrubber.
+  // Operations are refused in reset, during the zero fill, in a cycle with an
+  // increment and while hold is high, from a mark's pop until after
+  // loc_start. An operation taken before the pop has then reached the status
+  // bits by the snapshot, and one waiting in front of the bank at the pop
+  // goes into the next slot's snapshot.
+  logic       op_take;
+  logic       issue_inc;
   logic       issue_scrub;
   logic       issue_valid;
   logic [7:0] issue_addr;
   logic [2:0] issue_kind;
   logic [7:0] scrub_addr;
 
-  assign issue_scrub = filled && !inc_ready && queue_empty && scrub_en;
-  assign issue_valid = (filled && inc_issue) || queue_pop || issue_scrub;
+  assign op_full = !filled || inc_valid || hold;
+  assign op_take = op_valid && !op_full;
+  assign issue_inc = filled && inc_valid;
+  assign issue_scrub = filled && !inc_valid && !op_take && scrub_en;
+  assign issue_valid = issue_inc || op_take || issue_scrub;
 
   always_comb begin
-    if (queue_pop) begin
-      issue_addr = queue_addr[queue_head];
-      issue_kind = queue_kind[queue_head];
-    end else if (inc_ready) begin
-      issue_addr = inc_ready_addr;
+    if (inc_valid) begin
+      issue_addr = inc_addr;
       issue_kind = KIND_INCREMENT;
+    end else if (op_take) begin
+      issue_addr = op_addr;
+      issue_kind = op_kind;
     end else begin
       issue_addr = scrub_addr;
       issue_kind = KIND_READ;
@@ -362,6 +257,9 @@ module cnt_bank #(
   assign hit_recent = recent_valid && (recent_addr == correct_addr);
   assign hit_older = older_valid && (older_addr == correct_addr);
   assign hit_oldest = oldest_valid && (oldest_addr == correct_addr);
+  // A write takes its count from op_data here, two cycles after it issued.
+  // Writes come only from the core's command register, which holds the count
+  // until the command is done, so the bank keeps no copy of it.
   assign correct_write = (correct_kind == KIND_WRITE);
 
   // A word that a newer result replaces, or that a write overwrites, reports no error
@@ -370,7 +268,7 @@ module cnt_bank #(
 
   always_comb begin
     if (correct_write) begin
-      correct_base = write_data;
+      correct_base = op_data;
     end else if (hit_recent) begin
       correct_base = recent_count;
     end else if (hit_older) begin
@@ -537,32 +435,24 @@ module cnt_bank #(
   assign st_addr = recent_addr;
   assign rd_data = recent_count;
 
-  // Queued operations in flight
-  logic read_queued;
-  logic correct_queued;
-  logic update_queued;
+  // Operations in flight
+  logic read_taken;
+  logic correct_taken;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_queued <= 1'b0;
-      correct_queued <= 1'b0;
-      update_queued <= 1'b0;
+      read_taken <= 1'b0;
+      correct_taken <= 1'b0;
     end else begin
-      read_queued <= queue_pop;
-      correct_queued <= read_queued;
-      update_queued <= correct_queued;
+      read_taken <= op_take;
+      correct_taken <= read_taken;
     end
   end
 
-  // Blind to increments, so that a burst of requests does not hold it low.
-  // It rises one cycle before the last operation's status update, because the
-  // voter's class query that waits for it is registered.
-  assign ops_idle = !op_valid && queue_empty && !read_queued && !correct_queued;
-
-  // The snapshot waits for queued operations only. An increment still in the
-  // buffer or the pipeline reaches the status bits after it, which leaves its
-  // request out of the slot's schedule, an open fault of this bank. Scrubs
-  // hold nothing.
-  assign idle = ops_idle && !update_queued;
+  // Blind to increments, so that a burst of requests does not hold it low,
+  // and to operations not yet taken, which the core adds. It rises one cycle
+  // before the last taken operation's status update, because the voter's
+  // class query that waits for it is registered.
+  assign ops_idle = !op_take && !read_taken && !correct_taken;
 
 endmodule

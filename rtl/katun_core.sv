@@ -135,7 +135,6 @@ module katun_core #(
 
   // Slot sequencer
   logic [7:0]  bank_ready;
-  logic [7:0]  bank_idle;
   logic [7:0]  bank_ops_idle;
   logic [7:0]  inc_valid;
   logic [63:0] inc_addr;
@@ -150,25 +149,6 @@ module katun_core #(
   logic        ev_class;
   logic        ev_dropped;
   logic        ev_overrun;
-
-  // Idle flags of each side
-  // Synthesis mixes the north and south banks' flags in one gate tree, and
-  // on C28 the path from bank 3's flag ran south of the matcher and back
-  // north to loc_start (-1.18 ns on sign-off's extraction in the ECO's
-  // second round). Each side is joined in a module of its own that synthesis
-  // keeps, so that one wire a side reaches the slot controller.
-  logic idle_north;
-  logic idle_south;
-
-  idle_join u_idle_north (
-    .idle(bank_idle[3:0]),
-    .all_idle(idle_north)
-  );
-
-  idle_join u_idle_south (
-    .idle(bank_idle[7:4]),
-    .all_idle(idle_south)
-  );
 
   slot_ctrl u_slot_ctrl (
     .clk(clk),
@@ -185,7 +165,6 @@ module katun_core #(
     .rx_overrun(rx_overrun),
     .rx_hold(rx_hold),
     .bank_ready(bank_ready),
-    .bank_idle({{4{idle_south}}, {4{idle_north}}}),
     .voter_busy(voter_busy),
     .all_ready(all_ready),
     .loc_start(loc_start),
@@ -251,12 +230,12 @@ module katun_core #(
   logic        q_done;
   logic [24:0] q_rdata;
 
-  // Bank operations, voter first
+  // Bank operations: the voter's through a queue in front of each bank, then
+  // software's
   logic [7:0]  voter_op_valid;
   logic [63:0] voter_op_addr;
   logic [23:0] voter_op_kind;
   logic [7:0]  op_full;
-  logic [7:0]  op_clear;
   logic [7:0]  op_valid;
   logic [63:0] op_addr;
   logic [23:0] op_kind;
@@ -274,16 +253,22 @@ module katun_core #(
   // the wires to the eight banks end in flops and the grant is decided from
   // that bank's signals alone. A core reset drops a command that its bank has
   // not taken yet, which then never reaches the queue after the zero fill.
-  // A bank takes a command only while its operation queue is empty, and
-  // queued operations go ahead of increments, so the command issues in the
-  // next cycle. It also waits from the cycle in which a mark
-  // pops until the cycle after loc_start. A command taken at the latest in
-  // the cycle before a pop therefore issues by the pop and has left the bank
-  // at the pop + 4, so no software operation is still in a bank at the
-  // snapshot, whatever that bank's requests. q_hold is registered from the
-  // FIFO's next entry and rx_hold, so it is high in the pop cycle and stays
-  // high while the slot holds the FIFO.
-  logic [7:0] q_hold;
+  // A bank takes a command only while no voter operation waits in front of
+  // it, and issues it in the cycle it takes it. It takes no operation from
+  // the cycle in which a mark pops until the cycle after loc_start (q_hold),
+  // so an operation taken before the pop has left the bank by the pop + 4,
+  // and no operation is still in a bank at the snapshot, whatever that
+  // bank's requests. q_hold is registered from the FIFO's next entry and
+  // rx_hold, so it is high in the pop cycle and stays high while the slot
+  // holds the FIFO.
+  logic [7:0]  q_hold;
+  logic [7:0]  bank_op_full;
+  logic [7:0]  bank_pipe_idle;
+  logic [7:0]  queue_valid;
+  logic [63:0] queue_addr;
+  logic [23:0] queue_kind;
+  logic [7:0]  queue_take;
+  logic [7:0]  queue_empty;
 
   for (genvar b = 0; b < 8; b++) begin : g_op
     (* keep *)
@@ -313,10 +298,31 @@ module katun_core #(
       end
     end
 
-    assign q_grant[b] = q_request[b] & bank_ready[b] & ~voter_op_valid[b] & op_clear[b] & ~q_hold[b];
-    assign op_valid[b] = voter_op_valid[b] | q_grant[b];
-    assign op_addr[8*b+7:8*b] = voter_op_valid[b] ? voter_op_addr[8*b+7:8*b] : q_request_addr[8*b+7:8*b];
-    assign op_kind[3*b+2:3*b] = voter_op_valid[b] ? voter_op_kind[3*b+2:3*b] : (q_request_write[b] ? 3'd4 : 3'd3);
+    // The voter's operations wait in front of the bank
+    op_queue u_op_queue (
+      .clk(clk),
+      .rst_n(core_rst_n),
+      .ready(bank_ready[b]),
+      .in_valid(voter_op_valid[b]),
+      .in_addr(voter_op_addr[8*b+7:8*b]),
+      .in_kind(voter_op_kind[3*b+2:3*b]),
+      .in_full(op_full[b]),
+      .out_valid(queue_valid[b]),
+      .out_addr(queue_addr[8*b+7:8*b]),
+      .out_kind(queue_kind[3*b+2:3*b]),
+      .out_take(queue_take[b]),
+      .empty(queue_empty[b])
+    );
+
+    assign queue_take[b] = queue_valid[b] & ~bank_op_full[b];
+    assign q_grant[b] = q_request[b] & queue_empty[b] & ~bank_op_full[b];
+    assign op_valid[b] = queue_valid[b] | q_request[b];
+    assign op_addr[8*b+7:8*b] = queue_valid[b] ? queue_addr[8*b+7:8*b] : q_request_addr[8*b+7:8*b];
+    assign op_kind[3*b+2:3*b] = queue_valid[b] ? queue_kind[3*b+2:3*b] : (q_request_write[b] ? 3'd4 : 3'd3);
+
+    // No operation of the voter on its port, in the queue or in the bank's
+    // first stages
+    assign bank_ops_idle[b] = bank_pipe_idle[b] & queue_empty[b] & ~voter_op_valid[b];
   end
 
   // Queue read return
@@ -412,19 +418,18 @@ module katun_core #(
       .scrub_en(scrub_en),
       .inc_valid(inc_valid[b]),
       .inc_addr(inc_addr[8*b+7:8*b]),
+      .hold(q_hold[b]),
       .op_valid(op_valid[b]),
       .op_addr(op_addr[8*b+7:8*b]),
       .op_kind(op_kind[3*b+2:3*b]),
       .op_data(q_wdata),
-      .op_full(op_full[b]),
-      .op_clear(op_clear[b]),
+      .op_full(bank_op_full[b]),
       .rd_valid(rd_valid[b]),
       .rd_data(rd_data[25*b+24:25*b]),
       .st_valid(st_valid[b]),
       .st_addr(st_addr[8*b+7:8*b]),
       .st_set(st_set[b]),
-      .idle(bank_idle[b]),
-      .ops_idle(bank_ops_idle[b]),
+      .ops_idle(bank_pipe_idle[b]),
       .ready(bank_ready[b]),
       .inject((inject_bank == 3'(b)) ? inject : 2'b00),
       .inject_taken(bank_inject_taken[b]),

@@ -1,7 +1,9 @@
 // Each legal mark popped while every bank is ready starts a slot. Pops stop
-// at the mark, loc_start follows at pop+4 or later once the banks are idle and
-// the voter has handed over its operations, and the vote comes at exactly
-// pop+54. Counting starts after the second slot mark that follows the first
+// at the mark, loc_start follows at pop+4, or later while the voter has not
+// yet handed over its operations, and the vote comes at exactly pop+54. The
+// banks take no operation from the pop to loc_start and issue every increment
+// in the cycle it arrives, so their work up to the pop has reached the status
+// bits by pop+4 and loc_start waits for none of it. Counting starts after the second slot mark that follows the first
 // all-ready vote; the core gates each bank's increments with it.
 module slot_ctrl (
   input  logic        clk,
@@ -18,7 +20,6 @@ module slot_ctrl (
   input  logic        rx_overrun,
   output logic        rx_hold,
   input  logic [7:0]  bank_ready,
-  input  logic [7:0]  bank_idle,
   input  logic        voter_busy,
   input  logic        all_ready,
   output logic        loc_start,
@@ -55,16 +56,28 @@ module slot_ctrl (
   logic       hold;
   logic [1:0] settle;
 
-  assign loc_start = hold & (settle == 2'd0) & (&bank_idle) & ~voter_busy;
+  assign loc_start = hold & (settle == 2'd0) & ~voter_busy;
   assign rx_hold = hold | slot_mark;
 
+  // The core keeps a register of the same next state beside its SPI read
+  // return. Synthesis merged the two, and on C34 the one flop lay beside the
+  // banks south of the matcher, from where the paths from running to the
+  // FIFO's pop took 6.06 ns and missed setup by 0.170 ns. This one is kept
+  // apart, so that it is placed with the logic that it drives.
+  (* keep *)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
+    end else begin
+      running <= &bank_ready;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       hold <= 1'b0;
       settle <= '0;
     end else begin
-      running <= &bank_ready;
       if (slot_mark) begin
         hold <= 1'b1;
         settle <= 2'd3;

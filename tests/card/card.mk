@@ -29,10 +29,12 @@ CARD_VERILATOR_FLAGS := --binary --timing -j 4 --output-split-cfuncs 1000 --top-
 CARD_BINARY := $(CARD_BUILD)/obj/Vcard_tb
 
 # Each group runs as its own simulation, so make -j4 runs them side by side.
-CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 rr3,rr4 s4 t1 t2 s5,s6 t3 s7 s8
-CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4 t1 t2 s5 s6 t3 s7 s8
-# Tests of the open bank fault, which fail on the present RTL
-CARD_OPEN_GROUPS := t4 t5 t6
+CARD_SHORT_GROUPS := r1 r2,r3 r4,r5,r6 r7,r8 rr1,rr2 s4 t1 t2 s5,s6 t3 s7 s8 t4 t5 t6
+CARD_LONG_GROUPS := r1 r2 r3 r4 r5 r6 r7 r8 rr1 rr2 rr3 rr4 s4 t1 t2 s5 s6 t3 s7 s8 t4 t5 t6
+# RR4.23 fails on the present RTL where it runs after RR3: with marks 23
+# request cycles apart the burst holds the marked undo, and the repairs that
+# wait for it miss the next snapshot. Run alone, with other phases, it passes.
+CARD_OPEN_GROUPS := rr3,rr4
 
 .PHONY: card-build card-short card-long card-open card-open-bad card-clean
 
@@ -52,12 +54,10 @@ card-long: $(addprefix card-long-,$(CARD_LONG_GROUPS))
 	@cat $(foreach group,$(CARD_LONG_GROUPS),$(CARD_BUILD)/long-$(group).log) | \
 		awk '/^PASS /{p++} /^FAIL /{f++; print} /^latency:/{print} END{printf "card-long: %d passed, %d failed\n", p, f; exit (f > 0)}'
 
-# Passes while every open group still fails on the fault's own check and on
-# nothing else. A group that stops without its summary line is an error, not
-# the expected failure.
-CARD_OPEN_CHECK_t4 := ^FAIL T4\.[0-9]*\.(read|write) frames:
-CARD_OPEN_CHECK_t5 := ^FAIL T5\.[a-z0-9.]* snapshot:
-CARD_OPEN_CHECK_t6 := ^FAIL T6\.[0-9]* grant frames:
+# Passes while every open group still fails on its own check and on nothing
+# else. A group that stops without its summary line is an error, not the
+# expected failure.
+CARD_OPEN_CHECK_rr3,rr4 := ^FAIL RR4\.2[34] rejoin:
 
 card-open: $(addprefix card-short-,$(CARD_OPEN_GROUPS))
 	@status=0; failing=""; \
@@ -65,7 +65,7 @@ card-open: $(addprefix card-short-,$(CARD_OPEN_GROUPS))
 	if ! grep -q '^[0-9]* passed, [0-9]* failed' $$log; then \
 		echo "card-open: $(group) ended without its result line"; status=1; \
 	elif grep '^FAIL ' $$log | grep -Ev '$(CARD_OPEN_CHECK_$(group))'; then \
-		echo "card-open: $(group) fails a check other than the fault's"; status=1; \
+		echo "card-open: $(group) fails a check other than its own"; status=1; \
 	elif ! grep -Eq '$(CARD_OPEN_CHECK_$(group))' $$log; then \
 		echo "card-open: $(group) no longer fails"; status=1; \
 	else \

@@ -38,6 +38,7 @@
   bit operation_log = 0;
   snapshot_difference_t snapshot_differences[$];
   bank_operation_t operations_taken[$];
+  bank_operation_t operations_handed[$];
   int snapshot_checks [COPIES];
   int snapshot_unsure [COPIES];
   int snapshot_probe_errors [COPIES];
@@ -147,6 +148,17 @@
               o.cycle_start = $time - CLK_HALF;
               operations_taken.push_back(o);
             end
+          end
+
+          // the voter's handover into the queue in front of the bank
+          if (operation_log && `COPY_CORE(k).voter_op_valid[b] && !`COPY_CORE(k).op_full[b]) begin
+            bank_operation_t o;
+            o.copy = k;
+            o.bank = b;
+            o.kind = int'(`COPY_CORE(k).voter_op_kind[3 * b +: 3]);
+            o.address = int'(`COPY_CORE(k).voter_op_addr[8 * b +: 8]);
+            o.cycle_start = $time - CLK_HALF;
+            operations_handed.push_back(o);
           end
 
           if (`COPY_BANK(k, b).inc_valid) begin
@@ -591,6 +603,7 @@
     int undos;
     int decrements;
     int last_taken;
+    int last_handed;
     bit reproduced;
     bit no_spare;
     longint case_from;
@@ -625,6 +638,7 @@
     undos = 0;
     decrements = 0;
     last_taken = 99;
+    last_handed = 99;
     no_spare = 0;
     for (int attempt = 0; attempt < 12 && !reproduced; attempt++) begin
       pop_t vote_pop;
@@ -637,6 +651,7 @@
       wait_sent();
       from = $time;
       operations_taken.delete();
+      operations_handed.delete();
       fork
         `T6_FORCE(0)
         `T6_FORCE(1)
@@ -654,34 +669,49 @@
         if (found == 2) later_pop = pops[VICTIM][n];
         found++;
       end
+      // The voter hands them to the queue in front of the bank, and the bank
+      // takes each in a cycle of its own choosing, so the case is timed by
+      // the handover.
       undos = 0;
       decrements = 0;
       last_taken = 99;
+      last_handed = 99;
       if (found >= 3) begin
+        foreach (operations_handed[n]) begin
+          bank_operation_t o;
+          longint after_vote;
+          o = operations_handed[n];
+          if (o.copy != VICTIM || o.bank != bank) continue;
+          after_vote = (o.cycle_start - vote_pop.cycle_start) / CLK_PERIOD - VOTE_CYCLE;
+          if (after_vote < 0 || after_vote > 16) continue;
+          if (o.kind == OP_UNDO) undos++;
+          if (o.kind == OP_DECREMENT || o.kind == OP_FLOOR) decrements++;
+          last_handed = int'((o.cycle_start - later_pop.cycle_start) / CLK_PERIOD);
+        end
         foreach (operations_taken[n]) begin
           bank_operation_t o;
           longint after_vote;
           o = operations_taken[n];
           if (o.copy != VICTIM || o.bank != bank) continue;
           after_vote = (o.cycle_start - vote_pop.cycle_start) / CLK_PERIOD - VOTE_CYCLE;
-          if (after_vote < 0 || after_vote > 16) continue;
-          if (o.kind == OP_UNDO) undos++;
-          if (o.kind == OP_DECREMENT || o.kind == OP_FLOOR) decrements++;
+          if (after_vote < 0 || after_vote > 24) continue;
           last_taken = int'((o.cycle_start - later_pop.cycle_start) / CLK_PERIOD);
         end
         no_spare = rises_at_first_cycle(VICTIM, later_pop);
-        $display("  %s attempt %0d: copy 1's vote of slot n %0d cycles before pop n+2, %0d undos and %0d decrements for the bank, the last taken %s of mark n+2, grant clock rising at that pop + %0d",
+        $display("  %s attempt %0d: copy 1's vote of slot n %0d cycles before pop n+2, %0d undos and %0d decrements for the bank, the last handed over %s and taken by the bank %s of mark n+2, grant clock rising at that pop + %0d",
                  name, attempt, (later_pop.cycle_start - vote_pop.cycle_start) / CLK_PERIOD - VOTE_CYCLE, undos,
-                 decrements, pop_offset(last_taken), no_spare ? GRANT_FIRST_CYCLE : GRANT_FIRST_CYCLE + 1);
+                 decrements, pop_offset(last_handed), pop_offset(last_taken),
+                 no_spare ? GRANT_FIRST_CYCLE : GRANT_FIRST_CYCLE + 1);
       end
-      reproduced = undos == 2 && decrements == 4 && last_taken == 0 && no_spare;
+      reproduced = undos == 2 && decrements == 4 && last_handed == 0 && no_spare;
 
       // the cells left drain before the next try
       wait_marks(10);
     end
     check({name, " injection"}, reproduced,
-          $sformatf("copy 1 took %0d undos and %0d decrements for bank %0d from vote n, the last %s of mark n+2, grant clock rising at that pop + %0d",
-                    undos, decrements, bank, pop_offset(last_taken), no_spare ? GRANT_FIRST_CYCLE : GRANT_FIRST_CYCLE + 1));
+          $sformatf("copy 1 was handed %0d undos and %0d decrements for bank %0d from vote n, the last %s of mark n+2 (taken %s), grant clock rising at that pop + %0d",
+                    undos, decrements, bank, pop_offset(last_handed), pop_offset(last_taken),
+                    no_spare ? GRANT_FIRST_CYCLE : GRANT_FIRST_CYCLE + 1));
 
     // late frames by copy, then the check over every try
     for (int k = 0; k < COPIES; k++) begin

@@ -23,7 +23,7 @@ module card_tb;
   `define VICTIM_CLK clk[1]
   `define SLOT_CORE g_copy[0].u_chip.u_core
   `define COPY_CORE(k) g_copy[k].u_chip.u_core
-  `define INC_BUFFER_FILL(k, b) g_copy[k].u_chip.u_core.g_bank[b].u_bank.inc_count
+  `define OP_QUEUE_FILL(k, b) g_copy[k].u_chip.u_core.g_op[b].u_op_queue.count
   `define COPY_BANK(k, b) g_copy[k].u_chip.u_core.g_bank[b].u_bank
   `define COPY_MATCH(k) g_copy[k].u_chip.u_core.u_match
   `define COPY_STATUS(k) g_copy[k].u_chip.u_core.u_match.u_status
@@ -206,40 +206,21 @@ module card_tb;
   // for one in every test.
   int local_phase_loc_done [3];
 
-  // Highest fill of any bank's increment buffer in any copy over the run.
-  // Legal traffic leaves every buffer short of full, so a full one fails.
-  // Define CARD_NO_INC_BUFFER to build against RTL whose banks have none.
-  localparam int INC_BUFFER_DEPTH = 16;
-  int inc_buffer_highest = 0;
-  longint inc_buffer_full_at = -1;
-  string inc_buffer_full_bank = "";
+  // Highest fill of the operation queue in front of any bank in any copy.
+  // A full queue holds the voter's port, and loc_start then waits for the
+  // voter, which the frame checks see.
+  int op_queue_highest = 0;
 
-`ifndef CARD_NO_INC_BUFFER
-  for (genvar k = 0; k < COPIES; k++) begin : g_inc_buffer
+  for (genvar k = 0; k < COPIES; k++) begin : g_op_queue
     for (genvar b = 0; b < 8; b++) begin : g_bank
       always @(posedge clk[k]) begin
-        int fill;
-        fill = int'(`INC_BUFFER_FILL(k, b));
-        if (fill > inc_buffer_highest) inc_buffer_highest = fill;
-        if (fill >= INC_BUFFER_DEPTH && inc_buffer_full_at < 0) begin
-          inc_buffer_full_at = $time;
-          inc_buffer_full_bank = $sformatf("copy %0d bank %0d", k, b);
-        end
+        if (int'(`OP_QUEUE_FILL(k, b)) > op_queue_highest) op_queue_highest = int'(`OP_QUEUE_FILL(k, b));
       end
     end
   end
-`endif
 
   function automatic void finish_run();
-`ifdef CARD_NO_INC_BUFFER
-    $display("inc_buffer: not watched, built with CARD_NO_INC_BUFFER");
-`else
-    $display("inc_buffer: highest %0d of %0d", inc_buffer_highest, INC_BUFFER_DEPTH);
-    if (inc_buffer_full_at >= 0) begin
-      check("inc_buffer", 0, $sformatf("%s held %0d increments at %0t", inc_buffer_full_bank, INC_BUFFER_DEPTH,
-                                       inc_buffer_full_at));
-    end
-`endif
+    $display("op_queue: highest %0d of 8", op_queue_highest);
     check("voter_loc_done", local_phase_loc_done[0] + local_phase_loc_done[1] + local_phase_loc_done[2] == 0,
           $sformatf("loc_done in a local phase: %0d, %0d, %0d", local_phase_loc_done[0], local_phase_loc_done[1],
                     local_phase_loc_done[2]));

@@ -1,4 +1,4 @@
-// Slot controller against an earlier version of itself, with its bank copies of counting
+// Slot controller against an earlier version of itself with every bank idle, and its bank copies of counting
 module slot_ctrl_equiv (
   input  logic       clk,
   input  logic       rst_n,
@@ -13,7 +13,6 @@ module slot_ctrl_equiv (
   input  logic       rx_mark,
   input  logic       rx_overrun,
   input  logic [7:0] bank_ready,
-  input  logic [7:0] bank_idle,
   input  logic       voter_busy,
   input  logic       all_ready
 );
@@ -25,7 +24,7 @@ module slot_ctrl_equiv (
   slot_ctrl u_new (
     .clk, .rst_n, .rd_rst_n, .rx_valid, .rx_request, .rx_input, .rx_output,
     .rx_class, .rx_parity_error, .rx_class_error, .rx_mark, .rx_overrun,
-    .bank_ready, .bank_idle, .voter_busy, .all_ready,
+    .bank_ready, .voter_busy, .all_ready,
     .rx_hold       (outputs_new[0]),
     .loc_start     (outputs_new[1]),
     .vote          (outputs_new[2]),
@@ -41,7 +40,8 @@ module slot_ctrl_equiv (
   slot_ctrl_ref u_ref (
     .clk, .rst_n, .rd_rst_n, .rx_valid, .rx_request, .rx_input, .rx_output,
     .rx_class, .rx_parity_error, .rx_class_error, .rx_mark, .rx_overrun,
-    .bank_ready, .bank_idle, .voter_busy, .all_ready,
+    .bank_ready, .voter_busy, .all_ready,
+    .bank_idle     (8'hFF),
     .rx_hold       (outputs_ref[0]),
     .loc_start     (outputs_ref[1]),
     .vote          (outputs_ref[2]),

@@ -1,6 +1,6 @@
 `timescale 1ns / 1ps
 
-// Counter bank against a cycle model of its queue, pipeline and SRAM word errors
+// Counter bank against a cycle model of its issue, pipeline and SRAM word errors
 module cnt_bank_tb;
 
   parameter int NCLASS = 8;
@@ -18,18 +18,17 @@ module cnt_bank_tb;
   logic        scrub_en = 1'b0;
   logic        inc_valid = 1'b0;
   logic [7:0]  inc_addr = 8'd0;
+  logic        hold = 1'b0;
   logic        op_valid = 1'b0;
   logic [7:0]  op_addr = 8'd0;
   logic [2:0]  op_kind = 3'd0;
   logic [24:0] op_data = 25'd0;
   logic        op_full;
-  logic        op_clear;
   logic        rd_valid;
   logic [24:0] rd_data;
   logic        st_valid;
   logic [7:0]  st_addr;
   logic        st_set;
-  logic        idle;
   logic        ops_idle;
   logic        ready;
   logic [1:0]  inject = 2'b00;
@@ -47,9 +46,6 @@ module cnt_bank_tb;
 
   always #3.63635 clk = ~clk;
 
-  // BANK_WITHOUT_CLEAR leaves op_clear unconnected, so that the bench also
-  // builds around a bank from before that port. The op_clear checks are then
-  // replaced by one failed check.
   cnt_bank #(
     .NCLASS(NCLASS)
   ) dut (
@@ -59,20 +55,17 @@ module cnt_bank_tb;
     .scrub_en(scrub_en),
     .inc_valid(inc_valid),
     .inc_addr(inc_addr),
+    .hold(hold),
     .op_valid(op_valid),
     .op_addr(op_addr),
     .op_kind(op_kind),
     .op_data(op_data),
-`ifndef BANK_WITHOUT_CLEAR
-    .op_clear(op_clear),
-`endif
     .op_full(op_full),
     .rd_valid(rd_valid),
     .rd_data(rd_data),
     .st_valid(st_valid),
     .st_addr(st_addr),
     .st_set(st_set),
-    .idle(idle),
     .ops_idle(ops_idle),
     .ready(ready),
     .inject(inject),
@@ -112,17 +105,10 @@ module cnt_bank_tb;
 
   // Model state
   int model_count [256];
+  int snapshot_count [256];
   int stored_error [256];
   int last_write [256];
-  int lost_until [256];
   bit status [256];
-  int queue_addr [$];
-  int queue_kind [$];
-  int queue_data [$];
-  int buffer_addr [$];
-  int buffer_peak = 0;
-  int full_cycles = 0;
-  int increment_until [256];
   int due_cycle [$];
   int due_addr [$];
   bit expect_st_valid [8];
@@ -136,25 +122,32 @@ module cnt_bank_tb;
   bit expect_taken [8];
   bit write_due [8];
   int write_due_addr [8];
-  bit busy_queued [8];
   int since_reset = -1;
   bit inject_spent = 1'b0;
   int scrub_pointer = 0;
   bit model_ready = 1'b0;
-  bit write_pending = 1'b0;
   int write_release = 0;
+  int write_data = 0;
   bit clear_inject = 1'b0;
+  bit taken_last = 1'b0;
+  bit taken_earlier = 1'b0;
+  int hold_run = 0;
+
+  // Seen by the stimulus after each edge
+  bit sampled_full = 1'b1;
+  bit offer_taken = 1'b0;
 
   // Event tallies, to see that the random runs reached each case
   int seen_single = 0;
   int seen_double = 0;
   int seen_sat = 0;
   int seen_forward [4];
-  int seen_idle = 0;
   int seen_reads = 0;
-  int seen_waiting = 0;
-  int seen_ahead = 0;
-  int seen_idle_waiting = 0;
+  int seen_snapshots = 0;
+  int seen_refused_increment = 0;
+  int seen_refused_hold = 0;
+  int seen_kept = 0;
+  int seen_idle_increment = 0;
   int idle_low_cycles = 0;
 
   function automatic bit class_in_use(input int addr);
@@ -162,10 +155,6 @@ module cnt_bank_tb;
   endfunction
 
   function automatic void model_reset();
-    queue_addr.delete();
-    queue_kind.delete();
-    queue_data.delete();
-    buffer_addr.delete();
     due_cycle.delete();
     due_addr.delete();
     for (int i = 0; i < 8; i++) begin
@@ -176,20 +165,19 @@ module cnt_bank_tb;
       expect_sat[i] = 1'b0;
       expect_taken[i] = 1'b0;
       write_due[i] = 1'b0;
-      busy_queued[i] = 1'b0;
     end
     for (int a = 0; a < 256; a++) begin
       model_count[a] = 0;
       last_write[a] = -100;
-      lost_until[a] = -100;
-      increment_until[a] = -100;
       status[a] = 1'b0;
     end
     since_reset = -1;
     inject_spent = 1'b0;
     scrub_pointer = 0;
     model_ready = 1'b0;
-    write_pending = 1'b0;
+    taken_last = 1'b0;
+    taken_earlier = 1'b0;
+    hold_run = 0;
   endfunction
 
   // One operation, applied in issue order, as the bank must apply it
@@ -216,9 +204,6 @@ module cnt_bank_tb;
       end else if (!forwarded && stored_error[addr] == 2) begin
         double_error = 1'b1;
         base = 0;
-        if (scrub) begin
-          lost_until[addr] = issue + LATENCY;
-        end
       end
     end
     if (forwarded) begin
@@ -266,34 +251,34 @@ module cnt_bank_tb;
   // Cycle model, run at the edge that closes each cycle
   always @(posedge clk) begin
     int slot;
-    bit model_idle;
+    bit model_full;
+    bit take;
     bit model_ops_idle;
-    bit model_clear;
     bit write_now;
     int write_addr;
     bit used_now;
     bit snapshot_ok;
-    bit accept_push;
 
+    sampled_full = op_full;
+    offer_taken = 1'b0;
     if (!rst_n) begin
       model_reset();
       check(!st_valid && !rd_valid && !ecc_single && !ecc_double && !sat && !inject_taken,
             "no events in reset");
       check(op_full && !ready, "op_full high and ready low in reset");
-      check(idle == !op_valid, "idle in reset");
-      check(ops_idle == !op_valid, "ops_idle in reset");
-`ifndef BANK_WITHOUT_CLEAR
-      check(op_clear, "op_clear high in reset");
-`endif
+      check(ops_idle, "ops_idle high in reset");
     end else begin
       since_reset++;
       model_ready = (since_reset >= FILL_CYCLES);
       slot = cycle % 8;
+      model_full = !model_ready || inc_valid || hold;
+      take = op_valid && !model_full;
 
       // Outputs of this cycle
       check(ready == model_ready, $sformatf("ready %0d, expected %0d", ready, model_ready));
-      check(op_full == (!model_ready || queue_addr.size() == 8),
-            $sformatf("op_full %0d with %0d queued (%0d)", op_full, queue_addr.size(), dut.queue_count));
+      check(op_full == model_full,
+            $sformatf("op_full %0d, expected %0d (inc_valid %0d, hold %0d)", op_full, model_full,
+                      inc_valid, hold));
       check(st_valid == expect_st_valid[slot], $sformatf("st_valid %0d", st_valid));
       if (expect_st_valid[slot]) begin
         check(st_addr == 8'(expect_st_addr[slot]) && st_set == expect_st_set[slot],
@@ -323,59 +308,52 @@ module cnt_bank_tb;
       expect_sat[slot] = 1'b0;
       expect_taken[slot] = 1'b0;
 
-      // Idle, and what a snapshot in an idle cycle would see. Increments and
-      // scrubs do not hold idle low, so a count that an increment changes
-      // before its status update, or that a scrub finds lost to a double
-      // error, is left out of the snapshot check until that update.
-      model_idle = !op_valid && (queue_addr.size() == 0)
-                 && !busy_queued[(cycle + 7) % 8] && !busy_queued[(cycle + 6) % 8]
-                 && !busy_queued[(cycle + 5) % 8];
-      check(idle == model_idle, $sformatf("idle %0d, expected %0d", idle, model_idle));
-      if (model_ready && !idle) begin
+      // ops_idle
+      // It stays low from a take until that operation's update stage, and
+      // increments and scrubs leave it alone.
+      model_ops_idle = !take && !taken_last && !taken_earlier;
+      check(ops_idle == model_ops_idle, $sformatf("ops_idle %0d, expected %0d", ops_idle, model_ops_idle));
+      if (model_ready && !ops_idle) begin
         idle_low_cycles++;
       end
-
-      // ops_idle ignores increments and rises while the last queued
-      // operation is in its update stage, a cycle before its status update.
-      model_ops_idle = !op_valid && (queue_addr.size() == 0)
-                     && !busy_queued[(cycle + 7) % 8] && !busy_queued[(cycle + 6) % 8];
-      check(ops_idle == model_ops_idle, $sformatf("ops_idle %0d, expected %0d", ops_idle, model_ops_idle));
-
-      model_clear = (queue_addr.size() == 0);
-`ifndef BANK_WITHOUT_CLEAR
-      check(op_clear == model_clear, $sformatf("op_clear %0d, expected %0d", op_clear, model_clear));
-`endif
+      if (model_ready && ops_idle && inc_valid) begin
+        seen_idle_increment++;
+      end
+      if (model_ready && op_valid && inc_valid) begin
+        seen_refused_increment++;
+      end else if (model_ready && op_valid && hold) begin
+        seen_refused_hold++;
+      end
 
       // Status updates that the stimulus expects at a fixed cycle
       while (due_cycle.size() != 0 && due_cycle[0] <= int'(cycle)) begin
         check(due_cycle[0] == int'(cycle) && st_valid && st_addr == 8'(due_addr[0]),
-              $sformatf("queued operation on %02x not updated five cycles after its push",
-                        due_addr[0]));
+              $sformatf("work on %02x not updated four cycles after it issued", due_addr[0]));
         void'(due_cycle.pop_front());
         void'(due_addr.pop_front());
-      end
-      if (idle && buffer_addr.size() != 0) begin
-        seen_idle_waiting++;
       end
       if (st_valid) begin
         status[st_addr] = st_set;
       end
-      if (idle && model_ready) begin
-        seen_idle++;
+
+      // Snapshot
+      // The counts are copied as hold rises, after that cycle's issue. Four
+      // cycles later every status bit must show them, including the
+      // increment that arrived as hold rose.
+      hold_run = (model_ready && hold) ? hold_run + 1 : 0;
+      if (hold_run == LATENCY + 1) begin
+        seen_snapshots++;
         snapshot_ok = 1'b1;
         for (int a = 0; a < 256; a++) begin
-          if (class_in_use(a) && lost_until[a] < int'(cycle)
-              && increment_until[a] <= int'(cycle)
-              && status[a] != (model_count[a] > 0)) begin
-            if (snapshot_ok && failed < 20) begin
-              $display("  address %02x status %0d count %0d", a, status[a], model_count[a]);
+          if (class_in_use(a) && status[a] != (snapshot_count[a] > 0)) begin
+            if (snapshot_ok && failed < fail_limit) begin
+              $display("  address %02x status %0d count %0d", a, status[a], snapshot_count[a]);
             end
             snapshot_ok = 1'b0;
           end
         end
-        check(snapshot_ok, "a snapshot in an idle cycle misses a count");
+        check(snapshot_ok, "a snapshot in hold misses a count");
       end
-      busy_queued[slot] = 1'b0;
 
       // Write of this cycle, with injection
       write_now = 1'b0;
@@ -401,58 +379,34 @@ module cnt_bank_tb;
         inject_spent = 1'b1;
       end
 
-      // Issue: the queue head, then the oldest waiting increment, then the
-      // arriving one, then the scrubber. An increment that cannot issue in
-      // its own cycle waits in the buffer. A full buffer issues first.
-      accept_push = op_valid && model_ready && (queue_addr.size() < 8);
+      // The core holds a write's op_data until the command is done, and the
+      // bank may read it as late as the write's correct stage.
+      if (int'(cycle) < write_release) begin
+        check(int'($signed(op_data)) == write_data, "op_data changed under a write in flight");
+      end
+
+      // Issue: the arriving increment, then a taken operation, then the scrubber
       if (model_ready) begin
-        if (queue_addr.size() != 0 && buffer_addr.size() < 16) begin
-          seen_ahead += int'(inc_valid || buffer_addr.size() != 0);
-          if (queue_kind[0] == 4) begin
-            write_pending = 1'b0;
-            write_release = int'(cycle) + 3;
-          end
-          model_apply(queue_addr[0], queue_kind[0], queue_data[0], 1'b0, int'(cycle));
-          busy_queued[cycle % 8] = 1'b1;
-          void'(queue_addr.pop_front());
-          void'(queue_kind.pop_front());
-          void'(queue_data.pop_front());
-          if (inc_valid) begin
-            buffer_addr.push_back(int'(inc_addr));
-            seen_waiting++;
-          end
-        end else if (buffer_addr.size() != 0) begin
-          model_apply(buffer_addr[0], 1, 0, 1'b0, int'(cycle));
-          increment_until[buffer_addr[0]] = int'(cycle) + LATENCY;
-          void'(buffer_addr.pop_front());
-          if (inc_valid) begin
-            buffer_addr.push_back(int'(inc_addr));
-            seen_waiting++;
-          end
-        end else if (inc_valid) begin
+        if (inc_valid) begin
           model_apply(int'(inc_addr), 1, 0, 1'b0, int'(cycle));
-          increment_until[inc_addr] = int'(cycle) + LATENCY;
+        end else if (take) begin
+          if (op_kind == 3'd4) begin
+            check(int'(cycle) >= write_release, "write issued within two cycles of the one before");
+            write_release = int'(cycle) + 3;
+            write_data = int'($signed(op_data));
+          end
+          model_apply(int'(op_addr), int'(op_kind), int'($signed(op_data)), 1'b0, int'(cycle));
         end else if (scrub_en) begin
           model_apply(scrub_pointer, 3, 0, 1'b1, int'(cycle));
           scrub_pointer = (scrub_pointer + 1) % 256;
         end
       end
-      if (buffer_addr.size() > buffer_peak) begin
-        buffer_peak = buffer_addr.size();
+      if (hold_run == 1) begin
+        snapshot_count = model_count;
       end
-      if (buffer_addr.size() > 16) begin
-        check(1'b0, $sformatf("increment buffer at %0d entries", buffer_addr.size()));
-      end
-
-      // Push
-      if (accept_push) begin
-        queue_addr.push_back(int'(op_addr));
-        queue_kind.push_back(int'(op_kind));
-        queue_data.push_back(int'($signed(op_data)));
-        if (op_kind == 3'd4) begin
-          write_pending = 1'b1;
-        end
-      end
+      taken_earlier = taken_last;
+      taken_last = take;
+      offer_taken = take;
     end
     cycle++;
   end
@@ -462,10 +416,13 @@ module cnt_bank_tb;
   int address_base = 0;
   int inc_percent = 40;
   int op_percent = 40;
+  int keep_percent = 50;
+  int hold_percent = 2;
   int inject_percent = 0;
   int write_percent = 15;
+  int hold_left = 0;
 
-  // Legal traffic window, at most 11 pushes and 16 increments in any 30 cycles
+  // Legal traffic window, at most 11 offers and 16 increments in any 30 cycles
   localparam int WINDOW_CYCLES = 30;
   bit window_op [WINDOW_CYCLES];
   bit window_inc [WINDOW_CYCLES];
@@ -501,17 +458,17 @@ module cnt_bank_tb;
     end
   endtask
 
-  // A queued operation pushed in this cycle issues in the next one, so its
-  // status update is due four cycles after that
+  // Work that issues in this cycle has its status update four cycles later
   task automatic expect_update(input int addr);
     if (class_in_use(addr)) begin
-      due_cycle.push_back(int'(cycle) + 5);
+      due_cycle.push_back(int'(cycle) + LATENCY);
       due_addr.push_back(addr);
     end
   endtask
 
+  // op_full follows inc_valid within the cycle, so the wait is on ready alone
   task automatic send_op(input int addr, input int kind, input int data);
-    while (op_full) begin
+    while (!ready) begin
       idle_inputs();
       next_cycle();
     end
@@ -519,49 +476,25 @@ module cnt_bank_tb;
     op_valid = 1'b1;
     op_addr = 8'(addr);
     op_kind = 3'(kind);
-    op_data = 25'(data);
+    if (kind == 4) begin
+      op_data = 25'(data);
+    end
     expect_update(addr);
     next_cycle();
+    check(!sampled_full, $sformatf("operation on %02x refused with no increment", addr));
     op_valid = 1'b0;
-  endtask
-
-  // A queued operation in a request burst. The increments alternate between
-  // the operation's address and the next one.
-  task automatic op_in_burst(input int addr, input int kind, input int data,
-                             input int leading, input int trailing, input bit with_increment);
-    for (int i = 0; i < leading; i++) begin
-      inc_valid = 1'b1;
-      inc_addr = 8'(addr + i % 2);
-      next_cycle();
-    end
-
-    inc_valid = with_increment;
-    inc_addr = 8'(addr);
-    op_valid = 1'b1;
-    op_addr = 8'(addr);
-    op_kind = 3'(kind);
-    op_data = 25'(data);
-    expect_update(addr);
-    next_cycle();
-    op_valid = 1'b0;
-
-    for (int i = 0; i < trailing; i++) begin
-      inc_valid = 1'b1;
-      inc_addr = 8'(addr + 1 - i % 2);
-      next_cycle();
-    end
-    inc_valid = 1'b0;
   endtask
 
   task automatic send_inc(input int addr);
     inc_valid = 1'b1;
     inc_addr = 8'(addr);
     op_valid = 1'b0;
+    expect_update(addr);
     next_cycle();
     inc_valid = 1'b0;
   endtask
 
-  // The bank holds one write's data, so writes are spaced
+  // Writes are spaced, and op_data is left alone until the next one
   task automatic write_count(input int addr, input int value);
     send_op(addr, 4, value);
     settle(4);
@@ -582,30 +515,77 @@ module cnt_bank_tb;
     end
   endtask
 
+  // An operation offered through a run of increments, one every cycle. It
+  // must be refused while they last and taken in the first cycle after them.
+  task automatic op_after_burst(input int addr, input int kind, input int data,
+                                input int increments, input int inc_base);
+    int refused;
+    refused = 0;
+    op_valid = 1'b1;
+    op_addr = 8'(addr);
+    op_kind = 3'(kind);
+    if (kind == 4) begin
+      op_data = 25'(data);
+    end
+    for (int i = 0; i < increments; i++) begin
+      inc_valid = 1'b1;
+      inc_addr = 8'(inc_base + i % 2);
+      expect_update(int'(inc_addr));
+      next_cycle();
+      refused += int'(sampled_full);
+    end
+    inc_valid = 1'b0;
+    expect_update(addr);
+    next_cycle();
+    check(refused == increments && !sampled_full,
+          $sformatf("operation on %02x refused in %0d of %0d increment cycles, then op_full %0d",
+                    addr, refused, increments, sampled_full));
+    op_valid = 1'b0;
+  endtask
+
   task automatic random_traffic(input int cycles);
     int kind;
     repeat (cycles) begin
       window_ops -= int'(window_op[window_index]);
       window_incs -= int'(window_inc[window_index]);
+
+      // Hold in runs of five or six cycles
+      if (hold_left == 0 && !hold && $urandom_range(0, 99) < hold_percent) begin
+        hold_left = $urandom_range(5, 6);
+      end
+      hold = (hold_left > 0);
+      if (hold_left > 0) begin
+        hold_left--;
+      end
+
       inc_valid = ($urandom_range(0, 99) < inc_percent) && (window_incs < 16);
       inc_addr = 8'(pick_counted_address());
-      op_valid = 1'b0;
-      if ($urandom_range(0, 99) < op_percent) begin
-        kind = $urandom_range(0, 3);
-        if ($urandom_range(0, 99) < write_percent && !write_pending
-            && int'(cycle) >= write_release && !op_full) begin
-          kind = 4;
+
+      // A refused operation is either offered again or dropped
+      if (op_valid && !offer_taken && $urandom_range(0, 99) < keep_percent) begin
+        seen_kept++;
+      end else begin
+        op_valid = 1'b0;
+        if ($urandom_range(0, 99) < op_percent) begin
+          kind = $urandom_range(0, 3);
+          if ($urandom_range(0, 99) < write_percent && int'(cycle) >= write_release) begin
+            kind = 4;
+          end
+          op_valid = 1'b1;
+          op_addr = 8'(pick_address());
+          op_kind = 3'(kind);
+          if (int'(cycle) >= write_release) begin
+            case ($urandom_range(0, 3))
+              0: op_data = 25'(COUNT_MAX - $urandom_range(0, 2));
+              1: op_data = 25'($urandom_range(0, 3));
+              2: op_data = 25'(-$urandom_range(1, 3));
+              default: op_data = 25'($urandom_range(0, COUNT_MAX));
+            endcase
+          end
         end
-        op_valid = ((kind != 4) || !op_full) && (window_ops < 11);
-        op_addr = 8'(pick_address());
-        op_kind = 3'(kind);
-        case ($urandom_range(0, 3))
-          0: op_data = 25'(COUNT_MAX - $urandom_range(0, 2));
-          1: op_data = 25'($urandom_range(0, 3));
-          2: op_data = 25'(-$urandom_range(1, 3));
-          default: op_data = 25'($urandom_range(0, COUNT_MAX));
-        endcase
       end
+      op_valid = op_valid && (window_ops < 11);
+
       if (inject == 2'b00 && !inject_spent && $urandom_range(0, 999) < inject_percent) begin
         inject = 2'($urandom_range(1, 3));
       end
@@ -617,6 +597,8 @@ module cnt_bank_tb;
       next_cycle();
     end
     idle_inputs();
+    hold = 1'b0;
+    hold_left = 0;
   endtask
 
   task automatic core_reset(input int cycles);
@@ -649,9 +631,9 @@ module cnt_bank_tb;
   end
 
   initial begin
-    int word;
-    int peak;
-    int waited;
+    int refused;
+    int offered;
+    int snapshots;
     void'($urandom(SEED));
 
     // Chip reset, then garbage through the BIST port while the core is in reset
@@ -771,197 +753,137 @@ module cnt_bank_tb;
     settle(300);
     scrub_en = 1'b0;
 
-    // Queued operations pushed into an empty queue in request bursts. Each
-    // must issue in the cycle after its push, and every increment must apply.
-    send_op(33, 4, 1000);
-    settle(4);
-    op_in_burst(33, 3, 0, 4, 12, 1'b1);
-    settle(8);
-    op_in_burst(33, 4, 500, 3, 1, 1'b1);
-    settle(8);
-    op_in_burst(34, 3, 0, 0, 1, 1'b1);
-    settle(8);
-    op_in_burst(33, 3, 0, 6, 0, 1'b0);
-    settle(8);
-    op_in_burst(34, 4, -2, 2, 2, 1'b1);
-    settle(4);
-    op_in_burst(33, 3, 0, 1, 2, 1'b0);
-    settle(8);
-    send_op(33, 3, 0);
-    send_op(34, 3, 0);
-    settle(8);
+    // Operation beside an increment
+    write_count(33, 1000);
+    op_after_burst(33, 0, 0, 1, 34);
+    settle(6);
+    check_count(33, 999);
+    check_count(34, 1);
+    settle(6);
 
-    // Queued operations in a continuous request burst
-    // Each issues in the cycle after its push and leaves one more increment
-    // waiting. The waiting ones issue in arrival order after the burst, and
-    // the read of 49 must not see those still waiting.
+    // Operations behind increment bursts
+    // The increments issue as they arrive, each with its status update four
+    // cycles later, and the operation follows the last of them.
     for (int a = 48; a < 52; a++) begin
       write_count(a, 0);
     end
     write_count(56, 10);
     write_count(57, 0);
-    write_count(58, 3);
-    for (int i = 0; i < 40; i++) begin
-      inc_valid = 1'b1;
+    op_after_burst(56, 0, 0, 16, 48);
+    op_after_burst(57, 1, 0, 4, 50);
+    op_after_burst(56, 3, 0, 2, 48);
+    op_after_burst(57, 4, 7, 3, 50);
+    settle(2);
+    op_after_burst(57, 2, 0, 5, 48);
+    settle(6);
+    check_count(48, 12);
+    check_count(49, 11);
+    check_count(50, 4);
+    check_count(51, 3);
+    check_count(56, 9);
+    check_count(57, 6);
+    settle(6);
+
+    // Increments and operations alternating
+    // Offered every cycle, the operations go in only between the increments.
+    refused = 0;
+    for (int i = 0; i < 16; i++) begin
+      inc_valid = (i % 2 == 0);
       inc_addr = 8'(48 + i % 4);
       op_valid = 1'b1;
-      case (i)
-        3: begin
-          op_addr = 8'd56;
-          op_kind = 3'd0;
-        end
-        4: begin
-          op_addr = 8'd57;
-          op_kind = 3'd1;
-        end
-        5: begin
-          op_addr = 8'd58;
-          op_kind = 3'd2;
-        end
-        6: begin
-          op_addr = 8'd56;
-          op_kind = 3'd3;
-        end
-        15: begin
-          op_addr = 8'd57;
-          op_kind = 3'd2;
-        end
-        16: begin
-          op_addr = 8'd58;
-          op_kind = 3'd0;
-        end
-        20: begin
-          op_addr = 8'd49;
-          op_kind = 3'd3;
-        end
-        30: begin
-          op_addr = 8'd58;
-          op_kind = 3'd3;
-        end
-        default: op_valid = 1'b0;
-      endcase
-      if (op_valid) begin
-        expect_update(int'(op_addr));
-      end
+      op_addr = 8'(56 + (i / 2) % 2);
+      op_kind = 3'd0;
+      expect_update(inc_valid ? int'(inc_addr) : int'(op_addr));
       next_cycle();
+      refused += int'(sampled_full);
     end
-    check(buffer_addr.size() == 8, $sformatf("%0d increments waiting after the burst, expected 8",
-                                             buffer_addr.size()));
-    settle(7);
-    check(buffer_addr.size() == 1, "waiting increments issue one a cycle");
-    settle(8);
-    check(buffer_addr.size() == 0, "increment buffer empty after the burst");
-    for (int a = 48; a < 52; a++) begin
-      check_count(a, 10);
+    idle_inputs();
+    check(refused == 8, $sformatf("%0d of 16 offers refused between increments, expected 8", refused));
+    settle(6);
+    check_count(48, 16);
+    check_count(50, 8);
+    check_count(56, 5);
+    check_count(57, 2);
+    settle(6);
+
+    // Undo, then a run of increments behind it
+    send_op(9, 1, 0);
+    for (int i = 0; i < 12; i++) begin
+      send_inc(2);
     end
-    check_count(56, 9);
-    check_count(57, 0);
-    check_count(58, 1);
     settle(8);
 
-    // Idle in a request burst
-    // Idle stays high through a burst without queued operations. It goes
-    // low from an operation's push to its update stage, five cycles for one
-    // operation and seven for three back to back.
+    // Hold
+    // Operations are refused while hold is high, with or without an
+    // increment, and increments still issue. The snapshot four cycles after
+    // hold rises must see 40 at zero and the increment of 41 from that cycle.
+    write_count(40, 1);
+    write_count(41, -1);
+    write_count(42, 3);
+    snapshots = seen_snapshots;
+    send_op(42, 2, 0);
+    send_inc(41);
+    send_op(40, 0, 0);
+    refused = 0;
+    for (int i = 0; i < 6; i++) begin
+      hold = 1'b1;
+      inc_valid = (i == 0 || i == 2);
+      inc_addr = 8'd41;
+      if (inc_valid) begin
+        expect_update(41);
+      end
+      op_valid = 1'b1;
+      op_addr = 8'd42;
+      op_kind = 3'd1;
+      next_cycle();
+      refused += int'(sampled_full);
+    end
+    hold = 1'b0;
+    inc_valid = 1'b0;
+    expect_update(42);
+    next_cycle();
+    check(refused == 6 && !sampled_full,
+          $sformatf("operation refused in %0d of 6 hold cycles, then op_full %0d", refused, sampled_full));
+    op_valid = 1'b0;
+    check(seen_snapshots == snapshots + 1,
+          $sformatf("%0d snapshots in six cycles of hold", seen_snapshots - snapshots));
+    settle(6);
+    check_count(40, 0);
+    check_count(41, 2);
+    check_count(42, 3);
+    settle(6);
+
+    // ops_idle beside increment bursts
+    // A burst alone leaves it high. An operation holds it low from its take
+    // to its update stage, three cycles for one and five for three in a row.
     scrub_en = 1'b1;
     for (int run = 0; run < 4; run++) begin
       idle_low_cycles = 0;
       for (int i = 0; i < 30; i++) begin
-        inc_valid = 1'b1;
-        inc_addr = 8'(48 + i % 4);
         op_valid = (run == 1 && i == 10) || (run == 2 && i >= 10 && i < 13)
                    || (run == 3 && (i == 5 || i == 15));
+        inc_valid = !op_valid;
+        inc_addr = 8'(48 + i % 4);
         op_addr = 8'(56 + i % 3);
         op_kind = 3'd3;
-        if (op_valid) begin
-          expect_update(int'(op_addr));
-        end
+        expect_update(op_valid ? int'(op_addr) : int'(inc_addr));
         next_cycle();
       end
       settle(12);
       case (run)
         0: check(idle_low_cycles == 0,
-                 $sformatf("idle low for %0d cycles in a burst alone", idle_low_cycles));
-        1: check(idle_low_cycles == 5,
-                 $sformatf("idle low for %0d cycles for one operation", idle_low_cycles));
-        2: check(idle_low_cycles == 7,
-                 $sformatf("idle low for %0d cycles for three operations", idle_low_cycles));
-        default: check(idle_low_cycles == 10,
-                       $sformatf("idle low for %0d cycles for two operations", idle_low_cycles));
+                 $sformatf("ops_idle low for %0d cycles in a burst alone", idle_low_cycles));
+        1: check(idle_low_cycles == 3,
+                 $sformatf("ops_idle low for %0d cycles for one operation", idle_low_cycles));
+        2: check(idle_low_cycles == 5,
+                 $sformatf("ops_idle low for %0d cycles for three operations", idle_low_cycles));
+        default: check(idle_low_cycles == 6,
+                       $sformatf("ops_idle low for %0d cycles for two operations", idle_low_cycles));
       endcase
     end
     scrub_en = 1'b0;
-    check(seen_idle_waiting > 0, "idle high with increments waiting");
+    check(seen_idle_increment > 0, "ops_idle high with an increment");
     settle(8);
-
-    // Eleven queued operations interleaved into a request burst
-    // Every one leaves an increment waiting, so the buffer holds eleven until
-    // the burst ends, and none of them may be lost.
-    for (int a = 48; a < 52; a++) begin
-      write_count(a, 0);
-    end
-    write_count(56, 20);
-    write_count(57, 20);
-    write_count(58, 20);
-    peak = 0;
-    for (int i = 0; i < 48; i++) begin
-      inc_valid = 1'b1;
-      inc_addr = 8'(48 + i % 4);
-      op_valid = (i % 2 == 0) && (i < 22);
-      op_addr = 8'(56 + (i / 2) % 3);
-      op_kind = 3'd0;
-      if (op_valid) begin
-        expect_update(int'(op_addr));
-      end
-      next_cycle();
-      if (buffer_addr.size() > peak) begin
-        peak = buffer_addr.size();
-      end
-    end
-    settle(16);
-    check(peak == 11, $sformatf("increment buffer reached %0d entries, expected 11", peak));
-    $display("increment buffer: %0d entries with eleven operations in a burst", peak);
-    for (int a = 48; a < 52; a++) begin
-      check_count(a, 12);
-    end
-    check_count(56, 16);
-    check_count(57, 16);
-    check_count(58, 17);
-    settle(8);
-
-    // Past the traffic limit
-    // An increment every cycle with an operation every other cycle fills the
-    // buffer. It must then stay at 16 with increments first, and lose none.
-    for (int a = 48; a < 52; a++) begin
-      write_count(a, 0);
-    end
-    write_count(56, 40);
-    write_count(57, 40);
-    peak = 0;
-    full_cycles = 0;
-    for (int i = 0; i < 80; i++) begin
-      inc_valid = 1'b1;
-      inc_addr = 8'(48 + i % 4);
-      op_valid = (i % 2 == 0) && (i < 60) && !op_full;
-      op_addr = 8'(56 + (i / 2) % 2);
-      op_kind = 3'd0;
-      next_cycle();
-      if (buffer_addr.size() > peak) begin
-        peak = buffer_addr.size();
-      end
-      full_cycles += int'(buffer_addr.size() == 16);
-    end
-    inc_valid = 1'b0;
-    op_valid = 1'b0;
-    settle(40);
-    check(peak == 16 && full_cycles > 10, $sformatf("buffer past the limit: peak %0d, %0d cycles full",
-                                                    peak, full_cycles));
-    $display("increment buffer past the traffic limit: %0d entries, full for %0d cycles", peak, full_cycles);
-    for (int a = 48; a < 52; a++) begin
-      check_count(a, 20);
-    end
-    settle(8);
-    check(seen_ahead >= 30, $sformatf("queued operations ahead of an increment: %0d", seen_ahead));
 
     // Random traffic on a few addresses, so that everything collides
     scrub_en = 1'b1;
@@ -999,59 +921,51 @@ module cnt_bank_tb;
     random_traffic(1000);
     settle(12);
 
-    // Reset of one cycle, with increments waiting behind queued operations
+    // Reset of one cycle in traffic, through the zero fill
+    // The increment of 1 offered all along must be refused in reset and in
+    // the fill, and taken once in the first ready cycle.
     scrub_en = 1'b1;
     for (int i = 0; i < 10; i++) begin
-      inc_valid = 1'b1;
+      inc_valid = (i % 2 == 0);
       inc_addr = 8'd2;
       op_valid = 1'b1;
       op_addr = 8'd1;
       op_kind = 3'd1;
       next_cycle();
     end
-    check(buffer_addr.size() == 9, $sformatf("%0d increments waiting at the reset", buffer_addr.size()));
-    idle_inputs();
+    inc_valid = 1'b0;
     core_reset(1);
-
-    // Operations offered during the zero fill, which the bank must refuse
-    op_valid = 1'b1;
-    op_addr = 8'd1;
-    op_kind = 3'd1;
-    repeat (6) begin
+    check(sampled_full, "operation refused in reset");
+    refused = 0;
+    offered = 0;
+    while (!ready && offered < 400) begin
       next_cycle();
+      offered++;
+      refused += int'(sampled_full);
     end
-    check(op_full, "queue refuses operations during the zero fill");
-    wait_ready();
-    send_op(1, 3, 0);
-    send_op(2, 3, 0);
+    check(offered == FILL_CYCLES && refused == offered,
+          $sformatf("operation refused in %0d of %0d fill cycles", refused, offered));
+    expect_update(1);
+    next_cycle();
+    check(!sampled_full, "operation taken as ready rises");
+    op_valid = 1'b0;
+    settle(6);
+    check_count(1, 1);
+    check_count(2, 0);
     settle(12);
 
-    // Request burst behind an undo
-    // The undo issues first, and each of the twelve increments waits one
-    // cycle behind it or behind the one before.
-    waited = seen_waiting;
-    send_op(9, 1, 0);
-    for (int i = 0; i < 12; i++) begin
-      send_inc(2);
-    end
-    settle(12);
-    check(seen_waiting - waited == 12, $sformatf("%0d increments waited behind an undo",
-                                                 seen_waiting - waited));
-
-    $display("reads %0d, single %0d, double %0d, saturated %0d, idle cycles %0d",
-             seen_reads, seen_single, seen_double, seen_sat, seen_idle);
+    $display("reads %0d, single %0d, double %0d, saturated %0d, snapshots in hold %0d",
+             seen_reads, seen_single, seen_double, seen_sat, seen_snapshots);
     $display("forwarded at distance 0..3: %0d %0d %0d %0d", seen_forward[0],
              seen_forward[1], seen_forward[2], seen_forward[3]);
-    $display("queued operations ahead of an increment %0d, increments that waited %0d",
-             seen_ahead, seen_waiting);
-    $display("idle cycles with increments waiting %0d, highest buffer occupancy %0d",
-             seen_idle_waiting, buffer_peak);
-`ifdef BANK_WITHOUT_CLEAR
-    check(1'b0, "op_clear not connected");
-`endif
+    $display("operations refused for an increment %0d, for hold %0d, offered again %0d",
+             seen_refused_increment, seen_refused_hold, seen_kept);
+    $display("ops_idle high beside an increment %0d", seen_idle_increment);
     check(seen_single > 5 && seen_double > 5 && seen_sat > 2, "error and saturation cases reached");
     check(seen_forward[0] > 0 && seen_forward[1] > 0 && seen_forward[2] > 0 && seen_forward[3] > 0,
           "every forwarding distance reached");
+    check(seen_snapshots > 50 && seen_refused_increment > 100 && seen_refused_hold > 50 && seen_kept > 100,
+          "refusal and snapshot cases reached");
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) begin
       $fatal(1, "cnt_bank_tb failed");

@@ -1,8 +1,6 @@
 #!/bin/bash
-# Stands in for the card simulation in card-open-bad: a check other than the fault's fails
-echo "FAIL T4.5 cells: a request configured twice"
-echo "FAIL T5.7 snapshot: copy 1: 1 of 120 snapshots differ"
-echo "FAIL T6.1 grant frames: 1 of 69 slots outside the pop + 16 or 17"
-echo "FAIL T4.5.read frames: 1 grant frame without (10, 9)"
-echo "2 passed, 4 failed"
+# Stands in for the card simulation in card-open-bad: a check other than the open one fails
+echo "FAIL RR4.23 cells: copy 1 configured a request twice"
+echo "FAIL RR4.23 rejoin: victim's local schedule agrees again 4 slots after slot n (bound 1)"
+echo "35 passed, 2 failed"
 exit 1

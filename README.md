@@ -70,28 +70,29 @@ runs/signoff.csv holds the area figures of sign-off's placement check on
 C35 after the ECO's first round (`--record`); its other chip figures are
 C31's.
 
-Two findings of the design review are open on the present RTL, F1 and F2.
-Its banks issue repairs, local decrements and software queue commands ahead
-of increments, and an increment that meets one waits in a 16-entry buffer.
-The snapshot waits for the queued operations only. A request taken near a
-mark's pop for a bank with queued operations can therefore reach the status
-bits after the snapshot and be left out of its slot's schedule: behind a
-`QCMD` granted the cycle before the pop (card test T4), and behind a vote's
-undos and voted decrements at the shortest mark spacing (T5). A vote of six
-operations for one bank holds `loc_start` to the pop + 5, so that slot's
-grant frame leaves late (T6). These three tests fail and are kept in
-`make -f tests/card/card.mk card-open`, which CI runs and which passes only
-while each of them still fails. The frames of card tests T1, T2 and T3
-leave 16 or 17 cycles after their pops.
+The present RTL mends F1 and F2 of the design review. A counter bank issues
+every increment in the cycle it arrives and takes an operation only in a
+cycle without one, issuing it at once, and it takes none from a mark's pop
+until the cycle after `loc_start`. The voter's operations wait in a queue
+of 8 in front of each bank, and a software queue command in the core's
+command register. Every request up to the pop is then in its slot's
+snapshot, and `loc_start` comes at the pop + 4 without waiting for any bank.
+Card tests T4, T5 and T6 pass and run in `card-short` (run K18). An
+operation that its bank has not taken by a pop goes into the next slot's
+snapshot (interface specification, Slots and schedules), so a losing copy
+can lose again for a slot or more. Card test RR4.23, a marked undo behind a
+burst of sixteen requests for its bank, then misses the rejoin bound of one
+slot where it runs after RR3 (4 slots, K18). It is kept failing in `make -f
+tests/card/card.mk card-open`, which CI runs and which passes only while
+RR4.23 still fails on that check alone.
 
 The two-copy faults F4 and F5 are mended. Under the two-copy rule a vector
 that offers again a cell that the vote before connected gives way to one
 that does not, and the counts decide otherwise, so no cell is connected
 twice and a copy with a backlog is followed (card tests S6, S7 and S8,
-voter unit bench). F3 is mended (S5). The bench, coverage and mutants pass
-on the RTL of commit 21351ae, which synthesizes to the same netlist as the
-present RTL (B19: 28 of 30 and 17 of 20 mutants caught), card-short passes
-431 checks (K15) and the bank unit bench 178,359.
+voter unit bench). F3 is mended (S5). On the present RTL the bench,
+coverage and mutants pass (B20: 27 of 30 and 17 of 20 mutants caught),
+card-short passes 481 checks (K18) and the bank unit bench 143,444.
 
 ### Design measures
 
@@ -134,9 +135,14 @@ that shows it:
   next state in the bank's region, and the BIST keeps a copy of its expected
   value beside each bank (proved equal by induction, `make slot-ctrl-equiv`,
   `make mbist-equiv`).
-- The banks' idle flags are joined on each side of the matcher in a module
-  that synthesis keeps, and the voter's busy leaves out the ports'
-  `op_valid`, which the idle flags cover.
+- `loc_start` waits for no bank, so no bank flag crosses the die to it.
+  The slot sequencer's `running` is kept apart from the register of the same
+  next state beside the SPI read return (`banks_ready`), with which synthesis
+  had merged it south of the matcher (C34p).
+- A bank takes an operation from the queue in front of it only in a cycle
+  without an increment, so the queue's head feeds the SRAM address directly,
+  and a write reads its count from the core's command register in its
+  correct stage, where the bank kept a copy before.
 - The banks' copies of the increment address load every cycle, each in a
   process of its own with the keep, and only the request flop beside them
   decodes the entry; a bank reads `inc_addr` only with `inc_valid` (B16).
@@ -196,11 +202,11 @@ that shows it:
 
 Open:
 
-- F1 and F2 of the design review (above). A mend needs status bits for a
-  slot's requests without a read of their own ahead of the snapshot, since
-  one read-modify-write a cycle cannot serve a vote's six operations and up
-  to seven requests in the nine cycles before the pop; it is likely to reach
-  into the matcher's status matrix.
+- Operations that a bank has not taken by a pop count from the next slot
+  (above). Status bits for a slot's requests without a read of their own
+  would let the bank serve a vote's six operations and up to seven requests
+  in the nine cycles before the pop; it is likely to reach into the
+  matcher's status matrix. Card test RR4.23 fails on it (`card-open`).
 - Setup at slow in func: -0.170 ns on six paths from `banks_ready` to the
   request FIFO's pop (C34p, pending row). The flop lies south of the matcher
   and the slot sequencer that reads it north of it, and the ECO already
@@ -224,9 +230,8 @@ Open:
   leave ready, which no input sequence found so far makes visible at a pin
   (runs B18, B19).
 - flow/chip/eco_clock.tcl repeats the delay insertion of
-  flow/chip/clock_balance.tcl, and rtl/cnt_bank.sv repeats one FIFO shape
-  (`duplicates` lists both); one procedure or module can serve each at the
-  next change that rebuilds the chip from its tree or from its RTL.
+  flow/chip/clock_balance.tcl (`duplicates` lists it); one procedure can
+  serve both at the next change that rebuilds the chip from its tree.
 - The wire RC script overwrites the variable `corner` of any script that
   sources it, so fast sessions time wires at the slow RC; it also feeds the
   matcher's stages and is left for a change that rebuilds both levels. The
@@ -266,7 +271,7 @@ measure, each with a case that it must fail on:
 | the same on the final netlists of both levels, with the kit's cell models | `xprop-final` | `xprop-final-bad`: the chip netlist with the alarm flops' resets tied off |
 | each reset in each clk cycle of the crossings with the other domains' counts exact, and resets at random, from zeros, sign-off's random starts, all ones and seeds 4 to 12 (runs reset_cross and reset_random) | `bench-resets` | `bench-resets-bad`: nine copies of the RTL with one reset fault each, tests/cases/resets |
 | latency and throughput from the bench's FIGURE lines, and the card test | `figures` | `figures-bad`: six bad logs in tests/cases/figures |
-| card tests T4, T5 and T6 of the open bank fault still fail on the fault's own checks and on nothing else | `card-open` (CI) | `card-open-bad`: three stand-in simulations in tests/cases/card_open |
+| card test RR4.23 still fails on its rejoin check and on nothing else | `card-open` (CI) | `card-open-bad`: three stand-in simulations in tests/cases/card_open |
 | flat timing of the chip with the matcher's netlist and parasitics, every mode and corner | `timing-flat` | `timing-cases`: a small design with failing paths and a missing SPEF |
 | clock insertion (3.5 ns) and skew (0.6 ns) over both levels | `timing-clock` | `timing-cases` |
 | hold buffers under 8% of cell area | `timing-hold` | `timing-cases` |
@@ -297,7 +302,7 @@ model tests, the vector check, the unit benches, the sign-off bench with
 coverage and mutants on each level (`signoff run --only
 lock,design,bench,coverage,mutants` on the chip, then on the matcher, each
 with FLOW_THREADS jobs), the figures check with the short card test, the
-card tests of the open bank fault (`card-open`), the four-state simulation, the matcher flow through global placement with its
+the failing card test RR4.23 (`card-open`), the four-state simulation, the matcher flow through global placement with its
 gate, the scan flush of the matcher's placed chains and of the broken copies,
 `signoff run --early` on both levels and the floorplan check.
 
