@@ -92,7 +92,8 @@ that does not, and the counts decide otherwise, so no cell is connected
 twice and a copy with a backlog is followed (card tests S6, S7 and S8,
 voter unit bench). F3 is mended (S5). On the present RTL the bench,
 coverage and mutants pass (B20: 27 of 30 and 17 of 20 mutants caught),
-card-short passes 481 checks (K18) and the bank unit bench 143,444.
+card-short passes 446 checks and RR3 with RR4 35 of 36 (K18), and the bank
+unit bench passes 143,444.
 
 ### Design measures
 
