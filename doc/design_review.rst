@@ -697,11 +697,12 @@ These are open and listed here until a test or a fix covers them.
   query waits for the marked undos alone, and since RR4 for the ``ops_idle``
   of their banks, and those seeds pass, but a marked undo held under
   ``op_full`` until the next vote's release would reach it. No test does.
-* The increment buffer's size rests on the operations a slot can bring (11)
-  and the requests it can bring (16). Where they fall in the slot matters
-  too, and no proof covers it. A full buffer loses nothing but lets the
-  snapshot wait. The card tests report the highest occupancy they reach
-  (4 of 16 in run K15l, in T2).
+* The depth of the operation queue in front of each bank (8) rests on the
+  operations a slot can bring (11) and on the cycles that requests leave
+  free, and no proof covers it. A full queue loses nothing, but it holds the
+  voter's port, and ``loc_start`` then waits for the voter's ``busy``, so
+  that slot's grant frame leaves late. The card tests report the highest
+  fill they reach (4 of 8 in runs K18 and K18l, in T2 and T5).
 * The voter registers the three suspect flags from the vectors one cycle
   before the vote. A ``loc_done`` in the cycle before the vote would change
   the own vector after its flag was taken, which the slot controller's wait

@@ -251,11 +251,15 @@ chip-eco: chip-final
 # own (flow/chip/eco_pins.tcl with the layout's list), then the ECO's route
 # step, the final report and the GDS. Each layout needs a list of its own,
 # written from its sign-off after the ECO, and the stage fails without one.
+# The lists of earlier layouts stay in flow/chip and are not used: C31's
+# (eco_pins_c31.tcl) runs at commit 40dcf18 and C34's (eco_pins_c34.tcl) at
+# commit 4340cae. The present RTL's layout has none yet.
 # The stage starts from the ECO's own result, which it keeps under the ECO
 # stage's key the first time, so a changed list never meets the cells of an
 # earlier one.
-ECO_PINS_LIST ?= flow/chip/eco_pins_c34.tcl
+ECO_PINS_LIST ?=
 define chip_eco_pins_commands
+[ -n "$(ECO_PINS_LIST)" ] || { echo "chip-eco-pins: no pin list for this layout (ECO_PINS_LIST)"; exit 1; }
 eco=$(CHIP_RESULTS)/6_final_eco_$$(sed -n 's/.*"key": "\([0-9a-f]\{12\}\).*/\1/p' $(STAGES)/chip-eco.stamp).odb; [ -f $$eco ] || cp $(CHIP_RESULTS)/6_final.odb $$eco; cp $$eco $(CHIP_RESULTS)/6_final.odb
 RESULTS_DIR=$(CHIP_RESULTS) MATCH_RESULTS=$(MATCH_RESULTS) ECO_PINS_LIST=$(ECO_PINS_LIST) \
   openroad -no_init -no_splash -threads $(FLOW_THREADS) -exit flow/chip/eco_pins.tcl > $(CHIP_LOGS)/6_eco_pins.log 2>&1

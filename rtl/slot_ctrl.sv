@@ -168,9 +168,8 @@ module slot_ctrl (
   // One copy of counting for each bank's increment gate, loaded with the same
   // next state under the same reset, so that each equals counting in every
   // cycle (make slot-ctrl-equiv proves it). The floorplan puts each copy in
-  // its bank's region, so the path from a bank's idle flag to loc_start no
-  // longer starts at this controller: run C27u missed setup by 0.645 ns on
-  // counting, the bank's increment gate and its idle flag to the matcher.
+  // its bank's region beside the bank's increment gate: run C27u missed
+  // setup by 0.645 ns on counting through that gate.
   bank_copies u_counting_bank (
     .clk(clk),
     .rst_n(rst_n),

@@ -951,10 +951,10 @@ module voter (
 
   // A loc_done holds off the next loc_start for a cycle, so a release that
   // starts with it is covered by busy before any later schedule can arrive.
-  // The ports' op_valid are left out: each holds its own bank's idle flag
-  // low, and loc_start waits for every bank to be idle. Through busy they
-  // reached loc_start across the die from beside the banks (-0.613 ns from
-  // port 0 on C28s).
+  // The ports' op_valid are left out: an operation on a port goes on into
+  // the queue in front of its bank, and the snapshot waits for no bank.
+  // Through busy they reached loc_start across the die from beside the banks
+  // (-0.613 ns from port 0 on C28s).
   assign busy = loc_done || query_due || |local_pending || |undo_pending || |decrement_pending || vote_move_valid || vote_query || query_wait || release_now;
 
 endmodule

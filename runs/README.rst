@@ -214,6 +214,11 @@ C35   4       chip    routed         n/a       n/a       n/a      GR 0       0  
 E19   4       chip    ECO, stopped   -0.55     -14.87    -0.05    n/a        0     C34's rounds, no pin stage   chip_c35.rst
 C35a  4       chip    banks_ready    -0.227    n/a       n/a      n/a        n/a   after round 1, flop is _2    chip_c35.rst
 C35r  4       chip    placement      n/a       n/a       n/a      n/a        n/a   areas to signoff.csv         chip_c35.rst
+K18   4       card    RTL, short     n/a       n/a       n/a      n/a        n/a   446 pass, RR4.23 open        chip_c36.rst
+K18l  4       card    RTL, long      n/a       n/a       n/a      n/a        n/a   1032 pass, queue at most 4   chip_c36.rst
+B20   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 27 of 30, 17 of 20    chip_c36.rst
+C36   4       chip    global route   -0.51     -1.02     n/a      GR 0       n/r   die 2649 x 2515, 52.0%       chip_c36.rst
+C36r  4       chip    detail route   n/a       n/a       n/a      n/a        30752 stopped in pass 4          chip_c36.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -8,7 +8,7 @@ per-output majority onto the configuration bus to the crossbar slices. The chip
 holds eight two-port SRAMs (one counter bank each), a hardened matcher partition
 and an 80-pad ring, and is built for 137.5 MHz at the slow corner.
 
-![Chip](runs/layout_chip_c34.png)
+![Chip C34, the last routed layout](runs/layout_chip_c34.png)
 
 The specification is in doc/plan.rst (units, slot timing, floorplan, clocks,
 power) and doc/interface.rst (pins, frames, registers, resets). The design
@@ -17,36 +17,38 @@ review and the test that covers each finding are in doc/design_review.rst.
 ## Targets and results
 
 Sign-off figures are `signoff run`'s, at the slow corner with its extraction
-at maximum RC for setup and the fast corner at minimum RC for hold. C34 is
-the chip's layout of the present RTL, and C34p is sign-off's checks on it
-after the pin stage (runs/chip_c34.rst); C35 is the same layout built again
-(runs/chip_c35.rst). Neither has a whole sign-off run, so rows that need
-checks not run on C34 give C31's figures. C31 is the last layout with a
-whole run (C31w, `make signoff` on commit 40dcf18), of the RTL of commit
-c12a4e9, which differs from the present RTL in the voter and the counter
-banks (runs/chip_c31.rst; excerpts in runs/chip_c31_signoff.txt). M32 is the
-matcher's whole run in C35's build; the matcher's RTL is the same in all
-three. C30 and C15 are builds of earlier RTL.
+at maximum RC for setup and the fast corner at minimum RC for hold. The
+present RTL (commit d1ae76b on) has no finished layout: its build C36 is
+placed and globally routed (runs/chip_c36.rst). The chip rows therefore give
+the last finished layouts. C34 is the layout of the RTL of commit 0391043,
+and C34p is sign-off's checks on it after the pin stage (runs/chip_c34.rst).
+C31 is the last layout with a whole run (C31w, `make signoff` on commit
+40dcf18), of the RTL of commit c12a4e9 (runs/chip_c31.rst; excerpts in
+runs/chip_c31_signoff.txt). C31 carries the two-copy faults F4 and F5 and
+the late grant frames of F1 and F2; C34 carries the requests left out of
+their slot under F1 and F2 and misses setup. M32 is the matcher's whole run;
+the matcher's RTL is the same in all of them. C30 and C15 are builds of
+earlier RTL.
 
 | target (specification) | limit | measured | run |
 |---|---|---|---|
 | throughput: one voted schedule per slot | 32.0 core cycles | 32.0 (`bench_slot_cycles`) | C15, M18 |
 | latency, mark at the pins to first configuration beat | 64 core cycles | 63 (bench, 62.49 at the pins); 62.1 (card, phases swept) | B9, K11 |
 | core clock 137.5 MHz, matcher, routed, every mode and corner | no negative slack | setup +0.039 ns, hold +0.034 ns, no capacitance, slew or fanout miss, gate-level bench passes from every start | M32 |
-| core clock 137.5 MHz, chip, routed | no negative slack | C34p: setup -0.170 ns (func, slow; six paths from `banks_ready`, pending row), hold +0.045 ns (fast); slew, capacitance and fanout met. C31w: met in func and shift at every corner, setup +0.077 ns, hold +0.0077 ns; flat timing with the matcher's netlist and extraction (`timing-flat`) setup +0.023 ns, hold +0.008 ns | C34p, C31w |
+| core clock 137.5 MHz, chip, routed | no negative slack | present RTL: no routed layout (C36: global route estimate -0.51 ns). C34p (RTL of commit 0391043): setup -0.170 ns (func, slow; six paths from `banks_ready`, pending row), hold +0.045 ns (fast); slew, capacitance and fanout met. C31w: met in func and shift at every corner, setup +0.077 ns, hold +0.0077 ns; flat timing with the matcher's netlist and extraction (`timing-flat`) setup +0.023 ns, hold +0.008 ns | C36, C34p, C31w |
 | clock insertion / skew, both levels | 3.5 ns / 0.6 ns | sign-off's extraction of both levels (`timing-clock` passes, run on C31w's extraction before the tally reached it): insertion 2.996 ns at slow, 1.926 typical, 1.328 fast; skew 0.412 / 0.279 / 0.215 ns, the same in func and in shift. C30: 3.097 ns, skew 0.435 ns. C15: 3.773 ns / 0.854 ns | C31, C30, C15 |
 | hold buffers | under 8% of cell area | 0.65%, 606 buffers over both levels (`timing-hold`) | C31 |
 | static IR drop | 2% top, 1% matcher | chip 0.83% on VDD (9.92 mV) and 0.62% on VSS (7.43 mV), fed at its pads; matcher 0.09%, fed at its 62 edge stubs (`ir` passes at each level) | C31w, M19 |
-| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | C34 and C35: die 2788 x 2515 um (sign-off's placement figures 7.0118 mm2), aspect 1.109, core 2087.04 x 1814.40 um at 52.0%; misses the die goal (pending row). C31: 6.6974 mm2 | C34p, C35, C31w |
+| outline: die area goal, aspect, starting utilization | 6.62 mm2, 1.0 to 1.2, 52% | C36 (present RTL, floorplan generator): die 2649 x 2515 um (6.6622 mm2), aspect 1.053, core 1948.32 x 1814.40 um at 52.0%; misses the die goal (pending row). C34 and C35: 7.0118 mm2 (sign-off's placement figures); C31: 6.6974 mm2 | C36, C34p, C35, C31w |
 | matcher outline | at most 52% | 40.0%, core 1333.44 x 771.12 um, die 1348.8 x 786.24 um | M13, M18 |
 | north-east keep-out, 300 um | no cells, no signal wires | no cells, none of 49,296 routed signal nets, no shape in the GDS (`check-outline`, `check-keepout-gds`) | C31 |
 | scan | six chains, pa_data to gnt_data through the matcher | four chains of 1,571 flops and two of 1,570, each pad straight into the matcher's scan_in; flush passes on the final netlists (`scan-final`) | C31, M27 |
 | pad ring | 80 pads, 20 a side | 56 signal + 24 supply, 20 a side | C15 |
-| size | about 32,000 cells | 70,343 logic cells at 4 classes (27,603 matcher + 42,740 top) | C34, sizing.rst |
-| coverage | 90% of lines and branches | chip 99.85% lines (1336 of 1338), 98.75% branches (553 of 560) on the present RTL; passes at each level | B19, M30 |
-| mutants | 85% of 30 and 70% of 20 | chip 28 of 30 and 17 of 20 on the present RTL (C31w: 27 of 30 and 17 of 20 on C31's); matcher passes | B19, M30 |
+| size | about 32,000 cells | 64,423 logic cells at 4 classes (27,603 matcher + 36,820 top) | C36, sizing.rst |
+| coverage | 90% of lines and branches | chip 99.85% lines, 98.72% branches on the present RTL; passes at each level | B20, M30 |
+| mutants | 85% of 30 and 70% of 20 | chip 27 of 30 and 17 of 20 on the present RTL (C31w: 27 of 30 and 17 of 20 on C31's); matcher passes | B20, M30 |
 | sign-off, matcher (whole) | SIGNOFF PASS | SIGNOFF PASS, 28 checks, rebuilt from an empty build folder on the present RTL (setup +0.039 ns, hold +0.034 ns, 21.9 mW) | M32, M31 |
-| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not run whole on the present RTL. C34p passes placement, antenna, parasitics, electrical, corners, clocks and routing and misses setup (pending row). C31 (RTL of commit c12a4e9): SIGNOFF OPEN, 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C34p, C31w |
+| sign-off, chip (whole, func and shift) | SIGNOFF PASS | not run on the present RTL, which has no routed layout. C34p (RTL of commit 0391043) passes placement, antenna, parasitics, electrical, corners, clocks and routing and misses setup (pending row). C31 (RTL of commit c12a4e9): SIGNOFF OPEN, 30 checks pass, DRC (4,755 s) and LVS among them; the die area goal is the one open item (pending row). Excerpt in runs/chip_c31_signoff.txt | C34p, C31w |
 | signal routing | Metal1 to Metal5 | sign-off's routing check passes (C34p); no signal wire outside Metal1 to Metal5 (`check-outline`, C31) | C34p, C31 |
 
 ## Status
@@ -55,20 +57,23 @@ The matcher is signed off: its whole run M32, built from an empty folder on
 the present RTL, gives SIGNOFF PASS with 28 checks (setup +0.039 ns, hold
 +0.034 ns, 21.9 mW; runs/chip_c35.rst), the figures of M31.
 
-The chip is not signed off on the present RTL. Its layout C34 routes with
-no violation, and after its four-round ECO (E18) and the pin stage with the
-layout's list (flow/chip/eco_pins_c34.tcl) sign-off's checks on the result
-(C34p: placement, antenna, parasitics, electrical, corners, clocks, routing
-and slack) pass but setup, which misses by 0.170 ns at slow in func on six
-paths from `banks_ready` to the request FIFO's pop; hold is met
-(+0.045 ns). The miss stands in signoff/pending with its figure and cause,
-beside the die area goal (7.0118 mm2 against 6.62 mm2). C35 is C34 built
-again from an empty folder on eight threads: its cells, global and detailed
-route and the starts of its ECO's rounds give C34's figures, and its build
-stopped in the ECO, before the pin stage (runs/chip_c35.rst).
-runs/signoff.csv holds the area figures of sign-off's placement check on
-C35 after the ECO's first round (`--record`); its other chip figures are
-C31's.
+The chip is not signed off on the present RTL. Its build C36 gives a die
+of 2649 x 2515 um (6.6622 mm2) at 52.0% and a global route without
+overflow, whose setup estimate is -0.51 ns on the voter's preferred-vector
+compares. Its detailed route did not converge and was stopped in its fourth
+pass with 30,752 violations, where C35's had 2,507 after its fourth. The
+east column beside the matcher is 423 um wide against C34's 520 um, and
+next to the matcher C36's placed cells fill 48 to 99% of the free area of
+100 um tiles, against 41 to 95% on C35 (runs/chip_c36.rst). No ECO or
+sign-off check has run on C36, so it is not known whether keeping
+`running` apart meets the setup that C34 missed. The last finished layouts
+are C34, whose checks after the pin stage (C34p: placement, antenna,
+parasitics, electrical, corners, clocks, routing and slack) pass but setup
+(-0.170 ns at slow in func, from the merged `banks_ready` to the request
+FIFO's pop), and C31 (C31w), which passes every check but its die area
+goal. signoff/pending lists both open items. runs/signoff.csv holds the
+area figures of sign-off's placement check on C35, C34 built again
+(`--record`); its other chip figures are C31's.
 
 The present RTL mends F1 and F2 of the design review. A counter bank issues
 every increment in the cycle it arrives and takes an operation only in a
@@ -190,10 +195,12 @@ that shows it:
   routes every net whose pins moved afresh and stops on a route that ends
   with violations (runs E7 to E18).
 - The pin stage (`chip-eco-pins`, flow/chip/eco_pins.tcl) starts from the
-  ECO's result and takes the layout's own list (`ECO_PINS_LIST`; the present
-  layout's is flow/chip/eco_pins_c34.tcl): buffers beside named pins and
-  drivers and repeaters at named places, each from sign-off's report after
-  the ECO, then the ECO's route step.
+  ECO's result and takes the layout's own list (`ECO_PINS_LIST`): buffers
+  beside named pins and drivers and repeaters at named places, each from
+  sign-off's report after the ECO, then the ECO's route step. The present
+  RTL's layout has no list yet, and the stage stops without one. The lists
+  of C31 (flow/chip/eco_pins_c31.tcl) and C34 (flow/chip/eco_pins_c34.tcl)
+  stay outside the build; they run at commits 40dcf18 and 4340cae.
 - The chip's fill tiles lie on one raster from the origin, on the kit's 5 nm
   grid (DR2), and reach every global density; the matcher carries its own
   metal fill and runs the density rules at its level (M13 to M18).
@@ -208,23 +215,24 @@ Open:
   would let the bank serve a vote's six operations and up to seven requests
   in the nine cycles before the pop; it is likely to reach into the
   matcher's status matrix. Card test RR4.23 fails on it (`card-open`).
-- Setup at slow in func: -0.170 ns on six paths from `banks_ready` to the
-  request FIFO's pop (C34p, pending row). The flop lies south of the matcher
-  and the slot sequencer that reads it north of it, and the ECO already
-  drives the paths from the strongest scan flop; they need a copy of the
-  register beside the sequencer or a shorter path from the mark to the pop,
-  an RTL change that moves the whole layout (runs/chip_c35.rst).
-- The chip's whole sign-off run on the present RTL: DRC, LVS, power, IR,
-  the function and logic checks and the project's own checks were not run
-  on C34 or C35.
-- Die area: 7.0118 mm2 at 52% (sign-off's placement figures on C34p and
-  C35) against the goal of 6.62 mm2 (pending row).
+- A routed layout of the present RTL. C36's detailed route did not
+  converge in the east column beside the matcher, which the die at 52%
+  leaves 423 um wide for the voter, the receivers, the transmitters and the
+  SPI registers (runs/chip_c36.rst). The next build must give that region
+  more room and be judged by its density at global placement.
+- Setup at slow in func: C34 missed by 0.170 ns on six paths from the merged
+  `banks_ready` to the request FIFO's pop (C34p, pending row). The present
+  RTL keeps the slot sequencer's `running` apart, and no layout shows yet
+  whether that meets the paths.
+- The chip's whole sign-off run on the present RTL: no check that needs a
+  layout has run on it.
+- Die area: 6.6622 mm2 at 52% (C36's floorplan) against the goal of
+  6.62 mm2 (pending row).
 - The ECO's hold and slew repair estimates a net again before it repairs, so
   its rounds can leave a few pins just over a limit. The stage
   `chip-eco-pins` mends them by name with the layout's own list, written
   from that layout's sign-off after the ECO, so a change that moves the
-  layout needs a new list. C31's list, flow/chip/eco_pins_c31.tcl, is kept
-  outside the build.
+  layout needs a new list.
 - Mutants that survive in the chip's draw (B19: 2 of 30 and 3 of 20): two
   registers never reset, the matcher's `loc_first` loaded one cycle early,
   and two in the queue command's `q_done` and `q_reading` when the banks
@@ -250,7 +258,7 @@ Open:
   slow (T9); flattening it needs a new tree, route and ECO.
 - The findings of the clock review and the weaknesses listed in
   doc/design_review.rst.
-- Size: 70,343 logic cells (42,740 top and 27,603 matcher, C34's
+- Size: 64,423 logic cells (36,820 top and 27,603 matcher, C36's
   floorplan), about 2.2 times the planned 32,000 at the smallest accepted
   class count (runs/sizing.rst gives the reasons).
 
@@ -321,11 +329,9 @@ Then `signoff run` judges each level (`signoff-match`, `signoff-chip`, in
 build/signoff/match and build/signoff/chip), every check in the table above
 runs, and a tally ends the run. A build stage that fails stops the build, and
 the tally still reports what it can. The whole run takes several hours on 8
-threads. While the chip's setup miss stands (pending row), `make signoff`
-cannot pass: the chip's run can at best end SIGNOFF OPEN, and the
-project's flat timing check (`timing-flat`), which times the same paths
-and reads no pending list, is expected to fail on them (it was not run on
-C34 or C35).
+threads. On the present RTL the build does not get past detailed routing
+(C36), and the pin stage has no list for its layout, so `make signoff` stops
+in the chip's build and cannot pass.
 
 Every stage runs through scripts/stage.py. It skips a stage whose stamp in
 build/stages holds the same key, which is a hash of the stage's commands, of
