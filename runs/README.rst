@@ -219,6 +219,7 @@ K18l  4       card    RTL, long      n/a       n/a       n/a      n/a        n/a
 B20   4       chip    RTL bench      n/a       n/a       n/a      n/a        n/a   bench, 27 of 30, 17 of 20    chip_c36.rst
 C36   4       chip    global route   -0.51     -1.02     n/a      GR 0       n/r   die 2649 x 2515, 52.0%       chip_c36.rst
 C36r  4       chip    detail route   n/a       n/a       n/a      n/a        30752 stopped in pass 4          chip_c36.rst
+C36m  4       chip    global route   +0.29     0         n/a      GR 0       n/r   matcher 48 um west, trial    chip_c36.rst
 ===== ======= ======= ============== ========= ========= ======== ========== ===== ============================ ===============================
 
 GP is the global placer's final overflow (its stopping target is 0.10 to

@@ -87,6 +87,29 @@ it. The next build can let the east region reach into the bands north and
 south of the matcher, or move the SPI registers out of it, and should be
 judged at global placement by this density before it routes.
 
+C36m tried the first of those levers that needs no new region: C36's
+netlist and stages in a scratch build, with the matcher placed 48 um
+further west by hand in the generated macros.tcl (x 483.84 um instead of
+531.84 um), so that the east column is 471 um wide. Moved 90.72 um west
+(x 441.12 um), the floorplan stopped in the power grid: "no VDD strap in
+line with the stub at 902.56 um", since the west column left no TopMetal2
+strap to carry on to the matcher's west stubs.
+
+======================================== ================ ================
+figure, global route                     C36              C36m
+======================================== ================ ================
+overflow                                 0                0
+wire length                              5,101,862 um     4,823,143 um
+setup estimate after the repair,         -0.51 ns         +0.29 ns
+forwarded outputs aside                  (two rounds)     (one round)
+tiles beside the matcher, y 1100 to      48 to 99%,       44 to 90%,
+1400 um, share of free area              four at 94%+     one at 90%
+======================================== ================ ================
+
+C36m was not routed. The matcher's position comes from scripts/floorplan.py
+(``MATCH_WEST_SHARE``), which the matcher's stages read too, so moving it
+there rebuilds the matcher as well.
+
 .. image:: layout_chip_c36_grt.png
 
 C36 at global route: the SRAM groups north and south (orange), the matcher

@@ -219,7 +219,10 @@ Open:
   converge in the east column beside the matcher, which the die at 52%
   leaves 423 um wide for the voter, the receivers, the transmitters and the
   SPI registers (runs/chip_c36.rst). The next build must give that region
-  more room and be judged by its density at global placement.
+  more room and be judged by its density at global placement. A trial
+  with the matcher 48 um further west (C36m, not routed) globally routed
+  with +0.29 ns of setup estimate and the tiles beside the matcher at 90%
+  at most.
 - Setup at slow in func: C34 missed by 0.170 ns on six paths from the merged
   `banks_ready` to the request FIFO's pop (C34p, pending row). The present
   RTL keeps the slot sequencer's `running` apart, and no layout shows yet
